@@ -1,0 +1,307 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# test_ckr_model.py  Unit tests of the reference model
+# ----------------------------------------------------------------------------
+
+import itertools
+import os
+import random
+import sys
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import ckr_model as m
+
+
+def ring_path(start, end, positive, dimension=m.Y):
+    # Walk one Y ring through the torus path function. The long way is forced
+    # by a table entry that marks the first link of the shorter direction down.
+    source = [0, 0, 0]
+    destination = [0, 0, 0]
+    source[dimension], destination[dimension] = start, end
+    shorter = (end - start) % m.RADIX <= m.RADIX // 2
+    down = []
+    if positive != shorter:
+        lower = list(source)
+        lower[dimension] = m.links_used(start, end, shorter)[0]
+        down.append((dimension, tuple(lower)))
+    return m.torus_path(tuple(source), tuple(destination), down)
+
+
+def ring_channels(path, dimension=m.Y):
+    channels = []
+    for hop in path.link_hops:
+        positive = m.is_positive(hop.decision.port)
+        position = hop.node[dimension]
+        link = position if positive else (position - 1) % m.RADIX
+        channels.append((link, positive, hop.decision.dateline))
+    return channels
+
+
+def has_cycle(edges):
+    graph = {}
+    for source, target in edges:
+        graph.setdefault(source, set()).add(target)
+        graph.setdefault(target, set())
+    colour = dict.fromkeys(graph, 0)
+
+    def visit(node):
+        colour[node] = 1
+        for target in graph[node]:
+            if colour[target] == 1 or (colour[target] == 0 and visit(target)):
+                return True
+        colour[node] = 2
+        return False
+
+    return any(colour[node] == 0 and visit(node) for node in list(graph))
+
+
+def all_ring_paths():
+    for start, end in itertools.permutations(range(m.RADIX), 2):
+        for positive in (True, False):
+            yield start, end, positive, ring_path(start, end, positive)
+
+
+# ----------------------------------------------------------------------------
+# Route unit
+# ----------------------------------------------------------------------------
+
+class RouteUnit(unittest.TestCase):
+
+    def test_eject_at_destination(self):
+        decision = m.route((4, 5, 6), (4, 5, 6), m.XN, 1, 1)
+        self.assertEqual((decision.port, decision.vc, decision.discard), (m.LOCAL, 1, False))
+
+    def test_dimension_order(self):
+        self.assertEqual(m.route((0, 0, 0), (3, 3, 3)).port, m.ZP)
+        self.assertEqual(m.route((0, 0, 3), (3, 3, 3), m.ZN).port, m.YP)
+        self.assertEqual(m.route((0, 3, 3), (3, 3, 3), m.YN).port, m.XP)
+
+    def test_tie_at_eight_hops_goes_positive(self):
+        for position in range(m.RADIX):
+            decision = m.route((0, 0, position), (0, 0, (position + 8) % m.RADIX))
+            self.assertEqual(decision.port, m.ZP)
+        self.assertEqual(m.route((0, 0, 0), (0, 0, 9)).port, m.ZN)
+        self.assertEqual(m.route((0, 0, 9), (0, 0, 0)).port, m.ZP)
+
+    def test_tie_from_twelve_crosses_wrap_link(self):
+        path = m.torus_path((0, 0, 12), (0, 0, 4))
+        datelines = [hop.decision.dateline for hop in path.link_hops]
+        self.assertEqual(len(datelines), 8)
+        self.assertEqual(datelines, [0, 0, 0, 1, 1, 1, 1, 1])
+
+    def test_long_way_when_shorter_masked(self):
+        decision = m.route((0, 4, 0), (0, 8, 0), y_mask=1 << 6)
+        self.assertEqual((decision.port, decision.reason), (m.YN, "long way, shorter blocked"))
+
+    def test_long_way_when_first_link_down(self):
+        links = list(m.ALL_ACTIVE)
+        links[m.XP] = m.DOWN
+        decision = m.route((3, 0, 0), (5, 0, 0), link_state=tuple(links))
+        self.assertEqual(decision.port, m.XN)
+
+    def test_asleep_first_link_with_policy(self):
+        links = list(m.ALL_ACTIVE)
+        links[m.ZP] = m.ASLEEP
+        hold = m.route((0, 0, 0), (0, 0, 3), link_state=tuple(links), policy=0)
+        around = m.route((0, 0, 0), (0, 0, 3), link_state=tuple(links), policy=1)
+        self.assertEqual((hold.port, hold.wake), (m.ZP, True))
+        self.assertEqual((around.port, around.wake), (m.ZN, False))
+        self.assertEqual(around.dateline, 1)
+
+    def test_policy_needs_clear_and_active_long_way(self):
+        links = list(m.ALL_ACTIVE)
+        links[m.ZP] = m.WAKING
+        links[m.ZN] = m.ASLEEP
+        decision = m.route((0, 0, 0), (0, 0, 3), link_state=tuple(links), policy=1)
+        self.assertEqual((decision.port, decision.wake), (m.ZP, True))
+        links[m.ZN] = m.ACTIVE
+        masked = m.route((0, 0, 0), (0, 0, 3), link_state=tuple(links), policy=1, z_mask=1 << 9)
+        self.assertEqual((masked.port, masked.wake), (m.ZP, True))
+
+    def test_both_directions_blocked_is_discarded(self):
+        decision = m.route((0, 2, 0), (0, 6, 0), y_mask=(1 << 3) | (1 << 10))
+        self.assertTrue(decision.discard)
+        links = list(m.ALL_ACTIVE)
+        links[m.YN] = m.DOWN
+        decision = m.route((0, 2, 0), (0, 6, 0), link_state=tuple(links), y_mask=1 << 4)
+        self.assertTrue(decision.discard)
+
+    def test_down_link_inside_ring_is_discarded(self):
+        links = list(m.ALL_ACTIVE)
+        links[m.XP] = m.DOWN
+        decision = m.route((5, 1, 1), (9, 1, 1), m.XN, link_state=tuple(links))
+        self.assertEqual((decision.discard, decision.reason), (True, "down link inside ring"))
+
+    def test_sleeping_link_inside_ring_is_woken(self):
+        links = list(m.ALL_ACTIVE)
+        links[m.XP] = m.ASLEEP
+        decision = m.route((5, 1, 1), (9, 1, 1), m.XN, link_state=tuple(links), policy=1)
+        self.assertEqual((decision.port, decision.wake, decision.discard), (m.XP, True, False))
+
+    def test_wrong_dimension_arrival_is_discarded(self):
+        self.assertTrue(m.route((1, 1, 1), (1, 1, 5), m.XN).discard)
+        self.assertTrue(m.route((1, 1, 1), (1, 4, 5), m.YP).discard)
+
+    def test_masks_of_other_rings_are_ignored(self):
+        decision = m.route((0, 0, 0), (0, 0, 3), z_mask=0, y_mask=0xFFFF, x_mask=0xFFFF)
+        self.assertEqual(decision.port, m.ZP)
+
+
+# ----------------------------------------------------------------------------
+# Dateline
+# ----------------------------------------------------------------------------
+
+class Dateline(unittest.TestCase):
+
+    def test_turn_onto_wrap_link(self):
+        for arriving in (0, 1):
+            for port in (m.ZP, m.ZN):
+                decision = m.route((2, 0, 5), (2, 13, 5), port, 0, arriving)
+                self.assertEqual((decision.port, decision.dateline, decision.vc), (m.YN, 1, 1))
+
+    def test_turn_clears_arriving_bit(self):
+        decision = m.route((2, 4, 5), (2, 6, 5), m.ZN, 1, 1)
+        self.assertEqual((decision.port, decision.dateline, decision.vc), (m.YP, 0, 2))
+
+    def test_injection_onto_wrap_link(self):
+        self.assertEqual(m.route((15, 0, 0), (2, 0, 0)).dateline, 1)
+        self.assertEqual(m.route((0, 0, 0), (14, 0, 0)).dateline, 1)
+        self.assertEqual(m.route((1, 0, 0), (14, 0, 0)).dateline, 0)
+
+    def test_bit_kept_inside_ring(self):
+        self.assertEqual(m.route((1, 0, 0), (4, 0, 0), m.XN, 0, 1).dateline, 1)
+        self.assertEqual(m.route((1, 0, 0), (4, 0, 0), m.XN, 0, 0).dateline, 0)
+
+    def test_review_case_through_torus(self):
+        path = m.torus_path((2, 0, 9), (2, 13, 5), traffic_class=1)
+        turn = next(hop for hop in path.hops if hop.node == (2, 0, 5))
+        self.assertEqual((turn.decision.port, turn.decision.vc), (m.YN, 3))
+
+    def test_ring_paths_cross_wrap_link_at_most_once(self):
+        for start, end, positive, path in all_ring_paths():
+            self.assertFalse(path.discarded)
+            channels = ring_channels(path)
+            self.assertEqual(all(link_positive == positive for _, link_positive, _ in channels), True)
+            wraps = [index for index, (link, _, _) in enumerate(channels) if link == m.WRAP_LINK]
+            self.assertLessEqual(len(wraps), 1, (start, end, positive))
+            expected = [int(bool(wraps) and index >= wraps[0]) for index in range(len(channels))]
+            self.assertEqual([dateline for _, _, dateline in channels], expected)
+
+    def test_ring_dependency_graph_is_acyclic(self):
+        edges = set()
+        for _, _, _, path in all_ring_paths():
+            channels = ring_channels(path)
+            edges.update(zip(channels, channels[1:]))
+        self.assertFalse(has_cycle(edges))
+
+    def test_dependency_check_finds_cycle_without_dateline(self):
+        edges = set()
+        for _, _, _, path in all_ring_paths():
+            channels = [(link, positive, 0) for link, positive, _ in ring_channels(path)]
+            edges.update(zip(channels, channels[1:]))
+        self.assertTrue(has_cycle(edges))
+
+    def test_wrap_hops_carry_dateline_across_torus(self):
+        generator = random.Random(7)
+        for _ in range(3000):
+            source = tuple(generator.randrange(m.RADIX) for _ in range(3))
+            destination = tuple(generator.randrange(m.RADIX) for _ in range(3))
+            down = [(generator.randrange(3), tuple(generator.randrange(m.RADIX) for _ in range(3)))
+                    for _ in range(generator.randrange(3))]
+            path = m.torus_path(source, destination, down, traffic_class=generator.randrange(2))
+            previous = None
+            crossed = False
+            for hop in path.link_hops:
+                dimension = m.dimension_of(hop.decision.port)
+                if previous is not None:
+                    self.assertGreaterEqual(m.ROUTE_ORDER.index(dimension),
+                                            m.ROUTE_ORDER.index(previous))
+                if dimension != previous:
+                    crossed = False
+                crossed |= m.crosses_wrap(hop.node[dimension], m.is_positive(hop.decision.port))
+                self.assertEqual(hop.decision.dateline, int(crossed))
+                previous = dimension
+
+
+# ----------------------------------------------------------------------------
+# Torus paths
+# ----------------------------------------------------------------------------
+
+class TorusPath(unittest.TestCase):
+
+    def test_minimal_hops_without_faults(self):
+        generator = random.Random(3)
+        for _ in range(2000):
+            source = tuple(generator.randrange(m.RADIX) for _ in range(3))
+            destination = tuple(generator.randrange(m.RADIX) for _ in range(3))
+            path = m.torus_path(source, destination)
+            self.assertFalse(path.discarded)
+            self.assertEqual(len(path.link_hops), m.hop_count(source, destination))
+            self.assertEqual(path.hops[-1].node, destination)
+
+    def test_down_link_in_table_goes_long_way(self):
+        path = m.torus_path((3, 4, 7), (3, 8, 7), [(m.Y, (3, 5, 7))])
+        self.assertFalse(path.discarded)
+        self.assertEqual(len(path.link_hops), 12)
+        self.assertTrue(all(hop.decision.port == m.YN for hop in path.link_hops))
+
+    def test_stale_table_discards_inside_ring(self):
+        path = m.torus_path((3, 4, 7), (3, 8, 7), stale=[(m.Y, (3, 5, 7))])
+        self.assertTrue(path.discarded)
+        self.assertEqual(path.hops[-1].node, (3, 5, 7))
+        self.assertEqual(path.reason, "down link inside ring")
+
+    def test_down_link_in_both_directions_discards_at_entry(self):
+        down = [(m.X, (4, 2, 2)), (m.X, (1, 2, 2))]
+        path = m.torus_path((2, 0, 0), (6, 2, 2), down)
+        self.assertTrue(path.discarded)
+        self.assertEqual(path.hops[-1].node, (2, 2, 2))
+
+    def test_table_entry_layout(self):
+        down = [(m.Y, (3, 5, 7)), (m.X, (9, 8, 7))]
+        entry = m.table_entry((3, 0, 0), (0, 8, 7), down)
+        self.assertEqual(entry, (1 << 5) | (1 << (16 + 9)))
+        self.assertEqual(m.table_index((0, 8, 7)), 7 * 16 + 8)
+
+    def test_head_fields(self):
+        word = m.pack_head((1, 2, 3), 0xA5A5, 0x0F0F, payload=0x1234, reserved=0x9)
+        self.assertEqual(word & 0xFFFF, 0x9321)
+        self.assertEqual(m.unpack_head(word), ((1, 2, 3), 0xA5A5, 0x0F0F))
+        self.assertEqual(word >> 48, 0x1234)
+
+
+# ----------------------------------------------------------------------------
+# Hop counts and latency
+# ----------------------------------------------------------------------------
+
+class Latency(unittest.TestCase):
+
+    def test_hop_statistics(self):
+        statistics = m.hop_statistics()
+        self.assertEqual(statistics["pairs"], 4096 * 4096)
+        self.assertEqual(statistics["average"], 12.0)
+        self.assertAlmostEqual(statistics["average_remote"], 12.0 * 4096 / 4095)
+        self.assertEqual(statistics["worst"], 24)
+
+    def test_enumerated_paths_match_statistics(self):
+        hops = m.enumerated_hops_from((5, 11, 2))
+        self.assertEqual(sum(hops) / len(hops), 12.0)
+        self.assertEqual(max(hops), 24)
+
+    def test_reference_formula_counts_unidirectional_rings(self):
+        self.assertEqual(m.reference_hops(), 22.5)
+        self.assertEqual(m.hop_statistics(bidirectional=False)["average"], 22.5)
+
+    def test_zero_load_latency(self):
+        self.assertEqual(m.head_latency_cycles(0), 6)
+        self.assertEqual(m.head_latency_cycles(1, link_cycles=1), 13)
+        self.assertEqual(m.packet_latency_cycles(24, 5, link_cycles=1), 178)
+        self.assertEqual(m.reference_latency_cycles(12, 5, link_cycles=1), 89)
+        rows = {row[0]: row for row in m.latency_table(5, 1)}
+        self.assertAlmostEqual(rows["worst case"][4], 178 * 0.941)
+
+
+if __name__ == "__main__":
+    unittest.main()
