@@ -1,0 +1,21 @@
+// ----------------------------------------------------------------------------
+// ckr_sync.sv  Two-flop synchroniser
+// ----------------------------------------------------------------------------
+
+module ckr_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] async_in,
+  output logic [WIDTH-1:0] sync_out
+);
+
+  logic [WIDTH-1:0] first_stage;
+
+  // No reset, so that nothing but the foreign bit reaches the first stage
+  always_ff @(posedge clk) begin
+    first_stage <= async_in;
+    sync_out    <= first_stage;
+  end
+
+endmodule
