@@ -1,0 +1,599 @@
+=======================================
+Chilkat-RTR Ports and Registers
+=======================================
+
+``chilkat_rtr`` is the inter-chip router of one chip in a 16x16x16 torus pod.
+It moves 128-bit flits between six network ports, which face the link-layer
+controllers of the X, Y and Z links, and one local port, which faces the
+on-die NoC bridge. Flow control is credit-based wormhole switching with four
+virtual channels (VCs) on each network port. A PHY sideband on each network
+port lets the router put idle links to sleep and wake them. Firmware reaches
+the configuration, the counters and the down-link table through an APB port
+on its own clock.
+
+Every port except APB and the resets is synchronous to ``clk_core``
+(1.0625 GHz, 941 ps). APB is synchronous to ``clk_apb`` (100 MHz), which is
+asynchronous to ``clk_core``. The routing rule, the pipeline and the link power
+policy are given in the specification (``plan.rst``). This document gives what
+can be observed at the pins.
+
+
+1 Pins
+======
+
+1.1 Port numbering
+------------------
+
+The seven ports are numbered as below. The index is used for register
+addresses and for the LINK_STATE fields, and ``<d>`` stands for the port name
+in pin names. A port named after a direction faces the neighbour in that
+direction, so a flit arriving on ``link_xp_rx`` travels in the negative x
+direction.
+
+=====  ======  ==========================================
+Index  ``d``   Neighbour
+=====  ======  ==========================================
+0      xp      x + 1 (mod 16)
+1      xn      x - 1 (mod 16)
+2      yp      y + 1 (mod 16)
+3      yn      y - 1 (mod 16)
+4      zp      z + 1 (mod 16)
+5      zn      z - 1 (mod 16)
+6      local   on-die NoC bridge (pins ``local_*``)
+=====  ======  ==========================================
+
+1.2 Pin list
+------------
+
+The pins are listed in the table below. Rows with ``<d>`` exist once for each
+of xp, xn, yp, yn, zp and zn, in that order in the port list. The delay column
+gives the input or output delay that the outside of the block uses, in ps of
+the 941 ps cycle (ns for APB and scan).
+
+==========================  ===  =====  ==========  =======  ==========================================
+Pin                         Dir  Width  Clock       Delay    Function
+==========================  ===  =====  ==========  =======  ==========================================
+``clk_core``                in   1                           core clock, 941 ps
+``clk_apb``                 in   1                           APB clock, 10 ns
+``rst_core_n``              in   1      async                core reset, active low
+``rst_apb_n``               in   1      async                APB reset, active low
+``link_<d>_rx_valid``       in   1      clk_core    470      flit present
+``link_<d>_rx_head``        in   1      clk_core    470      head flit
+``link_<d>_rx_tail``        in   1      clk_core    470      tail flit
+``link_<d>_rx_vc``          in   2      clk_core    470      VC of the flit
+``link_<d>_rx_data``        in   128    clk_core    470      flit data
+``link_<d>_rx_credit``      out  4      clk_core    470      one pulse per freed slot, bit per VC
+``link_<d>_tx_valid``       out  1      clk_core    470      flit present
+``link_<d>_tx_head``        out  1      clk_core    470      head flit
+``link_<d>_tx_tail``        out  1      clk_core    470      tail flit
+``link_<d>_tx_vc``          out  2      clk_core    470      VC of the flit
+``link_<d>_tx_data``        out  128    clk_core    470      flit data
+``link_<d>_tx_credit``      in   4      clk_core    470      credits from the far end, bit per VC
+``local_rx_valid``          in   1      clk_core    330      injected flit present
+``local_rx_head``           in   1      clk_core    330      head flit
+``local_rx_tail``           in   1      clk_core    330      tail flit
+``local_rx_class``          in   1      clk_core    330      traffic class
+``local_rx_data``           in   128    clk_core    330      flit data
+``local_rx_credit``         out  2      clk_core    330      injection credits, bit per class
+``local_tx_valid``          out  1      clk_core    330      ejected flit present
+``local_tx_head``           out  1      clk_core    330      head flit
+``local_tx_tail``           out  1      clk_core    330      tail flit
+``local_tx_class``          out  1      clk_core    330      traffic class
+``local_tx_data``           out  128    clk_core    330      flit data
+``local_tx_credit``         in   2      clk_core    330      ejection credits, bit per class
+``phy_<d>_sleep_req``       out  1      clk_core    420      request to power the link down
+``phy_<d>_wake_req``        out  1      clk_core    420      request to power the link up
+``phy_<d>_active``          in   1      clk_core    420      link up and carrying traffic
+``apb_psel``                in   1      clk_apb     4.0      select
+``apb_penable``             in   1      clk_apb     4.0      access phase
+``apb_pwrite``              in   1      clk_apb     4.0      write
+``apb_paddr``               in   12     clk_apb     4.0      byte address
+``apb_pwdata``              in   32     clk_apb     4.0      write data
+``apb_prdata``              out  32     clk_apb     4.0      read data
+``apb_pready``              out  1      clk_apb     4.0      transfer done
+``apb_pslverr``             out  1      clk_apb     4.0      transfer error
+``scan_en``                 in   1      both        3.0      shift enable
+``scan_mode``               in   1      static               test mode
+``scan_in``                 in   16     both        3.0      chain inputs
+``scan_out``                out  16     both        3.0      chain outputs
+==========================  ===  =====  ==========  =======  ==========================================
+
+A network port has 274 pins and the local port 268. The block has 2,049 pins
+in all.
+
+The block has one parameter, shown below. The value in use is fixed after trial
+synthesis.
+
+=====================  =============  =======================================
+Parameter              Range          Value
+=====================  =============  =======================================
+``LOCAL_FIFO_DEPTH``   7 to 12        8 (working value, ``LOCAL_FIFO_DEPTH = 8``)
+=====================  =============  =======================================
+
+The lower end of the range is the local credit loop derived in the
+specification. Below it the local port cannot carry one flit per cycle.
+
+1.3 Port timing
+---------------
+
+The port groups are timed as in the next table. The time left inside the block
+is the cycle less the outside delay, before 28 ps of setup uncertainty. Every
+input is captured by a register, and every output except the gated valid and
+credit pins (section 7.1) is driven straight from one.
+
+=============  ==========  ===========  ============  ===========  ===========  =====
+Group          Clock       Input delay  Output delay  Inside       Driver       Load
+=============  ==========  ===========  ============  ===========  ===========  =====
+Network        clk_core    470 ps       470 ps        471 ps       BUFx4        10 fF
+Local          clk_core    330 ps       330 ps        611 ps       BUFx4        5 fF
+PHY sideband   clk_core    420 ps       420 ps        521 ps       BUFx4        10 fF
+APB            clk_apb     4.0 ns       4.0 ns        6.0 ns       BUFx4        10 fF
+Scan (shift)   both 10 ns  3.0 ns       3.0 ns        7.0 ns       BUFx4        10 fF
+=============  ==========  ===========  ============  ===========  ===========  =====
+
+
+2 Flits
+=======
+
+2.1 Framing
+-----------
+
+A flit is transferred in every ``clk_core`` cycle in which ``valid`` is high.
+There is no ready signal, because a sender holds a credit for every flit that
+it sends (section 3). A packet is a head flit, any number of body flits and a
+tail flit, all on one VC. A single-flit packet has ``head`` and ``tail`` both
+set. The flits of one packet are contiguous within their VC, while flits of
+different VCs may interleave cycle by cycle on one port. The router
+interleaves its outputs in the same way.
+
+On a network port the VC is ``vc[1:0]``, with the traffic class in ``vc[1]``
+and the dateline bit in ``vc[0]``. The local port carries the class only, so
+it has two independent streams, one per class. Every flit of a packet carries
+the packet's class.
+
+2.2 Head flit
+-------------
+
+The head flit's data field is laid out as in the next table. Body and tail
+data are carried unchanged and are not read by the router.
+
+=========  ==========================  ===================================================
+Bits       Field                       Use
+=========  ==========================  ===================================================
+[3:0]      destination x
+[7:4]      destination y
+[11:8]     destination z
+[15:12]    reserved                    carried unchanged
+[31:16]    Y-ring down mask            bit i set when link i of the Y ring entered is down
+[47:32]    X-ring down mask            bit i set when link i of the X ring entered is down
+[127:48]   payload                     carried unchanged
+=========  ==========================  ===================================================
+
+Link i of a ring joins positions i and i+1 (mod 16), so link 15 is the
+wraparound link. At the local port the router overwrites bits [47:16] of every
+head with the down-link table entry of the destination (section 5.5), or with
+zeros while CTRL.table_en is clear. Network ports carry the masks unchanged, so
+a head arrives at its destination with the entry read at its source.
+
+2.3 What leaves on which port
+-----------------------------
+
+Each packet leaves on exactly one output or is discarded. The output port and
+the output VC follow the routing rule of the specification. A packet whose
+destination equals NODE leaves on the local port, including one injected on
+the local port. On the local output ``local_tx_class`` is the packet's class.
+A discarded packet never appears on an output, its flits are drained at one
+per cycle, their credits are returned, and it is counted once in
+ROUTE_DISCARDS of its input. A packet is discarded when both directions of the
+ring that it enters are blocked, when its head meets a down link inside a ring,
+or when its head reaches VC allocation for a link that is DOWN.
+
+A head from a network input with no contention reaches the output pins
+6 cycles after it was on the input pins, with the SRAM write and read included.
+
+
+3 Credits
+=========
+
+3.1 Counting
+------------
+
+The sender keeps one counter per VC of the far end's buffer. A flit is sent
+only while the counter of its VC is above zero, and sending decrements it.
+The receiver returns one credit for every slot that it frees, as a one-cycle
+pulse on the bit of that VC. At most one pulse per VC is returned in a cycle,
+and the four bits are independent. A credit and a flit on one VC in one cycle
+leave the counter unchanged.
+
+The counts are given below. The router's own network buffers hold 32 flits per
+VC, and its injection FIFOs hold ``LOCAL_FIFO_DEPTH`` flits per class.
+
+======================================  ==============  ========================
+Counter                                 Kept by         Maximum
+======================================  ==============  ========================
+network output, per VC                  router          32
+injection, per class                    NoC bridge      ``LOCAL_FIFO_DEPTH``
+ejection, per class                     router          15
+======================================  ==============  ========================
+
+A credit that would take a counter of the router above its maximum is a
+protocol error of the far end. The counter then stays at its maximum. A flit
+that arrives on a VC with no free slot is a protocol error of the sender, and
+the router's behaviour after it is not defined.
+
+A slot is freed when its flit leaves the buffer, whether it is forwarded or
+dropped by a discard or a flush. Discarded and flushed flits therefore return
+their credits as they are drained.
+
+3.2 Initialisation
+------------------
+
+Credits are initialised by the receiver. Every credit counter of a sender
+starts at zero. The receiver returns its full count as pulses once its own
+reset has ended and the link is active, and the sender may send as soon as the
+first pulse has arrived. Each VC bit pulses in consecutive cycles until the
+count of that VC is returned. The first pulse comes within the time given in
+the table below. A slot freed while the initial pulses run is added to them, so
+no credit is lost and no bit carries two pulses in a cycle.
+
+===============  ==============================  =====================================  ===========
+Port             Initial credits                 Event                                  First pulse
+===============  ==============================  =====================================  ===========
+network input d  32 per VC                       link d enters ACTIVE after core reset  2 cycles
+network input d  free slots per VC               link d enters ACTIVE after link reset  2 cycles
+local injection  ``LOCAL_FIFO_DEPTH`` per class  ``rst_core_n`` rises                   4 cycles
+===============  ==============================  =====================================  ===========
+
+After a link reset the input unit of that port returns no credit until the
+link is ACTIVE again, even for flits that leave meanwhile. It then returns one
+credit for each slot that is free on each VC, and one for each slot freed
+after that. Flits received before the link reset are kept and forwarded, so
+their slots are counted as they free. The far end, whose counters were zeroed
+by the same reset, thus never holds more credits than there are free slots.
+
+The router expects the same of its far ends. It starts every network output
+counter at zero and waits for the far end's pulses, and it starts the ejection
+counters at zero and waits for the bridge's. The bridge may return up to
+15 credits per class.
+
+3.3 Local port rate
+-------------------
+
+The local port carries one flit per cycle in each direction when the bridge
+registers the port on its side and the credit loop of the specification is
+within ``LOCAL_FIFO_DEPTH``. In the loop as derived, the router registers
+``local_rx_credit`` at the clock edge that grants the flit the crossbar, and
+the bridge may send a flit in the cycle after it has registered the credit.
+
+
+4 PHY Sideband and Link States
+==============================
+
+4.1 Signals
+-----------
+
+Each network port has its own sideband. It is synchronous to ``clk_core``, and
+``phy_<d>_sleep_req`` and ``phy_<d>_wake_req`` come from registers. The router
+samples ``phy_<d>_active`` into a register and compares it with the
+previous sample, so the link state answers a change at the second edge after
+the change reaches the pin. The link-layer controller behind the
+sideband must keep the rules below.
+
+* It raises ``phy_<d>_active`` only when the link carries flits and credits in
+  both directions.
+* It may lower ``phy_<d>_active`` in answer to ``phy_<d>_sleep_req``, once for
+  each sleep request.
+* It lowers ``phy_<d>_active`` whenever the link is lost or the far router is
+  reset, and drops every flit and credit that was in the link at that time.
+* When that happens while this router's link is asleep, and ``phy_<d>_active``
+  is already low, it raises ``phy_<d>_active`` and lowers it again, so that the
+  router sees a second fall.
+
+4.2 States
+----------
+
+Each network link has the five states below. The code is the value read in
+LINK_STATE. Route units see the state through a register of their own, two
+cycles after it changes.
+
+===========  ====  =========  ========  ==========================================================
+State        Code  sleep_req  wake_req  Behaviour
+===========  ====  =========  ========  ==========================================================
+ACTIVE       0     0          0         carries flits
+DRAINING     1     0          0         carries flits, heads are still routed to it
+ASLEEP       2     1          0         no flits, a head routed to it requests a wake and waits
+WAKING       3     0          1         no flits, a head routed to it waits
+DOWN         4     0, then 1  0         no new head routed to it, allocated packets finish
+===========  ====  =========  ========  ==========================================================
+
+The transitions are listed next, with the first matching row taken. A cycle is
+idle when no output VC of the port is allocated, no request is made for the
+link and OVERRIDE.awake of the link is clear. A request is a head routed to the
+link by any route unit, a VC or switch allocation request for its output, or a
+set OVERRIDE.awake bit. The link is quiet when no output VC is allocated, all
+four credit counters are at 32, the leaving register is empty and no request
+is made.
+
+==========  ===============================================================  ==========
+From        Condition                                                        To
+==========  ===============================================================  ==========
+any         OVERRIDE.down of the link set                                    DOWN
+DOWN        OVERRIDE.down cleared                                            WAKING
+ACTIVE      link reset                                                       WAKING
+ACTIVE      IDLE_TIME not zero and IDLE_TIME consecutive idle cycles         DRAINING
+DRAINING    link reset                                                       WAKING
+DRAINING    request                                                          ACTIVE
+DRAINING    quiet in two consecutive cycles                                  ASLEEP
+ASLEEP      request                                                          WAKING
+WAKING      ``phy_<d>_active`` high, and WAKE_TIME cycles spent in WAKING    ACTIVE
+            or ``phy_<d>_active`` not fallen since the link was last ACTIVE
+==========  ===============================================================  ==========
+
+The two quiet cycles cover the two-cycle delay of the state copy at the route
+units, so a head that saw the link as DRAINING has raised its request before
+the link can sleep. A link that falls asleep in the same cycle as a request
+arrives goes on to WAKING in the next cycle. No flit is ever sent while the
+link is ASLEEP or WAKING.
+
+In DOWN the output serves the VCs already allocated on it, and
+``phy_<d>_sleep_req`` rises once no output VC is allocated, the leaving
+register is empty and every credit has come back or was lost in a link reset.
+The link leaves DOWN only when firmware clears the override. The waking time
+counts from 1 in the first cycle of WAKING, so WAKE_TIME values 0 and 1 behave
+alike. The supported range is 0 to 2,048 cycles.
+
+4.3 Link reset
+--------------
+
+A fall of ``phy_<d>_active`` is a link reset, with two exceptions. The first
+fall after ``phy_<d>_sleep_req`` has risen is the PHY's answer to the sleep
+request, even when it comes after the request has ended. A fall while an
+earlier link reset of the port is still pending (the link has not been ACTIVE
+since) is part of that reset and is not counted again.
+
+A link reset of port d has the effects below. Each is counted in the register
+named.
+
+* The four output credit counters of port d go to zero, and a flit held in its
+  leaving register is dropped.
+* Every input VC whose packet holds an output VC of port d drops the rest of
+  that packet up to its tail, including flits that have not yet arrived
+  (FLUSHED of port d, once per packet).
+* Every packet on input d whose head has arrived and whose tail has not is
+  completed by a generated tail, a flit with ``tail`` set and all-zero data on
+  the packet's VC, placed after its last received flit. The packet is then
+  forwarded normally (LINK_EVENTS of port d, upper half, once per tail).
+* The input unit of port d stops returning credits until the link is ACTIVE
+  again (section 3.2).
+* The link goes to WAKING, or stays DOWN while the override is set (LINK_EVENTS
+  of port d, lower half).
+
+
+5 APB Port
+==========
+
+5.1 Bus protocol
+----------------
+
+The port is an APB3 completer with ``PREADY`` and ``PSLVERR`` and without
+``PSTRB`` or ``PPROT``. Every access is a whole 32-bit word, and
+``apb_paddr[1:0]`` is ignored. The ID and STATUS registers and unmapped
+addresses are served on ``clk_apb`` and complete in the first cycle of the
+access phase. Every other register is on ``clk_core`` and is reached through a
+request and acknowledge handshake with two-flop synchronisers on both sides,
+so its access phase has wait states. Their number is not fixed. While
+``clk_core`` runs at speed, a core register access completes within 12 cycles
+of ``clk_apb``, and the testbench must accept any number up to that.
+
+``PSLVERR`` is raised with ``PREADY`` for an unmapped address, and for a core
+register while STATUS.core_in_reset is set. An erroring read returns zero and
+an erroring write changes nothing. Writes to read-only registers are ignored
+without error. Reserved bits read as zero and ignore writes.
+
+5.2 Register map
+----------------
+
+The registers are at the byte addresses below. Port index p is as in
+section 1.1.
+
+================  ==================  ======  ======  ============  ==============================================
+Address           Name                Access  Clock   Reset         Content
+================  ==================  ======  ======  ============  ==============================================
+0x000             ID                  RO      apb     0x434B5201    block identifier
+0x004             STATUS              RO      apb     0x00000001    core reset status
+0x010             NODE                RW      core    0x00000000    own coordinates
+0x014             CTRL                RW      core    0x00000000    table enable, sleeping-link policy
+0x018             Z_MASK              RW      core    0x00000000    down links of the own Z ring
+0x01C             IDLE_TIME           RW      core    0x00000000    idle cycles before draining
+0x020             WAKE_TIME           RW      core    0x00000010    cycles a wake takes
+0x024             OVERRIDE            RW      core    0x00000000    per-link down and keep-awake
+0x028             LINK_STATE          RO      core    0x00333333    state of each network link
+0x100 + 0x10*p    FLITS_OUT[p]        RW      core    0x00000000    flits sent on output p, p = 0 to 6
+0x104 + 0x10*p    ROUTE_DISCARDS[p]   RW      core    0x00000000    packets discarded at input p, p = 0 to 6
+0x108 + 0x10*p    FLUSHED[p]          RW      core    0x00000000    packets flushed for output p, p = 0 to 6
+0x10C + 0x10*p    LINK_EVENTS[p]      RW      core    0x00000000    link resets and generated tails, p = 0 to 5
+0x400 + 4*i       TABLE[i]            RW      core    not reset     down-link table entry i, i = 0 to 255
+================  ==================  ======  ======  ============  ==============================================
+
+Every other address in 0x000 to 0xFFF is unmapped, including 0x16C. The STATUS
+reset value is the one seen while the core is in reset, and LINK_STATE reads
+WAKING on every link until the links come up.
+
+5.3 Configuration registers
+---------------------------
+
+The fields of the configuration registers are given below. A new value applies
+from the cycle after the write reaches ``clk_core``. Firmware must write NODE,
+Z_MASK and CTRL before the local port injects the first packet.
+
+============  =========  =============  ============================================================
+Register      Bits       Field          Meaning
+============  =========  =============  ============================================================
+ID            [31:0]     id             0x434B5201
+STATUS        [0]        core_in_reset  1 while the core is in reset and until its release has been
+                                        synchronised into ``clk_apb``
+NODE          [3:0]      x              own x coordinate
+NODE          [7:4]      y              own y coordinate
+NODE          [11:8]     z              own z coordinate
+CTRL          [0]        table_en       1 reads the down-link table at injection, 0 gives empty masks
+CTRL          [1]        policy         0 wakes a sleeping first link and waits, 1 takes the long way
+                                        when it is clear and its first link is awake
+Z_MASK        [15:0]     mask           bit i set when link i of the own Z ring is down
+IDLE_TIME     [15:0]     cycles         idle cycles before ACTIVE goes to DRAINING, 0 never
+WAKE_TIME     [11:0]     cycles         waking cycles before ACTIVE, 0 to 2,048
+OVERRIDE      [5:0]      down           bit p takes link p down
+OVERRIDE      [13:8]     awake          bit 8+p keeps link p awake
+LINK_STATE    [4p+2:4p]  state          state code of link p (section 4.2), p = 0 to 5
+============  =========  =============  ============================================================
+
+5.4 Counters
+------------
+
+The counters count the events below. Each is 32 bits and wraps, except
+LINK_EVENTS, which holds two 16-bit counters that wrap separately. A write
+loads the written value. Events in the cycle of the write are added to the
+written value, so a write of 0 in a cycle with one event leaves 1.
+
+===================  =======  ====================================================================
+Counter              Bits     Event
+===================  =======  ====================================================================
+FLITS_OUT[p]         [31:0]   a flit sent on output p (``valid`` high on its pins)
+ROUTE_DISCARDS[p]    [31:0]   a packet from input p discarded by routing or at VC allocation
+FLUSHED[p]           [31:0]   a packet dropped because output p had a link reset, never for p = 6
+LINK_EVENTS[p]       [15:0]   a link reset of port p
+LINK_EVENTS[p]       [31:16]  a generated tail on input p
+===================  =======  ====================================================================
+
+A read returns the value in the ``clk_core`` cycle in which the request is
+seen there. Events after that cycle are not in it.
+
+5.5 Down-link table
+-------------------
+
+The table holds one 32-bit entry for each destination (y, z), at index
+i = 16 * z + y. Bits [15:0] are the mask of the Y ring that the packet enters
+at this router's x and the destination's z. Bits [31:16] are the mask of the X
+ring at the destination's y and z. The entry lands in head bits [47:16]. The
+table keeps its contents through a core reset, so it is undefined after power-up
+until firmware has written all 256 entries. Reads and writes through APB work
+whether or not CTRL.table_en is set, and firmware must fill the table before
+setting it.
+
+A packet reads the table once, when its head enters the injection FIFO.
+Lookups take precedence over APB. An APB access to TABLE takes the first cycle
+of the macro with no lookup, and while it waits the router holds back
+``local_rx_credit`` pulses, so the bridge runs out of credits and a free cycle
+comes within the local credit loop. The pulses that were held back are
+returned afterwards.
+
+
+6 Test Ports
+============
+
+The block is full scan with 16 chains, split by clock domain. Chains 0 to 14
+are on ``clk_core`` and chain 15 on ``clk_apb``. In the shift mode both clocks
+run at 10 ns, ``scan_en`` and ``scan_mode`` are high, and the reset
+synchronisers are held released by ``scan_mode`` so that their asynchronous
+clears never disturb a shift. Every clock gate is transparent while
+``scan_en`` is high. In functional use ``scan_en`` and ``scan_mode`` must be
+held low, and ``scan_out`` then carries no function. The chain lengths are set
+by the flow.
+
+
+7 Resets
+========
+
+7.1 Core reset alone
+--------------------
+
+``rst_core_n`` is asserted asynchronously and released through a two-flop
+synchroniser on ``clk_core``. From the moment it is asserted, without waiting
+for a clock edge, every ``valid`` and ``credit`` output of the network and
+local ports is held low, so no port accepts or offers a transfer. At the next
+edge of ``clk_core`` every core register takes its reset value. Every flit in
+the router is dropped, the credit counters are zeroed, the link states go to
+WAKING and ``phy_<d>_sleep_req`` and ``phy_<d>_wake_req`` are low. The
+down-link table keeps its contents, but CTRL.table_en is cleared, so heads get
+empty masks until firmware sets it again. The counters, NODE, Z_MASK, IDLE_TIME,
+WAKE_TIME and OVERRIDE return to their reset values.
+
+The synchronised reset is released at the second ``clk_core`` edge after
+``rst_core_n`` rises. Each link then raises ``phy_<d>_wake_req``, enters
+ACTIVE once ``phy_<d>_active`` is high and WAKE_TIME cycles have passed, and
+then returns its initial credits. The injection FIFOs return theirs within
+4 cycles of the rise of ``rst_core_n``.
+
+The APB side keeps working through a core reset. STATUS.core_in_reset is set,
+and accesses to core registers complete at once with ``PSLVERR``. An access that was already waiting for the core when the reset asserted ends with
+``PSLVERR`` when the status is seen, and its write may or may not have been
+done.
+
+The link-layer controllers take every link of the router down when it is
+reset, so each neighbour sees a link reset on the facing port (section 4.3).
+
+7.2 APB reset alone
+-------------------
+
+``rst_apb_n`` is asserted asynchronously and released through its own
+synchroniser on ``clk_apb``. While it is asserted ``apb_pready`` and
+``apb_pslverr`` are low, so no transfer completes. The handshake to the core
+returns to idle. A write that was in flight may or may not have been done, and
+a read in flight is lost. The core does not see the APB reset, so routing, the
+link states, the configuration registers and the counters carry on unchanged.
+
+7.3 First cycle after a reset
+-----------------------------
+
+The table below gives the outcome of an access in the first cycle after each
+reset ends.
+
+=================  =====================  ============================================================
+Reset              Access                 Outcome
+=================  =====================  ============================================================
+core               flit on a network rx   cannot occur, because the far end has no credit yet
+core               flit on ``local_rx``   cannot occur until the first ``local_rx_credit`` pulse
+core               APB core register      ``PSLVERR`` until STATUS.core_in_reset reads 0, which takes
+                                          at most 4 cycles of ``clk_apb`` after ``rst_core_n`` rises
+core               APB ID or STATUS       served normally
+APB                any APB access         ``apb_pready`` stays low until the synchroniser releases,
+                                          2 edges of ``clk_apb`` later, and the access then completes
+=================  =====================  ============================================================
+
+
+8 Concurrent Requests
+=====================
+
+Where two requests meet on one address or resource, the outcome is as in the
+next table. An order marked free may go either way, and a test must accept
+both.
+
+================================================  ===============================================================
+Case                                              Outcome
+================================================  ===============================================================
+TABLE lookup and APB TABLE access, one cycle      the lookup takes the macro, APB takes the next cycle without a
+                                                  lookup; a lookup before that cycle reads the old entry
+APB TABLE write and a head already injected       the head keeps the entry it read; order against heads arriving
+                                                  while the write waits follows the macro cycle
+APB write to a counter in a cycle that counts     written value plus the events of that cycle
+APB read of a counter that is counting            the value at the ``clk_core`` cycle of the request, order free
+                                                  against events near that cycle
+two events on one counter in one cycle            both are counted
+credit and flit on one VC in one cycle            counter unchanged
+freed slot during the initial credit pulses       added to the pulses, none lost
+sleep decision and a head routed to the link      the head's request keeps the link out of ASLEEP; a request in
+                                                  the cycle it sleeps wakes it again at once; no flit is lost
+several route units requesting one wake           one wake; the heads proceed in allocator order once ACTIVE
+OVERRIDE.down set under traffic                   allocated packets finish; heads route around it from 2 cycles
+                                                  later; a head already routed to it and not yet allocated a VC
+                                                  is discarded at VC allocation
+OVERRIDE.down cleared                             the link goes to WAKING and comes back as after a sleep
+OVERRIDE.awake set on a draining or asleep link   treated as a request: back to ACTIVE, or woken
+OVERRIDE.down and OVERRIDE.awake both set         DOWN
+NODE, CTRL or Z_MASK written under traffic        each head uses the value present at its route decision, order
+                                                  free against heads routed near the write
+link reset and a worm in flight                   outgoing worms flushed, incoming worms closed by a generated tail
+                                                  (section 4.3)
+link reset and a head waiting for that link       the head waits through WAKING and is sent after the credits return
+core reset during an APB core access              ``PSLVERR``, write done or not
+APB reset during an APB core access               handshake idle, write done or not
+================================================  ===============================================================
