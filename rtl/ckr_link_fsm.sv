@@ -1,0 +1,183 @@
+// ----------------------------------------------------------------------------
+// ckr_link_fsm.sv  Power state machine of one network link
+// ----------------------------------------------------------------------------
+
+module ckr_link_fsm (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_en,
+  input  logic        phy_active,
+  input  logic [15:0] idle_time,
+  input  logic [11:0] wake_time,
+  input  logic        override_down,
+  input  logic        override_awake,
+  input  logic        request,
+  input  logic        vc_allocated,
+  input  logic        credits_full,
+  input  logic        leaving_empty,
+  output logic [2:0]  state,
+  output logic        sleep_req,
+  output logic        wake_req,
+  output logic        link_reset,
+  output logic        credit_init
+);
+
+  localparam logic [2:0] ACTIVE   = 3'd0;
+  localparam logic [2:0] DRAINING = 3'd1;
+  localparam logic [2:0] ASLEEP   = 3'd2;
+  localparam logic [2:0] WAKING   = 3'd3;
+  localparam logic [2:0] DOWN     = 3'd4;
+
+  logic        active_sample;
+  logic        active_last;
+  logic        phy_fell;
+  logic        credits_lost;
+  logic        sleep_seen;
+  logic        fell_seen;
+  logic        reset_seen;
+  logic        idle;
+  logic        idle_last;
+  logic        idle_expired;
+  logic [15:0] idle_count;
+  logic [15:0] idle_limit;
+  logic        idle_clk;
+  logic [11:0] wake_count;
+  logic        wake_done;
+  logic        quiet;
+  logic        quiet_last;
+  logic        down_drained;
+  logic [2:0]  state_next;
+  logic        sleep_next;
+
+  // ==========================================================================
+  // PHY sideband sampling
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    active_sample <= phy_active;
+    active_last   <= active_sample;
+  end
+
+  assign phy_fell = active_last & ~active_sample;
+
+  // A fall after our own sleep request is the PHY going to sleep, and a fall
+  // while credits are already lost needs no second reset, so neither counts.
+  assign reset_seen = phy_fell & ~sleep_seen & ~credits_lost;
+
+  // ==========================================================================
+  // Idle timer
+  // ==========================================================================
+
+  assign idle         = (state == ACTIVE) & ~vc_allocated & ~request & ~override_awake & (idle_time != 16'd0);
+  assign idle_limit   = idle_time - 16'd1;
+  assign idle_expired = idle & (idle_count >= idle_limit);
+
+  ckr_clock_gate u_idle_gate (
+    .clk     (clk),
+    .en      (idle | idle_last | ~rst_n),
+    .test_en (test_en),
+    .gclk    (idle_clk)
+  );
+
+  always_ff @(posedge idle_clk) begin
+    if (!rst_n) begin
+      idle_count <= 16'd0;
+    end else if (idle) begin
+      idle_count <= idle_count + 16'd1;
+    end else begin
+      idle_count <= 16'd0;
+    end
+  end
+
+  // ==========================================================================
+  // Drain and wake conditions
+  // ==========================================================================
+
+  assign quiet        = ~vc_allocated & credits_full & leaving_empty & ~request;
+  assign down_drained = ~vc_allocated & leaving_empty & (credits_full | credits_lost);
+
+  // The wake timer counts from 1 in the first waking cycle
+  assign wake_done = active_sample & ((wake_count >= wake_time) | ~fell_seen);
+
+  // ==========================================================================
+  // Next state
+  // ==========================================================================
+
+  always_comb begin
+    state_next = state;
+    case (state)
+      ACTIVE: begin
+        if (reset_seen) begin
+          state_next = WAKING;
+        end else if (idle_expired) begin
+          state_next = DRAINING;
+        end
+      end
+      DRAINING: begin
+        if (reset_seen) begin
+          state_next = WAKING;
+        end else if (request) begin
+          state_next = ACTIVE;
+        end else if (quiet & quiet_last) begin
+          state_next = ASLEEP;
+        end
+      end
+      ASLEEP: begin
+        if (request) begin
+          state_next = WAKING;
+        end
+      end
+      WAKING: begin
+        if (wake_done) begin
+          state_next = ACTIVE;
+        end
+      end
+      default: begin
+        state_next = WAKING;
+      end
+    endcase
+
+    if (override_down) begin
+      state_next = DOWN;
+    end
+  end
+
+  assign sleep_next = (state_next == ASLEEP) | ((state_next == DOWN) & (sleep_req | down_drained));
+
+  // ==========================================================================
+  // State and sideband registers
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state        <= WAKING;
+      credits_lost <= 1'b1;
+      fell_seen    <= 1'b1;
+      sleep_seen   <= 1'b0;
+      quiet_last   <= 1'b0;
+      idle_last    <= 1'b0;
+      wake_count   <= 12'd1;
+      sleep_req    <= 1'b0;
+      wake_req     <= 1'b0;
+      link_reset   <= 1'b0;
+      credit_init  <= 1'b0;
+    end else begin
+      state        <= state_next;
+      credits_lost <= (credits_lost | reset_seen) & (state_next != ACTIVE);
+      fell_seen    <= (fell_seen | phy_fell) & (state_next != ACTIVE);
+      sleep_seen   <= (sleep_seen | sleep_next) & (state_next != ACTIVE);
+      quiet_last   <= quiet & (state == DRAINING);
+      idle_last    <= idle;
+      sleep_req    <= sleep_next;
+      wake_req     <= state_next == WAKING;
+      link_reset   <= reset_seen;
+      credit_init  <= credits_lost & (state == WAKING) & (state_next == ACTIVE);
+      if (state != WAKING) begin
+        wake_count <= 12'd1;
+      end else if (wake_count != 12'hFFF) begin
+        wake_count <= wake_count + 12'd1;
+      end
+    end
+  end
+
+endmodule
