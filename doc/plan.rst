@@ -1,0 +1,705 @@
+================================
+Chilkat-RTR Specification
+================================
+
+``chilkat_rtr`` is the inter-chip router of a pod accelerator. The pod is a
+16x16x16 torus of 4,096 chips with one router on each chip. The router joins
+six network ports (X, Y and Z, each direction), which run to the link-layer
+controllers at the die edge, and one local port to the on-die NoC. It moves
+one 128-bit flit per port per cycle at 1.0625 GHz with credit-based wormhole
+flow control and four virtual channels per network port.
+
+The block is one flat level in ASAP7 on the fab's approved cell list, with
+about 50,000 placed standard cells, twelve two-port 128x64 macros for the flit
+buffers and one single-port 256x32 macro for the down-link table. It is not
+partitioned. At this size a flat run fits the machine and needs no abstract
+views, no budgets between levels and no separate flat timing run.
+
+The pins, flit format, credit protocol, sideband, registers and reset
+behaviour are given in the interface specification (``interface.rst``). This
+document gives the function behind them and the physical plan.
+
+
+1 Design Overview
+=================
+
+1.1 Function
+------------
+
+A packet is a worm of 128-bit flits with head and tail marks. It travels on a
+virtual channel (VC) made of a traffic class and a dateline bit, so each
+network port has four VCs. Every network input buffers 32 flits per VC in
+SRAM, and every sender counts credits for the buffer space of its far end. The
+route of a packet is decided from its head at each router in dimension order,
+and a down-link mask read once at injection rides in the head. A link power
+manager puts idle links to sleep through the PHY sideband and wakes them when
+traffic returns.
+
+1.2 Units
+---------
+
+The block contains the units below, every one at full size from the first
+synthesis.
+
+==========================  =====  ===========================================================
+Unit                        Count  Contents
+==========================  =====  ===========================================================
+input unit                  6      arriving register, two ``fakeregfile_128x64`` on one address
+                                   (bits 63:0 and 127:64), four 32-flit circular queues, side
+                                   array of 128 entries, per-VC state, credit return
+injection unit              1      two flop FIFOs of ``LOCAL_FIFO_DEPTH`` flits with the route
+                                   beside each head, table lookup at entry, credit return
+route unit                  7      dimension-order decision, dateline VC, link-state check
+down-link table             1      ``fakeram7_256x32``, lookup and APB arbitration, enable bit
+VC allocator                1      separable round robin, one output VC per packet
+switch allocator            1      separable round robin, 4:1 per input then 7 output arbiters
+crossbar                    1      7x7 at 128 bits with 31 crosspoints
+output unit                 6      leaving register, four credit counters (0 to 32)
+ejection unit               1      two flop FIFOs of ``LOCAL_FIFO_DEPTH`` flits, credit counters
+link power manager          1      six link state machines, idle and wake timers, link reset
+register block              1      APB completer on ``clk_apb``, handshake into ``clk_core``,
+                                   registers and counters on ``clk_core``
+==========================  =====  ===========================================================
+
+1.3 Fixed names
+---------------
+
+The names below are used by the sign-off limits, the constraints and the
+testbench and must not change.
+
+====================================  ==============================================
+Item                                  Name
+====================================  ==============================================
+level, top module                     ``chilkat_rtr``
+sign-off configuration                ``signoff/chilkat_rtr.toml``
+clocks                                ``clk_core`` (941 ps), ``clk_apb`` (10 ns)
+resets                                ``rst_core_n``, ``rst_apb_n``
+modes                                 ``func``, ``shift``
+macro wrappers                        ``ckr_sram_2p128x64``, ``ckr_sram_1p256x32``
+clock gate and synchronisers          ``ckr_clock_gate``, ``ckr_sync``, ``ckr_reset_sync``
+sizing parameter                      ``LOCAL_FIFO_DEPTH``
+bench figures                         ``FIGURE throughput_gbps``, ``FIGURE head_latency_cycles``
+====================================  ==============================================
+
+
+2 Routing
+=========
+
+2.1 Dimension order
+-------------------
+
+Routing is minimal and in the fixed order Z, then Y, then X, then ejection.
+Each route unit compares the destination in the head with the router's own
+coordinates in NODE and takes the first of z, y and x in which they differ.
+When none differs the packet leaves on the local port. The order Z, Y, X
+matches the down-link table. A packet enters the Y ring at its source's x and
+its destination's z, and the X ring at its destination's y and z, so one table
+entry indexed by the destination's y and z holds the masks of both rings. The
+Z ring entered at injection is the router's own, and its mask is the Z_MASK
+register.
+
+A packet is inside a ring when it arrived on a port of the dimension that it
+still has to travel. It then continues on the opposite port of that dimension
+(in on xp, out on xn). Any other case is a ring entry, which happens at
+injection and at each change of dimension.
+
+2.2 Ring entry
+--------------
+
+At a ring entry the route unit takes dist = (destination - own) mod 16 in the
+chosen dimension. The shorter direction is positive for dist from 1 to 8 and
+negative for dist from 9 to 15, so a tie at 8 hops goes positive. The
+positive direction from a to b uses links a, a+1 up to b-1, and the negative
+direction uses links a-1, a-2 down to b, all mod 16. A direction is blocked
+when the ring's mask has any of its links set, or when the router's own first
+link in that direction is DOWN. The choice is made as in the next table, with
+the first matching row taken.
+
+==========================================  ========================================================
+Case                                        Choice
+==========================================  ========================================================
+both directions blocked                     discard, counted at the input
+shorter blocked                             the other direction
+shorter first link ACTIVE or DRAINING       shorter
+shorter first link ASLEEP or WAKING,        the other direction (the long way round)
+CTRL.policy = 1, other direction clear
+with its first link ACTIVE or DRAINING
+shorter first link ASLEEP or WAKING,        shorter, with a wake request, and the packet waits
+any other case
+==========================================  ========================================================
+
+The long way round stays in the same ring, so a packet never leaves dimension
+order. With policy 0 a packet always waits for the wake, which costs up to the
+programmed wake time once per sleeping link. With policy 1 it takes
+16 - dist hops instead of dist when the other direction is awake and clear.
+
+2.3 Inside a ring
+-----------------
+
+Inside a ring the masks are not read again. The route unit checks only its own
+link state of the continuing port. An ACTIVE or DRAINING link is used at once.
+An ASLEEP or WAKING link is woken, and the packet waits in its input buffer.
+A DOWN link means that the mask read at injection was stale, for example
+because firmware was rewriting the table. No U-turn exists, so the packet is
+discarded and counted.
+
+2.4 Discards
+------------
+
+A packet is discarded in three cases. Both directions are blocked at a ring
+entry, its head meets a DOWN link inside a ring, or its head reaches VC
+allocation for a link that has gone DOWN since it was routed. A discarded
+packet's flits are drained at one per cycle and their credits returned, so a
+discard never blocks the input. Each discard is counted once in
+ROUTE_DISCARDS of the input.
+
+2.5 Datelines and virtual channels
+----------------------------------
+
+The VC of a packet is {class, dateline}. The dateline of each ring is its
+wraparound link, link 15 between positions 15 and 0. A hop crosses it when it
+leaves on the positive port from coordinate 15 or on the negative port from
+coordinate 0. The output dateline bit of each hop is set when this hop crosses
+the wraparound link, or when the packet arrived in the same dimension with
+the bit set. The bit is therefore clear at injection and after each change of
+dimension, unless the first hop in the new ring is itself the wraparound link.
+On the local output the VC is the class alone.
+
+A packet travels at most 15 hops in a ring, so it crosses the wraparound link
+at most once. Within one class it uses the dateline 0 channels of a ring only
+before that crossing and the dateline 1 channels only after it, so neither set
+of channels closes a cycle around the ring. Dimension order removes
+the cycles between rings. Both classes follow the same rule on separate
+channels, so one class cannot block the other.
+
+2.6 Head fields and down-link table
+-----------------------------------
+
+The destination is in head bits [11:0] (x, y and z, four bits each). Bits
+[31:16] hold the down mask of the Y ring that the packet will enter and bits
+[47:32] that of the X ring. Bit i of a mask stands for link i of that ring.
+The injection unit reads the table entry at index 16 * z + y of the
+destination as the head enters its FIFO, and writes the 32-bit entry into
+head bits [47:16]. Network inputs pass the masks on unchanged.
+
+The table is not cleared by reset, because it is filled by firmware and a core
+reset must not lose it. After power-up its contents are random. Until
+firmware sets CTRL.table_en, a lookup does not enable the macro and returns
+zero masks, so packets injected before the table is written route as if every
+link were up. The macro serves one lookup or one APB access per cycle.
+Lookups win. A waiting APB access holds back the local credit returns so that
+the bridge runs dry and a free cycle comes within the local credit loop.
+
+
+3 Pipeline
+==========
+
+3.1 Head flit stages
+--------------------
+
+A head flit from a network port passes the six stages below. It leaves the
+output pins 6 cycles after it was on the input pins, one cycle inside the
+7-cycle limit.
+
+=====  =======  ==================================================================
+Cycle  Stage    Action
+=====  =======  ==================================================================
+1      RX       input pins into the arriving register
+2      BW, RC   SRAM write at {VC, slot}, route decision into the side array entry
+3      VA       output VC allocated and registered
+4      SA       switch grant registered, with credit and link-state masks from flops
+5      BR       SRAM read address from the grant register, sampled at the end of the cycle
+6      ST       read data through the crossbar into the leaving register
+=====  =======  ==================================================================
+
+Body flits skip RC and VA. Each input unit writes one flit and reads one flit
+per cycle, which the two-port macros allow, so every port sustains one flit
+per cycle. The injection unit presents the same VC and switch allocation
+interface as an input unit with two VCs. Its data path has a register at the
+end of BR, so its flits enter the crossbar in ST like SRAM data.
+
+3.2 Side array
+--------------
+
+The macros hold only the 128 data bits. Each input unit therefore keeps a flop
+side array of 128 entries, one per buffer slot, written with the flit in BW
+and read by the switch allocator. An entry holds the head and tail marks, the
+output port, the output dateline bit and the discard mark, about six bits
+with the discard folded into a spare port code. The route of every queued head
+is kept in this way, so several packets can wait in one VC queue and a
+single-flit packet behind a stalled one needs no second read or route.
+
+3.3 VC allocation and inheritance
+---------------------------------
+
+The VC allocator grants one output VC per packet in separable round robin. A
+packet that follows another on the same input VC to the same output VC
+inherits that VC when the previous tail is granted, without a VC allocation.
+It does so only when no other input VC requested that output VC in the same
+cycle. Otherwise the VC is released to the allocator with the previous holder
+last in round-robin order. Back-to-back packets on one VC thus run at one flit
+per cycle when nothing else wants their output VC, and under contention no
+input waits longer than one packet per competitor.
+
+3.4 Switch allocation and crossbar
+----------------------------------
+
+The switch allocator first picks one of the four VCs of each input that has a
+flit, an output VC and a credit, and then one input for each output, both in
+round robin. Request to registered grant takes one cycle with the credit and
+link-state masks applied, so the grant feeds back with no pipeline stage. The
+masks come from flops. ACTIVE, DRAINING and DOWN links are usable for
+allocated VCs, and ASLEEP and WAKING links are not.
+
+Dimension order forbids a U-turn and a return to an earlier dimension, so 18 of
+the 49 crosspoints can never be requested and are not built. The sources of
+each output are listed below.
+
+==================  ==========================================  =======
+Output              Sources                                     Count
+==================  ==========================================  =======
+zp, zn              opposite Z input, local                     2 each
+yp, yn              opposite Y input, zp, zn, local             4 each
+xp, xn              opposite X input, yp, yn, zp, zn, local     6 each
+local               all seven inputs                            7
+==================  ==========================================  =======
+
+The crossbar has 2 x 2 + 2 x 4 + 2 x 6 + 7 = 31 crosspoints of 128 bits.
+
+
+4 Flow Control and Link Power
+=============================
+
+4.1 Credits
+-----------
+
+Credits are initialised by the receiver. Every sender's counters start at
+zero, and a receiver returns its full count once its own reset has ended and
+the link is active, which is 32 per VC on a network port and
+``LOCAL_FIFO_DEPTH`` per class on the local port. A router that is reset alone
+therefore never inherits a stale count from a neighbour, and no neighbour
+keeps credits for a buffer that was cleared. After a link reset the receiver
+returns only its free slots, because flits received before the reset are kept
+and forwarded.
+
+4.2 Link states
+---------------
+
+Each network link is ACTIVE, DRAINING, ASLEEP, WAKING or DOWN. The states and
+their transitions are tabulated in the interface specification. The design
+rules behind them are these.
+
+* The idle timer counts only while none of the port's output VCs is allocated
+  and no request is made, so a link never starts to drain under a worm that is
+  stalled elsewhere.
+* A request from any route unit, the VC allocator or the switch allocator
+  returns a draining link to ACTIVE and wakes an asleep one.
+* A link leaves DRAINING for ASLEEP only when no output VC is allocated, all
+  four credit counters are full, no head in RC, VA or SA is routed to it and
+  the leaving register is empty, and only after these have held for two
+  cycles. The two cycles cover the registered copy of the link state at the
+  route units, so a head routed on a stale DRAINING state has made its request
+  before the link can sleep.
+* Firmware takes a link down with OVERRIDE.down. No new head is routed into
+  it, allocated packets finish, and the sleep request rises once the last tail
+  has left and the credits are back.
+* OVERRIDE.awake acts as a standing request, so the link never sleeps.
+
+Flits that wait for a wake stay in the input buffers, which credits protect,
+so no buffer overflows during a wake of any length up to the programmed
+maximum of 2,048 cycles. A link state fans out to all seven route units, and
+each keeps a registered copy to cut that path.
+
+4.3 Link reset
+--------------
+
+A fall of ``phy_<d>_active`` that does not answer a sleep request is a link
+reset of port d. The controller reports a reset of the far router or a loss of
+the link in this way. The output credit counters of port d go to zero, packets
+that hold an output VC of port d are flushed to their tails, and a packet that
+was arriving on port d when the reset came is closed by a generated tail with
+zero data, so that no worm stays open. The link then wakes, and the receiver
+side returns its free slots once it is ACTIVE. Each of these events is counted.
+
+4.4 Local credit loop
+---------------------
+
+Both the router and the NoC bridge register the local port, so a credit makes a
+round trip of several cycles. The loop is counted below in clock edges from
+the edge at which the bridge sends a flit, for a body flit and for a
+single-flit packet. The router registers ``local_rx_credit`` at the edge of
+the switch grant. The bridge registers the credit and can send on it at the
+next edge. A single-flit packet inherits its VC from the packet before it, and
+its route must wait for the table lookup, which takes two cycles.
+
+====  ===========================================  ===========================================
+Edge  Body flit                                    Single-flit packet
+====  ===========================================  ===========================================
+0     bridge sends, its counter drops              bridge sends, its counter drops
+1     router arriving register                     router arriving register, lookup issued
+2     written into the injection FIFO              written into the injection FIFO
+3     switch grant, credit register set            table entry registered
+4     bridge registers the credit                  route registered beside the head
+5     bridge sends on the returned credit          switch grant, credit register set
+6                                                  bridge registers the credit
+7                                                  bridge sends on the returned credit
+====  ===========================================  ===========================================
+
+A credit thus circulates in 5 cycles for long packets and in 7 cycles for a
+stream of single-flit packets. A class carries one flit per cycle only when
+its FIFO holds at least as many flits as the loop has cycles, so the floor on
+``LOCAL_FIFO_DEPTH`` is 7. With depth D below the loop length L the rate is
+D / L, so a depth of 4 would give 4/5 = 0.8 flit per cycle for long packets
+and 4/7 = 0.57 for single-flit packets. A single-flit packet that needs its
+own VC allocation adds one cycle, and a credit registered one edge later, at
+the FIFO read, adds one more.
+
+The depth is chosen from trial synthesis between the floor of 7 and 12. The
+working value is ``LOCAL_FIFO_DEPTH = 8``, one flit above the floor.
+
+4.5 Resets of one clock domain
+------------------------------
+
+A core reset drops every flit in the router, clears the credit counters and
+returns the configuration and counters to their reset values. The table keeps
+its contents, but its enable bit is cleared. The valid and credit outputs are
+gated with the synchronised reset, so no port accepts or offers a transfer
+while the core is in reset. The link-layer controllers take every link down
+with it, so each neighbour sees a link reset and the receiver-initialised
+credits bring both sides back into step.
+
+An APB reset alone stops the APB port, with ``PREADY`` low, and returns the
+handshake to idle. The core keeps routing with its configuration unchanged.
+
+While the core is in reset, APB accesses to core registers complete at once
+with ``PSLVERR``, because the core reset status is synchronised into
+``clk_apb`` and no request is raised while it is set. The status clears a few
+APB cycles after the core leaves reset. The exact outcomes at the pins are in
+the interface specification.
+
+
+5 Memories
+==========
+
+The memories are the kit's macros behind the project's wrappers. The table
+lists them.
+
+======================  =====  ==============  ===================  ===========================
+Macro                   Count  Size (um)       Use                  Clocks
+======================  =====  ==============  ===================  ===========================
+``fakeregfile_128x64``  12     8.36 x 33.60    flit buffers         ``wclk``, ``rclk`` on clk_core
+``fakeram7_256x32``     1      8.36 x 42.00    down-link table      ``clk`` on clk_core
+======================  =====  ==============  ===================  ===========================
+
+Both macros have typical-corner Liberty only, with a read access of 218 ps and
+a setup and hold of 50 ps on every input. Every figure that depends on them is
+an estimate. For timing at the slow and fast corners the typical views are
+used with a 10% derate on the access time.
+
+The kit's simulation models cannot be used. The 128x64 model has the wrong
+ports, and the 256x32 model ORs each write into the old word (so a 0 written
+over X stays X) and drives X on its output while disabled. The project
+therefore writes its own behavioural models of both macros. They write plainly,
+hold their read data until the next enabled read, and return the old word when
+one address is read and written in the same cycle.
+
+
+6 Clocks, Resets and Test
+=========================
+
+6.1 Clocks
+----------
+
+The clocks are listed below. ``clk_core`` and ``clk_apb`` are asynchronous to
+each other. The PHY sideband, network ports and local port are synchronous to
+``clk_core``.
+
+===========  ==========  ==========  ===================================================
+Clock        func        shift       Drives
+===========  ==========  ==========  ===================================================
+clk_core     941 ps      10 ns       everything except the APB side of the register block
+clk_apb      10 ns       10 ns       APB completer, its handshake half and STATUS
+===========  ==========  ==========  ===================================================
+
+The crossings are the APB request into ``clk_core`` and the acknowledge back,
+each through a two-flop synchroniser, the address, write flag and data held
+stable by the APB side while the request is high, the read data held by the
+core side until the acknowledge is seen, and the core reset status
+synchronised into ``clk_apb``. Nothing else crosses.
+
+6.2 Resets
+----------
+
+Each reset has its own ``ckr_reset_sync``, two flops with an asynchronous clear
+and a synchronous release. They are the only registers with an asynchronous
+reset. Every other register has a synchronous reset from the synchroniser of
+its clock, or no reset when it only holds data. Either reset alone returns the
+handshake to idle.
+
+6.3 Scan and clock gating
+-------------------------
+
+Every register is a mux-D scan flop, except the two reset synchronisers. The
+chains are split by clock domain into 15 chains on ``clk_core`` (0 to 14) and
+one on ``clk_apb`` (15), with ports ``scan_in[15:0]`` and ``scan_out[15:0]``.
+The flow stitches them and balances the 15 core chains. About 13,500 core
+flops give chains of about 900 flops, which shift in 9 us at 10 ns.
+
+In ``shift`` both clocks run at 10 ns, ``scan_en`` and ``scan_mode`` are 1 by
+case analysis, and ``scan_mode`` holds the synchronised resets released. In
+``func`` both are 0. Clock gates are the kit's ``ICGx1_ASAP7_75t_R`` behind
+``ckr_clock_gate``, with SE driven by ``scan_en``. They gate registers of 16
+bits or more that share an enable, such as FIFO entries, side-array groups,
+leaving registers and configuration registers.
+
+6.4 Macro clock offset
+----------------------
+
+The macros' clock pins are driven ahead of the register tree, so that the
+50 ps hold on about 1,800 macro inputs needs few hold buffers. The offset is
+set at the fast corner to about 45 ps, which is about 85 ps at the slow
+corner. At the fast corner a register's clock-to-output delay of about 22 ps
+plus the 45 ps offset gives 67 ps against the 58 ps of hold and uncertainty.
+The read path gains the offset, and the write and address paths lose it at
+the slow corner (section 9.3). Hold buffers are BUFx2 or larger, because the
+kit's hold buffers are below x1 drive and are on the don't-use list.
+
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The outline is portrait at 1.4:1, sized from the cell estimate at 48%
+starting utilization of cells and macros together. The estimate is given in
+the next table for ``LOCAL_FIFO_DEPTH = 8``. Flops are counted by function and
+taken at the mux-D scan flop's 0.3645 um2, and the other cells at an average of
+0.07 um2, which holds once the sub-x1 drives are removed.
+
+=======================================  ========  ===========
+Item                                     Count     Area (um2)
+=======================================  ========  ===========
+side arrays, 6 x 128 x 6 bits            4,608     1,680
+injection and ejection FIFOs             4,240     1,545
+arriving and leaving registers           1,990     725
+per-VC state, counters, allocators       1,620     590
+register block and counters              1,040     380
+flops in all                             13,500    4,921
+other cells                              36,500    2,555
+standard cells in all                    50,000    7,476
+macros, 12 x 280.9 + 351.1                         3,722
+cells and macros                                   11,198
+=======================================  ========  ===========
+
+At 48% the core needs 11,198 / 0.48 = 23,329 um2. A width W and height 1.4 W
+give W = 129.1 um, so the core is set to 129.60 um by 181.44 um (2,400 sites
+by 672 rows), 23,515 um2 at 47.6% utilization. The final outline follows from
+trial synthesis and is fixed at RTL freeze.
+
+7.2 Macro placement
+-------------------
+
+Each macro stands at the edge of its port and faces the core, so that the
+128-bit buses run straight from the pins through the macros into the centre.
+
+* The four X macros form a column on the west edge, mirrored so that their
+  pins face east, and the four Z macros a column on the east edge with pins
+  facing west. Each column is 4 x 33.6 + 3 x 4 = 146.4 um high.
+* The four Y macros stand along the north edge as two facing pairs, and each
+  Y input unit's logic sits in the channel between its pair.
+* The down-link table, the injection and ejection units and the link power
+  manager sit along the south edge near the local port and sideband pins.
+* The register block sits in the south-west corner next to the APB pins.
+* The allocators and the crossbar sit in the centre, where the seven read
+  buses meet.
+
+7.3 Pins
+--------
+
+Pins are placed by port as in the table below.
+
+=====  ==================================================  ====  ======  ===========
+Edge   Ports                                               Pins  Layers  Length (um)
+=====  ==================================================  ====  ======  ===========
+west   ``link_xp``, ``link_xn``, ``apb_*``                 629   M6      80.5
+east   ``link_zp``, ``link_zn``                            548   M6      70.1
+north  ``link_yp``, ``link_yn``                            548   M5, M7  30.1
+south  ``local_*``, ``phy_*``, ``scan_*``, clocks, resets  324   M5, M7  17.8
+=====  ==================================================  ====  ======  ===========
+
+The west and east pins are on M6 at 0.128 um, twice the M6 pitch, because the
+macro columns behind them block M1 to M4 and M5 and M7 run vertically. The
+north and south pins alternate between M5 at 0.096 um and M7 at 0.128 um,
+which places 18.2 pins per um.
+
+7.4 Power grid
+--------------
+
+Signals stay on M7 and below. The block grid has rails on M1 and M2 along the
+rows and straps on M5, M6 and M7, and the chip's M8 and M9 grid feeds it
+through the M7 straps. VDD and VSS M7 straps run over each macro column and
+each Y pair. Over the columns the M6 straps leave out the pin band, so the
+pins can cross the macros there, and the macros in the band are fed by the
+vertical M5 and M7 straps.
+
+
+8 Verification
+==============
+
+The specification and a Python reference model (``model/ckr_model.py``) come
+before the RTL. The model gives each packet's output port, VC and discard
+decision and the torus latency figures of section 9.6. The credit and link
+power protocol is model-checked before its RTL is written.
+
+The self-checking testbench is written from this specification and the
+interface specification, independently of the RTL. Its
+workload run sends a contention-free permutation on all seven ports and prints
+``FIGURE throughput_gbps`` (flits delivered times 128 bits over the measured
+time) and ``FIGURE head_latency_cycles``. The other runs are listed with the
+design review findings that they cover.
+
+
+9 Sizes and Margins
+===================
+
+9.1 Throughput
+--------------
+
+A port moves 128 bits per cycle, so at 1.0625 GHz it carries
+128 x 1.0625 = 136 Gb/s, which is what four link lanes carry after coding.
+Seven ports give 7 x 136 = 952 Gb/s. The network ports hold this at any packet
+length because 32 credits per VC far exceed their credit loop. The local port
+holds it for packets of any length once ``LOCAL_FIFO_DEPTH`` is at least the
+loop of section 4.4.
+
+9.2 Cycle budget
+----------------
+
+The slow corner is SS at 0.63 V and 100 C. The cycle budget of a register to
+register path is derived below, with a 5% late derate on the path.
+
+=============================================  ====
+Item                                           ps
+=============================================  ====
+period                                         941
+setup uncertainty                              -28
+setup of the capturing flop (about)            -25
+left for a derated path                        888
+underated path, 888 / 1.05                     846
+clock to output of the launching flop (about)  -100
+left for logic and wire                        746
+=============================================  ====
+
+At about 35 ps for a loaded x1 gate at this corner, 746 ps is about 21 gate
+levels. The switch allocator, request to registered grant with both masks,
+must fit in this single cycle.
+
+9.3 SRAM read path
+------------------
+
+The read path runs from the macro clock through the access and the crossbar
+into the leaving register. The typical access of 218 ps is derated by 10% to
+240 ps for the slow corner. The macro clock arrives about 85 ps ahead of the
+registers at that corner (section 6.4).
+
+======================================================  ====  =========
+Item                                                    ps    no offset
+======================================================  ====  =========
+capture edge less uncertainty and setup, 941 - 28 - 25  888   888
+macro clock offset                                      +85   0
+read access, 218 x 1.1                                  -240  -240
+left for the crossbar                                   733   648
+underated, divided by 1.05                              698   617
+======================================================  ====  =========
+
+The crossbar's 7:1 selection and the wire from the centre to the leaving
+register thus have about 700 ps, which is an estimate resting on the typical
+macro model. The address and write paths into the macros lose the offset. The
+grant register reaches the read address in (941 - 85 - 28 - 55) / 1.05 - 100
+= 636 ps of logic, where 55 ps is the macro setup with the same 10% derate.
+
+9.4 Port budgets
+----------------
+
+The outside of each port takes part of the cycle, and the rest is left for the
+wire and buffering between the pin and its register.
+
+=============  =========  ==============================  ===========
+Port           Outside    Inside, less 28 ps uncertainty  Clock
+=============  =========  ==============================  ===========
+network        470 ps     941 - 470 - 28 = 443 ps         clk_core
+local          330 ps     941 - 330 - 28 = 583 ps         clk_core
+PHY sideband   420 ps     941 - 420 - 28 = 493 ps         clk_core
+APB            4.0 ns     10 - 4.0 - 0.028 = 5.97 ns      clk_apb
+=============  =========  ==============================  ===========
+
+Every network pin has a register directly behind it, so the 443 ps carry only
+the wire from the edge to the arriving or leaving register and a buffer. The
+valid and credit outputs add one AND gate for the reset gating.
+
+9.5 Link state fan-out
+----------------------
+
+A link state drives all seven route units, the VC allocator and the switch
+allocator. Each route unit keeps a registered copy, so that path has a whole
+cycle from the link power manager on the south edge to the units at the
+edges, and the drain conditions allow for the two-cycle delay that results.
+
+9.6 Torus latency
+-----------------
+
+The latency model of the reference document (A High-Performance
+Optoelectronic Interconnect Router: Using Increased Bandwidth to Enable
+Latency Reduction, section 3) adds a hop term and a flit term for a wormhole
+k-ary n-cube. Its average hop count n(k - 1)/2, 22.5 for k = 16 and n = 3,
+holds for rings used in one direction. With minimal routing in both directions
+a 16-node ring averages 4 hops over all pairs (64 / 16), so the pod averages
+12.0 hops, or 12.003 over distinct pairs, and the worst case is 3 x 8 = 24.
+
+A head passes one router pipeline at the source, one at each hop and the
+link between routers. With 6 router cycles and t_link cycles of link, the
+zero-load head latency from local port to local port is
+6 (H + 1) + t_link x H cycles, and a packet of F flits ends F - 1 cycles
+later. The link layer lies outside this block, and the table below uses
+t_link = 1 to show the router's part. Every further cycle of link latency adds
+12 cycles to the average and 24 to the worst case.
+
+==================  =====  ===========  ==================  ==========
+Case                Hops   Head cycles  5-flit packet       5-flit, ns
+==================  =====  ===========  ==================  ==========
+average             12     90           94                  88.5
+worst case          24     174          178                 167.5
+==================  =====  ===========  ==================  ==========
+
+The injection path of section 4.4 adds two cycles at the source for the table
+lookup and route at FIFO entry. Contention adds its own term, which the
+reference model leaves outside this formula.
+
+9.7 Macro power and IR drop
+---------------------------
+
+The static drop on each rail must stay within 3% of the supply, 21 mV at the
+0.7 V typical corner where power is judged. Sign-off adds 3.5 mW to each
+128x64 macro and 1.5 mW to the 256x32 on top of their Liberty power, which is
+derived in the next table for the flit rate of 1.0625 GHz.
+
+===========================================================  =====
+Item                                                         mW
+===========================================================  =====
+128x64 clock pins, 2 pins x 2 edges x 1.345 pJ x 1.0625 GHz  5.72
+128x64 data and address pins at full rate (about)            0.47
+128x64 specified addition                                    3.50
+one 128x64 macro                                             9.69
+twelve 128x64 macros                                         116.3
+256x32 clock pin, 2 edges x 1.345 pJ x 1.0625 GHz            2.86
+256x32 specified addition                                    1.50
+all macros                                                   120.7
+===========================================================  =====
+
+The data pin figure assumes half of the 64 write data bits toggle each cycle at
+0.013 pJ per transition. A column of four 128x64 macros draws
+4 x 9.69 / 0.7 = 55 mA, so each column and each Y pair has its own VDD and VSS
+M7 straps over it. These figures rest on the typical-only macro Liberty and
+are estimates. The standard-cell power and the final drop come from the
+workload run at sign-off.
