@@ -1,0 +1,130 @@
+=============================
+Chilkat-RTR Design Review
+=============================
+
+The architecture plan of ``chilkat_rtr`` was reviewed against the
+requirements before any design work. The reviewers had no part in the plan and
+were given only the requirements and the plan. They worked concrete cases
+through it step by step, recomputed its budgets, and reported only faults that
+they could show with a failing case. The plan was then fixed, and the
+specification (``plan.rst``) and the interface specification
+(``interface.rst``) were written from the fixed plan.
+
+A finding is serious when the failing case loses or corrupts a flit, hangs a
+port or misses a target, and minor when it would cost area, power or a late
+repair but not function. Later work that changes the architecture is reviewed
+in the same way and added here.
+
+
+1 Findings
+==========
+
+The findings are listed below with the test or run that covers each. Runs of
+the testbench are named by their ``+test=`` argument, and a run marked
+planned has not yet been written.
+
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
+| No. | Failing case                                   | Severity | Fix                                      | Covered by                       |
++=====+================================================+==========+==========================================+==================================+
+| 1   | Packet A (5 flits) waits on xn VC 0 for        | serious  | A flop side array of 128 entries per     | ``+test=queued_routes``          |
+|     | credits and the single-flit packet B queues    |          | input unit holds head, tail, output      | (planned), the case with a       |
+|     | behind it on the same VC. With one route       |          | port, dateline bit and discard mark,     | credit stall and release,        |
+|     | register per VC, B's route overwrites A's, or  |          | written with the flit and read by the    | checking both output ports.      |
+|     | B must be read and routed again at the queue   |          | switch allocator. About 4,600 flops were | ``+test=single_flit_vc``         |
+|     | head at one flit in three cycles. The macros   |          | added to the estimate.                   | (planned), single-flit packets   |
+|     | hold only the 128 data bits, so A's tail mark  |          |                                          | on one VC at one flit per cycle. |
+|     | is lost.                                       |          |                                          |                                  |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
+| 2   | xn streams 5-flit packets to xp VC {0,0}, and  | serious  | A packet inherits only when no other     | ``+test=inherit_fairness``       |
+|     | each head inherits the VC at the previous      |          | input VC requested that output VC in the | (planned), a 1,000-packet        |
+|     | tail's grant. A head from zp or yn turning     |          | same cycle. Otherwise the VC goes back   | stream, in which the turning     |
+|     | into X needs the same VC (dateline clear) and  |          | to the allocator with the previous       | head is granted within one       |
+|     | waits for as long as the stream lasts.         |          | holder last.                             | packet time.                     |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
+| 3   | The kit's 256x32 model ORs each write into the | serious  | The project writes both macro models     | ``+test=table_down_up``          |
+|     | old word (0 over X stays X) and drives X while |          | with a plain write and a held read. The  | (planned), APB marks a link down |
+|     | disabled, so heads carry X masks. Packets      |          | lookup data are registered.              | and then up with a packet across |
+|     | injected before firmware has written all 256   |          | CTRL.table_en gates the lookups, which   | it each time. The four-state run |
+|     | entries steer around random links.             |          | return empty masks until it is set.      | injects right after reset with   |
+|     |                                                |          |                                          | every ``link_*_tx_*`` control    |
+|     |                                                |          |                                          | known.                           |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
+| 4   | Both sides register the 330 ps local port, so  | serious  | Lookup and route happen as the head      | ``+test=workload`` with a bridge |
+|     | a credit needs about 5 cycles to come round.   |          | enters the FIFO and are stored beside    | model that registers credits,    |
+|     | Depth 4 gives 0.8 flit per cycle, 6 x 136 +    |          | it. The specification derives the loop   | reading ``FIGURE                 |
+|     | 0.8 x 136 = 924.8 Gb/s in all. A table lookup  |          | (5 cycles for long packets, 7 for        | throughput_gbps``.               |
+|     | and route at the FIFO head makes single-flit   |          | single-flit packets) and sets the floor  | ``+test=local_single_flit``      |
+|     | packets run at 6/8 at depth 6.                 |          | of 7. The depth is chosen between 7 and  | (planned) at the chosen depth.   |
+|     |                                                |          | 12 from trial synthesis.                 |                                  |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
+| 5   | Router (2,0,5) leaves Z toward y = 13. The     | serious  | The output dateline bit is set when the  | Reference model check of the VC  |
+|     | shorter Y direction is negative, and its first |          | hop crosses the wraparound link, or when | on every wraparound hop, with an |
+|     | hop, 0 to 15, is the Y wraparound link.        |          | the packet arrived in the same dimension | acyclic channel graph for every  |
+|     | Setting the bit on the crossing and clearing   |          | with the bit set.                        | ring path.                       |
+|     | it on a change of dimension disagree, and if   |          |                                          | ``+test=dateline_ring_y``        |
+|     | clearing wins, dateline 0 spans the whole ring |          |                                          | (planned), saturated             |
+|     | and can deadlock.                              |          |                                          | negative-direction traffic on    |
+|     |                                                |          |                                          | one Y ring with a progress       |
+|     |                                                |          |                                          | watchdog.                        |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
+| 6   | R is reset in mid-traffic. W still counts 12   | serious  | Credits are initialised by the receiver. | ``+test=core_reset_traffic``     |
+|     | credits for R's cleared buffer, and R restores |          | A fall of ``phy_<d>_active`` without a   | (planned), with neighbour models |
+|     | its own counters to 32 while E still holds 27  |          | sleep request is a link reset of that    | that keep their state. No VC     |
+|     | of its flits. E's VC overflows, W's VC never   |          | port. Its output counters go to zero,    | ever holds more than 32 flits,   |
+|     | recovers, and the worm that E had half         |          | packets queued for it are flushed, and   | and every packet is delivered or |
+|     | received never ends.                           |          | an open incoming worm is closed by a     | counted.                         |
+|     |                                                |          | generated tail, each counted. The        |                                  |
+|     |                                                |          | receiver returns its free slots once the |                                  |
+|     |                                                |          | link is active.                          |                                  |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
+| 7   | IDLE_TIME is 1,024 and WAKE_TIME 2,048. A worm | serious  | The idle timer counts only with no       | ``+test=sleep_under_worm``       |
+|     | through U's xp stalls behind R's waking yp.    |          | output VC allocated. Any request returns | (planned), a head and two body   |
+|     | U's xp goes idle, drains only for the fan-out  |          | a draining link to ACTIVE. A link sleeps | flits from xn to xp with the     |
+|     | delay and sleeps while the packet still holds  |          | only with no VC allocated, every counter | rest held for the idle time plus |
+|     | its VC, and since only heads request wakes its |          | full, no head in RC, VA or SA routed to  | 10 cycles.                       |
+|     | body never moves. A head routed in the cycle   |          | it and an empty leaving register, held   | ``+test=sleep_edge_heads``       |
+|     | that the timer expires meets the same fate.    |          | for two cycles. A request for an asleep  | (planned), heads at RC in each   |
+|     |                                                |          | link wakes it.                           | cycle around the ACTIVE to       |
+|     |                                                |          |                                          | DRAINING edge. Every tail        |
+|     |                                                |          |                                          | leaves, and ``sleep_req``        |
+|     |                                                |          |                                          | follows the tail.                |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
+| 8   | Firmware takes down the Y link (3,5,7) to      | serious  | OVERRIDE.down lets the allocated packets | ``+test=down_under_stream``      |
+|     | (3,6,7) while a 20-flit packet crosses it. A   |          | finish and takes effect after the last   | (planned), a link taken down     |
+|     | packet injected while 16 table entries are     |          | tail. A head that meets a DOWN link      | under a stream with stale        |
+|     | being rewritten meets the down link inside the |          | inside a ring is discarded and counted.  | entries at the source. Every     |
+|     | ring, where no U-turn exists.                  |          |                                          | packet is delivered or counted.  |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
+| 9   | The core reset is held while firmware reads a  | minor    | The core reset status is synchronised    | ``+test=apb_core_reset``         |
+|     | counter. The core side's synchronisers never   |          | into ``clk_apb`` and listed as a         | (planned), APB reads during a    |
+|     | acknowledge, so PREADY stays low and the bus   |          | crossing. While it is set no request is  | core reset and in the first      |
+|     | hangs.                                         |          | raised and the access ends with PSLVERR. | cycle after it ends.             |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
+| 10  | The 128x64 Liberty gives 1.345 pJ per edge on  | serious  | The grid is sized for the Liberty power  | ``signoff run --only power,ir``  |
+|     | each clock pin, about 5.7 mW per macro at      |          | plus the specified figure, with VDD and  | on the first grid, reading       |
+|     | 1.0625 GHz. Sign-off adds the specified 3.5 mW |          | VSS M7 straps over each macro column and | ``macro_power_mw`` and           |
+|     | and the data pins add about 0.5 mW, so twelve  |          | each Y pair.                             | ``ir_drop_pct``.                 |
+|     | macros draw about 116 mW against the 42 mW     |          |                                          |                                  |
+|     | first planned, and a column of four about 55   |          |                                          |                                  |
+|     | mA.                                            |          |                                          |                                  |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
+| 11  | A clock offset of 50 ps of buffer delay at SS  | minor    | The offset is set at FF, about 45 ps     | FF hold on the macro inputs      |
+|     | shrinks to about 26 ps at FF, while the macro  |          | there and about 85 ps at SS. The write   | after the clock tree is built,   |
+|     | hold stays 50 ps plus 8 ps of uncertainty. The |          | and address paths are checked again at   | before repair, in the flow's     |
+|     | kit's hold buffers are below x1 drive and      |          | SS.                                      | clock tree run (planned).        |
+|     | banned, so each fix costs a BUFx2.             |          |                                          |                                  |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
+| 12  | M5 and M7 run vertically and the macros block  | minor    | West and east pins are on M6, north and  | The CI floorplan check of pin    |
+|     | M1 to M4, so along the 146 um of the west      |          | south pins on M5 and M7. The M6 straps   | layers by side. Global routing   |
+|     | macro column a pin can only be reached on M6.  |          | leave the pin band free over the         | without overflow over the        |
+|     | The kit's stock layer for side pins is M4.     |          | columns.                                 | columns.                         |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
+
+
+2 Figures Used
+==============
+
+Findings 4 and 10 rest on figures that the specification derives. The local
+credit loop and its floor are in section 4.4 of the specification, and the
+macro power in section 9.7. The macro power rests on the typical-only Liberty
+of the macros and is an estimate until the sign-off power run has measured it.
