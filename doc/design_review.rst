@@ -51,11 +51,11 @@ planned has not yet been written.
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
 | 4   | Both sides register the 330 ps local port, so  | serious  | Lookup and route happen as the head      | ``+test=workload`` with a bridge |
 |     | a credit needs about 5 cycles to come round.   |          | enters the FIFO and are stored beside    | model that registers credits,    |
-|     | Depth 4 gives 0.8 flit per cycle, 6 x 136 +    |          | it. The specification derives the loop   | reading ``FIGURE                 |
-|     | 0.8 x 136 = 924.8 Gb/s in all. A table lookup  |          | (5 cycles for long packets, 7 for        | throughput_gbps``.               |
-|     | and route at the FIFO head makes single-flit   |          | single-flit packets) and sets the floor  | ``+test=local_single_flit``      |
-|     | packets run at 6/8 at depth 6.                 |          | of 7. The depth is chosen between 7 and  | (planned) at the chosen depth.   |
-|     |                                                |          | 12 from trial synthesis.                 |                                  |
+|     | Depth 4 gives 0.8 flit per cycle, 6 x 136 +    |          | it. The specification derives a loop of  | reading ``FIGURE                 |
+|     | 0.8 x 136 = 924.8 Gb/s in all. A table lookup  |          | 7 cycles for packets of any length,      | throughput_gbps``.               |
+|     | and route at the FIFO head makes single-flit   |          | which sets the floor at 7. The depth is  | ``+test=local_single_flit``      |
+|     | packets run at 6/8 at depth 6.                 |          | chosen between 7 and 12 from trial       | (planned) at the chosen depth.   |
+|     |                                                |          | synthesis.                               |                                  |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
 | 5   | Router (2,0,5) leaves Z toward y = 13. The     | serious  | The output dateline bit is set when the  | Reference model check of the VC  |
 |     | shorter Y direction is negative, and its first |          | hop crosses the wraparound link, or when | on every wraparound hop, with an |
@@ -119,6 +119,7 @@ planned has not yet been written.
 |     | macro column a pin can only be reached on M6.  |          | leave the pin band free over the         | without overflow over the        |
 |     | The kit's stock layer for side pins is M4.     |          | columns.                                 | columns.                         |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
+
 
 
 2 Figures Used

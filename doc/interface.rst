@@ -253,17 +253,21 @@ by the same reset, thus never holds more credits than there are free slots.
 
 The router expects the same of its far ends. It starts every network output
 counter at zero and waits for the far end's pulses, and it starts the ejection
-counters at zero and waits for the bridge's. The bridge may return up to
-15 credits per class.
+counters at zero and waits for the bridge's.
 
 3.3 Local port rate
 -------------------
 
 The local port carries one flit per cycle in each direction when the bridge
-registers the port on its side and the credit loop of the specification is
-within ``LOCAL_FIFO_DEPTH``. In the loop as derived, the router registers
-``local_rx_credit`` at the clock edge that grants the flit the crossbar, and
-the bridge may send a flit in the cycle after it has registered the credit.
+registers the port on its side and each credit loop fits within the credits
+given. On injection the router registers ``local_rx_credit`` at the clock edge
+that grants the flit the crossbar, and a bridge that sends in the cycle after
+it has registered a credit closes the loop of 7 cycles derived in the
+specification. On ejection the router registers a ``local_tx_credit`` pulse,
+adds it to its counter at the next edge, and can drive a flit on that credit
+from the third edge after the pulse was on the pin. The bridge must return
+at least as many credits per class as its own loop has cycles, and at most
+15.
 
 
 4 PHY Sideband and Link States
@@ -293,8 +297,9 @@ sideband must keep the rules below.
 ----------
 
 Each network link has the five states below. The code is the value read in
-LINK_STATE. Route units see the state through a register of their own, two
-cycles after it changes.
+LINK_STATE. Route units see the state through a register of their own, one
+cycle after it changes, and their requests reach the link power manager
+through another register, so the round trip takes two cycles.
 
 ===========  ====  =========  ========  ==========================================================
 State        Code  sleep_req  wake_req  Behaviour
@@ -329,9 +334,8 @@ WAKING      ``phy_<d>_active`` high, and WAKE_TIME cycles spent in WAKING    ACT
             or ``phy_<d>_active`` not fallen since the link was last ACTIVE
 ==========  ===============================================================  ==========
 
-The two quiet cycles cover the two-cycle delay of the state copy at the route
-units, so a head that saw the link as DRAINING has raised its request before
-the link can sleep. A link that falls asleep in the same cycle as a request
+The two quiet cycles cover that round trip, so a head that saw the link as
+DRAINING has raised its request before the link can sleep. A link that falls asleep in the same cycle as a request
 arrives goes on to WAKING in the next cycle. No flit is ever sent while the
 link is ASLEEP or WAKING.
 
@@ -535,9 +539,10 @@ reset, so each neighbour sees a link reset on the facing port (section 4.3).
 -------------------
 
 ``rst_apb_n`` is asserted asynchronously and released through its own
-synchroniser on ``clk_apb``. While it is asserted ``apb_pready`` and
-``apb_pslverr`` are low, so no transfer completes. The handshake to the core
-returns to idle. A write that was in flight may or may not have been done, and
+synchroniser on ``clk_apb``. From the first ``clk_apb`` edge after it is
+asserted ``apb_pready`` and ``apb_pslverr`` are low, so no transfer completes.
+The handshake to the core returns to idle, and after the release it waits for
+three clean samples of the acknowledge before it raises a new request. A write that was in flight may or may not have been done, and
 a read in flight is lost. The core does not see the APB reset, so routing, the
 link states, the configuration registers and the counters carry on unchanged.
 
@@ -555,8 +560,8 @@ core               flit on ``local_rx``   cannot occur until the first ``local_r
 core               APB core register      ``PSLVERR`` until STATUS.core_in_reset reads 0, which takes
                                           at most 4 cycles of ``clk_apb`` after ``rst_core_n`` rises
 core               APB ID or STATUS       served normally
-APB                any APB access         ``apb_pready`` stays low until the synchroniser releases,
-                                          2 edges of ``clk_apb`` later, and the access then completes
+APB                any APB access         held with ``apb_pready`` low until the synchroniser releases
+                                          it 2 edges of ``clk_apb`` later, then served normally
 =================  =====================  ============================================================
 
 

@@ -324,38 +324,42 @@ side returns its free slots once it is ACTIVE. Each of these events is counted.
 4.4 Local credit loop
 ---------------------
 
-Both the router and the NoC bridge register the local port, so a credit makes a
-round trip of several cycles. The loop is counted below in clock edges from
-the edge at which the bridge sends a flit, for a body flit and for a
-single-flit packet. The router registers ``local_rx_credit`` at the edge of
-the switch grant. The bridge registers the credit and can send on it at the
-next edge. A single-flit packet inherits its VC from the packet before it, and
-its route must wait for the table lookup, which takes two cycles.
+Both the router and the NoC bridge register the local port, so a credit makes
+a round trip of several cycles. Every flit, head or body, passes three entry
+registers before it is written into its FIFO. The two-cycle table lookup of a
+head runs during these stages, so the masks and the route are written with the
+flit and are never waited for at the FIFO head. The router registers
+``local_rx_credit`` at the edge of the switch grant, one cycle before the flit
+is read, because no new flit can reach that slot sooner. The bridge registers
+the credit and can send on it at the next edge. The loop is counted below in
+clock edges from the edge at which the bridge sends a flit, for a flit whose
+packet already holds its output VC or inherits it.
 
-====  ===========================================  ===========================================
-Edge  Body flit                                    Single-flit packet
-====  ===========================================  ===========================================
-0     bridge sends, its counter drops              bridge sends, its counter drops
-1     router arriving register                     router arriving register, lookup issued
-2     written into the injection FIFO              written into the injection FIFO
-3     switch grant, credit register set            table entry registered
-4     bridge registers the credit                  route registered beside the head
-5     bridge sends on the returned credit          switch grant, credit register set
-6                                                  bridge registers the credit
-7                                                  bridge sends on the returned credit
-====  ===========================================  ===========================================
+====  =============================================================
+Edge  Event
+====  =============================================================
+0     bridge sends the flit, and its counter for the class drops
+1     router's arriving register, a head issues its table lookup
+2     second entry register, the table macro is read
+3     third entry register, the table entry is registered
+4     flit written into the FIFO with the table entry and its route
+5     switch grant, and ``local_rx_credit`` registered with it
+6     bridge registers the credit
+7     bridge sends the next flit on that credit
+====  =============================================================
 
-A credit thus circulates in 5 cycles for long packets and in 7 cycles for a
-stream of single-flit packets. A class carries one flit per cycle only when
-its FIFO holds at least as many flits as the loop has cycles, so the floor on
-``LOCAL_FIFO_DEPTH`` is 7. With depth D below the loop length L the rate is
-D / L, so a depth of 4 would give 4/5 = 0.8 flit per cycle for long packets
-and 4/7 = 0.57 for single-flit packets. A single-flit packet that needs its
-own VC allocation adds one cycle, and a credit registered one edge later, at
-the FIFO read, adds one more.
+A credit thus circulates in 7 cycles for packets of any length, single-flit
+packets included. A class carries one flit per cycle only when its FIFO holds
+at least as many flits as the loop has cycles, so the floor on
+``LOCAL_FIFO_DEPTH`` is 7. With a depth D below the loop length L the rate is
+D / L, so the lowest accepted depth of 4 would give 4/7 = 0.57 flit per cycle.
+A head that needs its own VC allocation adds one cycle to its loop. A stream
+of single-flit packets that each need a new VC therefore runs at full rate
+only from a depth of 8.
 
 The depth is chosen from trial synthesis between the floor of 7 and 12. The
-working value is ``LOCAL_FIFO_DEPTH = 8``, one flit above the floor.
+working value is ``LOCAL_FIFO_DEPTH = 8``, which also covers single-flit
+packets that each take a new VC.
 
 4.5 Resets of one clock domain
 ------------------------------
@@ -672,8 +676,9 @@ average             12     90           94                  88.5
 worst case          24     174          178                 167.5
 ==================  =====  ===========  ==================  ==========
 
-The injection path of section 4.4 adds two cycles at the source for the table
-lookup and route at FIFO entry. Contention adds its own term, which the
+The injection path of section 4.4 adds two cycles at the source, because a
+head passes three entry registers before its FIFO instead of one arriving
+register. Contention adds its own term, which the
 reference model leaves outside this formula.
 
 9.7 Macro power and IR drop
