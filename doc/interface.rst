@@ -101,35 +101,38 @@ Pin                         Dir  Width  Clock       Delay    Function
 A network port has 274 pins and the local port 268. The block has 2,049 pins
 in all.
 
-The block has one parameter, shown below. The value in use is fixed after trial
-synthesis.
+The block has one parameter, shown below.
 
-=====================  =============  =======================================
-Parameter              Range          Value
-=====================  =============  =======================================
-``LOCAL_FIFO_DEPTH``   7 to 12        8 (working value, ``LOCAL_FIFO_DEPTH = 8``)
-=====================  =============  =======================================
+=====================  ==========  =============
+Parameter              Range       Working value
+=====================  ==========  =============
+``LOCAL_FIFO_DEPTH``   7 to 12     8
+=====================  ==========  =============
 
 The lower end of the range is the local credit loop derived in the
-specification. Below it the local port cannot carry one flit per cycle.
+specification, and below it the local port cannot carry one flit per cycle.
+The working value is ``LOCAL_FIFO_DEPTH = 8`` until trial synthesis fixes it.
 
 1.3 Port timing
 ---------------
 
-The port groups are timed as in the next table. The time left inside the block
-is the cycle less the outside delay, before 28 ps of setup uncertainty. Every
-input is captured by a register, and every output except the gated valid and
-credit pins (section 7.1) is driven straight from one.
+The time left inside the block for each port group is the cycle less the
+delay in the pin list, before 28 ps of setup uncertainty. The outside drives
+every input through the cell given and loads every output with the load given.
 
-=============  ==========  ===========  ============  ===========  ===========  =====
-Group          Clock       Input delay  Output delay  Inside       Driver       Load
-=============  ==========  ===========  ============  ===========  ===========  =====
-Network        clk_core    470 ps       470 ps        471 ps       BUFx4        10 fF
-Local          clk_core    330 ps       330 ps        611 ps       BUFx4        5 fF
-PHY sideband   clk_core    420 ps       420 ps        521 ps       BUFx4        10 fF
-APB            clk_apb     4.0 ns       4.0 ns        6.0 ns       BUFx4        10 fF
-Scan (shift)   both 10 ns  3.0 ns       3.0 ns        7.0 ns       BUFx4        10 fF
-=============  ==========  ===========  ============  ===========  ===========  =====
+============  =============  ======  ======  =====
+Group         Clock          Inside  Driver  Load
+============  =============  ======  ======  =====
+network       clk_core       471 ps  BUFx4   10 fF
+local         clk_core       611 ps  BUFx4   5 fF
+PHY sideband  clk_core       521 ps  BUFx4   10 fF
+APB           clk_apb        6.0 ns  BUFx4   10 fF
+scan (shift)  both at 10 ns  7.0 ns  BUFx4   10 fF
+============  =============  ======  ======  =====
+
+Every network, local and sideband input is captured by a register, and every
+output of those ports is driven straight from one, except the valid and credit
+pins, which are gated with the reset (section 7.1).
 
 
 2 Flits
@@ -182,9 +185,9 @@ Each packet leaves on exactly one output or is discarded. The output port and
 the output VC follow the routing rule of the specification. A packet whose
 destination equals NODE leaves on the local port, including one injected on
 the local port. On the local output ``local_tx_class`` is the packet's class.
-A discarded packet never appears on an output, its flits are drained at one
-per cycle, their credits are returned, and it is counted once in
-ROUTE_DISCARDS of its input. A packet is discarded when both directions of the
+A discarded packet never appears on an output. Its flits are drained at one
+per cycle and their credits returned, and it is counted once in ROUTE_DISCARDS
+of its input. A packet is discarded when both directions of the
 ring that it enters are blocked, when its head meets a down link inside a ring,
 or when its head reaches VC allocation for a link that is DOWN.
 
@@ -325,8 +328,9 @@ From        Condition                                                        To
 any         OVERRIDE.down of the link set                                    DOWN
 DOWN        OVERRIDE.down cleared                                            WAKING
 ACTIVE      link reset                                                       WAKING
-ACTIVE      IDLE_TIME not zero and IDLE_TIME consecutive idle cycles         DRAINING
 DRAINING    link reset                                                       WAKING
+ASLEEP      link reset                                                       WAKING
+ACTIVE      IDLE_TIME not zero and IDLE_TIME consecutive idle cycles         DRAINING
 DRAINING    request                                                          ACTIVE
 DRAINING    quiet in two consecutive cycles                                  ASLEEP
 ASLEEP      request                                                          WAKING
@@ -335,8 +339,9 @@ WAKING      ``phy_<d>_active`` high, and WAKE_TIME cycles spent in WAKING    ACT
 ==========  ===============================================================  ==========
 
 The two quiet cycles cover that round trip, so a head that saw the link as
-DRAINING has raised its request before the link can sleep. A link that falls asleep in the same cycle as a request
-arrives goes on to WAKING in the next cycle. No flit is ever sent while the
+DRAINING has raised its request before the link can sleep. A link that falls
+asleep in the same cycle as a request arrives goes on to WAKING in the next
+cycle. No flit is ever sent while the
 link is ASLEEP or WAKING.
 
 In DOWN the output serves the VCs already allocated on it, and
@@ -528,7 +533,8 @@ then returns its initial credits. The injection FIFOs return theirs within
 4 cycles of the rise of ``rst_core_n``.
 
 The APB side keeps working through a core reset. STATUS.core_in_reset is set,
-and accesses to core registers complete at once with ``PSLVERR``. An access that was already waiting for the core when the reset asserted ends with
+and accesses to core registers complete at once with ``PSLVERR``. An access
+that was already waiting for the core when the reset asserted ends with
 ``PSLVERR`` when the status is seen, and its write may or may not have been
 done.
 
@@ -542,8 +548,9 @@ reset, so each neighbour sees a link reset on the facing port (section 4.3).
 synchroniser on ``clk_apb``. From the first ``clk_apb`` edge after it is
 asserted ``apb_pready`` and ``apb_pslverr`` are low, so no transfer completes.
 The handshake to the core returns to idle, and after the release it waits for
-three clean samples of the acknowledge before it raises a new request. A write that was in flight may or may not have been done, and
-a read in flight is lost. The core does not see the APB reset, so routing, the
+three clean samples of the acknowledge before it raises a new request. A
+write that was in flight may or may not have been done, and a read in flight
+is lost. The core does not see the APB reset, so routing, the
 link states, the configuration registers and the counters carry on unchanged.
 
 7.3 First cycle after a reset
@@ -572,33 +579,36 @@ Where two requests meet on one address or resource, the outcome is as in the
 next table. An order marked free may go either way, and a test must accept
 both.
 
-================================================  ===============================================================
-Case                                              Outcome
-================================================  ===============================================================
-TABLE lookup and APB TABLE access, one cycle      the lookup takes the macro, APB takes the next cycle without a
-                                                  lookup; a lookup before that cycle reads the old entry
-APB TABLE write and a head already injected       the head keeps the entry it read; order against heads arriving
-                                                  while the write waits follows the macro cycle
-APB write to a counter in a cycle that counts     written value plus the events of that cycle
-APB read of a counter that is counting            the value at the ``clk_core`` cycle of the request, order free
-                                                  against events near that cycle
-two events on one counter in one cycle            both are counted
-credit and flit on one VC in one cycle            counter unchanged
-freed slot during the initial credit pulses       added to the pulses, none lost
-sleep decision and a head routed to the link      the head's request keeps the link out of ASLEEP; a request in
-                                                  the cycle it sleeps wakes it again at once; no flit is lost
-several route units requesting one wake           one wake; the heads proceed in allocator order once ACTIVE
-OVERRIDE.down set under traffic                   allocated packets finish; heads route around it from 2 cycles
-                                                  later; a head already routed to it and not yet allocated a VC
-                                                  is discarded at VC allocation
-OVERRIDE.down cleared                             the link goes to WAKING and comes back as after a sleep
-OVERRIDE.awake set on a draining or asleep link   treated as a request: back to ACTIVE, or woken
-OVERRIDE.down and OVERRIDE.awake both set         DOWN
-NODE, CTRL or Z_MASK written under traffic        each head uses the value present at its route decision, order
-                                                  free against heads routed near the write
-link reset and a worm in flight                   outgoing worms flushed, incoming worms closed by a generated tail
-                                                  (section 4.3)
-link reset and a head waiting for that link       the head waits through WAKING and is sent after the credits return
-core reset during an APB core access              ``PSLVERR``, write done or not
-APB reset during an APB core access               handshake idle, write done or not
-================================================  ===============================================================
+===============================================  ==================================================================
+Case                                             Outcome
+===============================================  ==================================================================
+TABLE lookup and APB TABLE access in one cycle   The lookup takes the macro. APB takes the next cycle without a
+                                                 lookup, and a lookup before that cycle reads the old entry.
+APB TABLE write and heads being injected         Each head keeps the entry that it read. Heads read the old or the
+                                                 new entry by the macro cycle of their lookup.
+APB write to a counter in a cycle that counts    The counter holds the written value plus the events of that cycle.
+APB read of a counter that is counting           The value at the ``clk_core`` cycle of the request. The order
+                                                 against events near that cycle is free.
+two events on one counter in one cycle           Both are counted, the second possibly a cycle later.
+credit and flit on one VC in one cycle           The counter is unchanged.
+freed slot during the initial credit pulses      Added to the pulses, and none is lost.
+sleep decision and a head routed to the link     The head's request keeps the link out of ASLEEP. A request in the
+                                                 cycle in which it falls asleep wakes it again at once, and no flit
+                                                 is lost.
+several route units requesting one wake          One wake. The heads proceed in allocator order once the link is
+                                                 ACTIVE.
+OVERRIDE.down set under traffic                  Allocated packets finish. Heads route around the link from 2
+                                                 cycles later, and a head already routed to it without an output VC
+                                                 is discarded at VC allocation.
+OVERRIDE.down cleared                            The link goes to WAKING and comes back as after a sleep.
+OVERRIDE.awake set on a draining or asleep link  Taken as a request, so the link returns to ACTIVE or wakes.
+OVERRIDE.down and OVERRIDE.awake both set        DOWN.
+NODE, CTRL or Z_MASK written under traffic       Each head uses the value present at its route decision. The order
+                                                 against heads routed near the write is free.
+link reset and a worm in flight                  Outgoing worms are flushed and incoming worms closed by a
+                                                 generated tail (section 4.3).
+link reset and a head waiting for that link      The head waits through WAKING and is sent once credits have
+                                                 returned.
+core reset during an APB core access             ``PSLVERR``, with the write done or not.
+APB reset during an APB core access              The handshake returns to idle, with the write done or not.
+===============================================  ==================================================================
