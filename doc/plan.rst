@@ -398,7 +398,7 @@ Macro                   Count  Size (um)       Use                  Clocks
 Both macros have typical-corner Liberty only, with a read access of 218 ps and
 a setup and hold of 50 ps on every input. Every figure that depends on them is
 an estimate. For timing at the slow and fast corners the typical views are
-used with a 10% derate on the access time.
+used with a derate of 10% either way on the macro delays.
 
 The kit's simulation models cannot be used. The 128x64 model has the wrong
 ports, and the 256x32 model ORs each write into the old word (so a 0 written
@@ -443,7 +443,8 @@ handshake to idle.
 6.3 Scan and clock gating
 -------------------------
 
-Every register is a mux-D scan flop, except the two reset synchronisers. The
+Every register is a mux-D scan flop, except the flops of the two reset
+synchronisers. The
 chains are split by clock domain into 15 chains on ``clk_core`` (0 to 14) and
 one on ``clk_apb`` (15), with ports ``scan_in[15:0]`` and ``scan_out[15:0]``.
 The flow stitches them and balances the 15 core chains. About 13,500 core
@@ -498,8 +499,10 @@ cells and macros                                   11,198
 
 At 48% the core needs 11,198 / 0.48 = 23,329 um2. A width W and height 1.4 W
 give W = 129.1 um, so the core is set to 129.60 um by 181.44 um (2,400 sites
-by 672 rows), 23,515 um2 at 47.6% utilization. The final outline follows from
-trial synthesis and is fixed at RTL freeze.
+by 672 rows), 23,515 um2 at 47.6% utilization. The die adds a margin of
+2.16 um on each side for the pins, which gives 133.92 um by 185.76 um. The
+flow sizes the core in the same way from the synthesised cell area, so the
+final outline follows from trial synthesis and is fixed at RTL freeze.
 
 7.2 Macro placement
 -------------------
