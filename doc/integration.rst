@@ -24,25 +24,15 @@ clk_apb     10 ns     10 ns       the APB requester
 ==========  ========  ==========  ====================================================
 
 The network ports, the PHY sideband and the local port are single-cycle
-synchronous interfaces on ``clk_core``. The controllers and the bridge must
-therefore be clocked from the same ``clk_core`` tree as the block, with skew
-to the block's port registers inside the budgets below. The port budgets
-count from the mean arrival of the clock at the block's registers. The
-Liberty timing model of the block carries its clock insertion delay, so the
-top level can balance its tree against it.
-
-The table gives the part of each cycle that the chip may use outside the
-block, at the slow corner with 28 ps of setup uncertainty on every clock.
-
-=============  ==========  ============================  ======================
-Interface      Clock       Outside delay, each way       Peer
-=============  ==========  ============================  ======================
-network        clk_core    470 ps                        link-layer controller
-local          clk_core    330 ps                        NoC bridge
-PHY sideband   clk_core    420 ps                        link-layer controller
-APB            clk_apb     4.0 ns                        APB requester
-scan           both        3.0 ns in shift               tester or chip scan
-=============  ==========  ============================  ======================
+synchronous interfaces on ``clk_core``. The link-layer controllers, on the
+network ports and the sideband, and the NoC bridge, on the local port, must
+therefore be clocked from the same ``clk_core`` tree as the block. The delay
+that each may use outside the block is given per pin in section 1.2 of the
+interface specification, less 28 ps of setup uncertainty at the slow corner.
+These budgets count from the mean arrival of the clock at the block's
+registers. The Liberty timing model of the block carries its clock insertion
+delay, so the top level can balance its tree against it and keep the skew to
+the peers' registers inside the budgets.
 
 In the ``shift`` mode both clocks run at 10 ns, and the chip must hold
 ``scan_en`` and ``scan_mode`` high. In functional use both must be held low.
@@ -103,17 +93,16 @@ returned credits. The order on one link is as follows.
 2. The controller raises ``phy_<d>_active`` once the link carries traffic in
    both directions.
 3. The router enters ACTIVE when ``phy_<d>_active`` is high and WAKE_TIME
-   cycles have passed (16 after reset).
+   cycles have passed.
 4. The router returns 32 credits on every VC of that port, and the far end
    does the same when its own link enters ACTIVE.
 5. Each side sends as soon as it holds a credit.
 
-The local port follows the same rule. The router returns ``LOCAL_FIFO_DEPTH``
-credits per class within 4 cycles after ``rst_core_n`` rises, and the bridge
-must return its own count per class, at most 15, once its reset has ended. To
-carry one flit per cycle the bridge must register the port on its side and
-may send in the cycle after it has registered a credit, which is the loop from
-which the depth of the injection FIFOs is derived.
+The local port follows the same rule, with the counts and timing given in
+section 3 of the interface specification. To carry one flit per cycle the
+bridge must register the port on its side and send in the cycle after it has
+registered a credit, because the depth of the injection FIFOs is derived from
+that loop.
 
 
 4 Power
@@ -139,13 +128,12 @@ and the cells inside the block see the sum of the two.
 5 Pins and Layers
 =================
 
-Every pin is on the block edge. The pin sides and layers are in section 7.3
-of the specification. The X ports and APB are on the west edge, the Z ports on
-the east edge, the Y ports on the north edge, and the local port, PHY
-sideband, scan, clocks and resets on the south edge. West and east pins are on
-M6 and sit in a band beside the macro columns, north and south pins on M5
-and M7. Signals inside the block stay on M7 and below, so the top level may
-route over the block on M8 and M9 only.
+Every pin is on the block edge, with the sides and layers given in section 7.3
+of the specification. The link-layer controllers of X and Z must sit west and
+east of the block, those of Y north, and the NoC bridge south, so that the
+470 ps and 330 ps budgets are not spent on wire at the top level. Signals
+inside the block stay on M7 and below, so the top level may route over the
+block on M8 and M9 only.
 
 The die adds a margin of 2.16 um on each side of the core. The outline is
 fixed at RTL freeze from the trial synthesis, and the LEF abstract gives the
@@ -173,9 +161,10 @@ don't-use list     the cells removed from the approved list, with the check's re
 The kit ships no layout for the two macros, so the GDS holds them as named
 cells without content, and the chip must merge the macro layouts of the
 foundry's release. The Liberty model includes the macros through their
-typical-only views, so its SRAM paths are estimates. The SDC files declare the two clocks, the port
-budgets and the bounded crossings, and they are the block's own constraints
-for a top-level run that keeps the block as a hard macro.
+typical-only views, so its SRAM paths are estimates. The SDC files declare
+the two clocks, the port budgets and the bounded crossings. They are the
+block's own constraints, for a top-level run that keeps the block as a hard
+macro.
 
 
 7 Don't-Use List
@@ -193,7 +182,8 @@ The flow also keeps the ``DFFHQx4`` and ``DFFLQx4`` flops out, because they
 have no scan twin. Since the list only removes cells, the kit's DRC and LVS
 decks apply unchanged. The check counts don't-use instances in the netlist
 after synthesis and after every later stage through post-route repair, and
-fails on any. The delivered netlist has none. The chip's own flow must apply
+fails on any, so a netlist with a banned cell is never handed off. The chip's
+own flow must apply
 the same list to any cell that it adds on the block's nets, such as buffers
 between the block pins and the link-layer controllers. SLVT cells may make up
 at most 25% of the block's instances, and the same check reports the share.
