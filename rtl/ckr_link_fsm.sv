@@ -46,6 +46,7 @@ module ckr_link_fsm (
   logic        quiet;
   logic        quiet_last;
   logic        down_drained;
+  logic        wanted;
   logic [2:0]  state_next;
   logic        sleep_next;
 
@@ -68,7 +69,7 @@ module ckr_link_fsm (
   // Idle timer
   // ==========================================================================
 
-  assign idle         = (state == ACTIVE) & ~vc_allocated & ~request & ~override_awake & (idle_time != 16'd0);
+  assign idle         = (state == ACTIVE) & ~vc_allocated & ~wanted & (idle_time != 16'd0);
   assign idle_limit   = idle_time - 16'd1;
   assign idle_expired = idle & (idle_count >= idle_limit);
 
@@ -93,7 +94,9 @@ module ckr_link_fsm (
   // Drain and wake conditions
   // ==========================================================================
 
-  assign quiet        = ~vc_allocated & credits_full & leaving_empty & ~request;
+  // Keep-awake holds the link up as a request would
+  assign wanted       = request | override_awake;
+  assign quiet        = ~vc_allocated & credits_full & leaving_empty & ~wanted;
   assign down_drained = ~vc_allocated & leaving_empty & (credits_full | credits_lost);
 
   // The wake timer counts from 1 in the first waking cycle
@@ -116,14 +119,14 @@ module ckr_link_fsm (
       DRAINING: begin
         if (reset_seen) begin
           state_next = WAKING;
-        end else if (request) begin
+        end else if (wanted) begin
           state_next = ACTIVE;
         end else if (quiet & quiet_last) begin
           state_next = ASLEEP;
         end
       end
       ASLEEP: begin
-        if (request) begin
+        if (wanted) begin
           state_next = WAKING;
         end
       end
