@@ -32,7 +32,7 @@ module ckr_link_fsm (
   logic        active_last;
   logic        phy_fell;
   logic        credits_lost;
-  logic        sleep_seen;
+  logic        sleep_answer;
   logic        fell_seen;
   logic        reset_seen;
   logic        idle;
@@ -61,9 +61,10 @@ module ckr_link_fsm (
 
   assign phy_fell = active_last & ~active_sample;
 
-  // A fall after our own sleep request is the PHY going to sleep, and a fall
-  // while credits are already lost needs no second reset, so neither counts.
-  assign reset_seen = phy_fell & ~sleep_seen & ~credits_lost;
+  // The first fall after a sleep request is the PHY's answer to it, and a fall
+  // while credits are already lost belongs to the pending reset. Neither is a
+  // new link reset.
+  assign reset_seen = phy_fell & ~sleep_answer & ~credits_lost;
 
   // ==========================================================================
   // Idle timer
@@ -126,7 +127,7 @@ module ckr_link_fsm (
         end
       end
       ASLEEP: begin
-        if (wanted) begin
+        if (reset_seen | wanted) begin
           state_next = WAKING;
         end
       end
@@ -156,7 +157,7 @@ module ckr_link_fsm (
       state        <= WAKING;
       credits_lost <= 1'b1;
       fell_seen    <= 1'b1;
-      sleep_seen   <= 1'b0;
+      sleep_answer <= 1'b0;
       quiet_last   <= 1'b0;
       idle_last    <= 1'b0;
       wake_count   <= 12'd1;
@@ -168,7 +169,7 @@ module ckr_link_fsm (
       state        <= state_next;
       credits_lost <= (credits_lost | reset_seen) & (state_next != ACTIVE);
       fell_seen    <= (fell_seen | phy_fell) & (state_next != ACTIVE);
-      sleep_seen   <= (sleep_seen | sleep_next) & (state_next != ACTIVE);
+      sleep_answer <= ((sleep_answer & ~phy_fell) | (sleep_next & ~sleep_req)) & (state_next != ACTIVE);
       quiet_last   <= quiet & (state == DRAINING);
       idle_last    <= idle;
       sleep_req    <= sleep_next;
