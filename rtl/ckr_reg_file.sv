@@ -54,7 +54,7 @@ module ckr_reg_file (
 
   logic [2:0]  state;
   logic [2:0]  state_next;
-  logic [4:0]  release_count;
+  logic [3:0]  release_count;
   logic        capture;
   logic        access_done;
   logic [9:0]  core_addr;
@@ -89,15 +89,15 @@ module ckr_reg_file (
   // Reset status toward the APB side
   // ==========================================================================
 
-  // Held for 32 cycles after the reset ends, so that the APB clock samples
-  // even a reset pulse shorter than its own period.
+  // Held for 16 cycles after the reset ends, longer than one APB period, so
+  // that the APB side sees even a reset pulse shorter than its own clock.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      release_count <= 5'd0;
+      release_count <= 4'd0;
       core_status   <= 1'b1;
     end else begin
-      release_count <= release_count + {4'd0, release_count != 5'd31};
-      core_status   <= release_count != 5'd31;
+      release_count <= release_count + {3'd0, release_count != 4'd15};
+      core_status   <= release_count != 4'd15;
     end
   end
 
