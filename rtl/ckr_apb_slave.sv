@@ -72,12 +72,12 @@ module ckr_apb_slave (
   // Transfer control
   // ==========================================================================
 
-  // A transfer is taken in its setup cycle, or later while the handshake is busy
+  // A transfer is taken in its setup cycle, or later while the handshake is busy.
   assign setup          = apb_psel & ~apb_penable;
   assign transfer       = setup | pending;
   assign handshake_free = (state == IDLE) | ((state == RELEASE) & ~ack_sync);
 
-  // Core registers answer at once with an error while the core is in reset
+  // Core registers answer at once with an error while the core is in reset.
   assign respond_local = transfer & (~is_core | core_in_reset);
   assign start_core    = transfer & is_core & ~core_in_reset & handshake_free;
   assign core_done     = (state == REQUEST) & ack_sync;
@@ -86,6 +86,7 @@ module ckr_apb_slave (
   assign respond       = respond_local | core_done | core_abort;
   assign respond_error = core_abort | (respond_local & (~is_mapped | is_core));
 
+  // Response data
   always_comb begin
     respond_data = 32'd0;
     if (core_done & ~held_write) begin
@@ -97,6 +98,7 @@ module ckr_apb_slave (
     end
   end
 
+  // Handshake state
   always_comb begin
     state_next = state;
     case (state)

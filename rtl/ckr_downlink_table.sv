@@ -30,13 +30,14 @@ module ckr_downlink_table (
   // Port arbitration
   // ==========================================================================
 
-  // A disabled lookup leaves the macro idle, so the cycle is free for APB
+  // A disabled lookup leaves the macro idle and the cycle free for APB.
   assign lookup_read = lookup_valid & table_en;
 
-  // The ack cycle is masked because the request is still high in it
+  // The ack cycle is masked because the request is still high in it.
   assign apb_issue   = apb_req & ~apb_ack & ~lookup_read;
   assign apb_waiting = apb_req & ~apb_ack;
 
+  // Table macro
   ckr_sram_1p256x32 u_sram (
     .clk        (clk),
     .enable     (lookup_read | apb_issue),

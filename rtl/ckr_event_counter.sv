@@ -24,7 +24,7 @@ module ckr_event_counter #(
     .gclk    (counter_clk)
   );
 
-  // An event in the cycle of a write is added to the written value
+  // An event in the cycle of a write is added to the written value.
   assign base = load ? load_value : count;
 
   always_ff @(posedge counter_clk) begin

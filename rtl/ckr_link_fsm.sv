@@ -95,12 +95,14 @@ module ckr_link_fsm (
   // Drain and wake conditions
   // ==========================================================================
 
-  // Keep-awake holds the link up as a request would
+  // Keep-awake counts as a request
   assign wanted       = request | override_awake;
+
+  // Sleep and down conditions
   assign quiet        = ~vc_allocated & credits_full & leaving_empty & ~wanted;
   assign down_drained = ~vc_allocated & leaving_empty & (credits_full | credits_lost);
 
-  // The wake timer counts from 1 in the first waking cycle
+  // The wake timer counts from 1 in the first waking cycle.
   assign wake_done = active_sample & ((wake_count >= wake_time) | ~fell_seen);
 
   // ==========================================================================

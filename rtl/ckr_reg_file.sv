@@ -159,7 +159,7 @@ module ckr_reg_file (
     end
   end
 
-  // The APB side holds these while req is high
+  // The APB side holds these stable while req is high.
   ckr_clock_gate u_capture_gate (
     .clk     (clk),
     .en      (capture),
@@ -237,7 +237,7 @@ module ckr_reg_file (
   // Event counters
   // ==========================================================================
 
-  // Events are registered here, so a count lags its event by one cycle
+  // Events are registered here, and a count lags its event by one cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flit_event       <= 7'd0;
@@ -254,6 +254,7 @@ module ckr_reg_file (
     end
   end
 
+  // Counter select
   assign is_counter   = core_addr[9:6] == 4'b0001;
   assign counter_port = core_addr[5:2];
   assign counter_slot = core_addr[4:2];
@@ -359,6 +360,7 @@ module ckr_reg_file (
     endcase
   end
 
+  // Access data register
   ckr_clock_gate u_data_gate (
     .clk     (clk),
     .en      (access_done),

@@ -19,7 +19,7 @@ module ckr_reset_sync (
     end
   end
 
-  // Held released in scan so that the shift reaches every flop
+  // Held released in scan so that the shift reaches every flop.
   assign rst_n_sync = stage[1] | scan_mode;
 
 endmodule

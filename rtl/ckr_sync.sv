@@ -12,7 +12,6 @@ module ckr_sync #(
 
   logic [WIDTH-1:0] first_stage;
 
-  // No reset, so that nothing but the foreign bit reaches the first stage
   always_ff @(posedge clk) begin
     first_stage <= async_in;
     sync_out    <= first_stage;

@@ -13,7 +13,7 @@ module fakeram7_256x32 (
 
   logic [31:0] memory [0:255];
 
-  // A write leaves the output as it was
+  // A write leaves the output as it was.
   always @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
