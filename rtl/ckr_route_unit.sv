@@ -1,0 +1,181 @@
+// ----------------------------------------------------------------------------
+// ckr_route_unit.sv  Dimension-order route with dateline and link check
+// ----------------------------------------------------------------------------
+
+module ckr_route_unit
+  import ckr_pkg::*;
+#(
+  parameter int PORT = PORT_XP
+) (
+  input  logic                 clk,
+  input  logic [5:0][2:0]      link_state,
+  input  logic [3:0]           node_x,
+  input  logic [3:0]           node_y,
+  input  logic [3:0]           node_z,
+  input  logic [15:0]          z_mask,
+  input  logic                 policy,
+  input  logic                 head_valid,
+  input  logic [11:0]          destination,
+  input  logic [15:0]          y_mask,
+  input  logic [15:0]          x_mask,
+  input  logic                 arrived_dateline,
+  output logic [2:0]           route_port,
+  output logic                 route_dateline,
+  output logic [NUM_LINKS-1:0] link_request
+);
+
+  localparam bit FROM_LOCAL = (PORT == PORT_LOCAL);
+
+  logic [5:0][2:0] link_seen;
+
+  logic [3:0]  dest_x;
+  logic [3:0]  dest_y;
+  logic [3:0]  dest_z;
+  logic        go_z;
+  logic        go_y;
+  logic        go_x;
+  logic        go_local;
+  logic        in_ring;
+  logic        out_of_order;
+
+  logic [3:0]  ring_own;
+  logic [3:0]  ring_dest;
+  logic [15:0] ring_mask;
+  logic [2:0]  plus_port;
+  logic [2:0]  minus_port;
+  logic [3:0]  distance;
+  logic        plus_shorter;
+  logic [15:0] from_own;
+  logic [15:0] below_dest;
+  logic [15:0] plus_links;
+  logic [2:0]  plus_state;
+  logic [2:0]  minus_state;
+  logic        plus_blocked;
+  logic        minus_blocked;
+  logic        short_blocked;
+  logic        long_blocked;
+  logic        short_sleeping;
+  logic        long_awake;
+  logic        take_long;
+  logic        go_plus;
+  logic [2:0]  entry_port;
+  logic        entry_dateline;
+
+  logic [2:0]  ring_port;
+  logic        ring_dateline;
+
+  function automatic logic [15:0] at_or_above(input logic [3:0] value);
+    logic [15:0] bits;
+    for (int i = 0; i < 16; i++) begin
+      bits[i] = (4'(i) >= value);
+    end
+    return bits;
+  endfunction
+
+  // Own copy of the link state, one cycle behind the link power manager
+  always_ff @(posedge clk) begin
+    link_seen <= link_state;
+  end
+
+  // ==========================================================================
+  // Dimension
+  // ==========================================================================
+
+  assign dest_x = destination[DEST_X_LSB+:4];
+  assign dest_y = destination[DEST_Y_LSB+:4];
+  assign dest_z = destination[DEST_Z_LSB+:4];
+
+  assign go_z     = (dest_z != node_z);
+  assign go_y     = ~go_z & (dest_y != node_y);
+  assign go_x     = ~go_z & ~go_y & (dest_x != node_x);
+  assign go_local = ~go_z & ~go_y & ~go_x;
+
+  // ==========================================================================
+  // Inside a ring
+  // ==========================================================================
+
+  // A head that would return to an earlier dimension came from a broken
+  // sender. It cannot be switched, because that crosspoint is not built.
+  if (FROM_LOCAL) begin : g_local_input
+    assign in_ring       = 1'b0;
+    assign out_of_order  = 1'b0;
+    assign ring_port     = PORT_DISCARD;
+    assign ring_dateline = 1'b0;
+  end else begin : g_link_input
+    localparam int DIMENSION = PORT / 2;
+    localparam int ONWARD    = PORT ^ 1;
+
+    logic [3:0] dimension_own;
+
+    assign in_ring       = (DIMENSION == 2) ? go_z : (DIMENSION == 1) ? go_y : go_x;
+    assign out_of_order  = (DIMENSION == 0) ? (go_z | go_y) : (DIMENSION == 1) ? go_z : 1'b0;
+    assign dimension_own = (DIMENSION == 2) ? node_z : (DIMENSION == 1) ? node_y : node_x;
+
+    assign ring_port     = (link_seen[ONWARD] == LINK_DOWN) ? PORT_DISCARD : 3'(ONWARD);
+    assign ring_dateline = arrived_dateline |
+                           ((ONWARD % 2 == 1) ? (dimension_own == 4'd0) : (dimension_own == 4'd15));
+  end
+
+  // ==========================================================================
+  // Ring entry
+  // ==========================================================================
+
+  assign ring_own   = go_z ? node_z : go_y ? node_y : node_x;
+  assign ring_dest  = go_z ? dest_z : go_y ? dest_y : dest_x;
+  assign ring_mask  = go_z ? z_mask : go_y ? y_mask : x_mask;
+  assign plus_port  = go_z ? 3'(PORT_ZP) : go_y ? 3'(PORT_YP) : 3'(PORT_XP);
+  assign minus_port = plus_port | 3'd1;
+
+  assign distance     = ring_dest - ring_own;
+  assign plus_shorter = ~distance[3] | (distance == 4'd8);
+
+  // Links own .. dest-1 going up, the rest going down
+  assign from_own   = at_or_above(ring_own);
+  assign below_dest = ~at_or_above(ring_dest);
+  assign plus_links = (ring_own < ring_dest) ? (from_own & below_dest) : (from_own | below_dest);
+
+  assign plus_state    = link_seen[plus_port];
+  assign minus_state   = link_seen[minus_port];
+  assign plus_blocked  = (|(ring_mask & plus_links)) | (plus_state == LINK_DOWN);
+  assign minus_blocked = (|(ring_mask & ~plus_links)) | (minus_state == LINK_DOWN);
+
+  assign short_blocked  = plus_shorter ? plus_blocked : minus_blocked;
+  assign long_blocked   = plus_shorter ? minus_blocked : plus_blocked;
+  assign short_sleeping = plus_shorter ? (plus_state == LINK_ASLEEP) | (plus_state == LINK_WAKING)
+                                       : (minus_state == LINK_ASLEEP) | (minus_state == LINK_WAKING);
+  assign long_awake     = plus_shorter ? (minus_state == LINK_ACTIVE) | (minus_state == LINK_DRAINING)
+                                       : (plus_state == LINK_ACTIVE) | (plus_state == LINK_DRAINING);
+
+  assign take_long = ~long_blocked & (short_blocked | (short_sleeping & policy & long_awake));
+  assign go_plus   = plus_shorter ^ take_long;
+
+  assign entry_port     = (short_blocked & long_blocked) ? PORT_DISCARD : go_plus ? plus_port : minus_port;
+  assign entry_dateline = go_plus ? (ring_own == 4'd15) : (ring_own == 4'd0);
+
+  // ==========================================================================
+  // Result
+  // ==========================================================================
+
+  always_comb begin
+    if (go_local) begin
+      route_port     = 3'(PORT_LOCAL);
+      route_dateline = 1'b0;
+    end else if (out_of_order) begin
+      route_port     = PORT_DISCARD;
+      route_dateline = 1'b0;
+    end else if (in_ring) begin
+      route_port     = ring_port;
+      route_dateline = ring_dateline;
+    end else begin
+      route_port     = entry_port;
+      route_dateline = entry_dateline;
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < NUM_LINKS; p++) begin
+      link_request[p] = head_valid & (route_port == 3'(p));
+    end
+  end
+
+endmodule
