@@ -1,0 +1,325 @@
+// ----------------------------------------------------------------------------
+// ckr_injection_unit.sv  Local injection FIFOs with route at entry
+// ----------------------------------------------------------------------------
+
+module ckr_injection_unit
+  import ckr_pkg::*;
+#(
+  parameter int DEPTH = 8
+) (
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic                                test_en,
+
+  // NoC side
+  input  logic                                rx_valid,
+  input  logic                                rx_head,
+  input  logic                                rx_tail,
+  input  logic                                rx_class,
+  input  logic [FLIT_WIDTH-1:0]               rx_data,
+  output logic [LOCAL_VCS-1:0]                rx_credit,
+
+  // Configuration and link state
+  input  logic [3:0]                          node_x,
+  input  logic [3:0]                          node_y,
+  input  logic [3:0]                          node_z,
+  input  logic [15:0]                         z_mask,
+  input  logic                                policy,
+  input  logic [5:0][2:0]                     link_state,
+  input  logic [NUM_LINKS-1:0]                link_reset,
+
+  // Down-link table
+  output logic                                lookup_valid,
+  output logic [7:0]                          lookup_index,
+  input  logic [31:0]                         lookup_data,
+  input  logic                                apb_waiting,
+
+  // VC allocation
+  output logic [LOCAL_VCS-1:0]                va_request,
+  output logic [LOCAL_VCS-1:0][2:0]           va_port,
+  output logic [LOCAL_VCS-1:0]                va_dateline,
+  input  logic [LOCAL_VCS-1:0]                va_grant,
+  input  logic [LOCAL_VCS-1:0]                contended,
+  output logic [LOCAL_VCS-1:0]                release_vc,
+
+  // Switch allocation
+  output logic [LOCAL_VCS-1:0]                ready,
+  output logic [LOCAL_VCS-1:0][NUM_PORTS-1:0] hold_port,
+  output logic [LOCAL_VCS-1:0]                hold_dateline,
+  input  logic [LOCAL_VCS-1:0]                grant,
+  input  logic [LOCAL_VCS-1:0]                grant_next,
+
+  // Granted flit
+  output logic                                grant_head,
+  output logic                                grant_tail,
+  output logic [1:0]                          grant_vc,
+  output logic [FLIT_WIDTH-1:0]               read_data,
+
+  // Link power and events
+  output logic [NUM_LINKS-1:0]                link_request,
+  output logic [LOCAL_VCS-1:0]                flush,
+  output logic                                route_discard
+);
+
+  localparam int SLOT_BITS  = $clog2(DEPTH);
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+
+  logic                                   entry_valid;
+  logic                                   entry_head;
+  logic                                   entry_tail;
+  logic                                   entry_class;
+  logic [FLIT_WIDTH-1:0]                  entry_data;
+  logic                                   wait_valid;
+  logic                                   wait_head;
+  logic                                   wait_tail;
+  logic                                   wait_class;
+  logic [FLIT_WIDTH-1:0]                  wait_data;
+  logic                                   route_valid;
+  logic                                   route_head;
+  logic                                   route_tail;
+  logic                                   route_class;
+  logic [FLIT_WIDTH-1:0]                  route_data;
+  logic [FLIT_WIDTH-1:0]                  stored_data;
+
+  logic [2:0]                             route_port;
+  logic                                   route_dateline;
+  logic [NUM_PORTS-1:0]                   link_down;
+  logic [NUM_PORTS-1:0]                   reset_seen;
+
+  logic [LOCAL_VCS-1:0]                   write_vc;
+  logic [LOCAL_VCS-1:0][SLOT_BITS-1:0]    write_slot;
+  logic [LOCAL_VCS-1:0][SLOT_BITS-1:0]    read_slot;
+  logic [LOCAL_VCS-1:0]                   front_head;
+  logic [LOCAL_VCS-1:0]                   front_tail;
+  logic [LOCAL_VCS-1:0]                   drop_candidate;
+  logic [LOCAL_VCS-1:0]                   drop;
+  logic [LOCAL_VCS-1:0]                   discard_head;
+
+  logic [LOCAL_VCS-1:0][DEPTH-1:0][FLIT_WIDTH-1:0] fifo_data;
+  logic [LOCAL_VCS-1:0][FLIT_WIDTH-1:0]   fifo_front;
+  logic                                   read_clk;
+
+  logic [LOCAL_VCS-1:0][COUNT_BITS-1:0]   owed;
+  logic [LOCAL_VCS-1:0]                   freed;
+  logic [LOCAL_VCS-1:0]                   send;
+
+  // ==========================================================================
+  // Entry pipeline
+  // ==========================================================================
+
+  // Two stages cover the table lookup, so every flit reaches the FIFO in
+  // the cycle in which its head's masks arrive.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= 1'b0;
+      wait_valid  <= 1'b0;
+      route_valid <= 1'b0;
+    end else begin
+      entry_valid <= rx_valid;
+      wait_valid  <= entry_valid;
+      route_valid <= wait_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_head  <= rx_head;
+    entry_tail  <= rx_tail;
+    entry_class <= rx_class;
+    entry_data  <= rx_data;
+    wait_head   <= entry_head;
+    wait_tail   <= entry_tail;
+    wait_class  <= entry_class;
+    wait_data   <= entry_data;
+    route_head  <= wait_head;
+    route_tail  <= wait_tail;
+    route_class <= wait_class;
+    route_data  <= wait_data;
+  end
+
+  assign lookup_valid = entry_valid & entry_head;
+  assign lookup_index = {entry_data[DEST_Z_LSB+:4], entry_data[DEST_Y_LSB+:4]};
+
+  // The table entry replaces the head's mask fields
+  assign stored_data = route_head ? {route_data[FLIT_WIDTH-1:48], lookup_data, route_data[15:0]} : route_data;
+
+  // ==========================================================================
+  // Route
+  // ==========================================================================
+
+  ckr_route_unit #(
+    .PORT (PORT_LOCAL)
+  ) u_route (
+    .clk              (clk),
+    .link_state       (link_state),
+    .node_x           (node_x),
+    .node_y           (node_y),
+    .node_z           (node_z),
+    .z_mask           (z_mask),
+    .policy           (policy),
+    .head_valid       (route_valid & route_head),
+    .destination      (stored_data[11:0]),
+    .y_mask           (stored_data[Y_MASK_LSB+:16]),
+    .x_mask           (stored_data[X_MASK_LSB+:16]),
+    .arrived_dateline (1'b0),
+    .route_port       (route_port),
+    .route_dateline   (route_dateline),
+    .link_request     (link_request)
+  );
+
+  always_comb begin
+    for (int p = 0; p < NUM_LINKS; p++) begin
+      link_down[p]  = (link_state[p] == LINK_DOWN);
+      reset_seen[p] = link_reset[p];
+    end
+    link_down[PORT_LOCAL]  = 1'b0;
+    reset_seen[PORT_LOCAL] = 1'b0;
+  end
+
+  // ==========================================================================
+  // Class queues
+  // ==========================================================================
+
+  always_comb begin
+    for (int c = 0; c < LOCAL_VCS; c++) begin
+      write_vc[c] = route_valid & (route_class == 1'(c));
+    end
+  end
+
+  for (genvar c = 0; c < LOCAL_VCS; c++) begin : g_class
+    logic [DEPTH-1:0] entry_write;
+
+    ckr_vc_queue #(
+      .DEPTH (DEPTH)
+    ) u_queue (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .test_en        (test_en),
+      .write_valid    (write_vc[c]),
+      .write_head     (route_head),
+      .write_tail     (route_tail),
+      .write_port     (route_port),
+      .write_dateline (route_dateline),
+      .write_slot     (write_slot[c]),
+      .count          (),
+      .grant          (grant[c]),
+      .drop           (drop[c]),
+      .read_slot      (read_slot[c]),
+      .advance        (),
+      .front_head     (front_head[c]),
+      .front_tail     (front_tail[c]),
+      .va_request     (va_request[c]),
+      .va_port        (va_port[c]),
+      .va_dateline    (va_dateline[c]),
+      .va_grant       (va_grant[c]),
+      .contended      (contended[c]),
+      .release_vc     (release_vc[c]),
+      .ready          (ready[c]),
+      .hold_port      (hold_port[c]),
+      .hold_dateline  (hold_dateline[c]),
+      .drop_candidate (drop_candidate[c]),
+      .discard_head   (discard_head[c]),
+      .flush          (flush[c]),
+      .link_down      (link_down),
+      .link_reset     (reset_seen)
+    );
+
+    // FIFO entries, each behind its own clock gate
+    for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+      logic                  entry_clk;
+      logic [FLIT_WIDTH-1:0] slot_data;
+
+      assign entry_write[k] = write_vc[c] & (write_slot[c] == SLOT_BITS'(k));
+
+      ckr_clock_gate u_entry_gate (
+        .clk     (clk),
+        .en      (entry_write[k]),
+        .test_en (test_en),
+        .gclk    (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        if (entry_write[k]) begin
+          slot_data <= stored_data;
+        end
+      end
+
+      assign fifo_data[c][k] = slot_data;
+    end
+
+    assign fifo_front[c] = fifo_data[c][read_slot[c]];
+  end
+
+  // ==========================================================================
+  // Discard
+  // ==========================================================================
+
+  ckr_rr_arbiter #(
+    .WIDTH (LOCAL_VCS)
+  ) u_drop_arbiter (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (drop_candidate),
+    .advance (1'b1),
+    .grant   (drop)
+  );
+
+  assign route_discard = |(drop & discard_head);
+
+  // ==========================================================================
+  // Read register
+  // ==========================================================================
+
+  // Local data enter the crossbar one cycle after the grant, like SRAM data
+  ckr_clock_gate u_read_gate (
+    .clk     (clk),
+    .en      (|grant),
+    .test_en (test_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (|grant) begin
+      read_data <= grant[1] ? fifo_front[1] : fifo_front[0];
+    end
+  end
+
+  always_comb begin
+    grant_head = 1'b0;
+    grant_tail = 1'b0;
+    grant_vc   = 2'd0;
+    for (int c = 0; c < LOCAL_VCS; c++) begin
+      grant_head = grant_head | (grant[c] & front_head[c]);
+      grant_tail = grant_tail | (grant[c] & front_tail[c]);
+      grant_vc   = grant_vc | ({2{grant[c]}} & {1'(c), hold_dateline[c]});
+    end
+  end
+
+  // ==========================================================================
+  // Credit return
+  // ==========================================================================
+
+  // The credit of a granted flit is registered with the grant itself, one
+  // cycle before the FIFO read, to shorten the loop through the NoC bridge.
+  // The slot cannot be written again before that read. While an APB access
+  // waits for the table, credits are held back so that the NoC runs dry and
+  // leaves the table a free cycle.
+  always_comb begin
+    for (int c = 0; c < LOCAL_VCS; c++) begin
+      freed[c] = grant_next[c] | drop[c];
+      send[c]  = ~apb_waiting & ((owed[c] != '0) | freed[c]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owed      <= {LOCAL_VCS{COUNT_BITS'(DEPTH)}};
+      rx_credit <= '0;
+    end else begin
+      rx_credit <= send;
+      for (int c = 0; c < LOCAL_VCS; c++) begin
+        owed[c] <= owed[c] + COUNT_BITS'(freed[c]) - COUNT_BITS'(send[c]);
+      end
+    end
+  end
+
+endmodule
