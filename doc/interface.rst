@@ -341,13 +341,14 @@ WAKING      ``phy_<d>_active`` high, and WAKE_TIME cycles spent in WAKING    ACT
 The two quiet cycles cover that round trip, so a head that saw the link as
 DRAINING has raised its request before the link can sleep. A link that falls
 asleep in the same cycle as a request arrives goes on to WAKING in the next
-cycle. No flit is ever sent while the
-link is ASLEEP or WAKING.
+cycle. No flit is ever sent while the link is ASLEEP or WAKING. A link reset
+in WAKING or DOWN changes no state but has the effects of section 4.3.
 
 In DOWN the output serves the VCs already allocated on it, and
 ``phy_<d>_sleep_req`` rises once no output VC is allocated, the leaving
 register is empty and every credit has come back or was lost in a link reset.
-The link leaves DOWN only when firmware clears the override. The waking time
+A link taken down while ASLEEP keeps ``phy_<d>_sleep_req`` high. The link
+leaves DOWN only when firmware clears the override. The waking time
 counts from 1 in the first cycle of WAKING, so WAKE_TIME values 0 and 1 behave
 alike. The supported range is 0 to 2,048 cycles.
 
@@ -358,7 +359,8 @@ A fall of ``phy_<d>_active`` is a link reset, with two exceptions. The first
 fall after ``phy_<d>_sleep_req`` has risen is the PHY's answer to the sleep
 request, even when it comes after the request has ended. A fall while an
 earlier link reset of the port is still pending (the link has not been ACTIVE
-since) is part of that reset and is not counted again.
+since) is part of that reset and is not counted again. The exemption for the
+sleep answer ends when the link next enters ACTIVE.
 
 A link reset of port d has the effects below. Each is counted in the register
 named.
@@ -390,14 +392,17 @@ The port is an APB3 completer with ``PREADY`` and ``PSLVERR`` and without
 addresses are served on ``clk_apb`` and complete in the first cycle of the
 access phase. Every other register is on ``clk_core`` and is reached through a
 request and acknowledge handshake with two-flop synchronisers on both sides,
-so its access phase has wait states. Their number is not fixed. While
-``clk_core`` runs at speed, a core register access completes within 12 cycles
-of ``clk_apb``, and the testbench must accept any number up to that.
+so its access phase has wait states. With ``clk_core`` at speed an access has
+3 wait states, or 4 when it follows another core access back to back, and an
+access to TABLE waits about one more cycle of ``clk_core`` for each lookup
+ahead of it. The number is not fixed by the design. A core register access
+completes within 12 cycles of ``clk_apb``, and the testbench must accept any
+number of wait states up to that.
 
 ``PSLVERR`` is raised with ``PREADY`` for an unmapped address, and for a core
 register while STATUS.core_in_reset is set. An erroring read returns zero and
-an erroring write changes nothing. Writes to read-only registers are ignored
-without error. Reserved bits read as zero and ignore writes.
+an erroring write changes nothing. ``apb_prdata`` is zero for every write.
+Writes to read-only registers are ignored without error. Reserved bits read as zero and ignore writes.
 
 5.2 Register map
 ----------------
@@ -439,8 +444,9 @@ Z_MASK and CTRL before the local port injects the first packet.
 Register      Bits       Field          Meaning
 ============  =========  =============  ============================================================
 ID            [31:0]     id             0x434B5201
-STATUS        [0]        core_in_reset  1 while the core is in reset and until its release has been
-                                        synchronised into ``clk_apb``
+STATUS        [0]        core_in_reset  1 from the first ``clk_core`` edge of a core reset until
+                                        16 ``clk_core`` cycles after its synchronised release,
+                                        seen through a synchroniser on ``clk_apb``
 NODE          [3:0]      x              own x coordinate
 NODE          [7:4]      y              own y coordinate
 NODE          [11:8]     z              own z coordinate
@@ -473,8 +479,10 @@ LINK_EVENTS[p]       [15:0]   a link reset of port p
 LINK_EVENTS[p]       [31:16]  a generated tail on input p
 ===================  =======  ====================================================================
 
-A read returns the value in the ``clk_core`` cycle in which the request is
-seen there. Events after that cycle are not in it.
+A counter moves at the second ``clk_core`` edge after its event. A read
+returns the value in the ``clk_core`` cycle in which the request is seen
+there, about three ``clk_core`` edges after the setup phase ends, so events in
+the last cycles before that may or may not be in it.
 
 5.5 Down-link table
 -------------------
