@@ -21,84 +21,83 @@ in the same way and added here.
 
 The findings are listed below with the test or run that covers each. Runs of
 the testbench are named by their ``+test=`` argument, and a run marked
-planned has not yet been written.
+planned has not been written yet.
 
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
 | No. | Failing case                                   | Severity | Fix                                      | Covered by                       |
 +=====+================================================+==========+==========================================+==================================+
-| 1   | Packet A (5 flits) waits on xn VC 0 for        | serious  | A flop side array of 128 entries per     | ``+test=queued_routes``          |
-|     | credits and the single-flit packet B queues    |          | input unit holds head, tail, output      | (planned), the case with a       |
-|     | behind it on the same VC. With one route       |          | port, dateline bit and discard mark,     | credit stall and release,        |
-|     | register per VC, B's route overwrites A's, or  |          | written with the flit and read by the    | checking both output ports.      |
-|     | B must be read and routed again at the queue   |          | switch allocator. About 4,600 flops were | ``+test=single_flit_vc``         |
-|     | head at one flit in three cycles. The macros   |          | added to the estimate.                   | (planned), single-flit packets   |
-|     | hold only the 128 data bits, so A's tail mark  |          |                                          | on one VC at one flit per cycle. |
+| 1   | Packet A (5 flits) waits on xn VC 0 for        | serious  | A flop side array of 128 entries per     | ``+test=queued_routes``, the     |
+|     | credits and the single-flit packet B queues    |          | input unit holds head, tail, output      | case with a credit stall and     |
+|     | behind it on the same VC. With one route       |          | port, dateline bit and discard mark,     | release checking both output     |
+|     | register per VC, B's route overwrites A's, or  |          | written with the flit and read by the    | ports, then single-flit packets  |
+|     | B must be read and routed again at the queue   |          | switch allocator. About 4,600 flops were | on one VC at one flit per cycle. |
+|     | head at one flit in three cycles. The macros   |          | added to the estimate.                   |                                  |
+|     | hold only the 128 data bits, so A's tail mark  |          |                                          |                                  |
 |     | is lost.                                       |          |                                          |                                  |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
-| 2   | xn streams 5-flit packets to xp VC {0,0}, and  | serious  | A packet inherits only when no other     | ``+test=inherit_fairness``       |
-|     | each head inherits the VC at the previous      |          | input VC requested that output VC in the | (planned), a 1,000-packet        |
-|     | tail's grant. A head from zp or yn turning     |          | same cycle. Otherwise the VC goes back   | stream, in which the turning     |
-|     | into X needs the same VC (dateline clear) and  |          | to the allocator with the previous       | head is granted within one       |
-|     | waits for as long as the stream lasts.         |          | holder last.                             | packet time.                     |
+| 2   | xn streams 5-flit packets to xp VC {0,0}, and  | serious  | A packet inherits only when no other     | ``+test=inherit_fairness``, a    |
+|     | each head inherits the VC at the previous      |          | input VC requested that output VC in the | 1,000-packet stream, in which    |
+|     | tail's grant. A head from zp or yn turning     |          | same cycle. Otherwise the VC goes back   | the turning head is granted      |
+|     | into X needs the same VC (dateline clear) and  |          | to the allocator with the previous       | within one packet time.          |
+|     | waits for as long as the stream lasts.         |          | holder last.                             |                                  |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
-| 3   | The kit's 256x32 model ORs each write into the | serious  | The project writes both macro models     | ``+test=table_down_up``          |
-|     | old word (0 over X stays X) and drives X while |          | with a plain write and a held read. The  | (planned), APB marks a link down |
-|     | disabled, so heads carry X masks. Packets      |          | lookup data are registered.              | and then up with a packet across |
-|     | injected before firmware has written all 256   |          | CTRL.table_en gates the lookups, which   | it each time. The four-state run |
-|     | entries steer around random links.             |          | return empty masks until it is set.      | injects right after reset with   |
-|     |                                                |          |                                          | every ``link_*_tx_*`` control    |
-|     |                                                |          |                                          | known.                           |
+| 3   | The kit's 256x32 model ORs each write into the | serious  | The project writes both macro models     | ``+test=table_down_up``, APB     |
+|     | old word (0 over X stays X) and drives X while |          | with a plain write and a held read. The  | marks a link down and then up    |
+|     | disabled, so heads carry X masks. Packets      |          | lookup data are registered.              | with a packet across it each     |
+|     | injected before firmware has written all 256   |          | CTRL.table_en gates the lookups, which   | time. The four-state run         |
+|     | entries steer around random links.             |          | return empty masks until it is set.      | (planned) injects right after    |
+|     |                                                |          |                                          | reset with every ``link_*_tx_*`` |
+|     |                                                |          |                                          | control known.                   |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
 | 4   | Both sides register the 330 ps local port, so  | serious  | Lookup and route happen as the head      | ``+test=workload`` with a bridge |
 |     | a credit needs about 5 cycles to come round.   |          | enters the FIFO and are stored beside    | model that registers credits,    |
 |     | Depth 4 gives 0.8 flit per cycle, 6 x 136 +    |          | it. The specification derives a loop of  | reading ``FIGURE                 |
 |     | 0.8 x 136 = 924.8 Gb/s in all. A table lookup  |          | 7 cycles for packets of any length,      | throughput_gbps``.               |
-|     | and route at the FIFO head makes single-flit   |          | which sets the floor at 7. The depth is  | ``+test=local_single_flit``      |
-|     | packets run at 6/8 at depth 6.                 |          | chosen between 7 and 12 from trial       | (planned) at the chosen depth.   |
-|     |                                                |          | synthesis.                               |                                  |
+|     | and route at the FIFO head makes single-flit   |          | which sets the floor at 7. The depth is  | ``+test=queued_routes`` runs     |
+|     | packets run at 6/8 at depth 6.                 |          | chosen between 7 and 12 from trial       | single-flit packets on the local |
+|     |                                                |          | synthesis.                               | port at the chosen depth.        |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
 | 5   | Router (2,0,5) leaves Z toward y = 13. The     | serious  | The output dateline bit is set when the  | Reference model check of the VC  |
 |     | shorter Y direction is negative, and its first |          | hop crosses the wraparound link, or when | on every wraparound hop, with an |
 |     | hop, 0 to 15, is the Y wraparound link.        |          | the packet arrived in the same dimension | acyclic channel graph for every  |
 |     | Setting the bit on the crossing and clearing   |          | with the bit set.                        | ring path.                       |
-|     | it on a change of dimension disagree, and if   |          |                                          | ``+test=dateline_ring_y``        |
-|     | clearing wins, dateline 0 spans the whole ring |          |                                          | (planned), saturated             |
-|     | and can deadlock.                              |          |                                          | negative-direction traffic on    |
-|     |                                                |          |                                          | one Y ring with a progress       |
-|     |                                                |          |                                          | watchdog.                        |
+|     | it on a change of dimension disagree, and if   |          |                                          | ``+test=dateline_ring_y``,       |
+|     | clearing wins, dateline 0 spans the whole ring |          |                                          | saturated negative-direction     |
+|     | and can deadlock.                              |          |                                          | traffic on one Y ring with a     |
+|     |                                                |          |                                          | progress watchdog.               |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
-| 6   | R is reset in mid-traffic. W still counts 12   | serious  | Credits are initialised by the receiver. | ``+test=core_reset_traffic``     |
-|     | credits for R's cleared buffer, and R restores |          | A fall of ``phy_<d>_active`` without a   | (planned), with neighbour models |
-|     | its own counters to 32 while E still holds 27  |          | sleep request is a link reset of that    | that keep their state. No VC     |
-|     | of its flits. E's VC overflows, W's VC never   |          | port. Its output counters go to zero,    | ever holds more than 32 flits,   |
-|     | recovers, and the worm that E had half         |          | packets queued for it are flushed, and   | and every packet is delivered or |
-|     | received never ends.                           |          | an open incoming worm is closed by a     | counted.                         |
-|     |                                                |          | generated tail, each counted. The        |                                  |
+| 6   | R is reset in mid-traffic. W still counts 12   | serious  | Credits are initialised by the receiver. | ``+test=core_reset_traffic``,    |
+|     | credits for R's cleared buffer, and R restores |          | A fall of ``phy_<d>_active`` without a   | with neighbour models that keep  |
+|     | its own counters to 32 while E still holds 27  |          | sleep request is a link reset of that    | their state, and                 |
+|     | of its flits. E's VC overflows, W's VC never   |          | port. Its output counters go to zero,    | ``+test=link_reset_worm``. No VC |
+|     | recovers, and the worm that E had half         |          | packets queued for it are flushed, and   | ever holds more than 32 flits,   |
+|     | received never ends.                           |          | an open incoming worm is closed by a     | and every packet is delivered or |
+|     |                                                |          | generated tail, each counted. The        | counted.                         |
 |     |                                                |          | receiver returns its free slots once the |                                  |
 |     |                                                |          | link is active.                          |                                  |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
-| 7   | IDLE_TIME is 1,024 and WAKE_TIME 2,048. A worm | serious  | The idle timer counts only with no       | ``+test=sleep_under_worm``       |
-|     | through U's xp stalls behind R's waking yp.    |          | output VC allocated. Any request returns | (planned), a head and two body   |
-|     | U's xp goes idle, drains only for the fan-out  |          | a draining link to ACTIVE. A link sleeps | flits from xn to xp with the     |
-|     | delay and sleeps while the packet still holds  |          | only with no VC allocated, every counter | rest held for the idle time plus |
-|     | its VC, and since only heads request wakes its |          | full, no head in RC, VA or SA routed to  | 10 cycles.                       |
-|     | body never moves. A head routed in the cycle   |          | it and an empty leaving register, held   | ``+test=sleep_edge_heads``       |
-|     | that the timer expires meets the same fate.    |          | for two cycles. A request for an asleep  | (planned), heads at RC in each   |
-|     |                                                |          | link wakes it.                           | cycle around the ACTIVE to       |
-|     |                                                |          |                                          | DRAINING edge. Every tail        |
-|     |                                                |          |                                          | leaves, and ``sleep_req``        |
-|     |                                                |          |                                          | follows the tail.                |
+| 7   | IDLE_TIME is 1,024 and WAKE_TIME 2,048. A worm | serious  | The idle timer counts only with no       | ``+test=sleep_under_worm``, a    |
+|     | through U's xp stalls behind R's waking yp.    |          | output VC allocated. Any request returns | head and two body flits from xn  |
+|     | U's xp goes idle, drains only for the fan-out  |          | a draining link to ACTIVE. A link sleeps | to xp with the rest held for the |
+|     | delay and sleeps while the packet still holds  |          | only with no VC allocated, every counter | idle time plus 10 cycles, then   |
+|     | its VC, and since only heads request wakes its |          | full, no head in RC, VA or SA routed to  | heads at RC in each cycle around |
+|     | body never moves. A head routed in the cycle   |          | it and an empty leaving register, held   | the ACTIVE to DRAINING edge.     |
+|     | that the timer expires meets the same fate.    |          | for two cycles. A request for an asleep  | Every tail leaves, and           |
+|     |                                                |          | link wakes it.                           | ``sleep_req`` follows the tail.  |
+|     |                                                |          |                                          | ``+test=sleep_wake_queued``      |
+|     |                                                |          |                                          | wakes at 2,048 cycles under      |
+|     |                                                |          |                                          | queued traffic.                  |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
-| 8   | Firmware takes down the Y link (3,5,7) to      | serious  | OVERRIDE.down lets the allocated packets | ``+test=down_under_stream``      |
-|     | (3,6,7) while a 20-flit packet crosses it. A   |          | finish and takes effect after the last   | (planned), a link taken down     |
-|     | packet injected while 16 table entries are     |          | tail. A head that meets a DOWN link      | under a stream with stale        |
-|     | being rewritten meets the down link inside the |          | inside a ring is discarded and counted.  | entries at the source. Every     |
-|     | ring, where no U-turn exists.                  |          |                                          | packet is delivered or counted.  |
+| 8   | Firmware takes down the Y link (3,5,7) to      | serious  | OVERRIDE.down lets the allocated packets | ``+test=down_under_stream``, a   |
+|     | (3,6,7) while a 20-flit packet crosses it. A   |          | finish and takes effect after the last   | link taken down under a stream   |
+|     | packet injected while 16 table entries are     |          | tail. A head that meets a DOWN link      | with stale entries at the        |
+|     | being rewritten meets the down link inside the |          | inside a ring is discarded and counted.  | source. Every packet is          |
+|     | ring, where no U-turn exists.                  |          |                                          | delivered or counted.            |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
-| 9   | The core reset is held while firmware reads a  | minor    | The core reset status is synchronised    | ``+test=apb_core_reset``         |
-|     | counter. The core side's synchronisers never   |          | into ``clk_apb`` and listed as a         | (planned), APB reads during a    |
-|     | acknowledge, so PREADY stays low and the bus   |          | crossing. While it is set no request is  | core reset and in the first      |
-|     | hangs.                                         |          | raised and the access ends with PSLVERR. | cycle after it ends.             |
+| 9   | The core reset is held while firmware reads a  | minor    | The core reset status is synchronised    | ``+test=core_reset_traffic``,    |
+|     | counter. The core side's synchronisers never   |          | into ``clk_apb`` and listed as a         | APB accesses during a core reset |
+|     | acknowledge, so PREADY stays low and the bus   |          | crossing. While it is set no request is  | and in the first cycle after it  |
+|     | hangs.                                         |          | raised and the access ends with PSLVERR. | ends.                            |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
 | 10  | The 128x64 Liberty gives 1.345 pJ per edge on  | serious  | The grid is sized for the Liberty power  | ``signoff run --only power,ir``  |
 |     | each clock pin, about 5.7 mW per macro at      |          | plus the specified figure, with VDD and  | on the first grid, reading       |
