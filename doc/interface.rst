@@ -239,20 +239,23 @@ count of that VC is returned. The first pulse comes within the time given in
 the table below. A slot freed while the initial pulses run is added to them, so
 no credit is lost and no bit carries two pulses in a cycle.
 
-===============  ==============================  =====================================  ===========
-Port             Initial credits                 Event                                  First pulse
-===============  ==============================  =====================================  ===========
-network input d  32 per VC                       link d enters ACTIVE after core reset  2 cycles
-network input d  free slots per VC               link d enters ACTIVE after link reset  2 cycles
-local injection  ``LOCAL_FIFO_DEPTH`` per class  ``rst_core_n`` rises                   4 cycles
-===============  ==============================  =====================================  ===========
+===============  ==============================  =======================================  ===========
+Port             Initial credits                 Event                                    First pulse
+===============  ==============================  =======================================  ===========
+network input d  32 per VC                       link d enters ACTIVE after a core reset  2 cycles
+network input d  free slots per VC               link d enters ACTIVE after a link reset  2 cycles
+local injection  ``LOCAL_FIFO_DEPTH`` per class  ``rst_core_n`` rises                     4 cycles
+===============  ==============================  =======================================  ===========
 
 After a link reset the input unit of that port returns no credit until the
 link is ACTIVE again, even for flits that leave meanwhile. It then returns one
 credit for each slot that is free on each VC, and one for each slot freed
 after that. Flits received before the link reset are kept and forwarded, so
-their slots are counted as they free. The far end, whose counters were zeroed
-by the same reset, thus never holds more credits than there are free slots.
+their slots are counted as they free. The free slots are counted once the
+generated tails of section 4.3 are queued, so a tail that waits for room in a
+full VC delays the initial pulses of that port until it is in. The far end,
+whose counters were zeroed by the same reset, thus never holds more credits
+than there are free slots.
 
 The router expects the same of its far ends. It starts every network output
 counter at zero and waits for the far end's pulses, and it starts the ejection
