@@ -39,9 +39,10 @@ module ckr_reg_file (
 
   localparam logic [2:0] STALE  = 3'd0;
   localparam logic [2:0] IDLE   = 3'd1;
-  localparam logic [2:0] ACCESS = 3'd2;
-  localparam logic [2:0] TABLE  = 3'd3;
-  localparam logic [2:0] ACK    = 3'd4;
+  localparam logic [2:0] DECODE = 3'd2;
+  localparam logic [2:0] ACCESS = 3'd3;
+  localparam logic [2:0] TABLE  = 3'd4;
+  localparam logic [2:0] ACK    = 3'd5;
 
   // Word addresses of the configuration registers
   localparam logic [9:0] NODE_WORD       = 10'd4;
@@ -60,10 +61,16 @@ module ckr_reg_file (
   logic [9:0]  core_addr;
   logic        core_write;
   logic [31:0] core_wdata;
+  logic [15:0] wdata_low_plus_one;
+  logic [15:0] wdata_high_plus_one;
+  logic [31:0] wdata_plus_one;
   logic        is_table;
   logic        is_counter;
   logic [3:0]  counter_port;
   logic [2:0]  counter_slot;
+  logic        counter_write;
+  logic [6:0]  port_select;
+  logic [3:0]  kind_select;
   logic [1:0]  counter_kind;
   logic        write_strobe;
   logic        config_write;
@@ -121,8 +128,11 @@ module ckr_reg_file (
       end
       IDLE: begin
         if (req_sync) begin
-          state_next = ACCESS;
+          state_next = DECODE;
         end
+      end
+      DECODE: begin
+        state_next = ACCESS;
       end
       ACCESS: begin
         if (is_table) begin
@@ -254,66 +264,94 @@ module ckr_reg_file (
     end
   end
 
+  // Written value plus one, shared by every counter
+  assign wdata_low_plus_one  = core_wdata[15:0] + 16'd1;
+  assign wdata_high_plus_one = core_wdata[31:16] + 16'd1;
+  assign wdata_plus_one      = {(&core_wdata[15:0]) ? wdata_high_plus_one : core_wdata[31:16], wdata_low_plus_one};
+
   // Counter select
   assign is_counter   = core_addr[9:6] == 4'b0001;
   assign counter_port = core_addr[5:2];
   assign counter_slot = core_addr[4:2];
   assign counter_kind = core_addr[1:0];
 
+  // Counter write selects are decoded one cycle ahead, because each one
+  // fans out to every bit of its counter.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      counter_write <= 1'b0;
+      port_select   <= 7'd0;
+      kind_select   <= 4'd0;
+    end else if (state == DECODE) begin
+      counter_write <= core_write & is_counter;
+      for (int port = 0; port < 7; port++) begin
+        port_select[port] <= counter_port == 4'(port);
+      end
+      for (int kind = 0; kind < 4; kind++) begin
+        kind_select[kind] <= counter_kind == 2'(kind);
+      end
+    end
+  end
+
   for (genvar port = 0; port < 7; port++) begin : g_port
     logic port_write;
 
-    assign port_write = write_strobe & is_counter & (counter_port == 4'(port));
+    assign port_write = (state == ACCESS) & counter_write & port_select[port];
 
     ckr_event_counter #(.WIDTH(32)) u_flits_out (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .test_en    (test_en),
-      .load       (port_write & (counter_kind == 2'd0)),
-      .load_value (core_wdata),
-      .increment  (flit_event[port]),
-      .count      (flits_out[port])
+      .clk                 (clk),
+      .rst_n               (rst_n),
+      .test_en             (test_en),
+      .load                (port_write & kind_select[0]),
+      .load_value          (core_wdata),
+      .load_value_plus_one (wdata_plus_one),
+      .increment           (flit_event[port]),
+      .count               (flits_out[port])
     );
 
     ckr_event_counter #(.WIDTH(32)) u_route_discards (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .test_en    (test_en),
-      .load       (port_write & (counter_kind == 2'd1)),
-      .load_value (core_wdata),
-      .increment  (discard_event[port]),
-      .count      (route_discards[port])
+      .clk                 (clk),
+      .rst_n               (rst_n),
+      .test_en             (test_en),
+      .load                (port_write & kind_select[1]),
+      .load_value          (core_wdata),
+      .load_value_plus_one (wdata_plus_one),
+      .increment           (discard_event[port]),
+      .count               (route_discards[port])
     );
 
     ckr_event_counter #(.WIDTH(32)) u_flushed (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .test_en    (test_en),
-      .load       (port_write & (counter_kind == 2'd2)),
-      .load_value (core_wdata),
-      .increment  (flushed_event[port]),
-      .count      (flushed[port])
+      .clk                 (clk),
+      .rst_n               (rst_n),
+      .test_en             (test_en),
+      .load                (port_write & kind_select[2]),
+      .load_value          (core_wdata),
+      .load_value_plus_one (wdata_plus_one),
+      .increment           (flushed_event[port]),
+      .count               (flushed[port])
     );
 
     if (port < 6) begin : g_link
       ckr_event_counter #(.WIDTH(16)) u_link_resets (
-        .clk        (clk),
-        .rst_n      (rst_n),
-        .test_en    (test_en),
-        .load       (port_write & (counter_kind == 2'd3)),
-        .load_value (core_wdata[15:0]),
-        .increment  (link_reset_event[port]),
-        .count      (link_resets[port])
+        .clk                 (clk),
+        .rst_n               (rst_n),
+        .test_en             (test_en),
+        .load                (port_write & kind_select[3]),
+        .load_value          (core_wdata[15:0]),
+        .load_value_plus_one (wdata_low_plus_one),
+        .increment           (link_reset_event[port]),
+        .count               (link_resets[port])
       );
 
       ckr_event_counter #(.WIDTH(16)) u_gen_tails (
-        .clk        (clk),
-        .rst_n      (rst_n),
-        .test_en    (test_en),
-        .load       (port_write & (counter_kind == 2'd3)),
-        .load_value (core_wdata[31:16]),
-        .increment  (gen_tail_event[port]),
-        .count      (gen_tails[port])
+        .clk                 (clk),
+        .rst_n               (rst_n),
+        .test_en             (test_en),
+        .load                (port_write & kind_select[3]),
+        .load_value          (core_wdata[31:16]),
+        .load_value_plus_one (wdata_high_plus_one),
+        .increment           (gen_tail_event[port]),
+        .count               (gen_tails[port])
       );
     end
   end
