@@ -484,8 +484,8 @@ LINK_EVENTS[p]       [31:16]  a generated tail on input p
 
 A counter moves at the second ``clk_core`` edge after its event. A read
 returns the value in the ``clk_core`` cycle in which the request is seen
-there, about three ``clk_core`` edges after the setup phase ends, so events in
-the last cycles before that may or may not be in it.
+there, between the fourth and fifth ``clk_core`` edges after the setup phase
+ends, so events in the last cycles before that may or may not be in it.
 
 5.5 Down-link table
 -------------------
