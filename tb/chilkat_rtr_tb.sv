@@ -1,0 +1,1526 @@
+// ----------------------------------------------------------------------------
+// chilkat_rtr_tb.sv  Self-checking testbench of the torus router
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module chilkat_rtr_tb;
+
+  import ckr_tb_pkg::*;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  real  period_ns  = 0.941;
+  logic clk_core   = 0;
+  logic clk_apb    = 0;
+  logic rst_core_n = 1;
+  logic rst_apb_n  = 1;
+
+  // Half periods are rounded to whole picoseconds so that the period itself
+  // stays exact.
+  initial begin
+    real high_ns;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    forever begin
+      #(high_ns) clk_core = 1;
+      #(period_ns - high_ns) clk_core = 0;
+    end
+  end
+
+  // The APB clock starts 3.3 ns late, so its edges drift against the core's
+  initial begin
+    #3.3;
+    forever #5.0 clk_apb = ~clk_apb;
+  end
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic [5:0]          rx_valid;
+  logic [5:0]          rx_head;
+  logic [5:0]          rx_tail;
+  logic [5:0][1:0]     rx_vc;
+  logic [5:0][127:0]   rx_data;
+  logic [5:0][3:0]     rx_credit;
+  logic [5:0]          tx_valid;
+  logic [5:0]          tx_head;
+  logic [5:0]          tx_tail;
+  logic [5:0][1:0]     tx_vc;
+  logic [5:0][127:0]   tx_data;
+  logic [5:0][3:0]     tx_credit;
+  logic [5:0]          sleep_req;
+  logic [5:0]          wake_req;
+  logic [5:0]          phy_active;
+
+  logic                local_rx_valid;
+  logic                local_rx_head;
+  logic                local_rx_tail;
+  logic                local_rx_class;
+  logic [127:0]        local_rx_data;
+  logic [1:0]          local_rx_credit;
+  logic                local_tx_valid;
+  logic                local_tx_head;
+  logic                local_tx_tail;
+  logic                local_tx_class;
+  logic [127:0]        local_tx_data;
+  logic [1:0]          local_tx_credit;
+
+  logic                apb_psel    = 0;
+  logic                apb_penable = 0;
+  logic                apb_pwrite  = 0;
+  logic [11:0]         apb_paddr   = '0;
+  logic [31:0]         apb_pwdata  = '0;
+  logic [31:0]         apb_prdata;
+  logic                apb_pready;
+  logic                apb_pslverr;
+
+  logic                scan_en   = 0;
+  logic                scan_mode = 0;
+  logic [15:0]         scan_in   = '0;
+  logic [15:0]         scan_out;
+
+  chilkat_rtr dut (
+    .clk_core            (clk_core),
+    .clk_apb             (clk_apb),
+    .rst_core_n          (rst_core_n),
+    .rst_apb_n           (rst_apb_n),
+    .link_xp_rx_valid    (rx_valid[XP]),
+    .link_xp_rx_head     (rx_head[XP]),
+    .link_xp_rx_tail     (rx_tail[XP]),
+    .link_xp_rx_vc       (rx_vc[XP]),
+    .link_xp_rx_data     (rx_data[XP]),
+    .link_xp_rx_credit   (rx_credit[XP]),
+    .link_xp_tx_valid    (tx_valid[XP]),
+    .link_xp_tx_head     (tx_head[XP]),
+    .link_xp_tx_tail     (tx_tail[XP]),
+    .link_xp_tx_vc       (tx_vc[XP]),
+    .link_xp_tx_data     (tx_data[XP]),
+    .link_xp_tx_credit   (tx_credit[XP]),
+    .link_xn_rx_valid    (rx_valid[XN]),
+    .link_xn_rx_head     (rx_head[XN]),
+    .link_xn_rx_tail     (rx_tail[XN]),
+    .link_xn_rx_vc       (rx_vc[XN]),
+    .link_xn_rx_data     (rx_data[XN]),
+    .link_xn_rx_credit   (rx_credit[XN]),
+    .link_xn_tx_valid    (tx_valid[XN]),
+    .link_xn_tx_head     (tx_head[XN]),
+    .link_xn_tx_tail     (tx_tail[XN]),
+    .link_xn_tx_vc       (tx_vc[XN]),
+    .link_xn_tx_data     (tx_data[XN]),
+    .link_xn_tx_credit   (tx_credit[XN]),
+    .link_yp_rx_valid    (rx_valid[YP]),
+    .link_yp_rx_head     (rx_head[YP]),
+    .link_yp_rx_tail     (rx_tail[YP]),
+    .link_yp_rx_vc       (rx_vc[YP]),
+    .link_yp_rx_data     (rx_data[YP]),
+    .link_yp_rx_credit   (rx_credit[YP]),
+    .link_yp_tx_valid    (tx_valid[YP]),
+    .link_yp_tx_head     (tx_head[YP]),
+    .link_yp_tx_tail     (tx_tail[YP]),
+    .link_yp_tx_vc       (tx_vc[YP]),
+    .link_yp_tx_data     (tx_data[YP]),
+    .link_yp_tx_credit   (tx_credit[YP]),
+    .link_yn_rx_valid    (rx_valid[YN]),
+    .link_yn_rx_head     (rx_head[YN]),
+    .link_yn_rx_tail     (rx_tail[YN]),
+    .link_yn_rx_vc       (rx_vc[YN]),
+    .link_yn_rx_data     (rx_data[YN]),
+    .link_yn_rx_credit   (rx_credit[YN]),
+    .link_yn_tx_valid    (tx_valid[YN]),
+    .link_yn_tx_head     (tx_head[YN]),
+    .link_yn_tx_tail     (tx_tail[YN]),
+    .link_yn_tx_vc       (tx_vc[YN]),
+    .link_yn_tx_data     (tx_data[YN]),
+    .link_yn_tx_credit   (tx_credit[YN]),
+    .link_zp_rx_valid    (rx_valid[ZP]),
+    .link_zp_rx_head     (rx_head[ZP]),
+    .link_zp_rx_tail     (rx_tail[ZP]),
+    .link_zp_rx_vc       (rx_vc[ZP]),
+    .link_zp_rx_data     (rx_data[ZP]),
+    .link_zp_rx_credit   (rx_credit[ZP]),
+    .link_zp_tx_valid    (tx_valid[ZP]),
+    .link_zp_tx_head     (tx_head[ZP]),
+    .link_zp_tx_tail     (tx_tail[ZP]),
+    .link_zp_tx_vc       (tx_vc[ZP]),
+    .link_zp_tx_data     (tx_data[ZP]),
+    .link_zp_tx_credit   (tx_credit[ZP]),
+    .link_zn_rx_valid    (rx_valid[ZN]),
+    .link_zn_rx_head     (rx_head[ZN]),
+    .link_zn_rx_tail     (rx_tail[ZN]),
+    .link_zn_rx_vc       (rx_vc[ZN]),
+    .link_zn_rx_data     (rx_data[ZN]),
+    .link_zn_rx_credit   (rx_credit[ZN]),
+    .link_zn_tx_valid    (tx_valid[ZN]),
+    .link_zn_tx_head     (tx_head[ZN]),
+    .link_zn_tx_tail     (tx_tail[ZN]),
+    .link_zn_tx_vc       (tx_vc[ZN]),
+    .link_zn_tx_data     (tx_data[ZN]),
+    .link_zn_tx_credit   (tx_credit[ZN]),
+    .phy_xp_sleep_req    (sleep_req[XP]),
+    .phy_xp_wake_req     (wake_req[XP]),
+    .phy_xp_active       (phy_active[XP]),
+    .phy_xn_sleep_req    (sleep_req[XN]),
+    .phy_xn_wake_req     (wake_req[XN]),
+    .phy_xn_active       (phy_active[XN]),
+    .phy_yp_sleep_req    (sleep_req[YP]),
+    .phy_yp_wake_req     (wake_req[YP]),
+    .phy_yp_active       (phy_active[YP]),
+    .phy_yn_sleep_req    (sleep_req[YN]),
+    .phy_yn_wake_req     (wake_req[YN]),
+    .phy_yn_active       (phy_active[YN]),
+    .phy_zp_sleep_req    (sleep_req[ZP]),
+    .phy_zp_wake_req     (wake_req[ZP]),
+    .phy_zp_active       (phy_active[ZP]),
+    .phy_zn_sleep_req    (sleep_req[ZN]),
+    .phy_zn_wake_req     (wake_req[ZN]),
+    .phy_zn_active       (phy_active[ZN]),
+    .local_rx_valid      (local_rx_valid),
+    .local_rx_head       (local_rx_head),
+    .local_rx_tail       (local_rx_tail),
+    .local_rx_class      (local_rx_class),
+    .local_rx_data       (local_rx_data),
+    .local_rx_credit     (local_rx_credit),
+    .local_tx_valid      (local_tx_valid),
+    .local_tx_head       (local_tx_head),
+    .local_tx_tail       (local_tx_tail),
+    .local_tx_class      (local_tx_class),
+    .local_tx_data       (local_tx_data),
+    .local_tx_credit     (local_tx_credit),
+    .apb_psel            (apb_psel),
+    .apb_penable         (apb_penable),
+    .apb_pwrite          (apb_pwrite),
+    .apb_paddr           (apb_paddr),
+    .apb_pwdata          (apb_pwdata),
+    .apb_prdata          (apb_prdata),
+    .apb_pready          (apb_pready),
+    .apb_pslverr         (apb_pslverr),
+    .scan_en             (scan_en),
+    .scan_mode           (scan_mode),
+    .scan_in             (scan_in),
+    .scan_out            (scan_out)
+  );
+
+  // ==========================================================================
+  // Link partners
+  // ==========================================================================
+
+  for (genvar p = 0; p < NETWORK_PORTS; p++) begin : neighbour
+    ckr_tb_link #(
+      .PORT (p)
+    ) link (
+      .clk        (clk_core),
+      .rst_core_n (rst_core_n),
+      .rx_valid   (rx_valid[p]),
+      .rx_head    (rx_head[p]),
+      .rx_tail    (rx_tail[p]),
+      .rx_vc      (rx_vc[p]),
+      .rx_data    (rx_data[p]),
+      .rx_credit  (rx_credit[p]),
+      .tx_valid   (tx_valid[p]),
+      .tx_head    (tx_head[p]),
+      .tx_tail    (tx_tail[p]),
+      .tx_vc      (tx_vc[p]),
+      .tx_data    (tx_data[p]),
+      .tx_credit  (tx_credit[p]),
+      .sleep_req  (sleep_req[p]),
+      .wake_req   (wake_req[p]),
+      .active     (phy_active[p])
+    );
+  end
+
+  ckr_tb_bridge bridge (
+    .clk        (clk_core),
+    .rst_core_n (rst_core_n),
+    .rx_valid   (local_rx_valid),
+    .rx_head    (local_rx_head),
+    .rx_tail    (local_rx_tail),
+    .rx_class   (local_rx_class),
+    .rx_data    (local_rx_data),
+    .rx_credit  (local_rx_credit),
+    .tx_valid   (local_tx_valid),
+    .tx_head    (local_tx_head),
+    .tx_tail    (local_tx_tail),
+    .tx_class   (local_tx_class),
+    .tx_data    (local_tx_data),
+    .tx_credit  (local_tx_credit)
+  );
+
+  // ==========================================================================
+  // Monitors
+  // ==========================================================================
+
+  localparam int NEVER = -1;
+
+  longint cycle_limit        = 40000;
+  int     stall_limit        = 2000;
+  bit     stall_watch        = 0;
+  bit     core_reset_armed   = 0;
+  bit     apb_reset_armed    = 0;
+  int     release_edges      = 99;
+  int     first_local_credit = NEVER;
+  bit     measuring          = 0;
+  longint window_flits       = 0;
+  longint wake_rise  [NETWORK_PORTS] = '{default: NEVER};
+  longint sleep_rise [NETWORK_PORTS] = '{default: NEVER};
+  longint first_flit [NETWORK_PORTS] = '{default: NEVER};
+  logic   [5:0] wake_before  = '0;
+  logic   [5:0] sleep_before = '0;
+  int     link_resets [NETWORK_PORTS] = '{default: 0};
+
+  // Watchdogs
+  always @(posedge clk_core) begin
+    cycle <= cycle + 1;
+    if (cycle >= cycle_limit) fail($sformatf("watchdog: the run passed %0d cycles", cycle_limit));
+    if (stall_watch && !queues_empty() && cycle - last_delivery > stall_limit) begin
+      fail($sformatf("watchdog: no flit delivered for %0d cycles while packets wait", stall_limit));
+    end
+  end
+
+  // Ports stay quiet while the core is in reset, which lasts until the
+  // second edge after rst_core_n rises.
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      release_edges <= 0;
+    end else if (release_edges < 99) begin
+      release_edges <= release_edges + 1;
+    end
+    if (core_reset_armed && (!rst_core_n || release_edges < 2)) begin
+      if (rx_credit != '0 || tx_valid != '0 || local_rx_credit != '0 || local_tx_valid) begin
+        fail("a port offered a flit or a credit while the core was in reset");
+      end
+    end
+    if (rst_core_n && release_edges < 99 && first_local_credit == NEVER && local_rx_credit != '0) begin
+      first_local_credit <= release_edges + 1;
+    end
+  end
+
+  always @(posedge clk_apb) begin
+    if (apb_reset_armed && !rst_apb_n && (apb_pready || apb_pslverr)) begin
+      fail("APB completed a transfer while rst_apb_n was low");
+    end
+  end
+
+  // Sideband edges, first flits and the measured window
+  always @(posedge clk_core) begin
+    for (int p = 0; p < NETWORK_PORTS; p++) begin
+      if (wake_req[p] && !wake_before[p]) wake_rise[p] <= cycle;
+      if (sleep_req[p] && !sleep_before[p]) sleep_rise[p] <= cycle;
+      if (tx_valid[p] && first_flit[p] == NEVER) first_flit[p] <= cycle;
+    end
+    wake_before  <= wake_req;
+    sleep_before <= sleep_req;
+    if (measuring) window_flits <= window_flits + $countones(tx_valid) + longint'(local_tx_valid);
+  end
+
+  // ==========================================================================
+  // APB requester
+  // ==========================================================================
+
+  // The requester drives 1 ns after the rising edge and samples at the
+  // falling edge, so it never races the completer's own edge. It runs as
+  // one process that the tests hand their transfers to.
+  localparam int CORE_WAIT_LIMIT = 12;
+
+  bit          request_valid   = 0;
+  bit          request_done    = 0;
+  bit          request_write   = 0;
+  logic [11:0] request_address = '0;
+  logic [31:0] request_value   = '0;
+  logic [31:0] answer_data     = '0;
+  bit          answer_error    = 0;
+  int          answer_waits    = 0;
+  bit          answer_aborted  = 0;
+
+  initial begin
+    forever begin
+      wait (request_valid && !request_done);
+      answer_data    = '0;
+      answer_error   = 0;
+      answer_waits   = 0;
+      answer_aborted = 0;
+      @(posedge clk_apb);
+      #1;
+      apb_psel    = 1;
+      apb_penable = 0;
+      apb_pwrite  = request_write;
+      apb_paddr   = request_address;
+      apb_pwdata  = request_value;
+      @(posedge clk_apb);
+      #1;
+      apb_penable = 1;
+      forever begin
+        @(negedge clk_apb);
+        if (!rst_apb_n) begin
+          answer_aborted = 1;
+          break;
+        end
+        if (apb_pready) begin
+          answer_data  = apb_prdata;
+          answer_error = apb_pslverr;
+          break;
+        end
+        answer_waits++;
+        if (answer_waits > 100) fail($sformatf("APB access to %h never completed", request_address));
+      end
+      @(posedge clk_apb);
+      #1;
+      apb_psel     = 0;
+      apb_penable  = 0;
+      request_done = 1;
+      wait (!request_valid);
+      request_done = 0;
+    end
+  end
+
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] value,
+                              output logic [31:0] data, output bit error, output int waits,
+                              output bit aborted);
+    request_write   = write;
+    request_address = address;
+    request_value   = value;
+    request_valid   = 1;
+    wait (request_done);
+    data          = answer_data;
+    error         = answer_error;
+    waits         = answer_waits;
+    aborted       = answer_aborted;
+    request_valid = 0;
+    wait (!request_done);
+  endtask
+
+  function automatic bit core_register(logic [11:0] address);
+    return address >= NODE_ADDR;
+  endfunction
+
+  task automatic checked_transfer(input bit write, input logic [11:0] address, input logic [31:0] value,
+                                  output logic [31:0] data);
+    bit error;
+    int waits;
+    bit aborted;
+    apb_transfer(write, address, value, data, error, waits, aborted);
+    if (aborted) fail($sformatf("APB access to %h aborted", address));
+    if (error) fail($sformatf("APB %s of %h ended with PSLVERR", write ? "write" : "read", address));
+    if (core_register(address) && waits > CORE_WAIT_LIMIT) begin
+      fail($sformatf("APB access to %h took %0d wait states", address, waits));
+    end
+    if (!core_register(address) && waits != 0) fail($sformatf("APB access to %h had %0d wait states", address, waits));
+  endtask
+
+  task automatic write_register(logic [11:0] address, logic [31:0] value);
+    logic [31:0] data;
+    checked_transfer(1, address, value, data);
+  endtask
+
+  task automatic read_register(logic [11:0] address, output logic [31:0] value);
+    checked_transfer(0, address, '0, value);
+  endtask
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] expected, string what);
+    logic [31:0] value;
+    read_register(address, value);
+    if (value !== expected) fail($sformatf("%s reads %h, expected %h", what, value, expected));
+  endtask
+
+  // ==========================================================================
+  // Settings
+  // ==========================================================================
+
+  task automatic set_node(int x, int y, int z);
+    write_register(NODE_ADDR, {20'h0, 4'(z), 4'(y), 4'(x)});
+    setting.node = {4'(z), 4'(y), 4'(x)};
+  endtask
+
+  task automatic set_control(bit table_en, bit policy);
+    write_register(CTRL_ADDR, {30'h0, policy, table_en});
+    setting.table_en = table_en;
+    setting.policy   = policy;
+  endtask
+
+  task automatic set_z_mask(logic [15:0] mask);
+    write_register(Z_MASK_ADDR, {16'h0, mask});
+    setting.z_mask = mask;
+  endtask
+
+  task automatic write_table(int index, logic [31:0] value);
+    write_register(table_addr(index), value);
+    table_shadow[index] = value;
+  endtask
+
+  function automatic int link_state_of(logic [31:0] value, int port);
+    return int'(value[4 * port +: 3]);
+  endfunction
+
+  task automatic wait_link_state(int port, int state, int limit = 400);
+    logic [31:0] value;
+    for (int k = 0; k < limit; k++) begin
+      read_register(LINK_STATE_ADDR, value);
+      if (link_state_of(value, port) == state) return;
+    end
+    fail($sformatf("link %s never reached state %0d (LINK_STATE %h)", port_name(port), state, value));
+  endtask
+
+  // ==========================================================================
+  // Traffic
+  // ==========================================================================
+
+  int unsigned random_state = 32'h2F6B_51C3;
+
+  function automatic int random_below(int limit);
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return int'(random_state % limit);
+  endfunction
+
+  // Dimension order allows no U-turn and no return to an earlier dimension
+  function automatic bit legal_turn(int in_port, int out_port);
+    if (in_port == LOCAL || out_port == LOCAL) return 1;
+    if (dimension(out_port) == dimension(in_port)) return out_port == (in_port ^ 1);
+    return dimension(out_port) < dimension(in_port);
+  endfunction
+
+  // A destination that a head arriving on in_port would have if it is to
+  // leave on out_port with every link up. Negative ring entries keep the
+  // distance at 9 or more, so that the negative direction is the shorter.
+  function automatic logic [11:0] destination(int in_port, int out_port, int hops = 0);
+    logic [3:0] place [3];
+    int         dim;
+    int         distance;
+    for (int d = 0; d < 3; d++) place[d] = coordinate(setting.node, d);
+    if (out_port != LOCAL) begin
+      dim = dimension(out_port);
+      for (int d = 0; d < dim; d++) place[d] = 4'(random_below(16));
+      if (dimension(in_port) == dim || out_port % 2 == 0) begin
+        distance = (hops != 0) ? hops : 1 + random_below(8);
+      end else begin
+        distance = (hops != 0) ? hops : 1 + random_below(7);
+      end
+      place[dim] = (out_port % 2 == 0) ? place[dim] + 4'(distance) : place[dim] - 4'(distance);
+    end
+    return {place[2], place[1], place[0]};
+  endfunction
+
+  function automatic logic [1:0] random_vc(int in_port);
+    return (in_port == LOCAL) ? {1'(random_below(2)), 1'b0} : 2'(random_below(4));
+  endfunction
+
+  function automatic int launch(int source, logic [1:0] vc, logic [11:0] target, int length,
+                                logic [31:0] masks = '0);
+    return send_packet(source, vc, target[3:0], target[7:4], target[11:8], length, masks);
+  endfunction
+
+  // Random legal traffic on every input, amount flits each
+  task automatic background(int amount);
+    int flits;
+    int out_port;
+    int length;
+    int id;
+    for (int in_port = 0; in_port < PORTS; in_port++) begin
+      flits = 0;
+      while (flits < amount) begin
+        do out_port = random_below(PORTS); while (!legal_turn(in_port, out_port));
+        length = 1 + random_below(6);
+        id     = launch(in_port, random_vc(in_port), destination(in_port, out_port), length);
+        flits += length;
+      end
+    end
+  endtask
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk_core);
+    #(period_ns / 4.0);
+  endtask
+
+  task automatic wait_done(int id, int limit, string what);
+    for (int k = 0; k < limit; k++) begin
+      if (packets[id].done) return;
+      cycles(1);
+    end
+    fail($sformatf("%s: packet %0d not delivered within %0d cycles", what, id, limit));
+  endtask
+
+  task automatic wait_sent(int id, int flits, int limit, string what);
+    for (int k = 0; k < limit; k++) begin
+      if (packets[id].received >= flits) return;
+      cycles(1);
+    end
+    fail($sformatf("%s: packet %0d delivered %0d flits, expected %0d", what, id, packets[id].received, flits));
+  endtask
+
+  function automatic int latency_of(int id);
+    return int'(packets[id].head_out - packets[id].head_in);
+  endfunction
+
+  task automatic expect_port(int id, int port, string what);
+    if (packets[id].out_port != port) begin
+      fail($sformatf("%s: packet %0d left on %s, expected %s", what, id,
+                     packets[id].out_port < 0 ? "no port" : port_name(packets[id].out_port), port_name(port)));
+    end
+  endtask
+
+  function automatic bit all_sent();
+    packet item;
+    for (int id = 1; id < packets.size(); id++) begin
+      item = packets[id];
+      if (item.sent < item.length && !item.cut_at_source) return 0;
+    end
+    return 1;
+  endfunction
+
+  // ==========================================================================
+  // Start and finish of a run
+  // ==========================================================================
+
+  task automatic reset_controls();
+    for (int p = 0; p < PORTS; p++) begin
+      hold_send[p]    = 0;
+      release_hold[p] = 0;
+      sent_flits[p]   = 0;
+      for (int v = 0; v < VCS; v++) begin
+        hold_drain[p][v] = 0;
+        credits[p][v]    = 0;
+      end
+    end
+    for (int p = 0; p < NETWORK_PORTS; p++) begin
+      force_link_reset[p] = 0;
+      refuse_sleep[p]     = 0;
+      phy_wake_cycles[p]  = 24;
+      link_resets[p]      = 0;
+    end
+    for (int i = 0; i < 256; i++) table_shadow[i] = '0;
+    setting         = '0;
+    changing        = 0;
+    change_discards = 0;
+  endtask
+
+  task automatic wait_core_ready();
+    logic [31:0] value;
+    for (int k = 0; k < 20; k++) begin
+      read_register(STATUS_ADDR, value);
+      if (value == 32'h0) return;
+    end
+    fail("STATUS.core_in_reset never cleared");
+  endtask
+
+  // Waits for every link to reach ACTIVE and for the initial credits
+  task automatic wait_links_up();
+    logic [31:0] value;
+    bit          full;
+    for (int k = 0; k < 60; k++) begin
+      read_register(LINK_STATE_ADDR, value);
+      if (value == 32'h0) break;
+      if (k == 59) fail($sformatf("links did not come up, LINK_STATE %h", value));
+    end
+    for (int p = 0; p < NETWORK_PORTS; p++) setting.link_state[p] = 3'(ACTIVE);
+    for (int k = 0; k < 400; k++) begin
+      full = 1;
+      for (int p = 0; p < NETWORK_PORTS; p++) begin
+        for (int v = 0; v < VCS; v++) full &= (credits[p][v] == VC_SLOTS);
+      end
+      if (full) break;
+      if (k == 399) fail("initial network credits did not arrive");
+      cycles(1);
+    end
+  endtask
+
+  task automatic check_local_depth();
+    int depth;
+    depth = credits[LOCAL][0];
+    if (depth < 7 || depth > LOCAL_SLOTS || credits[LOCAL][2] != depth) begin
+      fail($sformatf("injection FIFOs returned %0d and %0d credits, expected one depth from 7 to %0d",
+                     depth, credits[LOCAL][2], LOCAL_SLOTS));
+    end
+    $display("local FIFO depth %0d", depth);
+  endtask
+
+  task automatic power_up(int x, int y, int z);
+    reset_controls();
+    clear_records();
+    #0.2;
+    rst_core_n = 0;
+    rst_apb_n  = 0;
+    repeat (4) @(posedge clk_apb);
+    core_reset_armed = 1;
+    apb_reset_armed  = 1;
+    #2.7;
+    rst_apb_n = 1;
+    #4.1;
+    rst_core_n = 1;
+    wait_core_ready();
+    expect_register(ID_ADDR, ID_VALUE, "ID");
+    set_node(x, y, z);
+    wait_links_up();
+    check_local_depth();
+  endtask
+
+  task automatic drain(int limit);
+    for (int k = 0; k < limit; k += 16) begin
+      cycles(16);
+      if (queues_empty() && cycle - last_delivery > 100 && all_sent()) return;
+    end
+    fail($sformatf("traffic did not drain within %0d cycles", limit));
+  endtask
+
+  // Every packet is accounted for, and the counters agree
+  task automatic finish_run(int drain_limit = 20000);
+    int          discards [PORTS];
+    int          flushes  [PORTS];
+    int          tails    [PORTS];
+    int          slack    [PORTS];
+    logic [31:0] value;
+    stall_watch = 0;
+    drain(drain_limit);
+    account(discards, flushes, tails, slack);
+    for (int p = 0; p < PORTS; p++) begin
+      expect_register(counter_addr(p, FLITS_OUT), flits_seen[p], $sformatf("FLITS_OUT[%s]", port_name(p)));
+      expect_register(counter_addr(p, ROUTE_DISCARDS), discards[p], $sformatf("ROUTE_DISCARDS[%s]", port_name(p)));
+      read_register(counter_addr(p, FLUSHED), value);
+      if (int'(value) > flushes[p] || int'(value) < flushes[p] - slack[p]) begin
+        fail($sformatf("FLUSHED[%s] reads %0d, expected %0d (less up to %0d)", port_name(p), value, flushes[p], slack[p]));
+      end
+      if (p < NETWORK_PORTS) begin
+        expect_register(counter_addr(p, LINK_EVENTS), {16'(tails[p]), 16'(link_resets[p])},
+                        $sformatf("LINK_EVENTS[%s]", port_name(p)));
+      end
+    end
+    $display("%0d packets checked, %0d cycles", packets.size() - 1, cycle);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // workload: contention-free permutation on all seven ports
+  // ==========================================================================
+
+  localparam int STREAM_FLITS   = 3000;
+  localparam int WARMUP_CYCLES  = 200;
+  localparam int WINDOW_CYCLES  = 2400;
+
+  // Input VCs of one input map to distinct output VCs, so that no two
+  // packets of the permutation ever wait for the same output VC.
+  function automatic logic [1:0] stream_vc(int in_port, int out_port);
+    if (in_port == LOCAL || out_port == LOCAL || dimension(out_port) != dimension(in_port)) begin
+      return {1'(random_below(2)), 1'b0};
+    end
+    return 2'(random_below(4));
+  endfunction
+
+  task automatic test_workload();
+    int      route [PORTS];
+    int      flits;
+    int      length;
+    int      id;
+    int      head_latency;
+    realtime start;
+    real     elapsed;
+
+    route       = '{XN, LOCAL, YN, XP, ZN, YP, ZP};
+    cycle_limit = 12000;
+
+    // Head latency without contention
+    for (int in_port = 0; in_port < NETWORK_PORTS; in_port++) begin
+      for (int out_port = 0; out_port < NETWORK_PORTS; out_port++) begin
+        if (!legal_turn(in_port, out_port)) continue;
+        id = launch(in_port, random_vc(in_port), destination(in_port, out_port), 2);
+        wait_done(id, 100, "latency probe");
+        cycles(2);
+      end
+    end
+    head_latency = longest_head_latency;
+
+    // Full rate on every port
+    for (int in_port = 0; in_port < PORTS; in_port++) begin
+      flits = 0;
+      while (flits < STREAM_FLITS) begin
+        length = 1 + random_below(8);
+        id     = launch(in_port, stream_vc(in_port, route[in_port]), destination(in_port, route[in_port]), length);
+        flits += length;
+      end
+    end
+    stall_watch = 1;
+    cycles(WARMUP_CYCLES);
+    window_flits = 0;
+    measuring    = 1;
+    start        = $realtime;
+    cycles(WINDOW_CYCLES);
+    measuring = 0;
+    elapsed   = $realtime - start;
+    $display("workload: %0d flits left the seven outputs in %0d cycles (%.3f ns)", window_flits, WINDOW_CYCLES, elapsed);
+    $display("FIGURE throughput_gbps %.2f", real'(window_flits) * 128.0 / elapsed);
+    $display("FIGURE head_latency_cycles %0d", head_latency);
+  endtask
+
+  // ==========================================================================
+  // queued_routes: packets queued behind a credit stall, single-flit rates
+  // ==========================================================================
+
+  localparam int RATE_WINDOW = 400;
+
+  task automatic test_queued_routes();
+    int filler;
+    int stalled [$];
+    int outputs [$];
+    int id;
+    int start;
+    int delivered;
+    int sent;
+
+    cycle_limit = 14000;
+
+    // Packet A waits for credits on xn VC 0 and B queues behind it
+    hold_drain[XP][0] = 1;
+    filler = launch(XN, 2'b00, destination(XN, XP, 3), VC_SLOTS);
+    stalled.push_back(launch(XN, 2'b00, destination(XN, XP, 3), 5));
+    stalled.push_back(launch(XN, 2'b00, destination(XN, LOCAL), 1));
+    stalled.push_back(launch(XN, 2'b00, destination(XN, XP, 2), 3));
+    stalled.push_back(launch(XN, 2'b00, destination(XN, LOCAL), 1));
+    stalled.push_back(launch(XN, 2'b00, destination(XN, XP, 5), 1));
+    outputs = '{XP, LOCAL, XP, LOCAL, XP};
+    wait_done(filler, 200, "filler on xp VC 0");
+    cycles(150);
+    foreach (stalled[k]) begin
+      if (packets[stalled[k]].received != 0) fail($sformatf("packet %0d overtook the credit stall", stalled[k]));
+    end
+    hold_drain[XP][0] = 0;
+    foreach (stalled[k]) begin
+      wait_done(stalled[k], 300, "queued behind a stall");
+      expect_port(stalled[k], outputs[k], "queued behind a stall");
+    end
+
+    // The same on a Z input with a different route for every packet
+    stalled.delete();
+    hold_drain[YP][0] = 1;
+    filler = launch(ZN, 2'b01, destination(ZN, YP, 2), VC_SLOTS);
+    stalled.push_back(launch(ZN, 2'b01, destination(ZN, YP, 2), 4));
+    stalled.push_back(launch(ZN, 2'b01, destination(ZN, LOCAL), 1));
+    stalled.push_back(launch(ZN, 2'b01, destination(ZN, ZP, 3), 2));
+    stalled.push_back(launch(ZN, 2'b01, destination(ZN, XN), 3));
+    stalled.push_back(launch(ZN, 2'b01, destination(ZN, YN), 1));
+    stalled.push_back(launch(ZN, 2'b01, destination(ZN, XP), 6));
+    outputs = '{YP, LOCAL, ZP, XN, YN, XP};
+    wait_done(filler, 200, "filler on yp VC 0");
+    cycles(150);
+    foreach (stalled[k]) begin
+      if (packets[stalled[k]].received != 0) fail($sformatf("packet %0d overtook the credit stall", stalled[k]));
+    end
+    hold_drain[YP][0] = 0;
+    foreach (stalled[k]) begin
+      wait_done(stalled[k], 300, "queued behind a stall");
+      expect_port(stalled[k], outputs[k], "queued behind a stall");
+    end
+
+    // Back-to-back single-flit packets on one network VC
+    for (int k = 0; k < 600; k++) id = launch(ZP, 2'b10, destination(ZP, ZN, 3), 1);
+    cycles(60);
+    start = flits_seen[ZN];
+    cycles(RATE_WINDOW);
+    delivered = flits_seen[ZN] - start;
+    $display("single-flit packets on zp VC 2: %0d flits in %0d cycles", delivered, RATE_WINDOW);
+    if (delivered != RATE_WINDOW) fail($sformatf("single-flit packets on one VC ran at %0d flits in %0d cycles", delivered, RATE_WINDOW));
+    drain(2000);
+
+    // Single-flit packets on the local port, one class and then both
+    for (int k = 0; k < 600; k++) id = launch(LOCAL, 2'b00, destination(LOCAL, XP, 2), 1);
+    cycles(60);
+    sent  = sent_flits[LOCAL];
+    start = flits_seen[XP];
+    cycles(RATE_WINDOW);
+    sent      = sent_flits[LOCAL] - sent;
+    delivered = flits_seen[XP] - start;
+    $display("single-flit packets on local class 0: %0d injected, %0d delivered in %0d cycles", sent, delivered, RATE_WINDOW);
+    if (sent != RATE_WINDOW || delivered != RATE_WINDOW) fail("single-flit packets on the local port ran below one flit per cycle");
+    drain(2000);
+
+    for (int k = 0; k < 600; k++) id = launch(LOCAL, {1'(k % 2), 1'b0}, destination(LOCAL, k % 2 ? ZP : XN, 2), 1);
+    cycles(60);
+    sent = sent_flits[LOCAL];
+    cycles(RATE_WINDOW);
+    sent = sent_flits[LOCAL] - sent;
+    $display("single-flit packets on both local classes: %0d injected in %0d cycles", sent, RATE_WINDOW);
+    if (sent != RATE_WINDOW) fail("single-flit packets of two classes ran below one flit per cycle");
+
+  endtask
+
+  // ==========================================================================
+  // inherit_fairness: turning heads against a stream that inherits its VC
+  // ==========================================================================
+
+  localparam int STREAM_PACKETS = 1000;
+  localparam int STREAM_LENGTH  = 5;
+  localparam int TURN_CYCLES    = 3;
+
+  task automatic test_inherit_fairness();
+    int turning [$];
+    int source;
+    int id;
+    int base;
+    int waited;
+    int longest;
+
+    cycle_limit = 14000;
+
+    // Latency of a turning head on its own
+    base = 0;
+    id   = launch(ZP, 2'b00, destination(ZP, XP, 3), STREAM_LENGTH);
+    wait_done(id, 100, "turning probe");
+    base = latency_of(id);
+    id   = launch(YN, 2'b00, destination(YN, XP, 3), STREAM_LENGTH);
+    wait_done(id, 100, "turning probe");
+    if (latency_of(id) > base) base = latency_of(id);
+
+    // xn streams into xp VC {0,0} while zp and yn turn into it
+    for (int k = 0; k < STREAM_PACKETS; k++) id = launch(XN, 2'b00, destination(XN, XP, 4), STREAM_LENGTH);
+    stall_watch = 1;
+    while (send_queue[XN][0].size() > 20) begin
+      cycles(97);
+      source = (turning.size() % 2) ? YN : ZP;
+      turning.push_back(launch(source, 2'b00, destination(source, XP, 3), STREAM_LENGTH));
+    end
+    drain(4000);
+
+    // Each turning head waits at most one stream packet and the turnaround
+    longest = 0;
+    foreach (turning[k]) begin
+      waited = latency_of(turning[k]) - base;
+      if (waited > longest) longest = waited;
+      if (waited > STREAM_LENGTH + TURN_CYCLES) begin
+        fail($sformatf("turning packet %0d from %s waited %0d cycles behind the xn stream", turning[k],
+                       port_name(packets[turning[k]].source), waited));
+      end
+    end
+    $display("inherit_fairness: %0d turning heads, longest wait %0d cycles, latency alone %0d", turning.size(), longest, base);
+  endtask
+
+  // ==========================================================================
+  // table_down_up: down-link table, lookups against APB access
+  // ==========================================================================
+
+  task automatic test_table_down_up();
+    logic [31:0] value;
+    int          id;
+    int          index;
+    int          row;
+    int          accesses;
+
+    cycle_limit = 20000;
+    row = 16 * 5;
+
+    // Table access with lookups disabled; heads get empty masks
+    for (int y = 0; y < 16; y++) write_table(row + y, 32'hA5C3_0000 | 32'(y * 4099));
+    for (int y = 0; y < 16; y++) expect_register(table_addr(row + y), table_shadow[row + y], $sformatf("TABLE[%0d]", row + y));
+    id = launch(LOCAL, 2'b00, {4'd5, 4'd7, 4'd8}, 2);
+    wait_done(id, 100, "lookup disabled");
+    expect_port(id, YP, "lookup disabled");
+    id = launch(LOCAL, 2'b10, {4'd5, 4'd3, 4'd12}, 2);
+    wait_done(id, 100, "lookup disabled");
+    expect_port(id, XP, "lookup disabled");
+
+    // Lookups enabled: a Y link marked down and up again
+    for (int y = 0; y < 16; y++) write_table(row + y, '0);
+    write_table(row + 7, 32'h0000_0010);
+    set_control(1, 0);
+    id = launch(LOCAL, 2'b00, {4'd5, 4'd7, 4'd8}, 3);
+    wait_done(id, 100, "Y link 4 down");
+    expect_port(id, YN, "Y link 4 down");
+    write_table(row + 7, 32'h0000_0000);
+    id = launch(LOCAL, 2'b00, {4'd5, 4'd7, 4'd8}, 3);
+    wait_done(id, 100, "Y link 4 up");
+    expect_port(id, YP, "Y link 4 up");
+
+    // An X link marked down and up again
+    write_table(row + 3, 32'h0200_0000);
+    id = launch(LOCAL, 2'b10, {4'd5, 4'd3, 4'd12}, 2);
+    wait_done(id, 100, "X link 9 down");
+    expect_port(id, XN, "X link 9 down");
+    write_table(row + 3, 32'h0000_0000);
+    id = launch(LOCAL, 2'b10, {4'd5, 4'd3, 4'd12}, 2);
+    wait_done(id, 100, "X link 9 up");
+    expect_port(id, XP, "X link 9 up");
+
+    // Both directions blocked, by the table and by Z_MASK
+    write_table(row + 7, 32'h0000_0410);
+    id = launch(LOCAL, 2'b00, {4'd5, 4'd7, 4'd8}, 4);
+    set_z_mask(16'h0040);
+    id = launch(LOCAL, 2'b00, {4'd9, 4'd3, 4'd8}, 2);
+    wait_done(id, 100, "Z link 6 down");
+    expect_port(id, ZN, "Z link 6 down");
+    set_z_mask(16'h1040);
+    id = launch(LOCAL, 2'b10, {4'd9, 4'd3, 4'd8}, 2);
+    cycles(60);
+    set_z_mask(16'h0000);
+
+    // Table writes and reads against a lookup in every cycle
+    for (int y = 0; y < 16; y++) write_table(row + y, 32'(1 << random_below(16)));
+    for (int k = 0; k < 1500; k++) begin
+      do index = random_below(16); while (index == 3);
+      id = launch(LOCAL, {1'(k % 2), 1'b0}, {4'd5, 4'(index), 4'd8}, 1);
+    end
+    accesses = 0;
+    while (!queues_empty()) begin
+      index = row + random_below(16);
+      value = {16'(random_below(65536)), 16'(1 << random_below(16))};
+      begin_change(0);
+      table_shadow[index] = value;
+      settle_change();
+      write_register(table_addr(index), value);
+      cycles(8);
+      end_change();
+      index = row + random_below(16);
+      expect_register(table_addr(index), table_shadow[index], $sformatf("TABLE[%0d] under lookups", index));
+      accesses += 2;
+    end
+    $display("table_down_up: %0d table accesses against a lookup stream", accesses);
+  endtask
+
+  // ==========================================================================
+  // dateline_ring_y: datelines on every ring, saturated negative Y ring
+  // ==========================================================================
+
+  task automatic test_dateline_ring_y();
+    logic [11:0] places [5];
+    int          id;
+
+    cycle_limit = 16000;
+    places = '{12'hFFF, 12'h000, 12'h70F, 12'h8F0, 12'h395};
+
+    // Every crosspoint at nodes on and beside the wraparound links
+    foreach (places[k]) begin
+      if (k != 0) set_node(int'(places[k][3:0]), int'(places[k][7:4]), int'(places[k][11:8]));
+      for (int in_port = 0; in_port < PORTS; in_port++) begin
+        for (int out_port = 0; out_port < PORTS; out_port++) begin
+          if (!legal_turn(in_port, out_port)) continue;
+          for (int n = 0; n < 3; n++) begin
+            id = launch(in_port, random_vc(in_port), destination(in_port, out_port), 1 + random_below(4));
+          end
+        end
+      end
+      drain(3000);
+    end
+
+    // Saturated negative traffic on the Y ring from y = 0, with backpressure
+    set_node(2, 0, 5);
+    for (int k = 0; k < 250; k++) begin
+      id = launch(YP, random_vc(YP), destination(YP, YN), 1 + random_below(6));
+      id = launch(ZP, random_vc(ZP), destination(ZP, YN, 3), 1 + random_below(6));
+      id = launch(ZN, random_vc(ZN), destination(ZN, YN), 1 + random_below(6));
+      id = launch(LOCAL, random_vc(LOCAL), destination(LOCAL, YN), 1 + random_below(6));
+    end
+    stall_watch = 1;
+    stall_limit = 300;
+    while (!queues_empty()) begin
+      cycles(250);
+      for (int v = 0; v < VCS; v++) hold_drain[YN][v] = 1;
+      cycles(60);
+      for (int v = 0; v < VCS; v++) hold_drain[YN][v] = 0;
+    end
+  endtask
+
+  // ==========================================================================
+  // core_reset_traffic: core reset alone in mid-traffic
+  // ==========================================================================
+
+  bit          pending_done;
+  bit          pending_error;
+  logic [31:0] pending_data;
+
+  task automatic test_core_reset_traffic();
+    int          saved [2][$];
+    logic [31:0] data;
+    logic [31:0] node_value;
+    bit          error;
+    int          waits;
+    bit          aborted;
+    int          id;
+    int          first;
+    int          start;
+    realtime     rise;
+    bit          cleared;
+
+    cycle_limit = 16000;
+    node_value = 32'h0000_0753;
+    write_table(16 * 7 + 9, 32'h0000_0040);
+    write_table(16 * 2 + 1, 32'h1234_0000);
+    set_control(1, 0);
+    background(1200);
+    stall_watch = 1;
+    cycles(500);
+
+    // A core register access is waiting when the reset asserts
+    pending_done = 0;
+    fork
+      begin
+        logic [31:0] value;
+        bit          failed;
+        int          count;
+        bit          cut;
+        apb_transfer(0, NODE_ADDR, '0, value, failed, count, cut);
+        pending_data  = value;
+        pending_error = failed;
+        pending_done  = 1;
+      end
+    join_none
+    wait (apb_penable);
+    #7.3;
+    stall_watch = 0;
+    rst_core_n  = 0;
+    mark_in_flight(1, 0);
+    for (int p = 0; p < PORTS; p++) flits_seen[p] = 0;
+    setting = '0;
+    for (int p = 0; p < NETWORK_PORTS; p++) begin
+      setting.link_state[p] = 3'(WAKING);
+      hold_send[p]          = 1;
+    end
+    for (int c = 0; c < 2; c++) begin
+      saved[c] = send_queue[LOCAL][2 * c];
+      send_queue[LOCAL][2 * c].delete();
+    end
+    wait (pending_done);
+    if (pending_error ? pending_data != 0 : pending_data != node_value) begin
+      fail($sformatf("access waiting at the core reset returned %h with PSLVERR %0d", pending_data, pending_error));
+    end
+
+    // APB during the reset
+    expect_register(STATUS_ADDR, 32'h1, "STATUS in core reset");
+    expect_register(ID_ADDR, ID_VALUE, "ID in core reset");
+    apb_transfer(0, NODE_ADDR, '0, data, error, waits, aborted);
+    if (!error || data != 0 || waits != 0) fail($sformatf("NODE read in core reset: PSLVERR %0d, data %h, %0d wait states", error, data, waits));
+    apb_transfer(1, NODE_ADDR, 32'h0000_0ABC, data, error, waits, aborted);
+    if (!error || waits != 0) fail("NODE write in core reset completed without PSLVERR");
+    apb_transfer(0, 12'h16C, '0, data, error, waits, aborted);
+    if (!error || data != 0 || waits != 0) fail("read of unmapped 0x16C did not end with PSLVERR at once");
+    cycles(20);
+
+    // Release, with a flit, a credit and an APB access in the first cycle after
+    first = launch(LOCAL, 2'b10, 12'h000, 2);
+    first_local_credit = NEVER;
+    #0.3;
+    rst_core_n = 1;
+    rise = $realtime;
+    apb_transfer(0, NODE_ADDR, '0, data, error, waits, aborted);
+    if (data != 0 || waits > CORE_WAIT_LIMIT) fail($sformatf("NODE read just after core reset returned %h after %0d wait states", data, waits));
+    $display("NODE read in the first APB cycle after the core reset: PSLVERR %0d", error);
+    cleared = 0;
+    for (int k = 0; k < 8 && !cleared; k++) begin
+      read_register(STATUS_ADDR, data);
+      cleared = (data == 0);
+      if (!cleared && $realtime - rise > 6 * 10.0) fail("STATUS.core_in_reset still set 4 APB cycles after the release");
+    end
+    wait_done(first, 200, "first flit after the core reset");
+    if (first_local_credit == NEVER || first_local_credit > 5) begin
+      fail($sformatf("first injection credit came %0d edges after rst_core_n rose", first_local_credit));
+    end
+
+    // Reset values, and the table kept
+    expect_register(NODE_ADDR, 32'h0, "NODE after core reset");
+    expect_register(CTRL_ADDR, 32'h0, "CTRL after core reset");
+    expect_register(Z_MASK_ADDR, 32'h0, "Z_MASK after core reset");
+    expect_register(IDLE_TIME_ADDR, 32'h0, "IDLE_TIME after core reset");
+    expect_register(WAKE_TIME_ADDR, WAKE_TIME_RESET, "WAKE_TIME after core reset");
+    expect_register(OVERRIDE_ADDR, 32'h0, "OVERRIDE after core reset");
+    expect_register(table_addr(16 * 7 + 9), 32'h0000_0040, "TABLE kept through core reset");
+    expect_register(table_addr(16 * 2 + 1), 32'h1234_0000, "TABLE kept through core reset");
+
+    // Ejection credits returned in the first cycles were all counted
+    hold_drain[LOCAL][0] = 1;
+    start = flits_seen[LOCAL];
+    for (int k = 0; k < 20; k++) id = launch(LOCAL, 2'b00, 12'h000, 1);
+    cycles(150);
+    if (flits_seen[LOCAL] - start != 15) fail($sformatf("router ejected %0d flits on 15 bridge credits", flits_seen[LOCAL] - start));
+    hold_drain[LOCAL][0] = 0;
+    drain(500);
+
+    // Configure again; the links come up and return their credits
+    set_node(3, 5, 7);
+    set_control(1, 0);
+    wait_links_up();
+    hold_drain[XP][0] = 1;
+    start = flits_seen[XP];
+    id = launch(LOCAL, 2'b00, destination(LOCAL, XP, 2), 20);
+    id = launch(LOCAL, 2'b00, destination(LOCAL, XP, 2), 20);
+    cycles(200);
+    if (flits_seen[XP] - start != VC_SLOTS) fail($sformatf("router sent %0d flits on 32 xp credits after the reset", flits_seen[XP] - start));
+    hold_drain[XP][0] = 0;
+    for (int c = 0; c < 2; c++) begin
+      foreach (saved[c][k]) send_queue[LOCAL][2 * c].push_back(saved[c][k]);
+    end
+    for (int p = 0; p < NETWORK_PORTS; p++) hold_send[p] = 0;
+    background(300);
+    stall_watch = 1;
+  endtask
+
+  // ==========================================================================
+  // apb_reset_traffic: APB reset alone in mid-traffic
+  // ==========================================================================
+
+  task automatic test_apb_reset_traffic();
+    logic [31:0] data;
+    bit          error;
+    int          waits;
+    bit          aborted;
+    logic [11:0] node;
+
+    cycle_limit = 12000;
+    node = 12'hD2A;
+    set_z_mask(16'h8000);
+    write_register(WAKE_TIME_ADDR, 32'd40);
+    write_register(OVERRIDE_ADDR, 32'h0000_2100);
+    background(1500);
+    stall_watch = 1;
+    cycles(300);
+
+    // Reset during a core write
+    fork
+      begin
+        logic [31:0] value;
+        bit          failed;
+        int          count;
+        bit          cut;
+        apb_transfer(1, WAKE_TIME_ADDR, 32'd100, value, failed, count, cut);
+        if (!cut) $display("write before the APB reset completed");
+      end
+    join_none
+    wait (apb_penable);
+    #11.3;
+    rst_apb_n = 0;
+    repeat (5) @(posedge clk_apb);
+    #4.2;
+    rst_apb_n = 1;
+    apb_transfer(0, NODE_ADDR, '0, data, error, waits, aborted);
+    if (aborted || error || data != {20'h0, node} || waits > 2 + CORE_WAIT_LIMIT) begin
+      fail($sformatf("NODE read in the first cycle after the APB reset: data %h, PSLVERR %0d, %0d wait states", data, error, waits));
+    end
+    read_register(WAKE_TIME_ADDR, data);
+    if (data != 32'd40 && data != 32'd100) fail($sformatf("WAKE_TIME reads %0d after a write cut by the APB reset", data));
+    expect_register(Z_MASK_ADDR, 32'h0000_8000, "Z_MASK after the APB reset");
+    expect_register(OVERRIDE_ADDR, 32'h0000_2100, "OVERRIDE after the APB reset");
+    expect_register(CTRL_ADDR, 32'h0, "CTRL after the APB reset");
+    expect_register(IDLE_TIME_ADDR, 32'h0, "IDLE_TIME after the APB reset");
+
+    // Reset during a core read, then ID in the first cycle after
+    fork
+      begin
+        logic [31:0] value;
+        bit          failed;
+        int          count;
+        bit          cut;
+        apb_transfer(0, counter_addr(XP, FLITS_OUT), '0, value, failed, count, cut);
+      end
+    join_none
+    wait (apb_penable);
+    #2.1;
+    rst_apb_n = 0;
+    repeat (3) @(posedge clk_apb);
+    #6.6;
+    rst_apb_n = 1;
+    apb_transfer(0, ID_ADDR, '0, data, error, waits, aborted);
+    if (aborted || error || data != ID_VALUE || waits > 3) begin
+      fail($sformatf("ID read in the first cycle after the APB reset: data %h, PSLVERR %0d, %0d wait states", data, error, waits));
+    end
+    expect_register(NODE_ADDR, {20'h0, node}, "NODE after the second APB reset");
+  endtask
+
+  // ==========================================================================
+  // sleep_under_worm: no sleep under an allocated worm, heads at the edge
+  // ==========================================================================
+
+  localparam int IDLE_CYCLES = 40;
+
+  task automatic test_sleep_under_worm();
+    int id;
+    int primer;
+    int tail_cycle;
+    int hold_start;
+
+    cycle_limit = 16000;
+    refuse_sleep[XN] = 1;
+    for (int p = 0; p < NETWORK_PORTS; p++) phy_wake_cycles[p] = 30;
+    write_register(WAKE_TIME_ADDR, 32'd64);
+    write_register(IDLE_TIME_ADDR, IDLE_CYCLES);
+
+    // Head and two body flits, then the rest held past the idle time
+    id = make_packet(XN, 2'b00, 4'(5 + 4), 4'd5, 4'd5, 10);
+    packets[id].hold_after = 3;
+    send(id);
+    wait_sent(id, 3, 400, "worm head on xp");
+    hold_start = int'(cycle);
+    while (cycle < hold_start + IDLE_CYCLES + 10) begin
+      if (sleep_req[XP]) fail("xp asked to sleep under an allocated worm");
+      cycles(1);
+    end
+    release_hold[XN] = 1;
+    wait_done(id, 100, "held worm");
+    release_hold[XN] = 0;
+    tail_cycle = int'(cycle);
+    for (int k = 0; !sleep_req[XP]; k++) begin
+      if (k > IDLE_CYCLES + 60) fail("sleep_req of xp did not follow the tail");
+      cycles(1);
+    end
+    if (sleep_rise[XP] < tail_cycle) fail("sleep_req of xp rose before the tail left");
+
+    // Heads reach RC in each cycle around the ACTIVE to DRAINING edge
+    for (int offset = IDLE_CYCLES - 14; offset <= IDLE_CYCLES + 10; offset++) begin
+      primer = launch(XN, 2'b00, destination(XN, XP, 2), 1);
+      wait_done(primer, 400, "primer");
+      hold_send[XN] = 1;
+      id = launch(XN, 2'b00, destination(XN, XP, 3), 3);
+      while (cycle < packets[primer].head_out + offset) cycles(1);
+      hold_send[XN] = 0;
+      wait_done(id, 400, $sformatf("head %0d cycles after the last tail", offset));
+      tail_cycle = int'(cycle);
+      for (int k = 0; !sleep_req[XP]; k++) begin
+        if (k > IDLE_CYCLES + 60) fail($sformatf("sleep_req of xp did not follow the tail of packet %0d", id));
+        cycles(1);
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // sleep_wake_queued: 2,048-cycle wake under queued traffic, policy
+  // ==========================================================================
+
+  localparam int LONGEST_WAKE = 2048;
+
+  task automatic test_sleep_wake_queued();
+    int side [$];
+    int id;
+    int sent_before;
+
+    cycle_limit = 16000;
+    refuse_sleep[XN] = 1;
+    refuse_sleep[ZP] = 1;
+    refuse_sleep[YN] = 1;
+    for (int p = 0; p < NETWORK_PORTS; p++) phy_wake_cycles[p] = 30;
+    phy_wake_cycles[XP] = 1500;
+    write_register(WAKE_TIME_ADDR, LONGEST_WAKE);
+    write_register(IDLE_TIME_ADDR, IDLE_CYCLES);
+    wait_link_state(XP, ASLEEP);
+    for (int k = 0; k < 200 && phy_phase[XP] != SLEEPING; k++) cycles(1);
+    if (phy_phase[XP] != SLEEPING) fail("xp link did not go to sleep");
+    setting.link_state[XP] = 3'(ASLEEP);
+
+    // Traffic for xp queues in the input buffers while it wakes
+    first_flit[XP] = NEVER;
+    wake_rise[XP]  = NEVER;
+    sent_before    = sent_flits[XN];
+    for (int k = 0; k < 3; k++) id = launch(XN, 2'b00, destination(XN, XP, 2), 20);
+    for (int k = 0; k < 2; k++) id = launch(XN, 2'b01, destination(XN, XP, 3), 24);
+    for (int k = 0; k < 3; k++) id = launch(LOCAL, 2'b00, destination(LOCAL, XP, 2), 12);
+    for (int k = 0; k < 2; k++) id = launch(ZP, 2'b00, destination(ZP, XP, 4), 30);
+    id = launch(YN, 2'b00, destination(YN, XP, 1), 40);
+    for (int k = 0; k < 60; k++) side.push_back(launch(ZP, 2'b10, destination(ZP, LOCAL), 4));
+    cycles(1000);
+    if (sent_flits[XN] - sent_before != 2 * VC_SLOTS) begin
+      fail($sformatf("xn sent %0d flits on two VCs while xp woke, expected %0d", sent_flits[XN] - sent_before, 2 * VC_SLOTS));
+    end
+    foreach (side[k]) begin
+      if (!packets[side[k]].done) fail("traffic to the local port stalled while xp woke");
+    end
+    setting.link_state[XP] = 3'(ACTIVE);
+    drain(4000);
+    if (wake_rise[XP] == NEVER || first_flit[XP] == NEVER) fail("xp never woke");
+    $display("sleep_wake_queued: wake_req at %0d, first flit on xp at %0d", wake_rise[XP], first_flit[XP]);
+    if (first_flit[XP] - wake_rise[XP] < LONGEST_WAKE - 1) begin
+      fail($sformatf("xp sent %0d cycles after wake_req, before WAKE_TIME %0d", first_flit[XP] - wake_rise[XP], LONGEST_WAKE));
+    end
+
+    // Policy 1 takes the long way round a sleeping first link
+    write_register(WAKE_TIME_ADDR, 32'd64);
+    phy_wake_cycles[XP] = 30;
+    write_register(OVERRIDE_ADDR, 32'h0000_0200);
+    set_control(0, 1);
+    wait_link_state(XP, ASLEEP);
+    setting.link_state[XP] = 3'(ASLEEP);
+    id = launch(LOCAL, 2'b00, destination(LOCAL, XP, 3), 4);
+    wait_done(id, 200, "long way round a sleeping link");
+    expect_port(id, XN, "long way round a sleeping link");
+    wait_link_state(XP, ASLEEP, 4);
+    set_control(0, 0);
+    id = launch(LOCAL, 2'b00, destination(LOCAL, XP, 3), 4);
+    wait_done(id, 600, "wake and wait");
+    expect_port(id, XP, "wake and wait");
+    setting.link_state[XP] = 3'(ACTIVE);
+  endtask
+
+  // ==========================================================================
+  // down_under_stream: OVERRIDE.down under traffic, stale masks
+  // ==========================================================================
+
+  task automatic test_down_under_stream();
+    int id;
+
+    cycle_limit = 16000;
+
+    // Take yp down under two streams; the stale masks still point at it
+    for (int k = 0; k < 12; k++) begin
+      id = launch(YN, 2'b00, destination(YN, YP, 1 + k % 6), 20);
+      id = launch(LOCAL, 2'b00, destination(LOCAL, YP, 1 + k % 6), 20);
+      id = launch(LOCAL, 2'b10, destination(LOCAL, ZP), 3);
+    end
+    stall_watch = 1;
+    cycles(150);
+    begin_change(1);
+    setting.link_state[YP] = 3'(DOWN);
+    settle_change();
+    write_register(OVERRIDE_ADDR, 32'h0000_0004);
+    cycles(10);
+    end_change();
+    wait_link_state(YP, DOWN);
+    for (int k = 0; !sleep_req[YP]; k++) begin
+      if (k > 3000) fail("sleep_req of yp did not rise after the link went down");
+      cycles(1);
+    end
+    stall_watch = 0;
+    drain(6000);
+
+    // Bring it back
+    begin_change(0);
+    setting.link_state[YP] = 3'(ACTIVE);
+    settle_change();
+    write_register(OVERRIDE_ADDR, 32'h0000_0000);
+    cycles(10);
+    end_change();
+    for (int k = 0; k < 4; k++) begin
+      id = launch(YN, 2'b00, destination(YN, YP, 2), 6);
+      id = launch(LOCAL, 2'b00, destination(LOCAL, YP, 2), 6);
+    end
+    wait_done(id, 600, "yp back up");
+    drain(2000);
+
+    // Stale and blocking masks from the table and from the head
+    write_table(16 * 7 + 9, 32'h0000_0040);
+    write_table(16 * 7 + 5, 32'h0008_0000);
+    write_table(16 * 7 + 1, 32'h0000_0011);
+    set_control(1, 0);
+    id = launch(LOCAL, 2'b00, {4'd7, 4'd9, 4'd3}, 3);
+    wait_done(id, 200, "table marks Y link 6 down");
+    expect_port(id, YN, "table marks Y link 6 down");
+    id = launch(LOCAL, 2'b10, {4'd7, 4'd5, 4'd5}, 3);
+    wait_done(id, 200, "table marks X link 3 down");
+    expect_port(id, XN, "table marks X link 3 down");
+    id = launch(LOCAL, 2'b00, {4'd7, 4'd1, 4'd3}, 3);
+    id = launch(YN, 2'b00, {4'd7, 4'd5, 4'd6}, 2, 32'h0008_0000);
+    wait_done(id, 200, "head mask marks X link 3 down");
+    expect_port(id, XN, "head mask marks X link 3 down");
+    id = launch(YN, 2'b10, {4'd7, 4'd5, 4'd6}, 2, 32'h8008_0000);
+    cycles(100);
+
+    // xp taken down: turning heads go the long way, ring heads are dropped
+    begin_change(1);
+    setting.link_state[XP] = 3'(DOWN);
+    settle_change();
+    write_register(OVERRIDE_ADDR, 32'h0000_0001);
+    cycles(10);
+    end_change();
+    wait_link_state(XP, DOWN);
+    id = launch(ZP, 2'b00, destination(ZP, XP, 2), 4);
+    wait_done(id, 200, "xp down, turning head");
+    expect_port(id, XN, "xp down, turning head");
+    for (int k = 0; k < 3; k++) id = launch(XN, 2'b01, destination(XN, XP, 2), 5);
+    cycles(100);
+    begin_change(0);
+    setting.link_state[XP] = 3'(ACTIVE);
+    settle_change();
+    write_register(OVERRIDE_ADDR, 32'h0000_0000);
+    cycles(10);
+    end_change();
+    id = launch(XN, 2'b01, destination(XN, XP, 2), 5);
+    wait_done(id, 400, "xp back up");
+  endtask
+
+  // ==========================================================================
+  // link_reset_worm: flush, generated tail, reset under traffic
+  // ==========================================================================
+
+  task automatic test_link_reset_worm();
+    int          cut;
+    int          after [$];
+    int          id;
+    int          seen;
+
+    cycle_limit = 14000;
+
+    // Outgoing worm stalled on credits, then the yn link resets
+    hold_drain[YN][0] = 1;
+    cut = launch(LOCAL, 2'b00, destination(LOCAL, YN, 3), 40);
+    after.push_back(launch(LOCAL, 2'b00, destination(LOCAL, YN, 3), 6));
+    after.push_back(launch(LOCAL, 2'b00, destination(LOCAL, YN, 2), 3));
+    wait_sent(cut, VC_SLOTS, 300, "worm into a stalled yn");
+    cycles(30);
+    if (packets[cut].received != VC_SLOTS) fail($sformatf("%0d flits left on 32 credits", packets[cut].received));
+    mark_in_flight(0, YN);
+    force_link_reset[YN] = 1;
+    link_resets[YN]++;
+    hold_drain[YN][0] = 0;
+    foreach (after[k]) wait_done(after[k], 600, "packets queued behind the flushed worm");
+    if (!packets[cut].cut_at_output) fail("the stalled worm was not cut by the link reset");
+
+    // Incoming worm cut after ten flits gets a generated tail
+    id = make_packet(XN, 2'b00, 4'(9 + 4), 4'd9, 4'd9, 30);
+    packets[id].hold_after = 10;
+    send(id);
+    wait_sent(id, 10, 200, "worm from xn");
+    cycles(20);
+    mark_in_flight(0, XN);
+    force_link_reset[XN] = 1;
+    link_resets[XN]++;
+    wait_done(id, 300, "generated tail");
+    if (!packets[id].generated_tail) fail("the cut worm from xn did not end with a generated tail");
+    drain(2000);
+
+    // A reset of zp at a random time under traffic on every port
+    background(1000);
+    stall_watch = 1;
+    cycles(300 + random_below(200));
+    mark_in_flight(0, ZP);
+    force_link_reset[ZP] = 1;
+    link_resets[ZP]++;
+  endtask
+
+  // ==========================================================================
+  // Run selection
+  // ==========================================================================
+
+  // The node is placed per run, away from the wraparound links unless the
+  // run is about them.
+  initial begin
+    string name;
+    int    place [3];
+    if (!$value$plusargs("test=%s", name)) name = "workload";
+    $display("test %s, clk_core period %.3f ns", name, period_ns);
+    case (name)
+      "workload":           place = '{5, 9, 3};
+      "queued_routes":      place = '{4, 4, 4};
+      "inherit_fairness":   place = '{6, 6, 6};
+      "table_down_up":      place = '{8, 3, 5};
+      "dateline_ring_y":    place = '{15, 15, 15};
+      "core_reset_traffic": place = '{3, 5, 7};
+      "apb_reset_traffic":  place = '{10, 2, 13};
+      "sleep_under_worm":   place = '{5, 5, 5};
+      "sleep_wake_queued":  place = '{5, 5, 5};
+      "down_under_stream":  place = '{3, 5, 7};
+      "link_reset_worm":    place = '{9, 9, 9};
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+    power_up(place[0], place[1], place[2]);
+    case (name)
+      "workload":           test_workload();
+      "queued_routes":      test_queued_routes();
+      "inherit_fairness":   test_inherit_fairness();
+      "table_down_up":      test_table_down_up();
+      "dateline_ring_y":    test_dateline_ring_y();
+      "core_reset_traffic": test_core_reset_traffic();
+      "apb_reset_traffic":  test_apb_reset_traffic();
+      "sleep_under_worm":   test_sleep_under_worm();
+      "sleep_wake_queued":  test_sleep_wake_queued();
+      "down_under_stream":  test_down_under_stream();
+      "link_reset_worm":    test_link_reset_worm();
+      default: ;
+    endcase
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,668 @@
+// ----------------------------------------------------------------------------
+// ckr_tb_pkg.sv  Testbench routing reference and scoreboard
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+package ckr_tb_pkg;
+
+  // --------------------------------------------------------------------------
+  // Ports, states and sizes
+  // --------------------------------------------------------------------------
+
+  localparam int XP    = 0;
+  localparam int XN    = 1;
+  localparam int YP    = 2;
+  localparam int YN    = 3;
+  localparam int ZP    = 4;
+  localparam int ZN    = 5;
+  localparam int LOCAL = 6;
+
+  localparam int NETWORK_PORTS = 6;
+  localparam int PORTS         = 7;
+  localparam int VCS           = 4;
+  localparam int VC_SLOTS      = 32;
+  localparam int LOCAL_SLOTS   = 12;
+
+  localparam int ACTIVE   = 0;
+  localparam int DRAINING = 1;
+  localparam int ASLEEP   = 2;
+  localparam int WAKING   = 3;
+  localparam int DOWN     = 4;
+
+  localparam int MAX_PACKETS = 16384;
+
+  // --------------------------------------------------------------------------
+  // Register map
+  // --------------------------------------------------------------------------
+
+  localparam logic [11:0] ID_ADDR         = 12'h000;
+  localparam logic [11:0] STATUS_ADDR     = 12'h004;
+  localparam logic [11:0] NODE_ADDR       = 12'h010;
+  localparam logic [11:0] CTRL_ADDR       = 12'h014;
+  localparam logic [11:0] Z_MASK_ADDR     = 12'h018;
+  localparam logic [11:0] IDLE_TIME_ADDR  = 12'h01C;
+  localparam logic [11:0] WAKE_TIME_ADDR  = 12'h020;
+  localparam logic [11:0] OVERRIDE_ADDR   = 12'h024;
+  localparam logic [11:0] LINK_STATE_ADDR = 12'h028;
+  localparam logic [11:0] COUNTER_BASE    = 12'h100;
+  localparam logic [11:0] TABLE_BASE      = 12'h400;
+
+  localparam logic [31:0] ID_VALUE        = 32'h434B_5201;
+  localparam logic [31:0] WAKE_TIME_RESET = 32'd16;
+
+  localparam int FLITS_OUT      = 0;
+  localparam int ROUTE_DISCARDS = 1;
+  localparam int FLUSHED        = 2;
+  localparam int LINK_EVENTS    = 3;
+
+  function automatic logic [11:0] counter_addr(int port, int counter);
+    return COUNTER_BASE + 12'(16 * port + 4 * counter);
+  endfunction
+
+  function automatic logic [11:0] table_addr(int index);
+    return TABLE_BASE + 12'(4 * index);
+  endfunction
+
+  function automatic string port_name(int port);
+    case (port)
+      XP:      return "xp";
+      XN:      return "xn";
+      YP:      return "yp";
+      YN:      return "yn";
+      ZP:      return "zp";
+      ZN:      return "zn";
+      default: return "local";
+    endcase
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Run state
+  // --------------------------------------------------------------------------
+
+  longint cycle = 0;
+
+  function automatic void fail(string reason);
+    $display("BENCH FAIL cycle %0d: %s", cycle, reason);
+    $finish;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Flit contents
+  // --------------------------------------------------------------------------
+
+  // A head carries the packet number in bits 63:48 and a pattern above it.
+  // Body flits carry the number, the flit index and the pattern, so a flit
+  // of all zeros can only be a generated tail.
+  function automatic logic [127:0] pattern(int id, int index);
+    logic [31:0]  state;
+    logic [127:0] value;
+    state = 32'(id) * 32'h9E37_79B9 ^ 32'(index) * 32'h85EB_CA6B ^ 32'h2545_F491;
+    for (int word = 0; word < 4; word++) begin
+      state = state ^ (state << 13);
+      state = state ^ (state >> 17);
+      state = state ^ (state << 5);
+      value[32*word +: 32] = state;
+    end
+    return value;
+  endfunction
+
+  function automatic logic [127:0] body_flit(int id, int index);
+    logic [127:0] value;
+    value          = pattern(id, index);
+    value[15:0]    = 16'(id);
+    value[23:16]   = 8'(index);
+    return value;
+  endfunction
+
+  function automatic int head_id(logic [127:0] data);
+    return int'(data[63:48]);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Routing reference
+  // --------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic       discard;
+    logic [2:0] port;
+    logic [1:0] vc;
+  } route_t;
+
+  // Router settings that decide a route
+  typedef struct packed {
+    logic [11:0]     node;
+    logic [15:0]     z_mask;
+    logic            policy;
+    logic            table_en;
+    logic [5:0][2:0] link_state;
+  } setting_t;
+
+  function automatic int dimension(int port);
+    return (port == LOCAL) ? 3 : port / 2;
+  endfunction
+
+  function automatic logic [3:0] coordinate(logic [11:0] place, int dim);
+    return place[4*dim +: 4];
+  endfunction
+
+  // Link i of a ring joins positions i and i+1 (mod 16)
+  function automatic bit path_blocked(int own, int target, bit positive, logic [15:0] mask);
+    int position;
+    position = own;
+    while (position != target) begin
+      if (positive) begin
+        if (mask[position]) return 1;
+        position = (position + 1) % 16;
+      end else begin
+        position = (position + 15) % 16;
+        if (mask[position]) return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic bit usable(int state);
+    return state == ACTIVE || state == DRAINING;
+  endfunction
+
+  function automatic route_t route_reference(setting_t setting, int in_port, logic [1:0] in_vc,
+                                             logic [127:0] head);
+    route_t      route;
+    int          dim;
+    int          own;
+    int          target;
+    int          distance;
+    int          shorter;
+    int          other;
+    bit          positive_blocked;
+    bit          negative_blocked;
+    bit          shorter_blocked;
+    bit          other_blocked;
+    bit          crossing;
+    logic [15:0] mask;
+
+    route         = '0;
+    route.vc[1]   = in_vc[1];
+
+    // Dimension order z, y, x
+    dim = -1;
+    for (int d = 2; d >= 0; d--) begin
+      if (dim < 0 && head[4*d +: 4] != coordinate(setting.node, d)) dim = d;
+    end
+    if (dim < 0) begin
+      route.port = 3'(LOCAL);
+      return route;
+    end
+    own    = int'(coordinate(setting.node, dim));
+    target = int'(head[4*dim +: 4]);
+
+    // Inside a ring
+    if (dimension(in_port) == dim) begin
+      route.port = 3'(in_port ^ 1);
+      if (setting.link_state[in_port ^ 1] == 3'(DOWN)) route.discard = 1;
+    end
+
+    // Ring entry
+    else begin
+      case (dim)
+        2:       mask = setting.z_mask;
+        1:       mask = head[31:16];
+        default: mask = head[47:32];
+      endcase
+      distance         = (target - own + 16) % 16;
+      shorter          = (distance <= 8) ? 2 * dim : 2 * dim + 1;
+      other            = shorter ^ 1;
+      positive_blocked = path_blocked(own, target, 1, mask) || setting.link_state[2 * dim] == 3'(DOWN);
+      negative_blocked = path_blocked(own, target, 0, mask) || setting.link_state[2 * dim + 1] == 3'(DOWN);
+      shorter_blocked  = (shorter == 2 * dim) ? positive_blocked : negative_blocked;
+      other_blocked    = (shorter == 2 * dim) ? negative_blocked : positive_blocked;
+      if (shorter_blocked && other_blocked) begin
+        route.discard = 1;
+        route.port    = 3'(shorter);
+      end else if (shorter_blocked) begin
+        route.port = 3'(other);
+      end else if (usable(int'(setting.link_state[shorter]))) begin
+        route.port = 3'(shorter);
+      end else if (setting.policy && !other_blocked && usable(int'(setting.link_state[other]))) begin
+        route.port = 3'(other);
+      end else begin
+        route.port = 3'(shorter);
+      end
+    end
+
+    // Dateline bit
+    crossing    = (route.port == 3'(2 * dim) && own == 15) || (route.port == 3'(2 * dim + 1) && own == 0);
+    route.vc[0] = crossing || (dimension(in_port) == dim && in_vc[0]);
+    return route;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Packet records
+  // --------------------------------------------------------------------------
+
+  class packet;
+    int           id;
+    int           source;
+    logic [1:0]   source_vc;
+    int           length;
+    int           order;
+    logic [127:0] head;
+    int           hold_after;
+    route_t       outcome [3];
+    int           outcomes;
+    logic [31:0]  entry [2];
+    int           entries;
+
+    int           sent;
+    int           received;
+    int           out_port;
+    int           out_vc;
+    longint       head_in;
+    longint       head_out;
+    bit           done;
+    bit           cut_at_source;
+    bit           cut_at_output;
+    bit           generated_tail;
+    bit           may_vanish;
+    bit           may_flush;
+  endclass
+
+  packet packets [$];
+  int    stream_count [PORTS][VCS];
+  int    last_sequence [PORTS][VCS][PORTS];
+
+  // Settings that the bench has programmed. While a change crosses into the
+  // core domain, heads may meet either the old or the new settings.
+  setting_t    setting;
+  setting_t    previous;
+  bit          changing;
+  bit          change_discards;
+  logic [31:0] table_shadow [256];
+  logic [31:0] table_before [256];
+
+  // Send queues of packet numbers, by input port and VC (class on local)
+  int send_queue [PORTS][VCS][$];
+
+  // Output worms and counts
+  int open_worm [PORTS][VCS];
+  int flits_seen [PORTS];
+  int longest_head_latency;
+  longint last_delivery;
+
+  function automatic void clear_records();
+    packets.delete();
+    packets.push_back(null);
+    for (int p = 0; p < PORTS; p++) begin
+      flits_seen[p] = 0;
+      for (int v = 0; v < VCS; v++) begin
+        stream_count[p][v] = 0;
+        open_worm[p][v]    = 0;
+        send_queue[p][v].delete();
+        for (int o = 0; o < PORTS; o++) last_sequence[p][v][o] = -1;
+      end
+    end
+    longest_head_latency = 0;
+    last_delivery        = 0;
+  endfunction
+
+  function automatic logic [31:0] lookup(setting_t chosen, logic [31:0] entries [256], logic [127:0] head);
+    if (!chosen.table_en) return '0;
+    return entries[{head[11:8], head[7:4]}];
+  endfunction
+
+  function automatic void add_outcome(packet item, route_t route);
+    for (int k = 0; k < item.outcomes; k++) begin
+      if (item.outcome[k] == route) return;
+    end
+    if (item.outcomes == 3) fail($sformatf("packet %0d has more than three outcomes", item.id));
+    item.outcome[item.outcomes] = route;
+    item.outcomes++;
+  endfunction
+
+  function automatic void add_entry(packet item, logic [31:0] entry);
+    for (int k = 0; k < item.entries; k++) begin
+      if (item.entry[k] == entry) return;
+    end
+    if (item.entries == 2) fail($sformatf("packet %0d has more than two table entries", item.id));
+    item.entry[item.entries] = entry;
+    item.entries++;
+  endfunction
+
+  // The route is predicted from the head as the route unit sees it, so a
+  // local head is predicted with the table entry written into it.
+  function automatic void predict(packet item, setting_t chosen, logic [31:0] entries [256]);
+    logic [127:0] seen;
+    logic [31:0]  entry;
+    seen = item.head;
+    if (item.source == LOCAL) begin
+      entry        = lookup(chosen, entries, item.head);
+      seen[47:16]  = entry;
+      add_entry(item, entry);
+    end
+    add_outcome(item, route_reference(chosen, item.source, item.source_vc, seen));
+  endfunction
+
+  function automatic route_t discard_route(packet item);
+    route_t route;
+    route         = '0;
+    route.discard = 1;
+    route.port    = 3'(item.source);
+    return route;
+  endfunction
+
+  // Called by a model as it drives a head onto an input pin
+  function automatic void head_sent(packet item);
+    item.head_in = cycle + 1;
+    predict(item, setting, table_shadow);
+    if (changing) begin
+      predict(item, previous, table_before);
+      if (change_discards) add_outcome(item, discard_route(item));
+    end
+  endfunction
+
+  // A change to the settings is bracketed by begin_change, before setting
+  // and table_shadow take the new values, and settle_change, after. Heads
+  // already in the router may take the old route or, with may_discard, be
+  // dropped at VC allocation.
+  function automatic void begin_change(bit may_discard);
+    previous        = setting;
+    table_before    = table_shadow;
+    changing        = 1;
+    change_discards = may_discard;
+  endfunction
+
+  function automatic void settle_change();
+    packet item;
+    for (int id = 1; id < packets.size(); id++) begin
+      item = packets[id];
+      if (item.sent == 0 || item.out_port >= 0) continue;
+      predict(item, setting, table_shadow);
+      if (change_discards) add_outcome(item, discard_route(item));
+    end
+  endfunction
+
+  function automatic void end_change();
+    changing = 0;
+  endfunction
+
+  // New packet with destination (x, y, z); masks are what the source's
+  // table gave and only matter on network inputs.
+  function automatic int make_packet(int source, logic [1:0] vc, logic [3:0] x, logic [3:0] y, logic [3:0] z,
+                                     int length, logic [31:0] masks = '0, logic [3:0] spare = 4'h5);
+    packet item;
+    item            = new();
+    item.id         = packets.size();
+    if (item.id >= MAX_PACKETS) fail("packet numbers exhausted");
+    item.source     = source;
+    item.source_vc  = (source == LOCAL) ? {vc[1], 1'b0} : vc;
+    item.length     = length;
+    item.order   = stream_count[source][item.source_vc];
+    stream_count[source][item.source_vc]++;
+    item.head       = pattern(item.id, 0);
+    item.head[11:0] = {z, y, x};
+    item.head[15:12] = spare;
+    item.head[47:16] = masks;
+    item.head[63:48] = 16'(item.id);
+    item.hold_after = 0;
+    item.out_port   = -1;
+    item.out_vc     = -1;
+    packets.push_back(item);
+    return item.id;
+  endfunction
+
+  function automatic void send(int id);
+    packet item;
+    item = packets[id];
+    send_queue[item.source][item.source_vc].push_back(id);
+  endfunction
+
+  function automatic int send_packet(int source, logic [1:0] vc, logic [3:0] x, logic [3:0] y, logic [3:0] z,
+                                     int length, logic [31:0] masks = '0);
+    int id;
+    id = make_packet(source, vc, x, y, z, length, masks);
+    send(id);
+    return id;
+  endfunction
+
+  function automatic logic [127:0] sent_flit(int id, int index);
+    packet item;
+    item = packets[id];
+    return (index == 0) ? item.head : body_flit(id, index);
+  endfunction
+
+  function automatic bit queues_empty();
+    for (int p = 0; p < PORTS; p++) begin
+      for (int v = 0; v < VCS; v++) begin
+        if (send_queue[p][v].size() != 0) return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Model controls
+  // --------------------------------------------------------------------------
+
+  localparam int UP        = 0;
+  localparam int SLEEPING  = 1;
+  localparam int RESETTING = 2;
+  localparam int TRAINING  = 3;
+
+  bit hold_send        [PORTS];
+  bit release_hold     [PORTS];
+  bit hold_drain       [PORTS][VCS];
+  bit force_link_reset [NETWORK_PORTS];
+  bit refuse_sleep     [NETWORK_PORTS];
+  int phy_wake_cycles  [NETWORK_PORTS];
+  int phy_phase        [NETWORK_PORTS];
+  int credits          [PORTS][VCS];
+  int sent_flits       [PORTS];
+
+  // --------------------------------------------------------------------------
+  // Scoreboard
+  // --------------------------------------------------------------------------
+
+  function automatic void check_head(int port, logic [1:0] vc, logic [127:0] data);
+    packet        item;
+    int           id;
+    int           latency;
+    bit           matched;
+    bit           data_good;
+    logic [127:0] expected;
+
+    id = head_id(data);
+    if (id == 0 || id >= packets.size()) begin
+      fail($sformatf("head on %s VC %0d carries unknown packet %0d", port_name(port), vc, id));
+    end
+    item = packets[id];
+    if (item.received != 0 || item.out_port >= 0) begin
+      fail($sformatf("packet %0d delivered twice (%s, then %s)", id, port_name(item.out_port), port_name(port)));
+    end
+    if (item.sent == 0) fail($sformatf("packet %0d delivered on %s before it was sent", id, port_name(port)));
+
+    // Port and VC
+    matched = 0;
+    for (int k = 0; k < item.outcomes; k++) begin
+      if (!item.outcome[k].discard && int'(item.outcome[k].port) == port) begin
+        if (port == LOCAL ? vc[1] == item.outcome[k].vc[1] : vc == item.outcome[k].vc) matched = 1;
+      end
+    end
+    if (!matched) begin
+      fail($sformatf("packet %0d from %s VC %0d left on %s VC %0d, expected %s VC %0d%s",
+                     id, port_name(item.source), item.source_vc, port_name(port), vc,
+                     port_name(int'(item.outcome[0].port)), item.outcome[0].vc,
+                     item.outcome[0].discard ? " (discard)" : ""));
+    end
+
+    // Head contents
+    data_good = 0;
+    if (item.source == LOCAL) begin
+      for (int k = 0; k < item.entries; k++) begin
+        expected        = item.head;
+        expected[47:16] = item.entry[k];
+        if (data == expected) data_good = 1;
+      end
+    end else begin
+      data_good = (data == item.head);
+    end
+    if (!data_good) begin
+      fail($sformatf("packet %0d head corrupted on %s: %h, sent %h", id, port_name(port), data, item.head));
+    end
+
+    // Order within the source VC
+    if (last_sequence[item.source][item.source_vc][port] > item.order) begin
+      fail($sformatf("packet %0d overtook an earlier packet of %s VC %0d on %s", id,
+                     port_name(item.source), item.source_vc, port_name(port)));
+    end
+    last_sequence[item.source][item.source_vc][port] = item.order;
+
+    item.out_port = port;
+    item.out_vc   = int'(vc);
+    item.head_out = cycle;
+    item.received = 1;
+    latency       = int'(cycle - item.head_in);
+    if (item.source != LOCAL && port != LOCAL && latency > longest_head_latency) longest_head_latency = latency;
+  endfunction
+
+  // Called for every flit that an output pin delivers to a model.
+  function automatic void receive(int port, bit head, bit tail, logic [1:0] vc, logic [127:0] data);
+    packet item;
+    int    id;
+    int    index;
+    logic  [1:0] lane;
+
+    lane          = (port == LOCAL) ? {vc[1], 1'b0} : vc;
+    last_delivery = cycle;
+
+    if (head) begin
+      if (open_worm[port][lane] != 0) begin
+        fail($sformatf("head on %s VC %0d while packet %0d has no tail", port_name(port), lane, open_worm[port][lane]));
+      end
+      check_head(port, lane, data);
+      id   = head_id(data);
+      item = packets[id];
+      if (tail) begin
+        if (item.length != 1) fail($sformatf("packet %0d ends at its head, length %0d", id, item.length));
+        item.done = 1;
+      end else begin
+        if (item.length == 1) fail($sformatf("single-flit packet %0d has no tail mark", id));
+        open_worm[port][lane] = id;
+      end
+      return;
+    end
+
+    id = open_worm[port][lane];
+    if (id == 0) fail($sformatf("body flit on %s VC %0d with no open packet", port_name(port), lane));
+    item  = packets[id];
+    index = item.received;
+
+    // Generated tail
+    if (tail && data == '0) begin
+      if (!item.cut_at_source) fail($sformatf("generated tail on %s for packet %0d, which was not cut", port_name(port), id));
+      if (item.received != item.sent) begin
+        fail($sformatf("packet %0d cut after %0d flits but %0d left before its generated tail", id, item.sent, item.received));
+      end
+      item.generated_tail   = 1;
+      item.done             = 1;
+      open_worm[port][lane] = 0;
+      return;
+    end
+
+    if (data != body_flit(id, index)) begin
+      fail($sformatf("packet %0d flit %0d corrupted on %s: %h", id, index, port_name(port), data));
+    end
+    if (index >= item.sent) fail($sformatf("packet %0d flit %0d left before it was sent", id, index));
+    item.received++;
+    if (tail != (item.received == item.length)) begin
+      fail($sformatf("packet %0d flit %0d of %0d has tail mark %0d", id, index, item.length, tail));
+    end
+    if (tail) begin
+      item.done             = 1;
+      open_worm[port][lane] = 0;
+    end
+  endfunction
+
+  // A model drops the rest of a worm when its link resets.
+  function automatic void cut_output(int port, int lane);
+    packet item;
+    if (open_worm[port][lane] == 0) return;
+    item = packets[open_worm[port][lane]];
+    if (!item.may_flush && !item.may_vanish) begin
+      fail($sformatf("packet %0d cut on %s, which had no reset", item.id, port_name(port)));
+    end
+    item.cut_at_output    = 1;
+    open_worm[port][lane] = 0;
+  endfunction
+
+  // Packets in the router when a reset hits may be lost. After a link reset
+  // only a packet that holds an output VC of the port may be flushed, that
+  // is one already leaving on it or one whose head entered just before.
+  localparam int ALLOCATION_CYCLES = 16;
+
+  function automatic void mark_in_flight(bit core_reset, int port);
+    packet item;
+    for (int id = 1; id < packets.size(); id++) begin
+      item = packets[id];
+      if (item.sent == 0 || item.done || item.cut_at_output) continue;
+      if (core_reset) begin
+        item.may_vanish = 1;
+      end else if (item.out_port == port) begin
+        item.may_flush = 1;
+      end else if (item.out_port < 0 && item.outcome[0].port == 3'(port) && item.head_in >= cycle - ALLOCATION_CYCLES) begin
+        item.may_flush = 1;
+      end
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Final account
+  // --------------------------------------------------------------------------
+
+  // Every packet sent must have been delivered whole, ended by a generated
+  // tail, discarded by a route that allows it, lost to a core reset, or
+  // flushed by a link reset. The expected counter values come back by port.
+  // A flit that is in the leaving register or on the wire when a link
+  // resets is lost without a flush once its tail has released the VC, so a
+  // cut packet missing no more than three flits may go uncounted (slack).
+  localparam int WIRE_FLITS = 3;
+
+  function automatic void account(output int discards [PORTS], output int flushes [PORTS],
+                                  output int tails [PORTS], output int slack [PORTS]);
+    packet item;
+    bit    may_discard;
+    for (int p = 0; p < PORTS; p++) begin
+      discards[p] = 0;
+      flushes[p]  = 0;
+      tails[p]    = 0;
+      slack[p]    = 0;
+    end
+    for (int id = 1; id < packets.size(); id++) begin
+      item        = packets[id];
+      may_discard = 0;
+      for (int k = 0; k < item.outcomes; k++) may_discard |= item.outcome[k].discard;
+      if (item.generated_tail) tails[item.source]++;
+      if (item.done || item.may_vanish) continue;
+      if (item.sent == 0) fail($sformatf("packet %0d from %s was never sent", id, port_name(item.source)));
+      if (item.cut_at_output) begin
+        flushes[item.out_port]++;
+        if (item.length - item.received <= WIRE_FLITS) slack[item.out_port]++;
+        continue;
+      end
+      if (item.received != 0) begin
+        fail($sformatf("packet %0d stopped on %s after %0d of %0d flits", id, port_name(item.out_port),
+                       item.received, item.length));
+      end
+      if (may_discard) begin
+        discards[item.source]++;
+        if (item.cut_at_source) tails[item.source]++;
+      end else if (item.may_flush) begin
+        flushes[int'(item.outcome[0].port)]++;
+      end else begin
+        fail($sformatf("packet %0d from %s VC %0d to %s VC %0d was lost", id, port_name(item.source),
+                       item.source_vc, port_name(int'(item.outcome[0].port)), item.outcome[0].vc));
+      end
+    end
+  endfunction
+
+endpackage
