@@ -1,0 +1,41 @@
+# ----------------------------------------------------------------------------
+# detail_place.tcl  Legalisation, placement-stage repair and reports
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/setup.tcl
+read_stage $build_dir/3_2_stitch.odb
+read_sdc constraints/${design}_func.sdc
+
+# ---------------------------------------------------------------- legalise
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+check_placement -verbose
+
+# ---------------------------------------------------------------- repair
+# Setup is repaired against ideal clocks here, so that the tree starts from a
+# placement that meets the period with its derates and uncertainty.
+estimate_parasitics -placement
+repair_design -max_utilization 80
+repair_timing -setup -setup_margin 0 -max_utilization 80 -repair_tns 100
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ---------------------------------------------------------------- supplies
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# ---------------------------------------------------------------- reports
+estimate_parasitics -placement
+set reports $build_dir/reports
+report_design_area
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/3_place_setup.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/3_place_hold.txt
+report_tns -digits 1
+report_wns -digits 1
+report_worst_slack -max -digits 1
+report_design_area > $reports/3_place_area.txt
+
+write_db $build_dir/3_place.odb
+write_verilog $build_dir/3_place.v

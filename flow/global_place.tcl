@@ -1,0 +1,19 @@
+# ----------------------------------------------------------------------------
+# global_place.tcl  Timing-driven global placement and design repair
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/setup.tcl
+read_stage $build_dir/2_3_scan.odb
+read_sdc constraints/${design}_func.sdc
+
+# ---------------------------------------------------------------- placement
+# Scan enable and scan data are left out of the net weights: the chains are
+# stitched by location after this step.
+global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
+
+# ---------------------------------------------------------------- repair
+estimate_parasitics -placement
+repair_design -max_utilization 80
+report_design_area
+
+write_db $build_dir/3_1_global.odb
