@@ -298,10 +298,15 @@ module chilkat_rtr_tb;
     end
   end
 
+  // PREADY and PSLVERR are low from the first clk_apb edge after rst_apb_n
+  // falls, so they are judged from the second.
+  bit apb_reset_seen = 0;
+
   always @(posedge clk_apb) begin
-    if (apb_reset_armed && !rst_apb_n && (apb_pready || apb_pslverr)) begin
+    if (apb_reset_armed && apb_reset_seen && !rst_apb_n && (apb_pready || apb_pslverr)) begin
       fail("APB completed a transfer while rst_apb_n was low");
     end
+    apb_reset_seen <= !rst_apb_n;
   end
 
   // Sideband edges, first flits and the measured window
@@ -408,6 +413,7 @@ module chilkat_rtr_tb;
       fail($sformatf("APB access to %h took %0d wait states", address, waits));
     end
     if (!core_register(address) && waits != 0) fail($sformatf("APB access to %h had %0d wait states", address, waits));
+    if (write && data != 0) fail($sformatf("APB write to %h returned read data %h", address, data));
   endtask
 
   task automatic write_register(logic [11:0] address, logic [31:0] value);
@@ -572,6 +578,55 @@ module chilkat_rtr_tb;
   endfunction
 
   // ==========================================================================
+  // Routing reference against the Python model
+  // ==========================================================================
+
+  // The cases below were worked by model/ckr_model.py and typed in, so that
+  // the bench's own reference is held to the model before any traffic.
+  function automatic void expect_route(logic [11:0] node, logic [11:0] target, int in_port, logic [1:0] in_vc,
+                                       logic [5:0][2:0] states, bit policy, logic [15:0] z_mask,
+                                       logic [31:0] masks, int port, logic [1:0] vc, bit discard);
+    setting_t     chosen;
+    logic [127:0] head;
+    route_t       route;
+    chosen            = '0;
+    chosen.node       = node;
+    chosen.z_mask     = z_mask;
+    chosen.policy     = policy;
+    chosen.link_state = states;
+    head              = '0;
+    head[11:0]        = target;
+    head[47:16]       = masks;
+    route             = route_reference(chosen, in_port, in_vc, head);
+    if (route.discard != discard || (!discard && (int'(route.port) != port || route.vc != vc))) begin
+      fail($sformatf("routing reference at %h to %h from %s gives %s VC %0d discard %0d", node, target,
+                     port_name(in_port), port_name(int'(route.port)), route.vc, route.discard));
+    end
+  endfunction
+
+  localparam logic [5:0][2:0] ALL_ACTIVE = '0;
+  localparam logic [5:0][2:0] YP_DOWN    = {3'd0, 3'd0, 3'd0, 3'd4, 3'd0, 3'd0};
+  localparam logic [5:0][2:0] XP_ASLEEP  = {3'd0, 3'd0, 3'd0, 3'd0, 3'd0, 3'd2};
+  localparam logic [5:0][2:0] XP_DOWN    = {3'd0, 3'd0, 3'd0, 3'd0, 3'd0, 3'd4};
+
+  function automatic void check_reference();
+    expect_route(12'h502, 12'h5D7, ZP,    2'b00, ALL_ACTIVE, 0, 16'h0000, 32'h0000_0000, YN,    2'b01, 0);
+    expect_route(12'h44F, 12'h443, XN,    2'b10, ALL_ACTIVE, 0, 16'h0000, 32'h0000_0000, XP,    2'b11, 0);
+    expect_route(12'h395, 12'h392, XP,    2'b01, ALL_ACTIVE, 0, 16'h0000, 32'h0000_0000, XN,    2'b01, 0);
+    expect_route(12'h395, 12'h399, YN,    2'b11, ALL_ACTIVE, 0, 16'h0000, 32'h0000_0000, XP,    2'b10, 0);
+    expect_route(12'h538, 12'h578, LOCAL, 2'b00, ALL_ACTIVE, 0, 16'h0000, 32'h0000_0010, YN,    2'b00, 0);
+    expect_route(12'h538, 12'h578, LOCAL, 2'b00, ALL_ACTIVE, 0, 16'h0000, 32'h0000_0410, YP,    2'b00, 1);
+    expect_route(12'h538, 12'h938, LOCAL, 2'b10, ALL_ACTIVE, 0, 16'h0040, 32'h0000_0000, ZN,    2'b10, 0);
+    expect_route(12'h753, 12'h793, YN,    2'b00, YP_DOWN,    0, 16'h0000, 32'h0000_0000, YP,    2'b00, 1);
+    expect_route(12'h555, 12'h558, LOCAL, 2'b00, XP_ASLEEP,  1, 16'h0000, 32'h0000_0000, XN,    2'b00, 0);
+    expect_route(12'h555, 12'h558, LOCAL, 2'b00, XP_ASLEEP,  0, 16'h0000, 32'h0000_0000, XP,    2'b00, 0);
+    expect_route(12'h000, 12'h800, LOCAL, 2'b10, ALL_ACTIVE, 0, 16'h0000, 32'h0000_0000, ZP,    2'b10, 0);
+    expect_route(12'h000, 12'h900, LOCAL, 2'b10, ALL_ACTIVE, 0, 16'h0000, 32'h0000_0000, ZN,    2'b11, 0);
+    expect_route(12'h753, 12'h756, ZP,    2'b00, XP_DOWN,    0, 16'h0000, 32'h0000_0000, XN,    2'b00, 0);
+    expect_route(12'h666, 12'h666, ZN,    2'b11, ALL_ACTIVE, 0, 16'h0000, 32'h0000_0000, LOCAL, 2'b10, 0);
+  endfunction
+
+  // ==========================================================================
   // Start and finish of a run
   // ==========================================================================
 
@@ -650,6 +705,7 @@ module chilkat_rtr_tb;
     rst_apb_n = 1;
     #4.1;
     rst_core_n = 1;
+    repeat (3) @(posedge clk_apb);
     wait_core_ready();
     expect_register(ID_ADDR, ID_VALUE, "ID");
     set_node(x, y, z);
@@ -875,7 +931,7 @@ module chilkat_rtr_tb;
     // xn streams into xp VC {0,0} while zp and yn turn into it
     for (int k = 0; k < STREAM_PACKETS; k++) id = launch(XN, 2'b00, destination(XN, XP, 4), STREAM_LENGTH);
     stall_watch = 1;
-    while (send_queue[XN][0].size() > 20) begin
+    while (queue_size(XN, 0) > 20) begin
       cycles(97);
       source = (turning.size() % 2) ? YN : ZP;
       turning.push_back(launch(source, 2'b00, destination(source, XP, 3), STREAM_LENGTH));
@@ -1028,7 +1084,7 @@ module chilkat_rtr_tb;
   logic [31:0] pending_data;
 
   task automatic test_core_reset_traffic();
-    int          saved [2][$];
+    id_queue     saved [2];
     logic [31:0] data;
     logic [31:0] node_value;
     bit          error;
@@ -1075,8 +1131,8 @@ module chilkat_rtr_tb;
       hold_send[p]          = 1;
     end
     for (int c = 0; c < 2; c++) begin
-      saved[c] = send_queue[LOCAL][2 * c];
-      send_queue[LOCAL][2 * c].delete();
+      saved[c]                 = send_queue[LOCAL][2 * c];
+      send_queue[LOCAL][2 * c] = new();
     end
     wait (pending_done);
     if (pending_error ? pending_data != 0 : pending_data != node_value) begin
@@ -1131,7 +1187,7 @@ module chilkat_rtr_tb;
     cycles(150);
     if (flits_seen[LOCAL] - start != 15) fail($sformatf("router ejected %0d flits on 15 bridge credits", flits_seen[LOCAL] - start));
     hold_drain[LOCAL][0] = 0;
-    drain(500);
+    wait_done(id, 200, "ejection after the core reset");
 
     // Configure again; the links come up and return their credits
     set_node(3, 5, 7);
@@ -1145,7 +1201,7 @@ module chilkat_rtr_tb;
     if (flits_seen[XP] - start != VC_SLOTS) fail($sformatf("router sent %0d flits on 32 xp credits after the reset", flits_seen[XP] - start));
     hold_drain[XP][0] = 0;
     for (int c = 0; c < 2; c++) begin
-      foreach (saved[c][k]) send_queue[LOCAL][2 * c].push_back(saved[c][k]);
+      foreach (saved[c].items[k]) requeue(saved[c].items[k]);
     end
     for (int p = 0; p < NETWORK_PORTS; p++) hold_send[p] = 0;
     background(300);
@@ -1232,7 +1288,6 @@ module chilkat_rtr_tb;
   task automatic test_sleep_under_worm();
     int id;
     int primer;
-    int tail_cycle;
     int hold_start;
 
     cycle_limit = 16000;
@@ -1254,12 +1309,11 @@ module chilkat_rtr_tb;
     release_hold[XN] = 1;
     wait_done(id, 100, "held worm");
     release_hold[XN] = 0;
-    tail_cycle = int'(cycle);
+    if (sleep_req[XP]) fail("sleep_req of xp rose before the tail left");
     for (int k = 0; !sleep_req[XP]; k++) begin
       if (k > IDLE_CYCLES + 60) fail("sleep_req of xp did not follow the tail");
       cycles(1);
     end
-    if (sleep_rise[XP] < tail_cycle) fail("sleep_req of xp rose before the tail left");
 
     // Heads reach RC in each cycle around the ACTIVE to DRAINING edge
     for (int offset = IDLE_CYCLES - 14; offset <= IDLE_CYCLES + 10; offset++) begin
@@ -1270,7 +1324,7 @@ module chilkat_rtr_tb;
       while (cycle < packets[primer].head_out + offset) cycles(1);
       hold_send[XN] = 0;
       wait_done(id, 400, $sformatf("head %0d cycles after the last tail", offset));
-      tail_cycle = int'(cycle);
+      if (sleep_req[XP]) fail($sformatf("sleep_req of xp rose before the tail of packet %0d left", id));
       for (int k = 0; !sleep_req[XP]; k++) begin
         if (k > IDLE_CYCLES + 60) fail($sformatf("sleep_req of xp did not follow the tail of packet %0d", id));
         cycles(1);
@@ -1475,7 +1529,7 @@ module chilkat_rtr_tb;
     background(1000);
     stall_watch = 1;
     cycles(300 + random_below(200));
-    mark_in_flight(0, ZP);
+    mark_in_flight(0, ZP, 1);
     force_link_reset[ZP] = 1;
     link_resets[ZP]++;
   endtask
@@ -1491,6 +1545,7 @@ module chilkat_rtr_tb;
     int    place [3];
     if (!$value$plusargs("test=%s", name)) name = "workload";
     $display("test %s, clk_core period %.3f ns", name, period_ns);
+    check_reference();
     case (name)
       "workload":           place = '{5, 9, 3};
       "queued_routes":      place = '{4, 4, 4};

@@ -67,9 +67,11 @@ module ckr_tb_bridge
         if (current[c] != 0 && position[c] != 0) begin
           item               = packets[current[c]];
           item.cut_at_source = 1;
-          current[c]         = 0;
-          position[c]        = 0;
+        end else if (current[c] != 0) begin
+          queue_return(LOCAL, 2 * c, current[c]);
         end
+        current[c]  = 0;
+        position[c] = 0;
         cut_output(LOCAL, 2 * c);
       end
       credit_in = '0;
@@ -95,8 +97,8 @@ module ckr_tb_bridge
         lane = (next_class + k) % 2;
         if (credits[LOCAL][2 * lane] == 0) continue;
         if (current[lane] == 0) begin
-          if (send_queue[LOCAL][2 * lane].size() == 0) continue;
-          current[lane]  = send_queue[LOCAL][2 * lane].pop_front();
+          if (queue_size(LOCAL, 2 * lane) == 0) continue;
+          current[lane]  = queue_pop(LOCAL, 2 * lane);
           position[lane] = 0;
         end
         item = packets[current[lane]];

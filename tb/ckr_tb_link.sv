@@ -66,14 +66,14 @@ module ckr_tb_link
 
   function automatic bit sender_idle();
     for (int v = 0; v < VCS; v++) begin
-      if (current[v] != 0 || send_queue[PORT][v].size() != 0 || credits[PORT][v] != VC_SLOTS) return 0;
+      if (current[v] != 0 || queue_size(PORT, v) != 0 || credits[PORT][v] != VC_SLOTS) return 0;
     end
     return 1;
   endfunction
 
   function automatic bit sender_waiting();
     for (int v = 0; v < VCS; v++) begin
-      if (current[v] != 0 || send_queue[PORT][v].size() != 0) return 1;
+      if (current[v] != 0 || queue_size(PORT, v) != 0) return 1;
     end
     return 0;
   endfunction
@@ -170,7 +170,7 @@ module ckr_tb_link
           end
           credits[PORT][v] = credits[PORT][v] + 1;
         end else if (!dead_wire) begin
-          fail($sformatf("router returned a credit on %s VC %0d while the link is down", port_name(PORT), v));
+          fail($sformatf("router returned a credit on %s VC %0d %0d cycles after the link went down", port_name(PORT), v, down_age));
         end
       end
     end
@@ -183,8 +183,8 @@ module ckr_tb_link
         vc = (next_vc + k) % VCS;
         if (credits[PORT][vc] == 0) continue;
         if (current[vc] == 0) begin
-          if (send_queue[PORT][vc].size() == 0) continue;
-          current[vc]  = send_queue[PORT][vc].pop_front();
+          if (queue_size(PORT, vc) == 0) continue;
+          current[vc]  = queue_pop(PORT, vc);
           position[vc] = 0;
         end
         item = packets[current[vc]];
@@ -213,7 +213,7 @@ module ckr_tb_link
     if (tx_valid) flits_seen[PORT]++;
     if (tx_valid) begin
       if (phase != UP) begin
-        if (!dead_wire) fail($sformatf("router sent on %s while the link is down", port_name(PORT)));
+        if (!dead_wire) fail($sformatf("router sent on %s %0d cycles after the link went down", port_name(PORT), down_age));
       end else begin
         granted[lane]   = granted[lane] - 1;
         occupancy[lane] = occupancy[lane] + 1;

@@ -281,8 +281,38 @@ package ckr_tb_pkg;
   logic [31:0] table_shadow [256];
   logic [31:0] table_before [256];
 
-  // Send queues of packet numbers, by input port and VC (class on local)
-  int send_queue [PORTS][VCS][$];
+  // Send queues of packet numbers, by input port and VC (class on local).
+  // Each queue sits in an object and is reached through a handle, because a
+  // push onto an indexed queue inside a function is lost in Verilator 5.046.
+  class id_queue;
+    int items [$];
+  endclass
+
+  id_queue send_queue [PORTS][VCS];
+
+  function automatic void queue_push(int port, int vc, int id);
+    id_queue target;
+    target = send_queue[port][vc];
+    target.items.push_back(id);
+  endfunction
+
+  function automatic void queue_return(int port, int vc, int id);
+    id_queue target;
+    target = send_queue[port][vc];
+    target.items.push_front(id);
+  endfunction
+
+  function automatic int queue_pop(int port, int vc);
+    id_queue target;
+    target = send_queue[port][vc];
+    return target.items.pop_front();
+  endfunction
+
+  function automatic int queue_size(int port, int vc);
+    id_queue target;
+    target = send_queue[port][vc];
+    return target.items.size();
+  endfunction
 
   // Output worms and counts
   int open_worm [PORTS][VCS];
@@ -298,7 +328,7 @@ package ckr_tb_pkg;
       for (int v = 0; v < VCS; v++) begin
         stream_count[p][v] = 0;
         open_worm[p][v]    = 0;
-        send_queue[p][v].delete();
+        send_queue[p][v]   = new();
         for (int o = 0; o < PORTS; o++) last_sequence[p][v][o] = -1;
       end
     end
@@ -411,10 +441,20 @@ package ckr_tb_pkg;
     return item.id;
   endfunction
 
+  // A packet held back and queued again later takes a new place in its
+  // stream, so that the order check follows the order of sending.
+  function automatic void requeue(int id);
+    packet item;
+    item       = packets[id];
+    item.order = stream_count[item.source][item.source_vc];
+    stream_count[item.source][item.source_vc]++;
+    queue_push(item.source, int'(item.source_vc), id);
+  endfunction
+
   function automatic void send(int id);
     packet item;
     item = packets[id];
-    send_queue[item.source][item.source_vc].push_back(id);
+    queue_push(item.source, int'(item.source_vc), id);
   endfunction
 
   function automatic int send_packet(int source, logic [1:0] vc, logic [3:0] x, logic [3:0] y, logic [3:0] z,
@@ -434,7 +474,7 @@ package ckr_tb_pkg;
   function automatic bit queues_empty();
     for (int p = 0; p < PORTS; p++) begin
       for (int v = 0; v < VCS; v++) begin
-        if (send_queue[p][v].size() != 0) return 0;
+        if (queue_size(p, v) != 0) return 0;
       end
     end
     return 1;
@@ -598,9 +638,11 @@ package ckr_tb_pkg;
   // Packets in the router when a reset hits may be lost. After a link reset
   // only a packet that holds an output VC of the port may be flushed, that
   // is one already leaving on it or one whose head entered just before.
+  // With any_queued, every packet routed to the port may be flushed, for
+  // runs whose queues are too deep to tell.
   localparam int ALLOCATION_CYCLES = 16;
 
-  function automatic void mark_in_flight(bit core_reset, int port);
+  function automatic void mark_in_flight(bit core_reset, int port, bit any_queued = 0);
     packet item;
     for (int id = 1; id < packets.size(); id++) begin
       item = packets[id];
@@ -609,7 +651,8 @@ package ckr_tb_pkg;
         item.may_vanish = 1;
       end else if (item.out_port == port) begin
         item.may_flush = 1;
-      end else if (item.out_port < 0 && item.outcome[0].port == 3'(port) && item.head_in >= cycle - ALLOCATION_CYCLES) begin
+      end else if (item.out_port < 0 && item.outcome[0].port == 3'(port)
+                   && (any_queued || item.head_in >= cycle - ALLOCATION_CYCLES)) begin
         item.may_flush = 1;
       end
     end
