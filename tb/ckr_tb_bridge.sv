@@ -39,7 +39,6 @@ module ckr_tb_bridge
 
   int occupancy [2] = '{default: 0};
   int granted   [2] = '{default: 0};
-  int most_credits  = 0;
 
   initial begin
     rx_valid  = 0;
@@ -84,7 +83,6 @@ module ckr_tb_bridge
         if (credits[LOCAL][2 * c] > LOCAL_SLOTS) begin
           fail($sformatf("router returned more than %0d local credits on class %0d", LOCAL_SLOTS, c));
         end
-        if (credits[LOCAL][2 * c] > most_credits) most_credits = credits[LOCAL][2 * c];
       end
     end
     credit_in = running ? rx_credit : '0;
@@ -139,10 +137,5 @@ module ckr_tb_bridge
       end
     end
   end
-
-  // Local FIFO depth as the router announced it
-  function automatic int announced_depth();
-    return most_credits;
-  endfunction
 
 endmodule

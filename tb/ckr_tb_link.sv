@@ -31,8 +31,9 @@ module ckr_tb_link
   output logic         active
 );
 
-  // Flits already on the wire when the link falls are lost, and the router
-  // needs a few cycles to see the fall.
+  // The router answers a fall of phy_active at the second edge after it and
+  // drives its pins from registers, so a flit or credit sampled up to the
+  // third edge after the fall was already on its way and is lost there.
   localparam int DEAD_WIRE_CYCLES = 3;
   localparam int MINIMUM_DOWN     = 4;
   localparam int SLEEP_AGREEMENT  = 2;

@@ -242,30 +242,30 @@ package ckr_tb_pkg;
   // --------------------------------------------------------------------------
 
   class packet;
-    int           id;
-    int           source;
-    logic [1:0]   source_vc;
-    int           length;
-    int           order;
-    logic [127:0] head;
-    int           hold_after;
-    route_t       outcome [3];
-    int           outcomes;
-    logic [31:0]  entry [2];
-    int           entries;
+    int           id               = 0;
+    int           source           = 0;
+    logic [1:0]   source_vc        = '0;
+    int           length           = 0;
+    int           order            = 0;
+    logic [127:0] head             = '0;
+    int           hold_after       = 0;
+    route_t       outcome [3]      = '{default: '0};
+    int           outcomes         = 0;
+    logic [31:0]  entry [2]        = '{default: '0};
+    int           entries          = 0;
 
-    int           sent;
-    int           received;
-    int           out_port;
-    int           out_vc;
-    longint       head_in;
-    longint       head_out;
-    bit           done;
-    bit           cut_at_source;
-    bit           cut_at_output;
-    bit           generated_tail;
-    bit           may_vanish;
-    bit           may_flush;
+    int           sent             = 0;
+    int           received         = 0;
+    int           out_port         = 0;
+    int           out_vc           = 0;
+    longint       head_in          = 0;
+    longint       head_out         = 0;
+    bit           done             = 0;
+    bit           cut_at_source    = 0;
+    bit           cut_at_output    = 0;
+    bit           generated_tail   = 0;
+    bit           may_vanish       = 0;
+    bit           may_flush        = 0;
   endclass
 
   packet packets [$];
