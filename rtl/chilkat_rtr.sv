@@ -238,6 +238,8 @@ module chilkat_rtr
   // Port wiring
   // ==========================================================================
 
+  // Valid and credit outputs are gated with the synchronised reset. It
+  // asserts at once, so the ports are quiet before the flops have cleared.
   assign rx_valid[0]           = link_xp_rx_valid;
   assign rx_head[0]            = link_xp_rx_head;
   assign rx_tail[0]            = link_xp_rx_tail;

@@ -80,6 +80,9 @@ module ckr_injection_unit
   logic                                   route_class;
   logic [FLIT_WIDTH-1:0]                  route_data;
   logic [FLIT_WIDTH-1:0]                  stored_data;
+  logic                                   entry_clk;
+  logic                                   wait_clk;
+  logic                                   route_clk;
 
   logic [2:0]                             route_port;
   logic                                   route_dateline;
@@ -121,19 +124,52 @@ module ckr_injection_unit
     end
   end
 
-  always_ff @(posedge clk) begin
-    entry_head  <= rx_head;
-    entry_tail  <= rx_tail;
-    entry_class <= rx_class;
-    entry_data  <= rx_data;
-    wait_head   <= entry_head;
-    wait_tail   <= entry_tail;
-    wait_class  <= entry_class;
-    wait_data   <= entry_data;
-    route_head  <= wait_head;
-    route_tail  <= wait_tail;
-    route_class <= wait_class;
-    route_data  <= wait_data;
+  ckr_clock_gate u_entry_gate (
+    .clk     (clk),
+    .en      (rx_valid),
+    .test_en (test_en),
+    .gclk    (entry_clk)
+  );
+
+  ckr_clock_gate u_wait_gate (
+    .clk     (clk),
+    .en      (entry_valid),
+    .test_en (test_en),
+    .gclk    (wait_clk)
+  );
+
+  ckr_clock_gate u_route_gate (
+    .clk     (clk),
+    .en      (wait_valid),
+    .test_en (test_en),
+    .gclk    (route_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    if (rx_valid) begin
+      entry_head  <= rx_head;
+      entry_tail  <= rx_tail;
+      entry_class <= rx_class;
+      entry_data  <= rx_data;
+    end
+  end
+
+  always_ff @(posedge wait_clk) begin
+    if (entry_valid) begin
+      wait_head  <= entry_head;
+      wait_tail  <= entry_tail;
+      wait_class <= entry_class;
+      wait_data  <= entry_data;
+    end
+  end
+
+  always_ff @(posedge route_clk) begin
+    if (wait_valid) begin
+      route_head  <= wait_head;
+      route_tail  <= wait_tail;
+      route_class <= wait_class;
+      route_data  <= wait_data;
+    end
   end
 
   assign lookup_valid = entry_valid & entry_head;
@@ -225,19 +261,19 @@ module ckr_injection_unit
 
     // FIFO entries, each behind its own clock gate
     for (genvar k = 0; k < DEPTH; k++) begin : g_entry
-      logic                  entry_clk;
+      logic                  slot_clk;
       logic [FLIT_WIDTH-1:0] slot_data;
 
       assign entry_write[k] = write_vc[c] & (write_slot[c] == SLOT_BITS'(k));
 
-      ckr_clock_gate u_entry_gate (
+      ckr_clock_gate u_slot_gate (
         .clk     (clk),
         .en      (entry_write[k]),
         .test_en (test_en),
-        .gclk    (entry_clk)
+        .gclk    (slot_clk)
       );
 
-      always_ff @(posedge entry_clk) begin
+      always_ff @(posedge slot_clk) begin
         if (entry_write[k]) begin
           slot_data <= stored_data;
         end

@@ -64,6 +64,7 @@ module ckr_input_unit
   logic                                  arrive_tail;
   logic [1:0]                            arrive_vc;
   logic [FLIT_WIDTH-1:0]                 arrive_data;
+  logic                                  arrive_clk;
 
   logic [2:0]                            route_port;
   logic                                  route_dateline;
@@ -96,6 +97,7 @@ module ckr_input_unit
   logic                                  credits_lost;
   logic                                  init_pending;
   logic                                  init_apply;
+  logic                                  own_reset;
   logic [LINK_VCS-1:0][COUNT_BITS-1:0]   owed;
   logic [LINK_VCS-1:0]                   send;
 
@@ -117,8 +119,17 @@ module ckr_input_unit
     end
   end
 
-  always_ff @(posedge clk) begin
-    arrive_data <= rx_data;
+  ckr_clock_gate u_arrive_gate (
+    .clk     (clk),
+    .en      (rx_valid),
+    .test_en (test_en),
+    .gclk    (arrive_clk)
+  );
+
+  always_ff @(posedge arrive_clk) begin
+    if (rx_valid) begin
+      arrive_data <= rx_data;
+    end
   end
 
   // ==========================================================================
@@ -189,7 +200,7 @@ module ckr_input_unit
       tail_pending <= '0;
     end else begin
       worm_open <= worm_open_next;
-      if (link_reset[PORT]) begin
+      if (own_reset) begin
         tail_pending <= worm_open_next;
       end else begin
         tail_pending <= tail_pending & ~tail_write;
@@ -321,13 +332,15 @@ module ckr_input_unit
   // Credit return
   // ==========================================================================
 
-  // After a link reset no credit goes back until the link is active again.
-  // Then each VC returns its free slots, after any generated tail is in.
+  // From the link reset cycle on no credit goes back until the link is
+  // active again. Then each VC returns its free slots, after any generated
+  // tail is in.
+  assign own_reset  = link_reset[PORT];
   assign init_apply = (init_pending | (credit_init & credits_lost)) & ~|tail_pending;
 
   always_comb begin
     for (int v = 0; v < LINK_VCS; v++) begin
-      send[v] = ~credits_lost & ((owed[v] != '0) | advance[v]);
+      send[v] = ~credits_lost & ~own_reset & ((owed[v] != '0) | advance[v]);
     end
   end
 
@@ -339,7 +352,7 @@ module ckr_input_unit
       rx_credit    <= '0;
     end else begin
       rx_credit <= send;
-      if (link_reset[PORT]) begin
+      if (own_reset) begin
         credits_lost <= 1'b1;
         init_pending <= 1'b0;
         owed         <= '0;

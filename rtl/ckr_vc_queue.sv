@@ -93,6 +93,8 @@ module ckr_vc_queue
   logic                  next_present;
   logic [NUM_PORTS-1:0]  next_port;
   logic                  next_same;
+  logic [NUM_PORTS-1:0]  write_onehot;
+  logic                  late_inherit;
 
   function automatic logic [SLOT_BITS-1:0] slot_after(input logic [SLOT_BITS-1:0] slot);
     return (slot == SLOT_BITS'(DEPTH - 1)) ? '0 : slot + 1'b1;
@@ -196,7 +198,7 @@ module ckr_vc_queue
   assign va_port     = window[0][PORT_LSB+:3];
   assign va_dateline = window[0][DATELINE];
 
-  assign release_vc  = (state == ACTIVE) & packet_end & ~inherit;
+  assign release_vc  = (state == ACTIVE) & packet_end & ~inherit & ~late_inherit;
   assign flush       = (state == ACTIVE) & ~release_vc & (|(hold_port & link_reset));
 
   // The flit granted last cycle is still counted, so the next one needs two
@@ -269,5 +271,14 @@ module ckr_vc_queue
 
   assign inherit_next = (state == ACTIVE) & tail_present & tail_entry[TAIL] &
                         next_present & next_entry[HEAD] & next_same & ~contended;
+
+  // A head written in the cycle after its tail's grant, with nothing else
+  // queued, still keeps the VC. Without this a one-cycle gap in the arrivals
+  // costs two cycles of VC allocation, and a local port that runs on few
+  // credits never gets back to one flit per cycle.
+  assign write_onehot = port_onehot(write_port);
+  assign late_inherit = packet_end & write_valid & write_head & (count == COUNT_BITS'(1)) &
+                        (|(write_onehot & hold_port & ~link_down)) &
+                        (write_onehot[PORT_LOCAL] | (write_dateline == hold_dateline)) & ~contended;
 
 endmodule
