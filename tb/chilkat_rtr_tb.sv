@@ -264,11 +264,10 @@ module chilkat_rtr_tb;
   int     first_local_credit = NEVER;
   bit     measuring          = 0;
   longint window_flits       = 0;
+  int     held_edges         = 0;
   longint wake_rise  [NETWORK_PORTS] = '{default: NEVER};
-  longint sleep_rise [NETWORK_PORTS] = '{default: NEVER};
   longint first_flit [NETWORK_PORTS] = '{default: NEVER};
   logic   [5:0] wake_before  = '0;
-  logic   [5:0] sleep_before = '0;
   int     link_resets [NETWORK_PORTS] = '{default: 0};
 
   // Watchdogs
@@ -281,16 +280,22 @@ module chilkat_rtr_tb;
   end
 
   // Ports stay quiet while the core is in reset, which lasts until the
-  // second edge after rst_core_n rises.
+  // second edge after rst_core_n rises. The sideband registers take their
+  // reset at the first edge, so they are judged from the second.
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
       release_edges <= 0;
-    end else if (release_edges < 99) begin
-      release_edges <= release_edges + 1;
+      held_edges    <= held_edges + 1;
+    end else begin
+      held_edges <= 0;
+      if (release_edges < 99) release_edges <= release_edges + 1;
     end
     if (core_reset_armed && (!rst_core_n || release_edges < 2)) begin
       if (rx_credit != '0 || tx_valid != '0 || local_rx_credit != '0 || local_tx_valid) begin
         fail("a port offered a flit or a credit while the core was in reset");
+      end
+      if ((rst_core_n || held_edges >= 1) && (sleep_req != '0 || wake_req != '0)) begin
+        fail("phy sleep_req or wake_req high while the core was in reset");
       end
     end
     if (rst_core_n && release_edges < 99 && first_local_credit == NEVER && local_rx_credit != '0) begin
@@ -309,15 +314,13 @@ module chilkat_rtr_tb;
     apb_reset_seen <= !rst_apb_n;
   end
 
-  // Sideband edges, first flits and the measured window
+  // Wake requests, first flits and the measured window
   always @(posedge clk_core) begin
     for (int p = 0; p < NETWORK_PORTS; p++) begin
       if (wake_req[p] && !wake_before[p]) wake_rise[p] <= cycle;
-      if (sleep_req[p] && !sleep_before[p]) sleep_rise[p] <= cycle;
       if (tx_valid[p] && first_flit[p] == NEVER) first_flit[p] <= cycle;
     end
-    wake_before  <= wake_req;
-    sleep_before <= sleep_req;
+    wake_before <= wake_req;
     if (measuring) window_flits <= window_flits + $countones(tx_valid) + longint'(local_tx_valid);
   end
 
@@ -1277,6 +1280,30 @@ module chilkat_rtr_tb;
       fail($sformatf("ID read in the first cycle after the APB reset: data %h, PSLVERR %0d, %0d wait states", data, error, waits));
     end
     expect_register(NODE_ADDR, {20'h0, node}, "NODE after the second APB reset");
+
+    // Reserved bits, read-only registers and unmapped addresses
+    write_register(Z_MASK_ADDR, 32'hFFFF_8000);
+    expect_register(Z_MASK_ADDR, 32'h0000_8000, "Z_MASK reserved bits");
+    write_register(WAKE_TIME_ADDR, 32'hFFFF_F028);
+    expect_register(WAKE_TIME_ADDR, 32'h0000_0028, "WAKE_TIME reserved bits");
+    write_register(OVERRIDE_ADDR, 32'hFFFF_C0C0);
+    expect_register(OVERRIDE_ADDR, 32'h0000_0000, "OVERRIDE reserved bits");
+    write_register(OVERRIDE_ADDR, 32'h0000_2100);
+    write_register(ID_ADDR, 32'h0);
+    expect_register(ID_ADDR, ID_VALUE, "ID after a write");
+    write_register(STATUS_ADDR, 32'h1);
+    expect_register(STATUS_ADDR, 32'h0, "STATUS after a write");
+    write_register(LINK_STATE_ADDR, 32'h0044_4444);
+    expect_register(LINK_STATE_ADDR, 32'h0, "LINK_STATE after a write");
+    for (int k = 0; k < 4; k++) begin
+      logic [11:0] address;
+      address = (k == 0) ? 12'h008 : (k == 1) ? 12'h02C : (k == 2) ? 12'h16C : 12'h3FC;
+      apb_transfer(k % 2, address, 32'h5A5A_5A5A, data, error, waits, aborted);
+      if (!error || data != 0 || waits != 0) begin
+        fail($sformatf("access to unmapped %h: PSLVERR %0d, data %h, %0d wait states", address, error, data, waits));
+      end
+    end
+    expect_register(Z_MASK_ADDR, 32'h0000_8000, "Z_MASK after unmapped writes");
   endtask
 
   // ==========================================================================
