@@ -7,9 +7,11 @@ BUILD  := $(ROOT)/build/fourstate
 RTL    := $(ROOT)/rtl/ckr_pkg.sv $(filter-out $(ROOT)/rtl/ckr_pkg.sv,$(wildcard $(ROOT)/rtl/*.sv))
 MODELS := $(wildcard $(ROOT)/tb/models/*.sv) ICGx1_ASAP7_75t_R.v
 
-.PHONY: run selftest
+.PHONY: run check selftest
 
-run:
+run: check selftest
+
+check:
 	mkdir -p $(BUILD)
 	iverilog -g2012 -o $(BUILD)/fourstate.vvp -s fourstate_tb $(MODELS) $(RTL) fourstate_tb.sv
 	vvp -n $(BUILD)/fourstate.vvp | tee $(BUILD)/fourstate.log

@@ -147,6 +147,8 @@ module fourstate_tb;
   integer wake_count [0:5];
   integer sent       [0:5];
   integer local_sent;
+  integer local_limit;
+  integer local_credits;
   integer p;
 
   initial begin
@@ -154,7 +156,9 @@ module fourstate_tb;
       wake_count[p] = 0;
       sent[p]       = 0;
     end
-    local_sent = 0;
+    local_sent    = 0;
+    local_limit   = 2;
+    local_credits = 0;
   end
 
   always @(posedge clk_core) begin
@@ -172,10 +176,12 @@ module fourstate_tb;
     end
     rx_data        <= 128'h0000_0000_0000_0000_0000_0000_0000_0333;
     local_rx_valid <= 1'b0;
-    if (local_rx_credit[0] === 1'b1 && local_sent < 2) begin
+    if (local_rx_credit[0] === 1'b1) local_credits = local_credits + 1;
+    if (local_credits > 0 && local_sent < local_limit) begin
+      local_credits = local_credits - 1;
       local_rx_valid <= 1'b1;
-      local_rx_head  <= (local_sent == 0);
-      local_rx_tail  <= (local_sent == 1);
+      local_rx_head  <= (local_sent % 2 == 0);
+      local_rx_tail  <= (local_sent % 2 == 1);
       local_rx_data  <= 128'h0000_0000_0000_0000_0000_0000_0000_0567;
       local_sent     <= local_sent + 1;
     end
@@ -211,10 +217,14 @@ module fourstate_tb;
     #4.1 rst_core_n = 1;
     apb_write(12'h010, 32'h0000_0333);
     repeat (400) @(posedge clk_core);
+
+    // A second packet reads a written table entry
+    apb_write(12'h558, 32'h0001_0002);
     apb_write(12'h014, 32'h0000_0001);
+    local_limit = 4;
     repeat (200) @(posedge clk_core);
-    if (local_sent != 2) begin
-      $display("FOURSTATE FAIL: the local port returned no injection credit");
+    if (local_sent != 4) begin
+      $display("FOURSTATE FAIL: the local port took %0d of 4 flits", local_sent);
       $fatal(1);
     end
     $display("FOURSTATE PASS: every control output known for %0d core cycles after reset", 600);
