@@ -12,44 +12,46 @@ module ckr_rr_arbiter #(
   output logic [WIDTH-1:0] grant
 );
 
+  logic [WIDTH-1:0] last_winner;
   logic [WIDTH-1:0] above_last;
   logic [WIDTH-1:0] masked;
   logic [WIDTH-1:0] masked_first;
   logic [WIDTH-1:0] request_first;
-  logic [WIDTH-1:0] above_next;
 
-  function automatic logic [WIDTH-1:0] lowest_one(input logic [WIDTH-1:0] bits);
-    logic [WIDTH-1:0] result;
-    logic             seen;
-    seen = 1'b0;
+  function automatic logic [WIDTH-1:0] below(input int position);
+    logic [WIDTH-1:0] bits;
     for (int i = 0; i < WIDTH; i++) begin
-      result[i] = bits[i] & ~seen;
-      seen      = seen | bits[i];
+      bits[i] = (i < position);
     end
-    return result;
+    return bits;
   endfunction
 
-  // Requests above the last winner go first
-  assign masked        = request & above_last;
-  assign masked_first  = lowest_one(masked);
-  assign request_first = lowest_one(request);
-  assign grant         = (|masked) ? masked_first : request_first;
-
-  // Positions above the new winner
+  // The winner is stored as it is and the priority mask is rebuilt from it
+  // at the start of the next cycle, in parallel with the requests, so that
+  // nothing follows the grant on its way into the register.
   always_comb begin
-    logic seen;
-    seen = 1'b0;
     for (int i = 0; i < WIDTH; i++) begin
-      above_next[i] = seen;
-      seen          = seen | grant[i];
+      above_last[i] = |(last_winner & below(i));
     end
   end
 
+  // Requests above the last winner go first
+  assign masked = request & above_last;
+
+  always_comb begin
+    for (int i = 0; i < WIDTH; i++) begin
+      masked_first[i]  = masked[i] & ~|(masked & below(i));
+      request_first[i] = request[i] & ~|(request & below(i));
+    end
+  end
+
+  assign grant = (|masked) ? masked_first : request_first;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      above_last <= '0;
+      last_winner <= '0;
     end else if (advance && (|request)) begin
-      above_last <= above_next;
+      last_winner <= grant;
     end
   end
 
