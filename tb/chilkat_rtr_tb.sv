@@ -978,8 +978,10 @@ module chilkat_rtr_tb;
     wait_done(id, 100, "lookup disabled");
     expect_port(id, XP, "lookup disabled");
 
-    // Lookups enabled: a Y link marked down and up again
+    // Lookups enabled: a Y link marked down and up again. Every entry that
+    // a head reads from here on has been written.
     for (int y = 0; y < 16; y++) write_table(row + y, '0);
+    write_table(16 * 9 + 3, 32'h0000_0000);
     write_table(row + 7, 32'h0000_0010);
     set_control(1, 0);
     id = launch(LOCAL, 2'b00, {4'd5, 4'd7, 4'd8}, 3);
@@ -1099,11 +1101,14 @@ module chilkat_rtr_tb;
     realtime     rise;
     bit          cleared;
 
+    // The table is written only in part, so lookups stay off: gate-level
+    // runs start the macro with random contents. Policy 1 changes no route
+    // while every link is awake, and shows that CTRL is cleared.
     cycle_limit = 16000;
-    node_value = 32'h0000_0753;
+    node_value  = 32'h0000_0753;
     write_table(16 * 7 + 9, 32'h0000_0040);
     write_table(16 * 2 + 1, 32'h1234_0000);
-    set_control(1, 0);
+    set_control(0, 1);
     background(1200);
     stall_watch = 1;
     cycles(500);
@@ -1194,7 +1199,7 @@ module chilkat_rtr_tb;
 
     // Configure again; the links come up and return their credits
     set_node(3, 5, 7);
-    set_control(1, 0);
+    set_control(0, 1);
     wait_links_up();
     hold_drain[XP][0] = 1;
     start = flits_seen[XP];
