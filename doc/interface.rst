@@ -292,7 +292,8 @@ sideband must keep the rules below.
 * It raises ``phy_<d>_active`` only when the link carries flits and credits in
   both directions.
 * It may lower ``phy_<d>_active`` in answer to ``phy_<d>_sleep_req``, once for
-  each sleep request.
+  each sleep request. The fall must reach the pin no later than the fourth
+  ``clk_core`` edge after ``phy_<d>_sleep_req`` falls.
 * It lowers ``phy_<d>_active`` whenever the link is lost or the far router is
   reset, and drops every flit and credit that was in the link at that time.
 * When that happens while this router's link is asleep, and ``phy_<d>_active``
@@ -338,7 +339,8 @@ DRAINING    request                                                          ACT
 DRAINING    quiet in two consecutive cycles                                  ASLEEP
 ASLEEP      request                                                          WAKING
 WAKING      ``phy_<d>_active`` high, and WAKE_TIME cycles spent in WAKING    ACTIVE
-            or ``phy_<d>_active`` not fallen since the link was last ACTIVE
+            or, from the eighth cycle of WAKING, ``phy_<d>_active`` not
+            fallen since the link was last ACTIVE
 ==========  ===============================================================  ==========
 
 The two quiet cycles cover that round trip, so a head that saw the link as

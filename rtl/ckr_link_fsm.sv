@@ -28,6 +28,8 @@ module ckr_link_fsm (
   localparam logic [2:0] WAKING   = 3'd3;
   localparam logic [2:0] DOWN     = 3'd4;
 
+  localparam logic [11:0] SHORTCUT_CYCLES = 12'd8;
+
   logic        active_sample;
   logic        active_last;
   logic        phy_fell;
@@ -102,8 +104,10 @@ module ckr_link_fsm (
   assign quiet        = ~vc_allocated & credits_full & leaving_empty & ~wanted;
   assign down_drained = ~vc_allocated & leaving_empty & (credits_full | credits_lost);
 
-  // The wake timer counts from 1 in the first waking cycle.
-  assign wake_done = active_sample & ((wake_count >= wake_time) | ~fell_seen);
+  // The wake timer counts from 1 in the first waking cycle. A link whose PHY
+  // never fell returns early, but not before the eighth cycle, so that a late
+  // answer to the sleep request is seen as that answer and not as a reset.
+  assign wake_done = active_sample & ((wake_count >= wake_time) | (~fell_seen & (wake_count >= SHORTCUT_CYCLES)));
 
   // ==========================================================================
   // Next state
