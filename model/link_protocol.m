@@ -1,0 +1,660 @@
+-- ----------------------------------------------------------------------------
+-- link_protocol.m  Credit and link power protocol on one link
+-- ----------------------------------------------------------------------------
+
+const
+  VC_COUNT      : 2;
+  CREDITS       : 2;
+  FLITS         : 2;
+  PACKETS       : 2;
+
+  -- environment events
+  FAULTS        : 2;
+  CORE_RESETS   : true;
+  LINK_FAULTS   : true;
+  OVERRIDES     : 1;
+  IDLE_SLEEP    : true;
+  SAMPLE_DELAY  : true;
+
+  -- true: every fall of phy_active ends a credit epoch on the port
+  -- false: link reset only without sleep_req, credit_init on entering ACTIVE
+  EPOCH_CREDITS : true;
+
+type
+  side_t   : enum { A, B };
+  vc_t     : scalarset(VC_COUNT);
+  credit_t : 0..CREDITS;
+  packet_t : 0..PACKETS - 1;
+  next_t   : 0..PACKETS;
+  index_t  : 0..FLITS - 1;
+  sent_t   : 0..FLITS;
+  slot_t   : 0..CREDITS - 1;
+
+  state_t  : enum { ACTIVE, DRAINING, ASLEEP, WAKING, DOWN };
+  fate_t   : enum { PENDING, DELIVERED, TRUNCATED, DROPPED };
+
+  -- ends marks the side array entry after which a generated tail is sent
+  flit_t   : record
+               packet : packet_t;
+               index  : index_t;
+               ends   : boolean;
+             end;
+
+  queue_t  : record
+               count : credit_t;
+               entry : array [slot_t] of flit_t;
+             end;
+
+  output_t : record
+               state    : state_t;
+               lost     : boolean;
+               override : boolean;
+               credits  : array [vc_t] of credit_t;
+               owner    : array [vc_t] of packet_t;
+               sent     : array [vc_t] of sent_t;
+             end;
+
+  -- input unit and the onward port that checks what it forwards
+  input_t  : record
+               queue       : array [vc_t] of queue_t;
+               open        : array [vc_t] of boolean;
+               tail_due    : array [vc_t] of boolean;
+               owed        : array [vc_t] of credit_t;
+               sink_open   : array [vc_t] of boolean;
+               sink_packet : array [vc_t] of packet_t;
+               sink_index  : array [vc_t] of index_t;
+             end;
+
+var
+  output      : array [side_t] of output_t;
+  input       : array [side_t] of input_t;
+  wire        : array [side_t] of array [vc_t] of queue_t;
+  next        : next_t;
+  vc_of       : array [packet_t] of vc_t;
+  fate        : array [packet_t] of fate_t;
+  phy_up      : boolean;
+  phy_sampled : array [side_t] of boolean;
+  faults      : 0..FAULTS;
+  downs       : 0..OVERRIDES;
+
+-- ----------------------------------------------------------------------------
+-- Helpers
+-- ----------------------------------------------------------------------------
+
+function other(s : side_t) : side_t;
+begin
+  if s = A then
+    return B;
+  end;
+  return A;
+end;
+
+function allocated(s : side_t) : boolean;
+begin
+  return exists v : vc_t do !isundefined(output[s].owner[v]) end;
+end;
+
+function credits_full(s : side_t) : boolean;
+begin
+  return forall v : vc_t do output[s].credits[v] = CREDITS end;
+end;
+
+function sleep_req(s : side_t) : boolean;
+begin
+  return output[s].state = ASLEEP | (output[s].state = DOWN & !allocated(s));
+end;
+
+-- phy_active holds each level for at least one cycle, so both sides sample
+-- every edge before the next one.
+function phy_settled() : boolean;
+begin
+  return forall s : side_t do phy_sampled[s] = phy_up end;
+end;
+
+function wires_empty() : boolean;
+begin
+  return forall s : side_t do forall v : vc_t do wire[s][v].count = 0 end end;
+end;
+
+function all_ended() : boolean;
+begin
+  return forall p : packet_t do fate[p] != PENDING end;
+end;
+
+procedure end_packet(p : packet_t; result : fate_t);
+begin
+  assert fate[p] = PENDING "packet ended twice";
+  fate[p] := result;
+end;
+
+procedure pop(var queue : queue_t);
+begin
+  for i : slot_t do
+    if i < queue.count - 1 then
+      queue.entry[i] := queue.entry[i + 1];
+    end;
+  end;
+  undefine queue.entry[queue.count - 1];
+  queue.count := queue.count - 1;
+end;
+
+procedure push(var queue : queue_t; flit : flit_t);
+begin
+  queue.entry[queue.count] := flit;
+  queue.count := queue.count + 1;
+end;
+
+procedure request(s : side_t);
+begin
+  if output[s].state = DRAINING then
+    output[s].state := ACTIVE;
+  elsif output[s].state = ASLEEP then
+    output[s].state := WAKING;
+  end;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Credits
+-- ----------------------------------------------------------------------------
+
+-- A credit is taken to arrive in the cycle it is returned. One still in
+-- flight when the PHY drops is lost, like one returned while it is down.
+procedure credit(s : side_t; v : vc_t);
+begin
+  assert output[s].credits[v] < CREDITS "credit beyond the neighbour's buffer size";
+  output[s].credits[v] := output[s].credits[v] + 1;
+end;
+
+procedure return_credit(s : side_t; v : vc_t);
+begin
+  if EPOCH_CREDITS then
+    input[s].owed[v] := input[s].owed[v] + 1;
+  elsif phy_up then
+    credit(other(s), v);
+  end;
+end;
+
+procedure credit_init(s : side_t);
+begin
+  if !EPOCH_CREDITS & output[s].lost & phy_up then
+    for v : vc_t do
+      for i : credit_t do
+        if i > 0 then
+          credit(other(s), v);
+        end;
+      end;
+    end;
+  end;
+  output[s].lost := false;
+end;
+
+-- ----------------------------------------------------------------------------
+-- PHY edges
+-- ----------------------------------------------------------------------------
+
+-- A packet whose head is lost on the wire never reaches the neighbour. Its
+-- later flits are lost or flushed too, since the wire keeps their order.
+procedure phy_drop();
+begin
+  phy_up := false;
+  for s : side_t do
+    for v : vc_t do
+      for i : slot_t do
+        if i < wire[s][v].count & wire[s][v].entry[i].index = 0 then
+          end_packet(wire[s][v].entry[i].packet, DROPPED);
+        end;
+      end;
+      wire[s][v].count := 0;
+      undefine wire[s][v].entry;
+    end;
+  end;
+end;
+
+-- A worm that has sent its head is ended by the neighbour's generated tail.
+-- Under the epoch rule a packet that has sent nothing keeps its VC and waits.
+procedure flush_output(s : side_t);
+begin
+  for v : vc_t do
+    if !isundefined(output[s].owner[v]) then
+      if output[s].sent[v] > 0 | !EPOCH_CREDITS then
+        if output[s].sent[v] = 0 then
+          end_packet(output[s].owner[v], DROPPED);
+        end;
+        undefine output[s].owner[v];
+        undefine output[s].sent[v];
+      end;
+    end;
+  end;
+end;
+
+-- The last flit received on the VC belongs to the open worm. A second link
+-- reset can come before the first generated tail has left, so the mark is
+-- kept per buffer entry and not per VC.
+procedure close_worms(s : side_t);
+begin
+  for v : vc_t do
+    alias unit : input[s] do
+      if unit.open[v] then
+        unit.open[v] := false;
+        if unit.queue[v].count = 0 then
+          unit.tail_due[v] := true;
+        else
+          unit.queue[v].entry[unit.queue[v].count - 1].ends := true;
+        end;
+      end;
+    end;
+  end;
+end;
+
+procedure phy_fall(s : side_t);
+begin
+  if EPOCH_CREDITS then
+    flush_output(s);
+    close_worms(s);
+    for v : vc_t do
+      output[s].credits[v] := 0;
+      input[s].owed[v] := CREDITS - input[s].queue[v].count;
+    end;
+    if !sleep_req(s) & !output[s].override then
+      output[s].state := WAKING;
+    end;
+  elsif !sleep_req(s) then
+    flush_output(s);
+    close_worms(s);
+    for v : vc_t do
+      output[s].credits[v] := 0;
+    end;
+    output[s].lost := true;
+    if !output[s].override then
+      output[s].state := WAKING;
+    end;
+  end;
+end;
+
+procedure sample(s : side_t);
+begin
+  phy_sampled[s] := phy_up;
+  if !phy_up then
+    phy_fall(s);
+  end;
+end;
+
+procedure phy_changed();
+begin
+  if !SAMPLE_DELAY then
+    for s : side_t do
+      if phy_sampled[s] != phy_up then
+        sample(s);
+      end;
+    end;
+  end;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Start
+-- ----------------------------------------------------------------------------
+
+startstate
+  for s : side_t do
+    output[s].state    := WAKING;
+    output[s].lost     := !EPOCH_CREDITS;
+    output[s].override := false;
+    for v : vc_t do
+      output[s].credits[v] := 0;
+      undefine output[s].owner[v];
+      undefine output[s].sent[v];
+
+      input[s].queue[v].count := 0;
+      undefine input[s].queue[v].entry;
+      input[s].open[v]      := false;
+      input[s].tail_due[v]  := false;
+      input[s].owed[v]      := EPOCH_CREDITS ? CREDITS : 0;
+      input[s].sink_open[v] := false;
+      undefine input[s].sink_packet[v];
+      undefine input[s].sink_index[v];
+
+      wire[s][v].count := 0;
+      undefine wire[s][v].entry;
+    end;
+    phy_sampled[s] := false;
+  end;
+  next := 0;
+  undefine vc_of;
+  for p : packet_t do
+    fate[p] := PENDING;
+  end;
+  phy_up := false;
+  faults := FAULTS;
+  downs  := OVERRIDES;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Sender
+-- ----------------------------------------------------------------------------
+
+-- Packets travel from A to B only. The reverse direction is idle, but its
+-- credit counters and power state are kept.
+ruleset v : vc_t do
+
+  rule "allocate output VC"
+    next < PACKETS & output[A].state != DOWN & isundefined(output[A].owner[v])
+  ==>
+  begin
+    vc_of[next]        := v;
+    output[A].owner[v] := next;
+    output[A].sent[v]  := 0;
+    next               := next + 1;
+    request(A);
+  end;
+
+  rule "send flit"
+    !isundefined(output[A].owner[v]) & output[A].credits[v] > 0 &
+    (output[A].state = ACTIVE | output[A].state = DOWN)
+  ==>
+  var flit : flit_t;
+  begin
+    flit.packet := output[A].owner[v];
+    flit.index  := output[A].sent[v];
+    flit.ends   := false;
+    output[A].credits[v] := output[A].credits[v] - 1;
+
+    if phy_up then
+      assert wire[A][v].count < CREDITS "flit sent beyond the neighbour's free slots";
+      push(wire[A][v], flit);
+    elsif flit.index = 0 then
+      end_packet(flit.packet, DROPPED);
+    end;
+
+    if flit.index = FLITS - 1 then
+      undefine output[A].owner[v];
+      undefine output[A].sent[v];
+    else
+      output[A].sent[v] := output[A].sent[v] + 1;
+    end;
+  end;
+
+end;
+
+rule "route discard on down link"
+  next < PACKETS & output[A].state = DOWN
+==>
+begin
+  end_packet(next, DROPPED);
+  next := next + 1;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Link power manager
+-- ----------------------------------------------------------------------------
+
+ruleset s : side_t do
+
+  rule "idle timer expires"
+    IDLE_SLEEP & output[s].state = ACTIVE & !allocated(s)
+  ==>
+  begin
+    output[s].state := DRAINING;
+  end;
+
+  rule "draining to asleep"
+    output[s].state = DRAINING & !allocated(s) & credits_full(s)
+  ==>
+  begin
+    output[s].state := ASLEEP;
+  end;
+
+  rule "wake done"
+    output[s].state = WAKING & phy_up & phy_sampled[s]
+  ==>
+  begin
+    output[s].state := ACTIVE;
+    credit_init(s);
+  end;
+
+  -- The idle side's down state behaves as asleep, so only A is taken down.
+  rule "override down"
+    s = A & downs > 0 & !output[s].override
+  ==>
+  begin
+    downs := downs - 1;
+    output[s].override := true;
+    output[s].state    := DOWN;
+  end;
+
+  rule "override cleared"
+    output[s].override
+  ==>
+  begin
+    output[s].override := false;
+    output[s].state    := WAKING;
+  end;
+
+  -- A core reset is one step, because the PHY stays down while it lasts.
+  rule "core reset"
+    CORE_RESETS & faults > 0 & (phy_settled() | !phy_up)
+  ==>
+  begin
+    faults := faults - 1;
+    phy_drop();
+
+    for v : vc_t do
+      if !isundefined(output[s].owner[v]) & output[s].sent[v] = 0 then
+        end_packet(output[s].owner[v], DROPPED);
+      end;
+      undefine output[s].owner[v];
+      undefine output[s].sent[v];
+      output[s].credits[v] := 0;
+
+      for i : slot_t do
+        if i < input[s].queue[v].count & input[s].queue[v].entry[i].index = 0 then
+          end_packet(input[s].queue[v].entry[i].packet, DROPPED);
+        end;
+      end;
+      input[s].queue[v].count := 0;
+      undefine input[s].queue[v].entry;
+      input[s].open[v] := false;
+      input[s].tail_due[v] := false;
+      input[s].owed[v] := EPOCH_CREDITS ? CREDITS : 0;
+
+      -- the onward port has a link reset and its neighbour ends the worm
+      if input[s].sink_open[v] then
+        end_packet(input[s].sink_packet[v], TRUNCATED);
+        input[s].sink_open[v] := false;
+        undefine input[s].sink_packet[v];
+        undefine input[s].sink_index[v];
+      end;
+    end;
+
+    output[s].state    := WAKING;
+    output[s].lost     := !EPOCH_CREDITS;
+    output[s].override := false;
+    phy_sampled[s]        := false;
+    phy_changed();
+  end;
+
+  rule "phy_active sampled"
+    phy_sampled[s] != phy_up
+  ==>
+  begin
+    sample(s);
+  end;
+
+end;
+
+-- ----------------------------------------------------------------------------
+-- PHY
+-- ----------------------------------------------------------------------------
+
+rule "phy sleeps"
+  phy_up & phy_settled() & (forall s : side_t do sleep_req(s) end) & wires_empty()
+==>
+begin
+  phy_up := false;
+  phy_changed();
+end;
+
+rule "phy wakes"
+  !phy_up & phy_settled() & (exists s : side_t do output[s].state = WAKING end)
+==>
+begin
+  phy_up := true;
+  phy_changed();
+end;
+
+rule "link fault"
+  LINK_FAULTS & phy_up & phy_settled() & faults > 0
+==>
+begin
+  faults := faults - 1;
+  phy_drop();
+  phy_changed();
+end;
+
+-- ----------------------------------------------------------------------------
+-- Link and input units
+-- ----------------------------------------------------------------------------
+
+ruleset s : side_t; v : vc_t do
+
+  rule "flit arrives"
+    wire[s][v].count > 0
+  ==>
+  var flit : flit_t;
+  begin
+    flit := wire[s][v].entry[0];
+    pop(wire[s][v]);
+
+    alias receiver : input[other(s)] do
+      assert receiver.queue[v].count < CREDITS "input buffer overflow";
+      if flit.index = 0 then
+        assert !receiver.open[v] "head flit inside an open worm";
+      else
+        assert receiver.open[v] "body flit without a head";
+      end;
+      receiver.open[v] := flit.index < FLITS - 1;
+      push(receiver.queue[v], flit);
+    end;
+  end;
+
+  rule "credit returned"
+    EPOCH_CREDITS & input[s].owed[v] > 0 & phy_up & phy_sampled[s]
+  ==>
+  begin
+    input[s].owed[v] := input[s].owed[v] - 1;
+    credit(other(s), v);
+  end;
+
+  rule "flit forwarded"
+    input[s].queue[v].count > 0 & !input[s].tail_due[v]
+  ==>
+  var flit : flit_t;
+  begin
+    alias unit : input[s] do
+      flit := unit.queue[v].entry[0];
+      pop(unit.queue[v]);
+      unit.tail_due[v] := flit.ends;
+      return_credit(s, v);
+
+      if flit.index = 0 then
+        assert !unit.sink_open[v] "head forwarded inside an open worm";
+        for p : packet_t do
+          if p < flit.packet & !isundefined(vc_of[p]) then
+            if vc_of[p] = v then
+              assert fate[p] != PENDING "packets reordered on a VC";
+            end;
+          end;
+        end;
+        unit.sink_open[v]   := true;
+        unit.sink_packet[v] := flit.packet;
+        unit.sink_index[v]  := 0;
+      else
+        assert unit.sink_open[v] & unit.sink_packet[v] = flit.packet &
+               unit.sink_index[v] = flit.index - 1 "flit out of order";
+        unit.sink_index[v] := flit.index;
+      end;
+
+      if flit.index = FLITS - 1 then
+        end_packet(flit.packet, DELIVERED);
+        unit.sink_open[v] := false;
+        undefine unit.sink_packet[v];
+        undefine unit.sink_index[v];
+      end;
+    end;
+  end;
+
+  rule "generated tail forwarded"
+    input[s].tail_due[v]
+  ==>
+  begin
+    alias unit : input[s] do
+      assert unit.sink_open[v] "generated tail without an open worm";
+      end_packet(unit.sink_packet[v], TRUNCATED);
+      unit.sink_open[v] := false;
+      undefine unit.sink_packet[v];
+      undefine unit.sink_index[v];
+      unit.tail_due[v] := false;
+    end;
+  end;
+
+end;
+
+rule "traffic ended"
+  all_ended()
+==>
+begin
+end;
+
+-- ----------------------------------------------------------------------------
+-- Properties
+-- ----------------------------------------------------------------------------
+
+invariant "credits within free slots"
+  forall v : vc_t do
+    !phy_up | !phy_settled() |
+    output[A].credits[v] + wire[A][v].count + input[B].queue[v].count + input[B].owed[v] <= CREDITS
+  end;
+
+invariant "reverse credits within free slots"
+  forall v : vc_t do
+    !phy_up | !phy_settled() | output[B].credits[v] + input[A].owed[v] <= CREDITS
+  end;
+
+invariant "one output VC per packet"
+  forall v : vc_t do forall w : vc_t do
+    v = w | isundefined(output[A].owner[v]) | isundefined(output[A].owner[w]) |
+    output[A].owner[v] != output[A].owner[w]
+  end end;
+
+liveness "every packet delivered or counted"
+  all_ended();
+
+-- ----------------------------------------------------------------------------
+-- Coverage
+-- ----------------------------------------------------------------------------
+
+function tails_stacked() : boolean;
+begin
+  for v : vc_t do
+    if input[B].tail_due[v] & input[B].queue[v].count > 0 then
+      if input[B].queue[v].entry[input[B].queue[v].count - 1].ends then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+cover "both packets delivered"
+  forall p : packet_t do fate[p] = DELIVERED end;
+
+cover "packet ended by a generated tail"
+  exists p : packet_t do fate[p] = TRUNCATED end;
+
+cover "packet dropped and counted"
+  exists p : packet_t do fate[p] = DROPPED end;
+
+cover "flits received while the receiver is asleep"
+  output[B].state = ASLEEP & exists v : vc_t do input[B].queue[v].count > 0 end;
+
+cover "two generated tails pending on one VC"
+  tails_stacked();
