@@ -1041,9 +1041,17 @@ module chilkat_rtr_tb;
   // dateline_ring_y: datelines on every ring, saturated negative Y ring
   // ==========================================================================
 
+  // Under saturation no source may starve on yn. Allocation is round robin
+  // over input VCs, so the local port with one VC per class gets about a
+  // seventh of the flits; the bound of a sixteenth leaves room for the
+  // spread of packet lengths.
   task automatic test_dateline_ring_y();
     logic [11:0] places [5];
+    int          sources [4];
+    int          opening [4];
     int          id;
+    int          total;
+    int          share;
 
     cycle_limit = 16000;
     places = '{12'hFFF, 12'h000, 12'h70F, 12'h8F0, 12'h395};
@@ -1063,6 +1071,7 @@ module chilkat_rtr_tb;
     end
 
     // Saturated negative traffic on the Y ring from y = 0, with backpressure
+    sources = '{YP, ZP, ZN, LOCAL};
     set_node(2, 0, 5);
     for (int k = 0; k < 250; k++) begin
       id = launch(YP, random_vc(YP), destination(YP, YN), 1 + random_below(6));
@@ -1072,7 +1081,19 @@ module chilkat_rtr_tb;
     end
     stall_watch = 1;
     stall_limit = 300;
-    while (!queues_empty()) begin
+    for (int round = 0; !queues_empty(); round++) begin
+      if (round == 1) begin
+        foreach (sources[k]) opening[k] = carried[sources[k]][YN];
+      end
+      if (round == 5) begin
+        total = 0;
+        foreach (sources[k]) total += carried[sources[k]][YN] - opening[k];
+        foreach (sources[k]) begin
+          share = carried[sources[k]][YN] - opening[k];
+          $display("dateline_ring_y: %s carried %0d of %0d flits on yn", port_name(sources[k]), share, total);
+          if (16 * share < total) fail($sformatf("%s got %0d of %0d flits on a saturated yn", port_name(sources[k]), share, total));
+        end
+      end
       cycles(250);
       for (int v = 0; v < VCS; v++) hold_drain[YN][v] = 1;
       cycles(60);

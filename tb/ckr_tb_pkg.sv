@@ -314,9 +314,10 @@ package ckr_tb_pkg;
     return target.items.size();
   endfunction
 
-  // Output worms and counts
+  // Output worms and counts, and flits carried from each input to each output
   int open_worm [PORTS][VCS];
   int flits_seen [PORTS];
+  int carried    [PORTS][PORTS];
   int longest_head_latency;
   longint last_delivery;
 
@@ -325,6 +326,7 @@ package ckr_tb_pkg;
     packets.push_back(null);
     for (int p = 0; p < PORTS; p++) begin
       flits_seen[p] = 0;
+      for (int o = 0; o < PORTS; o++) carried[p][o] = 0;
       for (int v = 0; v < VCS; v++) begin
         stream_count[p][v] = 0;
         open_worm[p][v]    = 0;
@@ -582,6 +584,7 @@ package ckr_tb_pkg;
       check_head(port, lane, data);
       id   = head_id(data);
       item = packets[id];
+      carried[item.source][port]++;
       if (tail) begin
         if (item.length != 1) fail($sformatf("packet %0d ends at its head, length %0d", id, item.length));
         item.done = 1;
@@ -614,6 +617,7 @@ package ckr_tb_pkg;
     end
     if (index >= item.sent) fail($sformatf("packet %0d flit %0d left before it was sent", id, index));
     item.received++;
+    carried[item.source][port]++;
     if (tail != (item.received == item.length)) begin
       fail($sformatf("packet %0d flit %0d of %0d has tail mark %0d", id, index, item.length, tail));
     end
