@@ -752,7 +752,7 @@ module chilkat_rtr_tb;
   endtask
 
   // ==========================================================================
-  // workload: contention-free permutation on all seven ports
+  // Contention-free permutation on all seven ports (workload)
   // ==========================================================================
 
   localparam int STREAM_FLITS   = 3000;
@@ -814,7 +814,7 @@ module chilkat_rtr_tb;
   endtask
 
   // ==========================================================================
-  // queued_routes: packets queued behind a credit stall, single-flit rates
+  // Packets queued behind a credit stall, single-flit rates (queued_routes)
   // ==========================================================================
 
   localparam int RATE_WINDOW = 400;
@@ -905,7 +905,7 @@ module chilkat_rtr_tb;
   endtask
 
   // ==========================================================================
-  // inherit_fairness: turning heads against a stream that inherits its VC
+  // Turning heads against a stream that inherits its VC (inherit_fairness)
   // ==========================================================================
 
   localparam int STREAM_PACKETS = 1000;
@@ -955,7 +955,7 @@ module chilkat_rtr_tb;
   endtask
 
   // ==========================================================================
-  // table_down_up: down-link table, lookups against APB access
+  // Down-link table and lookups against APB access (table_down_up)
   // ==========================================================================
 
   task automatic test_table_down_up();
@@ -968,7 +968,7 @@ module chilkat_rtr_tb;
     cycle_limit = 20000;
     row = 16 * 5;
 
-    // Table access with lookups disabled; heads get empty masks
+    // Table access with lookups off, and heads with empty masks
     for (int y = 0; y < 16; y++) write_table(row + y, 32'hA5C3_0000 | 32'(y * 4099));
     for (int y = 0; y < 16; y++) expect_register(table_addr(row + y), table_shadow[row + y], $sformatf("TABLE[%0d]", row + y));
     id = launch(LOCAL, 2'b00, {4'd5, 4'd7, 4'd8}, 2);
@@ -1038,13 +1038,13 @@ module chilkat_rtr_tb;
   endtask
 
   // ==========================================================================
-  // dateline_ring_y: datelines on every ring, saturated negative Y ring
+  // Datelines on every ring and a saturated Y ring (dateline_ring_y)
   // ==========================================================================
 
   // Under saturation no source may starve on yn. Allocation is round robin
   // over input VCs, so the local port with one VC per class gets about a
-  // seventh of the flits; the bound of a sixteenth leaves room for the
-  // spread of packet lengths.
+  // seventh of the flits. A bound of a sixteenth leaves room for the spread
+  // of packet lengths.
   task automatic test_dateline_ring_y();
     logic [11:0] places [5];
     int          sources [4];
@@ -1102,7 +1102,7 @@ module chilkat_rtr_tb;
   endtask
 
   // ==========================================================================
-  // core_reset_traffic: core reset alone in mid-traffic
+  // Core reset alone in mid-traffic (core_reset_traffic)
   // ==========================================================================
 
   bit          pending_done;
@@ -1122,8 +1122,8 @@ module chilkat_rtr_tb;
     realtime     rise;
     bit          cleared;
 
-    // The table is written only in part, so lookups stay off: gate-level
-    // runs start the macro with random contents. Policy 1 changes no route
+    // The table is written only in part and gate-level runs start the macro
+    // with random contents, so lookups stay off. Policy 1 changes no route
     // while every link is awake, and shows that CTRL is cleared.
     cycle_limit = 16000;
     node_value  = 32'h0000_0753;
@@ -1238,7 +1238,7 @@ module chilkat_rtr_tb;
   endtask
 
   // ==========================================================================
-  // apb_reset_traffic: APB reset alone in mid-traffic
+  // APB reset alone in mid-traffic (apb_reset_traffic)
   // ==========================================================================
 
   task automatic test_apb_reset_traffic();
@@ -1333,7 +1333,7 @@ module chilkat_rtr_tb;
   endtask
 
   // ==========================================================================
-  // sleep_under_worm: no sleep under an allocated worm, heads at the edge
+  // No sleep under an allocated worm, heads at the edge (sleep_under_worm)
   // ==========================================================================
 
   localparam int IDLE_CYCLES = 40;
@@ -1386,7 +1386,7 @@ module chilkat_rtr_tb;
   endtask
 
   // ==========================================================================
-  // sleep_wake_queued: 2,048-cycle wake under queued traffic, policy
+  // Longest wake under queued traffic, and the policy (sleep_wake_queued)
   // ==========================================================================
 
   localparam int LONGEST_WAKE = 2048;
@@ -1453,7 +1453,7 @@ module chilkat_rtr_tb;
   endtask
 
   // ==========================================================================
-  // down_under_stream: OVERRIDE.down under traffic, stale masks
+  // Links taken down under traffic, stale masks (down_under_stream)
   // ==========================================================================
 
   task automatic test_down_under_stream();
@@ -1461,7 +1461,7 @@ module chilkat_rtr_tb;
 
     cycle_limit = 16000;
 
-    // Take yp down under two streams; the stale masks still point at it
+    // Take yp down under two streams whose stale masks still point at it
     for (int k = 0; k < 12; k++) begin
       id = launch(YN, 2'b00, destination(YN, YP, 1 + k % 6), 20);
       id = launch(LOCAL, 2'b00, destination(LOCAL, YP, 1 + k % 6), 20);
@@ -1539,7 +1539,7 @@ module chilkat_rtr_tb;
   endtask
 
   // ==========================================================================
-  // link_reset_worm: flush, generated tail, reset under traffic
+  // Link resets against worms in flight (link_reset_worm)
   // ==========================================================================
 
   task automatic test_link_reset_worm();

@@ -58,7 +58,7 @@ module ckr_tb_bridge
     running      = rst_core_n && reset_stages[1];
     reset_stages = rst_core_n ? {reset_stages[0], 1'b1} : 2'b00;
 
-    // Core reset: both counters start again from zero
+    // Counters from zero after a core reset
     if (!running) begin
       for (int c = 0; c < 2; c++) begin
         credits[LOCAL][2 * c] = 0;

@@ -86,9 +86,9 @@ module ckr_tb_link
     return 1;
   endfunction
 
-  // Link reset as the neighbour sees it: its counters toward us are lost,
-  // the rest of a worm it was sending is flushed on its side, and a worm
-  // it was receiving is ended there.
+  // At a link reset the neighbour loses its counters toward the router,
+  // flushes the rest of a worm that it was sending and ends a worm that it
+  // was receiving.
   function automatic void link_fell();
     packet item;
     for (int v = 0; v < VCS; v++) begin

@@ -418,8 +418,8 @@ package ckr_tb_pkg;
     changing = 0;
   endfunction
 
-  // New packet with destination (x, y, z); masks are what the source's
-  // table gave and only matter on network inputs.
+  // New packet with destination (x, y, z). The masks stand for what the
+  // source's table gave, and they only matter on network inputs.
   function automatic int make_packet(int source, logic [1:0] vc, logic [3:0] x, logic [3:0] y, logic [3:0] z,
                                      int length, logic [31:0] masks = '0, logic [3:0] spare = 4'h5);
     packet item;
@@ -567,7 +567,7 @@ package ckr_tb_pkg;
     if (item.source != LOCAL && port != LOCAL && latency > longest_head_latency) longest_head_latency = latency;
   endfunction
 
-  // Called for every flit that an output pin delivers to a model.
+  // Every flit that an output pin delivers to a model
   function automatic void receive(int port, bit head, bit tail, logic [1:0] vc, logic [127:0] data);
     packet item;
     int    id;
@@ -627,7 +627,7 @@ package ckr_tb_pkg;
     end
   endfunction
 
-  // A model drops the rest of a worm when its link resets.
+  // Rest of a worm dropped by a model at a link reset
   function automatic void cut_output(int port, int lane);
     packet item;
     if (open_worm[port][lane] == 0) return;
