@@ -269,6 +269,8 @@ module chilkat_rtr_tb;
   longint first_flit [NETWORK_PORTS] = '{default: NEVER};
   logic   [5:0] wake_before  = '0;
   int     link_resets [NETWORK_PORTS] = '{default: 0};
+  logic [31:0] counter_base [PORTS][4] = '{default: '{default: '0}};
+  bit     backpressure       = 0;
 
   // Watchdogs
   always @(posedge clk_core) begin
@@ -313,6 +315,30 @@ module chilkat_rtr_tb;
     end
     apb_reset_seen <= !rst_apb_n;
   end
+
+  // Random backpressure holds one output VC for a while every 16 cycles
+  always @(posedge clk_core) begin
+    int port;
+    int lane;
+    if (backpressure && cycle % 16 == 0) begin
+      port = random_below(PORTS);
+      lane = (port == LOCAL) ? 2 * random_below(2) : random_below(VCS);
+      hold_drain[port][lane] = !hold_drain[port][lane];
+    end
+  end
+
+  // The stall watchdog counts from the moment it is armed
+  task automatic watch_stalls();
+    last_delivery = cycle;
+    stall_watch   = 1;
+  endtask
+
+  task automatic stop_backpressure();
+    backpressure = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int v = 0; v < VCS; v++) hold_drain[p][v] = 0;
+    end
+  endtask
 
   // Wake requests, first flits and the measured window
   always @(posedge clk_core) begin
@@ -459,9 +485,42 @@ module chilkat_rtr_tb;
     table_shadow[index] = value;
   endtask
 
+  task automatic set_wake_time(int value);
+    write_register(WAKE_TIME_ADDR, value);
+    wake_cycles = value;
+  endtask
+
+  // Counters loaded near their wrap, so that a run carries through every bit.
+  // The two halves of LINK_EVENTS wrap apart.
+  task automatic preload_counters();
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = 0; c < 4; c++) begin
+        if (p == LOCAL && c == LINK_EVENTS) continue;
+        counter_base[p][c] = (c == LINK_EVENTS) ? 32'hFFFF_FFFF : 32'hFFFF_FF80 - 32'(16 * p + c);
+        write_register(counter_addr(p, c), counter_base[p][c]);
+      end
+    end
+  endtask
+
   function automatic int link_state_of(logic [31:0] value, int port);
     return int'(value[4 * port +: 3]);
   endfunction
+
+  task automatic wait_all_asleep(int limit = 100);
+    logic [31:0] value;
+    for (int k = 0; k < limit; k++) begin
+      read_register(LINK_STATE_ADDR, value);
+      if (value == 32'h0022_2222) return;
+    end
+    fail($sformatf("idle links did not all fall asleep, LINK_STATE %h", value));
+  endtask
+
+  task automatic wait_sleep(int port, int limit, string what);
+    for (int k = 0; !sleep_req[port]; k++) begin
+      if (k > limit) fail($sformatf("sleep_req of %s did not follow the tail of %s", port_name(port), what));
+      cycles(1);
+    end
+  endtask
 
   task automatic wait_link_state(int port, int state, int limit = 400);
     logic [31:0] value;
@@ -515,6 +574,10 @@ module chilkat_rtr_tb;
 
   function automatic logic [1:0] random_vc(int in_port);
     return (in_port == LOCAL) ? {1'(random_below(2)), 1'b0} : 2'(random_below(4));
+  endfunction
+
+  function automatic int make(int source, logic [1:0] vc, logic [11:0] target, int length);
+    return make_packet(source, vc, target[3:0], target[7:4], target[11:8], length);
   endfunction
 
   function automatic int launch(int source, logic [1:0] vc, logic [11:0] target, int length,
@@ -646,13 +709,14 @@ module chilkat_rtr_tb;
     for (int p = 0; p < NETWORK_PORTS; p++) begin
       force_link_reset[p] = 0;
       refuse_sleep[p]     = 0;
-      phy_wake_cycles[p]  = 24;
+      phy_wake_cycles[p]  = 8;
       link_resets[p]      = 0;
     end
     for (int i = 0; i < 256; i++) table_shadow[i] = '0;
     setting         = '0;
     changing        = 0;
     change_discards = 0;
+    wake_cycles     = WAKE_TIME_RESET;
   endtask
 
   task automatic wait_core_ready();
@@ -734,15 +798,20 @@ module chilkat_rtr_tb;
     stall_watch = 0;
     drain(drain_limit);
     account(discards, flushes, tails, slack);
+    stop_backpressure();
     for (int p = 0; p < PORTS; p++) begin
-      expect_register(counter_addr(p, FLITS_OUT), flits_seen[p], $sformatf("FLITS_OUT[%s]", port_name(p)));
-      expect_register(counter_addr(p, ROUTE_DISCARDS), discards[p], $sformatf("ROUTE_DISCARDS[%s]", port_name(p)));
+      expect_register(counter_addr(p, FLITS_OUT), counter_base[p][FLITS_OUT] + 32'(flits_seen[p]),
+                      $sformatf("FLITS_OUT[%s]", port_name(p)));
+      expect_register(counter_addr(p, ROUTE_DISCARDS), counter_base[p][ROUTE_DISCARDS] + 32'(discards[p]),
+                      $sformatf("ROUTE_DISCARDS[%s]", port_name(p)));
       read_register(counter_addr(p, FLUSHED), value);
+      value = value - counter_base[p][FLUSHED];
       if (int'(value) > flushes[p] || int'(value) < flushes[p] - slack[p]) begin
-        fail($sformatf("FLUSHED[%s] reads %0d, expected %0d (less up to %0d)", port_name(p), value, flushes[p], slack[p]));
+        fail($sformatf("FLUSHED[%s] counted %0d, expected %0d (less up to %0d)", port_name(p), value, flushes[p], slack[p]));
       end
       if (p < NETWORK_PORTS) begin
-        expect_register(counter_addr(p, LINK_EVENTS), {16'(tails[p]), 16'(link_resets[p])},
+        expect_register(counter_addr(p, LINK_EVENTS),
+                        {counter_base[p][LINK_EVENTS][31:16] + 16'(tails[p]), counter_base[p][LINK_EVENTS][15:0] + 16'(link_resets[p])},
                         $sformatf("LINK_EVENTS[%s]", port_name(p)));
       end
     end
@@ -800,7 +869,7 @@ module chilkat_rtr_tb;
         flits += length;
       end
     end
-    stall_watch = 1;
+    watch_stalls();
     cycles(WARMUP_CYCLES);
     window_flits = 0;
     measuring    = 1;
@@ -933,7 +1002,7 @@ module chilkat_rtr_tb;
 
     // xn streams into xp VC {0,0} while zp and yn turn into it
     for (int k = 0; k < STREAM_PACKETS; k++) id = launch(XN, 2'b00, destination(XN, XP, 4), STREAM_LENGTH);
-    stall_watch = 1;
+    watch_stalls();
     while (queue_size(XN, 0) > 20) begin
       cycles(97);
       source = (turning.size() % 2) ? YN : ZP;
@@ -1012,10 +1081,32 @@ module chilkat_rtr_tb;
     set_z_mask(16'h1040);
     id = launch(LOCAL, 2'b10, {4'd9, 4'd3, 4'd8}, 2);
     cycles(60);
+
+    // Random Z masks against every Z destination, with lookups off because
+    // these entries are not written
+    set_control(0, 0);
+    for (int k = 0; k < 6; k++) begin
+      set_z_mask(16'(1 << random_below(16)) | 16'(random_below(2) << random_below(16)));
+      for (int z = 0; z < 16; z++) begin
+        if (z != 5) id = launch(LOCAL, {1'(z % 2), 1'b0}, {4'(z), 4'd3, 4'd8}, 1);
+      end
+      drain(600);
+    end
     set_z_mask(16'h0000);
+    set_control(1, 0);
+
+    // Each address bit of the table on its own
+    for (int b = 0; b <= 8; b++) begin
+      index = (b == 8) ? 255 : 1 << b;
+      write_table(index, 32'hC0DE_0000 | 32'(index));
+    end
+    for (int b = 0; b <= 8; b++) begin
+      index = (b == 8) ? 255 : 1 << b;
+      expect_register(table_addr(index), table_shadow[index], $sformatf("TABLE[%0d] against its neighbours", index));
+    end
 
     // Table writes and reads against a lookup in every cycle
-    for (int y = 0; y < 16; y++) write_table(row + y, 32'(1 << random_below(16)));
+    for (int y = 0; y < 16; y++) write_table(row + y, 32'(1 << random_below(16)) | 32'(random_below(2) << random_below(16)));
     for (int k = 0; k < 1500; k++) begin
       do index = random_below(16); while (index == 3);
       id = launch(LOCAL, {1'(k % 2), 1'b0}, {4'd5, 4'(index), 4'd8}, 1);
@@ -1023,7 +1114,7 @@ module chilkat_rtr_tb;
     accesses = 0;
     while (!queues_empty()) begin
       index = row + random_below(16);
-      value = {16'(random_below(65536)), 16'(1 << random_below(16))};
+      value = {16'(random_below(65536)), 16'(1 << random_below(16)) | 16'(random_below(2) << random_below(16))};
       begin_change(0);
       table_shadow[index] = value;
       settle_change();
@@ -1050,6 +1141,9 @@ module chilkat_rtr_tb;
     int          sources [4];
     int          opening [4];
     int          id;
+    int          in_port;
+    int          out_port;
+    logic [31:0] masks;
     int          total;
     int          share;
 
@@ -1070,6 +1164,17 @@ module chilkat_rtr_tb;
       drain(3000);
     end
 
+    // Masks in the head steer the turns from every network input
+    set_node(6, 9, 3);
+    for (int k = 0; k < 160; k++) begin
+      in_port = YP + random_below(4);
+      do out_port = random_below(NETWORK_PORTS); while (!legal_turn(in_port, out_port) || dimension(out_port) == dimension(in_port));
+      masks = {16'(1 << random_below(16)) | 16'(random_below(2) << random_below(16)),
+               16'(1 << random_below(16)) | 16'(random_below(2) << random_below(16))};
+      id = launch(in_port, random_vc(in_port), destination(in_port, out_port), 1 + random_below(3), masks);
+    end
+    drain(3000);
+
     // Saturated negative traffic on the Y ring from y = 0, with backpressure
     sources = '{YP, ZP, ZN, LOCAL};
     set_node(2, 0, 5);
@@ -1079,7 +1184,7 @@ module chilkat_rtr_tb;
       id = launch(ZN, random_vc(ZN), destination(ZN, YN), 1 + random_below(6));
       id = launch(LOCAL, random_vc(LOCAL), destination(LOCAL, YN), 1 + random_below(6));
     end
-    stall_watch = 1;
+    watch_stalls();
     stall_limit = 300;
     for (int round = 0; !queues_empty(); round++) begin
       if (round == 1) begin
@@ -1131,7 +1236,8 @@ module chilkat_rtr_tb;
     write_table(16 * 2 + 1, 32'h1234_0000);
     set_control(0, 1);
     background(1200);
-    stall_watch = 1;
+    watch_stalls();
+    backpressure = 1;
     cycles(500);
 
     // A core register access is waiting when the reset asserts
@@ -1152,9 +1258,11 @@ module chilkat_rtr_tb;
     #7.3;
     stall_watch = 0;
     rst_core_n  = 0;
+    stop_backpressure();
     mark_in_flight(1, 0);
     for (int p = 0; p < PORTS; p++) flits_seen[p] = 0;
-    setting = '0;
+    setting     = '0;
+    wake_cycles = WAKE_TIME_RESET;
     for (int p = 0; p < NETWORK_PORTS; p++) begin
       setting.link_state[p] = 3'(WAKING);
       hold_send[p]          = 1;
@@ -1210,13 +1318,17 @@ module chilkat_rtr_tb;
     expect_register(table_addr(16 * 2 + 1), 32'h1234_0000, "TABLE kept through core reset");
 
     // Ejection credits returned in the first cycles were all counted
-    hold_drain[LOCAL][0] = 1;
-    start = flits_seen[LOCAL];
-    for (int k = 0; k < 20; k++) id = launch(LOCAL, 2'b00, 12'h000, 1);
-    cycles(150);
-    if (flits_seen[LOCAL] - start != 15) fail($sformatf("router ejected %0d flits on 15 bridge credits", flits_seen[LOCAL] - start));
-    hold_drain[LOCAL][0] = 0;
-    wait_done(id, 200, "ejection after the core reset");
+    for (int c = 0; c < 2; c++) begin
+      hold_drain[LOCAL][2 * c] = 1;
+      start = flits_seen[LOCAL];
+      for (int k = 0; k < 20; k++) id = launch(LOCAL, {1'(c), 1'b0}, 12'h000, 1);
+      cycles(150);
+      if (flits_seen[LOCAL] - start != 15) begin
+        fail($sformatf("router ejected %0d flits of class %0d on 15 bridge credits", flits_seen[LOCAL] - start, c));
+      end
+      hold_drain[LOCAL][2 * c] = 0;
+      wait_done(id, 200, "ejection after the core reset");
+    end
 
     // Configure again; the links come up and return their credits
     set_node(3, 5, 7);
@@ -1234,7 +1346,8 @@ module chilkat_rtr_tb;
     end
     for (int p = 0; p < NETWORK_PORTS; p++) hold_send[p] = 0;
     background(300);
-    stall_watch = 1;
+    watch_stalls();
+    backpressure = 1;
   endtask
 
   // ==========================================================================
@@ -1248,13 +1361,15 @@ module chilkat_rtr_tb;
     bit          aborted;
     logic [11:0] node;
 
-    cycle_limit = 12000;
-    node = 12'hD2A;
+    cycle_limit = 14000;
+    node        = 12'hD2A;
     set_z_mask(16'h8000);
-    write_register(WAKE_TIME_ADDR, 32'd40);
+    set_wake_time(40);
     write_register(OVERRIDE_ADDR, 32'h0000_2100);
+    preload_counters();
     background(1500);
-    stall_watch = 1;
+    watch_stalls();
+    backpressure = 1;
     cycles(300);
 
     // Reset during a core write
@@ -1339,49 +1454,79 @@ module chilkat_rtr_tb;
   localparam int IDLE_CYCLES = 40;
 
   task automatic test_sleep_under_worm();
-    int id;
-    int primer;
-    int hold_start;
+    int          id;
+    int          source;
+    int          hold_start;
+    int          outputs [3];
+    int          primers [3];
+    int          held    [3];
+    longint      last;
+    logic [31:0] value;
 
-    cycle_limit = 16000;
-    refuse_sleep[XN] = 1;
+    cycle_limit = 24000;
     for (int p = 0; p < NETWORK_PORTS; p++) phy_wake_cycles[p] = 30;
-    write_register(WAKE_TIME_ADDR, 32'd64);
+    set_wake_time(64);
     write_register(IDLE_TIME_ADDR, IDLE_CYCLES);
+    wait_all_asleep();
 
-    // Head and two body flits, then the rest held past the idle time
-    id = make_packet(XN, 2'b00, 4'(5 + 4), 4'd5, 4'd5, 10);
-    packets[id].hold_after = 3;
-    send(id);
-    wait_sent(id, 3, 400, "worm head on xp");
-    hold_start = int'(cycle);
-    while (cycle < hold_start + IDLE_CYCLES + 10) begin
-      if (sleep_req[XP]) fail("xp asked to sleep under an allocated worm");
-      cycles(1);
-    end
-    release_hold[XN] = 1;
-    wait_done(id, 100, "held worm");
-    release_hold[XN] = 0;
-    if (sleep_req[XP]) fail("sleep_req of xp rose before the tail left");
-    for (int k = 0; !sleep_req[XP]; k++) begin
-      if (k > IDLE_CYCLES + 60) fail("sleep_req of xp did not follow the tail");
-      cycles(1);
-    end
-
-    // Heads reach RC in each cycle around the ACTIVE to DRAINING edge
-    for (int offset = IDLE_CYCLES - 14; offset <= IDLE_CYCLES + 10; offset++) begin
-      primer = launch(XN, 2'b00, destination(XN, XP, 2), 1);
-      wait_done(primer, 400, "primer");
-      hold_send[XN] = 1;
-      id = launch(XN, 2'b00, destination(XN, XP, 3), 3);
-      while (cycle < packets[primer].head_out + offset) cycles(1);
-      hold_send[XN] = 0;
-      wait_done(id, 400, $sformatf("head %0d cycles after the last tail", offset));
-      if (sleep_req[XP]) fail($sformatf("sleep_req of xp rose before the tail of packet %0d left", id));
-      for (int k = 0; !sleep_req[XP]; k++) begin
-        if (k > IDLE_CYCLES + 60) fail($sformatf("sleep_req of xp did not follow the tail of packet %0d", id));
+    // On every output, a head and two body flits, then the rest held past
+    // the idle time
+    for (int out_port = 0; out_port < NETWORK_PORTS; out_port++) begin
+      source = out_port ^ 1;
+      id     = make(source, 2'b00, destination(source, out_port, 3), 10);
+      packets[id].hold_after = 3;
+      send(id);
+      wait_sent(id, 3, 400, $sformatf("worm head on %s", port_name(out_port)));
+      hold_start = int'(cycle);
+      while (cycle < hold_start + IDLE_CYCLES + 10) begin
+        if (sleep_req[out_port]) fail($sformatf("%s asked to sleep under an allocated worm", port_name(out_port)));
         cycles(1);
       end
+      release_hold[source] = 1;
+      wait_done(id, 100, "held worm");
+      release_hold[source] = 0;
+      if (sleep_req[out_port]) fail($sformatf("sleep_req of %s rose before the tail left", port_name(out_port)));
+      wait_sleep(out_port, IDLE_CYCLES + 60, "a held worm");
+    end
+
+    // Heads reach RC in each cycle around the ACTIVE to DRAINING edge, on
+    // three links at a time while the opposite links stay up to feed them
+    for (int half = 0; half < 2; half++) begin
+      outputs = (half == 0) ? '{XP, YP, ZP} : '{XN, YN, ZN};
+      foreach (outputs[k]) begin
+        refuse_sleep[outputs[k]]     = 0;
+        refuse_sleep[outputs[k] ^ 1] = 1;
+      end
+      for (int offset = IDLE_CYCLES - 8; offset <= IDLE_CYCLES + 4; offset++) begin
+        last = 0;
+        foreach (outputs[k]) primers[k] = launch(outputs[k] ^ 1, 2'b00, destination(outputs[k] ^ 1, outputs[k], 2), 1);
+        foreach (outputs[k]) begin
+          wait_done(primers[k], 400, "primer");
+          if (packets[primers[k]].head_out > last) last = packets[primers[k]].head_out;
+        end
+        foreach (outputs[k]) begin
+          hold_send[outputs[k] ^ 1] = 1;
+          held[k] = launch(outputs[k] ^ 1, 2'b00, destination(outputs[k] ^ 1, outputs[k], 3), 3);
+        end
+        while (cycle < last + offset) cycles(1);
+        foreach (outputs[k]) hold_send[outputs[k] ^ 1] = 0;
+        foreach (outputs[k]) begin
+          wait_done(held[k], 400, $sformatf("head %0d cycles after the last tail", offset));
+          if (sleep_req[outputs[k]]) fail($sformatf("sleep_req of %s rose before the tail of packet %0d left", port_name(outputs[k]), held[k]));
+        end
+        foreach (outputs[k]) wait_sleep(outputs[k], IDLE_CYCLES + 60, $sformatf("packet %0d", held[k]));
+      end
+    end
+
+    // A packet that leaves on the local port wakes no link
+    for (int p = 0; p < NETWORK_PORTS; p++) refuse_sleep[p] = 0;
+    wait_all_asleep();
+    for (int in_port = 0; in_port < PORTS; in_port++) begin
+      id = launch(in_port, random_vc(in_port), destination(in_port, LOCAL), 2);
+      wait_done(id, 400, "packet to the local port");
+      cycles(4);
+      read_register(LINK_STATE_ADDR, value);
+      if (value != 32'h0022_2222) fail($sformatf("a packet from %s to the local port woke a link, LINK_STATE %h", port_name(in_port), value));
     end
   endtask
 
@@ -1392,9 +1537,11 @@ module chilkat_rtr_tb;
   localparam int LONGEST_WAKE = 2048;
 
   task automatic test_sleep_wake_queued();
-    int side [$];
-    int id;
-    int sent_before;
+    int          side [$];
+    int          id;
+    int          sent_before;
+    int          long_way [9][2];
+    logic [31:0] value;
 
     cycle_limit = 16000;
     refuse_sleep[XN] = 1;
@@ -1402,7 +1549,9 @@ module chilkat_rtr_tb;
     refuse_sleep[YN] = 1;
     for (int p = 0; p < NETWORK_PORTS; p++) phy_wake_cycles[p] = 30;
     phy_wake_cycles[XP] = 1500;
-    write_register(WAKE_TIME_ADDR, LONGEST_WAKE);
+    long_way = '{'{LOCAL, XP}, '{LOCAL, YP}, '{LOCAL, ZP}, '{ZP, YP}, '{ZN, YP}, '{ZP, XP}, '{ZN, XP},
+                 '{YP, XP}, '{YN, XP}};
+    set_wake_time(LONGEST_WAKE);
     write_register(IDLE_TIME_ADDR, IDLE_CYCLES);
     wait_link_state(XP, ASLEEP);
     for (int k = 0; k < 200 && phy_phase[XP] != SLEEPING; k++) cycles(1);
@@ -1434,17 +1583,24 @@ module chilkat_rtr_tb;
       fail($sformatf("xp sent %0d cycles after wake_req, before WAKE_TIME %0d", first_flit[XP] - wake_rise[XP], LONGEST_WAKE));
     end
 
-    // Policy 1 takes the long way round a sleeping first link
-    write_register(WAKE_TIME_ADDR, 32'd64);
+    // Policy 1 takes the long way round a sleeping first link, from every
+    // input that enters a ring. The negative links are kept awake.
+    set_wake_time(64);
+    for (int p = 0; p < NETWORK_PORTS; p++) refuse_sleep[p] = 0;
     phy_wake_cycles[XP] = 30;
-    write_register(OVERRIDE_ADDR, 32'h0000_0200);
+    write_register(OVERRIDE_ADDR, 32'h0000_2A00);
     set_control(0, 1);
-    wait_link_state(XP, ASLEEP);
-    setting.link_state[XP] = 3'(ASLEEP);
-    id = launch(LOCAL, 2'b00, destination(LOCAL, XP, 3), 4);
-    wait_done(id, 200, "long way round a sleeping link");
-    expect_port(id, XN, "long way round a sleeping link");
-    wait_link_state(XP, ASLEEP, 4);
+    for (int p = 0; p < NETWORK_PORTS; p++) wait_link_state(p, p % 2 ? ACTIVE : ASLEEP);
+    for (int p = 0; p < NETWORK_PORTS; p++) setting.link_state[p] = 3'(p % 2 ? ACTIVE : ASLEEP);
+    foreach (long_way[k]) begin
+      id = launch(long_way[k][0], random_vc(long_way[k][0]), destination(long_way[k][0], long_way[k][1], 3), 4);
+      wait_done(id, 300, "long way round a sleeping link");
+      expect_port(id, long_way[k][1] ^ 1, "long way round a sleeping link");
+    end
+    read_register(LINK_STATE_ADDR, value);
+    if (value != 32'h0002_0202) fail($sformatf("the long way woke a sleeping link, LINK_STATE %h", value));
+
+    // Policy 0 wakes the link and waits
     set_control(0, 0);
     id = launch(LOCAL, 2'b00, destination(LOCAL, XP, 3), 4);
     wait_done(id, 600, "wake and wait");
@@ -1461,13 +1617,17 @@ module chilkat_rtr_tb;
 
     cycle_limit = 16000;
 
-    // Take yp down under two streams whose stale masks still point at it
+    // Take yp down under streams whose stale masks still point at it, from
+    // every input that can reach it and on every VC
     for (int k = 0; k < 12; k++) begin
       id = launch(YN, 2'b00, destination(YN, YP, 1 + k % 6), 20);
       id = launch(LOCAL, 2'b00, destination(LOCAL, YP, 1 + k % 6), 20);
       id = launch(LOCAL, 2'b10, destination(LOCAL, ZP), 3);
+      id = launch(YN, 2'(1 + k % 3), destination(YN, YP, 1 + k % 5), 8);
+      id = launch(ZP, random_vc(ZP), destination(ZP, YP), 6);
+      id = launch(ZN, random_vc(ZN), destination(ZN, YP), 6);
     end
-    stall_watch = 1;
+    watch_stalls();
     cycles(150);
     begin_change(1);
     setting.link_state[YP] = 3'(DOWN);
@@ -1515,7 +1675,15 @@ module chilkat_rtr_tb;
     id = launch(YN, 2'b10, {4'd7, 4'd5, 4'd6}, 2, 32'h8008_0000);
     cycles(100);
 
-    // xp taken down: turning heads go the long way, ring heads are dropped
+    // xp taken down under streams from all six inputs that reach it. Turning
+    // heads go the long way and ring heads are dropped.
+    for (int k = 0; k < 6; k++) begin
+      for (int in_port = XN; in_port < PORTS; in_port++) begin
+        id = launch(in_port, random_vc(in_port), destination(in_port, XP), 4 + random_below(6));
+      end
+    end
+    watch_stalls();
+    cycles(60);
     begin_change(1);
     setting.link_state[XP] = 3'(DOWN);
     settle_change();
@@ -1523,6 +1691,8 @@ module chilkat_rtr_tb;
     cycles(10);
     end_change();
     wait_link_state(XP, DOWN);
+    stall_watch = 0;
+    drain(3000);
     id = launch(ZP, 2'b00, destination(ZP, XP, 2), 4);
     wait_done(id, 200, "xp down, turning head");
     expect_port(id, XN, "xp down, turning head");
@@ -1543,44 +1713,64 @@ module chilkat_rtr_tb;
   // ==========================================================================
 
   task automatic test_link_reset_worm();
-    int          cut;
-    int          after [$];
-    int          id;
-    int          seen;
+    int cut;
+    int after [$];
+    int id;
 
-    cycle_limit = 14000;
+    cycle_limit = 20000;
+    preload_counters();
 
-    // Outgoing worm stalled on credits, then the yn link resets
-    hold_drain[YN][0] = 1;
-    cut = launch(LOCAL, 2'b00, destination(LOCAL, YN, 3), 40);
-    after.push_back(launch(LOCAL, 2'b00, destination(LOCAL, YN, 3), 6));
-    after.push_back(launch(LOCAL, 2'b00, destination(LOCAL, YN, 2), 3));
-    wait_sent(cut, VC_SLOTS, 300, "worm into a stalled yn");
-    cycles(30);
-    if (packets[cut].received != VC_SLOTS) fail($sformatf("%0d flits left on 32 credits", packets[cut].received));
-    mark_in_flight(0, YN);
-    force_link_reset[YN] = 1;
-    link_resets[YN]++;
-    hold_drain[YN][0] = 0;
-    foreach (after[k]) wait_done(after[k], 600, "packets queued behind the flushed worm");
-    if (!packets[cut].cut_at_output) fail("the stalled worm was not cut by the link reset");
+    // On every output, a worm stalled on credits, then the link resets
+    for (int out_port = 0; out_port < NETWORK_PORTS; out_port++) begin
+      after.delete();
+      hold_drain[out_port][0] = 1;
+      cut = launch(LOCAL, 2'b00, destination(LOCAL, out_port, 3), 40);
+      after.push_back(launch(LOCAL, 2'b00, destination(LOCAL, out_port, 3), 6));
+      after.push_back(launch(LOCAL, 2'b00, destination(LOCAL, out_port, 2), 3));
+      wait_sent(cut, VC_SLOTS, 300, $sformatf("worm into a stalled %s", port_name(out_port)));
+      cycles(30);
+      if (packets[cut].received != VC_SLOTS) fail($sformatf("%0d flits left on 32 credits", packets[cut].received));
+      mark_in_flight(0, out_port);
+      force_link_reset[out_port] = 1;
+      link_resets[out_port]++;
+      hold_drain[out_port][0] = 0;
+      foreach (after[k]) wait_done(after[k], 600, "packets queued behind the flushed worm");
+      if (!packets[cut].cut_at_output) fail($sformatf("the stalled worm on %s was not cut by the link reset", port_name(out_port)));
+    end
 
-    // Incoming worm cut after ten flits gets a generated tail
-    id = make_packet(XN, 2'b00, 4'(9 + 4), 4'd9, 4'd9, 30);
-    packets[id].hold_after = 10;
-    send(id);
-    wait_sent(id, 10, 200, "worm from xn");
-    cycles(20);
-    mark_in_flight(0, XN);
-    force_link_reset[XN] = 1;
-    link_resets[XN]++;
-    wait_done(id, 300, "generated tail");
-    if (!packets[id].generated_tail) fail("the cut worm from xn did not end with a generated tail");
+    // On every input, a worm cut after ten flits gets a generated tail
+    for (int in_port = 0; in_port < NETWORK_PORTS; in_port++) begin
+      id = make(in_port, 2'(in_port % 4), destination(in_port, in_port ^ 1, 4), 30);
+      packets[id].hold_after = 10;
+      send(id);
+      wait_sent(id, 10, 200, $sformatf("worm from %s", port_name(in_port)));
+      cycles(20);
+      mark_in_flight(0, in_port);
+      force_link_reset[in_port] = 1;
+      link_resets[in_port]++;
+      wait_done(id, 300, "generated tail");
+      if (!packets[id].generated_tail) fail($sformatf("the cut worm from %s did not end with a generated tail", port_name(in_port)));
+    end
+    drain(2000);
+
+    // A link lost while it sleeps, then traffic through it both ways
+    write_register(IDLE_TIME_ADDR, IDLE_CYCLES);
+    wait_link_state(YP, ASLEEP);
+    for (int k = 0; k < 200 && phy_phase[YP] != SLEEPING; k++) cycles(1);
+    if (phy_phase[YP] != SLEEPING) fail("yp link did not go to sleep");
+    write_register(IDLE_TIME_ADDR, 32'd0);
+    force_link_reset[YP] = 1;
+    link_resets[YP]++;
+    wait_link_state(YP, ACTIVE);
+    id = launch(YN, 2'b10, destination(YN, YP, 2), 40);
+    id = launch(YP, 2'b11, destination(YP, LOCAL), 40);
+    wait_done(id, 400, "traffic from yp after a reset in sleep");
     drain(2000);
 
     // A reset of zp at a random time under traffic on every port
     background(1000);
-    stall_watch = 1;
+    watch_stalls();
+    backpressure = 1;
     cycles(300 + random_below(200));
     mark_in_flight(0, ZP, 1);
     force_link_reset[ZP] = 1;

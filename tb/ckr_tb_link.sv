@@ -43,6 +43,7 @@ module ckr_tb_link
   int down_age      = 0;
   int sleep_count   = 0;
   bit reset_fall    = 1;
+  bit answered      = 0;
 
   int current  [VCS] = '{default: 0};
   int position [VCS] = '{default: 0};
@@ -50,6 +51,14 @@ module ckr_tb_link
 
   int occupancy [VCS] = '{default: 0};
   int granted   [VCS] = '{default: 0};
+
+  // Wake timing: the edge at which wake_req rose, whether the PHY has been
+  // down since the link last carried traffic, and whether a reset has taken
+  // the router's credits for this input.
+  longint wake_start       = -1;
+  bit     wake_before      = 0;
+  bit     dropped          = 1;
+  bit     awaiting_credits = 1;
 
   initial begin
     rx_valid  = 0;
@@ -79,6 +88,20 @@ module ckr_tb_link
     return 0;
   endfunction
 
+  // A flit or the first credit after a wake may not come before the link
+  // has spent WAKE_TIME cycles in WAKING, counted from the edge at which
+  // wake_req was first seen high, less one edge for the register behind it.
+  function automatic void check_wake(string what);
+    int least;
+    if (!dropped || wake_start < 0) return;
+    least = (wake_cycles < 1) ? 1 : wake_cycles;
+    if (cycle < wake_start + least - 1) begin
+      fail($sformatf("%s on %s %0d cycles after wake_req rose, with WAKE_TIME %0d", what, port_name(PORT),
+                     cycle - wake_start, wake_cycles));
+    end
+    dropped = 0;
+  endfunction
+
   function automatic bit receiver_idle();
     for (int v = 0; v < VCS; v++) begin
       if (occupancy[v] != 0 || granted[v] != VC_SLOTS) return 0;
@@ -91,6 +114,7 @@ module ckr_tb_link
   // was receiving.
   function automatic void link_fell();
     packet item;
+    awaiting_credits = 1;
     for (int v = 0; v < VCS; v++) begin
       credits[PORT][v] = 0;
       granted[v]       = 0;
@@ -118,13 +142,19 @@ module ckr_tb_link
     bit    chosen;
     bit    dead_wire;
 
-    // PHY
+    // PHY. It answers each sleep request with one fall at most.
+    if (wake_req && !wake_before) wake_start = cycle;
+    wake_before = wake_req;
+    if (!sleep_req) answered = 0;
     if (phase != UP) down_age = down_age + 1;
     if (!rst_core_n) begin
-      if (phase == UP) link_fell();
+      if (phase == UP || phase == PULSING) link_fell();
       if (phase != RESETTING) down_age = 0;
-      phase      = RESETTING;
-      reset_fall = 1;
+      phase            = RESETTING;
+      reset_fall       = 1;
+      dropped          = 1;
+      awaiting_credits = 1;
+      wake_start       = -1;
     end else begin
       case (phase)
         UP: begin
@@ -134,23 +164,37 @@ module ckr_tb_link
             phase                  = RESETTING;
             reset_fall             = 1;
             down_age               = 0;
-          end else if (sleep_req && !refuse_sleep[PORT] && sender_idle() && receiver_idle()) begin
+            dropped                = 1;
+          end else if (sleep_req && !answered && !refuse_sleep[PORT] && sender_idle() && receiver_idle()) begin
             sleep_count = sleep_count + 1;
             if (sleep_count >= SLEEP_AGREEMENT) begin
               phase       = SLEEPING;
               reset_fall  = 0;
               down_age    = 0;
               sleep_count = 0;
+              dropped     = 1;
+              answered    = 1;
             end
           end else begin
             sleep_count = 0;
           end
         end
+        // A link lost while the router sleeps shows as a rise and a second
+        // fall of phy_active.
         SLEEPING, RESETTING: begin
-          if ((wake_req || (phase == SLEEPING && sender_waiting())) && down_age >= MINIMUM_DOWN) begin
+          if (phase == SLEEPING && force_link_reset[PORT]) begin
+            force_link_reset[PORT] = 0;
+            phase                  = PULSING;
+          end else if ((wake_req || (phase == SLEEPING && sender_waiting())) && down_age >= MINIMUM_DOWN) begin
             phase       = TRAINING;
             train_count = phy_wake_cycles[PORT];
           end
+        end
+        PULSING: begin
+          link_fell();
+          phase      = RESETTING;
+          reset_fall = 1;
+          down_age   = 0;
         end
         default: begin
           train_count = train_count - 1;
@@ -159,13 +203,15 @@ module ckr_tb_link
       endcase
     end
     phy_phase[PORT] = phase;
-    active         <= (phase == UP);
+    active         <= (phase == UP || phase == PULSING);
     dead_wire       = reset_fall && down_age <= DEAD_WIRE_CYCLES;
 
     // Credits returned by the router
     for (int v = 0; v < VCS; v++) begin
       if (rx_credit[v]) begin
         if (phase == UP) begin
+          if (awaiting_credits) check_wake("initial credit");
+          awaiting_credits = 0;
           if (credits[PORT][v] >= VC_SLOTS) begin
             fail($sformatf("router returned a credit on %s VC %0d beyond its %0d slots", port_name(PORT), v, VC_SLOTS));
           end
@@ -216,6 +262,7 @@ module ckr_tb_link
       if (phase != UP) begin
         if (!dead_wire) fail($sformatf("router sent on %s %0d cycles after the link went down", port_name(PORT), down_age));
       end else begin
+        check_wake("first flit");
         granted[lane]   = granted[lane] - 1;
         occupancy[lane] = occupancy[lane] + 1;
         if (granted[lane] < 0) fail($sformatf("router sent on %s VC %0d without a credit", port_name(PORT), lane));

@@ -404,12 +404,20 @@ package ckr_tb_pkg;
     change_discards = may_discard;
   endfunction
 
+  // Only a head sent in the last few cycles can still be routed on the new
+  // settings, while any head that waits for a VC can still be discarded.
+  localparam int ROUTE_CYCLES = 20;
+
   function automatic void settle_change();
     packet item;
+    bit    routed;
     for (int id = 1; id < packets.size(); id++) begin
       item = packets[id];
       if (item.sent == 0 || item.out_port >= 0) continue;
-      predict(item, setting, table_shadow);
+      routed = 0;
+      for (int k = 0; k < item.outcomes; k++) routed |= !item.outcome[k].discard;
+      if (!routed) continue;
+      if (item.head_in >= cycle - ROUTE_CYCLES) predict(item, setting, table_shadow);
       if (change_discards) add_outcome(item, discard_route(item));
     end
   endfunction
@@ -490,6 +498,10 @@ package ckr_tb_pkg;
   localparam int SLEEPING  = 1;
   localparam int RESETTING = 2;
   localparam int TRAINING  = 3;
+  localparam int PULSING   = 4;
+
+  // WAKE_TIME as programmed, which the models hold each wake to
+  int wake_cycles = 16;
 
   bit hold_send        [PORTS];
   bit release_hold     [PORTS];
