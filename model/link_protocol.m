@@ -15,10 +15,16 @@ const
   OVERRIDES     : 1;
   IDLE_SLEEP    : true;
   SAMPLE_DELAY  : true;
+  START_ACTIVE  : false;
 
-  -- true: every fall of phy_active ends a credit epoch on the port
-  -- false: link reset only without sleep_req, credit_init on entering ACTIVE
-  EPOCH_CREDITS : true;
+  -- credit and link reset rules
+  --   RESET_FULL  a fall without sleep_req is a link reset, full count on ACTIVE
+  --   RESET_FREE  sleep answers and pending resets exempt, free slots on ACTIVE
+  --   EPOCH       every fall of phy_active ends a credit epoch
+  RESET_FULL    : 0;
+  RESET_FREE    : 1;
+  EPOCH         : 2;
+  RULES         : EPOCH;
 
 type
   side_t   : enum { A, B };
@@ -48,6 +54,8 @@ type
   output_t : record
                state    : state_t;
                lost     : boolean;
+               asked    : boolean;
+               answer   : boolean;
                override : boolean;
                credits  : array [vc_t] of credit_t;
                owner    : array [vc_t] of packet_t;
@@ -101,7 +109,13 @@ end;
 
 function sleep_req(s : side_t) : boolean;
 begin
-  return output[s].state = ASLEEP | (output[s].state = DOWN & !allocated(s));
+  if output[s].state = ASLEEP then
+    return true;
+  end;
+  if output[s].state != DOWN | allocated(s) then
+    return false;
+  end;
+  return RULES != RESET_FREE | credits_full(s) | output[s].lost;
 end;
 
 -- phy_active holds each level for at least one cycle, so both sides sample
@@ -159,16 +173,22 @@ end;
 
 -- A credit is taken to arrive in the cycle it is returned. One still in
 -- flight when the PHY drops is lost, like one returned while it is down.
+-- Under RESET_FREE a counter stops at its maximum, as the interface states.
 procedure credit(s : side_t; v : vc_t);
 begin
-  assert output[s].credits[v] < CREDITS "credit beyond the neighbour's buffer size";
-  output[s].credits[v] := output[s].credits[v] + 1;
+  if output[s].credits[v] < CREDITS then
+    output[s].credits[v] := output[s].credits[v] + 1;
+  else
+    assert RULES = RESET_FREE "credit beyond the neighbour's buffer size";
+  end;
 end;
 
 procedure return_credit(s : side_t; v : vc_t);
 begin
-  if EPOCH_CREDITS then
+  if RULES = EPOCH then
     input[s].owed[v] := input[s].owed[v] + 1;
+  elsif RULES = RESET_FREE & output[s].lost then
+    -- counted with the free slots on entering ACTIVE
   elsif phy_up then
     credit(other(s), v);
   end;
@@ -176,16 +196,29 @@ end;
 
 procedure credit_init(s : side_t);
 begin
-  if !EPOCH_CREDITS & output[s].lost & phy_up then
+  if RULES != EPOCH & output[s].lost & phy_up then
     for v : vc_t do
       for i : credit_t do
-        if i > 0 then
+        if i > 0 & (RULES = RESET_FULL | i + input[s].queue[v].count <= CREDITS) then
           credit(other(s), v);
         end;
       end;
     end;
   end;
-  output[s].lost := false;
+  output[s].lost   := false;
+  output[s].answer := false;
+end;
+
+-- The sleep answer flag is set when sleep_req rises. Every rule ends here, so
+-- that the flag follows the register it stands for.
+procedure sideband();
+begin
+  for s : side_t do
+    if RULES = RESET_FREE & sleep_req(s) & !output[s].asked then
+      output[s].answer := true;
+    end;
+    output[s].asked := sleep_req(s);
+  end;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -216,7 +249,7 @@ procedure flush_output(s : side_t);
 begin
   for v : vc_t do
     if !isundefined(output[s].owner[v]) then
-      if output[s].sent[v] > 0 | !EPOCH_CREDITS then
+      if output[s].sent[v] > 0 | RULES != EPOCH then
         if output[s].sent[v] = 0 then
           end_packet(output[s].owner[v], DROPPED);
         end;
@@ -246,9 +279,23 @@ begin
   end;
 end;
 
+procedure link_reset(s : side_t);
+begin
+  flush_output(s);
+  close_worms(s);
+  for v : vc_t do
+    output[s].credits[v] := 0;
+  end;
+  output[s].lost := true;
+  if !output[s].override then
+    output[s].state := WAKING;
+  end;
+end;
+
 procedure phy_fall(s : side_t);
 begin
-  if EPOCH_CREDITS then
+  switch RULES
+  case EPOCH:
     flush_output(s);
     close_worms(s);
     for v : vc_t do
@@ -258,15 +305,15 @@ begin
     if !sleep_req(s) & !output[s].override then
       output[s].state := WAKING;
     end;
-  elsif !sleep_req(s) then
-    flush_output(s);
-    close_worms(s);
-    for v : vc_t do
-      output[s].credits[v] := 0;
+  case RESET_FULL:
+    if !sleep_req(s) then
+      link_reset(s);
     end;
-    output[s].lost := true;
-    if !output[s].override then
-      output[s].state := WAKING;
+  case RESET_FREE:
+    if output[s].answer then
+      output[s].answer := false;
+    elsif !output[s].lost then
+      link_reset(s);
     end;
   end;
 end;
@@ -294,13 +341,17 @@ end;
 -- Start
 -- ----------------------------------------------------------------------------
 
+-- After a core reset both sides wait in WAKING for the PHY. START_ACTIVE
+-- begins instead on a link that has finished its first credit exchange.
 startstate
   for s : side_t do
-    output[s].state    := WAKING;
-    output[s].lost     := !EPOCH_CREDITS;
+    output[s].state    := START_ACTIVE ? ACTIVE : WAKING;
+    output[s].lost     := RULES != EPOCH & !START_ACTIVE;
+    output[s].asked    := false;
+    output[s].answer   := false;
     output[s].override := false;
     for v : vc_t do
-      output[s].credits[v] := 0;
+      output[s].credits[v] := START_ACTIVE ? CREDITS : 0;
       undefine output[s].owner[v];
       undefine output[s].sent[v];
 
@@ -308,7 +359,7 @@ startstate
       undefine input[s].queue[v].entry;
       input[s].open[v]      := false;
       input[s].tail_due[v]  := false;
-      input[s].owed[v]      := EPOCH_CREDITS ? CREDITS : 0;
+      input[s].owed[v]      := RULES = EPOCH & !START_ACTIVE ? CREDITS : 0;
       input[s].sink_open[v] := false;
       undefine input[s].sink_packet[v];
       undefine input[s].sink_index[v];
@@ -316,14 +367,14 @@ startstate
       wire[s][v].count := 0;
       undefine wire[s][v].entry;
     end;
-    phy_sampled[s] := false;
+    phy_sampled[s] := START_ACTIVE;
   end;
   next := 0;
   undefine vc_of;
   for p : packet_t do
     fate[p] := PENDING;
   end;
-  phy_up := false;
+  phy_up := START_ACTIVE;
   faults := FAULTS;
   downs  := OVERRIDES;
 end;
@@ -345,6 +396,7 @@ ruleset v : vc_t do
     output[A].sent[v]  := 0;
     next               := next + 1;
     request(A);
+    sideband();
   end;
 
   rule "send flit"
@@ -371,6 +423,7 @@ ruleset v : vc_t do
     else
       output[A].sent[v] := output[A].sent[v] + 1;
     end;
+    sideband();
   end;
 
 end;
@@ -381,6 +434,7 @@ rule "route discard on down link"
 begin
   end_packet(next, DROPPED);
   next := next + 1;
+  sideband();
 end;
 
 -- ----------------------------------------------------------------------------
@@ -394,6 +448,7 @@ ruleset s : side_t do
   ==>
   begin
     output[s].state := DRAINING;
+    sideband();
   end;
 
   rule "draining to asleep"
@@ -401,6 +456,7 @@ ruleset s : side_t do
   ==>
   begin
     output[s].state := ASLEEP;
+    sideband();
   end;
 
   rule "wake done"
@@ -409,6 +465,7 @@ ruleset s : side_t do
   begin
     output[s].state := ACTIVE;
     credit_init(s);
+    sideband();
   end;
 
   -- The idle side's down state behaves as asleep, so only A is taken down.
@@ -419,6 +476,7 @@ ruleset s : side_t do
     downs := downs - 1;
     output[s].override := true;
     output[s].state    := DOWN;
+    sideband();
   end;
 
   rule "override cleared"
@@ -427,6 +485,7 @@ ruleset s : side_t do
   begin
     output[s].override := false;
     output[s].state    := WAKING;
+    sideband();
   end;
 
   -- A core reset is one step, because the PHY stays down while it lasts.
@@ -454,7 +513,7 @@ ruleset s : side_t do
       undefine input[s].queue[v].entry;
       input[s].open[v] := false;
       input[s].tail_due[v] := false;
-      input[s].owed[v] := EPOCH_CREDITS ? CREDITS : 0;
+      input[s].owed[v] := RULES = EPOCH ? CREDITS : 0;
 
       -- the onward port has a link reset and its neighbour ends the worm
       if input[s].sink_open[v] then
@@ -466,10 +525,19 @@ ruleset s : side_t do
     end;
 
     output[s].state    := WAKING;
-    output[s].lost     := !EPOCH_CREDITS;
+    output[s].lost     := RULES != EPOCH;
+    output[s].answer   := false;
     output[s].override := false;
-    phy_sampled[s]        := false;
+
+    -- The link layer pulses phy_active for a far end that is asleep behind a
+    -- PHY that is already down, so that it sees a second fall.
+    if RULES = RESET_FREE & !phy_up & output[other(s)].state = ASLEEP then
+      phy_fall(other(s));
+    end;
+
+    phy_sampled[s] := false;
     phy_changed();
+    sideband();
   end;
 
   rule "phy_active sampled"
@@ -477,6 +545,7 @@ ruleset s : side_t do
   ==>
   begin
     sample(s);
+    sideband();
   end;
 
 end;
@@ -491,6 +560,7 @@ rule "phy sleeps"
 begin
   phy_up := false;
   phy_changed();
+  sideband();
 end;
 
 rule "phy wakes"
@@ -499,6 +569,7 @@ rule "phy wakes"
 begin
   phy_up := true;
   phy_changed();
+  sideband();
 end;
 
 rule "link fault"
@@ -508,6 +579,7 @@ begin
   faults := faults - 1;
   phy_drop();
   phy_changed();
+  sideband();
 end;
 
 -- ----------------------------------------------------------------------------
@@ -534,14 +606,16 @@ ruleset s : side_t; v : vc_t do
       receiver.open[v] := flit.index < FLITS - 1;
       push(receiver.queue[v], flit);
     end;
+    sideband();
   end;
 
   rule "credit returned"
-    EPOCH_CREDITS & input[s].owed[v] > 0 & phy_up & phy_sampled[s]
+    RULES = EPOCH & input[s].owed[v] > 0 & phy_up & phy_sampled[s]
   ==>
   begin
     input[s].owed[v] := input[s].owed[v] - 1;
     credit(other(s), v);
+    sideband();
   end;
 
   rule "flit forwarded"
@@ -580,6 +654,7 @@ ruleset s : side_t; v : vc_t do
         undefine unit.sink_index[v];
       end;
     end;
+    sideband();
   end;
 
   rule "generated tail forwarded"
@@ -594,6 +669,7 @@ ruleset s : side_t; v : vc_t do
       undefine unit.sink_index[v];
       unit.tail_due[v] := false;
     end;
+    sideband();
   end;
 
 end;

@@ -1,0 +1,814 @@
+-- ----------------------------------------------------------------------------
+-- pipeline.m  Route, VA and SA pipeline against link power state
+-- ----------------------------------------------------------------------------
+
+const
+  DEPTH         : 2;
+  CREDITS       : 1;
+  PACKETS       : 3;
+  POLICY        : true;
+  STALL_LIMIT   : 3;
+
+  -- contract rules, and the changes checked against them
+  FAIR_INHERIT  : true;
+  SA_MASK_NOW   : true;
+  REQUEST_NOW   : true;
+
+type
+  input_t  : scalarset(2);
+  output_t : scalarset(2);
+  vc_t     : scalarset(2);
+  slot_t   : 0..DEPTH - 1;
+  count_t  : 0..DEPTH;
+  credit_t : 0..CREDITS;
+  state_t  : enum { ACTIVE, DRAINING, ASLEEP, WAKING };
+
+  -- side array entry, with the output port of a head
+  entry_t  : record
+               head : boolean;
+               tail : boolean;
+               port : output_t;
+             end;
+
+  arrive_t : record
+               valid       : boolean;
+               vc          : vc_t;
+               head        : boolean;
+               tail        : boolean;
+               port        : output_t;
+               alternative : boolean;
+             end;
+
+  channel_t : record
+                queue       : array [slot_t] of entry_t;
+                count       : count_t;
+                allocated   : boolean;
+                port        : output_t;
+                expect_tail : boolean;
+                passed      : 0..2;
+              end;
+
+  in_t     : record
+               arrive  : arrive_t;
+               vcs     : array [vc_t] of channel_t;
+               sa_last : vc_t;
+             end;
+
+  owner_t  : record
+               held  : boolean;
+               input : input_t;
+             end;
+
+  -- granted flit in the grant, read and leaving registers
+  stage_t  : record
+               valid : boolean;
+               vc    : vc_t;
+             end;
+
+  out_t    : record
+               owner   : array [vc_t] of owner_t;
+               credits : array [vc_t] of credit_t;
+               grant   : stage_t;
+               read    : stage_t;
+               leaving : stage_t;
+               va_last : array [vc_t] of input_t;
+               sa_last : input_t;
+             end;
+
+  link_t   : record
+               state   : state_t;
+               hold    : boolean;
+               request : boolean;
+               fanout  : state_t;
+               copy    : state_t;
+             end;
+
+  -- one cycle's inputs from the neighbours and timers
+  pins_t   : record
+               flit        : boolean;
+               input       : input_t;
+               vc          : vc_t;
+               head        : boolean;
+               port        : output_t;
+               alternative : boolean;
+               credit      : boolean;
+               credit_port : output_t;
+               credit_vc   : vc_t;
+               timer       : boolean;
+               timer_port  : output_t;
+             end;
+
+var
+  inputs  : array [input_t] of in_t;
+  outputs : array [output_t] of out_t;
+  links   : array [output_t] of link_t;
+  offered : 0..PACKETS;
+  pins    : pins_t;
+  settled : boolean;
+  stalled : 0..STALL_LIMIT;
+
+-- ----------------------------------------------------------------------------
+-- Helpers
+-- ----------------------------------------------------------------------------
+
+function routable(state : state_t) : boolean;
+begin
+  return state = ACTIVE | state = DRAINING;
+end;
+
+-- With two outputs the long way round leaves on the other one.
+function route(flit : arrive_t) : output_t;
+begin
+  for other : output_t do
+    if other != flit.port then
+      if POLICY & flit.alternative & !routable(links[flit.port].copy) &
+         routable(links[other].copy) then
+        return other;
+      end;
+    end;
+  end;
+  return flit.port;
+end;
+
+function allocated(o : output_t) : boolean;
+begin
+  return exists v : vc_t do outputs[o].owner[v].held end;
+end;
+
+function credits_full(o : output_t) : boolean;
+begin
+  return forall v : vc_t do outputs[o].credits[v] = CREDITS end;
+end;
+
+function leaving_empty(o : output_t) : boolean;
+begin
+  return !outputs[o].grant.valid & !outputs[o].read.valid & !outputs[o].leaving.valid;
+end;
+
+function in_flight(o : output_t; v : vc_t) : credit_t;
+var count : credit_t;
+begin
+  count := 0;
+  if outputs[o].grant.valid then
+    if outputs[o].grant.vc = v then count := count + 1; end;
+  end;
+  if outputs[o].read.valid then
+    if outputs[o].read.vc = v then count := count + 1; end;
+  end;
+  if outputs[o].leaving.valid then
+    if outputs[o].leaving.vc = v then count := count + 1; end;
+  end;
+  return count;
+end;
+
+function va_request(i : input_t; v : vc_t) : boolean;
+begin
+  return !inputs[i].vcs[v].allocated & inputs[i].vcs[v].count > 0 &
+         inputs[i].vcs[v].queue[0].head;
+end;
+
+function va_request_for(i : input_t; v : vc_t; o : output_t) : boolean;
+begin
+  if va_request(i, v) then
+    return inputs[i].vcs[v].queue[0].port = o;
+  end;
+  return false;
+end;
+
+function sa_request(i : input_t; v : vc_t) : boolean;
+begin
+  return inputs[i].vcs[v].allocated & inputs[i].vcs[v].count > 0;
+end;
+
+function sa_mask(o : output_t) : boolean;
+begin
+  if SA_MASK_NOW then
+    return routable(links[o].state);
+  end;
+  return routable(links[o].copy);
+end;
+
+function sa_eligible(i : input_t; v : vc_t) : boolean;
+begin
+  if sa_request(i, v) then
+    return outputs[inputs[i].vcs[v].port].credits[v] > 0 & sa_mask(inputs[i].vcs[v].port);
+  end;
+  return false;
+end;
+
+function head_routed(o : output_t) : boolean;
+begin
+  for i : input_t do
+    if inputs[i].arrive.valid & inputs[i].arrive.head then
+      if route(inputs[i].arrive) = o then
+        return true;
+      end;
+    end;
+    for v : vc_t do
+      if va_request_for(i, v, o) then
+        return true;
+      end;
+      if sa_request(i, v) then
+        if inputs[i].vcs[v].port = o then
+          return true;
+        end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+function drained() : boolean;
+begin
+  return offered = PACKETS &
+         (forall i : input_t do !inputs[i].arrive.valid &
+            forall v : vc_t do inputs[i].vcs[v].count = 0 end end) &
+         (forall o : output_t do !allocated(o) & leaving_empty(o) end);
+end;
+
+procedure clear_stage(var stage : stage_t);
+begin
+  stage.valid := false;
+  undefine stage.vc;
+end;
+
+procedure pop(var channel : channel_t);
+begin
+  for k : slot_t do
+    if k < channel.count - 1 then
+      channel.queue[k] := channel.queue[k + 1];
+    end;
+  end;
+  undefine channel.queue[channel.count - 1];
+  channel.count := channel.count - 1;
+end;
+
+-- ----------------------------------------------------------------------------
+-- One clock cycle
+-- ----------------------------------------------------------------------------
+
+-- Every register takes its next value from the values at the start of the
+-- cycle, so requests, grants and route decisions are taken first. The
+-- arbiters serve two requesters, and the one that was not served last wins.
+procedure cycle();
+var
+  rc_valid     : array [input_t] of boolean;
+  rc_port      : array [input_t] of output_t;
+  request_next : array [output_t] of boolean;
+  va_valid     : array [output_t] of array [vc_t] of boolean;
+  va_grant     : array [output_t] of array [vc_t] of input_t;
+  sa_valid     : array [input_t] of boolean;
+  sa_pick      : array [input_t] of vc_t;
+  grant_valid  : array [output_t] of boolean;
+  grant_input  : array [output_t] of input_t;
+  next_state   : array [output_t] of state_t;
+  next_hold    : array [output_t] of boolean;
+  granting     : boolean;
+  idle         : boolean;
+  inherit      : boolean;
+  entry        : entry_t;
+  v            : vc_t;
+begin
+  -- requests
+  for p : output_t do
+    request_next[p] := false;
+  end;
+  for i : input_t do
+    rc_valid[i] := inputs[i].arrive.valid & inputs[i].arrive.head;
+    if rc_valid[i] then
+      rc_port[i] := route(inputs[i].arrive);
+      request_next[rc_port[i]] := true;
+    end;
+    for w : vc_t do
+      if va_request(i, w) then
+        request_next[inputs[i].vcs[w].queue[0].port] := true;
+      end;
+      if sa_request(i, w) then
+        request_next[inputs[i].vcs[w].port] := true;
+      end;
+    end;
+  end;
+
+  -- VC allocation, one arbiter per output VC
+  for p : output_t do
+    for w : vc_t do
+      va_valid[p][w] := false;
+      if !outputs[p].owner[w].held then
+        for i : input_t do
+          if !va_valid[p][w] & i != outputs[p].va_last[w] & va_request_for(i, w, p) then
+            va_valid[p][w] := true;
+            va_grant[p][w] := i;
+          end;
+        end;
+        if !va_valid[p][w] & va_request_for(outputs[p].va_last[w], w, p) then
+          va_valid[p][w] := true;
+          va_grant[p][w] := outputs[p].va_last[w];
+        end;
+      end;
+    end;
+  end;
+
+  -- switch allocation, input stage then output stage
+  for i : input_t do
+    sa_valid[i] := false;
+    for w : vc_t do
+      if !sa_valid[i] & w != inputs[i].sa_last & sa_eligible(i, w) then
+        sa_valid[i] := true;
+        sa_pick[i]  := w;
+      end;
+    end;
+    if !sa_valid[i] & sa_eligible(i, inputs[i].sa_last) then
+      sa_valid[i] := true;
+      sa_pick[i]  := inputs[i].sa_last;
+    end;
+  end;
+  for p : output_t do
+    grant_valid[p] := false;
+    for i : input_t do
+      if !grant_valid[p] & i != outputs[p].sa_last & sa_valid[i] then
+        if inputs[i].vcs[sa_pick[i]].port = p then
+          grant_valid[p] := true;
+          grant_input[p] := i;
+        end;
+      end;
+    end;
+    if !grant_valid[p] & sa_valid[outputs[p].sa_last] then
+      if inputs[outputs[p].sa_last].vcs[sa_pick[outputs[p].sa_last]].port = p then
+        grant_valid[p] := true;
+        grant_input[p] := outputs[p].sa_last;
+      end;
+    end;
+  end;
+
+  -- link power manager
+  for p : output_t do
+    alias link : links[p] do
+      granting := exists w : vc_t do va_valid[p][w] end;
+      idle := !allocated(p) & credits_full(p) & leaving_empty(p) & !link.request &
+              !(REQUEST_NOW & request_next[p]);
+      next_state[p] := link.state;
+      switch link.state
+      case ACTIVE:
+        if pins.timer & !allocated(p) & !link.request then
+          if pins.timer_port = p then
+            next_state[p] := DRAINING;
+          end;
+        end;
+      case DRAINING:
+        if link.request then
+          next_state[p] := ACTIVE;
+        elsif idle & link.hold then
+          next_state[p] := ASLEEP;
+          assert !allocated(p) & !granting "link asleep under an allocated packet";
+          assert !head_routed(p) "link asleep under a routed head";
+        end;
+      case ASLEEP:
+        if link.request then
+          next_state[p] := WAKING;
+        end;
+      case WAKING:
+        if pins.timer then
+          if pins.timer_port = p then
+            next_state[p] := ACTIVE;
+          end;
+        end;
+      end;
+      next_hold[p] := link.state = DRAINING & next_state[p] = DRAINING & idle;
+    end;
+  end;
+
+  -- leaving register drives the link
+  for p : output_t do
+    alias out : outputs[p] do
+      if out.leaving.valid then
+        assert routable(links[p].state) "flit leaves on a sleeping link";
+      end;
+      out.leaving := out.read;
+      out.read    := out.grant;
+      clear_stage(out.grant);
+    end;
+  end;
+
+  -- switch grants, credits and VC release or inheritance
+  for p : output_t do
+    if grant_valid[p] then
+      alias i : grant_input[p] do
+      alias channel : inputs[grant_input[p]].vcs[sa_pick[grant_input[p]]] do
+        v := sa_pick[i];
+        entry := channel.queue[0];
+        assert outputs[p].credits[v] > 0 "credit counter below zero";
+        outputs[p].credits[v]  := outputs[p].credits[v] - 1;
+        outputs[p].grant.valid := true;
+        outputs[p].grant.vc    := v;
+        outputs[p].sa_last     := i;
+        inputs[i].sa_last      := v;
+        pop(channel);
+
+        if entry.tail then
+          inherit := false;
+          if channel.count > 0 then
+            if channel.queue[0].head & channel.queue[0].port = p then
+              inherit := !FAIR_INHERIT |
+                         !exists j : input_t do j != i & va_request_for(j, v, p) end;
+            end;
+          end;
+          if inherit then
+            for j : input_t do
+              if j != i & va_request_for(j, v, p) then
+                inputs[j].vcs[v].passed := inputs[j].vcs[v].passed + 1;
+              end;
+            end;
+          else
+            channel.allocated := false;
+            undefine channel.port;
+            outputs[p].owner[v].held := false;
+            undefine outputs[p].owner[v].input;
+            outputs[p].va_last[v] := i;
+          end;
+        end;
+      end;
+      end;
+    end;
+  end;
+
+  -- VC grants
+  for p : output_t do
+    for w : vc_t do
+      if va_valid[p][w] then
+        alias i : va_grant[p][w] do
+          for j : input_t do
+            if j != i & va_request_for(j, w, p) then
+              inputs[j].vcs[w].passed := inputs[j].vcs[w].passed + 1;
+            end;
+          end;
+          outputs[p].owner[w].held   := true;
+          outputs[p].owner[w].input  := i;
+          outputs[p].va_last[w]      := i;
+          inputs[i].vcs[w].allocated := true;
+          inputs[i].vcs[w].port      := p;
+          inputs[i].vcs[w].passed    := 0;
+        end;
+      end;
+    end;
+  end;
+
+  -- credits returned by the downstream router
+  if pins.credit then
+    outputs[pins.credit_port].credits[pins.credit_vc] :=
+      outputs[pins.credit_port].credits[pins.credit_vc] + 1;
+  end;
+
+  -- buffer write with the route decision
+  for i : input_t do
+    alias flit : inputs[i].arrive do
+      if flit.valid then
+        entry.head := flit.head;
+        entry.tail := flit.tail;
+        if flit.head then
+          entry.port := rc_port[i];
+        else
+          undefine entry.port;
+        end;
+        alias channel : inputs[i].vcs[flit.vc] do
+          assert channel.count < DEPTH "input buffer overflow";
+          channel.queue[channel.count] := entry;
+          channel.count := channel.count + 1;
+        end;
+      end;
+      flit.valid := false;
+      undefine flit.vc;
+      undefine flit.head;
+      undefine flit.tail;
+      undefine flit.port;
+      undefine flit.alternative;
+    end;
+  end;
+
+  -- new flit on the pins
+  if pins.flit then
+    alias flit : inputs[pins.input].arrive do
+    alias channel : inputs[pins.input].vcs[pins.vc] do
+      flit.valid := true;
+      flit.vc    := pins.vc;
+      flit.head  := pins.head;
+      flit.tail  := !pins.head;
+      if pins.head then
+        flit.port        := pins.port;
+        flit.alternative := pins.alternative;
+        offered := offered + 1;
+      end;
+      channel.expect_tail := pins.head;
+    end;
+    end;
+  end;
+
+  -- link state registers and their fan-out copies
+  for p : output_t do
+    links[p].copy    := links[p].fanout;
+    links[p].fanout  := links[p].state;
+    links[p].state   := next_state[p];
+    links[p].hold    := next_hold[p];
+    links[p].request := request_next[p];
+  end;
+
+  -- After the neighbours settle, a grant must come within the stall limit.
+  if settled then
+    if (exists p : output_t do grant_valid[p] end) | drained() then
+      stalled := 0;
+    else
+      assert stalled < STALL_LIMIT "no switch grant within the stall limit";
+      stalled := stalled + 1;
+    end;
+  end;
+
+  undefine pins;
+  pins.flit   := false;
+  pins.credit := false;
+  pins.timer  := false;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Environment
+-- ----------------------------------------------------------------------------
+
+function room(i : input_t; v : vc_t) : boolean;
+var queued : count_t;
+begin
+  queued := inputs[i].vcs[v].count;
+  if inputs[i].arrive.valid then
+    if inputs[i].arrive.vc = v then
+      if queued = DEPTH then
+        return false;
+      end;
+      queued := queued + 1;
+    end;
+  end;
+  return queued < DEPTH;
+end;
+
+function head_allowed(i : input_t; v : vc_t) : boolean;
+begin
+  return room(i, v) & !inputs[i].vcs[v].expect_tail & offered < PACKETS;
+end;
+
+function tail_allowed(i : input_t; v : vc_t) : boolean;
+begin
+  return room(i, v) & inputs[i].vcs[v].expect_tail;
+end;
+
+function credit_allowed(o : output_t; v : vc_t) : boolean;
+begin
+  return outputs[o].credits[v] + in_flight(o, v) < CREDITS;
+end;
+
+procedure head_pins(i : input_t; v : vc_t; p : output_t; a : boolean);
+begin
+  pins.flit        := true;
+  pins.input       := i;
+  pins.vc          := v;
+  pins.head        := true;
+  pins.port        := p;
+  pins.alternative := a;
+end;
+
+procedure tail_pins(i : input_t; v : vc_t);
+begin
+  pins.flit  := true;
+  pins.input := i;
+  pins.vc    := v;
+  pins.head  := false;
+end;
+
+procedure credit_pins(o : output_t; v : vc_t);
+begin
+  pins.credit      := true;
+  pins.credit_port := o;
+  pins.credit_vc   := v;
+end;
+
+procedure timer_pins(o : output_t);
+begin
+  pins.timer      := true;
+  pins.timer_port := o;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Start
+-- ----------------------------------------------------------------------------
+
+startstate
+  for i : input_t do
+    inputs[i].arrive.valid := false;
+    undefine inputs[i].arrive.vc;
+    undefine inputs[i].arrive.head;
+    undefine inputs[i].arrive.tail;
+    undefine inputs[i].arrive.port;
+    undefine inputs[i].arrive.alternative;
+    for v : vc_t do
+      undefine inputs[i].vcs[v].queue;
+      inputs[i].vcs[v].count       := 0;
+      inputs[i].vcs[v].allocated   := false;
+      undefine inputs[i].vcs[v].port;
+      inputs[i].vcs[v].expect_tail := false;
+      inputs[i].vcs[v].passed      := 0;
+      inputs[i].sa_last            := v;
+    end;
+  end;
+  for o : output_t do
+    for v : vc_t do
+      outputs[o].owner[v].held := false;
+      undefine outputs[o].owner[v].input;
+      outputs[o].credits[v] := CREDITS;
+    end;
+    for i : input_t do
+      for v : vc_t do
+        outputs[o].va_last[v] := i;
+      end;
+      outputs[o].sa_last := i;
+    end;
+    clear_stage(outputs[o].grant);
+    clear_stage(outputs[o].read);
+    clear_stage(outputs[o].leaving);
+    links[o].state   := ACTIVE;
+    links[o].hold    := false;
+    links[o].request := false;
+    links[o].fanout  := ACTIVE;
+    links[o].copy    := ACTIVE;
+  end;
+  offered := 0;
+  settled := false;
+  stalled := 0;
+  undefine pins;
+  pins.flit   := false;
+  pins.credit := false;
+  pins.timer  := false;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Clock
+-- ----------------------------------------------------------------------------
+
+-- In one cycle at most one flit arrives, one timer fires or one credit
+-- returns, and a timer can fire in the cycle a flit arrives.
+rule "cycle"
+  !settled
+==>
+begin
+  cycle();
+end;
+
+ruleset o : output_t; v : vc_t do
+  rule "cycle, credit"
+    !settled & credit_allowed(o, v)
+  ==>
+  begin
+    credit_pins(o, v);
+    cycle();
+  end;
+end;
+
+ruleset o : output_t do
+  rule "cycle, timer"
+    !settled
+  ==>
+  begin
+    timer_pins(o);
+    cycle();
+  end;
+end;
+
+ruleset i : input_t; v : vc_t; p : output_t; a : boolean do
+  rule "cycle, head"
+    !settled & head_allowed(i, v)
+  ==>
+  begin
+    head_pins(i, v, p, a);
+    cycle();
+  end;
+end;
+
+ruleset i : input_t; v : vc_t; p : output_t; a : boolean; o : output_t do
+  rule "cycle, head, timer"
+    !settled & head_allowed(i, v)
+  ==>
+  begin
+    head_pins(i, v, p, a);
+    timer_pins(o);
+    cycle();
+  end;
+end;
+
+ruleset i : input_t; v : vc_t do
+  rule "cycle, tail"
+    !settled & tail_allowed(i, v)
+  ==>
+  begin
+    tail_pins(i, v);
+    cycle();
+  end;
+end;
+
+ruleset i : input_t; v : vc_t; o : output_t do
+  rule "cycle, tail, timer"
+    !settled & tail_allowed(i, v)
+  ==>
+  begin
+    tail_pins(i, v);
+    timer_pins(o);
+    cycle();
+  end;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Settled neighbours
+-- ----------------------------------------------------------------------------
+
+-- From any state the neighbours can stop offering heads, send the tails
+-- still owed as soon as there is room, return every credit at once and end
+-- every wake in the next cycle. The stall limit then checks that every
+-- allocated packet leaves, in place of a liveness property.
+procedure settled_cycle();
+begin
+  for o : output_t do
+    for v : vc_t do
+      outputs[o].credits[v] := CREDITS - in_flight(o, v);
+    end;
+    if links[o].state = WAKING & !pins.timer then
+      timer_pins(o);
+    end;
+  end;
+  cycle();
+end;
+
+function tail_owed() : boolean;
+begin
+  return exists i : input_t do exists v : vc_t do tail_allowed(i, v) end end;
+end;
+
+rule "neighbours settle"
+  !settled
+==>
+begin
+  settled := true;
+  offered := PACKETS;
+end;
+
+rule "settled cycle"
+  settled & !tail_owed() & !drained()
+==>
+begin
+  settled_cycle();
+end;
+
+ruleset i : input_t; v : vc_t do
+  rule "settled cycle, tail"
+    settled & tail_allowed(i, v)
+  ==>
+  begin
+    tail_pins(i, v);
+    settled_cycle();
+  end;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Properties
+-- ----------------------------------------------------------------------------
+
+invariant "one owner per output VC"
+  forall o : output_t do forall v : vc_t do
+    outputs[o].owner[v].held =
+      (exists i : input_t do inputs[i].vcs[v].allocated & inputs[i].vcs[v].port = o end) &
+    (outputs[o].owner[v].held ->
+      forall i : input_t do
+        (inputs[i].vcs[v].allocated & inputs[i].vcs[v].port = o) = (i = outputs[o].owner[v].input)
+      end)
+  end end;
+
+invariant "credits within downstream slots"
+  forall o : output_t do forall v : vc_t do
+    outputs[o].credits[v] + in_flight(o, v) <= CREDITS
+  end end;
+
+invariant "head waits at most one packet per competitor"
+  forall i : input_t do forall v : vc_t do inputs[i].vcs[v].passed <= 1 end end;
+
+-- ----------------------------------------------------------------------------
+-- Coverage
+-- ----------------------------------------------------------------------------
+
+cover "link asleep"
+  exists o : output_t do links[o].state = ASLEEP end;
+
+cover "packet allocated on a waking link"
+  exists o : output_t do links[o].state = WAKING & allocated(o) end;
+
+cover "two inputs wait for one output VC"
+  exists v : vc_t do exists o : output_t do
+    forall i : input_t do va_request_for(i, v, o) end
+  end end;
+
+cover "packet follows on its own VC"
+  exists i : input_t do exists v : vc_t do
+    inputs[i].vcs[v].allocated & inputs[i].vcs[v].count = 2 &
+    inputs[i].vcs[v].queue[0].tail & inputs[i].vcs[v].queue[1].head
+  end end;
