@@ -219,6 +219,7 @@ module chilkat_rtr
   logic [NUM_OUTPUT_VCS-1:0]                credit_one;
   logic [NUM_OUTPUT_VCS-1:0]                credit_two;
   logic [NUM_INPUT_VCS-1:0]                 flush;
+  logic [NUM_INPUT_VCS-1:0]                 flush_seen;
 
   // Data path
   logic [NUM_PORTS-1:0]                     source_head;
@@ -662,12 +663,22 @@ module chilkat_rtr
 
   // One link reset can flush up to four packets at once. The counter in the
   // register block takes one event per cycle, so they are spread out here.
+  // Flushes are counted one cycle late. The flushing VC is dropping by then,
+  // so its hold_port still names the flushed port.
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n_sync) begin
+      flush_seen <= '0;
+    end else begin
+      flush_seen <= flush;
+    end
+  end
+
   for (genvar p = 0; p < NUM_LINKS; p++) begin : g_flush
     logic [NUM_INPUT_VCS-1:0] flushed;
     logic [3:0]               pending;
 
     for (genvar vc = 0; vc < NUM_INPUT_VCS; vc++) begin : g_vc
-      assign flushed[vc] = flush[vc] & hold_port[vc][p];
+      assign flushed[vc] = flush_seen[vc] & hold_port[vc][p];
     end
 
     always_ff @(posedge clk_core) begin
