@@ -207,9 +207,11 @@ module chilkat_rtr
   logic [NUM_INPUT_VCS-1:0]                 va_request;
   logic [NUM_INPUT_VCS-1:0][2:0]            va_port;
   logic [NUM_INPUT_VCS-1:0]                 va_dateline;
+  logic [NUM_INPUT_VCS-1:0]                 va_pending;
   logic [NUM_INPUT_VCS-1:0]                 va_grant;
   logic [NUM_INPUT_VCS-1:0]                 contended;
   logic [NUM_INPUT_VCS-1:0]                 release_vc;
+  logic [NUM_INPUT_VCS-1:0]                 late_release;
   logic [NUM_INPUT_VCS-1:0]                 ready;
   logic [NUM_INPUT_VCS-1:0][NUM_PORTS-1:0]  hold_port;
   logic [NUM_INPUT_VCS-1:0]                 hold_dateline;
@@ -499,9 +501,11 @@ module chilkat_rtr
       .va_request     (va_request[FIRST+:LINK_VCS]),
       .va_port        (va_port[FIRST+:LINK_VCS]),
       .va_dateline    (va_dateline[FIRST+:LINK_VCS]),
+      .va_pending     (va_pending[FIRST+:LINK_VCS]),
       .va_grant       (va_grant[FIRST+:LINK_VCS]),
       .contended      (contended[FIRST+:LINK_VCS]),
       .release_vc     (release_vc[FIRST+:LINK_VCS]),
+      .late_release   (late_release[FIRST+:LINK_VCS]),
       .ready          (ready[FIRST+:LINK_VCS]),
       .hold_port      (hold_port[FIRST+:LINK_VCS]),
       .hold_dateline  (hold_dateline[FIRST+:LINK_VCS]),
@@ -547,9 +551,11 @@ module chilkat_rtr
     .va_request    (va_request[first_vc(PORT_LOCAL)+:LOCAL_VCS]),
     .va_port       (va_port[first_vc(PORT_LOCAL)+:LOCAL_VCS]),
     .va_dateline   (va_dateline[first_vc(PORT_LOCAL)+:LOCAL_VCS]),
+    .va_pending    (va_pending[first_vc(PORT_LOCAL)+:LOCAL_VCS]),
     .va_grant      (va_grant[first_vc(PORT_LOCAL)+:LOCAL_VCS]),
     .contended     (contended[first_vc(PORT_LOCAL)+:LOCAL_VCS]),
     .release_vc    (release_vc[first_vc(PORT_LOCAL)+:LOCAL_VCS]),
+    .late_release  (late_release[first_vc(PORT_LOCAL)+:LOCAL_VCS]),
     .ready         (ready[first_vc(PORT_LOCAL)+:LOCAL_VCS]),
     .hold_port     (hold_port[first_vc(PORT_LOCAL)+:LOCAL_VCS]),
     .hold_dateline (hold_dateline[first_vc(PORT_LOCAL)+:LOCAL_VCS]),
@@ -574,8 +580,10 @@ module chilkat_rtr
     .request          (va_request),
     .request_port     (va_port),
     .request_dateline (va_dateline),
+    .request_pending  (va_pending),
     .grant            (va_grant),
     .release_vc       (release_vc),
+    .late_release     (late_release),
     .hold_port        (hold_port),
     .hold_dateline    (hold_dateline),
     .contended        (contended),

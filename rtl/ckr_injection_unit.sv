@@ -38,9 +38,11 @@ module ckr_injection_unit
   output logic [LOCAL_VCS-1:0]                va_request,
   output logic [LOCAL_VCS-1:0][2:0]           va_port,
   output logic [LOCAL_VCS-1:0]                va_dateline,
+  output logic [LOCAL_VCS-1:0]                va_pending,
   input  logic [LOCAL_VCS-1:0]                va_grant,
   input  logic [LOCAL_VCS-1:0]                contended,
   output logic [LOCAL_VCS-1:0]                release_vc,
+  output logic [LOCAL_VCS-1:0]                late_release,
 
   // Switch allocation
   output logic [LOCAL_VCS-1:0]                ready,
@@ -246,9 +248,11 @@ module ckr_injection_unit
       .va_request     (va_request[c]),
       .va_port        (va_port[c]),
       .va_dateline    (va_dateline[c]),
+      .va_pending     (va_pending[c]),
       .va_grant       (va_grant[c]),
       .contended      (contended[c]),
       .release_vc     (release_vc[c]),
+      .late_release   (late_release[c]),
       .ready          (ready[c]),
       .hold_port      (hold_port[c]),
       .hold_dateline  (hold_dateline[c]),

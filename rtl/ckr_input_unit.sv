@@ -33,9 +33,11 @@ module ckr_input_unit
   output logic [LINK_VCS-1:0]                va_request,
   output logic [LINK_VCS-1:0][2:0]           va_port,
   output logic [LINK_VCS-1:0]                va_dateline,
+  output logic [LINK_VCS-1:0]                va_pending,
   input  logic [LINK_VCS-1:0]                va_grant,
   input  logic [LINK_VCS-1:0]                contended,
   output logic [LINK_VCS-1:0]                release_vc,
+  output logic [LINK_VCS-1:0]                late_release,
 
   // Switch allocation
   output logic [LINK_VCS-1:0]                ready,
@@ -243,9 +245,11 @@ module ckr_input_unit
       .va_request     (va_request[v]),
       .va_port        (va_port[v]),
       .va_dateline    (va_dateline[v]),
+      .va_pending     (va_pending[v]),
       .va_grant       (va_grant[v]),
       .contended      (contended[v]),
       .release_vc     (release_vc[v]),
+      .late_release   (late_release[v]),
       .ready          (ready[v]),
       .hold_port      (hold_port[v]),
       .hold_dateline  (hold_dateline[v]),

@@ -12,10 +12,12 @@ module ckr_vc_alloc
   input  logic [NUM_INPUT_VCS-1:0]                 request,
   input  logic [NUM_INPUT_VCS-1:0][2:0]            request_port,
   input  logic [NUM_INPUT_VCS-1:0]                 request_dateline,
+  input  logic [NUM_INPUT_VCS-1:0]                 request_pending,
   output logic [NUM_INPUT_VCS-1:0]                 grant,
 
   // Held output VCs
   input  logic [NUM_INPUT_VCS-1:0]                 release_vc,
+  input  logic [NUM_INPUT_VCS-1:0]                 late_release,
   input  logic [NUM_INPUT_VCS-1:0][NUM_PORTS-1:0]  hold_port,
   input  logic [NUM_INPUT_VCS-1:0]                 hold_dateline,
   output logic [NUM_INPUT_VCS-1:0]                 contended,
@@ -25,6 +27,8 @@ module ckr_vc_alloc
 
   logic [NUM_OUTPUT_VCS-1:0]                      busy;
   logic [NUM_OUTPUT_VCS-1:0]                      busy_next;
+  logic [NUM_OUTPUT_VCS-1:0]                      late_freed;
+  logic [NUM_OUTPUT_VCS-1:0]                      free;
   logic [NUM_OUTPUT_VCS-1:0]                      requested;
   logic [NUM_OUTPUT_VCS-1:0]                      released;
   logic [NUM_OUTPUT_VCS-1:0]                      granted;
@@ -36,6 +40,8 @@ module ckr_vc_alloc
   // Requests and holders per output VC
   // ==========================================================================
 
+  // A holder whose next head is still being checked asks only for other
+  // output VCs, so its request for the held one is masked here.
   for (genvar out = 0; out < NUM_OUTPUT_VCS; out++) begin : g_output
     localparam int PORT     = vc_port(out);
     localparam int DATELINE = out % 2;
@@ -43,12 +49,14 @@ module ckr_vc_alloc
     for (genvar vc = 0; vc < NUM_INPUT_VCS; vc++) begin : g_input
       if (va_allowed(vc, out)) begin : g_allowed
         if (PORT == PORT_LOCAL) begin : g_local
-          assign wants[out][vc] = request[vc] & (request_port[vc] == 3'(PORT));
           assign holds[out][vc] = hold_port[vc][PORT];
-        end else begin : g_link
           assign wants[out][vc] = request[vc] & (request_port[vc] == 3'(PORT)) &
-                                  (request_dateline[vc] == 1'(DATELINE));
+                                  ~(request_pending[vc] & holds[out][vc]);
+        end else begin : g_link
           assign holds[out][vc] = hold_port[vc][PORT] & (hold_dateline[vc] == 1'(DATELINE));
+          assign wants[out][vc] = request[vc] & (request_port[vc] == 3'(PORT)) &
+                                  (request_dateline[vc] == 1'(DATELINE)) &
+                                  ~(request_pending[vc] & holds[out][vc]);
         end
       end else begin : g_absent
         assign wants[out][vc] = 1'b0;
@@ -56,16 +64,21 @@ module ckr_vc_alloc
       end
     end
 
-    assign requested[out] = |wants[out];
-    assign released[out]  = |(holds[out] & release_vc);
+    assign requested[out]  = |wants[out];
+    assign released[out]   = |(holds[out] & release_vc);
+    assign late_freed[out] = |(holds[out] & late_release);
   end
+
+  // A VC given back one cycle after its tail can be granted in that cycle
+  assign free = ~busy | late_freed;
 
   // ==========================================================================
   // Arbiters
   // ==========================================================================
 
   // The pointer moves past each winner, so a VC that gives up its output VC
-  // under contention is served last.
+  // under contention is served last. The free flag is applied after the
+  // arbiter, because it settles late.
   for (genvar out = 0; out < NUM_OUTPUT_VCS; out++) begin : g_arbiter
     localparam int COUNT = va_count(out);
 
@@ -74,8 +87,8 @@ module ckr_vc_alloc
 
     for (genvar vc = 0; vc < NUM_INPUT_VCS; vc++) begin : g_input
       if (va_allowed(vc, out)) begin : g_allowed
-        assign candidate[va_slot(vc, out)] = wants[out][vc] & ~busy[out];
-        assign chosen[out][vc]             = winner[va_slot(vc, out)];
+        assign candidate[va_slot(vc, out)] = wants[out][vc];
+        assign chosen[out][vc]             = free[out] & winner[va_slot(vc, out)];
       end else begin : g_absent
         assign chosen[out][vc] = 1'b0;
       end
@@ -87,11 +100,11 @@ module ckr_vc_alloc
       .clk     (clk),
       .rst_n   (rst_n),
       .request (candidate),
-      .advance (1'b1),
+      .advance (free[out]),
       .grant   (winner)
     );
 
-    assign granted[out] = |winner;
+    assign granted[out] = free[out] & (|winner);
   end
 
   always_comb begin
@@ -126,7 +139,7 @@ module ckr_vc_alloc
 
   always_comb begin
     for (int p = 0; p < NUM_LINKS; p++) begin
-      vc_allocated[p] = |busy[p * LINK_VCS+:LINK_VCS];
+      vc_allocated[p] = |(busy[p * LINK_VCS+:LINK_VCS] & ~late_freed[p * LINK_VCS+:LINK_VCS]);
     end
   end
 

@@ -32,9 +32,11 @@ module ckr_vc_queue
   output logic                       va_request,
   output logic [2:0]                 va_port,
   output logic                       va_dateline,
+  output logic                       va_pending,
   input  logic                       va_grant,
   input  logic                       contended,
   output logic                       release_vc,
+  output logic                       late_release,
 
   // Switch allocation
   output logic                       ready,
@@ -80,21 +82,31 @@ module ckr_vc_queue
 
   logic [1:0]            state;
   logic [1:0]            state_next;
-  logic                  inherit;
-  logic                  inherit_next;
+  logic                  idle;
+  logic                  active;
+  logic                  dropping;
   logic                  drop_route;
   logic                  packet_end;
   logic                  head_usable;
+  logic                  hold_up;
+
+  logic                  inherit;
+  logic                  inherit_wait;
+  logic                  inherit_now;
+  logic                  inherit_next;
+  logic                  inherit_wait_next;
+  logic                  late_start;
+  logic                  late_wait;
+  logic                  late_flush;
+  logic                  late_keep;
+  logic                  front_same;
+  logic                  second_same;
 
   logic [5:0]            tail_entry;
   logic [5:0]            next_entry;
   logic                  tail_present;
   logic                  next_written;
   logic                  next_present;
-  logic [NUM_PORTS-1:0]  next_port;
-  logic                  next_same;
-  logic [NUM_PORTS-1:0]  write_onehot;
-  logic                  late_inherit;
 
   function automatic logic [SLOT_BITS-1:0] slot_after(input logic [SLOT_BITS-1:0] slot);
     return (slot == SLOT_BITS'(DEPTH - 1)) ? '0 : slot + 1'b1;
@@ -106,6 +118,14 @@ module ckr_vc_queue
       onehot[p] = (port == 3'(p));
     end
     return onehot;
+  endfunction
+
+  // Entry goes to the held output VC
+  function automatic logic same_channel(input logic [5:0] fields, input logic [NUM_PORTS-1:0] port,
+                                        input logic dateline);
+    logic [NUM_PORTS-1:0] onehot;
+    onehot = port_onehot(fields[PORT_LSB+:3]);
+    return (|(onehot & port)) & (onehot[PORT_LOCAL] | (fields[DATELINE] == dateline));
   endfunction
 
   // ==========================================================================
@@ -187,50 +207,79 @@ module ckr_vc_queue
   assign front_tail = window[0][TAIL];
 
   // ==========================================================================
+  // Late decisions
+  // ==========================================================================
+
+  // The route of a head is registered with the head, so an inheritance that
+  // depends on a head written in this cycle is settled in the next one from
+  // the window. Until then the VC is kept, and the allocator masks the
+  // head's request for it and frees it at once on a mismatch.
+  assign front_same  = same_channel(window[0], hold_port, hold_dateline);
+  assign second_same = same_channel(window[1], hold_port, hold_dateline);
+
+  assign late_keep    = late_wait & front_same;
+  assign late_release = late_wait & ~front_same;
+  assign inherit_now  = inherit | (inherit_wait & second_same);
+
+  // Effective state
+  assign idle     = (state == IDLE) | late_release;
+  assign dropping = (state == DROP) | (late_keep & late_flush);
+  assign active   = (state == ACTIVE) & ~late_release & ~(late_keep & late_flush);
+
+  // ==========================================================================
   // Packet state
   // ==========================================================================
 
   assign packet_end  = grant & window[0][TAIL];
+  assign hold_up     = ~|(hold_port & link_down);
   assign head_usable = window[0][HEAD] & (window[0][PORT_LSB+:3] != PORT_DISCARD) &
                        ~|(port_onehot(window[0][PORT_LSB+:3]) & link_down);
 
-  assign va_request  = (state == IDLE) & has_one & head_usable;
+  assign va_request  = ((state == IDLE) | late_wait) & has_one & head_usable;
+  assign va_pending  = late_wait;
   assign va_port     = window[0][PORT_LSB+:3];
   assign va_dateline = window[0][DATELINE];
 
-  assign release_vc  = (state == ACTIVE) & packet_end & ~inherit & ~late_inherit;
-  assign flush       = (state == ACTIVE) & ~release_vc & (|(hold_port & link_reset));
+  // A head written with the tail's grant may still keep the VC
+  assign late_start = (state == ACTIVE) & packet_end & write_valid & write_head &
+                      (count == COUNT_BITS'(1)) & hold_up & ~contended;
 
-  // The flit granted last cycle is still counted, so the next one needs two
-  assign ready = (state == ACTIVE) &
-                 (grant ? (has_two & (~window[0][TAIL] | inherit)) : has_one);
+  assign release_vc = ((state == ACTIVE) & packet_end & ~inherit_now & ~late_start) | late_release;
+  assign flush      = (active & ~release_vc & ~late_start & (|(hold_port & link_reset))) |
+                      (late_keep & late_flush);
 
-  assign drop_candidate = (state == DROP) & has_one;
+  // The flit granted last cycle is still counted, so the next one needs two.
+  // Grant and a pending late decision never meet.
+  assign ready = ((state == ACTIVE) & ~late_wait &
+                  (grant ? (has_two & (~window[0][TAIL] | inherit | (inherit_wait & second_same))) : has_one)) |
+                 (late_wait & ~late_flush & front_same & has_one);
+
+  assign drop_candidate = dropping & has_one;
   assign discard_head   = window[0][HEAD] & drop_route;
 
   always_comb begin
-    state_next = state;
-    case (state)
-      IDLE: begin
-        if (va_grant) begin
-          state_next = ACTIVE;
-        end else if (has_one & ~head_usable) begin
-          state_next = DROP;
-        end
+    state_next = ACTIVE;
+    if (idle) begin
+      if (va_grant) begin
+        state_next = ACTIVE;
+      end else if (has_one & ~head_usable) begin
+        state_next = DROP;
+      end else begin
+        state_next = IDLE;
       end
-      ACTIVE: begin
-        if (flush) begin
-          state_next = DROP;
-        end else if (release_vc) begin
-          state_next = IDLE;
-        end
+    end else if (dropping) begin
+      if (drop & front_tail) begin
+        state_next = IDLE;
+      end else begin
+        state_next = DROP;
       end
-      default: begin
-        if (drop & front_tail) begin
-          state_next = IDLE;
-        end
+    end else begin
+      if (flush) begin
+        state_next = DROP;
+      end else if (release_vc) begin
+        state_next = IDLE;
       end
-    endcase
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -240,15 +289,23 @@ module ckr_vc_queue
       hold_dateline <= 1'b0;
       drop_route    <= 1'b0;
       inherit       <= 1'b0;
+      inherit_wait  <= 1'b0;
+      late_wait     <= 1'b0;
+      late_flush    <= 1'b0;
     end else begin
-      state   <= state_next;
-      inherit <= inherit_next;
+      state        <= state_next;
+      inherit      <= inherit_next;
+      inherit_wait <= inherit_wait_next;
+      late_wait    <= late_start;
+      late_flush   <= |(hold_port & link_reset);
       if (va_grant) begin
         hold_port     <= port_onehot(window[0][PORT_LSB+:3]);
         hold_dateline <= window[0][DATELINE];
       end
-      if ((state != DROP) && (state_next == DROP)) begin
-        drop_route <= (state == IDLE);
+      if (late_start) begin
+        drop_route <= 1'b0;
+      end else if (!dropping && (state_next == DROP)) begin
+        drop_route <= idle;
       end
     end
   end
@@ -259,26 +316,18 @@ module ckr_vc_queue
 
   // Decided one cycle ahead for the tail at the front. The packet behind it
   // keeps the output VC when it goes to the same VC and no other input VC
-  // asked for that VC in this cycle.
+  // asked for that VC in this cycle. A head written in this cycle is checked
+  // in the next one.
   assign tail_entry   = grant ? window[1] : window[0];
   assign tail_present = grant ? has_two : has_one;
   assign next_written = write_valid & (grant ? (count == COUNT_BITS'(2)) : (count == COUNT_BITS'(1)));
-  assign next_entry   = next_written ? write_entry : (grant ? window[2] : window[1]);
-  assign next_present = next_written | (grant ? has_three : has_two);
-  assign next_port    = port_onehot(next_entry[PORT_LSB+:3]);
-  assign next_same    = (|(next_port & hold_port & ~link_down)) &
-                        (next_port[PORT_LOCAL] | (next_entry[DATELINE] == hold_dateline));
+  assign next_entry   = grant ? window[2] : window[1];
+  assign next_present = grant ? has_three : has_two;
 
-  assign inherit_next = (state == ACTIVE) & tail_present & tail_entry[TAIL] &
-                        next_present & next_entry[HEAD] & next_same & ~contended;
-
-  // A head written in the cycle after its tail's grant, with nothing else
-  // queued, still keeps the VC. Without this a one-cycle gap in the arrivals
-  // costs two cycles of VC allocation, and a local port that runs on few
-  // credits never gets back to one flit per cycle.
-  assign write_onehot = port_onehot(write_port);
-  assign late_inherit = packet_end & write_valid & write_head & (count == COUNT_BITS'(1)) &
-                        (|(write_onehot & hold_port & ~link_down)) &
-                        (write_onehot[PORT_LOCAL] | (write_dateline == hold_dateline)) & ~contended;
+  assign inherit_next      = active & tail_present & tail_entry[TAIL] & ~next_written & next_present &
+                             next_entry[HEAD] & same_channel(next_entry, hold_port, hold_dateline) &
+                             hold_up & ~contended;
+  assign inherit_wait_next = active & tail_present & tail_entry[TAIL] & next_written & write_head &
+                             hold_up & ~contended;
 
 endmodule
