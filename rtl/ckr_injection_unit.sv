@@ -105,6 +105,9 @@ module ckr_injection_unit
   logic                                   read_clk;
 
   logic [LOCAL_VCS-1:0][COUNT_BITS-1:0]   owed;
+  logic [LOCAL_VCS-1:0][COUNT_BITS-1:0]   owed_freed;
+  logic [LOCAL_VCS-1:0][COUNT_BITS-1:0]   owed_kept;
+  logic [LOCAL_VCS-1:0]                   owed_some;
   logic [LOCAL_VCS-1:0]                   freed;
   logic [LOCAL_VCS-1:0]                   send;
 
@@ -343,10 +346,15 @@ module ckr_injection_unit
   // The slot cannot be written again before that read. While an APB access
   // waits for the table, credits are held back so that the NoC runs dry and
   // leaves the table a free cycle.
+  // The grant comes late in the cycle, so both counts are prepared and the
+  // grant only picks one.
   always_comb begin
     for (int c = 0; c < LOCAL_VCS; c++) begin
-      freed[c] = grant_next[c] | drop[c];
-      send[c]  = ~apb_waiting & ((owed[c] != '0) | freed[c]);
+      owed_some[c]   = (owed[c] != '0);
+      owed_freed[c]  = apb_waiting ? owed[c] + 1'b1 : owed[c];
+      owed_kept[c]   = (apb_waiting | ~owed_some[c]) ? owed[c] : owed[c] - 1'b1;
+      freed[c]       = grant_next[c] | drop[c];
+      send[c]        = ~apb_waiting & (owed_some[c] | freed[c]);
     end
   end
 
@@ -357,7 +365,7 @@ module ckr_injection_unit
     end else begin
       rx_credit <= send;
       for (int c = 0; c < LOCAL_VCS; c++) begin
-        owed[c] <= owed[c] + COUNT_BITS'(freed[c]) - COUNT_BITS'(send[c]);
+        owed[c] <= freed[c] ? owed_freed[c] : owed_kept[c];
       end
     end
   end
