@@ -49,6 +49,9 @@ module ckr_output_unit
   logic                                 reset_last;
   logic [LINK_VCS-1:0][COUNT_BITS-1:0]  credits;
   logic [LINK_VCS-1:0][COUNT_BITS-1:0]  credits_next;
+  logic [LINK_VCS-1:0][COUNT_BITS-1:0]  credits_taken;
+  logic [LINK_VCS-1:0][COUNT_BITS-1:0]  credits_idle;
+  logic [LINK_VCS-1:0]                  taken;
 
   // ==========================================================================
   // Granted flit
@@ -125,18 +128,20 @@ module ckr_output_unit
   // ==========================================================================
 
   // Credits that reach the pins in the cycle of a link reset or the one
-  // before are still from the old link and are ignored.
+  // before are still from the old link and are ignored. The grant settles
+  // late, so the counts for a taken and an untaken flit are both prepared.
   always_comb begin
     for (int v = 0; v < LINK_VCS; v++) begin
-      logic taken;
-      taken           = granted & (select_vc == 2'(v));
-      credits_next[v] = credits[v] - COUNT_BITS'(taken);
-      if (credit_seen[v] & ~reset_last & (taken | (credits[v] != COUNT_BITS'(BUFFER_DEPTH)))) begin
-        credits_next[v] = credits[v] + COUNT_BITS'(!taken);
-      end
+      logic returned;
+      returned         = credit_seen[v] & ~reset_last;
+      taken[v]         = granted & (select_vc == 2'(v));
+      credits_taken[v] = returned ? credits[v] : credits[v] - 1'b1;
+      credits_idle[v]  = (returned & (credits[v] != COUNT_BITS'(BUFFER_DEPTH))) ? credits[v] + 1'b1 : credits[v];
       if (link_reset) begin
-        credits_next[v] = '0;
+        credits_taken[v] = '0;
+        credits_idle[v]  = '0;
       end
+      credits_next[v] = taken[v] ? credits_taken[v] : credits_idle[v];
     end
   end
 
@@ -154,10 +159,18 @@ module ckr_output_unit
       credits      <= credits_next;
       credits_full <= 1'b1;
       for (int v = 0; v < LINK_VCS; v++) begin
-        credit_one[v] <= credits_next[v] >= COUNT_BITS'(1);
-        credit_two[v] <= credits_next[v] >= COUNT_BITS'(2);
-        if (credits_next[v] != COUNT_BITS'(BUFFER_DEPTH)) begin
-          credits_full <= 1'b0;
+        if (taken[v]) begin
+          credit_one[v] <= credits_taken[v] >= COUNT_BITS'(1);
+          credit_two[v] <= credits_taken[v] >= COUNT_BITS'(2);
+          if (credits_taken[v] != COUNT_BITS'(BUFFER_DEPTH)) begin
+            credits_full <= 1'b0;
+          end
+        end else begin
+          credit_one[v] <= credits_idle[v] >= COUNT_BITS'(1);
+          credit_two[v] <= credits_idle[v] >= COUNT_BITS'(2);
+          if (credits_idle[v] != COUNT_BITS'(BUFFER_DEPTH)) begin
+            credits_full <= 1'b0;
+          end
         end
       end
     end
