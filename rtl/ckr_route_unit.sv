@@ -38,28 +38,10 @@ module ckr_route_unit
   logic        in_ring;
   logic        out_of_order;
 
-  logic [3:0]  ring_own;
-  logic [3:0]  ring_dest;
-  logic [15:0] ring_mask;
-  logic [2:0]  plus_port;
-  logic [2:0]  minus_port;
-  logic [3:0]  distance;
-  logic        plus_shorter;
-  logic [15:0] from_own;
-  logic [15:0] below_dest;
-  logic [15:0] plus_links;
-  logic [2:0]  plus_state;
-  logic [2:0]  minus_state;
-  logic        plus_blocked;
-  logic        minus_blocked;
-  logic        short_blocked;
-  logic        long_blocked;
-  logic        short_sleeping;
-  logic        long_awake;
-  logic        take_long;
-  logic        go_plus;
-  logic [2:0]  entry_port;
-  logic        entry_dateline;
+  logic [2:0][2:0] entry_port_of;
+  logic [2:0]      entry_dateline_of;
+  logic [2:0]      entry_port;
+  logic            entry_dateline;
 
   logic [2:0]  ring_port;
   logic        ring_dateline;
@@ -120,37 +102,72 @@ module ckr_route_unit
   // Ring entry
   // ==========================================================================
 
-  assign ring_own   = go_z ? node_z : go_y ? node_y : node_x;
-  assign ring_dest  = go_z ? dest_z : go_y ? dest_y : dest_x;
-  assign ring_mask  = go_z ? z_mask : go_y ? y_mask : x_mask;
-  assign plus_port  = go_z ? 3'(PORT_ZP) : go_y ? 3'(PORT_YP) : 3'(PORT_XP);
-  assign minus_port = plus_port | 3'd1;
+  // Every dimension that this input can enter is checked in parallel and the
+  // dimension is chosen last, so the distance and mask checks do not wait for
+  // the dimension compare.
+  for (genvar d = 0; d < 3; d++) begin : g_entry
+    localparam int  PLUS      = (d == 2) ? PORT_ZP : (d == 1) ? PORT_YP : PORT_XP;
+    localparam int  MINUS     = PLUS + 1;
+    localparam bit  REACHABLE = FROM_LOCAL || (d < PORT / 2);
 
-  assign distance     = ring_dest - ring_own;
-  assign plus_shorter = ~distance[3] | (distance == 4'd8);
+    if (REACHABLE) begin : g_reachable
+      logic [3:0]  own;
+      logic [3:0]  dest;
+      logic [15:0] mask;
+      logic [3:0]  distance;
+      logic        plus_shorter;
+      logic [15:0] from_own;
+      logic [15:0] below_dest;
+      logic [15:0] plus_links;
+      logic [2:0]  plus_state;
+      logic [2:0]  minus_state;
+      logic        plus_blocked;
+      logic        minus_blocked;
+      logic        short_blocked;
+      logic        long_blocked;
+      logic        short_sleeping;
+      logic        long_awake;
+      logic        take_long;
+      logic        go_plus;
 
-  // Links own .. dest-1 going up, the rest going down
-  assign from_own   = at_or_above(ring_own);
-  assign below_dest = ~at_or_above(ring_dest);
-  assign plus_links = (ring_own < ring_dest) ? (from_own & below_dest) : (from_own | below_dest);
+      assign own  = (d == 2) ? node_z : (d == 1) ? node_y : node_x;
+      assign dest = (d == 2) ? dest_z : (d == 1) ? dest_y : dest_x;
+      assign mask = (d == 2) ? z_mask : (d == 1) ? y_mask : x_mask;
 
-  assign plus_state    = link_seen[plus_port];
-  assign minus_state   = link_seen[minus_port];
-  assign plus_blocked  = (|(ring_mask & plus_links)) | (plus_state == LINK_DOWN);
-  assign minus_blocked = (|(ring_mask & ~plus_links)) | (minus_state == LINK_DOWN);
+      assign distance     = dest - own;
+      assign plus_shorter = ~distance[3] | (distance == 4'd8);
 
-  assign short_blocked  = plus_shorter ? plus_blocked : minus_blocked;
-  assign long_blocked   = plus_shorter ? minus_blocked : plus_blocked;
-  assign short_sleeping = plus_shorter ? (plus_state == LINK_ASLEEP) | (plus_state == LINK_WAKING)
-                                       : (minus_state == LINK_ASLEEP) | (minus_state == LINK_WAKING);
-  assign long_awake     = plus_shorter ? (minus_state == LINK_ACTIVE) | (minus_state == LINK_DRAINING)
-                                       : (plus_state == LINK_ACTIVE) | (plus_state == LINK_DRAINING);
+      // Links own .. dest-1 going up, the rest going down
+      assign from_own   = at_or_above(own);
+      assign below_dest = ~at_or_above(dest);
+      assign plus_links = (own < dest) ? (from_own & below_dest) : (from_own | below_dest);
 
-  assign take_long = ~long_blocked & (short_blocked | (short_sleeping & policy & long_awake));
-  assign go_plus   = plus_shorter ^ take_long;
+      assign plus_state    = link_seen[PLUS];
+      assign minus_state   = link_seen[MINUS];
+      assign plus_blocked  = (|(mask & plus_links)) | (plus_state == LINK_DOWN);
+      assign minus_blocked = (|(mask & ~plus_links)) | (minus_state == LINK_DOWN);
 
-  assign entry_port     = (short_blocked & long_blocked) ? PORT_DISCARD : go_plus ? plus_port : minus_port;
-  assign entry_dateline = go_plus ? (ring_own == 4'd15) : (ring_own == 4'd0);
+      assign short_blocked  = plus_shorter ? plus_blocked : minus_blocked;
+      assign long_blocked   = plus_shorter ? minus_blocked : plus_blocked;
+      assign short_sleeping = plus_shorter ? (plus_state == LINK_ASLEEP) | (plus_state == LINK_WAKING)
+                                           : (minus_state == LINK_ASLEEP) | (minus_state == LINK_WAKING);
+      assign long_awake     = plus_shorter ? (minus_state == LINK_ACTIVE) | (minus_state == LINK_DRAINING)
+                                           : (plus_state == LINK_ACTIVE) | (plus_state == LINK_DRAINING);
+
+      assign take_long = ~long_blocked & (short_blocked | (short_sleeping & policy & long_awake));
+      assign go_plus   = plus_shorter ^ take_long;
+
+      assign entry_port_of[d]     = (short_blocked & long_blocked) ? PORT_DISCARD :
+                                    go_plus ? 3'(PLUS) : 3'(MINUS);
+      assign entry_dateline_of[d] = go_plus ? (own == 4'd15) : (own == 4'd0);
+    end else begin : g_unreachable
+      assign entry_port_of[d]     = PORT_DISCARD;
+      assign entry_dateline_of[d] = 1'b0;
+    end
+  end
+
+  assign entry_port     = go_z ? entry_port_of[2] : go_y ? entry_port_of[1] : entry_port_of[0];
+  assign entry_dateline = go_z ? entry_dateline_of[2] : go_y ? entry_dateline_of[1] : entry_dateline_of[0];
 
   // ==========================================================================
   // Result
