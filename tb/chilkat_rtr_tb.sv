@@ -886,16 +886,20 @@ module chilkat_rtr_tb;
   // Packets queued behind a credit stall, single-flit rates (queued_routes)
   // ==========================================================================
 
-  localparam int RATE_WINDOW = 400;
+  localparam int RATE_WINDOW = 200;
 
   task automatic test_queued_routes();
-    int filler;
-    int stalled [$];
-    int outputs [$];
-    int id;
-    int start;
-    int delivered;
-    int sent;
+    int          filler;
+    int          stalled [$];
+    int          outputs [$];
+    int          route   [PORTS];
+    int          opening [PORTS];
+    int          id;
+    int          start;
+    int          delivered;
+    int          sent;
+    logic [1:0]  lane;
+    logic [11:0] target;
 
     cycle_limit = 14000;
 
@@ -941,15 +945,27 @@ module chilkat_rtr_tb;
       expect_port(stalled[k], outputs[k], "queued behind a stall");
     end
 
-    // Back-to-back single-flit packets on one network VC
-    for (int k = 0; k < 600; k++) id = launch(ZP, 2'b10, destination(ZP, ZN, 3), 1);
-    cycles(60);
-    start = flits_seen[ZN];
-    cycles(RATE_WINDOW);
-    delivered = flits_seen[ZN] - start;
-    $display("single-flit packets on zp VC 2: %0d flits in %0d cycles", delivered, RATE_WINDOW);
-    if (delivered != RATE_WINDOW) fail($sformatf("single-flit packets on one VC ran at %0d flits in %0d cycles", delivered, RATE_WINDOW));
-    drain(2000);
+    // Back-to-back single-flit packets on one VC of every input at once, one
+    // VC after the other, each input to its own output
+    route = '{XN, LOCAL, YN, XP, ZN, YP, ZP};
+    for (int vc = 0; vc < VCS; vc++) begin
+      for (int in_port = 0; in_port < PORTS; in_port++) begin
+        target = destination(in_port, route[in_port], 3);
+        lane   = (in_port == LOCAL) ? {vc[0], 1'b0} : 2'(vc);
+        for (int k = 0; k < RATE_WINDOW + 100; k++) id = launch(in_port, lane, target, 1);
+      end
+      cycles(60);
+      for (int p = 0; p < PORTS; p++) opening[p] = flits_seen[p];
+      cycles(RATE_WINDOW);
+      for (int p = 0; p < PORTS; p++) begin
+        delivered = flits_seen[p] - opening[p];
+        if (delivered != RATE_WINDOW) begin
+          fail($sformatf("single-flit packets on VC %0d into %s ran at %0d flits in %0d cycles", vc, port_name(p), delivered, RATE_WINDOW));
+        end
+      end
+      $display("single-flit packets on VC %0d of every input: one flit per cycle on all seven outputs", vc);
+      drain(2000);
+    end
 
     // Single-flit packets on the local port, one class and then both
     for (int k = 0; k < 600; k++) id = launch(LOCAL, 2'b00, destination(LOCAL, XP, 2), 1);
@@ -1095,13 +1111,13 @@ module chilkat_rtr_tb;
     set_z_mask(16'h0000);
     set_control(1, 0);
 
-    // Each address bit of the table on its own
-    for (int b = 0; b <= 8; b++) begin
-      index = (b == 8) ? 255 : 1 << b;
+    // Each address bit of the table on its own, against entry 0
+    for (int b = -1; b < 8; b++) begin
+      index = (b < 0) ? 0 : 1 << b;
       write_table(index, 32'hC0DE_0000 | 32'(index));
     end
-    for (int b = 0; b <= 8; b++) begin
-      index = (b == 8) ? 255 : 1 << b;
+    for (int b = -1; b < 8; b++) begin
+      index = (b < 0) ? 0 : 1 << b;
       expect_register(table_addr(index), table_shadow[index], $sformatf("TABLE[%0d] against its neighbours", index));
     end
 
@@ -1143,6 +1159,8 @@ module chilkat_rtr_tb;
     int          id;
     int          in_port;
     int          out_port;
+    int          edge_link;
+    logic [11:0] target;
     logic [31:0] masks;
     int          total;
     int          share;
@@ -1164,14 +1182,22 @@ module chilkat_rtr_tb;
       drain(3000);
     end
 
-    // Masks in the head steer the turns from every network input
+    // Masks in the head steer the turns from every network input. Most mask
+    // bits sit on the links next to the source or the destination, where a
+    // path ends.
     set_node(6, 9, 3);
-    for (int k = 0; k < 160; k++) begin
-      in_port = YP + random_below(4);
+    for (int k = 0; k < 240; k++) begin
+      in_port = YP + k % 4;
       do out_port = random_below(NETWORK_PORTS); while (!legal_turn(in_port, out_port) || dimension(out_port) == dimension(in_port));
-      masks = {16'(1 << random_below(16)) | 16'(random_below(2) << random_below(16)),
-               16'(1 << random_below(16)) | 16'(random_below(2) << random_below(16))};
-      id = launch(in_port, random_vc(in_port), destination(in_port, out_port), 1 + random_below(3), masks);
+      target = destination(in_port, out_port);
+      masks  = '0;
+      for (int bit_count = 1 + random_below(2); bit_count > 0; bit_count--) begin
+        for (int ring = 0; ring < 2; ring++) begin
+          edge_link = int'(random_below(2) ? coordinate(target, 1 - ring) : coordinate(setting.node, 1 - ring));
+          masks[16 * ring + ((edge_link + 15 + random_below(3)) % 16)] = 1;
+        end
+      end
+      id = launch(in_port, random_vc(in_port), target, 1 + random_below(3), masks);
     end
     drain(3000);
 
@@ -1522,7 +1548,7 @@ module chilkat_rtr_tb;
     for (int p = 0; p < NETWORK_PORTS; p++) refuse_sleep[p] = 0;
     wait_all_asleep();
     for (int in_port = 0; in_port < PORTS; in_port++) begin
-      id = launch(in_port, random_vc(in_port), destination(in_port, LOCAL), 2);
+      for (int k = 0; k < 3; k++) id = launch(in_port, random_vc(in_port), destination(in_port, LOCAL), 5);
       wait_done(id, 400, "packet to the local port");
       cycles(4);
       read_register(LINK_STATE_ADDR, value);
@@ -1541,6 +1567,7 @@ module chilkat_rtr_tb;
     int          id;
     int          sent_before;
     int          long_way [9][2];
+    int          shorter;
     logic [31:0] value;
 
     cycle_limit = 16000;
@@ -1584,21 +1611,32 @@ module chilkat_rtr_tb;
     end
 
     // Policy 1 takes the long way round a sleeping first link, from every
-    // input that enters a ring. The negative links are kept awake.
+    // input that enters a ring. One side of every ring is kept awake, first
+    // the negative and then the positive.
     set_wake_time(64);
     for (int p = 0; p < NETWORK_PORTS; p++) refuse_sleep[p] = 0;
     phy_wake_cycles[XP] = 30;
-    write_register(OVERRIDE_ADDR, 32'h0000_2A00);
     set_control(0, 1);
-    for (int p = 0; p < NETWORK_PORTS; p++) wait_link_state(p, p % 2 ? ACTIVE : ASLEEP);
-    for (int p = 0; p < NETWORK_PORTS; p++) setting.link_state[p] = 3'(p % 2 ? ACTIVE : ASLEEP);
-    foreach (long_way[k]) begin
-      id = launch(long_way[k][0], random_vc(long_way[k][0]), destination(long_way[k][0], long_way[k][1], 3), 4);
-      wait_done(id, 300, "long way round a sleeping link");
-      expect_port(id, long_way[k][1] ^ 1, "long way round a sleeping link");
+    for (int side = 0; side < 2; side++) begin
+      write_register(OVERRIDE_ADDR, side ? 32'h0000_1500 : 32'h0000_2A00);
+      for (int p = 0; p < NETWORK_PORTS; p++) begin
+        wait_link_state(p, (p % 2 != side) ? ACTIVE : ASLEEP);
+        setting.link_state[p] = 3'((p % 2 != side) ? ACTIVE : ASLEEP);
+      end
+      foreach (long_way[k]) begin
+        shorter = long_way[k][1] ^ side;
+        id      = launch(long_way[k][0], random_vc(long_way[k][0]), destination(long_way[k][0], shorter, 3), 4);
+        wait_done(id, 300, "long way round a sleeping link");
+        expect_port(id, shorter ^ 1, "long way round a sleeping link");
+      end
+      read_register(LINK_STATE_ADDR, value);
+      if (value != (side ? 32'h0020_2020 : 32'h0002_0202)) fail($sformatf("the long way woke a sleeping link, LINK_STATE %h", value));
     end
-    read_register(LINK_STATE_ADDR, value);
-    if (value != 32'h0002_0202) fail($sformatf("the long way woke a sleeping link, LINK_STATE %h", value));
+
+    // The positive links sleep again for the last case
+    write_register(OVERRIDE_ADDR, 32'h0000_2A00);
+    wait_link_state(XP, ASLEEP);
+    setting.link_state[XP] = 3'(ASLEEP);
 
     // Policy 0 wakes the link and waits
     set_control(0, 0);
@@ -1737,6 +1775,18 @@ module chilkat_rtr_tb;
       foreach (after[k]) wait_done(after[k], 600, "packets queued behind the flushed worm");
       if (!packets[cut].cut_at_output) fail($sformatf("the stalled worm on %s was not cut by the link reset", port_name(out_port)));
     end
+
+    // On every output, a worm cut while it streams, with flits in flight
+    for (int out_port = 0; out_port < NETWORK_PORTS; out_port++) begin
+      cut = launch(LOCAL, 2'b10, destination(LOCAL, out_port, 2), 60);
+      wait_sent(cut, 20, 300, $sformatf("worm streaming into %s", port_name(out_port)));
+      mark_in_flight(0, out_port);
+      force_link_reset[out_port] = 1;
+      link_resets[out_port]++;
+      cycles(2);
+      if (!packets[cut].cut_at_output) fail($sformatf("the streaming worm on %s was not cut by the link reset", port_name(out_port)));
+    end
+    drain(2000);
 
     // On every input, a worm cut after ten flits gets a generated tail
     for (int in_port = 0; in_port < NETWORK_PORTS; in_port++) begin

@@ -254,7 +254,9 @@ module ckr_tb_link
 
     // Flit from the router
     lane = int'(tx_vc);
-    if (tx_valid && (sleep_req || wake_req)) begin
+    // A flit launched at the edge at which a link reset turns the link to
+    // WAKING is still on its way, like any flit on the wire at the fall.
+    if (tx_valid && (sleep_req || (wake_req && !dead_wire))) begin
       fail($sformatf("router sent on %s with %s high", port_name(PORT), sleep_req ? "sleep_req" : "wake_req"));
     end
     if (tx_valid) flits_seen[PORT]++;
