@@ -74,6 +74,20 @@ set_input_delay  {*}$apb_edge -min 0    $apb_inputs
 set_output_delay {*}$apb_edge -max 4000 $apb_outputs
 set_output_delay {*}$apb_edge -min 0    $apb_outputs
 
+# scan data, which moves only in shift mode, with the budget of the network
+# ports so that the last flop of each chain keeps a bounded path to its pin
+set core_chains       {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
+set core_scan_inputs  [get_ports [lmap chain $core_chains { format {scan_in[%d]} $chain }]]
+set core_scan_outputs [get_ports [lmap chain $core_chains { format {scan_out[%d]} $chain }]]
+set_input_delay  {*}$core_edge -max 470  $core_scan_inputs
+set_input_delay  {*}$core_edge -min 0    $core_scan_inputs
+set_output_delay {*}$core_edge -max 470  $core_scan_outputs
+set_output_delay {*}$core_edge -min 0    $core_scan_outputs
+set_input_delay  {*}$apb_edge  -max 4000 [get_ports {scan_in[15]}]
+set_input_delay  {*}$apb_edge  -min 0    [get_ports {scan_in[15]}]
+set_output_delay {*}$apb_edge  -max 4000 [get_ports {scan_out[15]}]
+set_output_delay {*}$apb_edge  -min 0    [get_ports {scan_out[15]}]
+
 # ---------------------------------------------------------------- clock crossings
 # The register block crosses between the clocks through two-flop synchronisers
 # and held data. The paths are bounded to one core period so that the held data
@@ -90,9 +104,3 @@ set_false_path -hold -from [get_clocks clk_apb]  -to [get_clocks clk_core]
 set reset_ports [get_ports {rst_core_n rst_apb_n}]
 set_max_delay -ignore_clock_latency $core_period -from $reset_ports
 set_false_path -hold -from $reset_ports
-
-# ---------------------------------------------------------------- scan ports
-# The scan data ports carry nothing in functional mode, where scan_en holds
-# every scan flop on D, so they are not timed here.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to   [get_ports scan_out*]

@@ -41,9 +41,9 @@ set core_edge [at_mean_arrival clk_core]
 set apb_edge  [at_mean_arrival clk_apb]
 
 # scan chains 0 to 14 on clk_core, 15 on clk_apb
-set core_scan_inputs  [get_ports {scan_in[*] scan_en scan_mode}]
-set core_scan_inputs  [remove_from_collection $core_scan_inputs [get_ports {scan_in[15]}]]
-set core_scan_outputs [remove_from_collection [get_ports {scan_out[*]}] [get_ports {scan_out[15]}]]
+set core_chains       {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
+set core_scan_inputs  [get_ports [concat {scan_en scan_mode} [lmap chain $core_chains { format {scan_in[%d]} $chain }]]]
+set core_scan_outputs [get_ports [lmap chain $core_chains { format {scan_out[%d]} $chain }]]
 set_input_delay  {*}$core_edge -max 3000 $core_scan_inputs
 set_input_delay  {*}$core_edge -min 0    $core_scan_inputs
 set_output_delay {*}$core_edge -max 3000 $core_scan_outputs

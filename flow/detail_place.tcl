@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/setup.tcl
-read_stage $build_dir/3_2_stitch.odb
+read_stage $build_dir/3_1_global.odb
 read_sdc constraints/${design}_func.sdc
 
 # ---------------------------------------------------------------- legalise
@@ -13,9 +13,13 @@ check_placement -verbose
 
 # ---------------------------------------------------------------- repair
 # Setup is repaired against ideal clocks here, so that the tree starts from a
-# placement that meets the period with its derates and uncertainty.
+# placement that meets the period with its derates and uncertainty. SLVT
+# logic is freed for repair_timing alone, which swaps only cells on failing
+# paths and so stays far under the 25% SLVT cap.
 estimate_parasitics -placement
 repair_design -max_utilization 80
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use [get_lib_cells [lsearch -all -inline $dont_use_cells *_SL]]
 repair_timing -setup -setup_margin 0 -max_utilization 80 -repair_tns 100
 detailed_placement
 optimize_mirroring

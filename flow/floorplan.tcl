@@ -44,6 +44,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 puts [format "outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
     $cell_area $macro_area $core_width $core_height $die_width $die_height]
 
+# ABC buffers for loads it can only guess. They are taken out here and the
+# resizer buffers again from placed wires.
+remove_buffers
+
 repair_tie_fanout -separation 5 [lindex [get_lib_pins -of_objects [get_lib_cells TIELOx1*] -filter "direction == output"] 0]
 repair_tie_fanout -separation 5 [lindex [get_lib_pins -of_objects [get_lib_cells TIEHIx1*] -filter "direction == output"] 0]
 

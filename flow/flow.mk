@@ -67,11 +67,10 @@ $(BUILD_DIR)/2_3_scan.odb: $(BUILD_DIR)/2_2_grid.odb $(FLOW_DIR)/scan_swap.tcl $
 	$(OPENROAD) -log $(BUILD_DIR)/logs/2_3_scan.log $(FLOW_DIR)/scan_swap.tcl
 
 # ---------------------------------------------------------------- placement
-$(BUILD_DIR)/3_1_global.odb: $(BUILD_DIR)/2_3_scan.odb $(FLOW_DIR)/global_place.tcl $(SDC_FILES) $(STAGE_DEPS) $(BUILD_DIR)/place.settings
+$(BUILD_DIR)/3_1_global.odb: $(BUILD_DIR)/2_3_scan.odb $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/scan_stitch.tcl $(SDC_FILES) $(STAGE_DEPS) $(BUILD_DIR)/place.settings
 	$(OPENROAD) -log $(BUILD_DIR)/logs/3_1_global.log $(FLOW_DIR)/global_place.tcl
 
-$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_1_global.odb $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/detail_place.tcl $(SDC_FILES) $(STAGE_DEPS)
-	$(OPENROAD) -log $(BUILD_DIR)/logs/3_2_stitch.log $(FLOW_DIR)/scan_stitch.tcl
+$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_1_global.odb $(FLOW_DIR)/detail_place.tcl $(SDC_FILES) $(STAGE_DEPS)
 	$(OPENROAD) -log $(BUILD_DIR)/logs/3_place.log $(FLOW_DIR)/detail_place.tcl
 
 # ---------------------------------------------------------------- checks

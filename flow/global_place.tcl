@@ -14,6 +14,11 @@ global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driv
 # ---------------------------------------------------------------- repair
 estimate_parasitics -placement
 repair_design -max_utilization 80
+
+# ---------------------------------------------------------------- scan chains
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
+global_connect
 report_design_area
 
 write_db $build_dir/3_1_global.odb

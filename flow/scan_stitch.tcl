@@ -2,9 +2,6 @@
 # scan_stitch.tcl  Stitch the scan chains by placed location
 # ----------------------------------------------------------------------------
 
-source $::env(FLOW_DIR)/setup.tcl
-read_stage $build_dir/3_1_global.odb
-
 set block [ord::get_db_block]
 set core_chains 15
 set apb_chain   15
@@ -110,5 +107,3 @@ dict for {chain insts} $chains {
     puts "scan_stitch: chain $chain on $clock, [llength $insts] flops"
 }
 close $report
-
-write_db $build_dir/3_2_stitch.odb

@@ -44,7 +44,7 @@ puts "scan_swap: $swapped flops swapped to scan flops"
 set plain {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isSequential] && ![string match SDF* [$master getName]] && ![string match ICG* [$master getName]]} {
+    if {[$master isSequential] && ![$master isBlock] && ![string match SDF* [$master getName]] && ![string match ICG* [$master getName]]} {
         lappend plain "[$inst getName] ([$master getName])"
     }
 }

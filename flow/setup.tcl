@@ -7,6 +7,9 @@ set platform    $::env(FLOW_HOME)/platforms/asap7
 set lib_dir     $platform/lib/NLDM
 set build_dir   $::env(BUILD_DIR)
 set vt_list     [expr {[info exists ::env(VT_LIST)] ? $::env(VT_LIST) : "L R"}]
+if {"SL" ni $vt_list} {
+    lappend vt_list SL
+}
 set corner_list [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow"}]
 
 set_thread_count $::env(THREADS)
@@ -48,7 +51,7 @@ source $::env(FLOW_DIR)/queries.tcl
 # the don't-use cells, wire RC and routing layers, which the resizer needs a
 # linked design for.
 proc read_stage {file} {
-    global build_dir design platform vt_list
+    global build_dir design platform vt_list dont_use_cells
     if {[file extension $file] eq ".v"} {
         read_verilog $file
         link_design $design
@@ -65,6 +68,10 @@ proc read_stage {file} {
         lappend dont_use_cells DFFHQx4_ASAP7_75t_$vt DFFLQx4_ASAP7_75t_$vt
     }
     set_dont_use [get_lib_cells $dont_use_cells]
+
+    # SLVT logic is loaded so that later stages can time it, but only setup
+    # repair may pick it: buffering with it would break the 25% cap.
+    set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 
     source $platform/setRC.tcl
 
