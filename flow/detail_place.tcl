@@ -39,7 +39,6 @@ report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/3_place_h
 report_tns -digits 1
 report_wns -digits 1
 report_worst_slack -max -digits 1
-report_design_area > $reports/3_place_area.txt
 
 write_db $build_dir/3_place.odb
 write_verilog $build_dir/3_place.v
