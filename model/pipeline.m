@@ -7,12 +7,16 @@ const
   CREDITS       : 1;
   PACKETS       : 3;
   POLICY        : true;
+  COPY_DELAY    : 1;
   STALL_LIMIT   : 3;
 
-  -- contract rules, and the changes checked against them
+  -- rules under check, each false value a counterexample variant
   FAIR_INHERIT  : true;
   SA_MASK_NOW   : true;
   REQUEST_NOW   : true;
+
+  -- false leaves only the checks that lose data or progress
+  ENTRY_CHECKS  : true;
 
 type
   input_t  : scalarset(2);
@@ -359,8 +363,10 @@ begin
           next_state[p] := ACTIVE;
         elsif idle & link.hold then
           next_state[p] := ASLEEP;
-          assert !allocated(p) & !granting "link asleep under an allocated packet";
-          assert !head_routed(p) "link asleep under a routed head";
+          if ENTRY_CHECKS then
+            assert !allocated(p) & !granting "link asleep under an allocated packet";
+            assert !head_routed(p) "link asleep under a routed head";
+          end;
         end;
       case ASLEEP:
         if link.request then
@@ -502,21 +508,26 @@ begin
     end;
   end;
 
-  -- link state registers and their fan-out copies
+  -- link state registers and their copies at the route units
   for p : output_t do
-    links[p].copy    := links[p].fanout;
-    links[p].fanout  := links[p].state;
+    if COPY_DELAY = 2 then
+      links[p].copy   := links[p].fanout;
+      links[p].fanout := links[p].state;
+    else
+      links[p].copy   := links[p].state;
+    end;
     links[p].state   := next_state[p];
     links[p].hold    := next_hold[p];
     links[p].request := request_next[p];
   end;
 
-  -- After the neighbours settle, a grant must come within the stall limit.
+  -- After the neighbours settle, a flit must arrive or be granted within
+  -- the stall limit.
   if settled then
-    if (exists p : output_t do grant_valid[p] end) | drained() then
+    if pins.flit | (exists p : output_t do grant_valid[p] end) | drained() then
       stalled := 0;
     else
-      assert stalled < STALL_LIMIT "no switch grant within the stall limit";
+      assert stalled < STALL_LIMIT "no progress within the stall limit";
       stalled := stalled + 1;
     end;
   end;
@@ -632,8 +643,12 @@ startstate
     links[o].state   := ACTIVE;
     links[o].hold    := false;
     links[o].request := false;
-    links[o].fanout  := ACTIVE;
     links[o].copy    := ACTIVE;
+    if COPY_DELAY = 2 then
+      links[o].fanout := ACTIVE;
+    else
+      undefine links[o].fanout;
+    end;
   end;
   offered := 0;
   settled := false;

@@ -1,0 +1,113 @@
+# ----------------------------------------------------------------------------
+# Makefile  Reference model tests and Murphi model checks
+# ----------------------------------------------------------------------------
+
+BUILD      ?= ../build/model
+THREADS    ?= 2
+TIME_LIMIT ?= 300
+
+RUMUR := rumur --pack-state off --threads $(THREADS)
+CC    := cc -O2 -mcx16
+
+link_protocol_DEADLOCK := stuck
+pipeline_DEADLOCK      := off
+
+.PHONY: check model counterexamples clean
+.SECONDEXPANSION:
+.SECONDARY:
+
+# ============================================================================
+# Python reference model
+# ============================================================================
+
+check:
+	python3 -m unittest -v test_ckr_model
+
+# ============================================================================
+# Murphi models
+# ============================================================================
+
+model: $(BUILD)/link_protocol.log $(BUILD)/pipeline.log
+
+$(BUILD):
+	mkdir -p $$(readlink -m $(BUILD))
+
+$(BUILD)/%.c: %.m | $(BUILD)
+	$(RUMUR) --deadlock-detection $($*_DEADLOCK) $< -o $@
+
+$(BUILD)/%.exe: $(BUILD)/%.c
+	$(CC) -o $@ $< -lpthread
+
+# A run that finds an error, or is stopped at the time limit, fails.
+$(BUILD)/%.log: $(BUILD)/%.exe
+	timeout $(TIME_LIMIT) $< --colour off > $@.run || (tail -n 40 $@.run; exit 1)
+	mv $@.run $@
+	grep -E 'cover|states,' $@
+
+# ============================================================================
+# Counterexamples of the replaced rules
+# ============================================================================
+
+# Each variant sets constants of a model and must fail with the message given.
+# One thread keeps the search order, and so the first error, the same.
+set = -e 's/^\(  $(1) *:\).*/\1 $(2);/'
+
+link_full_sleep_race_MODEL    := link_protocol
+link_full_sleep_race_SET      := $(call set,RULES,RESET_FULL) $(call set,FAULTS,0) \
+                                 $(call set,OVERRIDES,0)
+link_full_sleep_race_EXPECT   := credit beyond the neighbour
+
+link_full_reset_asleep_MODEL  := link_protocol
+link_full_reset_asleep_SET    := $(call set,RULES,RESET_FULL) $(call set,FAULTS,1) \
+                                 $(call set,LINK_FAULTS,false) $(call set,OVERRIDES,0) \
+                                 $(call set,SAMPLE_DELAY,false)
+link_full_reset_asleep_EXPECT := credit beyond the neighbour
+
+link_full_occupied_MODEL      := link_protocol
+link_full_occupied_SET        := $(call set,RULES,RESET_FULL) $(call set,FAULTS,1) \
+                                 $(call set,CORE_RESETS,false) $(call set,OVERRIDES,0) \
+                                 $(call set,IDLE_SLEEP,false) $(call set,SAMPLE_DELAY,false)
+link_full_occupied_EXPECT     := credits within free slots
+
+link_free_sleep_answer_MODEL  := link_protocol
+link_free_sleep_answer_SET    := $(call set,RULES,RESET_FREE) $(call set,FAULTS,1) \
+                                 $(call set,OVERRIDES,0) $(call set,START_ACTIVE,true)
+link_free_sleep_answer_EXPECT := deadlock
+
+link_free_pending_MODEL       := link_protocol
+link_free_pending_SET         := $(call set,RULES,RESET_FREE) $(call set,OVERRIDES,0)
+link_free_pending_EXPECT      := credits within free slots
+
+link_free_down_pending_MODEL  := link_protocol
+link_free_down_pending_SET    := $(call set,RULES,RESET_FREE)
+link_free_down_pending_EXPECT := body flit without a head
+
+link_free_down_asleep_MODEL   := link_protocol
+link_free_down_asleep_SET     := $(call set,RULES,RESET_FREE) $(call set,FAULTS,0)
+link_free_down_asleep_EXPECT  := body flit without a head
+
+pipeline_copy_mask_MODEL      := pipeline
+pipeline_copy_mask_SET        := $(call set,SA_MASK_NOW,false) $(call set,REQUEST_NOW,false) \
+                                 $(call set,ENTRY_CHECKS,false)
+pipeline_copy_mask_EXPECT     := flit leaves on a sleeping link
+
+pipeline_late_request_MODEL   := pipeline
+pipeline_late_request_SET     := $(call set,REQUEST_NOW,false)
+pipeline_late_request_EXPECT  := link asleep under
+
+VARIANTS := link_full_sleep_race link_full_reset_asleep link_full_occupied \
+            link_free_sleep_answer link_free_pending link_free_down_pending \
+            link_free_down_asleep pipeline_copy_mask pipeline_late_request
+
+counterexamples: $(VARIANTS:%=$(BUILD)/%.trace)
+
+$(BUILD)/%.trace: $$($$*_MODEL).m | $(BUILD)
+	sed $($*_SET) $< > $(BUILD)/$*.m
+	$(RUMUR) --threads 1 --deadlock-detection $($($*_MODEL)_DEADLOCK) $(BUILD)/$*.m -o $(BUILD)/$*.c
+	$(CC) -o $(BUILD)/$*.exe $(BUILD)/$*.c -lpthread
+	! timeout $(TIME_LIMIT) $(BUILD)/$*.exe --colour off > $@.run
+	grep -q '$($*_EXPECT)' $@.run
+	mv $@.run $@
+
+clean:
+	rm -rf $(BUILD)
