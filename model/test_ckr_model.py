@@ -15,7 +15,7 @@ import ckr_model as m
 
 
 def ring_path(start, end, positive, dimension=m.Y):
-    # Walk one Y ring through the torus path function. The long way is forced
+    # Walk one ring through the torus path function. The long way is forced
     # by a table entry that marks the first link of the shorter direction down.
     source = [0, 0, 0]
     destination = [0, 0, 0]
@@ -57,10 +57,10 @@ def has_cycle(edges):
     return any(colour[node] == 0 and visit(node) for node in list(graph))
 
 
-def all_ring_paths():
+def all_ring_paths(dimension=m.Y):
     for start, end in itertools.permutations(range(m.RADIX), 2):
         for positive in (True, False):
-            yield start, end, positive, ring_path(start, end, positive)
+            yield start, end, positive, ring_path(start, end, positive, dimension)
 
 
 # ----------------------------------------------------------------------------
@@ -180,9 +180,10 @@ class Dateline(unittest.TestCase):
         self.assertEqual((turn.decision.port, turn.decision.vc), (m.YN, 3))
 
     def test_ring_paths_cross_wrap_link_at_most_once(self):
-        for start, end, positive, path in all_ring_paths():
+        for dimension, (start, end, positive, path) in (
+                (d, walk) for d in (m.X, m.Y, m.Z) for walk in all_ring_paths(d)):
             self.assertFalse(path.discarded)
-            channels = ring_channels(path)
+            channels = ring_channels(path, dimension)
             self.assertEqual(all(link_positive == positive for _, link_positive, _ in channels), True)
             wraps = [index for index, (link, _, _) in enumerate(channels) if link == m.WRAP_LINK]
             self.assertLessEqual(len(wraps), 1, (start, end, positive))
@@ -190,11 +191,12 @@ class Dateline(unittest.TestCase):
             self.assertEqual([dateline for _, _, dateline in channels], expected)
 
     def test_ring_dependency_graph_is_acyclic(self):
-        edges = set()
-        for _, _, _, path in all_ring_paths():
-            channels = ring_channels(path)
-            edges.update(zip(channels, channels[1:]))
-        self.assertFalse(has_cycle(edges))
+        for dimension in (m.X, m.Y, m.Z):
+            edges = set()
+            for _, _, _, path in all_ring_paths(dimension):
+                channels = ring_channels(path, dimension)
+                edges.update(zip(channels, channels[1:]))
+            self.assertFalse(has_cycle(edges), m.DIMENSION_NAME[dimension])
 
     def test_dependency_check_finds_cycle_without_dateline(self):
         edges = set()
