@@ -442,8 +442,10 @@ WAKING on every link until the links come up.
 ---------------------------
 
 The fields of the configuration registers are given below. A new value applies
-from the cycle after the write reaches ``clk_core``. Firmware must write NODE,
-Z_MASK and CTRL before the local port injects the first packet.
+from the cycle after the write reaches ``clk_core``. NODE, Z_MASK and
+CTRL.policy apply to heads routed from the second ``clk_core`` cycle after the
+write completes. Firmware must write NODE, Z_MASK and CTRL before the local
+port injects the first packet.
 
 ============  =========  =============  ============================================================
 Register      Bits       Field          Meaning

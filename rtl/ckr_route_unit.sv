@@ -27,6 +27,11 @@ module ckr_route_unit
   localparam bit FROM_LOCAL = (PORT == PORT_LOCAL);
 
   logic [5:0][2:0] link_seen;
+  logic [3:0]      node_x_seen;
+  logic [3:0]      node_y_seen;
+  logic [3:0]      node_z_seen;
+  logic [15:0]     z_mask_seen;
+  logic            policy_seen;
 
   logic [3:0]  dest_x;
   logic [3:0]  dest_y;
@@ -54,9 +59,34 @@ module ckr_route_unit
     return bits;
   endfunction
 
-  // Own copy of the link state, one cycle behind the link power manager
+  // ==========================================================================
+  // Own copies
+  // ==========================================================================
+
+  // Link state and configuration are copied here, one cycle behind, so that
+  // the route fan-out starts next to its loads. The coordinate and policy
+  // copies carry keep, because synthesis would otherwise merge the identical
+  // flops of all route units into one set. Only the local unit reads z_mask.
   always_ff @(posedge clk) begin
-    link_seen <= link_state;
+    link_seen   <= link_state;
+    z_mask_seen <= z_mask;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    node_x_seen <= node_x;
+    node_y_seen <= node_y;
+    node_z_seen <= node_z;
+  end
+
+  // Inputs that can only continue in their ring never steer
+  if (FROM_LOCAL || PORT / 2 > 0) begin : g_steering
+    (* keep *)
+    always_ff @(posedge clk) begin
+      policy_seen <= policy;
+    end
+  end else begin : g_ring_only
+    assign policy_seen = policy;
   end
 
   // ==========================================================================
@@ -67,9 +97,9 @@ module ckr_route_unit
   assign dest_y = destination[DEST_Y_LSB+:4];
   assign dest_z = destination[DEST_Z_LSB+:4];
 
-  assign go_z     = (dest_z != node_z);
-  assign go_y     = ~go_z & (dest_y != node_y);
-  assign go_x     = ~go_z & ~go_y & (dest_x != node_x);
+  assign go_z     = (dest_z != node_z_seen);
+  assign go_y     = ~go_z & (dest_y != node_y_seen);
+  assign go_x     = ~go_z & ~go_y & (dest_x != node_x_seen);
   assign go_local = ~go_z & ~go_y & ~go_x;
 
   // ==========================================================================
@@ -91,7 +121,7 @@ module ckr_route_unit
 
     assign in_ring       = (DIMENSION == 2) ? go_z : (DIMENSION == 1) ? go_y : go_x;
     assign out_of_order  = (DIMENSION == 0) ? (go_z | go_y) : (DIMENSION == 1) ? go_z : 1'b0;
-    assign dimension_own = (DIMENSION == 2) ? node_z : (DIMENSION == 1) ? node_y : node_x;
+    assign dimension_own = (DIMENSION == 2) ? node_z_seen : (DIMENSION == 1) ? node_y_seen : node_x_seen;
 
     assign ring_port     = (link_seen[ONWARD] == LINK_DOWN) ? PORT_DISCARD : 3'(ONWARD);
     assign ring_dateline = arrived_dateline |
@@ -130,9 +160,9 @@ module ckr_route_unit
       logic        take_long;
       logic        go_plus;
 
-      assign own  = (d == 2) ? node_z : (d == 1) ? node_y : node_x;
+      assign own  = (d == 2) ? node_z_seen : (d == 1) ? node_y_seen : node_x_seen;
       assign dest = (d == 2) ? dest_z : (d == 1) ? dest_y : dest_x;
-      assign mask = (d == 2) ? z_mask : (d == 1) ? y_mask : x_mask;
+      assign mask = (d == 2) ? z_mask_seen : (d == 1) ? y_mask : x_mask;
 
       assign distance     = dest - own;
       assign plus_shorter = ~distance[3] | (distance == 4'd8);
@@ -154,7 +184,7 @@ module ckr_route_unit
       assign long_awake     = plus_shorter ? (minus_state == LINK_ACTIVE) | (minus_state == LINK_DRAINING)
                                            : (plus_state == LINK_ACTIVE) | (plus_state == LINK_DRAINING);
 
-      assign take_long = ~long_blocked & (short_blocked | (short_sleeping & policy & long_awake));
+      assign take_long = ~long_blocked & (short_blocked | (short_sleeping & policy_seen & long_awake));
       assign go_plus   = plus_shorter ^ take_long;
 
       assign entry_port_of[d]     = (short_blocked & long_blocked) ? PORT_DISCARD :
