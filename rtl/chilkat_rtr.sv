@@ -148,6 +148,7 @@ module chilkat_rtr
 );
 
   logic                                     rst_core_n_sync;
+  logic                                     rst_port_n_sync;
   logic                                     rst_apb_n_sync;
 
   // Pins as arrays, port numbering of the package
@@ -241,15 +242,15 @@ module chilkat_rtr
   // Port wiring
   // ==========================================================================
 
-  // Valid and credit outputs are gated with the synchronised reset. It
-  // asserts at once, so the ports are quiet before the flops have cleared.
+  // Valid and credit outputs are gated with a synchronised reset. It asserts
+  // at once, so the ports are quiet before the flops have cleared.
   assign rx_valid[0]           = link_xp_rx_valid;
   assign rx_head[0]            = link_xp_rx_head;
   assign rx_tail[0]            = link_xp_rx_tail;
   assign rx_vc[0]              = link_xp_rx_vc;
   assign rx_data[0]            = link_xp_rx_data;
-  assign link_xp_rx_credit     = rx_credit[0] & {4{rst_core_n_sync}};
-  assign link_xp_tx_valid      = tx_valid[0] & rst_core_n_sync;
+  assign link_xp_rx_credit     = rx_credit[0] & {4{rst_port_n_sync}};
+  assign link_xp_tx_valid      = tx_valid[0] & rst_port_n_sync;
   assign link_xp_tx_head       = tx_head[0];
   assign link_xp_tx_tail       = tx_tail[0];
   assign link_xp_tx_vc         = tx_vc[0];
@@ -264,8 +265,8 @@ module chilkat_rtr
   assign rx_tail[1]            = link_xn_rx_tail;
   assign rx_vc[1]              = link_xn_rx_vc;
   assign rx_data[1]            = link_xn_rx_data;
-  assign link_xn_rx_credit     = rx_credit[1] & {4{rst_core_n_sync}};
-  assign link_xn_tx_valid      = tx_valid[1] & rst_core_n_sync;
+  assign link_xn_rx_credit     = rx_credit[1] & {4{rst_port_n_sync}};
+  assign link_xn_tx_valid      = tx_valid[1] & rst_port_n_sync;
   assign link_xn_tx_head       = tx_head[1];
   assign link_xn_tx_tail       = tx_tail[1];
   assign link_xn_tx_vc         = tx_vc[1];
@@ -280,8 +281,8 @@ module chilkat_rtr
   assign rx_tail[2]            = link_yp_rx_tail;
   assign rx_vc[2]              = link_yp_rx_vc;
   assign rx_data[2]            = link_yp_rx_data;
-  assign link_yp_rx_credit     = rx_credit[2] & {4{rst_core_n_sync}};
-  assign link_yp_tx_valid      = tx_valid[2] & rst_core_n_sync;
+  assign link_yp_rx_credit     = rx_credit[2] & {4{rst_port_n_sync}};
+  assign link_yp_tx_valid      = tx_valid[2] & rst_port_n_sync;
   assign link_yp_tx_head       = tx_head[2];
   assign link_yp_tx_tail       = tx_tail[2];
   assign link_yp_tx_vc         = tx_vc[2];
@@ -296,8 +297,8 @@ module chilkat_rtr
   assign rx_tail[3]            = link_yn_rx_tail;
   assign rx_vc[3]              = link_yn_rx_vc;
   assign rx_data[3]            = link_yn_rx_data;
-  assign link_yn_rx_credit     = rx_credit[3] & {4{rst_core_n_sync}};
-  assign link_yn_tx_valid      = tx_valid[3] & rst_core_n_sync;
+  assign link_yn_rx_credit     = rx_credit[3] & {4{rst_port_n_sync}};
+  assign link_yn_tx_valid      = tx_valid[3] & rst_port_n_sync;
   assign link_yn_tx_head       = tx_head[3];
   assign link_yn_tx_tail       = tx_tail[3];
   assign link_yn_tx_vc         = tx_vc[3];
@@ -312,8 +313,8 @@ module chilkat_rtr
   assign rx_tail[4]            = link_zp_rx_tail;
   assign rx_vc[4]              = link_zp_rx_vc;
   assign rx_data[4]            = link_zp_rx_data;
-  assign link_zp_rx_credit     = rx_credit[4] & {4{rst_core_n_sync}};
-  assign link_zp_tx_valid      = tx_valid[4] & rst_core_n_sync;
+  assign link_zp_rx_credit     = rx_credit[4] & {4{rst_port_n_sync}};
+  assign link_zp_tx_valid      = tx_valid[4] & rst_port_n_sync;
   assign link_zp_tx_head       = tx_head[4];
   assign link_zp_tx_tail       = tx_tail[4];
   assign link_zp_tx_vc         = tx_vc[4];
@@ -328,8 +329,8 @@ module chilkat_rtr
   assign rx_tail[5]            = link_zn_rx_tail;
   assign rx_vc[5]              = link_zn_rx_vc;
   assign rx_data[5]            = link_zn_rx_data;
-  assign link_zn_rx_credit     = rx_credit[5] & {4{rst_core_n_sync}};
-  assign link_zn_tx_valid      = tx_valid[5] & rst_core_n_sync;
+  assign link_zn_rx_credit     = rx_credit[5] & {4{rst_port_n_sync}};
+  assign link_zn_tx_valid      = tx_valid[5] & rst_port_n_sync;
   assign link_zn_tx_head       = tx_head[5];
   assign link_zn_tx_tail       = tx_tail[5];
   assign link_zn_tx_vc         = tx_vc[5];
@@ -339,8 +340,8 @@ module chilkat_rtr
   assign phy_zn_sleep_req      = phy_sleep_req[5];
   assign phy_zn_wake_req       = phy_wake_req[5];
 
-  assign local_rx_credit = local_credit & {LOCAL_VCS{rst_core_n_sync}};
-  assign local_tx_valid  = local_valid & rst_core_n_sync;
+  assign local_rx_credit = local_credit & {LOCAL_VCS{rst_port_n_sync}};
+  assign local_tx_valid  = local_valid & rst_port_n_sync;
 
   // Chains are stitched by the scan flow
   assign scan_out = '0;
@@ -354,6 +355,15 @@ module chilkat_rtr
     .rst_n      (rst_core_n),
     .scan_mode  (scan_mode),
     .rst_n_sync (rst_core_n_sync)
+  );
+
+  // Second core synchroniser for the output gates alone, so that the pins do
+  // not wait on the core reset's fan-out. Both release on the same edge.
+  ckr_reset_sync u_port_reset (
+    .clk        (clk_core),
+    .rst_n      (rst_core_n),
+    .scan_mode  (scan_mode),
+    .rst_n_sync (rst_port_n_sync)
   );
 
   ckr_reset_sync u_apb_reset (

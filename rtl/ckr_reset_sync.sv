@@ -11,6 +11,8 @@ module ckr_reset_sync (
 
   logic [1:0] stage;
 
+  // Kept, because synthesis would merge two synchronisers on one clock
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage <= 2'b00;
