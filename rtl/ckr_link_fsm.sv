@@ -47,10 +47,12 @@ module ckr_link_fsm (
   logic        wake_done;
   logic        quiet;
   logic        quiet_last;
-  logic        down_drained;
   logic        wanted;
   logic [2:0]  state_next;
   logic        sleep_next;
+  logic        sleep_held;
+  logic        sleep_drained;
+  logic        wake_next;
 
   // ==========================================================================
   // PHY sideband sampling
@@ -100,9 +102,8 @@ module ckr_link_fsm (
   // Keep-awake counts as a request
   assign wanted       = request | override_awake;
 
-  // Sleep and down conditions
+  // Sleep condition
   assign quiet        = ~vc_allocated & credits_full & leaving_empty & ~wanted;
-  assign down_drained = ~vc_allocated & leaving_empty & (credits_full | credits_lost);
 
   // The wake timer counts from 1 in the first waking cycle. A link whose PHY
   // never fell returns early, but not before the eighth cycle, so that a late
@@ -152,7 +153,31 @@ module ckr_link_fsm (
     end
   end
 
-  assign sleep_next = (state_next == ASLEEP) | ((state_next == DOWN) & (sleep_req | down_drained));
+  // ==========================================================================
+  // Sideband next values
+  // ==========================================================================
+
+  // Both are written out from the state rather than decoded from state_next,
+  // so that vc_allocated, which settles late, reaches only the last gate of
+  // sleep_req and none of wake_req. They must follow the next-state logic.
+  assign sleep_held    = override_down ? sleep_req
+                                       : (state == ASLEEP) & ~reset_seen & ~wanted;
+  assign sleep_drained = override_down ? leaving_empty & (credits_full | credits_lost)
+                                       : (state == DRAINING) & ~reset_seen & ~wanted & quiet_last &
+                                         credits_full & leaving_empty;
+  assign sleep_next    = sleep_held | (sleep_drained & ~vc_allocated);
+
+  always_comb begin
+    case (state)
+      ACTIVE, DRAINING: wake_next = reset_seen;
+      ASLEEP:           wake_next = reset_seen | wanted;
+      WAKING:           wake_next = ~wake_done;
+      default:          wake_next = 1'b1;
+    endcase
+    if (override_down) begin
+      wake_next = 1'b0;
+    end
+  end
 
   // ==========================================================================
   // State and sideband registers
@@ -179,7 +204,7 @@ module ckr_link_fsm (
       quiet_last   <= quiet & (state == DRAINING);
       idle_last    <= idle;
       sleep_req    <= sleep_next;
-      wake_req     <= state_next == WAKING;
+      wake_req     <= wake_next;
       link_reset   <= reset_seen;
       credit_init  <= credits_lost & (state == WAKING) & (state_next == ACTIVE);
       if (state != WAKING) begin
