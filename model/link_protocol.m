@@ -209,8 +209,8 @@ begin
   output[s].answer := false;
 end;
 
--- The sleep answer flag is set when sleep_req rises. Every rule ends here, so
--- that the flag follows the register it stands for.
+-- The sleep answer flag is set when sleep_req rises. Every rule calls this
+-- last, so that the flag follows the register it stands for.
 procedure sideband();
 begin
   for s : side_t do
