@@ -21,7 +21,7 @@ pipeline_DEADLOCK      := off
 # ============================================================================
 
 check:
-	python3 -m unittest -v test_ckr_model
+	python3 test_ckr_model.py
 
 # ============================================================================
 # Murphi models

@@ -306,4 +306,7 @@ class Latency(unittest.TestCase):
 
 
 if __name__ == "__main__":
-    unittest.main()
+    result = unittest.main(exit=False, verbosity=2).result
+    failed = len(result.failures) + len(result.errors)
+    print("{} passed, {} failed".format(result.testsRun - failed, failed))
+    sys.exit(1 if failed else 0)
