@@ -118,8 +118,8 @@ begin
   return RULES != RESET_FREE | credits_full(s) | output[s].lost;
 end;
 
--- phy_active holds each level for at least one cycle, so both sides sample
--- every edge before the next one.
+-- phy_active holds each level for at least two cycles, the sampling delay,
+-- so both sides see every edge before the next one.
 function phy_settled() : boolean;
 begin
   return forall s : side_t do phy_sampled[s] = phy_up end;
