@@ -17,6 +17,9 @@ DIMENSIONS     = 3
 WRAP_LINK      = RADIX - 1
 CYCLE_PS       = 941
 ROUTER_CYCLES  = 6
+
+# One cycle per hop for the wire and the link-layer controllers is assumed,
+# not designed. The latency command takes another value.
 LINK_CYCLES    = 1
 
 X, Y, Z        = 0, 1, 2
