@@ -389,11 +389,13 @@ def command_path(arguments):
 def command_latency(arguments):
     print("cycle {} ps, router {} cycles, link {} cycles, packet {} flits".format(
         CYCLE_PS, ROUTER_CYCLES, arguments.link_cycles, arguments.flits))
-    print("{:34s} {:>8s} {:>8s} {:>9s} {:>9s} {:>10s} {:>9s}".format(
-        "hop count", "hops", "head", "packet", "ns", "reference", "ns"))
+    print("{:34s} {:>8s} {:>8s} {:>9s} {:>9s} {:>10s} {:>10s}".format(
+        "hop count", "hops", "head", "packet", "packet", "reference", "reference"))
+    print("{:34s} {:>8s} {:>8s} {:>9s} {:>9s} {:>10s} {:>10s}".format(
+        "", "", "cycles", "cycles", "ns", "cycles", "ns"))
     for name, hops, head, packet, packet_ns, reference, reference_ns in latency_table(
             arguments.flits, arguments.link_cycles):
-        print("{:34s} {:8.4f} {:8.2f} {:9.2f} {:9.2f} {:10.2f} {:9.2f}".format(
+        print("{:34s} {:8.4f} {:8.2f} {:9.2f} {:9.2f} {:10.2f} {:10.2f}".format(
             name, hops, head, packet, packet_ns, reference, reference_ns))
 
 
