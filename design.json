@@ -87,8 +87,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/chilkat_rtr_func.sdc",
-      "constraints/chilkat_rtr_shift.sdc"
+      "constraints/chilkat_rtr_func.sdc"
     ]
   },
   "goal": {
