@@ -41,6 +41,28 @@ foreach inst [$block getInsts] {
 }
 puts "scan_swap: $swapped flops swapped to scan flops"
 
+# ---------------------------------------------------------------- clock gates
+# Gates inferred in synthesis come with SE tied low. SE joins scan_en so that
+# shift clocks every register, and the tie cells left driving nothing go.
+set joined 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set enable_pin [$inst findITerm SE]
+    set net [$enable_pin getNet]
+    if {$net eq $scan_en} continue
+    $enable_pin disconnect
+    $enable_pin connect $scan_en
+    incr joined
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+        set tie [[lindex [$net getITerms] 0] getInst]
+        if {[string match TIE* [[$tie getMaster] getName]]} {
+            odb::dbInst_destroy $tie
+        }
+        odb::dbNet_destroy $net
+    }
+}
+puts "scan_swap: $joined clock gates joined to scan_en"
+
 set plain {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]

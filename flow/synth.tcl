@@ -60,6 +60,13 @@ opt -purge
 splitnets
 yosys rename -wire t:\$_*DFF*
 
+# ---------------------------------------------------------------- clock gates
+# Every group of four or more flops that shares an enable gets a clock gate in
+# place of its feedback muxes. SE is tied low here and joined to scan_en when
+# the flops are swapped for their scan twins.
+clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 4
+opt_clean
+
 # ---------------------------------------------------------------- flops
 dfflibmap -liberty $flop_liberty {*}$dont_use_args
 opt
