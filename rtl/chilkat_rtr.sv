@@ -203,6 +203,7 @@ module chilkat_rtr
   logic [5:0][2:0]                          link_state;
   logic [NUM_LINKS-1:0]                     link_reset;
   logic [NUM_LINKS-1:0]                     credit_init;
+  logic [NUM_LINKS-1:0]                     link_usable;
 
   // Allocation
   logic [NUM_INPUT_VCS-1:0]                 va_request;
@@ -453,7 +454,8 @@ module chilkat_rtr
     .leaving_empty  (leaving_empty),
     .link_state     (link_state),
     .link_reset     (link_reset),
-    .credit_init    (credit_init)
+    .credit_init    (credit_init),
+    .link_usable    (link_usable)
   );
 
   // Heads routed to a link, heads waiting for an output VC on it and
@@ -609,8 +611,7 @@ module chilkat_rtr
     .hold_dateline (hold_dateline),
     .credit_one    (credit_one),
     .credit_two    (credit_two),
-    .link_state    (link_state),
-    .link_reset    (link_reset),
+    .link_usable   (link_usable),
     .grant_next    (sa_grant_next),
     .grant         (sa_grant),
     .grant_source  (grant_source)

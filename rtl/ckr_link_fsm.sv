@@ -19,7 +19,8 @@ module ckr_link_fsm (
   output logic        sleep_req,
   output logic        wake_req,
   output logic        link_reset,
-  output logic        credit_init
+  output logic        credit_init,
+  output logic        usable
 );
 
   localparam logic [2:0] ACTIVE   = 3'd0;
@@ -183,6 +184,9 @@ module ckr_link_fsm (
   // State and sideband registers
   // ==========================================================================
 
+  // usable is the switch allocator's link mask, equal to a state other than
+  // ASLEEP or WAKING with no link_reset. It is registered here from the next
+  // values so that the allocator reads one flop instead of decoding both.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state        <= WAKING;
@@ -196,6 +200,7 @@ module ckr_link_fsm (
       wake_req     <= 1'b0;
       link_reset   <= 1'b0;
       credit_init  <= 1'b0;
+      usable       <= 1'b0;
     end else begin
       state        <= state_next;
       credits_lost <= (credits_lost | reset_seen) & (state_next != ACTIVE);
@@ -207,6 +212,7 @@ module ckr_link_fsm (
       wake_req     <= wake_next;
       link_reset   <= reset_seen;
       credit_init  <= credits_lost & (state == WAKING) & (state_next == ACTIVE);
+      usable       <= ~state_next[1] & ~reset_seen;
       if (state != WAKING) begin
         wake_count <= 12'd1;
       end else if (wake_count != 12'hFFF) begin

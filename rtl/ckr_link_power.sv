@@ -19,7 +19,8 @@ module ckr_link_power (
   input  logic [5:0]      leaving_empty,
   output logic [5:0][2:0] link_state,
   output logic [5:0]      link_reset,
-  output logic [5:0]      credit_init
+  output logic [5:0]      credit_init,
+  output logic [5:0]      link_usable
 );
 
   for (genvar link = 0; link < 6; link++) begin : g_link
@@ -40,7 +41,8 @@ module ckr_link_power (
       .sleep_req      (phy_sleep_req[link]),
       .wake_req       (phy_wake_req[link]),
       .link_reset     (link_reset[link]),
-      .credit_init    (credit_init[link])
+      .credit_init    (credit_init[link]),
+      .usable         (link_usable[link])
     );
   end
 

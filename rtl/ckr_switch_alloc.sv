@@ -16,8 +16,7 @@ module ckr_switch_alloc
   // Masks, all from flops
   input  logic [NUM_OUTPUT_VCS-1:0]                credit_one,
   input  logic [NUM_OUTPUT_VCS-1:0]                credit_two,
-  input  logic [5:0][2:0]                          link_state,
-  input  logic [NUM_LINKS-1:0]                     link_reset,
+  input  logic [NUM_LINKS-1:0]                     link_usable,
 
   // Grants
   output logic [NUM_INPUT_VCS-1:0]                 grant_next,
@@ -25,18 +24,12 @@ module ckr_switch_alloc
   output logic [NUM_PORTS-1:0][NUM_PORTS-1:0]      grant_source
 );
 
-  logic [NUM_LINKS-1:0]                  usable;
   logic [NUM_INPUT_VCS-1:0]              request;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]   port_request;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]   source_grant;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]   sink_grant;
   logic [NUM_PORTS-1:0]                  input_granted;
   logic [NUM_INPUT_VCS-1:0]              input_winner;
-
-  // ASLEEP and WAKING are the only states with bit 1 set
-  for (genvar p = 0; p < NUM_LINKS; p++) begin : g_usable
-    assign usable[p] = ~link_state[p][1] & ~link_reset[p];
-  end
 
   // ==========================================================================
   // Requests with credit and link masks
@@ -59,10 +52,10 @@ module ckr_switch_alloc
         assign has_one[p] = credit_one[output_vc(p, CLASS_BIT, 0)];
         assign has_two[p] = credit_two[output_vc(p, CLASS_BIT, 0)];
       end else begin : g_link
-        assign has_one[p] = usable[p] & (hold_dateline[vc] ? credit_one[output_vc(p, CLASS_BIT, 1)]
-                                                           : credit_one[output_vc(p, CLASS_BIT, 0)]);
-        assign has_two[p] = usable[p] & (hold_dateline[vc] ? credit_two[output_vc(p, CLASS_BIT, 1)]
-                                                           : credit_two[output_vc(p, CLASS_BIT, 0)]);
+        assign has_one[p] = link_usable[p] & (hold_dateline[vc] ? credit_one[output_vc(p, CLASS_BIT, 1)]
+                                                                : credit_one[output_vc(p, CLASS_BIT, 0)]);
+        assign has_two[p] = link_usable[p] & (hold_dateline[vc] ? credit_two[output_vc(p, CLASS_BIT, 1)]
+                                                                : credit_two[output_vc(p, CLASS_BIT, 0)]);
       end
     end
 
