@@ -103,15 +103,16 @@ in all.
 
 The block has one parameter, shown below.
 
-=====================  ==========  =============
-Parameter              Range       Working value
-=====================  ==========  =============
-``LOCAL_FIFO_DEPTH``   7 to 12     8
-=====================  ==========  =============
+=====================  ==========  =======
+Parameter              Range       Value
+=====================  ==========  =======
+``LOCAL_FIFO_DEPTH``   8 to 12     8
+=====================  ==========  =======
 
 The lower end of the range is the local credit loop derived in the
-specification, and below it the local port cannot carry one flit per cycle.
-The working value is ``LOCAL_FIFO_DEPTH = 8`` until trial synthesis fixes it.
+specification, and below it the local port cannot carry one flit per cycle
+for packets of every length. Trial synthesis set ``LOCAL_FIFO_DEPTH = 8``,
+the value nearest the planned cell count.
 
 1.3 Port timing
 ---------------

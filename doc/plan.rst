@@ -348,18 +348,18 @@ Edge  Event
 7     bridge sends the next flit on that credit
 ====  =============================================================
 
-A credit thus circulates in 7 cycles for packets of any length, single-flit
-packets included. A class carries one flit per cycle only when its FIFO holds
-at least as many flits as the loop has cycles, so the floor on
-``LOCAL_FIFO_DEPTH`` is 7. With a depth D below the loop length L the rate is
-D / L, so the lowest accepted depth of 4 would give 4/7 = 0.57 flit per cycle.
-A head that needs its own VC allocation adds one cycle to its loop. A stream
-of single-flit packets that each need a new VC therefore runs at full rate
-only from a depth of 8.
+A credit thus circulates in 7 cycles for any packet whose head inherits its
+VC or follows body flits. A class carries one flit per cycle only when its
+FIFO holds at least as many flits as the loop has cycles, and with a depth D
+below the loop length L the rate is D / L (the lowest accepted depth of 4
+would give 4/7 = 0.57 flit per cycle). A head that needs its own VC
+allocation adds one cycle to its loop, so a stream of single-flit packets
+that each need a new VC runs at full rate only from a depth of 8. The floor
+on ``LOCAL_FIFO_DEPTH`` for packets of every length is therefore 8.
 
-The depth is chosen from trial synthesis between the floor of 7 and 12. The
-working value is ``LOCAL_FIFO_DEPTH = 8``, which also covers single-flit
-packets that each take a new VC.
+The depth is chosen from trial synthesis between the floor and 12. Each step
+of depth costs about 2,750 cells and no accepted depth comes near the planned
+50,000, so the depth is the floor, ``LOCAL_FIFO_DEPTH = 8``.
 
 4.5 Resets of one clock domain
 ------------------------------
