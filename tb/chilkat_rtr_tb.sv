@@ -1817,14 +1817,17 @@ module chilkat_rtr_tb;
     wait_done(id, 400, "traffic from yp after a reset in sleep");
     drain(2000);
 
-    // A reset of zp at a random time under traffic on every port
-    background(1000);
+    // Every link reset once at a random time under traffic on every port,
+    // with worms held up by random backpressure
+    background(1500);
     watch_stalls();
     backpressure = 1;
-    cycles(300 + random_below(200));
-    mark_in_flight(0, ZP, 1);
-    force_link_reset[ZP] = 1;
-    link_resets[ZP]++;
+    for (int k = 0; k < NETWORK_PORTS; k++) begin
+      cycles(150 + random_below(100));
+      mark_in_flight(0, (k + ZP) % NETWORK_PORTS, 1);
+      force_link_reset[(k + ZP) % NETWORK_PORTS] = 1;
+      link_resets[(k + ZP) % NETWORK_PORTS]++;
+    end
   endtask
 
   // ==========================================================================

@@ -263,6 +263,7 @@ module ckr_tb_link
     if (tx_valid) begin
       if (phase != UP) begin
         if (!dead_wire) fail($sformatf("router sent on %s %0d cycles after the link went down", port_name(PORT), down_age));
+        lost_on_wire(PORT, tx_head, tx_data);
       end else begin
         check_wake("first flit");
         granted[lane]   = granted[lane] - 1;

@@ -266,6 +266,8 @@ package ckr_tb_pkg;
     bit           generated_tail   = 0;
     bit           may_vanish       = 0;
     bit           may_flush        = 0;
+    bit           flowing          = 0;
+    longint       last_seen        = 0;
   endclass
 
   packet packets [$];
@@ -597,6 +599,7 @@ package ckr_tb_pkg;
       id   = head_id(data);
       item = packets[id];
       carried[item.source][port]++;
+      item.last_seen = cycle;
       if (tail) begin
         if (item.length != 1) fail($sformatf("packet %0d ends at its head, length %0d", id, item.length));
         item.done = 1;
@@ -629,6 +632,7 @@ package ckr_tb_pkg;
     end
     if (index >= item.sent) fail($sformatf("packet %0d flit %0d left before it was sent", id, index));
     item.received++;
+    item.last_seen = cycle;
     carried[item.source][port]++;
     if (tail != (item.received == item.length)) begin
       fail($sformatf("packet %0d flit %0d of %0d has tail mark %0d", id, index, item.length, tail));
@@ -639,7 +643,8 @@ package ckr_tb_pkg;
     end
   endfunction
 
-  // Rest of a worm dropped by a model at a link reset
+  // Rest of a worm dropped by a model at a link reset. A worm that was
+  // still flowing may have had its tail granted already.
   function automatic void cut_output(int port, int lane);
     packet item;
     if (open_worm[port][lane] == 0) return;
@@ -648,7 +653,24 @@ package ckr_tb_pkg;
       fail($sformatf("packet %0d cut on %s, which had no reset", item.id, port_name(port)));
     end
     item.cut_at_output    = 1;
+    item.flowing          = (cycle - item.last_seen <= 2);
     open_worm[port][lane] = 0;
+  endfunction
+
+  // A head that a model drops on the wire just after a link reset
+  function automatic void lost_on_wire(int port, bit head, logic [127:0] data);
+    packet item;
+    int    id;
+    if (!head) return;
+    id = head_id(data);
+    if (id == 0 || id >= packets.size()) fail($sformatf("unknown packet %0d lost on %s", id, port_name(port)));
+    item = packets[id];
+    if (!item.may_flush && !item.may_vanish) begin
+      fail($sformatf("packet %0d lost on %s, which had no reset", id, port_name(port)));
+    end
+    item.out_port      = port;
+    item.cut_at_output = 1;
+    item.flowing       = 1;
   endfunction
 
   // Packets in the router when a reset hits may be lost. After a link reset
@@ -681,10 +703,11 @@ package ckr_tb_pkg;
   // Every packet sent must have been delivered whole, ended by a generated
   // tail, discarded by a route that allows it, lost to a core reset, or
   // flushed by a link reset. The expected counter values come back by port.
-  // A flit that is in the leaving register or on the wire when a link
-  // resets is lost without a flush once its tail has released the VC, so a
-  // cut packet missing no more than three flits may go uncounted (slack).
-  localparam int WIRE_FLITS = 3;
+  // Flits on the wire and in the leaving register when a link resets are
+  // lost without a flush once their tail has released the VC, so a packet
+  // that was still flowing and misses no more than four flits may go
+  // uncounted (slack).
+  localparam int WIRE_FLITS = 4;
 
   function automatic void account(output int discards [PORTS], output int flushes [PORTS],
                                   output int tails [PORTS], output int slack [PORTS]);
@@ -705,7 +728,7 @@ package ckr_tb_pkg;
       if (item.sent == 0) fail($sformatf("packet %0d from %s was never sent", id, port_name(item.source)));
       if (item.cut_at_output) begin
         flushes[item.out_port]++;
-        if (item.length - item.received <= WIRE_FLITS) slack[item.out_port]++;
+        if (item.flowing && item.length - item.received <= WIRE_FLITS) slack[item.out_port]++;
         continue;
       end
       if (item.received != 0) begin
