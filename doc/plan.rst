@@ -556,8 +556,9 @@ vertical M5 and M7 straps.
 
 The specification and a Python reference model (``model/ckr_model.py``) come
 before the RTL. The model gives each packet's output port, VC and discard
-decision and the torus latency figures of section 9.6. The credit and link
-power protocol is model-checked before its RTL is written.
+decision and the torus latency figures of section 10.1. The credit and link
+power protocol was model-checked while the RTL was written, and section 10
+gives what the models found.
 
 The self-checking testbench is written from this specification and the
 interface specification, independently of the RTL. Its
@@ -711,3 +712,200 @@ The data pin figure assumes half of the 64 write data bits toggle each cycle at
 M7 straps over it. These figures rest on the typical-only macro Liberty and
 are estimates. The standard-cell power and the final drop come from the
 workload run at sign-off.
+
+
+10 Reference Model and Model Checking
+======================================
+
+10.1 Reference model
+--------------------
+
+``model/ckr_model.py`` is the Python reference for routing. Given the
+router's coordinates, ``Z_MASK``, the head's destination and masks, the
+arriving port and VC, the six link states and ``CTRL.policy``, it returns the
+output port, the output VC (class and dateline bit), whether a wake is
+requested and whether the head is discarded. A head that arrives on a port of
+a later dimension than the one it still needs has no crosspoint and is
+discarded. The model also walks a packet across the torus with given down
+links, including links that the tables do not show yet, and computes the hop
+and latency figures below. ``make -C model check`` runs its unit tests.
+
+The tests check the tie at 8 hops, the long way round, discards, the wrap
+link on a turn (router (2,0,5) leaving Z towards y = 13 leaves on VC
+{class, 1}) and every source and destination pair of a ring in both
+directions. No ring path crosses the wrap link twice, and the VC dependency
+graph of a ring under the dateline rule has no cycle. Because dimension order
+never returns to an earlier dimension, the torus graph has none either.
+
+The hop counts for uniform random traffic under minimal dimension-order
+routing on the 16-ary 3-cube are counted exactly over all 4,096 x 4,096
+ordered pairs. They are compared in the table below with the average
+n(k-1)/2 of the latency model in "A High-Performance Optoelectronic
+Interconnect Router: Using Increased Bandwidth to Enable Latency Reduction",
+section 3.
+
+==================================  =======
+Hop count                           Hops
+==================================  =======
+n(k-1)/2, reference formula         22.5
+Unidirectional rings, enumerated    22.5
+Average, all ordered pairs          12.0
+Average, distinct pairs             12.003
+Worst case                          24
+==================================  =======
+
+The formula's term is the average over unidirectional rings. With both
+directions and the shorter one taken, each ring adds k/4 = 4 hops on
+average, so the torus average is 12.
+
+Zero-load latency counts 6 cycles for every router traversal (injection and
+ejection included), 1 cycle per hop for the wire and link-layer controllers,
+which is an assumption of the model, and L - 1 cycles for the rest of the
+packet. The head latency is then 6 (H + 1) + H cycles. The table gives the
+figures for 5-flit packets at 941 ps.
+
+=====================  ======  ============  ==========
+Traffic                Hops    Cycles        ns
+=====================  ======  ============  ==========
+Average                12.003  94.0          88.5
+Worst case             24      178           167.5
+=====================  ======  ============  ==========
+
+The reference model's form, Tc [H (6 + 1) + L] with its own 22.5 hops, gives
+162.5 cycles (152.9 ns). Contention is not included.
+
+10.2 Link protocol model
+------------------------
+
+``model/link_protocol.m`` is a Murphi model of the two routers on one link.
+Router A sends, router B receives and returns credits. Both ends have their
+link state machine, sleep and wake requests, credit counters, input buffers
+and generated tails, and share one PHY. A message that an end does not
+expect (a flit beyond the free slots, a head inside an open worm, a body
+without a head, a credit above the buffer size) is an error. The sizes
+checked are listed below.
+
+======================  ===============================================
+Item                    Size
+======================  ===============================================
+VCs                     2, 2 credits each
+Packets                 2 of 2 flits, A to B, VC chosen freely
+Faults                  up to 2, core reset of either end or link loss
+Down override           1, on A, set and cleared at any time
+Timers                  idle and wake timers at any time
+======================  ===============================================
+
+The model checks that a sender never holds more credits than the free slots
+of the receiver, that no buffer overflows, that flits of a VC keep their
+order, and that every packet is delivered, or ended by a generated tail, or
+dropped at a counted point. A reachable state without progress while a
+packet remains is an error.
+
+Credits are counted per PHY epoch. Every fall of the sampled
+``phy_<d>_active`` zeroes the four output counters of the port, flushes
+output VCs whose packet has sent a flit, ends every open worm of the input
+with a generated tail, and makes the input unit owe its free slots. Once the
+sampled ``phy_<d>_active`` is high again the input unit returns what it owes
+and then one credit per freed slot, whatever the state of its own end. The
+fall is a link reset, counted and followed by WAKING, only while
+``phy_<d>_sleep_req`` is low. The link-layer controller must hold
+``phy_<d>_active`` at each level for at least two cycles, so that both ends
+see every edge. With this rule the model has no error in 1,643,673 states,
+about 56 s on 2 threads. Runs outside ``make model`` with 3 credits per VC
+(5.9 million states), 3 packets (5.0 million states) or 3 faults (2.6
+million states) pass as well, each within 4 minutes.
+
+The model leaves out traffic from B to A, a down override of B, more than
+two faults, credits in flight on the link (a credit arrives in the cycle it
+is returned), flit data and the timer values themselves.
+
+10.3 Pipeline model
+-------------------
+
+``model/pipeline.m`` models the route, VA and SA pipeline cycle by cycle
+against the link state that the power manager writes. Route units read a
+registered copy of the state and route the long way when the shorter link is
+asleep, requests reach the power manager through a register, and the
+allocators keep the VC ownership table, the credit counters, inheritance
+with the fairness rule, and the grant, read and leaving registers. The sizes
+checked are listed below.
+
+======================  ===============================================
+Item                    Size
+======================  ===============================================
+Inputs                  2, with 2 VCs of 2 slots
+Outputs                 2, with 2 VCs of 1 credit
+Packets                 up to 3 of 2 flits, one arrival per cycle
+Link state copy         1 cycle at the route units
+Timers                  idle and wake timers at any cycle
+======================  ===============================================
+
+The model checks that no flit leaves while its link is ASLEEP or WAKING,
+that a link never enters ASLEEP while an output VC is allocated or being
+allocated or a head in RC, VA or SA is routed to it, that every output VC
+has at most one owner, that credits never go below zero, and that no head
+waits for more than one allocation to a competitor. After the neighbours
+stop offering heads and return credits at once, a flit must arrive or be
+granted at least every third cycle, so every allocated packet's tail leaves.
+
+Switch allocation masks with the power manager's state register. A mask from
+the route units' copy lets a head that reaches VA in the last quiet cycle be
+granted one cycle after the link went ASLEEP, so the flit leaves on a waking
+link. The DRAINING to ASLEEP condition also takes the requests of the
+current cycle from the route units, VA and SA. With the registered request
+alone a head in RC in the last quiet cycle is routed to a link that goes
+ASLEEP, and the link wakes again in the next cycle. With both rules the model
+has no error in 1,416,367 states, about 135 s on 2 threads.
+
+The model leaves out the data path, the local port, datelines, the down
+state, link resets and more than one flit arriving per cycle.
+
+10.4 Findings
+-------------
+
+The RTL and the interface specification do not yet follow the credit-epoch
+rule, the tail mark per buffer entry or the current requests in the
+DRAINING to ASLEEP condition. They follow the rules of section 4 and of the
+interface specification, which the models show to fail in the cases below
+that name those changes. These cases are open, and the rule change is a
+change of architecture that is reviewed before it is made. The switch mask
+already comes from the power manager's own flop in the RTL.
+
+The models found the faults below in earlier forms of the rules. Each is
+replayed by ``make -C model counterexamples`` where a variant is named, and
+each is a testbench case in ``tests/cases/``.
+
+==========================  ============================================================  ===================================
+Case                        Failing sequence                                              Rule change
+==========================  ============================================================  ===================================
+Sleep and wake race         A wake request reaches an end between the PHY's fall and its  credit epochs
+                            sample, so a sleep answer is taken as a link reset and a
+                            full count goes to full counters
+Reset behind sleeping link  A far-end core reset while the PHY is down is never seen as   credit epochs
+                            a link reset
+Reset with buffered flits   A full count is returned after a link loss while flits are    free slots, then credit epochs
+                            still buffered
+Down link loses credits     A down link sleeps before its credits return, and they are    credit epochs
+                            lost with the PHY down
+Reset while pending         A second fall during a pending reset is ignored, so stale     credit epochs
+                            credits stay and overcount
+Down link while pending     A down link sends a head while a reset is pending, and its    credit epochs
+                            tail crosses into the next epoch
+Reset as sleep answer       A far-end reset just after sleep_req rose never returns the   credit epochs
+                            cleared credits
+Down link while asleep      A down link with full counters sends into a sleeping PHY      credit epochs
+Two generated tails         A second link reset comes before the first generated tail     tail mark per buffer entry
+                            has left
+Copy as switch mask         A head reaching VA in the last quiet cycle is sent on a       switch mask from the state register
+                            waking link
+Late request                A head in RC in the last quiet cycle is routed to a link      current requests in the condition
+                            going asleep
+==========================  ============================================================  ===================================
+
+10.5 Running the models
+-----------------------
+
+``make -C model model`` builds both models with ``rumur`` and
+``cc -O2 -mcx16``, runs each with 2 threads and a limit of 300 s, and fails
+on any error, any cover point not reached, or a run that does not finish.
+The models run outside CI.
