@@ -1752,28 +1752,38 @@ module chilkat_rtr_tb;
 
   task automatic test_link_reset_worm();
     int cut;
-    int after [$];
+    int other;
+    int after   [$];
+    int sources [NETWORK_PORTS][2];
     int id;
 
     cycle_limit = 20000;
     preload_counters();
 
-    // On every output, a worm stalled on credits, then the link resets
+    // On every output, two worms stalled on credits, one from the local
+    // port and one from a network input on another VC, then the link resets
+    sources = '{'{YN, 3}, '{ZP, 2}, '{YN, 1}, '{YP, 1}, '{ZN, 3}, '{ZP, 2}};
     for (int out_port = 0; out_port < NETWORK_PORTS; out_port++) begin
       after.delete();
-      hold_drain[out_port][0] = 1;
-      cut = launch(LOCAL, 2'b00, destination(LOCAL, out_port, 3), 40);
+      for (int v = 0; v < VCS; v++) hold_drain[out_port][v] = 1;
+      cut   = launch(LOCAL, 2'b00, destination(LOCAL, out_port, 3), 40);
+      other = launch(sources[out_port][0], 2'(sources[out_port][1]), destination(sources[out_port][0], out_port, 3), 40);
       after.push_back(launch(LOCAL, 2'b00, destination(LOCAL, out_port, 3), 6));
       after.push_back(launch(LOCAL, 2'b00, destination(LOCAL, out_port, 2), 3));
       wait_sent(cut, VC_SLOTS, 300, $sformatf("worm into a stalled %s", port_name(out_port)));
+      wait_sent(other, VC_SLOTS, 300, $sformatf("worm into a stalled %s", port_name(out_port)));
       cycles(30);
-      if (packets[cut].received != VC_SLOTS) fail($sformatf("%0d flits left on 32 credits", packets[cut].received));
+      if (packets[cut].received != VC_SLOTS || packets[other].received != VC_SLOTS) begin
+        fail($sformatf("%0d and %0d flits left on 32 credits", packets[cut].received, packets[other].received));
+      end
       mark_in_flight(0, out_port);
       force_link_reset[out_port] = 1;
       link_resets[out_port]++;
-      hold_drain[out_port][0] = 0;
+      for (int v = 0; v < VCS; v++) hold_drain[out_port][v] = 0;
       foreach (after[k]) wait_done(after[k], 600, "packets queued behind the flushed worm");
-      if (!packets[cut].cut_at_output) fail($sformatf("the stalled worm on %s was not cut by the link reset", port_name(out_port)));
+      if (!packets[cut].cut_at_output || !packets[other].cut_at_output) begin
+        fail($sformatf("a stalled worm on %s was not cut by the link reset", port_name(out_port)));
+      end
     end
 
     // On every output, a worm cut while it streams, with flits in flight
