@@ -1,0 +1,27 @@
+=============
+Run Table
+=============
+
+Each run of the flow that decided something is listed below, newest last,
+with a record of its own where it changed the design or the flow. Timing is
+at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the macros,
+28 ps of setup uncertainty and ideal clocks, since no clock tree has been
+built yet. Hold, routing overflow and DRC are not measured before routing.
+
+The table gives the stage reached and the main figures of each run.
+
+===  ==========  ===================  =========  =========  ====  ========  ===  =============  ==========================
+Run  RTL         Stage reached        WNS (ps)   TNS (ns)   Hold  Overflow  DRC  Cells          Record
+===  ==========  ===================  =========  =========  ====  ========  ===  =============  ==========================
+1    cddd5b5+    synthesis, 4 depths  n/a        n/a        n/a   n/a       n/a  82,834 to       r01_trial_synthesis.rst
+                                                                                 104,787
+2    cddd5b5+    detailed placement   -19.7      -2.8       n/a   n/a       n/a  about 95,000    r02_first_placement.rst
+3    811636b+    detailed placement   -346       -144       n/a   n/a       n/a  95,141          r02_first_placement.rst
+4    908b1ca     detailed placement   -11.5      -0.33      n/a   n/a       n/a  93,694          r02_first_placement.rst
+5    908b1ca+    global placement     -180       n/a        n/a   n/a       n/a  69,808 synth    r03_clock_gating.rst
+6    f823979     detailed placement   +0.9       0          n/a   n/a       n/a  71,282          r04_placed_timing_met.rst
+===  ==========  ===================  =========  =========  ====  ========  ===  =============  ==========================
+
+Run 5 is timed before timing repair. Runs 2 to 4 are after repair in
+detailed placement. Cell counts are placed standard cells, or synthesised
+cells where marked.
