@@ -39,7 +39,8 @@ that made it. Runs are listed in [runs/runs.rst](runs/runs.rst).
 | outline | rectangle, 1.4:1 | core 140.02 x 196.29 um (1.402), die 144.34 x 200.61 um, not yet frozen | 6 |
 | port budgets and uncertainty | 470, 330, 420 ps and 4.0 ns; 28 and 8 ps | in both modes' SDC; `signoff run --early` passes sdc, constrained and exceptions | 6 |
 | scan | full scan, shift at 100 MHz on both clocks | 16 chains stitched by location (15 of 981 or 982 flops on `clk_core`, 89 on `clk_apb`); 6 reset-synchroniser flops have no scan twin; no shift simulation yet | 6 |
-| bench mutants | 85% of 30 and 70% of 20 control | 86.7% and 95% | 6 |
+| bench mutants | 85% of 30 and 70% of 20 control | 90% (27 of 30) and 95% (19 of 20) | bench of `610faa1` |
+| bench coverage | 90% of lines and of branches | 99.4% of lines and 94.6% of branches | bench of `610faa1` |
 
 Run 6 is the CI flow on a clean checkout of commit `ba6bd50` (RTL of `f823979`,
 `LOCAL_FIFO_DEPTH` = 8). The RTL has not changed since.
@@ -58,8 +59,9 @@ Everything below is listed in `signoff/pending` or in the run records.
   pending reset, a down link that sleeps before its credits return, and others). The model
   passes with a credit-epoch rule, which is a change of architecture still to be reviewed and
   made. The cases are in the specification, section 10.4, and as stimulus in `tests/cases/`.
-- Four mutants and one control mutant survive the bench, above the bars but without a
-  better test yet.
+- Three mutants and one control mutant survive the bench (a VC allocator release flag, an
+  arbiter's reset value, a VC queue's next-entry flag and an output unit's link-reset latch),
+  above the bars but without a better test yet.
 - No scan shift simulation, clock skew and insertion-delay report, or IR-drop run exists yet.
 
 ## Using the repository
