@@ -30,7 +30,8 @@ run: cells
 	python3 scan_trace.py $(NETLIST) --models $(LOGIC) $(FLOPS) $(MACROS) --out $(BUILD) > $(BUILD)/trace.log; \
 	  status=$$?; cat $(BUILD)/trace.log; exit $$status
 	verilator $(VERILATOR_FLAGS) --top-module scan_shift_tb -I$(BUILD) --Mdir $(BUILD)/obj -o scan_shift \
-	  scan_shift_tb.sv $(BUILD)/netlist.v $(FLOPS) $(LOGIC) $(MACROS) > $(BUILD)/verilator.log 2>&1
+	  scan_shift_tb.sv $(BUILD)/netlist.v $(FLOPS) $(LOGIC) $(MACROS) > $(BUILD)/verilator.log 2>&1 \
+	  || { tail -20 $(BUILD)/verilator.log; exit 1; }
 	for seed in $(SEEDS); do \
 	  echo "scan shift, random initial state, seed $$seed"; \
 	  $(BUILD)/obj/scan_shift +verilator+rand+reset+2 +verilator+seed+$$seed | tee $(BUILD)/shift_$$seed.log; \
@@ -46,7 +47,8 @@ icarus:
 	python3 scan_trace.py $(NETLIST) --models $(LOGIC) $(KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(MACROS) --out $(BUILD) > $(BUILD)/trace.log; \
 	  status=$$?; cat $(BUILD)/trace.log; exit $$status
 	iverilog -g2012 -s scan_shift_tb -I$(BUILD) -o $(BUILD)/scan_shift.vvp scan_shift_tb.sv $(BUILD)/netlist.v \
-	  $(LOGIC) $(KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(MACROS) > $(BUILD)/iverilog.log 2>&1
+	  $(LOGIC) $(KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(MACROS) > $(BUILD)/iverilog.log 2>&1 \
+	  || { tail -20 $(BUILD)/iverilog.log; exit 1; }
 	vvp -n $(BUILD)/scan_shift.vvp | tee $(BUILD)/shift_icarus.log
 	grep -q "^SCAN SHIFT PASS" $(BUILD)/shift_icarus.log
 
@@ -71,7 +73,7 @@ FAULTS := $(BUILD)_faults
 
 selftest: fault-si fault-se
 
-$(FAULTS)/si_moved.v $(FAULTS)/se_low.v: $(NETLIST) scan_fault.py scan_trace.py
+$(FAULTS)/si_moved.v $(FAULTS)/se_low.v &: $(NETLIST) scan_fault.py scan_trace.py
 	python3 scan_fault.py $(NETLIST) --models $(LOGIC) $(FLOPS) $(MACROS) --out $(FAULTS)
 
 fault-si: $(FAULTS)/si_moved.v

@@ -63,7 +63,7 @@ module scan_shift_tb;
   integer unknown [0:CHAINS-1];
 
   function integer length_of(input integer index);
-    length_of = CHAIN_LENGTH[16*index +: 16];
+    length_of = {16'd0, CHAIN_LENGTH[16*index +: 16]};
   endfunction
 
   initial begin
