@@ -55,8 +55,9 @@ module scan_shift_tb;
   reg [31:0] lfsr [0:CHAINS-1];
   reg        stream [0:CHAINS-1][0:8191];
 
-  integer early_high  = 0;
-  integer early_total = 0;
+  integer early_high    = 0;
+  integer early_unknown = 0;
+  integer early_total   = 0;
 
   integer checked [0:CHAINS-1];
   integer errors  [0:CHAINS-1];
@@ -119,6 +120,7 @@ module scan_shift_tb;
           if (CHAIN_ON_APB[index] == on_apb && edge_count < length) begin
             early_total = early_total + 1;
             if (scan_out[index] === 1'b1) early_high = early_high + 1;
+            if (scan_out[index] !== 1'b0 && scan_out[index] !== 1'b1) early_unknown = early_unknown + 1;
           end
           if (CHAIN_ON_APB[index] == on_apb && length > 0 && edge_count >= length) begin
             expected = stream[index][edge_count - length] ^ CHAIN_INVERTED[index];
@@ -152,7 +154,7 @@ module scan_shift_tb;
                length_of(chain), CHAIN_INVERTED[chain], checked[chain], errors[chain], unknown[chain]);
       if (length_of(chain) == 0 || errors[chain] != 0 || checked[chain] < bits) failed = failed + 1;
     end
-    $display("before the first bits: %0d of %0d samples high", early_high, early_total);
+    $display("before the first bits: %0d high and %0d unknown of %0d samples", early_high, early_unknown, early_total);
     if (failed == 0) $display("SCAN SHIFT PASS %0d chains, %0d bits shifted into each", CHAINS, bits);
     else             $display("SCAN SHIFT FAIL %0d of %0d chains", failed, CHAINS);
     $finish;
