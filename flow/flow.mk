@@ -13,65 +13,125 @@ LOCAL_FIFO_DEPTH ?=
 CORE_UTILIZATION ?= 0.48
 CORE_ASPECT      ?= 1.4
 PLACE_DENSITY    ?= 0.62
+ROUTE_THREADS    ?= 12
 
 FLOW_DIR    := $(abspath flow)
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 SCRIPTS_DIR := $(abspath scripts)
 SDC_FILES   := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 OPENROAD    := openroad -no_init -no_splash -exit -threads $(THREADS)
-STAGE_DEPS  := $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/queries.tcl $(BUILD_DIR)/dont_use.txt
 
 export FLOW_HOME BUILD_DIR THREADS VT_LIST CLOCK_PERIOD_PS LOCAL_FIFO_DEPTH
 export CORE_UTILIZATION CORE_ASPECT PLACE_DENSITY FLOW_DIR SCRIPTS_DIR RTL_FILES
 
-.PHONY: synth floorplan grid place ci-place check-floorplan check-netlist check-cases clean-flow
+.PHONY: synth floorplan grid place cts grt route final gds ci-place check-floorplan check-netlist check-cases clean-flow
 .DELETE_ON_ERROR:
-.PRECIOUS: $(BUILD_DIR)/%.settings
+.PRECIOUS: $(BUILD_DIR)/%.inputs
 
 synth:           $(BUILD_DIR)/1_synth.v
 floorplan:       $(BUILD_DIR)/2_1_floorplan.odb
 grid:            $(BUILD_DIR)/2_2_grid.odb
 place:           $(BUILD_DIR)/3_place.odb
+cts:             $(BUILD_DIR)/4_cts.odb
+grt:             $(BUILD_DIR)/5_1_grt.odb
+route:           $(BUILD_DIR)/5_2_route.odb
+final:           $(BUILD_DIR)/6_final.odb
+gds:             $(BUILD_DIR)/6_final.gds
 
-# ---------------------------------------------------------------- settings
-# A stage reruns when a setting that it reads changes, not on every call.
+# ---------------------------------------------------------------- stage inputs
+# A stage reruns when the content of a file that it reads or one of its
+# settings changes. Its .inputs file holds both and is rewritten only then, so
+# the new file dates of a fresh checkout rerun nothing.
+STAGE_TCL          := flow/setup.tcl flow/queries.tcl
+DONT_USE_INPUTS    := scripts/dont_use.py
+SYNTH_INPUTS       := $(RTL_FILES) flow/synth.tcl flow/abc.script
 SYNTH_SETTINGS     := vt=$(VT_LIST) period=$(CLOCK_PERIOD_PS) depth=$(LOCAL_FIFO_DEPTH)
+FLOORPLAN_INPUTS   := $(STAGE_TCL) flow/floorplan.tcl $(SDC_FILES)
 FLOORPLAN_SETTINGS := utilization=$(CORE_UTILIZATION) aspect=$(CORE_ASPECT)
-PLACE_SETTINGS     := density=$(PLACE_DENSITY)
+GRID_INPUTS        := $(STAGE_TCL) flow/grid.tcl
+SCAN_INPUTS        := $(STAGE_TCL) flow/scan_swap.tcl
+GLOBAL_INPUTS      := $(STAGE_TCL) flow/global_place.tcl flow/scan_stitch.tcl $(SDC_FILES)
+GLOBAL_SETTINGS    := density=$(PLACE_DENSITY)
+PLACE_INPUTS       := $(STAGE_TCL) flow/detail_place.tcl $(SDC_FILES)
+TREE_INPUTS        := $(STAGE_TCL) flow/clock_tree.tcl $(SDC_FILES)
+CTS_INPUTS         := $(STAGE_TCL) flow/reports.tcl flow/clock_repair.tcl $(SDC_FILES)
+GRT_INPUTS         := $(STAGE_TCL) flow/reports.tcl flow/global_route.tcl $(SDC_FILES)
+ROUTE_INPUTS       := $(STAGE_TCL) flow/detail_route.tcl
+ROUTE_SETTINGS     := threads=$(ROUTE_THREADS)
+FINISH_INPUTS      := $(STAGE_TCL) flow/reports.tcl flow/finish.tcl $(SDC_FILES)
+GDS_INPUTS         := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
-$(BUILD_DIR)/%.settings: FORCE
+$(BUILD_DIR)/%.inputs: FORCE
 	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
-	@echo "$($(shell echo $* | tr a-z A-Z)_SETTINGS)" > $@.new
+	@{ echo "$($(shell echo $* | tr a-z A-Z)_SETTINGS)"; sha1sum $($(shell echo $* | tr a-z A-Z)_INPUTS); } > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 FORCE:
 
 # ---------------------------------------------------------------- don't use
-$(BUILD_DIR)/dont_use.txt: $(SCRIPTS_DIR)/dont_use.py
-	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
-	python3 $< --out $@
+$(BUILD_DIR)/dont_use.txt: $(BUILD_DIR)/dont_use.inputs
+	python3 $(SCRIPTS_DIR)/dont_use.py --out $@
 
 # ---------------------------------------------------------------- synthesis
-$(BUILD_DIR)/1_synth.v: $(RTL_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc.script $(BUILD_DIR)/dont_use.txt $(BUILD_DIR)/synth.settings
+$(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/synth.inputs $(BUILD_DIR)/dont_use.txt
 	yosys -q -l $(BUILD_DIR)/logs/1_synth.log -c $(FLOW_DIR)/synth.tcl
 	python3 $(SCRIPTS_DIR)/check_dont_use.py $@ --list $(BUILD_DIR)/dont_use.txt > $(BUILD_DIR)/reports/1_dont_use.txt
 	python3 $(SCRIPTS_DIR)/slvt_share.py $@ | tee $(BUILD_DIR)/reports/1_slvt_share.txt
 
 # ---------------------------------------------------------------- floorplan
-$(BUILD_DIR)/2_1_floorplan.odb: $(BUILD_DIR)/1_synth.v $(FLOW_DIR)/floorplan.tcl $(SDC_FILES) $(STAGE_DEPS) $(BUILD_DIR)/floorplan.settings
+$(BUILD_DIR)/2_1_floorplan.odb: $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/floorplan.inputs $(BUILD_DIR)/dont_use.txt
 	$(OPENROAD) -log $(BUILD_DIR)/logs/2_1_floorplan.log $(FLOW_DIR)/floorplan.tcl
 
-$(BUILD_DIR)/2_2_grid.odb: $(BUILD_DIR)/2_1_floorplan.odb $(FLOW_DIR)/grid.tcl $(STAGE_DEPS)
+$(BUILD_DIR)/2_2_grid.odb: $(BUILD_DIR)/2_1_floorplan.odb $(BUILD_DIR)/grid.inputs
 	$(OPENROAD) -log $(BUILD_DIR)/logs/2_2_grid.log $(FLOW_DIR)/grid.tcl
 
-$(BUILD_DIR)/2_3_scan.odb: $(BUILD_DIR)/2_2_grid.odb $(FLOW_DIR)/scan_swap.tcl $(STAGE_DEPS)
+$(BUILD_DIR)/2_3_scan.odb: $(BUILD_DIR)/2_2_grid.odb $(BUILD_DIR)/scan.inputs
 	$(OPENROAD) -log $(BUILD_DIR)/logs/2_3_scan.log $(FLOW_DIR)/scan_swap.tcl
 
 # ---------------------------------------------------------------- placement
-$(BUILD_DIR)/3_1_global.odb: $(BUILD_DIR)/2_3_scan.odb $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/scan_stitch.tcl $(SDC_FILES) $(STAGE_DEPS) $(BUILD_DIR)/place.settings
+$(BUILD_DIR)/3_1_global.odb: $(BUILD_DIR)/2_3_scan.odb $(BUILD_DIR)/global.inputs
 	$(OPENROAD) -log $(BUILD_DIR)/logs/3_1_global.log $(FLOW_DIR)/global_place.tcl
 
-$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_1_global.odb $(FLOW_DIR)/detail_place.tcl $(SDC_FILES) $(STAGE_DEPS)
+$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_1_global.odb $(BUILD_DIR)/place.inputs
 	$(OPENROAD) -log $(BUILD_DIR)/logs/3_place.log $(FLOW_DIR)/detail_place.tcl
+
+# ---------------------------------------------------------------- clock tree
+# From here on both corners are loaded: setup is repaired at SS and hold at FF.
+$(BUILD_DIR)/4_1_tree.odb: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/tree.inputs
+	CORNERS="slow fast" $(OPENROAD) -log $(BUILD_DIR)/logs/4_1_tree.log $(FLOW_DIR)/clock_tree.tcl
+
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_1_tree.odb $(BUILD_DIR)/cts.inputs
+	CORNERS="slow fast" $(OPENROAD) -log $(BUILD_DIR)/logs/4_cts.log $(FLOW_DIR)/clock_repair.tcl
+
+# ---------------------------------------------------------------- routing
+$(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/grt.inputs
+	CORNERS="slow fast" $(OPENROAD) -log $(BUILD_DIR)/logs/5_1_grt.log $(FLOW_DIR)/global_route.tcl
+
+# The detailed router is the longest step and scales well, so it gets more
+# threads than the rest of the flow.
+$(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_grt.odb $(BUILD_DIR)/route.inputs
+	THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
+	  -log $(BUILD_DIR)/logs/5_2_route.log $(FLOW_DIR)/detail_route.tcl
+
+# ---------------------------------------------------------------- finish
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_2_route.odb $(BUILD_DIR)/finish.inputs
+	CORNERS="slow fast" $(OPENROAD) -log $(BUILD_DIR)/logs/6_final.log $(FLOW_DIR)/finish.tcl
+
+# The DEF is streamed next to the layer table, whose LEF paths count from the
+# DEF's folder. The macros have no layout in the kit, so their cells stay empty.
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,$(VT_LIST) SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+GDS_CELLS := $(foreach vt,$(VT_LIST) SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/gds.inputs
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(BUILD_DIR)/klayout.lyt \
+	  --lef-files $(GDS_LEFS) --reference-dir $(BUILD_DIR)
+	set -o pipefail; GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) \
+	  -rd in_def=$(BUILD_DIR)/6_final.def -rd in_files="$(GDS_CELLS)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD_DIR)/logs/6_gds.log
 
 # ---------------------------------------------------------------- checks
 check-netlist: $(BUILD_DIR)/1_synth.v

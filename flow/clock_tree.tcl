@@ -1,0 +1,44 @@
+# ----------------------------------------------------------------------------
+# clock_tree.tcl  Register tree with the macros off it
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/setup.tcl
+read_stage $build_dir/3_place.odb
+read_sdc constraints/${design}_func.sdc
+
+set block   [ord::get_db_block]
+set reports $build_dir/reports
+
+# ---------------------------------------------------------------- macros off the tree
+# The tree builder would put the 13 macros on a tree of their own, clocked far
+# from the registers. Their clock pins are taken off here and tapped from the
+# register tree below, early by the offset of the specification.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in {wclk rclk clk}} {
+            lappend macro_clock_pins $iterm
+            $iterm disconnect
+        }
+    }
+}
+puts "clock_tree: [llength $macro_clock_pins] macro clock pins taken off the tree"
+
+# ---------------------------------------------------------------- register tree
+# LVT buffers on M5 wire RC (set in setup.tcl). Gated branches are levelled
+# with the free ones, and leaves are clustered within 40 um.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis \
+    -root_buf BUFx16f_ASAP7_75t_L \
+    -buf_list $clock_buffers \
+    -sink_clustering_enable \
+    -sink_clustering_size 24 \
+    -sink_clustering_max_diameter 40 \
+    -balance_levels \
+    -repair_clock_nets
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+write_db $build_dir/4_1_tree.odb
