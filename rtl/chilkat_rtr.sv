@@ -202,7 +202,8 @@ module chilkat_rtr
   logic [NUM_LINKS-1:0]                     leaving_empty;
   logic [5:0][2:0]                          link_state;
   logic [NUM_LINKS-1:0]                     link_reset;
-  logic [NUM_LINKS-1:0]                     credit_init;
+  logic [NUM_LINKS-1:0]                     link_fall;
+  logic [NUM_LINKS-1:0]                     phy_up;
   logic [NUM_LINKS-1:0]                     link_usable;
 
   // Allocation
@@ -228,6 +229,8 @@ module chilkat_rtr
   // Data path
   logic [NUM_PORTS-1:0]                     source_head;
   logic [NUM_PORTS-1:0]                     source_tail;
+  logic [NUM_PORTS-1:0]                     source_generated;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]      data_source;
   logic [NUM_PORTS-1:0][1:0]                source_vc;
   logic [NUM_PORTS-1:0][FLIT_WIDTH-1:0]     source_data;
   logic [NUM_PORTS-1:0][FLIT_WIDTH-1:0]     sink_data;
@@ -454,7 +457,8 @@ module chilkat_rtr
     .leaving_empty  (leaving_empty),
     .link_state     (link_state),
     .link_reset     (link_reset),
-    .credit_init    (credit_init),
+    .link_fall      (link_fall),
+    .phy_up         (phy_up),
     .link_usable    (link_usable)
   );
 
@@ -508,8 +512,8 @@ module chilkat_rtr
       .z_mask         (z_mask),
       .policy         (policy),
       .link_state     (link_state),
-      .link_reset     (link_reset),
-      .credit_init    (credit_init[i]),
+      .link_fall      (link_fall),
+      .phy_up         (phy_up[i]),
       .va_request     (va_request[FIRST+:LINK_VCS]),
       .va_port        (va_port[FIRST+:LINK_VCS]),
       .va_dateline    (va_dateline[FIRST+:LINK_VCS]),
@@ -524,6 +528,7 @@ module chilkat_rtr
       .grant          (sa_grant[FIRST+:LINK_VCS]),
       .grant_head     (source_head[i]),
       .grant_tail     (source_tail[i]),
+      .grant_generated (source_generated[i]),
       .grant_vc       (source_vc[i]),
       .read_data      (source_data[i]),
       .link_request   (route_request[i]),
@@ -555,7 +560,7 @@ module chilkat_rtr
     .z_mask        (z_mask),
     .policy        (policy),
     .link_state    (link_state),
-    .link_reset    (link_reset),
+    .link_fall     (link_fall),
     .lookup_valid  (lookup_valid),
     .lookup_index  (lookup_index),
     .lookup_data   (lookup_data),
@@ -596,10 +601,10 @@ module chilkat_rtr
     .grant            (va_grant),
     .release_vc       (release_vc),
     .late_release     (late_release),
+    .flush            (flush),
     .hold_port        (hold_port),
     .hold_dateline    (hold_dateline),
     .contended        (contended),
-    .link_reset       (link_reset),
     .vc_allocated     (vc_allocated)
   );
 
@@ -617,10 +622,18 @@ module chilkat_rtr
     .grant_source  (grant_source)
   );
 
+  // A generated tail takes its source's crosspoint with the select held
+  // off, so that it carries zero data.
+  assign source_generated[PORT_LOCAL] = 1'b0;
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_data_source
+    assign data_source[p] = grant_source[p] & ~source_generated;
+  end
+
   ckr_crossbar u_crossbar (
     .clk          (clk_core),
     .rst_n        (rst_core_n_sync),
-    .grant_source (grant_source),
+    .grant_source (data_source),
     .source_data  (source_data),
     .sink_data    (sink_data)
   );
@@ -645,7 +658,7 @@ module chilkat_rtr
       .tx_vc         (tx_vc[p]),
       .tx_data       (tx_data[p]),
       .tx_credit     (tx_credit[p]),
-      .link_reset    (link_reset[p]),
+      .link_fall     (link_fall[p]),
       .credit_one    (credit_one[first_vc(p)+:LINK_VCS]),
       .credit_two    (credit_two[first_vc(p)+:LINK_VCS]),
       .credits_full  (credits_full[p]),

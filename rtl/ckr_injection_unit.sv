@@ -26,7 +26,7 @@ module ckr_injection_unit
   input  logic [15:0]                         z_mask,
   input  logic                                policy,
   input  logic [5:0][2:0]                     link_state,
-  input  logic [NUM_LINKS-1:0]                link_reset,
+  input  logic [NUM_LINKS-1:0]                link_fall,
 
   // Down-link table
   output logic                                lookup_valid,
@@ -89,7 +89,7 @@ module ckr_injection_unit
   logic [2:0]                             route_port;
   logic                                   route_dateline;
   logic [NUM_PORTS-1:0]                   link_down;
-  logic [NUM_PORTS-1:0]                   reset_seen;
+  logic [NUM_PORTS-1:0]                   fall_seen;
 
   logic [LOCAL_VCS-1:0]                   write_vc;
   logic [LOCAL_VCS-1:0][SLOT_BITS-1:0]    write_slot;
@@ -209,12 +209,12 @@ module ckr_injection_unit
 
   always_comb begin
     for (int p = 0; p < NUM_LINKS; p++) begin
-      link_down[p]  = (link_state[p] == LINK_DOWN);
-      reset_seen[p] = link_reset[p];
+      link_down[p] = (link_state[p] == LINK_DOWN);
     end
-    link_down[PORT_LOCAL]  = 1'b0;
-    reset_seen[PORT_LOCAL] = 1'b0;
+    link_down[PORT_LOCAL] = 1'b0;
   end
+
+  assign fall_seen = {1'b0, link_fall};
 
   // ==========================================================================
   // Class queues
@@ -242,12 +242,15 @@ module ckr_injection_unit
       .write_dateline (route_dateline),
       .write_slot     (write_slot[c]),
       .count          (),
+      .close          (1'b0),
+      .closed         (),
       .grant          (grant[c]),
       .drop           (drop[c]),
       .read_slot      (read_slot[c]),
       .advance        (),
       .front_head     (front_head[c]),
       .front_tail     (front_tail[c]),
+      .generated      (),
       .va_request     (va_request[c]),
       .va_port        (va_port[c]),
       .va_dateline    (va_dateline[c]),
@@ -263,7 +266,7 @@ module ckr_injection_unit
       .discard_head   (discard_head[c]),
       .flush          (flush[c]),
       .link_down      (link_down),
-      .link_reset     (reset_seen)
+      .link_fall      (fall_seen)
     );
 
     // FIFO entries, each behind its own clock gate

@@ -26,8 +26,8 @@ module ckr_input_unit
   input  logic [15:0]                        z_mask,
   input  logic                               policy,
   input  logic [5:0][2:0]                    link_state,
-  input  logic [NUM_LINKS-1:0]               link_reset,
-  input  logic                               credit_init,
+  input  logic [NUM_LINKS-1:0]               link_fall,
+  input  logic                               phy_up,
 
   // VC allocation
   output logic [LINK_VCS-1:0]                va_request,
@@ -48,6 +48,7 @@ module ckr_input_unit
   // Granted flit
   output logic                               grant_head,
   output logic                               grant_tail,
+  output logic                               grant_generated,
   output logic [1:0]                         grant_vc,
   output logic [FLIT_WIDTH-1:0]              read_data,
 
@@ -72,7 +73,7 @@ module ckr_input_unit
   logic                                  route_dateline;
 
   logic [NUM_PORTS-1:0]                  link_down;
-  logic [NUM_PORTS-1:0]                  reset_seen;
+  logic [NUM_PORTS-1:0]                  fall_seen;
 
   logic [LINK_VCS-1:0]                   write_vc;
   logic                                  write_any;
@@ -82,24 +83,17 @@ module ckr_input_unit
   logic [LINK_VCS-1:0]                   advance;
   logic [LINK_VCS-1:0]                   front_head;
   logic [LINK_VCS-1:0]                   front_tail;
+  logic [LINK_VCS-1:0]                   generated;
   logic [LINK_VCS-1:0]                   drop_candidate;
   logic [LINK_VCS-1:0]                   drop;
   logic [LINK_VCS-1:0]                   discard_head;
   logic [6:0]                            write_addr;
   logic [6:0]                            read_addr;
-  logic [FLIT_WIDTH-1:0]                 write_data;
 
-  logic [LINK_VCS-1:0]                   worm_open;
-  logic [LINK_VCS-1:0]                   worm_open_next;
-  logic [LINK_VCS-1:0]                   tail_pending;
-  logic [LINK_VCS-1:0]                   tail_room;
-  logic [LINK_VCS-1:0]                   tail_write;
-  logic                                  generating;
+  logic                                  own_fall;
+  logic [LINK_VCS-1:0]                   closed;
+  logic [2:0]                            tails_pending;
 
-  logic                                  credits_lost;
-  logic                                  init_pending;
-  logic                                  init_apply;
-  logic                                  own_reset;
   logic [LINK_VCS-1:0][COUNT_BITS-1:0]   owed;
   logic [LINK_VCS-1:0]                   send;
 
@@ -160,55 +154,29 @@ module ckr_input_unit
 
   always_comb begin
     for (int p = 0; p < NUM_LINKS; p++) begin
-      link_down[p]  = (link_state[p] == LINK_DOWN);
-      reset_seen[p] = link_reset[p];
+      link_down[p] = (link_state[p] == LINK_DOWN);
     end
-    link_down[PORT_LOCAL]  = 1'b0;
-    reset_seen[PORT_LOCAL] = 1'b0;
+    link_down[PORT_LOCAL] = 1'b0;
   end
+
+  assign fall_seen = {1'b0, link_fall};
+  assign own_fall  = link_fall[PORT];
 
   // ==========================================================================
   // Generated tails
   // ==========================================================================
 
-  // A link reset of this port leaves the worm of every open VC without its
-  // tail. A zero tail is written after the last received flit, as soon as
-  // the link is quiet and the VC has a free slot.
-  always_comb begin
-    for (int v = 0; v < LINK_VCS; v++) begin
-      worm_open_next[v] = worm_open[v];
-      if (write_vc[v]) begin
-        worm_open_next[v] = generating ? 1'b0 : ~arrive_tail;
-      end
-      tail_room[v] = (count[v] != COUNT_BITS'(BUFFER_DEPTH));
-    end
-  end
-
-  always_comb begin
-    logic taken;
-    taken = arrive_valid;
-    for (int v = 0; v < LINK_VCS; v++) begin
-      tail_write[v] = ~taken & tail_pending[v] & tail_room[v];
-      taken         = taken | tail_write[v];
-    end
-  end
-
-  assign generating     = |tail_write;
-  assign tail_generated = generating;
-
+  // A fall of this port closes the open worm of each VC. Up to four tails
+  // are counted at once, and the register block takes one event per cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      worm_open    <= '0;
-      tail_pending <= '0;
+      tails_pending <= '0;
     end else begin
-      worm_open <= worm_open_next;
-      if (own_reset) begin
-        tail_pending <= worm_open_next;
-      end else begin
-        tail_pending <= tail_pending & ~tail_write;
-      end
+      tails_pending <= tails_pending + 3'($countones(closed)) - 3'(tails_pending != '0);
     end
   end
+
+  assign tail_generated = (tails_pending != '0);
 
   // ==========================================================================
   // VC queues
@@ -216,11 +184,11 @@ module ckr_input_unit
 
   always_comb begin
     for (int v = 0; v < LINK_VCS; v++) begin
-      write_vc[v] = (arrive_valid & (arrive_vc == 2'(v))) | tail_write[v];
+      write_vc[v] = arrive_valid & (arrive_vc == 2'(v));
     end
   end
 
-  assign write_any = arrive_valid | generating;
+  assign write_any = arrive_valid;
 
   for (genvar v = 0; v < LINK_VCS; v++) begin : g_vc
     ckr_vc_queue #(
@@ -230,18 +198,21 @@ module ckr_input_unit
       .rst_n          (rst_n),
       .test_en        (test_en),
       .write_valid    (write_vc[v]),
-      .write_head     (arrive_head & ~generating),
-      .write_tail     (arrive_tail | generating),
+      .write_head     (arrive_head),
+      .write_tail     (arrive_tail),
       .write_port     (route_port),
       .write_dateline (route_dateline),
       .write_slot     (write_slot[v]),
       .count          (count[v]),
+      .close          (own_fall),
+      .closed         (closed[v]),
       .grant          (grant[v]),
       .drop           (drop[v]),
       .read_slot      (read_slot[v]),
       .advance        (advance[v]),
       .front_head     (front_head[v]),
       .front_tail     (front_tail[v]),
+      .generated      (generated[v]),
       .va_request     (va_request[v]),
       .va_port        (va_port[v]),
       .va_dateline    (va_dateline[v]),
@@ -257,7 +228,7 @@ module ckr_input_unit
       .discard_head   (discard_head[v]),
       .flush          (flush[v]),
       .link_down      (link_down),
-      .link_reset     (reset_seen)
+      .link_fall      (fall_seen)
     );
   end
 
@@ -295,13 +266,11 @@ module ckr_input_unit
     end
   end
 
-  assign write_data = generating ? '0 : arrive_data;
-
   ckr_sram_2p128x64 u_buffer_low (
     .clk        (clk),
     .write_en   (write_any),
     .write_addr (write_addr),
-    .write_data (write_data[63:0]),
+    .write_data (arrive_data[63:0]),
     .read_en    (|grant),
     .read_addr  (read_addr),
     .read_data  (read_data[63:0])
@@ -311,7 +280,7 @@ module ckr_input_unit
     .clk        (clk),
     .write_en   (write_any),
     .write_addr (write_addr),
-    .write_data (write_data[127:64]),
+    .write_data (arrive_data[127:64]),
     .read_en    (|grant),
     .read_addr  (read_addr),
     .read_data  (read_data[127:64])
@@ -321,14 +290,18 @@ module ckr_input_unit
   // Granted flit
   // ==========================================================================
 
+  // A generated tail reads a stale slot, and its data are cleared at the
+  // crossbar select.
   always_comb begin
-    grant_head = 1'b0;
-    grant_tail = 1'b0;
-    grant_vc   = 2'd0;
+    grant_head      = 1'b0;
+    grant_tail      = 1'b0;
+    grant_generated = 1'b0;
+    grant_vc        = 2'd0;
     for (int v = 0; v < LINK_VCS; v++) begin
-      grant_head = grant_head | (grant[v] & front_head[v]);
-      grant_tail = grant_tail | (grant[v] & front_tail[v]);
-      grant_vc   = grant_vc | ({2{grant[v]}} & {1'(v / 2), hold_dateline[v]});
+      grant_head      = grant_head | (grant[v] & front_head[v]);
+      grant_tail      = grant_tail | (grant[v] & front_tail[v]);
+      grant_generated = grant_generated | (grant[v] & generated[v]);
+      grant_vc        = grant_vc | ({2{grant[v]}} & {1'(v / 2), hold_dateline[v]});
     end
   end
 
@@ -336,40 +309,27 @@ module ckr_input_unit
   // Credit return
   // ==========================================================================
 
-  // From the link reset cycle on no credit goes back until the link is
-  // active again. Then each VC returns its free slots, after any generated
-  // tail is in.
-  assign own_reset  = link_reset[PORT];
-  assign init_apply = (init_pending | (credit_init & credits_lost)) & ~|tail_pending;
-
+  // Each fall of phy_active ends the credits of the far end. From then on
+  // the VC owes its free slots, and every slot freed later adds one. They
+  // are returned while the sampled phy_active is high, whatever the state of
+  // the link.
   always_comb begin
     for (int v = 0; v < LINK_VCS; v++) begin
-      send[v] = ~credits_lost & ~own_reset & ((owed[v] != '0) | advance[v]);
+      send[v] = phy_up & ((owed[v] != '0) | advance[v]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credits_lost <= 1'b1;
-      init_pending <= 1'b0;
-      owed         <= '0;
-      rx_credit    <= '0;
+      owed      <= {LINK_VCS{COUNT_BITS'(BUFFER_DEPTH)}};
+      rx_credit <= '0;
     end else begin
       rx_credit <= send;
-      if (own_reset) begin
-        credits_lost <= 1'b1;
-        init_pending <= 1'b0;
-        owed         <= '0;
-      end else if (init_apply) begin
-        credits_lost <= 1'b0;
-        init_pending <= 1'b0;
-        for (int v = 0; v < LINK_VCS; v++) begin
+      for (int v = 0; v < LINK_VCS; v++) begin
+        if (own_fall) begin
           owed[v] <= COUNT_BITS'(BUFFER_DEPTH) - (count[v] - COUNT_BITS'(advance[v]) + COUNT_BITS'(write_vc[v]));
-        end
-      end else begin
-        init_pending <= init_pending | (credit_init & credits_lost);
-        for (int v = 0; v < LINK_VCS; v++) begin
-          owed[v] <= owed[v] + COUNT_BITS'(advance[v] && !credits_lost) - COUNT_BITS'(send[v]);
+        end else begin
+          owed[v] <= owed[v] + COUNT_BITS'(advance[v]) - COUNT_BITS'(send[v]);
         end
       end
     end

@@ -19,7 +19,8 @@ module ckr_link_fsm (
   output logic        sleep_req,
   output logic        wake_req,
   output logic        link_reset,
-  output logic        credit_init,
+  output logic        link_fall,
+  output logic        phy_up,
   output logic        usable
 );
 
@@ -34,7 +35,8 @@ module ckr_link_fsm (
   logic        active_sample;
   logic        active_last;
   logic        phy_fell;
-  logic        credits_lost;
+  logic        phy_rose;
+  logic        reset_pending;
   logic        sleep_answer;
   logic        fell_seen;
   logic        reset_seen;
@@ -59,17 +61,20 @@ module ckr_link_fsm (
   // PHY sideband sampling
   // ==========================================================================
 
+  // The samples have no reset, so they follow the pin through a core reset
+  // and a fall during the reset is not seen as one afterwards.
   always_ff @(posedge clk) begin
     active_sample <= phy_active;
     active_last   <= active_sample;
   end
 
   assign phy_fell = active_last & ~active_sample;
+  assign phy_rose = ~active_last & active_sample;
+  assign phy_up   = active_sample;
 
-  // The first fall after a sleep request is the PHY's answer to it, and a fall
-  // while credits are already lost belongs to the pending reset. Neither is a
-  // new link reset.
-  assign reset_seen = phy_fell & ~sleep_answer & ~credits_lost;
+  // Every fall ends the credit epoch. Only the first fall after a sleep
+  // request and a fall while a reset is pending are not counted as resets.
+  assign reset_seen = phy_fell & ~sleep_answer & ~reset_pending;
 
   // ==========================================================================
   // Idle timer
@@ -101,10 +106,10 @@ module ckr_link_fsm (
   // ==========================================================================
 
   // Keep-awake counts as a request
-  assign wanted       = request | override_awake;
+  assign wanted = request | override_awake;
 
   // Sleep condition
-  assign quiet        = ~vc_allocated & credits_full & leaving_empty & ~wanted;
+  assign quiet = ~vc_allocated & credits_full & leaving_empty & ~wanted;
 
   // The wake timer counts from 1 in the first waking cycle. A link whose PHY
   // never fell returns early, but not before the eighth cycle, so that a late
@@ -135,7 +140,11 @@ module ckr_link_fsm (
         end
       end
       ASLEEP: begin
-        if (reset_seen | wanted) begin
+        if (reset_seen) begin
+          state_next = WAKING;
+        end else if (phy_rose) begin
+          state_next = ACTIVE;
+        end else if (wanted) begin
           state_next = WAKING;
         end
       end
@@ -162,8 +171,8 @@ module ckr_link_fsm (
   // so that vc_allocated, which settles late, reaches only the last gate of
   // sleep_req and none of wake_req. They must follow the next-state logic.
   assign sleep_held    = override_down ? sleep_req
-                                       : (state == ASLEEP) & ~reset_seen & ~wanted;
-  assign sleep_drained = override_down ? leaving_empty & (credits_full | credits_lost)
+                                       : (state == ASLEEP) & ~reset_seen & ~phy_rose & ~wanted;
+  assign sleep_drained = override_down ? leaving_empty
                                        : (state == DRAINING) & ~reset_seen & ~wanted & quiet_last &
                                          credits_full & leaving_empty;
   assign sleep_next    = sleep_held | (sleep_drained & ~vc_allocated);
@@ -171,7 +180,7 @@ module ckr_link_fsm (
   always_comb begin
     case (state)
       ACTIVE, DRAINING: wake_next = reset_seen;
-      ASLEEP:           wake_next = reset_seen | wanted;
+      ASLEEP:           wake_next = reset_seen | (wanted & ~phy_rose);
       WAKING:           wake_next = ~wake_done;
       default:          wake_next = 1'b1;
     endcase
@@ -185,34 +194,34 @@ module ckr_link_fsm (
   // ==========================================================================
 
   // usable is the switch allocator's link mask, equal to a state other than
-  // ASLEEP or WAKING with no link_reset. It is registered here from the next
-  // values so that the allocator reads one flop instead of decoding both.
+  // ASLEEP or WAKING outside the cycle after a fall. It is registered here
+  // from the next values so that the allocator reads one flop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state        <= WAKING;
-      credits_lost <= 1'b1;
-      fell_seen    <= 1'b1;
-      sleep_answer <= 1'b0;
-      quiet_last   <= 1'b0;
-      idle_last    <= 1'b0;
-      wake_count   <= 12'd1;
-      sleep_req    <= 1'b0;
-      wake_req     <= 1'b0;
-      link_reset   <= 1'b0;
-      credit_init  <= 1'b0;
-      usable       <= 1'b0;
+      state         <= WAKING;
+      reset_pending <= 1'b1;
+      fell_seen     <= 1'b1;
+      sleep_answer  <= 1'b0;
+      quiet_last    <= 1'b0;
+      idle_last     <= 1'b0;
+      wake_count    <= 12'd1;
+      sleep_req     <= 1'b0;
+      wake_req      <= 1'b0;
+      link_reset    <= 1'b0;
+      link_fall     <= 1'b0;
+      usable        <= 1'b0;
     end else begin
-      state        <= state_next;
-      credits_lost <= (credits_lost | reset_seen) & (state_next != ACTIVE);
-      fell_seen    <= (fell_seen | phy_fell) & (state_next != ACTIVE);
-      sleep_answer <= ((sleep_answer & ~phy_fell) | (sleep_next & ~sleep_req)) & (state_next != ACTIVE);
-      quiet_last   <= quiet & (state == DRAINING);
-      idle_last    <= idle;
-      sleep_req    <= sleep_next;
-      wake_req     <= wake_next;
-      link_reset   <= reset_seen;
-      credit_init  <= credits_lost & (state == WAKING) & (state_next == ACTIVE);
-      usable       <= ~state_next[1] & ~reset_seen;
+      state         <= state_next;
+      reset_pending <= (reset_pending | reset_seen) & (state_next != ACTIVE);
+      fell_seen     <= (fell_seen | phy_fell) & (state_next != ACTIVE);
+      sleep_answer  <= ((sleep_answer & ~phy_fell) | (sleep_next & ~sleep_req)) & (state_next != ACTIVE);
+      quiet_last    <= quiet & (state == DRAINING);
+      idle_last     <= idle;
+      sleep_req     <= sleep_next;
+      wake_req      <= wake_next;
+      link_reset    <= reset_seen;
+      link_fall     <= phy_fell;
+      usable        <= ~state_next[1] & ~phy_fell;
       if (state != WAKING) begin
         wake_count <= 12'd1;
       end else if (wake_count != 12'hFFF) begin

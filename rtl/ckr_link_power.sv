@@ -2,28 +2,31 @@
 // ckr_link_power.sv  Link power manager for the six network ports
 // ----------------------------------------------------------------------------
 
-module ckr_link_power (
-  input  logic            clk,
-  input  logic            rst_n,
-  input  logic            test_en,
-  input  logic [5:0]      phy_active,
-  output logic [5:0]      phy_sleep_req,
-  output logic [5:0]      phy_wake_req,
-  input  logic [15:0]     idle_time,
-  input  logic [11:0]     wake_time,
-  input  logic [5:0]      override_down,
-  input  logic [5:0]      override_awake,
-  input  logic [5:0]      request,
-  input  logic [5:0]      vc_allocated,
-  input  logic [5:0]      credits_full,
-  input  logic [5:0]      leaving_empty,
-  output logic [5:0][2:0] link_state,
-  output logic [5:0]      link_reset,
-  output logic [5:0]      credit_init,
-  output logic [5:0]      link_usable
+module ckr_link_power
+  import ckr_pkg::*;
+(
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+  input  logic                                 test_en,
+  input  logic [NUM_LINKS-1:0]                 phy_active,
+  output logic [NUM_LINKS-1:0]                 phy_sleep_req,
+  output logic [NUM_LINKS-1:0]                 phy_wake_req,
+  input  logic [15:0]                          idle_time,
+  input  logic [11:0]                          wake_time,
+  input  logic [NUM_LINKS-1:0]                 override_down,
+  input  logic [NUM_LINKS-1:0]                 override_awake,
+  input  logic [NUM_LINKS-1:0]                 request,
+  input  logic [NUM_LINKS-1:0]                 vc_allocated,
+  input  logic [NUM_LINKS-1:0]                 credits_full,
+  input  logic [NUM_LINKS-1:0]                 leaving_empty,
+  output logic [5:0][2:0]                      link_state,
+  output logic [NUM_LINKS-1:0]                 link_reset,
+  output logic [NUM_LINKS-1:0]                 link_fall,
+  output logic [NUM_LINKS-1:0]                 phy_up,
+  output logic [NUM_LINKS-1:0]                 link_usable
 );
 
-  for (genvar link = 0; link < 6; link++) begin : g_link
+  for (genvar link = 0; link < NUM_LINKS; link++) begin : g_link
     ckr_link_fsm u_fsm (
       .clk            (clk),
       .rst_n          (rst_n),
@@ -41,7 +44,8 @@ module ckr_link_power (
       .sleep_req      (phy_sleep_req[link]),
       .wake_req       (phy_wake_req[link]),
       .link_reset     (link_reset[link]),
-      .credit_init    (credit_init[link]),
+      .link_fall      (link_fall[link]),
+      .phy_up         (phy_up[link]),
       .usable         (link_usable[link])
     );
   end

@@ -23,7 +23,7 @@ module ckr_output_unit
   output logic [1:0]                    tx_vc,
   output logic [FLIT_WIDTH-1:0]         tx_data,
   input  logic [LINK_VCS-1:0]           tx_credit,
-  input  logic                          link_reset,
+  input  logic                          link_fall,
 
   // Switch allocation and link power
   output logic [LINK_VCS-1:0]           credit_one,
@@ -46,7 +46,7 @@ module ckr_output_unit
   logic                                 leaving_clk;
 
   logic [LINK_VCS-1:0]                  credit_seen;
-  logic                                 reset_last;
+  logic                                 fall_last;
   logic [LINK_VCS-1:0][COUNT_BITS-1:0]  credits;
   logic [LINK_VCS-1:0][COUNT_BITS-1:0]  credits_next;
   logic [LINK_VCS-1:0][COUNT_BITS-1:0]  credits_taken;
@@ -70,14 +70,14 @@ module ckr_output_unit
 
   assign granted = |grant_source;
 
-  // A link reset drops every flit between grant and pins
+  // A fall of phy_active drops every flit between grant and pins
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       switch_valid <= 1'b0;
       tx_valid     <= 1'b0;
     end else begin
-      switch_valid <= granted & ~link_reset;
-      tx_valid     <= switch_valid & ~link_reset;
+      switch_valid <= granted & ~link_fall;
+      tx_valid     <= switch_valid & ~link_fall;
     end
   end
 
@@ -127,17 +127,18 @@ module ckr_output_unit
   // Credit counters
   // ==========================================================================
 
-  // Credits that reach the pins in the cycle of a link reset or the one
-  // before are still from the old link and are ignored. The grant settles
-  // late, so the counts for a taken and an untaken flit are both prepared.
+  // Every fall of phy_active empties the counters. Credits that reach the
+  // pins in the cycle of the fall or the one before belong to the old link
+  // and are ignored. The grant settles late, so the counts for a taken and an
+  // untaken flit are both prepared.
   always_comb begin
     for (int v = 0; v < LINK_VCS; v++) begin
       logic returned;
-      returned         = credit_seen[v] & ~reset_last;
+      returned         = credit_seen[v] & ~fall_last;
       taken[v]         = granted & (select_vc == 2'(v));
       credits_taken[v] = returned ? credits[v] : credits[v] - 1'b1;
       credits_idle[v]  = (returned & (credits[v] != COUNT_BITS'(BUFFER_DEPTH))) ? credits[v] + 1'b1 : credits[v];
-      if (link_reset) begin
+      if (link_fall) begin
         credits_taken[v] = '0;
         credits_idle[v]  = '0;
       end
@@ -148,14 +149,14 @@ module ckr_output_unit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_seen  <= '0;
-      reset_last   <= 1'b0;
+      fall_last    <= 1'b0;
       credits      <= '0;
       credit_one   <= '0;
       credit_two   <= '0;
       credits_full <= 1'b0;
     end else begin
       credit_seen  <= tx_credit;
-      reset_last   <= link_reset;
+      fall_last    <= link_fall;
       credits      <= credits_next;
       credits_full <= 1'b1;
       for (int v = 0; v < LINK_VCS; v++) begin

@@ -18,10 +18,10 @@ module ckr_vc_alloc
   // Held output VCs
   input  logic [NUM_INPUT_VCS-1:0]                 release_vc,
   input  logic [NUM_INPUT_VCS-1:0]                 late_release,
+  input  logic [NUM_INPUT_VCS-1:0]                 flush,
   input  logic [NUM_INPUT_VCS-1:0][NUM_PORTS-1:0]  hold_port,
   input  logic [NUM_INPUT_VCS-1:0]                 hold_dateline,
   output logic [NUM_INPUT_VCS-1:0]                 contended,
-  input  logic [NUM_LINKS-1:0]                     link_reset,
   output logic [NUM_LINKS-1:0]                     vc_allocated
 );
 
@@ -65,7 +65,7 @@ module ckr_vc_alloc
     end
 
     assign requested[out]  = |wants[out];
-    assign released[out]   = |(holds[out] & release_vc);
+    assign released[out]   = |(holds[out] & (release_vc | flush));
     assign late_freed[out] = |(holds[out] & late_release);
   end
 
@@ -118,16 +118,8 @@ module ckr_vc_alloc
   // Busy flags
   // ==========================================================================
 
-  // A new grant wins over a link reset in the same cycle, because its input
-  // VC takes the output VC after the reset.
-  always_comb begin
-    for (int out = 0; out < NUM_OUTPUT_VCS; out++) begin
-      busy_next[out] = granted[out] | (busy[out] & ~released[out]);
-      if ((vc_port(out) < NUM_LINKS) && link_reset[vc_port(out) % NUM_LINKS]) begin
-        busy_next[out] = granted[out];
-      end
-    end
-  end
+  // A flushed packet gives its output VC back like a finished one
+  assign busy_next = granted | (busy & ~released);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -19,6 +19,8 @@ module ckr_vc_queue
   input  logic                       write_dateline,
   output logic [$clog2(DEPTH)-1:0]   write_slot,
   output logic [$clog2(DEPTH+1)-1:0] count,
+  input  logic                       close,
+  output logic                       closed,
 
   // Read side
   input  logic                       grant,
@@ -27,6 +29,7 @@ module ckr_vc_queue
   output logic                       advance,
   output logic                       front_head,
   output logic                       front_tail,
+  output logic                       generated,
 
   // VC allocation
   output logic                       va_request,
@@ -48,7 +51,7 @@ module ckr_vc_queue
   output logic                       discard_head,
   output logic                       flush,
   input  logic [NUM_PORTS-1:0]       link_down,
-  input  logic [NUM_PORTS-1:0]       link_reset
+  input  logic [NUM_PORTS-1:0]       link_fall
 );
 
   localparam int SLOT_BITS  = $clog2(DEPTH);
@@ -89,6 +92,15 @@ module ckr_vc_queue
   logic                  packet_end;
   logic                  head_usable;
   logic                  hold_up;
+  logic                  started;
+  logic                  moved;
+
+  logic                  open;
+  logic                  open_written;
+  logic                  last_marked;
+  logic                  tail_due;
+  logic                  tail_due_next;
+  logic                  tail_after;
 
   logic                  inherit;
   logic                  inherit_wait;
@@ -97,7 +109,6 @@ module ckr_vc_queue
   logic                  inherit_wait_next;
   logic                  late_start;
   logic                  late_wait;
-  logic                  late_flush;
   logic                  late_keep;
   logic                  front_same;
   logic                  second_same;
@@ -153,7 +164,9 @@ module ckr_vc_queue
   // Pointers and count
   // ==========================================================================
 
-  assign advance    = grant | drop;
+  // A generated tail at the front leaves no slot behind
+  assign advance    = (grant | drop) & ~tail_due;
+  assign moved      = grant & ~tail_due;
   assign count_next = count + COUNT_BITS'(write_valid) - COUNT_BITS'(advance);
 
   always_ff @(posedge clk) begin
@@ -203,8 +216,37 @@ module ckr_vc_queue
     end
   end
 
-  assign front_head = window[0][HEAD];
-  assign front_tail = window[0][TAIL];
+  // ==========================================================================
+  // Generated tails
+  // ==========================================================================
+
+  // A fall of the input's link closes the worm being received. Its tail is
+  // not stored. A worm in the queue whose next entry is a head was closed in
+  // this way, and so is the last entry when last_marked is set. Once the
+  // closed worm's last flit is granted, the front is a generated tail until
+  // that is granted too. A worm that is dropped ends at its last flit.
+  assign open_written = write_valid ? ~write_tail : open;
+  assign closed       = close & open_written;
+  assign tail_after   = ~window[0][TAIL] & (has_two ? window[1][HEAD] : last_marked);
+
+  assign tail_due_next = tail_due ? ~(grant | drop)
+                                  : (moved & tail_after) | (closed & (count_next == '0));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open        <= 1'b0;
+      last_marked <= 1'b0;
+      tail_due    <= 1'b0;
+    end else begin
+      open        <= open_written & ~close;
+      last_marked <= (count_next != '0) & (closed | (last_marked & ~write_valid));
+      tail_due    <= tail_due_next;
+    end
+  end
+
+  assign front_head = ~tail_due & window[0][HEAD];
+  assign front_tail = tail_due | window[0][TAIL];
+  assign generated  = tail_due;
 
   // ==========================================================================
   // Late decisions
@@ -223,14 +265,14 @@ module ckr_vc_queue
 
   // Effective state
   assign idle     = (state == IDLE) | late_release;
-  assign dropping = (state == DROP) | (late_keep & late_flush);
-  assign active   = (state == ACTIVE) & ~late_release & ~(late_keep & late_flush);
+  assign dropping = (state == DROP);
+  assign active   = (state == ACTIVE) & ~late_release;
 
   // ==========================================================================
   // Packet state
   // ==========================================================================
 
-  assign packet_end  = grant & window[0][TAIL];
+  assign packet_end  = grant & front_tail;
   assign hold_up     = ~|(hold_port & link_down);
   assign head_usable = window[0][HEAD] & (window[0][PORT_LSB+:3] != PORT_DISCARD) &
                        ~|(port_onehot(window[0][PORT_LSB+:3]) & link_down);
@@ -241,21 +283,33 @@ module ckr_vc_queue
   assign va_dateline = window[0][DATELINE];
 
   // A head written with the tail's grant may still keep the VC
-  assign late_start = (state == ACTIVE) & packet_end & write_valid & write_head &
+  assign late_start = (state == ACTIVE) & packet_end & ~tail_due & write_valid & write_head &
                       (count == COUNT_BITS'(1)) & hold_up & ~contended;
 
   assign release_vc = ((state == ACTIVE) & packet_end & ~inherit_now & ~late_start) | late_release;
-  assign flush      = (active & ~release_vc & ~late_start & (|(hold_port & link_reset))) |
-                      (late_keep & late_flush);
+
+  // A packet that has sent nothing keeps its VC through a fall of the held
+  // link and waits for the link. The others are dropped to their tails.
+  assign flush = active & ~packet_end & (started | grant) & (|(hold_port & link_fall));
 
   // The flit granted last cycle is still counted, so the next one needs two.
+  // A generated tail needs no slot, and no packet inherits the VC after it.
   // Grant and a pending late decision never meet.
-  assign ready = ((state == ACTIVE) & ~late_wait &
-                  (grant ? (has_two & (~window[0][TAIL] | inherit | (inherit_wait & second_same))) : has_one)) |
-                 (late_wait & ~late_flush & front_same & has_one);
+  always_comb begin
+    if (!grant) begin
+      ready = has_one | tail_due;
+    end else if (tail_due) begin
+      ready = 1'b0;
+    end else if (tail_after) begin
+      ready = 1'b1;
+    end else begin
+      ready = has_two & (~window[0][TAIL] | inherit | (inherit_wait & second_same));
+    end
+    ready = ((state == ACTIVE) & ~late_wait & ready) | (late_keep & has_one);
+  end
 
-  assign drop_candidate = dropping & has_one;
-  assign discard_head   = window[0][HEAD] & drop_route;
+  assign drop_candidate = dropping & (has_one | tail_due);
+  assign discard_head   = front_head & drop_route;
 
   always_comb begin
     state_next = ACTIVE;
@@ -268,7 +322,7 @@ module ckr_vc_queue
         state_next = IDLE;
       end
     end else if (dropping) begin
-      if (drop & front_tail) begin
+      if (drop & (front_tail | tail_after)) begin
         state_next = IDLE;
       end else begin
         state_next = DROP;
@@ -288,16 +342,15 @@ module ckr_vc_queue
       hold_port     <= '0;
       hold_dateline <= 1'b0;
       drop_route    <= 1'b0;
+      started       <= 1'b0;
       inherit       <= 1'b0;
       inherit_wait  <= 1'b0;
       late_wait     <= 1'b0;
-      late_flush    <= 1'b0;
     end else begin
       state        <= state_next;
       inherit      <= inherit_next;
       inherit_wait <= inherit_wait_next;
       late_wait    <= late_start;
-      late_flush   <= |(hold_port & link_reset);
       if (va_grant) begin
         hold_port     <= port_onehot(window[0][PORT_LSB+:3]);
         hold_dateline <= window[0][DATELINE];
@@ -306,6 +359,11 @@ module ckr_vc_queue
         drop_route <= 1'b0;
       end else if (!dropping && (state_next == DROP)) begin
         drop_route <= idle;
+      end
+      if (packet_end || va_grant) begin
+        started <= 1'b0;
+      end else if (grant) begin
+        started <= 1'b1;
       end
     end
   end
@@ -317,17 +375,18 @@ module ckr_vc_queue
   // Decided one cycle ahead for the tail at the front. The packet behind it
   // keeps the output VC when it goes to the same VC and no other input VC
   // asked for that VC in this cycle. A head written in this cycle is checked
-  // in the next one.
-  assign tail_entry   = grant ? window[1] : window[0];
-  assign tail_present = grant ? has_two : has_one;
-  assign next_written = write_valid & (grant ? (count == COUNT_BITS'(2)) : (count == COUNT_BITS'(1)));
-  assign next_entry   = grant ? window[2] : window[1];
-  assign next_present = grant ? has_three : has_two;
+  // in the next one. A generated tail at the front next cycle, or one granted
+  // now, ends the packet without inheritance.
+  assign tail_entry   = moved ? window[1] : window[0];
+  assign tail_present = moved ? has_two : has_one;
+  assign next_written = write_valid & (moved ? (count == COUNT_BITS'(2)) : (count == COUNT_BITS'(1)));
+  assign next_entry   = moved ? window[2] : window[1];
+  assign next_present = moved ? has_three : has_two;
 
-  assign inherit_next      = active & tail_present & tail_entry[TAIL] & ~next_written & next_present &
-                             next_entry[HEAD] & same_channel(next_entry, hold_port, hold_dateline) &
-                             hold_up & ~contended;
-  assign inherit_wait_next = active & tail_present & tail_entry[TAIL] & next_written & write_head &
-                             hold_up & ~contended;
+  assign inherit_next      = active & ~tail_due & ~tail_due_next & tail_present & tail_entry[TAIL] &
+                             ~next_written & next_present & next_entry[HEAD] &
+                             same_channel(next_entry, hold_port, hold_dateline) & hold_up & ~contended;
+  assign inherit_wait_next = active & ~tail_due & ~tail_due_next & tail_present & tail_entry[TAIL] &
+                             next_written & write_head & hold_up & ~contended;
 
 endmodule
