@@ -201,10 +201,12 @@ module chilkat_rtr
   logic [NUM_LINKS-1:0]                     credits_full;
   logic [NUM_LINKS-1:0]                     leaving_empty;
   logic [5:0][2:0]                          link_state;
+  logic [5:0][2:0]                          route_state;
   logic [NUM_LINKS-1:0]                     link_reset;
   logic [NUM_LINKS-1:0]                     link_fall;
   logic [NUM_LINKS-1:0]                     phy_up;
   logic [NUM_LINKS-1:0]                     link_usable;
+  logic [NUM_LINKS-1:0][LINK_VCS-1:0]       head_allocated;
 
   // Allocation
   logic [NUM_INPUT_VCS-1:0]                 va_request;
@@ -215,6 +217,7 @@ module chilkat_rtr
   logic [NUM_INPUT_VCS-1:0]                 contended;
   logic [NUM_INPUT_VCS-1:0]                 release_vc;
   logic [NUM_INPUT_VCS-1:0]                 late_release;
+  logic [NUM_INPUT_VCS-1:0]                 inherit_start;
   logic [NUM_INPUT_VCS-1:0]                 ready;
   logic [NUM_INPUT_VCS-1:0][NUM_PORTS-1:0]  hold_port;
   logic [NUM_INPUT_VCS-1:0]                 hold_dateline;
@@ -455,7 +458,10 @@ module chilkat_rtr
     .vc_allocated   (vc_allocated),
     .credits_full   (credits_full),
     .leaving_empty  (leaving_empty),
+    .head_routed    (route_request),
+    .head_allocated (head_allocated),
     .link_state     (link_state),
+    .route_state    (route_state),
     .link_reset     (link_reset),
     .link_fall      (link_fall),
     .phy_up         (phy_up),
@@ -511,7 +517,7 @@ module chilkat_rtr
       .node_z         (node_z),
       .z_mask         (z_mask),
       .policy         (policy),
-      .link_state     (link_state),
+      .link_state     (route_state),
       .link_fall      (link_fall),
       .phy_up         (phy_up[i]),
       .va_request     (va_request[FIRST+:LINK_VCS]),
@@ -522,6 +528,7 @@ module chilkat_rtr
       .contended      (contended[FIRST+:LINK_VCS]),
       .release_vc     (release_vc[FIRST+:LINK_VCS]),
       .late_release   (late_release[FIRST+:LINK_VCS]),
+      .inherit_start  (inherit_start[FIRST+:LINK_VCS]),
       .ready          (ready[FIRST+:LINK_VCS]),
       .hold_port      (hold_port[FIRST+:LINK_VCS]),
       .hold_dateline  (hold_dateline[FIRST+:LINK_VCS]),
@@ -559,7 +566,7 @@ module chilkat_rtr
     .node_z        (node_z),
     .z_mask        (z_mask),
     .policy        (policy),
-    .link_state    (link_state),
+    .link_state    (route_state),
     .link_fall     (link_fall),
     .lookup_valid  (lookup_valid),
     .lookup_index  (lookup_index),
@@ -573,6 +580,7 @@ module chilkat_rtr
     .contended     (contended[first_vc(PORT_LOCAL)+:LOCAL_VCS]),
     .release_vc    (release_vc[first_vc(PORT_LOCAL)+:LOCAL_VCS]),
     .late_release  (late_release[first_vc(PORT_LOCAL)+:LOCAL_VCS]),
+    .inherit_start (inherit_start[first_vc(PORT_LOCAL)+:LOCAL_VCS]),
     .ready         (ready[first_vc(PORT_LOCAL)+:LOCAL_VCS]),
     .hold_port     (hold_port[first_vc(PORT_LOCAL)+:LOCAL_VCS]),
     .hold_dateline (hold_dateline[first_vc(PORT_LOCAL)+:LOCAL_VCS]),
@@ -602,10 +610,12 @@ module chilkat_rtr
     .release_vc       (release_vc),
     .late_release     (late_release),
     .flush            (flush),
+    .inherit_start    (inherit_start),
     .hold_port        (hold_port),
     .hold_dateline    (hold_dateline),
     .contended        (contended),
-    .vc_allocated     (vc_allocated)
+    .vc_allocated     (vc_allocated),
+    .head_allocated   (head_allocated)
   );
 
   ckr_switch_alloc u_switch_alloc (

@@ -43,6 +43,7 @@ module ckr_injection_unit
   input  logic [LOCAL_VCS-1:0]                contended,
   output logic [LOCAL_VCS-1:0]                release_vc,
   output logic [LOCAL_VCS-1:0]                late_release,
+  output logic [LOCAL_VCS-1:0]                inherit_start,
 
   // Switch allocation
   output logic [LOCAL_VCS-1:0]                ready,
@@ -88,7 +89,6 @@ module ckr_injection_unit
 
   logic [2:0]                             route_port;
   logic                                   route_dateline;
-  logic [NUM_PORTS-1:0]                   link_down;
   logic [NUM_PORTS-1:0]                   fall_seen;
 
   logic [LOCAL_VCS-1:0]                   write_vc;
@@ -207,13 +207,6 @@ module ckr_injection_unit
     .link_request     (link_request)
   );
 
-  always_comb begin
-    for (int p = 0; p < NUM_LINKS; p++) begin
-      link_down[p] = (link_state[p] == LINK_DOWN);
-    end
-    link_down[PORT_LOCAL] = 1'b0;
-  end
-
   assign fall_seen = {1'b0, link_fall};
 
   // ==========================================================================
@@ -259,13 +252,13 @@ module ckr_injection_unit
       .contended      (contended[c]),
       .release_vc     (release_vc[c]),
       .late_release   (late_release[c]),
+      .inherit_start  (inherit_start[c]),
       .ready          (ready[c]),
       .hold_port      (hold_port[c]),
       .hold_dateline  (hold_dateline[c]),
       .drop_candidate (drop_candidate[c]),
       .discard_head   (discard_head[c]),
       .flush          (flush[c]),
-      .link_down      (link_down),
       .link_fall      (fall_seen)
     );
 

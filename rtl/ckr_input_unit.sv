@@ -38,6 +38,7 @@ module ckr_input_unit
   input  logic [LINK_VCS-1:0]                contended,
   output logic [LINK_VCS-1:0]                release_vc,
   output logic [LINK_VCS-1:0]                late_release,
+  output logic [LINK_VCS-1:0]                inherit_start,
 
   // Switch allocation
   output logic [LINK_VCS-1:0]                ready,
@@ -72,7 +73,6 @@ module ckr_input_unit
   logic [2:0]                            route_port;
   logic                                  route_dateline;
 
-  logic [NUM_PORTS-1:0]                  link_down;
   logic [NUM_PORTS-1:0]                  fall_seen;
 
   logic [LINK_VCS-1:0]                   write_vc;
@@ -152,13 +152,6 @@ module ckr_input_unit
     .link_request     (link_request)
   );
 
-  always_comb begin
-    for (int p = 0; p < NUM_LINKS; p++) begin
-      link_down[p] = (link_state[p] == LINK_DOWN);
-    end
-    link_down[PORT_LOCAL] = 1'b0;
-  end
-
   assign fall_seen = {1'b0, link_fall};
   assign own_fall  = link_fall[PORT];
 
@@ -221,13 +214,13 @@ module ckr_input_unit
       .contended      (contended[v]),
       .release_vc     (release_vc[v]),
       .late_release   (late_release[v]),
+      .inherit_start  (inherit_start[v]),
       .ready          (ready[v]),
       .hold_port      (hold_port[v]),
       .hold_dateline  (hold_dateline[v]),
       .drop_candidate (drop_candidate[v]),
       .discard_head   (discard_head[v]),
       .flush          (flush[v]),
-      .link_down      (link_down),
       .link_fall      (fall_seen)
     );
   end

@@ -15,7 +15,9 @@ module ckr_link_fsm (
   input  logic        vc_allocated,
   input  logic        credits_full,
   input  logic        leaving_empty,
+  input  logic        heads_routed,
   output logic [2:0]  state,
+  output logic [2:0]  route_state,
   output logic        sleep_req,
   output logic        wake_req,
   output logic        link_reset,
@@ -31,6 +33,7 @@ module ckr_link_fsm (
   localparam logic [2:0] DOWN     = 3'd4;
 
   localparam logic [11:0] SHORTCUT_CYCLES = 12'd8;
+  localparam logic [1:0]  DOWN_WINDOW     = 2'd3;
 
   logic        active_sample;
   logic        active_last;
@@ -51,6 +54,9 @@ module ckr_link_fsm (
   logic        quiet;
   logic        quiet_last;
   logic        wanted;
+  logic [1:0]  down_age;
+  logic        allocated_last;
+  logic        going_down;
   logic [2:0]  state_next;
   logic        sleep_next;
   logic        sleep_held;
@@ -117,6 +123,35 @@ module ckr_link_fsm (
   assign wake_done = active_sample & ((wake_count >= wake_time) | (~fell_seen & (wake_count >= SHORTCUT_CYCLES)));
 
   // ==========================================================================
+  // Down override
+  // ==========================================================================
+
+  // Route units see the link as down from the second cycle of the override.
+  // Heads routed before that reach the head count by the fourth cycle, so
+  // the state waits that long and then until no routed head is left. A
+  // sleeping link with an allocated VC wakes first, so that its packet can
+  // leave before the link is held down.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      down_age       <= 2'd0;
+      allocated_last <= 1'b0;
+    end else begin
+      allocated_last <= vc_allocated;
+      if (!override_down) begin
+        down_age <= 2'd0;
+      end else if (down_age != DOWN_WINDOW) begin
+        down_age <= down_age + 2'd1;
+      end
+    end
+  end
+
+  assign going_down = override_down &
+                      ((state == DOWN) |
+                       ((down_age == DOWN_WINDOW) & ~heads_routed & ~(state[1] & allocated_last)));
+
+  assign route_state = (down_age != 2'd0) ? DOWN : state;
+
+  // ==========================================================================
   // Next state
   // ==========================================================================
 
@@ -158,7 +193,7 @@ module ckr_link_fsm (
       end
     endcase
 
-    if (override_down) begin
+    if (going_down) begin
       state_next = DOWN;
     end
   end
@@ -170,11 +205,11 @@ module ckr_link_fsm (
   // Both are written out from the state rather than decoded from state_next,
   // so that vc_allocated, which settles late, reaches only the last gate of
   // sleep_req and none of wake_req. They must follow the next-state logic.
-  assign sleep_held    = override_down ? sleep_req
-                                       : (state == ASLEEP) & ~reset_seen & ~phy_rose & ~wanted;
-  assign sleep_drained = override_down ? leaving_empty
-                                       : (state == DRAINING) & ~reset_seen & ~wanted & quiet_last &
-                                         credits_full & leaving_empty;
+  assign sleep_held    = going_down ? sleep_req
+                                    : (state == ASLEEP) & ~reset_seen & ~phy_rose & ~wanted;
+  assign sleep_drained = going_down ? leaving_empty
+                                    : (state == DRAINING) & ~reset_seen & ~wanted & quiet_last &
+                                      credits_full & leaving_empty;
   assign sleep_next    = sleep_held | (sleep_drained & ~vc_allocated);
 
   always_comb begin
@@ -184,7 +219,7 @@ module ckr_link_fsm (
       WAKING:           wake_next = ~wake_done;
       default:          wake_next = 1'b1;
     endcase
-    if (override_down) begin
+    if (going_down) begin
       wake_next = 1'b0;
     end
   end

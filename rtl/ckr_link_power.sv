@@ -19,14 +19,48 @@ module ckr_link_power
   input  logic [NUM_LINKS-1:0]                 vc_allocated,
   input  logic [NUM_LINKS-1:0]                 credits_full,
   input  logic [NUM_LINKS-1:0]                 leaving_empty,
+  input  logic [NUM_PORTS-1:0][NUM_LINKS-1:0]  head_routed,
+  input  logic [NUM_LINKS-1:0][LINK_VCS-1:0]   head_allocated,
   output logic [5:0][2:0]                      link_state,
+  output logic [5:0][2:0]                      route_state,
   output logic [NUM_LINKS-1:0]                 link_reset,
   output logic [NUM_LINKS-1:0]                 link_fall,
   output logic [NUM_LINKS-1:0]                 phy_up,
   output logic [NUM_LINKS-1:0]                 link_usable
 );
 
+  // Enough for every head that the buffers of all inputs can hold
+  localparam int HEAD_BITS = 10;
+
   for (genvar link = 0; link < NUM_LINKS; link++) begin : g_link
+    logic [NUM_PORTS-1:0] routed_seen;
+    logic [LINK_VCS-1:0]  allocated_seen;
+    logic [HEAD_BITS-1:0] heads;
+
+    // ========================================================================
+    // Heads routed to the link and not yet given an output VC
+    // ========================================================================
+
+    // The events come from all route units and the VC allocator, so they are
+    // registered before they are counted.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        routed_seen    <= '0;
+        allocated_seen <= '0;
+        heads          <= '0;
+      end else begin
+        for (int source = 0; source < NUM_PORTS; source++) begin
+          routed_seen[source] <= head_routed[source][link];
+        end
+        allocated_seen <= head_allocated[link];
+        heads          <= heads + HEAD_BITS'($countones(routed_seen)) - HEAD_BITS'($countones(allocated_seen));
+      end
+    end
+
+    // ========================================================================
+    // State machine
+    // ========================================================================
+
     ckr_link_fsm u_fsm (
       .clk            (clk),
       .rst_n          (rst_n),
@@ -40,7 +74,9 @@ module ckr_link_power
       .vc_allocated   (vc_allocated[link]),
       .credits_full   (credits_full[link]),
       .leaving_empty  (leaving_empty[link]),
+      .heads_routed   (heads != '0),
       .state          (link_state[link]),
+      .route_state    (route_state[link]),
       .sleep_req      (phy_sleep_req[link]),
       .wake_req       (phy_wake_req[link]),
       .link_reset     (link_reset[link]),

@@ -19,10 +19,12 @@ module ckr_vc_alloc
   input  logic [NUM_INPUT_VCS-1:0]                 release_vc,
   input  logic [NUM_INPUT_VCS-1:0]                 late_release,
   input  logic [NUM_INPUT_VCS-1:0]                 flush,
+  input  logic [NUM_INPUT_VCS-1:0]                 inherit_start,
   input  logic [NUM_INPUT_VCS-1:0][NUM_PORTS-1:0]  hold_port,
   input  logic [NUM_INPUT_VCS-1:0]                 hold_dateline,
   output logic [NUM_INPUT_VCS-1:0]                 contended,
-  output logic [NUM_LINKS-1:0]                     vc_allocated
+  output logic [NUM_LINKS-1:0]                     vc_allocated,
+  output logic [NUM_LINKS-1:0][LINK_VCS-1:0]       head_allocated
 );
 
   logic [NUM_OUTPUT_VCS-1:0]                      busy;
@@ -31,6 +33,7 @@ module ckr_vc_alloc
   logic [NUM_OUTPUT_VCS-1:0]                      free;
   logic [NUM_OUTPUT_VCS-1:0]                      requested;
   logic [NUM_OUTPUT_VCS-1:0]                      released;
+  logic [NUM_OUTPUT_VCS-1:0]                      inherited;
   logic [NUM_OUTPUT_VCS-1:0]                      granted;
   logic [NUM_OUTPUT_VCS-1:0][NUM_INPUT_VCS-1:0]   wants;
   logic [NUM_OUTPUT_VCS-1:0][NUM_INPUT_VCS-1:0]   holds;
@@ -67,6 +70,7 @@ module ckr_vc_alloc
     assign requested[out]  = |wants[out];
     assign released[out]   = |(holds[out] & (release_vc | flush));
     assign late_freed[out] = |(holds[out] & late_release);
+    assign inherited[out]  = |(holds[out] & inherit_start);
   end
 
   // A VC given back one cycle after its tail can be granted in that cycle
@@ -129,9 +133,12 @@ module ckr_vc_alloc
     end
   end
 
+  // A head leaves the link's count of routed heads when it is granted an
+  // output VC or keeps the one of the packet before it.
   always_comb begin
     for (int p = 0; p < NUM_LINKS; p++) begin
-      vc_allocated[p] = |(busy[p * LINK_VCS+:LINK_VCS] & ~late_freed[p * LINK_VCS+:LINK_VCS]);
+      vc_allocated[p]   = |(busy[p * LINK_VCS+:LINK_VCS] & ~late_freed[p * LINK_VCS+:LINK_VCS]);
+      head_allocated[p] = granted[p * LINK_VCS+:LINK_VCS] | inherited[p * LINK_VCS+:LINK_VCS];
     end
   end
 

@@ -40,6 +40,7 @@ module ckr_vc_queue
   input  logic                       contended,
   output logic                       release_vc,
   output logic                       late_release,
+  output logic                       inherit_start,
 
   // Switch allocation
   output logic                       ready,
@@ -50,7 +51,6 @@ module ckr_vc_queue
   output logic                       drop_candidate,
   output logic                       discard_head,
   output logic                       flush,
-  input  logic [NUM_PORTS-1:0]       link_down,
   input  logic [NUM_PORTS-1:0]       link_fall
 );
 
@@ -91,7 +91,6 @@ module ckr_vc_queue
   logic                  drop_route;
   logic                  packet_end;
   logic                  head_usable;
-  logic                  hold_up;
   logic                  started;
   logic                  moved;
 
@@ -273,9 +272,7 @@ module ckr_vc_queue
   // ==========================================================================
 
   assign packet_end  = grant & front_tail;
-  assign hold_up     = ~|(hold_port & link_down);
-  assign head_usable = window[0][HEAD] & (window[0][PORT_LSB+:3] != PORT_DISCARD) &
-                       ~|(port_onehot(window[0][PORT_LSB+:3]) & link_down);
+  assign head_usable = window[0][HEAD] & (window[0][PORT_LSB+:3] != PORT_DISCARD);
 
   assign va_request  = ((state == IDLE) | late_wait) & has_one & head_usable;
   assign va_pending  = late_wait;
@@ -284,9 +281,10 @@ module ckr_vc_queue
 
   // A head written with the tail's grant may still keep the VC
   assign late_start = (state == ACTIVE) & packet_end & ~tail_due & write_valid & write_head &
-                      (count == COUNT_BITS'(1)) & hold_up & ~contended;
+                      (count == COUNT_BITS'(1)) & ~contended;
 
-  assign release_vc = ((state == ACTIVE) & packet_end & ~inherit_now & ~late_start) | late_release;
+  assign release_vc    = ((state == ACTIVE) & packet_end & ~inherit_now & ~late_start) | late_release;
+  assign inherit_start = ((state == ACTIVE) & packet_end & inherit_now) | late_keep;
 
   // A packet that has sent nothing keeps its VC through a fall of the held
   // link and waits for the link. The others are dropped to their tails.
@@ -385,8 +383,8 @@ module ckr_vc_queue
 
   assign inherit_next      = active & ~tail_due & ~tail_due_next & tail_present & tail_entry[TAIL] &
                              ~next_written & next_present & next_entry[HEAD] &
-                             same_channel(next_entry, hold_port, hold_dateline) & hold_up & ~contended;
+                             same_channel(next_entry, hold_port, hold_dateline) & ~contended;
   assign inherit_wait_next = active & ~tail_due & ~tail_due_next & tail_present & tail_entry[TAIL] &
-                             next_written & write_head & hold_up & ~contended;
+                             next_written & write_head & ~contended;
 
 endmodule
