@@ -26,7 +26,7 @@ module ckr_injection_unit
   input  logic [15:0]                         z_mask,
   input  logic                                policy,
   input  logic [5:0][2:0]                     link_state,
-  input  logic [NUM_LINKS-1:0]                link_reset,
+  input  logic [NUM_LINKS-1:0]                link_fall,
 
   // Down-link table
   output logic                                lookup_valid,
@@ -43,6 +43,7 @@ module ckr_injection_unit
   input  logic [LOCAL_VCS-1:0]                contended,
   output logic [LOCAL_VCS-1:0]                release_vc,
   output logic [LOCAL_VCS-1:0]                late_release,
+  output logic [LOCAL_VCS-1:0]                inherit_start,
 
   // Switch allocation
   output logic [LOCAL_VCS-1:0]                ready,
@@ -88,8 +89,7 @@ module ckr_injection_unit
 
   logic [2:0]                             route_port;
   logic                                   route_dateline;
-  logic [NUM_PORTS-1:0]                   link_down;
-  logic [NUM_PORTS-1:0]                   reset_seen;
+  logic [NUM_PORTS-1:0]                   fall_seen;
 
   logic [LOCAL_VCS-1:0]                   write_vc;
   logic [LOCAL_VCS-1:0][SLOT_BITS-1:0]    write_slot;
@@ -207,14 +207,7 @@ module ckr_injection_unit
     .link_request     (link_request)
   );
 
-  always_comb begin
-    for (int p = 0; p < NUM_LINKS; p++) begin
-      link_down[p]  = (link_state[p] == LINK_DOWN);
-      reset_seen[p] = link_reset[p];
-    end
-    link_down[PORT_LOCAL]  = 1'b0;
-    reset_seen[PORT_LOCAL] = 1'b0;
-  end
+  assign fall_seen = {1'b0, link_fall};
 
   // ==========================================================================
   // Class queues
@@ -242,12 +235,15 @@ module ckr_injection_unit
       .write_dateline (route_dateline),
       .write_slot     (write_slot[c]),
       .count          (),
+      .close          (1'b0),
+      .closed         (),
       .grant          (grant[c]),
       .drop           (drop[c]),
       .read_slot      (read_slot[c]),
       .advance        (),
       .front_head     (front_head[c]),
       .front_tail     (front_tail[c]),
+      .generated      (),
       .va_request     (va_request[c]),
       .va_port        (va_port[c]),
       .va_dateline    (va_dateline[c]),
@@ -256,14 +252,14 @@ module ckr_injection_unit
       .contended      (contended[c]),
       .release_vc     (release_vc[c]),
       .late_release   (late_release[c]),
+      .inherit_start  (inherit_start[c]),
       .ready          (ready[c]),
       .hold_port      (hold_port[c]),
       .hold_dateline  (hold_dateline[c]),
       .drop_candidate (drop_candidate[c]),
       .discard_head   (discard_head[c]),
       .flush          (flush[c]),
-      .link_down      (link_down),
-      .link_reset     (reset_seen)
+      .link_fall      (fall_seen)
     );
 
     // FIFO entries, each behind its own clock gate

@@ -18,11 +18,13 @@ module ckr_vc_alloc
   // Held output VCs
   input  logic [NUM_INPUT_VCS-1:0]                 release_vc,
   input  logic [NUM_INPUT_VCS-1:0]                 late_release,
+  input  logic [NUM_INPUT_VCS-1:0]                 flush,
+  input  logic [NUM_INPUT_VCS-1:0]                 inherit_start,
   input  logic [NUM_INPUT_VCS-1:0][NUM_PORTS-1:0]  hold_port,
   input  logic [NUM_INPUT_VCS-1:0]                 hold_dateline,
   output logic [NUM_INPUT_VCS-1:0]                 contended,
-  input  logic [NUM_LINKS-1:0]                     link_reset,
-  output logic [NUM_LINKS-1:0]                     vc_allocated
+  output logic [NUM_LINKS-1:0]                     vc_allocated,
+  output logic [NUM_LINKS-1:0][LINK_VCS-1:0]       head_allocated
 );
 
   logic [NUM_OUTPUT_VCS-1:0]                      busy;
@@ -31,6 +33,7 @@ module ckr_vc_alloc
   logic [NUM_OUTPUT_VCS-1:0]                      free;
   logic [NUM_OUTPUT_VCS-1:0]                      requested;
   logic [NUM_OUTPUT_VCS-1:0]                      released;
+  logic [NUM_OUTPUT_VCS-1:0]                      inherited;
   logic [NUM_OUTPUT_VCS-1:0]                      granted;
   logic [NUM_OUTPUT_VCS-1:0][NUM_INPUT_VCS-1:0]   wants;
   logic [NUM_OUTPUT_VCS-1:0][NUM_INPUT_VCS-1:0]   holds;
@@ -65,8 +68,9 @@ module ckr_vc_alloc
     end
 
     assign requested[out]  = |wants[out];
-    assign released[out]   = |(holds[out] & release_vc);
+    assign released[out]   = |(holds[out] & (release_vc | flush));
     assign late_freed[out] = |(holds[out] & late_release);
+    assign inherited[out]  = |(holds[out] & inherit_start);
   end
 
   // A VC given back one cycle after its tail can be granted in that cycle
@@ -118,16 +122,8 @@ module ckr_vc_alloc
   // Busy flags
   // ==========================================================================
 
-  // A new grant wins over a link reset in the same cycle, because its input
-  // VC takes the output VC after the reset.
-  always_comb begin
-    for (int out = 0; out < NUM_OUTPUT_VCS; out++) begin
-      busy_next[out] = granted[out] | (busy[out] & ~released[out]);
-      if ((vc_port(out) < NUM_LINKS) && link_reset[vc_port(out) % NUM_LINKS]) begin
-        busy_next[out] = granted[out];
-      end
-    end
-  end
+  // A flushed packet gives its output VC back like a finished one
+  assign busy_next = granted | (busy & ~released);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -137,9 +133,12 @@ module ckr_vc_alloc
     end
   end
 
+  // A head leaves the link's count of routed heads when it is granted an
+  // output VC or keeps the one of the packet before it.
   always_comb begin
     for (int p = 0; p < NUM_LINKS; p++) begin
-      vc_allocated[p] = |(busy[p * LINK_VCS+:LINK_VCS] & ~late_freed[p * LINK_VCS+:LINK_VCS]);
+      vc_allocated[p]   = |(busy[p * LINK_VCS+:LINK_VCS] & ~late_freed[p * LINK_VCS+:LINK_VCS]);
+      head_allocated[p] = granted[p * LINK_VCS+:LINK_VCS] | inherited[p * LINK_VCS+:LINK_VCS];
     end
   end
 
