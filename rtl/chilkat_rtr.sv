@@ -148,8 +148,11 @@ module chilkat_rtr
 );
 
   logic                                     rst_core_n_sync;
-  logic                                     rst_port_n_sync;
+  logic                                     rst_core_n_quiet;
   logic                                     rst_apb_n_sync;
+  logic                                     rst_apb_n_quiet;
+  logic                                     apb_ready;
+  logic                                     apb_error;
 
   // Pins as arrays, port numbering of the package
   logic [NUM_LINKS-1:0]                     rx_valid;
@@ -243,15 +246,15 @@ module chilkat_rtr
   // Port wiring
   // ==========================================================================
 
-  // Valid and credit outputs are gated with a synchronised reset. It asserts
-  // at once, so the ports are quiet before the flops have cleared.
+  // Valid, credit and ready outputs are gated with the asynchronous stage of
+  // their reset synchroniser, so the ports are quiet before the flops clear.
   assign rx_valid[0]           = link_xp_rx_valid;
   assign rx_head[0]            = link_xp_rx_head;
   assign rx_tail[0]            = link_xp_rx_tail;
   assign rx_vc[0]              = link_xp_rx_vc;
   assign rx_data[0]            = link_xp_rx_data;
-  assign link_xp_rx_credit     = rx_credit[0] & {4{rst_port_n_sync}};
-  assign link_xp_tx_valid      = tx_valid[0] & rst_port_n_sync;
+  assign link_xp_rx_credit     = rx_credit[0] & {4{rst_core_n_quiet}};
+  assign link_xp_tx_valid      = tx_valid[0] & rst_core_n_quiet;
   assign link_xp_tx_head       = tx_head[0];
   assign link_xp_tx_tail       = tx_tail[0];
   assign link_xp_tx_vc         = tx_vc[0];
@@ -266,8 +269,8 @@ module chilkat_rtr
   assign rx_tail[1]            = link_xn_rx_tail;
   assign rx_vc[1]              = link_xn_rx_vc;
   assign rx_data[1]            = link_xn_rx_data;
-  assign link_xn_rx_credit     = rx_credit[1] & {4{rst_port_n_sync}};
-  assign link_xn_tx_valid      = tx_valid[1] & rst_port_n_sync;
+  assign link_xn_rx_credit     = rx_credit[1] & {4{rst_core_n_quiet}};
+  assign link_xn_tx_valid      = tx_valid[1] & rst_core_n_quiet;
   assign link_xn_tx_head       = tx_head[1];
   assign link_xn_tx_tail       = tx_tail[1];
   assign link_xn_tx_vc         = tx_vc[1];
@@ -282,8 +285,8 @@ module chilkat_rtr
   assign rx_tail[2]            = link_yp_rx_tail;
   assign rx_vc[2]              = link_yp_rx_vc;
   assign rx_data[2]            = link_yp_rx_data;
-  assign link_yp_rx_credit     = rx_credit[2] & {4{rst_port_n_sync}};
-  assign link_yp_tx_valid      = tx_valid[2] & rst_port_n_sync;
+  assign link_yp_rx_credit     = rx_credit[2] & {4{rst_core_n_quiet}};
+  assign link_yp_tx_valid      = tx_valid[2] & rst_core_n_quiet;
   assign link_yp_tx_head       = tx_head[2];
   assign link_yp_tx_tail       = tx_tail[2];
   assign link_yp_tx_vc         = tx_vc[2];
@@ -298,8 +301,8 @@ module chilkat_rtr
   assign rx_tail[3]            = link_yn_rx_tail;
   assign rx_vc[3]              = link_yn_rx_vc;
   assign rx_data[3]            = link_yn_rx_data;
-  assign link_yn_rx_credit     = rx_credit[3] & {4{rst_port_n_sync}};
-  assign link_yn_tx_valid      = tx_valid[3] & rst_port_n_sync;
+  assign link_yn_rx_credit     = rx_credit[3] & {4{rst_core_n_quiet}};
+  assign link_yn_tx_valid      = tx_valid[3] & rst_core_n_quiet;
   assign link_yn_tx_head       = tx_head[3];
   assign link_yn_tx_tail       = tx_tail[3];
   assign link_yn_tx_vc         = tx_vc[3];
@@ -314,8 +317,8 @@ module chilkat_rtr
   assign rx_tail[4]            = link_zp_rx_tail;
   assign rx_vc[4]              = link_zp_rx_vc;
   assign rx_data[4]            = link_zp_rx_data;
-  assign link_zp_rx_credit     = rx_credit[4] & {4{rst_port_n_sync}};
-  assign link_zp_tx_valid      = tx_valid[4] & rst_port_n_sync;
+  assign link_zp_rx_credit     = rx_credit[4] & {4{rst_core_n_quiet}};
+  assign link_zp_tx_valid      = tx_valid[4] & rst_core_n_quiet;
   assign link_zp_tx_head       = tx_head[4];
   assign link_zp_tx_tail       = tx_tail[4];
   assign link_zp_tx_vc         = tx_vc[4];
@@ -330,8 +333,8 @@ module chilkat_rtr
   assign rx_tail[5]            = link_zn_rx_tail;
   assign rx_vc[5]              = link_zn_rx_vc;
   assign rx_data[5]            = link_zn_rx_data;
-  assign link_zn_rx_credit     = rx_credit[5] & {4{rst_port_n_sync}};
-  assign link_zn_tx_valid      = tx_valid[5] & rst_port_n_sync;
+  assign link_zn_rx_credit     = rx_credit[5] & {4{rst_core_n_quiet}};
+  assign link_zn_tx_valid      = tx_valid[5] & rst_core_n_quiet;
   assign link_zn_tx_head       = tx_head[5];
   assign link_zn_tx_tail       = tx_tail[5];
   assign link_zn_tx_vc         = tx_vc[5];
@@ -341,8 +344,11 @@ module chilkat_rtr
   assign phy_zn_sleep_req      = phy_sleep_req[5];
   assign phy_zn_wake_req       = phy_wake_req[5];
 
-  assign local_rx_credit = local_credit & {LOCAL_VCS{rst_port_n_sync}};
-  assign local_tx_valid  = local_valid & rst_port_n_sync;
+  assign local_rx_credit = local_credit & {LOCAL_VCS{rst_core_n_quiet}};
+  assign local_tx_valid  = local_valid & rst_core_n_quiet;
+
+  assign apb_pready  = apb_ready & rst_apb_n_quiet;
+  assign apb_pslverr = apb_error & rst_apb_n_quiet;
 
   // Chains are stitched by the scan flow
   assign scan_out = '0;
@@ -351,27 +357,22 @@ module chilkat_rtr
   // Resets
   // ==========================================================================
 
+  // The core reset's fan-out hangs off the clocked stage, so the asynchronous
+  // stage can also drive the port gates.
   ckr_reset_sync u_core_reset (
-    .clk        (clk_core),
-    .rst_n      (rst_core_n),
-    .scan_mode  (scan_mode),
-    .rst_n_sync (rst_core_n_sync)
-  );
-
-  // Second core synchroniser for the output gates alone, so that the pins do
-  // not wait on the core reset's fan-out. Both release on the same edge.
-  ckr_reset_sync u_port_reset (
-    .clk        (clk_core),
-    .rst_n      (rst_core_n),
-    .scan_mode  (scan_mode),
-    .rst_n_sync (rst_port_n_sync)
+    .clk         (clk_core),
+    .rst_n       (rst_core_n),
+    .scan_mode   (scan_mode),
+    .rst_n_quiet (rst_core_n_quiet),
+    .rst_n_sync  (rst_core_n_sync)
   );
 
   ckr_reset_sync u_apb_reset (
-    .clk        (clk_apb),
-    .rst_n      (rst_apb_n),
-    .scan_mode  (scan_mode),
-    .rst_n_sync (rst_apb_n_sync)
+    .clk         (clk_apb),
+    .rst_n       (rst_apb_n),
+    .scan_mode   (scan_mode),
+    .rst_n_quiet (rst_apb_n_quiet),
+    .rst_n_sync  (rst_apb_n_sync)
   );
 
   // ==========================================================================
@@ -390,8 +391,8 @@ module chilkat_rtr
     .apb_paddr        (apb_paddr),
     .apb_pwdata       (apb_pwdata),
     .apb_prdata       (apb_prdata),
-    .apb_pready       (apb_pready),
-    .apb_pslverr      (apb_pslverr),
+    .apb_pready       (apb_ready),
+    .apb_pslverr      (apb_error),
     .node_x           (node_x),
     .node_y           (node_y),
     .node_z           (node_z),
