@@ -109,6 +109,8 @@ module chilkat_rtr
   output logic         local_tx_class,
   output logic [127:0] local_tx_data,
   input  logic [1:0]   local_tx_credit,
+  output logic         local_router_ready,
+  input  logic         local_bridge_ready,
 
   // PHY sideband
   output logic         phy_xp_sleep_req,
@@ -172,6 +174,11 @@ module chilkat_rtr
   logic [NUM_LINKS-1:0]                     phy_wake_req;
   logic [LOCAL_VCS-1:0]                     local_credit;
   logic                                     local_valid;
+  logic                                     router_ready;
+  logic                                     bridge_seen;
+  logic                                     bridge_last;
+  logic                                     local_up;
+  logic                                     bridge_fall;
 
   // Configuration
   logic [3:0]                               node_x;
@@ -240,7 +247,7 @@ module chilkat_rtr
   logic [NUM_PORTS-1:0]                     ev_flit_out;
   logic [NUM_PORTS-1:0]                     ev_route_discard;
   logic [NUM_PORTS-1:0]                     ev_flushed;
-  logic [NUM_LINKS-1:0]                     ev_gen_tail;
+  logic [NUM_PORTS-1:0]                     ev_gen_tail;
 
   // ==========================================================================
   // Port wiring
@@ -344,8 +351,10 @@ module chilkat_rtr
   assign phy_zn_sleep_req      = phy_sleep_req[5];
   assign phy_zn_wake_req       = phy_wake_req[5];
 
-  assign local_rx_credit = local_credit & {LOCAL_VCS{rst_core_n_quiet}};
-  assign local_tx_valid  = local_valid & rst_core_n_quiet;
+  // The local port is also quiet while the link to the bridge is not UP
+  assign local_rx_credit    = local_credit & {LOCAL_VCS{local_up & rst_core_n_quiet}};
+  assign local_tx_valid     = local_valid & local_up & rst_core_n_quiet;
+  assign local_router_ready = router_ready & rst_core_n_quiet;
 
   assign apb_pready  = apb_ready & rst_apb_n_quiet;
   assign apb_pslverr = apb_error & rst_apb_n_quiet;
@@ -374,6 +383,28 @@ module chilkat_rtr
     .rst_n_quiet (rst_apb_n_quiet),
     .rst_n_sync  (rst_apb_n_sync)
   );
+
+  // ==========================================================================
+  // Local link
+  // ==========================================================================
+
+  // The local link is UP while the router is ready and its sample of the
+  // bridge's ready is high. local_router_ready rises at the first edge out
+  // of the core reset.
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n_sync) begin
+      router_ready <= 1'b0;
+      bridge_seen  <= 1'b0;
+      bridge_last  <= 1'b0;
+    end else begin
+      router_ready <= 1'b1;
+      bridge_seen  <= local_bridge_ready;
+      bridge_last  <= bridge_seen;
+    end
+  end
+
+  assign local_up    = router_ready & bridge_seen;
+  assign bridge_fall = bridge_last & ~bridge_seen;
 
   // ==========================================================================
   // Registers and down-link table
@@ -407,7 +438,7 @@ module chilkat_rtr
     .ev_flit_out      (ev_flit_out),
     .ev_route_discard (ev_route_discard),
     .ev_flushed       (ev_flushed),
-    .ev_link_reset    (link_reset),
+    .ev_link_reset    ({bridge_fall, link_reset}),
     .ev_gen_tail      (ev_gen_tail),
     .table_req        (table_req),
     .table_write      (table_write),
@@ -550,6 +581,8 @@ module chilkat_rtr
     .rx_class      (local_rx_class),
     .rx_data       (local_rx_data),
     .rx_credit     (local_credit),
+    .link_up       (local_up),
+    .gen_tail      (ev_gen_tail[PORT_LOCAL]),
     .node_x        (node_x),
     .node_y        (node_y),
     .node_z        (node_z),
@@ -672,9 +705,11 @@ module chilkat_rtr
     .tx_class      (local_tx_class),
     .tx_data       (local_tx_data),
     .tx_credit     (local_tx_credit),
+    .link_up       (local_up),
     .credit_one    (credit_one[first_vc(PORT_LOCAL)+:LOCAL_VCS]),
     .credit_two    (credit_two[first_vc(PORT_LOCAL)+:LOCAL_VCS]),
-    .flit_sent     (ev_flit_out[PORT_LOCAL])
+    .flit_sent     (ev_flit_out[PORT_LOCAL]),
+    .flushed       (ev_flushed[PORT_LOCAL])
   );
 
   // ==========================================================================
@@ -711,7 +746,5 @@ module chilkat_rtr
 
     assign ev_flushed[p] = (pending != '0);
   end
-
-  assign ev_flushed[PORT_LOCAL] = 1'b0;
 
 endmodule

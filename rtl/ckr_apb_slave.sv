@@ -63,7 +63,7 @@ module ckr_apb_slave (
   assign is_id      = word == 10'd0;
   assign is_status  = word == 10'd1;
   assign is_config  = (word >= 10'd4) & (word <= 10'd10);
-  assign is_counter = (word[9:6] == 4'b0001) & (word[5:2] <= 4'd6) & ((word[1:0] != 2'd3) | (word[5:2] <= 4'd5));
+  assign is_counter = (word[9:6] == 4'b0001) & (word[5:2] <= 4'd6);
   assign is_table   = word[9:8] == 2'b01;
   assign is_core    = is_config | is_counter | is_table;
   assign is_mapped  = is_core | is_id | is_status;

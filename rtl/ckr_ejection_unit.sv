@@ -25,11 +25,13 @@ module ckr_ejection_unit
   output logic                          tx_class,
   output logic [FLIT_WIDTH-1:0]         tx_data,
   input  logic [LOCAL_VCS-1:0]          tx_credit,
+  input  logic                          link_up,
 
   // Switch allocation
   output logic [LOCAL_VCS-1:0]          credit_one,
   output logic [LOCAL_VCS-1:0]          credit_two,
-  output logic                          flit_sent
+  output logic                          flit_sent,
+  output logic                          flushed
 );
 
   localparam int SLOT_BITS  = $clog2(DEPTH);
@@ -65,9 +67,18 @@ module ckr_ejection_unit
   logic [LOCAL_VCS-1:0][NOC_BITS-1:0]   noc_credits;
   logic [LOCAL_VCS-1:0]                 can_send;
   logic [LOCAL_VCS-1:0]                 pop;
-  logic                                 popping;
+  logic [LOCAL_VCS-1:0]                 spend;
+  logic                                 sending;
   logic                                 pop_class;
   logic                                 tx_clk;
+
+  logic                                 up_last;
+  logic                                 fall;
+  logic [LOCAL_VCS-1:0]                 leaving;
+  logic [LOCAL_VCS-1:0]                 cut;
+  logic [LOCAL_VCS-1:0]                 cut_now;
+  logic [1:0]                           flush_pending;
+  logic [2:0]                           flush_total;
 
   function automatic logic [SLOT_BITS-1:0] slot_after(input logic [SLOT_BITS-1:0] slot);
     return (slot == SLOT_BITS'(DEPTH - 1)) ? '0 : slot + 1'b1;
@@ -197,10 +208,10 @@ module ckr_ejection_unit
   // ==========================================================================
 
   // The bridge may hold at most 15 credits per class, and the counter
-  // saturates there.
+  // saturates there. The rest of a cut packet leaves without credits.
   always_comb begin
     for (int c = 0; c < LOCAL_VCS; c++) begin
-      can_send[c] = (count[c] != '0) & (noc_credits[c] != '0);
+      can_send[c] = (count[c] != '0) & (cut[c] | (link_up & (noc_credits[c] != '0)));
     end
   end
 
@@ -214,7 +225,8 @@ module ckr_ejection_unit
     .grant   (pop)
   );
 
-  assign popping   = |pop;
+  assign spend     = pop & ~cut;
+  assign sending   = |spend;
   assign pop_class = pop[1];
 
   always_ff @(posedge clk) begin
@@ -224,9 +236,11 @@ module ckr_ejection_unit
     end else begin
       credit_seen <= tx_credit;
       for (int c = 0; c < LOCAL_VCS; c++) begin
-        if (credit_seen[c] & ~pop[c]) begin
+        if (~link_up) begin
+          noc_credits[c] <= '0;
+        end else if (credit_seen[c] & ~spend[c]) begin
           noc_credits[c] <= (noc_credits[c] == '1) ? noc_credits[c] : noc_credits[c] + 1'b1;
-        end else if (~credit_seen[c] & pop[c]) begin
+        end else if (~credit_seen[c] & spend[c]) begin
           noc_credits[c] <= noc_credits[c] - 1'b1;
         end
       end
@@ -239,13 +253,13 @@ module ckr_ejection_unit
 
   ckr_clock_gate u_tx_gate (
     .clk     (clk),
-    .en      (popping),
+    .en      (sending),
     .test_en (test_en),
     .gclk    (tx_clk)
   );
 
   always_ff @(posedge tx_clk) begin
-    if (popping) begin
+    if (sending) begin
       tx_data <= front_data[pop_class];
     end
   end
@@ -257,8 +271,8 @@ module ckr_ejection_unit
       tx_tail  <= 1'b0;
       tx_class <= 1'b0;
     end else begin
-      tx_valid <= popping;
-      if (popping) begin
+      tx_valid <= sending;
+      if (sending) begin
         tx_head  <= front_head[pop_class];
         tx_tail  <= front_tail[pop_class];
         tx_class <= pop_class;
@@ -266,6 +280,58 @@ module ckr_ejection_unit
     end
   end
 
-  assign flit_sent = tx_valid;
+  // The pin is gated with UP, so a flit in the register at a fall never
+  // reaches the bridge.
+  assign flit_sent = tx_valid & link_up;
+
+  // ==========================================================================
+  // Local link epochs
+  // ==========================================================================
+
+  // A packet whose head has been popped is leaving. At a fall of UP the rest
+  // of it is dropped from the FIFO up to its tail, and it is counted once.
+  // A tail held back in the register at the fall ends its packet there and
+  // is counted as well.
+  assign fall = up_last & ~link_up;
+
+  always_comb begin
+    for (int c = 0; c < LOCAL_VCS; c++) begin
+      cut_now[c] = fall & (leaving[c] | (tx_valid & tx_tail & (tx_class == 1'(c))));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      up_last <= 1'b0;
+      leaving <= '0;
+      cut     <= '0;
+    end else begin
+      up_last <= link_up;
+      for (int c = 0; c < LOCAL_VCS; c++) begin
+        if (pop[c] & cut[c]) begin
+          cut[c] <= ~front_tail[c];
+        end else if (fall) begin
+          cut[c] <= cut[c] | leaving[c];
+        end
+        if (fall) begin
+          leaving[c] <= 1'b0;
+        end else if (spend[c]) begin
+          leaving[c] <= ~front_tail[c];
+        end
+      end
+    end
+  end
+
+  // Both classes can be cut at once, and the counter takes one a cycle
+  assign flush_total = 3'(flush_pending) + 3'($countones(cut_now));
+  assign flushed     = flush_total != '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_pending <= '0;
+    end else begin
+      flush_pending <= 2'(flush_total - 3'(flushed));
+    end
+  end
 
 endmodule

@@ -18,6 +18,8 @@ module ckr_injection_unit
   input  logic                                rx_class,
   input  logic [FLIT_WIDTH-1:0]               rx_data,
   output logic [LOCAL_VCS-1:0]                rx_credit,
+  input  logic                                link_up,
+  output logic                                gen_tail,
 
   // Configuration and link state
   input  logic [3:0]                          node_x,
@@ -92,6 +94,7 @@ module ckr_injection_unit
   logic [NUM_PORTS-1:0]                   reset_seen;
 
   logic [LOCAL_VCS-1:0]                   write_vc;
+  logic [LOCAL_VCS-1:0][FLIT_WIDTH-1:0]   write_data;
   logic [LOCAL_VCS-1:0][SLOT_BITS-1:0]    write_slot;
   logic [LOCAL_VCS-1:0][SLOT_BITS-1:0]    read_slot;
   logic [LOCAL_VCS-1:0]                   front_head;
@@ -109,7 +112,20 @@ module ckr_injection_unit
   logic [LOCAL_VCS-1:0][COUNT_BITS-1:0]   owed_kept;
   logic [LOCAL_VCS-1:0]                   owed_some;
   logic [LOCAL_VCS-1:0]                   freed;
+  logic [LOCAL_VCS-1:0]                   hold;
   logic [LOCAL_VCS-1:0]                   send;
+
+  logic                                   up_last;
+  logic                                   fall;
+  logic [LOCAL_VCS-1:0]                   entry_open;
+  logic [LOCAL_VCS-1:0]                   open_next;
+  logic [LOCAL_VCS-1:0]                   in_flight;
+  logic [LOCAL_VCS-1:0]                   tail_due;
+  logic [LOCAL_VCS-1:0]                   tail_write;
+  logic [LOCAL_VCS-1:0][COUNT_BITS-1:0]   count;
+  logic [LOCAL_VCS-1:0]                   advance;
+  logic [LOCAL_VCS-1:0][COUNT_BITS-1:0]   held_next;
+  logic [LOCAL_VCS-1:0][COUNT_BITS-1:0]   owed_free;
 
   // ==========================================================================
   // Entry pipeline
@@ -222,7 +238,8 @@ module ckr_injection_unit
 
   always_comb begin
     for (int c = 0; c < LOCAL_VCS; c++) begin
-      write_vc[c] = route_valid & (route_class == 1'(c));
+      write_vc[c]   = (route_valid & (route_class == 1'(c))) | tail_write[c];
+      write_data[c] = tail_write[c] ? '0 : stored_data;
     end
   end
 
@@ -236,16 +253,16 @@ module ckr_injection_unit
       .rst_n          (rst_n),
       .test_en        (test_en),
       .write_valid    (write_vc[c]),
-      .write_head     (route_head),
-      .write_tail     (route_tail),
+      .write_head     (route_head & ~tail_write[c]),
+      .write_tail     (route_tail | tail_write[c]),
       .write_port     (route_port),
       .write_dateline (route_dateline),
       .write_slot     (write_slot[c]),
-      .count          (),
+      .count          (count[c]),
       .grant          (grant[c]),
       .drop           (drop[c]),
       .read_slot      (read_slot[c]),
-      .advance        (),
+      .advance        (advance[c]),
       .front_head     (front_head[c]),
       .front_tail     (front_tail[c]),
       .va_request     (va_request[c]),
@@ -282,7 +299,7 @@ module ckr_injection_unit
 
       always_ff @(posedge slot_clk) begin
         if (entry_write[k]) begin
-          slot_data <= stored_data;
+          slot_data <= write_data[c];
         end
       end
 
@@ -290,6 +307,48 @@ module ckr_injection_unit
     end
 
     assign fifo_front[c] = fifo_data[c][read_slot[c]];
+  end
+
+  // ==========================================================================
+  // Local link epochs
+  // ==========================================================================
+
+  // The bridge drops its credits and the packet that it was sending at each
+  // fall of UP. An open packet of each class is closed by a zero tail once its
+  // last flit has left the entry pipeline and the class has a free slot. The
+  // class returns no credit until the tail is in, so no new flit can pass it.
+  assign fall = up_last & ~link_up;
+
+  always_comb begin
+    for (int c = 0; c < LOCAL_VCS; c++) begin
+      open_next[c] = (entry_valid & (entry_class == 1'(c))) ? ~entry_tail : entry_open[c];
+      in_flight[c] = (entry_valid & (entry_class == 1'(c))) | (wait_valid & (wait_class == 1'(c))) |
+                     (route_valid & (route_class == 1'(c)));
+    end
+  end
+
+  // One tail per cycle, so that the event counter sees each
+  always_comb begin
+    logic taken;
+    taken = 1'b0;
+    for (int c = 0; c < LOCAL_VCS; c++) begin
+      tail_write[c] = ~taken & tail_due[c] & ~in_flight[c] & (count[c] != COUNT_BITS'(DEPTH));
+      taken         = taken | tail_write[c];
+    end
+  end
+
+  assign gen_tail = |tail_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      up_last    <= 1'b0;
+      entry_open <= '0;
+      tail_due   <= '0;
+    end else begin
+      up_last    <= link_up;
+      entry_open <= fall ? '0 : open_next;
+      tail_due   <= (tail_due & ~tail_write) | (fall ? open_next : '0);
+    end
   end
 
   // ==========================================================================
@@ -350,11 +409,25 @@ module ckr_injection_unit
   // grant only picks one.
   always_comb begin
     for (int c = 0; c < LOCAL_VCS; c++) begin
-      owed_some[c]   = (owed[c] != '0);
-      owed_freed[c]  = apb_waiting ? owed[c] + 1'b1 : owed[c];
-      owed_kept[c]   = (apb_waiting | ~owed_some[c]) ? owed[c] : owed[c] - 1'b1;
-      freed[c]       = grant_next[c] | drop[c];
-      send[c]        = ~apb_waiting & (owed_some[c] | freed[c]);
+      hold[c]       = apb_waiting | ~link_up | tail_due[c];
+      owed_some[c]  = (owed[c] != '0);
+      owed_freed[c] = (hold[c] & ~tail_write[c]) ? owed[c] + 1'b1 : owed[c];
+      owed_kept[c]  = (tail_write[c] | (~hold[c] & owed_some[c])) ? owed[c] - 1'b1 : owed[c];
+      freed[c]      = grant_next[c] | drop[c];
+      send[c]       = ~hold[c] & (owed_some[c] | freed[c]);
+    end
+  end
+
+  // A fall of UP loses the credits that the bridge held. The class then owes
+  // its free slots, counted after this cycle's writes and reads with the flits
+  // still in the entry pipeline. A slot granted now frees with the next read
+  // and is owed as well.
+  always_comb begin
+    for (int c = 0; c < LOCAL_VCS; c++) begin
+      held_next[c] = count[c] + COUNT_BITS'(write_vc[c]) - COUNT_BITS'(advance[c]) +
+                     COUNT_BITS'(entry_valid & (entry_class == 1'(c))) +
+                     COUNT_BITS'(wait_valid & (wait_class == 1'(c)));
+      owed_free[c] = COUNT_BITS'(DEPTH) - held_next[c];
     end
   end
 
@@ -365,7 +438,11 @@ module ckr_injection_unit
     end else begin
       rx_credit <= send;
       for (int c = 0; c < LOCAL_VCS; c++) begin
-        owed[c] <= freed[c] ? owed_freed[c] : owed_kept[c];
+        if (fall) begin
+          owed[c] <= grant_next[c] ? owed_free[c] + 1'b1 : owed_free[c];
+        end else begin
+          owed[c] <= freed[c] ? owed_freed[c] : owed_kept[c];
+        end
       end
     end
   end

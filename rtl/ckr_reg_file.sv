@@ -27,8 +27,8 @@ module ckr_reg_file (
   input  logic [6:0]      ev_flit_out,
   input  logic [6:0]      ev_route_discard,
   input  logic [6:0]      ev_flushed,
-  input  logic [5:0]      ev_link_reset,
-  input  logic [5:0]      ev_gen_tail,
+  input  logic [6:0]      ev_link_reset,
+  input  logic [6:0]      ev_gen_tail,
   output logic            table_req,
   output logic            table_write,
   output logic [7:0]      table_index,
@@ -83,14 +83,14 @@ module ckr_reg_file (
   logic [6:0]  flit_event;
   logic [6:0]  discard_event;
   logic [6:0]  flushed_event;
-  logic [5:0]  link_reset_event;
-  logic [5:0]  gen_tail_event;
+  logic [6:0]  link_reset_event;
+  logic [6:0]  gen_tail_event;
 
   logic [6:0][31:0] flits_out;
   logic [6:0][31:0] route_discards;
   logic [6:0][31:0] flushed;
-  logic [5:0][15:0] link_resets;
-  logic [5:0][15:0] gen_tails;
+  logic [6:0][15:0] link_resets;
+  logic [6:0][15:0] gen_tails;
 
   // ==========================================================================
   // Reset status toward the APB side
@@ -253,8 +253,8 @@ module ckr_reg_file (
       flit_event       <= 7'd0;
       discard_event    <= 7'd0;
       flushed_event    <= 7'd0;
-      link_reset_event <= 6'd0;
-      gen_tail_event   <= 6'd0;
+      link_reset_event <= 7'd0;
+      gen_tail_event   <= 7'd0;
     end else begin
       flit_event       <= ev_flit_out;
       discard_event    <= ev_route_discard;
@@ -331,29 +331,27 @@ module ckr_reg_file (
       .count               (flushed[port])
     );
 
-    if (port < 6) begin : g_link
-      ckr_event_counter #(.WIDTH(16)) u_link_resets (
-        .clk                 (clk),
-        .rst_n               (rst_n),
-        .test_en             (test_en),
-        .load                (port_write & kind_select[3]),
-        .load_value          (core_wdata[15:0]),
-        .load_value_plus_one (wdata_low_plus_one),
-        .increment           (link_reset_event[port]),
-        .count               (link_resets[port])
-      );
+    ckr_event_counter #(.WIDTH(16)) u_link_resets (
+      .clk                 (clk),
+      .rst_n               (rst_n),
+      .test_en             (test_en),
+      .load                (port_write & kind_select[3]),
+      .load_value          (core_wdata[15:0]),
+      .load_value_plus_one (wdata_low_plus_one),
+      .increment           (link_reset_event[port]),
+      .count               (link_resets[port])
+    );
 
-      ckr_event_counter #(.WIDTH(16)) u_gen_tails (
-        .clk                 (clk),
-        .rst_n               (rst_n),
-        .test_en             (test_en),
-        .load                (port_write & kind_select[3]),
-        .load_value          (core_wdata[31:16]),
-        .load_value_plus_one (wdata_high_plus_one),
-        .increment           (gen_tail_event[port]),
-        .count               (gen_tails[port])
-      );
-    end
+    ckr_event_counter #(.WIDTH(16)) u_gen_tails (
+      .clk                 (clk),
+      .rst_n               (rst_n),
+      .test_en             (test_en),
+      .load                (port_write & kind_select[3]),
+      .load_value          (core_wdata[31:16]),
+      .load_value_plus_one (wdata_high_plus_one),
+      .increment           (gen_tail_event[port]),
+      .count               (gen_tails[port])
+    );
   end
 
   // ==========================================================================
@@ -367,11 +365,7 @@ module ckr_reg_file (
         2'd0: counter_value = flits_out[counter_slot];
         2'd1: counter_value = route_discards[counter_slot];
         2'd2: counter_value = flushed[counter_slot];
-        default: begin
-          if (counter_port < 4'd6) begin
-            counter_value = {gen_tails[counter_slot], link_resets[counter_slot]};
-          end
-        end
+        default: counter_value = {gen_tails[counter_slot], link_resets[counter_slot]};
       endcase
     end
   end

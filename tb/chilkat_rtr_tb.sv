@@ -190,6 +190,8 @@ module chilkat_rtr_tb;
     .local_tx_class      (local_tx_class),
     .local_tx_data       (local_tx_data),
     .local_tx_credit     (local_tx_credit),
+    .local_router_ready  (),
+    .local_bridge_ready  (1'b1),
     .apb_psel            (apb_psel),
     .apb_penable         (apb_penable),
     .apb_pwrite          (apb_pwrite),

@@ -51,6 +51,7 @@ module fourstate_tb;
   wire         local_tx_class;
   wire [127:0] local_tx_data;
   reg  [1:0]   local_tx_credit = 2'b00;
+  wire         local_router_ready;
 
   reg          apb_psel    = 0;
   reg          apb_penable = 0;
@@ -98,6 +99,7 @@ module fourstate_tb;
     .local_rx_class (local_rx_class), .local_rx_data (local_rx_data), .local_rx_credit (local_rx_credit),
     .local_tx_valid (local_tx_valid), .local_tx_head (local_tx_head), .local_tx_tail (local_tx_tail),
     .local_tx_class (local_tx_class), .local_tx_data (local_tx_data), .local_tx_credit (local_tx_credit),
+    .local_router_ready (local_router_ready), .local_bridge_ready (1'b1),
     .phy_xp_sleep_req (sleep_req[0]), .phy_xp_wake_req (wake_req[0]), .phy_xp_active (phy_active_in[0]),
     .phy_xn_sleep_req (sleep_req[1]), .phy_xn_wake_req (wake_req[1]), .phy_xn_active (phy_active_in[1]),
     .phy_yp_sleep_req (sleep_req[2]), .phy_yp_wake_req (wake_req[2]), .phy_yp_active (phy_active_in[2]),
@@ -114,9 +116,9 @@ module fourstate_tb;
   // --------------------------------------------------------------------------
 
   // Every output except the three data buses
-  wire [68:0] core_controls = {rx_credit, tx_valid, tx_head, tx_tail, tx_vc, sleep_req, wake_req,
+  wire [69:0] core_controls = {rx_credit, tx_valid, tx_head, tx_tail, tx_vc, sleep_req, wake_req,
                                local_rx_credit, local_tx_valid, local_tx_head, local_tx_tail,
-                               local_tx_class, scan_out};
+                               local_tx_class, local_router_ready, scan_out};
   wire [1:0]  apb_controls  = {apb_pready, apb_pslverr};
 
   reg core_checked = 0;
@@ -126,7 +128,7 @@ module fourstate_tb;
     if (core_checked && ^core_controls === 1'bx) begin
       $display("FOURSTATE FAIL: unknown control output at %0t ns: credits %b valid %b head %b tail %b vc %b sleep %b wake %b local %b",
                $time, rx_credit, tx_valid, tx_head, tx_tail, tx_vc, sleep_req, wake_req,
-               {local_rx_credit, local_tx_valid, local_tx_head, local_tx_tail, local_tx_class});
+               {local_rx_credit, local_tx_valid, local_tx_head, local_tx_tail, local_tx_class, local_router_ready});
       $fatal(1);
     end
   end
