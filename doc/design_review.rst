@@ -21,7 +21,9 @@ in the same way and added here.
 
 The findings are listed below with the test or run that covers each. Runs of
 the testbench are named by their ``+test=`` argument, and a run marked
-planned has not been written yet.
+planned has not been written yet. Findings 13 to 18 come from a second review
+of the plan, made in the same way after the trial netlist, and each changed
+the architecture.
 
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
 | No. | Failing case                                   | Severity | Fix                                      | Covered by                       |
@@ -117,6 +119,58 @@ planned has not been written yet.
 |     | M1 to M4, so along the 146 um of the west      |          | south pins on M5 and M7. The M6 straps   | layers by side. Global routing   |
 |     | macro column a pin can only be reached on M6.  |          | leave the pin band free over the         | without overflow over the        |
 |     | The kit's stock layer for side pins is M4.     |          | columns.                                 | columns.                         |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
+| 13  | Router A's output idles and A raises its sleep | serious  | The PHY puts a link to sleep only while  | ``+test=two_sided_sleep``; the   |
+|     | request while neighbour B is halfway through a |          | both ends request sleep. Each end        | Murphi link model with the one-  |
+|     | packet to A. The PHY sleeps on A's request     |          | requests only when its own output is     | sided PHY as a counterexample.   |
+|     | alone, B sees the fall without its own         |          | quiet with every credit back, so both    |                                  |
+|     | request, takes it as a link reset and drops    |          | directions are empty when the link       |                                  |
+|     | the packet. If only A's lanes slept, A's       |          | sleeps. The far end can wake the link,   |                                  |
+|     | credits could not reach B and B would stall.   |          | and the near end then goes from ASLEEP   |                                  |
+|     |                                                |          | to ACTIVE.                               |                                  |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
+| 14  | LOCAL_FIFO_DEPTH is 6, the injection FIFO      | serious  | ``local_router_ready`` and               | ``+test=core_reset_bridge`` and  |
+|     | holds 2 flits and the bridge 4 credits when    |          | ``local_bridge_ready`` give the local    | ``+test=bridge_reset``, each     |
+|     | rst_core_n alone is asserted. The local port   |          | port a link of its own. Each fall of     | reset alone in mid-traffic with  |
+|     | has no reset or active signal. The bridge may  |          | either ends a credit epoch: counters are | an injection in the first cycle  |
+|     | spend its credits into the reset, or keep them |          | zeroed, the receiver returns its free    | the link is up.                  |
+|     | and then receive 6 more for 6 slots. Ejection  |          | slots once both are high again, an open  |                                  |
+|     | hangs because the router's counters restart at |          | injected packet gets a generated tail    |                                  |
+|     | zero while the bridge returns nothing.         |          | and the rest of a started ejected packet |                                  |
+|     |                                                |          | is dropped.                              |                                  |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
+| 15  | An xn input VC holds a complete 20-flit packet | serious  | After every fall of ``phy_<d>_active``   | ``+test=reset_held_packet``,     |
+|     | that waits for an output while the neighbour   |          | the receiver returns credits only for    | with the per-VC invariant that   |
+|     | is reset. The receiver returns 32 credits for  |          | its free slots, and for the other slots  | credits at the far end, flits    |
+|     | 12 free slots, so the 13th new flit overwrites |          | as their flits leave. This was already   | buffered and flits in flight     |
+|     | unread data and the VC ends with 52 credits    |          | the rule for a link reset and is now the | never exceed 32.                 |
+|     | for 32 slots.                                  |          | rule for every credit epoch.             |                                  |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
+| 16  | The link sleeps with A's counters at 32. B is  | serious  | Credits restart at every fall of         | ``+test=far_reset_asleep``; the  |
+|     | reset, but ``phy_<d>_active`` is already low,  |          | ``phy_<d>_active``, sleep included: the  | Murphi link model (rule of       |
+|     | so A sees no fall. After the wake B returns 32 |          | sender zeroes its counters and the       | credit epochs).                  |
+|     | credits and A's counters reach 64, while B     |          | receiver returns its free slots when the |                                  |
+|     | waits for credits that A never returns.        |          | link is up again. A reset behind a       |                                  |
+|     |                                                |          | sleeping link then needs no signal of    |                                  |
+|     |                                                |          | its own.                                 |                                  |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
+| 17  | Packet P2 waits behind P1 on a Z input with    | serious  | Heads are counted as routed to an output | ``+test=down_queued_head``; the  |
+|     | its route to xp stored in the side array, and  |          | from their route decision until their VC | Murphi pipeline model of the     |
+|     | firmware then takes xp down. xp has no VC      |          | grant. A link whose override is set      | override.                        |
+|     | allocated and goes DOWN at once. P2 then       |          | keeps its normal states, and wakes for   |                                  |
+|     | requests a link that never comes back and      |          | those heads if needed, until the count   |                                  |
+|     | blocks its VC through the network.             |          | is zero, and only then goes DOWN. The    |                                  |
+|     |                                                |          | discard at VC allocation for a DOWN link |                                  |
+|     |                                                |          | is removed.                              |                                  |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
+| 18  | An APB write raises its request at a           | serious  | Each reset synchroniser gains a third,   | The timing reports of the flow,  |
+|     | ``clk_apb`` edge just as ``rst_apb_n`` falls.  |          | plain flop, whose output is the          | in which every synchronous reset |
+|     | The asynchronously asserted synchroniser       |          | distributed reset. Assertion and release | path starts at the third flop    |
+|     | output reaches the synchronous-reset flops at  |          | then both happen at a clock edge and the | and is timed;                    |
+|     | different times, so the request flop loads 1   |          | distributed reset is timed as an         | ``+test=reset_offsets`` as a     |
+|     | while some address and data bits load 0, and   |          | ordinary single-cycle path. Outputs that | regression run.                  |
+|     | the core writes a wrong register. RTL          |          | must fall at once are gated by the       |                                  |
+|     | simulation and timing both miss it.            |          | asynchronous stage.                      |                                  |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
 
 

@@ -81,6 +81,8 @@ Pin                         Dir  Width  Clock       Delay    Function
 ``local_tx_class``          out  1      clk_core    330      traffic class
 ``local_tx_data``           out  128    clk_core    330      flit data
 ``local_tx_credit``         in   2      clk_core    330      ejection credits, bit per class
+``local_router_ready``      out  1      clk_core    330      router's local port running
+``local_bridge_ready``      in   1      clk_core    330      bridge's local port running
 ``phy_<d>_sleep_req``       out  1      clk_core    420      request to power the link down
 ``phy_<d>_wake_req``        out  1      clk_core    420      request to power the link up
 ``phy_<d>_active``          in   1      clk_core    420      link up and carrying traffic
@@ -98,7 +100,7 @@ Pin                         Dir  Width  Clock       Delay    Function
 ``scan_out``                out  16     both        3.0      chain outputs
 ==========================  ===  =====  ==========  =======  ==========================================
 
-A network port has 274 pins and the local port 268. The block has 2,049 pins
+A network port has 274 pins and the local port 270. The block has 2,051 pins
 in all.
 
 The block has one parameter, shown below.
@@ -132,8 +134,8 @@ scan (shift)  both at 10 ns  7.0 ns  BUFx4   10 fF
 ============  =============  ======  ======  =====
 
 Every network, local and sideband input is captured by a register, and every
-output of those ports is driven straight from one, except the valid and credit
-pins, which are gated with the reset (section 7.1).
+output of those ports is driven straight from one, except the valid, credit
+and ready pins, which are gated with the reset (section 7.1).
 
 
 2 Flits
@@ -189,8 +191,8 @@ the local port. On the local output ``local_tx_class`` is the packet's class.
 A discarded packet never appears on an output. Its flits are drained at one
 per cycle and their credits returned, and it is counted once in ROUTE_DISCARDS
 of its input. A packet is discarded when both directions of the
-ring that it enters are blocked, when its head meets a down link inside a ring,
-or when its head reaches VC allocation for a link that is DOWN.
+ring that it enters are blocked, or when its head meets a down link inside a
+ring.
 
 A head from a network input with no contention reaches the output pins
 6 cycles after it was on the input pins, with the SRAM write and read included.
@@ -229,38 +231,46 @@ A slot is freed when its flit leaves the buffer, whether it is forwarded or
 dropped by a discard or a flush. Discarded and flushed flits therefore return
 their credits as they are drained.
 
-3.2 Initialisation
-------------------
+3.2 Initialisation and credit epochs
+------------------------------------
 
 Credits are initialised by the receiver. Every credit counter of a sender
-starts at zero. The receiver returns its full count as pulses once its own
-reset has ended and the link is active, and the sender may send as soon as the
-first pulse has arrived. Each VC bit pulses in consecutive cycles until the
-count of that VC is returned. The first pulse comes within the time given in
-the table below. A slot freed while the initial pulses run is added to them, so
-no credit is lost and no bit carries two pulses in a cycle.
+starts at zero. The receiver returns its free slots as pulses once the link is
+up, and the sender may send as soon as the first pulse has arrived. Each VC
+bit pulses in consecutive cycles until the count of that VC is returned. A
+slot freed while these pulses run is added to them, so no credit is lost and
+no bit carries two pulses in a cycle.
 
-===============  ==============================  =======================================  ===========
-Port             Initial credits                 Event                                    First pulse
-===============  ==============================  =======================================  ===========
-network input d  32 per VC                       link d enters ACTIVE after a core reset  2 cycles
-network input d  free slots per VC               link d enters ACTIVE after a link reset  2 cycles
-local injection  ``LOCAL_FIFO_DEPTH`` per class  ``rst_core_n`` rises                     4 cycles
-===============  ==============================  =======================================  ===========
+The credits of a link are valid for one credit epoch, which runs from the
+link coming up to its next fall. A network link is up while the router's
+register sample of ``phy_<d>_active`` is high. The local link is up while
+``local_router_ready`` and the router's sample of ``local_bridge_ready`` are
+both high. Every fall ends the epoch, whatever its cause (a sleep, a link
+reset, a lost link or a reset of either end), and both ends then act as
+below.
 
-After a link reset the input unit of that port returns no credit until the
-link is ACTIVE again, even for flits that leave meanwhile. It then returns one
-credit for each slot that is free on each VC, and one for each slot freed
-after that. Flits received before the link reset are kept and forwarded, so
-their slots are counted as they free. The free slots are counted once the
-generated tails of section 4.3 are queued, so a tail that waits for room in a
-full VC delays the initial pulses of that port until it is in. The far end,
-whose counters were zeroed by the same reset, thus never holds more credits
-than there are free slots.
+* The sender zeroes its credit counters of that link. Credits that arrived
+  before it saw the fall are lost with them.
+* The receiver stops returning credits and owes one for each free slot.
+  Slots freed while the link is down are added to what it owes.
+* Once the link is up again the receiver returns what it owes, then one
+  credit for each slot freed after that. Flits received before the fall stay
+  in the buffer and are forwarded, so their slots are credited as they free.
+
+The far end therefore never holds more credits than there are free slots,
+however often the link falls and in whichever state. After a clean sleep
+(section 4.2) every slot is free, so each VC restarts with its full count.
+The first pulse comes within the time given in the table below.
+
+===============  =====================  ======================================  ===========
+Port             Credits returned       Event                                   First pulse
+===============  =====================  ======================================  ===========
+network input d  free slots per VC      sample of ``phy_<d>_active`` rises      2 cycles
+local injection  free slots per class   local link comes up                     2 cycles
+===============  =====================  ======================================  ===========
 
 The router expects the same of its far ends. It starts every network output
-counter at zero and waits for the far end's pulses, and it starts the ejection
-counters at zero and waits for the bridge's.
+counter and the ejection counters at zero and waits for the far end's pulses.
 
 3.3 Local port rate
 -------------------
@@ -291,15 +301,21 @@ the change reaches the pin. The link-layer controller behind the
 sideband must keep the rules below.
 
 * It raises ``phy_<d>_active`` only when the link carries flits and credits in
-  both directions.
-* It may lower ``phy_<d>_active`` in answer to ``phy_<d>_sleep_req``, once for
-  each sleep request. The fall must reach the pin no later than the fourth
-  ``clk_core`` edge after ``phy_<d>_sleep_req`` falls.
+  both directions, and raises it when either end raises
+  ``phy_<d>_wake_req``.
+* It puts the link to sleep only while ``phy_<d>_sleep_req`` is high at both
+  ends, and then lowers ``phy_<d>_active`` at both. The fall must reach the
+  pin no later than the fourth ``clk_core`` edge after ``phy_<d>_sleep_req``
+  falls, when the request ends while the sleep is being agreed.
 * It lowers ``phy_<d>_active`` whenever the link is lost or the far router is
   reset, and drops every flit and credit that was in the link at that time.
-* When that happens while this router's link is asleep, and ``phy_<d>_active``
-  is already low, it raises ``phy_<d>_active`` and lowers it again, so that the
-  router sees a second fall.
+* It presents no flit and no credit in a cycle in which ``phy_<d>_active`` is
+  low, and holds each level of ``phy_<d>_active`` for at least two cycles.
+
+A router raises ``phy_<d>_sleep_req`` only when its own output is quiet, with
+every credit back (section 4.2). Because the far end must do the same, both
+directions are empty when the link sleeps, and a router whose neighbour is
+still sending keeps receiving while its own request is pending.
 
 4.2 States
 ----------
@@ -319,7 +335,9 @@ WAKING       3     0          1         no flits, a head routed to it waits
 DOWN         4     0, then 1  0         no new head routed to it, allocated packets finish
 ===========  ====  =========  ========  ==========================================================
 
-The transitions are listed next, with the first matching row taken. A cycle is
+The transitions are listed next, with the first matching row taken. A link
+whose OVERRIDE.down is set enters DOWN only when no head is routed to it any
+more (see below). A cycle is
 idle when no output VC of the port is allocated, no request is made for the
 link and OVERRIDE.awake of the link is clear. A request is a head routed to the
 link by any route unit, a VC or switch allocation request for its output, or a
@@ -330,7 +348,7 @@ is made.
 ==========  ===============================================================  ==========
 From        Condition                                                        To
 ==========  ===============================================================  ==========
-any         OVERRIDE.down of the link set                                    DOWN
+any         OVERRIDE.down set, and no head routed to the link                DOWN
 DOWN        OVERRIDE.down cleared                                            WAKING
 ACTIVE      link reset                                                       WAKING
 DRAINING    link reset                                                       WAKING
@@ -339,6 +357,7 @@ ACTIVE      IDLE_TIME not zero and IDLE_TIME consecutive idle cycles         DRA
 DRAINING    request                                                          ACTIVE
 DRAINING    quiet in two consecutive cycles                                  ASLEEP
 ASLEEP      request                                                          WAKING
+ASLEEP      sample of ``phy_<d>_active`` rises (woken by the far end)        ACTIVE
 WAKING      ``phy_<d>_active`` high, and WAKE_TIME cycles spent in WAKING    ACTIVE
             or, from the eighth cycle of WAKING, ``phy_<d>_active`` not
             fallen since the link was last ACTIVE
@@ -350,41 +369,70 @@ asleep in the same cycle as a request arrives goes on to WAKING in the next
 cycle. No flit is ever sent while the link is ASLEEP or WAKING. A link reset
 in WAKING or DOWN changes no state but has the effects of section 4.3.
 
-In DOWN the output serves the VCs already allocated on it, and
-``phy_<d>_sleep_req`` rises once no output VC is allocated, the leaving
-register is empty and every credit has come back or was lost in a link reset.
-A link taken down while ASLEEP keeps ``phy_<d>_sleep_req`` high. The link
-leaves DOWN only when firmware clears the override. The waking time
+A head counts as routed to a link from its route decision until it is granted
+an output VC, wherever it waits (arriving register, VC queue, injection FIFO
+or allocator). When OVERRIDE.down is set, route units stop routing heads into
+the link 2 cycles later. Heads already routed to it keep their route and are
+served normally, so the link keeps its states, and wakes for them if it is
+asleep, until the last of them has its VC. It then enters DOWN. In DOWN the
+output serves the VCs already allocated on it, and ``phy_<d>_sleep_req`` rises
+once no output VC is allocated and the leaving register is empty. LINK_STATE
+shows DOWN only from then on, so firmware polls it to see the link out of use.
+The link leaves DOWN only when firmware clears the override. The waking time
 counts from 1 in the first cycle of WAKING, so WAKE_TIME values 0 and 1 behave
 alike. The supported range is 0 to 2,048 cycles.
 
 4.3 Link reset
 --------------
 
-A fall of ``phy_<d>_active`` is a link reset, with two exceptions. The first
-fall after ``phy_<d>_sleep_req`` has risen is the PHY's answer to the sleep
-request, even when it comes after the request has ended. A fall while an
-earlier link reset of the port is still pending (the link has not been ACTIVE
-since) is part of that reset and is not counted again. The exemption for the
-sleep answer ends when the link next enters ACTIVE.
+Every fall of the sampled ``phy_<d>_active`` ends the credit epoch of port d
+(section 3.2) and has the effects below, whatever its cause. After a clean
+sleep none of them finds anything to act on.
 
-A link reset of port d has the effects below. Each is counted in the register
-named.
-
-* The four output credit counters of port d go to zero, and a flit held in its
-  leaving register is dropped.
-* Every input VC whose packet holds an output VC of port d drops the rest of
-  that packet up to its tail, including flits that have not yet arrived
-  (FLUSHED of port d, once per packet).
+* The four output credit counters of port d go to zero, and a flit held in
+  its leaving register is dropped.
+* Every packet that holds an output VC of port d and has sent at least one
+  flit on it drops the rest of its flits up to its tail, including flits that
+  have not yet arrived (FLUSHED of port d, once per packet). A packet that
+  holds a VC but has sent nothing keeps it and waits for the link.
 * Every packet on input d whose head has arrived and whose tail has not is
   completed by a generated tail, a flit with ``tail`` set and all-zero data on
   the packet's VC, placed after its last received flit. The packet is then
   forwarded normally (LINK_EVENTS of port d, upper half, once per tail).
-* The input unit of port d stops returning credits until the link is ACTIVE
-  again (section 3.2).
-* The link goes to WAKING, or stays DOWN while the override is set (LINK_EVENTS
-  of port d, lower half).
+* Input d returns credits as section 3.2 gives.
 
+A fall is also a link reset, counted in the lower half of LINK_EVENTS of port d,
+unless it is the first fall after ``phy_<d>_sleep_req`` has risen (the PHY's
+answer to the sleep request, even when it comes after the request has ended)
+or a fall while an earlier link reset is pending (the link has not been
+ACTIVE since). A link reset takes the link to WAKING, or leaves it DOWN while
+the override is set. The exemptions end when the link next enters ACTIVE.
+
+4.4 Local link
+--------------
+
+The local port has a link of its own between the router and the NoC bridge,
+without a PHY. ``local_router_ready`` is driven from a register, is held low
+from the assertion of ``rst_core_n`` and rises after the core reset ends
+(section 7.1). The bridge drives ``local_bridge_ready`` high while its port
+logic runs, and the router samples it into a register. The local link is up
+while both are high, and each fall of either ends a credit epoch of the
+local port (section 3.2) with the effects below.
+
+* While the link is down the router holds ``local_tx_valid`` and
+  ``local_rx_credit`` low. The bridge must hold ``local_rx_valid`` and
+  ``local_tx_credit`` low.
+* The ejection credit counters go to zero. The rest of a packet that had
+  started to leave on ``local_tx`` is dropped up to its tail as it reaches the
+  ejection FIFO's output (FLUSHED[6]). Packets that had not started wait.
+* A packet in an injection FIFO whose head has arrived and whose tail has not
+  is completed by a generated tail after its last flit (LINK_EVENTS[6], upper
+  half). A fall of the sampled ``local_bridge_ready`` while the core is out of
+  reset is counted in the lower half.
+* The bridge zeroes its injection counters and abandons the packet that it was
+  sending. It may send that packet again from its head once it has credits.
+  It drops body and tail flits that arrive on a class with no open packet, and
+  once the link is up it returns credits for its free ejection slots.
 
 5 APB Port
 ==========
@@ -431,11 +479,11 @@ Address           Name                Access  Clock   Reset         Content
 0x100 + 0x10*p    FLITS_OUT[p]        RW      core    0x00000000    flits sent on output p, p = 0 to 6
 0x104 + 0x10*p    ROUTE_DISCARDS[p]   RW      core    0x00000000    packets discarded at input p, p = 0 to 6
 0x108 + 0x10*p    FLUSHED[p]          RW      core    0x00000000    packets flushed for output p, p = 0 to 6
-0x10C + 0x10*p    LINK_EVENTS[p]      RW      core    0x00000000    link resets and generated tails, p = 0 to 5
+0x10C + 0x10*p    LINK_EVENTS[p]      RW      core    0x00000000    link resets and generated tails, p = 0 to 6
 0x400 + 4*i       TABLE[i]            RW      core    not reset     down-link table entry i, i = 0 to 255
 ================  ==================  ======  ======  ============  ==============================================
 
-Every other address in 0x000 to 0xFFF is unmapped, including 0x16C. The STATUS
+Every other address in 0x000 to 0xFFF is unmapped. The STATUS
 reset value is the one seen while the core is in reset, and LINK_STATE reads
 WAKING on every link until the links come up.
 
@@ -482,8 +530,8 @@ Counter              Bits     Event
 ===================  =======  ====================================================================
 FLITS_OUT[p]         [31:0]   a flit sent on output p (``valid`` high on its pins)
 ROUTE_DISCARDS[p]    [31:0]   a packet from input p discarded by routing or at VC allocation
-FLUSHED[p]           [31:0]   a packet dropped because output p had a link reset, never for p = 6
-LINK_EVENTS[p]       [15:0]   a link reset of port p
+FLUSHED[p]           [31:0]   a packet dropped because output p fell (sections 4.3 and 4.4)
+LINK_EVENTS[p]       [15:0]   a link reset of port p, a fall of ``local_bridge_ready`` for p = 6
 LINK_EVENTS[p]       [31:16]  a generated tail on input p
 ===================  =======  ====================================================================
 
@@ -532,21 +580,29 @@ by the flow.
 --------------------
 
 ``rst_core_n`` is asserted asynchronously and released through a two-flop
-synchroniser on ``clk_core``. From the moment it is asserted, without waiting
-for a clock edge, every ``valid`` and ``credit`` output of the network and
-local ports is held low, so no port accepts or offers a transfer. At the next
-edge of ``clk_core`` every core register takes its reset value. Every flit in
+synchroniser on ``clk_core``. A third, plain flop behind the synchroniser
+drives the synchronous reset of every core register, so the reset reaches all
+of them at one clock edge, both when it asserts and when it releases. From the
+moment ``rst_core_n`` is asserted, without waiting for a clock edge, every
+``valid``, ``credit`` and ``ready`` output of the network and local ports is
+held low, so no port accepts or offers a transfer. At the second edge of
+``clk_core`` after the assertion every core register takes its reset value.
+Every flit in
 the router is dropped, the credit counters are zeroed, the link states go to
 WAKING and ``phy_<d>_sleep_req`` and ``phy_<d>_wake_req`` are low. The
 down-link table keeps its contents, but CTRL.table_en is cleared, so heads get
 empty masks until firmware sets it again. The counters, NODE, Z_MASK, IDLE_TIME,
 WAKE_TIME and OVERRIDE return to their reset values.
 
-The synchronised reset is released at the second ``clk_core`` edge after
-``rst_core_n`` rises. Each link then raises ``phy_<d>_wake_req``, enters
-ACTIVE once ``phy_<d>_active`` is high and WAKE_TIME cycles have passed, and
-then returns its initial credits. The injection FIFOs return theirs within
-4 cycles of the rise of ``rst_core_n``.
+The registers leave reset at the third ``clk_core`` edge after ``rst_core_n``
+rises, and the output gates open at the second. Each link then raises
+``phy_<d>_wake_req`` and enters ACTIVE once ``phy_<d>_active`` is high and
+WAKE_TIME cycles have passed. Each network input returns its credits once the
+sample of ``phy_<d>_active`` is high (section 3.2). The link-layer controller
+must hold ``phy_<d>_active`` low while either router is in reset.
+``local_router_ready`` rises at the fourth edge after ``rst_core_n`` rises, and
+with ``local_bridge_ready`` already high the first ``local_rx_credit`` pulse is
+on the pin after the fifth edge.
 
 The APB side keeps working through a core reset. STATUS.core_in_reset is set,
 and accesses to core registers complete at once with ``PSLVERR``. An access
@@ -561,8 +617,10 @@ reset, so each neighbour sees a link reset on the facing port (section 4.3).
 -------------------
 
 ``rst_apb_n`` is asserted asynchronously and released through its own
-synchroniser on ``clk_apb``. From the first ``clk_apb`` edge after it is
-asserted ``apb_pready`` and ``apb_pslverr`` are low, so no transfer completes.
+synchroniser on ``clk_apb``, with a third flop behind it as on the core side.
+From the moment it is asserted ``apb_pready`` and ``apb_pslverr`` are low, so
+no transfer completes, and at the second ``clk_apb`` edge every APB register
+takes its reset value.
 The handshake to the core returns to idle, and after the release it waits for
 three clean samples of the acknowledge before it raises a new request. A
 write that was in flight may or may not have been done, and a read in flight
@@ -579,12 +637,13 @@ reset ends.
 Reset              Access                 Outcome
 =================  =====================  ============================================================
 core               flit on a network rx   cannot occur, because the far end has no credit yet
-core               flit on ``local_rx``   cannot occur until the first ``local_rx_credit`` pulse
+core               flit on ``local_rx``   cannot occur until the local link is up and the first
+                                          ``local_rx_credit`` pulse has come
 core               APB core register      ``PSLVERR`` until STATUS.core_in_reset reads 0, which takes
                                           at most 4 cycles of ``clk_apb`` after ``rst_core_n`` rises
 core               APB ID or STATUS       served normally
-APB                any APB access         held with ``apb_pready`` low until the synchroniser releases
-                                          it 2 edges of ``clk_apb`` later, then served normally
+APB                any APB access         held with ``apb_pready`` low until the APB registers leave
+                                          reset at the third edge of ``clk_apb``, then served normally
 =================  =====================  ============================================================
 
 
@@ -613,9 +672,9 @@ sleep decision and a head routed to the link     The head's request keeps the li
                                                  is lost.
 several route units requesting one wake          One wake. The heads proceed in allocator order once the link is
                                                  ACTIVE.
-OVERRIDE.down set under traffic                  Allocated packets finish. Heads route around the link from 2
-                                                 cycles later, and a head already routed to it without an output VC
-                                                 is discarded at VC allocation.
+OVERRIDE.down set under traffic                  Allocated packets finish, and heads already routed to the link are
+                                                 sent on it. Heads route around the link from 2 cycles later, and
+                                                 the link is DOWN once the last routed head has its VC.
 OVERRIDE.down cleared                            The link goes to WAKING and comes back as after a sleep.
 OVERRIDE.awake set on a draining or asleep link  Taken as a request, so the link returns to ACTIVE or wakes.
 OVERRIDE.down and OVERRIDE.awake both set        DOWN.
@@ -623,6 +682,12 @@ NODE, CTRL or Z_MASK written under traffic       Each head uses the value presen
                                                  against heads routed near the write is free.
 link reset and a worm in flight                  Outgoing worms are flushed and incoming worms closed by a
                                                  generated tail (section 4.3).
+sleep request while the far end still sends      The link stays up and carries the far end's flits and credits
+                                                 until both ends request sleep.
+far end wakes a sleeping link                    The near end goes from ASLEEP to ACTIVE and both ends return
+                                                 their free slots.
+far router reset while the link sleeps           The link comes up with a new credit epoch, so no stale credit
+                                                 survives.
 link reset and a head waiting for that link      The head waits through WAKING and is sent once credits have
                                                  returned.
 core reset during an APB core access             ``PSLVERR``, with the write done or not.
