@@ -427,8 +427,11 @@ local port (section 3.2) with the effects below.
   ejection FIFO's output (FLUSHED[6]). Packets that had not started wait.
 * A packet in an injection FIFO whose head has arrived and whose tail has not
   is completed by a generated tail after its last flit (LINK_EVENTS[6], upper
-  half). A fall of the sampled ``local_bridge_ready`` while the core is out of
-  reset is counted in the lower half.
+  half). Unlike a network input, the injection FIFO stores the generated tail,
+  which takes one slot until it leaves, so the credits owed are the slots free
+  after it. With the FIFO full, the tail waits for the first slot to free. A
+  fall of the sampled ``local_bridge_ready`` while the core is out of reset is
+  counted in the lower half.
 * The bridge zeroes its injection counters and abandons the packet that it was
   sending. It may send that packet again from its head once it has credits.
   It drops body and tail flits that arrive on a class with no open packet, and
