@@ -10,15 +10,18 @@ JOBS    ?= 4
 include flow/flow.mk
 
 .PHONY: all help lint bench model model-check fourstate picture ci ci-front ci-flow
+.PHONY: signoff signoff-run signoff-scripts check-netlists check-final clock-report scan-shift views
 
 all: place
 
 help:
 	@echo "make ci         the checks of every landing (the README's test command)"
-	@echo "make bench      sign-off's lock, design, bench and mutants groups on the RTL"
+	@echo "make bench      sign-off's lock, design, bench, coverage and mutants groups on the RTL"
 	@echo "make place      synthesis, floorplan, grid, scan and placement"
 	@echo "make picture    the layout picture of the placed block"
 	@echo "make model      the Murphi models (outside CI)"
+	@echo "make signoff    every stage to GDS, the sign-off command and the project's own checks"
+	@echo "make views      the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC, GDS)"
 
 # ---------------------------------------------------------------- front end
 lint:
@@ -27,7 +30,7 @@ lint:
 	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 bench:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/bench -j $(JOBS)
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench -j $(JOBS)
 
 model:
 	$(MAKE) -C model model
@@ -48,8 +51,46 @@ picture: $(BUILD_DIR)/3_place.odb
 # sign-off's simulations JOBS cores.
 ci-front: bench model-check fourstate
 
-ci-flow: ci-place check-netlist check-floorplan check-cases
+ci-flow: ci-place check-netlist check-floorplan check-reset-tree check-cases
 	$(SIGNOFF) --early $(BUILD_DIR)/3_1_global.odb --out build/signoff/early -j $(JOBS)
 
 ci:
 	$(MAKE) -k -j 2 ci-front ci-flow
+
+# ---------------------------------------------------------------- sign-off
+# The whole run from a clean checkout: every stage to GDS, the sign-off
+# command in both modes at both corners, and the project's own checks. Each
+# part runs even when another fails, and any failure fails the target.
+signoff:
+	$(MAKE) -k signoff-run signoff-scripts
+
+signoff-run: $(BUILD_DIR)/6_final.gds
+	$(SIGNOFF) --out build/signoff/full -j $(JOBS)
+
+signoff-scripts: check-netlists check-final clock-report scan-shift fourstate
+
+# Don't-use cells in every netlist from synthesis to the final one, and the
+# SLVT share of the final netlist.
+NETLISTS := 1_synth.v 3_place.v 4_cts.v 5_1_grt.v 5_2_route.v 6_final.v
+check-netlists: $(BUILD_DIR)/6_final.odb
+	for netlist in $(NETLISTS); do \
+	  python3 $(SCRIPTS_DIR)/check_dont_use.py $(BUILD_DIR)/$$netlist --list $(BUILD_DIR)/dont_use.txt || exit 1; \
+	done
+	python3 $(SCRIPTS_DIR)/slvt_share.py $(BUILD_DIR)/6_final.v | tee $(BUILD_DIR)/reports/6_slvt_share.txt
+
+# Outline, utilization, pins, macros and chains of the routed block.
+check-final: $(BUILD_DIR)/6_final.odb
+	CHECK_DB=$< $(OPENROAD) -log $(BUILD_DIR)/logs/check_final.log $(SCRIPTS_DIR)/check_floorplan.tcl
+
+# Every chain of a gate-level netlist traced and shifted (NETLIST to pick one)
+scan-shift:
+	$(MAKE) -C scripts/scan_shift run NETLIST=$(abspath $(or $(NETLIST),$(BUILD_DIR)/6_final.v))
+
+clock-report: $(BUILD_DIR)/6_final.odb
+	CLOCK_DB=$< CLOCK_SPEF=$(BUILD_DIR)/6_final.spef CLOCK_REPORT=$(BUILD_DIR)/reports/6_clock.txt \
+	  $(OPENROAD) -log $(BUILD_DIR)/logs/clock_report.log $(SCRIPTS_DIR)/clock_report.tcl
+	cat $(BUILD_DIR)/reports/6_clock.txt
+
+views: $(BUILD_DIR)/6_final.gds
+	CORNERS=slow $(OPENROAD) -log $(BUILD_DIR)/logs/views_slow.log flow/views.tcl
+	CORNERS=fast $(OPENROAD) -log $(BUILD_DIR)/logs/views_fast.log flow/views.tcl

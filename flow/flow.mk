@@ -24,7 +24,8 @@ OPENROAD    := openroad -no_init -no_splash -exit -threads $(THREADS)
 export FLOW_HOME BUILD_DIR THREADS VT_LIST CLOCK_PERIOD_PS LOCAL_FIFO_DEPTH
 export CORE_UTILIZATION CORE_ASPECT PLACE_DENSITY FLOW_DIR SCRIPTS_DIR RTL_FILES
 
-.PHONY: synth floorplan grid place cts grt route final gds ci-place check-floorplan check-netlist check-cases clean-flow
+.PHONY: synth floorplan grid place cts grt route final gds ci-place check-floorplan check-netlist check-cases
+.PHONY: check-reset-tree clean-flow
 .DELETE_ON_ERROR:
 .PRECIOUS: $(BUILD_DIR)/%.inputs
 
@@ -141,6 +142,9 @@ check-netlist: $(BUILD_DIR)/1_synth.v
 check-floorplan: $(BUILD_DIR)/3_place.odb
 	$(OPENROAD) -log $(BUILD_DIR)/logs/check_floorplan.log $(SCRIPTS_DIR)/check_floorplan.tcl
 
+check-reset-tree: $(BUILD_DIR)/3_place.odb
+	$(OPENROAD) -log $(BUILD_DIR)/logs/check_reset_tree.log $(SCRIPTS_DIR)/check_reset_tree.tcl
+
 ci-place: $(BUILD_DIR)/3_1_global.odb
 	$(OPENROAD) -log $(BUILD_DIR)/logs/ci_place.log $(FLOW_DIR)/ci_checks.tcl
 
@@ -150,6 +154,9 @@ check-cases: $(BUILD_DIR)/dont_use.txt $(BUILD_DIR)/3_place.odb
 	! python3 $(SCRIPTS_DIR)/slvt_share.py tests/cases/slvt_over_cap.v
 	$(OPENROAD) tests/cases/floorplan_faults.tcl
 	! CHECK_DB=$(BUILD_DIR)/3_place_faults.odb $(OPENROAD) $(SCRIPTS_DIR)/check_floorplan.tcl
+	$(MAKE) -C scripts/scan_shift fault-si NETLIST=$(abspath $(BUILD_DIR)/3_place.v)
+	$(OPENROAD) tests/cases/reset_tree_faults.tcl
+	! CHECK_DB=$(BUILD_DIR)/3_place_reset_fault.odb $(OPENROAD) $(SCRIPTS_DIR)/check_reset_tree.tcl
 	@echo "check-cases: every check failed on its bad input"
 
 clean-flow:

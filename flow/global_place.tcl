@@ -12,8 +12,13 @@ read_sdc constraints/${design}_func.sdc
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
 
 # ---------------------------------------------------------------- repair
+# scan_en reaches every scan flop and clock gate. Its case analysis is lifted
+# for this repair only, because the resizer leaves a constant net unbuffered,
+# and the net must switch in shift mode.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -max_utilization 80
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # ---------------------------------------------------------------- scan chains
 source $::env(FLOW_DIR)/scan_stitch.tcl

@@ -32,6 +32,22 @@ proc chain_order {insts} {
     set down [lsort -integer -index 1 -decreasing [lmap inst $right { list $inst [lindex [$inst getLocation] 1] }]]
     set order [lmap item [concat $up $down] { lindex $item 0 }]
 
+    # Flops behind one clock gate stay together, each group at the median of
+    # its members' places on the path. Neighbours then share the clock path
+    # down to the gate, so few scan hold buffers are needed after the tree.
+    set groups [dict create]
+    set index 0
+    foreach inst $order {
+        dict lappend groups [[[$inst findITerm CLK] getNet] getId] [list $index $inst]
+        incr index
+    }
+    set ranked {}
+    dict for {key members} $groups {
+        set median [lindex $members [expr {[llength $members] / 2}] 0]
+        lappend ranked [list $median [lmap member $members { lindex $member 1 }]]
+    }
+    set order [concat {*}[lmap item [lsort -integer -index 0 $ranked] { lindex $item 1 }]]
+
     # Falling-edge flops shift first, so that no rising-edge flop overtakes them.
     set falling [lsearch -all -inline -glob -index 0 [lmap inst $order { list [[$inst getMaster] getName] $inst }] SDFL*]
     set rising  [lsearch -all -inline -not -glob -index 0 [lmap inst $order { list [[$inst getMaster] getName] $inst }] SDFL*]

@@ -26,13 +26,15 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
 set functional_inputs  [get_ports -filter "direction == input"  {link_* local_* phy_* apb_*}]
 set functional_outputs [get_ports -filter "direction == output" {link_* local_* phy_* apb_*}]
 set port_cells {}
-foreach pin [get_pins [all_fanout -from $functional_inputs -endpoints_only -flat]] {
+foreach pin [get_fanout -from $functional_inputs -endpoints_only -flat] {
     dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
 }
-foreach pin [get_pins [all_fanin -to $functional_outputs -startpoints_only -flat]] {
+foreach pin [get_fanin -to $functional_outputs -startpoints_only -flat] {
     dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
 }
 
+# Arrivals are read from the timer's paths, so timing is updated first.
+sta::worst_slack_cmd max
 set macros [::clock_arrival::macros]
 set arrivals {}
 foreach pin [sta::all_registers -clock_pins] {
@@ -44,9 +46,9 @@ foreach pin [sta::all_registers -clock_pins] {
     set group [expr {[dict exists $port_cells [get_full_name $cell]] ? "port" : "other"}]
     dict for {clock corners} [::clock_arrival::at_vertex $vertex $edge] {
         dict for {corner seconds} $corners {
-            dict lappend arrivals $clock $corner all [sta::time_sta_ui $seconds]
+            dict lappend arrivals "$clock $corner all" [sta::time_sta_ui $seconds]
             if {$group eq "port"} {
-                dict lappend arrivals $clock $corner port [sta::time_sta_ui $seconds]
+                dict lappend arrivals "$clock $corner port" [sta::time_sta_ui $seconds]
             }
         }
     }
@@ -59,12 +61,12 @@ set failures 0
 foreach clock {clk_core clk_apb} {
     foreach corner {slow fast} {
         foreach group {all port} {
-            if {![dict exists $arrivals $clock $corner $group]} {
+            if {![dict exists $arrivals "$clock $corner $group"]} {
                 puts $report [format "%-9s %-7s %-6s %7s  no registers" $clock $corner $group 0]
                 incr failures
                 continue
             }
-            set values [dict get $arrivals $clock $corner $group]
+            set values [dict get $arrivals "$clock $corner $group"]
             set low  [tcl::mathfunc::min {*}$values]
             set high [tcl::mathfunc::max {*}$values]
             set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
