@@ -374,7 +374,11 @@ an output VC, wherever it waits (arriving register, VC queue, injection FIFO
 or allocator). When OVERRIDE.down is set, route units stop routing heads into
 the link 2 cycles later. Heads already routed to it keep their route and are
 served normally, so the link keeps its states, and wakes for them if it is
-asleep, until the last of them has its VC. It then enters DOWN. In DOWN the
+asleep, until the last of them has its VC. It then enters DOWN, at the
+earliest at the fourth ``clk_core`` edge after the write of OVERRIDE.down
+reaches the core, and three edges after the last routed head is granted its
+VC. A link that is ASLEEP or WAKING with an output VC allocated wakes and
+enters DOWN from ACTIVE, so that the allocated packet can leave. In DOWN the
 output serves the VCs already allocated on it, and ``phy_<d>_sleep_req`` rises
 once no output VC is allocated and the leaving register is empty. LINK_STATE
 shows DOWN only from then on, so firmware polls it to see the link out of use.
@@ -532,7 +536,7 @@ written value, so a write of 0 in a cycle with one event leaves 1.
 Counter              Bits     Event
 ===================  =======  ====================================================================
 FLITS_OUT[p]         [31:0]   a flit sent on output p (``valid`` high on its pins)
-ROUTE_DISCARDS[p]    [31:0]   a packet from input p discarded by routing or at VC allocation
+ROUTE_DISCARDS[p]    [31:0]   a packet from input p discarded by routing
 FLUSHED[p]           [31:0]   a packet dropped because output p fell (sections 4.3 and 4.4)
 LINK_EVENTS[p]       [15:0]   a link reset of port p, a fall of ``local_bridge_ready`` for p = 6
 LINK_EVENTS[p]       [31:16]  a generated tail on input p
