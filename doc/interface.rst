@@ -358,8 +358,8 @@ DRAINING    request                                                          ACT
 DRAINING    quiet in two consecutive cycles                                  ASLEEP
 ASLEEP      request                                                          WAKING
 ASLEEP      sample of ``phy_<d>_active`` rises (woken by the far end)        ACTIVE
-WAKING      ``phy_<d>_active`` high, and WAKE_TIME cycles spent in WAKING    ACTIVE
-            or, from the eighth cycle of WAKING, ``phy_<d>_active`` not
+WAKING      ``phy_<d>_active`` high from the eighth cycle of WAKING, and     ACTIVE
+            WAKE_TIME cycles spent in WAKING or ``phy_<d>_active`` not
             fallen since the link was last ACTIVE
 ==========  ===============================================================  ==========
 
@@ -380,11 +380,15 @@ reaches the core, and three edges after the last routed head is granted its
 VC. A link that is ASLEEP or WAKING with an output VC allocated wakes and
 enters DOWN from ACTIVE, so that the allocated packet can leave. In DOWN the
 output serves the VCs already allocated on it, and ``phy_<d>_sleep_req`` rises
-once no output VC is allocated and the leaving register is empty. LINK_STATE
+once no output VC is allocated, the leaving register is empty and all four
+credit counters are at 32, so that no flit is still in the link. LINK_STATE
 shows DOWN only from then on, so firmware polls it to see the link out of use.
 The link leaves DOWN only when firmware clears the override. The waking time
-counts from 1 in the first cycle of WAKING, so WAKE_TIME values 0 and 1 behave
-alike. The supported range is 0 to 2,048 cycles.
+counts from 1 in the first cycle of WAKING, and a link never leaves WAKING
+before its eighth cycle, so WAKE_TIME values 0 to 8 behave alike. An agreed
+sleep can reach the pin up to four edges after the request ends and is seen
+two edges later, and a flit sent before it would be lost. The supported range
+is 0 to 2,048 cycles.
 
 4.3 Link reset
 --------------

@@ -117,10 +117,12 @@ module ckr_link_fsm (
   // Sleep condition
   assign quiet = ~vc_allocated & credits_full & leaving_empty & ~wanted;
 
-  // The wake timer counts from 1 in the first waking cycle. A link whose PHY
-  // never fell returns early, but not before the eighth cycle, so that a late
-  // answer to the sleep request is seen as that answer and not as a reset.
-  assign wake_done = active_sample & ((wake_count >= wake_time) | (~fell_seen & (wake_count >= SHORTCUT_CYCLES)));
+  // The wake timer counts from 1 in the first waking cycle. No link leaves
+  // before the eighth cycle, whatever WAKE_TIME, because an agreed sleep can
+  // still fall up to six edges after the request ends and would drop a flit
+  // sent on it. A link whose PHY never fell returns from the eighth cycle.
+  assign wake_done = active_sample & (wake_count >= SHORTCUT_CYCLES) &
+                     ((wake_count >= wake_time) | ~fell_seen);
 
   // ==========================================================================
   // Down override
@@ -207,7 +209,7 @@ module ckr_link_fsm (
   // sleep_req and none of wake_req. They must follow the next-state logic.
   assign sleep_held    = going_down ? sleep_req
                                     : (state == ASLEEP) & ~reset_seen & ~phy_rose & ~wanted;
-  assign sleep_drained = going_down ? leaving_empty
+  assign sleep_drained = going_down ? leaving_empty & credits_full
                                     : (state == DRAINING) & ~reset_seen & ~wanted & quiet_last &
                                       credits_full & leaving_empty;
   assign sleep_next    = sleep_held | (sleep_drained & ~vc_allocated);
