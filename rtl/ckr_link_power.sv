@@ -33,6 +33,7 @@ module ckr_link_power
   localparam int HEAD_BITS = 10;
 
   for (genvar link = 0; link < NUM_LINKS; link++) begin : g_link
+    logic [NUM_PORTS-1:0] routed_now;
     logic [NUM_PORTS-1:0] routed_seen;
     logic [LINK_VCS-1:0]  allocated_seen;
     logic [HEAD_BITS-1:0] heads;
@@ -40,6 +41,10 @@ module ckr_link_power
     // ========================================================================
     // Heads routed to the link and not yet given an output VC
     // ========================================================================
+
+    for (genvar source = 0; source < NUM_PORTS; source++) begin : g_source
+      assign routed_now[source] = head_routed[source][link];
+    end
 
     // The events come from all route units and the VC allocator, so they are
     // registered before they are counted.
@@ -49,9 +54,7 @@ module ckr_link_power
         allocated_seen <= '0;
         heads          <= '0;
       end else begin
-        for (int source = 0; source < NUM_PORTS; source++) begin
-          routed_seen[source] <= head_routed[source][link];
-        end
+        routed_seen    <= routed_now;
         allocated_seen <= head_allocated[link];
         heads          <= heads + HEAD_BITS'($countones(routed_seen)) - HEAD_BITS'($countones(allocated_seen));
       end
