@@ -122,6 +122,11 @@ module ckr_injection_unit
   logic [LOCAL_VCS-1:0]                   in_flight;
   logic [LOCAL_VCS-1:0]                   tail_due;
   logic [LOCAL_VCS-1:0]                   tail_write;
+  logic [1:0]                             tail_pending;
+  logic [2:0]                             tail_total;
+  logic [LOCAL_VCS-1:0]                   reserve;
+  logic [LOCAL_VCS-1:0]                   short;
+  logic [LOCAL_VCS-1:0]                   debt;
   logic [LOCAL_VCS-1:0][COUNT_BITS-1:0]   count;
   logic [LOCAL_VCS-1:0]                   advance;
   logic [LOCAL_VCS-1:0][COUNT_BITS-1:0]   held_next;
@@ -311,8 +316,10 @@ module ckr_injection_unit
 
   // The bridge drops its credits and the packet that it was sending at each
   // fall of UP. An open packet of each class is closed by a zero tail once its
-  // last flit has left the entry pipeline and the class has a free slot. The
-  // class returns no credit until the tail is in, so no new flit can pass it.
+  // last flit has left the entry pipeline and the class has a free slot.
+  // With a free slot the tail is in at the latest two cycles after the fall,
+  // before a flit on a new credit can arrive. Without one the class returns
+  // no credit until its tail is in.
   assign fall = up_last & ~link_up;
 
   always_comb begin
@@ -323,27 +330,27 @@ module ckr_injection_unit
     end
   end
 
-  // One tail per cycle, so that the event counter sees each
   always_comb begin
-    logic taken;
-    taken = 1'b0;
     for (int c = 0; c < LOCAL_VCS; c++) begin
-      tail_write[c] = ~taken & tail_due[c] & ~in_flight[c] & (count[c] != COUNT_BITS'(DEPTH));
-      taken         = taken | tail_write[c];
+      tail_write[c] = tail_due[c] & ~in_flight[c] & (count[c] != COUNT_BITS'(DEPTH));
     end
   end
 
-  assign gen_tail = |tail_write;
+  // Both classes can write a tail at once, and the counter takes one a cycle
+  assign tail_total = 3'(tail_pending) + 3'($countones(tail_write));
+  assign gen_tail   = tail_total != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      up_last    <= 1'b0;
-      entry_open <= '0;
-      tail_due   <= '0;
+      up_last      <= 1'b0;
+      entry_open   <= '0;
+      tail_due     <= '0;
+      tail_pending <= '0;
     end else begin
-      up_last    <= link_up;
-      entry_open <= fall ? '0 : open_next;
-      tail_due   <= (tail_due & ~tail_write) | (fall ? open_next : '0);
+      up_last      <= link_up;
+      entry_open   <= fall ? '0 : open_next;
+      tail_due     <= (tail_due & ~tail_write) | (fall ? open_next : '0);
+      tail_pending <= 2'(tail_total - 3'(gen_tail));
     end
   end
 
@@ -403,12 +410,14 @@ module ckr_injection_unit
   // leaves the table a free cycle.
   // The grant comes late in the cycle, so both counts are prepared and the
   // grant only picks one.
+  // A class in debt owes a slot to its generated tail, so its first freed
+  // slot goes to the tail and is not returned.
   always_comb begin
     for (int c = 0; c < LOCAL_VCS; c++) begin
-      hold[c]       = apb_waiting | ~link_up | tail_due[c];
+      hold[c]       = apb_waiting | ~link_up | debt[c];
       owed_some[c]  = (owed[c] != '0);
-      owed_freed[c] = (hold[c] & ~tail_write[c]) ? owed[c] + 1'b1 : owed[c];
-      owed_kept[c]  = (tail_write[c] | (~hold[c] & owed_some[c])) ? owed[c] - 1'b1 : owed[c];
+      owed_freed[c] = (hold[c] & ~debt[c]) ? owed[c] + 1'b1 : owed[c];
+      owed_kept[c]  = (~hold[c] & owed_some[c]) ? owed[c] - 1'b1 : owed[c];
       freed[c]      = grant_next[c] | drop[c];
       send[c]       = ~hold[c] & (owed_some[c] | freed[c]);
     end
@@ -416,27 +425,33 @@ module ckr_injection_unit
 
   // A fall of UP loses the credits that the bridge held. The class then owes
   // its free slots, counted after this cycle's writes and reads with the flits
-  // still in the entry pipeline. A slot granted now frees with the next read
-  // and is owed as well.
+  // still in the entry pipeline, less one for a tail still to be written. A
+  // slot granted now frees with the next read and is owed as well. With no
+  // free slot the class goes into debt for its tail.
   always_comb begin
     for (int c = 0; c < LOCAL_VCS; c++) begin
+      reserve[c]   = (tail_due[c] & ~tail_write[c]) | open_next[c];
       held_next[c] = count[c] + COUNT_BITS'(write_vc[c]) - COUNT_BITS'(advance[c]) +
                      COUNT_BITS'(entry_valid & (entry_class == 1'(c))) +
-                     COUNT_BITS'(wait_valid & (wait_class == 1'(c)));
+                     COUNT_BITS'(wait_valid & (wait_class == 1'(c))) + COUNT_BITS'(reserve[c]);
       owed_free[c] = COUNT_BITS'(DEPTH) - held_next[c];
+      short[c]     = reserve[c] & (held_next[c] == COUNT_BITS'(DEPTH + 1));
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       owed      <= {LOCAL_VCS{COUNT_BITS'(DEPTH)}};
+      debt      <= '0;
       rx_credit <= '0;
     end else begin
       rx_credit <= send;
       for (int c = 0; c < LOCAL_VCS; c++) begin
         if (fall) begin
-          owed[c] <= grant_next[c] ? owed_free[c] + 1'b1 : owed_free[c];
+          debt[c] <= short[c] & ~grant_next[c];
+          owed[c] <= short[c] ? '0 : grant_next[c] ? owed_free[c] + 1'b1 : owed_free[c];
         end else begin
+          debt[c] <= debt[c] & ~freed[c];
           owed[c] <= freed[c] ? owed_freed[c] : owed_kept[c];
         end
       end
