@@ -622,7 +622,6 @@ module chilkat_rtr
     .grant_next    (sa_grant_next[first_vc(PORT_LOCAL)+:LOCAL_VCS]),
     .grant_head    (source_head[PORT_LOCAL]),
     .grant_tail    (source_tail[PORT_LOCAL]),
-    .gen_granted   (source_generated[PORT_LOCAL]),
     .grant_vc      (source_vc[PORT_LOCAL]),
     .read_data     (source_data[PORT_LOCAL]),
     .link_request  (route_request[PORT_LOCAL]),
@@ -669,6 +668,8 @@ module chilkat_rtr
 
   // A generated tail takes its source's crosspoint with the select held
   // off, so that it carries zero data.
+  assign source_generated[PORT_LOCAL] = 1'b0;
+
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_data_source
     assign data_source[p] = grant_source[p] & ~source_generated;
   end

@@ -57,7 +57,6 @@ module ckr_injection_unit
   // Granted flit
   output logic                                grant_head,
   output logic                                grant_tail,
-  output logic                                gen_granted,
   output logic [1:0]                          grant_vc,
   output logic [FLIT_WIDTH-1:0]               read_data,
 
@@ -95,6 +94,7 @@ module ckr_injection_unit
   logic [NUM_PORTS-1:0]                   fall_seen;
 
   logic [LOCAL_VCS-1:0]                   write_vc;
+  logic [LOCAL_VCS-1:0][FLIT_WIDTH-1:0]   write_data;
   logic [LOCAL_VCS-1:0][SLOT_BITS-1:0]    write_slot;
   logic [LOCAL_VCS-1:0][SLOT_BITS-1:0]    read_slot;
   logic [LOCAL_VCS-1:0]                   front_head;
@@ -114,18 +114,19 @@ module ckr_injection_unit
   logic [LOCAL_VCS-1:0]                   freed;
   logic [LOCAL_VCS-1:0]                   hold;
   logic [LOCAL_VCS-1:0]                   send;
-  logic [LOCAL_VCS-1:0]                   credit_out;
-  logic [LOCAL_VCS-1:0]                   unfreed;
-  logic [LOCAL_VCS-1:0]                   owed_late;
-  logic [LOCAL_VCS-1:0][COUNT_BITS-1:0]   owed_now;
 
   logic                                   up_last;
   logic                                   fall;
-  logic                                   closing;
-  logic [LOCAL_VCS-1:0]                   closed;
-  logic [LOCAL_VCS-1:0]                   generated;
+  logic [LOCAL_VCS-1:0]                   entry_open;
+  logic [LOCAL_VCS-1:0]                   open_next;
+  logic [LOCAL_VCS-1:0]                   in_flight;
+  logic [LOCAL_VCS-1:0]                   tail_due;
+  logic [LOCAL_VCS-1:0]                   tail_write;
   logic [1:0]                             tail_pending;
   logic [2:0]                             tail_total;
+  logic [LOCAL_VCS-1:0]                   reserve;
+  logic [LOCAL_VCS-1:0]                   short;
+  logic [LOCAL_VCS-1:0]                   debt;
   logic [LOCAL_VCS-1:0][COUNT_BITS-1:0]   count;
   logic [LOCAL_VCS-1:0]                   advance;
   logic [LOCAL_VCS-1:0][COUNT_BITS-1:0]   held_next;
@@ -235,7 +236,8 @@ module ckr_injection_unit
 
   always_comb begin
     for (int c = 0; c < LOCAL_VCS; c++) begin
-      write_vc[c] = route_valid & (route_class == 1'(c));
+      write_vc[c]   = (route_valid & (route_class == 1'(c))) | tail_write[c];
+      write_data[c] = tail_write[c] ? '0 : stored_data;
     end
   end
 
@@ -249,21 +251,21 @@ module ckr_injection_unit
       .rst_n          (rst_n),
       .test_en        (test_en),
       .write_valid    (write_vc[c]),
-      .write_head     (route_head),
-      .write_tail     (route_tail),
+      .write_head     (route_head & ~tail_write[c]),
+      .write_tail     (route_tail | tail_write[c]),
       .write_port     (route_port),
       .write_dateline (route_dateline),
       .write_slot     (write_slot[c]),
       .count          (count[c]),
-      .close          (closing),
-      .closed         (closed[c]),
+      .close          (1'b0),
+      .closed         (),
       .grant          (grant[c]),
       .drop           (drop[c]),
       .read_slot      (read_slot[c]),
       .advance        (advance[c]),
       .front_head     (front_head[c]),
       .front_tail     (front_tail[c]),
-      .generated      (generated[c]),
+      .generated      (),
       .va_request     (va_request[c]),
       .va_port        (va_port[c]),
       .va_dateline    (va_dateline[c]),
@@ -298,7 +300,7 @@ module ckr_injection_unit
 
       always_ff @(posedge slot_clk) begin
         if (entry_write[k]) begin
-          slot_data <= stored_data;
+          slot_data <= write_data[c];
         end
       end
 
@@ -313,24 +315,41 @@ module ckr_injection_unit
   // ==========================================================================
 
   // The bridge drops its credits and the packet that it was sending at each
-  // fall of UP. The open worm of each class is closed one cycle after the
-  // fall, when the last flit that the bridge sent has been written, and its
-  // tail is generated at the FIFO's output. A flit on a new credit reaches
-  // the FIFO four cycles later at the earliest.
+  // fall of UP. An open packet of each class is closed by a zero tail once its
+  // last flit has left the entry pipeline and the class has a free slot.
+  // With a free slot the tail is in at the latest two cycles after the fall,
+  // before a flit on a new credit can arrive. Without one the class returns
+  // no credit until its tail is in.
   assign fall = up_last & ~link_up;
 
-  // Both classes can close at once, and the counter takes one a cycle
-  assign tail_total = 3'(tail_pending) + 3'($countones(closed));
+  always_comb begin
+    for (int c = 0; c < LOCAL_VCS; c++) begin
+      open_next[c] = (entry_valid & (entry_class == 1'(c))) ? ~entry_tail : entry_open[c];
+      in_flight[c] = (entry_valid & (entry_class == 1'(c))) | (wait_valid & (wait_class == 1'(c))) |
+                     (route_valid & (route_class == 1'(c)));
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < LOCAL_VCS; c++) begin
+      tail_write[c] = tail_due[c] & ~in_flight[c] & (count[c] != COUNT_BITS'(DEPTH));
+    end
+  end
+
+  // Both classes can write a tail at once, and the counter takes one a cycle
+  assign tail_total = 3'(tail_pending) + 3'($countones(tail_write));
   assign gen_tail   = tail_total != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       up_last      <= 1'b0;
-      closing      <= 1'b0;
+      entry_open   <= '0;
+      tail_due     <= '0;
       tail_pending <= '0;
     end else begin
       up_last      <= link_up;
-      closing      <= fall;
+      entry_open   <= fall ? '0 : open_next;
+      tail_due     <= (tail_due & ~tail_write) | (fall ? open_next : '0);
       tail_pending <= 2'(tail_total - 3'(gen_tail));
     end
   end
@@ -369,18 +388,14 @@ module ckr_injection_unit
     end
   end
 
-  // A generated tail reads a stale entry, and its data are cleared at the
-  // crossbar select.
   always_comb begin
-    grant_head  = 1'b0;
-    grant_tail  = 1'b0;
-    gen_granted = 1'b0;
-    grant_vc    = 2'd0;
+    grant_head = 1'b0;
+    grant_tail = 1'b0;
+    grant_vc   = 2'd0;
     for (int c = 0; c < LOCAL_VCS; c++) begin
-      grant_head  = grant_head | (grant[c] & front_head[c]);
-      grant_tail  = grant_tail | (grant[c] & front_tail[c]);
-      gen_granted = gen_granted | (grant[c] & generated[c]);
-      grant_vc    = grant_vc | ({2{grant[c]}} & {1'(c), hold_dateline[c]});
+      grant_head = grant_head | (grant[c] & front_head[c]);
+      grant_tail = grant_tail | (grant[c] & front_tail[c]);
+      grant_vc   = grant_vc | ({2{grant[c]}} & {1'(c), hold_dateline[c]});
     end
   end
 
@@ -395,48 +410,48 @@ module ckr_injection_unit
   // leaves the table a free cycle.
   // The grant comes late in the cycle, so both counts are prepared and the
   // grant only picks one.
-  // A generated tail frees no slot, but its grant has already been counted
-  // as a freed slot one cycle ahead. That credit is taken back in the cycle
-  // of the grant, from the pin when it was sent, from the count otherwise.
+  // A class in debt owes a slot to its generated tail, so its first freed
+  // slot goes to the tail and is not returned.
   always_comb begin
     for (int c = 0; c < LOCAL_VCS; c++) begin
-      unfreed[c]    = grant[c] & generated[c];
-      owed_late[c]  = unfreed[c] & ~credit_out[c];
-      owed_now[c]   = owed[c] - COUNT_BITS'(owed_late[c]);
-      hold[c]       = apb_waiting | ~link_up;
-      owed_some[c]  = (owed_now[c] != '0);
-      owed_freed[c] = hold[c] ? owed_now[c] + 1'b1 : owed_now[c];
-      owed_kept[c]  = (~hold[c] & owed_some[c]) ? owed_now[c] - 1'b1 : owed_now[c];
-      freed[c]      = grant_next[c] | (drop[c] & ~generated[c]);
+      hold[c]       = apb_waiting | ~link_up | debt[c];
+      owed_some[c]  = (owed[c] != '0);
+      owed_freed[c] = (hold[c] & ~debt[c]) ? owed[c] + 1'b1 : owed[c];
+      owed_kept[c]  = (~hold[c] & owed_some[c]) ? owed[c] - 1'b1 : owed[c];
+      freed[c]      = grant_next[c] | drop[c];
       send[c]       = ~hold[c] & (owed_some[c] | freed[c]);
     end
   end
 
-  assign rx_credit = credit_out & ~unfreed;
-
   // A fall of UP loses the credits that the bridge held. The class then owes
   // its free slots, counted after this cycle's writes and reads with the flits
-  // still in the entry pipeline. A slot granted now frees with the next read
-  // and is owed as well.
+  // still in the entry pipeline, less one for a tail still to be written. A
+  // slot granted now frees with the next read and is owed as well. With no
+  // free slot the class goes into debt for its tail.
   always_comb begin
     for (int c = 0; c < LOCAL_VCS; c++) begin
+      reserve[c]   = (tail_due[c] & ~tail_write[c]) | open_next[c];
       held_next[c] = count[c] + COUNT_BITS'(write_vc[c]) - COUNT_BITS'(advance[c]) +
                      COUNT_BITS'(entry_valid & (entry_class == 1'(c))) +
-                     COUNT_BITS'(wait_valid & (wait_class == 1'(c)));
+                     COUNT_BITS'(wait_valid & (wait_class == 1'(c))) + COUNT_BITS'(reserve[c]);
       owed_free[c] = COUNT_BITS'(DEPTH) - held_next[c];
+      short[c]     = reserve[c] & (held_next[c] == COUNT_BITS'(DEPTH + 1));
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      owed       <= {LOCAL_VCS{COUNT_BITS'(DEPTH)}};
-      credit_out <= '0;
+      owed      <= {LOCAL_VCS{COUNT_BITS'(DEPTH)}};
+      debt      <= '0;
+      rx_credit <= '0;
     end else begin
-      credit_out <= send;
+      rx_credit <= send;
       for (int c = 0; c < LOCAL_VCS; c++) begin
         if (fall) begin
-          owed[c] <= grant_next[c] ? owed_free[c] + 1'b1 : owed_free[c];
+          debt[c] <= short[c] & ~grant_next[c];
+          owed[c] <= short[c] ? '0 : grant_next[c] ? owed_free[c] + 1'b1 : owed_free[c];
         end else begin
+          debt[c] <= debt[c] & ~freed[c];
           owed[c] <= freed[c] ? owed_freed[c] : owed_kept[c];
         end
       end
