@@ -146,9 +146,10 @@ discarded and counted.
 2.4 Discards
 ------------
 
-A packet is discarded in three cases. Both directions are blocked at a ring
-entry, its head meets a DOWN link inside a ring, or its head reaches VC
-allocation for a link that has gone DOWN since it was routed. A discarded
+A packet is discarded in two cases. Both directions are blocked at a ring
+entry, or its head meets a DOWN link inside a ring. A head routed to a link
+before firmware takes it down keeps its route and leaves on the link, which
+goes DOWN only after the last such head has its VC (section 4.2). A discarded
 packet's flits are drained at one per cycle and their credits returned, so a
 discard never blocks the input. Each discard is counted once in
 ROUTE_DISCARDS of the input.
@@ -273,14 +274,17 @@ The crossbar has 2 x 2 + 2 x 4 + 2 x 6 + 7 = 31 crosspoints of 128 bits.
 4.1 Credits
 -----------
 
-Credits are initialised by the receiver. Every sender's counters start at
-zero, and a receiver returns its full count once its own reset has ended and
-the link is active, which is 32 per VC on a network port and
-``LOCAL_FIFO_DEPTH`` per class on the local port. A router that is reset alone
-therefore never inherits a stale count from a neighbour, and no neighbour
-keeps credits for a buffer that was cleared. After a link reset the receiver
-returns only its free slots, because flits received before the reset are kept
-and forwarded.
+Credits are initialised by the receiver and live for one credit epoch, from
+the link coming up to its next fall. At every fall, whether a sleep, a link
+reset or a reset of either end, the sender zeroes its counters and the
+receiver stops returning credits. Once the link is up again the receiver
+returns one credit for each free slot, and one for each slot freed after that.
+Flits received before the fall stay in the buffer and are forwarded, so their
+slots are credited as they leave. A router that is reset alone therefore never
+inherits a stale count from a neighbour, no neighbour keeps credits for a
+buffer that was cleared, and a reset hidden behind a sleeping link needs no
+signal of its own. The local port has the same epochs, with
+``local_router_ready`` and ``local_bridge_ready`` in place of the PHY.
 
 4.2 Link states
 ---------------
@@ -300,9 +304,19 @@ rules behind them are these.
   cycles. The two cycles cover the registered copy of the link state at the
   route units, so a head routed on a stale DRAINING state has made its request
   before the link can sleep.
-* Firmware takes a link down with OVERRIDE.down. No new head is routed into
-  it, allocated packets finish, and the sleep request rises once the last tail
-  has left and the credits are back.
+* A link sleeps only when both ends request it, so a router never cuts off
+  traffic that its neighbour is still sending. Each end requests sleep only
+  when its own output is quiet with every credit back, so both directions are
+  empty when the PHY sleeps. Either end can wake the link, and an asleep end
+  whose PHY comes up goes to ACTIVE.
+* Firmware takes a link down with OVERRIDE.down. No new head is routed into it
+  from two cycles later. Heads already routed to it are counted from the route
+  decision to the VC grant, and the link keeps its normal states, waking if
+  need be, until the count is zero. It then goes DOWN, allocated packets
+  finish, and the sleep request rises once the last tail has left and the
+  credits are back.
+* WAKING lasts at least eight cycles, so that an agreed sleep that falls late
+  is seen before any flit is sent.
 * OVERRIDE.awake acts as a standing request, so the link never sleeps.
 
 Flits that wait for a wake stay in the input buffers, which credits protect,
@@ -313,13 +327,14 @@ each keeps a registered copy to cut that path.
 4.3 Link reset
 --------------
 
-A fall of ``phy_<d>_active`` that does not answer a sleep request is a link
-reset of port d. The controller reports a reset of the far router or a loss of
-the link in this way. The output credit counters of port d go to zero, packets
-that hold an output VC of port d are flushed to their tails, and a packet that
-was arriving on port d when the reset came is closed by a generated tail with
-zero data, so that no worm stays open. The link then wakes, and the receiver
-side returns its free slots once it is ACTIVE. Each of these events is counted.
+Every fall of ``phy_<d>_active`` ends a credit epoch. The output credit
+counters of port d go to zero, packets that hold an output VC of port d and
+have sent a flit on it are flushed to their tails, and a packet that was
+arriving on port d is closed by a generated tail with zero data, so that no
+worm stays open. After a clean sleep none of these finds anything. A fall
+that does not answer a sleep request is also a link reset, in which the
+controller reports a reset of the far router or a loss of the link. The link
+then wakes. Each of these events is counted.
 
 4.4 Local credit loop
 ---------------------
@@ -366,11 +381,13 @@ of depth costs about 2,750 cells and no accepted depth comes near the planned
 
 A core reset drops every flit in the router, clears the credit counters and
 returns the configuration and counters to their reset values. The table keeps
-its contents, but its enable bit is cleared. The valid and credit outputs are
-gated with the synchronised reset, so no port accepts or offers a transfer
-while the core is in reset. The link-layer controllers take every link down
-with it, so each neighbour sees a link reset and the receiver-initialised
-credits bring both sides back into step.
+its contents, but its enable bit is cleared. The valid, credit and ready
+outputs are gated with the asynchronous stage of the synchroniser, so no port
+accepts or offers a transfer from the moment the reset asserts. The
+link-layer controllers take every link down with it and the local link falls
+with ``local_router_ready``, so each neighbour and the bridge start a new
+credit epoch that brings both sides back into step. A reset of the bridge
+alone lowers ``local_bridge_ready`` and does the same from the other side.
 
 An APB reset alone stops the APB port, with ``PREADY`` low, and returns the
 handshake to idle. The core keeps routing with its configuration unchanged.
@@ -435,20 +452,24 @@ synchronised into ``clk_apb``. Nothing else crosses.
 ----------
 
 Each reset has its own ``ckr_reset_sync``, two flops with an asynchronous clear
-and a synchronous release. They are the only registers with an asynchronous
-reset. Every other register has a synchronous reset from the synchroniser of
-its clock, or no reset when it only holds data. Either reset alone returns the
-handshake to idle.
+and a synchronous release, followed by a plain flop. The two flops are the only
+registers with an asynchronous reset, and their output gates only the port
+outputs that must fall at once. The plain flop drives the synchronous reset of
+every other register of its clock, so the reset reaches all of them at one
+edge when it asserts as well as when it releases, on a path that is timed like
+any other. Registers that only hold data have no reset. Either reset alone
+returns the handshake to idle.
 
 6.3 Scan and clock gating
 -------------------------
 
-Every register is a mux-D scan flop, except the flops of the two reset
-synchronisers. The
-chains are split by clock domain into 15 chains on ``clk_core`` (0 to 14) and
+Every register is a mux-D scan flop, except the four asynchronous flops of
+the two reset synchronisers. The chains are split by clock domain into 15 chains on ``clk_core`` (0 to 14) and
 one on ``clk_apb`` (15), with ports ``scan_in[15:0]`` and ``scan_out[15:0]``.
-The flow stitches them and balances the 15 core chains. About 13,500 core
-flops give chains of about 900 flops, which shift in 9 us at 10 ns.
+The flow stitches them by location, keeps the flops behind one clock gate
+together so that neighbours share their clock path, and balances the 15 core
+chains. About 14,900 core flops give chains of about 1,000 flops, which shift
+in 10 us at 10 ns.
 
 In ``shift`` both clocks run at 10 ns, ``scan_en`` and ``scan_mode`` are 1 by
 case analysis, and ``scan_mode`` holds the synchronised resets released. In
