@@ -47,18 +47,19 @@ them at any time with respect to their clocks. Each clock must run while its
 reset is released. Either reset can be applied alone. The outcomes at the pins
 are given in section 7 of the interface specification.
 
-The NoC bridge and the router share the local port's credits, and this port
-has no link reset of its own. The bridge must therefore be reset together
-with ``rst_core_n``, so that it starts its injection counters at zero and
-returns its ejection credits afresh each time the router's core is reset.
+The NoC bridge and the router keep the local port's credits in step through
+``local_router_ready`` and ``local_bridge_ready`` (section 4.4 of the interface
+specification), so either side may be reset alone. The bridge drives
+``local_bridge_ready`` low while its own port logic is in reset, and treats a
+low ``local_router_ready`` as the end of the local link.
 
 A chip comes up in the order below.
 
 1. Assert both resets, start both clocks, and hold ``scan_en`` and
    ``scan_mode`` low.
 2. Release ``rst_apb_n``. ID can then be read.
-3. Release ``rst_core_n`` and the bridge's reset. Poll STATUS until
-   core_in_reset reads 0.
+3. Release ``rst_core_n`` and the bridge's reset, in either order. Poll STATUS
+   until core_in_reset reads 0.
 4. Write all 256 TABLE entries, then NODE, Z_MASK, IDLE_TIME, WAKE_TIME and
    OVERRIDE, and last CTRL with table_en set.
 5. Let the NoC inject once every router of the pod has reached step 4.
@@ -76,27 +77,28 @@ Each network port has a sideband with ``phy_<d>_sleep_req``,
 keep the rules of section 4.1 of the interface specification. The three that
 matter most at the chip level are these.
 
+* The link sleeps only while both routers raise ``phy_<d>_sleep_req``, and
+  wakes when either raises ``phy_<d>_wake_req``.
 * A reset of either router, or a loss of the link, must reach both routers as a
-  fall of ``phy_<d>_active``.
-* When the router's link is asleep at that time, the controller must raise and
-  lower ``phy_<d>_active`` once more, so that the router sees a fall that is
-  not the answer to its sleep request.
-* Flits and credits that are in the link when it is reset must be dropped, not
+  fall of ``phy_<d>_active``, and ``phy_<d>_active`` must stay low while either
+  router is in reset.
+* Flits and credits that are in the link when it falls must be dropped, not
   delivered after the link comes back.
 
-Credits are initialised by the receiver. After a reset each side starts its
-credit counters at zero, and nothing is sent on a link until the far end has
-returned credits. The order on one link is as follows.
+Credits are initialised by the receiver at every rise of ``phy_<d>_active``.
+Each side zeroes its credit counters at every fall, and nothing is sent on a
+link until the far end has returned credits. The order on one link after a
+reset is as follows.
 
 1. The router leaves reset with every link in WAKING and raises
    ``phy_<d>_wake_req``.
 2. The controller raises ``phy_<d>_active`` once the link carries traffic in
    both directions.
-3. The router enters ACTIVE when ``phy_<d>_active`` is high and WAKE_TIME
-   cycles have passed.
-4. The router returns 32 credits on every VC of that port, and the far end
-   does the same when its own link enters ACTIVE.
-5. Each side sends as soon as it holds a credit.
+3. Each router returns 32 credits on every VC of that port from the second
+   edge after ``phy_<d>_active`` rises.
+4. The router enters ACTIVE when ``phy_<d>_active`` is high and WAKE_TIME
+   cycles, and at least eight, have passed.
+5. Each side sends as soon as it is ACTIVE and holds a credit.
 
 The local port follows the same rule, with the counts and timing given in
 section 3 of the interface specification. To carry one flit per cycle the
