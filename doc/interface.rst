@@ -332,7 +332,7 @@ ACTIVE       0     0          0         carries flits
 DRAINING     1     0          0         carries flits, heads are still routed to it
 ASLEEP       2     1          0         no flits, a head routed to it requests a wake and waits
 WAKING       3     0          1         no flits, a head routed to it waits
-DOWN         4     0, then 1  0         no new head routed to it, allocated packets finish
+DOWN         4     see text   see text  no new head routed to it, allocated packets finish
 ===========  ====  =========  ========  ==========================================================
 
 The transitions are listed next, with the first matching row taken. A link
@@ -381,7 +381,10 @@ VC. A link that is ASLEEP or WAKING with an output VC allocated wakes and
 enters DOWN from ACTIVE, so that the allocated packet can leave. In DOWN the
 output serves the VCs already allocated on it, and ``phy_<d>_sleep_req`` rises
 once no output VC is allocated, the leaving register is empty and all four
-credit counters are at 32, so that no flit is still in the link. LINK_STATE
+credit counters are at 32, so that no flit is still in the link. While an
+output VC is allocated, ``phy_<d>_sleep_req`` is low, and ``phy_<d>_wake_req``
+is high whenever ``phy_<d>_active`` is low, so that a packet caught by a fall
+in DOWN can still leave. LINK_STATE
 shows DOWN only from then on, so firmware polls it to see the link out of use.
 The link leaves DOWN only when firmware clears the override. The waking time
 counts from 1 in the first cycle of WAKING, and a link never leaves WAKING

@@ -207,7 +207,7 @@ module ckr_link_fsm (
   // Both are written out from the state rather than decoded from state_next,
   // so that vc_allocated, which settles late, reaches only the last gate of
   // sleep_req and none of wake_req. They must follow the next-state logic.
-  assign sleep_held    = going_down ? sleep_req
+  assign sleep_held    = going_down ? sleep_req & ~allocated_last
                                     : (state == ASLEEP) & ~reset_seen & ~phy_rose & ~wanted;
   assign sleep_drained = going_down ? leaving_empty & credits_full
                                     : (state == DRAINING) & ~reset_seen & ~wanted & quiet_last &
@@ -221,8 +221,10 @@ module ckr_link_fsm (
       WAKING:           wake_next = ~wake_done;
       default:          wake_next = 1'b1;
     endcase
+    // A DOWN link whose PHY has fallen under an allocated packet must wake,
+    // or the packet waits for ever when the far end takes the fall as sleep.
     if (going_down) begin
-      wake_next = 1'b0;
+      wake_next = allocated_last & ~active_sample;
     end
   end
 
