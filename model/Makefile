@@ -2,11 +2,11 @@
 # Makefile  Reference model tests and Murphi model checks
 # ----------------------------------------------------------------------------
 
-BUILD      ?= ../build/model
-THREADS    ?= 2
-TIME_LIMIT ?= 300
+BUILD         ?= ../build/model
+MODEL_THREADS ?= 2
+TIME_LIMIT    ?= 300
 
-RUMUR := rumur --pack-state off --threads $(THREADS)
+RUMUR := rumur --pack-state off --threads $(MODEL_THREADS)
 CC    := cc -O2 -mcx16
 
 link_protocol_DEADLOCK := stuck
