@@ -45,45 +45,64 @@ $(BUILD)/%.log: $(BUILD)/%.exe
 	grep -E 'cover|states,' $@
 
 # ============================================================================
-# Counterexamples of the replaced rules
+# Counterexamples
 # ============================================================================
 
 # Each variant sets constants of a model and must fail with the message given.
 # One thread keeps the search order, and so the first error, the same.
 set = -e 's/^\(  $(1) *:\).*/\1 $(2);/'
 
+# The replaced credit rules predate the neighbour-initiated wake.
+OLD_WAKE := $(call set,NEIGHBOUR_WAKE,false)
+
+link_one_sided_MODEL          := link_protocol
+link_one_sided_SET            := $(call set,TWO_SIDED,false) $(call set,FAULTS,0) \
+                                 $(call set,OVERRIDES,0)
+link_one_sided_EXPECT         := packet lost only after a fault
+
+link_short_wake_MODEL         := link_protocol
+link_short_wake_SET           := $(call set,SHORT_WAKE,true) $(call set,FAULTS,0) \
+                                 $(call set,OVERRIDES,0)
+link_short_wake_EXPECT        := packet lost only after a fault
+
+link_asleep_stays_MODEL       := link_protocol
+link_asleep_stays_SET         := $(OLD_WAKE)
+link_asleep_stays_EXPECT      := sleep agreed with traffic
+
 link_full_sleep_race_MODEL    := link_protocol
 link_full_sleep_race_SET      := $(call set,RULES,RESET_FULL) $(call set,FAULTS,0) \
-                                 $(call set,OVERRIDES,0)
-link_full_sleep_race_EXPECT   := credit beyond the neighbour
+                                 $(call set,OVERRIDES,0) $(OLD_WAKE)
+link_full_sleep_race_EXPECT   := packet lost only after a fault
 
 link_full_reset_asleep_MODEL  := link_protocol
 link_full_reset_asleep_SET    := $(call set,RULES,RESET_FULL) $(call set,FAULTS,1) \
                                  $(call set,LINK_FAULTS,false) $(call set,OVERRIDES,0) \
-                                 $(call set,SAMPLE_DELAY,false)
+                                 $(call set,SAMPLE_DELAY,false) $(OLD_WAKE)
 link_full_reset_asleep_EXPECT := credit beyond the neighbour
 
 link_full_occupied_MODEL      := link_protocol
 link_full_occupied_SET        := $(call set,RULES,RESET_FULL) $(call set,FAULTS,1) \
                                  $(call set,CORE_RESETS,false) $(call set,OVERRIDES,0) \
-                                 $(call set,IDLE_SLEEP,false) $(call set,SAMPLE_DELAY,false)
+                                 $(call set,IDLE_SLEEP,false) $(call set,SAMPLE_DELAY,false) \
+                                 $(OLD_WAKE)
 link_full_occupied_EXPECT     := credits within free slots
 
 link_free_sleep_answer_MODEL  := link_protocol
 link_free_sleep_answer_SET    := $(call set,RULES,RESET_FREE) $(call set,FAULTS,1) \
-                                 $(call set,OVERRIDES,0) $(call set,START_ACTIVE,true)
+                                 $(call set,OVERRIDES,0) $(call set,START_ACTIVE,true) \
+                                 $(OLD_WAKE)
 link_free_sleep_answer_EXPECT := deadlock
 
 link_free_pending_MODEL       := link_protocol
-link_free_pending_SET         := $(call set,RULES,RESET_FREE) $(call set,OVERRIDES,0)
+link_free_pending_SET         := $(call set,RULES,RESET_FREE) $(call set,OVERRIDES,0) $(OLD_WAKE)
 link_free_pending_EXPECT      := credits within free slots
 
 link_free_down_pending_MODEL  := link_protocol
-link_free_down_pending_SET    := $(call set,RULES,RESET_FREE)
+link_free_down_pending_SET    := $(call set,RULES,RESET_FREE) $(OLD_WAKE)
 link_free_down_pending_EXPECT := body flit without a head
 
 link_free_down_asleep_MODEL   := link_protocol
-link_free_down_asleep_SET     := $(call set,RULES,RESET_FREE) $(call set,FAULTS,0)
+link_free_down_asleep_SET     := $(call set,RULES,RESET_FREE) $(call set,FAULTS,0) $(OLD_WAKE)
 link_free_down_asleep_EXPECT  := body flit without a head
 
 pipeline_copy_mask_MODEL      := pipeline
@@ -95,9 +114,10 @@ pipeline_late_request_MODEL   := pipeline
 pipeline_late_request_SET     := $(call set,REQUEST_NOW,false)
 pipeline_late_request_EXPECT  := link asleep under
 
-VARIANTS := link_full_sleep_race link_full_reset_asleep link_full_occupied \
-            link_free_sleep_answer link_free_pending link_free_down_pending \
-            link_free_down_asleep pipeline_copy_mask pipeline_late_request
+VARIANTS := link_one_sided link_short_wake link_asleep_stays link_full_sleep_race \
+            link_full_reset_asleep link_full_occupied link_free_sleep_answer \
+            link_free_pending link_free_down_pending link_free_down_asleep \
+            pipeline_copy_mask pipeline_late_request
 
 counterexamples: $(VARIANTS:%=$(BUILD)/%.trace)
 

@@ -3,28 +3,36 @@
 -- ----------------------------------------------------------------------------
 
 const
-  VC_COUNT      : 2;
-  CREDITS       : 2;
-  FLITS         : 2;
-  PACKETS       : 2;
+  VC_COUNT       : 2;
+  CREDITS        : 2;
+  FLITS          : 2;
+  PACKETS        : 2;
 
   -- environment events
-  FAULTS        : 2;
-  CORE_RESETS   : true;
-  LINK_FAULTS   : true;
-  OVERRIDES     : 1;
-  IDLE_SLEEP    : true;
-  SAMPLE_DELAY  : true;
-  START_ACTIVE  : false;
+  FAULTS         : 2;
+  CORE_RESETS    : true;
+  LINK_FAULTS    : true;
+  OVERRIDES      : 1;
+  IDLE_SLEEP     : true;
+  SAMPLE_DELAY   : true;
+  START_ACTIVE   : false;
 
   -- credit and link reset rules
   --   RESET_FULL  a fall without sleep_req is a link reset, full count on ACTIVE
   --   RESET_FREE  sleep answers and pending resets exempt, free slots on ACTIVE
   --   EPOCH       every fall of phy_active ends a credit epoch
-  RESET_FULL    : 0;
-  RESET_FREE    : 1;
-  EPOCH         : 2;
-  RULES         : EPOCH;
+  RESET_FULL     : 0;
+  RESET_FREE     : 1;
+  EPOCH          : 2;
+  RULES          : EPOCH;
+
+  -- PHY sleep rules
+  --   TWO_SIDED       false answers the sleep request of either end alone
+  --   NEIGHBOUR_WAKE  an asleep end follows a rise of phy_active to ACTIVE
+  --   SHORT_WAKE      WAKING may end before an agreed fall reaches the pins
+  TWO_SIDED      : true;
+  NEIGHBOUR_WAKE : true;
+  SHORT_WAKE     : false;
 
 type
   side_t   : enum { A, B };
@@ -82,6 +90,9 @@ var
   fate        : array [packet_t] of fate_t;
   phy_up      : boolean;
   phy_sampled : array [side_t] of boolean;
+  phy_agreed  : boolean;
+  party       : array [side_t] of boolean;
+  answered    : array [side_t] of boolean;
   faults      : 0..FAULTS;
   downs       : 0..OVERRIDES;
 
@@ -125,9 +136,28 @@ begin
   return forall s : side_t do phy_sampled[s] = phy_up end;
 end;
 
-function wires_empty() : boolean;
+-- The one-sided PHY answers each request once, so a standing request of
+-- an end that stays ASLEEP cannot take the link down again.
+function sleep_wanted() : boolean;
 begin
-  return forall s : side_t do forall v : vc_t do wire[s][v].count = 0 end end;
+  if TWO_SIDED then
+    return forall s : side_t do sleep_req(s) end;
+  end;
+  return exists s : side_t do sleep_req(s) & !answered[s] end;
+end;
+
+function link_drained() : boolean;
+begin
+  return forall s : side_t do forall v : vc_t do
+    wire[s][v].count = 0 & input[s].queue[v].count = 0 & !input[s].open[v] &
+    input[s].owed[v] = 0 & output[s].credits[v] = CREDITS &
+    isundefined(output[s].owner[v])
+  end end;
+end;
+
+function disturbed() : boolean;
+begin
+  return faults < FAULTS | downs < OVERRIDES;
 end;
 
 function all_ended() : boolean;
@@ -218,6 +248,9 @@ begin
       output[s].answer := true;
     end;
     output[s].asked := sleep_req(s);
+    if !sleep_req(s) then
+      answered[s] := false;
+    end;
   end;
 end;
 
@@ -229,7 +262,11 @@ end;
 -- later flits are lost or flushed too, since the wire keeps their order.
 procedure phy_drop();
 begin
-  phy_up := false;
+  phy_up     := false;
+  phy_agreed := false;
+  for s : side_t do
+    party[s] := false;
+  end;
   for s : side_t do
     for v : vc_t do
       for i : slot_t do
@@ -323,6 +360,8 @@ begin
   phy_sampled[s] := phy_up;
   if !phy_up then
     phy_fall(s);
+  elsif NEIGHBOUR_WAKE & output[s].state = ASLEEP then
+    output[s].state := ACTIVE;
   end;
 end;
 
@@ -368,7 +407,10 @@ startstate
       undefine wire[s][v].entry;
     end;
     phy_sampled[s] := START_ACTIVE;
+    party[s]       := false;
+    answered[s]    := false;
   end;
+  phy_agreed := false;
   next := 0;
   undefine vc_of;
   for p : packet_t do
@@ -459,8 +501,12 @@ ruleset s : side_t do
     sideband();
   end;
 
+  -- An agreed fall reaches the pins within four cycles of this end's
+  -- sleep_req falling and is sampled two cycles later. WAKING lasts at
+  -- least eight cycles, so the fall is seen before the link is ACTIVE.
   rule "wake done"
-    output[s].state = WAKING & phy_up & phy_sampled[s]
+    output[s].state = WAKING & phy_up & phy_sampled[s] &
+    (SHORT_WAKE | !(phy_agreed & party[s]))
   ==>
   begin
     output[s].state := ACTIVE;
@@ -554,11 +600,30 @@ end;
 -- PHY
 -- ----------------------------------------------------------------------------
 
-rule "phy sleeps"
-  phy_up & phy_settled() & (forall s : side_t do sleep_req(s) end) & wires_empty()
+-- The controllers agree on a sleep and the fall follows a few cycles later,
+-- after either end may have withdrawn its request.
+rule "sleep agreed"
+  phy_up & phy_settled() & !phy_agreed & sleep_wanted()
 ==>
 begin
-  phy_up := false;
+  if TWO_SIDED & output[A].state != DOWN & output[B].state != DOWN then
+    assert link_drained() "sleep agreed with traffic on the link";
+  end;
+  phy_agreed := true;
+  for s : side_t do
+    party[s] := sleep_req(s);
+    if !TWO_SIDED & sleep_req(s) then
+      answered[s] := true;
+    end;
+  end;
+  sideband();
+end;
+
+rule "phy sleeps"
+  phy_agreed
+==>
+begin
+  phy_drop();
   phy_changed();
   sideband();
 end;
@@ -695,6 +760,9 @@ invariant "reverse credits within free slots"
     !phy_up | !phy_settled() | output[B].credits[v] + input[A].owed[v] <= CREDITS
   end;
 
+invariant "packet lost only after a fault or override"
+  disturbed() | forall p : packet_t do fate[p] = PENDING | fate[p] = DELIVERED end;
+
 invariant "one output VC per packet"
   forall v : vc_t do forall w : vc_t do
     v = w | isundefined(output[A].owner[v]) | isundefined(output[A].owner[w]) |
@@ -734,3 +802,9 @@ cover "flits received while the receiver is asleep"
 
 cover "two generated tails pending on one VC"
   tails_stacked();
+
+cover "request withdrawn during an agreed sleep"
+  phy_agreed & exists s : side_t do party[s] & !sleep_req(s) end;
+
+cover "asleep end sees the far end wake the PHY"
+  exists s : side_t do output[s].state = ASLEEP & phy_up & !phy_sampled[s] end;
