@@ -6,7 +6,7 @@ BUILD         ?= ../build/model
 MODEL_THREADS ?= 2
 TIME_LIMIT    ?= 300
 
-RUMUR := rumur --pack-state off --threads $(MODEL_THREADS)
+RUMUR := rumur --pack-state off
 CC    := cc -O2 -mcx16
 
 link_protocol_DEADLOCK := stuck
@@ -27,13 +27,34 @@ check:
 # Murphi models
 # ============================================================================
 
-model: $(BUILD)/link_protocol.log $(BUILD)/pipeline.log
+# Each run and variant is a model with some constants set.
+set = -e 's/^\(  $(1) *:\).*/\1 $(2);/'
+
+link_protocol_MODEL := link_protocol
+pipeline_MODEL      := pipeline
+pipeline_down_MODEL := pipeline
+pipeline_down_SET   := $(call set,PACKETS,2) $(call set,OVERRIDES,1)
+
+RUNS := link_protocol pipeline pipeline_down
+
+# The compilers run two at a time and the checks one at a time, each check on
+# MODEL_THREADS threads.
+model:
+	$(MAKE) -j2 $(RUNS:%=$(BUILD)/%.exe)
+	$(MAKE) $(RUNS:%=$(BUILD)/%.log)
 
 $(BUILD):
 	mkdir -p $$(readlink -m $(BUILD))
 
-$(BUILD)/%.c: %.m | $(BUILD)
-	$(RUMUR) --deadlock-detection $($*_DEADLOCK) $< -o $@
+$(BUILD)/%.m: $$($$*_MODEL).m | $(BUILD)
+	sed -e '' $($*_SET) $< > $@
+
+# The state printer is most of the generated C and takes GCC over a minute at
+# -O2. It runs only to print a trace, so it is built without optimisation.
+$(BUILD)/%.c: $(BUILD)/%.m
+	$(RUMUR) --threads $(or $($*_THREADS),$(MODEL_THREADS)) \
+	  --deadlock-detection $($($*_MODEL)_DEADLOCK) $< -o $@
+	sed -i 's/^static void state_print(/__attribute__((optimize("O0"))) &/' $@
 
 $(BUILD)/%.exe: $(BUILD)/%.c
 	$(CC) -o $@ $< -lpthread
@@ -48,9 +69,8 @@ $(BUILD)/%.log: $(BUILD)/%.exe
 # Counterexamples
 # ============================================================================
 
-# Each variant sets constants of a model and must fail with the message given.
-# One thread keeps the search order, and so the first error, the same.
-set = -e 's/^\(  $(1) *:\).*/\1 $(2);/'
+# Each variant must fail with the message given. One thread keeps the search
+# order, and so the first error, the same.
 
 # The replaced credit rules predate the neighbour-initiated wake.
 OLD_WAKE := $(call set,NEIGHBOUR_WAKE,false)
@@ -114,18 +134,28 @@ pipeline_late_request_MODEL   := pipeline
 pipeline_late_request_SET     := $(call set,REQUEST_NOW,false)
 pipeline_late_request_EXPECT  := link asleep under
 
+pipeline_down_discard_MODEL   := pipeline
+pipeline_down_discard_SET     := $(pipeline_down_SET) $(call set,DOWN_RULE,DISCARD) \
+                                 $(call set,ENTRY_CHECKS,false)
+pipeline_down_discard_EXPECT  := routed head leaves on its link
+
+pipeline_down_at_once_MODEL   := pipeline
+pipeline_down_at_once_SET     := $(pipeline_down_SET) $(call set,DOWN_RULE,AT_ONCE) \
+                                 $(call set,ENTRY_CHECKS,false)
+pipeline_down_at_once_EXPECT  := no progress within the stall limit
+
 VARIANTS := link_one_sided link_short_wake link_asleep_stays link_full_sleep_race \
             link_full_reset_asleep link_full_occupied link_free_sleep_answer \
             link_free_pending link_free_down_pending link_free_down_asleep \
-            pipeline_copy_mask pipeline_late_request
+            pipeline_copy_mask pipeline_late_request pipeline_down_discard \
+            pipeline_down_at_once
+
+$(foreach variant,$(VARIANTS),$(eval $(variant)_THREADS := 1))
 
 counterexamples: $(VARIANTS:%=$(BUILD)/%.trace)
 
-$(BUILD)/%.trace: $$($$*_MODEL).m | $(BUILD)
-	sed $($*_SET) $< > $(BUILD)/$*.m
-	$(RUMUR) --threads 1 --deadlock-detection $($($*_MODEL)_DEADLOCK) $(BUILD)/$*.m -o $(BUILD)/$*.c
-	$(CC) -o $(BUILD)/$*.exe $(BUILD)/$*.c -lpthread
-	! timeout $(TIME_LIMIT) $(BUILD)/$*.exe --colour off > $@.run
+$(BUILD)/%.trace: $(BUILD)/%.exe
+	! timeout $(TIME_LIMIT) $< --colour off > $@.run
 	grep -q '$($*_EXPECT)' $@.run
 	mv $@.run $@
 

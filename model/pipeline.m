@@ -9,11 +9,21 @@ const
   POLICY        : true;
   COPY_DELAY    : 1;
   STALL_LIMIT   : 3;
+  OVERRIDES     : 0;
 
   -- rules under check, each false value a counterexample variant
   FAIR_INHERIT  : true;
   SA_MASK_NOW   : true;
   REQUEST_NOW   : true;
+
+  -- down override rules
+  --   AFTER_HEADS  DOWN once no head is routed to the link
+  --   DISCARD      DOWN at once, heads routed to it discarded at VA
+  --   AT_ONCE      DOWN at once, heads routed to it wait
+  AFTER_HEADS   : 0;
+  DISCARD       : 1;
+  AT_ONCE       : 2;
+  DOWN_RULE     : AFTER_HEADS;
 
   -- false leaves only the checks that lose data or progress
   ENTRY_CHECKS  : true;
@@ -25,7 +35,7 @@ type
   slot_t   : 0..DEPTH - 1;
   count_t  : 0..DEPTH;
   credit_t : 0..CREDITS;
-  state_t  : enum { ACTIVE, DRAINING, ASLEEP, WAKING };
+  state_t  : enum { ACTIVE, DRAINING, ASLEEP, WAKING, DOWN };
 
   -- side array entry, with the output port of a head
   entry_t  : record
@@ -49,6 +59,7 @@ type
                 allocated   : boolean;
                 port        : output_t;
                 expect_tail : boolean;
+                discarding  : boolean;
                 passed      : 0..2;
               end;
 
@@ -79,12 +90,16 @@ type
                sa_last : input_t;
              end;
 
+  -- override seen by the route units two cycles after it is written
   link_t   : record
-               state   : state_t;
-               hold    : boolean;
-               request : boolean;
-               fanout  : state_t;
-               copy    : state_t;
+               state       : state_t;
+               hold        : boolean;
+               request     : boolean;
+               fanout      : state_t;
+               copy        : state_t;
+               override    : boolean;
+               down_fanout : boolean;
+               down_copy   : boolean;
              end;
 
   -- one cycle's inputs from the neighbours and timers
@@ -100,16 +115,20 @@ type
                credit_vc   : vc_t;
                timer       : boolean;
                timer_port  : output_t;
+               down        : boolean;
+               down_port   : output_t;
              end;
 
 var
-  inputs  : array [input_t] of in_t;
-  outputs : array [output_t] of out_t;
-  links   : array [output_t] of link_t;
-  offered : 0..PACKETS;
-  pins    : pins_t;
-  settled : boolean;
-  stalled : 0..STALL_LIMIT;
+  inputs    : array [input_t] of in_t;
+  outputs   : array [output_t] of out_t;
+  links     : array [output_t] of link_t;
+  offered   : 0..PACKETS;
+  pins      : pins_t;
+  settled   : boolean;
+  stalled   : 0..STALL_LIMIT;
+  downs     : 0..OVERRIDES;
+  head_lost : boolean;
 
 -- ----------------------------------------------------------------------------
 -- Functions
@@ -120,18 +139,31 @@ begin
   return state = ACTIVE | state = DRAINING;
 end;
 
--- With two outputs the long way round leaves on the other one.
+function sleeping(state : state_t) : boolean;
+begin
+  return state = ASLEEP | state = WAKING;
+end;
+
+-- With two outputs the long way round leaves on the other one. A head
+-- without it that meets a down link is discarded.
 function route(flit : arrive_t) : output_t;
 begin
   for other : output_t do
-    if other != flit.port then
-      if POLICY & flit.alternative & !routable(links[flit.port].copy) &
-         routable(links[other].copy) then
+    if other != flit.port & flit.alternative & !links[other].down_copy then
+      if links[flit.port].down_copy then
+        return other;
+      end;
+      if POLICY & !routable(links[flit.port].copy) & routable(links[other].copy) then
         return other;
       end;
     end;
   end;
   return flit.port;
+end;
+
+function discarded(flit : arrive_t) : boolean;
+begin
+  return links[route(flit)].down_copy;
 end;
 
 function allocated(o : output_t) : boolean;
@@ -171,10 +203,12 @@ begin
          inputs[i].vcs[v].queue[0].head;
 end;
 
+-- The replaced down rules mask a DOWN link at VA.
 function va_request_for(i : input_t; v : vc_t; o : output_t) : boolean;
 begin
   if va_request(i, v) then
-    return inputs[i].vcs[v].queue[0].port = o;
+    return inputs[i].vcs[v].queue[0].port = o &
+           (DOWN_RULE = AFTER_HEADS | links[o].state != DOWN);
   end;
   return false;
 end;
@@ -187,9 +221,9 @@ end;
 function sa_mask(o : output_t) : boolean;
 begin
   if SA_MASK_NOW then
-    return routable(links[o].state);
+    return !sleeping(links[o].state);
   end;
-  return routable(links[o].copy);
+  return !sleeping(links[o].copy);
 end;
 
 function sa_eligible(i : input_t; v : vc_t) : boolean;
@@ -204,7 +238,7 @@ function head_routed(o : output_t) : boolean;
 begin
   for i : input_t do
     if inputs[i].arrive.valid & inputs[i].arrive.head then
-      if route(inputs[i].arrive) = o then
+      if !discarded(inputs[i].arrive) & route(inputs[i].arrive) = o then
         return true;
       end;
     end;
@@ -215,6 +249,29 @@ begin
       if sa_request(i, v) then
         if inputs[i].vcs[v].port = o then
           return true;
+        end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- Heads routed to o from the route decision until a VC grant. A head at
+-- the front of an allocated VC has its grant or inherited the VC.
+function heads_without_vc(o : output_t) : boolean;
+begin
+  for i : input_t do
+    if inputs[i].arrive.valid & inputs[i].arrive.head then
+      if !discarded(inputs[i].arrive) & route(inputs[i].arrive) = o then
+        return true;
+      end;
+    end;
+    for v : vc_t do
+      for k : slot_t do
+        if k < inputs[i].vcs[v].count & (k > 0 | !inputs[i].vcs[v].allocated) then
+          if inputs[i].vcs[v].queue[k].head & inputs[i].vcs[v].queue[k].port = o then
+            return true;
+          end;
         end;
       end;
     end;
@@ -257,7 +314,9 @@ end;
 procedure cycle();
 var
   rc_valid     : array [input_t] of boolean;
+  rc_discard   : array [input_t] of boolean;
   rc_port      : array [input_t] of output_t;
+  routed       : array [output_t] of boolean;
   request_next : array [output_t] of boolean;
   va_valid     : array [output_t] of array [vc_t] of boolean;
   va_grant     : array [output_t] of array [vc_t] of input_t;
@@ -277,11 +336,18 @@ begin
   for p : output_t do
     request_next[p] := false;
   end;
+  for p : output_t do
+    routed[p] := links[p].override & heads_without_vc(p);
+  end;
   for i : input_t do
-    rc_valid[i] := inputs[i].arrive.valid & inputs[i].arrive.head;
+    rc_valid[i]   := inputs[i].arrive.valid & inputs[i].arrive.head;
+    rc_discard[i] := false;
     if rc_valid[i] then
-      rc_port[i] := route(inputs[i].arrive);
-      request_next[rc_port[i]] := true;
+      rc_port[i]    := route(inputs[i].arrive);
+      rc_discard[i] := discarded(inputs[i].arrive);
+      if !rc_discard[i] then
+        request_next[rc_port[i]] := true;
+      end;
     end;
     for w : vc_t do
       if va_request(i, w) then
@@ -352,6 +418,10 @@ begin
               !(REQUEST_NOW & request_next[p]);
       next_state[p] := link.state;
       switch link.state
+      case DOWN:
+        if !link.override then
+          next_state[p] := WAKING;
+        end;
       case ACTIVE:
         if pins.timer & !allocated(p) & !link.request then
           if pins.timer_port = p then
@@ -379,6 +449,12 @@ begin
           end;
         end;
       end;
+      if link.override & (DOWN_RULE != AFTER_HEADS | (link.down_copy & !routed[p])) then
+        next_state[p] := DOWN;
+        if ENTRY_CHECKS & link.state != DOWN then
+          assert !routed[p] & !granting "link down under a routed head";
+        end;
+      end;
       next_hold[p] := link.state = DRAINING & next_state[p] = DRAINING & idle;
     end;
   end;
@@ -387,7 +463,7 @@ begin
   for p : output_t do
     alias out : outputs[p] do
       if out.leaving.valid then
-        assert routable(links[p].state) "flit leaves on a sleeping link";
+        assert !sleeping(links[p].state) "flit leaves on a sleeping link";
       end;
       out.leaving := out.read;
       out.read    := out.grant;
@@ -437,9 +513,31 @@ begin
     end;
   end;
 
+  -- discard at VA of a head routed to a link that went down
+  if DOWN_RULE = DISCARD then
+    for i : input_t do
+      for w : vc_t do
+        alias channel : inputs[i].vcs[w] do
+          if va_request(i, w) then
+            if links[channel.queue[0].port].state = DOWN then
+              head_lost := true;
+              pop(channel);
+              if channel.count > 0 then
+                pop(channel);
+              else
+                channel.discarding := true;
+              end;
+            end;
+          end;
+        end;
+      end;
+    end;
+  end;
+
   -- VC grants
   for p : output_t do
     for w : vc_t do
+      assert !va_valid[p][w] | links[p].state != DOWN "output VC allocated on a down link";
       if va_valid[p][w] then
         alias i : va_grant[p][w] do
           for j : input_t do
@@ -464,7 +562,7 @@ begin
       outputs[pins.credit_port].credits[pins.credit_vc] + 1;
   end;
 
-  -- buffer write with the route decision
+  -- buffer write with the route decision, and a discarded packet dropped
   for i : input_t do
     alias flit : inputs[i].arrive do
       if flit.valid then
@@ -476,9 +574,15 @@ begin
           undefine entry.port;
         end;
         alias channel : inputs[i].vcs[flit.vc] do
-          assert channel.count < DEPTH "input buffer overflow";
-          channel.queue[channel.count] := entry;
-          channel.count := channel.count + 1;
+          if rc_discard[i] then
+            channel.discarding := true;
+          elsif channel.discarding then
+            channel.discarding := false;
+          else
+            assert channel.count < DEPTH "input buffer overflow";
+            channel.queue[channel.count] := entry;
+            channel.count := channel.count + 1;
+          end;
         end;
       end;
       flit.valid := false;
@@ -516,9 +620,15 @@ begin
     else
       links[p].copy   := links[p].state;
     end;
-    links[p].state   := next_state[p];
-    links[p].hold    := next_hold[p];
-    links[p].request := request_next[p];
+    links[p].state       := next_state[p];
+    links[p].hold        := next_hold[p];
+    links[p].request     := request_next[p];
+    links[p].down_copy   := links[p].down_fanout;
+    links[p].down_fanout := links[p].override;
+  end;
+  if pins.down then
+    links[pins.down_port].override := true;
+    downs := downs - 1;
   end;
 
   -- After the neighbours settle, a flit must arrive or be granted within
@@ -536,6 +646,7 @@ begin
   pins.flit   := false;
   pins.credit := false;
   pins.timer  := false;
+  pins.down   := false;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -621,6 +732,7 @@ startstate
       inputs[i].vcs[v].allocated   := false;
       undefine inputs[i].vcs[v].port;
       inputs[i].vcs[v].expect_tail := false;
+      inputs[i].vcs[v].discarding  := false;
       inputs[i].vcs[v].passed      := 0;
       inputs[i].sa_last            := v;
     end;
@@ -640,23 +752,29 @@ startstate
     clear_stage(outputs[o].grant);
     clear_stage(outputs[o].read);
     clear_stage(outputs[o].leaving);
-    links[o].state   := ACTIVE;
-    links[o].hold    := false;
-    links[o].request := false;
-    links[o].copy    := ACTIVE;
+    links[o].state       := ACTIVE;
+    links[o].hold        := false;
+    links[o].request     := false;
+    links[o].copy        := ACTIVE;
+    links[o].override    := false;
+    links[o].down_fanout := false;
+    links[o].down_copy   := false;
     if COPY_DELAY = 2 then
       links[o].fanout := ACTIVE;
     else
       undefine links[o].fanout;
     end;
   end;
-  offered := 0;
-  settled := false;
-  stalled := 0;
+  offered   := 0;
+  settled   := false;
+  stalled   := 0;
+  downs     := OVERRIDES;
+  head_lost := false;
   undefine pins;
   pins.flit   := false;
   pins.credit := false;
   pins.timer  := false;
+  pins.down   := false;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -688,6 +806,15 @@ ruleset o : output_t do
   ==>
   begin
     timer_pins(o);
+    cycle();
+  end;
+
+  rule "cycle, override"
+    !settled & downs > 0
+  ==>
+  begin
+    pins.down      := true;
+    pins.down_port := o;
     cycle();
   end;
 end;
@@ -804,6 +931,13 @@ invariant "credits within downstream slots"
     outputs[o].credits[v] + in_flight(o, v) <= CREDITS
   end end;
 
+invariant "routed head leaves on its link"
+  !head_lost;
+
+invariant "no head routed to a down link"
+  !ENTRY_CHECKS | OVERRIDES = 0 |
+  forall o : output_t do links[o].state != DOWN | !heads_without_vc(o) end;
+
 invariant "head waits at most one packet per competitor"
   forall i : input_t do forall v : vc_t do inputs[i].vcs[v].passed <= 1 end end;
 
@@ -817,10 +951,21 @@ cover "link asleep"
 cover "packet allocated on a waking link"
   exists o : output_t do links[o].state = WAKING & allocated(o) end;
 
+-- A cover of a feature that the run leaves out is met at once.
 cover "two inputs wait for one output VC"
-  exists v : vc_t do exists o : output_t do
+  PACKETS < 3 | exists v : vc_t do exists o : output_t do
     forall i : input_t do va_request_for(i, v, o) end
   end end;
+
+cover "link down"
+  OVERRIDES = 0 | exists o : output_t do links[o].state = DOWN end;
+
+cover "head routed to a link after its override"
+  OVERRIDES = 0 |
+  exists o : output_t do links[o].override & links[o].state != DOWN & heads_without_vc(o) end;
+
+cover "packet finishing on a down link"
+  OVERRIDES = 0 | exists o : output_t do links[o].state = DOWN & allocated(o) end;
 
 cover "packet follows on its own VC"
   exists i : input_t do exists v : vc_t do
