@@ -109,6 +109,8 @@ module chilkat_rtr
   output logic         local_tx_class,
   output logic [127:0] local_tx_data,
   input  logic [1:0]   local_tx_credit,
+  output logic         local_router_ready,
+  input  logic         local_bridge_ready,
 
   // PHY sideband
   output logic         phy_xp_sleep_req,
@@ -148,8 +150,11 @@ module chilkat_rtr
 );
 
   logic                                     rst_core_n_sync;
-  logic                                     rst_port_n_sync;
+  logic                                     rst_core_n_quiet;
   logic                                     rst_apb_n_sync;
+  logic                                     rst_apb_n_quiet;
+  logic                                     apb_ready;
+  logic                                     apb_error;
 
   // Pins as arrays, port numbering of the package
   logic [NUM_LINKS-1:0]                     rx_valid;
@@ -169,6 +174,11 @@ module chilkat_rtr
   logic [NUM_LINKS-1:0]                     phy_wake_req;
   logic [LOCAL_VCS-1:0]                     local_credit;
   logic                                     local_valid;
+  logic                                     router_ready;
+  logic                                     bridge_seen;
+  logic                                     bridge_last;
+  logic                                     local_up;
+  logic                                     bridge_fall;
 
   // Configuration
   logic [3:0]                               node_x;
@@ -201,9 +211,12 @@ module chilkat_rtr
   logic [NUM_LINKS-1:0]                     credits_full;
   logic [NUM_LINKS-1:0]                     leaving_empty;
   logic [5:0][2:0]                          link_state;
+  logic [5:0][2:0]                          route_state;
   logic [NUM_LINKS-1:0]                     link_reset;
-  logic [NUM_LINKS-1:0]                     credit_init;
+  logic [NUM_LINKS-1:0]                     link_fall;
+  logic [NUM_LINKS-1:0]                     phy_up;
   logic [NUM_LINKS-1:0]                     link_usable;
+  logic [NUM_LINKS-1:0][LINK_VCS-1:0]       head_allocated;
 
   // Allocation
   logic [NUM_INPUT_VCS-1:0]                 va_request;
@@ -214,6 +227,7 @@ module chilkat_rtr
   logic [NUM_INPUT_VCS-1:0]                 contended;
   logic [NUM_INPUT_VCS-1:0]                 release_vc;
   logic [NUM_INPUT_VCS-1:0]                 late_release;
+  logic [NUM_INPUT_VCS-1:0]                 inherit_start;
   logic [NUM_INPUT_VCS-1:0]                 ready;
   logic [NUM_INPUT_VCS-1:0][NUM_PORTS-1:0]  hold_port;
   logic [NUM_INPUT_VCS-1:0]                 hold_dateline;
@@ -228,6 +242,8 @@ module chilkat_rtr
   // Data path
   logic [NUM_PORTS-1:0]                     source_head;
   logic [NUM_PORTS-1:0]                     source_tail;
+  logic [NUM_PORTS-1:0]                     source_generated;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]      data_source;
   logic [NUM_PORTS-1:0][1:0]                source_vc;
   logic [NUM_PORTS-1:0][FLIT_WIDTH-1:0]     source_data;
   logic [NUM_PORTS-1:0][FLIT_WIDTH-1:0]     sink_data;
@@ -237,21 +253,21 @@ module chilkat_rtr
   logic [NUM_PORTS-1:0]                     ev_flit_out;
   logic [NUM_PORTS-1:0]                     ev_route_discard;
   logic [NUM_PORTS-1:0]                     ev_flushed;
-  logic [NUM_LINKS-1:0]                     ev_gen_tail;
+  logic [NUM_PORTS-1:0]                     ev_gen_tail;
 
   // ==========================================================================
   // Port wiring
   // ==========================================================================
 
-  // Valid and credit outputs are gated with a synchronised reset. It asserts
-  // at once, so the ports are quiet before the flops have cleared.
+  // Valid, credit and ready outputs are gated with the asynchronous stage of
+  // their reset synchroniser, so the ports are quiet before the flops clear.
   assign rx_valid[0]           = link_xp_rx_valid;
   assign rx_head[0]            = link_xp_rx_head;
   assign rx_tail[0]            = link_xp_rx_tail;
   assign rx_vc[0]              = link_xp_rx_vc;
   assign rx_data[0]            = link_xp_rx_data;
-  assign link_xp_rx_credit     = rx_credit[0] & {4{rst_port_n_sync}};
-  assign link_xp_tx_valid      = tx_valid[0] & rst_port_n_sync;
+  assign link_xp_rx_credit     = rx_credit[0] & {4{rst_core_n_quiet}};
+  assign link_xp_tx_valid      = tx_valid[0] & rst_core_n_quiet;
   assign link_xp_tx_head       = tx_head[0];
   assign link_xp_tx_tail       = tx_tail[0];
   assign link_xp_tx_vc         = tx_vc[0];
@@ -266,8 +282,8 @@ module chilkat_rtr
   assign rx_tail[1]            = link_xn_rx_tail;
   assign rx_vc[1]              = link_xn_rx_vc;
   assign rx_data[1]            = link_xn_rx_data;
-  assign link_xn_rx_credit     = rx_credit[1] & {4{rst_port_n_sync}};
-  assign link_xn_tx_valid      = tx_valid[1] & rst_port_n_sync;
+  assign link_xn_rx_credit     = rx_credit[1] & {4{rst_core_n_quiet}};
+  assign link_xn_tx_valid      = tx_valid[1] & rst_core_n_quiet;
   assign link_xn_tx_head       = tx_head[1];
   assign link_xn_tx_tail       = tx_tail[1];
   assign link_xn_tx_vc         = tx_vc[1];
@@ -282,8 +298,8 @@ module chilkat_rtr
   assign rx_tail[2]            = link_yp_rx_tail;
   assign rx_vc[2]              = link_yp_rx_vc;
   assign rx_data[2]            = link_yp_rx_data;
-  assign link_yp_rx_credit     = rx_credit[2] & {4{rst_port_n_sync}};
-  assign link_yp_tx_valid      = tx_valid[2] & rst_port_n_sync;
+  assign link_yp_rx_credit     = rx_credit[2] & {4{rst_core_n_quiet}};
+  assign link_yp_tx_valid      = tx_valid[2] & rst_core_n_quiet;
   assign link_yp_tx_head       = tx_head[2];
   assign link_yp_tx_tail       = tx_tail[2];
   assign link_yp_tx_vc         = tx_vc[2];
@@ -298,8 +314,8 @@ module chilkat_rtr
   assign rx_tail[3]            = link_yn_rx_tail;
   assign rx_vc[3]              = link_yn_rx_vc;
   assign rx_data[3]            = link_yn_rx_data;
-  assign link_yn_rx_credit     = rx_credit[3] & {4{rst_port_n_sync}};
-  assign link_yn_tx_valid      = tx_valid[3] & rst_port_n_sync;
+  assign link_yn_rx_credit     = rx_credit[3] & {4{rst_core_n_quiet}};
+  assign link_yn_tx_valid      = tx_valid[3] & rst_core_n_quiet;
   assign link_yn_tx_head       = tx_head[3];
   assign link_yn_tx_tail       = tx_tail[3];
   assign link_yn_tx_vc         = tx_vc[3];
@@ -314,8 +330,8 @@ module chilkat_rtr
   assign rx_tail[4]            = link_zp_rx_tail;
   assign rx_vc[4]              = link_zp_rx_vc;
   assign rx_data[4]            = link_zp_rx_data;
-  assign link_zp_rx_credit     = rx_credit[4] & {4{rst_port_n_sync}};
-  assign link_zp_tx_valid      = tx_valid[4] & rst_port_n_sync;
+  assign link_zp_rx_credit     = rx_credit[4] & {4{rst_core_n_quiet}};
+  assign link_zp_tx_valid      = tx_valid[4] & rst_core_n_quiet;
   assign link_zp_tx_head       = tx_head[4];
   assign link_zp_tx_tail       = tx_tail[4];
   assign link_zp_tx_vc         = tx_vc[4];
@@ -330,8 +346,8 @@ module chilkat_rtr
   assign rx_tail[5]            = link_zn_rx_tail;
   assign rx_vc[5]              = link_zn_rx_vc;
   assign rx_data[5]            = link_zn_rx_data;
-  assign link_zn_rx_credit     = rx_credit[5] & {4{rst_port_n_sync}};
-  assign link_zn_tx_valid      = tx_valid[5] & rst_port_n_sync;
+  assign link_zn_rx_credit     = rx_credit[5] & {4{rst_core_n_quiet}};
+  assign link_zn_tx_valid      = tx_valid[5] & rst_core_n_quiet;
   assign link_zn_tx_head       = tx_head[5];
   assign link_zn_tx_tail       = tx_tail[5];
   assign link_zn_tx_vc         = tx_vc[5];
@@ -341,8 +357,13 @@ module chilkat_rtr
   assign phy_zn_sleep_req      = phy_sleep_req[5];
   assign phy_zn_wake_req       = phy_wake_req[5];
 
-  assign local_rx_credit = local_credit & {LOCAL_VCS{rst_port_n_sync}};
-  assign local_tx_valid  = local_valid & rst_port_n_sync;
+  // The local port is also quiet while the link to the bridge is not UP
+  assign local_rx_credit    = local_credit & {LOCAL_VCS{local_up & rst_core_n_quiet}};
+  assign local_tx_valid     = local_valid & local_up & rst_core_n_quiet;
+  assign local_router_ready = router_ready & rst_core_n_quiet;
+
+  assign apb_pready  = apb_ready & rst_apb_n_quiet;
+  assign apb_pslverr = apb_error & rst_apb_n_quiet;
 
   // Chains are stitched by the scan flow
   assign scan_out = '0;
@@ -351,28 +372,45 @@ module chilkat_rtr
   // Resets
   // ==========================================================================
 
+  // The core reset's fan-out hangs off the clocked stage, so the asynchronous
+  // stage can also drive the port gates.
   ckr_reset_sync u_core_reset (
-    .clk        (clk_core),
-    .rst_n      (rst_core_n),
-    .scan_mode  (scan_mode),
-    .rst_n_sync (rst_core_n_sync)
-  );
-
-  // Second core synchroniser for the output gates alone, so that the pins do
-  // not wait on the core reset's fan-out. Both release on the same edge.
-  ckr_reset_sync u_port_reset (
-    .clk        (clk_core),
-    .rst_n      (rst_core_n),
-    .scan_mode  (scan_mode),
-    .rst_n_sync (rst_port_n_sync)
+    .clk         (clk_core),
+    .rst_n       (rst_core_n),
+    .scan_mode   (scan_mode),
+    .rst_n_quiet (rst_core_n_quiet),
+    .rst_n_sync  (rst_core_n_sync)
   );
 
   ckr_reset_sync u_apb_reset (
-    .clk        (clk_apb),
-    .rst_n      (rst_apb_n),
-    .scan_mode  (scan_mode),
-    .rst_n_sync (rst_apb_n_sync)
+    .clk         (clk_apb),
+    .rst_n       (rst_apb_n),
+    .scan_mode   (scan_mode),
+    .rst_n_quiet (rst_apb_n_quiet),
+    .rst_n_sync  (rst_apb_n_sync)
   );
+
+  // ==========================================================================
+  // Local link
+  // ==========================================================================
+
+  // The local link is UP while the router is ready and its sample of the
+  // bridge's ready is high. local_router_ready rises at the first edge out
+  // of the core reset.
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n_sync) begin
+      router_ready <= 1'b0;
+      bridge_seen  <= 1'b0;
+      bridge_last  <= 1'b0;
+    end else begin
+      router_ready <= 1'b1;
+      bridge_seen  <= local_bridge_ready;
+      bridge_last  <= bridge_seen;
+    end
+  end
+
+  assign local_up    = router_ready & bridge_seen;
+  assign bridge_fall = bridge_last & ~bridge_seen;
 
   // ==========================================================================
   // Registers and down-link table
@@ -390,8 +428,8 @@ module chilkat_rtr
     .apb_paddr        (apb_paddr),
     .apb_pwdata       (apb_pwdata),
     .apb_prdata       (apb_prdata),
-    .apb_pready       (apb_pready),
-    .apb_pslverr      (apb_pslverr),
+    .apb_pready       (apb_ready),
+    .apb_pslverr      (apb_error),
     .node_x           (node_x),
     .node_y           (node_y),
     .node_z           (node_z),
@@ -406,7 +444,7 @@ module chilkat_rtr
     .ev_flit_out      (ev_flit_out),
     .ev_route_discard (ev_route_discard),
     .ev_flushed       (ev_flushed),
-    .ev_link_reset    (link_reset),
+    .ev_link_reset    ({bridge_fall, link_reset}),
     .ev_gen_tail      (ev_gen_tail),
     .table_req        (table_req),
     .table_write      (table_write),
@@ -452,9 +490,13 @@ module chilkat_rtr
     .vc_allocated   (vc_allocated),
     .credits_full   (credits_full),
     .leaving_empty  (leaving_empty),
+    .head_routed    (route_request),
+    .head_allocated (head_allocated),
     .link_state     (link_state),
+    .route_state    (route_state),
     .link_reset     (link_reset),
-    .credit_init    (credit_init),
+    .link_fall      (link_fall),
+    .phy_up         (phy_up),
     .link_usable    (link_usable)
   );
 
@@ -507,9 +549,9 @@ module chilkat_rtr
       .node_z         (node_z),
       .z_mask         (z_mask),
       .policy         (policy),
-      .link_state     (link_state),
-      .link_reset     (link_reset),
-      .credit_init    (credit_init[i]),
+      .link_state     (route_state),
+      .link_fall      (link_fall),
+      .phy_up         (phy_up[i]),
       .va_request     (va_request[FIRST+:LINK_VCS]),
       .va_port        (va_port[FIRST+:LINK_VCS]),
       .va_dateline    (va_dateline[FIRST+:LINK_VCS]),
@@ -518,12 +560,14 @@ module chilkat_rtr
       .contended      (contended[FIRST+:LINK_VCS]),
       .release_vc     (release_vc[FIRST+:LINK_VCS]),
       .late_release   (late_release[FIRST+:LINK_VCS]),
+      .inherit_start  (inherit_start[FIRST+:LINK_VCS]),
       .ready          (ready[FIRST+:LINK_VCS]),
       .hold_port      (hold_port[FIRST+:LINK_VCS]),
       .hold_dateline  (hold_dateline[FIRST+:LINK_VCS]),
       .grant          (sa_grant[FIRST+:LINK_VCS]),
       .grant_head     (source_head[i]),
       .grant_tail     (source_tail[i]),
+      .grant_generated (source_generated[i]),
       .grant_vc       (source_vc[i]),
       .read_data      (source_data[i]),
       .link_request   (route_request[i]),
@@ -549,13 +593,15 @@ module chilkat_rtr
     .rx_class      (local_rx_class),
     .rx_data       (local_rx_data),
     .rx_credit     (local_credit),
+    .link_up       (local_up),
+    .gen_tail      (ev_gen_tail[PORT_LOCAL]),
     .node_x        (node_x),
     .node_y        (node_y),
     .node_z        (node_z),
     .z_mask        (z_mask),
     .policy        (policy),
-    .link_state    (link_state),
-    .link_reset    (link_reset),
+    .link_state    (route_state),
+    .link_fall     (link_fall),
     .lookup_valid  (lookup_valid),
     .lookup_index  (lookup_index),
     .lookup_data   (lookup_data),
@@ -568,6 +614,7 @@ module chilkat_rtr
     .contended     (contended[first_vc(PORT_LOCAL)+:LOCAL_VCS]),
     .release_vc    (release_vc[first_vc(PORT_LOCAL)+:LOCAL_VCS]),
     .late_release  (late_release[first_vc(PORT_LOCAL)+:LOCAL_VCS]),
+    .inherit_start (inherit_start[first_vc(PORT_LOCAL)+:LOCAL_VCS]),
     .ready         (ready[first_vc(PORT_LOCAL)+:LOCAL_VCS]),
     .hold_port     (hold_port[first_vc(PORT_LOCAL)+:LOCAL_VCS]),
     .hold_dateline (hold_dateline[first_vc(PORT_LOCAL)+:LOCAL_VCS]),
@@ -596,11 +643,13 @@ module chilkat_rtr
     .grant            (va_grant),
     .release_vc       (release_vc),
     .late_release     (late_release),
+    .flush            (flush),
+    .inherit_start    (inherit_start),
     .hold_port        (hold_port),
     .hold_dateline    (hold_dateline),
     .contended        (contended),
-    .link_reset       (link_reset),
-    .vc_allocated     (vc_allocated)
+    .vc_allocated     (vc_allocated),
+    .head_allocated   (head_allocated)
   );
 
   ckr_switch_alloc u_switch_alloc (
@@ -617,10 +666,18 @@ module chilkat_rtr
     .grant_source  (grant_source)
   );
 
+  // A generated tail takes its source's crosspoint with the select held
+  // off, so that it carries zero data.
+  assign source_generated[PORT_LOCAL] = 1'b0;
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_data_source
+    assign data_source[p] = grant_source[p] & ~source_generated;
+  end
+
   ckr_crossbar u_crossbar (
     .clk          (clk_core),
     .rst_n        (rst_core_n_sync),
-    .grant_source (grant_source),
+    .grant_source (data_source),
     .source_data  (source_data),
     .sink_data    (sink_data)
   );
@@ -645,7 +702,7 @@ module chilkat_rtr
       .tx_vc         (tx_vc[p]),
       .tx_data       (tx_data[p]),
       .tx_credit     (tx_credit[p]),
-      .link_reset    (link_reset[p]),
+      .link_fall     (link_fall[p]),
       .credit_one    (credit_one[first_vc(p)+:LINK_VCS]),
       .credit_two    (credit_two[first_vc(p)+:LINK_VCS]),
       .credits_full  (credits_full[p]),
@@ -671,9 +728,11 @@ module chilkat_rtr
     .tx_class      (local_tx_class),
     .tx_data       (local_tx_data),
     .tx_credit     (local_tx_credit),
+    .link_up       (local_up),
     .credit_one    (credit_one[first_vc(PORT_LOCAL)+:LOCAL_VCS]),
     .credit_two    (credit_two[first_vc(PORT_LOCAL)+:LOCAL_VCS]),
-    .flit_sent     (ev_flit_out[PORT_LOCAL])
+    .flit_sent     (ev_flit_out[PORT_LOCAL]),
+    .flushed       (ev_flushed[PORT_LOCAL])
   );
 
   // ==========================================================================
@@ -710,7 +769,5 @@ module chilkat_rtr
 
     assign ev_flushed[p] = (pending != '0);
   end
-
-  assign ev_flushed[PORT_LOCAL] = 1'b0;
 
 endmodule
