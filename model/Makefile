@@ -85,6 +85,14 @@ link_short_wake_SET           := $(call set,SHORT_WAKE,true) $(call set,FAULTS,0
                                  $(call set,OVERRIDES,0)
 link_short_wake_EXPECT        := packet lost only after a fault
 
+link_down_undrained_MODEL     := link_protocol
+link_down_undrained_SET       := $(call set,DOWN_DRAINED,false)
+link_down_undrained_EXPECT    := packet lost only after a fault
+
+link_down_asleep_sends_MODEL  := link_protocol
+link_down_asleep_sends_SET    := $(call set,DOWN_AWAKE,false)
+link_down_asleep_sends_EXPECT := packet lost only after a fault
+
 link_asleep_stays_MODEL       := link_protocol
 link_asleep_stays_SET         := $(OLD_WAKE)
 link_asleep_stays_EXPECT      := sleep agreed with traffic
@@ -123,7 +131,7 @@ link_free_down_pending_EXPECT := body flit without a head
 
 link_free_down_asleep_MODEL   := link_protocol
 link_free_down_asleep_SET     := $(call set,RULES,RESET_FREE) $(call set,FAULTS,0) $(OLD_WAKE)
-link_free_down_asleep_EXPECT  := body flit without a head
+link_free_down_asleep_EXPECT  := packet lost only after a fault
 
 pipeline_copy_mask_MODEL      := pipeline
 pipeline_copy_mask_SET        := $(call set,SA_MASK_NOW,false) $(call set,REQUEST_NOW,false) \
@@ -144,7 +152,8 @@ pipeline_down_at_once_SET     := $(pipeline_down_SET) $(call set,DOWN_RULE,AT_ON
                                  $(call set,ENTRY_CHECKS,false)
 pipeline_down_at_once_EXPECT  := no progress within the stall limit
 
-VARIANTS := link_one_sided link_short_wake link_asleep_stays link_full_sleep_race \
+VARIANTS := link_one_sided link_short_wake link_down_undrained link_down_asleep_sends \
+            link_asleep_stays link_full_sleep_race \
             link_full_reset_asleep link_full_occupied link_free_sleep_answer \
             link_free_pending link_free_down_pending link_free_down_asleep \
             pipeline_copy_mask pipeline_late_request pipeline_down_discard \

@@ -30,9 +30,14 @@ const
   --   TWO_SIDED       false answers the sleep request of either end alone
   --   NEIGHBOUR_WAKE  an asleep end follows a rise of phy_active to ACTIVE
   --   SHORT_WAKE      WAKING may end before an agreed fall reaches the pins
+  --   DOWN_DRAINED    DOWN requests a sleep only with every credit back
+  --   DOWN_AWAKE      ASLEEP or WAKING with a VC allocated enters DOWN only
+  --                   once ACTIVE
   TWO_SIDED      : true;
   NEIGHBOUR_WAKE : true;
   SHORT_WAKE     : false;
+  DOWN_DRAINED   : true;
+  DOWN_AWAKE     : true;
 
 type
   side_t   : enum { A, B };
@@ -45,7 +50,7 @@ type
   slot_t   : 0..CREDITS - 1;
 
   state_t  : enum { ACTIVE, DRAINING, ASLEEP, WAKING, DOWN };
-  fate_t   : enum { PENDING, DELIVERED, TRUNCATED, DROPPED };
+  fate_t   : enum { PENDING, DELIVERED, TRUNCATED, DROPPED, DISCARDED };
 
   -- ends marks the side array entry after which a generated tail is sent
   flit_t   : record
@@ -126,7 +131,13 @@ begin
   if output[s].state != DOWN | allocated(s) then
     return false;
   end;
-  return RULES != RESET_FREE | credits_full(s) | output[s].lost;
+  switch RULES
+  case RESET_FULL:
+    return true;
+  case RESET_FREE:
+    return credits_full(s) | output[s].lost;
+  end;
+  return credits_full(s) | !DOWN_DRAINED;
 end;
 
 -- phy_active holds each level for at least two cycles, the sampling delay,
@@ -155,9 +166,15 @@ begin
   end end;
 end;
 
-function disturbed() : boolean;
+function down_allowed(s : side_t) : boolean;
 begin
-  return faults < FAULTS | downs < OVERRIDES;
+  return !DOWN_AWAKE | RULES != EPOCH | !allocated(s) |
+         (output[s].state != ASLEEP & output[s].state != WAKING);
+end;
+
+function faulted() : boolean;
+begin
+  return faults < FAULTS;
 end;
 
 function all_ended() : boolean;
@@ -324,7 +341,7 @@ begin
     output[s].credits[v] := 0;
   end;
   output[s].lost := true;
-  if !output[s].override then
+  if output[s].state != DOWN then
     output[s].state := WAKING;
   end;
 end;
@@ -339,7 +356,7 @@ begin
       output[s].credits[v] := 0;
       input[s].owed[v] := CREDITS - input[s].queue[v].count;
     end;
-    if !sleep_req(s) & !output[s].override then
+    if !sleep_req(s) & output[s].state != DOWN then
       output[s].state := WAKING;
     end;
   case RESET_FULL:
@@ -430,7 +447,7 @@ end;
 ruleset v : vc_t do
 
   rule "allocate output VC"
-    next < PACKETS & output[A].state != DOWN & isundefined(output[A].owner[v])
+    next < PACKETS & !output[A].override & isundefined(output[A].owner[v])
   ==>
   begin
     vc_of[next]        := v;
@@ -471,10 +488,10 @@ ruleset v : vc_t do
 end;
 
 rule "route discard on down link"
-  next < PACKETS & output[A].state = DOWN
+  next < PACKETS & output[A].override
 ==>
 begin
-  end_packet(next, DROPPED);
+  end_packet(next, DISCARDED);
   next := next + 1;
   sideband();
 end;
@@ -521,7 +538,17 @@ ruleset s : side_t do
   begin
     downs := downs - 1;
     output[s].override := true;
-    output[s].state    := DOWN;
+    if down_allowed(s) then
+      output[s].state := DOWN;
+    end;
+    sideband();
+  end;
+
+  rule "down after the wake"
+    output[s].override & output[s].state != DOWN & down_allowed(s)
+  ==>
+  begin
+    output[s].state := DOWN;
     sideband();
   end;
 
@@ -530,7 +557,9 @@ ruleset s : side_t do
   ==>
   begin
     output[s].override := false;
-    output[s].state    := WAKING;
+    if output[s].state = DOWN then
+      output[s].state := WAKING;
+    end;
     sideband();
   end;
 
@@ -760,8 +789,9 @@ invariant "reverse credits within free slots"
     !phy_up | !phy_settled() | output[B].credits[v] + input[A].owed[v] <= CREDITS
   end;
 
-invariant "packet lost only after a fault or override"
-  disturbed() | forall p : packet_t do fate[p] = PENDING | fate[p] = DELIVERED end;
+invariant "packet lost only after a fault"
+  faulted() |
+  forall p : packet_t do fate[p] = PENDING | fate[p] = DELIVERED | fate[p] = DISCARDED end;
 
 invariant "one output VC per packet"
   forall v : vc_t do forall w : vc_t do
@@ -805,6 +835,9 @@ cover "two generated tails pending on one VC"
 
 cover "request withdrawn during an agreed sleep"
   phy_agreed & exists s : side_t do party[s] & !sleep_req(s) end;
+
+cover "down override waits for the wake"
+  output[A].override & output[A].state != DOWN;
 
 cover "asleep end sees the far end wake the PHY"
   exists s : side_t do output[s].state = ASLEEP & phy_up & !phy_sampled[s] end;
