@@ -150,6 +150,49 @@ class RouteUnit(unittest.TestCase):
 
 
 # ----------------------------------------------------------------------------
+# Down links
+# ----------------------------------------------------------------------------
+
+class DownLinks(unittest.TestCase):
+
+    ROUTE_DISCARDS = {"both directions blocked", "down link inside ring", "dimension order"}
+
+    def random_decisions(self, count, seed):
+        generator = random.Random(seed)
+        states = (m.ACTIVE, m.DRAINING, m.ASLEEP, m.WAKING, m.DOWN)
+        for _ in range(count):
+            node = tuple(generator.randrange(m.RADIX) for _ in range(3))
+            destination = tuple(generator.randrange(m.RADIX) for _ in range(3))
+            links = tuple(generator.choice(states) for _ in range(6))
+            in_port = generator.randrange(7)
+            policy = generator.randrange(2)
+            masks = [generator.choice((0, 1 << generator.randrange(m.RADIX))) for _ in range(3)]
+            decision = m.route(node, destination, in_port, generator.randrange(2),
+                               generator.randrange(2), links, policy, *masks)
+            yield links, decision
+
+    def test_no_head_routed_into_a_down_link(self):
+        for links, decision in self.random_decisions(20000, 11):
+            if not decision.discard and decision.port != m.LOCAL:
+                self.assertNotEqual(links[decision.port], m.DOWN, decision)
+
+    def test_discards_only_at_route_decision(self):
+        reasons = set()
+        for _, decision in self.random_decisions(20000, 12):
+            if decision.discard:
+                reasons.add(decision.reason)
+                self.assertFalse(decision.wake)
+        self.assertEqual(reasons, self.ROUTE_DISCARDS)
+
+    def test_long_way_round_down_link_wakes_asleep_link(self):
+        links = list(m.ALL_ACTIVE)
+        links[m.YP] = m.DOWN
+        links[m.YN] = m.ASLEEP
+        decision = m.route((0, 2, 0), (0, 6, 0), link_state=tuple(links), policy=0)
+        self.assertEqual((decision.port, decision.wake, decision.discard), (m.YN, True, False))
+
+
+# ----------------------------------------------------------------------------
 # Dateline
 # ----------------------------------------------------------------------------
 
