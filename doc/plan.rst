@@ -782,16 +782,24 @@ Worst case             24      178           167.5
 The reference model's form, Tc [H (6 + 1) + L] with its own 22.5 hops, gives
 162.5 cycles (152.9 ns). Contention is not included.
 
+The route unit's part of a down override is checked on 20,000 random
+decisions with random link states, masks and policy. No head is routed into a
+link that the route unit sees as DOWN, and a head is discarded only for the
+three reasons above (both directions blocked at ring entry, a down link inside
+a ring, an arrival in a later dimension). The model has no discard at VC
+allocation, which the down override no longer needs.
+
 10.2 Link protocol model
 ------------------------
 
 ``model/link_protocol.m`` is a Murphi model of the two routers on one link.
 Router A sends, router B receives and returns credits. Both ends have their
 link state machine, sleep and wake requests, credit counters, input buffers
-and generated tails, and share one PHY. A message that an end does not
-expect (a flit beyond the free slots, a head inside an open worm, a body
-without a head, a credit above the buffer size) is an error. The sizes
-checked are listed below.
+and generated tails. They share one PHY, which both ends sample on their own,
+so each end sees a change of ``phy_<d>_active`` after the other or before it.
+A message that an end does not expect (a flit beyond the free slots, a head
+inside an open worm, a body without a head, a credit above the buffer size)
+is an error. The sizes checked are listed below.
 
 ======================  ===============================================
 Item                    Size
@@ -803,29 +811,52 @@ Down override           1, on A, set and cleared at any time
 Timers                  idle and wake timers at any time
 ======================  ===============================================
 
-The model checks that a sender never holds more credits than the free slots
-of the receiver, that no buffer overflows, that flits of a VC keep their
-order, and that every packet is delivered, or ended by a generated tail, or
-dropped at a counted point. A reachable state without progress while a
-packet remains is an error.
+The PHY follows the rules of the interface specification, section 4.1. A
+sleep is agreed only while ``phy_<d>_sleep_req`` is high at both ends, and
+the fall follows at any later time, so either end can withdraw its request
+in between. The fall drops every flit in the link, a link loss or a core
+reset lowers ``phy_<d>_active`` at any time, a wake request of either end
+raises it, and each level is held until both ends have sampled it. Every
+fall ends a credit epoch at both ends, and an ASLEEP end whose sample rises
+goes to ACTIVE.
 
-Credits are counted per PHY epoch. Every fall of the sampled
-``phy_<d>_active`` zeroes the four output counters of the port, flushes
-output VCs whose packet has sent a flit, ends every open worm of the input
-with a generated tail, and makes the input unit owe its free slots. Once the
-sampled ``phy_<d>_active`` is high again the input unit returns what it owes
-and then one credit per freed slot, whatever the state of its own end. The
-fall is a link reset, counted and followed by WAKING, only while
-``phy_<d>_sleep_req`` is low. The link-layer controller must hold
-``phy_<d>_active`` at each level for at least two cycles, so that both ends
-see every edge. With this rule the model has no error in 1,643,673 states,
-about 56 s on 2 threads. Runs outside ``make model`` with 3 credits per VC
-(5.9 million states), 3 packets (5.0 million states) or 3 faults (2.6
-million states) pass as well, each within 4 minutes.
+The properties checked are listed below. A reachable state from which no
+progress is possible while a packet remains is an error as well.
 
-The model leaves out traffic from B to A, a down override of B, more than
-two faults, credits in flight on the link (a credit arrives in the cycle it
-is returned), flit data and the timer values themselves.
+==============================================  ==============================================
+Property                                        Holds when
+==============================================  ==============================================
+credits within free slots                       a sender never holds more credits than the
+                                                free slots of its receiver, in both directions
+one output VC per packet                        no packet holds two output VCs
+order and framing                               flits of a VC arrive and leave in order, every
+                                                body follows its head
+every packet delivered or counted               each packet is delivered, ended by a generated
+                                                tail, dropped or discarded
+packet lost only after a fault                  a packet is dropped or cut short only after a
+                                                core reset or a link loss
+drained sleep                                   when two ends that are not DOWN agree a sleep,
+                                                both directions are empty and every credit is
+                                                back
+==============================================  ==============================================
+
+Three rules are not stated in the interface specification and the model
+needs each of them. A link leaves WAKING no earlier than its eighth cycle on
+the WAKE_TIME path as well, so that a sleep fall agreed before its request
+ended is seen first (the WAKE_TIME reset value of 16 meets it). In DOWN,
+``phy_<d>_sleep_req`` rises only once all four credit counters are back at
+32, besides no output VC allocated and the leaving register empty. A link
+that is ASLEEP or WAKING with an output VC allocated enters DOWN only after
+it has been ACTIVE. Without any one of them a packet is lost without a fault,
+as section 10.4 shows.
+
+The model does not count events, so it does not tell a link reset from a
+sleep answer. It takes the next state from the current sleep request, which
+gives the same states because an ASLEEP end never sees a second fall once it
+follows the far end's wake. The model leaves out traffic from B to A, a down
+override of B, more than two faults, credits in flight on the link (a
+credit arrives in the cycle it is returned), flit data and the timer values
+themselves.
 
 10.3 Pipeline model
 -------------------
@@ -835,85 +866,126 @@ against the link state that the power manager writes. Route units read a
 registered copy of the state and route the long way when the shorter link is
 asleep, requests reach the power manager through a register, and the
 allocators keep the VC ownership table, the credit counters, inheritance
-with the fairness rule, and the grant, read and leaving registers. The sizes
-checked are listed below.
+with the fairness rule, and the grant, read and leaving registers.
 
-======================  ===============================================
-Item                    Size
-======================  ===============================================
-Inputs                  2, with 2 VCs of 2 slots
-Outputs                 2, with 2 VCs of 1 credit
-Packets                 up to 3 of 2 flits, one arrival per cycle
-Link state copy         1 cycle at the route units
-Timers                  idle and wake timers at any cycle
-======================  ===============================================
+The down override reaches the route units through two registers, so they
+stop routing into the link 2 cycles after it is written. A head without a
+long way that meets a down link is discarded at route decision. The link
+keeps its normal states until the route units see the override and no head
+routed to it waits for an output VC (in the arriving register, anywhere in a
+VC queue, or in VA, counting the route decisions of the same cycle), and
+then enters DOWN. Allocated packets finish on a DOWN link.
+
+The model runs in two sizes, listed below, because the larger size with an
+override did not finish (over 7.6 million states after 15 minutes on
+2 threads).
+
+======================  ===============================  ===============================
+Item                    Run ``pipeline``                 Run ``pipeline_down``
+======================  ===============================  ===============================
+Inputs                  2, with 2 VCs of 2 slots         same
+Outputs                 2, with 2 VCs of 1 credit        same
+Packets                 up to 3 of 2 flits               up to 2 of 2 flits
+Arrivals                one flit per cycle               same
+Down override           none                             1, set once in any cycle
+Link state copy         1 cycle at the route units       same
+Timers                  idle and wake timers at any      same
+                        cycle
+======================  ===============================  ===============================
 
 The model checks that no flit leaves while its link is ASLEEP or WAKING,
 that a link never enters ASLEEP while an output VC is allocated or being
 allocated or a head in RC, VA or SA is routed to it, that every output VC
 has at most one owner, that credits never go below zero, and that no head
-waits for more than one allocation to a competitor. After the neighbours
+waits for more than one allocation to a competitor. For the down override
+it checks that a link never enters DOWN while a head routed to it waits, that
+no head is ever routed to a DOWN link, that no output VC of a DOWN link is
+allocated and that no head routed to a link is lost. After the neighbours
 stop offering heads and return credits at once, a flit must arrive or be
-granted at least every third cycle, so every allocated packet's tail leaves.
+granted at least every third cycle, so every packet's tail leaves and no head
+stays stuck. A cover point of a feature that a run leaves out (the override,
+or a third packet) counts as met in that run.
 
-Switch allocation masks with the power manager's state register. A mask from
-the route units' copy lets a head that reaches VA in the last quiet cycle be
-granted one cycle after the link went ASLEEP, so the flit leaves on a waking
-link. The DRAINING to ASLEEP condition also takes the requests of the
-current cycle from the route units, VA and SA. With the registered request
-alone a head in RC in the last quiet cycle is routed to a link that goes
-ASLEEP, and the link wakes again in the next cycle. With both rules the model
-has no error in 1,416,367 states, about 135 s on 2 threads.
+Switch allocation masks with the power manager's state register, and the
+DRAINING to ASLEEP condition takes the requests of the current cycle from
+the route units, VA and SA. Section 10.4 gives the failures of the other
+choices.
 
-The model leaves out the data path, the local port, datelines, the down
-state, link resets and more than one flit arriving per cycle.
+The model leaves out the data path, the local port and its injection
+FIFOs, datelines, link resets, more than one flit arriving per cycle, the
+clearing of an override, and the drain of a discarded packet, whose flits
+are dropped as they are written.
 
 10.4 Findings
 -------------
 
-The RTL and the interface specification do not yet follow the credit-epoch
-rule, the tail mark per buffer entry or the current requests in the
-DRAINING to ASLEEP condition. They follow the rules of section 4 and of the
-interface specification, which the models show to fail in the cases below
-that name those changes. These cases are open, and the rule change is a
-change of architecture that is reviewed before it is made. The switch mask
-already comes from the power manager's own flop in the RTL.
+The models found the faults below in earlier or alternative forms of the
+rules. Each is replayed by ``make -C model counterexamples`` with the
+variant named, and each is a testbench case in ``tests/cases/`` whose file
+names its variant.
 
-The models found the faults below in earlier forms of the rules. Each is
-replayed by ``make -C model counterexamples`` where a variant is named, and
-each is a testbench case in ``tests/cases/``.
+=========================  ============================================================  ===================================
+Variant                    Failing sequence                                              Rule that removes it
+=========================  ============================================================  ===================================
+link_one_sided             One end requests sleep while the other sends, and the PHY     two-sided sleep
+                           answers that end alone. The head in the link is dropped
+link_short_wake            A request after the sleep was agreed, and a WAKE_TIME below   WAKING for at least eight cycles
+                           8, let the link go ACTIVE and send before the agreed fall
+link_down_undrained        A DOWN link requests sleep with the last flits of a packet    DOWN sleeps with every credit back
+                           still in the link, and the sleep drops them
+link_down_asleep_sends     A waking link with a VC allocated is taken DOWN and sends     DOWN only after ACTIVE
+                           before an agreed sleep fall
+link_asleep_stays          An asleep end that took a far-end reset as its sleep answer   neighbour wake
+                           agrees the next sleep before its credits return
+link_full_sleep_race       A wake request reaches an end between the PHY's fall and its  credit epochs
+                           sample, so a sleep answer is taken as a link reset
+link_full_reset_asleep     A far-end core reset while the PHY is down is never seen as   credit epochs
+                           a link reset
+link_full_occupied         A full count is returned after a link loss while flits are    free slots, then credit epochs
+                           still buffered
+link_free_sleep_answer     A far-end reset just after sleep_req rose never returns the   credit epochs
+                           cleared credits
+link_free_pending          A second fall during a pending reset is ignored, so stale     credit epochs
+                           credits stay and overcount
+link_free_down_pending     A down link sends a head while a reset is pending, and its    credit epochs
+                           tail crosses into the next epoch
+link_free_down_asleep      A down link with full counters sends into a sleeping PHY      credit epochs
+(no variant)               A second link reset comes before the first generated tail     tail mark per buffer entry
+                           has left
+pipeline_copy_mask         A head reaching VA in the last quiet cycle is sent on a       switch mask from the state register
+                           waking link
+pipeline_late_request      A head in RC in the last quiet cycle is routed to a link      current requests in the condition
+                           going asleep
+pipeline_down_discard      A head routed in the override's fan-out window is discarded   DOWN after the routed heads
+                           at VC allocation of the link that went DOWN at once
+pipeline_down_at_once      The same head never requests a VC of the DOWN link and        DOWN after the routed heads
+                           blocks its VC queue
+=========================  ============================================================  ===================================
 
-==========================  ============================================================  ===================================
-Case                        Failing sequence                                              Rule change
-==========================  ============================================================  ===================================
-Sleep and wake race         A wake request reaches an end between the PHY's fall and its  credit epochs
-                            sample, so a sleep answer is taken as a link reset and a
-                            full count goes to full counters
-Reset behind sleeping link  A far-end core reset while the PHY is down is never seen as   credit epochs
-                            a link reset
-Reset with buffered flits   A full count is returned after a link loss while flits are    free slots, then credit epochs
-                            still buffered
-Down link loses credits     A down link sleeps before its credits return, and they are    credit epochs
-                            lost with the PHY down
-Reset while pending         A second fall during a pending reset is ignored, so stale     credit epochs
-                            credits stay and overcount
-Down link while pending     A down link sends a head while a reset is pending, and its    credit epochs
-                            tail crosses into the next epoch
-Reset as sleep answer       A far-end reset just after sleep_req rose never returns the   credit epochs
-                            cleared credits
-Down link while asleep      A down link with full counters sends into a sleeping PHY      credit epochs
-Two generated tails         A second link reset comes before the first generated tail     tail mark per buffer entry
-                            has left
-Copy as switch mask         A head reaching VA in the last quiet cycle is sent on a       switch mask from the state register
-                            waking link
-Late request                A head in RC in the last quiet cycle is routed to a link      current requests in the condition
-                            going asleep
-==========================  ============================================================  ===================================
+With every rule of the table the models have no error. The variants of the
+credit rules replaced by the epochs run without the neighbour wake, which
+those rules did not have.
 
 10.5 Running the models
 -----------------------
 
-``make -C model model`` builds both models with ``rumur`` and
-``cc -O2 -mcx16``, runs each with 2 threads and a limit of 300 s, and fails
-on any error, any cover point not reached, or a run that does not finish.
-The models run outside CI.
+``make -C model model`` builds the three runs with ``rumur`` and
+``cc -O2 -mcx16``, two compilers at a time, and then checks them one at a
+time on 2 threads with a limit of 300 s each. It fails on any error, any
+cover point not reached, or a run that does not finish. The state printer of
+the generated C is built without optimisation, because GCC spends over a
+minute on it at ``-O2`` and it runs only to print a trace. The models run
+outside CI. The table gives the final runs on the shared build machine.
+
+==================  ===========  ============  ======
+Run                 States       Rules fired   Time
+==================  ===========  ============  ======
+``link_protocol``   1,555,321    9,241,503     59 s
+``pipeline``        1,416,367    8,042,350     141 s
+``pipeline_down``   575,739      2,562,321     47 s
+==================  ===========  ============  ======
+
+The whole of ``make model``, builds included, took 4 min 42 s.
+``make -C model counterexamples`` builds each variant for one thread, so that
+the search order and the first error stay the same, and expects each to fail
+with its message.
