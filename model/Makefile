@@ -72,8 +72,9 @@ $(BUILD)/%.log: $(BUILD)/%.exe
 # Each variant must fail with the message given. One thread keeps the search
 # order, and so the first error, the same.
 
-# The replaced credit rules predate the neighbour-initiated wake.
-OLD_WAKE := $(call set,NEIGHBOUR_WAKE,false)
+# The replaced credit rules predate the neighbour-initiated wake, and were
+# checked with the override also cleared at any time.
+OLD_LINK := $(call set,NEIGHBOUR_WAKE,false) $(call set,CLEARS,true)
 
 link_one_sided_MODEL          := link_protocol
 link_one_sided_SET            := $(call set,TWO_SIDED,false) $(call set,FAULTS,0) \
@@ -93,44 +94,48 @@ link_down_asleep_sends_MODEL  := link_protocol
 link_down_asleep_sends_SET    := $(call set,DOWN_AWAKE,false)
 link_down_asleep_sends_EXPECT := packet lost only after a fault
 
+link_down_no_wake_MODEL       := link_protocol
+link_down_no_wake_SET         := $(call set,DOWN_WAKES,false)
+link_down_no_wake_EXPECT      := deadlock
+
 link_asleep_stays_MODEL       := link_protocol
-link_asleep_stays_SET         := $(OLD_WAKE)
+link_asleep_stays_SET         := $(call set,NEIGHBOUR_WAKE,false)
 link_asleep_stays_EXPECT      := sleep agreed with traffic
 
 link_full_sleep_race_MODEL    := link_protocol
 link_full_sleep_race_SET      := $(call set,RULES,RESET_FULL) $(call set,FAULTS,0) \
-                                 $(call set,OVERRIDES,0) $(OLD_WAKE)
+                                 $(call set,OVERRIDES,0) $(OLD_LINK)
 link_full_sleep_race_EXPECT   := packet lost only after a fault
 
 link_full_reset_asleep_MODEL  := link_protocol
 link_full_reset_asleep_SET    := $(call set,RULES,RESET_FULL) $(call set,FAULTS,1) \
                                  $(call set,LINK_FAULTS,false) $(call set,OVERRIDES,0) \
-                                 $(call set,SAMPLE_DELAY,false) $(OLD_WAKE)
+                                 $(call set,SAMPLE_DELAY,false) $(OLD_LINK)
 link_full_reset_asleep_EXPECT := credit beyond the neighbour
 
 link_full_occupied_MODEL      := link_protocol
 link_full_occupied_SET        := $(call set,RULES,RESET_FULL) $(call set,FAULTS,1) \
                                  $(call set,CORE_RESETS,false) $(call set,OVERRIDES,0) \
                                  $(call set,IDLE_SLEEP,false) $(call set,SAMPLE_DELAY,false) \
-                                 $(OLD_WAKE)
+                                 $(OLD_LINK)
 link_full_occupied_EXPECT     := credits within free slots
 
 link_free_sleep_answer_MODEL  := link_protocol
 link_free_sleep_answer_SET    := $(call set,RULES,RESET_FREE) $(call set,FAULTS,1) \
                                  $(call set,OVERRIDES,0) $(call set,START_ACTIVE,true) \
-                                 $(OLD_WAKE)
+                                 $(OLD_LINK)
 link_free_sleep_answer_EXPECT := deadlock
 
 link_free_pending_MODEL       := link_protocol
-link_free_pending_SET         := $(call set,RULES,RESET_FREE) $(call set,OVERRIDES,0) $(OLD_WAKE)
+link_free_pending_SET         := $(call set,RULES,RESET_FREE) $(call set,OVERRIDES,0) $(OLD_LINK)
 link_free_pending_EXPECT      := credits within free slots
 
 link_free_down_pending_MODEL  := link_protocol
-link_free_down_pending_SET    := $(call set,RULES,RESET_FREE) $(OLD_WAKE)
+link_free_down_pending_SET    := $(call set,RULES,RESET_FREE) $(OLD_LINK)
 link_free_down_pending_EXPECT := body flit without a head
 
 link_free_down_asleep_MODEL   := link_protocol
-link_free_down_asleep_SET     := $(call set,RULES,RESET_FREE) $(call set,FAULTS,0) $(OLD_WAKE)
+link_free_down_asleep_SET     := $(call set,RULES,RESET_FREE) $(call set,FAULTS,0) $(OLD_LINK)
 link_free_down_asleep_EXPECT  := packet lost only after a fault
 
 pipeline_copy_mask_MODEL      := pipeline
@@ -153,7 +158,7 @@ pipeline_down_at_once_SET     := $(pipeline_down_SET) $(call set,DOWN_RULE,AT_ON
 pipeline_down_at_once_EXPECT  := no progress within the stall limit
 
 VARIANTS := link_one_sided link_short_wake link_down_undrained link_down_asleep_sends \
-            link_asleep_stays link_full_sleep_race \
+            link_down_no_wake link_asleep_stays link_full_sleep_race \
             link_full_reset_asleep link_full_occupied link_free_sleep_answer \
             link_free_pending link_free_down_pending link_free_down_asleep \
             pipeline_copy_mask pipeline_late_request pipeline_down_discard \

@@ -13,6 +13,7 @@ const
   CORE_RESETS    : true;
   LINK_FAULTS    : true;
   OVERRIDES      : 1;
+  CLEARS         : false;
   IDLE_SLEEP     : true;
   SAMPLE_DELAY   : true;
   START_ACTIVE   : false;
@@ -33,11 +34,13 @@ const
   --   DOWN_DRAINED    DOWN requests a sleep only with every credit back
   --   DOWN_AWAKE      ASLEEP or WAKING with a VC allocated enters DOWN only
   --                   once ACTIVE
+  --   DOWN_WAKES      DOWN raises wake_req while a VC is allocated
   TWO_SIDED      : true;
   NEIGHBOUR_WAKE : true;
   SHORT_WAKE     : false;
   DOWN_DRAINED   : true;
   DOWN_AWAKE     : true;
+  DOWN_WAKES     : true;
 
 type
   side_t   : enum { A, B };
@@ -142,6 +145,12 @@ end;
 
 -- phy_active holds each level for at least two cycles, the sampling delay,
 -- so both sides see every edge before the next one.
+function wake_req(s : side_t) : boolean;
+begin
+  return output[s].state = WAKING |
+         (DOWN_WAKES & RULES = EPOCH & output[s].state = DOWN & allocated(s));
+end;
+
 function phy_settled() : boolean;
 begin
   return forall s : side_t do phy_sampled[s] = phy_up end;
@@ -553,7 +562,7 @@ ruleset s : side_t do
   end;
 
   rule "override cleared"
-    output[s].override
+    CLEARS & output[s].override
   ==>
   begin
     output[s].override := false;
@@ -658,7 +667,7 @@ begin
 end;
 
 rule "phy wakes"
-  !phy_up & phy_settled() & (exists s : side_t do output[s].state = WAKING end)
+  !phy_up & phy_settled() & (exists s : side_t do wake_req(s) end)
 ==>
 begin
   phy_up := true;
