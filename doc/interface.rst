@@ -358,8 +358,8 @@ DRAINING    request                                                          ACT
 DRAINING    quiet in two consecutive cycles                                  ASLEEP
 ASLEEP      request                                                          WAKING
 ASLEEP      sample of ``phy_<d>_active`` rises (woken by the far end)        ACTIVE
-WAKING      ``phy_<d>_active`` high, and WAKE_TIME cycles spent in WAKING    ACTIVE
-            or, from the eighth cycle of WAKING, ``phy_<d>_active`` not
+WAKING      ``phy_<d>_active`` high from the eighth cycle of WAKING, and     ACTIVE
+            WAKE_TIME cycles spent in WAKING or ``phy_<d>_active`` not
             fallen since the link was last ACTIVE
 ==========  ===============================================================  ==========
 
@@ -374,13 +374,21 @@ an output VC, wherever it waits (arriving register, VC queue, injection FIFO
 or allocator). When OVERRIDE.down is set, route units stop routing heads into
 the link 2 cycles later. Heads already routed to it keep their route and are
 served normally, so the link keeps its states, and wakes for them if it is
-asleep, until the last of them has its VC. It then enters DOWN. In DOWN the
+asleep, until the last of them has its VC. It then enters DOWN, at the
+earliest at the fourth ``clk_core`` edge after the write of OVERRIDE.down
+reaches the core, and three edges after the last routed head is granted its
+VC. A link that is ASLEEP or WAKING with an output VC allocated wakes and
+enters DOWN from ACTIVE, so that the allocated packet can leave. In DOWN the
 output serves the VCs already allocated on it, and ``phy_<d>_sleep_req`` rises
-once no output VC is allocated and the leaving register is empty. LINK_STATE
+once no output VC is allocated, the leaving register is empty and all four
+credit counters are at 32, so that no flit is still in the link. LINK_STATE
 shows DOWN only from then on, so firmware polls it to see the link out of use.
 The link leaves DOWN only when firmware clears the override. The waking time
-counts from 1 in the first cycle of WAKING, so WAKE_TIME values 0 and 1 behave
-alike. The supported range is 0 to 2,048 cycles.
+counts from 1 in the first cycle of WAKING, and a link never leaves WAKING
+before its eighth cycle, so WAKE_TIME values 0 to 8 behave alike. An agreed
+sleep can reach the pin up to four edges after the request ends and is seen
+two edges later, and a flit sent before it would be lost. The supported range
+is 0 to 2,048 cycles.
 
 4.3 Link reset
 --------------
@@ -427,8 +435,11 @@ local port (section 3.2) with the effects below.
   ejection FIFO's output (FLUSHED[6]). Packets that had not started wait.
 * A packet in an injection FIFO whose head has arrived and whose tail has not
   is completed by a generated tail after its last flit (LINK_EVENTS[6], upper
-  half). A fall of the sampled ``local_bridge_ready`` while the core is out of
-  reset is counted in the lower half.
+  half). Unlike a network input, the injection FIFO stores the generated tail,
+  which takes one slot until it leaves, so the credits owed are the slots free
+  after it. With the FIFO full, the tail waits for the first slot to free. A
+  fall of the sampled ``local_bridge_ready`` while the core is out of reset is
+  counted in the lower half.
 * The bridge zeroes its injection counters and abandons the packet that it was
   sending. It may send that packet again from its head once it has credits.
   It drops body and tail flits that arrive on a class with no open packet, and
@@ -529,7 +540,7 @@ written value, so a write of 0 in a cycle with one event leaves 1.
 Counter              Bits     Event
 ===================  =======  ====================================================================
 FLITS_OUT[p]         [31:0]   a flit sent on output p (``valid`` high on its pins)
-ROUTE_DISCARDS[p]    [31:0]   a packet from input p discarded by routing or at VC allocation
+ROUTE_DISCARDS[p]    [31:0]   a packet from input p discarded by routing
 FLUSHED[p]           [31:0]   a packet dropped because output p fell (sections 4.3 and 4.4)
 LINK_EVENTS[p]       [15:0]   a link reset of port p, a fall of ``local_bridge_ready`` for p = 6
 LINK_EVENTS[p]       [31:16]  a generated tail on input p
