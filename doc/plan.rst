@@ -807,11 +807,12 @@ Item                    Size
 VCs                     2, 2 credits each
 Packets                 2 of 2 flits, A to B, VC chosen freely
 Faults                  up to 2, core reset of either end or link loss
-Down override           1, on A, set and cleared at any time
+Down override           1, on A, set at any time and never cleared
 Timers                  idle and wake timers at any time
 ======================  ===============================================
 
-The PHY follows the rules of the interface specification, section 4.1. A
+The override is never cleared, so that no progress depends on firmware
+clearing it. The PHY follows the rules of the interface specification, section 4.1. A
 sleep is agreed only while ``phy_<d>_sleep_req`` is high at both ends, and
 the fall follows at any later time, so either end can withdraw its request
 in between. The fall drops every flit in the link, a link loss or a core
@@ -840,15 +841,23 @@ drained sleep                                   when two ends that are not DOWN 
                                                 back
 ==============================================  ==============================================
 
-Three rules are not stated in the interface specification and the model
-needs each of them. A link leaves WAKING no earlier than its eighth cycle on
-the WAKE_TIME path as well, so that a sleep fall agreed before its request
-ended is seen first (the WAKE_TIME reset value of 16 meets it). In DOWN,
-``phy_<d>_sleep_req`` rises only once all four credit counters are back at
-32, besides no output VC allocated and the leaving register empty. A link
-that is ASLEEP or WAKING with an output VC allocated enters DOWN only after
-it has been ACTIVE. Without any one of them a packet is lost without a fault,
-as section 10.4 shows.
+The model needs the four rules below, which section 4.2 of the interface
+specification did not have when the model found them.
+
+* A link leaves WAKING no earlier than its eighth cycle on the WAKE_TIME path
+  as well, so that a sleep fall agreed before its request ended is seen
+  first. The WAKE_TIME reset value of 16 meets this.
+* In DOWN, ``phy_<d>_sleep_req`` rises only once all four credit counters are
+  back at 32, besides no output VC allocated and the leaving register empty.
+* A link that is ASLEEP or WAKING with an output VC allocated enters DOWN
+  only after it has been ACTIVE.
+* In DOWN, ``phy_<d>_wake_req`` is high while an output VC is allocated.
+
+The first three are now stated there. The fourth is not, and the interface
+specification still gives DOWN a low ``phy_<d>_wake_req``. Without one of the
+first three a packet is lost without a fault, and without the fourth a packet
+that has sent nothing waits for ever on a DOWN link whose PHY has fallen
+(section 10.4).
 
 The model does not count events, so it does not tell a link reset from a
 sleep answer. It takes the next state from the current sleep request, which
@@ -874,7 +883,10 @@ long way that meets a down link is discarded at route decision. The link
 keeps its normal states until the route units see the override and no head
 routed to it waits for an output VC (in the arriving register, anywhere in a
 VC queue, or in VA, counting the route decisions of the same cycle), and
-then enters DOWN. Allocated packets finish on a DOWN link.
+then enters DOWN. Allocated packets finish on a DOWN link. Because the model
+counts the routed heads of the current cycle exactly, it can enter DOWN one
+edge earlier than the interface specification allows, which only makes the
+check harder to pass.
 
 The model runs in two sizes, listed below, because the larger size with an
 override did not finish (over 7.6 million states after 15 minutes on
@@ -935,6 +947,8 @@ link_down_undrained        A DOWN link requests sleep with the last flits of a p
                            still in the link, and the sleep drops them
 link_down_asleep_sends     A waking link with a VC allocated is taken DOWN and sends     DOWN only after ACTIVE
                            before an agreed sleep fall
+link_down_no_wake          A link loss takes the PHY down under a DOWN link whose        wake request in DOWN
+                           packets have sent nothing, and no end requests a wake
 link_asleep_stays          An asleep end that took a far-end reset as its sleep answer   neighbour wake
                            agrees the next sleep before its credits return
 link_full_sleep_race       A wake request reaches an end between the PHY's fall and its  credit epochs
@@ -964,7 +978,8 @@ pipeline_down_at_once      The same head never requests a VC of the DOWN link an
 
 With every rule of the table the models have no error. The variants of the
 credit rules replaced by the epochs run without the neighbour wake, which
-those rules did not have.
+those rules did not have, and with the override also cleared at any time, as
+they were first checked.
 
 10.5 Running the models
 -----------------------
@@ -975,17 +990,32 @@ time on 2 threads with a limit of 300 s each. It fails on any error, any
 cover point not reached, or a run that does not finish. The state printer of
 the generated C is built without optimisation, because GCC spends over a
 minute on it at ``-O2`` and it runs only to print a trace. The models run
-outside CI. The table gives the final runs on the shared build machine.
+outside CI. The final runs on the shared build machine are listed below.
 
 ==================  ===========  ============  ======
 Run                 States       Rules fired   Time
 ==================  ===========  ============  ======
-``link_protocol``   1,555,321    9,241,503     59 s
-``pipeline``        1,416,367    8,042,350     141 s
-``pipeline_down``   575,739      2,562,321     47 s
+``link_protocol``   1,331,437    7,344,287     51 s
+``pipeline``        1,416,367    8,042,350     154 s
+``pipeline_down``   575,739      2,562,321     53 s
 ==================  ===========  ============  ======
 
-The whole of ``make model``, builds included, took 4 min 42 s.
-``make -C model counterexamples`` builds each variant for one thread, so that
-the search order and the first error stay the same, and expects each to fail
-with its message.
+The whole of ``make model``, builds included, took 5 min 0 s at a load
+average of about 9 on the 15 cores of the machine, and 5 min 24 s in an
+earlier run of the same files at a load average of about 10.
+
+The link model was also run outside ``make model`` in the larger sizes
+below, each on 2 threads, with no error.
+
+=====================================  ===========  ======
+Size changed                           States       Time
+=====================================  ===========  ======
+override also cleared at any time      1,555,369    65 s
+3 credits per VC                       4,676,194    197 s
+3 packets                              10,354,132   437 s
+3 faults                               2,206,396    92 s
+=====================================  ===========  ======
+
+``make -C model counterexamples`` builds each variant of section 10.4 for
+one thread, so that the search order and the first error stay the same, and
+expects each to fail with its message.
