@@ -9,7 +9,7 @@ JOBS    ?= 4
 
 include flow/flow.mk
 
-.PHONY: all help lint bench model model-check fourstate picture ci ci-front ci-flow
+.PHONY: all help lint bench model model-check fourstate picture picture-final ci ci-front ci-flow
 .PHONY: signoff signoff-run signoff-scripts check-netlists check-final clock-report scan-shift views
 
 all: place
@@ -45,6 +45,10 @@ fourstate:
 picture: $(BUILD_DIR)/3_place.odb
 	LAYOUT_DB=$< LAYOUT_TSV=$(BUILD_DIR)/reports/3_place_boxes.tsv $(OPENROAD) scripts/layout_dump.tcl
 	python3 scripts/layout_image.py $(BUILD_DIR)/reports/3_place_boxes.tsv $(BUILD_DIR)/reports/3_place.png
+
+picture-final: $(BUILD_DIR)/6_final.odb
+	LAYOUT_DB=$< LAYOUT_TSV=$(BUILD_DIR)/reports/6_final_boxes.tsv $(OPENROAD) scripts/layout_dump.tcl
+	python3 scripts/layout_image.py $(BUILD_DIR)/reports/6_final_boxes.tsv $(BUILD_DIR)/reports/6_final.png
 
 # ---------------------------------------------------------------- continuous integration
 # The front end and the flow run side by side: the flow takes 8 threads and

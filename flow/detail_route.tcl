@@ -1,0 +1,34 @@
+# ----------------------------------------------------------------------------
+# detail_route.tcl  Detailed routing and antenna check
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/setup.tcl
+read_stage $build_dir/5_1_grt.odb
+
+# The previous stage's netlist, for the don't-use check of every netlist
+write_verilog $build_dir/5_1_grt.v
+
+read_guides $build_dir/5_1_grt.guide
+
+set reports $build_dir/reports
+
+# ---------------------------------------------------------------- route
+# The layers come from set_routing_layers in setup.tcl: M2 to M7.
+detailed_route \
+    -output_drc $reports/5_2_route_drc.rpt \
+    -drc_report_iter_step 5 \
+    -save_guide_updates \
+    -verbose 1
+
+# ---------------------------------------------------------------- antennas
+# Nets that still break the antenna rule get diodes and a local reroute.
+if {[check_antennas -report_file $reports/5_2_antenna.rpt]} {
+    repair_antennas -iterations 3 -ratio_margin 10
+    detailed_placement
+    detailed_route \
+        -output_drc $reports/5_2_route_drc.rpt \
+        -verbose 1
+    check_antennas -report_file $reports/5_2_antenna.rpt
+}
+
+write_db $build_dir/5_2_route.odb

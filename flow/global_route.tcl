@@ -1,0 +1,61 @@
+# ----------------------------------------------------------------------------
+# global_route.tcl  Global routing, repair on routed parasitics, antennas
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/reports.tcl
+read_stage $build_dir/4_cts.odb
+
+# The previous stage's netlist, for the don't-use check of every netlist
+write_verilog $build_dir/4_cts.v
+
+set ::clock_tree_built 1
+read_sdc constraints/${design}_func.sdc
+set_propagated_clock [all_clocks]
+
+set reports $build_dir/reports
+
+# ---------------------------------------------------------------- route
+# Signals stay on M2 to M7 and clocks on M4 to M7 (setup.tcl). A quarter of
+# every layer is held back for the detailed router's pin access and vias.
+set_global_routing_layer_adjustment M2-M7 0.25
+pin_access
+global_route \
+    -congestion_iterations 100 \
+    -congestion_report_file $reports/5_1_congestion.rpt \
+    -verbose
+
+# ---------------------------------------------------------------- repair
+# Routed parasitics replace the placement estimate. Cells that repair moves
+# are rerouted incrementally.
+estimate_parasitics -global_routing
+repair_design -max_utilization 85
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use [get_lib_cells [lsearch -all -inline $dont_use_cells *_SL]]
+repair_timing -setup -setup_margin 0 -max_utilization 85 -repair_tns 100
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+repair_timing -hold -hold_margin 10 -max_utilization 85
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
+
+# ---------------------------------------------------------------- antennas
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement -verbose
+global_connect
+
+# ---------------------------------------------------------------- reports
+estimate_parasitics -global_routing
+report_design_area
+report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/5_1_grt_setup.txt
+report_checks -path_delay min -corner fast -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/5_1_grt_hold.txt
+report_corner_slacks
+report_tns -digits 1
+
+write_guides $build_dir/5_1_grt.guide
+write_db $build_dir/5_1_grt.odb
