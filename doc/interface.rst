@@ -401,7 +401,8 @@ Every fall of the sampled ``phy_<d>_active`` ends the credit epoch of port d
 sleep none of them finds anything to act on.
 
 * The four output credit counters of port d go to zero, and a flit held in
-  its leaving register is dropped.
+  its leaving register is dropped. It counts as sent, so a head caught there
+  flushes its packet.
 * Every packet that holds an output VC of port d and has sent at least one
   flit on it drops the rest of its flits up to its tail, including flits that
   have not yet arrived (FLUSHED of port d, once per packet). A packet that
@@ -435,7 +436,9 @@ local port (section 3.2) with the effects below.
   ``local_tx_credit`` low.
 * The ejection credit counters go to zero. The rest of a packet that had
   started to leave on ``local_tx`` is dropped up to its tail as it reaches the
-  ejection FIFO's output (FLUSHED[6]). Packets that had not started wait.
+  ejection FIFO's output (FLUSHED[6]). A flit in the output register when the
+  router sees the fall is dropped and counts as having left, so a head caught
+  there drops its whole packet. Packets that had not started wait.
 * A packet in an injection FIFO whose head has arrived and whose tail has not
   is completed by a generated tail after its last flit (LINK_EVENTS[6], upper
   half). Unlike a network input, the injection FIFO stores the generated tail,
