@@ -490,6 +490,13 @@ The read path gains the offset, and the write and address paths lose it at
 the slow corner (section 9.3). Hold buffers are BUFx2 or larger, because the
 kit's hold buffers are below x1 drive and are on the don't-use list.
 
+The flow builds the register tree with the macros' clock pins taken off it,
+then drives each macro from a BUFx12f beside its pins, fed from the
+free-running tree buffer whose arrival puts the macro 85 ps ahead of the
+register mean at SS. Run 8 placed the 13 macros 80 to 111 ps ahead at SS and
+40 to 56 ps ahead at FF. Before any repair 14 of the 1,795 macro inputs failed
+hold at FF, the worst by 4.5 ps.
+
 
 7 Floorplan
 ===========
@@ -528,10 +535,12 @@ final outline follows from trial synthesis and is fixed at RTL freeze.
 Trial synthesis gave more than the estimate. With clock gates inferred for
 every group of four or more flops that share an enable, the RTL synthesises
 to 69,735 cells and 9,470 um2 of cells, 1.4 times the planned count, with
-14,809 flops and 953 clock gates. The flow then sets the core to 140.02 um by
-196.29 um and the die to 144.34 um by 200.61 um, at 48% starting utilisation
-and 53.0% after placement with 71,282 placed cells. This outline is not yet
-frozen.
+14,809 flops and 953 clock gates. The credit-epoch RTL at freeze synthesises
+to 71,036 cells and 9,586 um2 of cells. The flow then sets the core to
+140.67 um by 197.10 um (aspect 1.401) and the die to 144.99 um by 201.42 um,
+at 48% starting utilisation. Utilisation is 54% after placement, 60% after
+the clock tree and its hold buffers, and 61% after global routing (run 8).
+This outline is fixed at RTL freeze.
 
 7.2 Macro placement
 -------------------

@@ -68,17 +68,22 @@ Everything below is listed in `signoff/pending` or in the run records.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run` on every landing (about 30 minutes): sign-off's lock, design, bench and mutants groups, the reference-model tests and the four-state run, side by side with the flow through placement, its floorplan, scan and approved-list checks, the checks' own failure cases, and `signoff run --early` on the placed database |
+| `make ci` | the test command, run by `.ci/run` on every landing (about 40 minutes): sign-off's lock, design, bench, coverage and mutants groups, the reference-model tests and the four-state run, side by side with the flow through placement, its floorplan, scan, reset-tree and approved-list checks, the checks' own failure cases, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, power grid, scan swap and stitching, global and detailed placement into `build/chilkat_rtr/` |
-| `make picture` | the layout picture of the placed block |
-| `make model` | the Murphi models of the link protocol and the allocation pipeline (outside CI, about six minutes) |
+| `make cts`, `make grt`, `make route`, `make final`, `make gds` | the clock tree with the macro taps and post-tree repair, global routing with repair, detailed routing, filler and extraction, and the GDS |
+| `make signoff` | every stage to GDS, then `signoff run signoff/chilkat_rtr.toml` in both modes at both corners and the project's own checks: the don't-use check of every netlist, the SLVT share, the floorplan and utilisation check of the routed block, the clock report, the scan shift simulation and the four-state run (hours, outside CI) |
+| `make views` | the hand-off views: LEF abstract, Liberty per corner (one session each), netlist, SPEF, SDC of both modes, GDS and the don't-use list |
+| `make scan-shift NETLIST=...` | traces every scan chain of a gate-level netlist and shifts it in Verilator |
+| `make picture`, `make picture-final` | the layout picture of the placed or the routed block |
+| `make model` | the Murphi models of the link protocol and the allocation pipeline (outside CI, about five minutes) |
 | `make lint` | Verilator lint of the RTL |
 
 The project needs these tools, all installed on the build machine: the machine's `signoff`
 command, which is the project's sign-off (only SIGNOFF PASS is signed off); OpenROAD with the
 ASAP7 platform of OpenROAD-flow-scripts; Yosys with read_slang; Verilator; Icarus Verilog;
 KLayout; Python 3 with numpy; and rumur (Debian package) for `make model`. The block is flat,
-so there is no separate flat timing run: sign-off's own timing is the flat timing.
+so there is no separate flat timing run: sign-off's own timing is the flat timing. The header
+latency target is held by sign-off's goal on the bench figure `head_latency_cycles`.
 
 | folder | contents |
 |---|---|
@@ -86,8 +91,8 @@ so there is no separate flat timing run: sign-off's own timing is the flat timin
 | `tb/` | the self-checking testbench and the behavioural models of the two macros |
 | `model/` | the Python reference model and the Murphi models |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | synthesis, floorplan, grid, scan and placement scripts, driven by `flow/flow.mk` |
-| `scripts/` | the don't-use list and its checks, the SLVT share, the floorplan check, the four-state run and the layout picture |
+| `flow/` | synthesis, floorplan, grid, scan, placement, clock tree, routing, finishing and view scripts, driven by `flow/flow.mk` |
+| `scripts/` | the don't-use list and its checks, the SLVT share, the floorplan and reset-tree checks, the clock report, the scan shift simulation, the four-state run and the layout picture |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | the specification, the interface, the design review and the integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
