@@ -4,9 +4,9 @@ Run Table
 
 Each run of the flow that decided something is listed below, newest last,
 with a record of its own where it changed the design or the flow. Timing is
-at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the macros,
-28 ps of setup uncertainty and ideal clocks, since no clock tree has been
-built yet. Hold, routing overflow and DRC are not measured before routing.
+at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the macros
+and 28 ps of setup uncertainty, with ideal clocks up to run 6. Hold, routing
+overflow and DRC are not measured before the clock tree and routing.
 
 The table gives the stage reached and the main figures of each run.
 
@@ -20,8 +20,12 @@ Run  RTL         Stage reached        WNS (ps)   TNS (ns)   Hold  Overflow  DRC 
 4    908b1ca     detailed placement   -11.5      -0.33      n/a   n/a       n/a  93,694          r02_first_placement.rst
 5    908b1ca+    global placement     -180       n/a        n/a   n/a       n/a  69,808 synth    r03_clock_gating.rst
 6    f823979     detailed placement   +0.9       0          n/a   n/a       n/a  71,282          r04_placed_timing_met.rst
+7    pre-epoch   global routing       +0.04      n/a        +10   0         n/a  n/a            r05_clock_tree_trial.rst
+8    ce4c253     global routing       -15.4      -0.21      +6.3  0         n/a  71,036 synth   r06_credit_epoch_layout.rst
 ===  ==========  ===================  =========  =========  ====  ========  ===  =============  ==========================
 
 Run 5 is timed before timing repair. Runs 2 to 4 are after repair in
-detailed placement. Cell counts are placed standard cells, or synthesised
-cells where marked.
+detailed placement. From run 7 the clocks are propagated through the built
+tree, and hold is the worst slack at FF in ps. Run 7's slack is after the
+clock tree's repair, before it was stopped in global-route repair. Cell
+counts are placed standard cells, or synthesised cells where marked.

@@ -1,0 +1,58 @@
+===================================
+R06 Credit-Epoch RTL Through Layout
+===================================
+
+This run took the RTL of the credit-epoch change (merge ``ce4c253``, both
+RTL branches) from synthesis through detailed routing with the stages of
+R05 and two fixes that R05 asked for: ``scan_en`` buffered at global
+placement, and scan chains that keep each clock gate's flops together. The
+flow ran stage by stage on 8 threads (12 for detailed routing) in the local
+build folder. Three RTL changes that came later from the Murphi models
+(WAKING held to its eighth cycle, DOWN's sleep request waiting for the
+credits, and the wake of a DOWN link under an allocated packet, 24 lines of
+``ckr_link_fsm``) are not in this layout.
+
+The outline and the stages are summarised below. Slack is at SS for setup and
+at FF for hold, with 5% derates, 10% on the macros and 28 ps and 8 ps of
+uncertainty.
+
+===========================  ===========================================
+Item                         Run 8
+===========================  ===========================================
+synthesised cells            71,036 (9,586 um2), 0 don't-use, 0 SLVT
+core                         140.67 x 197.10 um, aspect 1.401
+die                          144.99 x 201.42 um
+starting utilisation         48%
+after placement              54%, setup +1.8 ps (ideal clocks)
+after the clock tree         60%, setup -10.4 ps, hold +6.5 ps
+after global routing         61%, setup -15.4 ps, hold +6.3 ps
+===========================  ===========================================
+
+The clock tree put the register mean at 459 ps at SS and 270 ps at FF, with
+the registers spread over 83 ps and 55 ps. The port registers spread over
+54 ps at SS and 33 ps at FF, within 38 ps of the mean. The macro taps placed
+every macro 80 to 111 ps ahead of the register mean at SS, 40 to 56 ps at FF,
+and 14 of the 1,795 macro inputs failed hold at FF before repair, the worst by
+4.5 ps. Setup repair after the tree took the worst slack from -135.6 ps to
++0.04 ps, and hold repair inserted 6,755 buffers, against 11,609 in R05 with
+chains stitched by location alone. Those buffers cost 10 ps of setup at SS.
+
+::
+
+  clock     corner  group    count    min_ps   mean_ps    max_ps   skew_ps
+  clk_core  slow    all      14948     415.0     459.1     498.1      83.1
+  clk_core  slow    port      1933     421.1     457.6     474.7      53.5
+  clk_core  fast    all      14948     244.4     269.8     299.3      54.9
+  clk_core  fast    port      1933     249.2     265.8     281.8      32.6
+
+Global routing ended without overflow after 6 extra iterations (3 minutes),
+with 39% use of M2 and 48% of M3. Repair on global-route parasitics took
+setup from -46.2 ps to +0.2 ps and added 307 hold buffers, after which setup
+stood at -15.4 ps (TNS -0.21 ns). The platform has no antenna diode cell, so
+antenna repair could only reroute.
+
+The scan shift simulation of the netlist after the clock tree passed on all
+16 chains (15 of 996 or 997 flops on ``clk_core``, 90 on ``clk_apb``, 2,010
+bits each, three random initial states). The reset-tree check passed on the
+placed database, with every synchronous reset path starting at the clocked
+third stage.
