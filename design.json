@@ -65,16 +65,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=queued_routes",
-      "+test=inherit_fairness",
-      "+test=table_down_up",
-      "+test=dateline_ring_y",
-      "+test=core_reset_traffic",
-      "+test=apb_reset_traffic",
-      "+test=sleep_under_worm",
-      "+test=sleep_wake_queued",
-      "+test=down_under_stream",
-      "+test=link_reset_worm"
+      "+test=queued_routes,inherit_fairness,dateline_ring_y",
+      "+test=table_down_up,down_under_stream",
+      "+test=core_reset_traffic,apb_reset_traffic",
+      "+test=sleep_under_worm,sleep_wake_queued,link_reset_worm",
+      "+test=two_sided_sleep",
+      "+test=core_reset_bridge",
+      "+test=bridge_reset",
+      "+test=reset_held_packet",
+      "+test=far_reset_asleep",
+      "+test=down_queued_head",
+      "+test=reset_offsets"
     ]
   },
   "spec": "doc/plan.rst",

@@ -15,8 +15,9 @@ module chilkat_rtr_tb;
   real  period_ns  = 0.941;
   logic clk_core   = 0;
   logic clk_apb    = 0;
-  logic rst_core_n = 1;
-  logic rst_apb_n  = 1;
+  logic rst_core_n   = 1;
+  logic rst_apb_n    = 1;
+  logic rst_bridge_n = 1;
 
   // Half periods are rounded to whole picoseconds so that the period itself
   // stays exact.
@@ -68,6 +69,8 @@ module chilkat_rtr_tb;
   logic                local_tx_class;
   logic [127:0]        local_tx_data;
   logic [1:0]          local_tx_credit;
+  logic                local_router_ready;
+  logic                local_bridge_ready;
 
   logic                apb_psel    = 0;
   logic                apb_penable = 0;
@@ -190,6 +193,8 @@ module chilkat_rtr_tb;
     .local_tx_class      (local_tx_class),
     .local_tx_data       (local_tx_data),
     .local_tx_credit     (local_tx_credit),
+    .local_router_ready  (local_router_ready),
+    .local_bridge_ready  (local_bridge_ready),
     .apb_psel            (apb_psel),
     .apb_penable         (apb_penable),
     .apb_pwrite          (apb_pwrite),
@@ -233,20 +238,22 @@ module chilkat_rtr_tb;
   end
 
   ckr_tb_bridge bridge (
-    .clk        (clk_core),
-    .rst_core_n (rst_core_n),
-    .rx_valid   (local_rx_valid),
-    .rx_head    (local_rx_head),
-    .rx_tail    (local_rx_tail),
-    .rx_class   (local_rx_class),
-    .rx_data    (local_rx_data),
-    .rx_credit  (local_rx_credit),
-    .tx_valid   (local_tx_valid),
-    .tx_head    (local_tx_head),
-    .tx_tail    (local_tx_tail),
-    .tx_class   (local_tx_class),
-    .tx_data    (local_tx_data),
-    .tx_credit  (local_tx_credit)
+    .clk          (clk_core),
+    .rst_bridge_n (rst_bridge_n),
+    .rx_valid     (local_rx_valid),
+    .rx_head      (local_rx_head),
+    .rx_tail      (local_rx_tail),
+    .rx_class     (local_rx_class),
+    .rx_data      (local_rx_data),
+    .rx_credit    (local_rx_credit),
+    .tx_valid     (local_tx_valid),
+    .tx_head      (local_tx_head),
+    .tx_tail      (local_tx_tail),
+    .tx_class     (local_tx_class),
+    .tx_data      (local_tx_data),
+    .tx_credit    (local_tx_credit),
+    .router_ready (local_router_ready),
+    .bridge_ready (local_bridge_ready)
   );
 
   // ==========================================================================
@@ -256,6 +263,7 @@ module chilkat_rtr_tb;
   localparam int NEVER = -1;
 
   longint cycle_limit        = 40000;
+  longint case_start         = 0;
   int     stall_limit        = 2000;
   bit     stall_watch        = 0;
   bit     core_reset_armed   = 0;
@@ -275,15 +283,17 @@ module chilkat_rtr_tb;
   // Watchdogs
   always @(posedge clk_core) begin
     cycle <= cycle + 1;
-    if (cycle >= cycle_limit) fail($sformatf("watchdog: the run passed %0d cycles", cycle_limit));
+    if (cycle - case_start >= cycle_limit) fail($sformatf("watchdog: the case passed %0d cycles", cycle_limit));
     if (stall_watch && !queues_empty() && cycle - last_delivery > stall_limit) begin
+      report_outstanding();
       fail($sformatf("watchdog: no flit delivered for %0d cycles while packets wait", stall_limit));
     end
   end
 
   // Ports stay quiet while the core is in reset, which lasts until the
   // second edge after rst_core_n rises. The sideband registers take their
-  // reset at the first edge, so they are judged from the second.
+  // reset at the second edge after rst_core_n falls, so they are judged
+  // from the third.
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
       release_edges <= 0;
@@ -293,15 +303,83 @@ module chilkat_rtr_tb;
       if (release_edges < 99) release_edges <= release_edges + 1;
     end
     if (core_reset_armed && (!rst_core_n || release_edges < 2)) begin
-      if (rx_credit != '0 || tx_valid != '0 || local_rx_credit != '0 || local_tx_valid) begin
-        fail("a port offered a flit or a credit while the core was in reset");
+      if (rx_credit != '0 || tx_valid != '0 || local_rx_credit != '0 || local_tx_valid || local_router_ready) begin
+        fail("a port offered a flit, a credit or local_router_ready while the core was in reset");
       end
-      if ((rst_core_n || held_edges >= 1) && (sleep_req != '0 || wake_req != '0)) begin
+      if ((rst_core_n || held_edges >= 2) && (sleep_req != '0 || wake_req != '0)) begin
         fail("phy sleep_req or wake_req high while the core was in reset");
       end
     end
     if (rst_core_n && release_edges < 99 && first_local_credit == NEVER && local_rx_credit != '0) begin
       first_local_credit <= release_edges + 1;
+    end
+  end
+
+  // ==========================================================================
+  // Local link
+  // ==========================================================================
+
+  // The local link is up in a cycle in which local_router_ready is high and
+  // the router's sample of local_bridge_ready is high. local_router_ready
+  // rises a fixed number of edges after rst_core_n, and once the link is up
+  // each class gets its first credit within LOCAL_FIRST_CREDIT cycles.
+  localparam int LOCAL_FIRST_CREDIT = 2;
+  localparam int READY_EDGES_LIMIT  = 8;
+
+  logic   bridge_ready_before = 0;
+  bit     local_up            = 0;
+  longint local_up_start      = NEVER;
+  bit     local_credit_seen [2];
+  int     local_depth         = 1;
+  int     ready_edges         = NEVER;
+  int     local_falls         = 0;
+
+  always @(posedge clk_core) begin
+    bit up_now;
+    up_now = local_router_ready && bridge_ready_before;
+    bridge_ready_before <= local_bridge_ready;
+
+    if (!up_now && (local_tx_valid || local_rx_credit != '0)) begin
+      fail($sformatf("router drove %s on the local port while the local link was down",
+                     local_tx_valid ? "a flit" : "a credit"));
+    end
+    if (!rst_core_n && local_router_ready) fail("local_router_ready high while rst_core_n is low");
+
+    // Rise of local_router_ready, counted in edges after rst_core_n rose
+    if (rst_core_n && local_router_ready && ready_edges == NEVER && release_edges < 99) begin
+      ready_edges <= release_edges;
+      if (release_edges > READY_EDGES_LIMIT) begin
+        fail($sformatf("local_router_ready rose %0d edges after rst_core_n", release_edges));
+      end
+    end
+    if (!rst_core_n) ready_edges <= NEVER;
+
+    // First credit of each class after the link comes up
+    if (up_now && !local_up) begin
+      local_up_start = cycle;
+      for (int c = 0; c < 2; c++) local_credit_seen[c] = 0;
+    end
+    if (up_now) begin
+      for (int c = 0; c < 2; c++) begin
+        if (local_rx_credit[c]) local_credit_seen[c] = 1;
+        if (cycle == local_up_start + LOCAL_FIRST_CREDIT && !local_credit_seen[c] && buffered[LOCAL][2 * c] < local_depth) begin
+          fail($sformatf("no injection credit on class %0d within %0d cycles of the local link coming up",
+                         c, LOCAL_FIRST_CREDIT));
+        end
+      end
+    end
+    local_up = up_now;
+  end
+
+  // local_router_ready must be the same number of edges after every core reset
+  int ready_edges_first = NEVER;
+
+  always @(posedge clk_core) begin
+    if (ready_edges != NEVER && ready_edges_first == NEVER) begin
+      ready_edges_first <= ready_edges;
+      $display("local_router_ready rose %0d edges after rst_core_n", ready_edges);
+    end else if (ready_edges != NEVER && ready_edges != ready_edges_first) begin
+      fail($sformatf("local_router_ready rose %0d edges after rst_core_n, after %0d before", ready_edges, ready_edges_first));
     end
   end
 
@@ -340,8 +418,11 @@ module chilkat_rtr_tb;
     end
   endtask
 
-  // Wake requests, first flits and the measured window
+  // Wake requests, first flits, ejected flits and the measured window
+  int ejected [2] = '{0, 0};
+
   always @(posedge clk_core) begin
+    if (local_tx_valid) ejected[local_tx_class]++;
     for (int p = 0; p < NETWORK_PORTS; p++) begin
       if (wake_req[p] && !wake_before[p]) wake_rise[p] <= cycle;
       if (tx_valid[p] && first_flit[p] == NEVER) first_flit[p] <= cycle;
@@ -490,12 +571,21 @@ module chilkat_rtr_tb;
     wake_cycles = value;
   endtask
 
+  // The link models are told of a down link before it can be taken down and
+  // after it can have come back, because a DOWN link asks to sleep without
+  // its credits home.
+  task automatic write_override(logic [31:0] value);
+    for (int p = 0; p < NETWORK_PORTS; p++) down_override[p] |= value[p];
+    write_register(OVERRIDE_ADDR, value);
+    cycles(10);
+    for (int p = 0; p < NETWORK_PORTS; p++) down_override[p] = value[p];
+  endtask
+
   // Counters loaded near their wrap, so that a run carries through every bit.
   // The two halves of LINK_EVENTS wrap apart.
   task automatic preload_counters();
     for (int p = 0; p < PORTS; p++) begin
       for (int c = 0; c < 4; c++) begin
-        if (p == LOCAL && c == LINK_EVENTS) continue;
         counter_base[p][c] = (c == LINK_EVENTS) ? 32'hFFFF_FFFF : 32'hFFFF_FF80 - 32'(16 * p + c);
         write_register(counter_addr(p, c), counter_base[p][c]);
       end
@@ -529,6 +619,22 @@ module chilkat_rtr_tb;
       if (link_state_of(value, port) == state) return;
     end
     fail($sformatf("link %s never reached state %0d (LINK_STATE %h)", port_name(port), state, value));
+  endtask
+
+  task automatic expect_free_slots(int port, string what);
+    for (int v = 0; v < VCS; v++) begin
+      if (credits[port][v] + buffered[port][v] != VC_SLOTS) begin
+        fail($sformatf("%s: far end of %s VC %0d holds %0d credits with %0d flits buffered, expected the %0d free slots",
+                       what, port_name(port), v, credits[port][v], buffered[port][v], VC_SLOTS - buffered[port][v]));
+      end
+    end
+  endtask
+
+  task automatic wait_phy(int port, int phase, int limit);
+    for (int k = 0; phy_phase[port] != phase; k++) begin
+      if (k > limit) fail($sformatf("PHY of %s did not reach phase %0d within %0d cycles", port_name(port), phase, limit));
+      cycles(1);
+    end
   endtask
 
   // ==========================================================================
@@ -708,15 +814,30 @@ module chilkat_rtr_tb;
     end
     for (int p = 0; p < NETWORK_PORTS; p++) begin
       force_link_reset[p] = 0;
+      far_reset[p]        = 0;
       refuse_sleep[p]     = 0;
+      late_answer[p]      = 0;
+      sleep_agreement[p]  = 2;
+      down_override[p]    = 0;
       phy_wake_cycles[p]  = 8;
       link_resets[p]      = 0;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      slot_slack[p] = 4;
+      slot_limit[p] = (p == LOCAL) ? local_depth : VC_SLOTS;
+      for (int c = 0; c < 4; c++) counter_base[p][c] = '0;
     end
     for (int i = 0; i < 256; i++) table_shadow[i] = '0;
     setting         = '0;
     changing        = 0;
     change_discards = 0;
     wake_cycles     = WAKE_TIME_RESET;
+    resend_cut      = 0;
+    local_falls     = 0;
+    backpressure    = 0;
+    stall_watch     = 0;
+    stall_limit     = 2000;
+    measuring       = 0;
   endtask
 
   task automatic wait_core_ready();
@@ -756,20 +877,24 @@ module chilkat_rtr_tb;
       fail($sformatf("injection FIFOs returned %0d and %0d credits, expected one depth from 7 to %0d",
                      depth, credits[LOCAL][2], LOCAL_SLOTS));
     end
-    $display("local FIFO depth %0d", depth);
+    if (local_depth == 1) $display("local FIFO depth %0d", depth);
+    local_depth          = depth;
+    slot_limit[LOCAL]    = depth;
   endtask
 
   task automatic power_up(int x, int y, int z);
     reset_controls();
     clear_records();
     #0.2;
-    rst_core_n = 0;
-    rst_apb_n  = 0;
+    rst_core_n   = 0;
+    rst_apb_n    = 0;
+    rst_bridge_n = 0;
     repeat (4) @(posedge clk_apb);
     core_reset_armed = 1;
     apb_reset_armed  = 1;
     #2.7;
-    rst_apb_n = 1;
+    rst_apb_n    = 1;
+    rst_bridge_n = 1;
     #4.1;
     rst_core_n = 1;
     repeat (3) @(posedge clk_apb);
@@ -785,6 +910,7 @@ module chilkat_rtr_tb;
       cycles(16);
       if (queues_empty() && cycle - last_delivery > 100 && all_sent()) return;
     end
+    report_outstanding();
     fail($sformatf("traffic did not drain within %0d cycles", limit));
   endtask
 
@@ -809,15 +935,12 @@ module chilkat_rtr_tb;
       if (int'(value) > flushes[p] || int'(value) < flushes[p] - slack[p]) begin
         fail($sformatf("FLUSHED[%s] counted %0d, expected %0d (less up to %0d)", port_name(p), value, flushes[p], slack[p]));
       end
-      if (p < NETWORK_PORTS) begin
-        expect_register(counter_addr(p, LINK_EVENTS),
-                        {counter_base[p][LINK_EVENTS][31:16] + 16'(tails[p]), counter_base[p][LINK_EVENTS][15:0] + 16'(link_resets[p])},
-                        $sformatf("LINK_EVENTS[%s]", port_name(p)));
-      end
+      expect_register(counter_addr(p, LINK_EVENTS),
+                      {counter_base[p][LINK_EVENTS][31:16] + 16'(tails[p]),
+                       counter_base[p][LINK_EVENTS][15:0] + 16'((p == LOCAL) ? local_falls : link_resets[p])},
+                      $sformatf("LINK_EVENTS[%s]", port_name(p)));
     end
-    $display("%0d packets checked, %0d cycles", packets.size() - 1, cycle);
-    $display("BENCH PASS");
-    $finish;
+    $display("%0d packets checked, %0d cycles", packets.size() - 1, cycle - case_start);
   endtask
 
   // ==========================================================================
@@ -1282,8 +1405,9 @@ module chilkat_rtr_tb;
     join_none
     wait (apb_penable);
     #7.3;
-    stall_watch = 0;
-    rst_core_n  = 0;
+    stall_watch  = 0;
+    rst_core_n   = 0;
+    rst_bridge_n = 0;
     stop_backpressure();
     mark_in_flight(1, 0);
     for (int p = 0; p < PORTS; p++) flits_seen[p] = 0;
@@ -1309,15 +1433,16 @@ module chilkat_rtr_tb;
     if (!error || data != 0 || waits != 0) fail($sformatf("NODE read in core reset: PSLVERR %0d, data %h, %0d wait states", error, data, waits));
     apb_transfer(1, NODE_ADDR, 32'h0000_0ABC, data, error, waits, aborted);
     if (!error || waits != 0) fail("NODE write in core reset completed without PSLVERR");
-    apb_transfer(0, 12'h16C, '0, data, error, waits, aborted);
-    if (!error || data != 0 || waits != 0) fail("read of unmapped 0x16C did not end with PSLVERR at once");
+    apb_transfer(0, counter_addr(LOCAL, LINK_EVENTS), '0, data, error, waits, aborted);
+    if (!error || data != 0 || waits != 0) fail("read of LINK_EVENTS[local] in core reset did not end with PSLVERR at once");
     cycles(20);
 
     // Release, with a flit, a credit and an APB access in the first cycle after
     first = launch(LOCAL, 2'b10, 12'h000, 2);
     first_local_credit = NEVER;
     #0.3;
-    rst_core_n = 1;
+    rst_core_n   = 1;
+    rst_bridge_n = 1;
     rise = $realtime;
     apb_transfer(0, NODE_ADDR, '0, data, error, waits, aborted);
     if (data != 0 || waits > CORE_WAIT_LIMIT) fail($sformatf("NODE read just after core reset returned %h after %0d wait states", data, waits));
@@ -1329,8 +1454,9 @@ module chilkat_rtr_tb;
       if (!cleared && $realtime - rise > 6 * 10.0) fail("STATUS.core_in_reset still set 4 APB cycles after the release");
     end
     wait_done(first, 200, "first flit after the core reset");
-    if (first_local_credit == NEVER || first_local_credit > 5) begin
-      fail($sformatf("first injection credit came %0d edges after rst_core_n rose", first_local_credit));
+    if (first_local_credit == NEVER || ready_edges == NEVER || first_local_credit > ready_edges + LOCAL_FIRST_CREDIT + 3) begin
+      fail($sformatf("first injection credit came %0d edges after rst_core_n rose, local_router_ready %0d", first_local_credit,
+                     ready_edges));
     end
 
     // Reset values, and the table kept
@@ -1464,7 +1590,7 @@ module chilkat_rtr_tb;
     expect_register(LINK_STATE_ADDR, 32'h0, "LINK_STATE after a write");
     for (int k = 0; k < 4; k++) begin
       logic [11:0] address;
-      address = (k == 0) ? 12'h008 : (k == 1) ? 12'h02C : (k == 2) ? 12'h16C : 12'h3FC;
+      address = (k == 0) ? 12'h008 : (k == 1) ? 12'h02C : (k == 2) ? 12'h170 : 12'h3FC;
       apb_transfer(k % 2, address, 32'h5A5A_5A5A, data, error, waits, aborted);
       if (!error || data != 0 || waits != 0) begin
         fail($sformatf("access to unmapped %h: PSLVERR %0d, data %h, %0d wait states", address, error, data, waits));
@@ -1544,15 +1670,23 @@ module chilkat_rtr_tb;
       end
     end
 
-    // A packet that leaves on the local port wakes no link
+    // A packet that leaves on the local port makes the router wake no link.
+    // The neighbour that sends it wakes its own link, which the router
+    // follows to ACTIVE without a wake request of its own.
     for (int p = 0; p < NETWORK_PORTS; p++) refuse_sleep[p] = 0;
-    wait_all_asleep();
     for (int in_port = 0; in_port < PORTS; in_port++) begin
+      wait_all_asleep();
+      for (int p = 0; p < NETWORK_PORTS; p++) wake_rise[p] = NEVER;
       for (int k = 0; k < 3; k++) id = launch(in_port, random_vc(in_port), destination(in_port, LOCAL), 5);
       wait_done(id, 400, "packet to the local port");
       cycles(4);
       read_register(LINK_STATE_ADDR, value);
-      if (value != 32'h0022_2222) fail($sformatf("a packet from %s to the local port woke a link, LINK_STATE %h", port_name(in_port), value));
+      for (int p = 0; p < NETWORK_PORTS; p++) begin
+        if (wake_rise[p] != NEVER) fail($sformatf("a packet from %s to the local port raised wake_req of %s", port_name(in_port), port_name(p)));
+        if (p != in_port && link_state_of(value, p) != ASLEEP) begin
+          fail($sformatf("a packet from %s to the local port woke %s, LINK_STATE %h", port_name(in_port), port_name(p), value));
+        end
+      end
     end
   endtask
 
@@ -1568,6 +1702,7 @@ module chilkat_rtr_tb;
     int          sent_before;
     int          long_way [9][2];
     int          shorter;
+    int          opening [NETWORK_PORTS];
     logic [31:0] value;
 
     cycle_limit = 16000;
@@ -1623,14 +1758,22 @@ module chilkat_rtr_tb;
         wait_link_state(p, (p % 2 != side) ? ACTIVE : ASLEEP);
         setting.link_state[p] = 3'((p % 2 != side) ? ACTIVE : ASLEEP);
       end
+      // Neighbours that send wake their own links, so the router is held to
+      // raising no wake request and sending nothing on the sleeping side
+      for (int p = 0; p < NETWORK_PORTS; p++) wake_rise[p] = NEVER;
+      for (int p = 0; p < NETWORK_PORTS; p++) opening[p] = flits_seen[p];
       foreach (long_way[k]) begin
         shorter = long_way[k][1] ^ side;
         id      = launch(long_way[k][0], random_vc(long_way[k][0]), destination(long_way[k][0], shorter, 3), 4);
         wait_done(id, 300, "long way round a sleeping link");
         expect_port(id, shorter ^ 1, "long way round a sleeping link");
       end
+      for (int p = side; p < NETWORK_PORTS; p += 2) begin
+        if (wake_rise[p] != NEVER || flits_seen[p] != opening[p]) fail($sformatf("the long way woke sleeping %s", port_name(p)));
+        wait_link_state(p, ASLEEP);
+      end
       read_register(LINK_STATE_ADDR, value);
-      if (value != (side ? 32'h0020_2020 : 32'h0002_0202)) fail($sformatf("the long way woke a sleeping link, LINK_STATE %h", value));
+      if (value != (side ? 32'h0020_2020 : 32'h0002_0202)) fail($sformatf("sleeping side did not settle asleep, LINK_STATE %h", value));
     end
 
     // The positive links sleep again for the last case
@@ -1667,11 +1810,10 @@ module chilkat_rtr_tb;
     end
     watch_stalls();
     cycles(150);
-    begin_change(1);
+    begin_change(0);
     setting.link_state[YP] = 3'(DOWN);
     settle_change();
-    write_register(OVERRIDE_ADDR, 32'h0000_0004);
-    cycles(10);
+    write_override(32'h0000_0004);
     end_change();
     wait_link_state(YP, DOWN);
     for (int k = 0; !sleep_req[YP]; k++) begin
@@ -1685,8 +1827,7 @@ module chilkat_rtr_tb;
     begin_change(0);
     setting.link_state[YP] = 3'(ACTIVE);
     settle_change();
-    write_register(OVERRIDE_ADDR, 32'h0000_0000);
-    cycles(10);
+    write_override(32'h0000_0000);
     end_change();
     for (int k = 0; k < 4; k++) begin
       id = launch(YN, 2'b00, destination(YN, YP, 2), 6);
@@ -1713,8 +1854,9 @@ module chilkat_rtr_tb;
     id = launch(YN, 2'b10, {4'd7, 4'd5, 4'd6}, 2, 32'h8008_0000);
     cycles(100);
 
-    // xp taken down under streams from all six inputs that reach it. Turning
-    // heads go the long way and ring heads are dropped.
+    // xp taken down under streams from all six inputs that reach it. Heads
+    // routed before the override leave on xp, later turning heads go the
+    // long way and later ring heads are dropped.
     for (int k = 0; k < 6; k++) begin
       for (int in_port = XN; in_port < PORTS; in_port++) begin
         id = launch(in_port, random_vc(in_port), destination(in_port, XP), 4 + random_below(6));
@@ -1722,11 +1864,10 @@ module chilkat_rtr_tb;
     end
     watch_stalls();
     cycles(60);
-    begin_change(1);
+    begin_change(0);
     setting.link_state[XP] = 3'(DOWN);
     settle_change();
-    write_register(OVERRIDE_ADDR, 32'h0000_0001);
-    cycles(10);
+    write_override(32'h0000_0001);
     end_change();
     wait_link_state(XP, DOWN);
     stall_watch = 0;
@@ -1739,8 +1880,7 @@ module chilkat_rtr_tb;
     begin_change(0);
     setting.link_state[XP] = 3'(ACTIVE);
     settle_change();
-    write_register(OVERRIDE_ADDR, 32'h0000_0000);
-    cycles(10);
+    write_override(32'h0000_0000);
     end_change();
     id = launch(XN, 2'b01, destination(XN, XP, 2), 5);
     wait_done(id, 400, "xp back up");
@@ -1813,15 +1953,15 @@ module chilkat_rtr_tb;
     end
     drain(2000);
 
-    // A link lost while it sleeps, then traffic through it both ways
+    // A link lost while it sleeps shows nothing at the pins, and traffic
+    // through it both ways wakes it
     write_register(IDLE_TIME_ADDR, IDLE_CYCLES);
     wait_link_state(YP, ASLEEP);
     for (int k = 0; k < 200 && phy_phase[YP] != SLEEPING; k++) cycles(1);
     if (phy_phase[YP] != SLEEPING) fail("yp link did not go to sleep");
     write_register(IDLE_TIME_ADDR, 32'd0);
     force_link_reset[YP] = 1;
-    link_resets[YP]++;
-    wait_link_state(YP, ACTIVE);
+    cycles(20);
     id = launch(YN, 2'b10, destination(YN, YP, 2), 40);
     id = launch(YP, 2'b11, destination(YP, LOCAL), 40);
     wait_done(id, 400, "traffic from yp after a reset in sleep");
@@ -1834,24 +1974,615 @@ module chilkat_rtr_tb;
     backpressure = 1;
     for (int k = 0; k < NETWORK_PORTS; k++) begin
       cycles(150 + random_below(100));
-      mark_in_flight(0, (k + ZP) % NETWORK_PORTS, 1);
+      wait_phy(((k + ZP) % NETWORK_PORTS), UP, 300);
+      mark_in_flight(0, (k + ZP) % NETWORK_PORTS);
       force_link_reset[(k + ZP) % NETWORK_PORTS] = 1;
       link_resets[(k + ZP) % NETWORK_PORTS]++;
     end
   endtask
 
   // ==========================================================================
+  // One link end asleep under an arriving stream (two_sided_sleep)
+  // ==========================================================================
+
+  localparam int LONG_PACKET = 500;
+
+  task automatic test_two_sided_sleep();
+    int          stream;
+    int          id;
+    int          other;
+    int          falls;
+    int          late_falls;
+    logic [31:0] value;
+
+    cycle_limit = 14000;
+    for (int p = 0; p < NETWORK_PORTS; p++) phy_wake_cycles[p] = 20;
+    set_wake_time(64);
+    watch_stalls();
+
+    // xp's neighbour streams into the router while the router's own xp
+    // output has nothing to send and goes to sleep
+    stream = launch(XP, 2'b01, destination(XP, XN, 4), LONG_PACKET);
+    wait_sent(stream, 20, 200, "stream from xp");
+    falls = phy_falls[XP];
+    write_register(IDLE_TIME_ADDR, IDLE_CYCLES);
+    for (int k = 0; !sleep_req[XP]; k++) begin
+      if (packets[stream].done || k > 300) fail("sleep_req of xp did not rise while its neighbour was streaming");
+      cycles(1);
+    end
+    read_register(LINK_STATE_ADDR, value);
+    if (link_state_of(value, XP) != ASLEEP) fail($sformatf("xp asks to sleep but LINK_STATE reads %h", value));
+    $display("two_sided_sleep: xp asked to sleep at flit %0d of %0d of the arriving stream", packets[stream].received,
+             LONG_PACKET);
+
+    // The stream arrives whole, with the router's side of xp asleep
+    while (!packets[stream].done) begin
+      if (!sleep_req[XP]) fail("sleep_req of xp fell while its neighbour was streaming");
+      cycles(1);
+    end
+    if (packets[stream].generated_tail || packets[stream].cut_at_source) fail("the stream from xp was cut");
+    if (phy_falls[XP] != falls) fail("the PHY of xp fell while its neighbour was streaming");
+    expect_register(counter_addr(XP, LINK_EVENTS), 32'h0, "LINK_EVENTS[xp] after the stream");
+
+    // Once both ends are quiet the PHY sleeps
+    wait_phy(XP, SLEEPING, 200);
+    if (phy_falls[XP] != falls + 1 || sleep_req[XP] != 1) fail("xp did not sleep on its sleep request");
+    wait_all_asleep();
+
+    // Wake from the neighbour's side. The router follows the PHY to ACTIVE
+    // and returns its credits without a wake request of its own.
+    wake_rise[XP] = NEVER;
+    id = launch(XP, 2'b00, destination(XP, LOCAL), 6);
+    wait_done(id, 300, "packet from xp's neighbour after a two-sided sleep");
+    if (wake_rise[XP] != NEVER) fail("the router asked to wake xp, which its neighbour had woken");
+    cycles(10);
+    expect_free_slots(XP, "after a wake by the neighbour");
+    wait_phy(XP, SLEEPING, 400);
+
+    // Wake from the router's side
+    wake_rise[XP] = NEVER;
+    id = launch(LOCAL, 2'b00, destination(LOCAL, XP, 2), 6);
+    wait_done(id, 400, "packet to xp after a two-sided sleep");
+    expect_port(id, XP, "packet to xp after a two-sided sleep");
+    if (wake_rise[XP] == NEVER) fail("the router sent on xp without waking it");
+    wait_phy(XP, SLEEPING, 400);
+
+    // Both ends at once
+    id    = launch(LOCAL, 2'b10, destination(LOCAL, XP, 3), 5);
+    other = launch(XP, 2'b11, destination(XP, LOCAL), 5);
+    wait_done(id, 400, "packet to xp, both ends waking");
+    wait_done(other, 400, "packet from xp, both ends waking");
+    wait_phy(XP, SLEEPING, 400);
+
+    // A long agreement that has begun ends in a fall up to the third edge
+    // after a request, and that fall is still the sleep answer. Heads come
+    // at every offset into the agreement.
+    late_answer[XP]     = 1;
+    sleep_agreement[XP] = 14;
+    late_falls          = late_sleep_falls[XP];
+    for (int offset = 0; offset < 12; offset++) begin
+      wait_all_asleep();
+      id = launch(LOCAL, 2'b00, destination(LOCAL, XP, 2), 2);
+      wait_done(id, 400, "wake before a late answer");
+      hold_send[LOCAL] = 1;
+      id = launch(LOCAL, 2'b00, destination(LOCAL, XP, 3), 3);
+      for (int k = 0; !sleep_req[XP]; k++) begin
+        if (k > 400) fail("sleep_req of xp did not rise before a late answer");
+        cycles(1);
+      end
+      for (int k = 0; k < offset; k++) @(posedge clk_core);
+      hold_send[LOCAL] = 0;
+      wait_done(id, 400, $sformatf("head %0d cycles into the sleep agreement", offset));
+      expect_port(id, XP, "head during the sleep agreement");
+    end
+    late_answer[XP]     = 0;
+    sleep_agreement[XP] = 2;
+    late_falls          = late_sleep_falls[XP] - late_falls;
+    $display("two_sided_sleep: %0d of 12 heads met a sleep answer after sleep_req fell", late_falls);
+    if (late_falls == 0) fail("no sleep answer came after sleep_req fell");
+  endtask
+
+  // ==========================================================================
+  // Core reset alone, the bridge keeps its state (core_reset_bridge)
+  // ==========================================================================
+
+  // Traffic that keeps the local port busy both ways, with random packets on
+  // every other input
+  task automatic local_traffic(int amount);
+    int out_port;
+    int id;
+    for (int k = 0; k < amount; k++) begin
+      do out_port = random_below(PORTS); while (!legal_turn(LOCAL, out_port));
+      id = launch(LOCAL, random_vc(LOCAL), destination(LOCAL, out_port), 1 + random_below(8));
+      id = launch(k % NETWORK_PORTS, random_vc(k % NETWORK_PORTS), destination(k % NETWORK_PORTS, LOCAL), 1 + random_below(8));
+    end
+  endtask
+
+  task automatic test_core_reset_bridge();
+    int      id;
+    int      start;
+    int      sent_before;
+    longint  up_cycle;
+    realtime offset;
+
+    cycle_limit       = 16000;
+    resend_cut        = 1;
+    slot_watch[LOCAL] = 1;
+    background(250);
+
+    for (int round = 0; round < 3; round++) begin
+      local_traffic(40);
+      for (int k = 0; k < 2; k++) id = launch(LOCAL, {1'(k), 1'b0}, destination(LOCAL, XN), 40);
+      watch_stalls();
+      backpressure = 1;
+      cycles(100 + random_below(100));
+
+      // Core reset at a random point of the cycle, while the bridge injects
+      // with a short queue behind
+      for (int k = 0; k < 2000 && !(local_rx_valid && queue_size(LOCAL, 0) + queue_size(LOCAL, 2) < 8); k++) cycles(1);
+      stall_watch = 0;
+      stop_backpressure();
+      offset = real'(random_below(900)) / 1000.0;
+      @(posedge clk_core);
+      #(offset);
+      mark_in_flight(1, 0);
+      rst_core_n = 0;
+      #0.01;
+      if (local_router_ready || local_rx_credit != '0 || local_tx_valid) fail("local port not quiet at once in core reset");
+      for (int p = 0; p < PORTS; p++) flits_seen[p] = 0;
+      for (int p = 0; p < NETWORK_PORTS; p++) begin
+        link_resets[p]        = 0;
+        hold_send[p]          = 1;
+        setting.link_state[p] = 3'(WAKING);
+      end
+      local_falls      = 0;
+      setting.node     = '0;
+      setting.table_en = 0;
+      setting.policy   = 0;
+      setting.z_mask   = '0;
+      wake_cycles      = WAKE_TIME_RESET;
+      cycles(20 + random_below(20));
+
+      // The bridge returns its 15 ejection credits of class 0 from the first
+      // cycle of the link, and the router counts every one of them
+      hold_drain[LOCAL][0] = 1;
+      start = ejected[0];
+      for (int k = 0; k < 12; k++) id = launch(LOCAL, 2'b00, 12'h000, 2);
+      sent_before = sent_flits[LOCAL];
+      #(real'(random_below(900)) / 1000.0);
+      rst_core_n = 1;
+
+      // The bridge injects as soon as the router returns a credit
+      for (int k = 0; !local_up; k++) begin
+        if (k > 40) fail("local link did not come up after the core reset");
+        cycles(1);
+      end
+      up_cycle = local_up_start;
+      for (int k = 0; sent_flits[LOCAL] == sent_before; k++) begin
+        if (k > 20) fail("bridge could not inject after the core reset");
+        cycles(1);
+      end
+      $display("core_reset_bridge: local link up %0d edges after rst_core_n rose, first injection %0d cycles later",
+               ready_edges, cycle - up_cycle);
+      for (int k = 0; k < 1500 && queue_size(LOCAL, 0) != 0; k++) cycles(1);
+      cycles(200);
+      if (ejected[0] - start != 15) fail($sformatf("router ejected %0d flits of class 0 on 15 bridge credits", ejected[0] - start));
+      hold_drain[LOCAL][0] = 0;
+      wait_done(id, 300, "ejection after the core reset");
+
+      // Same node again, then the neighbours resume
+      begin_change(0);
+      setting.node = {4'd7, 4'd5, 4'd3};
+      settle_change();
+      write_register(NODE_ADDR, 32'h0000_0753);
+      cycles(4);
+      end_change();
+      wait_links_up();
+      for (int p = 0; p < NETWORK_PORTS; p++) hold_send[p] = 0;
+    end
+  endtask
+
+  // ==========================================================================
+  // Bridge reset alone in mid-traffic (bridge_reset)
+  // ==========================================================================
+
+  task automatic reset_bridge(int length);
+    mark_in_flight(0, LOCAL);
+    @(posedge clk_core);
+    #(real'(random_below(900)) / 1000.0);
+    rst_bridge_n = 0;
+    local_falls++;
+    cycles(length);
+    rst_bridge_n = 1;
+    for (int k = 0; !local_up; k++) begin
+      if (k > 40) fail("local link did not come up after the bridge reset");
+      cycles(1);
+    end
+  endtask
+
+  task automatic test_bridge_reset();
+    int cut;
+    int id;
+    int lengths [3] = '{3, 8, 20};
+
+    cycle_limit       = 16000;
+    slot_watch[LOCAL] = 1;
+
+    // A full injection FIFO whose packet is cut. Its output is stalled, so
+    // nothing leaves the FIFO and the bridge must get no credit for it.
+    for (int v = 0; v < VCS; v++) hold_drain[XP][v] = 1;
+    id  = launch(LOCAL, 2'b00, destination(LOCAL, XP, 2), VC_SLOTS + 4);
+    cut = launch(LOCAL, 2'b00, destination(LOCAL, XP, 2), 30);
+    wait_sent(id, VC_SLOTS, 300, "worm into a stalled xp");
+    cycles(40);
+    if (credits[LOCAL][0] != 0 || buffered[LOCAL][0] != local_depth || packets[cut].sent == 0) begin
+      fail($sformatf("the injection FIFO of class 0 holds %0d flits behind the stalled worm, with %0d credits",
+                     buffered[LOCAL][0], credits[LOCAL][0]));
+    end
+    slot_slack[LOCAL] = 0;
+    resend_cut        = 1;
+    reset_bridge(6);
+    cycles(20);
+    if (credits[LOCAL][0] != 0) fail($sformatf("bridge got %0d credits for a full injection FIFO", credits[LOCAL][0]));
+    slot_slack[LOCAL] = 4;
+    for (int v = 0; v < VCS; v++) hold_drain[XP][v] = 0;
+    wait_done(cut, 400, "packet cut in the injection FIFO");
+    if (!packets[cut].generated_tail) fail("packet cut in a full injection FIFO did not end with a generated tail");
+    drain(2000);
+
+    // A packet that has started leaving on the local port is dropped
+    hold_drain[LOCAL][0] = 1;
+    id = launch(XN, 2'b00, destination(XN, LOCAL), 40);
+    wait_sent(id, 15, 300, "worm into a stalled bridge");
+    cycles(10);
+    reset_bridge(4);
+    hold_drain[LOCAL][0] = 0;
+    cycles(100);
+    if (!packets[id].cut_at_output) fail("worm leaving on the local port was not cut by the bridge reset");
+    id = launch(XN, 2'b00, destination(XN, LOCAL), 10);
+    wait_done(id, 300, "packet to the local port after the bridge reset");
+    drain(2000);
+
+    // Random resets under traffic both ways, with the cut packet sent again
+    // or dropped
+    background(300);
+    local_traffic(200);
+    watch_stalls();
+    backpressure = 1;
+    for (int round = 0; round < 6; round++) begin
+      cycles(120 + random_below(150));
+      resend_cut = round % 2;
+      reset_bridge(lengths[round % 3]);
+    end
+  endtask
+
+  // ==========================================================================
+  // Link reset with a whole packet held in the buffer (reset_held_packet)
+  // ==========================================================================
+
+  localparam int LONG_WAKE = 700;
+
+  task automatic test_reset_held_packet();
+    int     held;
+    int     open;
+    int     more [2];
+    longint fall;
+
+    cycle_limit = 12000;
+    for (int p = 0; p < NETWORK_PORTS; p++) phy_wake_cycles[p] = 10;
+    set_wake_time(LONG_WAKE);
+    write_register(OVERRIDE_ADDR, 32'h0000_3E00);
+    write_register(IDLE_TIME_ADDR, IDLE_CYCLES);
+    wait_link_state(XP, ASLEEP);
+    wait_phy(XP, SLEEPING, 200);
+    setting.link_state[XP] = 3'(ASLEEP);
+
+    // A whole packet on xn VC 0 and part of one on VC 2 wait for xp to wake
+    slot_watch[XN] = 1;
+    slot_slack[XN] = 0;
+    held = launch(XN, 2'b00, destination(XN, XP, 3), 20);
+    open = make(XN, 2'b10, destination(XN, XP, 3), 30);
+    packets[open].hold_after = 8;
+    send(open);
+    for (int k = 0; packets[held].sent < 20 || packets[open].sent < 8; k++) begin
+      if (k > 200) fail("the packets for a waking xp did not enter the xn buffer");
+      cycles(1);
+    end
+    cycles(10);
+    if (!wake_req[XP] || packets[held].received != 0) fail("xp did not hold its packets in WAKING");
+
+    // Link reset of xn. The far end gets the free slots once the PHY is up
+    // again, while xn itself still wakes.
+    mark_in_flight(0, XN);
+    fall = phy_falls[XN];
+    force_link_reset[XN] = 1;
+    link_resets[XN]++;
+    wait_phy(XN, UP, 100);
+    cycles(VC_SLOTS + 8);
+    if (phy_falls[XN] != fall + 1 || !wake_req[XN]) fail("xn did not fall and wait in WAKING");
+    expect_free_slots(XN, "after the link reset");
+    more[0] = launch(XN, 2'b00, destination(XN, XP, 3), 10);
+    more[1] = launch(XN, 2'b00, destination(XN, XP, 3), 10);
+    cycles(40);
+    if (packets[more[0]].sent + packets[more[1]].sent != 12) begin
+      fail($sformatf("xn took %0d flits into 12 free slots", packets[more[0]].sent + packets[more[1]].sent));
+    end
+    expect_free_slots(XN, "with xn VC 0 full");
+
+    // A second fall while the reset is pending ends another epoch, and the
+    // packet it cuts in the full VC ends with a generated tail
+    mark_in_flight(0, XN);
+    force_link_reset[XN] = 1;
+    for (int k = 0; phy_falls[XN] != fall + 2; k++) begin
+      if (k > 20) fail("the PHY of xn did not fall a second time");
+      cycles(1);
+    end
+    wait_phy(XN, UP, 100);
+    cycles(VC_SLOTS + 8);
+    expect_free_slots(XN, "after a second fall in WAKING");
+    if (!wake_req[XP] || !wake_req[XN]) fail("xp or xn left WAKING early");
+
+    // xp wakes and everything leaves
+    slot_slack[XN] = 4;
+    wait_done(held, 2 * LONG_WAKE, "held packet after xp woke");
+    wait_done(open, 400, "cut packet after xp woke");
+    if (!packets[open].generated_tail) fail("the cut packet on xn did not end with a generated tail");
+    wait_done(more[1], 400, "packet cut in the full VC");
+    if (!packets[more[1]].generated_tail) fail("the packet cut in the full VC did not end with a generated tail");
+  endtask
+
+  // ==========================================================================
+  // Neighbour reset while the link sleeps (far_reset_asleep)
+  // ==========================================================================
+
+  task automatic test_far_reset_asleep();
+    int id;
+    int other;
+    int start;
+
+    cycle_limit = 12000;
+    for (int p = 0; p < NETWORK_PORTS; p++) phy_wake_cycles[p] = 20;
+    set_wake_time(64);
+    write_register(IDLE_TIME_ADDR, IDLE_CYCLES);
+    wait_all_asleep();
+    wait_phy(YP, SLEEPING, 200);
+    slot_watch[YP] = 1;
+
+    for (int round = 0; round < 2; round++) begin
+
+      // The neighbour is reset with the PHY down, and wakes the link itself
+      // in the first round, together with the router in the second
+      if (round == 1) id = launch(LOCAL, 2'b00, destination(LOCAL, YP, 2), 8);
+      far_reset[YP] = 1;
+      wait_phy(YP, UP, 200);
+      if (round == 0) id = launch(LOCAL, 2'b00, destination(LOCAL, YP, 2), 8);
+      other = launch(YP, 2'(round + 1), destination(YP, LOCAL), 8);
+      wait_done(other, 400, "packet from yp after its neighbour's reset");
+      wait_done(id, 400, "packet to yp after its neighbour's reset");
+      expect_port(id, YP, "packet to yp after its neighbour's reset");
+
+      // The router holds exactly 32 credits per VC of yp
+      hold_drain[YP][0] = 1;
+      start = flits_seen[YP];
+      id = launch(LOCAL, 2'b00, destination(LOCAL, YP, 2), 24);
+      id = launch(LOCAL, 2'b00, destination(LOCAL, YP, 2), 24);
+      cycles(200);
+      if (flits_seen[YP] - start != VC_SLOTS) fail($sformatf("router sent %0d flits on yp VC 0 after its neighbour's reset", flits_seen[YP] - start));
+      hold_drain[YP][0] = 0;
+      wait_done(id, 400, "yp VC 0 after the stall");
+      wait_link_state(YP, ASLEEP);
+      wait_phy(YP, SLEEPING, 400);
+    end
+    expect_register(counter_addr(YP, LINK_EVENTS), 32'h0, "LINK_EVENTS[yp] after neighbour resets in sleep");
+  endtask
+
+  // ==========================================================================
+  // Down override with a head queued for the link (down_queued_head)
+  // ==========================================================================
+
+  task automatic test_down_queued_head();
+    int          stalled;
+    int          queued;
+    int          id;
+    logic [31:0] value;
+
+    cycle_limit = 16000;
+    set_wake_time(64);
+
+    for (int asleep = 0; asleep < 2; asleep++) begin
+
+      // xp sleeps in the second round
+      if (asleep) begin
+        write_register(OVERRIDE_ADDR, 32'h0000_3E00);
+        write_register(IDLE_TIME_ADDR, IDLE_CYCLES);
+        wait_link_state(XP, ASLEEP);
+        wait_phy(XP, SLEEPING, 200);
+        setting.link_state[XP] = 3'(ASLEEP);
+      end
+
+      // A packet for yp stalls on credits and a head for xp waits behind it
+      hold_drain[YP][0] = 1;
+      stalled = launch(ZN, 2'b00, destination(ZN, YP, 2), 50);
+      queued  = launch(ZN, 2'b00, destination(ZN, XP, 3), 4);
+      for (int k = 0; packets[queued].sent < 4; k++) begin
+        if (k > 300) fail("the head for xp did not reach the router");
+        cycles(1);
+      end
+      cycles(40);
+      if (packets[queued].received != 0 || packets[stalled].received != VC_SLOTS) fail("the head for xp did not wait");
+
+      // Take xp down while the head waits
+      begin_change(0);
+      setting.link_state[XP] = 3'(DOWN);
+      settle_change();
+      write_override(asleep ? 32'h0000_3E01 : 32'h0000_0001);
+      end_change();
+      for (int k = 0; k < 6; k++) begin
+        read_register(LINK_STATE_ADDR, value);
+        if (link_state_of(value, XP) == DOWN) fail($sformatf("xp reads DOWN while a head routed to it waits, LINK_STATE %h", value));
+      end
+
+      // The head leaves on xp, and only then is the link DOWN
+      hold_drain[YP][0] = 0;
+      for (int k = 0; !packets[queued].done; k++) begin
+        if (k > 40) fail("the head queued for xp did not leave");
+        read_register(LINK_STATE_ADDR, value);
+        if (link_state_of(value, XP) == DOWN && packets[queued].out_port < 0) fail("xp read DOWN before the queued head left");
+      end
+      expect_port(queued, XP, "head queued for a link taken down");
+      wait_link_state(XP, DOWN);
+      wait_done(stalled, 400, "stalled packet");
+
+      // Later heads go the long way or are dropped inside the ring
+      id = launch(LOCAL, 2'b00, destination(LOCAL, XP, 3), 4);
+      wait_done(id, 300, "head for xp taken down");
+      expect_port(id, XN, "head for xp taken down");
+      id = launch(ZP, 2'b10, destination(ZP, XP, 2), 3);
+      wait_done(id, 300, "turning head for xp taken down");
+      expect_port(id, XN, "turning head for xp taken down");
+      id = launch(XN, 2'b01, destination(XN, XP, 2), 3);
+      for (int k = 0; !sleep_req[XP]; k++) begin
+        if (k > 1000) fail("sleep_req of xp did not rise in DOWN");
+        cycles(1);
+      end
+      drain(1000);
+
+      // Back up
+      begin_change(0);
+      setting.link_state[XP] = 3'(ACTIVE);
+      settle_change();
+      write_override(32'h0000_0000);
+      write_register(IDLE_TIME_ADDR, 32'd0);
+      end_change();
+      wait_link_state(XP, ACTIVE);
+      id = launch(LOCAL, 2'b10, destination(LOCAL, XP, 3), 4);
+      wait_done(id, 300, "xp back up");
+      expect_port(id, XP, "xp back up");
+    end
+  endtask
+
+  // ==========================================================================
+  // Resets at random points of the cycle under APB writes (reset_offsets)
+  // ==========================================================================
+
+  // Whether a register can be loaded wrongly by a reset asserted against its
+  // clock is a timing question that the flow's timing check answers, so this
+  // run only guards the reset paths against regressions.
+  localparam int OFFSET_ROUNDS = 24;
+
+  task automatic test_reset_offsets();
+    logic [11:0] address [6];
+    logic [31:0] mask    [6];
+    logic [31:0] known   [6];
+    logic [31:0] reset   [6];
+    logic [31:0] written;
+    logic [31:0] value;
+    int          pick;
+    bit          core;
+    bit          done;
+    realtime     offset;
+
+    cycle_limit = 30000;
+    address[0] = NODE_ADDR;
+    address[1] = Z_MASK_ADDR;
+    address[2] = WAKE_TIME_ADDR;
+    address[3] = table_addr(77);
+    address[4] = counter_addr(ZN, FLITS_OUT);
+    address[5] = counter_addr(XP, ROUTE_DISCARDS);
+    mask    = '{32'h0000_0FFF, 32'h0000_FFFF, 32'h0000_0FFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF};
+    reset   = '{32'h0000_0000, 32'h0000_0000, WAKE_TIME_RESET, 32'h0, 32'h0, 32'h0};
+    write_table(77, 32'h5A5A_0F0F);
+    foreach (address[k]) begin
+      read_register(address[k], known[k]);
+    end
+
+    for (int round = 0; round < OFFSET_ROUNDS; round++) begin
+      pick    = random_below(6);
+      core    = (round % 3 == 2);
+      written = known[pick] ^ mask[pick];
+
+      done = 0;
+      fork
+        begin
+          logic [31:0] data;
+          bit          error;
+          int          waits;
+          bit          aborted;
+          apb_transfer(1, address[pick], written, data, error, waits, aborted);
+          done = 1;
+        end
+      join_none
+      wait (apb_penable);
+      repeat (random_below(4)) @(posedge clk_apb);
+
+      // Assert at a random point of the chosen clock's cycle
+      if (core) begin
+        @(posedge clk_core);
+        offset = real'(random_below(941)) / 1000.0;
+        #(offset);
+        mark_in_flight(1, 0);
+        rst_core_n = 0;
+        #0.01;
+        if (tx_valid != '0 || rx_credit != '0 || local_tx_valid || local_rx_credit != '0 || local_router_ready) begin
+          fail("a valid, credit or ready output was high just after rst_core_n fell");
+        end
+        repeat (3 + random_below(20)) @(posedge clk_core);
+        #(real'(random_below(941)) / 1000.0);
+        rst_core_n = 1;
+      end else begin
+        @(posedge clk_apb);
+        offset = real'(random_below(10000)) / 1000.0;
+        #(offset);
+        rst_apb_n = 0;
+        #0.01;
+        if (apb_pready || apb_pslverr) fail("apb_pready or apb_pslverr high just after rst_apb_n fell");
+        repeat (1 + random_below(4)) @(posedge clk_apb);
+        #(real'(random_below(10000)) / 1000.0);
+        rst_apb_n = 1;
+      end
+      wait (done);
+
+      // After a core reset the core registers start again from their reset
+      // values and the links come up again
+      if (core) begin
+        wait_core_ready();
+        for (int p = 0; p < NETWORK_PORTS; p++) link_resets[p] = 0;
+        for (int p = 0; p < PORTS; p++) flits_seen[p] = 0;
+        setting     = '0;
+        wake_cycles = WAKE_TIME_RESET;
+        wait_links_up();
+      end
+
+      // Old value, new value, or the reset value after a core reset, and
+      // never a mix
+      read_register(address[pick], value);
+      if (value !== known[pick] && value !== written && !(core && address[pick] != table_addr(77) && value === reset[pick])) begin
+        fail($sformatf("%s reset at %.3f ns into the cycle left %h at %h, written %h over %h", core ? "core" : "APB",
+                       offset, value, address[pick], written, known[pick]));
+      end
+      foreach (address[k]) begin
+        if (k == pick) known[k] = value;
+        else if (core && address[k] != table_addr(77)) known[k] = reset[k];
+      end
+      foreach (address[k]) expect_register(address[k], known[k], $sformatf("register %h after a reset", address[k]));
+      if (address[pick] == WAKE_TIME_ADDR) wake_cycles = int'(value);
+      if (address[pick] == NODE_ADDR) setting.node = value[11:0];
+      if (address[pick] == Z_MASK_ADDR) setting.z_mask = value[15:0];
+    end
+    counter_base[ZN][FLITS_OUT]      = known[4];
+    counter_base[XP][ROUTE_DISCARDS] = known[5];
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
-  // The node is placed per run, away from the wraparound links unless the
-  // run is about them.
-  initial begin
-    string name;
-    int    place [3];
-    if (!$value$plusargs("test=%s", name)) name = "workload";
+  // A run names one case or several separated by commas. Each case starts
+  // from a power-up and ends with its own account. The node is placed per
+  // case, away from the wraparound links unless the case is about them.
+  task automatic run_case(string name);
+    int place [3];
     $display("test %s, clk_core period %.3f ns", name, period_ns);
-    check_reference();
     case (name)
       "workload":           place = '{5, 9, 3};
       "queued_routes":      place = '{4, 4, 4};
@@ -1864,8 +2595,16 @@ module chilkat_rtr_tb;
       "sleep_wake_queued":  place = '{5, 5, 5};
       "down_under_stream":  place = '{3, 5, 7};
       "link_reset_worm":    place = '{9, 9, 9};
+      "two_sided_sleep":    place = '{5, 5, 5};
+      "core_reset_bridge":  place = '{3, 5, 7};
+      "bridge_reset":       place = '{6, 4, 9};
+      "reset_held_packet":  place = '{5, 5, 5};
+      "far_reset_asleep":   place = '{7, 7, 7};
+      "down_queued_head":   place = '{5, 5, 5};
+      "reset_offsets":      place = '{2, 11, 6};
       default: fail($sformatf("unknown test %s", name));
     endcase
+    case_start = cycle;
     power_up(place[0], place[1], place[2]);
     case (name)
       "workload":           test_workload();
@@ -1879,9 +2618,36 @@ module chilkat_rtr_tb;
       "sleep_wake_queued":  test_sleep_wake_queued();
       "down_under_stream":  test_down_under_stream();
       "link_reset_worm":    test_link_reset_worm();
+      "two_sided_sleep":    test_two_sided_sleep();
+      "core_reset_bridge":  test_core_reset_bridge();
+      "bridge_reset":       test_bridge_reset();
+      "reset_held_packet":  test_reset_held_packet();
+      "far_reset_asleep":   test_far_reset_asleep();
+      "down_queued_head":   test_down_queued_head();
+      "reset_offsets":      test_reset_offsets();
       default: ;
     endcase
     finish_run();
+  endtask
+
+  initial begin
+    string list;
+    string name;
+    if (!$value$plusargs("test=%s", list)) list = "workload";
+    check_reference();
+    while (list.len() != 0) begin
+      name = list;
+      for (int k = 0; k < list.len(); k++) begin
+        if (list[k] == ",") begin
+          name = list.substr(0, k - 1);
+          break;
+        end
+      end
+      list = (name.len() < list.len()) ? list.substr(name.len() + 1, list.len() - 1) : "";
+      run_case(name);
+    end
+    if (!failed) $display("BENCH PASS");
+    $finish;
   end
 
 endmodule

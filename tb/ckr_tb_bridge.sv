@@ -10,7 +10,7 @@ module ckr_tb_bridge
   parameter int SLOTS = 15
 ) (
   input  logic         clk,
-  input  logic         rst_core_n,
+  input  logic         rst_bridge_n,
 
   output logic         rx_valid,
   output logic         rx_head,
@@ -24,14 +24,20 @@ module ckr_tb_bridge
   input  logic         tx_tail,
   input  logic         tx_class,
   input  logic [127:0] tx_data,
-  output logic [1:0]   tx_credit
+  output logic [1:0]   tx_credit,
+
+  input  logic         router_ready,
+  output logic         bridge_ready
 );
 
   // Credit pulses pass an input register before they reach the counters,
   // as in the bridge, so the local credit loop has its full length here.
-  // The bridge is reset with the core through its own synchroniser.
+  // The bridge's reset passes its own synchroniser.
   logic [1:0] credit_in    = '0;
   logic [1:0] reset_stages = '0;
+
+  bit running = 0;
+  bit up      = 0;
 
   int current  [2] = '{default: 0};
   int position [2] = '{default: 0};
@@ -41,39 +47,65 @@ module ckr_tb_bridge
   int granted   [2] = '{default: 0};
 
   initial begin
-    rx_valid  = 0;
-    rx_head   = 0;
-    rx_tail   = 0;
-    rx_class  = 0;
-    rx_data   = '0;
-    tx_credit = '0;
+    rx_valid     = 0;
+    rx_head      = 0;
+    rx_tail      = 0;
+    rx_class     = 0;
+    rx_data      = '0;
+    tx_credit    = '0;
+    bridge_ready = 0;
   end
+
+  // A fall of the local link ends an epoch. The injection counters go to
+  // zero and the packet being injected is abandoned, to be sent again from
+  // its head or dropped, and a packet being received is incomplete.
+  function automatic void end_epoch();
+    packet item;
+    for (int c = 0; c < 2; c++) begin
+      credits[LOCAL][2 * c] = 0;
+      granted[c]            = 0;
+      if (current[c] != 0 && position[c] != 0) begin
+        item               = packets[current[c]];
+        item.cut_at_source = 1;
+        if (resend_cut) queue_return(LOCAL, 2 * c, copy_packet(current[c]));
+      end else if (current[c] != 0) begin
+        queue_return(LOCAL, 2 * c, current[c]);
+      end
+      current[c]  = 0;
+      position[c] = 0;
+      cut_output(LOCAL, 2 * c);
+    end
+    credit_in = '0;
+  endfunction
 
   always @(posedge clk) begin
     packet item;
     int    lane;
     bit    chosen;
-    bit    running;
+    bit    capture;
+    bit    up_before;
 
-    running      = rst_core_n && reset_stages[1];
-    reset_stages = rst_core_n ? {reset_stages[0], 1'b1} : 2'b00;
+    // The capture registers are reset with the bridge, so nothing is taken
+    // at a reset edge
+    capture      = rst_bridge_n && running;
+    running      = rst_bridge_n && reset_stages[1];
+    reset_stages = rst_bridge_n ? {reset_stages[0], 1'b1} : 2'b00;
 
-    // Counters from zero after a core reset
-    if (!running) begin
-      for (int c = 0; c < 2; c++) begin
-        credits[LOCAL][2 * c] = 0;
-        granted[c]            = 0;
-        if (current[c] != 0 && position[c] != 0) begin
-          item               = packets[current[c]];
-          item.cut_at_source = 1;
-        end else if (current[c] != 0) begin
-          queue_return(LOCAL, 2 * c, current[c]);
-        end
-        current[c]  = 0;
-        position[c] = 0;
-        cut_output(LOCAL, 2 * c);
-      end
-      credit_in = '0;
+    // The router's FIFOs are empty after a core reset
+    if (!router_ready) begin
+      for (int c = 0; c < 2; c++) buffered[LOCAL][2 * c] = 0;
+    end
+
+    // Flit from the router
+    lane = int'(tx_class);
+    if (tx_valid) flits_seen[LOCAL]++;
+    if (tx_valid && capture) begin
+      granted[lane]   = granted[lane] - 1;
+      occupancy[lane] = occupancy[lane] + 1;
+      if (granted[lane] < 0) fail($sformatf("router ejected on class %0d without a credit", lane));
+      receive(LOCAL, tx_head, tx_tail, {tx_class, 1'b0}, tx_data);
+    end else if (tx_valid) begin
+      lost_on_wire(LOCAL, tx_head, tx_data);
     end
 
     // Credits from the router
@@ -85,12 +117,22 @@ module ckr_tb_bridge
         end
       end
     end
-    credit_in = running ? rx_credit : '0;
+    credit_in = capture ? rx_credit : '0;
+
+    // Local link. The router samples bridge_ready at this edge, so the link
+    // is up in the next cycle when both were high in this one.
+    up_before = up;
+    up        = running && router_ready && bridge_ready;
+    if (up_before && !up) end_epoch();
+    if (!running) begin
+      for (int c = 0; c < 2; c++) occupancy[c] = 0;
+    end
+    bridge_ready <= running;
 
     // Next flit, alternating between classes
     rx_valid <= 0;
     chosen = 0;
-    if (running && !hold_send[LOCAL]) begin
+    if (up && !hold_send[LOCAL]) begin
       for (int k = 0; k < 2 && !chosen; k++) begin
         lane = (next_class + k) % 2;
         if (credits[LOCAL][2 * lane] == 0) continue;
@@ -108,33 +150,25 @@ module ckr_tb_bridge
         rx_class <= lane[0];
         rx_data  <= sent_flit(item.id, position[lane]);
         if (position[lane] == 0) head_sent(item);
-        credits[LOCAL][2 * lane] = credits[LOCAL][2 * lane] - 1;
-        position[lane]           = position[lane] + 1;
-        item.sent                = position[lane];
-        sent_flits[LOCAL]        = sent_flits[LOCAL] + 1;
+        credits[LOCAL][2 * lane]  = credits[LOCAL][2 * lane] - 1;
+        buffered[LOCAL][2 * lane] = buffered[LOCAL][2 * lane] + 1;
+        position[lane]            = position[lane] + 1;
+        item.sent                 = position[lane];
+        sent_flits[LOCAL]         = sent_flits[LOCAL] + 1;
         if (position[lane] == item.length) current[lane] = 0;
         next_class = (lane + 1) % 2;
       end
     end
 
-    // Flit from the router
-    lane = int'(tx_class);
-    if (tx_valid) flits_seen[LOCAL]++;
-    if (tx_valid && running) begin
-      granted[lane]   = granted[lane] - 1;
-      occupancy[lane] = occupancy[lane] + 1;
-      if (granted[lane] < 0) fail($sformatf("router ejected on class %0d without a credit", lane));
-      receive(LOCAL, tx_head, tx_tail, {tx_class, 1'b0}, tx_data);
-    end
-
-    // Drain and return credits
+    // Drain and return credits for the free slots
     for (int c = 0; c < 2; c++) begin
       if (occupancy[c] != 0 && !hold_drain[LOCAL][2 * c]) occupancy[c] = occupancy[c] - 1;
       tx_credit[c] <= 0;
-      if (running && granted[c] + occupancy[c] < SLOTS) begin
+      if (up && granted[c] + occupancy[c] < SLOTS) begin
         tx_credit[c] <= 1;
         granted[c] = granted[c] + 1;
       end
+      check_slots(LOCAL, 2 * c);
     end
   end
 

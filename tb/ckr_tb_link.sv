@@ -32,18 +32,33 @@ module ckr_tb_link
 );
 
   // The router answers a fall of phy_active at the second edge after it and
-  // drives its pins from registers, so a flit or credit sampled up to the
-  // third edge after the fall was already on its way and is lost there.
+  // drives its pins from registers, so a flit or credit that it launches up
+  // to the third edge after a fall was already on its way and is dropped.
   localparam int DEAD_WIRE_CYCLES = 3;
   localparam int MINIMUM_DOWN     = 4;
-  localparam int SLEEP_AGREEMENT  = 2;
+  localparam int MINIMUM_UP       = 2;
+  localparam int LATE_EDGES       = 3;
+  localparam int EARLY_RETURN     = 8;
+  localparam int FIRST_CREDIT     = 4;
+  localparam int STATE_ANSWER     = 4;
 
-  int phase         = RESETTING;
-  int train_count   = 0;
-  int down_age      = 0;
-  int sleep_count   = 0;
-  bit reset_fall    = 1;
-  bit answered      = 0;
+  longint edge_count = 0;
+
+  // PHY
+  int     phase       = RESETTING;
+  int     train_count = 0;
+  int     up_age      = 0;
+  longint fall_edge   = -1000;
+  longint rise_edge   = -1000;
+  longint high_edge   = -1000;
+  int     agree_count = 0;
+  int     late_count  = 0;
+  bit     answered    = 0;
+
+  // Far router
+  bit far_sleep       = 0;
+  int far_quiet_count = 0;
+  bit far_waking      = 1;
 
   int current  [VCS] = '{default: 0};
   int position [VCS] = '{default: 0};
@@ -52,13 +67,12 @@ module ckr_tb_link
   int occupancy [VCS] = '{default: 0};
   int granted   [VCS] = '{default: 0};
 
-  // Wake timing: the edge at which wake_req rose, whether the PHY has been
-  // down since the link last carried traffic, and whether a reset has taken
-  // the router's credits for this input.
-  longint wake_start       = -1;
-  bit     wake_before      = 0;
-  bit     dropped          = 1;
-  bit     awaiting_credits = 1;
+  // Router sideband as seen at the pins
+  bit     sleep_before      = 0;
+  bit     wake_before       = 0;
+  longint wake_start        = -1;
+  bit     fell_since_active = 1;
+  bit     credit_since_rise [VCS] = '{default: 0};
 
   initial begin
     rx_valid  = 0;
@@ -70,51 +84,34 @@ module ckr_tb_link
     active    = 0;
   end
 
-  // --------------------------------------------------------------------------
-  // Neighbour state
-  // --------------------------------------------------------------------------
+  // ==========================================================================
+  // Far router state
+  // ==========================================================================
 
-  function automatic bit sender_idle();
+  // Quiet as the far router judges it before it asks to sleep
+  function automatic bit far_quiet();
+    if (refuse_sleep[PORT]) return 0;
     for (int v = 0; v < VCS; v++) begin
       if (current[v] != 0 || queue_size(PORT, v) != 0 || credits[PORT][v] != VC_SLOTS) return 0;
     end
     return 1;
   endfunction
 
-  function automatic bit sender_waiting();
+  function automatic bit far_has_traffic();
+    if (hold_send[PORT]) return 0;
     for (int v = 0; v < VCS; v++) begin
       if (current[v] != 0 || queue_size(PORT, v) != 0) return 1;
     end
     return 0;
   endfunction
 
-  // A flit or the first credit after a wake may not come before the link
-  // has spent WAKE_TIME cycles in WAKING, counted from the edge at which
-  // wake_req was first seen high, less one edge for the register behind it.
-  function automatic void check_wake(string what);
-    int least;
-    if (!dropped || wake_start < 0) return;
-    least = (wake_cycles < 1) ? 1 : wake_cycles;
-    if (cycle < wake_start + least - 1) begin
-      fail($sformatf("%s on %s %0d cycles after wake_req rose, with WAKE_TIME %0d", what, port_name(PORT),
-                     cycle - wake_start, wake_cycles));
-    end
-    dropped = 0;
-  endfunction
-
-  function automatic bit receiver_idle();
-    for (int v = 0; v < VCS; v++) begin
-      if (occupancy[v] != 0 || granted[v] != VC_SLOTS) return 0;
-    end
-    return 1;
-  endfunction
-
-  // At a link reset the neighbour loses its counters toward the router,
-  // flushes the rest of a worm that it was sending and ends a worm that it
-  // was receiving.
-  function automatic void link_fell();
+  // Every fall of phy_active ends a credit epoch at the far router too. Its
+  // counters toward the router go to zero, a worm that it has started is
+  // flushed, so the router must close it with a generated tail, and a worm
+  // that it was receiving is closed there. It then owes the router its free
+  // slots.
+  function automatic void end_epoch();
     packet item;
-    awaiting_credits = 1;
     for (int v = 0; v < VCS; v++) begin
       credits[PORT][v] = 0;
       granted[v]       = 0;
@@ -128,101 +125,249 @@ module ckr_tb_link
     end
   endfunction
 
-  // --------------------------------------------------------------------------
-  // One process per link
-  // --------------------------------------------------------------------------
+  // A reset of the far router also empties its input buffers
+  function automatic void reset_far_router();
+    end_epoch();
+    for (int v = 0; v < VCS; v++) occupancy[v] = 0;
+    far_sleep       = 0;
+    far_quiet_count = 0;
+    far_waking      = 1;
+  endfunction
 
-  // The PHY, the sender and the receiver share one process so that a link
-  // reset and the traffic of the same edge are seen in a fixed order. Pins
-  // change through nonblocking assignments only.
+  // ==========================================================================
+  // One process per link
+  // ==========================================================================
+
+  // The PHY, the far router's sender and its receiver share one process, so
+  // that the epoch of every pin transfer is decided in a fixed order. A
+  // transfer on the pins in a cycle with phy_active high is taken, and one
+  // in a cycle with phy_active low is dropped. Pins change through
+  // nonblocking assignments only.
   always @(posedge clk) begin
     packet item;
     int    vc;
     int    lane;
+    int    least;
     bit    chosen;
+    bit    was_active;
     bit    dead_wire;
+    bit    fell;
+    bit    rose;
+    bit    loss;
+    bit    reset_far;
+    bit    both_asleep;
 
-    // PHY. It answers each sleep request with one fall at most.
-    if (wake_req && !wake_before) wake_start = cycle;
-    wake_before = wake_req;
-    if (!sleep_req) answered = 0;
-    if (phase != UP) down_age = down_age + 1;
+    edge_count = edge_count + 1;
+    was_active = active;
+    if (was_active) high_edge = edge_count;
+    dead_wire  = edge_count - fall_edge <= DEAD_WIRE_CYCLES;
+    fell       = 0;
+    rose       = 0;
+
+    // ------------------------------------------------------------------------
+    // Router sideband
+    // ------------------------------------------------------------------------
+
     if (!rst_core_n) begin
-      if (phase == UP || phase == PULSING) link_fell();
-      if (phase != RESETTING) down_age = 0;
-      phase            = RESETTING;
-      reset_fall       = 1;
-      dropped          = 1;
-      awaiting_credits = 1;
-      wake_start       = -1;
+      wake_start        = -1;
+      fell_since_active = 1;
+    end else begin
+      if (wake_req && !wake_before) wake_start = edge_count;
+
+      // Every flit waits WAKE_TIME waking cycles, or eight when the PHY has
+      // not fallen since the link was last active, and the PHY is up.
+      if (!wake_req && wake_before && !down_override[PORT]) begin
+        least = (wake_cycles < 1) ? 1 : wake_cycles;
+        if (!fell_since_active && least > EARLY_RETURN) least = EARLY_RETURN;
+        if (wake_start >= 0 && edge_count - wake_start < least - 1) begin
+          fail($sformatf("%s left WAKING after %0d cycles, with WAKE_TIME %0d", port_name(PORT),
+                         edge_count - wake_start, wake_cycles));
+        end
+        if (edge_count - high_edge > STATE_ANSWER || edge_count - rise_edge < 2) begin
+          fail($sformatf("%s left WAKING while phy_active was low", port_name(PORT)));
+        end
+        fell_since_active = 0;
+      end
+      if (!sleep_req && sleep_before && !wake_req && !down_override[PORT]) fell_since_active = 0;
+
+      // The router asks to sleep only with every credit home
+      if (sleep_req && !sleep_before && !down_override[PORT]) begin
+        for (int v = 0; v < VCS; v++) begin
+          if (granted[v] != VC_SLOTS) begin
+            fail($sformatf("%s raised sleep_req with %0d of %0d credits of VC %0d home", port_name(PORT),
+                           granted[v], VC_SLOTS, v));
+          end
+        end
+      end
+
+      // A link asleep after a fall goes to ACTIVE when the PHY rises
+      if (sleep_req && phase == UP && rise_edge == edge_count - STATE_ANSWER && fell_since_active
+          && !down_override[PORT]) begin
+        fail($sformatf("sleep_req of %s still high %0d edges after phy_active rose", port_name(PORT), STATE_ANSWER));
+      end
+    end
+    if (!sleep_req) answered = 0;
+    sleep_before = sleep_req;
+    wake_before  = wake_req;
+
+    // ------------------------------------------------------------------------
+    // Transfers from the router in the cycle that ends here
+    // ------------------------------------------------------------------------
+
+    for (int v = 0; v < VCS; v++) begin
+      if (!rx_credit[v]) continue;
+      if (was_active) begin
+        if (credits[PORT][v] >= VC_SLOTS) begin
+          fail($sformatf("router returned a credit on %s VC %0d beyond its %0d slots", port_name(PORT), v, VC_SLOTS));
+        end
+        credits[PORT][v]     = credits[PORT][v] + 1;
+        credit_since_rise[v] = 1;
+      end else if (!dead_wire) begin
+        fail($sformatf("router returned a credit on %s VC %0d with phy_active low for %0d cycles", port_name(PORT), v,
+                       edge_count - fall_edge - 1));
+      end
+    end
+
+    lane = int'(tx_vc);
+    if (tx_valid && (sleep_req || (wake_req && !dead_wire))) begin
+      fail($sformatf("router sent on %s with %s high", port_name(PORT), sleep_req ? "sleep_req" : "wake_req"));
+    end
+    if (tx_valid) flits_seen[PORT]++;
+    if (tx_valid) begin
+      if (!was_active) begin
+        if (!dead_wire) fail($sformatf("router sent on %s with phy_active low for %0d cycles", port_name(PORT),
+                                       edge_count - fall_edge - 1));
+        lost_on_wire(PORT, tx_head, tx_data);
+      end else begin
+        granted[lane]   = granted[lane] - 1;
+        occupancy[lane] = occupancy[lane] + 1;
+        if (granted[lane] < 0) fail($sformatf("router sent on %s VC %0d without a credit", port_name(PORT), lane));
+        receive(PORT, tx_head, tx_tail, tx_vc, tx_data);
+      end
+    end
+
+    // ------------------------------------------------------------------------
+    // PHY and far router
+    // ------------------------------------------------------------------------
+
+    loss      = force_link_reset[PORT];
+    reset_far = far_reset[PORT];
+
+    if (!rst_core_n) begin
+      if (phase == UP) fell = 1;
+      phase      = RESETTING;
+      far_sleep  = 0;
+      far_waking = 1;
+      for (int v = 0; v < VCS; v++) buffered[PORT][v] = 0;
     end else begin
       case (phase)
         UP: begin
-          if (force_link_reset[PORT]) begin
-            link_fell();
-            force_link_reset[PORT] = 0;
+          up_age = up_age + 1;
+          if (far_quiet()) far_quiet_count = far_quiet_count + 1;
+          else             far_quiet_count = 0;
+          far_sleep = far_quiet_count >= 2;
+
+          // Link loss or far reset, once the level has lasted
+          if ((loss || reset_far) && up_age >= MINIMUM_UP) begin
+            fell                   = 1;
             phase                  = RESETTING;
-            reset_fall             = 1;
-            down_age               = 0;
-            dropped                = 1;
-          end else if (sleep_req && !answered && !refuse_sleep[PORT] && sender_idle() && receiver_idle()) begin
-            sleep_count = sleep_count + 1;
-            if (sleep_count >= SLEEP_AGREEMENT) begin
-              phase       = SLEEPING;
-              reset_fall  = 0;
-              down_age    = 0;
-              sleep_count = 0;
-              dropped     = 1;
-              answered    = 1;
+            force_link_reset[PORT] = 0;
+            far_reset[PORT]        = 0;
+            if (reset_far) reset_far_router();
+            far_waking = 1;
+          end
+
+          // Sleep only while both ends ask for it. With late answers on, an
+          // agreement that has begun still ends in a fall up to the third
+          // edge after a request is seen to end.
+          else if (!loss && !reset_far) begin
+            both_asleep = sleep_req && far_sleep && !answered;
+            if (both_asleep) begin
+              agree_count = agree_count + 1;
+              late_count  = 0;
+            end else if (agree_count != 0 && late_answer[PORT] && late_count < LATE_EDGES) begin
+              agree_count = agree_count + 1;
+              late_count  = late_count + 1;
+            end else begin
+              agree_count = 0;
+              late_count  = 0;
             end
-          end else begin
-            sleep_count = 0;
+            if (agree_count >= sleep_agreement[PORT]) begin
+              if (late_count != 0) late_sleep_falls[PORT]++;
+              fell        = 1;
+              phase       = SLEEPING;
+              answered    = 1;
+              agree_count = 0;
+              late_count  = 0;
+              far_sleep   = 1;
+              sleep_falls[PORT]++;
+            end
           end
         end
-        // A link lost while the router sleeps shows as a rise and a second
-        // fall of phy_active.
+
+        // A loss while the PHY is down shows nothing at the pins
         SLEEPING, RESETTING: begin
-          if (phase == SLEEPING && force_link_reset[PORT]) begin
-            force_link_reset[PORT] = 0;
-            phase                  = PULSING;
-          end else if ((wake_req || (phase == SLEEPING && sender_waiting())) && down_age >= MINIMUM_DOWN) begin
+          force_link_reset[PORT] = 0;
+          if (reset_far) begin
+            far_reset[PORT] = 0;
+            reset_far_router();
+          end
+          if (phase == RESETTING) far_sleep = 0;
+          if ((wake_req || far_has_traffic() || far_waking) && edge_count - fall_edge >= MINIMUM_DOWN) begin
             phase       = TRAINING;
             train_count = phy_wake_cycles[PORT];
+            far_sleep   = 0;
           end
         end
-        PULSING: begin
-          link_fell();
-          phase      = RESETTING;
-          reset_fall = 1;
-          down_age   = 0;
-        end
+
         default: begin
+          force_link_reset[PORT] = 0;
+          if (reset_far) begin
+            far_reset[PORT] = 0;
+            reset_far_router();
+          end
           train_count = train_count - 1;
-          if (train_count <= 0) phase = UP;
+          if (train_count <= 0) begin
+            phase           = UP;
+            rose            = 1;
+            up_age          = 0;
+            far_waking      = 0;
+            far_sleep       = 0;
+            far_quiet_count = 0;
+          end
         end
       endcase
     end
-    phy_phase[PORT] = phase;
-    active         <= (phase == UP || phase == PULSING);
-    dead_wire       = reset_fall && down_age <= DEAD_WIRE_CYCLES;
 
-    // Credits returned by the router
-    for (int v = 0; v < VCS; v++) begin
-      if (rx_credit[v]) begin
-        if (phase == UP) begin
-          if (awaiting_credits) check_wake("initial credit");
-          awaiting_credits = 0;
-          if (credits[PORT][v] >= VC_SLOTS) begin
-            fail($sformatf("router returned a credit on %s VC %0d beyond its %0d slots", port_name(PORT), v, VC_SLOTS));
-          end
-          credits[PORT][v] = credits[PORT][v] + 1;
-        end else if (!dead_wire) begin
-          fail($sformatf("router returned a credit on %s VC %0d %0d cycles after the link went down", port_name(PORT), v, down_age));
+    if (fell) begin
+      end_epoch();
+      fall_edge         = edge_count;
+      fell_since_active = 1;
+      phy_falls[PORT]++;
+    end
+    if (rose) begin
+      rise_edge      = edge_count;
+      phy_rise[PORT] = edge_count;
+      for (int v = 0; v < VCS; v++) credit_since_rise[v] = 0;
+    end
+    phy_phase[PORT] = phase;
+    active         <= (phase == UP);
+
+    // Once the router has seen the rise it returns every free slot, whatever
+    // the state of its own link
+    if (phase == UP && rst_core_n && edge_count == rise_edge + FIRST_CREDIT) begin
+      for (int v = 0; v < VCS; v++) begin
+        if (!credit_since_rise[v] && buffered[PORT][v] < VC_SLOTS) begin
+          fail($sformatf("no credit on %s VC %0d within %0d edges of the rise of phy_active, with at least %0d slots free",
+                         port_name(PORT), v, FIRST_CREDIT, VC_SLOTS - buffered[PORT][v]));
         end
       end
     end
 
-    // Next flit, round robin over VCs with a credit
+    // ------------------------------------------------------------------------
+    // Far router's sender, round robin over VCs with a credit
+    // ------------------------------------------------------------------------
+
     rx_valid <= 0;
     chosen = 0;
     if (phase == UP && !hold_send[PORT]) begin
@@ -243,37 +388,20 @@ module ckr_tb_link
         rx_vc    <= 2'(vc);
         rx_data  <= sent_flit(item.id, position[vc]);
         if (position[vc] == 0) head_sent(item);
-        credits[PORT][vc] = credits[PORT][vc] - 1;
-        position[vc]      = position[vc] + 1;
-        item.sent         = position[vc];
-        sent_flits[PORT]  = sent_flits[PORT] + 1;
+        credits[PORT][vc]  = credits[PORT][vc] - 1;
+        buffered[PORT][vc] = buffered[PORT][vc] + 1;
+        position[vc]       = position[vc] + 1;
+        item.sent          = position[vc];
+        sent_flits[PORT]   = sent_flits[PORT] + 1;
         if (position[vc] == item.length) current[vc] = 0;
         next_vc = (vc + 1) % VCS;
       end
     end
 
-    // Flit from the router
-    lane = int'(tx_vc);
-    // A flit launched at the edge at which a link reset turns the link to
-    // WAKING is still on its way, like any flit on the wire at the fall.
-    if (tx_valid && (sleep_req || (wake_req && !dead_wire))) begin
-      fail($sformatf("router sent on %s with %s high", port_name(PORT), sleep_req ? "sleep_req" : "wake_req"));
-    end
-    if (tx_valid) flits_seen[PORT]++;
-    if (tx_valid) begin
-      if (phase != UP) begin
-        if (!dead_wire) fail($sformatf("router sent on %s %0d cycles after the link went down", port_name(PORT), down_age));
-        lost_on_wire(PORT, tx_head, tx_data);
-      end else begin
-        check_wake("first flit");
-        granted[lane]   = granted[lane] - 1;
-        occupancy[lane] = occupancy[lane] + 1;
-        if (granted[lane] < 0) fail($sformatf("router sent on %s VC %0d without a credit", port_name(PORT), lane));
-        receive(PORT, tx_head, tx_tail, tx_vc, tx_data);
-      end
-    end
+    // ------------------------------------------------------------------------
+    // Far router's receiver, one credit per VC and cycle
+    // ------------------------------------------------------------------------
 
-    // Drain and return credits, one per VC and cycle
     for (int v = 0; v < VCS; v++) begin
       if (occupancy[v] != 0 && !hold_drain[PORT][v]) occupancy[v] = occupancy[v] - 1;
       tx_credit[v] <= 0;
@@ -281,6 +409,7 @@ module ckr_tb_link
         tx_credit[v] <= 1;
         granted[v] = granted[v] + 1;
       end
+      check_slots(PORT, v);
     end
   end
 

@@ -80,10 +80,12 @@ package ckr_tb_pkg;
   // Run state
   // --------------------------------------------------------------------------
 
-  longint cycle = 0;
+  longint cycle  = 0;
+  bit     failed = 0;
 
   function automatic void fail(string reason);
-    $display("BENCH FAIL cycle %0d: %s", cycle, reason);
+    if (!failed) $display("BENCH FAIL cycle %0d: %s", cycle, reason);
+    failed = 1;
     $finish;
   endfunction
 
@@ -266,6 +268,7 @@ package ckr_tb_pkg;
     bit           generated_tail   = 0;
     bit           may_vanish       = 0;
     bit           may_flush        = 0;
+    int           flush_port       = -1;
     bit           flowing          = 0;
     longint       last_seen        = 0;
   endclass
@@ -316,6 +319,20 @@ package ckr_tb_pkg;
     return target.items.size();
   endfunction
 
+  // Flits that a model has put into an input buffer of the router and that
+  // have not yet left on an output, by input and VC. Discarded and flushed
+  // flits are never seen leaving, so this is an upper bound on the buffer
+  // except on an input that a run keeps free of both. On a watched input
+  // the far end may hold no more credits than the free slots, less the
+  // slack for flits between their credit and the output pins.
+  int buffered   [PORTS][VCS];
+  bit slot_watch [PORTS];
+  int slot_slack [PORTS];
+  int slot_limit [PORTS];
+
+  // Heads that link resets may flush before they reach the pins, by output
+  int unseen_allowed [PORTS];
+
   // Output worms and counts, and flits carried from each input to each output
   int open_worm [PORTS][VCS];
   int flits_seen [PORTS];
@@ -327,11 +344,14 @@ package ckr_tb_pkg;
     packets.delete();
     packets.push_back(null);
     for (int p = 0; p < PORTS; p++) begin
-      flits_seen[p] = 0;
+      flits_seen[p]     = 0;
+      unseen_allowed[p] = 0;
+      slot_watch[p]     = 0;
       for (int o = 0; o < PORTS; o++) carried[p][o] = 0;
       for (int v = 0; v < VCS; v++) begin
         stream_count[p][v] = 0;
         open_worm[p][v]    = 0;
+        buffered[p][v]     = 0;
         send_queue[p][v]   = new();
         for (int o = 0; o < PORTS; o++) last_sequence[p][v][o] = -1;
       end
@@ -477,6 +497,28 @@ package ckr_tb_pkg;
     return id;
   endfunction
 
+  // A packet abandoned at a local epoch is sent again from its head as a
+  // copy with its own number. The copy keeps the original's place in the
+  // stream, because it goes out before everything queued behind it.
+  function automatic int copy_packet(int id);
+    packet item;
+    packet copy;
+    item             = packets[id];
+    copy             = new();
+    copy.id          = packets.size();
+    if (copy.id >= MAX_PACKETS) fail("packet numbers exhausted");
+    copy.source      = item.source;
+    copy.source_vc   = item.source_vc;
+    copy.length      = item.length;
+    copy.order       = item.order;
+    copy.head        = item.head;
+    copy.head[63:48] = 16'(copy.id);
+    copy.out_port    = -1;
+    copy.out_vc      = -1;
+    packets.push_back(copy);
+    return copy.id;
+  endfunction
+
   function automatic logic [127:0] sent_flit(int id, int index);
     packet item;
     item = packets[id];
@@ -500,7 +542,6 @@ package ckr_tb_pkg;
   localparam int SLEEPING  = 1;
   localparam int RESETTING = 2;
   localparam int TRAINING  = 3;
-  localparam int PULSING   = 4;
 
   // WAKE_TIME as programmed, which the models hold each wake to
   int wake_cycles = 16;
@@ -509,11 +550,49 @@ package ckr_tb_pkg;
   bit release_hold     [PORTS];
   bit hold_drain       [PORTS][VCS];
   bit force_link_reset [NETWORK_PORTS];
+  bit far_reset        [NETWORK_PORTS];
   bit refuse_sleep     [NETWORK_PORTS];
+  bit late_answer      [NETWORK_PORTS];
+  int sleep_agreement  [NETWORK_PORTS];
+  int late_sleep_falls [NETWORK_PORTS];
+  bit down_override    [NETWORK_PORTS];
   int phy_wake_cycles  [NETWORK_PORTS];
   int phy_phase        [NETWORK_PORTS];
+  int phy_falls        [NETWORK_PORTS];
+  int sleep_falls      [NETWORK_PORTS];
+  longint phy_rise     [NETWORK_PORTS];
   int credits          [PORTS][VCS];
   int sent_flits       [PORTS];
+  bit resend_cut;
+
+  function automatic void check_slots(int port, int lane);
+    if (!slot_watch[port]) return;
+    if (credits[port][lane] + buffered[port][lane] - slot_slack[port] > slot_limit[port]) begin
+      fail($sformatf("far end of %s VC %0d holds %0d credits with %0d flits in the buffer or on the wire, over %0d slots",
+                     port_name(port), lane, credits[port][lane], buffered[port][lane], slot_limit[port]));
+    end
+  endfunction
+
+  // Packets still on their way, for the log of a run that stalls
+  function automatic void report_outstanding();
+    packet item;
+    int    shown;
+    shown = 0;
+    for (int id = 1; id < packets.size() && shown < 12; id++) begin
+      item = packets[id];
+      if (item.done || item.may_vanish || item.cut_at_output) continue;
+      if (item.sent == item.length && item.received == 0 && item.outcomes != 0 && item.outcome[0].discard) continue;
+      $display("  packet %0d from %s VC %0d to %s VC %0d: %0d of %0d flits sent, %0d delivered%s", id,
+               port_name(item.source), item.source_vc, port_name(int'(item.outcome[0].port)), item.outcome[0].vc,
+               item.sent, item.length, item.received, item.cut_at_source ? ", cut at its source" : "");
+      shown++;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      $display("  %s: %0d packets queued, credits %0d %0d %0d %0d, PHY phase %0d", port_name(p), queue_size(p, 0)
+               + queue_size(p, 1) + queue_size(p, 2) + queue_size(p, 3), credits[p][0], credits[p][1], credits[p][2],
+               credits[p][3], (p < NETWORK_PORTS) ? phy_phase[p] : -1);
+    end
+  endfunction
 
   // --------------------------------------------------------------------------
   // Scoreboard
@@ -598,6 +677,7 @@ package ckr_tb_pkg;
       check_head(port, lane, data);
       id   = head_id(data);
       item = packets[id];
+      buffered[item.source][item.source_vc]--;
       carried[item.source][port]++;
       item.last_seen = cycle;
       if (tail) begin
@@ -611,6 +691,10 @@ package ckr_tb_pkg;
     end
 
     id = open_worm[port][lane];
+    if (id == 0 && port == LOCAL) begin
+      fail($sformatf("%s flit of class %0d ejected with no open packet, after the rest of a cut packet should have been dropped",
+                     tail ? "tail" : "body", lane[1]));
+    end
     if (id == 0) fail($sformatf("body flit on %s VC %0d with no open packet", port_name(port), lane));
     item  = packets[id];
     index = item.received;
@@ -631,6 +715,7 @@ package ckr_tb_pkg;
       fail($sformatf("packet %0d flit %0d corrupted on %s: %h", id, index, port_name(port), data));
     end
     if (index >= item.sent) fail($sformatf("packet %0d flit %0d left before it was sent", id, index));
+    buffered[item.source][item.source_vc]--;
     item.received++;
     item.last_seen = cycle;
     carried[item.source][port]++;
@@ -673,14 +758,21 @@ package ckr_tb_pkg;
     item.flowing       = 1;
   endfunction
 
-  // Packets in the router when a reset hits may be lost. After a link reset
-  // only a packet that holds an output VC of the port may be flushed, that
-  // is one already leaving on it or one whose head entered just before.
-  // With any_queued, every packet routed to the port may be flushed, for
-  // runs whose queues are too deep to tell.
-  localparam int ALLOCATION_CYCLES = 16;
+  // Packets in the router when a core reset hits may be lost. At the end of
+  // a credit epoch of a port only a packet that has sent a flit on it is
+  // flushed, and the tests see that flit on the pins. A link reset also
+  // drops flits between the switch grant and the pins, so a few heads
+  // granted just before it may be flushed without being seen.
+  localparam int PIPELINE_HEADS = 3;
 
-  function automatic void mark_in_flight(bit core_reset, int port, bit any_queued = 0);
+  function automatic bit routed_to(packet item, int port);
+    for (int k = 0; k < item.outcomes; k++) begin
+      if (!item.outcome[k].discard && int'(item.outcome[k].port) == port) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic void mark_in_flight(bit core_reset, int port);
     packet item;
     for (int id = 1; id < packets.size(); id++) begin
       item = packets[id];
@@ -689,11 +781,12 @@ package ckr_tb_pkg;
         item.may_vanish = 1;
       end else if (item.out_port == port) begin
         item.may_flush = 1;
-      end else if (item.out_port < 0 && item.outcome[0].port == 3'(port)
-                   && (any_queued || item.head_in >= cycle - ALLOCATION_CYCLES)) begin
-        item.may_flush = 1;
+      end else if (item.out_port < 0 && port != LOCAL && routed_to(item, port)) begin
+        item.may_flush  = 1;
+        item.flush_port = port;
       end
     end
+    if (!core_reset && port != LOCAL) unseen_allowed[port] += PIPELINE_HEADS;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -713,11 +806,13 @@ package ckr_tb_pkg;
                                   output int tails [PORTS], output int slack [PORTS]);
     packet item;
     bit    may_discard;
+    int    unseen [PORTS];
     for (int p = 0; p < PORTS; p++) begin
       discards[p] = 0;
       flushes[p]  = 0;
       tails[p]    = 0;
       slack[p]    = 0;
+      unseen[p]   = 0;
     end
     for (int id = 1; id < packets.size(); id++) begin
       item        = packets[id];
@@ -738,11 +833,18 @@ package ckr_tb_pkg;
       if (may_discard) begin
         discards[item.source]++;
         if (item.cut_at_source) tails[item.source]++;
-      end else if (item.may_flush) begin
-        flushes[int'(item.outcome[0].port)]++;
+      end else if (item.may_flush && item.flush_port >= 0) begin
+        flushes[item.flush_port]++;
+        unseen[item.flush_port]++;
       end else begin
         fail($sformatf("packet %0d from %s VC %0d to %s VC %0d was lost", id, port_name(item.source),
                        item.source_vc, port_name(int'(item.outcome[0].port)), item.outcome[0].vc));
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (unseen[p] > unseen_allowed[p]) begin
+        fail($sformatf("%0d packets routed to %s were flushed before a flit of theirs left, at most %0d may",
+                       unseen[p], port_name(p), unseen_allowed[p]));
       end
     end
   endfunction
