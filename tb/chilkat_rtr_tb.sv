@@ -2035,7 +2035,7 @@ module chilkat_rtr_tb;
     id = launch(XP, 2'b00, destination(XP, LOCAL), 6);
     wait_done(id, 300, "packet from xp's neighbour after a two-sided sleep");
     if (wake_rise[XP] != NEVER) fail("the router asked to wake xp, which its neighbour had woken");
-    cycles(10);
+    while (cycle < phy_rise[XP] + VC_SLOTS + 8) cycles(1);
     expect_free_slots(XP, "after a wake by the neighbour");
     wait_phy(XP, SLEEPING, 400);
 
@@ -2297,6 +2297,10 @@ module chilkat_rtr_tb;
     fall = phy_falls[XN];
     force_link_reset[XN] = 1;
     link_resets[XN]++;
+    for (int k = 0; phy_falls[XN] == fall; k++) begin
+      if (k > 20) fail("the PHY of xn did not fall");
+      cycles(1);
+    end
     wait_phy(XN, UP, 100);
     cycles(VC_SLOTS + 8);
     if (phy_falls[XN] != fall + 1 || !wake_req[XN]) fail("xn did not fall and wait in WAKING");
@@ -2489,16 +2493,18 @@ module chilkat_rtr_tb;
     address[3] = table_addr(77);
     address[4] = counter_addr(ZN, FLITS_OUT);
     address[5] = counter_addr(XP, ROUTE_DISCARDS);
-    mask    = '{32'h0000_0FFF, 32'h0000_FFFF, 32'h0000_0FFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF};
+    mask    = '{32'h0000_0FFF, 32'h0000_FFFF, 32'h0000_07FF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF};
     reset   = '{32'h0000_0000, 32'h0000_0000, WAKE_TIME_RESET, 32'h0, 32'h0, 32'h0};
     write_table(77, 32'h5A5A_0F0F);
     foreach (address[k]) begin
       read_register(address[k], known[k]);
     end
 
+    // WAKE_TIME is kept within its range and out of the core reset rounds,
+    // where a write that lands after the release would stretch the wake
     for (int round = 0; round < OFFSET_ROUNDS; round++) begin
-      pick    = random_below(6);
-      core    = (round % 3 == 2);
+      core = (round % 3 == 2);
+      do pick = random_below(6); while (core && address[pick] == WAKE_TIME_ADDR);
       written = known[pick] ^ mask[pick];
 
       done = 0;
@@ -2521,7 +2527,8 @@ module chilkat_rtr_tb;
         offset = real'(random_below(941)) / 1000.0;
         #(offset);
         mark_in_flight(1, 0);
-        rst_core_n = 0;
+        rst_core_n  = 0;
+        wake_cycles = WAKE_TIME_RESET;
         #0.01;
         if (tx_valid != '0 || rx_credit != '0 || local_tx_valid || local_rx_credit != '0 || local_router_ready) begin
           fail("a valid, credit or ready output was high just after rst_core_n fell");

@@ -93,7 +93,10 @@ module ckr_tb_bridge
 
     // The router's FIFOs are empty after a core reset
     if (!router_ready) begin
-      for (int c = 0; c < 2; c++) buffered[LOCAL][2 * c] = 0;
+      for (int c = 0; c < 2; c++) begin
+        buffered[LOCAL][2 * c] = 0;
+        to_local[LOCAL][2 * c] = 0;
+      end
     end
 
     // Flit from the router
@@ -152,6 +155,7 @@ module ckr_tb_bridge
         if (position[lane] == 0) head_sent(item);
         credits[LOCAL][2 * lane]  = credits[LOCAL][2 * lane] - 1;
         buffered[LOCAL][2 * lane] = buffered[LOCAL][2 * lane] + 1;
+        if (routed_to(item, LOCAL)) to_local[LOCAL][2 * lane]++;
         position[lane]            = position[lane] + 1;
         item.sent                 = position[lane];
         sent_flits[LOCAL]         = sent_flits[LOCAL] + 1;

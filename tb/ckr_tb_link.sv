@@ -258,7 +258,10 @@ module ckr_tb_link
       phase      = RESETTING;
       far_sleep  = 0;
       far_waking = 1;
-      for (int v = 0; v < VCS; v++) buffered[PORT][v] = 0;
+      for (int v = 0; v < VCS; v++) begin
+        buffered[PORT][v] = 0;
+        to_local[PORT][v] = 0;
+      end
     end else begin
       case (phase)
         UP: begin
@@ -390,6 +393,7 @@ module ckr_tb_link
         if (position[vc] == 0) head_sent(item);
         credits[PORT][vc]  = credits[PORT][vc] - 1;
         buffered[PORT][vc] = buffered[PORT][vc] + 1;
+        if (routed_to(item, LOCAL)) to_local[PORT][vc]++;
         position[vc]       = position[vc] + 1;
         item.sent          = position[vc];
         sent_flits[PORT]   = sent_flits[PORT] + 1;

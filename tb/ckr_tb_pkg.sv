@@ -324,8 +324,11 @@ package ckr_tb_pkg;
   // flits are never seen leaving, so this is an upper bound on the buffer
   // except on an input that a run keeps free of both. On a watched input
   // the far end may hold no more credits than the free slots, less the
-  // slack for flits between their credit and the output pins.
+  // slack for flits between their credit and the output pins. Flits for
+  // the local port may also wait in an ejection FIFO after their slot is
+  // free, so those still on their way (to_local) count up to one FIFO.
   int buffered   [PORTS][VCS];
+  int to_local   [PORTS][VCS];
   bit slot_watch [PORTS];
   int slot_slack [PORTS];
   int slot_limit [PORTS];
@@ -352,6 +355,7 @@ package ckr_tb_pkg;
         stream_count[p][v] = 0;
         open_worm[p][v]    = 0;
         buffered[p][v]     = 0;
+        to_local[p][v]     = 0;
         send_queue[p][v]   = new();
         for (int o = 0; o < PORTS; o++) last_sequence[p][v][o] = -1;
       end
@@ -372,6 +376,13 @@ package ckr_tb_pkg;
     if (item.outcomes == 3) fail($sformatf("packet %0d has more than three outcomes", item.id));
     item.outcome[item.outcomes] = route;
     item.outcomes++;
+  endfunction
+
+  function automatic bit routed_to(packet item, int port);
+    for (int k = 0; k < item.outcomes; k++) begin
+      if (!item.outcome[k].discard && int'(item.outcome[k].port) == port) return 1;
+    end
+    return 0;
   endfunction
 
   function automatic void add_entry(packet item, logic [31:0] entry);
@@ -566,8 +577,17 @@ package ckr_tb_pkg;
   bit resend_cut;
 
   function automatic void check_slots(int port, int lane);
+    packet item;
+    int    ejecting;
     if (!slot_watch[port]) return;
-    if (credits[port][lane] + buffered[port][lane] - slot_slack[port] > slot_limit[port]) begin
+    ejecting = (to_local[port][lane] < slot_limit[LOCAL] + 2) ? to_local[port][lane] : slot_limit[LOCAL] + 2;
+    if (credits[port][lane] + buffered[port][lane] - slot_slack[port] - ejecting > slot_limit[port]) begin
+      for (int id = 1; id < packets.size(); id++) begin
+        item = packets[id];
+        if (item.source != port || item.source_vc != 2'(lane) || item.sent == item.received || item.done) continue;
+        $display("  packet %0d: %0d of %0d flits sent, %0d delivered, last seen at cycle %0d", id, item.sent, item.length,
+                 item.received, item.last_seen);
+      end
       fail($sformatf("far end of %s VC %0d holds %0d credits with %0d flits in the buffer or on the wire, over %0d slots",
                      port_name(port), lane, credits[port][lane], buffered[port][lane], slot_limit[port]));
     end
@@ -678,6 +698,7 @@ package ckr_tb_pkg;
       id   = head_id(data);
       item = packets[id];
       buffered[item.source][item.source_vc]--;
+      if (routed_to(item, LOCAL) && to_local[item.source][item.source_vc] > 0) to_local[item.source][item.source_vc]--;
       carried[item.source][port]++;
       item.last_seen = cycle;
       if (tail) begin
@@ -716,6 +737,7 @@ package ckr_tb_pkg;
     end
     if (index >= item.sent) fail($sformatf("packet %0d flit %0d left before it was sent", id, index));
     buffered[item.source][item.source_vc]--;
+    if (routed_to(item, LOCAL) && to_local[item.source][item.source_vc] > 0) to_local[item.source][item.source_vc]--;
     item.received++;
     item.last_seen = cycle;
     carried[item.source][port]++;
@@ -765,13 +787,6 @@ package ckr_tb_pkg;
   // granted just before it may be flushed without being seen.
   localparam int PIPELINE_HEADS = 3;
 
-  function automatic bit routed_to(packet item, int port);
-    for (int k = 0; k < item.outcomes; k++) begin
-      if (!item.outcome[k].discard && int'(item.outcome[k].port) == port) return 1;
-    end
-    return 0;
-  endfunction
-
   function automatic void mark_in_flight(bit core_reset, int port);
     packet item;
     for (int id = 1; id < packets.size(); id++) begin
@@ -781,11 +796,13 @@ package ckr_tb_pkg;
         item.may_vanish = 1;
       end else if (item.out_port == port) begin
         item.may_flush = 1;
-      end else if (item.out_port < 0 && port != LOCAL && routed_to(item, port)) begin
+      end else if (item.out_port < 0 && routed_to(item, port)) begin
         item.may_flush  = 1;
         item.flush_port = port;
       end
     end
+
+    // The ejection side flushes only packets whose head was on its pins
     if (!core_reset && port != LOCAL) unseen_allowed[port] += PIPELINE_HEADS;
   endfunction
 
