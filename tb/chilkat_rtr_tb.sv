@@ -321,10 +321,10 @@ module chilkat_rtr_tb;
 
   // The local link is up in a cycle in which local_router_ready is high and
   // the router's sample of local_bridge_ready is high. local_router_ready
-  // rises a fixed number of edges after rst_core_n, and once the link is up
-  // each class gets its first credit within LOCAL_FIRST_CREDIT cycles.
+  // rises at the fourth edge after rst_core_n, and once the link is up each
+  // class gets its first credit within LOCAL_FIRST_CREDIT cycles.
   localparam int LOCAL_FIRST_CREDIT = 2;
-  localparam int READY_EDGES_LIMIT  = 8;
+  localparam int READY_EDGES        = 4;
 
   logic   bridge_ready_before = 0;
   bit     local_up            = 0;
@@ -348,8 +348,8 @@ module chilkat_rtr_tb;
     // Rise of local_router_ready, counted in edges after rst_core_n rose
     if (rst_core_n && local_router_ready && ready_edges == NEVER && release_edges < 99) begin
       ready_edges <= release_edges;
-      if (release_edges > READY_EDGES_LIMIT) begin
-        fail($sformatf("local_router_ready rose %0d edges after rst_core_n", release_edges));
+      if (release_edges != READY_EDGES) begin
+        fail($sformatf("local_router_ready rose %0d edges after rst_core_n, expected %0d", release_edges, READY_EDGES));
       end
     end
     if (!rst_core_n) ready_edges <= NEVER;
@@ -371,17 +371,6 @@ module chilkat_rtr_tb;
     local_up = up_now;
   end
 
-  // local_router_ready must be the same number of edges after every core reset
-  int ready_edges_first = NEVER;
-
-  always @(posedge clk_core) begin
-    if (ready_edges != NEVER && ready_edges_first == NEVER) begin
-      ready_edges_first <= ready_edges;
-      $display("local_router_ready rose %0d edges after rst_core_n", ready_edges);
-    end else if (ready_edges != NEVER && ready_edges != ready_edges_first) begin
-      fail($sformatf("local_router_ready rose %0d edges after rst_core_n, after %0d before", ready_edges, ready_edges_first));
-    end
-  end
 
   // PREADY and PSLVERR are low from the first clk_apb edge after rst_apb_n
   // falls, so they are judged from the second.
@@ -2474,6 +2463,8 @@ module chilkat_rtr_tb;
   // run only guards the reset paths against regressions.
   localparam int OFFSET_ROUNDS = 24;
 
+  bit write_done;
+
   task automatic test_reset_offsets();
     logic [11:0] address [6];
     logic [31:0] mask    [6];
@@ -2483,7 +2474,6 @@ module chilkat_rtr_tb;
     logic [31:0] value;
     int          pick;
     bit          core;
-    bit          done;
     realtime     offset;
 
     cycle_limit = 30000;
@@ -2507,7 +2497,7 @@ module chilkat_rtr_tb;
       do pick = random_below(6); while (core && address[pick] == WAKE_TIME_ADDR);
       written = known[pick] ^ mask[pick];
 
-      done = 0;
+      write_done = 0;
       fork
         begin
           logic [31:0] data;
@@ -2515,7 +2505,7 @@ module chilkat_rtr_tb;
           int          waits;
           bit          aborted;
           apb_transfer(1, address[pick], written, data, error, waits, aborted);
-          done = 1;
+          write_done = 1;
         end
       join_none
       wait (apb_penable);
@@ -2537,8 +2527,12 @@ module chilkat_rtr_tb;
         #(real'(random_below(941)) / 1000.0);
         rst_core_n = 1;
       end else begin
-        @(posedge clk_apb);
-        offset = real'(random_below(10000)) / 1000.0;
+        if (round % 2 == 0) begin
+          @(posedge clk_apb);
+        end else begin
+          wait (apb_pready || write_done);
+        end
+        offset = real'(random_below(round % 2 == 0 ? 10000 : 4000)) / 1000.0;
         #(offset);
         rst_apb_n = 0;
         #0.01;
@@ -2547,7 +2541,7 @@ module chilkat_rtr_tb;
         #(real'(random_below(10000)) / 1000.0);
         rst_apb_n = 1;
       end
-      wait (done);
+      wait (write_done);
 
       // After a core reset the core registers start again from their reset
       // values and the links come up again
