@@ -362,7 +362,8 @@ module chilkat_rtr_tb;
     if (up_now) begin
       for (int c = 0; c < 2; c++) begin
         if (local_rx_credit[c]) local_credit_seen[c] = 1;
-        if (cycle == local_up_start + LOCAL_FIRST_CREDIT && !local_credit_seen[c] && buffered[LOCAL][2 * c] < local_depth) begin
+        if (cycle == local_up_start + LOCAL_FIRST_CREDIT && !local_credit_seen[c]
+            && buffered[LOCAL][2 * c] + tails_due[LOCAL][2 * c] < local_depth) begin
           fail($sformatf("no injection credit on class %0d within %0d cycles of the local link coming up",
                          c, LOCAL_FIRST_CREDIT));
         end
@@ -555,8 +556,11 @@ module chilkat_rtr_tb;
     table_shadow[index] = value;
   endtask
 
+  // While the write crosses into the core a link may wake on either value
   task automatic set_wake_time(int value);
+    if (value < wake_cycles) wake_cycles = value;
     write_register(WAKE_TIME_ADDR, value);
+    cycles(4);
     wake_cycles = value;
   endtask
 
@@ -911,9 +915,9 @@ module chilkat_rtr_tb;
     int          slack    [PORTS];
     logic [31:0] value;
     stall_watch = 0;
+    stop_backpressure();
     drain(drain_limit);
     account(discards, flushes, tails, slack);
-    stop_backpressure();
     for (int p = 0; p < PORTS; p++) begin
       expect_register(counter_addr(p, FLITS_OUT), counter_base[p][FLITS_OUT] + 32'(flits_seen[p]),
                       $sformatf("FLITS_OUT[%s]", port_name(p)));
@@ -2043,13 +2047,15 @@ module chilkat_rtr_tb;
     wait_done(other, 400, "packet from xp, both ends waking");
     wait_phy(XP, SLEEPING, 400);
 
-    // A long agreement that has begun ends in a fall up to the third edge
+    // A long agreement that has begun ends in a fall up to the fourth edge
     // after a request, and that fall is still the sleep answer. Heads come
-    // at every offset into the agreement.
+    // at every offset into the agreement, with a long WAKE_TIME and with one
+    // shorter than the eight cycles that the fall needs to be seen.
     late_answer[XP]     = 1;
     sleep_agreement[XP] = 14;
     late_falls          = late_sleep_falls[XP];
-    for (int offset = 0; offset < 12; offset++) begin
+    for (int offset = 0; offset < 24; offset++) begin
+      if (offset == 12) set_wake_time(1);
       wait_all_asleep();
       id = launch(LOCAL, 2'b00, destination(LOCAL, XP, 2), 2);
       wait_done(id, 400, "wake before a late answer");
@@ -2059,7 +2065,7 @@ module chilkat_rtr_tb;
         if (k > 400) fail("sleep_req of xp did not rise before a late answer");
         cycles(1);
       end
-      for (int k = 0; k < offset; k++) @(posedge clk_core);
+      for (int k = 0; k < offset % 12; k++) @(posedge clk_core);
       hold_send[LOCAL] = 0;
       wait_done(id, 400, $sformatf("head %0d cycles into the sleep agreement", offset));
       expect_port(id, XP, "head during the sleep agreement");
@@ -2067,7 +2073,7 @@ module chilkat_rtr_tb;
     late_answer[XP]     = 0;
     sleep_agreement[XP] = 2;
     late_falls          = late_sleep_falls[XP] - late_falls;
-    $display("two_sided_sleep: %0d of 12 heads met a sleep answer after sleep_req fell", late_falls);
+    $display("two_sided_sleep: %0d of 24 heads met a sleep answer after sleep_req fell", late_falls);
     if (late_falls == 0) fail("no sleep answer came after sleep_req fell");
   endtask
 
@@ -2181,6 +2187,7 @@ module chilkat_rtr_tb;
     #(real'(random_below(900)) / 1000.0);
     rst_bridge_n = 0;
     local_falls++;
+    $display("bridge reset at cycle %0d", cycle);
     cycles(length);
     rst_bridge_n = 1;
     for (int k = 0; !local_up; k++) begin
@@ -2452,6 +2459,74 @@ module chilkat_rtr_tb;
       wait_done(id, 300, "xp back up");
       expect_port(id, XP, "xp back up");
     end
+
+    // A head that holds its VC on a waking link when the override comes. The
+    // link wakes for it and only then goes DOWN.
+    write_register(OVERRIDE_ADDR, 32'h0000_3E00);
+    write_register(IDLE_TIME_ADDR, IDLE_CYCLES);
+    set_wake_time(300);
+    wait_link_state(XP, ASLEEP);
+    wait_phy(XP, SLEEPING, 200);
+    setting.link_state[XP] = 3'(ASLEEP);
+    queued = launch(LOCAL, 2'b00, destination(LOCAL, XP, 3), 4);
+    for (int k = 0; !wake_req[XP]; k++) begin
+      if (k > 100) fail("the head for a sleeping xp did not wake it");
+      cycles(1);
+    end
+    cycles(40);
+    begin_change(0);
+    setting.link_state[XP] = 3'(DOWN);
+    settle_change();
+    write_override(32'h0000_3E01);
+    end_change();
+    for (int k = 0; !packets[queued].done; k++) begin
+      if (k > 40) fail("the head with its VC on a waking xp did not leave");
+      read_register(LINK_STATE_ADDR, value);
+      if (link_state_of(value, XP) == DOWN && packets[queued].out_port < 0) fail("xp read DOWN before the head with its VC left");
+    end
+    expect_port(queued, XP, "head with its VC on a waking link");
+    wait_link_state(XP, DOWN);
+    drain(1000);
+    begin_change(0);
+    setting.link_state[XP] = 3'(ACTIVE);
+    settle_change();
+    write_override(32'h0000_0000);
+    write_register(IDLE_TIME_ADDR, 32'd0);
+    set_wake_time(64);
+    end_change();
+    wait_link_state(XP, ACTIVE);
+
+    // A packet that finishes in DOWN while the far end asks to sleep. The
+    // far end holds its last flits, so DOWN asks to sleep only once they have
+    // drained and every credit is home.
+    hold_drain[XP][0] = 1;
+    id = launch(LOCAL, 2'b00, destination(LOCAL, XP, 2), 24);
+    wait_sent(id, 4, 300, "packet into a slow far end");
+    begin_change(0);
+    setting.link_state[XP] = 3'(DOWN);
+    settle_change();
+    write_override(32'h0000_0001);
+    end_change();
+    wait_done(id, 300, "packet finishing in DOWN");
+    wait_link_state(XP, DOWN);
+    for (int k = 0; k < 200; k++) begin
+      if (sleep_req[XP]) fail("xp asked to sleep in DOWN before its credits were home");
+      cycles(1);
+    end
+    hold_drain[XP][0] = 0;
+    for (int k = 0; !sleep_req[XP]; k++) begin
+      if (k > 300) fail("sleep_req of xp did not rise in DOWN once its credits were home");
+      cycles(1);
+    end
+    wait_phy(XP, SLEEPING, 100);
+    begin_change(0);
+    setting.link_state[XP] = 3'(ACTIVE);
+    settle_change();
+    write_override(32'h0000_0000);
+    end_change();
+    wait_link_state(XP, ACTIVE);
+    id = launch(LOCAL, 2'b10, destination(LOCAL, XP, 3), 4);
+    wait_done(id, 300, "xp back up after DOWN");
   endtask
 
   // ==========================================================================

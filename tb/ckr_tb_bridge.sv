@@ -67,6 +67,7 @@ module ckr_tb_bridge
       if (current[c] != 0 && position[c] != 0) begin
         item               = packets[current[c]];
         item.cut_at_source = 1;
+        if (router_ready) tails_due[LOCAL][2 * c]++;
         if (resend_cut) queue_return(LOCAL, 2 * c, copy_packet(current[c]));
       end else if (current[c] != 0) begin
         queue_return(LOCAL, 2 * c, current[c]);
@@ -94,8 +95,9 @@ module ckr_tb_bridge
     // The router's FIFOs are empty after a core reset
     if (!router_ready) begin
       for (int c = 0; c < 2; c++) begin
-        buffered[LOCAL][2 * c] = 0;
-        to_local[LOCAL][2 * c] = 0;
+        buffered[LOCAL][2 * c]  = 0;
+        to_local[LOCAL][2 * c]  = 0;
+        tails_due[LOCAL][2 * c] = 0;
       end
     end
 

@@ -37,7 +37,7 @@ module ckr_tb_link
   localparam int DEAD_WIRE_CYCLES = 3;
   localparam int MINIMUM_DOWN     = 4;
   localparam int MINIMUM_UP       = 2;
-  localparam int LATE_EDGES       = 3;
+  localparam int LATE_EDGES       = 4;
   localparam int EARLY_RETURN     = 8;
   localparam int FIRST_CREDIT     = 4;
   localparam int STATE_ANSWER     = 4;
@@ -174,11 +174,11 @@ module ckr_tb_link
     end else begin
       if (wake_req && !wake_before) wake_start = edge_count;
 
-      // Every flit waits WAKE_TIME waking cycles, or eight when the PHY has
-      // not fallen since the link was last active, and the PHY is up.
+      // WAKING lasts eight cycles at least, and WAKE_TIME cycles when the PHY
+      // has fallen since the link was last active, and ends with the PHY up
       if (!wake_req && wake_before && !down_override[PORT]) begin
-        least = (wake_cycles < 1) ? 1 : wake_cycles;
-        if (!fell_since_active && least > EARLY_RETURN) least = EARLY_RETURN;
+        least = EARLY_RETURN;
+        if (fell_since_active && wake_cycles > least) least = wake_cycles;
         if (wake_start >= 0 && edge_count - wake_start < least - 1) begin
           fail($sformatf("%s left WAKING after %0d cycles, with WAKE_TIME %0d", port_name(PORT),
                          edge_count - wake_start, wake_cycles));
@@ -190,8 +190,8 @@ module ckr_tb_link
       end
       if (!sleep_req && sleep_before && !wake_req && !down_override[PORT]) fell_since_active = 0;
 
-      // The router asks to sleep only with every credit home
-      if (sleep_req && !sleep_before && !down_override[PORT]) begin
+      // The router asks to sleep only with every credit home, also in DOWN
+      if (sleep_req && !sleep_before) begin
         for (int v = 0; v < VCS; v++) begin
           if (granted[v] != VC_SLOTS) begin
             fail($sformatf("%s raised sleep_req with %0d of %0d credits of VC %0d home", port_name(PORT),
@@ -281,8 +281,8 @@ module ckr_tb_link
           end
 
           // Sleep only while both ends ask for it. With late answers on, an
-          // agreement that has begun still ends in a fall up to the third
-          // edge after a request is seen to end.
+          // agreement that has begun still ends in a fall up to the fourth
+          // edge after a request ends.
           else if (!loss && !reset_far) begin
             both_asleep = sleep_req && far_sleep && !answered;
             if (both_asleep) begin

@@ -326,9 +326,12 @@ package ckr_tb_pkg;
   // the far end may hold no more credits than the free slots, less the
   // slack for flits between their credit and the output pins. Flits for
   // the local port may also wait in an ejection FIFO after their slot is
-  // free, so those still on their way (to_local) count up to one FIFO.
+  // free, so those still on their way (to_local) count up to one FIFO. A
+  // generated tail takes a slot of an injection FIFO until it leaves
+  // (tails_due), which only the check of the first credit needs.
   int buffered   [PORTS][VCS];
   int to_local   [PORTS][VCS];
+  int tails_due  [PORTS][VCS];
   bit slot_watch [PORTS];
   int slot_slack [PORTS];
   int slot_limit [PORTS];
@@ -356,6 +359,7 @@ package ckr_tb_pkg;
         open_worm[p][v]    = 0;
         buffered[p][v]     = 0;
         to_local[p][v]     = 0;
+        tails_due[p][v]    = 0;
         send_queue[p][v]   = new();
         for (int o = 0; o < PORTS; o++) last_sequence[p][v][o] = -1;
       end
@@ -729,6 +733,7 @@ package ckr_tb_pkg;
       item.generated_tail   = 1;
       item.done             = 1;
       open_worm[port][lane] = 0;
+      if (tails_due[item.source][item.source_vc] > 0) tails_due[item.source][item.source_vc]--;
       return;
     end
 
@@ -824,12 +829,14 @@ package ckr_tb_pkg;
     packet item;
     bit    may_discard;
     int    unseen [PORTS];
+    string names  [PORTS];
     for (int p = 0; p < PORTS; p++) begin
       discards[p] = 0;
       flushes[p]  = 0;
       tails[p]    = 0;
       slack[p]    = 0;
       unseen[p]   = 0;
+      names[p]    = "";
     end
     for (int id = 1; id < packets.size(); id++) begin
       item        = packets[id];
@@ -844,8 +851,9 @@ package ckr_tb_pkg;
         continue;
       end
       if (item.received != 0) begin
-        fail($sformatf("packet %0d stopped on %s after %0d of %0d flits", id, port_name(item.out_port),
-                       item.received, item.length));
+        fail($sformatf("packet %0d from %s VC %0d stopped on %s after %0d of %0d flits, last at cycle %0d", id,
+                       port_name(item.source), item.source_vc, port_name(item.out_port), item.received, item.length,
+                       item.last_seen));
       end
       if (may_discard) begin
         discards[item.source]++;
@@ -853,6 +861,7 @@ package ckr_tb_pkg;
       end else if (item.may_flush && item.flush_port >= 0) begin
         flushes[item.flush_port]++;
         unseen[item.flush_port]++;
+        names[item.flush_port] = {names[item.flush_port], $sformatf(" %0d (head in at %0d)", id, item.head_in)};
       end else begin
         fail($sformatf("packet %0d from %s VC %0d to %s VC %0d was lost", id, port_name(item.source),
                        item.source_vc, port_name(int'(item.outcome[0].port)), item.outcome[0].vc));
@@ -860,8 +869,8 @@ package ckr_tb_pkg;
     end
     for (int p = 0; p < PORTS; p++) begin
       if (unseen[p] > unseen_allowed[p]) begin
-        fail($sformatf("%0d packets routed to %s were flushed before a flit of theirs left, at most %0d may",
-                       unseen[p], port_name(p), unseen_allowed[p]));
+        fail($sformatf("%0d packets routed to %s were flushed before a flit of theirs left, at most %0d may (packets%s)",
+                       unseen[p], port_name(p), unseen_allowed[p], names[p]));
       end
     end
   endfunction
