@@ -146,9 +146,10 @@ discarded and counted.
 2.4 Discards
 ------------
 
-A packet is discarded in three cases. Both directions are blocked at a ring
-entry, its head meets a DOWN link inside a ring, or its head reaches VC
-allocation for a link that has gone DOWN since it was routed. A discarded
+A packet is discarded in two cases. Both directions are blocked at a ring
+entry, or its head meets a DOWN link inside a ring. A head routed to a link
+before firmware takes it down keeps its route and leaves on the link, which
+goes DOWN only after the last such head has its VC (section 4.2). A discarded
 packet's flits are drained at one per cycle and their credits returned, so a
 discard never blocks the input. Each discard is counted once in
 ROUTE_DISCARDS of the input.
@@ -273,14 +274,17 @@ The crossbar has 2 x 2 + 2 x 4 + 2 x 6 + 7 = 31 crosspoints of 128 bits.
 4.1 Credits
 -----------
 
-Credits are initialised by the receiver. Every sender's counters start at
-zero, and a receiver returns its full count once its own reset has ended and
-the link is active, which is 32 per VC on a network port and
-``LOCAL_FIFO_DEPTH`` per class on the local port. A router that is reset alone
-therefore never inherits a stale count from a neighbour, and no neighbour
-keeps credits for a buffer that was cleared. After a link reset the receiver
-returns only its free slots, because flits received before the reset are kept
-and forwarded.
+Credits are initialised by the receiver and live for one credit epoch, from
+the link coming up to its next fall. At every fall, whether a sleep, a link
+reset or a reset of either end, the sender zeroes its counters and the
+receiver stops returning credits. Once the link is up again the receiver
+returns one credit for each free slot, and one for each slot freed after that.
+Flits received before the fall stay in the buffer and are forwarded, so their
+slots are credited as they leave. A router that is reset alone therefore never
+inherits a stale count from a neighbour, no neighbour keeps credits for a
+buffer that was cleared, and a reset hidden behind a sleeping link needs no
+signal of its own. The local port has the same epochs, with
+``local_router_ready`` and ``local_bridge_ready`` in place of the PHY.
 
 4.2 Link states
 ---------------
@@ -300,9 +304,19 @@ rules behind them are these.
   cycles. The two cycles cover the registered copy of the link state at the
   route units, so a head routed on a stale DRAINING state has made its request
   before the link can sleep.
-* Firmware takes a link down with OVERRIDE.down. No new head is routed into
-  it, allocated packets finish, and the sleep request rises once the last tail
-  has left and the credits are back.
+* A link sleeps only when both ends request it, so a router never cuts off
+  traffic that its neighbour is still sending. Each end requests sleep only
+  when its own output is quiet with every credit back, so both directions are
+  empty when the PHY sleeps. Either end can wake the link, and an asleep end
+  whose PHY comes up goes to ACTIVE.
+* Firmware takes a link down with OVERRIDE.down. No new head is routed into it
+  from two cycles later. Heads already routed to it are counted from the route
+  decision to the VC grant, and the link keeps its normal states, waking if
+  need be, until the count is zero. It then goes DOWN, allocated packets
+  finish, and the sleep request rises once the last tail has left and the
+  credits are back.
+* WAKING lasts at least eight cycles, so that an agreed sleep that falls late
+  is seen before any flit is sent.
 * OVERRIDE.awake acts as a standing request, so the link never sleeps.
 
 Flits that wait for a wake stay in the input buffers, which credits protect,
@@ -313,13 +327,14 @@ each keeps a registered copy to cut that path.
 4.3 Link reset
 --------------
 
-A fall of ``phy_<d>_active`` that does not answer a sleep request is a link
-reset of port d. The controller reports a reset of the far router or a loss of
-the link in this way. The output credit counters of port d go to zero, packets
-that hold an output VC of port d are flushed to their tails, and a packet that
-was arriving on port d when the reset came is closed by a generated tail with
-zero data, so that no worm stays open. The link then wakes, and the receiver
-side returns its free slots once it is ACTIVE. Each of these events is counted.
+Every fall of ``phy_<d>_active`` ends a credit epoch. The output credit
+counters of port d go to zero, packets that hold an output VC of port d and
+have sent a flit on it are flushed to their tails, and a packet that was
+arriving on port d is closed by a generated tail with zero data, so that no
+worm stays open. After a clean sleep none of these finds anything. A fall
+that does not answer a sleep request is also a link reset, in which the
+controller reports a reset of the far router or a loss of the link. The link
+then wakes. Each of these events is counted.
 
 4.4 Local credit loop
 ---------------------
@@ -366,11 +381,13 @@ of depth costs about 2,750 cells and no accepted depth comes near the planned
 
 A core reset drops every flit in the router, clears the credit counters and
 returns the configuration and counters to their reset values. The table keeps
-its contents, but its enable bit is cleared. The valid and credit outputs are
-gated with the synchronised reset, so no port accepts or offers a transfer
-while the core is in reset. The link-layer controllers take every link down
-with it, so each neighbour sees a link reset and the receiver-initialised
-credits bring both sides back into step.
+its contents, but its enable bit is cleared. The valid, credit and ready
+outputs are gated with the asynchronous stage of the synchroniser, so no port
+accepts or offers a transfer from the moment the reset asserts. The
+link-layer controllers take every link down with it and the local link falls
+with ``local_router_ready``, so each neighbour and the bridge start a new
+credit epoch that brings both sides back into step. A reset of the bridge
+alone lowers ``local_bridge_ready`` and does the same from the other side.
 
 An APB reset alone stops the APB port, with ``PREADY`` low, and returns the
 handshake to idle. The core keeps routing with its configuration unchanged.
@@ -435,20 +452,24 @@ synchronised into ``clk_apb``. Nothing else crosses.
 ----------
 
 Each reset has its own ``ckr_reset_sync``, two flops with an asynchronous clear
-and a synchronous release. They are the only registers with an asynchronous
-reset. Every other register has a synchronous reset from the synchroniser of
-its clock, or no reset when it only holds data. Either reset alone returns the
-handshake to idle.
+and a synchronous release, followed by a plain flop. The two flops are the only
+registers with an asynchronous reset, and their output gates only the port
+outputs that must fall at once. The plain flop drives the synchronous reset of
+every other register of its clock, so the reset reaches all of them at one
+edge when it asserts as well as when it releases, on a path that is timed like
+any other. Registers that only hold data have no reset. Either reset alone
+returns the handshake to idle.
 
 6.3 Scan and clock gating
 -------------------------
 
-Every register is a mux-D scan flop, except the flops of the two reset
-synchronisers. The
-chains are split by clock domain into 15 chains on ``clk_core`` (0 to 14) and
+Every register is a mux-D scan flop, except the four asynchronous flops of
+the two reset synchronisers. The chains are split by clock domain into 15 chains on ``clk_core`` (0 to 14) and
 one on ``clk_apb`` (15), with ports ``scan_in[15:0]`` and ``scan_out[15:0]``.
-The flow stitches them and balances the 15 core chains. About 13,500 core
-flops give chains of about 900 flops, which shift in 9 us at 10 ns.
+The flow stitches them by location, keeps the flops behind one clock gate
+together so that neighbours share their clock path, and balances the 15 core
+chains. About 14,900 core flops give chains of about 1,000 flops, which shift
+in 10 us at 10 ns.
 
 In ``shift`` both clocks run at 10 ns, ``scan_en`` and ``scan_mode`` are 1 by
 case analysis, and ``scan_mode`` holds the synchronised resets released. In
@@ -782,16 +803,24 @@ Worst case             24      178           167.5
 The reference model's form, Tc [H (6 + 1) + L] with its own 22.5 hops, gives
 162.5 cycles (152.9 ns). Contention is not included.
 
+The route unit's part of a down override is checked on 20,000 random
+decisions with random link states, masks and policy. No head is routed into a
+link that the route unit sees as DOWN, and a head is discarded only for the
+three reasons above (both directions blocked at ring entry, a down link inside
+a ring, an arrival in a later dimension). The model has no discard at VC
+allocation, which the down override no longer needs.
+
 10.2 Link protocol model
 ------------------------
 
 ``model/link_protocol.m`` is a Murphi model of the two routers on one link.
 Router A sends, router B receives and returns credits. Both ends have their
 link state machine, sleep and wake requests, credit counters, input buffers
-and generated tails, and share one PHY. A message that an end does not
-expect (a flit beyond the free slots, a head inside an open worm, a body
-without a head, a credit above the buffer size) is an error. The sizes
-checked are listed below.
+and generated tails. They share one PHY, which both ends sample on their own,
+so each end sees a change of ``phy_<d>_active`` after the other or before it.
+A message that an end does not expect (a flit beyond the free slots, a head
+inside an open worm, a body without a head, a credit above the buffer size)
+is an error. The sizes checked are listed below.
 
 ======================  ===============================================
 Item                    Size
@@ -799,33 +828,65 @@ Item                    Size
 VCs                     2, 2 credits each
 Packets                 2 of 2 flits, A to B, VC chosen freely
 Faults                  up to 2, core reset of either end or link loss
-Down override           1, on A, set and cleared at any time
+Down override           1, on A, set at any time and never cleared
 Timers                  idle and wake timers at any time
 ======================  ===============================================
 
-The model checks that a sender never holds more credits than the free slots
-of the receiver, that no buffer overflows, that flits of a VC keep their
-order, and that every packet is delivered, or ended by a generated tail, or
-dropped at a counted point. A reachable state without progress while a
-packet remains is an error.
+The override is never cleared, so that no progress depends on firmware
+clearing it. The PHY follows the rules of the interface specification, section 4.1. A
+sleep is agreed only while ``phy_<d>_sleep_req`` is high at both ends, and
+the fall follows at any later time, so either end can withdraw its request
+in between. The fall drops every flit in the link, a link loss or a core
+reset lowers ``phy_<d>_active`` at any time, a wake request of either end
+raises it, and each level is held until both ends have sampled it. Every
+fall ends a credit epoch at both ends, and an ASLEEP end whose sample rises
+goes to ACTIVE.
 
-Credits are counted per PHY epoch. Every fall of the sampled
-``phy_<d>_active`` zeroes the four output counters of the port, flushes
-output VCs whose packet has sent a flit, ends every open worm of the input
-with a generated tail, and makes the input unit owe its free slots. Once the
-sampled ``phy_<d>_active`` is high again the input unit returns what it owes
-and then one credit per freed slot, whatever the state of its own end. The
-fall is a link reset, counted and followed by WAKING, only while
-``phy_<d>_sleep_req`` is low. The link-layer controller must hold
-``phy_<d>_active`` at each level for at least two cycles, so that both ends
-see every edge. With this rule the model has no error in 1,643,673 states,
-about 56 s on 2 threads. Runs outside ``make model`` with 3 credits per VC
-(5.9 million states), 3 packets (5.0 million states) or 3 faults (2.6
-million states) pass as well, each within 4 minutes.
+The properties checked are listed below. A reachable state from which no
+progress is possible while a packet remains is an error as well.
 
-The model leaves out traffic from B to A, a down override of B, more than
-two faults, credits in flight on the link (a credit arrives in the cycle it
-is returned), flit data and the timer values themselves.
+==============================================  ==============================================
+Property                                        Holds when
+==============================================  ==============================================
+credits within free slots                       a sender never holds more credits than the
+                                                free slots of its receiver, in both directions
+one output VC per packet                        no packet holds two output VCs
+order and framing                               flits of a VC arrive and leave in order, every
+                                                body follows its head
+every packet delivered or counted               each packet is delivered, ended by a generated
+                                                tail, dropped or discarded
+packet lost only after a fault                  a packet is dropped or cut short only after a
+                                                core reset or a link loss
+drained sleep                                   when two ends that are not DOWN agree a sleep,
+                                                both directions are empty and every credit is
+                                                back
+==============================================  ==============================================
+
+The model needs the four rules below, which section 4.2 of the interface
+specification did not have when the model found them.
+
+* A link leaves WAKING no earlier than its eighth cycle on the WAKE_TIME path
+  as well, so that a sleep fall agreed before its request ended is seen
+  first. The WAKE_TIME reset value of 16 meets this.
+* In DOWN, ``phy_<d>_sleep_req`` rises only once all four credit counters are
+  back at 32, besides no output VC allocated and the leaving register empty.
+* A link that is ASLEEP or WAKING with an output VC allocated enters DOWN
+  only after it has been ACTIVE.
+* In DOWN, ``phy_<d>_wake_req`` is high while an output VC is allocated.
+
+The first three are now stated there. The fourth is not, and the interface
+specification still gives DOWN a low ``phy_<d>_wake_req``. Without one of the
+first three a packet is lost without a fault, and without the fourth a packet
+that has sent nothing waits for ever on a DOWN link whose PHY has fallen
+(section 10.4).
+
+The model does not count events, so it does not tell a link reset from a
+sleep answer. It takes the next state from the current sleep request, which
+gives the same states because an ASLEEP end never sees a second fall once it
+follows the far end's wake. The model leaves out traffic from B to A, a down
+override of B, more than two faults, credits in flight on the link (a
+credit arrives in the cycle it is returned), flit data and the timer values
+themselves.
 
 10.3 Pipeline model
 -------------------
@@ -835,85 +896,147 @@ against the link state that the power manager writes. Route units read a
 registered copy of the state and route the long way when the shorter link is
 asleep, requests reach the power manager through a register, and the
 allocators keep the VC ownership table, the credit counters, inheritance
-with the fairness rule, and the grant, read and leaving registers. The sizes
-checked are listed below.
+with the fairness rule, and the grant, read and leaving registers.
 
-======================  ===============================================
-Item                    Size
-======================  ===============================================
-Inputs                  2, with 2 VCs of 2 slots
-Outputs                 2, with 2 VCs of 1 credit
-Packets                 up to 3 of 2 flits, one arrival per cycle
-Link state copy         1 cycle at the route units
-Timers                  idle and wake timers at any cycle
-======================  ===============================================
+The down override reaches the route units through two registers, so they
+stop routing into the link 2 cycles after it is written. A head without a
+long way that meets a down link is discarded at route decision. The link
+keeps its normal states until the route units see the override and no head
+routed to it waits for an output VC (in the arriving register, anywhere in a
+VC queue, or in VA, counting the route decisions of the same cycle), and
+then enters DOWN. Allocated packets finish on a DOWN link. Because the model
+counts the routed heads of the current cycle exactly, it can enter DOWN one
+edge earlier than the interface specification allows, which only makes the
+check harder to pass.
+
+The model runs in two sizes, listed below, because the larger size with an
+override did not finish (over 7.6 million states after 15 minutes on
+2 threads).
+
+======================  ===============================  ===============================
+Item                    Run ``pipeline``                 Run ``pipeline_down``
+======================  ===============================  ===============================
+Inputs                  2, with 2 VCs of 2 slots         same
+Outputs                 2, with 2 VCs of 1 credit        same
+Packets                 up to 3 of 2 flits               up to 2 of 2 flits
+Arrivals                one flit per cycle               same
+Down override           none                             1, set once in any cycle
+Link state copy         1 cycle at the route units       same
+Timers                  idle and wake timers at any      same
+                        cycle
+======================  ===============================  ===============================
 
 The model checks that no flit leaves while its link is ASLEEP or WAKING,
 that a link never enters ASLEEP while an output VC is allocated or being
 allocated or a head in RC, VA or SA is routed to it, that every output VC
 has at most one owner, that credits never go below zero, and that no head
-waits for more than one allocation to a competitor. After the neighbours
+waits for more than one allocation to a competitor. For the down override
+it checks that a link never enters DOWN while a head routed to it waits, that
+no head is ever routed to a DOWN link, that no output VC of a DOWN link is
+allocated and that no head routed to a link is lost. After the neighbours
 stop offering heads and return credits at once, a flit must arrive or be
-granted at least every third cycle, so every allocated packet's tail leaves.
+granted at least every third cycle, so every packet's tail leaves and no head
+stays stuck. A cover point of a feature that a run leaves out (the override,
+or a third packet) counts as met in that run.
 
-Switch allocation masks with the power manager's state register. A mask from
-the route units' copy lets a head that reaches VA in the last quiet cycle be
-granted one cycle after the link went ASLEEP, so the flit leaves on a waking
-link. The DRAINING to ASLEEP condition also takes the requests of the
-current cycle from the route units, VA and SA. With the registered request
-alone a head in RC in the last quiet cycle is routed to a link that goes
-ASLEEP, and the link wakes again in the next cycle. With both rules the model
-has no error in 1,416,367 states, about 135 s on 2 threads.
+Switch allocation masks with the power manager's state register, and the
+DRAINING to ASLEEP condition takes the requests of the current cycle from
+the route units, VA and SA. Section 10.4 gives the failures of the other
+choices.
 
-The model leaves out the data path, the local port, datelines, the down
-state, link resets and more than one flit arriving per cycle.
+The model leaves out the data path, the local port and its injection
+FIFOs, datelines, link resets, more than one flit arriving per cycle, the
+clearing of an override, and the drain of a discarded packet, whose flits
+are dropped as they are written.
 
 10.4 Findings
 -------------
 
-The RTL and the interface specification do not yet follow the credit-epoch
-rule, the tail mark per buffer entry or the current requests in the
-DRAINING to ASLEEP condition. They follow the rules of section 4 and of the
-interface specification, which the models show to fail in the cases below
-that name those changes. These cases are open, and the rule change is a
-change of architecture that is reviewed before it is made. The switch mask
-already comes from the power manager's own flop in the RTL.
+The models found the faults below in earlier or alternative forms of the
+rules. Each is replayed by ``make -C model counterexamples`` with the
+variant named, and each is a testbench case in ``tests/cases/`` whose file
+names its variant.
 
-The models found the faults below in earlier forms of the rules. Each is
-replayed by ``make -C model counterexamples`` where a variant is named, and
-each is a testbench case in ``tests/cases/``.
+=========================  ============================================================  ===================================
+Variant                    Failing sequence                                              Rule that removes it
+=========================  ============================================================  ===================================
+link_one_sided             One end requests sleep while the other sends, and the PHY     two-sided sleep
+                           answers that end alone. The head in the link is dropped
+link_short_wake            A request after the sleep was agreed, and a WAKE_TIME below   WAKING for at least eight cycles
+                           8, let the link go ACTIVE and send before the agreed fall
+link_down_undrained        A DOWN link requests sleep with the last flits of a packet    DOWN sleeps with every credit back
+                           still in the link, and the sleep drops them
+link_down_asleep_sends     A waking link with a VC allocated is taken DOWN and sends     DOWN only after ACTIVE
+                           before an agreed sleep fall
+link_down_no_wake          A link loss takes the PHY down under a DOWN link whose        wake request in DOWN
+                           packets have sent nothing, and no end requests a wake
+link_asleep_stays          An asleep end that took a far-end reset as its sleep answer   neighbour wake
+                           agrees the next sleep before its credits return
+link_full_sleep_race       A wake request reaches an end between the PHY's fall and its  credit epochs
+                           sample, so a sleep answer is taken as a link reset
+link_full_reset_asleep     A far-end core reset while the PHY is down is never seen as   credit epochs
+                           a link reset
+link_full_occupied         A full count is returned after a link loss while flits are    free slots, then credit epochs
+                           still buffered
+link_free_sleep_answer     A far-end reset just after sleep_req rose never returns the   credit epochs
+                           cleared credits
+link_free_pending          A second fall during a pending reset is ignored, so stale     credit epochs
+                           credits stay and overcount
+link_free_down_pending     A down link sends a head while a reset is pending, and its    credit epochs
+                           tail crosses into the next epoch
+link_free_down_asleep      A down link with full counters sends into a sleeping PHY      credit epochs
+(no variant)               A second link reset comes before the first generated tail     tail mark per buffer entry
+                           has left
+pipeline_copy_mask         A head reaching VA in the last quiet cycle is sent on a       switch mask from the state register
+                           waking link
+pipeline_late_request      A head in RC in the last quiet cycle is routed to a link      current requests in the condition
+                           going asleep
+pipeline_down_discard      A head routed in the override's fan-out window is discarded   DOWN after the routed heads
+                           at VC allocation of the link that went DOWN at once
+pipeline_down_at_once      The same head never requests a VC of the DOWN link and        DOWN after the routed heads
+                           blocks its VC queue
+=========================  ============================================================  ===================================
 
-==========================  ============================================================  ===================================
-Case                        Failing sequence                                              Rule change
-==========================  ============================================================  ===================================
-Sleep and wake race         A wake request reaches an end between the PHY's fall and its  credit epochs
-                            sample, so a sleep answer is taken as a link reset and a
-                            full count goes to full counters
-Reset behind sleeping link  A far-end core reset while the PHY is down is never seen as   credit epochs
-                            a link reset
-Reset with buffered flits   A full count is returned after a link loss while flits are    free slots, then credit epochs
-                            still buffered
-Down link loses credits     A down link sleeps before its credits return, and they are    credit epochs
-                            lost with the PHY down
-Reset while pending         A second fall during a pending reset is ignored, so stale     credit epochs
-                            credits stay and overcount
-Down link while pending     A down link sends a head while a reset is pending, and its    credit epochs
-                            tail crosses into the next epoch
-Reset as sleep answer       A far-end reset just after sleep_req rose never returns the   credit epochs
-                            cleared credits
-Down link while asleep      A down link with full counters sends into a sleeping PHY      credit epochs
-Two generated tails         A second link reset comes before the first generated tail     tail mark per buffer entry
-                            has left
-Copy as switch mask         A head reaching VA in the last quiet cycle is sent on a       switch mask from the state register
-                            waking link
-Late request                A head in RC in the last quiet cycle is routed to a link      current requests in the condition
-                            going asleep
-==========================  ============================================================  ===================================
+With every rule of the table the models have no error. The variants of the
+credit rules replaced by the epochs run without the neighbour wake, which
+those rules did not have, and with the override also cleared at any time, as
+they were first checked.
 
 10.5 Running the models
 -----------------------
 
-``make -C model model`` builds both models with ``rumur`` and
-``cc -O2 -mcx16``, runs each with 2 threads and a limit of 300 s, and fails
-on any error, any cover point not reached, or a run that does not finish.
-The models run outside CI.
+``make -C model model`` builds the three runs with ``rumur`` and
+``cc -O2 -mcx16``, two compilers at a time, and then checks them one at a
+time on 2 threads with a limit of 300 s each. It fails on any error, any
+cover point not reached, or a run that does not finish. The state printer of
+the generated C is built without optimisation, because GCC spends over a
+minute on it at ``-O2`` and it runs only to print a trace. The models run
+outside CI. The final runs on the shared build machine are listed below.
+
+==================  ===========  ============  ======
+Run                 States       Rules fired   Time
+==================  ===========  ============  ======
+``link_protocol``   1,331,437    7,344,287     51 s
+``pipeline``        1,416,367    8,042,350     154 s
+``pipeline_down``   575,739      2,562,321     53 s
+==================  ===========  ============  ======
+
+The whole of ``make model``, builds included, took 5 min 0 s at a load
+average of about 9 on the 15 cores of the machine, and 5 min 24 s in an
+earlier run of the same files at a load average of about 10.
+
+The link model was also run outside ``make model`` in the larger sizes
+below, each on 2 threads, with no error.
+
+=====================================  ===========  ======
+Size changed                           States       Time
+=====================================  ===========  ======
+override also cleared at any time      1,555,369    65 s
+3 credits per VC                       4,676,194    197 s
+3 packets                              10,354,132   437 s
+3 faults                               2,206,396    92 s
+=====================================  ===========  ======
+
+``make -C model counterexamples`` builds each variant of section 10.4 for
+one thread, so that the search order and the first error stay the same, and
+expects each to fail with its message.

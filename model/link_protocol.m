@@ -3,28 +3,44 @@
 -- ----------------------------------------------------------------------------
 
 const
-  VC_COUNT      : 2;
-  CREDITS       : 2;
-  FLITS         : 2;
-  PACKETS       : 2;
+  VC_COUNT       : 2;
+  CREDITS        : 2;
+  FLITS          : 2;
+  PACKETS        : 2;
 
   -- environment events
-  FAULTS        : 2;
-  CORE_RESETS   : true;
-  LINK_FAULTS   : true;
-  OVERRIDES     : 1;
-  IDLE_SLEEP    : true;
-  SAMPLE_DELAY  : true;
-  START_ACTIVE  : false;
+  FAULTS         : 2;
+  CORE_RESETS    : true;
+  LINK_FAULTS    : true;
+  OVERRIDES      : 1;
+  CLEARS         : false;
+  IDLE_SLEEP     : true;
+  SAMPLE_DELAY   : true;
+  START_ACTIVE   : false;
 
   -- credit and link reset rules
   --   RESET_FULL  a fall without sleep_req is a link reset, full count on ACTIVE
   --   RESET_FREE  sleep answers and pending resets exempt, free slots on ACTIVE
   --   EPOCH       every fall of phy_active ends a credit epoch
-  RESET_FULL    : 0;
-  RESET_FREE    : 1;
-  EPOCH         : 2;
-  RULES         : EPOCH;
+  RESET_FULL     : 0;
+  RESET_FREE     : 1;
+  EPOCH          : 2;
+  RULES          : EPOCH;
+
+  -- PHY sleep rules
+  --   TWO_SIDED       false answers the sleep request of either end alone
+  --   NEIGHBOUR_WAKE  an asleep end follows a rise of phy_active to ACTIVE
+  --   SHORT_WAKE      WAKING may end before an agreed fall reaches the pins
+  --   DOWN_DRAINED    DOWN requests a sleep only with every credit back
+  --   DOWN_AWAKE      ASLEEP or WAKING with a VC allocated enters DOWN only
+  --                   once ACTIVE
+  --   DOWN_WAKES      DOWN raises wake_req while a VC is allocated
+  TWO_SIDED      : true;
+  NEIGHBOUR_WAKE : true;
+  SHORT_WAKE     : false;
+  DOWN_DRAINED   : true;
+  DOWN_AWAKE     : true;
+  DOWN_WAKES     : true;
 
 type
   side_t   : enum { A, B };
@@ -37,7 +53,7 @@ type
   slot_t   : 0..CREDITS - 1;
 
   state_t  : enum { ACTIVE, DRAINING, ASLEEP, WAKING, DOWN };
-  fate_t   : enum { PENDING, DELIVERED, TRUNCATED, DROPPED };
+  fate_t   : enum { PENDING, DELIVERED, TRUNCATED, DROPPED, DISCARDED };
 
   -- ends marks the side array entry after which a generated tail is sent
   flit_t   : record
@@ -82,6 +98,9 @@ var
   fate        : array [packet_t] of fate_t;
   phy_up      : boolean;
   phy_sampled : array [side_t] of boolean;
+  phy_agreed  : boolean;
+  party       : array [side_t] of boolean;
+  answered    : array [side_t] of boolean;
   faults      : 0..FAULTS;
   downs       : 0..OVERRIDES;
 
@@ -115,19 +134,56 @@ begin
   if output[s].state != DOWN | allocated(s) then
     return false;
   end;
-  return RULES != RESET_FREE | credits_full(s) | output[s].lost;
+  switch RULES
+  case RESET_FULL:
+    return true;
+  case RESET_FREE:
+    return credits_full(s) | output[s].lost;
+  end;
+  return credits_full(s) | !DOWN_DRAINED;
 end;
 
 -- phy_active holds each level for at least two cycles, the sampling delay,
 -- so both sides see every edge before the next one.
+function wake_req(s : side_t) : boolean;
+begin
+  return output[s].state = WAKING |
+         (DOWN_WAKES & RULES = EPOCH & output[s].state = DOWN & allocated(s));
+end;
+
 function phy_settled() : boolean;
 begin
   return forall s : side_t do phy_sampled[s] = phy_up end;
 end;
 
-function wires_empty() : boolean;
+-- The one-sided PHY answers each request once, so a standing request of
+-- an end that stays ASLEEP cannot take the link down again.
+function sleep_wanted() : boolean;
 begin
-  return forall s : side_t do forall v : vc_t do wire[s][v].count = 0 end end;
+  if TWO_SIDED then
+    return forall s : side_t do sleep_req(s) end;
+  end;
+  return exists s : side_t do sleep_req(s) & !answered[s] end;
+end;
+
+function link_drained() : boolean;
+begin
+  return forall s : side_t do forall v : vc_t do
+    wire[s][v].count = 0 & input[s].queue[v].count = 0 & !input[s].open[v] &
+    input[s].owed[v] = 0 & output[s].credits[v] = CREDITS &
+    isundefined(output[s].owner[v])
+  end end;
+end;
+
+function down_allowed(s : side_t) : boolean;
+begin
+  return !DOWN_AWAKE | RULES != EPOCH | !allocated(s) |
+         (output[s].state != ASLEEP & output[s].state != WAKING);
+end;
+
+function faulted() : boolean;
+begin
+  return faults < FAULTS;
 end;
 
 function all_ended() : boolean;
@@ -218,6 +274,9 @@ begin
       output[s].answer := true;
     end;
     output[s].asked := sleep_req(s);
+    if !sleep_req(s) then
+      answered[s] := false;
+    end;
   end;
 end;
 
@@ -229,7 +288,11 @@ end;
 -- later flits are lost or flushed too, since the wire keeps their order.
 procedure phy_drop();
 begin
-  phy_up := false;
+  phy_up     := false;
+  phy_agreed := false;
+  for s : side_t do
+    party[s] := false;
+  end;
   for s : side_t do
     for v : vc_t do
       for i : slot_t do
@@ -287,7 +350,7 @@ begin
     output[s].credits[v] := 0;
   end;
   output[s].lost := true;
-  if !output[s].override then
+  if output[s].state != DOWN then
     output[s].state := WAKING;
   end;
 end;
@@ -302,7 +365,7 @@ begin
       output[s].credits[v] := 0;
       input[s].owed[v] := CREDITS - input[s].queue[v].count;
     end;
-    if !sleep_req(s) & !output[s].override then
+    if !sleep_req(s) & output[s].state != DOWN then
       output[s].state := WAKING;
     end;
   case RESET_FULL:
@@ -323,6 +386,8 @@ begin
   phy_sampled[s] := phy_up;
   if !phy_up then
     phy_fall(s);
+  elsif NEIGHBOUR_WAKE & output[s].state = ASLEEP then
+    output[s].state := ACTIVE;
   end;
 end;
 
@@ -368,7 +433,10 @@ startstate
       undefine wire[s][v].entry;
     end;
     phy_sampled[s] := START_ACTIVE;
+    party[s]       := false;
+    answered[s]    := false;
   end;
+  phy_agreed := false;
   next := 0;
   undefine vc_of;
   for p : packet_t do
@@ -388,7 +456,7 @@ end;
 ruleset v : vc_t do
 
   rule "allocate output VC"
-    next < PACKETS & output[A].state != DOWN & isundefined(output[A].owner[v])
+    next < PACKETS & !output[A].override & isundefined(output[A].owner[v])
   ==>
   begin
     vc_of[next]        := v;
@@ -429,10 +497,10 @@ ruleset v : vc_t do
 end;
 
 rule "route discard on down link"
-  next < PACKETS & output[A].state = DOWN
+  next < PACKETS & output[A].override
 ==>
 begin
-  end_packet(next, DROPPED);
+  end_packet(next, DISCARDED);
   next := next + 1;
   sideband();
 end;
@@ -459,8 +527,12 @@ ruleset s : side_t do
     sideband();
   end;
 
+  -- An agreed fall reaches the pins within four cycles of this end's
+  -- sleep_req falling and is sampled two cycles later. WAKING lasts at
+  -- least eight cycles, so the fall is seen before the link is ACTIVE.
   rule "wake done"
-    output[s].state = WAKING & phy_up & phy_sampled[s]
+    output[s].state = WAKING & phy_up & phy_sampled[s] &
+    (SHORT_WAKE | !(phy_agreed & party[s]))
   ==>
   begin
     output[s].state := ACTIVE;
@@ -475,16 +547,28 @@ ruleset s : side_t do
   begin
     downs := downs - 1;
     output[s].override := true;
-    output[s].state    := DOWN;
+    if down_allowed(s) then
+      output[s].state := DOWN;
+    end;
+    sideband();
+  end;
+
+  rule "down after the wake"
+    output[s].override & output[s].state != DOWN & down_allowed(s)
+  ==>
+  begin
+    output[s].state := DOWN;
     sideband();
   end;
 
   rule "override cleared"
-    output[s].override
+    CLEARS & output[s].override
   ==>
   begin
     output[s].override := false;
-    output[s].state    := WAKING;
+    if output[s].state = DOWN then
+      output[s].state := WAKING;
+    end;
     sideband();
   end;
 
@@ -554,17 +638,36 @@ end;
 -- PHY
 -- ----------------------------------------------------------------------------
 
-rule "phy sleeps"
-  phy_up & phy_settled() & (forall s : side_t do sleep_req(s) end) & wires_empty()
+-- The controllers agree on a sleep and the fall follows a few cycles later,
+-- after either end may have withdrawn its request.
+rule "sleep agreed"
+  phy_up & phy_settled() & !phy_agreed & sleep_wanted()
 ==>
 begin
-  phy_up := false;
+  if TWO_SIDED & output[A].state != DOWN & output[B].state != DOWN then
+    assert link_drained() "sleep agreed with traffic on the link";
+  end;
+  phy_agreed := true;
+  for s : side_t do
+    party[s] := sleep_req(s);
+    if !TWO_SIDED & sleep_req(s) then
+      answered[s] := true;
+    end;
+  end;
+  sideband();
+end;
+
+rule "phy sleeps"
+  phy_agreed
+==>
+begin
+  phy_drop();
   phy_changed();
   sideband();
 end;
 
 rule "phy wakes"
-  !phy_up & phy_settled() & (exists s : side_t do output[s].state = WAKING end)
+  !phy_up & phy_settled() & (exists s : side_t do wake_req(s) end)
 ==>
 begin
   phy_up := true;
@@ -695,6 +798,10 @@ invariant "reverse credits within free slots"
     !phy_up | !phy_settled() | output[B].credits[v] + input[A].owed[v] <= CREDITS
   end;
 
+invariant "packet lost only after a fault"
+  faulted() |
+  forall p : packet_t do fate[p] = PENDING | fate[p] = DELIVERED | fate[p] = DISCARDED end;
+
 invariant "one output VC per packet"
   forall v : vc_t do forall w : vc_t do
     v = w | isundefined(output[A].owner[v]) | isundefined(output[A].owner[w]) |
@@ -734,3 +841,12 @@ cover "flits received while the receiver is asleep"
 
 cover "two generated tails pending on one VC"
   tails_stacked();
+
+cover "request withdrawn during an agreed sleep"
+  phy_agreed & exists s : side_t do party[s] & !sleep_req(s) end;
+
+cover "down override waits for the wake"
+  output[A].override & output[A].state != DOWN;
+
+cover "asleep end sees the far end wake the PHY"
+  exists s : side_t do output[s].state = ASLEEP & phy_up & !phy_sampled[s] end;
