@@ -809,6 +809,7 @@ module chilkat_rtr_tb;
       force_link_reset[p] = 0;
       far_reset[p]        = 0;
       refuse_sleep[p]     = 0;
+      far_passive[p]      = 0;
       late_answer[p]      = 0;
       sleep_agreement[p]  = 2;
       down_override[p]    = 0;
@@ -2527,6 +2528,44 @@ module chilkat_rtr_tb;
     wait_link_state(XP, ACTIVE);
     id = launch(LOCAL, 2'b10, destination(LOCAL, XP, 3), 4);
     wait_done(id, 300, "xp back up after DOWN");
+
+    // A link lost in DOWN while a packet holds its VC there without having
+    // sent a flit. The far end leaves the wake to the router, which must ask
+    // for it so that the packet leaves.
+    hold_drain[XP][0] = 1;
+    id = launch(LOCAL, 2'b00, destination(LOCAL, XP, 2), VC_SLOTS);
+    wait_done(id, 300, "filler of xp VC 0");
+    stalled = launch(LOCAL, 2'b00, destination(LOCAL, XP, 2), 6);
+    cycles(40);
+    if (packets[stalled].received != 0) fail("the packet behind the filler left without credits");
+    begin_change(0);
+    setting.link_state[XP] = 3'(DOWN);
+    settle_change();
+    write_override(32'h0000_0001);
+    end_change();
+    wait_link_state(XP, DOWN);
+    far_passive[XP] = 1;
+    mark_in_flight(0, XP);
+    force_link_reset[XP] = 1;
+    link_resets[XP]++;
+    hold_drain[XP][0] = 0;
+    for (int k = 0; !wake_req[XP]; k++) begin
+      if (k > 40) fail("xp in DOWN with an allocated VC did not ask to wake after phy_active fell");
+      cycles(1);
+    end
+    wait_done(stalled, 400, "packet holding its VC in DOWN");
+    expect_port(stalled, XP, "packet holding its VC in DOWN");
+    far_passive[XP] = 0;
+    for (int k = 0; !sleep_req[XP]; k++) begin
+      if (k > 400) fail("sleep_req of xp did not rise in DOWN after the packet left");
+      cycles(1);
+    end
+    begin_change(0);
+    setting.link_state[XP] = 3'(ACTIVE);
+    settle_change();
+    write_override(32'h0000_0000);
+    end_change();
+    wait_link_state(XP, ACTIVE);
   endtask
 
   // ==========================================================================

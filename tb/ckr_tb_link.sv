@@ -229,7 +229,7 @@ module ckr_tb_link
     end
 
     lane = int'(tx_vc);
-    if (tx_valid && (sleep_req || (wake_req && !dead_wire))) begin
+    if (tx_valid && (sleep_req || (wake_req && !dead_wire && !down_override[PORT]))) begin
       fail($sformatf("router sent on %s with %s high", port_name(PORT), sleep_req ? "sleep_req" : "wake_req"));
     end
     if (tx_valid) flits_seen[PORT]++;
@@ -270,14 +270,15 @@ module ckr_tb_link
           else             far_quiet_count = 0;
           far_sleep = far_quiet_count >= 2;
 
-          // Link loss or far reset, once the level has lasted
+          // Link loss or far reset, once the level has lasted. A passive far
+          // end leaves the wake to the router.
           if ((loss || reset_far) && up_age >= MINIMUM_UP) begin
             fell                   = 1;
             phase                  = RESETTING;
             force_link_reset[PORT] = 0;
             far_reset[PORT]        = 0;
             if (reset_far) reset_far_router();
-            far_waking = 1;
+            far_waking = !far_passive[PORT];
           end
 
           // Sleep only while both ends ask for it. With late answers on, an

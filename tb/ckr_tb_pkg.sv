@@ -567,6 +567,7 @@ package ckr_tb_pkg;
   bit force_link_reset [NETWORK_PORTS];
   bit far_reset        [NETWORK_PORTS];
   bit refuse_sleep     [NETWORK_PORTS];
+  bit far_passive      [NETWORK_PORTS];
   bit late_answer      [NETWORK_PORTS];
   int sleep_agreement  [NETWORK_PORTS];
   int late_sleep_falls [NETWORK_PORTS];
