@@ -61,6 +61,7 @@ module ckr_tb_bridge
   // its head or dropped, and a packet being received is incomplete.
   function automatic void end_epoch();
     packet item;
+    if (router_ready) local_fall();
     for (int c = 0; c < 2; c++) begin
       credits[LOCAL][2 * c] = 0;
       granted[c]            = 0;

@@ -336,8 +336,11 @@ package ckr_tb_pkg;
   int slot_slack [PORTS];
   int slot_limit [PORTS];
 
-  // Heads that link resets may flush before they reach the pins, by output
-  int unseen_allowed [PORTS];
+  // Heads that link resets may flush before they reach the pins, by output,
+  // and the cycles in which the bridge saw the local link fall under a
+  // running core
+  int     unseen_allowed [PORTS];
+  longint local_fall_cycles [$];
 
   // Output worms and counts, and flits carried from each input to each output
   int open_worm [PORTS][VCS];
@@ -349,6 +352,7 @@ package ckr_tb_pkg;
   function automatic void clear_records();
     packets.delete();
     packets.push_back(null);
+    local_fall_cycles.delete();
     for (int p = 0; p < PORTS; p++) begin
       flits_seen[p]     = 0;
       unseen_allowed[p] = 0;
@@ -808,8 +812,62 @@ package ckr_tb_pkg;
       end
     end
 
-    // The ejection side flushes only packets whose head was on its pins
+    // The local side is allowed its unseen heads by local_fall
     if (!core_reset && port != LOCAL) unseen_allowed[port] += PIPELINE_HEADS;
+  endfunction
+
+  // A fall of the local link drops the flit in the ejection output register
+  // and counts it as having left. When that flit is a head, its whole packet
+  // is flushed without a flit on the pins. There is one such head at most
+  // per class and fall, and it must have entered the router before the fall.
+  function automatic void local_fall();
+    local_fall_cycles.push_back(cycle);
+  endfunction
+
+  function automatic int local_class(packet item);
+    for (int k = 0; k < item.outcomes; k++) begin
+      if (!item.outcome[k].discard && int'(item.outcome[k].port) == LOCAL) return int'(item.outcome[k].vc[1]);
+    end
+    return 0;
+  endfunction
+
+  // Each unseen local flush takes a fall of its own class that came after
+  // its head entered. The heads are taken latest first, because the falls
+  // open to a later head are also open to every earlier one.
+  function automatic void check_local_flushes(int flushed [2][$]);
+    bit    used [$];
+    bit    placed;
+    int    id;
+    packet item;
+    string names;
+    for (int c = 0; c < 2; c++) begin
+      if (flushed[c].size() == 0) continue;
+      used.delete();
+      foreach (local_fall_cycles[f]) used.push_back(0);
+      for (int k = 1; k < flushed[c].size(); k++) begin
+        for (int j = k; j > 0 && packets[flushed[c][j]].head_in > packets[flushed[c][j - 1]].head_in; j--) begin
+          id                 = flushed[c][j];
+          flushed[c][j]      = flushed[c][j - 1];
+          flushed[c][j - 1]  = id;
+        end
+      end
+      names = "";
+      foreach (flushed[c][k]) names = {names, $sformatf(" %0d (head in at %0d)", flushed[c][k], packets[flushed[c][k]].head_in)};
+      foreach (flushed[c][k]) begin
+        item   = packets[flushed[c][k]];
+        placed = 0;
+        foreach (local_fall_cycles[f]) begin
+          if (!placed && !used[f] && local_fall_cycles[f] > item.head_in) begin
+            used[f] = 1;
+            placed  = 1;
+          end
+        end
+        if (!placed) begin
+          fail($sformatf("%0d packets of class %0d routed to local were flushed before a flit of theirs left, more than one for each of the %0d falls of the local link after their heads came in (packets%s)",
+                         flushed[c].size(), c, local_fall_cycles.size(), names));
+        end
+      end
+    end
   endfunction
 
   // --------------------------------------------------------------------------
@@ -831,6 +889,7 @@ package ckr_tb_pkg;
     bit    may_discard;
     int    unseen [PORTS];
     string names  [PORTS];
+    int    unseen_local [2][$];
     for (int p = 0; p < PORTS; p++) begin
       discards[p] = 0;
       flushes[p]  = 0;
@@ -859,6 +918,9 @@ package ckr_tb_pkg;
       if (may_discard) begin
         discards[item.source]++;
         if (item.cut_at_source) tails[item.source]++;
+      end else if (item.may_flush && item.flush_port == LOCAL) begin
+        flushes[LOCAL]++;
+        unseen_local[local_class(item)].push_back(id);
       end else if (item.may_flush && item.flush_port >= 0) begin
         flushes[item.flush_port]++;
         unseen[item.flush_port]++;
@@ -874,6 +936,7 @@ package ckr_tb_pkg;
                        unseen[p], port_name(p), unseen_allowed[p], names[p]));
       end
     end
+    check_local_flushes(unseen_local);
   endfunction
 
 endpackage
