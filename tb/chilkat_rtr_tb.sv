@@ -302,7 +302,7 @@ module chilkat_rtr_tb;
       held_edges <= 0;
       if (release_edges < 99) release_edges <= release_edges + 1;
     end
-    if (core_reset_armed && (!rst_core_n || release_edges < 2)) begin
+    if (core_reset_armed && !scan_mode && (!rst_core_n || release_edges < 2)) begin
       if (rx_credit != '0 || tx_valid != '0 || local_rx_credit != '0 || local_tx_valid || local_router_ready) begin
         fail("a port offered a flit, a credit or local_router_ready while the core was in reset");
       end
@@ -343,7 +343,7 @@ module chilkat_rtr_tb;
       fail($sformatf("router drove %s on the local port while the local link was down",
                      local_tx_valid ? "a flit" : "a credit"));
     end
-    if (!rst_core_n && local_router_ready) fail("local_router_ready high while rst_core_n is low");
+    if (!rst_core_n && !scan_mode && local_router_ready) fail("local_router_ready high while rst_core_n is low");
 
     // Rise of local_router_ready, counted in edges after rst_core_n rose
     if (rst_core_n && local_router_ready && ready_edges == NEVER && release_edges < 99) begin
@@ -352,7 +352,7 @@ module chilkat_rtr_tb;
         fail($sformatf("local_router_ready rose %0d edges after rst_core_n, expected %0d", release_edges, READY_EDGES));
       end
     end
-    if (!rst_core_n) ready_edges <= NEVER;
+    if (!rst_core_n && !scan_mode) ready_edges <= NEVER;
 
     // First credit of each class after the link comes up
     if (up_now && !local_up) begin
@@ -580,6 +580,10 @@ module chilkat_rtr_tb;
     for (int p = 0; p < PORTS; p++) begin
       for (int c = 0; c < 4; c++) begin
         counter_base[p][c] = (c == LINK_EVENTS) ? 32'hFFFF_FFFF : 32'hFFFF_FF80 - 32'(16 * p + c);
+
+        // Flushes are few, so FLUSHED starts with its lower half all ones and
+        // the first flush carries into the upper half
+        if (c == FLUSHED) counter_base[p][c] = 32'h7FF0_FFFF + 32'(p << 16);
         write_register(counter_addr(p, c), counter_base[p][c]);
       end
     end
@@ -1615,24 +1619,28 @@ module chilkat_rtr_tb;
     write_register(IDLE_TIME_ADDR, IDLE_CYCLES);
     wait_all_asleep();
 
-    // On every output, a head and two body flits, then the rest held past
-    // the idle time
+    // On every output VC, a head and two body flits, then the rest held
+    // past the idle time
     for (int out_port = 0; out_port < NETWORK_PORTS; out_port++) begin
-      source = out_port ^ 1;
-      id     = make(source, 2'b00, destination(source, out_port, 3), 10);
-      packets[id].hold_after = 3;
-      send(id);
-      wait_sent(id, 3, 400, $sformatf("worm head on %s", port_name(out_port)));
-      hold_start = int'(cycle);
-      while (cycle < hold_start + IDLE_CYCLES + 10) begin
-        if (sleep_req[out_port]) fail($sformatf("%s asked to sleep under an allocated worm", port_name(out_port)));
-        cycles(1);
+      for (int vc = 0; vc < VCS; vc++) begin
+        source = out_port ^ 1;
+        id     = make(source, 2'(vc), destination(source, out_port, 3), 10);
+        packets[id].hold_after = 3;
+        send(id);
+        wait_sent(id, 3, 400, $sformatf("worm head on %s", port_name(out_port)));
+        hold_start = int'(cycle);
+        while (cycle < hold_start + IDLE_CYCLES + 10) begin
+          if (sleep_req[out_port]) begin
+            fail($sformatf("%s asked to sleep under an allocated worm from VC %0d", port_name(out_port), vc));
+          end
+          cycles(1);
+        end
+        release_hold[source] = 1;
+        wait_done(id, 100, "held worm");
+        release_hold[source] = 0;
+        if (sleep_req[out_port]) fail($sformatf("sleep_req of %s rose before the tail left", port_name(out_port)));
+        wait_sleep(out_port, IDLE_CYCLES + 60, "a held worm");
       end
-      release_hold[source] = 1;
-      wait_done(id, 100, "held worm");
-      release_hold[source] = 0;
-      if (sleep_req[out_port]) fail($sformatf("sleep_req of %s rose before the tail left", port_name(out_port)));
-      wait_sleep(out_port, IDLE_CYCLES + 60, "a held worm");
     end
 
     // Heads reach RC in each cycle around the ACTIVE to DRAINING edge, on
@@ -2382,6 +2390,8 @@ module chilkat_rtr_tb;
   // ==========================================================================
 
   task automatic test_down_queued_head();
+    int          down_ports [2] = '{XP, XN};
+    int          port;
     int          stalled;
     int          queued;
     int          id;
@@ -2531,41 +2541,44 @@ module chilkat_rtr_tb;
 
     // A link lost in DOWN while a packet holds its VC there without having
     // sent a flit. The far end leaves the wake to the router, which must ask
-    // for it so that the packet leaves.
-    hold_drain[XP][0] = 1;
-    id = launch(LOCAL, 2'b00, destination(LOCAL, XP, 2), VC_SLOTS);
-    wait_done(id, 300, "filler of xp VC 0");
-    stalled = launch(LOCAL, 2'b00, destination(LOCAL, XP, 2), 6);
-    cycles(40);
-    if (packets[stalled].received != 0) fail("the packet behind the filler left without credits");
-    begin_change(0);
-    setting.link_state[XP] = 3'(DOWN);
-    settle_change();
-    write_override(32'h0000_0001);
-    end_change();
-    wait_link_state(XP, DOWN);
-    far_passive[XP] = 1;
-    mark_in_flight(0, XP);
-    force_link_reset[XP] = 1;
-    link_resets[XP]++;
-    hold_drain[XP][0] = 0;
-    for (int k = 0; !wake_req[XP]; k++) begin
-      if (k > 40) fail("xp in DOWN with an allocated VC did not ask to wake after phy_active fell");
-      cycles(1);
+    // for it so that the packet leaves. Both links of the x ring are tried.
+    foreach (down_ports[d]) begin
+      port = down_ports[d];
+      hold_drain[port][0] = 1;
+      id = launch(LOCAL, 2'b00, destination(LOCAL, port, 2), VC_SLOTS);
+      wait_done(id, 300, $sformatf("filler of %s VC 0", port_name(port)));
+      stalled = launch(LOCAL, 2'b00, destination(LOCAL, port, 2), 6);
+      cycles(40);
+      if (packets[stalled].received != 0) fail("the packet behind the filler left without credits");
+      begin_change(0);
+      setting.link_state[port] = 3'(DOWN);
+      settle_change();
+      write_override(32'(1 << port));
+      end_change();
+      wait_link_state(port, DOWN);
+      far_passive[port] = 1;
+      mark_in_flight(0, port);
+      force_link_reset[port] = 1;
+      link_resets[port]++;
+      hold_drain[port][0] = 0;
+      for (int k = 0; !wake_req[port]; k++) begin
+        if (k > 40) fail($sformatf("%s in DOWN with an allocated VC did not ask to wake after phy_active fell", port_name(port)));
+        cycles(1);
+      end
+      wait_done(stalled, 400, "packet holding its VC in DOWN");
+      expect_port(stalled, port, "packet holding its VC in DOWN");
+      far_passive[port] = 0;
+      for (int k = 0; !sleep_req[port]; k++) begin
+        if (k > 400) fail($sformatf("sleep_req of %s did not rise in DOWN after the packet left", port_name(port)));
+        cycles(1);
+      end
+      begin_change(0);
+      setting.link_state[port] = 3'(ACTIVE);
+      settle_change();
+      write_override(32'h0000_0000);
+      end_change();
+      wait_link_state(port, ACTIVE);
     end
-    wait_done(stalled, 400, "packet holding its VC in DOWN");
-    expect_port(stalled, XP, "packet holding its VC in DOWN");
-    far_passive[XP] = 0;
-    for (int k = 0; !sleep_req[XP]; k++) begin
-      if (k > 400) fail("sleep_req of xp did not rise in DOWN after the packet left");
-      cycles(1);
-    end
-    begin_change(0);
-    setting.link_state[XP] = 3'(ACTIVE);
-    settle_change();
-    write_override(32'h0000_0000);
-    end_change();
-    wait_link_state(XP, ACTIVE);
   endtask
 
   // ==========================================================================
@@ -2686,6 +2699,25 @@ module chilkat_rtr_tb;
     end
     counter_base[ZN][FLITS_OUT]      = known[4];
     counter_base[XP][ROUTE_DISCARDS] = known[5];
+
+    // A core reset while scan_mode is high is held off by the synchronisers,
+    // so every register keeps its value. The links sleep first, because the
+    // PHY models take rst_core_n as a reset of the router.
+    write_register(IDLE_TIME_ADDR, IDLE_CYCLES);
+    wait_all_asleep();
+    for (int p = 0; p < NETWORK_PORTS; p++) wait_phy(p, SLEEPING, 200);
+    scan_mode = 1;
+    cycles(2);
+    rst_core_n = 0;
+    cycles(6);
+    rst_core_n = 1;
+    cycles(6);
+    scan_mode = 0;
+    foreach (address[k]) expect_register(address[k], known[k], $sformatf("register %h after a core reset in scan mode", address[k]));
+    expect_register(IDLE_TIME_ADDR, IDLE_CYCLES, "IDLE_TIME after a core reset in scan mode");
+    wait_all_asleep();
+    for (int p = 0; p < NETWORK_PORTS; p++) wait_phy(p, SLEEPING, 400);
+    write_register(IDLE_TIME_ADDR, 32'd0);
   endtask
 
   // ==========================================================================
