@@ -80,10 +80,12 @@ package ckr_tb_pkg;
   // Run state
   // --------------------------------------------------------------------------
 
-  longint cycle = 0;
+  longint cycle  = 0;
+  bit     failed = 0;
 
   function automatic void fail(string reason);
-    $display("BENCH FAIL cycle %0d: %s", cycle, reason);
+    if (!failed) $display("BENCH FAIL cycle %0d: %s", cycle, reason);
+    failed = 1;
     $finish;
   endfunction
 
@@ -266,6 +268,7 @@ package ckr_tb_pkg;
     bit           generated_tail   = 0;
     bit           may_vanish       = 0;
     bit           may_flush        = 0;
+    int           flush_port       = -1;
     bit           flowing          = 0;
     longint       last_seen        = 0;
   endclass
@@ -316,6 +319,29 @@ package ckr_tb_pkg;
     return target.items.size();
   endfunction
 
+  // Flits that a model has put into an input buffer of the router and that
+  // have not yet left on an output, by input and VC. Discarded and flushed
+  // flits are never seen leaving, so this is an upper bound on the buffer
+  // except on an input that a run keeps free of both. On a watched input
+  // the far end may hold no more credits than the free slots, less the
+  // slack for flits between their credit and the output pins. Flits for
+  // the local port may also wait in an ejection FIFO after their slot is
+  // free, so those still on their way (to_local) count up to one FIFO. A
+  // generated tail takes a slot of an injection FIFO until it leaves
+  // (tails_due), which only the check of the first credit needs.
+  int buffered   [PORTS][VCS];
+  int to_local   [PORTS][VCS];
+  int tails_due  [PORTS][VCS];
+  bit slot_watch [PORTS];
+  int slot_slack [PORTS];
+  int slot_limit [PORTS];
+
+  // Heads that link resets may flush before they reach the pins, by output,
+  // and the cycles in which the bridge saw the local link fall under a
+  // running core
+  int     unseen_allowed [PORTS];
+  longint local_fall_cycles [$];
+
   // Output worms and counts, and flits carried from each input to each output
   int open_worm [PORTS][VCS];
   int flits_seen [PORTS];
@@ -326,12 +352,18 @@ package ckr_tb_pkg;
   function automatic void clear_records();
     packets.delete();
     packets.push_back(null);
+    local_fall_cycles.delete();
     for (int p = 0; p < PORTS; p++) begin
-      flits_seen[p] = 0;
+      flits_seen[p]     = 0;
+      unseen_allowed[p] = 0;
+      slot_watch[p]     = 0;
       for (int o = 0; o < PORTS; o++) carried[p][o] = 0;
       for (int v = 0; v < VCS; v++) begin
         stream_count[p][v] = 0;
         open_worm[p][v]    = 0;
+        buffered[p][v]     = 0;
+        to_local[p][v]     = 0;
+        tails_due[p][v]    = 0;
         send_queue[p][v]   = new();
         for (int o = 0; o < PORTS; o++) last_sequence[p][v][o] = -1;
       end
@@ -352,6 +384,13 @@ package ckr_tb_pkg;
     if (item.outcomes == 3) fail($sformatf("packet %0d has more than three outcomes", item.id));
     item.outcome[item.outcomes] = route;
     item.outcomes++;
+  endfunction
+
+  function automatic bit routed_to(packet item, int port);
+    for (int k = 0; k < item.outcomes; k++) begin
+      if (!item.outcome[k].discard && int'(item.outcome[k].port) == port) return 1;
+    end
+    return 0;
   endfunction
 
   function automatic void add_entry(packet item, logic [31:0] entry);
@@ -477,6 +516,28 @@ package ckr_tb_pkg;
     return id;
   endfunction
 
+  // A packet abandoned at a local epoch is sent again from its head as a
+  // copy with its own number. The copy keeps the original's place in the
+  // stream, because it goes out before everything queued behind it.
+  function automatic int copy_packet(int id);
+    packet item;
+    packet copy;
+    item             = packets[id];
+    copy             = new();
+    copy.id          = packets.size();
+    if (copy.id >= MAX_PACKETS) fail("packet numbers exhausted");
+    copy.source      = item.source;
+    copy.source_vc   = item.source_vc;
+    copy.length      = item.length;
+    copy.order       = item.order;
+    copy.head        = item.head;
+    copy.head[63:48] = 16'(copy.id);
+    copy.out_port    = -1;
+    copy.out_vc      = -1;
+    packets.push_back(copy);
+    return copy.id;
+  endfunction
+
   function automatic logic [127:0] sent_flit(int id, int index);
     packet item;
     item = packets[id];
@@ -500,7 +561,6 @@ package ckr_tb_pkg;
   localparam int SLEEPING  = 1;
   localparam int RESETTING = 2;
   localparam int TRAINING  = 3;
-  localparam int PULSING   = 4;
 
   // WAKE_TIME as programmed, which the models hold each wake to
   int wake_cycles = 16;
@@ -509,11 +569,59 @@ package ckr_tb_pkg;
   bit release_hold     [PORTS];
   bit hold_drain       [PORTS][VCS];
   bit force_link_reset [NETWORK_PORTS];
+  bit far_reset        [NETWORK_PORTS];
   bit refuse_sleep     [NETWORK_PORTS];
+  bit far_passive      [NETWORK_PORTS];
+  bit late_answer      [NETWORK_PORTS];
+  int sleep_agreement  [NETWORK_PORTS];
+  int late_sleep_falls [NETWORK_PORTS];
+  bit down_override    [NETWORK_PORTS];
   int phy_wake_cycles  [NETWORK_PORTS];
   int phy_phase        [NETWORK_PORTS];
+  int phy_falls        [NETWORK_PORTS];
+  int sleep_falls      [NETWORK_PORTS];
+  longint phy_rise     [NETWORK_PORTS];
   int credits          [PORTS][VCS];
   int sent_flits       [PORTS];
+  bit resend_cut;
+
+  function automatic void check_slots(int port, int lane);
+    packet item;
+    int    ejecting;
+    if (!slot_watch[port]) return;
+    ejecting = (to_local[port][lane] < slot_limit[LOCAL] + 2) ? to_local[port][lane] : slot_limit[LOCAL] + 2;
+    if (credits[port][lane] + buffered[port][lane] - slot_slack[port] - ejecting > slot_limit[port]) begin
+      for (int id = 1; id < packets.size(); id++) begin
+        item = packets[id];
+        if (item.source != port || item.source_vc != 2'(lane) || item.sent == item.received || item.done) continue;
+        $display("  packet %0d: %0d of %0d flits sent, %0d delivered, last seen at cycle %0d", id, item.sent, item.length,
+                 item.received, item.last_seen);
+      end
+      fail($sformatf("far end of %s VC %0d holds %0d credits with %0d flits in the buffer or on the wire, over %0d slots",
+                     port_name(port), lane, credits[port][lane], buffered[port][lane], slot_limit[port]));
+    end
+  endfunction
+
+  // Packets still on their way, for the log of a run that stalls
+  function automatic void report_outstanding();
+    packet item;
+    int    shown;
+    shown = 0;
+    for (int id = 1; id < packets.size() && shown < 12; id++) begin
+      item = packets[id];
+      if (item.done || item.may_vanish || item.cut_at_output) continue;
+      if (item.sent == item.length && item.received == 0 && item.outcomes != 0 && item.outcome[0].discard) continue;
+      $display("  packet %0d from %s VC %0d to %s VC %0d: %0d of %0d flits sent, %0d delivered%s", id,
+               port_name(item.source), item.source_vc, port_name(int'(item.outcome[0].port)), item.outcome[0].vc,
+               item.sent, item.length, item.received, item.cut_at_source ? ", cut at its source" : "");
+      shown++;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      $display("  %s: %0d packets queued, credits %0d %0d %0d %0d, PHY phase %0d", port_name(p), queue_size(p, 0)
+               + queue_size(p, 1) + queue_size(p, 2) + queue_size(p, 3), credits[p][0], credits[p][1], credits[p][2],
+               credits[p][3], (p < NETWORK_PORTS) ? phy_phase[p] : -1);
+    end
+  endfunction
 
   // --------------------------------------------------------------------------
   // Scoreboard
@@ -598,6 +706,8 @@ package ckr_tb_pkg;
       check_head(port, lane, data);
       id   = head_id(data);
       item = packets[id];
+      buffered[item.source][item.source_vc]--;
+      if (routed_to(item, LOCAL) && to_local[item.source][item.source_vc] > 0) to_local[item.source][item.source_vc]--;
       carried[item.source][port]++;
       item.last_seen = cycle;
       if (tail) begin
@@ -611,6 +721,10 @@ package ckr_tb_pkg;
     end
 
     id = open_worm[port][lane];
+    if (id == 0 && port == LOCAL) begin
+      fail($sformatf("%s flit of class %0d ejected with no open packet, after the rest of a cut packet should have been dropped",
+                     tail ? "tail" : "body", lane[1]));
+    end
     if (id == 0) fail($sformatf("body flit on %s VC %0d with no open packet", port_name(port), lane));
     item  = packets[id];
     index = item.received;
@@ -624,6 +738,7 @@ package ckr_tb_pkg;
       item.generated_tail   = 1;
       item.done             = 1;
       open_worm[port][lane] = 0;
+      if (tails_due[item.source][item.source_vc] > 0) tails_due[item.source][item.source_vc]--;
       return;
     end
 
@@ -631,6 +746,8 @@ package ckr_tb_pkg;
       fail($sformatf("packet %0d flit %0d corrupted on %s: %h", id, index, port_name(port), data));
     end
     if (index >= item.sent) fail($sformatf("packet %0d flit %0d left before it was sent", id, index));
+    buffered[item.source][item.source_vc]--;
+    if (routed_to(item, LOCAL) && to_local[item.source][item.source_vc] > 0) to_local[item.source][item.source_vc]--;
     item.received++;
     item.last_seen = cycle;
     carried[item.source][port]++;
@@ -673,14 +790,14 @@ package ckr_tb_pkg;
     item.flowing       = 1;
   endfunction
 
-  // Packets in the router when a reset hits may be lost. After a link reset
-  // only a packet that holds an output VC of the port may be flushed, that
-  // is one already leaving on it or one whose head entered just before.
-  // With any_queued, every packet routed to the port may be flushed, for
-  // runs whose queues are too deep to tell.
-  localparam int ALLOCATION_CYCLES = 16;
+  // Packets in the router when a core reset hits may be lost. At the end of
+  // a credit epoch of a port only a packet that has sent a flit on it is
+  // flushed, and the tests see that flit on the pins. A link reset also
+  // drops flits between the switch grant and the pins, so a few heads
+  // granted just before it may be flushed without being seen.
+  localparam int PIPELINE_HEADS = 3;
 
-  function automatic void mark_in_flight(bit core_reset, int port, bit any_queued = 0);
+  function automatic void mark_in_flight(bit core_reset, int port);
     packet item;
     for (int id = 1; id < packets.size(); id++) begin
       item = packets[id];
@@ -689,9 +806,66 @@ package ckr_tb_pkg;
         item.may_vanish = 1;
       end else if (item.out_port == port) begin
         item.may_flush = 1;
-      end else if (item.out_port < 0 && item.outcome[0].port == 3'(port)
-                   && (any_queued || item.head_in >= cycle - ALLOCATION_CYCLES)) begin
-        item.may_flush = 1;
+      end else if (item.out_port < 0 && routed_to(item, port)) begin
+        item.may_flush  = 1;
+        item.flush_port = port;
+      end
+    end
+
+    // The local side is allowed its unseen heads by local_fall
+    if (!core_reset && port != LOCAL) unseen_allowed[port] += PIPELINE_HEADS;
+  endfunction
+
+  // A fall of the local link drops the flit in the ejection output register
+  // and counts it as having left. When that flit is a head, its whole packet
+  // is flushed without a flit on the pins. There is one such head at most
+  // per class and fall, and it must have entered the router before the fall.
+  function automatic void local_fall();
+    local_fall_cycles.push_back(cycle);
+  endfunction
+
+  function automatic int local_class(packet item);
+    for (int k = 0; k < item.outcomes; k++) begin
+      if (!item.outcome[k].discard && int'(item.outcome[k].port) == LOCAL) return int'(item.outcome[k].vc[1]);
+    end
+    return 0;
+  endfunction
+
+  // Each unseen local flush takes a fall of its own class that came after
+  // its head entered. The heads are taken latest first, because the falls
+  // open to a later head are also open to every earlier one.
+  function automatic void check_local_flushes(int flushed [2][$]);
+    bit    used [$];
+    bit    placed;
+    int    id;
+    packet item;
+    string names;
+    for (int c = 0; c < 2; c++) begin
+      if (flushed[c].size() == 0) continue;
+      used.delete();
+      foreach (local_fall_cycles[f]) used.push_back(0);
+      for (int k = 1; k < flushed[c].size(); k++) begin
+        for (int j = k; j > 0 && packets[flushed[c][j]].head_in > packets[flushed[c][j - 1]].head_in; j--) begin
+          id                 = flushed[c][j];
+          flushed[c][j]      = flushed[c][j - 1];
+          flushed[c][j - 1]  = id;
+        end
+      end
+      names = "";
+      foreach (flushed[c][k]) names = {names, $sformatf(" %0d (head in at %0d)", flushed[c][k], packets[flushed[c][k]].head_in)};
+      foreach (flushed[c][k]) begin
+        item   = packets[flushed[c][k]];
+        placed = 0;
+        foreach (local_fall_cycles[f]) begin
+          if (!placed && !used[f] && local_fall_cycles[f] > item.head_in) begin
+            used[f] = 1;
+            placed  = 1;
+          end
+        end
+        if (!placed) begin
+          fail($sformatf("%0d packets of class %0d routed to local were flushed before a flit of theirs left, more than one for each of the %0d falls of the local link after their heads came in (packets%s)",
+                         flushed[c].size(), c, local_fall_cycles.size(), names));
+        end
       end
     end
   endfunction
@@ -713,11 +887,16 @@ package ckr_tb_pkg;
                                   output int tails [PORTS], output int slack [PORTS]);
     packet item;
     bit    may_discard;
+    int    unseen [PORTS];
+    string names  [PORTS];
+    int    unseen_local [2][$];
     for (int p = 0; p < PORTS; p++) begin
       discards[p] = 0;
       flushes[p]  = 0;
       tails[p]    = 0;
       slack[p]    = 0;
+      unseen[p]   = 0;
+      names[p]    = "";
     end
     for (int id = 1; id < packets.size(); id++) begin
       item        = packets[id];
@@ -732,19 +911,32 @@ package ckr_tb_pkg;
         continue;
       end
       if (item.received != 0) begin
-        fail($sformatf("packet %0d stopped on %s after %0d of %0d flits", id, port_name(item.out_port),
-                       item.received, item.length));
+        fail($sformatf("packet %0d from %s VC %0d stopped on %s after %0d of %0d flits, last at cycle %0d", id,
+                       port_name(item.source), item.source_vc, port_name(item.out_port), item.received, item.length,
+                       item.last_seen));
       end
       if (may_discard) begin
         discards[item.source]++;
         if (item.cut_at_source) tails[item.source]++;
-      end else if (item.may_flush) begin
-        flushes[int'(item.outcome[0].port)]++;
+      end else if (item.may_flush && item.flush_port == LOCAL) begin
+        flushes[LOCAL]++;
+        unseen_local[local_class(item)].push_back(id);
+      end else if (item.may_flush && item.flush_port >= 0) begin
+        flushes[item.flush_port]++;
+        unseen[item.flush_port]++;
+        names[item.flush_port] = {names[item.flush_port], $sformatf(" %0d (head in at %0d)", id, item.head_in)};
       end else begin
         fail($sformatf("packet %0d from %s VC %0d to %s VC %0d was lost", id, port_name(item.source),
                        item.source_vc, port_name(int'(item.outcome[0].port)), item.outcome[0].vc));
       end
     end
+    for (int p = 0; p < PORTS; p++) begin
+      if (unseen[p] > unseen_allowed[p]) begin
+        fail($sformatf("%0d packets routed to %s were flushed before a flit of theirs left, at most %0d may (packets%s)",
+                       unseen[p], port_name(p), unseen_allowed[p], names[p]));
+      end
+    end
+    check_local_flushes(unseen_local);
   endfunction
 
 endpackage
