@@ -10,16 +10,27 @@ turn the long way round a ring when a down-link table or the link state says so.
 one flat ASAP7 macro at 1.0625 GHz (941 ps) with twelve `fakeregfile_128x64` flit buffers and
 one `fakeram7_256x32` down-link table, built on the approved cell list.
 
-The block is **not signed off**. It has been taken through detailed placement; the clock
-tree, routing, GDS and a whole sign-off run are still to come.
+The block is **not signed off**. The RTL is frozen (see below), and run 8 took the
+credit-epoch RTL through synthesis, placement, the clock tree and routing; the results of
+its sign-off run are in the run record.
 
 ![chilkat_rtr after detailed placement](runs/images/place.png)
 
-The picture shows the placed block (run 6, [runs/r04_placed_timing_met.rst](runs/r04_placed_timing_met.rst)): X flit buffers on the west edge, Z on the
-east, the Y pairs along the north edge and the down-link table on the south edge. Registers
-are coloured by unit: X inputs blue, Y inputs green, Z inputs purple, injection orange,
-ejection yellow, allocators red, output registers cyan, register block and link power
+The picture shows the placed block of run 8
+([runs/r06_credit_epoch_layout.rst](runs/r06_credit_epoch_layout.rst)): X flit buffers on the
+west edge, Z on the east, the Y pairs along the north edge and the down-link table on the south
+edge. Registers are coloured by unit: X inputs blue, Y inputs green, Z inputs purple, injection
+orange, ejection yellow, allocators red, output registers cyan, register block and link power
 brown. Grey is logic that synthesis did not name.
+
+## RTL freeze
+
+The RTL is frozen at the commit that adds this section. It holds the credit-epoch link
+protocol, two-sided sleep, the local ready handshake, the down override that waits for routed
+heads and the clocked reset distribution, reviewed as rows 13 to 18 of the design review. From
+here on an RTL change needs a reason from a report, a review or a failing test, written in its
+commit message. The outline is fixed with it: core 140.67 x 197.10 um (aspect 1.401), die
+144.99 x 201.42 um, 48% starting utilisation.
 
 ## Targets and results
 
@@ -28,41 +39,41 @@ that made it. Runs are listed in [runs/runs.rst](runs/runs.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 941 ps (1.0625 GHz) | WNS +0.9 ps, TNS 0 after detailed placement, ideal clocks, 5% derates (10% on the macros), 28 ps uncertainty | 6 |
-| throughput | at least 952 Gb/s over seven ports | 952.18 Gb/s (`FIGURE throughput_gbps`, workload run) | 6 |
-| header latency, network pin to pin | at most 7 cycles | 6 cycles (`FIGURE head_latency_cycles`) | 6 |
-| don't-use instances | 0 in every netlist | 0 of 69,735 in synthesis and 0 of 75,403 after placement; later netlists are not built yet | 6 |
-| SLVT share | at most 25% of instances | 0.6% of placed cells | 6 |
-| static IR drop | at most 3% per rail | not measured: the block is not routed | none |
-| size | about 50,000 placed cells | 71,282 placed cells (69,735 synthesised), missed | 6 |
-| utilization | 48% at the start | 48% at the floorplan, 53.0% after placement | 6 |
-| outline | rectangle, 1.4:1 | core 140.02 x 196.29 um (1.402), die 144.34 x 200.61 um, not yet frozen | 6 |
-| port budgets and uncertainty | 470, 330, 420 ps and 4.0 ns; 28 and 8 ps | in both modes' SDC; `signoff run --early` passes sdc, constrained and exceptions | 6 |
-| scan | full scan, shift at 100 MHz on both clocks | 16 chains stitched by location (15 of 981 or 982 flops on `clk_core`, 89 on `clk_apb`); 6 reset-synchroniser flops have no scan twin; no shift simulation yet | 6 |
-| bench mutants | 85% of 30 and 70% of 20 control | 90% (27 of 30) and 95% (19 of 20) | bench of `610faa1` |
-| bench coverage | 90% of lines and of branches | 99.4% of lines and 94.6% of branches | bench of `610faa1` |
-
-Run 6 is the CI flow on a clean checkout of commit `ba6bd50` (RTL of `f823979`,
-`LOCAL_FIFO_DEPTH` = 8). The RTL has not changed since.
+| core clock, SS 0.63 V 100 C | 941 ps (1.0625 GHz) | WNS -15.4 ps, TNS -0.21 ns after global routing, propagated clocks, 5% derates (10% on the macros), 28 ps uncertainty | 8 |
+| hold, FF | 8 ps uncertainty | WNS +6.3 ps after global routing | 8 |
+| throughput | at least 952 Gb/s over seven ports | 952.18 Gb/s (`FIGURE throughput_gbps`, workload run) | bench of `4a7715f` |
+| header latency, network pin to pin | at most 7 cycles | 6 cycles (`FIGURE head_latency_cycles`) | bench of `4a7715f` |
+| don't-use instances | 0 in every netlist | 0 in the synthesised netlist of run 8 | 8 |
+| SLVT share | at most 25% of instances | 0.0% of synthesised cells | 8 |
+| static IR drop | at most 3% per rail | not measured yet | none |
+| size | about 50,000 placed cells | 71,036 synthesised cells, missed | 8 |
+| utilization | 48% at the start | 48% at the floorplan, 54% placed, 61% after global routing | 8 |
+| outline | rectangle, 1.4:1 | core 140.67 x 197.10 um (1.401), die 144.99 x 201.42 um, frozen | 8 |
+| port budgets and uncertainty | 470, 330, 420 ps and 4.0 ns; 28 and 8 ps | in both modes' SDC; the port registers lie within 38 ps of the mean clock arrival | 8 |
+| scan | full scan, shift at 100 MHz on both clocks | 16 chains (15 of 996 or 997 flops on `clk_core`, 90 on `clk_apb`), shift simulation passes on the netlist after the clock tree | 8 |
+| bench mutants | 85% of 30 and 70% of 20 control | 96.7% (29 of 30) and 80% (16 of 20) | bench of `4a7715f` |
+| bench coverage | 90% of lines and of branches | 99.2% of lines and 94.9% of branches | bench of `4a7715f` |
 
 ## Open items
 
 Everything below is listed in `signoff/pending` or in the run records.
 
-- The clock tree, timing repair after it, hold at the fast corner, routing, GDS and a whole
-  sign-off run have not been made, so nothing is signed off.
+- Nothing is signed off. Run 8's layout is of the RTL before the last three changes to the link
+  state machine (24 lines of `ckr_link_fsm`, from the Murphi models), so `make signoff` on the
+  frozen RTL is the next run.
+- Setup missed by 15.4 ps at SS after global routing, on propagated clocks. The clock tree
+  spreads the registers over 83 ps at SS and 55 ps at FF, which cost 6,755 hold buffers, most
+  of them on scan paths.
 - The design is about 1.4 times the planned 50,000 cells. Each step of `LOCAL_FIFO_DEPTH`
   costs about 2,750 cells, and 8 is the floor for one flit per cycle with packets of every
   length ([runs/r01_trial_synthesis.rst](runs/r01_trial_synthesis.rst)).
-- The Murphi link model fails nine cases of the link-reset credit rules that the interface
-  specification and the RTL follow (a far-end reset while a link sleeps, a second fall during a
-  pending reset, a down link that sleeps before its credits return, and others). The model
-  passes with a credit-epoch rule, which is a change of architecture still to be reviewed and
-  made. The cases are in the specification, section 10.4, and as stimulus in `tests/cases/`.
-- Three mutants and one control mutant survive the bench (a VC allocator release flag, an
-  arbiter's reset value, a VC queue's next-entry flag and an output unit's link-reset latch),
-  above the bars but without a better test yet.
-- No scan shift simulation, clock skew and insertion-delay report, or IR-drop run exists yet.
+- The models leave out event counting, the injection FIFOs and a cleared override (specification,
+  section 10).
+- No IR-drop or power run of a routed database has been made yet.
+- One mutant and four control mutants survive the bench, above both bars: the reset value of
+  one round-robin pointer (the specification leaves the first winner after reset free, so no
+  test can demand it), an output unit's credit clear at a fall, a VC queue's write enable and
+  close input, and one link's sleep-answer flag.
 
 ## Using the repository
 
