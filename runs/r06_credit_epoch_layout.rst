@@ -56,3 +56,42 @@ The scan shift simulation of the netlist after the clock tree passed on all
 bits each, three random initial states). The reset-tree check passed on the
 placed database, with every synchronous reset path starting at the clocked
 third stage.
+
+The worst path after global routing shows where the clock tree loses its
+balance. The launching register is free-running and the capturing one sits
+behind two clock gates, the VC queue's own gate and one that synthesis
+inferred under it. The tree builder balanced the two by a chain of ten
+BUFx16f delay buffers in front of the free-running registers, which puts
+them near 506 ps at SS while the doubly gated queue entries arrive at
+408 ps, so a one-cycle path between them loses about 98 ps:
+
+::
+
+     1    4.9   17.4   41.7   89.8 ^ delaybuf_52_clk_core/Y (BUFx16f_ASAP7_75t_L)
+     ...  nine more delay buffers of about 22.6 ps each
+     1    3.6   10.0   22.4  317.7 ^ clkbuf_regs_0_clk_core/Y (BUFx16f_ASAP7_75t_L)
+    25   22.6   45.6   49.4  499.8 ^ clkbuf_leaf_58_clk_core_regs/Y (BUFx8_ASAP7_75t_L)
+                48.6    6.5  506.3 ^ g_input[3]...g_reachable.own[2]$_DFF_P_/CLK
+     ...
+                 9.5    0.5 1349.7 ^ g_input[3]...g_vc[0].u_queue.entry[17][0]$_DFFE_PP_/CLK
+                             -15.4   slack (VIOLATED)
+
+The same spread is what costs the hold buffers. The next tree should not let
+synthesis infer a gate under a gate that the RTL already has, and should
+balance the gated branches with their own buffers rather than a delay chain
+at the root.
+
+Detailed routing ran on 12 threads, and its first pass took about 95 minutes and
+left 30,998 violations:
+
+::
+
+  [INFO DRT-0195] Start 0th optimization iteration.
+  [INFO DRT-0199]   Number of violations = 30998.
+  [INFO DRT-0195] Start 1st optimization iteration.
+      Completing 10% with 30998 violations.
+      elapsed time = 00:11:17, memory = 27855.90 (MB).
+
+At that rate the repair passes would have taken several hours, so the run
+was stopped and its first pass run again alone on 14 threads to obtain the
+violation report and a routed database for timing and power.
