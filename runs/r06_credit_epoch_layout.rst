@@ -93,5 +93,26 @@ left 30,998 violations:
       elapsed time = 00:11:17, memory = 27855.90 (MB).
 
 At that rate the repair passes would have taken several hours, so the run
-was stopped and its first pass run again alone on 14 threads to obtain the
-violation report and a routed database for timing and power.
+was stopped. The first pass was run again on 14 threads with
+``-droute_end_iter 1``, meant to stop after it and write a database and a
+violation report, but that setting also starts the first repair pass, so it
+was stopped there too, after 62 minutes. It reached the same count, with
+650 mm of wire and 979,542 vias:
+
+::
+
+  Total wire length on LAYER M2 = 116848 um.
+  Total wire length on LAYER M3 = 250328 um.
+  Total wire length on LAYER M4 = 131200 um.
+  Total wire length on LAYER M5 = 96486 um.
+  Total wire length on LAYER M6 = 45224 um.
+  Total wire length on LAYER M7 = 10066 um.
+  Total number of vias = 979542.
+
+No routed database was written, so this run has no GDS, no extracted timing,
+no power or IR figure and no sign-off run. A trial of ``signoff run --only
+power,ir`` on the globally routed database stopped at once, as it must,
+because extraction found no routed net. The violations are not yet broken
+down by rule and layer. The next run needs a report after the first pass
+(``-drc_report_iter_step 1``), the balanced tree above, and then the repair
+passes, which the machine can only finish in a session of their own.

@@ -10,22 +10,24 @@ overflow and DRC are not measured before the clock tree and routing.
 
 The table gives the stage reached and the main figures of each run.
 
-===  ==========  ===================  =========  =========  ====  ========  ===  =============  ==========================
-Run  RTL         Stage reached        WNS (ps)   TNS (ns)   Hold  Overflow  DRC  Cells          Record
-===  ==========  ===================  =========  =========  ====  ========  ===  =============  ==========================
-1    cddd5b5+    synthesis, 4 depths  n/a        n/a        n/a   n/a       n/a  82,834 to       r01_trial_synthesis.rst
-                                                                                 104,787
-2    cddd5b5+    detailed placement   -19.7      -2.8       n/a   n/a       n/a  about 95,000    r02_first_placement.rst
-3    811636b+    detailed placement   -346       -144       n/a   n/a       n/a  95,141          r02_first_placement.rst
-4    908b1ca     detailed placement   -11.5      -0.33      n/a   n/a       n/a  93,694          r02_first_placement.rst
-5    908b1ca+    global placement     -180       n/a        n/a   n/a       n/a  69,808 synth    r03_clock_gating.rst
-6    f823979     detailed placement   +0.9       0          n/a   n/a       n/a  71,282          r04_placed_timing_met.rst
-7    pre-epoch   global routing       +0.04      n/a        +10   0         n/a  n/a            r05_clock_tree_trial.rst
-8    ce4c253     global routing       -15.4      -0.21      +6.3  0         n/a  71,036 synth   r06_credit_epoch_layout.rst
-===  ==========  ===================  =========  =========  ====  ========  ===  =============  ==========================
+===  ==========  ===================  =========  =========  ====  ========  ======  =============  ==========================
+Run  RTL         Stage reached        WNS (ps)   TNS (ns)   Hold  Overflow  DRC     Cells          Record
+===  ==========  ===================  =========  =========  ====  ========  ======  =============  ==========================
+1    cddd5b5+    synthesis, 4 depths  n/a        n/a        n/a   n/a       n/a     82,834 to      r01_trial_synthesis.rst
+                                                                                    104,787
+2    cddd5b5+    detailed placement   -19.7      -2.8       n/a   n/a       n/a     about 95,000   r02_first_placement.rst
+3    811636b+    detailed placement   -346       -144       n/a   n/a       n/a     95,141         r02_first_placement.rst
+4    908b1ca     detailed placement   -11.5      -0.33      n/a   n/a       n/a     93,694         r02_first_placement.rst
+5    908b1ca+    global placement     -180       n/a        n/a   n/a       n/a     69,808 synth   r03_clock_gating.rst
+6    f823979     detailed placement   +0.9       0          n/a   n/a       n/a     71,282         r04_placed_timing_met.rst
+7    pre-epoch   global routing       +0.04      n/a        +10   0         n/a     n/a            r05_clock_tree_trial.rst
+8    ce4c253     first routing pass   -15.4      -0.21      +6.3  0         30,998  71,036 synth   r06_credit_epoch_layout.rst
+===  ==========  ===================  =========  =========  ====  ========  ======  =============  ==========================
 
 Run 5 is timed before timing repair. Runs 2 to 4 are after repair in
 detailed placement. From run 7 the clocks are propagated through the built
 tree, and hold is the worst slack at FF in ps. Run 7's slack is after the
-clock tree's repair, before it was stopped in global-route repair. Cell
+clock tree's repair, before it was stopped in global-route repair. Run 8's
+slack is after global routing, and its DRC figure is the detailed router's
+count after its first pass, which was not followed by repair. Cell
 counts are placed standard cells, or synthesised cells where marked.

@@ -11,8 +11,9 @@ one flat ASAP7 macro at 1.0625 GHz (941 ps) with twelve `fakeregfile_128x64` fli
 one `fakeram7_256x32` down-link table, built on the approved cell list.
 
 The block is **not signed off**. The RTL is frozen (see below), and run 8 took the
-credit-epoch RTL through synthesis, placement, the clock tree and routing; the results of
-its sign-off run are in the run record.
+credit-epoch RTL through synthesis, placement, the clock tree, global routing and a first
+detailed-routing pass, which left violations to repair; no sign-off run of a routed database
+has been made yet.
 
 ![chilkat_rtr after detailed placement](runs/images/place.png)
 
@@ -58,9 +59,11 @@ that made it. Runs are listed in [runs/runs.rst](runs/runs.rst).
 
 Everything below is listed in `signoff/pending` or in the run records.
 
-- Nothing is signed off. Run 8's layout is of the RTL before the last three changes to the link
-  state machine (24 lines of `ckr_link_fsm`, from the Murphi models), so `make signoff` on the
-  frozen RTL is the next run.
+- Nothing is signed off, and no whole sign-off run has been made. Run 8's detailed routing left
+  30,998 violations after its first pass, and its repair passes were too slow to finish here, so
+  there is no routed database, GDS, extracted timing, power or IR figure yet. Run 8's layout is
+  also of the RTL before the last three changes to the link state machine (24 lines of
+  `ckr_link_fsm`, from the Murphi models), so `make signoff` on the frozen RTL is the next run.
 - Setup missed by 15.4 ps at SS after global routing, on propagated clocks. The clock tree
   spreads the registers over 83 ps at SS and 55 ps at FF, which cost 6,755 hold buffers, most
   of them on scan paths.
