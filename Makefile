@@ -70,8 +70,9 @@ ci:
 signoff:
 	$(MAKE) -k views signoff-run signoff-scripts
 
+# SIGNOFF_FLAGS takes --record or --release.
 signoff-run: $(BUILD_DIR)/6_final.gds
-	$(SIGNOFF) --out build/signoff/full -j $(JOBS)
+	$(SIGNOFF) --out build/signoff/full -j $(JOBS) $(SIGNOFF_FLAGS)
 
 signoff-scripts: check-netlists check-final clock-report scan-shift fourstate
 

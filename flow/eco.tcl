@@ -88,7 +88,10 @@ check_placement -verbose
 
 # ---------------------------------------------------------------- changed nets
 # A net is rerouted when its pins changed or one of its cells is new, resized
-# or moved.
+# or moved. A kept cell that now abuts a new or moved one can lose the access
+# point that its kept wires end on (run 10's ECO stopped with DRT-1231 on a
+# scan input that repair had not touched), so the nets of every cell within
+# one micron of a changed cell in its row are rerouted too.
 set changed_cells [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -96,6 +99,40 @@ foreach inst [$block getInsts] {
         dict set changed_cells $name 1
     }
 }
+
+set rows [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isCore]} {
+        dict lappend rows [[$inst getBBox] yMin] $inst
+    }
+}
+set reach [[ord::get_db_tech] getDbUnitsPerMicron]
+set neighbour_cells [dict create]
+foreach name [dict keys $changed_cells] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![dict exists $rows [[$inst getBBox] yMin]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach other [dict get $rows [$box yMin]] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] >= [$box xMin] - $reach && [$other_box xMin] <= [$box xMax] + $reach} {
+            dict set neighbour_cells [$other getName] 1
+        }
+    }
+}
+
+proc signal_nets_of {inst} {
+    set nets {}
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
 set changed_nets {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL"} {
@@ -112,28 +149,95 @@ foreach net [$block getNets] {
         lappend changed_nets $net
     }
 }
-puts "eco: [dict size $changed_cells] cells and [llength $changed_nets] nets changed"
-
-# ---------------------------------------------------------------- reroute
-# Only the changed nets lose their wires. Global routing gives them guides,
-# and the detailed router then routes them into the existing wiring.
-foreach net $changed_nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+set neighbour_nets {}
+foreach name [dict keys $neighbour_cells] {
+    foreach net [signal_nets_of [$block findInst $name]] {
+        if {$net ni $changed_nets && $net ni $neighbour_nets} {
+            lappend neighbour_nets $net
+        }
     }
 }
+puts "eco: [dict size $changed_cells] cells and [llength $changed_nets] nets changed;\
+      [llength $neighbour_nets] nets of [dict size $neighbour_cells] abutting cells rerouted too"
+set eco_list [open $reports/5_3_eco_changes.txt w]
+foreach name [lsort [dict keys $changed_cells]] {
+    puts $eco_list "cell [expr {[dict exists $cells_before $name] ? "changed" : "new"}] $name [cell_state [$block findInst $name]]"
+}
+foreach net $changed_nets {
+    puts $eco_list "net changed [$net getName]"
+}
+foreach net $neighbour_nets {
+    puts $eco_list "net abutting [$net getName]"
+}
+close $eco_list
+
+# ---------------------------------------------------------------- reroute
+# Only these nets lose their wires. Global routing gives the changed ones new
+# guides; the others keep theirs. The detailed router then routes them into
+# the existing wiring.
+proc destroy_wires {nets} {
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+destroy_wires [concat $changed_nets $neighbour_nets]
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
+if {![llength $changed_nets]} {
+    puts "eco: nothing to repair, the routed database is kept"
+    write_db $build_dir/5_3_eco.odb
+    exit
+}
 
 set route_args {}
 if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
     lappend route_args -droute_end_iter $::env(ROUTE_END_ITER)
 }
-detailed_route \
-    -output_drc $reports/5_3_eco_drc.rpt \
-    -drc_report_iter_step 1 \
-    -verbose 1 \
-    {*}$route_args
+
+# A pin left without an access point (DRT-1231) stops the router. The nets of
+# that pin's cell then lose their wires as well and the router runs again;
+# the database is unchanged until a run completes. Any other error, or the
+# same pin twice, stops the stage.
+set failed_pins {}
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {
+        detailed_route \
+            -output_drc $reports/5_3_eco_drc.rpt \
+            -drc_report_iter_step 1 \
+            -verbose 1 \
+            {*}$route_args
+    } message]} {
+        break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $message]
+    if {![llength $pins]} {
+        set log [open $build_dir/logs/5_3_eco.log]
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
+        close $log
+    }
+    set pins [lsort -unique [lmap {match pin} $pins { set pin }]]
+    set new_pins {}
+    foreach pin $pins {
+        if {$pin ni $failed_pins} {
+            lappend new_pins $pin
+        }
+    }
+    if {$attempt > 4 || ![llength $new_pins]} {
+        error "eco: detailed routing failed (attempt $attempt): $message"
+    }
+    foreach pin $new_pins {
+        set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {[string last / $pin] - 1}]]]]
+        if {$inst eq "NULL"} {
+            error "eco: no cell for pin $pin in: $message"
+        }
+        puts "eco: $pin has no access point; the nets of [$inst getName] are rerouted"
+        destroy_wires [signal_nets_of $inst]
+        lappend failed_pins $pin
+    }
+}
+puts "eco: detailed routing done in $attempt run(s)"
 
 if {[check_antennas -report_file $reports/5_3_eco_antenna.rpt]} {
     repair_antennas -iterations 3 -ratio_margin 10

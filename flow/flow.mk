@@ -132,10 +132,8 @@ $(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_2_route.spef $(BUILD_DIR)/eco.inputs
 	CORNERS="slow fast" $(OPENROAD) -log $(BUILD_DIR)/logs/5_3_eco.log $(FLOW_DIR)/eco.tcl
 
 # ---------------------------------------------------------------- finish
-# ECO = 0 finishes the routed database as it is. Run 10's ECO stopped in its
-# reroute with DRT-1231 (a scan input left without an access point), so the
-# stage is off by default until that is fixed.
-ECO           ?= 0
+# ECO = 0 finishes the routed database as it is, for trials.
+ECO           ?= 1
 FINISH_SOURCE := $(if $(filter 1,$(ECO)),5_3_eco,5_2_route)
 export FINISH_SOURCE
 

@@ -35,7 +35,7 @@ global_route \
 # Routed parasitics replace the placement estimate. Cells that repair moves
 # are rerouted incrementally.
 estimate_parasitics -global_routing
-repair_design -max_utilization 85
+repair_design -slew_margin 10 -cap_margin 10 -max_utilization 85
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
@@ -43,8 +43,12 @@ global_route -end_incremental -congestion_report_file $reports/5_1_congestion_re
 estimate_parasitics -global_routing
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use [get_lib_cells [lsearch -all -inline $dont_use_cells *_SL]]
-repair_timing -setup -setup_margin 0 -max_utilization 85 -repair_tns 100
+repair_timing -setup -setup_margin 10 -max_utilization 85 -repair_tns 100
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+
+# Setup repair removes buffers, and in run 10 it left a BUFx6f with 121 loads
+# and 395 ps of slew. The electrical repair runs again before hold repair.
+repair_design -slew_margin 10 -cap_margin 10 -max_utilization 85
 repair_timing -hold -hold_margin 10 -max_utilization 85
 global_route -start_incremental
 detailed_placement
@@ -62,6 +66,7 @@ report_checks -path_delay max -corner slow -group_path_count 20 -format full_clo
 report_checks -path_delay min -corner fast -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/5_1_grt_hold.txt
 report_corner_slacks
 report_tns -digits 1
+report_check_types -max_slew -max_capacitance -violators > $reports/5_1_grt_electrical.txt
 
 write_guides $build_dir/5_1_grt.guide
 write_db $build_dir/5_1_grt.odb

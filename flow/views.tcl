@@ -11,7 +11,18 @@ set corner_files(typical) {TT nldm_211120.lib.gz nldm_220122.lib.gz nldm_220123.
 source $::env(FLOW_DIR)/setup.tcl
 read_stage $build_dir/6_final.odb
 set ::clock_tree_built 1
-read_sdc constraints/${design}_func.sdc
+
+# The models are written without the ports' driving cells, because
+# write_timing_model adds the clock port's driving cell to every arc. The
+# chip's own tree and drivers take their place.
+set sdc_file [open constraints/${design}_func.sdc]
+set sdc_lines [split [read $sdc_file] "\n"]
+close $sdc_file
+set model_sdc $build_dir/views_func.sdc
+set sdc_file [open $model_sdc w]
+puts $sdc_file [join [lsearch -all -inline -not -regexp $sdc_lines {^\s*set_driving_cell\s}] "\n"]
+close $sdc_file
+read_sdc $model_sdc
 set_propagated_clock [all_clocks]
 read_spef $build_dir/6_final.spef
 
