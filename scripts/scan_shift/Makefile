@@ -3,16 +3,24 @@
 # ----------------------------------------------------------------------------
 
 SHELL     := /bin/bash
-ROOT      := ../..
+HERE      := $(CURDIR)
+ROOT      := $(abspath $(HERE)/../..)
 FLOW_HOME ?= /opt/orfs/flow
 NETLIST   ?= $(ROOT)/build/chilkat_rtr/6_final.v
 BUILD     ?= $(ROOT)/build/scan_shift
 SEEDS     ?= 1 2 3
 
+# Every source is named by its absolute path. Verilator looks for a relative
+# file name in each -I folder before the working folder, and through the
+# build symlink that search can reach a stale netlist of another build.
+override NETLIST := $(abspath $(NETLIST))
+override BUILD   := $(abspath $(BUILD))
+TESTBENCH        := $(HERE)/scan_shift_tb.sv
+
 KIT    := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 LOGIC  := $(addprefix $(KIT)/asap7sc7p5t_,AO_RVT_TT_201020.v OA_RVT_TT_201020.v \
             SIMPLE_RVT_TT_201020.v INVBUF_RVT_TT_201020.v) $(KIT)/empty.v
-FLOPS  := scan_cells.v $(ROOT)/scripts/fourstate/ICGx1_ASAP7_75t_R.v
+FLOPS  := $(HERE)/scan_cells.v $(ROOT)/scripts/fourstate/ICGx1_ASAP7_75t_R.v
 MACROS := $(wildcard $(ROOT)/tb/models/*.sv)
 
 VERILATOR_FLAGS := --binary --timing --x-initial unique --x-assign unique \
@@ -30,7 +38,7 @@ run: cells
 	python3 scan_trace.py $(NETLIST) --models $(LOGIC) $(FLOPS) $(MACROS) --out $(BUILD) > $(BUILD)/trace.log; \
 	  status=$$?; cat $(BUILD)/trace.log; exit $$status
 	verilator $(VERILATOR_FLAGS) --top-module scan_shift_tb -I$(BUILD) --Mdir $(BUILD)/obj -o scan_shift \
-	  scan_shift_tb.sv $(BUILD)/netlist.v $(FLOPS) $(LOGIC) $(MACROS) > $(BUILD)/verilator.log 2>&1 \
+	  $(TESTBENCH) $(BUILD)/netlist.v $(FLOPS) $(LOGIC) $(MACROS) > $(BUILD)/verilator.log 2>&1 \
 	  || { tail -20 $(BUILD)/verilator.log; exit 1; }
 	for seed in $(SEEDS); do \
 	  echo "scan shift, random initial state, seed $$seed"; \
@@ -46,7 +54,7 @@ icarus:
 	sed -E 's/^( +[A-Za-z0-9]+_ASAP7_75t_)S?L /\1R /' $(NETLIST) > $(BUILD)/netlist.v
 	python3 scan_trace.py $(NETLIST) --models $(LOGIC) $(KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(MACROS) --out $(BUILD) > $(BUILD)/trace.log; \
 	  status=$$?; cat $(BUILD)/trace.log; exit $$status
-	iverilog -g2012 -s scan_shift_tb -I$(BUILD) -o $(BUILD)/scan_shift.vvp scan_shift_tb.sv $(BUILD)/netlist.v \
+	iverilog -g2012 -s scan_shift_tb -I$(BUILD) -o $(BUILD)/scan_shift.vvp $(TESTBENCH) $(BUILD)/netlist.v \
 	  $(LOGIC) $(KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(MACROS) > $(BUILD)/iverilog.log 2>&1 \
 	  || { tail -20 $(BUILD)/iverilog.log; exit 1; }
 	vvp -n $(BUILD)/scan_shift.vvp | tee $(BUILD)/shift_icarus.log
