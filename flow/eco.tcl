@@ -183,6 +183,27 @@ proc destroy_wires {nets} {
         }
     }
 }
+
+# A pin left without an access point (DRT-1231) stops the router. The stage
+# then runs again with the nets of that pin's cell unrouted as well (flow.mk
+# lists the pins).
+set unreachable_file $build_dir/5_3_eco_unreachable.txt
+if {[file exists $unreachable_file]} {
+    set file [open $unreachable_file]
+    foreach pin [split [string trim [read $file]] "\n"] {
+        set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {[string last / $pin] - 1}]]]]
+        if {$inst eq "NULL"} {
+            error "eco: no cell for pin $pin"
+        }
+        puts "eco: $pin had no access point; the nets of [$inst getName] are rerouted"
+        foreach net [signal_nets_of $inst] {
+            if {$net ni $changed_nets && $net ni $neighbour_nets} {
+                lappend neighbour_nets $net
+            }
+        }
+    }
+    close $file
+}
 destroy_wires [concat $changed_nets $neighbour_nets]
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
 if {![llength $changed_nets]} {
@@ -196,48 +217,11 @@ if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
     lappend route_args -droute_end_iter $::env(ROUTE_END_ITER)
 }
 
-# A pin left without an access point (DRT-1231) stops the router. The nets of
-# that pin's cell then lose their wires as well and the router runs again;
-# the database is unchanged until a run completes. Any other error, or the
-# same pin twice, stops the stage.
-set failed_pins {}
-for {set attempt 1} {1} {incr attempt} {
-    if {![catch {
-        detailed_route \
-            -output_drc $reports/5_3_eco_drc.rpt \
-            -drc_report_iter_step 1 \
-            -verbose 1 \
-            {*}$route_args
-    } message]} {
-        break
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $message]
-    if {![llength $pins]} {
-        set log [open $build_dir/logs/5_3_eco.log]
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
-        close $log
-    }
-    set pins [lsort -unique [lmap {match pin} $pins { set pin }]]
-    set new_pins {}
-    foreach pin $pins {
-        if {$pin ni $failed_pins} {
-            lappend new_pins $pin
-        }
-    }
-    if {$attempt > 4 || ![llength $new_pins]} {
-        error "eco: detailed routing failed (attempt $attempt): $message"
-    }
-    foreach pin $new_pins {
-        set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {[string last / $pin] - 1}]]]]
-        if {$inst eq "NULL"} {
-            error "eco: no cell for pin $pin in: $message"
-        }
-        puts "eco: $pin has no access point; the nets of [$inst getName] are rerouted"
-        destroy_wires [signal_nets_of $inst]
-        lappend failed_pins $pin
-    }
-}
-puts "eco: detailed routing done in $attempt run(s)"
+detailed_route \
+    -output_drc $reports/5_3_eco_drc.rpt \
+    -drc_report_iter_step 1 \
+    -verbose 1 \
+    {*}$route_args
 
 if {[check_antennas -report_file $reports/5_3_eco_antenna.rpt]} {
     repair_antennas -iterations 3 -ratio_margin 10
