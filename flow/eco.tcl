@@ -191,7 +191,7 @@ set unreachable_file $build_dir/5_3_eco_unreachable.txt
 if {[file exists $unreachable_file]} {
     set file [open $unreachable_file]
     foreach pin [split [string trim [read $file]] "\n"] {
-        set inst [$block findInst [string map [list \\ {}] [string range $pin 0 [expr {[string last / $pin] - 1}]]]]
+        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
         if {$inst eq "NULL"} {
             error "eco: no cell for pin $pin"
         }
