@@ -28,6 +28,26 @@ report_corner_slacks
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance -violators > $reports/5_3_eco_electrical_before.txt
 
+# The block is repaired only where sign-off would fail, because any change
+# costs a reroute of about an hour. The margins below then apply to what is
+# repaired.
+set worst 1e9
+foreach corner $corner_list {
+    foreach side {max min} {
+        set paths [find_timing_paths -path_delay $side -corner $corner -group_path_count 1 -sort_by_slack]
+        if {[llength $paths]} {
+            set worst [expr {min($worst, [get_property [lindex $paths 0] slack])}]
+        }
+    }
+}
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "eco: worst slack %.1f ps, %d slew and capacitance violations" $worst $electrical]
+if {$worst >= 0 && $electrical == 0} {
+    puts "eco: nothing to repair, the routed database is kept"
+    write_db $build_dir/5_3_eco.odb
+    exit
+}
+
 # ---------------------------------------------------------------- netlist before repair
 # Each cell's master and place and each net's pins, to find what repair touched
 proc cell_state {inst} {
@@ -207,7 +227,7 @@ if {[file exists $unreachable_file]} {
 destroy_wires [concat $changed_nets $neighbour_nets]
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
 if {![llength $changed_nets]} {
-    puts "eco: nothing to repair, the routed database is kept"
+    puts "eco: repair changed nothing, the routed database is kept"
     write_db $build_dir/5_3_eco.odb
     exit
 }
