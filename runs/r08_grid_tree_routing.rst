@@ -144,8 +144,8 @@ pass with 649 markers:
   [ERROR DRT-1231] Pin g_output\[1\].u_output.grant_source\[1\]$_DFF_P_/SI
                    does not have access point
 
-The scan input's net was one of the 28 rerouted nets, and its access point
-was computed against the wires of the nets that were kept. The flow now
+The cell of that scan input was neither changed nor beside a changed cell,
+as a later trial on the same database showed (R10 record, section 2). The flow
 finishes the routed database directly (``ECO = 0``) until the stage is
 fixed, and run 10's final database is the routed one with filler.
 
@@ -214,17 +214,15 @@ released and with ``rst_core_n`` toggling alone, so the failure comes only
 while ``rst_apb_n`` toggles during the shift. A copy of the placed netlist
 without the port buffer on ``rst_apb_n``, which drives only the two RESETN
 pins of the APB reset synchroniser, passed on all 16 chains with both resets
-toggling. How a buffer on that reset disturbs chains of both clocks in the
-simulation is not yet explained, and no change was made for it. CI's
-fault case for the scan shift still holds, because it requires the
-chain tracer's own report of the moved scan input.
+toggling. The cause was later found in the simulation's build, which
+compiled run 9's netlist in place of the one named (R10 record, section 5),
+so these trials only tell which copies happened to be read.
 
 7 Not Done
 ==========
 
 * The ECO stage's reroute (DRT-1231), so setup at SS and the slew limit are
   still missed.
-* The cause of the scan shift failure.
 * A clean ``make signoff`` from an empty build folder: run 10 ran its stages
   one by one in the same folder, with the flow at the commits of this
   record.
