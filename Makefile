@@ -10,7 +10,7 @@ JOBS    ?= 4
 include flow/flow.mk
 
 .PHONY: all help lint bench model model-check fourstate picture picture-final ci ci-front ci-flow
-.PHONY: signoff signoff-run signoff-scripts check-netlists check-final clock-report scan-shift views
+.PHONY: signoff signoff-run signoff-scripts check-netlists check-final clock-report scan-shift views views-copy
 
 all: place
 
@@ -103,6 +103,12 @@ clock-report: $(BUILD_DIR)/6_final.odb
 # copies that the abstract check and the don't-use check read.
 VIEW_CORNERS := slow typical fast
 HANDOFF      := $(BUILD_DIR)/handoff
+
+# The abstract and the models are committed under views/, and sign-off's
+# rebuilt check holds them equal to the ones just built.
+views-copy:
+	mkdir -p views
+	cp $(HANDOFF)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib) views/
 
 views: $(BUILD_DIR)/6_final.gds
 	for corner in $(VIEW_CORNERS); do \
