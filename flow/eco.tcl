@@ -107,11 +107,8 @@ foreach inst $locked {
 check_placement -verbose
 
 # ---------------------------------------------------------------- changed nets
-# A net is rerouted when its pins changed or one of its cells is new, resized
-# or moved. A kept cell that now abuts a new or moved one can lose the access
-# point that its kept wires end on (run 10's ECO stopped with DRT-1231 on a
-# scan input that repair had not touched), so the nets of every cell within
-# one micron of a changed cell in its row are rerouted too.
+# A net is changed when its pins changed or one of its cells is new, resized
+# or moved.
 set changed_cells [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -120,44 +117,13 @@ foreach inst [$block getInsts] {
     }
 }
 
-set rows [dict create]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isCore]} {
-        dict lappend rows [[$inst getBBox] yMin] $inst
-    }
-}
-set reach [[ord::get_db_tech] getDbUnitsPerMicron]
-set neighbour_cells [dict create]
-foreach name [dict keys $changed_cells] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || ![dict exists $rows [[$inst getBBox] yMin]]} {
-        continue
-    }
-    set box [$inst getBBox]
-    foreach other [dict get $rows [$box yMin]] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] >= [$box xMin] - $reach && [$other_box xMin] <= [$box xMax] + $reach} {
-            dict set neighbour_cells [$other getName] 1
-        }
-    }
-}
-
-proc signal_nets_of {inst} {
-    set nets {}
-    foreach pin [$inst getITerms] {
-        set net [$pin getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-            lappend nets $net
-        }
-    }
-    return $nets
-}
-
 set changed_nets {}
+set signal_nets {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL"} {
         continue
     }
+    lappend signal_nets $net
     set pins [net_pins $net]
     set touched [expr {![dict exists $nets_before [$net getName]] || [dict get $nets_before [$net getName]] ne $pins}]
     foreach pin $pins {
@@ -169,16 +135,7 @@ foreach net [$block getNets] {
         lappend changed_nets $net
     }
 }
-set neighbour_nets {}
-foreach name [dict keys $neighbour_cells] {
-    foreach net [signal_nets_of [$block findInst $name]] {
-        if {$net ni $changed_nets && $net ni $neighbour_nets} {
-            lappend neighbour_nets $net
-        }
-    }
-}
-puts "eco: [dict size $changed_cells] cells and [llength $changed_nets] nets changed;\
-      [llength $neighbour_nets] nets of [dict size $neighbour_cells] abutting cells rerouted too"
+puts "eco: [dict size $changed_cells] cells and [llength $changed_nets] nets changed"
 set eco_list [open $reports/5_3_eco_changes.txt w]
 foreach name [lsort [dict keys $changed_cells]] {
     puts $eco_list "cell [expr {[dict exists $cells_before $name] ? "changed" : "new"}] $name [cell_state [$block findInst $name]]"
@@ -186,51 +143,28 @@ foreach name [lsort [dict keys $changed_cells]] {
 foreach net $changed_nets {
     puts $eco_list "net changed [$net getName]"
 }
-foreach net $neighbour_nets {
-    puts $eco_list "net abutting [$net getName]"
-}
 close $eco_list
 
-# ---------------------------------------------------------------- reroute
-# Only these nets lose their wires. Global routing gives the changed ones new
-# guides; the others keep theirs. The detailed router then routes them into
-# the existing wiring.
-proc destroy_wires {nets} {
-    foreach net $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-}
-
-# A pin left without an access point (DRT-1231) stops the router. The stage
-# then runs again with the nets of that pin's cell unrouted as well (flow.mk
-# lists the pins).
-set unreachable_file $build_dir/5_3_eco_unreachable.txt
-if {[file exists $unreachable_file]} {
-    set file [open $unreachable_file]
-    foreach pin [split [string trim [read $file]] "\n"] {
-        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-        if {$inst eq "NULL"} {
-            error "eco: no cell for pin $pin"
-        }
-        puts "eco: $pin had no access point; the nets of [$inst getName] are rerouted"
-        foreach net [signal_nets_of $inst] {
-            if {$net ni $changed_nets && $net ni $neighbour_nets} {
-                lappend neighbour_nets $net
-            }
-        }
-    }
-    close $file
-}
-destroy_wires [concat $changed_nets $neighbour_nets]
-global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
 if {![llength $changed_nets]} {
     puts "eco: repair changed nothing, the routed database is kept"
     write_db $build_dir/5_3_eco.odb
     exit
 }
+
+# ---------------------------------------------------------------- reroute
+# Every signal net is unrouted and routed again along its guides, the changed
+# ones along new guides from global routing. Patching only the changed nets
+# and their neighbours into the routed block stopped the router with
+# DRT-1231 on scan inputs of untouched flops, twice in run 12 and once in
+# run 10. The clock nets keep their wires.
+foreach net $signal_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: the wires of [llength $signal_nets] signal nets are destroyed"
+global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
 
 set route_args {}
 if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {

@@ -128,19 +128,9 @@ $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_grt.odb $(BUILD_DIR)/route.inputs
 $(BUILD_DIR)/5_2_route.spef: $(BUILD_DIR)/5_2_route.odb $(BUILD_DIR)/extract.inputs
 	$(OPENROAD) -log $(BUILD_DIR)/logs/5_2_extract.log $(FLOW_DIR)/extract.tcl
 
-#
-# The router can stop on a pin of an untouched net that it finds without an
-# access point (DRT-1231). The stage then runs again, up to three times, with
-# every such pin's cell unrouted too. The ECO routes with the router's threads.
 $(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_2_route.spef $(BUILD_DIR)/eco.inputs
-	rm -f $(BUILD_DIR)/5_3_eco_unreachable.txt
-	for attempt in 1 2 3; do \
-	  CORNERS="slow fast" THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
-	    -log $(BUILD_DIR)/logs/5_3_eco.log $(FLOW_DIR)/eco.tcl && exit 0; \
-	  cp $(BUILD_DIR)/logs/5_3_eco.log $(BUILD_DIR)/logs/5_3_eco_attempt$$attempt.log; \
-	  grep -o 'Pin [^ ]* does not have access point' $(BUILD_DIR)/logs/5_3_eco.log | cut -d' ' -f2 \
-	    >> $(BUILD_DIR)/5_3_eco_unreachable.txt || exit 1; \
-	done; exit 1
+	CORNERS="slow fast" THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
+	  -log $(BUILD_DIR)/logs/5_3_eco.log $(FLOW_DIR)/eco.tcl
 
 # ---------------------------------------------------------------- finish
 # ECO = 0 finishes the routed database as it is, for trials.
