@@ -71,3 +71,12 @@ reason = "held by the APB side while the request is high, taken by the core only
 scheme = "qualified"
 from   = ["u_regs.access_data"]
 reason = "held by the core side until the acknowledge is seen, taken by the APB side after the synchronised acknowledge (specification, section 6.1)"
+
+# ---------------------------------------------------------------- hand-off views
+[[rebuilt]]
+committed = "views/chilkat_rtr.lef"
+built     = "build/chilkat_rtr/handoff/chilkat_rtr.lef"
+
+[[rebuilt]]
+committed = "views/chilkat_rtr_*.lib"
+built     = "build/chilkat_rtr/handoff/chilkat_rtr_*.lib"
