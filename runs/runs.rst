@@ -24,6 +24,8 @@ Run  RTL         Stage reached        WNS (ps)   TNS (ns)   Hold  Overflow  DRC 
 8    ce4c253     first routing pass   -15.4      -0.21      +6.3  0         30,998  71,036 synth   r06_credit_epoch_layout.rst
 9    7965e22     GDS, sign-off run    -8.4       -0.008     +3.5  0         24,539  84,953         r07_first_routed_signoff.rst
 10   00779a6     GDS, sign-off run    -7.3       -0.007     +3.3  0         0       83,689         r08_grid_tree_routing.rst
+11   00779a6     detailed routing     +7.4       0          +9.8  0         n/a     n/a            r10_closure_run.rst
+12   00779a6     GDS, sign-off run    +13.7      0          +3.4  0         0       83,715         r10_closure_run.rst
 ===  ==========  ===================  =========  =========  ====  ========  ======  =============  ==========================
 
 Run 5 is timed before timing repair. Runs 2 to 4 are after repair in
@@ -35,27 +37,35 @@ count after its first pass, which was not followed by repair. Run 9's slack
 is after filler and extraction in the flow, and its DRC figure is again the
 detailed router's count after its single pass. Run 10's slack is sign-off's,
 and its DRC figure is the detailed router's count at the end of its repair
-passes. Cell counts are placed standard cells, or synthesised cells where
+passes. Run 11 was stopped in detailed routing by the machine's
+replacement, and its slack is after global routing. Run 12's slack is
+sign-off's, after the ECO stage's reroute, and its DRC figure is the ECO
+router's count at its end. Cell counts are placed standard cells, or synthesised cells where
 marked.
 
-The wall time of each stage of the two routed runs is given below, with the
+The wall time of each stage of the routed runs is given below, with the
 thread count of each. Run 9's first detailed-routing pass was not followed
-by repair, and its synthesis start was not logged.
+by repair, and its synthesis start was not logged. Run 12 ran on a newer
+machine of the same size (15 cores), with no other run beside it.
 
-==============================  ===============  ===============
-Stage                           Run 9            Run 10
-==============================  ===============  ===============
-synthesis                       n/a              2.5 min, 1
-floorplan, grid and scan swap   3 min, 8         1.4 min, 6
-global placement                15 min, 8        13.6 min, 6
-detailed placement              4 min, 8         5.2 min, 6
-clock tree                      3 min, 8         1.3 min, 8
-tree repair                     27 min, 8        24.9 min, 8
-global routing and repair       44 min, 8        43.5 min, 8
-detailed routing                62 min, 14 (1)   78 min, 14 (6)
-ECO                             none             stopped at 29 min
-filler, extraction and GDS      4 min, 8         4 min, 14
-whole sign-off run              141 min, 3       74 min, 10
-==============================  ===============  ===============
+==============================  ===============  ===============  ===============
+Stage                           Run 9            Run 10           Run 12
+==============================  ===============  ===============  ===============
+synthesis                       n/a              2.5 min, 1       1.5 min, 1
+floorplan, grid and scan swap   3 min, 8         1.4 min, 6       0.8 min, 8
+global placement                15 min, 8        13.6 min, 6      6.8 min, 8
+detailed placement              4 min, 8         5.2 min, 6       2.5 min, 8
+clock tree                      3 min, 8         1.3 min, 8       0.7 min, 8
+tree repair                     27 min, 8        24.9 min, 8      15.1 min, 8
+global routing and repair       44 min, 8        43.5 min, 8      32.7 min, 8
+detailed routing                62 min, 14 (1)   78 min, 14 (6)   45.9 min, 14 (5)
+ECO                             none             stopped at 29    80.7 min, 14 (5)
+                                                 min
+filler, extraction and GDS      4 min, 8         4 min, 14        4.9 min, 8
+views                           n/a              n/a              5.4 min, 8
+whole sign-off run              141 min, 3       74 min, 10       52 min, 10
+==============================  ===============  ===============  ===============
 
-The figure in parentheses is the number of routing passes.
+The figure in parentheses is the number of routing passes. Run 12's ECO
+figure is its whole reroute; two earlier patched reroutes of about 27
+minutes each stopped with DRT-1231 (R10 record, section 6).

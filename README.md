@@ -10,25 +10,22 @@ turn the long way round a ring when a down-link table or the link state says so.
 one flat ASAP7 macro at 1.0625 GHz (941 ps) with twelve `fakeregfile_128x64` flit buffers and
 one `fakeram7_256x32` down-link table, built on the approved cell list.
 
-The block is **not signed off**. The RTL is frozen (see below). Run 10 took it from synthesis
-to GDS with `make` and ran the whole sign-off command on the routed block with `--record`.
-Detailed routing now converges to zero violations in one run of 77 minutes on 14 threads, and
-sign-off's routing, DRC, LVS, static IR drop (2.0% at most, against 3%), RTL comparison,
-equivalence, gate-level, crossing, clock, power and bench checks pass. Sign-off's misses are
-one setup path of 7.3 ps at SS into a flit-buffer macro's write address and 76 pins over the
-slew limit on one routed net. The ECO stage that repairs both on the extracted block stops in
-its reroute (DRT-1231), so run 10 was finished from the routed database as it is. The
-project's scan shift simulation also fails on run 10's netlists. The whole run
-ended in `SIGNOFF FAIL chilkat_rtr (not signed off): 21 passed; failed: rtl, routing, ir, drc,
-lvs, record; open: slack, electrical`, where the six failed checks failed only on pending rows
-of run 9 that nothing failed under any more. Those rows are removed, and the RTL comparison and
-LVS passed again without them in a run of their own. Each remaining miss stands in
-`signoff/pending` with its figure, and the run is recorded in
-[runs/r08_grid_tree_routing.rst](runs/r08_grid_tree_routing.rst) and `runs/signoff.csv`.
+The block is **signed off**. Run 12 built it from a clean checkout into an empty build folder
+with `make` and ran the whole sign-off command on the routed block with `--record`, which ended
+in `SIGNOFF PASS chilkat_rtr: 29 passed; not applicable: frozen, antenna, levels, faults,
+record`. Setup is met by 13.7 ps at SS and hold by 3.4 ps at FF in both modes, the static IR
+drop is 2.02% on VSS and 1.92% on VDD against 3%, and the router check, DRC and LVS find no
+violation. The project's own checks pass on the final netlist: no don't-use cell in any of the
+seven netlists, 1.4% SLVT, 58.2% utilisation, and the scan shift simulation on all 16 chains.
+The one target still missed is the cell count, 83,715 placed standard cells against about
+80,000 planned, which stands in `signoff/pending`. Sign-off judged the tree of commit
+`84bff9b`, and the run is recorded in [runs/r10_closure_run.rst](runs/r10_closure_run.rst) and
+`runs/signoff.csv`. Release 1.0 is made from that run, as
+[doc/release.rst](doc/release.rst) describes.
 
 ![chilkat_rtr after routing](runs/images/final.png)
 
-The picture shows the routed block of run 10 without its filler: X flit buffers on the west
+The picture shows the routed block of run 12 without its filler: X flit buffers on the west
 edge, Z on the east, the Y pairs along the north edge and the down-link table on the south
 edge, with the M6 (blue) and M7 (red) supply straps, which cross the whole block. Registers
 are coloured by unit: X inputs blue, Y inputs green, Z inputs purple, injection orange,
@@ -55,43 +52,35 @@ that made it. Runs are listed in [runs/runs.rst](runs/runs.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 941 ps (1.0625 GHz) | WNS -7.3 ps at SS on one endpoint (TNS -7.3 ps), +122.5 ps at TT, +190.0 ps at FF in `func`, outputs included; shift +771.4 ps at SS; sign-off's extraction, 5% derates (10% on the macros), 28 ps uncertainty; missed | 10 |
-| hold | 8 ps uncertainty | WNS +20.9 ps at SS, +13.6 ps at TT, +3.3 ps at FF, in both modes | 10 |
-| throughput | at least 952 Gb/s over seven ports | 952.18 Gb/s (`FIGURE throughput_gbps`, workload run) | 10 (bench) |
-| header latency, network pin to pin | at most 7 cycles | 6 cycles (`FIGURE head_latency_cycles`) | 10 (bench) |
-| don't-use instances | 0 in every netlist | 0 in each of the six netlists from synthesis to the final one | 10 |
-| SLVT share | at most 25% of instances | 1.2% (1,043 of 83,689 standard cells) in the final netlist | 10 |
-| static IR drop | at most 3% per rail | 2.02% on VSS and 1.90% on VDD, at a macro clock tap at the east edge of the yn pair's channel | 10 |
-| power, workload run | no target; 3.5 and 1.5 mW added per macro for IR | 144.1 mW, of which 117.5 mW in the macros (estimate: typical-only macro views) | 10 |
-| slew | 320 ps (Liberty) | 76 pins over at SS on one routed net, the worst 422 ps; missed | 10 |
-| size | about 80,000 placed cells (corrected plan) | 83,689 standard cells in the final netlist, filler and taps aside (72,449 synthesised); missed | 10 |
-| utilization | 48% at the start | 48.6% at the floorplan, 55% placed, 58% after the tree and after routing | 10 |
-| outline | rectangle, 1.4:1 | core 140.78 x 197.10 um (1.400), die 145.10 x 201.42 um (1.388), frozen | 10 |
-| routing | no violation | 0 after the detailed router's sixth pass (77 min on 14 threads); sign-off's router check, DRC and LVS pass | 10 |
-| port budgets and uncertainty | 470, 330, 420 ps and 4.0 ns; 28 and 8 ps | in both modes' SDC; the port registers lie 40 ps before to 18 ps after the register mean at SS | 10 |
-| scan | full scan, shift at 100 MHz on both clocks | 16 chains (15 of 1,018 or 1,019 flops on `clk_core`, 88 on `clk_apb`); the shift simulation fails on every chain of run 10's netlists; missed | 10 |
-| bench mutants | 85% of 30 and 70% of 20 control | 96.7% (29 of 30) and 100% (20 of 20) | 10 (bench) |
-| bench coverage | 90% of lines and of branches | 99.2% of lines and 94.9% of branches | 10 (bench) |
+| core clock, SS 0.63 V 100 C | 941 ps (1.0625 GHz) | WNS +13.7 ps at SS, +125.2 ps at TT, +189.4 ps at FF in `func`, outputs included, TNS 0; shift +773.5 ps at SS; sign-off's extraction, 5% derates (10% on the macros), 28 ps uncertainty | 12 |
+| hold | 8 ps uncertainty | WNS +19.9 ps at SS, +14.4 ps at TT, +3.4 ps at FF, in both modes, TNS 0 | 12 |
+| throughput | at least 952 Gb/s over seven ports | 952.18 Gb/s (`FIGURE throughput_gbps`, workload run) | 12 (bench) |
+| header latency, network pin to pin | at most 7 cycles | 6 cycles (`FIGURE head_latency_cycles`) | 12 (bench) |
+| don't-use instances | 0 in every netlist | 0 in each of the seven netlists from synthesis to the final one | 12 |
+| SLVT share | at most 25% of instances | 1.4% (1,196 of 83,715 standard cells) in the final netlist | 12 |
+| static IR drop | at most 3% per rail | 2.02% (14.1 mV) on VSS and 1.92% (13.4 mV) on VDD, at a macro clock buffer near the north edge (x 107.8 um) | 12 |
+| power, workload run | no target; 3.5 and 1.5 mW added per macro for IR | 144.1 mW, of which 117.5 mW in the macros (estimate: typical-only macro views) | 12 |
+| slew, capacitance, fanout | Liberty's limits (slew 320 ps) | no pin over a limit in either mode at any corner, after one port buffer's threshold swap | 12 |
+| size | about 80,000 placed cells (corrected plan) | 83,715 standard cells in the final netlist, filler and taps aside (72,436 synthesised); missed | 12 |
+| utilization | 48% at the start | 48.6% at the floorplan, 55% placed, 58% after the tree, 58.2% after routing | 12 |
+| outline | rectangle, 1.4:1 | core 140.78 x 197.10 um (1.400), die 145.10 x 201.42 um (1.388), frozen | 12 |
+| routing | no violation | 0 after the ECO router's fifth pass (75 min on 14 threads); sign-off's router check, DRC and LVS pass | 12 |
+| port budgets and uncertainty | 470, 330, 420 ps and 4.0 ns; 28 and 8 ps | in both modes' SDC; the port registers lie 38 ps before to 18 ps after the register mean at SS | 12 |
+| scan | full scan, shift at 100 MHz on both clocks | 16 chains (15 of 1,018 or 1,019 flops on `clk_core`, 88 on `clk_apb`); the shift simulation passes on every chain of the final netlist from three random starts | 12 |
+| bench mutants | 85% of 30 and 70% of 20 control | 96.7% (29 of 30) and 100% (20 of 20) | 12 (bench) |
+| bench coverage | 90% of lines and of branches | 99.2% of lines and 94.9% of branches | 12 (bench) |
 
 ## Open items
 
-Everything below is listed in `signoff/pending` or in the run records.
+Each item below is listed in `signoff/pending` or in the run records.
 
-- One setup path misses by 7.3 ps at SS, from a route unit's dateline flop into a flit-buffer
-  macro's write address, and 76 pins exceed the 320 ps slew limit at SS on one routed net that
-  feeds 128 side-array D pins. Both appear only after extraction of the routed block. The ECO
-  stage repairs them (setup +7.3 ps, 15 cells and 28 nets changed), but its reroute stops with
-  DRT-1231 on a scan input that it leaves without an access point, so the stage is off by
-  default (`ECO = 0`).
-- The scan shift simulation fails on every chain of run 10's placed and final netlists, with
-  about half of the bits wrong, while it passes on run 9's final netlist. It fails only while
-  `rst_apb_n` toggles during the shift, and a copy of the placed netlist without the port buffer
-  on `rst_apb_n` passes, which is not yet explained. CI's fault case for the scan shift still
-  holds, since it requires the chain tracer's own report of the moved scan input.
-- The design has 83,689 placed standard cells against the corrected plan of about 80,000, with
-  2,045 port buffers and 4,247 hold buffers. In run 9 about 4,000 of the 5,714 hold buffers sat
-  on paths from input ports, whose minimum delay counts from the mean clock arrival while their
-  registers are clocked after it.
+- The design has 83,715 placed standard cells against the corrected plan of about 80,000, with
+  2,045 port buffers, 4,248 hold buffers and 6,267 repair buffers. Three attempts at the hold
+  buffers, most of which sit on paths from input ports and scan inputs, either missed or cost
+  setup (runs/r09_hold_buffers.rst). The row stands in `signoff/pending`.
+- The ECO stage reroutes every signal net, since patching the changed nets into the routed
+  block stopped the router with DRT-1231 on untouched scan inputs. It costs about 80 minutes
+  where a patch would cost about 30.
 - The models leave out event counting, the injection FIFOs and a cleared override (specification,
   section 10).
 - One mutant survives the bench, the reset value of a round-robin pointer in the VC allocator.
@@ -104,7 +93,7 @@ Everything below is listed in `signoff/pending` or in the run records.
 |---|---|
 | `make ci` | the test command, run by `.ci/run` on every landing (about 30 minutes): sign-off's lock, design, bench, coverage and mutants groups, the reference-model tests and the four-state run, side by side with the flow through placement, its floorplan, scan, reset-tree and approved-list checks, the checks' own failure cases, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, power grid, scan swap and stitching, global and detailed placement into `build/chilkat_rtr/` |
-| `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | the clock tree with the macro taps and post-tree repair, global routing with repair, detailed routing to zero violations, the timing and slew ECO on the extracted routed block, filler and extraction, and the GDS |
+| `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | the clock tree with the macro taps and post-tree repair, global routing with repair, detailed routing to zero violations, the timing and slew ECO on the extracted routed block with its whole reroute, filler, extraction and the threshold swap of any driver still over the slew limit, and the GDS |
 | `make signoff` | every stage to GDS, then `signoff run signoff/chilkat_rtr.toml` in both modes at every corner and the project's own checks: the don't-use check of every netlist, the SLVT share, the floorplan and utilisation check of the routed block, the clock report, the scan shift simulation and the four-state run (hours, outside CI) |
 | `make views` | the hand-off views: LEF abstract, Liberty at SS, TT and FF (one session each), netlist, SPEF, SDC of both modes, GDS and the don't-use list, with the abstract's pin check in a test top and the models' port figures against the block's own timing |
 | `make scan-shift NETLIST=...` | traces every scan chain of a gate-level netlist and shifts it in Verilator |
