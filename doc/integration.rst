@@ -10,10 +10,10 @@ and Registers, and the function, floorplan and budgets in the Chilkat-RTR
 Specification. These notes give what the chip must provide around the block
 and what it can expect from it.
 
-The block is not signed off yet. Its hand-off views are built from run 10's
+The block is not signed off yet. Its hand-off views are built from run 12's
 final database, and every figure taken from a run is marked with that run,
-as in "(run 10)", so that it can be replaced by the figure of the closing
-run. Where run 10 gave no figure, the text says so.
+as in "(run 12)", so that it can be replaced by the figure of the closing
+run. Where run 12 gave no figure, the text says so.
 
 
 1 Outline and Pins
@@ -43,7 +43,7 @@ around each pin, so the chip may route over the block on M8 and M9 only.
 ----------------
 
 Every signal pin lies on the block edge that faces its neighbour. The pin
-counts and layers below were read from the abstract of run 10, which the
+counts and layers below were read from the abstract of run 12, which the
 abstract check passed (section 7.2).
 
 =====  ==================================================  =====  ========================
@@ -62,7 +62,7 @@ these pins stand in groups of at most 76 between the strap pairs, with a gap
 of 1.12 um from one group to the next. North and south pins alternate
 between M5 (0.024 um by 0.084 um) and M7 (0.032 um by 0.069 um). Each port
 group occupies the band of its edge given below, in um from the block's
-origin, with the gaps at the straps included (run 10).
+origin, with the gaps at the straps included (run 12).
 
 ======================================  =====  ====================
 Ports                                   Edge   Band
@@ -94,7 +94,7 @@ from 2.151 um to 199.269 um above the block's lower edge, over the macro
 columns and the Y pairs as well. A VSS and a VDD strap form a pair with
 centres 0.832 um apart, and the pairs repeat every 6.621 um. The next table
 gives the first and last strap centre of each net in x, in um from the
-block's origin (run 10).
+block's origin (run 12).
 
 =====  ======  ============  ===========  ==========
 Net    Straps  First centre  Last centre  Pitch (um)
@@ -132,7 +132,7 @@ scan (shift)  both       3.0 ns   6.97 ns     BUFx4   10 fF
 ============  =========  =======  ==========  ======  =====
 
 Every switching port, the clocks aside, has a BUFx2 port buffer of its own
-inside the block (2,045 in the hand-off netlist of run 10), so the chip sees
+inside the block (2,045 in the hand-off netlist of run 12), so the chip sees
 one small load or driver at each pin.
 
 The block meets hold with an outside delay of 0 ps on every port, counted
@@ -259,15 +259,15 @@ clk_apb     FF      93.9   95.4   96.5
 
 The timing models carry the clock tree on each clock pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path``, with the 5% derates
-applied. The next table gives their rising values in ps (run 10). The
+applied. The next table gives their rising values in ps (run 12). The
 minimum for ``clk_core`` lies below the registers' minimum, because it
 includes the macros' early tap.
 
 ==========  =======================  =======================  =======================
 Clock       SS                       TT                       FF
 ==========  =======================  =======================  =======================
-clk_core    257.0 to 447.0           194.9 to 329.5           161.3 to 266.3
-clk_apb     158.1 to 176.7           115.0 to 125.9           91.1 to 99.7
+clk_core    223.1 to 411.5           178.3 to 312.4           152.3 to 256.8
+clk_apb     123.4 to 141.7           95.5 to 106.6            79.5 to 87.6
 ==========  =======================  =======================  =======================
 
 3.3 Macro tap
@@ -277,7 +277,7 @@ The 13 SRAM macros are clocked ahead of the register tree, so that their
 50 ps hold needs few hold buffers. Each is driven from a BUFx12f beside its
 clock pins, fed from a tree buffer whose arrival puts it 75 to 95 ps ahead
 of the register mean at SS and 42 to 53 ps ahead at FF, as measured on the
-clock tree before routing (run 10). The tap is inside the block and needs
+clock tree before routing (run 12). The tap is inside the block and needs
 nothing from the chip.
 
 3.4 APB clock
@@ -379,7 +379,7 @@ are fed from one side only.
 
 The block is full scan with 16 chains, split by clock domain. Every
 register is a mux-D scan flop except the four asynchronous flops of the two
-reset synchronisers. The chain lengths of run 10 are given below.
+reset synchronisers. The chain lengths of run 12 are given below.
 
 =======  ========  ===================  ===================  =====================
 Chain    Clock     Input                Output               Flops
@@ -394,9 +394,13 @@ their asynchronous clears never disturb a shift, and every clock gate is
 transparent while ``scan_en`` is high. A load takes 1,019 cycles, 10.19 us.
 Scan inputs and outputs have a budget of 3.0 ns outside the block in the
 ``shift`` mode. In functional use ``scan_en`` and ``scan_mode`` must be held
-low, and ``scan_out`` then carries no function. The shift simulation of
-run 10's final netlist fails on every chain, with about half of the bits
-wrong, while ``rst_apb_n`` toggles during the shift (section 10).
+low, and ``scan_out`` then carries no function.
+
+The shift failures reported for run 10 lay in the simulation's build, which
+compiled a stale netlist through a relative path, and not in the block's
+netlists. The build now names every source by its absolute path.
+
+XXX Scan shift result of run 12's final netlist, once its simulation has run.
 
 
 7 Hand-off Views
@@ -436,16 +440,31 @@ release into the GDS. The SDC files measure the mean register arrival with
 the sign-off command's SDC procedures, which a top-level run must load as well
 or replace with the insertion delays of section 3.2.
 
+The final database is the routed block after the ECO stage and a threshold
+swap. The ECO stage times the extracted routed block and repairs timing and
+slew only where the block misses sign-off. When it repairs anything, every
+signal net is unrouted and routed again along its guides, while the clock
+nets keep their wires. In run 12 the extracted block met setup at SS by
+2.3 ps, less than the stage's 5 ps margin, and 6 pins exceeded the 320 ps
+slew limit. The stage inserted 10 buffers on 7 nets for slew, swapped one
+gate to SLVT for setup and added 2 hold buffers, 13 cells and 25 nets in
+all, and then routed all 82,821 signal nets again with no violation left.
+On the extracted final block one pin, the output of the port buffer on
+``scan_out[12]``, was still over the limit at 323.7 ps, and that buffer was
+swapped to LVT, which keeps the wiring. The final block then has no slew
+violation and meets setup at SS by 17.9 ps and hold at FF by 6.3 ps in the
+flow's own timing (run 12).
+
 7.2 Checks of the views
 -----------------------
 
 ``make views`` places the abstract as a macro in a small test top at an
 origin of 8.64 um, checks that every signal pin touches its own edge of the
 outline, and runs the router's pin access on every pin. On the abstract of
-run 10 all 2,051 signal pins lie on their edges and every one has an access
+run 12 all 2,051 signal pins lie on their edges and every one has an access
 point. The check fails when one pin is moved 1 um off its edge, and when the
 abstract is placed 10 um from the origin, off the track grid. The netlist is
-checked against the don't-use list (0 of 83,702 instances, run 10).
+checked against the don't-use list (0 of 83,728 instances, run 12).
 
 7.3 Timing model against the block
 ----------------------------------
@@ -455,33 +474,33 @@ timing at the same corner, read with its SPEF in the same session. The
 block's worst slack in each port group is turned into the form of the
 model's arc, counted from the clock pin, with the arrival of the register
 that the budgets refer to and with the port's load. The differences are
-given below in ps, model less block, from the views of run 10.
+given below in ps, model less block, from the views of run 12.
 
 ============  ======================  ======  ======  ======
 Group         Arc                     SS      TT      FF
 ============  ======================  ======  ======  ======
-network       input setup              -15.6   -11.5    -9.2
-network       input hold               -23.3   -17.2   -13.6
-network       clock to output, late    -10.2     0.0    +5.5
-network       clock to output, early   +41.1   +26.5   +18.5
-local         input setup              -14.7   -10.8    -8.6
-local         input hold               -22.1   -18.5   -13.9
-local         clock to output, late     -7.9    +2.8    +8.7
-local         clock to output, early   +44.3   +29.2   +21.2
-sideband      input setup              -28.1   -19.8   -15.6
-sideband      input hold               -24.0   -17.2   -13.7
-sideband      clock to output, late     -2.1    +6.7   +11.6
-sideband      clock to output, early   +36.2   +23.8   +17.3
-APB           input setup              -32.7   -22.3   -15.5
-APB           input hold               -13.2    -9.1    -6.9
-APB           clock to output, late     +9.7   +15.3   +18.3
-APB           clock to output, early   +24.9   +14.4    +8.7
+network       input setup              -13.4   -10.3    -8.5
+network       input hold               -19.9   -15.1   -12.4
+network       clock to output, late     -7.7    +1.1    +5.7
+network       clock to output, early   +37.9   +24.9   +17.7
+local         input setup              -12.4    -9.6    -7.8
+local         input hold               -19.4   -14.6   -11.9
+local         clock to output, late     -6.3    +3.5    +8.8
+local         clock to output, early   +40.1   +26.6   +19.3
+sideband      input setup              -25.5   -18.5   -14.8
+sideband      input hold               -21.5   -16.1   -12.9
+sideband      clock to output, late     +0.9    +8.5   +11.9
+sideband      clock to output, early   +36.6   +24.8   +18.4
+APB           input setup              -30.3   -20.9   -15.1
+APB           input hold               -11.0    -7.9    -6.1
+APB           clock to output, late    +11.6   +16.4   +19.1
+APB           clock to output, early   +21.0   +12.1    +7.3
 ============  ======================  ======  ======  ======
 
 A negative input figure or a positive early output figure means that the
-model is optimistic. At SS the models ask up to 33 ps less setup and 24 ps
+model is optimistic. At SS the models ask up to 30 ps less setup and 22 ps
 less hold at the inputs than the block needs, and give early
-clock-to-output delays up to 44 ps late, because a Liberty arc holds one
+clock-to-output delays up to 40 ps late, because a Liberty arc holds one
 delay and the models carry the late one. The input differences shrink with
 the corner's delays but are not explained in full. Until they are, the chip
 must time the block's ports with at least these margins on top of the
@@ -535,21 +554,13 @@ that view and are estimates.
 10 Open Items
 =============
 
-The items below are open in run 10. The first two stand in the project's
-pending list, and the views of the closing run replace those of run 10.
+The items below are open in run 12.
 
-* One setup path misses by 7.3 ps at SS, from a route stage's
-  ``arrived_dateline`` register into the write address of a flit-buffer
-  macro, and 76 pins on one routed net exceed the 320 ps slew limit at SS.
-  The stage that repairs both on the extracted block stopped in its
-  reroute, so run 10's final database is the routed one.
-* The scan shift simulation fails on every chain of run 10's placed and
-  final netlists while ``rst_apb_n`` toggles during the shift. A copy of the
-  placed netlist without the port buffer on ``rst_apb_n`` passes, and the
-  cause is not yet known.
+XXX Sign-off verdict of run 12, here and in the introduction.
+
 * The macros' layout is not in the GDS, and their timing and power views are
   typical only (section 9).
 * The abstract and the timing models are not yet committed, because they
   must come from the closing database.
-* The timing models are optimistic against the block by up to 44 ps at SS
+* The timing models are optimistic against the block by up to 40 ps at SS
   (section 7.3), and the input differences are not explained in full.
