@@ -136,8 +136,8 @@ inside the block (2,045 in the hand-off netlist of run 12), so the chip sees
 one small load or driver at each pin.
 
 The block meets hold with an outside delay of 0 ps on every port, counted
-from the same mean arrival. At SS the block's port registers lie 40 ps
-before to 18 ps after the register mean of ``clk_core`` (run 10). Hold at
+from the same mean arrival. At SS the block's port registers lie 38 ps
+before to 18 ps after the register mean of ``clk_core`` (run 12). Hold at
 the ports was met with 8 ps of uncertainty in both modes at every corner
 (run 10).
 
@@ -241,7 +241,7 @@ clk_apb     10 ns     10 ns     the APB requester
 
 The insertion delay from each clock pin to the block's registers is given
 in the next table, in ps, from the final database with its extracted
-parasitics (run 10). The mean is the figure against which the port budgets
+parasitics (run 12). The mean is the figure against which the port budgets
 count, and the chip must balance its tree to it. The means are sign-off's,
 and the spread at SS and FF comes from the project's clock report, which
 does not time TT.
@@ -249,19 +249,22 @@ does not time TT.
 ==========  ======  =====  =====  =====
 Clock       Corner  Min    Mean   Max
 ==========  ======  =====  =====  =====
-clk_core    SS      319.4  359.2  434.7
-clk_core    TT             267.6
-clk_core    FF      193.5  218.5  260.1
-clk_apb     SS      161.6  167.6  170.2
-clk_apb     TT             120.3
-clk_apb     FF      93.9   95.4   96.5
+clk_core    SS      326.8  364.8  441.4
+clk_core    TT             XXX
+clk_core    FF      198.5  222.7  265.6
+clk_apb     SS      162.9  168.6  171.1
+clk_apb     TT             XXX
+clk_apb     FF      94.8   96.0   97.0
 ==========  ======  =====  =====  =====
 
 The timing models carry the clock tree on each clock pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path``, with the 5% derates
 applied. The next table gives their rising values in ps (run 12). The
-minimum for ``clk_core`` lies below the registers' minimum, because it
-includes the macros' early tap.
+models are written without the BUFx4 driving cell that the constraints put
+on each clock pin, so at SS their clock arrivals lie about 42 ps below the
+table above for ``clk_core`` and 35 ps below for ``clk_apb`` (run 12). The
+minimum for ``clk_core`` lies lower still, because it includes the macros'
+early tap.
 
 ==========  =======================  =======================  =======================
 Clock       SS                       TT                       FF
@@ -523,7 +526,7 @@ removes three groups of cells.
 The flow also keeps ``DFFHQx4`` and ``DFFLQx4`` out, because they have no
 scan twin. The list only removes cells, so the kit's DRC and LVS decks apply
 unchanged. SLVT cells may make up at most 25% of the block's instances
-(1.2% in run 10, 1,043 of the hand-off netlist's 83,689 standard cells).
+(1.4% in run 12, 1,196 of the hand-off netlist's 83,715 standard cells).
 
 The check fails on any instance of a listed cell. It reads a Verilog
 netlist, a DEF or an OpenROAD database (the last through ``openroad``).
