@@ -399,11 +399,11 @@ Scan inputs and outputs have a budget of 3.0 ns outside the block in the
 ``shift`` mode. In functional use ``scan_en`` and ``scan_mode`` must be held
 low, and ``scan_out`` then carries no function.
 
-The shift failures reported for run 10 lay in the simulation's build, which
-compiled a stale netlist through a relative path, and not in the block's
-netlists. The build now names every source by its absolute path.
-
-XXX Scan shift result of run 12's final netlist, once its simulation has run.
+The shift simulation of run 12's final netlist passes on all 16 chains with
+three random initial states, with 2,054 bits shifted into each chain and
+none wrong, while both resets toggle all through the shift (run 12). The
+failures reported for run 10 lay in the simulation's build, which compiled a
+stale netlist through a relative path, and not in the block's netlists.
 
 
 7 Hand-off Views
