@@ -138,8 +138,8 @@ one small load or driver at each pin.
 The block meets hold with an outside delay of 0 ps on every port, counted
 from the same mean arrival. At SS the block's port registers lie 38 ps
 before to 18 ps after the register mean of ``clk_core`` (run 12). Hold at
-the ports was met with 8 ps of uncertainty in both modes at every corner
-(run 10).
+the ports was met with 8 ps of uncertainty in both modes at every corner,
+with 3.4 ps to spare at worst on a ``link_yn`` input at FF (run 12).
 
 2.2 Network ports and PHY sideband
 ----------------------------------
@@ -250,10 +250,10 @@ does not time TT.
 Clock       Corner  Min    Mean   Max
 ==========  ======  =====  =====  =====
 clk_core    SS      326.8  364.8  441.4
-clk_core    TT             XXX
+clk_core    TT             272.3
 clk_core    FF      198.5  222.7  265.6
 clk_apb     SS      162.9  168.6  171.1
-clk_apb     TT             XXX
+clk_apb     TT             121.0
 clk_apb     FF      94.8   96.0   97.0
 ==========  ======  =====  =====  =====
 
@@ -364,14 +364,14 @@ section 1.2, so every macro of the two columns is fed from M6 over its whole
 height. Each macro's M4 pins reach M6 through the dense M5 straps over it.
 
 The block drew 144.1 mW in sign-off's workload run at TT, about 206 mA at
-0.7 V, of which 117.5 mW in the macros (run 10, estimate).
+0.7 V, of which 117.5 mW in the macros (run 12, estimate).
 
 The static drop limit is 3% of the supply on each rail, 21 mV, measured from
 the block's own M7 pins. In a hierarchy the drop of the chip's grid up to
 those pins adds to the block's, so the 3% is the block's share only and the
 chip must budget its own on top.
 
-Run 10 meets the limit, with 1.90% (13.3 mV) on VDD and 2.02% (14.1 mV) on
+Run 12 meets the limit, with 1.92% (13.4 mV) on VDD and 2.02% (14.1 mV) on
 VSS. Both worst nodes lie on a macro clock buffer at the east edge of the
 channel of the ``yn`` pair, near x 107.8 um and y 198 um, where the rails
 are fed from one side only.
@@ -439,9 +439,12 @@ session of its own, because with several corners loaded the fast model took
 the slow corner's clock-to-output. The kit's extraction rules hold a single
 RC model, so one SPEF serves every corner. The kit ships no layout for the
 two macros, so the chip must merge the macro layouts of the foundry's
-release into the GDS. The SDC files measure the mean register arrival with
-the sign-off command's SDC procedures, which a top-level run must load as well
-or replace with the insertion delays of section 3.2.
+release into the GDS. The abstract and the three timing models are also
+committed under ``views/``, and sign-off's rebuilt check holds them equal to
+the views of each new build, which run 12 passed. The SDC files measure the
+mean register arrival with the sign-off command's SDC procedures, which a
+top-level run must load as well or replace with the insertion delays of
+section 3.2.
 
 The final database is the routed block after the ECO stage and a threshold
 swap. The ECO stage times the extracted routed block and repairs timing and
@@ -550,7 +553,7 @@ that view and are estimates.
 * The macro read, write and address paths in the timing models, and every
   port path that passes a macro.
 * The macros' 117.5 mW and the block's 144.1 mW in the workload run, and the
-  drop computed from them (run 10).
+  drop computed from them (run 12).
 * The macro tap offsets of section 3.3.
 
 
@@ -563,7 +566,5 @@ XXX Sign-off verdict of run 12, here and in the introduction.
 
 * The macros' layout is not in the GDS, and their timing and power views are
   typical only (section 9).
-* The abstract and the timing models are not yet committed, because they
-  must come from the closing database.
 * The timing models are optimistic against the block by up to 40 ps at SS
   (section 7.3), and the input differences are not explained in full.
