@@ -10,10 +10,10 @@ and Registers, and the function, floorplan and budgets in the Chilkat-RTR
 Specification. These notes give what the chip must provide around the block
 and what it can expect from it.
 
-The block is not signed off yet. Its hand-off views are built from run 12's
-final database, and every figure taken from a run is marked with that run,
-as in "(run 12)", so that it can be replaced by the figure of the closing
-run. Where run 12 gave no figure, the text says so.
+The block is signed off. Its hand-off views are built from the final
+database of run 12, whose whole sign-off run ended in SIGNOFF PASS, and
+every figure taken from a run is marked with that run, as in "(run 12)".
+Where run 12 gave no figure, the text says so.
 
 
 1 Outline and Pins
@@ -562,7 +562,11 @@ that view and are estimates.
 
 The items below are open in run 12.
 
-XXX Sign-off verdict of run 12, here and in the introduction.
+Run 12's sign-off ended in ``SIGNOFF PASS chilkat_rtr: 29 passed; not
+applicable: frozen, antenna, levels, faults, record``. The planned cell
+count is still missed, with 83,715 standard cells against about 80,000, and
+stands in the project's pending list. It affects no figure that the chip
+relies on.
 
 * The macros' layout is not in the GDS, and their timing and power views are
   typical only (section 9).
