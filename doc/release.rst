@@ -114,6 +114,16 @@ project fault is listed. The record check wrote the run's figures to
 die's 315 windows, and 17,582 markers in 14 rules that stock blocks also
 break were not judged.
 
+The release bars were then applied in a run of their own on the same
+database (``signoff run signoff/chilkat_rtr.toml --release``, ``-j 4``,
+72 minutes), which also compared its figures with the recorded ones and
+ended as below.
+
+::
+
+  SIGNOFF PASS chilkat_rtr: 30 passed; not applicable: frozen, antenna,
+  levels, faults
+
 
 
 3 Open Items

@@ -20,8 +20,9 @@ seven netlists, 1.4% SLVT, 58.2% utilisation, and the scan shift simulation on a
 The one target still missed is the cell count, 83,715 placed standard cells against about
 80,000 planned, which stands in `signoff/pending`. Sign-off judged the tree of commit
 `84bff9b`, and the run is recorded in [runs/r10_closure_run.rst](runs/r10_closure_run.rst) and
-`runs/signoff.csv`. Release 1.0 is made from that run, as
-[doc/release.rst](doc/release.rst) describes.
+`runs/signoff.csv`. Release 1.0 is made from that run: the release run on the same database
+(`--release`) ended in `SIGNOFF PASS chilkat_rtr: 30 passed; not applicable: frozen, antenna,
+levels, faults`, as [doc/release.rst](doc/release.rst) describes.
 
 ![chilkat_rtr after routing](runs/images/final.png)
 
