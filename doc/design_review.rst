@@ -101,15 +101,14 @@ the architecture. Finding 12a came from the first routed database.
 |     | acknowledge, so PREADY stays low and the bus   |          | crossing. While it is set no request is  | and in the first cycle after it  |
 |     | hangs.                                         |          | raised and the access ends with PSLVERR. | ends.                            |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
-| 10  | The 128x64 Liberty gives 1.345 pJ per edge on  | serious  | The grid is sized for the Liberty power  | signoff run on the first routed  |
-|     | each clock pin, about 5.7 mW per macro at      |          | plus the specified figure, with VDD and  | grid (run 9): macro_power_mw     |
-|     | 1.0625 GHz. Sign-off adds the specified 3.5 mW |          | VSS M7 straps over each macro column and | 117.4 of 143.4 mW, ir_drop_pct   |
-|     | and the data pins add about 0.5 mW, so twelve  |          | each Y pair.                             | 14.9 on each rail at the column  |
-|     | macros draw about 116 mW against the 42 mW     |          |                                          | macros, missed. Only the core    |
-|     | first planned, and a column of four about 55   |          |                                          | straps are pins. With the macro  |
-|     | mA.                                            |          |                                          | straps as pins a trial read 6.0% |
-|     |                                                |          |                                          | and 6.5%. Open in                |
-|     |                                                |          |                                          | signoff/pending.                 |
+| 10  | The 128x64 Liberty gives 1.345 pJ per edge on  | serious  | The grid is sized for the Liberty power  | Sign-off's power and ir checks.  |
+|     | each clock pin, about 5.7 mW per macro at      |          | plus the specified figure, with VDD and  | Run 9's first routed grid read   |
+|     | 1.0625 GHz. Sign-off adds the specified 3.5 mW |          | VSS M7 straps over each macro column and | 14.9% on each rail and was       |
+|     | and the data pins add about 0.5 mW, so twelve  |          | each Y pair.                             | rebuilt (row 12a). Run 12 passed |
+|     | macros draw about 116 mW against the 42 mW     |          |                                          | the ir check at 2.02% on VSS and |
+|     | first planned, and a column of four about 55   |          |                                          | 1.92% on VDD, with 117.5 of      |
+|     | mA.                                            |          |                                          | 144.1 mW in the macros           |
+|     |                                                |          |                                          | (estimate).                      |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
 | 11  | A clock offset of 50 ps of buffer delay at SS  | minor    | The offset is set at FF, about 45 ps     | FF hold on the macro inputs      |
 |     | shrinks to about 26 ps at FF, while the macro  |          | there and about 85 ps at SS. The write   | after the tree, before repair:   |

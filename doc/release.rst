@@ -125,6 +125,43 @@ ended as below.
   levels, faults
 
 
+2.1 A second build
+------------------
+
+Release 1.0 does not reproduce from its commit. A clean checkout of
+``b906377``, built with ``make signoff JOBS=10`` into an empty build folder
+on another machine of the same kind (15 cores), took 244 minutes and ended
+as below.
+
+::
+
+  SIGNOFF FAIL chilkat_rtr (not signed off): 29 passed; failed: rebuilt;
+  not applicable: frozen, antenna, levels, faults
+
+The rebuilt check failed because all three committed Liberty models
+differed from the ones just built (cell area 15,942.834 against
+15,943.188 um2, pin capacitances and arc values). The LEF abstract matched.
+Synthesis gave the same 72,436 cells, and the flow took another course
+after it. The table below compares the two builds.
+
+=============================  ================  ================
+Figure                         Run 12            Second build
+=============================  ================  ================
+detailed routing passes        5                 7
+ECO start                      +2.3 ps, 6 slew   -1.3 ps, 6 slew
+ECO changes                    13 cells          9 cells, 16 nets
+setup WNS at SS (sign-off)     +13.7 ps          +5.3 ps
+hold WNS at FF (sign-off)      +3.4 ps           +3.0 ps
+standard cells                 83,715            83,724
+IR drop, VSS                   2.02%             2.03%
+=============================  ================  ================
+
+Its record check passed, with all 17 figures within 2% of run 12, and the
+project's own checks passed on it. The figures of this release therefore
+belong to run 12's database. A rebuild of the same commit lands within the
+spread shown above, and the committed models hold only for run 12.
+
+
 
 3 Open Items
 ============
@@ -144,5 +181,8 @@ The items below are open in run 12.
   at SS and 19.3 ps at FF, the largest on the early clock-to-output delay
   of the local port, which the models give later than the block
   (Chilkat-RTR Integration Notes, section 7.3).
+* A clean build of the release commit on another machine did not give the
+  same databases, so sign-off's rebuilt check failed on the committed
+  models there (section 2.1).
 * The reference models leave out event counting, the injection FIFOs and a
   cleared override.

@@ -24,6 +24,16 @@ The one target still missed is the cell count, 83,715 placed standard cells agai
 (`--release`) ended in `SIGNOFF PASS chilkat_rtr: 30 passed; not applicable: frozen, antenna,
 levels, faults`, as [doc/release.rst](doc/release.rst) describes.
 
+Release 1.0 did not reproduce on a second machine. A clean checkout of `b906377`, built with
+`make signoff JOBS=10` into an empty build folder on another machine of the same kind (15
+cores), took 244 minutes and ended in `SIGNOFF FAIL chilkat_rtr (not signed off): 29 passed;
+failed: rebuilt; not applicable: frozen, antenna, levels, faults`. The three committed Liberty
+models differed from the ones just built, while the LEF abstract matched. Synthesis gave the
+same 72,436 cells, but the flow took another course after it: setup WNS +5.3 ps at SS (run 12
++13.7 ps), hold +3.0 ps at FF (+3.4 ps), 83,724 placed cells (83,715) and 2.03% IR drop on
+VSS. Its record check still passed. So the figures above hold for run 12's database, and a
+new build of the same commit reaches them only within that spread.
+
 ![chilkat_rtr after routing](runs/images/final.png)
 
 The picture shows the routed block of run 12 without its filler: X flit buffers on the west
