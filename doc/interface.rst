@@ -689,6 +689,11 @@ sleep decision and a head routed to the link     The head's request keeps the li
                                                  is lost.
 several route units requesting one wake          One wake. The heads proceed in allocator order once the link is
                                                  ACTIVE.
+two heads for one output VC in one cycle         Round robin over the input VCs. From a core reset until the output
+                                                 VC's first grant the first-ranked input VC wins (specification,
+                                                 section 3.5).
+two inputs for one output in one cycle           Round robin over the sources. From a core reset until the output's
+                                                 first grant the first source in port order wins.
 OVERRIDE.down set under traffic                  Allocated packets finish, and heads already routed to the link are
                                                  sent on it. Heads route around the link from 2 cycles later, and
                                                  the link is DOWN once the last routed head has its VC.

@@ -268,6 +268,40 @@ local               all seven inputs                            7
 
 The crossbar has 2 x 2 + 2 x 4 + 2 x 6 + 7 = 31 crosspoints of 128 bits.
 
+3.5 Arbitration order
+---------------------
+
+Every arbiter in the router except the table port is a round-robin arbiter
+that keeps its last winner. Its requesters have a fixed rank. The requester
+ranked next after the last winner wins, and when no requester is ranked after
+it the first-ranked requester wins. A core reset clears the last winner, so
+the first contention after a reset goes to the first-ranked requester, and
+this order holds until the arbiter's first grant. The arbiters are listed
+below with their requesters in rank order and the cycles in which they take
+a new last winner.
+
+=============================  =====  ======================================  ==============================
+Arbiter                        Count  Requesters, first rank first            New last winner
+=============================  =====  ======================================  ==============================
+VC allocator, one per          26     input VCs of the output VC's class on   in every cycle in which the
+output VC                             the output's sources (section 3.4), by  output VC is free and
+                                      input VC number                         requested
+switch allocator, input stage  7      VCs 0 to 3 of the input, or classes 0   when the input wins an output
+                                      and 1 on the local input
+switch allocator, output       7      sources of the output in port order     in every cycle with a request
+stage                                 xp, xn, yp, yn, zp, zn, local
+discard, network input         6      VCs 0 to 3 of the input                 in every cycle with a request
+discard, injection             1      classes 0 and 1                         in every cycle with a request
+ejection to the bridge         1      classes 0 and 1                         in every cycle with a request
+=============================  =====  ======================================  ==============================
+
+Input VC g is VC g mod 4 of network port g / 4 in the order xp, xn, yp, yn,
+zp, zn, and input VCs 24 and 25 are the local classes 0 and 1. A network VC
+is {class, dateline}, so output VC {1,0} of yn ranks yp VC 2, yp VC 3, zp
+VC 2, zp VC 3, zn VC 2, zn VC 3 and local class 1, and after a reset yp VC 2
+wins it against zn VC 3. The macro port of the down-link table has no
+pointer. A lookup always wins it against an APB access (section 2.6).
+
 
 4 Flow Control and Link Power
 =============================
@@ -726,7 +760,11 @@ The self-checking testbench is written from this specification and the
 interface specification, independently of the RTL. Its
 workload run sends a contention-free permutation on all seven ports and prints
 ``FIGURE throughput_gbps`` (flits delivered times 128 bits over the measured
-time) and ``FIGURE head_latency_cycles``. The other runs are listed with the
+time) and ``FIGURE head_latency_cycles``. The ``reset_grants`` case checks the
+first grants after a reset against section 3.5. Two heads enter on two inputs
+in one cycle, and the packet of the first-ranked requester must leave first,
+for three output VCs of the VC allocator and then, after a second reset, for
+three outputs of the switch allocator. The other runs are listed with the
 design review findings that they cover.
 
 
