@@ -74,7 +74,7 @@
       "+test=bridge_reset",
       "+test=reset_held_packet,reset_closed_worm",
       "+test=far_reset_asleep,fall_under_stream",
-      "+test=down_queued_head",
+      "+test=down_queued_head,reset_grants",
       "+test=reset_offsets"
     ]
   },

@@ -2939,6 +2939,75 @@ module chilkat_rtr_tb;
   endtask
 
   // ==========================================================================
+  // First grants of the allocators after a reset (reset_grants)
+  // ==========================================================================
+
+  // Both heads of a pair enter on their inputs in one cycle, and the packet
+  // that the reset order ranks first must leave first.
+  task automatic expect_first(int first, int second, string what);
+    packet early;
+    packet late;
+    early = packets[first];
+    late  = packets[second];
+    if (early.head_in != late.head_in) begin
+      fail($sformatf("%s: heads of packets %0d and %0d entered at cycles %0d and %0d, not in one cycle", what,
+                     first, second, early.head_in, late.head_in));
+    end
+    if (early.head_out >= late.head_out) begin
+      fail($sformatf("%s: packet %0d from %s VC %0d left at cycle %0d, not before packet %0d from %s VC %0d at cycle %0d",
+                     what, first, port_name(early.source), early.source_vc, early.head_out, second,
+                     port_name(late.source), late.source_vc, late.head_out));
+    end
+    $display("%s: %s VC %0d left at cycle %0d, %s VC %0d at cycle %0d", what, port_name(early.source), early.source_vc,
+             early.head_out, port_name(late.source), late.source_vc, late.head_out);
+  endtask
+
+  localparam int GRANT_LENGTH = 4;
+
+  task automatic test_reset_grants();
+    int    first  [3];
+    int    second [3];
+    string what   [3];
+
+    cycle_limit = 8000;
+
+    // Output VC allocation, the first network VC of each output VC's rank
+    // against a later one
+    first[0]  = launch(YP, 2'b10, destination(YP, YN, 2), GRANT_LENGTH);
+    second[0] = launch(ZN, 2'b11, destination(ZN, YN, 2), GRANT_LENGTH);
+    what[0]   = "yn VC {1,0} after reset";
+    first[1]  = launch(XN, 2'b00, destination(XN, XP, 2), GRANT_LENGTH);
+    second[1] = launch(ZP, 2'b01, destination(ZP, XP, 2), GRANT_LENGTH);
+    what[1]   = "xp VC {0,0} after reset";
+    first[2]  = launch(XP, 2'b10, destination(XP, XN, 2), GRANT_LENGTH);
+    second[2] = launch(YN, 2'b11, destination(YN, XN, 2), GRANT_LENGTH);
+    what[2]   = "xn VC {1,0} after reset";
+    for (int k = 0; k < 3; k++) begin
+      wait_done(first[k], 200, what[k]);
+      wait_done(second[k], 200, what[k]);
+      expect_first(first[k], second[k], what[k]);
+    end
+    finish_run();
+
+    // Switch allocation, two inputs with their own output VCs on one output
+    power_up(5, 5, 5);
+    first[0]  = launch(YP, 2'b00, destination(YP, YN, 2), GRANT_LENGTH);
+    second[0] = launch(ZN, 2'b10, destination(ZN, YN, 2), GRANT_LENGTH);
+    what[0]   = "yn after reset";
+    first[1]  = launch(XN, 2'b00, destination(XN, XP, 2), GRANT_LENGTH);
+    second[1] = launch(ZP, 2'b10, destination(ZP, XP, 2), GRANT_LENGTH);
+    what[1]   = "xp after reset";
+    first[2]  = launch(XP, 2'b00, destination(XP, LOCAL), GRANT_LENGTH);
+    second[2] = launch(YN, 2'b10, destination(YN, LOCAL), GRANT_LENGTH);
+    what[2]   = "local after reset";
+    for (int k = 0; k < 3; k++) begin
+      wait_done(first[k], 200, what[k]);
+      wait_done(second[k], 200, what[k]);
+      expect_first(first[k], second[k], what[k]);
+    end
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -2970,6 +3039,7 @@ module chilkat_rtr_tb;
       "fall_under_stream":  place = '{6, 9, 4};
       "reset_closed_worm":  place = '{5, 5, 5};
       "sleep_answer_delay": place = '{5, 5, 5};
+      "reset_grants":       place = '{5, 5, 5};
       default: fail($sformatf("unknown test %s", name));
     endcase
     case_start = cycle;
@@ -2996,6 +3066,7 @@ module chilkat_rtr_tb;
       "fall_under_stream":  test_fall_under_stream();
       "reset_closed_worm":  test_reset_closed_worm();
       "sleep_answer_delay": test_sleep_answer_delay();
+      "reset_grants":       test_reset_grants();
       default: ;
     endcase
     finish_run();
