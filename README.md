@@ -68,8 +68,15 @@ that made it. Runs are listed in [runs/runs.rst](runs/runs.rst).
 | routing | no violation | 0 after the ECO router's fifth pass (75 min on 14 threads); sign-off's router check, DRC and LVS pass | 12 |
 | port budgets and uncertainty | 470, 330, 420 ps and 4.0 ns; 28 and 8 ps | in both modes' SDC; the port registers lie 38 ps before to 18 ps after the register mean at SS | 12 |
 | scan | full scan, shift at 100 MHz on both clocks | 16 chains (15 of 1,018 or 1,019 flops on `clk_core`, 88 on `clk_apb`); the shift simulation passes on every chain of the final netlist from three random starts | 12 |
-| bench mutants | 85% of 30 and 70% of 20 control | 96.7% (29 of 30) and 100% (20 of 20) | 12 (bench) |
-| bench coverage | 90% of lines and of branches | 99.2% of lines and 94.9% of branches | 12 (bench) |
+| bench mutants | 85% of 30 and 70% of 20 control | 100% (30 of 30) and 100% (20 of 20) | bench at `cb6c5ce` |
+| bench coverage | 90% of lines and of branches | 99.2% of lines and 94.9% of branches | 12 (bench), same at `cb6c5ce` |
+
+Run 12's bench left one mutant alive, the reset value of the VC allocator's round-robin
+pointer, because the specification did not fix the first winner after a reset. Section 3.5
+of the specification now gives every arbiter's rank order and its state after a core reset,
+and the `reset_grants` case checks the first grants of both allocators against it. In
+`make bench` at commit `cb6c5ce` that case catches the mutant, and all 30 mutants and 20
+control mutants are caught.
 
 ## Open items
 
@@ -84,9 +91,6 @@ Each item below is listed in `signoff/pending` or in the run records.
   where a patch would cost about 30.
 - The models leave out event counting, the injection FIFOs and a cleared override (specification,
   section 10).
-- One mutant survives the bench, the reset value of a round-robin pointer in the VC allocator.
-  The specification asks for round robin without fixing the first winner after reset, and the
-  mutated start is a state that the design reaches after one grant, so no test can demand it.
 
 ## Using the repository
 
