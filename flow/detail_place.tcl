@@ -20,8 +20,11 @@ repair_design -max_utilization 80
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use [get_lib_cells [lsearch -all -inline $dont_use_cells *_SL]]
 repair_timing -setup -setup_margin 0 -max_utilization 80 -repair_tns 100
+# Cells are not mirrored after legalisation. optimize_mirroring visits its
+# candidates in the order of a hash map keyed by net addresses, so two
+# builds of one commit mirrored 26,507 and 26,508 cells and went apart from
+# there. It saved 1% of wire length.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # ---------------------------------------------------------------- supplies
