@@ -9,4 +9,4 @@ read_stage $build_dir/5_2_route.odb
 # drops the router's patches in the one it reads.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/5_2_route.spef
+write_spef_undated $build_dir/5_2_route.spef

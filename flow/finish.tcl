@@ -37,7 +37,7 @@ write_sdc     $build_dir/6_final.sdc
 # ---------------------------------------------------------------- parasitics and timing
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
+write_spef_undated $build_dir/6_final.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/6_final.spef
 }

@@ -66,7 +66,7 @@ ECO_INPUTS         := $(STAGE_TCL) flow/reports.tcl flow/eco.tcl $(SDC_FILES)
 ECO_SETTINGS       := threads=$(ROUTE_THREADS) end_iter=$(ROUTE_END_ITER)
 FINISH_INPUTS      := $(STAGE_TCL) flow/reports.tcl flow/finish.tcl flow/vt_swap.tcl $(SDC_FILES)
 FINISH_SETTINGS    = source=$(FINISH_SOURCE)
-GDS_INPUTS         := $(PLATFORM_DIR)/KLayout/asap7.lyt flow/split_routes.py
+GDS_INPUTS         := $(PLATFORM_DIR)/KLayout/asap7.lyt flow/split_routes.py flow/gds_dates.py
 
 $(BUILD_DIR)/%.inputs: FORCE
 	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
@@ -148,7 +148,8 @@ $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/$(FINISH_SOURCE).odb $(BUILD_DIR)/finish.
 # DEF's folder. The macros have no layout in the kit, so their cells stay empty.
 # KLayout reads a copy with one path per wire segment, because it joins a
 # short end segment to the segment before it and loses that segment's end
-# extension. A joined path in its log fails the stream.
+# extension. A joined path in its log fails the stream. The stream's time
+# stamps are cleared at the end, so that it depends on the database alone.
 GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
             $(foreach vt,$(VT_LIST) SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
             $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
@@ -165,6 +166,7 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/gds.inputs
 	  -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee -a $(BUILD_DIR)/logs/6_gds.log
 	! grep 'Joining path' $(BUILD_DIR)/logs/6_gds.log
+	python3 $(FLOW_DIR)/gds_dates.py $@ | tee -a $(BUILD_DIR)/logs/6_gds.log
 
 # ---------------------------------------------------------------- checks
 check-netlist: $(BUILD_DIR)/1_synth.v

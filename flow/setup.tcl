@@ -87,3 +87,12 @@ proc read_stage {file} {
     # end-of-line keep-outs between the pins of abutting cells.
     set_placement_padding -global -left 1 -right 1
 }
+
+# ---------------------------------------------------------------- parasitics file
+# write_spef stamps the time of writing into the header. The stamp is
+# replaced by a fixed one, so that two builds of one database give the same
+# file.
+proc write_spef_undated {file} {
+    write_spef $file
+    exec sed -i {1,10s/^\*DATE .*/*DATE "not recorded"/} $file
+}
