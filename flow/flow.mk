@@ -26,7 +26,7 @@ export FLOW_HOME BUILD_DIR THREADS VT_LIST CLOCK_PERIOD_PS LOCAL_FIFO_DEPTH
 export CORE_UTILIZATION CORE_ASPECT PLACE_DENSITY FLOW_DIR SCRIPTS_DIR RTL_FILES ROUTE_END_ITER
 
 .PHONY: synth floorplan grid place cts grt route eco final gds ci-place check-floorplan check-netlist check-cases
-.PHONY: check-reset-tree clean-flow
+.PHONY: check-reset-tree check-spares clean-flow
 .DELETE_ON_ERROR:
 .PRECIOUS: $(BUILD_DIR)/%.inputs
 
@@ -53,6 +53,8 @@ FLOORPLAN_INPUTS   := $(STAGE_TCL) flow/floorplan.tcl $(SDC_FILES)
 FLOORPLAN_SETTINGS := utilization=$(CORE_UTILIZATION) aspect=$(CORE_ASPECT)
 GRID_INPUTS        := $(STAGE_TCL) flow/grid.tcl
 SCAN_INPUTS        := $(STAGE_TCL) flow/scan_swap.tcl
+SPARES_INPUTS      := $(STAGE_TCL) flow/spares.tcl
+SPARES_SETTINGS    := density=$(PLACE_DENSITY)
 GLOBAL_INPUTS      := $(STAGE_TCL) flow/global_place.tcl flow/port_buffers.tcl flow/scan_stitch.tcl $(SDC_FILES)
 GLOBAL_SETTINGS    := density=$(PLACE_DENSITY)
 PLACE_INPUTS       := $(STAGE_TCL) flow/detail_place.tcl $(SDC_FILES)
@@ -95,8 +97,14 @@ $(BUILD_DIR)/2_2_grid.odb: $(BUILD_DIR)/2_1_floorplan.odb $(BUILD_DIR)/grid.inpu
 $(BUILD_DIR)/2_3_scan.odb: $(BUILD_DIR)/2_2_grid.odb $(BUILD_DIR)/scan.inputs
 	$(OPENROAD) -log $(BUILD_DIR)/logs/2_3_scan.log $(FLOW_DIR)/scan_swap.tcl
 
+# ---------------------------------------------------------------- spare cells
+# The stage also writes spares.txt, the list that check_spares.tcl holds every
+# later database to.
+$(BUILD_DIR)/2_4_spares.odb: $(BUILD_DIR)/2_3_scan.odb $(BUILD_DIR)/spares.inputs
+	$(OPENROAD) -log $(BUILD_DIR)/logs/2_4_spares.log $(FLOW_DIR)/spares.tcl
+
 # ---------------------------------------------------------------- placement
-$(BUILD_DIR)/3_1_global.odb: $(BUILD_DIR)/2_3_scan.odb $(BUILD_DIR)/global.inputs
+$(BUILD_DIR)/3_1_global.odb: $(BUILD_DIR)/2_4_spares.odb $(BUILD_DIR)/global.inputs
 	$(OPENROAD) -log $(BUILD_DIR)/logs/3_1_global.log $(FLOW_DIR)/global_place.tcl
 
 $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_1_global.odb $(BUILD_DIR)/place.inputs
@@ -177,6 +185,9 @@ check-floorplan: $(BUILD_DIR)/3_place.odb
 check-reset-tree: $(BUILD_DIR)/3_place.odb
 	$(OPENROAD) -log $(BUILD_DIR)/logs/check_reset_tree.log $(SCRIPTS_DIR)/check_reset_tree.tcl
 
+check-spares: $(BUILD_DIR)/3_place.odb
+	$(OPENROAD) -log $(BUILD_DIR)/logs/check_spares.log $(SCRIPTS_DIR)/check_spares.tcl
+
 ci-place: $(BUILD_DIR)/3_1_global.odb
 	$(OPENROAD) -log $(BUILD_DIR)/logs/ci_place.log $(FLOW_DIR)/ci_checks.tcl
 
@@ -189,6 +200,8 @@ check-cases: $(BUILD_DIR)/dont_use.txt $(BUILD_DIR)/3_place.odb
 	$(MAKE) -C scripts/scan_shift fault-si NETLIST=$(abspath $(BUILD_DIR)/3_place.v)
 	$(OPENROAD) tests/cases/reset_tree_faults.tcl
 	! CHECK_DB=$(BUILD_DIR)/3_place_reset_fault.odb $(OPENROAD) $(SCRIPTS_DIR)/check_reset_tree.tcl
+	$(OPENROAD) tests/cases/spare_faults.tcl
+	! CHECK_DB=$(BUILD_DIR)/3_place_spare_faults.odb $(OPENROAD) $(SCRIPTS_DIR)/check_spares.tcl
 	@echo "check-cases: every check failed on its bad input"
 
 clean-flow:

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/setup.tcl
-read_stage $build_dir/2_3_scan.odb
+read_stage $build_dir/2_4_spares.odb
 read_sdc constraints/${design}_func.sdc
 
 # ---------------------------------------------------------------- port buffers
