@@ -55,7 +55,7 @@ picture-final: $(BUILD_DIR)/6_final.odb
 # sign-off's simulations JOBS cores.
 ci-front: bench model-check fourstate
 
-ci-flow: ci-place check-netlist check-floorplan check-reset-tree check-cases
+ci-flow: ci-place check-netlist check-floorplan check-reset-tree check-spares check-cases
 	$(SIGNOFF) --early $(BUILD_DIR)/3_1_global.odb --out build/signoff/early -j $(JOBS)
 
 ci:
@@ -85,9 +85,11 @@ check-netlists: $(BUILD_DIR)/6_final.odb
 	done
 	python3 $(SCRIPTS_DIR)/slvt_share.py $(BUILD_DIR)/6_final.v | tee $(BUILD_DIR)/reports/6_slvt_share.txt
 
-# Outline, utilization, pins, macros and chains of the routed block.
+# Outline, utilization, pins, macros, chains and spare cells of the routed
+# block.
 check-final: $(BUILD_DIR)/6_final.odb
 	CHECK_DB=$< $(OPENROAD) -log $(BUILD_DIR)/logs/check_final.log $(SCRIPTS_DIR)/check_floorplan.tcl
+	CHECK_DB=$< $(OPENROAD) -log $(BUILD_DIR)/logs/check_final_spares.log $(SCRIPTS_DIR)/check_spares.tcl
 
 # Every chain of a gate-level netlist traced and shifted (NETLIST to pick one)
 scan-shift:
