@@ -41,6 +41,19 @@ foreach inst [$block getInsts] {
 set_cts_config -skip_nets $small_gated_nets
 puts "clock_tree: [llength $small_gated_nets] gated nets of up to eight sinks without a tree"
 
+# ---------------------------------------------------------------- spare flops
+# The spare flops are dont_touch, which stops the tree builder from moving
+# their clock pins onto its leaf buffers. The flag is lifted for the tree
+# alone.
+set spare_flops {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        $inst setDoNotTouch 0
+        lappend spare_flops $inst
+    }
+}
+puts "clock_tree: [llength $spare_flops] spare flops on the tree"
+
 # ---------------------------------------------------------------- register tree
 # LVT buffers on M5 wire RC (set in setup.tcl). Gated branches are levelled
 # with the free ones, and leaves are clustered within 40 um. No dummy loads
@@ -56,6 +69,10 @@ clock_tree_synthesis \
     -balance_levels \
     -dont_use_dummy_load \
     -repair_clock_nets
+
+foreach inst $spare_flops {
+    $inst setDoNotTouch 1
+}
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -81,10 +81,12 @@ def read_list(path):
 
 # ---------------------------------------------------------------- kinds
 # Clock-tree, hold and repair cells are told apart by the names that the tree
-# builder, the macro and port taps and the resizer give them.
+# builder, the macro and port taps and the resizer give them. Spare cells,
+# their flops and tie cells included, keep the spare_ names of their stage.
 KIND_RULES = [
     ('physical', lambda name, master: master.startswith(('TAPCELL', 'FILLER', 'DECAP'))),
     ('macro', lambda name, master: master.startswith('fake')),
+    ('spare', lambda name, master: name.lstrip('\\').startswith('spare_')),
     ('clock gate', lambda name, master: master.startswith('ICG')),
     ('flop', lambda name, master: master.startswith(('SDF', 'DFF', 'ASYNC'))),
     ('clock', lambda name, master: name.startswith(('clkbuf', 'clkload', 'delaybuf', 'clkmacro', 'clkport'))),

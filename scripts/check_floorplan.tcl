@@ -280,11 +280,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend lengths $length
 }
 set off_chain [expr {[dict size $domain] - [dict size $on_chain]}]
+# Spare flops stay off the chains, and check_spares.tcl holds them to their
+# list.
 set exempt {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isSequential] && ![$master isBlock] && ![string match SDF* [$master getName]] && ![string match ICG* [$master getName]]} {
-        if {[$inst findITerm RESETN] eq "NULL" && [$inst findITerm SETN] eq "NULL"} {
+        if {[string match spare_* [$inst getName]]} {
+            incr spare_flops
+        } elseif {[$inst findITerm RESETN] eq "NULL" && [$inst findITerm SETN] eq "NULL"} {
             lappend chain_faults "[$inst getName] ([$master getName]) is no scan flop"
         } else {
             lappend exempt [$inst getName]
@@ -295,7 +300,7 @@ if {$off_chain} {
     lappend chain_faults "$off_chain scan flops on no chain"
 }
 verdict scan_chains [expr {![llength $chain_faults]}] \
-    [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 9] "; "] : "$chain_count chains, lengths [lsort -integer $lengths], every flop on a chain except [llength $exempt] with an asynchronous reset"}]
+    [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 9] "; "] : "$chain_count chains, lengths [lsort -integer $lengths], every flop on a chain except [llength $exempt] with an asynchronous reset and $spare_flops spares"}]
 
 # ---------------------------------------------------------------- verdict
 if {[llength $failures]} {

@@ -13,6 +13,7 @@ module cell_check_tb;
   wire [3:0] high_qn;
   wire [3:0] low_qn;
   wire       reset_qn;
+  wire       plain_qn;
   wire       gclk;
 
   always #5 clk = ~clk;
@@ -25,6 +26,8 @@ module cell_check_tb;
   SDFLx2_ASAP7_75t_R u_sdfl2 (.QN(low_qn[1]),  .D(d), .SE(se), .SI(si), .CLK(clk));
   SDFLx3_ASAP7_75t_R u_sdfl3 (.QN(low_qn[2]),  .D(d), .SE(se), .SI(si), .CLK(clk));
   SDFLx4_ASAP7_75t_R u_sdfl4 (.QN(low_qn[3]),  .D(d), .SE(se), .SI(si), .CLK(clk));
+
+  DFFHQNx1_ASAP7_75t_R u_plain (.QN(plain_qn), .D(d), .CLK(clk));
 
   // SETN stays high, as synthesis ties it in the netlist
   DFFASRHQNx1_ASAP7_75t_R u_reset (.QN(reset_qn), .D(d), .RESETN(resetn), .SETN(setn), .CLK(clk));
@@ -41,9 +44,9 @@ module cell_check_tb;
       #(1 + ($unsigned($random(seed)) % 3));
       {d, se, si, ena} = $random(seed);
       resetn = ($unsigned($random(seed)) % 8) != 0;
-      $display("%0d in %b%b%b%b%b out %b %b %b %b", step, d, se, si, ena, resetn, high_qn, low_qn, reset_qn, gclk);
+      $display("%0d in %b%b%b%b%b out %b %b %b %b %b", step, d, se, si, ena, resetn, high_qn, low_qn, reset_qn, plain_qn, gclk);
       @(clk);
-      #1 $display("%0d edge %b out %b %b %b %b", step, clk, high_qn, low_qn, reset_qn, gclk);
+      #1 $display("%0d edge %b out %b %b %b %b %b", step, clk, high_qn, low_qn, reset_qn, plain_qn, gclk);
     end
     $finish;
   end

@@ -64,6 +64,14 @@ module SDFLx4_ASAP7_75t_R (QN, D, SE, SI, CLK);
   always @(negedge CLK) QN <= ~(SE ? SI : D);
 endmodule
 
+// Spare flop, off the chains
+module DFFHQNx1_ASAP7_75t_R (QN, D, CLK);
+  output reg QN;
+  input D, CLK;
+
+  always @(posedge CLK) QN <= ~D;
+endmodule
+
 // SETN wins when both are low, as in the kit's model
 module DFFASRHQNx1_ASAP7_75t_R (QN, D, RESETN, SETN, CLK);
   output reg QN;
