@@ -130,9 +130,11 @@ proc inside {x y box} {
 
 # ---------------------------------------------------------------- free sites
 # Rows are cut by the macros, so a row number can hold several rows. Every
-# placed instance, blockage and keep-out blocks its sites, cells with one
-# free site either side as the placement padding keeps them.
+# placed instance, blockage and keep-out blocks its sites. The placement
+# padding gives every cell one site on each side and checks padded boxes
+# against each other, so two cells stand two sites apart, fixed ones too.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set spacing    [expr {2 * $site_width}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set core       [$block getCoreArea]
 set core_y0    [$core yMin]
@@ -157,7 +159,7 @@ proc block_span {y_low y_high x_low x_high} {
 foreach inst [$block getInsts] {
     if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    block_span [$box yMin] [$box yMax] [expr {[$box xMin] - $site_width}] [expr {[$box xMax] + $site_width}]
+    block_span [$box yMin] [$box yMax] [expr {[$box xMin] - $spacing}] [expr {[$box xMax] + $spacing}]
 }
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
@@ -239,7 +241,7 @@ for {set line 0} {$line < $lines} {incr line} {
 }
 
 # ---------------------------------------------------------------- groups
-# The cells of a row stand one site apart. Each row's inputs are tied low by
+# The cells of a row stand two sites apart. Each row's inputs are tied low by
 # its own tie cell, outputs are left open. The flops take the clock port of
 # the nearest scan flop, so that the tree builder clocks them as a leaf of
 # their neighbourhood and every register of the block stays clocked.
@@ -256,9 +258,9 @@ proc row_cells {group row_spec} {
 
 proc row_width {cells} {
     global site_width tie_master
-    set width [expr {[$tie_master getWidth] / $site_width + 1}]
+    set width [expr {[$tie_master getWidth] / $site_width}]
     foreach cell $cells {
-        incr width [expr {[[lindex $cell 1] getWidth] / $site_width + 1}]
+        incr width [expr {[[lindex $cell 1] getWidth] / $site_width + 2}]
     }
     return $width
 }
@@ -339,10 +341,10 @@ foreach point $points {
             puts $spare_list [format "%s %s %d %d %s" $name [$master getName] $place $row_y $orient]
             dict incr kinds [$master getName]
             set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-            set place [expr {$place + [$master getWidth] + $site_width}]
+            set place [expr {$place + [$master getWidth] + $spacing}]
         }
         $tie_net setDoNotTouch 1
-        block_span $row_y [expr {$row_y + $row_height}] [expr {$start - $site_width}] [expr {$start + ($width + 1) * $site_width}]
+        block_span $row_y [expr {$row_y + $row_height}] [expr {$start - $spacing}] [expr {$start + $width * $site_width + $spacing}]
     }
     incr control_groups $control
     incr group
