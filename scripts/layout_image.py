@@ -25,6 +25,7 @@ LOGIC = (176, 176, 176)
 MACRO = (40, 40, 40)
 STRAPS = {"strap_M7": (240, 170, 170), "strap_M6": (170, 190, 240), "strap_M5": (170, 220, 170)}
 PIN = (255, 0, 0)
+SPARE = (0, 0, 0)
 
 
 def write_png(path, pixels):
@@ -64,15 +65,20 @@ def main():
         image[max(top, 0):max(bottom, 0), max(left, 0):max(right, 0)] = colour
 
     # ---------------------------------------------------------------- draw
-    order = ["core", "cell", "macro", "strap_M5", "strap_M6", "strap_M7", "pin"]
+    # Spare cells are drawn last among the cells, a pixel larger, so that the
+    # groups stand out from the logic around them.
+    order = ["core", "cell", "spare", "macro", "strap_M5", "strap_M6", "strap_M7", "pin"]
     for kind in order:
         for row in rows:
-            if row[0] != kind:
+            spare = row[0] == "cell" and row[1].startswith("spare_")
+            if row[0] != kind and not (kind == "spare" and spare):
                 continue
             box = list(map(float, row[2:]))
             if kind == "core":
                 fill(box, (240, 240, 240))
-            elif kind == "cell":
+            elif kind == "spare":
+                fill(box, SPARE, grow=1)
+            elif kind == "cell" and not spare:
                 name = row[1].replace("\\", "")
                 colour = next((colour for pattern, colour in patterns if pattern.search(name)), LOGIC)
                 fill(box, colour)
