@@ -337,13 +337,11 @@ foreach point $points {
             $inst setOrient $orient
             $inst setLocation $place $row_y
             $inst setPlacementStatus FIRM
-            $inst setDoNotTouch 1
             puts $spare_list [format "%s %s %d %d %s" $name [$master getName] $place $row_y $orient]
             dict incr kinds [$master getName]
             set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
             set place [expr {$place + [$master getWidth] + $spacing}]
         }
-        $tie_net setDoNotTouch 1
         block_span $row_y [expr {$row_y + $row_height}] [expr {$start - $spacing}] [expr {$start + $width * $site_width + $spacing}]
     }
     incr control_groups $control
@@ -360,5 +358,19 @@ dict for {master count} $kinds {
 }
 puts [format "spares: %d cells, %.1f um2, %.2f%% of the core" $cells $area [expr {100 * $area / $core_area}]]
 
+# ---------------------------------------------------------------- protection
+# global_connect passes over dont_touch instances, so the supply pins are
+# joined before the flag is set.
 global_connect
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+foreach net [$block getNets] {
+    if {[string match spare_* [$net getName]]} {
+        $net setDoNotTouch 1
+    }
+}
+
 write_db $build_dir/2_4_spares.odb

@@ -72,7 +72,9 @@ verdict fixed $loose "every spare fixed and dont_touch"
 
 # ---------------------------------------------------------------- connections
 # Outputs stay open and data inputs stay on a spare tie cell. A tie net may
-# carry spare inputs only. Flop clocks lead back to a clock port.
+# carry spare inputs only. Flop clocks lead back to a clock port, and the
+# supply pins are on their nets, which global_connect skips for dont_touch
+# cells.
 proc spare_tie {net} {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
@@ -86,14 +88,20 @@ proc spare_tie {net} {
 set connected {}
 set untied {}
 set unclocked {}
+set unpowered {}
 dict for {name place} $expected {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} continue
     set is_tie [string match TIE* [[$inst getMaster] getName]]
     foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] in {POWER GROUND}} continue
         set pin "$name/[[$iterm getMTerm] getName]"
         set net [$iterm getNet]
+        if {[$iterm getSigType] in {POWER GROUND}} {
+            if {$net eq "NULL" || [$net getSigType] ne [$iterm getSigType]} {
+                lappend unpowered $pin
+            }
+            continue
+        }
         if {[$iterm isOutputSignal]} {
             if {$net eq "NULL"} {
                 if {$is_tie} {
@@ -124,6 +132,7 @@ dict for {name place} $expected {
 verdict outputs_open $connected "no spare output drives a net"
 verdict inputs_tied $untied "every data input on a spare tie cell"
 verdict clocks $unclocked "every spare flop clocked from a port"
+verdict supplies $unpowered "every supply pin on VDD or VSS"
 
 # ---------------------------------------------------------------- verdict
 if {[llength $failures]} {
