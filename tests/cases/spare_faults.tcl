@@ -1,16 +1,22 @@
 # ----------------------------------------------------------------------------
-# spare_faults.tcl  Placed database with four spare cell faults
+# spare_faults.tcl  Placed database with seven spare cell faults
 # ----------------------------------------------------------------------------
 
 read_db $::env(BUILD_DIR)/3_place.odb
 set block [ord::get_db_block]
 
+# Spares and their tie nets are dont_touch, which stops any change to them.
 proc spare {name} {
     set inst [[ord::get_db_block] findInst $name]
     if {$inst eq "NULL"} {
         error "spare_faults: no spare $name"
     }
     $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            [$iterm getNet] setDoNotTouch 0
+        }
+    }
     return $inst
 }
 
@@ -41,5 +47,20 @@ set net [odb::dbNet_create $block spare_fault_net]
 [$inverter findITerm A] connect $net
 [$buffer findITerm Y] connect $net
 puts "fault: spare_3_buf_0 drives spare_3_inv_0"
+
+# ---------------------------------------------------------------- flop clock tied
+set flop [spare spare_4_flop_1]
+set tie_net [[[$block findInst spare_4_tie_0] findITerm L] getNet]
+[$flop findITerm CLK] disconnect
+[$flop findITerm CLK] connect $tie_net
+puts "fault: spare_4_flop_1 clocked from its tie cell"
+
+# ---------------------------------------------------------------- supply pin open
+[[spare spare_5_xor_0] findITerm VDD] disconnect
+puts "fault: spare_5_xor_0/VDD open"
+
+# ---------------------------------------------------------------- spare not listed
+odb::dbInst_create $block [[ord::get_db] findMaster INVx1_ASAP7_75t_R] spare_unlisted
+puts "fault: spare_unlisted added"
 
 write_db $::env(BUILD_DIR)/3_place_spare_faults.odb
