@@ -356,7 +356,7 @@ puts [format "spares: %d groups (%d over control units), %d lattice points witho
 dict for {master count} $kinds {
     puts [format "spares: %5d x %s" $count $master]
 }
-puts [format "spares: %d cells, %.1f um2, %.2f%% of the core" $cells $area [expr {100 * $area / $core_area}]]
+puts [format "spares: %d cells, %.1f um2, %.3f%% of the core" $cells $area [expr {100 * $area / $core_area}]]
 
 # ---------------------------------------------------------------- protection
 # global_connect passes over dont_touch instances, so the supply pins are
