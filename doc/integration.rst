@@ -543,8 +543,59 @@ block's nets, such as buffers between the block pins and the link-layer
 controllers.
 
 
-9 Estimates
-===========
+9 Spare Cells
+=============
+
+From the flow that adds them, the block carries groups of spare cells for
+logic fixes made in the metal layers alone. The block of run 12 was built
+before them and has none. The figures below are those of the trial on run
+12's scan database (specification, section 7.5).
+
+Each group holds the cells in the next table, in two adjacent rows about
+4 um long.
+
+=============  =====  ============================================
+Cell           Count  Connection
+=============  =====  ============================================
+``DFFHQNx1``   2      D on the tie cell, clock on the tree, QN open
+``NAND2x1``    2      inputs on the tie cell, output open
+``NOR2x1``     2      inputs on the tie cell, output open
+``INVx1``      2      input on the tie cell, output open
+``AOI22x1``    1      inputs on the tie cell, output open
+``OAI22x1``    1      inputs on the tie cell, output open
+``XOR2x1``     1      inputs on the tie cell, output open
+``BUFx2``      1      input on the tie cell, output open
+``TIELOx1``    2      one for each row's inputs
+=============  =====  ============================================
+
+The groups stand on a 24 um lattice over the core and a 12 um lattice over
+the control units (allocators, route units, link power manager, output units
+and register block), and keep 3 um from every macro and 10 um from its pin
+edge. The trial placed 80 groups, 1,120 cells and 131.8 um2, with 65 groups
+over the control units. Their flops are on ``clk_core``, as the scan flops
+nearest to each group are, and stay off the scan chains.
+
+A spare cell is named ``spare_<group>_<cell>_<index>``, its tie cells
+``spare_<group>_tie_<row>`` and their nets ``spare_<group>_low_<row>``. The
+spare stage writes every spare's name, cell, place and orientation to
+``spares.txt`` in the build folder, and ``check_spares.tcl`` holds the
+database to it.
+
+A fix uses spares as follows.
+
+1. The nearest group to the logic being fixed is found in ``spares.txt``.
+2. The dont_touch flag is lifted from the chosen cells and their tie net,
+   since the database refuses any change to them otherwise.
+3. Each input that the fix needs is taken off the tie net and joined to its
+   new net, and the output is joined to its load. Unused inputs stay tied.
+4. A spare flop keeps its clock leaf, so only D and QN are rewired.
+5. No cell is moved or resized, and only the changed nets are rerouted.
+6. The used cells are taken out of ``spares.txt``, so that the check holds the
+   rest, and the flag is set again on what stays unused.
+
+
+10 Estimates
+============
 
 Both macros have typical-corner Liberty only, which the block's timing uses
 at every corner with a derate of 10% either way. The figures below rest on
@@ -557,7 +608,7 @@ that view and are estimates.
 * The macro tap offsets of section 3.3.
 
 
-10 Open Items
+11 Open Items
 =============
 
 The items below are open in run 12.
@@ -569,6 +620,6 @@ stands in the project's pending list. It affects no figure that the chip
 relies on.
 
 * The macros' layout is not in the GDS, and their timing and power views are
-  typical only (section 9).
+  typical only (section 10).
 * The timing models are optimistic against the block by up to 40 ps at SS
   (section 7.3), and the input differences are not explained in full.

@@ -712,6 +712,101 @@ The worst node on both rails is the macro clock buffer at the east edge of
 the ``yn`` pair's channel (107.9, 197.4 um), 8 um from the channel's only M5
 pair, because the rails there are fed from one side.
 
+7.5 Spare cells
+---------------
+
+Spare cells let a logic fix after tape-out be made in the metal layers alone.
+They stand in groups of one fixed mix, chosen from the fixes that control
+logic most often needs: a state bit (a flop with an AOI22 or OAI22 next-state
+term and an inverter), a counter bit (a flop, an XOR2 and a NAND2 or NOR2
+carry) and a gating term (a NAND2 or NOR2 with an inverter). The BUFx2 drives
+a new wire that is long. Every cell is RVT, the flavour of most of the
+block's logic, and on the approved list. The next table gives one group.
+
+=============  =====  ==========  ===========
+Cell           Count  Width (um)  Area (um2)
+=============  =====  ==========  ===========
+``DFFHQNx1``   2      1.080       0.583
+``NAND2x1``    2      0.324       0.175
+``NOR2x1``     2      0.324       0.175
+``INVx1``      2      0.162       0.087
+``AOI22x1``    1      0.540       0.146
+``OAI22x1``    1      0.540       0.146
+``XOR2x1``     1      0.648       0.175
+``BUFx2``      1      0.270       0.073
+``TIELOx1``    2      0.162       0.087
+group          14                 1.647
+=============  =====  ==========  ===========
+
+A group takes two adjacent rows, the flops, buffer and inverters in one and
+the gates in the other, each row about 4 um long with its own tie cell. The
+cells stand two sites apart, which the placement padding of one site on each
+side needs. Every data input is tied low through its row's tie cell, and
+every output is left open.
+
+Groups stand on a lattice of 24 um over the core, and on a lattice of 12 um
+inside the box of each control unit: the two allocators, the seven route
+units, the link power manager, the six output units and the register block.
+A box spans the 10th to the 90th percentile of the unit's named cells in a
+coarse placement of the netlist, so it follows the floorplan and the netlist,
+never fixed coordinates. Every point of a control box then lies within
+8.5 um of a lattice point, and every other point within 17 um. A group may
+stand up to ten rows from its lattice point where the rows there are full. No group
+stands within 3 um of a macro, nor within 10 um of a macro's pin edge, where
+the pin-access wires run.
+
+The count follows from the lattice. On the floorplan of run 12 it gives 80
+groups, 65 of them over control units, which is 1,120 cells, 1.3% of the
+83,715 placed standard cells. They take 131.8 um2, 0.475% of the core's
+27,747 um2, so the utilization after placement rises by half a point.
+
+The spare flops stay off the scan chains. Their clock pins are joined to
+the clock port of the nearest scan flop, and the tree builder then clocks
+them from a leaf of their neighbourhood. A flop with its clock tied off
+would be an unclocked register, which the constraint checks reject, and a
+fix that used it would need a new clock wire from the tree, whose delay no
+metal change could balance. A spare flop on a leaf has the insertion delay
+of the flops around it. Its data input is constant, so only its clock pin
+switches.
+
+The spares are placed and fixed before global placement, so the placer
+treats them as obstacles and detailed placement never moves them. They and
+their tie nets are dont_touch, so repair, buffer removal and the ECO leave
+them as they are. The tree builder alone needs to move the flops' clock
+pins, and the flag is lifted from the flops while it runs. Filler is placed
+around them. They keep the names ``spare_<group>_<cell>_<index>`` in every
+netlist.
+
+``scripts/check_spares.tcl`` holds each database to the list that the spare
+stage writes (``spares.txt`` in the build folder). It fails when a spare is
+missing, moved, of another cell, no longer fixed or dont_touch, when an
+output drives a net, when a data input is off its tie cell, when a flop is not
+clocked from a port, when a supply pin is open and when another instance is
+named ``spare_*``. It runs on the placed database in CI and on the routed
+block in sign-off.
+
+The trial on run 12's scan database placed all 80 groups legally and is
+compared with run 12's placement in the next table. Setup is against ideal
+clocks at SS, after detailed placement.
+
+=================================  ================  ================
+Item                               Run 12            Spare trial
+=================================  ================  ================
+standard cells after placement     77,583            78,812
+of which spares                    0                 1,120
+cell area, placed                  15,300 um2 (55%)  15,442 um2 (56%)
+setup WNS before repair            -139.5 ps         -127.1 ps
+setup WNS after placement          +2.1 ps           -0.2 ps
+hold WNS, ideal clocks             +19.2 ps          +19.2 ps
+SLVT cells after placement         402               377
+sinks of the register tree         3,095             3,255
+register tree buffers              161               164
+=================================  ================  ================
+
+The trial's setup repair reached +0.06 ps, and the last legalisation left
+one path from the link power manager to the injection unit 0.2 ps short.
+The repair after the tree is left to close it.
+
 
 8 Verification
 ==============

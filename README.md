@@ -102,8 +102,8 @@ Each item below is listed in `signoff/pending` or in the run records.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run` on every landing (about 30 minutes): sign-off's lock, design, bench, coverage and mutants groups, the reference-model tests and the four-state run, side by side with the flow through placement, its floorplan, scan, reset-tree and approved-list checks, the checks' own failure cases, and `signoff run --early` on the placed database |
-| `make place` | synthesis, floorplan, power grid, scan swap and stitching, global and detailed placement into `build/chilkat_rtr/` |
+| `make ci` | the test command, run by `.ci/run` on every landing (about 30 minutes): sign-off's lock, design, bench, coverage and mutants groups, the reference-model tests and the four-state run, side by side with the flow through placement, its floorplan, scan, reset-tree, spare-cell and approved-list checks, the checks' own failure cases, and `signoff run --early` on the placed database |
+| `make place` | synthesis, floorplan, power grid, scan swap, spare cells, scan stitching, global and detailed placement into `build/chilkat_rtr/` |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | the clock tree with the macro taps and post-tree repair, global routing with repair, detailed routing to zero violations, the timing and slew ECO on the extracted routed block with its whole reroute, filler, extraction and the threshold swap of any driver still over the slew limit, and the GDS |
 | `make signoff` | every stage to GDS, then `signoff run signoff/chilkat_rtr.toml` in both modes at every corner and the project's own checks: the don't-use check of every netlist, the SLVT share, the floorplan and utilisation check of the routed block, the clock report, the scan shift simulation and the four-state run (hours, outside CI) |
 | `make views` | the hand-off views: LEF abstract, Liberty at SS, TT and FF (one session each), netlist, SPEF, SDC of both modes, GDS and the don't-use list, with the abstract's pin check in a test top and the models' port figures against the block's own timing; `make views-copy` then copies the abstract and the models into `views/` |
@@ -127,7 +127,7 @@ latency target is held by sign-off's goal on the bench figure `head_latency_cycl
 | `model/` | the Python reference model and the Murphi models |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | synthesis, floorplan, grid, scan, placement, clock tree, routing, finishing and view scripts, driven by `flow/flow.mk` |
-| `scripts/` | the don't-use list and its checks, the SLVT share, the floorplan and reset-tree checks, the clock report, the scan shift simulation, the four-state run and the layout picture |
+| `scripts/` | the don't-use list and its checks, the SLVT share, the floorplan, reset-tree and spare-cell checks, the clock report, the scan shift simulation, the four-state run and the layout picture |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | the specification, the interface, the design review, the integration notes and the release notes |
 | `runs/` | the table of runs and a record of each run that decided something |
