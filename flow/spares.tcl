@@ -98,7 +98,8 @@ dict for {unit places} $members {
 set keep_outs {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    lassign [lmap value [list [[$inst getBBox] xMin] [[$inst getBBox] yMin] [[$inst getBBox] xMax] [[$inst getBBox] yMax]] { microns $value }] x0 y0 x1 y1
+    set box [$inst getBBox]
+    lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { microns $value }] x0 y0 x1 y1
     set pin_x 0.0
     set pin_y 0.0
     set count 0
