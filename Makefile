@@ -100,25 +100,62 @@ clock-report: $(BUILD_DIR)/6_final.odb
 
 # ---------------------------------------------------------------- hand-off views
 # One session per corner. The slow one also writes the abstract, netlist and
-# copies that the abstract check and the don't-use check read.
+# copies that the abstract check and the don't-use check read. Each corner has
+# a late model for setup and an early one for hold.
 VIEW_CORNERS := slow typical fast
 HANDOFF      := $(BUILD_DIR)/handoff
+VIEW_MODELS  := $(foreach corner,$(VIEW_CORNERS),$(foreach side,late early,$(HANDOFF)/$(DESIGN)_$(corner)_$(side).lib))
+CONTEXT_DIR  := $(BUILD_DIR)/reports/context
 
 # The abstract and the models are committed under views/, and sign-off's
 # rebuilt check holds them equal to the ones just built.
 views-copy:
 	mkdir -p views
-	cp $(HANDOFF)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib) views/
+	cp $(HANDOFF)/$(DESIGN).lef $(VIEW_MODELS) views/
 
-views: $(BUILD_DIR)/6_final.gds
+views: $(BUILD_DIR)/6_final.gds $(foreach corner,$(VIEW_CORNERS),$(CONTEXT_DIR)/netlist_$(corner).txt)
 	for corner in $(VIEW_CORNERS); do \
-	  CORNERS=$$corner $(OPENROAD) -log $(BUILD_DIR)/logs/views_$$corner.log flow/views.tcl || exit 1; \
+	  CORNERS=$$corner SLEWS=$(CONTEXT_DIR)/slews_$$corner.txt $(OPENROAD) -log $(BUILD_DIR)/logs/views_$$corner.log flow/views.tcl || exit 1; \
 	done
 	$(OPENROAD) -log $(BUILD_DIR)/logs/lef_check.log scripts/views/lef_check.tcl
 	cp scripts/check_dont_use.py scripts/cell_census.py $(HANDOFF)/
 	python3 $(HANDOFF)/check_dont_use.py $(HANDOFF)/$(DESIGN).v --list $(HANDOFF)/$(DESIGN)_dont_use.txt
+	$(MAKE) views-context
+
+# ---------------------------------------------------------------- models in context
+# The block in a parent with the chip's constraints, once with the final
+# netlist and SPEF and once with the models, port by port at every corner.
+# CONTEXT_LATE and CONTEXT_EARLY name the models, with CORNER for the corner;
+# MODEL_DERATE=chip times models that take the chip's derates (run 12's).
+STA           := sta -no_init -no_splash -exit -threads $(THREADS)
+CONTEXT_LATE  ?= $(HANDOFF)/$(DESIGN)_CORNER_late.lib
+CONTEXT_EARLY ?= $(HANDOFF)/$(DESIGN)_CORNER_early.lib
+MODEL_DERATE  ?= own
+
+.PHONY: views-context
+views-context: $(foreach corner,$(VIEW_CORNERS),$(CONTEXT_DIR)/netlist_$(corner).txt)
 	for corner in $(VIEW_CORNERS); do \
-	  python3 scripts/views/port_compare.py $(HANDOFF)/$(DESIGN)_$$corner.lib \
-	    $(BUILD_DIR)/reports/views_ports_$$corner.txt $(BUILD_DIR)/reports/views_paths_$$corner.txt \
-	    | tee $(BUILD_DIR)/reports/views_compare_$$corner.txt; \
+	  SCRIPTS_DIR=$(SCRIPTS_DIR) PARENT_NETLIST=$(CONTEXT_DIR)/parent.v CORNER=$$corner \
+	  PARENT_FAR=$(CONTEXT_DIR)/netlist_$$corner.txt PARENT_VIEW=model MODEL_DERATE=$(MODEL_DERATE) \
+	  PARENT_LATE=$$(echo $(CONTEXT_LATE) | sed s/CORNER/$$corner/) \
+	  PARENT_EARLY=$$(echo $(CONTEXT_EARLY) | sed s/CORNER/$$corner/) \
+	  PARENT_SLACKS=$(CONTEXT_DIR)/model_$$corner.txt \
+	  $(STA) scripts/views/in_context.tcl > $(BUILD_DIR)/logs/context_model_$$corner.log 2>&1 || exit 1; \
 	done
+	python3 scripts/views/context_compare.py \
+	  $(foreach corner,$(VIEW_CORNERS),$(corner):$(CONTEXT_DIR)/netlist_$(corner).txt:$(CONTEXT_DIR)/model_$(corner).txt) \
+	  | tee $(BUILD_DIR)/reports/views_context.txt; exit $${PIPESTATUS[0]}
+
+$(CONTEXT_DIR)/parent.v: $(BUILD_DIR)/6_final.v scripts/views/parent_top.py
+	mkdir -p $(CONTEXT_DIR)
+	python3 scripts/views/parent_top.py $< $@
+
+# The netlist's side depends only on the final block, so it is kept between
+# runs on the same database. It also gives the slews at the block's inputs
+# that views.tcl writes the models with.
+$(CONTEXT_DIR)/netlist_%.txt: $(CONTEXT_DIR)/parent.v $(BUILD_DIR)/6_final.spef \
+                              scripts/views/in_context.tcl scripts/views/parent.sdc
+	SCRIPTS_DIR=$(SCRIPTS_DIR) CORNER=$* PARENT_VIEW=netlist BLOCK_NETLIST=$(BUILD_DIR)/6_final.v \
+	  BLOCK_SPEF=$(BUILD_DIR)/6_final.spef PARENT_SLEWS=$(CONTEXT_DIR)/slews_$*.txt PARENT_SLACKS=$@.part \
+	  $(STA) scripts/views/in_context.tcl > $(BUILD_DIR)/logs/context_netlist_$*.log 2>&1
+	mv $@.part $@

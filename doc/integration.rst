@@ -423,9 +423,10 @@ File                            Content
                                 two macros as empty named cells
 ``chilkat_rtr.lef``             abstract: outline, signal pins, VDD and VSS M7 straps as pins,
                                 obstructions on M1 to M7 cut open around the pins
-``chilkat_rtr_slow.lib``        timing model at SS, 0.63 V, 100 C
-``chilkat_rtr_typical.lib``     timing model at TT, 0.7 V, 25 C
-``chilkat_rtr_fast.lib``        timing model at FF, 0.77 V, 0 C
+``chilkat_rtr_slow_late.lib``   timing model for setup at SS, 0.63 V, 100 C
+``chilkat_rtr_slow_early.lib``  timing model for hold at SS
+``chilkat_rtr_typical_*.lib``   late and early timing models at TT, 0.7 V, 25 C
+``chilkat_rtr_fast_*.lib``      late and early timing models at FF, 0.77 V, 0 C
 ``chilkat_rtr.v``               final netlist, scan chains stitched, without filler and taps
 ``chilkat_rtr.spef``            parasitics extracted from the final routing
 ``chilkat_rtr_func.sdc``        constraints of the ``func`` mode, as sign-off reads them
@@ -439,9 +440,9 @@ session of its own, because with several corners loaded the fast model took
 the slow corner's clock-to-output. The kit's extraction rules hold a single
 RC model, so one SPEF serves every corner. The kit ships no layout for the
 two macros, so the chip must merge the macro layouts of the foundry's
-release into the GDS. The abstract and the three timing models are also
+release into the GDS. The abstract and the six timing models are also
 committed under ``views/``, and sign-off's rebuilt check holds them equal to
-the views of each new build, which run 12 passed. The SDC files measure the
+the views of each new build. The SDC files measure the
 mean register arrival with the sign-off command's SDC procedures, which a
 top-level run must load as well or replace with the insertion delays of
 section 3.2.
@@ -472,47 +473,135 @@ point. The check fails when one pin is moved 1 um off its edge, and when the
 abstract is placed 10 um from the origin, off the track grid. The netlist is
 checked against the don't-use list (0 of 83,728 instances, run 12).
 
-7.3 Timing model against the block
-----------------------------------
+7.3 Timing models in the chip
+-----------------------------
 
-``make views`` compares the arcs of each timing model with the block's own
-timing at the same corner, read with its SPEF in the same session. The
-block's worst slack in each port group is turned into the form of the
-model's arc, counted from the clock pin, with the arrival of the register
-that the budgets refer to and with the port's load. The differences are
-given below in ps, model less block, from the views of run 12.
+Each corner has a late model for setup and an early model for hold, because
+a Liberty arc holds one clock-to-output delay and the block's early and late
+delays differ by up to 332 ps at SS (``link_yn_rx_credit[0]``, 779.8 ps late
+and 447.9 ps early). The chip must read both, with the same setup and
+hold arcs in each:
 
-============  ======================  ======  ======  ======
-Group         Arc                     SS      TT      FF
-============  ======================  ======  ======  ======
-network       input setup              -13.4   -10.3    -8.5
-network       input hold               -19.9   -15.1   -12.4
-network       clock to output, late     -7.7    +1.1    +5.7
-network       clock to output, early   +37.9   +24.9   +17.7
-local         input setup              -12.4    -9.6    -7.8
-local         input hold               -19.4   -14.6   -11.9
-local         clock to output, late     -6.3    +3.5    +8.8
-local         clock to output, early   +40.1   +26.6   +19.3
-sideband      input setup              -25.5   -18.5   -14.8
-sideband      input hold               -21.5   -16.1   -12.9
-sideband      clock to output, late     +0.9    +8.5   +11.9
-sideband      clock to output, early   +36.6   +24.8   +18.4
-APB           input setup              -30.3   -20.9   -15.1
-APB           input hold               -11.0    -7.9    -6.1
-APB           clock to output, late    +11.6   +16.4   +19.1
-APB           clock to output, early   +21.0   +12.1    +7.3
-============  ======================  ======  ======  ======
+.. code-block:: tcl
 
-A negative input figure or a positive early output figure means that the
-model is optimistic. At SS the models ask up to 30 ps less setup and 22 ps
-less hold at the inputs than the block needs, and give early
-clock-to-output delays up to 40 ps late, because a Liberty arc holds one
-delay and the models carry the late one. The input differences shrink with
-the corner's delays but are not explained in full. Until they are, the chip
-must time the block's ports with at least these margins on top of the
-models, or against the port budgets of section 2.1, and check hold at the
-block's outputs with the FF model. The two unread address bits
-``apb_paddr[1:0]`` have no arc in the models.
+   read_liberty -max chilkat_rtr_slow_late.lib
+   read_liberty -min chilkat_rtr_slow_early.lib
+   set_timing_derate -early 1.0 -cell_delay [get_lib_cells */chilkat_rtr]
+   set_timing_derate -late  1.0 -cell_delay [get_lib_cells */chilkat_rtr]
+
+The arcs carry the block's own derates (5% on cells and wires, 10% on the
+macros), so the chip must not derate the model cell again. They carry no
+clock uncertainty, which the chip applies as usual. The arcs are exact for
+the conditions below, under which they are measured.
+
+=====================  ==========================================================
+Condition              Value
+=====================  ==========================================================
+clock pins             30 ps slew at the pin, the chip's latency to the pin
+                       counted by the chip
+data inputs            driven by a BUFx4 through the chip's net
+outputs                10 fF, 5 fF on the local port, on top of the block's own
+                       wire (the output pins have no capacitance)
+=====================  ==========================================================
+
+``flow/views.tcl`` times every functional and scan port of the final block
+against the clock edge at its clock pin, with no uncertainty, no external
+delay and the loads above, and takes each arc from the port's slacks: setup
+is the period less the setup slack, hold the negated hold slack, the late
+clock-to-output the period less the setup slack and the early one the hold
+slack. ``write_timing_model`` then gives the models' pins, load tables and
+slews, and ``scripts/views/model_arcs.py`` shifts each of its arcs to the
+measured figure at the nominal load. The input slews are those that the
+parent below gives the pins. The reset inputs keep the arcs that
+``write_timing_model`` writes.
+
+``make views-context`` judges the models as the chip will use them. A parent
+instantiates the block once under the chip's constraints
+(``scripts/views/parent.sdc``): the budgets of section 2.1 as the far ends'
+delays, counted from the mean clock arrival at the block's registers and
+macros, 28 ps setup and 8 ps hold uncertainty and 5% derates. It is timed
+once with the models and once with the final netlist and SPEF at each
+corner, and each port's setup and hold slack with the models, less its slack
+with the netlist, must lie within the tolerance of the specification
+(section 9.8): 2 ps optimistic and 10 ps pessimistic at SS, TT and FF. The
+netlist side links the block as the top, because the parent only wires its
+ports to the block's and a SPEF read below a parent left every port net
+without its wire (0 fF on ``clk_core`` against 20.6 fF). ``make views`` runs
+the check and fails on any port outside the tolerance.
+
+The table gives the range of the differences over the ports of each group,
+model less netlist in ps, from the most pessimistic to the most optimistic
+port. The models before are run 12's, timed with the chip's derates on their
+arcs, as these notes asked until now. The models after are built by
+``make views`` from run 12's final database.
+
+============  ============  ==================  ==================  ==================
+Group         Figure        SS before / after   TT before / after   FF before / after
+============  ============  ==================  ==================  ==================
+network       input setup   +32.1 / -7.3        +22.5 / -7.2        +17.0 / -5.2
+network       input hold    +24.9 / +7.7        +18.9 / +7.1        +15.8 / +5.4
+network       output late   +12.1 / 0.0         +11.0 / 0.0         +12.2 / 0.0
+network       output early  +234.5 / 0.0        +182.1 / 0.0        +152.9 / 0.0
+local         input setup   +30.2 / -2.1        +21.1 / -1.8        +16.0 / -1.5
+local         input hold    +25.4 / +2.1        +19.3 / +1.9        +15.5 / +1.6
+local         output late   +8.1 / 0.0          +6.2 / 0.0          +4.7 / 0.0
+local         output early  +114.3 / 0.0        +79.1 / 0.0         +61.2 / 0.0
+sideband      input setup   +25.9 / -1.2        +18.3 / -1.0        +14.3 / -0.9
+sideband      input hold    +27.1 / +1.3        +20.4 / +1.2        +16.4 / +1.0
+sideband      output late   +11.8 / 0.0         +9.2 / 0.0          +8.4 / 0.0
+sideband      output early  +14.1 / 0.0         +9.5 / 0.0          +7.1 / 0.0
+APB           input setup   +28.4 / -0.7        +18.5 / -0.7        +13.0 / -0.6
+APB           input hold    +14.1 / +0.8        +10.9 / +0.7        +9.1 / +0.6
+APB           output late   +10.5 / 0.0         +8.4 / 0.0          +6.4 / 0.0
+APB           output early  +42.3 / 0.0         +27.6 / 0.0         +19.9 / 0.0
+============  ============  ==================  ==================  ==================
+
+The figure given is the worst port of the group: the most optimistic one,
+or after the change the one furthest from zero. Every figure before was
+optimistic, on 12,007 port figures. After the change the outputs agree
+within 0.05 ps, and the inputs' setup lies 0 to 7.3 ps pessimistic. Hold
+is still optimistic at 60 inputs with long port wires (BUFx4 slews of 28 to
+73 ps at SS), by up to 7.7 ps at ``link_zp_tx_credit[3]`` (7.1 at TT and
+5.4 at FF), so ``make views`` fails on 128 port figures. The chip times the
+BUFx4 into the model pin's lumped capacitance (15.8 fF there), which gives
+a later arrival than the same driver into the extracted wire. Until the
+models allow for it, the chip must keep 8 ps of hold margin at those inputs,
+which the check lists. The two unread address bits ``apb_paddr[1:0]`` have
+no arc and no path.
+
+The causes were found at one port of each direction at SS.
+
+=====================================  =================================================
+Cause                                  Effect at SS
+=====================================  =================================================
+``write_timing_model`` sets the        setup of ``link_xn_rx_data[0]`` written as
+derates aside                          -170.4 ps against -151.4 ps with them, hold 210.8
+                                       against 230.7 ps
+one clock-to-output arc per output     ``link_xn_tx_data[0]`` at 10 fF is 529.6 ps late
+                                       and 454.4 ps early, and run 12 gave 483.4 ps for
+                                       both
+output pin capacitance                 the pin carried the block's own wire, which the
+                                       chip added to its load: ``link_xn_tx_data[70]``
+                                       was read at 33.1 fF instead of 10 fF, 74 ps late
+driving cell on the clock pin          timed into the model's lumped 25 fF it took
+                                       46.8 ps, into the extracted wire 71.1 ps
+driving cells left out (run 12)        the pins had no slew at all, against 111 ps at
+                                       ``clk_core`` and 11 to 73 ps at the data pins
+                                       under a BUFx4
+timing after ``write_timing_model``    ``link_xn_tx_data[66]`` read 44.4 ps early after
+                                       it, so the ports are measured first
+=====================================  =================================================
+
+Clock uncertainty and reconvergence pessimism play no part: the written
+setup arc equals the figure from the port's slack without uncertainty to
+0.01 ps, and the port paths reported in the parent show 0.00 ps of
+pessimism removed.
+The former comparison in ``make views`` converted each block slack into an
+arc by hand, which for ``link_xn_rx_data[0]`` gave -151.0 ps against the
+-151.4 ps measured, but it set the worst block figure of each group against
+the worst model figure, taken at different ports. It reported +37.9 ps for
+the early network outputs, where ``link_yp_rx_credit[2]`` is 234.5 ps
+optimistic in the parent.
 
 
 8 Approved Cells
@@ -570,5 +659,5 @@ relies on.
 
 * The macros' layout is not in the GDS, and their timing and power views are
   typical only (section 9).
-* The timing models are optimistic against the block by up to 40 ps at SS
-  (section 7.3), and the input differences are not explained in full.
+* The timing models are optimistic in hold by up to 7.7 ps at SS at 60
+  inputs with long port wires, outside the 2 ps tolerance (section 7.3).

@@ -875,6 +875,29 @@ M7 straps over it. These figures rest on the typical-only macro Liberty and
 are estimates. The standard-cell power and the final drop come from the
 workload run at sign-off.
 
+9.8 Timing model tolerance
+--------------------------
+
+The block's Liberty models are judged in a parent that instantiates the block
+once under the chip's constraints: the clocks at the clock pins with a 30 ps
+slew, 28 ps setup and 8 ps hold uncertainty, 5% derates, a BUFx4 at every
+data input, 10 fF on every output (5 fF on the local port) and the budgets of
+section 9.4 as the far ends' delays. Each port's setup and hold slack with the
+models, less its slack with the final netlist and SPEF, must lie within the
+bounds below at every corner.
+
+=======  ==================  ===================
+Corner   Optimistic at most  Pessimistic at most
+=======  ==================  ===================
+SS       2 ps                10 ps
+TT       2 ps                10 ps
+FF       2 ps                10 ps
+=======  ==================  ===================
+
+TT and FF keep the bounds of SS. Hold binds at FF, so an optimistic hold
+arc there is no safer than at SS, and the arcs of every corner are measured
+in the same way, so no corner needs a wider bound.
+
 
 10 Reference Model and Model Checking
 ======================================
