@@ -512,8 +512,9 @@ clock-to-output the period less the setup slack and the early one the hold
 slack. ``write_timing_model`` then gives the models' pins, load tables and
 slews, and ``scripts/views/model_arcs.py`` shifts each of its arcs to the
 measured figure at the nominal load. The input slews are those that the
-parent below gives the pins. The reset inputs keep the arcs that
-``write_timing_model`` writes.
+parent below gives the pins. Every input hold arc carries 8 ps more than the
+port's slack gives, for the drive into the lumped pin capacitance explained
+below. The reset inputs keep the arcs that ``write_timing_model`` writes.
 
 ``make views-context`` judges the models as the chip will use them. A parent
 instantiates the block once under the chip's constraints
@@ -529,45 +530,49 @@ ports to the block's and a SPEF read below a parent left every port net
 without its wire (0 fF on ``clk_core`` against 20.6 fF). ``make views`` runs
 the check and fails on any port outside the tolerance.
 
-The table gives the range of the differences over the ports of each group,
-model less netlist in ps, from the most pessimistic to the most optimistic
-port. The models before are run 12's, timed with the chip's derates on their
-arcs, as these notes asked until now. The models after are built by
-``make views`` from run 12's final database.
+The table gives the worst difference over the ports of each group, model
+less netlist in ps. The models before are run 12's, timed with the chip's
+derates on their arcs, as these notes asked until now. The models after are
+built by ``make views`` from run 12's final database.
 
 ============  ============  ==================  ==================  ==================
 Group         Figure        SS before / after   TT before / after   FF before / after
 ============  ============  ==================  ==================  ==================
 network       input setup   +32.1 / -7.3        +22.5 / -7.2        +17.0 / -5.2
-network       input hold    +24.9 / +7.7        +18.9 / +7.1        +15.8 / +5.4
+network       input hold    +24.9 / -7.6        +18.9 / -7.7        +15.8 / -7.8
 network       output late   +12.1 / 0.0         +11.0 / 0.0         +12.2 / 0.0
 network       output early  +234.5 / 0.0        +182.1 / 0.0        +152.9 / 0.0
 local         input setup   +30.2 / -2.1        +21.1 / -1.8        +16.0 / -1.5
-local         input hold    +25.4 / +2.1        +19.3 / +1.9        +15.5 / +1.6
+local         input hold    +25.4 / -7.7        +19.3 / -7.8        +15.5 / -7.9
 local         output late   +8.1 / 0.0          +6.2 / 0.0          +4.7 / 0.0
 local         output early  +114.3 / 0.0        +79.1 / 0.0         +61.2 / 0.0
 sideband      input setup   +25.9 / -1.2        +18.3 / -1.0        +14.3 / -0.9
-sideband      input hold    +27.1 / +1.3        +20.4 / +1.2        +16.4 / +1.0
+sideband      input hold    +27.1 / -7.7        +20.4 / -7.8        +16.4 / -7.9
 sideband      output late   +11.8 / 0.0         +9.2 / 0.0          +8.4 / 0.0
 sideband      output early  +14.1 / 0.0         +9.5 / 0.0          +7.1 / 0.0
 APB           input setup   +28.4 / -0.7        +18.5 / -0.7        +13.0 / -0.6
-APB           input hold    +14.1 / +0.8        +10.9 / +0.7        +9.1 / +0.6
+APB           input hold    +14.1 / -7.7        +10.9 / -7.8        +9.1 / -7.9
 APB           output late   +10.5 / 0.0         +8.4 / 0.0          +6.4 / 0.0
 APB           output early  +42.3 / 0.0         +27.6 / 0.0         +19.9 / 0.0
 ============  ============  ==================  ==================  ==================
 
-The figure given is the worst port of the group: the most optimistic one,
-or after the change the one furthest from zero. Every figure before was
-optimistic, on 12,007 port figures. After the change the outputs agree
-within 0.05 ps, and the inputs' setup lies 0 to 7.3 ps pessimistic. Hold
-is still optimistic at 60 inputs with long port wires (BUFx4 slews of 28 to
-73 ps at SS), by up to 7.7 ps at ``link_zp_tx_credit[3]`` (7.1 at TT and
-5.4 at FF), so ``make views`` fails on 128 port figures. The chip times the
-BUFx4 into the model pin's lumped capacitance (15.8 fF there), which gives
-a later arrival than the same driver into the extracted wire. Until the
-models allow for it, the chip must keep 8 ps of hold margin at those inputs,
-which the check lists. The two unread address bits ``apb_paddr[1:0]`` have
-no arc and no path.
+The figure given is the worst port of the group: the most optimistic one
+before, and the one furthest from zero after. Every figure before was
+optimistic, on 12,007 port figures. After the change every port lies within
+the tolerance at every corner. The outputs agree within 0.05 ps, the inputs'
+setup lies 0 to 7.3 ps pessimistic and their hold 0.3 to 7.9 ps
+pessimistic. The two unread address bits ``apb_paddr[1:0]`` have no arc
+and no path.
+
+The inputs' hold needs the 8 ps above. The chip times its BUFx4 into the
+model pin's lumped capacitance, which holds the block's port wire (15.8 fF
+at ``link_zp_tx_credit[3]``), and that arrives later than the same driver
+into the extracted wire. Without the 8 ps the hold of 60 inputs with long
+port wires was optimistic by up to 7.7 ps at SS, 7.1 ps at TT and 5.4 ps at
+FF. A pin capacitance of the gates alone (0.5 fF there) went the other way,
+up to 15.8 ps pessimistic. The margin is measured with a BUFx4 at each
+input, so a chip that drives the inputs with another cell must check their
+hold with the netlist and SPEF.
 
 The causes were found at one port of each direction at SS.
 
@@ -659,5 +664,6 @@ relies on.
 
 * The macros' layout is not in the GDS, and their timing and power views are
   typical only (section 9).
-* The timing models are optimistic in hold by up to 7.7 ps at SS at 60
-  inputs with long port wires, outside the 2 ps tolerance (section 7.3).
+* The models' input hold arcs carry 8 ps for the chip's drive into a
+  lumped pin capacitance, measured with a BUFx4 at every input (section
+  7.3).

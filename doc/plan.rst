@@ -898,6 +898,12 @@ TT and FF keep the bounds of SS. Hold binds at FF, so an optimistic hold
 arc there is no safer than at SS, and the arcs of every corner are measured
 in the same way, so no corner needs a wider bound.
 
+A Liberty input pin holds one lumped capacitance, and the chip's driver into
+it arrives later than into the block's resistive port wire. On run 12's
+block this made the input hold arcs up to 7.7 ps optimistic, so every input
+hold arc of the models carries a margin of 8 ps. The margin leaves a port
+with a short wire 8 ps pessimistic, inside the bound above.
+
 
 10 Reference Model and Model Checking
 ======================================

@@ -16,6 +16,13 @@ VALUES = re.compile(r'^(\s*values\s*\(\s*")([^"]*)("\s*\)\s*;.*)$')
 LIBRARY = re.compile(r'^(\s*library\s*\(\s*)(\w+)(\s*\).*)$')
 INFINITE = 1e29
 
+# The chip's driver is timed into the input pin's lumped capacitance, which
+# holds the block's port wire, and so arrives later than into the extracted
+# wire. On run 12's block that made the input hold arcs optimistic by up to
+# 7.7 ps at SS, 7.1 ps at TT and 5.4 ps at FF (specification, section 9.8).
+# A pin capacitance of the gates alone went the other way, by up to 15.8 ps.
+INPUT_HOLD_MARGIN = 8.0
+
 
 def number(text):
     try:
@@ -61,7 +68,7 @@ def target(port, timing_type, table, side):
     if timing_type == 'setup_rising':
         return period - setup_slack
     if timing_type == 'hold_rising':
-        return -hold_slack
+        return -hold_slack + INPUT_HOLD_MARGIN
     if timing_type == 'rising_edge':
         return period - setup_slack if side == 'late' else hold_slack
     return None
