@@ -118,12 +118,17 @@ foreach inst [$block getInsts] {
 }
 
 set changed_nets {}
-set signal_nets {}
+set routed_nets {}
 foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    if {[$net getWire] ne "NULL"} {
+        lappend routed_nets $net
+    }
     if {[$net getSigType] ne "SIGNAL"} {
         continue
     }
-    lappend signal_nets $net
     set pins [net_pins $net]
     set touched [expr {![dict exists $nets_before [$net getName]] || [dict get $nets_before [$net getName]] ne $pins}]
     foreach pin $pins {
@@ -135,15 +140,6 @@ foreach net [$block getNets] {
         lappend changed_nets $net
     }
 }
-puts "eco: [dict size $changed_cells] cells and [llength $changed_nets] nets changed"
-set eco_list [open $reports/5_3_eco_changes.txt w]
-foreach name [lsort [dict keys $changed_cells]] {
-    puts $eco_list "cell [expr {[dict exists $cells_before $name] ? "changed" : "new"}] $name [cell_state [$block findInst $name]]"
-}
-foreach net $changed_nets {
-    puts $eco_list "net changed [$net getName]"
-}
-close $eco_list
 
 if {![llength $changed_nets]} {
     puts "eco: repair changed nothing, the routed database is kept"
@@ -151,19 +147,149 @@ if {![llength $changed_nets]} {
     exit
 }
 
+# ---------------------------------------------------------------- pins cut by a worker edge
+# The first route can leave a wire that ends on a pin's metal exactly on a
+# gcell line, away from the pin's access points. The router's worker boxes
+# have their edges on gcell lines, and a later route that puts a worker with
+# that edge over the wire end takes the pin into the worker but finds no
+# access point inside it, which stops the router with DRT-1231. Such nets
+# are unrouted and routed again with the changed ones.
+proc on_line {lines value} {
+    expr {[lsearch -sorted -integer $lines $value] >= 0}
+}
+proc line_within {lines low high} {
+    set index [lsearch -sorted -integer -bisect $lines $high]
+    expr {$index >= 0 && [lindex $lines $index] >= $low}
+}
+set decoder [odb::dbWireDecoder]
+proc wire_ends {net} {
+    global decoder
+    set ends {}
+    $decoder begin [$net getWire]
+    set point {}
+    while {[set opcode [$decoder next]] != 12} {
+        if {$opcode == 4 || $opcode == 5} {
+            set point [lrange [$decoder getPoint] 0 1]
+            lappend ends [list [[$decoder getLayer] getName] {*}$point]
+        } elseif {$opcode == 7} {
+            set via [$decoder getTechVia]
+            lappend ends [list [[$via getBottomLayer] getName] {*}$point] [list [[$via getTopLayer] getName] {*}$point]
+        }
+    }
+    return $ends
+}
+
+set grid    [$block getGCellGrid]
+set lines_x [lsort -integer -unique [$grid getGridX]]
+set lines_y [lsort -integer -unique [$grid getGridY]]
+
+set crossing_pins [dict create]
+foreach net $routed_nets {
+    if {$net in $changed_nets} {
+        continue
+    }
+    foreach pin [$net getITerms] {
+        set box [$pin getBBox]
+        if {[line_within $lines_x [$box xMin] [$box xMax]] || [line_within $lines_y [$box yMin] [$box yMax]]} {
+            dict lappend crossing_pins [$net getName] $pin
+        }
+    }
+}
+
+set cut_pins {}
+set cut_nets {}
+dict for {name pins} $crossing_pins {
+    set net  [$block findNet $name]
+    set ends [wire_ends $net]
+    foreach pin $pins {
+        set inst [$pin getInst]
+        lassign [$inst getLocation] origin_x origin_y
+        set access [lindex [$pin getPrefAccessPoints] 0]
+        set access_x {}
+        set access_y {}
+        if {$access ne ""} {
+            lassign [$access getPoint] access_x access_y
+            set access_x [expr {$origin_x + $access_x}]
+            set access_y [expr {$origin_y + $access_y}]
+        }
+        foreach shape [$pin getGeometries] {
+            lassign $shape layer rect
+            foreach end $ends {
+                lassign $end end_layer x y
+                if {$end_layer ne [$layer getName] || $x < [$rect xMin] || $x > [$rect xMax] ||
+                    $y < [$rect yMin] || $y > [$rect yMax]} {
+                    continue
+                }
+                if {([on_line $lines_x $x] && $x != $access_x) || ([on_line $lines_y $y] && $y != $access_y)} {
+                    lappend cut_pins [list $name "[$inst getName]/[[$pin getMTerm] getName]" $end_layer $x $y]
+                    if {$net ni $cut_nets} {
+                        lappend cut_nets $net
+                    }
+                }
+            }
+        }
+    }
+}
+
+# ---------------------------------------------------------------- kept wires
+# Every other net keeps its wire. Its shapes are taken down here and compared
+# after the route.
+proc wire_shapes {net} {
+    global decoder
+    set shapes {}
+    $decoder begin [$net getWire]
+    set layer {}
+    set point {}
+    while {[set opcode [$decoder next]] != 12} {
+        if {$opcode <= 3} {
+            set point {}
+        } elseif {$opcode == 4 || $opcode == 5} {
+            set next [$decoder getPoint]
+            set next_layer [[$decoder getLayer] getName]
+            if {[llength $point] && $next_layer eq $layer} {
+                lappend shapes [list $layer {*}[lsort [list $point $next]]]
+            }
+            set point $next
+            set layer $next_layer
+        } elseif {$opcode == 7} {
+            lappend shapes [list [[$decoder getTechVia] getName] {*}[lrange $point 0 1]]
+        }
+    }
+    return [lsort -unique $shapes]
+}
+
+set reroute_nets [concat $changed_nets $cut_nets]
+set kept_wires [dict create]
+foreach net $routed_nets {
+    if {$net ni $reroute_nets} {
+        dict set kept_wires [$net getName] [wire_shapes $net]
+    }
+}
+
+puts "eco: [dict size $changed_cells] cells and [llength $changed_nets] nets changed;\
+      [llength $cut_nets] nets rerouted for [llength $cut_pins] wire ends on a gcell line;\
+      [dict size $kept_wires] routed nets kept"
+set eco_list [open $reports/5_3_eco_changes.txt w]
+foreach name [lsort [dict keys $changed_cells]] {
+    puts $eco_list "cell [expr {[dict exists $cells_before $name] ? "changed" : "new"}] $name [cell_state [$block findInst $name]]"
+}
+foreach net $changed_nets {
+    puts $eco_list "net changed [$net getName]"
+}
+foreach end $cut_pins {
+    puts $eco_list "net cut [lindex $end 0] at [join [lrange $end 1 end]]"
+}
+close $eco_list
+
 # ---------------------------------------------------------------- reroute
-# Every signal net is unrouted and routed again along its guides, the changed
-# ones along new guides from global routing. Patching only the changed nets
-# and their neighbours into the routed block stopped the router with
-# DRT-1231 on scan inputs of untouched flops, twice in run 12 and once in
-# run 10. The clock nets keep their wires.
-foreach net $signal_nets {
+# Only these nets lose their wires. Global routing gives the changed ones new
+# guides, and the others keep theirs.
+foreach net $reroute_nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
-puts "eco: the wires of [llength $signal_nets] signal nets are destroyed"
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
 
 set route_args {}
@@ -184,5 +310,20 @@ if {[check_antennas -report_file $reports/5_3_eco_antenna.rpt]} {
     check_antennas -report_file $reports/5_3_eco_antenna.rpt
 }
 global_connect
+
+# ---------------------------------------------------------------- wire check
+set moved {}
+dict for {name shapes} $kept_wires {
+    set net [$block findNet $name]
+    if {[$net getWire] eq "NULL" || [wire_shapes $net] ne $shapes} {
+        lappend moved $name
+    }
+}
+puts "eco: [expr {[dict size $kept_wires] - [llength $moved]}] of [dict size $kept_wires] kept nets have their wires unchanged"
+set moved_list [open $reports/5_3_eco_moved_wires.txt w]
+foreach name $moved {
+    puts $moved_list $name
+}
+close $moved_list
 
 write_db $build_dir/5_3_eco.odb

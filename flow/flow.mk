@@ -124,7 +124,8 @@ $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_grt.odb $(BUILD_DIR)/route.inputs
 
 # ---------------------------------------------------------------- eco
 # Timing and slew repair on the extracted routed block. Only the nets that
-# the repair changed are rerouted.
+# the repair changed, and the few whose wires end on a pin at a gcell line,
+# are rerouted. Every other wire is kept.
 $(BUILD_DIR)/5_2_route.spef: $(BUILD_DIR)/5_2_route.odb $(BUILD_DIR)/extract.inputs
 	$(OPENROAD) -log $(BUILD_DIR)/logs/5_2_extract.log $(FLOW_DIR)/extract.tcl
 
