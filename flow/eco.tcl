@@ -28,21 +28,27 @@ report_corner_slacks
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance -violators > $reports/5_3_eco_electrical_before.txt
 
-# The block is repaired only where sign-off would fail, because any change
-# costs a reroute of about an hour. The margins below then apply to what is
-# repaired.
-set worst 1e9
+# The flow's own extraction read setup 4.2 and 8.0 ps better than sign-off's
+# and hold 2.9 and 1.7 ps better, in run 12 and in a second build of release
+# 1.0 on another machine, whose sign-off setup differed by 8.4 ps. The block
+# is therefore repaired whenever it is inside these margins, and repair
+# aims at them.
+set setup_margin 10
+set hold_margin  5
+set worst(max) 1e9
+set worst(min) 1e9
 foreach corner $corner_list {
     foreach side {max min} {
         set paths [find_timing_paths -path_delay $side -corner $corner -group_path_count 1 -sort_by_slack]
         if {[llength $paths]} {
-            set worst [expr {min($worst, [get_property [lindex $paths 0] slack])}]
+            set worst($side) [expr {min($worst($side), [get_property [lindex $paths 0] slack])}]
         }
     }
 }
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts [format "eco: worst slack %.1f ps, %d slew and capacitance violations" $worst $electrical]
-if {$worst >= 0 && $electrical == 0} {
+puts [format "eco: worst setup slack %.1f ps, worst hold slack %.1f ps, %d slew and capacitance violations" \
+    $worst(max) $worst(min) $electrical]
+if {$worst(max) >= $setup_margin && $worst(min) >= $hold_margin && $electrical == 0} {
     puts "eco: nothing to repair, the routed database is kept"
     write_db $build_dir/5_3_eco.odb
     exit
@@ -79,9 +85,9 @@ repair_design -slew_margin 10 -cap_margin 10 -max_utilization 85
 set repair_moves {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use [get_lib_cells [lsearch -all -inline $dont_use_cells *_SL]]
-repair_timing -setup -setup_margin 5 -max_utilization 85 -repair_tns 100 {*}$repair_moves
+repair_timing -setup -setup_margin $setup_margin -max_utilization 85 -repair_tns 100 {*}$repair_moves
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-repair_timing -hold -hold_margin 5 -max_utilization 85 {*}$repair_moves
+repair_timing -hold -hold_margin $hold_margin -max_utilization 85 {*}$repair_moves
 
 # New nets have no wires yet, so these figures take them as wire loads.
 puts "eco: after repair"
