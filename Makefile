@@ -11,6 +11,7 @@ include flow/flow.mk
 
 .PHONY: all help lint bench model model-check fourstate picture picture-final ci ci-front ci-flow
 .PHONY: signoff signoff-run signoff-scripts check-netlists check-final clock-report scan-shift views views-copy
+.PHONY: stage-hashes reset-gate-report
 
 all: place
 
@@ -99,6 +100,21 @@ clock-report: $(BUILD_DIR)/6_final.odb
 	CLOCK_DB=$< CLOCK_SPEF=$(BUILD_DIR)/6_final.spef CLOCK_REPORT=$(BUILD_DIR)/reports/6_clock.txt \
 	  $(OPENROAD) -log $(BUILD_DIR)/logs/clock_report.log $(SCRIPTS_DIR)/clock_report.tcl
 	cat $(BUILD_DIR)/reports/6_clock.txt
+
+# The core reset's last stage, its fanout tree to the gated outputs and the
+# worst path through it
+reset-gate-report: $(BUILD_DIR)/6_final.odb
+	$(OPENROAD) -log $(BUILD_DIR)/logs/reset_gate_report.log $(SCRIPTS_DIR)/reset_gate_report.tcl
+
+# Checksums of every stage's output and of the views, to compare two builds
+# of one commit stage by stage.
+STAGE_FILES := 1_synth.v 2_1_floorplan.odb 2_2_grid.odb 2_3_scan.odb 2_4_spares.odb 3_1_global.odb \
+               3_place.odb 4_1_tree.odb 4_cts.odb 5_1_grt.odb 5_1_grt.guide 5_2_route.odb 5_2_route.spef \
+               5_3_eco.odb 6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.gds
+stage-hashes:
+	cd $(BUILD_DIR) && for file in $(STAGE_FILES) $(patsubst $(BUILD_DIR)/%,%,$(wildcard $(HANDOFF)/*)); do \
+	  if [ -f $$file ]; then sha1sum $$file; else echo "missing $$file"; fi; \
+	done | tee reports/stage_hashes.txt
 
 # ---------------------------------------------------------------- hand-off views
 # One session per corner. The slow one also writes the abstract, netlist and
