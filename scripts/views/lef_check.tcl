@@ -11,7 +11,7 @@ set_thread_count $::env(THREADS)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $handoff/$design.lef
-read_liberty $handoff/${design}_slow.lib
+read_liberty $handoff/${design}_slow_late.lib
 
 # ---------------------------------------------------------------- test top
 # Every port of the block gets a net of its own, taken from the port list of
