@@ -137,6 +137,7 @@ views: $(BUILD_DIR)/6_final.gds $(foreach corner,$(VIEW_CORNERS),$(CONTEXT_DIR)/
 	done
 	$(OPENROAD) -log $(BUILD_DIR)/logs/lef_check.log scripts/views/lef_check.tcl
 	cp scripts/check_dont_use.py scripts/cell_census.py $(HANDOFF)/
+	cp $(BUILD_DIR)/spares.txt $(HANDOFF)/$(DESIGN)_spares.txt
 	python3 $(HANDOFF)/check_dont_use.py $(HANDOFF)/$(DESIGN).v --list $(HANDOFF)/$(DESIGN)_dont_use.txt
 	$(MAKE) views-context
 
