@@ -36,19 +36,7 @@ proc slew_violators {file} {
     return $pins
 }
 
-proc faster_master {name} {
-    global vt_list dont_use_cells
-    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> stem vt]} {
-        return ""
-    }
-    set order {R L SL}
-    foreach next [lrange $order [expr {[lsearch $order $vt] + 1}] end] {
-        if {$next in $vt_list && "$stem$next" ni $dont_use_cells} {
-            return $stem$next
-        }
-    }
-    return ""
-}
+source $::env(FLOW_DIR)/vt_rules.tcl
 
 # ---------------------------------------------------------------- swap
 set swap_file [open $reports/6_final_vt_swaps.txt w]

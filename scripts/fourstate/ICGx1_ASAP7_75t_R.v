@@ -20,3 +20,16 @@ module ICGx1_ASAP7_75t_R (
   assign GCLK = CLK & enable_latch;
 
 endmodule
+
+// The LVT gate, which the final stage may swap in for clock slew, has the
+// same function.
+module ICGx1_ASAP7_75t_L (
+  output GCLK,
+  input  ENA,
+  input  SE,
+  input  CLK
+);
+
+  ICGx1_ASAP7_75t_R gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
+
+endmodule
