@@ -289,7 +289,8 @@ total         83,715
   in the pending list.
 * The ECO reroutes the whole block, at 81 minutes, because the patched
   reroute stopped twice. Why the router loses the access points of
-  untouched scan inputs was not found.
+  untouched scan inputs was not found in this run. It was found later
+  (R12 record, section 2).
 * The threshold swap mends a pin only where its driver has a faster
   threshold on the approved list. A pin that it can't mend stays in the
   final electrical report, and sign-off fails on it.

@@ -10,38 +10,33 @@ turn the long way round a ring when a down-link table or the link state says so.
 one flat ASAP7 macro at 1.0625 GHz (941 ps) with twelve `fakeregfile_128x64` flit buffers and
 one `fakeram7_256x32` down-link table, built on the approved cell list.
 
-The block is **signed off**. Run 12 built it from a clean checkout into an empty build folder
-with `make` and ran the whole sign-off command on the routed block with `--record`, which ended
-in `SIGNOFF PASS chilkat_rtr: 29 passed; not applicable: frozen, antenna, levels, faults,
-record`. Setup is met by 13.7 ps at SS and hold by 3.4 ps at FF in both modes, the static IR
-drop is 2.02% on VSS and 1.92% on VDD against 3%, and the router check, DRC and LVS find no
-violation. The project's own checks pass on the final netlist: no don't-use cell in any of the
-seven netlists, 1.4% SLVT, 58.2% utilisation, and the scan shift simulation on all 16 chains.
-The one target still missed is the cell count, 83,715 placed standard cells against about
-80,000 planned, which stands in `signoff/pending`. Sign-off judged the tree of commit
-`84bff9b`, and the run is recorded in [runs/r10_closure_run.rst](runs/r10_closure_run.rst) and
-`runs/signoff.csv`. Release 1.0 is made from that run: the release run on the same database
-(`--release`) ended in `SIGNOFF PASS chilkat_rtr: 30 passed; not applicable: frozen, antenna,
-levels, faults`, as [doc/release.rst](doc/release.rst) describes.
+Release 1.0 was signed off from run 12 (commit `84bff9b`, SIGNOFF PASS in the whole and the
+release runs, [doc/release.rst](doc/release.rst)). A clean build of its commit on a second
+machine did not repeat it: it took 244 minutes and ended in `SIGNOFF FAIL chilkat_rtr (not
+signed off): 29 passed; failed: rebuilt`, because its Liberty models differed from the
+committed ones, and its setup WNS at SS was +5.3 ps against run 12's +13.7 ps. The builds
+parted at detailed placement, whose mirroring pass visits cells in an order set by memory
+addresses ([runs/r12_release_1_1.rst](runs/r12_release_1_1.rst), section 1).
 
-Release 1.0 did not reproduce on a second machine. A clean checkout of `b906377`, built with
-`make signoff JOBS=10` into an empty build folder on another machine of the same kind (15
-cores), took 244 minutes and ended in `SIGNOFF FAIL chilkat_rtr (not signed off): 29 passed;
-failed: rebuilt; not applicable: frozen, antenna, levels, faults`. The three committed Liberty
-models differed from the ones just built, while the LEF abstract matched. Synthesis gave the
-same 72,436 cells, but the flow took another course after it: setup WNS +5.3 ps at SS (run 12
-+13.7 ps), hold +3.0 ps at FF (+3.4 ps), 83,724 placed cells (83,715) and 2.03% IR drop on
-VSS. Its record check still passed. So the figures above hold for run 12's database, and a
-new build of the same commit reaches them only within that spread.
+Release 1.1 is built by run 13 from a clean checkout, with the mirroring pass removed, time
+stamps cleared from the SPEF and the GDS, 1,120 spare cells for metal-only changes, an ECO
+stage that patches the routed block (31 minutes against run 12's 80.7 for a whole reroute)
+and late and early timing models that are checked port by port in the chip's context. Run
+14, a second clean build of the same commit, gave the same databases as run 13 through tree
+repair, and a global-route database whose content is the same. Run 13's first sign-off run
+passed every check but one: five clock pins behind one clock gate had 60.958 ps of slew at
+TT against 60 ps. The final stage now swaps such a driver to a faster threshold, and that
+stage, the views and sign-off were run again on run 13.
 
 ![chilkat_rtr after routing](runs/images/final.png)
 
-The picture shows the routed block of run 12 without its filler: X flit buffers on the west
+The picture shows the routed block of run 13 without its filler: X flit buffers on the west
 edge, Z on the east, the Y pairs along the north edge and the down-link table on the south
 edge, with the M6 (blue) and M7 (red) supply straps, which cross the whole block. Registers
 are coloured by unit: X inputs blue, Y inputs green, Z inputs purple, injection orange,
 ejection yellow, allocators red, output registers cyan, register block and link power brown.
-Grey is logic that synthesis did not name.
+The black marks are the spare cell groups, denser over the control logic. Grey is logic that
+synthesis did not name.
 
 ## RTL freeze
 
@@ -92,13 +87,18 @@ control mutants are caught.
 
 Each item below is listed in `signoff/pending` or in the run records.
 
-- The design has 83,715 placed standard cells against the corrected plan of about 80,000, with
-  2,045 port buffers, 4,248 hold buffers and 6,267 repair buffers. Three attempts at the hold
-  buffers, most of which sit on paths from input ports and scan inputs, either missed or cost
-  setup (runs/r09_hold_buffers.rst). The row stands in `signoff/pending`.
-- The ECO stage reroutes every signal net, since patching the changed nets into the routed
-  block stopped the router with DRT-1231 on untouched scan inputs. It costs about 80 minutes
-  where a patch would cost about 30.
+- The design has 85,229 placed standard cells in run 13 against the corrected plan of about
+  80,000, of which 1,120 are spare cells, 2,047 port buffers, 4,587 hold buffers and 6,376
+  repair buffers. Three attempts at the hold buffers, most of which sit on paths from input
+  ports and scan inputs, either missed or cost setup (runs/r09_hold_buffers.rst). The row
+  stands in `signoff/pending`.
+- The ECO keeps every untouched wire but a few hundred nets (348 in run 13, 165 of them clock
+  nets), which the router rips up to clear markers between kept clock wires and the rails that
+  appear when the routed block is read back. Its router passes cover the whole die, so a patch
+  costs about 25 minutes on 14 threads.
+- Detailed routing, the ECO and the final stage were not repeated in a second build of one
+  commit, and no build was made on a second machine. The global-route database differs
+  between builds in the order of its access points, not in its content.
 - The models leave out event counting, the injection FIFOs and a cleared override (specification,
   section 10).
 
@@ -108,7 +108,7 @@ Each item below is listed in `signoff/pending` or in the run records.
 |---|---|
 | `make ci` | the test command, run by `.ci/run` on every landing (about 30 minutes): sign-off's lock, design, bench, coverage and mutants groups, the reference-model tests and the four-state run, side by side with the flow through placement, its floorplan, scan, reset-tree, spare-cell and approved-list checks, the checks' own failure cases, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, power grid, scan swap, spare cells, scan stitching, global and detailed placement into `build/chilkat_rtr/` |
-| `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | the clock tree with the macro taps and post-tree repair, global routing with repair, detailed routing to zero violations, the timing and slew ECO on the extracted routed block with its whole reroute, filler, extraction and the threshold swap of any driver still over the slew limit, and the GDS |
+| `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | the clock tree with the macro taps and post-tree repair, global routing with repair, detailed routing to zero violations, the timing and slew ECO on the extracted routed block, which reroutes only the nets it changes, filler, extraction, the threshold swaps of drivers over the slew limit and of clock drivers near the clock slew limit at TT, and the GDS with its time stamps cleared |
 | `make signoff` | every stage to GDS, then `signoff run signoff/chilkat_rtr.toml` in both modes at every corner and the project's own checks: the don't-use check of every netlist, the SLVT share, the floorplan and utilisation check of the routed block, the clock report, the scan shift simulation and the four-state run (hours, outside CI) |
 | `make views` | the hand-off views: LEF abstract, late and early Liberty at SS, TT and FF (one session a corner), netlist, SPEF, SDC of both modes, GDS and the don't-use list, with the abstract's pin check in a test top and the models timed in a parent against the final netlist, port by port (`make views-context`); `make views-copy` then copies the abstract and the models into `views/` |
 | `make scan-shift NETLIST=...` | traces every scan chain of a gate-level netlist and shifts it in Verilator |
@@ -116,6 +116,8 @@ Each item below is listed in `signoff/pending` or in the run records.
 | `python3 scripts/marker_map.py` | the detailed router's markers by place, cell density and distance from the M5 straps |
 | `make model` | the Murphi models of the link protocol and the allocation pipeline (outside CI, about five minutes) |
 | `make lint` | Verilator lint of the RTL |
+| `make stage-hashes` | the checksum of every stage's output and view, to compare two builds of one commit |
+| `make reset-gate-report` | the core reset's last stage, its fanout tree to the gated outputs and the worst path through it |
 
 The project needs these tools, all installed on the build machine: the machine's `signoff`
 command, which is the project's sign-off (only SIGNOFF PASS is signed off); OpenROAD with the
