@@ -10,10 +10,11 @@ and Registers, and the function, floorplan and budgets in the Chilkat-RTR
 Specification. These notes give what the chip must provide around the block
 and what it can expect from it.
 
-The block is signed off. Its hand-off views are built from the final
-database of run 12, whose whole sign-off run ended in SIGNOFF PASS, and
-every figure taken from a run is marked with that run, as in "(run 12)".
-Where run 12 gave no figure, the text says so.
+Release 1.1 is built from the final database of run 13, and its hand-off
+views come from that database. Every figure taken from a run is marked with
+that run, as in "(run 13)". Figures that release 1.1 did not change, such
+as the pin places and the clock tree, are still given from run 12, whose
+block has the same outline, pins, grid and tree structure.
 
 
 1 Outline and Pins
@@ -447,20 +448,21 @@ mean register arrival with the sign-off command's SDC procedures, which a
 top-level run must load as well or replace with the insertion delays of
 section 3.2.
 
-The final database is the routed block after the ECO stage and a threshold
-swap. The ECO stage times the extracted routed block and repairs timing and
-slew only where the block misses sign-off. When it repairs anything, every
-signal net is unrouted and routed again along its guides, while the clock
-nets keep their wires. In run 12 the extracted block met setup at SS by
-2.3 ps, less than the stage's 5 ps margin, and 6 pins exceeded the 320 ps
-slew limit. The stage inserted 10 buffers on 7 nets for slew, swapped one
-gate to SLVT for setup and added 2 hold buffers, 13 cells and 25 nets in
-all, and then routed all 82,821 signal nets again with no violation left.
-On the extracted final block one pin, the output of the port buffer on
-``scan_out[12]``, was still over the limit at 323.7 ps, and that buffer was
-swapped to LVT, which keeps the wiring. The final block then has no slew
-violation and meets setup at SS by 17.9 ps and hold at FF by 6.3 ps in the
-flow's own timing (run 12).
+The final database is the routed block after the ECO stage and two
+threshold swaps. The ECO stage times the extracted routed block and repairs
+it whenever it is within 10 ps of setup or 5 ps of hold, or has a slew or
+capacitance violation. Only the nets that repair changed, and the few whose
+wire ends on a pin at a gcell line, are unrouted and routed again, and every
+other wire is kept. In run 13 the extracted block met setup at SS by 7.2 ps
+and hold at FF by 0.5 ps. The stage added four buffers for slew and three
+hold buffers and resized one cell, 8 cells and 17 nets in all, rerouted
+those and 82 nets with wire ends on gcell lines, and ended with no
+violation. The router also rerouted 348 of the 86,000 nets that were to be
+kept. The final stage then swapped drivers that miss the slew limit at SS
+(none in run 13) and register clock drivers within 2 ps of the 60 ps clock
+slew limit at TT (one clock gate, swapped to LVT), which keeps the wiring.
+The final block meets setup at SS by 15.9 ps and hold at FF by 5.1 ps in the
+flow's own timing (run 13).
 
 7.2 Checks of the views
 -----------------------
@@ -469,9 +471,10 @@ flow's own timing (run 12).
 origin of 8.64 um, checks that every signal pin touches its own edge of the
 outline, and runs the router's pin access on every pin. On the abstract of
 run 12 all 2,051 signal pins lie on their edges and every one has an access
-point. The check fails when one pin is moved 1 um off its edge, and when the
+point, and so do the 2,051 pins of run 13's abstract, which is the same
+file. The check fails when one pin is moved 1 um off its edge, and when the
 abstract is placed 10 um from the origin, off the track grid. The netlist is
-checked against the don't-use list (0 of 83,728 instances, run 12).
+checked against the don't-use list (0 don't-use instances, run 13).
 
 7.3 Timing models in the chip
 -----------------------------
@@ -564,6 +567,12 @@ setup lies 0 to 7.3 ps pessimistic and their hold 0.3 to 7.9 ps
 pessimistic. The two unread address bits ``apb_paddr[1:0]`` have no arc
 and no path.
 
+The models of release 1.1, built by ``make views`` from run 13's final
+database, passed the same check at every corner. No port was optimistic.
+The inputs' setup lay 0 to 4.8 ps pessimistic at SS, their hold 3.2 to
+7.9 ps pessimistic over the three corners, and the outputs agreed within
+0.05 ps (run 13).
+
 The inputs' hold needs the 8 ps above. The chip times its BUFx4 into the
 model pin's lumped capacitance, which holds the block's port wire (15.8 fF
 at ``link_zp_tx_credit[3]``), and that arrives later than the same driver
@@ -623,7 +632,7 @@ removes three groups of cells.
 The flow also keeps ``DFFHQx4`` and ``DFFLQx4`` out, because they have no
 scan twin. The list only removes cells, so the kit's DRC and LVS decks apply
 unchanged. SLVT cells may make up at most 25% of the block's instances
-(1.4% in run 12, 1,196 of the hand-off netlist's 83,715 standard cells).
+(1.3% in run 13, 1,124 of the final netlist's 85,229 standard cells).
 
 The check fails on any instance of a listed cell. It reads a Verilog
 netlist, a DEF or an OpenROAD database (the last through ``openroad``).
@@ -641,9 +650,8 @@ controllers.
 =============
 
 From the flow that adds them, the block carries groups of spare cells for
-logic fixes made in the metal layers alone. The block of run 12 was built
-before them and has none. The figures below are those of the trial on run
-12's scan database (specification, section 7.5).
+logic fixes made in the metal layers alone, first in run 13 (specification,
+section 7.5).
 
 Each group holds the cells in the next table, in two adjacent rows about
 4 um long.
@@ -665,15 +673,19 @@ Cell           Count  Connection
 The groups stand on a 24 um lattice over the core and a 12 um lattice over
 the control units (allocators, route units, link power manager, output units
 and register block), and keep 3 um from every macro and 10 um from its pin
-edge. The trial placed 80 groups, 1,120 cells and 131.8 um2, with 65 groups
-over the control units. Their flops are on ``clk_core``, as the scan flops
-nearest to each group are, and stay off the scan chains.
+edge. Run 13 has 80 groups, 1,120 cells and 131.8 um2 (0.48% of the core),
+with 65 groups over the control units. Their flops are on ``clk_core``, as
+the scan flops nearest to each group are, and stay off the scan chains. The
+spare list of run 13 is delivered with the views as
+``chilkat_rtr_spares.txt``.
 
 A spare cell is named ``spare_<group>_<cell>_<index>``, its tie cells
 ``spare_<group>_tie_<row>`` and their nets ``spare_<group>_low_<row>``. The
 spare stage writes every spare's name, cell, place and orientation to
 ``spares.txt`` in the build folder, and ``check_spares.tcl`` holds the
-database to it.
+database to it. In run 13 the check passed on the final database: every
+spare present, at its place, fixed, with open outputs, tied inputs, clocked
+flops and joined supplies.
 
 A fix uses spares as follows.
 
@@ -705,13 +717,11 @@ that view and are estimates.
 11 Open Items
 =============
 
-The items below are open in run 12.
+The items below are open in run 13.
 
-Run 12's sign-off ended in ``SIGNOFF PASS chilkat_rtr: 29 passed; not
-applicable: frozen, antenna, levels, faults, record``. The planned cell
-count is still missed, with 83,715 standard cells against about 80,000, and
-stands in the project's pending list. It affects no figure that the chip
-relies on.
+The planned cell count is still missed, with 85,229 standard cells (1,120 of
+them spares) against about 80,000, and stands in the project's pending
+list. It affects no figure that the chip relies on.
 
 * The macros' layout is not in the GDS, and their timing and power views are
   typical only (section 10).
