@@ -1038,6 +1038,23 @@ hold arc of the models carries a margin of 8 ps. The margin leaves a port
 with a short wire 8 ps pessimistic, inside the bound above.
 
 
+9.9 ECO margins
+---------------
+
+The ECO stage repairs the extracted routed block whenever its setup slack
+is under 10 ps or its hold slack under 5 ps at either corner, and repair
+aims at those margins. The flow's own extraction read setup 4.2 ps better
+than sign-off in run 12 and 8.0 ps better in a second build of release 1.0,
+whose sign-off setup lay 8.4 ps under run 12's. Hold read 2.9 and 1.7 ps
+better. The setup margin covers the larger of these gaps and the hold
+margin the larger hold gap, each with about 2 ps to spare.
+
+The final stage swaps the driver of a register clock pin whose slew at TT is
+over 58 ps to a faster threshold, 2 ps under sign-off's 60 ps limit. The
+flow's extraction gave the same 60.958 ps as sign-off's on the pins that
+failed run 13's first sign-off run.
+
+
 10 Reference Model and Model Checking
 ======================================
 
