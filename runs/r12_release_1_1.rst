@@ -214,7 +214,18 @@ gate to LVT and left no pin over 58 ps, and the final stage, GDS, views and
 sign-off were run again. The rerun of the final stage gave the first final
 database bit for bit before the new swap.
 
-Every other check of the first sign-off run passed, with the figures below.
+The second sign-off run, on the final database with the swap, ended as
+below, in 35 minutes on 10 cores beside the release run:
+
+::
+
+  SIGNOFF PASS chilkat_rtr: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The worst register clock pin then had 56.8 ps at TT. Every other check of
+the first sign-off run had passed, with the figures below, and the second
+run gave the same figures but for hold at SS and TT (+14.9 and +10.8 ps),
+setup at TT (+147.2 ps) and the output setup through the reset gate
+(+18.0 ps at SS).
 
 =============================  =======================================
 Figure                         First sign-off run of run 13

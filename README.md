@@ -26,7 +26,14 @@ and late and early timing models that are checked port by port in the chip's con
 repair, and a global-route database whose content is the same. Run 13's first sign-off run
 passed every check but one: five clock pins behind one clock gate had 60.958 ps of slew at
 TT against 60 ps. The final stage now swaps such a driver to a faster threshold, and that
-stage, the views and sign-off were run again on run 13.
+stage, the views and sign-off were run again on run 13's ECO database. That run ended in
+`SIGNOFF PASS chilkat_rtr: 29 passed; not applicable: frozen, antenna, levels, faults,
+record`, with setup met by 15.9 ps at SS and hold by 5.1 ps at FF in both modes, 1.97% IR
+drop on VSS and 1.86% on VDD, and no router, DRC or LVS violation. The project's own checks
+pass on the final netlist, and the one target still missed is the cell count, 85,229 placed
+standard cells with 1,120 spares against about 80,000, which stands in `signoff/pending`.
+Sign-off judged the tree of commit `efcb294`, whose flow differs from the release commit's
+only in documents.
 
 ![chilkat_rtr after routing](runs/images/final.png)
 
@@ -58,23 +65,25 @@ that made it. Runs are listed in [runs/runs.rst](runs/runs.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 941 ps (1.0625 GHz) | WNS +13.7 ps at SS, +125.2 ps at TT, +189.4 ps at FF in `func`, outputs included, TNS 0; shift +773.5 ps at SS; sign-off's extraction, 5% derates (10% on the macros), 28 ps uncertainty | 12 |
-| hold | 8 ps uncertainty | WNS +19.9 ps at SS, +14.4 ps at TT, +3.4 ps at FF, in both modes, TNS 0 | 12 |
-| throughput | at least 952 Gb/s over seven ports | 952.18 Gb/s (`FIGURE throughput_gbps`, workload run) | 12 (bench) |
-| header latency, network pin to pin | at most 7 cycles | 6 cycles (`FIGURE head_latency_cycles`) | 12 (bench) |
-| don't-use instances | 0 in every netlist | 0 in each of the seven netlists from synthesis to the final one | 12 |
-| SLVT share | at most 25% of instances | 1.4% (1,196 of 83,715 standard cells) in the final netlist | 12 |
-| static IR drop | at most 3% per rail | 2.02% (14.1 mV) on VSS and 1.92% (13.4 mV) on VDD, at a macro clock buffer near the north edge (x 107.8 um) | 12 |
-| power, workload run | no target; 3.5 and 1.5 mW added per macro for IR | 144.1 mW, of which 117.5 mW in the macros (estimate: typical-only macro views) | 12 |
-| slew, capacitance, fanout | Liberty's limits (slew 320 ps) | no pin over a limit in either mode at any corner, after one port buffer's threshold swap | 12 |
-| size | about 80,000 placed cells (corrected plan) | 83,715 standard cells in the final netlist, filler and taps aside (72,436 synthesised); missed | 12 |
-| utilization | 48% at the start | 48.6% at the floorplan, 55% placed, 58% after the tree, 58.2% after routing | 12 |
-| outline | rectangle, 1.4:1 | core 140.78 x 197.10 um (1.400), die 145.10 x 201.42 um (1.388), frozen | 12 |
-| routing | no violation | 0 after the ECO router's fifth pass (75 min on 14 threads); sign-off's router check, DRC and LVS pass | 12 |
-| port budgets and uncertainty | 470, 330, 420 ps and 4.0 ns; 28 and 8 ps | in both modes' SDC; the port registers lie 38 ps before to 18 ps after the register mean at SS | 12 |
-| scan | full scan, shift at 100 MHz on both clocks | 16 chains (15 of 1,018 or 1,019 flops on `clk_core`, 88 on `clk_apb`); the shift simulation passes on every chain of the final netlist from three random starts | 12 |
-| bench mutants | 85% of 30 and 70% of 20 control | 100% (30 of 30) and 100% (20 of 20) | bench at `cb6c5ce` |
-| bench coverage | 90% of lines and of branches | 99.2% of lines and 94.9% of branches | 12 (bench), same at `cb6c5ce` |
+| core clock, SS 0.63 V 100 C | 941 ps (1.0625 GHz) | WNS +15.9 ps at SS, +147.2 ps at TT, +215.2 ps at FF in `func`, outputs included, TNS 0; shift +767.4 ps at SS; sign-off's extraction, 5% derates (10% on the macros), 28 ps uncertainty | 13 |
+| hold | 8 ps uncertainty | WNS +14.9 ps at SS, +10.8 ps at TT, +5.1 ps at FF, in both modes, TNS 0 | 13 |
+| throughput | at least 952 Gb/s over seven ports | 952.18 Gb/s (`FIGURE throughput_gbps`, workload run) | 13 (bench) |
+| header latency, network pin to pin | at most 7 cycles | 6 cycles (`FIGURE head_latency_cycles`) | 13 (bench) |
+| don't-use instances | 0 in every netlist | 0 in each of the seven netlists from synthesis to the final one | 13 |
+| SLVT share | at most 25% of instances | 1.3% (1,124 of 85,229 standard cells) in the final netlist | 13 |
+| static IR drop | at most 3% per rail | 1.97% (13.8 mV) on VSS and 1.86% (13.0 mV) on VDD, at a macro clock buffer near the north edge (x 107.8 um) | 13 |
+| power, workload run | no target; 3.5 and 1.5 mW added per macro for IR | 144.4 mW, of which 117.5 mW in the macros (estimate: typical-only macro views) | 13 |
+| slew, capacitance, fanout | Liberty's limits (slew 320 ps), clock pins 60 ps at TT | no pin over a limit in either mode at any corner; worst slew 295.8 ps at SS, worst clock pin 56.8 ps at TT after one clock gate's threshold swap | 13 |
+| size | about 80,000 placed cells (corrected plan) | 85,229 standard cells in the final netlist, filler and taps aside, 1,120 of them spares (72,436 synthesised); missed | 13 |
+| utilization | 48% at the start | 48.6% at the floorplan, 58.7% after routing | 13 |
+| outline | rectangle, 1.4:1 | core 140.78 x 197.10 um (1.400), die 145.10 x 201.42 um (1.388), frozen | 13 |
+| routing | no violation | 0 after the ECO router's fourth pass (25.7 min on 14 threads); sign-off's router check, DRC and LVS pass | 13 |
+| port budgets and uncertainty | 470, 330, 420 ps and 4.0 ns; 28 and 8 ps | in both modes' SDC; the port registers lie within 28.0 ps of the register mean at SS | 13 |
+| scan | full scan, shift at 100 MHz on both clocks | 16 chains (15 of 1,018 or 1,019 flops on `clk_core`, 88 on `clk_apb`), spares off the chains; the shift simulation passes on every chain of the final netlist from three random starts | 13 |
+| timing models | no port more than 2 ps optimistic or 10 ps pessimistic in the chip's context | none optimistic, at most 7.9 ps pessimistic, at SS, TT and FF | 13 |
+| spare cells | about 1 to 2% of the cells | 1,120 cells in 80 groups (1.3%), 131.8 um2, 0.48% of the core | 13 |
+| bench mutants | 85% of 30 and 70% of 20 control | 100% (30 of 30) and 100% (20 of 20) | 13 |
+| bench coverage | 90% of lines and of branches | 99.2% of lines and 94.9% of branches | 13 |
 
 Run 12's bench left one mutant alive, the reset value of the VC allocator's round-robin
 pointer, because the specification did not fix the first winner after a reset. Section 3.5
