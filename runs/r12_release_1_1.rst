@@ -221,7 +221,14 @@ below, in 35 minutes on 10 cores beside the release run:
 
   SIGNOFF PASS chilkat_rtr: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-The worst register clock pin then had 56.8 ps at TT. Every other check of
+The release run (``--release``, ``-j 5``), started beside it on the same
+database, ended in ``SIGNOFF PASS chilkat_rtr: 30 passed; not applicable:
+frozen, antenna, levels, faults`` after 48 minutes. The project's own
+checks passed on the final netlist: no don't-use cell in the seven
+netlists, 1.3% SLVT, the floorplan and spare checks, the scan shift
+simulation of all 16 chains from three starts with the LVT clock gate's
+model, and the four-state run. The worst register clock pin then had 56.8
+ps at TT. Every other check of
 the first sign-off run had passed, with the figures below, and the second
 run gave the same figures but for hold at SS and TT (+14.9 and +10.8 ps),
 setup at TT (+147.2 ps) and the output setup through the reset gate
