@@ -111,6 +111,10 @@ Each item below is listed in `signoff/pending` or in the run records.
 - Detailed routing, the ECO and the final stage were not repeated in a second build of one
   commit, and no build was made on a second machine. The global-route database differs
   between builds in the order of its access points, not in its content.
+- For the next speed grade: the core reset's last synchroniser stage gates 34 network and local
+  outputs through an eight-level tree and sets the worst output setup path (+18.0 ps at SS in
+  run 13). It stays timed as it is; a faster clock would need a reset register near each port
+  group, an RTL change (`make reset-gate-report`, runs/r12_release_1_1.rst, section 9).
 - The models leave out event counting, the injection FIFOs and a cleared override (specification,
   section 10).
 
