@@ -269,15 +269,20 @@ Stage output                    Run 14 against run 13
 ``5_1_grt.guide``               equal
 ``5_1_grt.odb``                 90 bytes differ; its DEF and every
                                 instance pin's access points are equal
+``5_2_route.odb``, ``.v``,      equal
+``5_2_route.spef``
 ==============================  ==========================================
 
 The global-route database differs only in the order of the access points
 that ``pin_access`` writes on eight threads: the differing bytes are object
 numbers, and a dump of the preferred access point of each of the 299,051
-instance pins, by place and layer, is the same in both. Detailed routing,
-the ECO, the final stage and the views of run 14 were not run, so their
-repeatability within one build is shown only by the reruns of section 1 on
-run 12's inputs (final stage and views equal).
+instance pins, by place and layer, is the same in both. Run 14's detailed
+routing was run afterwards on its own global-route database, alone on the
+machine at 14 threads, and gave run 13's routed database, netlist and
+extracted SPEF bit for bit, after the same six passes (19,962, 2,444, 1,274,
+37, 5 and 0 violations). The ECO, the final stage and the views of run 14
+were not compared, so their repeatability rests on the reruns of sections 1
+and 7 on the same input (final stage and views equal).
 
 
 9 Core Reset Gate
@@ -315,10 +320,10 @@ RTL change that this release does not make.
 10 Not Done
 ===========
 
-* Run 14 stopped at detailed routing, so detailed routing, the ECO and the
-  final stage were not repeated within one build of release 1.1. The final
-  stage and the views were repeated on the same input (sections 1 and 7).
-  A build on a second machine was not made.
+* Run 14's ECO, final stage and views were not compared with run 13's. Its
+  stages through detailed routing were. The final stage and the views were
+  repeated on the same input (sections 1 and 7). A build on a second
+  machine was not made.
 * The global-route database is not byte-identical between builds, because
   ``pin_access`` writes its access points in thread order. Its content
   compared equal (section 8).
