@@ -27,7 +27,7 @@ Run  RTL         Stage reached        WNS (ps)   TNS (ns)   Hold  Overflow  DRC 
 11   00779a6     detailed routing     +7.4       0          +9.8  0         n/a     n/a            r10_closure_run.rst
 12   00779a6     GDS, sign-off run    +13.7      0          +3.4  0         0       83,715         r10_closure_run.rst
 13   00779a6     GDS, sign-off run    +15.9      0          +5.1  0         0       85,229         r12_release_1_1.rst
-14   00779a6     global routing       +8.0       0          +9.8  0         n/a     n/a            r12_release_1_1.rst
+14   00779a6     detailed routing     +8.0       0          +9.8  0         0       n/a            r12_release_1_1.rst
 ===  ==========  ===================  =========  =========  ====  ========  ======  =============  ==========================
 
 Run 5 is timed before timing repair. Runs 2 to 4 are after repair in
@@ -45,8 +45,9 @@ sign-off's, after the ECO stage's reroute, and its DRC figure is the ECO
 router's count at its end. Runs 13 and 14 are two clean builds of the release 1.1 commit,
 with the spare cells and the patching ECO. Run 13's slack is sign-off's after the final
 stage's clock slew swap, and its DRC figure is the ECO router's count at its end. Run 14
-was stopped at detailed routing to compare its stages with run 13's, and its slack is the
-flow's after global routing. Cell counts are placed standard cells, or synthesised cells where
+was stopped at detailed routing beside run 13 and routed alone afterwards, to compare its
+stages with run 13's. Its slack is the flow's after global routing, and its DRC figure is the
+detailed router's count at its end. Cell counts are placed standard cells, or synthesised cells where
 marked.
 
 The wall time of each stage of the routed runs is given below, with the
