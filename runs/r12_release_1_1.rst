@@ -271,6 +271,8 @@ Stage output                    Run 14 against run 13
                                 instance pin's access points are equal
 ``5_2_route.odb``, ``.v``,      equal
 ``5_2_route.spef``
+``5_3_eco.odb``                 equal, with the same change and moved-wire
+                                lists
 ==============================  ==========================================
 
 The global-route database differs only in the order of the access points
@@ -280,9 +282,11 @@ instance pins, by place and layer, is the same in both. Run 14's detailed
 routing was run afterwards on its own global-route database, alone on the
 machine at 14 threads, and gave run 13's routed database, netlist and
 extracted SPEF bit for bit, after the same six passes (19,962, 2,444, 1,274,
-37, 5 and 0 violations). The ECO, the final stage and the views of run 14
-were not compared, so their repeatability rests on the reruns of sections 1
-and 7 on the same input (final stage and views equal).
+37, 5 and 0 violations). Its ECO then gave run 13's ECO database bit for
+bit, with the same 8 changed cells, 17 changed nets, 82 rerouted nets and
+348 moved wires. The final stage and the views of run 14 were not compared,
+so their repeatability rests on the reruns of sections 1 and 7 on the same
+input (final stage and views equal).
 
 
 9 Core Reset Gate
@@ -320,8 +324,8 @@ RTL change that this release does not make.
 10 Not Done
 ===========
 
-* Run 14's ECO, final stage and views were not compared with run 13's. Its
-  stages through detailed routing were. The final stage and the views were
+* Run 14's final stage and views were not compared with run 13's. Its
+  stages through the ECO were. The final stage and the views were
   repeated on the same input (sections 1 and 7). A build on a second
   machine was not made.
 * The global-route database is not byte-identical between builds, because
