@@ -173,8 +173,9 @@ The items below are open in release 1.1.
   of them spares. The item stands in the project's pending list.
 * The ECO keeps every untouched wire but 348 nets in run 13, which the
   router rips up to clear markers between kept clock wires and the rails.
-* A second build repeated run 13 through the ECO, but its final stage and
-  views were not compared, and no second machine was used.
+* A second build repeated run 13 bit for bit through the final database
+  and the GDS, but its views were not built, and no second machine was
+  used.
 * The macros have typical-corner timing and power views only, so every
   figure that depends on them is an estimate, and the GDS holds them as
   empty cells.

@@ -273,6 +273,8 @@ Stage output                    Run 14 against run 13
 ``5_2_route.spef``
 ``5_3_eco.odb``                 equal, with the same change and moved-wire
                                 lists
+``6_final.odb``, ``.def``,      equal
+``.v``, ``.spef``, ``.gds``
 ==============================  ==========================================
 
 The global-route database differs only in the order of the access points
@@ -284,9 +286,9 @@ machine at 14 threads, and gave run 13's routed database, netlist and
 extracted SPEF bit for bit, after the same six passes (19,962, 2,444, 1,274,
 37, 5 and 0 violations). Its ECO then gave run 13's ECO database bit for
 bit, with the same 8 changed cells, 17 changed nets, 82 rerouted nets and
-348 moved wires. The final stage and the views of run 14 were not compared,
-so their repeatability rests on the reruns of sections 1 and 7 on the same
-input (final stage and views equal).
+348 moved wires, and its final stage gave run 13's final database, DEF,
+netlist, SPEF and GDS bit for bit. Run 14's views were not built. Views
+written twice from one final database were equal (section 1).
 
 
 9 Core Reset Gate
@@ -324,8 +326,8 @@ RTL change that this release does not make.
 10 Not Done
 ===========
 
-* Run 14's final stage and views were not compared with run 13's. Its
-  stages through the ECO were. The final stage and the views were
+* Run 14's views were not built. Its stages through the final database and
+  GDS were compared with run 13's and are equal. The final stage and the views were
   repeated on the same input (sections 1 and 7). A build on a second
   machine was not made.
 * The global-route database is not byte-identical between builds, because

@@ -23,8 +23,8 @@ stamps cleared from the SPEF and the GDS, 1,120 spare cells for metal-only chang
 stage that patches the routed block (31 minutes against run 12's 80.7 for a whole reroute)
 and late and early timing models that are checked port by port in the chip's context. Run
 14, a second clean build of the same commit, gave the same databases as run 13 through tree
-repair, a global-route database whose content is the same, and the same routed and ECO
-databases. Run 13's first sign-off run
+repair, a global-route database whose content is the same, and the same routed, ECO and
+final databases and GDS. Run 13's first sign-off run
 passed every check but one: five clock pins behind one clock gate had 60.958 ps of slew at
 TT against 60 ps. The final stage now swaps such a driver to a faster threshold, and that
 stage, the views and sign-off were run again on run 13's ECO database. That run ended in
@@ -110,8 +110,8 @@ Each item below is listed in `signoff/pending` or in the run records.
   appear when the routed block is read back. Its router passes cover the whole die, so a patch
   costs about 25 minutes on 14 threads.
 - Run 14, a second clean build of the release commit, repeated run 13 bit for bit through
-  the ECO, but its final stage and views were not compared, and no build was made on a second
-  machine. The global-route database differs between the builds in the order of
+  the final database and the GDS, but its views were not built, and no build was made on a
+  second machine. The global-route database differs between the builds in the order of
   its access points, not in its content.
 - For the next speed grade: the core reset's last synchroniser stage gates 34 network and local
   outputs through an eight-level tree and sets the worst output setup path (+18.0 ps at SS in
