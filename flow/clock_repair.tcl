@@ -111,8 +111,11 @@ proc best_source {cell_delay_ps x y} {
     return $best
 }
 
+# The macros are taken in name order. Sorting the instances themselves
+# would order them by address, which differs from session to session.
 set macro_taps {}
-foreach inst [lsort -unique [lmap iterm $macro_clock_pins { $iterm getInst }]] {
+foreach name [lsort -unique [lmap iterm $macro_clock_pins { [$iterm getInst] getName }]] {
+    set inst [$block findInst $name]
     set pins [lmap iterm $macro_clock_pins { expr {[$iterm getInst] eq $inst ? $iterm : [continue]} }]
     lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
     set source [best_source 30.0 $pin_x $pin_y]
