@@ -1055,6 +1055,30 @@ flow's extraction gave the same 60.958 ps as sign-off's on the pins that
 failed run 13's first sign-off run.
 
 
+9.10 ECO routing
+----------------
+
+The ECO stage reroutes only the nets that its repair changed. A net is
+changed when a pin was added to it or taken from it, or when one of its
+cells is new, resized or moved. Every other wire stays as the first route
+wrote it, as a metal-only change requires.
+
+The detailed router has no setting that leaves a routed net alone. On a
+routed block it rips up any net near a marker, and in run 13 it moved 348
+nets that the ECO had not touched, 165 of them clock nets. The changed nets
+are therefore routed in a second session, built from the DEF of the
+repaired block, in which every other net is made special and its wire is
+replaced by special shapes of the same geometry. The router checks the new
+wires against that fixed metal and routes nothing else. Each new wire is
+copied back into the main database through the wire encoder and must match
+the routed wire in entries, shapes and length. A marker left by the route,
+a changed net without a wire, or a kept wire that differs afterwards fails
+the stage.
+
+The non-default rule of a held clock net does not reach the second session.
+A new wire can therefore pass a held clock wire at the default spacing
+instead of the doubled one. This has not been measured.
+
 10 Reference Model and Model Checking
 ======================================
 

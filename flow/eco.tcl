@@ -153,97 +153,21 @@ if {![llength $changed_nets]} {
     exit
 }
 
-# ---------------------------------------------------------------- pins cut by a worker edge
-# The first route can leave a wire that ends on a pin's metal exactly on a
-# gcell line, away from the pin's access points. The router's worker boxes
-# have their edges on gcell lines, and a later route that puts a worker with
-# that edge over the wire end takes the pin into the worker but finds no
-# access point inside it, which stops the router with DRT-1231. Such nets
-# are unrouted and routed again with the changed ones.
-proc on_line {lines value} {
-    expr {[lsearch -sorted -integer $lines $value] >= 0}
-}
-proc line_within {lines low high} {
-    set index [lsearch -sorted -integer -bisect $lines $high]
-    expr {$index >= 0 && [lindex $lines $index] >= $low}
-}
-set decoder [odb::dbWireDecoder]
-proc wire_ends {net} {
-    global decoder
-    set ends {}
-    $decoder begin [$net getWire]
-    set point {}
-    while {[set opcode [$decoder next]] != 12} {
-        if {$opcode == 4 || $opcode == 5} {
-            set point [lrange [$decoder getPoint] 0 1]
-            lappend ends [list [[$decoder getLayer] getName] {*}$point]
-        } elseif {$opcode == 7} {
-            set via [$decoder getTechVia]
-            lappend ends [list [[$via getBottomLayer] getName] {*}$point] [list [[$via getTopLayer] getName] {*}$point]
-        }
-    }
-    return $ends
-}
-
-set grid    [$block getGCellGrid]
-set lines_x [lsort -integer -unique [$grid getGridX]]
-set lines_y [lsort -integer -unique [$grid getGridY]]
-
-set crossing_pins [dict create]
-foreach net $routed_nets {
-    if {$net in $changed_nets} {
-        continue
-    }
-    foreach pin [$net getITerms] {
-        set box [$pin getBBox]
-        if {[line_within $lines_x [$box xMin] [$box xMax]] || [line_within $lines_y [$box yMin] [$box yMax]]} {
-            dict lappend crossing_pins [$net getName] $pin
-        }
-    }
-}
-
-set cut_pins {}
-set cut_nets {}
-dict for {name pins} $crossing_pins {
-    set net  [$block findNet $name]
-    set ends [wire_ends $net]
-    foreach pin $pins {
-        set inst [$pin getInst]
-        lassign [$inst getLocation] origin_x origin_y
-        set access [lindex [$pin getPrefAccessPoints] 0]
-        set access_x {}
-        set access_y {}
-        if {$access ne ""} {
-            lassign [$access getPoint] access_x access_y
-            set access_x [expr {$origin_x + $access_x}]
-            set access_y [expr {$origin_y + $access_y}]
-        }
-        foreach shape [$pin getGeometries] {
-            lassign $shape layer rect
-            foreach end $ends {
-                lassign $end end_layer x y
-                if {$end_layer ne [$layer getName] || $x < [$rect xMin] || $x > [$rect xMax] ||
-                    $y < [$rect yMin] || $y > [$rect yMax]} {
-                    continue
-                }
-                if {([on_line $lines_x $x] && $x != $access_x) || ([on_line $lines_y $y] && $y != $access_y)} {
-                    lappend cut_pins [list $name "[$inst getName]/[[$pin getMTerm] getName]" $end_layer $x $y]
-                    if {$net ni $cut_nets} {
-                        lappend cut_nets $net
-                    }
-                }
-            }
-        }
-    }
-}
-
 # ---------------------------------------------------------------- kept wires
+# A patch's four offsets from its point are the wire's data words at the
+# patch's index. The decoder's getRect cannot be called from Tcl.
+proc patch_offsets {wire index} {
+    lmap offset {0 1 2 3} { $wire getData [expr {$index + $offset}] }
+}
+
 # Every other net keeps its wire. Its shapes are taken down here and compared
 # after the route.
+set decoder [odb::dbWireDecoder]
 proc wire_shapes {net} {
     global decoder
     set shapes {}
-    $decoder begin [$net getWire]
+    set wire [$net getWire]
+    $decoder begin $wire
     set layer {}
     set point {}
     while {[set opcode [$decoder next]] != 12} {
@@ -259,12 +183,14 @@ proc wire_shapes {net} {
             set layer $next_layer
         } elseif {$opcode == 7} {
             lappend shapes [list [[$decoder getTechVia] getName] {*}[lrange $point 0 1]]
+        } elseif {$opcode == 8} {
+            lappend shapes [list patch $layer {*}[lrange $point 0 1] {*}[patch_offsets $wire [$decoder getJunctionId]]]
         }
     }
     return [lsort -unique $shapes]
 }
 
-set reroute_nets [concat $changed_nets $cut_nets]
+set reroute_nets $changed_nets
 set kept_wires [dict create]
 foreach net $routed_nets {
     if {$net ni $reroute_nets} {
@@ -272,8 +198,7 @@ foreach net $routed_nets {
     }
 }
 
-puts "eco: [dict size $changed_cells] cells and [llength $changed_nets] nets changed;\
-      [llength $cut_nets] nets rerouted for [llength $cut_pins] wire ends on a gcell line;\
+puts "eco: [dict size $changed_cells] cells and [llength $changed_nets] nets changed,\
       [dict size $kept_wires] routed nets kept"
 set eco_list [open $reports/5_3_eco_changes.txt w]
 foreach name [lsort [dict keys $changed_cells]] {
@@ -282,14 +207,12 @@ foreach name [lsort [dict keys $changed_cells]] {
 foreach net $changed_nets {
     puts $eco_list "net changed [$net getName]"
 }
-foreach end $cut_pins {
-    puts $eco_list "net cut [lindex $end 0] at [join [lrange $end 1 end]]"
-}
 close $eco_list
 
 # ---------------------------------------------------------------- reroute
-# Only these nets lose their wires. Global routing gives the changed ones new
-# guides, and the others keep theirs.
+# Only these nets lose their wires. Global routing gives them new guides, and
+# eco_route.tcl routes them in a session of its own, in which every other
+# net is fixed metal. Their wires are then copied into this database.
 foreach net $reroute_nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -298,22 +221,158 @@ foreach net $reroute_nets {
 }
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
 
-set route_args {}
-if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
-    lappend route_args -droute_end_iter $::env(ROUTE_END_ITER)
+set eco_def    $build_dir/5_3_eco_unrouted.def
+set eco_nets   $build_dir/5_3_eco_nets.txt
+set eco_guides $build_dir/5_3_eco.guide
+set eco_wires  $build_dir/5_3_eco_wires.tcl
+write_def $eco_def
+set net_file [open $eco_nets w]
+foreach net $reroute_nets {
+    puts $net_file [$net getName]
+}
+close $net_file
+
+# Guides of the rerouted nets only
+set all_guides $build_dir/5_3_eco_all.guide
+write_guides $all_guides
+set guides_in  [open $all_guides]
+set guides_out [open $eco_guides w]
+set keep 0
+set names [lmap net $reroute_nets {$net getName}]
+while {[gets $guides_in line] >= 0} {
+    if {$line eq "("} {
+        if {$keep} {
+            puts $guides_out $name
+            puts $guides_out $line
+        }
+    } elseif {$line eq ")"} {
+        if {$keep} {
+            puts $guides_out $line
+        }
+        set keep 0
+    } elseif {[llength $line] == 1} {
+        set name $line
+        set keep [expr {$name in $names}]
+    } elseif {$keep} {
+        puts $guides_out $line
+    }
+}
+close $guides_in
+close $guides_out
+file delete $all_guides
+
+set ::env(ECO_DEF)    $eco_def
+set ::env(ECO_NETS)   $eco_nets
+set ::env(ECO_GUIDES) $eco_guides
+set ::env(ECO_WIRES)  $eco_wires
+set ::env(CORNERS)    slow
+exec openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+    -log $build_dir/logs/5_3_eco_route.log $::env(FLOW_DIR)/eco_route.tcl > /dev/null
+file delete $eco_def
+
+# ---------------------------------------------------------------- wires in
+set tech    [[ord::get_db] getTech]
+set encoder [odb::dbWireEncoder]
+proc layer_rule {rule_name layer} {
+    global block tech
+    set rule [$block findNonDefaultRule $rule_name]
+    if {$rule eq "NULL"} {
+        set rule [$tech findNonDefaultRule $rule_name]
+    }
+    return [$rule getLayerRule $layer]
+}
+proc new_path {kind values} {
+    global encoder tech ids
+    switch $kind {
+        path {
+            lassign $values layer_name type rule_name
+            set layer [$tech findLayer $layer_name]
+            if {$rule_name eq ""} {
+                $encoder newPath $layer $type
+            } else {
+                $encoder newPath $layer $type [layer_rule $rule_name $layer]
+            }
+        }
+        junction {
+            lassign $values junction type rule_name
+            if {$rule_name eq ""} {
+                $encoder newPath [dict get $ids $junction] $type
+            } else {
+                error "eco: a junction path with a rule is not copied"
+            }
+        }
+        short - virtual {
+            lassign $values junction layer_name type rule_name
+            if {$rule_name ne ""} {
+                error "eco: a $kind path with a rule is not copied"
+            }
+            set layer [$tech findLayer $layer_name]
+            if {$kind eq "short"} {
+                $encoder newPathShort [dict get $ids $junction] $layer $type
+            } else {
+                $encoder newPathVirtualWire [dict get $ids $junction] $layer $type
+            }
+        }
+    }
 }
 
-detailed_route \
-    -output_drc $reports/5_3_eco_drc.rpt \
-    -drc_report_iter_step 1 \
-    -verbose 1 \
-    {*}$route_args
+set wires_file [open $eco_wires]
+set copied 0
+while {[gets $wires_file line] >= 0} {
+    lassign $line name calls size
+    set net [$block findNet $name]
+    if {![llength $calls]} {
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            error "eco: net $name has no wire after the ECO route"
+        }
+        continue
+    }
+    set ids [dict create]
+    set wire [odb::dbWire_create $net]
+    $encoder begin $wire
+    foreach call $calls {
+        set values [lassign $call kind]
+        switch $kind {
+            path - junction - short - virtual {
+                new_path $kind $values
+            }
+            point {
+                set values [lassign $values source_id]
+                dict set ids $source_id [$encoder addPoint {*}$values]
+            }
+            techvia {
+                lassign $values source_id via_name
+                dict set ids $source_id [$encoder addTechVia [$tech findVia $via_name]]
+            }
+            via {
+                lassign $values source_id via_name
+                dict set ids $source_id [$encoder addVia [$block findVia $via_name]]
+            }
+            rect {
+                $encoder addRect {*}$values
+            }
+            iterm {
+                lassign $values inst_name pin_name
+                $encoder addITerm [[$block findInst $inst_name] findITerm $pin_name]
+            }
+            bterm {
+                $encoder addBTerm [$block findBTerm [lindex $values 0]]
+            }
+        }
+    }
+    $encoder end
+    if {[list [$wire length] [$wire count] [$wire getLength]] ne $size} {
+        error "eco: the copy of net $name differs from its route"
+    }
+    incr copied
+}
+close $wires_file
+puts "eco: wires of $copied rerouted nets copied from the ECO route"
 
+# The kit has no antenna rules, so this is a report. A violation would need
+# the held wires rerouted, and fails the stage.
 if {[check_antennas -report_file $reports/5_3_eco_antenna.rpt]} {
-    repair_antennas -iterations 3 -ratio_margin 10
-    detailed_placement
-    detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1 {*}$route_args
-    check_antennas -report_file $reports/5_3_eco_antenna.rpt
+    error "eco: rerouted nets break the antenna rule"
 }
 global_connect
 

@@ -64,7 +64,7 @@ GRT_INPUTS         := $(STAGE_TCL) flow/reports.tcl flow/global_route.tcl $(SDC_
 ROUTE_INPUTS       := $(STAGE_TCL) flow/detail_route.tcl
 ROUTE_SETTINGS     := threads=$(ROUTE_THREADS) end_iter=$(ROUTE_END_ITER)
 EXTRACT_INPUTS     := $(STAGE_TCL) flow/extract.tcl
-ECO_INPUTS         := $(STAGE_TCL) flow/reports.tcl flow/eco.tcl $(SDC_FILES)
+ECO_INPUTS         := $(STAGE_TCL) flow/reports.tcl flow/eco.tcl flow/eco_route.tcl $(SDC_FILES)
 ECO_SETTINGS       := threads=$(ROUTE_THREADS) end_iter=$(ROUTE_END_ITER)
 FINISH_INPUTS      := $(STAGE_TCL) flow/reports.tcl flow/finish.tcl flow/vt_swap.tcl flow/vt_rules.tcl \
                       flow/clock_slew_swap.tcl $(SDC_FILES)
@@ -133,8 +133,9 @@ $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_grt.odb $(BUILD_DIR)/route.inputs
 
 # ---------------------------------------------------------------- eco
 # Timing and slew repair on the extracted routed block. Only the nets that
-# the repair changed, and the few whose wires end on a pin at a gcell line,
-# are rerouted. Every other wire is kept.
+# the repair changed are rerouted, in a second session in which every other
+# net is fixed metal, and their wires are copied back. Every other wire is
+# kept as it is.
 $(BUILD_DIR)/5_2_route.spef: $(BUILD_DIR)/5_2_route.odb $(BUILD_DIR)/extract.inputs
 	$(OPENROAD) -log $(BUILD_DIR)/logs/5_2_extract.log $(FLOW_DIR)/extract.tcl
 
