@@ -451,18 +451,17 @@ section 3.2.
 The final database is the routed block after the ECO stage and two
 threshold swaps. The ECO stage times the extracted routed block and repairs
 it whenever it is within 10 ps of setup or 5 ps of hold, or has a slew or
-capacitance violation. Only the nets that repair changed, and the few whose
-wire ends on a pin at a gcell line, are unrouted and routed again, and every
-other wire is kept. In run 13 the extracted block met setup at SS by 7.2 ps
-and hold at FF by 0.5 ps. The stage added four buffers for slew and three
-hold buffers and resized one cell, 8 cells and 17 nets in all, rerouted
-those and 82 nets with wire ends on gcell lines, and ended with no
-violation. The router also rerouted 348 of the 86,000 nets that were to be
-kept. The final stage then swapped drivers that miss the slew limit at SS
-(none in run 13) and register clock drivers within 2 ps of the 60 ps clock
-slew limit at TT (one clock gate, swapped to LVT), which keeps the wiring.
-The final block meets setup at SS by 15.9 ps and hold at FF by 5.1 ps in the
-flow's own timing (run 13).
+capacitance violation. Only the nets that repair changed are unrouted. They
+are routed in a second session in which every other net is fixed metal,
+and their wires are copied back. Where the router's check then finds a new
+wire too close to another net, one of the two is routed again around a
+blockage, which can move a few held nets (specification, section 9.10).
+On run 13's routed block, which met setup at SS by 7.2 ps and hold at FF by
+0.5 ps, the stage added four buffers for slew and three hold buffers and
+resized one cell, 8 cells and 17 nets in all, and kept 86,080 of the
+86,082 other routed nets as they were (run 15). The final stage then swaps
+drivers that miss the slew limit at SS and register clock drivers over
+58 ps of slew at TT to a faster threshold, which keeps the wiring.
 
 7.2 Checks of the views
 -----------------------

@@ -1070,14 +1070,26 @@ are therefore routed in a second session, built from the DEF of the
 repaired block, in which every other net is made special and its wire is
 replaced by special shapes of the same geometry. The router checks the new
 wires against that fixed metal and routes nothing else. Each new wire is
-copied back into the main database through the wire encoder and must match
-the routed wire in entries, shapes and length. A marker left by the route,
-a changed net without a wire, or a kept wire that differs afterwards fails
-the stage.
+copied back into the main database through the wire encoder, and the copy
+must decode to the same sequence as the routed wire.
+
+The router does not see every rule against fixed metal. On run 13's
+database it left four corner spacing markers between new wires and held
+ones, which its own check found once every net was normal again. So after
+each round the router's check runs over the box of every new wire, in a
+session of its own, and every marker between a new wire and another net is
+cleared in the next round. One net of the pair is routed again from
+nothing, with a blockage over the marker widened by the layer's spacing:
+the new net where its metal there is off its pins, else the other net. A
+held net that gives way is listed as moved. A net whose pin metal lies
+near a blockage never gives way, because the blockage would cut it off. The
+stage fails when markers remain after four rounds, when a changed net has
+no wire, or when a kept net changes without having given way.
 
 The non-default rule of a held clock net does not reach the second session.
 A new wire can therefore pass a held clock wire at the default spacing
 instead of the doubled one. This has not been measured.
+
 
 10 Reference Model and Model Checking
 ======================================

@@ -154,47 +154,15 @@ if {![llength $changed_nets]} {
 }
 
 # ---------------------------------------------------------------- kept wires
-# A patch's four offsets from its point are the wire's data words at the
-# patch's index. The decoder's getRect cannot be called from Tcl.
-proc patch_offsets {wire index} {
-    lmap offset {0 1 2 3} { $wire getData [expr {$index + $offset}] }
-}
-
-# Every other net keeps its wire. Its shapes are taken down here and compared
-# after the route.
-set decoder [odb::dbWireDecoder]
-proc wire_shapes {net} {
-    global decoder
-    set shapes {}
-    set wire [$net getWire]
-    $decoder begin $wire
-    set layer {}
-    set point {}
-    while {[set opcode [$decoder next]] != 12} {
-        if {$opcode <= 3} {
-            set point {}
-        } elseif {$opcode == 4 || $opcode == 5} {
-            set next [$decoder getPoint]
-            set next_layer [[$decoder getLayer] getName]
-            if {[llength $point] && $next_layer eq $layer} {
-                lappend shapes [list $layer {*}[lsort [list $point $next]]]
-            }
-            set point $next
-            set layer $next_layer
-        } elseif {$opcode == 7} {
-            lappend shapes [list [[$decoder getTechVia] getName] {*}[lrange $point 0 1]]
-        } elseif {$opcode == 8} {
-            lappend shapes [list patch $layer {*}[lrange $point 0 1] {*}[patch_offsets $wire [$decoder getJunctionId]]]
-        }
-    }
-    return [lsort -unique $shapes]
-}
+# Every other net keeps its wire. Its encoding is taken down here and
+# compared after the route.
+source $::env(FLOW_DIR)/eco_rounds.tcl
 
 set reroute_nets $changed_nets
 set kept_wires [dict create]
 foreach net $routed_nets {
     if {$net ni $reroute_nets} {
-        dict set kept_wires [$net getName] [wire_shapes $net]
+        dict set kept_wires [$net getName] [wire_calls [$net getWire]]
     }
 }
 
@@ -221,153 +189,11 @@ foreach net $reroute_nets {
 }
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
 
-set eco_def    $build_dir/5_3_eco_unrouted.def
-set eco_nets   $build_dir/5_3_eco_nets.txt
-set eco_guides $build_dir/5_3_eco.guide
-set eco_wires  $build_dir/5_3_eco_wires.tcl
-write_def $eco_def
-set net_file [open $eco_nets w]
-foreach net $reroute_nets {
-    puts $net_file [$net getName]
-}
-close $net_file
-
-# Guides of the rerouted nets only
 set all_guides $build_dir/5_3_eco_all.guide
 write_guides $all_guides
-set guides_in  [open $all_guides]
-set guides_out [open $eco_guides w]
-set keep 0
-set names [lmap net $reroute_nets {$net getName}]
-while {[gets $guides_in line] >= 0} {
-    if {$line eq "("} {
-        if {$keep} {
-            puts $guides_out $name
-            puts $guides_out $line
-        }
-    } elseif {$line eq ")"} {
-        if {$keep} {
-            puts $guides_out $line
-        }
-        set keep 0
-    } elseif {[llength $line] == 1} {
-        set name $line
-        set keep [expr {$name in $names}]
-    } elseif {$keep} {
-        puts $guides_out $line
-    }
-}
-close $guides_in
-close $guides_out
+
+set pulled [route_changed_nets $reroute_nets $all_guides]
 file delete $all_guides
-
-set ::env(ECO_DEF)    $eco_def
-set ::env(ECO_NETS)   $eco_nets
-set ::env(ECO_GUIDES) $eco_guides
-set ::env(ECO_WIRES)  $eco_wires
-set ::env(CORNERS)    slow
-exec openroad -no_init -no_splash -exit -threads $::env(THREADS) \
-    -log $build_dir/logs/5_3_eco_route.log $::env(FLOW_DIR)/eco_route.tcl > /dev/null
-file delete $eco_def
-
-# ---------------------------------------------------------------- wires in
-set tech    [[ord::get_db] getTech]
-set encoder [odb::dbWireEncoder]
-proc layer_rule {rule_name layer} {
-    global block tech
-    set rule [$block findNonDefaultRule $rule_name]
-    if {$rule eq "NULL"} {
-        set rule [$tech findNonDefaultRule $rule_name]
-    }
-    return [$rule getLayerRule $layer]
-}
-proc new_path {kind values} {
-    global encoder tech ids
-    switch $kind {
-        path {
-            lassign $values layer_name type rule_name
-            set layer [$tech findLayer $layer_name]
-            if {$rule_name eq ""} {
-                $encoder newPath $layer $type
-            } else {
-                $encoder newPath $layer $type [layer_rule $rule_name $layer]
-            }
-        }
-        junction {
-            lassign $values junction type rule_name
-            if {$rule_name eq ""} {
-                $encoder newPath [dict get $ids $junction] $type
-            } else {
-                error "eco: a junction path with a rule is not copied"
-            }
-        }
-        short - virtual {
-            lassign $values junction layer_name type rule_name
-            if {$rule_name ne ""} {
-                error "eco: a $kind path with a rule is not copied"
-            }
-            set layer [$tech findLayer $layer_name]
-            if {$kind eq "short"} {
-                $encoder newPathShort [dict get $ids $junction] $layer $type
-            } else {
-                $encoder newPathVirtualWire [dict get $ids $junction] $layer $type
-            }
-        }
-    }
-}
-
-set wires_file [open $eco_wires]
-set copied 0
-while {[gets $wires_file line] >= 0} {
-    lassign $line name calls size
-    set net [$block findNet $name]
-    if {![llength $calls]} {
-        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-            error "eco: net $name has no wire after the ECO route"
-        }
-        continue
-    }
-    set ids [dict create]
-    set wire [odb::dbWire_create $net]
-    $encoder begin $wire
-    foreach call $calls {
-        set values [lassign $call kind]
-        switch $kind {
-            path - junction - short - virtual {
-                new_path $kind $values
-            }
-            point {
-                set values [lassign $values source_id]
-                dict set ids $source_id [$encoder addPoint {*}$values]
-            }
-            techvia {
-                lassign $values source_id via_name
-                dict set ids $source_id [$encoder addTechVia [$tech findVia $via_name]]
-            }
-            via {
-                lassign $values source_id via_name
-                dict set ids $source_id [$encoder addVia [$block findVia $via_name]]
-            }
-            rect {
-                $encoder addRect {*}$values
-            }
-            iterm {
-                lassign $values inst_name pin_name
-                $encoder addITerm [[$block findInst $inst_name] findITerm $pin_name]
-            }
-            bterm {
-                $encoder addBTerm [$block findBTerm [lindex $values 0]]
-            }
-        }
-    }
-    $encoder end
-    if {[list [$wire length] [$wire count] [$wire getLength]] ne $size} {
-        error "eco: the copy of net $name differs from its route"
-    }
-    incr copied
-}
-close $wires_file
-puts "eco: wires of $copied rerouted nets copied from the ECO route"
 
 # The kit has no antenna rules, so this is a report. A violation would need
 # the held wires rerouted, and fails the stage.
@@ -378,13 +204,19 @@ global_connect
 
 # ---------------------------------------------------------------- wire check
 set moved {}
-dict for {name shapes} $kept_wires {
+dict for {name calls} $kept_wires {
     set net [$block findNet $name]
-    if {[$net getWire] eq "NULL" || [wire_shapes $net] ne $shapes} {
+    if {[$net getWire] eq "NULL" || [wire_calls [$net getWire]] ne $calls} {
         lappend moved $name
     }
 }
-puts "eco: [expr {[dict size $kept_wires] - [llength $moved]}] of [dict size $kept_wires] kept nets have their wires unchanged"
+puts "eco: [expr {[dict size $kept_wires] - [llength $moved]}] of [dict size $kept_wires] kept nets have their wires unchanged;\
+      [llength $pulled] gave way at markers and were routed again"
+foreach name $moved {
+    if {$name ni $pulled} {
+        error "eco: kept net $name changed without being routed again"
+    }
+}
 set moved_list [open $reports/5_3_eco_moved_wires.txt w]
 foreach name $moved {
     puts $moved_list $name

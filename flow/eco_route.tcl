@@ -4,7 +4,6 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 
-set reports $build_dir/reports
 read_def $::env(ECO_DEF)
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
@@ -61,99 +60,46 @@ foreach net [$block getNets] {
 puts "eco_route: $held nets held as fixed metal in $held_shapes shapes, [dict size $reroute] nets to route"
 
 # ---------------------------------------------------------------- route
-# The guides are the main session's incremental global route.
+# The guides are the main session's incremental global route. A blockage
+# keeps a net that gave way at a marker from coming back to it.
 read_guides $::env(ECO_GUIDES)
+
+set block_file [open $::env(ECO_BLOCKAGES)]
+set blockages [split [string trim [read $block_file]] "\n"]
+close $block_file
+foreach blockage $blockages {
+    lassign $blockage layer_name x1 y1 x2 y2
+    odb::dbObstruction_create $block [$tech findLayer $layer_name] $x1 $y1 $x2 $y2
+}
 
 set route_args {}
 if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
     lappend route_args -droute_end_iter $::env(ROUTE_END_ITER)
 }
 detailed_route \
-    -output_drc $reports/5_3_eco_drc.rpt \
+    -output_drc $::env(ECO_DRC) \
     -verbose 1 \
     {*}$route_args
 
 # A marker left by the router fails the stage.
-set drc_file [open $reports/5_3_eco_drc.rpt]
+set drc_file [open $::env(ECO_DRC)]
 set markers [regexp -all -line {^violation type:} [read $drc_file]]
 close $drc_file
 puts "eco_route: $markers markers after routing"
 if {$markers} {
-    puts "eco_route: the rerouted nets are not clean, see $reports/5_3_eco_drc.rpt"
+    puts "eco_route: the rerouted nets are not clean, see $::env(ECO_DRC)"
     exit 1
 }
 
 # ---------------------------------------------------------------- wires out
-# Each routed net's wire is written as the sequence of encoder calls that
-# rebuilds it in the main database, with its entry count, shape count and
-# length, which the copy must match.
-set decoder [odb::dbWireDecoder]
+source $::env(FLOW_DIR)/eco_rounds.tcl
 set out [open $::env(ECO_WIRES) w]
 dict for {name unused} $reroute {
-    set net  [$block findNet $name]
-    set wire [$net getWire]
+    set wire [[$block findNet $name] getWire]
     if {$wire eq "NULL"} {
         puts $out [list $name {}]
-        continue
+    } else {
+        puts $out [list $name [wire_calls $wire]]
     }
-    set calls {}
-    set open_path {}
-    $decoder begin $wire
-    while {[set opcode [$decoder next]] != 12} {
-        if {$opcode == 11} {
-            set rule [$decoder getRule]
-            lappend open_path [[$rule getNonDefaultRule] getName]
-            continue
-        }
-        if {[llength $open_path]} {
-            lappend calls $open_path
-            set open_path {}
-        }
-        switch $opcode {
-            0 {
-                set open_path [list path [[$decoder getLayer] getName] [$decoder getWireType]]
-            }
-            1 {
-                set open_path [list junction [$decoder getJunctionValue] [$decoder getWireType]]
-            }
-            2 {
-                set open_path [list short [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]]
-            }
-            3 {
-                set open_path [list virtual [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]]
-            }
-            4 {
-                lappend calls [list point [$decoder getJunctionId] {*}[lrange [$decoder getPoint] 0 1]]
-            }
-            5 {
-                lappend calls [list point [$decoder getJunctionId] {*}[$decoder getPoint_ext]]
-            }
-            6 {
-                lappend calls [list via [$decoder getJunctionId] [[$decoder getVia] getName]]
-            }
-            7 {
-                lappend calls [list techvia [$decoder getJunctionId] [[$decoder getTechVia] getName]]
-            }
-            8 {
-                set index [$decoder getJunctionId]
-                lappend calls [list rect {*}[lmap offset {0 1 2 3} { $wire getData [expr {$index + $offset}] }]]
-            }
-            9 {
-                set iterm [$decoder getITerm]
-                lappend calls [list iterm [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-            }
-            10 {
-                lappend calls [list bterm [[$decoder getBTerm] getName]]
-            }
-            default {
-                puts "eco_route: net $name has wire opcode $opcode, which is not copied"
-                exit 1
-            }
-        }
-    }
-    if {[llength $open_path]} {
-        lappend calls $open_path
-    }
-    puts $out [list $name $calls [list [$wire length] [$wire count] [$wire getLength]]]
 }
 close $out

@@ -64,7 +64,7 @@ GRT_INPUTS         := $(STAGE_TCL) flow/reports.tcl flow/global_route.tcl $(SDC_
 ROUTE_INPUTS       := $(STAGE_TCL) flow/detail_route.tcl
 ROUTE_SETTINGS     := threads=$(ROUTE_THREADS) end_iter=$(ROUTE_END_ITER)
 EXTRACT_INPUTS     := $(STAGE_TCL) flow/extract.tcl
-ECO_INPUTS         := $(STAGE_TCL) flow/reports.tcl flow/eco.tcl flow/eco_route.tcl $(SDC_FILES)
+ECO_INPUTS         := $(STAGE_TCL) flow/reports.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_rounds.tcl flow/eco_check.tcl $(SDC_FILES)
 ECO_SETTINGS       := threads=$(ROUTE_THREADS) end_iter=$(ROUTE_END_ITER)
 FINISH_INPUTS      := $(STAGE_TCL) flow/reports.tcl flow/finish.tcl flow/vt_swap.tcl flow/vt_rules.tcl \
                       flow/clock_slew_swap.tcl $(SDC_FILES)
