@@ -110,6 +110,13 @@ and left one new marker, which the third round cleared:
   eco: round 3, 0 markers between new wires and other nets
   eco: 86080 of 86082 kept nets have their wires unchanged, 2 of them routed again ...
 
+On the final database of this three-round trial, sign-off's router check
+and LVS pass (``signoff run --only routing,lvs``). Its DRC, timing and clock
+checks were run on the first trial only, where they passed with setup met
+by 14.8 ps at SS and hold by 5.5 ps at FF. The flow's own timing after the
+final stage gave +15.9 ps of setup at SS and +5.5 ps of hold at FF in both
+trials.
+
 The table compares the ECO of release 1.1 with the new one on the same
 repaired block (8 cells and 17 nets changed).
 
