@@ -153,127 +153,20 @@ if {![llength $changed_nets]} {
     exit
 }
 
-# ---------------------------------------------------------------- pins cut by a worker edge
-# The first route can leave a wire that ends on a pin's metal exactly on a
-# gcell line, away from the pin's access points. The router's worker boxes
-# have their edges on gcell lines, and a later route that puts a worker with
-# that edge over the wire end takes the pin into the worker but finds no
-# access point inside it, which stops the router with DRT-1231. Such nets
-# are unrouted and routed again with the changed ones.
-proc on_line {lines value} {
-    expr {[lsearch -sorted -integer $lines $value] >= 0}
-}
-proc line_within {lines low high} {
-    set index [lsearch -sorted -integer -bisect $lines $high]
-    expr {$index >= 0 && [lindex $lines $index] >= $low}
-}
-set decoder [odb::dbWireDecoder]
-proc wire_ends {net} {
-    global decoder
-    set ends {}
-    $decoder begin [$net getWire]
-    set point {}
-    while {[set opcode [$decoder next]] != 12} {
-        if {$opcode == 4 || $opcode == 5} {
-            set point [lrange [$decoder getPoint] 0 1]
-            lappend ends [list [[$decoder getLayer] getName] {*}$point]
-        } elseif {$opcode == 7} {
-            set via [$decoder getTechVia]
-            lappend ends [list [[$via getBottomLayer] getName] {*}$point] [list [[$via getTopLayer] getName] {*}$point]
-        }
-    }
-    return $ends
-}
-
-set grid    [$block getGCellGrid]
-set lines_x [lsort -integer -unique [$grid getGridX]]
-set lines_y [lsort -integer -unique [$grid getGridY]]
-
-set crossing_pins [dict create]
-foreach net $routed_nets {
-    if {$net in $changed_nets} {
-        continue
-    }
-    foreach pin [$net getITerms] {
-        set box [$pin getBBox]
-        if {[line_within $lines_x [$box xMin] [$box xMax]] || [line_within $lines_y [$box yMin] [$box yMax]]} {
-            dict lappend crossing_pins [$net getName] $pin
-        }
-    }
-}
-
-set cut_pins {}
-set cut_nets {}
-dict for {name pins} $crossing_pins {
-    set net  [$block findNet $name]
-    set ends [wire_ends $net]
-    foreach pin $pins {
-        set inst [$pin getInst]
-        lassign [$inst getLocation] origin_x origin_y
-        set access [lindex [$pin getPrefAccessPoints] 0]
-        set access_x {}
-        set access_y {}
-        if {$access ne ""} {
-            lassign [$access getPoint] access_x access_y
-            set access_x [expr {$origin_x + $access_x}]
-            set access_y [expr {$origin_y + $access_y}]
-        }
-        foreach shape [$pin getGeometries] {
-            lassign $shape layer rect
-            foreach end $ends {
-                lassign $end end_layer x y
-                if {$end_layer ne [$layer getName] || $x < [$rect xMin] || $x > [$rect xMax] ||
-                    $y < [$rect yMin] || $y > [$rect yMax]} {
-                    continue
-                }
-                if {([on_line $lines_x $x] && $x != $access_x) || ([on_line $lines_y $y] && $y != $access_y)} {
-                    lappend cut_pins [list $name "[$inst getName]/[[$pin getMTerm] getName]" $end_layer $x $y]
-                    if {$net ni $cut_nets} {
-                        lappend cut_nets $net
-                    }
-                }
-            }
-        }
-    }
-}
-
 # ---------------------------------------------------------------- kept wires
-# Every other net keeps its wire. Its shapes are taken down here and compared
-# after the route.
-proc wire_shapes {net} {
-    global decoder
-    set shapes {}
-    $decoder begin [$net getWire]
-    set layer {}
-    set point {}
-    while {[set opcode [$decoder next]] != 12} {
-        if {$opcode <= 3} {
-            set point {}
-        } elseif {$opcode == 4 || $opcode == 5} {
-            set next [$decoder getPoint]
-            set next_layer [[$decoder getLayer] getName]
-            if {[llength $point] && $next_layer eq $layer} {
-                lappend shapes [list $layer {*}[lsort [list $point $next]]]
-            }
-            set point $next
-            set layer $next_layer
-        } elseif {$opcode == 7} {
-            lappend shapes [list [[$decoder getTechVia] getName] {*}[lrange $point 0 1]]
-        }
-    }
-    return [lsort -unique $shapes]
-}
+# Every other net keeps its wire. Its encoding is taken down here and
+# compared after the route.
+source $::env(FLOW_DIR)/eco_rounds.tcl
 
-set reroute_nets [concat $changed_nets $cut_nets]
+set reroute_nets $changed_nets
 set kept_wires [dict create]
 foreach net $routed_nets {
     if {$net ni $reroute_nets} {
-        dict set kept_wires [$net getName] [wire_shapes $net]
+        dict set kept_wires [$net getName] [wire_calls [$net getWire]]
     }
 }
 
-puts "eco: [dict size $changed_cells] cells and [llength $changed_nets] nets changed;\
-      [llength $cut_nets] nets rerouted for [llength $cut_pins] wire ends on a gcell line;\
+puts "eco: [dict size $changed_cells] cells and [llength $changed_nets] nets changed,\
       [dict size $kept_wires] routed nets kept"
 set eco_list [open $reports/5_3_eco_changes.txt w]
 foreach name [lsort [dict keys $changed_cells]] {
@@ -282,14 +175,12 @@ foreach name [lsort [dict keys $changed_cells]] {
 foreach net $changed_nets {
     puts $eco_list "net changed [$net getName]"
 }
-foreach end $cut_pins {
-    puts $eco_list "net cut [lindex $end 0] at [join [lrange $end 1 end]]"
-}
 close $eco_list
 
 # ---------------------------------------------------------------- reroute
-# Only these nets lose their wires. Global routing gives the changed ones new
-# guides, and the others keep theirs.
+# Only these nets lose their wires. Global routing gives them new guides, and
+# eco_route.tcl routes them in a session of its own, in which every other
+# net is fixed metal. Their wires are then copied into this database.
 foreach net $reroute_nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -298,34 +189,34 @@ foreach net $reroute_nets {
 }
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
 
-set route_args {}
-if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
-    lappend route_args -droute_end_iter $::env(ROUTE_END_ITER)
-}
+set all_guides $build_dir/5_3_eco_all.guide
+write_guides $all_guides
 
-detailed_route \
-    -output_drc $reports/5_3_eco_drc.rpt \
-    -drc_report_iter_step 1 \
-    -verbose 1 \
-    {*}$route_args
+set pulled [route_changed_nets $reroute_nets $all_guides]
+file delete $all_guides
 
+# The kit has no antenna rules, so this is a report. A violation would need
+# the held wires rerouted, and fails the stage.
 if {[check_antennas -report_file $reports/5_3_eco_antenna.rpt]} {
-    repair_antennas -iterations 3 -ratio_margin 10
-    detailed_placement
-    detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1 {*}$route_args
-    check_antennas -report_file $reports/5_3_eco_antenna.rpt
+    error "eco: rerouted nets break the antenna rule"
 }
 global_connect
 
 # ---------------------------------------------------------------- wire check
 set moved {}
-dict for {name shapes} $kept_wires {
+dict for {name calls} $kept_wires {
     set net [$block findNet $name]
-    if {[$net getWire] eq "NULL" || [wire_shapes $net] ne $shapes} {
+    if {[$net getWire] eq "NULL" || [wire_calls [$net getWire]] ne $calls} {
         lappend moved $name
     }
 }
-puts "eco: [expr {[dict size $kept_wires] - [llength $moved]}] of [dict size $kept_wires] kept nets have their wires unchanged"
+puts "eco: [expr {[dict size $kept_wires] - [llength $moved]}] of [dict size $kept_wires] kept nets have their wires unchanged;\
+      [llength $pulled] gave way at markers and were routed again"
+foreach name $moved {
+    if {$name ni $pulled} {
+        error "eco: kept net $name changed without being routed again"
+    }
+}
 set moved_list [open $reports/5_3_eco_moved_wires.txt w]
 foreach name $moved {
     puts $moved_list $name
