@@ -158,7 +158,7 @@ proc copy_wire {net calls} {
 # The DEF of this database, the nets' guides and the blockages go to
 # eco_route.tcl, which routes the nets with every other net held, and the
 # new wires come back. Returns each net's box.
-proc route_round {round nets blockages guides} {
+proc route_round {round nets blockages guides routed} {
     set block     [ord::get_db_block]
     set build_dir $::env(BUILD_DIR)
     set prefix    $build_dir/5_3_eco_round$round
@@ -224,11 +224,59 @@ proc route_round {round nets blockages guides} {
         dict set boxes $name [copy_wire $net $calls]
     }
     close $wires_file
-    puts "eco: round $round, wires of [dict size $boxes] nets copied from the ECO route"
-    return $boxes
+    set markers [report_markers $::env(ECO_DRC) $routed 1]
+    puts "eco: round $round, wires of [dict size $boxes] nets copied from the ECO route,\
+          [llength $markers] markers left by the route"
+    return [list $boxes $markers]
 }
 
 # ---------------------------------------------------------------- markers
+# The markers of a router report that involve a routed net, each as its
+# type, layer, box in database units and net names. A marker with fewer
+# than two nets is left out of the check's reports, because the check also
+# reports such markers at the edges of its own windows, and fails the stage
+# in the route's own report (strict), since no round could clear it.
+proc report_markers {report routed strict} {
+    set markers {}
+    set report_file [open $report]
+    set type {}
+    set sources {}
+    while {[gets $report_file line] >= 0} {
+        if {[regexp {^violation type: (.*)$} $line -> type]} {
+            continue
+        }
+        if {[regexp {^\s*srcs: (.*)$} $line -> text]} {
+            set sources {}
+            foreach source [split [string trim $text] " "] {
+                if {[string match net:* $source]} {
+                    lappend sources [string range $source 4 end]
+                }
+            }
+            set sources [lsort -unique $sources]
+            continue
+        }
+        if {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $line \
+                 -> x1 y1 x2 y2 layer]} {
+            if {[llength $sources] < 2} {
+                if {$strict} {
+                    error "report_markers: $type on $layer at $x1 $y1 in $report has fewer than two nets"
+                }
+                continue
+            }
+            foreach source $sources {
+                if {[dict exists $routed $source]} {
+                    lappend markers [list $type $layer \
+                        [expr {round($x1 * 1000)}] [expr {round($y1 * 1000)}] \
+                        [expr {round($x2 * 1000)}] [expr {round($y2 * 1000)}] $sources]
+                    break
+                }
+            }
+        }
+    }
+    close $report_file
+    return $markers
+}
+
 # The route in the second session left new wires too close to corners of
 # held wires (four corner spacing markers on run 13's database, which it
 # did not report, nor when both nets were routable). The router's own check
@@ -261,39 +309,7 @@ proc new_wire_markers {round boxes routed} {
 
     set markers {}
     for {set index 1} {$index <= [dict size $boxes]} {incr index} {
-        set report_file [open $build_dir/reports/5_3_eco_check$round.$index.rpt]
-        set type {}
-        set sources {}
-        while {[gets $report_file line] >= 0} {
-            if {[regexp {^violation type: (.*)$} $line -> type]} {
-                continue
-            }
-            if {[regexp {^\s*srcs: (.*)$} $line -> text]} {
-                set sources {}
-                foreach source [split [string trim $text] " "] {
-                    if {[string match net:* $source]} {
-                        lappend sources [string range $source 4 end]
-                    }
-                }
-                set sources [lsort -unique $sources]
-                continue
-            }
-            if {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $line \
-                     -> x1 y1 x2 y2 layer]} {
-                if {[llength $sources] < 2} {
-                    continue
-                }
-                foreach source $sources {
-                    if {[dict exists $routed $source]} {
-                        lappend markers [list $type $layer \
-                            [expr {round($x1 * 1000)}] [expr {round($y1 * 1000)}] \
-                            [expr {round($x2 * 1000)}] [expr {round($y2 * 1000)}] $sources]
-                        break
-                    }
-                }
-            }
-        }
-        close $report_file
+        lappend markers {*}[report_markers $build_dir/reports/5_3_eco_check$round.$index.rpt $routed 0]
     }
     return [lsort -unique $markers]
 }
@@ -385,15 +401,19 @@ proc marker_blockage {marker} {
 }
 
 # The net that gives way at a marker: a net that already gives way in this
-# round, else a new net, else another net. It must have metal at the marker
-# and no pin metal near any blockage, since it is routed again from nothing
-# with every blockage in place and cannot come back to the same place.
+# round, else a new net, else another net (at a short, the other net
+# first). It must have metal at the marker and no pin metal near any
+# blockage, since it is routed again from nothing with every blockage in
+# place and cannot come back to the same place.
 proc marker_move {marker routed moving blockages} {
     set block [ord::get_db_block]
     set tech  [[ord::get_db] getTech]
     lassign $marker type layer_name x1 y1 x2 y2 sources
+    # A short is left where held metal covers the new net's way to its pin,
+    # so there the held net gives way first.
+    set groups [expr {$type eq "Short" ? {moving other routed} : {moving routed other}}]
     set ordered {}
-    foreach group {moving routed other} {
+    foreach group $groups {
         foreach name $sources {
             if {$name in $ordered} {
                 continue
@@ -437,8 +457,8 @@ proc route_changed_nets {nets guides} {
         foreach net $nets {
             dict set routed [$net getName] 1
         }
-        set boxes [route_round $round $nets $blockages $guides]
-        set markers [new_wire_markers $round $boxes $routed]
+        lassign [route_round $round $nets $blockages $guides $routed] boxes route_markers
+        set markers [lsort -unique [concat $route_markers [new_wire_markers $round $boxes $routed]]]
         puts "eco: round $round, [llength $markers] markers between new wires and other nets"
         if {![llength $markers]} {
             return $pulled
