@@ -10,11 +10,12 @@ and Registers, and the function, floorplan and budgets in the Chilkat-RTR
 Specification. These notes give what the chip must provide around the block
 and what it can expect from it.
 
-Release 1.1 is built from the final database of run 13, and its hand-off
+Release 1.2 is built from the final database of run 17, and its hand-off
 views come from that database. Every figure taken from a run is marked with
-that run, as in "(run 13)". Figures that release 1.1 did not change, such
-as the pin places and the clock tree, are still given from run 12, whose
-block has the same outline, pins, grid and tree structure.
+that run, as in "(run 17)". Figures that releases 1.1 and 1.2 did not
+change, such as the pin places and the clock tree, are still given from run
+13 or run 12, whose blocks have the same outline, pins, grid and tree
+structure.
 
 
 1 Outline and Pins
@@ -456,12 +457,14 @@ are routed in a second session in which every other net is fixed metal,
 and their wires are copied back. Where the router's check then finds a new
 wire too close to another net, one of the two is routed again around a
 blockage, which can move a few held nets (specification, section 9.10).
-On run 13's routed block, which met setup at SS by 7.2 ps and hold at FF by
-0.5 ps, the stage added four buffers for slew and three hold buffers and
-resized one cell, 8 cells and 17 nets in all, and kept 86,080 of the
-86,082 other routed nets as they were (run 15). The final stage then swaps
-drivers that miss the slew limit at SS and register clock drivers over
-58 ps of slew at TT to a faster threshold, which keeps the wiring.
+In run 17 the routed block met setup at SS by 4.6 ps and hold at FF by
+1.1 ps. The stage added four buffers for slew and three hold buffers and
+resized one cell, 8 cells and 17 nets in all, routed them in three rounds
+and kept 86,080 of the 86,082 other routed nets as they were. The two that
+gave way are listed in ``reports/5_3_eco_moved_wires.txt``. The final stage
+then swaps drivers that miss the slew limit at SS (none in run 17) and
+register clock drivers over 58 ps of slew at TT (one clock gate) to a
+faster threshold, which keeps the wiring.
 
 7.2 Checks of the views
 -----------------------
@@ -570,7 +573,8 @@ The models of release 1.1, built by ``make views`` from run 13's final
 database, passed the same check at every corner. No port was optimistic.
 The inputs' setup lay 0 to 4.8 ps pessimistic at SS, their hold 3.2 to
 7.9 ps pessimistic over the three corners, and the outputs agreed within
-0.05 ps (run 13).
+0.05 ps (run 13). The models of release 1.2, from run 17's final database,
+gave the same bounds at every corner (run 17).
 
 The inputs' hold needs the 8 ps above. The chip times its BUFx4 into the
 model pin's lumped capacitance, which holds the block's port wire (15.8 fF
@@ -716,7 +720,7 @@ that view and are estimates.
 11 Open Items
 =============
 
-The items below are open in run 13.
+The items below are open in run 17.
 
 The planned cell count is still missed, with 85,229 standard cells (1,120 of
 them spares) against about 80,000, and stands in the project's pending

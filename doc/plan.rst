@@ -1047,7 +1047,10 @@ aims at those margins. The flow's own extraction read setup 4.2 ps better
 than sign-off in run 12 and 8.0 ps better in a second build of release 1.0,
 whose sign-off setup lay 8.4 ps under run 12's. Hold read 2.9 and 1.7 ps
 better. The setup margin covers the larger of these gaps and the hold
-margin the larger hold gap, each with about 2 ps to spare.
+margin the larger hold gap, each with about 2 ps to spare. The extracted
+routed blocks of runs 13 and 17, whose flows differ only in the order of
+objects after tree repair, lay 2.6 ps apart in setup and 0.6 ps in hold,
+inside these margins.
 
 The final stage swaps the driver of a register clock pin whose slew at TT is
 over 58 ps to a faster threshold, 2 ps under sign-off's 60 ps limit. The

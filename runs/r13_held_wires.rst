@@ -136,3 +136,98 @@ peak memory                     37.1 GB                9.7 GB main session,
 
 Run 15's times were taken on a machine shared with run 17's global
 routing.
+
+In run 17 the first round also ended with a short that the router could
+not clear in 64 passes: a held wire ran over the new buffer's pin on M2.
+The route's own markers now join the check's, and at a short the held net
+gives way first.
+
+
+3 Run 17
+========
+
+Run 17 is the build of the fixed flow (tree repair in name order, ECO in
+rounds around held wires). Its stages up to the clock tree are run 16's,
+built from an empty folder in the same hour, whose inputs the fix does not
+change, so make kept them. Tree repair and routing ran at commit
+``86b7e86`` and the ECO and later stages at ``f71d09e``, whose scripts for
+the earlier stages are the same. The first ECO attempt, at ``4784b70``,
+stopped on a short that the route could not clear (section 2). Its global routing gave the same slack as runs 13 and 16
+(setup +8.0 ps at SS, hold +9.8 ps at FF), and the same DEF as run 18, which
+repeated tree repair beside it and global routing afterwards. The two
+global-route databases differ while their DEF and guides are the same, as
+with runs 13 and 14, whose databases differed in the order of their access
+points. The detailed router took
+seven passes (20,136, 2,384, 1,404, 33, 1, 1, 0) against run 13's six.
+
+The extracted routed block met setup at SS by 4.6 ps and hold at FF by
+1.1 ps, against 7.2 and 0.5 ps in run 13, so builds of one flow differ by a
+few picoseconds once the router's object order differs, well inside the
+ECO's margins of 10 and 5 ps (specification, section 9.9). The ECO changed
+the same 8 cells and 17 nets as in run 13:
+
+::
+
+  eco: round 1, wires of 17 nets copied from the ECO route, 1 markers left by the route
+  eco: round 1, 4 markers between new wires and other nets
+  eco: round 2, wires of 4 nets copied from the ECO route, 0 markers left by the route
+  eco: round 2, 1 markers between new wires and other nets
+  eco: round 3, wires of 1 nets copied from the ECO route, 0 markers left by the route
+  eco: round 3, 0 markers between new wires and other nets
+  eco: 86080 of 86082 kept nets have their wires unchanged; 2 gave way at markers and were routed again
+
+The stage took 11.8 minutes, of which 5.3 in the router (4.7, 0.5 and 0.1
+minutes in its three rounds, 14 threads, 9.7 GB at most). The final stage
+gave setup +15.8 ps at SS and hold +5.2 ps at FF in the flow's timing, and
+swapped one clock gate's threshold for the clock slew limit, as in run 13.
+``make views`` passed the in-context check at every corner, with no port
+optimistic and none more than 7.9 ps pessimistic. The six models differ
+from run 13's, so ``views/`` now holds run 17's. The abstract is the same
+file.
+
+Sign-off ran as ``make signoff SIGNOFF_FLAGS=--record JOBS=10`` on the
+tree of commit ``2c08757``, which adds run 17's models to ``views/``, and
+ended as below after 38 minutes:
+
+::
+
+  SIGNOFF PASS chilkat_rtr: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The table gives its figures beside run 13's.
+
+============================  ======================  ======================
+Figure                        Run 13                  Run 17
+============================  ======================  ======================
+setup WNS, func, SS/TT/FF     +15.9/+147.2/+215.2 ps  +14.0/+145.0/+215.2 ps
+setup WNS, shift, SS/TT/FF    +767.4/+826.3/+858.0    +771.1/+828.5/+859.4
+hold WNS, SS/TT/FF            +14.9/+10.8/+5.1 ps     +17.9/+12.7/+5.2 ps
+IR drop, VSS/VDD              1.97%/1.86%             1.97%/1.86%
+worst slew, SS                295.8 ps                295.8 ps
+clock pin slew, TT            56.8 ps                 56.5 ps
+port skew, SS                 28.0 ps                 27.9 ps
+router, DRC, LVS              0, 0, 0                 0, 0, 0
+DRC stock markers             18,177 in 15 rules      18,031 in 15 rules
+standard cells, SLVT          85,229, 1.3%            85,229, 1.3%
+utilisation after routing     58.7%                   58.7%
+power, workload run           144.4 mW                144.4 mW
+============================  ======================  ======================
+
+The worst setup path at SS is again the core reset gate, from
+``u_core_reset.stage[1]`` to ``link_xn_rx_credit[2]`` (+14.0 ps).
+
+
+4 Not Done
+==========
+
+* The fixed flow was built once from tree repair to the views. Runs 17 and
+  18 agree through tree repair and the global-route DEF, and runs 13 and 14
+  showed that the later stages repeat on equal inputs, but two builds of
+  release 1.2 to the GDS have not been compared. No second machine was
+  used.
+* Run 16 gave no routed database, so the spread between builds is measured
+  at the routed block between runs 13 and 17 only: 2.6 ps of setup and
+  0.6 ps of hold before the ECO.
+* The non-default spacing of held clock wires is not kept against new
+  wires in the second session, and this was not measured.
+* The DRC, timing and clock checks of sign-off were not run on the
+  three-round trial of run 15. Run 17 passed all of them.

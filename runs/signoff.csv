@@ -6,11 +6,11 @@ chilkat_rtr,core_area_um2,27747.3
 chilkat_rtr,die_area_um2,29225.6
 chilkat_rtr,excepted_endpoints,328
 chilkat_rtr,exceptions,16
-chilkat_rtr,hold_slack_ns,0.005139
+chilkat_rtr,hold_slack_ns,0.005153
 chilkat_rtr,max_delays_ns,0.941
 chilkat_rtr,period_ns,0.941
-chilkat_rtr,power_mw,144.444
-chilkat_rtr,setup_slack_ns,0.015893
+chilkat_rtr,power_mw,144.44
+chilkat_rtr,setup_slack_ns,0.013964
 chilkat_rtr,synth_cells,72436
 chilkat_rtr,timed_endpoints,67209
-chilkat_rtr,wire_length_um,666455
+chilkat_rtr,wire_length_um,666521

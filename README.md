@@ -18,30 +18,32 @@ committed ones, and its setup WNS at SS was +5.3 ps against run 12's +13.7 ps. T
 parted at detailed placement, whose mirroring pass visits cells in an order set by memory
 addresses ([runs/r12_release_1_1.rst](runs/r12_release_1_1.rst), section 1).
 
-Release 1.1 is built by run 13 from a clean checkout, with the mirroring pass removed, time
+Release 1.1 was built by run 13 from a clean checkout, with the mirroring pass removed, time
 stamps cleared from the SPEF and the GDS, 1,120 spare cells for metal-only changes, an ECO
-stage that patches the routed block (31 minutes against run 12's 80.7 for a whole reroute)
-and late and early timing models that are checked port by port in the chip's context. Run
-14, a second clean build of the same commit, gave the same databases as run 13 through tree
-repair, a global-route database whose content is the same, and the same routed, ECO and
-final databases and GDS. Run 13's first sign-off run
-passed every check but one: five clock pins behind one clock gate had 60.958 ps of slew at
-TT against 60 ps. The final stage now swaps such a driver to a faster threshold, and that
-stage, the views and sign-off were run again on run 13's ECO database. That run ended in
-`SIGNOFF PASS chilkat_rtr: 29 passed; not applicable: frozen, antenna, levels, faults,
-record`, with setup met by 15.9 ps at SS and hold by 5.1 ps at FF in both modes, 1.97% IR
-drop on VSS and 1.86% on VDD, and no router, DRC or LVS violation. The project's own checks
-pass on the final netlist, and the one target still missed is the cell count, 85,229 placed
-standard cells with 1,120 spares against about 80,000, which stands in `signoff/pending`.
-Sign-off judged the tree of commit `efcb294`, whose flow differs from the release commit's
-only in documents. Release 1.1 is made from that run: the release run on the same database
+stage that patches the routed block and late and early timing models that are checked port by
+port in the chip's context. It was signed off after its final stage gained a clock slew swap
+and was run again ([doc/release_1_1.rst](doc/release_1_1.rst)). Run 14 repeated run 13 bit for
+bit, but a third build (run 16) parted from both at tree repair, whose macro clock taps were
+taken in an order set by memory addresses.
+
+Release 1.2 fixes that order and routes the ECO's changed nets with every other net held as
+fixed metal, clearing the router's markers at the new wires in further rounds. Run 17 built it
+from tree repair on, at the pinned thread counts, on run 16's earlier stages, which the change
+leaves as they were, and `make signoff SIGNOFF_FLAGS=--record JOBS=10` ended in
+`SIGNOFF PASS chilkat_rtr: 29 passed; not applicable: frozen, antenna, levels, faults, record`,
+with setup met by 14.0 ps at SS and hold by 5.2 ps at FF in both modes, 1.97% IR drop on VSS
+and 1.86% on VDD, and no router, DRC or LVS violation. Its ECO changed 8 cells and 17 nets and
+kept 86,080 of the 86,082 other routed nets, in 11.8 minutes against release 1.1's 31. The
+project's own checks pass on the final netlist, and the one target still missed is the cell
+count, 85,229 placed standard cells with 1,120 spares against about 80,000, which stands in
+`signoff/pending`. Release 1.2 is made from that run: the release run on the same database
 (`--release`) ended in `SIGNOFF PASS chilkat_rtr: 30 passed; not applicable: frozen, antenna,
-levels, faults`, as [doc/release_1_1.rst](doc/release_1_1.rst) describes with the checksums of
-its views.
+levels, faults`. [doc/release_1_2.rst](doc/release_1_2.rst) gives the views'
+checksums, and [runs/r13_held_wires.rst](runs/r13_held_wires.rst) the record.
 
 ![chilkat_rtr after routing](runs/images/final.png)
 
-The picture shows the routed block of run 13 without its filler: X flit buffers on the west
+The picture shows the routed block of run 17 without its filler: X flit buffers on the west
 edge, Z on the east, the Y pairs along the north edge and the down-link table on the south
 edge, with the M6 (blue) and M7 (red) supply straps, which cross the whole block. Registers
 are coloured by unit: X inputs blue, Y inputs green, Z inputs purple, injection orange,
@@ -69,25 +71,25 @@ that made it. Runs are listed in [runs/runs.rst](runs/runs.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 941 ps (1.0625 GHz) | WNS +15.9 ps at SS, +147.2 ps at TT, +215.2 ps at FF in `func`, outputs included, TNS 0; shift +767.4 ps at SS; sign-off's extraction, 5% derates (10% on the macros), 28 ps uncertainty | 13 |
-| hold | 8 ps uncertainty | WNS +14.9 ps at SS, +10.8 ps at TT, +5.1 ps at FF, in both modes, TNS 0 | 13 |
-| throughput | at least 952 Gb/s over seven ports | 952.18 Gb/s (`FIGURE throughput_gbps`, workload run) | 13 (bench) |
-| header latency, network pin to pin | at most 7 cycles | 6 cycles (`FIGURE head_latency_cycles`) | 13 (bench) |
-| don't-use instances | 0 in every netlist | 0 in each of the seven netlists from synthesis to the final one | 13 |
-| SLVT share | at most 25% of instances | 1.3% (1,124 of 85,229 standard cells) in the final netlist | 13 |
-| static IR drop | at most 3% per rail | 1.97% (13.8 mV) on VSS and 1.86% (13.0 mV) on VDD, at a macro clock buffer near the north edge (x 107.8 um) | 13 |
-| power, workload run | no target; 3.5 and 1.5 mW added per macro for IR | 144.4 mW, of which 117.5 mW in the macros (estimate: typical-only macro views) | 13 |
-| slew, capacitance, fanout | Liberty's limits (slew 320 ps), clock pins 60 ps at TT | no pin over a limit in either mode at any corner; worst slew 295.8 ps at SS, worst clock pin 56.8 ps at TT after one clock gate's threshold swap | 13 |
-| size | about 80,000 placed cells (corrected plan) | 85,229 standard cells in the final netlist, filler and taps aside, 1,120 of them spares (72,436 synthesised); missed | 13 |
-| utilization | 48% at the start | 48.6% at the floorplan, 58.7% after routing | 13 |
-| outline | rectangle, 1.4:1 | core 140.78 x 197.10 um (1.400), die 145.10 x 201.42 um (1.388), frozen | 13 |
-| routing | no violation | 0 after the ECO router's fourth pass (25.7 min on 14 threads); sign-off's router check, DRC and LVS pass | 13 |
-| port budgets and uncertainty | 470, 330, 420 ps and 4.0 ns; 28 and 8 ps | in both modes' SDC; the port registers lie within 28.0 ps of the register mean at SS | 13 |
-| scan | full scan, shift at 100 MHz on both clocks | 16 chains (15 of 1,018 or 1,019 flops on `clk_core`, 88 on `clk_apb`), spares off the chains; the shift simulation passes on every chain of the final netlist from three random starts | 13 |
-| timing models | no port more than 2 ps optimistic or 10 ps pessimistic in the chip's context | none optimistic, at most 7.9 ps pessimistic, at SS, TT and FF | 13 |
-| spare cells | about 1 to 2% of the cells | 1,120 cells in 80 groups (1.3%), 131.8 um2, 0.48% of the core | 13 |
-| bench mutants | 85% of 30 and 70% of 20 control | 100% (30 of 30) and 100% (20 of 20) | 13 |
-| bench coverage | 90% of lines and of branches | 99.2% of lines and 94.9% of branches | 13 |
+| core clock, SS 0.63 V 100 C | 941 ps (1.0625 GHz) | WNS +14.0 ps at SS, +145.0 ps at TT, +215.2 ps at FF in `func`, outputs included, TNS 0; shift +771.1 ps at SS; sign-off's extraction, 5% derates (10% on the macros), 28 ps uncertainty | 17 |
+| hold | 8 ps uncertainty | WNS +17.9 ps at SS, +12.7 ps at TT, +5.2 ps at FF, in both modes, TNS 0 | 17 |
+| throughput | at least 952 Gb/s over seven ports | 952.18 Gb/s (`FIGURE throughput_gbps`, workload run) | 17 (bench) |
+| header latency, network pin to pin | at most 7 cycles | 6 cycles (`FIGURE head_latency_cycles`) | 17 (bench) |
+| don't-use instances | 0 in every netlist | 0 in each of the seven netlists from synthesis to the final one | 17 |
+| SLVT share | at most 25% of instances | 1.3% (1,124 of 85,229 standard cells) in the final netlist | 17 |
+| static IR drop | at most 3% per rail | 1.97% (13.8 mV) on VSS and 1.86% (13.0 mV) on VDD, at a macro clock buffer near the north edge (x 107.8 um) | 17 |
+| power, workload run | no target; 3.5 and 1.5 mW added per macro for IR | 144.4 mW, of which 117.5 mW in the macros (estimate: typical-only macro views) | 17 |
+| slew, capacitance, fanout | Liberty's limits (slew 320 ps), clock pins 60 ps at TT | no pin over a limit in either mode at any corner; worst slew 295.8 ps at SS, worst clock pin 56.5 ps at TT after one clock gate's threshold swap | 17 |
+| size | about 80,000 placed cells (corrected plan) | 85,229 standard cells in the final netlist, filler and taps aside, 1,120 of them spares (72,436 synthesised); missed | 17 |
+| utilization | 48% at the start | 48.6% at the floorplan, 58.7% after routing | 17 |
+| outline | rectangle, 1.4:1 | core 140.78 x 197.10 um (1.400), die 145.10 x 201.42 um (1.388), frozen | 17 |
+| routing | no violation | 0 after the ECO's third round (5.3 min of routing on 14 threads); sign-off's router check, DRC and LVS pass | 17 |
+| port budgets and uncertainty | 470, 330, 420 ps and 4.0 ns; 28 and 8 ps | in both modes' SDC; the port registers lie within 27.9 ps of the register mean at SS | 17 |
+| scan | full scan, shift at 100 MHz on both clocks | 16 chains (15 of 1,018 or 1,019 flops on `clk_core`, 88 on `clk_apb`), spares off the chains; the shift simulation passes on every chain of the final netlist from three random starts | 17 |
+| timing models | no port more than 2 ps optimistic or 10 ps pessimistic in the chip's context | none optimistic, at most 7.9 ps pessimistic, at SS, TT and FF | 17 |
+| spare cells | about 1 to 2% of the cells | 1,120 cells in 80 groups (1.3%), 131.8 um2, 0.48% of the core | 17 |
+| bench mutants | 85% of 30 and 70% of 20 control | 100% (30 of 30) and 100% (20 of 20) | 17 |
+| bench coverage | 90% of lines and of branches | 99.2% of lines and 94.9% of branches | 17 |
 
 Run 12's bench left one mutant alive, the reset value of the VC allocator's round-robin
 pointer, because the specification did not fix the first winner after a reset. Section 3.5
@@ -100,22 +102,24 @@ control mutants are caught.
 
 Each item below is listed in `signoff/pending` or in the run records.
 
-- The design has 85,229 placed standard cells in run 13 against the corrected plan of about
+- The design has 85,229 placed standard cells in run 17 against the corrected plan of about
   80,000, of which 1,120 are spare cells, 2,047 port buffers, 4,587 hold buffers and 6,376
   repair buffers. Three attempts at the hold buffers, most of which sit on paths from input
   ports and scan inputs, either missed or cost setup (runs/r09_hold_buffers.rst). The row
   stands in `signoff/pending`.
-- The ECO keeps every untouched wire but a few hundred nets (348 in run 13, 165 of them clock
-  nets), which the router rips up to clear markers between kept clock wires and the rails that
-  appear when the routed block is read back. Its router passes cover the whole die, so a patch
-  costs about 25 minutes on 14 threads.
-- Run 14, a second clean build of the release commit, repeated run 13 bit for bit through
-  the final database and the GDS, but its views were not built, and no build was made on a
-  second machine. The global-route database differs between the builds in the order of
-  its access points, not in its content.
+- The ECO routes its changed nets with every other net held, and clears the markers at the new
+  wires in further rounds, in which a held net can give way: 2 of 86,082 kept nets in run 17.
+  A new wire can pass a held clock wire at the default spacing instead of its non-default
+  rule's doubled spacing, which has not been measured (specification, section 9.10).
+- Repeatability is shown on this machine only. Runs 13 and 14 repeated each other bit for
+  bit through the final database; a third build (run 16) parted from them at tree repair,
+  whose macro order followed memory addresses, and was fixed for release 1.2. Runs 17 and 18
+  then gave the same tree repair database and the same global-route DEF, but the fixed flow's
+  detailed routing, ECO, final stage and views have been built once, and no build was made
+  on a second machine.
 - For the next speed grade: the core reset's last synchroniser stage gates 34 network and local
-  outputs through an eight-level tree and sets the worst output setup path (+18.0 ps at SS in
-  run 13). It stays timed as it is; a faster clock would need a reset register near each port
+  outputs through an eight-level tree and sets the worst output setup path (+14.0 ps at SS in
+  run 17). It stays timed as it is; a faster clock would need a reset register near each port
   group, an RTL change (`make reset-gate-report`, runs/r12_release_1_1.rst, section 9).
 - The models leave out event counting, the injection FIFOs and a cleared override (specification,
   section 10).
