@@ -175,7 +175,10 @@ The items below are open in release 1.1.
   router rips up to clear markers between kept clock wires and the rails.
 * A second build repeated run 13 bit for bit through the final database
   and the GDS, but its views were not built, and no second machine was
-  used.
+  used. A third clean build of this flow (run 16) parted from both at tree
+  repair, whose macro clock taps were taken in an order set by memory
+  addresses, so release 1.1's build does not always repeat. Release 1.2
+  fixes the order (R13 record, section 1).
 * The macros have typical-corner timing and power views only, so every
   figure that depends on them is an estimate, and the GDS holds them as
   empty cells.
