@@ -1080,14 +1080,17 @@ The router does not see every rule against fixed metal. On run 13's
 database it left four corner spacing markers between new wires and held
 ones, which its own check found once every net was normal again. So after
 each round the router's check runs over the box of every new wire, in a
-session of its own, and every marker between a new wire and another net is
-cleared in the next round. One net of the pair is routed again from
-nothing, with a blockage over the marker widened by the layer's spacing:
-the new net where its metal there is off its pins, else the other net. A
-held net that gives way is listed as moved. A net whose pin metal lies
-near a blockage never gives way, because the blockage would cut it off. The
-stage fails when markers remain after four rounds, when a changed net has
-no wire, or when a kept net changes without having given way.
+session of its own. Every marker between a new wire and another net, from
+that check or left by the route itself, is cleared in the next round. One
+net of the pair is routed again from nothing, with a blockage over the
+marker widened by the layer's spacing: the new net where its metal there is
+off its pins, else the other net. At a short the other net goes first,
+because a short is left where held metal covers the new net's way to its
+pin (run 17). A held net that gives way is listed as moved. A net whose pin
+metal lies near a blockage never gives way, because the blockage would cut
+it off. The stage fails when markers remain after four rounds, when the route leaves a
+marker with fewer than two nets, when a changed net has no wire, or when a
+kept net changes without having given way.
 
 The non-default rule of a held clock net does not reach the second session.
 A new wire can therefore pass a held clock wire at the default spacing
