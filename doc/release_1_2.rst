@@ -158,8 +158,8 @@ The items below are open in release 1.2.
 
 * The block has 85,229 standard cells against about 80,000 planned, 1,120
   of them spares. The item stands in the project's pending list.
-* The fixed flow was built once to the GDS. Its tree repair and global
-  routing repeated in a second session, and no second machine was used.
+* Run 18, a second build from tree repair on, gave run 17's databases, GDS
+  and views bit for bit, but no second machine was used.
 * The ECO's new wires are not held to the non-default spacing of held clock
   wires, and two held nets gave way to clear markers in run 17.
 * The macros have typical-corner timing and power views only, so every

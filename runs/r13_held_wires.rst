@@ -219,11 +219,11 @@ The worst setup path at SS is again the core reset gate, from
 4 Not Done
 ==========
 
-* The fixed flow was built once from tree repair to the views. Runs 17 and
-  18 agree through tree repair and the global-route DEF, and runs 13 and 14
-  showed that the later stages repeat on equal inputs, but two builds of
-  release 1.2 to the GDS have not been compared. No second machine was
-  used.
+* Run 18 then built detailed routing, the ECO, the final stage and the
+  views from its own global routing. Its ``5_2_route.odb``, netlist and
+  SPEF, ``5_3_eco.odb``, ``6_final.odb``, DEF, netlist, SPEF and GDS, its
+  list of moved wires and every hand-off view equal run 17's bit for bit.
+  No second machine was used.
 * Run 16 gave no routed database, so the spread between builds is measured
   at the routed block between runs 13 and 17 only: 2.6 ps of setup and
   0.6 ps of hold before the ECO.

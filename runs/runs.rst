@@ -32,7 +32,7 @@ Run  RTL         Stage reached        WNS (ps)   TNS (ns)   Hold  Overflow  DRC 
                  router and LVS
 16   00779a6     detailed routing     +8.0       0          +9.8  0         n/a     n/a            r13_held_wires.rst
 17   00779a6     GDS, sign-off run    +14.0      0          +5.2  0         0       85,229         r13_held_wires.rst
-18   00779a6     global routing       +8.0       0          +9.8  0         n/a     n/a            r13_held_wires.rst
+18   00779a6     views                +15.8      0          +5.2  0         0       85,229         r13_held_wires.rst
 ===  ==========  ===================  =========  =========  ====  ========  ======  =============  ==========================
 
 Run 5 is timed before timing repair. Runs 2 to 4 are after repair in
@@ -57,7 +57,8 @@ database, and its slack is the flow's after the final stage. Run 16, a third cle
 release 1.1's flow, parted from runs 13 and 14 at tree repair and was stopped in detailed
 routing, and its slack is the flow's after global routing. Run 17 is the build of release
 1.2, which kept run 16's stages up to the clock tree, and its slack is sign-off's. Run 18
-repeated run 17's tree repair and global routing. Cell counts are placed standard cells, or
+repeated run 17's stages from tree repair to the views and gave the same files, and its
+slack is the flow's after the final stage. Cell counts are placed standard cells, or
 synthesised cells where marked.
 
 The wall time of each stage of the routed runs is given below, with the

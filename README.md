@@ -113,10 +113,10 @@ Each item below is listed in `signoff/pending` or in the run records.
   rule's doubled spacing, which has not been measured (specification, section 9.10).
 - Repeatability is shown on this machine only. Runs 13 and 14 repeated each other bit for
   bit through the final database; a third build (run 16) parted from them at tree repair,
-  whose macro order followed memory addresses, and was fixed for release 1.2. Runs 17 and 18
-  then gave the same tree repair database and the same global-route DEF, but the fixed flow's
-  detailed routing, ECO, final stage and views have been built once, and no build was made
-  on a second machine.
+  whose macro order followed memory addresses, and was fixed for release 1.2. Runs 17 and 18,
+  two builds of release 1.2 from tree repair on, then gave the same databases from detailed
+  routing to the final one, the same GDS and the same views, but no build was made on a second
+  machine.
 - For the next speed grade: the core reset's last synchroniser stage gates 34 network and local
   outputs through an eight-level tree and sets the worst output setup path (+14.0 ps at SS in
   run 17). It stays timed as it is; a faster clock would need a reset register near each port
