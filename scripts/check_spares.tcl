@@ -21,11 +21,25 @@ proc verdict {name faults detail} {
 }
 
 # ---------------------------------------------------------------- expected list
+# A spare that an engineering change has used is listed with the word used
+# and each of its pins as pin=net.
 set expected [dict create]
+set used [dict create]
 set file [open $listing]
 foreach line [split [string trim [read $file]] "\n"] {
-    lassign $line name master x y orient
+    lassign $line name master x y orient state
     dict set expected $name [list $master $x $y $orient]
+    if {$state eq "used"} {
+        set pins [dict create]
+        foreach pair [lrange $line 6 end] {
+            lassign [split $pair =] pin net
+            dict set pins $pin $net
+        }
+        dict set used $name $pins
+    } elseif {$state ne ""} {
+        puts "check_spares: FAIL (unread line in $listing: $line)"
+        exit 1
+    }
 }
 close $file
 if {![dict size $expected]} {
@@ -52,7 +66,7 @@ dict for {name place} $expected {
     if {$actual_x != $x || $actual_y != $y || [$inst getOrient] ne $orient} {
         lappend moved "$name at $actual_x $actual_y [$inst getOrient]"
     }
-    if {![$inst isFixed] || ![$inst isDoNotTouch]} {
+    if {![$inst isFixed] || (![dict exists $used $name] && ![$inst isDoNotTouch])} {
         lappend loose "$name [$inst getPlacementStatus] dont_touch [$inst isDoNotTouch]"
     }
 }
@@ -68,7 +82,7 @@ verdict present $missing "[dict size $expected] spare cells"
 verdict unlisted $unlisted "no other instance named spare_*"
 verdict in_place $moved "every spare at its listed site and orientation"
 verdict cells $resized "every spare of its listed cell"
-verdict fixed $loose "every spare fixed and dont_touch"
+verdict fixed $loose "every spare fixed, every unused one dont_touch"
 
 # ---------------------------------------------------------------- connections
 # Outputs stay open and data inputs stay on a spare tie cell. A tie net may
@@ -89,9 +103,27 @@ set connected {}
 set untied {}
 set unclocked {}
 set unpowered {}
+set unplanned {}
 dict for {name place} $expected {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} continue
+    if {[dict exists $used $name]} {
+        set planned [dict get $used $name]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} {
+                if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne [$iterm getSigType]} {
+                    lappend unpowered "$name/[[$iterm getMTerm] getName]"
+                }
+                continue
+            }
+            set pin [[$iterm getMTerm] getName]
+            set net [expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
+            if {![dict exists $planned $pin] || [dict get $planned $pin] ne $net} {
+                lappend unplanned "$name/$pin on '$net'"
+            }
+        }
+        continue
+    }
     set is_tie [string match TIE* [[$inst getMaster] getName]]
     foreach iterm [$inst getITerms] {
         set pin "$name/[[$iterm getMTerm] getName]"
@@ -133,6 +165,7 @@ verdict outputs_open $connected "no spare output drives a net"
 verdict inputs_tied $untied "every data input on a spare tie cell"
 verdict clocks $unclocked "every spare flop clocked from a port"
 verdict supplies $unpowered "every supply pin on VDD or VSS"
+verdict used_as_planned $unplanned "[dict size $used] used spares connected as listed"
 
 # ---------------------------------------------------------------- verdict
 if {[llength $failures]} {
