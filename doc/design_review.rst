@@ -23,7 +23,10 @@ The findings are listed below with the test or run that covers each. Runs of
 the testbench are named by their ``+test=`` argument, and a run marked
 planned has not been written yet. Findings 13 to 18 come from a second review
 of the plan, made in the same way after the trial netlist, and each changed
-the architecture. Finding 12a came from the first routed database.
+the architecture. Finding 12a came from the first routed database. Findings
+19 to 21 come from a review of the specification against the RTL after
+release 1.2, made in the same way. Finding 19 is fixed by engineering change
+1 in release 1.3, and findings 20 and 21 are errata of both releases.
 
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
 | No. | Failing case                                   | Severity | Fix                                      | Covered by                       |
@@ -182,6 +185,41 @@ the architecture. Finding 12a came from the first routed database.
 |     | while some address and data bits load 0, and   |          | ordinary single-cycle path. Outputs that | regression run.                  |
 |     | the core writes a wrong register. RTL          |          | must fall at once are gated by the       |                                  |
 |     | simulation and timing both miss it.            |          | asynchronous stage.                      |                                  |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
+| 19  | Router (3,5,7) is reset alone under traffic.   | serious  | Engineering change 1 (release 1.3). A    | ``+test=configure_gate``, a core |
+|     | Its inputs return credits as soon as their     |          | ``configured`` bit, cleared by the core  | reset alone with every neighbour |
+|     | samples of ``phy_<d>_active`` are high and     |          | reset and set by the CTRL write, holds   | sending transit traffic and the  |
+|     | ``local_router_ready`` rises at the fourth     |          | the credit return of every network input | bridge ready. No flit is taken   |
+|     | edge, while NODE reads 0 until firmware writes |          | and ``local_router_ready`` until it is   | and no credit returned before    |
+|     | it some 60 to 90 cycles later. A transit head  |          | set (specification, section 11). Made in | the CTRL write, and every packet |
+|     | on xn for (9,5,7) is discarded as arriving in  |          | the metal layers with spare cells.       | takes its correct route after    |
+|     | a later dimension, and a local packet for      |          |                                          | it. The case must fail on the    |
+|     | (3,5,9) goes 14 hops on zn with the dateline   |          |                                          | frozen RTL. The sign-off run of  |
+|     | bit set at its first hop, against the dateline |          |                                          | the change, run                  |
+|     | rule.                                          |          |                                          | [figure from run NN], checks the |
+|     |                                                |          |                                          | ECO netlist for equivalence with |
+|     |                                                |          |                                          | the resynthesised RTL and runs   |
+|     |                                                |          |                                          | the testbench on it at gate      |
+|     |                                                |          |                                          | level.                           |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
+| 20  | A packet holds output VC xp {0,0} with nothing | serious  | None in release 1.3. The fix flushes     | ``+test=lost_link``, with a link |
+|     | sent, the far buffer full, and                 |          | every packet that holds an output VC of  | model that never comes back up.  |
+|     | ``phy_xp_active`` then stays low for good. The |          | the port, about 170 cells in 26 VC       | The held packets stay and        |
+|     | link sits in WAKING, heads routed to xp go on  |          | queues, too many for the spares. Stated  | LINK_STATE stays WAKING under    |
+|     | being granted its VCs, and OVERRIDE.down waits |          | as an erratum (specification, section    | the override, and a core reset   |
+|     | for the allocated packet, which never leaves,  |          | 12.1). A core reset recovers, safely     | with the override written before |
+|     | so LINK_STATE never reads DOWN and the heads   |          | once change 1 lets firmware set the      | CTRL recovers the router.        |
+|     | behind it wait for ever.                       |          | override before the ports open.          |                                  |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
+| 21  | ``phy_xp_active`` is first sampled low at edge | minor    | None in release 1.3. Counting a dropped  | ``+test=fall_single_flits``,     |
+|     | S. The grant registered at S+1 still saw the   |          | tail in FLUSHED needs about 18 spare     | single-flit packets across link  |
+|     | link usable, and at S+2 the output unit drops  |          | groups and is left for the next RTL      | falls. Sent equals delivered     |
+|     | that flit and the one granted at S. A dropped  |          | revision. Stated as an erratum with its  | plus discarded plus flushed,     |
+|     | tail has already released its VC without a     |          | bound of two packets per output per fall | short by no more than the        |
+|     | flush, so a single-flit packet reaches no pin  |          | (specification, section 12.2).           | erratum allows.                  |
+|     | and no counter. Checks that every packet is    |          |                                          |                                  |
+|     | delivered, discarded or flushed fail or need   |          |                                          |                                  |
+|     | an unnamed allowance.                          |          |                                          |                                  |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
 
 

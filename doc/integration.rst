@@ -17,6 +17,12 @@ change, such as the pin places and the clock tree, are still given from run
 13 or run 12, whose blocks have the same outline, pins, grid and tree
 structure.
 
+Release 1.3 makes engineering change 1 on that database in the metal layers
+alone (run [figure from run NN]) and keeps its outline, pins, placement and
+clock tree. The change keeps the ports of a router closed after a core reset
+until firmware has written CTRL (section 4). Where the two releases differ,
+both are given.
+
 
 1 Outline and Pins
 ==================
@@ -170,8 +176,9 @@ Ports and Registers, section 4.1.
 ``phy_<d>_active`` is sampled into one. Every fall of the sampled
 ``phy_<d>_active`` ends a credit epoch. Each router zeroes its output credit
 counters of that port and returns its free slots from the second edge after
-the sample rises, so a router reset alone never inherits a stale count from
-its neighbour.
+``phy_<d>_active`` rises at its pin, so a router reset alone never inherits
+a stale count from its neighbour. In release 1.3 a router that has been
+reset returns none until firmware has written CTRL (section 4.1).
 
 2.3 Local port
 --------------
@@ -189,8 +196,11 @@ The local link has no PHY. Its state is held by the ready handshake below.
 ==========================  ======  ============================================================
 Signal                      Driven  Behaviour
 ==========================  ======  ============================================================
-``local_router_ready``      router  from a register, low from the assertion of ``rst_core_n``,
-                                    high from the fourth ``clk_core`` edge after its release
+``local_router_ready``      router  from a register, low from the assertion of ``rst_core_n``.
+                                    In release 1.3 high from the ``clk_core`` edge after the one at
+                                    which the first CTRL write after the reset takes effect, in
+                                    release 1.2 from the fourth ``clk_core`` edge after the
+                                    release of ``rst_core_n``
 ``local_bridge_ready``      bridge  high while the bridge's port logic runs, sampled by the
                                     router into a register
 ==========================  ======  ============================================================
@@ -203,9 +213,10 @@ its injection counters and abandons the packet that it was sending, which it
 may send again from its head once it has credits. It drops body and tail
 flits that arrive on a class with no open packet, and once the link is up it
 returns credits for its free ejection slots. With ``local_bridge_ready``
-already high, the first ``local_rx_credit`` pulse comes after the fifth
-``clk_core`` edge after ``rst_core_n`` rises. Either side can therefore be
-reset alone.
+already high, the first ``local_rx_credit`` pulse comes after the second
+``clk_core`` edge after the CTRL write takes effect in release 1.3, and after
+the fifth edge after ``rst_core_n`` rises in release 1.2. Either side can
+therefore be reset alone.
 
 2.4 APB
 -------
@@ -311,6 +322,18 @@ keeps its contents, but CTRL.table_en is cleared. The registers leave reset
 at the third ``clk_core`` edge after ``rst_core_n`` rises. The APB side keeps
 working, with STATUS.core_in_reset set.
 
+In release 1.3 the router then keeps its ports closed until firmware writes
+CTRL. Its network inputs return no credit and ``local_router_ready`` stays
+low, while the links wake and come up as usual. The first CTRL write after
+the reset opens every port, whatever value it writes, within two
+``clk_core`` edges after it takes effect and before the APB write completes.
+A CTRL write that ends with ``PSLVERR`` while STATUS.core_in_reset is set has
+not been done and must be repeated. The gate is a core register without an
+address, and an APB reset alone leaves it as it is. In release 1.2 each
+network input returns credits as soon as its link is up, and
+``local_router_ready`` rises at the fourth ``clk_core`` edge after
+``rst_core_n`` rises.
+
 4.2 APB reset alone
 -------------------
 
@@ -334,12 +357,43 @@ below.
 3. Release ``rst_core_n`` and the bridge's reset, in either order. Poll
    STATUS until core_in_reset reads 0.
 4. Write all 256 TABLE entries, then NODE, Z_MASK, IDLE_TIME, WAKE_TIME and
-   OVERRIDE, and last CTRL with table_en set.
+   OVERRIDE, and last CTRL with table_en set. In release 1.3 the CTRL write
+   opens the router's ports, and it is repeated if it ends with ``PSLVERR``.
 5. Let the NoC inject once every router of the pod has completed step 4.
 
-The links come up on their own during steps 3 and 4. A router must not
+The links come up on their own during steps 3 and 4. In release 1.3 a router
+takes no packet before its CTRL write, so a packet sent towards a router that
+is not yet configured waits at its neighbour and is routed correctly later,
+and step 5 only keeps such waits short. In release 1.2 a router must not
 receive packets before its NODE is written, so the pod software must hold
 back injection until every router is configured.
+
+4.4 Core reset in a running pod
+-------------------------------
+
+One router can be reset while the rest of the pod carries traffic. The
+link-layer controllers take its six links down, so each neighbour sees a link
+reset on the facing port, flushes the packets that had started across the
+link, closes incoming worms with generated tails and zeroes its credits for
+the router (Chilkat-RTR Ports and Registers, section 4.3). Packets for the
+router then wait at the neighbours. Firmware brings the router back in the
+order below.
+
+1. Release ``rst_core_n`` and poll STATUS until core_in_reset reads 0.
+2. Write NODE, Z_MASK, IDLE_TIME, WAKE_TIME and OVERRIDE, and any TABLE
+   entries that have changed. The table keeps its contents through the core
+   reset.
+3. Write CTRL last, with table_en set. If the write ends with ``PSLVERR``,
+   the core has been reset again and firmware starts from step 1.
+
+In release 1.3 no packet enters the router before step 3, so every packet is
+routed with the values written. Release 1.2 opens the ports at the end of the
+reset, and packets that arrive before NODE is written are routed as if the
+router stood at (0,0,0), so a core reset under traffic needs release 1.3.
+
+To recover from a lost link (section 11), firmware sets OVERRIDE.down for that
+link in step 2, and the link is marked down in Z_MASK and in the table
+entries that cover its ring before step 3.
 
 
 5 Supply
@@ -731,3 +785,23 @@ list. It affects no figure that the chip relies on.
 * The models' input hold arcs carry 8 ps for the chip's drive into a
   lumped pin capacitance, measured with a BUFx4 at every input (section
   7.3).
+
+Two errata of the RTL apply to releases 1.2 and 1.3 and are left for the next
+RTL revision. They are stated exactly in the Chilkat-RTR Specification,
+section 12, and their effects and workarounds are given in the next table.
+
+=========================  ==========================================  ==========================================
+Erratum                    Effect                                      Workaround
+=========================  ==========================================  ==========================================
+link lost for good         A packet that holds an output VC of a       Core reset of the router, with
+                           link whose ``phy_<d>_active`` never rises   OVERRIDE.down, Z_MASK and the table
+                           again, and has sent nothing on it, waits    written for the lost link before CTRL
+                           for ever. OVERRIDE.down cannot take the     (section 4.4). Safe in release 1.3 only.
+                           link DOWN, and the packets behind it wait
+                           too.
+packets lost at a link     Up to two packets per output per fall,      Counter checks allow two packets per
+fall                       those whose tail was granted in the two     output for each link reset. A transport
+                           cycles at the fall, are dropped before      that recovers packets lost in the link
+                           the pins and counted neither in             at a link reset recovers these too.
+                           FLITS_OUT nor in FLUSHED.
+=========================  ==========================================  ==========================================

@@ -15,7 +15,8 @@ Every port except APB and the resets is synchronous to ``clk_core``
 (1.0625 GHz, 941 ps). APB is synchronous to ``clk_apb`` (100 MHz), which is
 asynchronous to ``clk_core``. The routing rule, the pipeline and the link power
 policy are given in the specification (``plan.rst``). This document gives what
-can be observed at the pins.
+can be observed at the pins. It describes release 1.3, and gives the
+behaviour of release 1.2 where the two differ.
 
 
 1 Pins
@@ -260,14 +261,34 @@ below.
 The far end therefore never holds more credits than there are free slots,
 however often the link falls and in whichever state. After a clean sleep
 (section 4.2) every slot is free, so each VC restarts with its full count.
-The first pulse comes within the time given in the table below.
 
-===============  =====================  ======================================  ===========
-Port             Credits returned       Event                                   First pulse
-===============  =====================  ======================================  ===========
-network input d  free slots per VC      sample of ``phy_<d>_active`` rises      2 cycles
-local injection  free slots per class   local link comes up                     2 cycles
-===============  =====================  ======================================  ===========
+In release 1.3 the router also returns no credit after a core reset until
+firmware's first CTRL write has reached ``clk_core`` (section 7.1). Until
+then each network input owes its free slots as while its link is down, and
+``local_router_ready`` stays low, so the local link is down. The router's
+outputs are not held back, and they take the credits that the neighbours
+return as usual. In release 1.2 the ports open at the end of the core reset.
+
+The first pulse follows its event as given in the table below, where E is the
+``clk_core`` edge at which the event takes effect. For a CTRL write, E is the
+edge at which CTRL.table_en and CTRL.policy take the written value. A pulse
+"after edge E+1" is on the pin in the cycle that edge E+1 starts. In release
+1.3 the first pulses after a core reset follow whichever event comes later,
+the link coming up or the CTRL write.
+
+====================  =====================  ==============================================  ==============
+Port                  Credits returned       Event at edge E                                 First pulse
+====================  =====================  ==============================================  ==============
+network input d       free slots per VC      sample of ``phy_<d>_active`` rises              after edge E+1
+local injection       free slots per class   local link comes up                             after edge E+1
+network input d,      32 per VC              first CTRL write after a core reset, with the   after edge E+2
+release 1.3                                  sample of ``phy_<d>_active`` high
+local injection,      ``LOCAL_FIFO_DEPTH``   first CTRL write after a core reset, with the   after edge E+2
+release 1.3           per class              sample of ``local_bridge_ready`` high
+====================  =====================  ==============================================  ==============
+
+A waiting APB access to TABLE holds back the local pulses (section 5.5).
+With CTRL written last, no such access waits when the ports open.
 
 The router expects the same of its far ends. It starts every network output
 counter and the ejection counters at zero and waits for the far end's pulses.
@@ -393,6 +414,11 @@ sleep can reach the pin up to four edges after the request ends and is seen
 two edges later, and a flit sent before it would be lost. The supported range
 is 0 to 2,048 cycles.
 
+When ``phy_<d>_active`` never rises again after a fall, a packet that holds
+an output VC of port d and has sent nothing on it waits for ever, and the
+link stays in WAKING even with OVERRIDE.down set. This erratum of releases
+1.2 and 1.3 is cleared only by a core reset (specification, section 12.1).
+
 4.3 Link reset
 --------------
 
@@ -413,6 +439,13 @@ sleep none of them finds anything to act on.
   forwarded normally (LINK_EVENTS of port d, upper half, once per tail).
 * Input d returns credits as section 3.2 gives.
 
+An erratum of releases 1.2 and 1.3 applies at a fall that finds the output
+sending. The flits granted to output d at the edge at which the router's
+sample of ``phy_<d>_active`` first reads low, and at the next edge, never
+reach the pins. A packet whose tail is among them is counted neither in
+FLITS_OUT nor in FLUSHED. At most two packets per output per fall are lost
+in this way (specification, section 12.2).
+
 A fall is also a link reset, counted in the lower half of LINK_EVENTS of port d,
 unless it is the first fall after ``phy_<d>_sleep_req`` has risen (the PHY's
 answer to the sleep request, even when it comes after the request has ended)
@@ -424,9 +457,12 @@ the override is set. The exemptions end when the link next enters ACTIVE.
 --------------
 
 The local port has a link of its own between the router and the NoC bridge,
-without a PHY. ``local_router_ready`` is driven from a register, is held low
-from the assertion of ``rst_core_n`` and rises after the core reset ends
-(section 7.1). The bridge drives ``local_bridge_ready`` high while its port
+without a PHY. ``local_router_ready`` is driven from a register and is held
+low from the assertion of ``rst_core_n``. In release 1.3 it rises at edge
+E+1, where E is the ``clk_core`` edge at which the first CTRL write after the
+core reset takes effect, and in release 1.2 it rises at the fourth edge after
+``rst_core_n`` rises (section 7.1). Once up it stays high until the next core
+reset. The bridge drives ``local_bridge_ready`` high while its port
 logic runs, and the router samples it into a register. The local link is up
 while both are high, and each fall of either ends a credit epoch of the
 local port (section 3.2) with the effects below.
@@ -510,8 +546,15 @@ WAKING on every link until the links come up.
 The fields of the configuration registers are given below. A new value applies
 from the cycle after the write reaches ``clk_core``. NODE, Z_MASK and
 CTRL.policy apply to heads routed from the second ``clk_core`` cycle after the
-write completes. Firmware must write NODE, Z_MASK and CTRL before the local
-port injects the first packet.
+write completes.
+
+After a core reset the router takes no packet until CTRL is written, with any
+value (release 1.3, section 7.1). Once STATUS.core_in_reset reads 0, firmware
+therefore writes the table, NODE, Z_MASK, the timers and OVERRIDE first and
+CTRL last, after every core reset as at power-up. A CTRL write that ends with
+``PSLVERR`` has not reached the core and must be repeated. In release 1.2 the
+ports open at the end of the core reset, so NODE, Z_MASK and CTRL must be
+written before any packet reaches the router.
 
 ============  =========  =============  ============================================================
 Register      Bits       Field          Meaning
@@ -609,23 +652,42 @@ the router is dropped, the credit counters are zeroed, the link states go to
 WAKING and ``phy_<d>_sleep_req`` and ``phy_<d>_wake_req`` are low. The
 down-link table keeps its contents, but CTRL.table_en is cleared, so heads get
 empty masks until firmware sets it again. The counters, NODE, Z_MASK, IDLE_TIME,
-WAKE_TIME and OVERRIDE return to their reset values.
+WAKE_TIME and OVERRIDE return to their reset values, and in release 1.3 the
+``configured`` bit below is cleared.
 
 The registers leave reset at the third ``clk_core`` edge after ``rst_core_n``
 rises, and the output gates open at the second. Each link then raises
 ``phy_<d>_wake_req`` and enters ACTIVE once ``phy_<d>_active`` is high and
-WAKE_TIME cycles have passed. Each network input returns its credits once the
-sample of ``phy_<d>_active`` is high (section 3.2). The link-layer controller
-must hold ``phy_<d>_active`` low while either router is in reset.
-``local_router_ready`` rises at the fourth edge after ``rst_core_n`` rises, and
-with ``local_bridge_ready`` already high the first ``local_rx_credit`` pulse is
-on the pin after the fifth edge.
+WAKE_TIME cycles have passed. The link-layer controller must hold
+``phy_<d>_active`` low while either router is in reset.
+
+In release 1.3 the ports stay closed until firmware writes CTRL. The core
+holds one register bit, ``configured``, which has no address. It is cleared
+by the core reset and set at the ``clk_core`` edge E at which a CTRL write
+takes effect, whatever the value written, and later writes leave it set.
+While it is clear, no network input returns a credit, whatever its sample of
+``phy_<d>_active``, and ``local_router_ready`` stays low. Once it is set, the
+first ``link_<d>_rx_credit`` pulse of every VC whose sample of
+``phy_<d>_active`` is high is on the pin after edge E+2, and
+``local_router_ready`` rises at edge E+1. With the sample of
+``local_bridge_ready`` high, the first ``local_rx_credit`` pulse is on the
+pin after edge E+2 (section 3.2). Edge E comes before the write completes on
+APB, because the acknowledge crosses back through a two-flop synchroniser on
+``clk_apb``, so every port is open when firmware sees the write end.
+
+In release 1.2 each network input returns its credits once its sample of
+``phy_<d>_active`` is high, ``local_router_ready`` rises at the fourth edge
+after ``rst_core_n`` rises, and with ``local_bridge_ready`` already high the
+first ``local_rx_credit`` pulse is on the pin after the fifth edge.
 
 The APB side keeps working through a core reset. STATUS.core_in_reset is set,
 and accesses to core registers complete at once with ``PSLVERR``. An access
 that was already waiting for the core when the reset asserted ends with
 ``PSLVERR`` when the status is seen, and its write may or may not have been
-done.
+done. A configuration write done before the reset is undone by it, and a
+CTRL write that ends with ``PSLVERR`` while STATUS.core_in_reset is set never
+reaches ``clk_core`` after the reset. Either way ``configured`` is clear after
+the reset, and CTRL must be written again once STATUS.core_in_reset reads 0.
 
 The link-layer controllers take every link of the router down when it is
 reset, so each neighbour sees a link reset on the facing port (section 4.3).
@@ -643,6 +705,9 @@ three clean samples of the acknowledge before it raises a new request. A
 write that was in flight may or may not have been done, and a read in flight
 is lost. The core does not see the APB reset, so routing, the
 link states, the configuration registers and the counters carry on unchanged.
+In release 1.3 ``configured`` keeps its value as well, so an APB reset alone
+neither opens nor closes a port. A CTRL write in flight after a core reset
+may or may not have opened them, and firmware writes CTRL again.
 
 7.3 First cycle after a reset
 -----------------------------
@@ -653,11 +718,16 @@ reset ends.
 =================  =====================  ============================================================
 Reset              Access                 Outcome
 =================  =====================  ============================================================
-core               flit on a network rx   cannot occur, because the far end has no credit yet
+core               flit on a network rx   cannot occur, because the far end has no credit yet. In
+                                          release 1.3 the first credit follows the CTRL write
 core               flit on ``local_rx``   cannot occur until the local link is up and the first
-                                          ``local_rx_credit`` pulse has come
+                                          ``local_rx_credit`` pulse has come, in release 1.3 after
+                                          the CTRL write
 core               APB core register      ``PSLVERR`` until STATUS.core_in_reset reads 0, which takes
                                           at most 4 cycles of ``clk_apb`` after ``rst_core_n`` rises
+core               APB write to CTRL      as any core register. In release 1.3 a write that ends with
+                                          ``PSLVERR`` leaves the ports closed, and the first one served
+                                          opens them
 core               APB ID or STATUS       served normally
 APB                any APB access         held with ``apb_pready`` low until the APB registers leave
                                           reset at the third edge of ``clk_apb``, then served normally
@@ -703,7 +773,8 @@ OVERRIDE.down and OVERRIDE.awake both set        DOWN.
 NODE, CTRL or Z_MASK written under traffic       Each head uses the value present at its route decision. The order
                                                  against heads routed near the write is free.
 link reset and a worm in flight                  Outgoing worms are flushed and incoming worms closed by a
-                                                 generated tail (section 4.3).
+                                                 generated tail (section 4.3). A packet whose tail was granted
+                                                 at the fall is lost uncounted (erratum, section 4.3).
 sleep request while the far end still sends      The link stays up and carries the far end's flits and credits
                                                  until both ends request sleep.
 far end wakes a sleeping link                    The near end goes from ASLEEP to ACTIVE and both ends return
@@ -712,6 +783,10 @@ far router reset while the link sleeps           The link comes up with a new cr
                                                  survives.
 link reset and a head waiting for that link      The head waits through WAKING and is sent once credits have
                                                  returned.
-core reset during an APB core access             ``PSLVERR``, with the write done or not.
+core reset during an APB core access             ``PSLVERR``, with the write done or not. In release 1.3 the
+                                                 ports stay closed until CTRL is written after the reset.
+neighbour traffic during bring-up after a core   In release 1.3 no flit enters before the CTRL write, and every head
+reset                                            is routed with the values written. In release 1.2 heads that
+                                                 arrive before NODE is written are routed as if it were zero.
 APB reset during an APB core access              The handshake returns to idle, with the write done or not.
 ===============================================  ==================================================================

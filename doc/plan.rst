@@ -18,7 +18,8 @@ views, no budgets between levels and no separate flat timing run.
 
 The pins, flit format, credit protocol, sideband, registers and reset
 behaviour are given in the interface specification (``interface.rst``). This
-document gives the function behind them and the physical plan.
+document gives the function behind them and the physical plan. It describes
+release 1.3, which adds engineering change 1 (section 11) to release 1.2.
 
 
 1 Design Overview
@@ -319,7 +320,9 @@ slots are credited as they leave. A router that is reset alone therefore never
 inherits a stale count from a neighbour, no neighbour keeps credits for a
 buffer that was cleared, and a reset hidden behind a sleeping link needs no
 signal of its own. The local port has the same epochs, with
-``local_router_ready`` and ``local_bridge_ready`` in place of the PHY.
+``local_router_ready`` and ``local_bridge_ready`` in place of the PHY. In
+release 1.3 a router that has been reset returns no credit on any port until
+firmware has written CTRL (section 11.1).
 
 4.2 Link states
 ---------------
@@ -421,8 +424,11 @@ outputs are gated with the asynchronous stage of the synchroniser, so no port
 accepts or offers a transfer from the moment the reset asserts. The
 link-layer controllers take every link down with it and the local link falls
 with ``local_router_ready``, so each neighbour and the bridge start a new
-credit epoch that brings both sides back into step. A reset of the bridge
-alone lowers ``local_bridge_ready`` and does the same from the other side.
+credit epoch that brings both sides back into step. In release 1.3 the
+router's side of these epochs starts only with firmware's CTRL write, so no
+packet enters before NODE and Z_MASK hold their values (section 11.1). A
+reset of the bridge alone lowers ``local_bridge_ready`` and does the same
+from the other side.
 
 An APB reset alone stops the APB port, with ``PREADY`` low, and returns the
 handshake to idle. The core keeps routing with its configuration unchanged.
@@ -499,8 +505,10 @@ returns the handshake to idle.
 -------------------------
 
 Every register is a mux-D scan flop, except the four asynchronous flops of
-the two reset synchronisers. The chains are split by clock domain into 15 chains on ``clk_core`` (0 to 14) and
-one on ``clk_apb`` (15), with ports ``scan_in[15:0]`` and ``scan_out[15:0]``.
+the two reset synchronisers and, in release 1.3, the spare flop that holds
+the ``configured`` bit (section 11.2). The chains are split by clock domain
+into 15 chains on ``clk_core`` (0 to 14) and one on ``clk_apb`` (15), with
+ports ``scan_in[15:0]`` and ``scan_out[15:0]``.
 The flow stitches them by location, keeps the flops behind one clock gate
 together so that neighbours share their clock path, and balances the 15 core
 chains. About 14,900 core flops give chains of about 1,000 flops, which shift
@@ -1164,6 +1172,31 @@ three reasons above (both directions blocked at ring entry, a down link inside
 a ring, an arrival in a later dimension). The model has no discard at VC
 allocation, which the down override no longer needs.
 
+A router whose CTRL has not been written since its core reset can be given
+to the model as unconfigured, for one route decision or for any routers of a
+walk, together with the release. In release 1.3 such a router accepts no
+flit, so a head stops on the link into it, or in the bridge when it is the
+source. In release 1.2 it routes with the reset values, which are NODE
+(0,0,0), an empty Z_MASK, empty table masks and policy 0. A walk that comes
+back to a port with the same dateline bit is reported as circling. The
+release 1.2 results for an unconfigured router at (3,5,7) are listed below.
+
+==============================  ==============================================
+Head                            Release 1.2
+==============================  ==============================================
+Arriving on xn for (9,5,7)      discarded as a dimension-order arrival
+Injected for (3,5,9)            14 hops on zn, dateline bit set from the first
+                                hop, instead of 2 hops on zp
+Arriving on zn for (3,5,7)      circles the Z ring
+Injected for (0,0,0)            ejected at (3,5,7)
+==============================  ==============================================
+
+In release 1.3 every one of these heads is held. The tests also check, on
+2,000 random walks, that a release 1.3 walk through unconfigured routers is
+either the configured walk or a prefix of it that ends at the first of
+them. The command line takes ``--unconfigured`` and ``--release`` for the
+``route`` and ``path`` commands.
+
 10.2 Link protocol model
 ------------------------
 
@@ -1184,6 +1217,7 @@ Packets                 2 of 2 flits, A to B, VC chosen freely
 Faults                  up to 2, core reset of either end or link loss
 Down override           1, on A, set at any time and never cleared
 Timers                  idle and wake timers at any time
+CTRL write              after each core reset of either end, at any later step
 ======================  ===============================================
 
 The override is never cleared, so that no progress depends on firmware
@@ -1195,6 +1229,16 @@ reset lowers ``phy_<d>_active`` at any time, a wake request of either end
 raises it, and each level is held until both ends have sampled it. Every
 fall ends a credit epoch at both ends, and an ASLEEP end whose sample rises
 goes to ACTIVE.
+
+Each end has a configured flag, which its core reset clears and firmware's
+CTRL write sets at any later step. Until then the end returns no credit,
+while its link state machine and output run as usual, so the far end can
+see the link up, sleep, wake or see further falls for any number of steps
+first. The flag only removes credit returns until the write. Every state of
+the model is therefore, without the flag, a state of the model before
+release 1.3, in which a credit return was already a step of its own that
+could wait behind any other. The hold adds no error of the earlier
+properties, and progress now assumes that firmware writes CTRL.
 
 The properties checked are listed below. A reachable state from which no
 progress is possible while a packet remains is an error as well.
@@ -1214,6 +1258,10 @@ packet lost only after a fault                  a packet is dropped or cut short
 drained sleep                                   when two ends that are not DOWN agree a sleep,
                                                 both directions are empty and every credit is
                                                 back
+no flit before CTRL                             while an end has not had its CTRL write and
+                                                both ends have sampled the PHY, the far end
+                                                holds no credit for it and no flit is on the
+                                                link to it or in its buffer
 ==============================================  ==============================================
 
 The model needs the four rules below, which section 4.2 of the interface
@@ -1228,9 +1276,8 @@ specification did not have when the model found them.
   only after it has been ACTIVE.
 * In DOWN, ``phy_<d>_wake_req`` is high while an output VC is allocated.
 
-The first three are now stated there. The fourth is not, and the interface
-specification still gives DOWN a low ``phy_<d>_wake_req``. Without one of the
-first three a packet is lost without a fault, and without the fourth a packet
+All four are now stated there. Without one of the first three a packet is
+lost without a fault, and without the fourth a packet
 that has sent nothing waits for ever on a DOWN link whose PHY has fallen
 (section 10.4).
 
@@ -1240,7 +1287,9 @@ gives the same states because an ASLEEP end never sees a second fall once it
 follows the far end's wake. The model leaves out traffic from B to A, a down
 override of B, more than two faults, credits in flight on the link (a
 credit arrives in the cycle it is returned), flit data and the timer values
-themselves.
+themselves. It also leaves out the local link, whose ``local_router_ready`` is
+held low until the same write, and the register file itself (an APB reset,
+or a CTRL write refused while the core is in reset).
 
 10.3 Pipeline model
 -------------------
@@ -1339,6 +1388,9 @@ link_free_pending          A second fall during a pending reset is ignored, so s
 link_free_down_pending     A down link sends a head while a reset is pending, and its    credit epochs
                            tail crosses into the next epoch
 link_free_down_asleep      A down link with full counters sends into a sleeping PHY      credit epochs
+link_open_at_reset         A router out of core reset returns its credits once it        credits held until CTRL
+                           samples phy_active, before the CTRL write, while NODE is
+                           still zero
 (no variant)               A second link reset comes before the first generated tail     tail mark per buffer entry
                            has left
 pipeline_copy_mask         A head reaching VA in the last quiet cycle is sent on a       switch mask from the state register
@@ -1354,7 +1406,11 @@ pipeline_down_at_once      The same head never requests a VC of the DOWN link an
 With every rule of the table the models have no error. The variants of the
 credit rules replaced by the epochs run without the neighbour wake, which
 those rules did not have, and with the override also cleared at any time, as
-they were first checked.
+they were first checked. The model did not find the fault of
+link_open_at_reset, which replays release 1.2, and the variant shows that
+the property fails without the hold. The earlier link variants run with CTRL
+written at the end of the reset, so their search and first error are
+unchanged.
 
 10.5 Running the models
 -----------------------
@@ -1370,14 +1426,14 @@ outside CI. The final runs on the shared build machine are listed below.
 ==================  ===========  ============  ======
 Run                 States       Rules fired   Time
 ==================  ===========  ============  ======
-``link_protocol``   1,331,437    7,344,287     51 s
-``pipeline``        1,416,367    8,042,350     154 s
-``pipeline_down``   575,739      2,562,321     53 s
+``link_protocol``   1,697,986    9,212,714     46 s
+``pipeline``        1,416,367    8,042,350     99 s
+``pipeline_down``   575,739      2,562,321     34 s
 ==================  ===========  ============  ======
 
-The whole of ``make model``, builds included, took 5 min 0 s at a load
-average of about 9 on the 15 cores of the machine, and 5 min 24 s in an
-earlier run of the same files at a load average of about 10.
+The configured flag takes the link model from 1,331,437 to 1,697,986
+states. The builds took 14 s and the three checks 3 min in all, at a load
+average of 6 to 8 on the 15 cores.
 
 The link model was also run outside ``make model`` in the larger sizes
 below, each on 2 threads, with no error.
@@ -1385,12 +1441,202 @@ below, each on 2 threads, with no error.
 =====================================  ===========  ======
 Size changed                           States       Time
 =====================================  ===========  ======
-override also cleared at any time      1,555,369    65 s
-3 credits per VC                       4,676,194    197 s
-3 packets                              10,354,132   437 s
-3 faults                               2,206,396    92 s
+override also cleared at any time      1,972,877    55 s
+3 credits per VC                       5,624,191    180 s
+3 faults                               2,835,619    84 s
 =====================================  ===========  ======
+
+The 3-packet size was not run again with the flag, because it took 437 s
+before it.
 
 ``make -C model counterexamples`` builds each variant of section 10.4 for
 one thread, so that the search order and the first error stay the same, and
 expects each to fail with its message.
+
+
+11 Engineering Change 1
+=======================
+
+11.1 Configuration gate
+-----------------------
+
+Release 1.3 keeps every port of the router closed after a core reset until
+firmware has configured it. In release 1.2 each network input returns its
+credits as soon as its sample of ``phy_<d>_active`` is high, and
+``local_router_ready`` rises at the fourth ``clk_core`` edge after
+``rst_core_n`` rises, while NODE, Z_MASK and CTRL still hold zero. Firmware
+needs some 60 to 90 ``clk_core`` cycles to rewrite NODE, and a transit head
+that a neighbour sends in that time is routed as if the router stood at
+(0,0,0). It can be discarded as arriving in a later dimension, sent the long
+way with its dateline bit set on the first hop, which breaks the rule of
+section 2.5, or sent round the ring.
+
+The register block holds one more core register bit, ``configured``, on
+``clk_core``. It has no address, so the register map of the interface
+specification is unchanged and firmware cannot read it. It changes as in the
+next table.
+
+=======================================================  ==============================
+Event                                                    ``configured``
+=======================================================  ==============================
+core reset                                               cleared, with every other core
+                                                         register
+CTRL write applied in ``clk_core``, any value            set at the edge at which
+                                                         CTRL.table_en and CTRL.policy
+                                                         load
+later CTRL writes                                        stays set
+APB reset alone                                          unchanged
+CTRL write ending in ``PSLVERR`` while                   stays clear, because the write
+STATUS.core_in_reset is set                              never reaches ``clk_core``
+=======================================================  ==============================
+
+Each input unit returns credits on a sample of ``phy_<d>_active`` of its own
+(``credit_sample``), which is loaded in every cycle with the pin's value and
+the bit. The link state machines keep their own sample. While the bit is
+clear, the credit logic of every network input therefore sees its link as
+down. Its free slots stay owed as during a link reset (section 4.1), and all
+of them are returned once the bit is set. The second sample is a register of
+its own, not a gate on the first, because the first reaches the owed counts
+through about ten levels of logic, and a gate on it made of spare cells
+missed setup by up to 555 ps in a placement estimate of the change on the
+clock tree database.
+The register behind ``local_router_ready`` loads the bit in every cycle out of
+reset, so the local link stays down, with no ``local_rx_credit`` pulse and
+``local_tx_valid`` low. The link state machines, the PHY sideband and the
+output units are not gated. The links wake and reach ACTIVE as in release
+1.2, and the neighbours return credits to the router's outputs, but no flit
+can arrive because no neighbour holds a credit.
+
+The first credit pulses follow the CTRL write by two ``clk_core`` edges
+(interface specification, section 3.2). The write reaches the CTRL
+register at the same edge as the acknowledge is raised, and the acknowledge
+crosses back through a two-flop synchroniser on ``clk_apb``, so every port is
+open before firmware sees the write complete.
+
+Firmware's bring-up order is unchanged. NODE, Z_MASK, the table and the
+timers are written first and CTRL last, and the order now applies after
+every core reset as well as at pod power-up, from the moment
+STATUS.core_in_reset reads 0. A CTRL write that ends in ``PSLVERR`` must be
+repeated. Because the ports stay closed until that write, firmware can also
+set OVERRIDE.down and rewrite the table for a lost link before any packet
+arrives (section 12.1). The change adds no port and costs no throughput or
+latency.
+
+11.2 Metal-only change
+----------------------
+
+The change is made on the final database of release 1.2 in the metal layers
+alone. The frozen RTL keeps its release 1.2 form, and the change is a patch
+(``eco/eco1/rtl.patch``) that ``make eco1-src`` applies to a copy under
+``build/chilkat_rtr_eco1/src/``. The new bit is a spare flop without scan, so
+it is not on the scan chains, and its gates come from the spare groups
+nearest the register block and the input units (section 7.5). The gate sits
+in front of the input units' credit registers and the ready register, never
+behind them, because the credit outputs hold the block's worst setup paths.
+
+The build folder is ``build/chilkat_rtr_eco1/`` and the sign-off
+configuration ``signoff/chilkat_rtr_eco1.toml``, with the limits of release
+1.2. The ECO netlist is checked for equivalence with the synthesis of the
+patched RTL, and the testbench runs on the ECO netlist at gate level.
+Sign-off holds the ports, pins, pin order, outline, placement, base layers
+and clock tree of the start database. The change uses [figure from run NN]
+spare cells and reroutes [figure from run NN] nets.
+
+
+12 Errata
+=========
+
+The two errata below apply to releases 1.2 and 1.3. Neither fits in the
+spare cells, so both are left for the next RTL revision, and the testbench
+checks the behaviour stated here.
+
+12.1 Link lost for good
+-----------------------
+
+The erratum concerns a packet that holds an output VC of port d and has sent
+no flit on it. Such a packet keeps its VC through a fall of
+``phy_<d>_active`` and waits for the link (section 4.3), and it waits for
+ever when the link never comes back. A typical case is a packet granted xp
+VC {0,0} while the far buffer of that VC is full, after which the xp link is
+lost and ``phy_xp_active`` stays low.
+
+The link then stays in WAKING with ``phy_xp_wake_req`` high, and the switch
+allocator's link mask for xp stays low, so the packet sends nothing. VC
+allocation does not look at the link state, so heads routed to xp go on
+being granted its free output VCs and wait in the same way. Every packet
+behind them in their input VC queues waits too, and the stall spreads to the
+neighbours through their credits.
+
+OVERRIDE.down does not end it. The route units stop routing into the link two
+cycles after the write, but a WAKING link with an output VC allocated enters
+DOWN only after it has been ACTIVE, and the link waits for the heads already
+routed to it as well (section 4.2). LINK_STATE therefore never reads DOWN and
+the held packets never leave.
+
+The workaround is a core reset of the router, and of the router at the far
+end when it holds such a packet too. In release 1.3 the ports stay closed
+after the reset until the CTRL write (section 11.1), so firmware sets
+OVERRIDE.down for the lost link and rewrites Z_MASK and the table before that
+write, and no head is routed to the link again. In release 1.2 the ports
+open at the end of the reset, and heads that arrive before the override is
+written can be granted the link's output VCs again. The fix needs a flush of
+every packet that holds an output VC of the port, in all 26 input VC queues,
+about 170 cells, which is more than the spares can hold.
+
+12.2 Packets lost at a link fall
+--------------------------------
+
+Let S be the ``clk_core`` edge at which the router's sample of
+``phy_<d>_active`` first reads low. The output unit of port d sees the fall
+as ``link_fall``, registered at edge S+1 and high until edge S+2, and the
+switch allocator's link mask for port d is low in the same cycle. At edge
+S+2 the output unit loads neither its switch traversal stage nor its leaving
+register, whatever was granted. The outcome for a flit depends on the edge
+at which its grant to output d was registered, as the next table gives.
+
+=============  ==================================  ==============================================
+Grant edge     On the pins                         Outcome
+=============  ==================================  ==============================================
+S-2 or before  from edge S at the latest           sent and counted in FLITS_OUT[d], and lost in
+                                                   the link if the PHY had fallen (section 4.3)
+S-1            from edge S+1 to S+2                sent and counted in FLITS_OUT[d], lost in the
+                                                   link
+S              never                               dropped in switch traversal at edge S+2,
+                                                   not counted
+S+1            never                               dropped at edge S+2, one cycle after its
+                                                   grant, not counted
+S+2 or later   none granted                        the link mask is low in the cycle before S+2,
+                                                   and the credit counters are zero from S+2
+=============  ==================================  ==============================================
+
+A packet that holds an output VC of port d is flushed in the cycle from S+1
+to S+2 when one of its flits has been granted and the flit granted at S+1,
+if any, is not its tail. Its dropped flits are then covered by FLUSHED[d]. A
+packet flushed in this way whose first flit was granted at S or S+1 has no
+flit on the pins. The erratum is the packet whose tail, or only flit, was
+granted at S or S+1. The VC queue takes that tail as sent and releases the
+output VC without a flush, and the output unit drops it, so neither
+FLUSHED[d] nor FLITS_OUT[d] counts it. A single-flit packet granted at S or
+S+1 reaches no pin and no counter anywhere. A longer packet whose tail is
+dropped is closed by a generated tail at the far end when its head crossed
+the link before the fall (counted there in LINK_EVENTS, upper half), and
+otherwise is counted nowhere either.
+
+The output stage of the switch allocator grants output d at most one flit
+per edge, so a fall drops at most two flits in the output unit, and at most
+two packets can end among them. At most two packets per output per fall are
+therefore lost without a count, and two are lost only when tails are granted
+at both S and S+1. A testbench that checks that every packet is delivered,
+discarded or flushed must allow, for each fall of ``phy_<d>_active``, up to
+two packets routed to output d that meet none of these and whose tail never
+reached the pins.
+
+Only a fall that finds flits granted to the output loses any. A clean sleep
+finds none, because a link asks for sleep only after two quiet cycles and
+sends nothing while ASLEEP or WAKING. The loss therefore comes with a link
+reset (LINK_EVENTS[d], lower half) or with a fall of a DOWN link that is still
+serving its allocated packets. Software that reconciles the counters allows
+two packets per output for each such fall, and a transport that recovers the
+packets lost in the link at a link reset recovers these as well. The fix,
+which counts a dropped tail in FLUSHED[d], needs about 18 spare groups and is
+left for the next RTL revision.

@@ -138,6 +138,10 @@ link_free_down_asleep_MODEL   := link_protocol
 link_free_down_asleep_SET     := $(call set,RULES,RESET_FREE) $(call set,FAULTS,0) $(OLD_LINK)
 link_free_down_asleep_EXPECT  := packet lost only after a fault
 
+link_open_at_reset_MODEL      := link_protocol
+link_open_at_reset_SET        := $(call set,CTRL_HOLDS,false)
+link_open_at_reset_EXPECT     := no flit before CTRL
+
 pipeline_copy_mask_MODEL      := pipeline
 pipeline_copy_mask_SET        := $(call set,SA_MASK_NOW,false) $(call set,REQUEST_NOW,false) \
                                  $(call set,ENTRY_CHECKS,false)
@@ -161,10 +165,16 @@ VARIANTS := link_one_sided link_short_wake link_down_undrained link_down_asleep_
             link_down_no_wake link_asleep_stays link_full_sleep_race \
             link_full_reset_asleep link_full_occupied link_free_sleep_answer \
             link_free_pending link_free_down_pending link_free_down_asleep \
-            pipeline_copy_mask pipeline_late_request pipeline_down_discard \
-            pipeline_down_at_once
+            link_open_at_reset pipeline_copy_mask pipeline_late_request \
+            pipeline_down_discard pipeline_down_at_once
 
 $(foreach variant,$(VARIANTS),$(eval $(variant)_THREADS := 1))
+
+# The link variants found before the CTRL hold write CTRL at the end of the
+# reset, so that their search and first error stay as they were.
+EARLIER := $(filter-out link_open_at_reset,$(filter link_%,$(VARIANTS)))
+
+$(foreach variant,$(EARLIER),$(eval $(variant)_SET += $(call set,CONFIGURE,false)))
 
 counterexamples: $(VARIANTS:%=$(BUILD)/%.trace)
 

@@ -36,6 +36,12 @@ SLEEPING       = (ASLEEP, WAKING)
 
 ALL_ACTIVE     = (ACTIVE,) * 6
 
+RELEASES       = ("1.2", "1.3")
+RELEASE        = "1.3"
+
+# NODE after a core reset
+RESET_NODE     = (0, 0, 0)
+
 
 @dataclass(frozen=True)
 class Decision:
@@ -45,9 +51,12 @@ class Decision:
     discard: bool
     wake: bool
     reason: str
+    held: bool = False
 
     @property
     def vc(self):
+        if self.held:
+            return None
         if self.port == LOCAL:
             return self.traffic_class
         return (self.traffic_class << 1) | self.dateline
@@ -66,11 +75,26 @@ class Path:
     destination: tuple
     hops: list = field(default_factory=list)
     discarded: bool = False
+    held: bool = False
+    circled: bool = False
     reason: str = ""
 
     @property
     def link_hops(self):
-        return [hop for hop in self.hops if hop.decision.port != LOCAL and not hop.decision.discard]
+        return [hop for hop in self.hops
+                if hop.decision.port not in (LOCAL, None) and not hop.decision.discard]
+
+    @property
+    def outcome(self):
+        if self.discarded:
+            return "discarded"
+        if self.held:
+            return "held"
+        if self.circled:
+            return "circles"
+        if self.hops[-1].node != self.destination:
+            return "delivered at {}".format(self.hops[-1].node)
+        return "delivered"
 
 
 # ----------------------------------------------------------------------------
@@ -138,7 +162,21 @@ def table_index(destination):
 # ----------------------------------------------------------------------------
 
 def route(node, destination, in_port=LOCAL, traffic_class=0, dateline=0,
-          link_state=ALL_ACTIVE, policy=0, z_mask=0, y_mask=0, x_mask=0):
+          link_state=ALL_ACTIVE, policy=0, z_mask=0, y_mask=0, x_mask=0,
+          configured=True, release=RELEASE):
+    if release not in RELEASES:
+        raise ValueError("release {} unknown".format(release))
+
+    # Until firmware's first CTRL write after a core reset, release 1.3 returns
+    # no credit and keeps the local link down, so no flit reaches the router.
+    # Release 1.2 routes with the reset values of NODE, Z_MASK and CTRL.
+    if not configured:
+        if release != "1.2":
+            return Decision(None, traffic_class, 0, False, False, "CTRL not written", True)
+        node, policy, z_mask = RESET_NODE, 0, 0
+        if in_port == LOCAL:
+            y_mask = x_mask = 0
+
     dimension = next((d for d in ROUTE_ORDER if destination[d] != node[d]), None)
     if dimension is None:
         return Decision(LOCAL, traffic_class, 0, False, False, "eject")
@@ -225,27 +263,41 @@ def link_states_at(node, down):
     return tuple(states)
 
 
-def torus_path(source, destination, down=(), stale=(), traffic_class=0, policy=0):
+def torus_path(source, destination, down=(), stale=(), traffic_class=0, policy=0,
+               unconfigured=(), release=RELEASE):
     table = set(down)
     down = table | set(stale)
+    unconfigured = {tuple(node) for node in unconfigured}
     entry = table_entry(source, destination, table)
     y_mask, x_mask = entry & 0xFFFF, entry >> 16
     z_mask = ring_mask(Z, source, table)
+    if tuple(source) in unconfigured:
+        y_mask = x_mask = 0
 
+    # A head held by an unconfigured router waits on the link into it, or in
+    # the bridge at the source. A walk that comes back to a port with the same
+    # dateline bit circles for as long as the routers stay as they are.
     path = Path(tuple(source), tuple(destination))
     node, in_port, dateline = tuple(source), LOCAL, 0
-    for _ in range(DIMENSIONS * RADIX + 1):
+    visited = set()
+    while (node, in_port, dateline) not in visited:
+        visited.add((node, in_port, dateline))
         decision = route(node, destination, in_port, traffic_class, dateline,
                          link_states_at(node, down), policy,
-                         z_mask if node == tuple(source) else 0, y_mask, x_mask)
+                         z_mask if node == tuple(source) else 0, y_mask, x_mask,
+                         node not in unconfigured, release)
         path.hops.append(Hop(node, in_port, decision))
+        if decision.held:
+            path.held, path.reason = True, decision.reason
+            return path
         if decision.discard:
             path.discarded, path.reason = True, decision.reason
             return path
         if decision.port == LOCAL:
             return path
         node, in_port, dateline = neighbour(node, decision.port), opposite(decision.port), decision.dateline
-    raise RuntimeError("path did not end")
+    path.circled, path.reason = True, "circles"
+    return path
 
 
 def hop_count(source, destination):
@@ -360,6 +412,8 @@ def link_states_argument(text):
 
 
 def describe(decision):
+    if decision.held:
+        return "held     ({})".format(decision.reason)
     if decision.discard:
         return "discard  ({})".format(decision.reason)
     return "port {:5s}  vc {} (class {}, dateline {})  wake {}  ({})".format(
@@ -370,7 +424,8 @@ def describe(decision):
 def command_route(arguments):
     decision = route(arguments.node, arguments.dest, arguments.in_port, arguments.traffic_class,
                      arguments.dateline, arguments.links, arguments.policy,
-                     arguments.z_mask, arguments.y_mask, arguments.x_mask)
+                     arguments.z_mask, arguments.y_mask, arguments.x_mask,
+                     not arguments.unconfigured, arguments.release)
     print(describe(decision))
 
 
@@ -378,12 +433,11 @@ def command_path(arguments):
     down = [link_name(text) for text in arguments.down]
     stale = [link_name(text) for text in arguments.stale]
     path = torus_path(arguments.src, arguments.dst, down, stale, arguments.traffic_class,
-                      arguments.policy)
+                      arguments.policy, arguments.unconfigured, arguments.release)
     for hop in path.hops:
         print("{:12s} in {:5s}  {}".format(str(hop.node), PORT_NAMES[hop.in_port],
                                            describe(hop.decision)))
-    print("hops {}  {}".format(len(path.link_hops),
-                               "discarded" if path.discarded else "delivered"))
+    print("hops {}  {}".format(len(path.link_hops), path.outcome))
 
 
 def command_latency(arguments):
@@ -414,6 +468,9 @@ def main(argv=None):
     route_parser.add_argument("--z-mask", type=lambda text: int(text, 0), default=0)
     route_parser.add_argument("--y-mask", type=lambda text: int(text, 0), default=0)
     route_parser.add_argument("--x-mask", type=lambda text: int(text, 0), default=0)
+    route_parser.add_argument("--unconfigured", action="store_true",
+                              help="CTRL not written since the core reset")
+    route_parser.add_argument("--release", choices=RELEASES, default=RELEASE)
     route_parser.set_defaults(handler=command_route)
 
     path_parser = commands.add_parser("path", help="path of one packet across the torus")
@@ -424,6 +481,9 @@ def main(argv=None):
                              help="down link that the tables do not show yet")
     path_parser.add_argument("--class", dest="traffic_class", type=int, default=0)
     path_parser.add_argument("--policy", type=int, default=0)
+    path_parser.add_argument("--unconfigured", type=coordinates, action="append", default=[],
+                             help="router whose CTRL is not written since its core reset")
+    path_parser.add_argument("--release", choices=RELEASES, default=RELEASE)
     path_parser.set_defaults(handler=command_path)
 
     latency_parser = commands.add_parser("latency", help="zero-load torus latency")

@@ -27,6 +27,13 @@ const
   EPOCH          : 2;
   RULES          : EPOCH;
 
+  -- firmware's CTRL write after a core reset
+  --   CONFIGURE   the write comes at any later step, and false writes it at
+  --               the end of the reset
+  --   CTRL_HOLDS  credit return waits for the write
+  CONFIGURE      : true;
+  CTRL_HOLDS     : true;
+
   -- PHY sleep rules
   --   TWO_SIDED       false answers the sleep request of either end alone
   --   NEIGHBOUR_WAKE  an asleep end follows a rise of phy_active to ACTIVE
@@ -96,6 +103,7 @@ var
   next        : next_t;
   vc_of       : array [packet_t] of vc_t;
   fate        : array [packet_t] of fate_t;
+  configured  : array [side_t] of boolean;
   phy_up      : boolean;
   phy_sampled : array [side_t] of boolean;
   phy_agreed  : boolean;
@@ -433,6 +441,7 @@ startstate
       undefine wire[s][v].entry;
     end;
     phy_sampled[s] := START_ACTIVE;
+    configured[s]  := !CONFIGURE | START_ACTIVE;
     party[s]       := false;
     answered[s]    := false;
   end;
@@ -609,6 +618,7 @@ ruleset s : side_t do
     end;
 
     output[s].state    := WAKING;
+    configured[s]      := !CONFIGURE;
     output[s].lost     := RULES != EPOCH;
     output[s].answer   := false;
     output[s].override := false;
@@ -621,6 +631,16 @@ ruleset s : side_t do
 
     phy_sampled[s] := false;
     phy_changed();
+    sideband();
+  end;
+
+  -- The write holds back only the credit return. The link state machine and
+  -- the output side run as before.
+  rule "CTRL written"
+    !configured[s]
+  ==>
+  begin
+    configured[s] := true;
     sideband();
   end;
 
@@ -713,7 +733,8 @@ ruleset s : side_t; v : vc_t do
   end;
 
   rule "credit returned"
-    RULES = EPOCH & input[s].owed[v] > 0 & phy_up & phy_sampled[s]
+    RULES = EPOCH & input[s].owed[v] > 0 & phy_up & phy_sampled[s] &
+    (configured[s] | !CTRL_HOLDS)
   ==>
   begin
     input[s].owed[v] := input[s].owed[v] - 1;
@@ -808,6 +829,15 @@ invariant "one output VC per packet"
     output[A].owner[v] != output[A].owner[w]
   end end;
 
+invariant "no flit before CTRL"
+  forall s : side_t do
+    configured[s] | !phy_settled() |
+    forall v : vc_t do
+      output[other(s)].credits[v] = 0 & wire[other(s)][v].count = 0 &
+      input[s].queue[v].count = 0
+    end
+  end;
+
 liveness "every packet delivered or counted"
   all_ended();
 
@@ -847,6 +877,14 @@ cover "request withdrawn during an agreed sleep"
 
 cover "down override waits for the wake"
   output[A].override & output[A].state != DOWN;
+
+cover "packet waits on a live link for the far end's CTRL"
+  !configured[B] & phy_up & phy_settled() & output[A].state = ACTIVE & allocated(A);
+
+cover "far end drains while credits are held"
+  exists s : side_t do
+    !configured[s] & phy_up & phy_settled() & output[other(s)].state = DRAINING
+  end;
 
 cover "asleep end sees the far end wake the PHY"
   exists s : side_t do output[s].state = ASLEEP & phy_up & !phy_sampled[s] end;

@@ -318,6 +318,92 @@ class TorusPath(unittest.TestCase):
 
 
 # ----------------------------------------------------------------------------
+# Router not yet configured after a core reset
+# ----------------------------------------------------------------------------
+
+class CoreReset(unittest.TestCase):
+
+    NODE = (3, 5, 7)
+
+    def test_release_1_2_discards_transit_head(self):
+        decision = m.route(self.NODE, (9, 5, 7), m.XN, configured=False, release="1.2")
+        self.assertEqual((decision.discard, decision.reason), (True, "dimension order"))
+        decision = m.route(self.NODE, (9, 5, 7), m.XN)
+        self.assertEqual((decision.port, decision.discard), (m.XP, False))
+
+    def test_release_1_2_sends_local_packet_long_way(self):
+        path = m.torus_path(self.NODE, (3, 5, 9), unconfigured=[self.NODE], release="1.2")
+        self.assertEqual(path.outcome, "delivered")
+        self.assertEqual(len(path.link_hops), 14)
+        self.assertTrue(all(hop.decision.port == m.ZN for hop in path.link_hops))
+        self.assertEqual(path.link_hops[0].decision.dateline, 1)
+
+        # z = 7 is not on the wrap link
+        self.assertFalse(m.crosses_wrap(self.NODE[m.Z], False))
+
+        path = m.torus_path(self.NODE, (3, 5, 9))
+        self.assertEqual([hop.decision.vc for hop in path.link_hops], [0, 0])
+        self.assertTrue(all(hop.decision.port == m.ZP for hop in path.link_hops))
+
+    def test_release_1_2_ignores_table_and_masks(self):
+        decision = m.route(self.NODE, (3, 5, 9), z_mask=0xFFFF, y_mask=0xFFFF, policy=1,
+                           configured=False, release="1.2")
+        self.assertEqual((decision.port, decision.discard), (m.ZN, False))
+
+    def test_release_1_2_head_for_unconfigured_router_circles(self):
+        path = m.torus_path((3, 5, 4), self.NODE, unconfigured=[self.NODE], release="1.2")
+        self.assertEqual(path.outcome, "circles")
+
+    def test_release_1_2_ejects_heads_for_reset_node(self):
+        path = m.torus_path(self.NODE, (0, 0, 0), unconfigured=[self.NODE], release="1.2")
+        self.assertEqual(path.outcome, "delivered at (3, 5, 7)")
+
+    def test_release_1_3_accepts_no_flit(self):
+        for in_port in range(7):
+            decision = m.route(self.NODE, (9, 5, 7), in_port, configured=False)
+            self.assertEqual((decision.held, decision.discard, decision.vc), (True, False, None))
+        path = m.torus_path(self.NODE, (3, 5, 9), unconfigured=[self.NODE])
+        self.assertEqual((path.outcome, len(path.link_hops)), ("held", 0))
+        path = m.torus_path((1, 5, 7), (9, 5, 7), unconfigured=[self.NODE])
+        self.assertEqual((path.outcome, path.hops[-1].node, path.hops[-1].in_port),
+                         ("held", self.NODE, m.XN))
+
+    def test_release_1_3_paths_stop_short_of_unconfigured_routers(self):
+        generator = random.Random(5)
+        held = 0
+        for _ in range(2000):
+            source = tuple(generator.randrange(m.RADIX) for _ in range(3))
+            destination = tuple(generator.randrange(m.RADIX) for _ in range(3))
+            configured = m.torus_path(source, destination)
+            unconfigured = [tuple(generator.randrange(m.RADIX) for _ in range(3))]
+            if generator.randrange(2):
+                unconfigured.append(generator.choice(configured.hops).node)
+            path = m.torus_path(source, destination, unconfigured=unconfigured)
+            held += path.held
+            if path.held:
+                self.assertIn(path.hops[-1].node, unconfigured)
+                self.assertEqual([hop.node for hop in path.hops],
+                                 [hop.node for hop in configured.hops[:len(path.hops)]])
+                self.assertEqual(path.hops[:-1], configured.hops[:len(path.hops) - 1])
+            else:
+                self.assertEqual(path, configured)
+                self.assertTrue(all(hop.node not in unconfigured for hop in path.hops))
+        self.assertGreater(held, 900)
+
+    def test_release_only_matters_before_ctrl(self):
+        generator = random.Random(6)
+        for _ in range(500):
+            source = tuple(generator.randrange(m.RADIX) for _ in range(3))
+            destination = tuple(generator.randrange(m.RADIX) for _ in range(3))
+            self.assertEqual(m.torus_path(source, destination, release="1.2"),
+                             m.torus_path(source, destination, release="1.3"))
+
+    def test_unknown_release(self):
+        with self.assertRaises(ValueError):
+            m.route(self.NODE, (9, 5, 7), release="1.1")
+
+
+# ----------------------------------------------------------------------------
 # Hop counts and latency
 # ----------------------------------------------------------------------------
 
