@@ -815,6 +815,7 @@ module chilkat_rtr_tb;
       refuse_sleep[p]     = 0;
       far_passive[p]      = 0;
       late_answer[p]      = 0;
+      stays_down[p]       = 0;
       sleep_agreement[p]  = 2;
       down_override[p]    = 0;
       phy_wake_cycles[p]  = 8;
@@ -917,12 +918,13 @@ module chilkat_rtr_tb;
     int          discards [PORTS];
     int          flushes  [PORTS];
     int          tails    [PORTS];
-    int          slack    [PORTS];
+    int          lost;
+    int          allowed;
     logic [31:0] value;
     stall_watch = 0;
     stop_backpressure();
     drain(drain_limit);
-    account(discards, flushes, tails, slack);
+    account(discards, flushes, tails);
     for (int p = 0; p < PORTS; p++) begin
       expect_register(counter_addr(p, FLITS_OUT), counter_base[p][FLITS_OUT] + 32'(flits_seen[p]),
                       $sformatf("FLITS_OUT[%s]", port_name(p)));
@@ -930,9 +932,16 @@ module chilkat_rtr_tb;
                       $sformatf("ROUTE_DISCARDS[%s]", port_name(p)));
       read_register(counter_addr(p, FLUSHED), value);
       value = value - counter_base[p][FLUSHED];
-      if (int'(value) > flushes[p] || int'(value) < flushes[p] - slack[p]) begin
-        fail($sformatf("FLUSHED[%s] counted %0d, expected %0d (less up to %0d)", port_name(p), value, flushes[p], slack[p]));
+      lost  = flushes[p] - int'(value);
+
+      // Packets lost at falls without a count
+      allowed = (p == LOCAL) ? local_fall_cycles.size() : FALL_DROPS * link_falls[p];
+      if (lost < 0 || lost > allowed) begin
+        fail($sformatf("FLUSHED[%s] counted %0d, expected %0d less up to %0d lost", port_name(p), value, flushes[p],
+                       allowed));
       end
+      if (lost != 0) $display("FLUSHED[%s] counted %0d of %0d flushes, %0d lost at falls", port_name(p), value,
+                              flushes[p], lost);
       expect_register(counter_addr(p, LINK_EVENTS),
                       {counter_base[p][LINK_EVENTS][31:16] + 16'(tails[p]),
                        counter_base[p][LINK_EVENTS][15:0] + 16'((p == LOCAL) ? local_falls : link_resets[p])},
@@ -3008,6 +3017,195 @@ module chilkat_rtr_tb;
   endtask
 
   // ==========================================================================
+  // Link lost for good under an allocated VC (lost_link)
+  // ==========================================================================
+
+  // A packet that holds an output VC with nothing sent keeps it through a
+  // fall of phy_<d>_active. When the link never comes back, the link stays
+  // in WAKING, heads routed to it are granted its free VCs and wait as well,
+  // OVERRIDE.down waits for them for ever and only a core reset frees the
+  // VCs (an erratum of the RTL).
+  localparam int LOST_READS = 16;
+
+  task automatic test_lost_link();
+    int          filler;
+    int          held;
+    int          behind;
+    int          granted;
+    int          id;
+    int          in_port;
+    int          out_port;
+    bit          full;
+    logic [31:0] value;
+
+    cycle_limit = 16000;
+
+    // xp VC {0,0} goes to a packet with nothing sent, the far buffer full
+    hold_drain[XP][0] = 1;
+    filler = launch(XN, 2'b00, destination(XN, XP, 3), VC_SLOTS);
+    held   = launch(XN, 2'b00, destination(XN, XP, 3), 6);
+    behind = launch(XN, 2'b00, destination(XN, LOCAL), 2);
+    wait_done(filler, 200, "filler of xp VC 0");
+    cycles(40);
+    if (packets[held].sent != 6 || packets[held].received != 0) fail("the packet behind the filler did not wait for xp");
+
+    // The link is lost and its PHY never trains again
+    stays_down[XP]       = 1;
+    force_link_reset[XP] = 1;
+    link_resets[XP]++;
+    for (int k = 0; !wake_req[XP]; k++) begin
+      if (k > 20) fail("xp did not ask to wake after phy_active fell");
+      cycles(1);
+    end
+    wait_link_state(XP, WAKING);
+    setting.link_state[XP] = 3'(WAKING);
+    granted = launch(ZP, 2'b10, destination(ZP, XP, 2), 3);
+    cycles(40);
+
+    // OVERRIDE.down routes new heads around xp but never takes it DOWN
+    begin_change(0);
+    setting.link_state[XP] = 3'(DOWN);
+    settle_change();
+    write_override(32'h0000_0001);
+    end_change();
+    id = launch(LOCAL, 2'b00, destination(LOCAL, XP, 3), 4);
+    wait_done(id, 300, "head for the lost xp");
+    expect_port(id, XN, "head for the lost xp");
+    for (int k = 0; k < LOST_READS; k++) begin
+      read_register(LINK_STATE_ADDR, value);
+      if (link_state_of(value, XP) != WAKING || !wake_req[XP]) begin
+        fail($sformatf("lost xp left WAKING with a packet on its VC, LINK_STATE %h", value));
+      end
+    end
+    if (packets[held].received != 0 || packets[behind].received != 0 || packets[granted].received != 0
+        || packets[granted].sent != 3) begin
+      fail("a packet for the lost xp, or one behind it, left");
+    end
+    $display("lost_link: xp in WAKING over %0d reads of LINK_STATE with OVERRIDE.down set, packets %0d, %0d and %0d held",
+             LOST_READS, held, granted, behind);
+
+    // Core reset, then firmware keeps xp down and writes CTRL last
+    hold_drain[XP][0] = 0;
+    mark_in_flight(1, 0);
+    rst_core_n = 0;
+    for (int p = 0; p < PORTS; p++) flits_seen[p] = 0;
+    for (int p = 0; p < NETWORK_PORTS; p++) begin
+      link_resets[p]        = 0;
+      down_override[p]      = 0;
+      setting.link_state[p] = 3'(WAKING);
+    end
+    setting.node     = '0;
+    setting.z_mask   = '0;
+    setting.table_en = 0;
+    setting.policy   = 0;
+    wake_cycles      = WAKE_TIME_RESET;
+    cycles(20);
+    rst_core_n = 1;
+    wait_core_ready();
+    set_node(6, 3, 10);
+    setting.link_state[XP] = 3'(DOWN);
+    write_override(32'h0000_0001);
+    set_control(0, 0);
+
+    // Every other link comes up with its credits, and xp reads DOWN
+    for (int k = 0; ; k++) begin
+      read_register(LINK_STATE_ADDR, value);
+      if (value == 32'h0000_0004) break;
+      if (k == 60) fail($sformatf("links did not come up around the lost xp, LINK_STATE %h", value));
+    end
+    for (int p = XN; p < NETWORK_PORTS; p++) setting.link_state[p] = 3'(ACTIVE);
+    for (int k = 0; ; k++) begin
+      full = 1;
+      for (int p = XN; p < NETWORK_PORTS; p++) begin
+        for (int v = 0; v < VCS; v++) full &= (credits[p][v] == VC_SLOTS);
+      end
+      if (full) break;
+      if (k == 400) fail("network credits did not return around the lost xp");
+      cycles(1);
+    end
+
+    // Traffic flows around xp
+    id = launch(LOCAL, 2'b10, destination(LOCAL, XP, 2), 5);
+    wait_done(id, 300, "head for xp after the core reset");
+    expect_port(id, XN, "head for xp after the core reset");
+    for (int k = 0; k < 120; k++) begin
+      in_port = XN + random_below(PORTS - XN);
+      do out_port = random_below(PORTS); while (!legal_turn(in_port, out_port));
+      id = launch(in_port, random_vc(in_port), destination(in_port, out_port), 1 + random_below(6));
+    end
+    watch_stalls();
+    backpressure = 1;
+  endtask
+
+  // ==========================================================================
+  // Single-flit packets across falls of one link (fall_single_flits)
+  // ==========================================================================
+
+  localparam int SINGLE_PACKETS = 1500;
+  localparam int SINGLE_FALLS   = 8;
+  localparam int FULL_RATE_RUN  = 12;
+
+  task automatic test_fall_single_flits();
+    int          stream [$];
+    logic [11:0] target;
+    logic [31:0] value;
+    int          run;
+    int          fall;
+    int          sent;
+    int          delivered;
+    int          discarded;
+    int          flushed;
+    int          lost;
+
+    cycle_limit = 16000;
+    target = destination(XN, XP, 4);
+    for (int k = 0; k < SINGLE_PACKETS; k++) stream.push_back(launch(XN, 2'b00, target, 1));
+    watch_stalls();
+
+    // Each fall comes while xp carries a flit in every cycle, so every
+    // stage between the grant and the pins holds a whole packet
+    for (int round = 0; round < SINGLE_FALLS; round++) begin
+      run = 0;
+      for (int k = 0; run < FULL_RATE_RUN + round; k++) begin
+        if (k > 400) fail($sformatf("the stream into xp did not run at one flit per cycle before fall %0d", round));
+        run = tx_valid[XP] ? run + 1 : 0;
+        @(posedge clk_core);
+      end
+      #(period_ns / 4.0);
+      mark_in_flight(0, XP);
+      fall = phy_falls[XP];
+      force_link_reset[XP] = 1;
+      link_resets[XP]++;
+      for (int k = 0; phy_falls[XP] == fall; k++) begin
+        if (k > 20) fail("the PHY of xp did not fall");
+        cycles(1);
+      end
+      wait_phy(XP, UP, 100);
+    end
+    drain(4000);
+
+    // sent = delivered + discarded + flushed + lost. A packet counts as
+    // delivered once its flit is on the pins, also when the PHY drops it.
+    sent      = 0;
+    delivered = 0;
+    foreach (stream[k]) begin
+      sent      += packets[stream[k]].sent;
+      delivered += packets[stream[k]].done || packets[stream[k]].tail_out;
+    end
+    read_register(counter_addr(XN, ROUTE_DISCARDS), value);
+    discarded = int'(value - counter_base[XN][ROUTE_DISCARDS]);
+    read_register(counter_addr(XP, FLUSHED), value);
+    flushed = int'(value - counter_base[XP][FLUSHED]);
+    lost    = sent - delivered - discarded - flushed;
+    $display("fall_single_flits: %0d sent, %0d delivered, %0d discarded, %0d flushed, %0d lost at %0d falls", sent,
+             delivered, discarded, flushed, lost, SINGLE_FALLS);
+    if (lost < 0 || lost > FALL_DROPS * SINGLE_FALLS) begin
+      fail($sformatf("%0d single-flit packets lost without a count at %0d falls of xp, at most %0d may be", lost,
+                     SINGLE_FALLS, FALL_DROPS * SINGLE_FALLS));
+    end
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -3040,6 +3238,8 @@ module chilkat_rtr_tb;
       "reset_closed_worm":  place = '{5, 5, 5};
       "sleep_answer_delay": place = '{5, 5, 5};
       "reset_grants":       place = '{5, 5, 5};
+      "lost_link":          place = '{6, 3, 10};
+      "fall_single_flits":  place = '{9, 4, 6};
       default: fail($sformatf("unknown test %s", name));
     endcase
     case_start = cycle;
@@ -3067,6 +3267,8 @@ module chilkat_rtr_tb;
       "reset_closed_worm":  test_reset_closed_worm();
       "sleep_answer_delay": test_sleep_answer_delay();
       "reset_grants":       test_reset_grants();
+      "lost_link":          test_lost_link();
+      "fall_single_flits":  test_fall_single_flits();
       default: ;
     endcase
     finish_run();

@@ -111,7 +111,7 @@ module ckr_tb_bridge
       if (granted[lane] < 0) fail($sformatf("router ejected on class %0d without a credit", lane));
       receive(LOCAL, tx_head, tx_tail, {tx_class, 1'b0}, tx_data);
     end else if (tx_valid) begin
-      lost_on_wire(LOCAL, tx_head, tx_data);
+      lost_on_wire(LOCAL, tx_head, tx_tail, {tx_class, 1'b0}, tx_data);
     end
 
     // Credits from the router

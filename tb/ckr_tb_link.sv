@@ -237,7 +237,7 @@ module ckr_tb_link
       if (!was_active) begin
         if (!dead_wire) fail($sformatf("router sent on %s with phy_active low for %0d cycles", port_name(PORT),
                                        edge_count - fall_edge - 1));
-        lost_on_wire(PORT, tx_head, tx_data);
+        lost_on_wire(PORT, tx_head, tx_tail, tx_vc, tx_data);
       end else begin
         granted[lane]   = granted[lane] - 1;
         occupancy[lane] = occupancy[lane] + 1;
@@ -274,6 +274,7 @@ module ckr_tb_link
           // end leaves the wake to the router.
           if ((loss || reset_far) && up_age >= MINIMUM_UP) begin
             fell                   = 1;
+            link_falls[PORT]++;
             phase                  = RESETTING;
             force_link_reset[PORT] = 0;
             far_reset[PORT]        = 0;
@@ -317,7 +318,8 @@ module ckr_tb_link
             reset_far_router();
           end
           if (phase == RESETTING) far_sleep = 0;
-          if ((wake_req || far_has_traffic() || far_waking) && edge_count - fall_edge >= MINIMUM_DOWN) begin
+          if ((wake_req || far_has_traffic() || far_waking) && edge_count - fall_edge >= MINIMUM_DOWN
+              && !stays_down[PORT]) begin
             phase       = TRAINING;
             train_count = phy_wake_cycles[PORT];
             far_sleep   = 0;

@@ -269,7 +269,7 @@ package ckr_tb_pkg;
     bit           may_vanish       = 0;
     bit           may_flush        = 0;
     int           flush_port       = -1;
-    bit           flowing          = 0;
+    bit           tail_out         = 0;
     longint       last_seen        = 0;
   endclass
 
@@ -342,6 +342,12 @@ package ckr_tb_pkg;
   int     unseen_allowed [PORTS];
   longint local_fall_cycles [$];
 
+  // Falls of phy_<d>_active other than sleep answers since the counters
+  // last started, and the worm that was open on each output lane when its
+  // model cut it
+  int link_falls [NETWORK_PORTS];
+  int wire_worm  [PORTS][VCS];
+
   // Output worms and counts, and flits carried from each input to each output
   int open_worm [PORTS][VCS];
   int flits_seen [PORTS];
@@ -353,6 +359,7 @@ package ckr_tb_pkg;
     packets.delete();
     packets.push_back(null);
     local_fall_cycles.delete();
+    for (int p = 0; p < NETWORK_PORTS; p++) link_falls[p] = 0;
     for (int p = 0; p < PORTS; p++) begin
       flits_seen[p]     = 0;
       unseen_allowed[p] = 0;
@@ -361,6 +368,7 @@ package ckr_tb_pkg;
       for (int v = 0; v < VCS; v++) begin
         stream_count[p][v] = 0;
         open_worm[p][v]    = 0;
+        wire_worm[p][v]    = 0;
         buffered[p][v]     = 0;
         to_local[p][v]     = 0;
         tails_due[p][v]    = 0;
@@ -573,6 +581,7 @@ package ckr_tb_pkg;
   bit refuse_sleep     [NETWORK_PORTS];
   bit far_passive      [NETWORK_PORTS];
   bit late_answer      [NETWORK_PORTS];
+  bit stays_down       [NETWORK_PORTS];
   int sleep_agreement  [NETWORK_PORTS];
   int late_sleep_falls [NETWORK_PORTS];
   bit down_override    [NETWORK_PORTS];
@@ -760,42 +769,54 @@ package ckr_tb_pkg;
     end
   endfunction
 
-  // Rest of a worm dropped by a model at a link reset. A worm that was
-  // still flowing may have had its tail granted already.
+  // Rest of a worm dropped by a model at a link reset
   function automatic void cut_output(int port, int lane);
     packet item;
+    wire_worm[port][lane] = open_worm[port][lane];
     if (open_worm[port][lane] == 0) return;
     item = packets[open_worm[port][lane]];
     if (!item.may_flush && !item.may_vanish) begin
       fail($sformatf("packet %0d cut on %s, which had no reset", item.id, port_name(port)));
     end
     item.cut_at_output    = 1;
-    item.flowing          = (cycle - item.last_seen <= 2);
     open_worm[port][lane] = 0;
   endfunction
 
-  // A head that a model drops on the wire just after a link reset
-  function automatic void lost_on_wire(int port, bit head, logic [127:0] data);
+  // A flit that a model drops on the wire just after a link reset. The
+  // router has sent it, so a packet whose tail goes this way is not flushed.
+  function automatic void lost_on_wire(int port, bit head, bit tail, logic [1:0] vc, logic [127:0] data);
     packet item;
     int    id;
-    if (!head) return;
-    id = head_id(data);
-    if (id == 0 || id >= packets.size()) fail($sformatf("unknown packet %0d lost on %s", id, port_name(port)));
-    item = packets[id];
-    if (!item.may_flush && !item.may_vanish) begin
-      fail($sformatf("packet %0d lost on %s, which had no reset", id, port_name(port)));
+    int    lane;
+    lane = (port == LOCAL) ? int'({vc[1], 1'b0}) : int'(vc);
+    if (head) begin
+      id = head_id(data);
+      if (id == 0 || id >= packets.size()) fail($sformatf("unknown packet %0d lost on %s", id, port_name(port)));
+      item = packets[id];
+      if (!item.may_flush && !item.may_vanish) begin
+        fail($sformatf("packet %0d lost on %s, which had no reset", id, port_name(port)));
+      end
+      item.out_port         = port;
+      item.cut_at_output    = 1;
+      wire_worm[port][lane] = id;
     end
-    item.out_port      = port;
-    item.cut_at_output = 1;
-    item.flowing       = 1;
+    if (!tail || wire_worm[port][lane] == 0) return;
+    item          = packets[wire_worm[port][lane]];
+    item.tail_out = 1;
   endfunction
 
   // Packets in the router when a core reset hits may be lost. At the end of
   // a credit epoch of a port only a packet that has sent a flit on it is
-  // flushed, and the tests see that flit on the pins. A link reset also
-  // drops flits between the switch grant and the pins, so a few heads
-  // granted just before it may be flushed without being seen.
-  localparam int PIPELINE_HEADS = 3;
+  // flushed, and the tests see that flit on the pins.
+  //
+  // A link reset also drops flits between the switch grant and the pins.
+  // With S the edge at which the router's sample of phy_<d>_active first
+  // reads low, the flits granted to output d at S and S+1 are dropped at
+  // S+2, and one flit is granted per output and edge, so a fall drops two at
+  // most. A head among them is flushed without being seen. A tail among them
+  // has already released its VC without a flush, so its packet reaches
+  // neither FLITS_OUT nor FLUSHED (an erratum of the RTL).
+  localparam int FALL_DROPS = 2;
 
   function automatic void mark_in_flight(bit core_reset, int port);
     packet item;
@@ -813,13 +834,21 @@ package ckr_tb_pkg;
     end
 
     // The local side is allowed its unseen heads by local_fall
-    if (!core_reset && port != LOCAL) unseen_allowed[port] += PIPELINE_HEADS;
+    if (!core_reset && port != LOCAL) unseen_allowed[port] += FALL_DROPS;
+
+    // The counters start again
+    if (core_reset) begin
+      for (int p = 0; p < NETWORK_PORTS; p++) link_falls[p] = 0;
+      local_fall_cycles.delete();
+    end
   endfunction
 
   // A fall of the local link drops the flit in the ejection output register
   // and counts it as having left. When that flit is a head, its whole packet
   // is flushed without a flit on the pins. There is one such head at most
   // per class and fall, and it must have entered the router before the fall.
+  // When it is a tail, its packet has left as far as the router knows, so
+  // each fall may lose one packet without a count.
   function automatic void local_fall();
     local_fall_cycles.push_back(cycle);
   endfunction
@@ -877,14 +906,10 @@ package ckr_tb_pkg;
   // Every packet sent must have been delivered whole, ended by a generated
   // tail, discarded by a route that allows it, lost to a core reset, or
   // flushed by a link reset. The expected counter values come back by port.
-  // Flits on the wire and in the leaving register when a link resets are
-  // lost without a flush once their tail has released the VC, so a packet
-  // that was still flowing and misses no more than four flits may go
-  // uncounted (slack).
-  localparam int WIRE_FLITS = 4;
-
+  // A packet whose tail the router put on the pins before it saw the fall
+  // has left as far as the router knows, so it is not flushed.
   function automatic void account(output int discards [PORTS], output int flushes [PORTS],
-                                  output int tails [PORTS], output int slack [PORTS]);
+                                  output int tails [PORTS]);
     packet item;
     bit    may_discard;
     int    unseen [PORTS];
@@ -894,7 +919,6 @@ package ckr_tb_pkg;
       discards[p] = 0;
       flushes[p]  = 0;
       tails[p]    = 0;
-      slack[p]    = 0;
       unseen[p]   = 0;
       names[p]    = "";
     end
@@ -906,8 +930,7 @@ package ckr_tb_pkg;
       if (item.done || item.may_vanish) continue;
       if (item.sent == 0) fail($sformatf("packet %0d from %s was never sent", id, port_name(item.source)));
       if (item.cut_at_output) begin
-        flushes[item.out_port]++;
-        if (item.flowing && item.length - item.received <= WIRE_FLITS) slack[item.out_port]++;
+        if (!item.tail_out) flushes[item.out_port]++;
         continue;
       end
       if (item.received != 0) begin

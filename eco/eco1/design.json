@@ -70,12 +70,12 @@
       "+test=core_reset_traffic,apb_reset_traffic",
       "+test=sleep_under_worm,sleep_wake_queued,link_reset_worm",
       "+test=two_sided_sleep,sleep_answer_delay",
-      "+test=core_reset_bridge",
-      "+test=bridge_reset",
+      "+test=core_reset_bridge,lost_link",
+      "+test=bridge_reset,fall_single_flits",
       "+test=reset_held_packet,reset_closed_worm",
       "+test=far_reset_asleep,fall_under_stream",
       "+test=down_queued_head,reset_grants",
-      "+test=reset_offsets"
+      "+test=reset_offsets,configure_gate"
     ]
   },
   "spec": "doc/plan.rst",
