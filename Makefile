@@ -65,11 +65,12 @@ ci:
 # ---------------------------------------------------------------- sign-off
 # The whole run from a clean checkout: every stage to GDS, the hand-off
 # views, the sign-off command in both modes at both corners and the
-# project's own checks. The views come first, so that sign-off compares the
-# committed ones with views of the same database. Each part runs even when
-# another fails, and any failure fails the target.
+# project's own checks, for release 1.2 and then for engineering change 1.
+# The views come first, so that sign-off compares the committed ones with
+# views of the same database. Each part runs even when another fails, and
+# any failure fails the target.
 signoff:
-	$(MAKE) -k views signoff-run signoff-scripts
+	$(MAKE) -k views signoff-run signoff-scripts eco1-signoff
 
 # SIGNOFF_FLAGS takes --record or --release.
 signoff-run: $(BUILD_DIR)/6_final.gds

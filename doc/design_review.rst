@@ -193,14 +193,14 @@ release 1.2, made in the same way. Finding 19 is fixed by engineering change
 |     | edge, while NODE reads 0 until firmware writes |          | and ``local_router_ready`` until it is   | and no credit returned before    |
 |     | it some 60 to 90 cycles later. A transit head  |          | set (specification, section 11). Made in | the CTRL write, and every packet |
 |     | on xn for (9,5,7) is discarded as arriving in  |          | the metal layers with spare cells.       | takes its correct route after    |
-|     | a later dimension, and a local packet for      |          |                                          | it. The case must fail on the    |
-|     | (3,5,9) goes 14 hops on zn with the dateline   |          |                                          | frozen RTL. The sign-off run of  |
-|     | bit set at its first hop, against the dateline |          |                                          | the change, run                  |
-|     | rule.                                          |          |                                          | [figure from run NN], checks the |
-|     |                                                |          |                                          | ECO netlist for equivalence with |
-|     |                                                |          |                                          | the resynthesised RTL and runs   |
-|     |                                                |          |                                          | the testbench on it at gate      |
-|     |                                                |          |                                          | level.                           |
+|     | a later dimension, and a local packet for      |          |                                          | it. It fails on the frozen RTL,  |
+|     | (3,5,9) goes 14 hops on zn with the dateline   |          |                                          | whose ready output rises at the  |
+|     | bit set at its first hop, against the dateline |          |                                          | fourth edge. Run 19's sign-off of|
+|     | rule.                                          |          |                                          | the change proves the ECO netlist|
+|     |                                                |          |                                          | equal to the resynthesised RTL   |
+|     |                                                |          |                                          | and runs the testbench on it at  |
+|     |                                                |          |                                          | gate level.                      |
+|     |                                                |          |                                          |                                  |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
 | 20  | A packet holds output VC xp {0,0} with nothing | serious  | None in release 1.3. The fix flushes     | ``+test=lost_link``, with a link |
 |     | sent, the far buffer full, and                 |          | every packet that holds an output VC of  | model that never comes back up.  |

@@ -218,6 +218,82 @@ report_corner_slacks
 # changed nets are routed (eco_rounds.tcl, as in the release flow's ECO).
 source $::env(FLOW_DIR)/eco_rounds.tcl
 
+# ---------------------------------------------------------------- routing rounds
+# The rounds of the release flow's ECO, with two differences. A marker can
+# sit where both of its nets reach their pins, and a blockage there closes
+# the pin of whichever net gives way (the zn sample's true net beside
+# _060661_ on M2 in the first trial, and a short at net17493's own pin in the
+# second). Such a marker gets no blockage, and both of its nets are routed
+# again together, so that the router spaces them as two nets of its own.
+# And the clock nets keep a doubled spacing that the router does not see on
+# held metal, so every new wire inside it is routed again with that clock
+# wire as a blockage on its layer, widened by the rule's spacing less the
+# layer's, which the router keeps from a blockage itself.
+source $::env(FLOW_DIR)/eco1_ndr.tcl
+
+proc route_eco1_nets {nets guides ndr_file} {
+    set block [ord::get_db_block]
+    set rounds 6
+    set routed [dict create]
+    set pulled {}
+    set blockages {}
+    for {set round 1} {$round <= $rounds} {incr round} {
+        foreach net $nets {
+            dict set routed [$net getName] 1
+        }
+        lassign [route_round $round $nets $blockages $guides $routed] boxes route_markers
+        set markers [lsort -unique [concat $route_markers [new_wire_markers $round $boxes $routed]]]
+        set new_nets [lmap name [concat [dict keys $routed] $pulled] { $block findNet $name }]
+        set pairs [ndr_spacing_pairs $new_nets]
+        puts $ndr_file "round $round: [llength $pairs] new wires inside a clock rule's spacing"
+        foreach pair $pairs {
+            puts $ndr_file "  $pair"
+        }
+        puts "eco1: round $round, [llength $markers] markers between new wires and other nets,\
+              [llength $pairs] new wires inside a clock rule's spacing"
+        if {![llength $markers] && ![llength $pairs]} {
+            return $pulled
+        }
+        if {$round == $rounds} {
+            error "eco1: markers or clock spacing at the new wires remain after $rounds rounds"
+        }
+        set moving {}
+        foreach marker $markers {
+            set blockage [marker_blockage $marker]
+            if {[catch {marker_move $marker $routed $moving [concat $blockages [list $blockage]]} name]} {
+                set names [lindex $marker 6]
+                puts "eco1: round $round, marker $marker, both nets are routed again"
+            } else {
+                lappend blockages $blockage
+                set names [list $name]
+                puts "eco1: round $round, marker $marker, $name is routed again"
+            }
+            foreach name $names {
+                if {$name ni $moving} {
+                    lappend moving $name
+                }
+                if {![dict exists $routed $name] && $name ni $pulled} {
+                    lappend pulled $name
+                }
+            }
+        }
+        foreach pair $pairs {
+            lassign $pair name clock_net layer_name gap required box
+            lassign $box x0 y0 x1 y1
+            set extra [expr {$required - [[[[ord::get_db] getTech] findLayer $layer_name] getSpacing]}]
+            lappend blockages [list $layer_name [expr {$x0 - $extra}] [expr {$y0 - $extra}] \
+                                   [expr {$x1 + $extra}] [expr {$y1 + $extra}]]
+            if {$name ni $moving} {
+                lappend moving $name
+            }
+        }
+        set nets [lmap name $moving { $block findNet $name }]
+        foreach net $nets {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+
 set kept_wires [dict create]
 foreach net $routed_nets {
     if {$net ni $changed_nets} {
@@ -226,55 +302,8 @@ foreach net $routed_nets {
 }
 
 set route_start [clock seconds]
-set pulled [route_changed_nets $changed_nets $all_guides]
-
-# ---------------------------------------------------------------- clock spacing
-# A new wire inside a clock wire's doubled spacing is routed again with that
-# clock wire, widened by the rule's spacing, as a blockage on its layer.
-source $::env(FLOW_DIR)/eco1_ndr.tcl
-
-set routed [dict create]
-foreach net $changed_nets {
-    dict set routed [$net getName] 1
-}
-set rerouted [concat $changed_nets [lmap name $pulled { $block findNet $name }]]
 set ndr_file [open $reports/eco1_ndr_spacing.txt w]
-set ndr_blockages {}
-for {set round 1} {1} {incr round} {
-    set pairs [ndr_spacing_pairs $rerouted]
-    puts $ndr_file "round $round: [llength $pairs] new wires inside a clock rule's spacing"
-    foreach pair $pairs {
-        puts $ndr_file "  $pair"
-    }
-    puts "eco1: clock spacing round $round, [llength $pairs] new wires inside a clock rule's spacing"
-    if {![llength $pairs]} {
-        break
-    }
-    if {$round > 3} {
-        close $ndr_file
-        error "eco1: new wires remain inside the clock rule's spacing after three rounds"
-    }
-    set moving {}
-    foreach pair $pairs {
-        lassign $pair name clock_net layer_name gap required box
-        lassign $box x0 y0 x1 y1
-        lappend ndr_blockages [list $layer_name [expr {$x0 - $required}] [expr {$y0 - $required}] \
-                                   [expr {$x1 + $required}] [expr {$y1 + $required}]]
-        if {$name ni $moving} {
-            lappend moving $name
-        }
-    }
-    set nets [lmap name $moving { $block findNet $name }]
-    foreach net $nets {
-        odb::dbWire_destroy [$net getWire]
-    }
-    lassign [route_round ndr$round $nets $ndr_blockages $all_guides $routed] boxes markers
-    set markers [lsort -unique [concat $markers [new_wire_markers ndr$round $boxes $routed]]]
-    if {[llength $markers]} {
-        close $ndr_file
-        error "eco1: [llength $markers] markers after the clock spacing round $round"
-    }
-}
+set pulled [route_eco1_nets $changed_nets $all_guides $ndr_file]
 close $ndr_file
 set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
 file delete $all_guides

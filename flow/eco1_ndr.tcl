@@ -5,7 +5,7 @@
 # The clock nets keep their non-default rule (double spacing) in the
 # database, but the ECO route holds them as special shapes, which the router
 # spaces at the layer's default only. New wires are therefore measured
-# against every clock wire here.
+# against every clock wire here, and eco1.tcl routes again those inside it.
 
 # ---------------------------------------------------------------- wire boxes
 # Each box of a net's wire on a routing layer, vias' metal included, as

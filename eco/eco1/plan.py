@@ -383,11 +383,24 @@ def main():
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
+    # Every net that gains or loses a pin is routed again: the new nets, the
+    # nets that the spares join or the moved pins leave, and the tie nets that
+    # the used spare inputs leave.
+    changed = set()
+    for cell, pin, net in connections:
+        changed.add(net)
+        if pin in design.cells[cell][1]:
+            changed.add(design.cells[cell][1][pin])
+    for name, pin, net in [(ready, "D", ready_d)] + [(name, pin, net) for _, name, pin, net, _ in moves]:
+        changed.add(net)
+    changed.update(target for target in re.findall(r"\{(eco1_[^}]+)\}", "\n".join(lines)))
+
     for line in report:
         print("plan:", line)
     print(f"plan: CTRL decode {select_net} (of {len(select)}), inverted reset {reset_for_flop} and"
           f" {reset_for_ready} (of {len(resets)}), write enable {config_enable}")
-    print(f"plan: {len(roles)} spare cells, {len(connections)} spare pins, {len(moves) + 1} pins moved")
+    print(f"plan: {len(roles)} spare cells, {len(connections)} spare pins, {len(moves) + 1} pins moved,"
+          f" {len(changed)} nets changed")
 
 
 def clock_root(design, name):
