@@ -124,7 +124,7 @@ spare tie nets (``spare_*_low_*``)                  17     lose the inputs of th
 
 The stage reports every path through a used spare before routing, with the
 changed nets estimated from the incremental global route and every other
-net as well. Run 19's figures (``reports/eco1_estimate_*.txt``) are below,
+net as well. Run 20's figures (``reports/eco1_estimate_*.txt``) are below,
 against release 1.2's sign-off WNS of +14.0 ps at SS and +5.2 ps at FF.
 
 =====================================  ==============  ==================================================
