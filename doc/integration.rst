@@ -757,11 +757,11 @@ A fix uses spares as follows.
    with each pin and its net, so that the check holds them to the plan and
    every other spare to its tied state. The unused spares keep their flag.
 
-Engineering change 1 (release 1.3, run 20) uses 37 spares in 10 groups: 7
-flops, 1 NAND2, 1 AOI22, 7 NOR2, 12 inverters and 9 BUFx2, all named in
-``eco/eco1/plan.rst``. The other 1,083 spares, 153 of them flops, stay free
-for later changes. Each of the 10 groups keeps a free flop, NAND2, NOR2,
-OAI22 and XOR2, while six of them have no inverter left and nine no BUFx2. The spare
+Engineering change 1 (release 1.3, run 20) uses 42 spares in 15 groups: 7
+flops, 1 NAND2, 1 AOI22, 7 NOR2, 12 inverters and 14 BUFx2, all named in
+``eco/eco1/plan.rst``. The other 1,078 spares, 153 of them flops, stay free
+for later changes. Each of the 15 groups keeps a free flop, NAND2, NOR2,
+OAI22 and XOR2, while six of them have no inverter left and 14 no BUFx2. The spare
 list of release 1.3 is delivered with its views.
 
 

@@ -1539,8 +1539,8 @@ configuration ``signoff/chilkat_rtr_eco1.toml``, with the limits of release
 1.2. The ECO netlist is checked for equivalence with the synthesis of the
 patched RTL, and the testbench runs on the ECO netlist at gate level.
 Sign-off holds the ports, pins, pin order, outline, placement, base layers
-and clock tree of the start database. The change uses 37 spare cells and
-changes 80 nets (``eco/eco1/plan.rst``).
+and clock tree of the start database. The change uses 42 spare cells and
+changes 90 nets (``eco/eco1/plan.rst``).
 
 
 12 Errata

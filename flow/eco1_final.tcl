@@ -33,6 +33,14 @@ report_checks -path_delay max -corner slow -group_path_count 20 -format full_clo
 report_checks -path_delay min -corner fast -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/6_final_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.txt
 
+# A threshold swap would resize a cell, which the change may not do, so a pin
+# over a limit fails the stage and goes back to the plan.
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
+                      [sta::max_fanout_violation_count]}]
+if {$electrical} {
+    error "eco1_final: $electrical pins over a slew, capacitance or fanout limit ($reports/6_final_electrical.txt)"
+}
+
 # Paths through the used spares, routed and extracted
 set plan_file [open $::env(ECO1_PLAN)]
 set spare_cells [lmap line [split [read $plan_file] "\n"] {

@@ -106,4 +106,4 @@ max    = 0
 # The patch plan changes this many nets (eco/eco1/plan.rst)
 [[goal]]
 figure = "nets_rerouted"
-max    = 80
+max    = 90

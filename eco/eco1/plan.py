@@ -313,6 +313,16 @@ def main():
         samples[port] = (active, sample, nearest("inv", point), nearest("nor", point), nearest("inv", point),
                          nearest("buf", point))
 
+    # An x1 inverter cannot drive more than four of the credit logic's true
+    # loads over the distance from the sample group (run 20's first sign-off:
+    # 351 ps of slew on the yn sample's eight loads, against 320 ps). The
+    # inverter then drives a BUFx2 of the next group, which takes the loads.
+    repeaters = {}
+    for port in range(PORTS):
+        true_loads = [name for p, name, _, _, inverted in moves if p == port and not inverted]
+        if len(true_loads) > 4:
+            repeaters[port] = nearest("buf", spares[samples[port][1]][1])
+
     # The configured bit fans out to the whole block, so the flop drives one
     # buffer for each pair of inputs on an edge (X west, Y north, Z east).
     buffers = {}
@@ -342,6 +352,8 @@ def main():
         roles += [(f"credit_sample_{port}", sample), (f"phy_active_n_{port}", active_inverter),
                   (f"credit_sample_next_{port}", gate), (f"credit_sample_true_{port}", sample_inverter),
                   (f"credit_sample_n_{port}", sample_buffer)]
+        if port in repeaters:
+            roles.append((f"credit_sample_repeat_{port}", repeaters[port]))
     for role, name in roles:
         lines.append(f"spare {role:<18} {name}")
 
@@ -367,10 +379,15 @@ def main():
             (gate, "Y", f"eco1_credit_sample_next_{port}"),
             (sample, "D", f"eco1_credit_sample_next_{port}"), (sample, "QN", f"eco1_credit_sample_qn_{port}"),
             (sample_inverter, "A", f"eco1_credit_sample_qn_{port}"),
-            (sample_inverter, "Y", f"eco1_credit_sample_{port}"),
             (sample_buffer, "A", f"eco1_credit_sample_qn_{port}"),
             (sample_buffer, "Y", f"eco1_credit_sample_n_{port}"),
         ]
+        if port in repeaters:
+            connections += [(sample_inverter, "Y", f"eco1_credit_sample_inv_{port}"),
+                            (repeaters[port], "A", f"eco1_credit_sample_inv_{port}"),
+                            (repeaters[port], "Y", f"eco1_credit_sample_{port}")]
+        else:
+            connections += [(sample_inverter, "Y", f"eco1_credit_sample_{port}")]
     for cell, pin, net in connections:
         lines.append(f"connect {cell:<22} {pin:<3} {{{net}}}")
 

@@ -30,9 +30,10 @@ cleared by the core reset                    (configuration write enable and CTR
                                              NAND2 and an AOI22 from the flop's QN
 ``router_ready <= configured``               one NOR2 on the router_ready register's D pin, from the
                                              inverted core reset and the flop's QN
-``credit_sample[i] <= phy_active[i] &        for each input: a flop, an inverter on the link state
-configured``                                 machine sample's D net, a NOR2 with the configured bit, an
-                                             inverter for the true output and a BUFx2 for the inverted one
+``credit_sample[i]``, loaded with            for each input: a flop, an inverter on the link state
+``phy_active[i] & configured``               machine sample's D net, a NOR2 with the configured bit, an
+                                             inverter for the true output and a BUFx2 for the inverted one,
+                                             and a BUFx2 behind the inverter where it has over four loads
 input unit's credit logic reads              the credit logic's pins move from the link state machine
 ``credit_sample[i]``                         sample's buffer tree to the new flop's outputs
 ===========================================  ==============================================================
@@ -67,29 +68,37 @@ edge, and the input's credit logic, so that the two sides of the new flop
 share the distance. The table lists the cells, with their lower left
 corners in um.
 
-=====================  ==================  ===========  =============  ===================================
-Role                   Spare cell          Cell         Place          Connections
-=====================  ==================  ===========  =============  ===================================
-configured             ``spare_10_flop_0``  DFFHQNx1    30.73, 32.13   D ``eco1_configured_next``, QN
-                                                                       ``eco1_configured_n``
-CTRL write             ``spare_10_nand_0``  NAND2x1     30.51, 32.40   write enable, CTRL address
-next state             ``spare_10_aoi_0``   AOI22x1     32.24, 32.40   QN, CTRL write, inverted reset
-router ready           ``spare_2_nor_0``    NOR2x1      79.33, 8.37    inverted reset, QN
-fan-out X, Y, Z        ``spare_10_buf_0``,  BUFx2       33.10, 32.13;  QN to the samples of each edge
-                       ``spare_9_buf_0``,               21.11, 32.13;
-                       ``spare_16_buf_0``               33.10, 44.01
-sample, xp (0)         ``spare_26_*``       group       54.70, 68.04   flop, two inverters, NOR2, BUFx2
-sample, xn (1)         ``spare_34_*``       group       54.70, 79.92
-sample, yp (2)         ``spare_36_*``       group       78.73, 79.92
-sample, yn (3)         ``spare_29_*``       group       90.72, 68.04
-sample, zp (4)         ``spare_22_*``       group       102.71, 56.16
-sample, zn (5)         ``spare_12_*``       group       102.71, 32.13
-=====================  ==================  ===========  =============  ===================================
+================  =====================  =========  ==============  ================================
+Role              Spare cell             Cell       Place           Connections
+================  =====================  =========  ==============  ================================
+configured        ``spare_10_flop_0``    DFFHQNx1   30.73, 32.13    D ``eco1_configured_next``,
+                                                                    QN ``eco1_configured_n``
+CTRL write        ``spare_10_nand_0``    NAND2x1    30.51, 32.40    write enable, CTRL address
+next state        ``spare_10_aoi_0``     AOI22x1    32.24, 32.40    QN, CTRL write, inverted reset
+router ready      ``spare_2_nor_0``      NOR2x1     79.33, 8.37     inverted reset, QN
+fan-out X         ``spare_10_buf_0``     BUFx2      33.10, 32.13    QN to the xp and xn samples
+fan-out Y         ``spare_9_buf_0``      BUFx2      21.11, 32.13    QN to the yp and yn samples
+fan-out Z         ``spare_16_buf_0``     BUFx2      33.10, 44.01    QN to the zp and zn samples
+sample, xp (0)    ``spare_26_*``         group      54.70, 68.04    flop, two inverters, NOR2, BUFx2
+sample, xn (1)    ``spare_34_*``         group      54.70, 79.92    the same
+sample, yp (2)    ``spare_36_*``         group      78.73, 79.92    the same
+sample, yn (3)    ``spare_29_*``         group      90.72, 68.04    the same
+sample, zp (4)    ``spare_22_*``         group      102.71, 56.16   the same
+sample, zn (5)    ``spare_12_*``         group      102.71, 32.13   the same
+true loads, xp    ``spare_25_buf_0``     BUFx2      45.09, 68.04    true inverter to the loads
+true loads, xn    ``spare_33_buf_0``     BUFx2      45.09, 79.92    the same
+true loads, yn    ``spare_28_buf_0``     BUFx2      81.11, 68.04    the same
+true loads, zp    ``spare_21_buf_0``     BUFx2      93.10, 56.16    the same
+true loads, zn    ``spare_11_buf_0``     BUFx2      81.11, 32.13    the same
+================  =====================  =========  ==============  ================================
 
 Of each sample group the change uses ``flop_0``, ``inv_0`` (inverted
 ``phy_active``), ``nor_0`` (next state), ``inv_1`` (true output) and
-``buf_0`` (inverted output). That is 37 cells in all: 7 flops, 1 NAND2,
-1 AOI22, 7 NOR2, 12 inverters and 9 BUFx2. The new flops are off the scan
+``buf_0`` (inverted output). The true output of every input but yp has
+six or eight loads, and an x1 inverter left 351 ps of slew on the yn
+input's eight (320 ps allowed) in the first sign-off of run 20, so a BUFx2
+of the next group drives them. That is 42 cells in all: 7 flops, 1 NAND2,
+1 AOI22, 7 NOR2, 12 inverters and 14 BUFx2. The new flops are off the scan
 chains like every spare. They cannot be stitched without new cells, and
 each holds a state that is set again within a cycle of the function clock
 (the samples) or by the first CTRL write (the bit).
@@ -98,13 +107,13 @@ each holds a state that is set again within a cycle of the function clock
 3 Nets
 ======
 
-The change cuts and joins the nets below, 80 in all, and every one of them
+The change cuts and joins the nets below, 90 in all, and every one of them
 is routed again. Every other net keeps its wire.
 
 ==================================================  =====  ==================================================
 Nets                                                Count  Change
 ==================================================  =====  ==================================================
-``eco1_*``                                          37     new, between the spares and the moved pins
+``eco1_*``                                          42     new, between the spares and the moved pins
 buffer tree nets of the six samples                 15     lose the credit logic's 57 pins, and keep the
                                                            link state machines' loads
 sample D nets (``net18955``, ``net20257``,          6      gain the inverter of the new sample
@@ -113,7 +122,7 @@ sample D nets (``net18955``, ``net20257``,          6      gain the inverter of 
 ``_033347_``, ``_067770_``, ``net15464``,           4      gain a spare input (CTRL address, write enable,
 ``net15457``                                               inverted reset twice)
 ``net15035``                                        1      loses the router_ready D pin
-spare tie nets (``spare_*_low_*``)                  17     lose the inputs of the used spares
+spare tie nets (``spare_*_low_*``)                  22     lose the inputs of the used spares
 ==================================================  =====  ==================================================
 
 ``patch.tcl`` lists each connection and each moved pin by cell, pin and net.
