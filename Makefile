@@ -294,7 +294,7 @@ eco1-release: $(ECO1_DIR)/6_final.gds $(ECO1_DIR)/1_synth.v
 # Don't-use cells in the change's synthesis and final netlist, SLVT share,
 # floorplan, spare cells as the plan used them, clock report, scan shift and
 # the four-state run of the patched RTL
-eco1-signoff-scripts: $(ECO1_DIR)/6_final.gds $(ECO1_DIR)/1_synth.v
+eco1-signoff-scripts: $(ECO1_DIR)/6_final.gds $(ECO1_DIR)/1_synth.v $(ECO1_DIR)/pin_bands.tcl
 	for netlist in 1_synth.v 6_final.v; do \
 	  python3 $(SCRIPTS_DIR)/check_dont_use.py $(ECO1_DIR)/$$netlist --list $(ECO1_DIR)/dont_use.txt || exit 1; \
 	done
@@ -311,6 +311,11 @@ eco1-signoff-scripts: $(ECO1_DIR)/6_final.gds $(ECO1_DIR)/1_synth.v
 	$(MAKE) -C scripts/fourstate check BUILD=$(abspath $(ECO1_DIR)/fourstate) \
 	  RTL="$(abspath $(ECO1_SRC)/rtl/ckr_pkg.sv) $(abspath $(filter-out $(ECO1_SRC)/rtl/ckr_pkg.sv,$(ECO1_RTL)))"
 	$(MAKE) eco1-check-spares-cases eco1-masks
+
+# The floorplan check holds the change to the pin bands of release 1.2's
+# floorplan, which the change keeps.
+$(ECO1_DIR)/pin_bands.tcl: $(BUILD_DIR)/pin_bands.tcl
+	cmp -s $< $@ || cp $< $@
 
 # The spare check must fail on the change's database with one used spare
 # wired off its plan.

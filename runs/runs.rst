@@ -33,6 +33,8 @@ Run  RTL         Stage reached        WNS (ps)   TNS (ns)   Hold  Overflow  DRC 
 16   00779a6     detailed routing     +8.0       0          +9.8  0         n/a     n/a            r13_held_wires.rst
 17   00779a6     GDS, sign-off run    +14.0      0          +5.2  0         0       85,229         r13_held_wires.rst
 18   00779a6     views                +15.8      0          +5.2  0         0       85,229         r13_held_wires.rst
+19   00779a6     GDS, sign-off run    +14.0      0          +5.2  0         0       85,229         r14_engineering_change_1.rst
+20   00779a6+    change 1, sign-off   +13.3      0          +4.9  0         0       85,229         r14_engineering_change_1.rst
 ===  ==========  ===================  =========  =========  ====  ========  ======  =============  ==========================
 
 Run 5 is timed before timing repair. Runs 2 to 4 are after repair in
@@ -58,32 +60,36 @@ release 1.1's flow, parted from runs 13 and 14 at tree repair and was stopped in
 routing, and its slack is the flow's after global routing. Run 17 is the build of release
 1.2, which kept run 16's stages up to the clock tree, and its slack is sign-off's. Run 18
 repeated run 17's stages from tree repair to the views and gave the same files, and its
-slack is the flow's after the final stage. Cell counts are placed standard cells, or
-synthesised cells where marked.
+slack is the flow's after the final stage. Run 19 is a clean build of release 1.2 in a
+folder that started empty, whose 14 hand-off views equal release 1.2's, and its slack is
+sign-off's. Run 20 is engineering change 1 on run 19's final database, with the patched RTL
+(00779a6+), and its slack is sign-off's; its DRC figure is the change's routing rounds,
+which end with no marker. Cell counts are placed standard cells, or synthesised cells where
+marked.
 
 The wall time of each stage of the routed runs is given below, with the
 thread count of each. Run 9's first detailed-routing pass was not followed
 by repair, and its synthesis start was not logged. Run 12 ran on a newer
 machine of the same size (15 cores), with no other run beside it.
 
-==============================  =================  =================  =================  =================  =================
-Stage                           Run 9              Run 10             Run 12             Run 13             Run 17
-==============================  =================  =================  =================  =================  =================
-synthesis                       n/a                2.5 min, 1         1.5 min, 1         1.9 min, 1         1.5 min, 1
-floorplan, grid and scan swap   3 min, 8           1.4 min, 6         0.8 min, 8         0.9 min, 8         0.6 min, 8
-spare cells                     none               none               none               0.9 min, 8         0.5 min, 8
-global placement                15 min, 8          13.6 min, 6        6.8 min, 8         9.1 min, 8         7.1 min, 8
-detailed placement              4 min, 8           5.2 min, 6         2.5 min, 8         3.4 min, 8         2.6 min, 8
-clock tree                      3 min, 8           1.3 min, 8         0.7 min, 8         1.0 min, 8         0.7 min, 8
-tree repair                     27 min, 8          24.9 min, 8        15.1 min, 8        16.3 min, 8        12.3 min, 8
-global routing and repair       44 min, 8          43.5 min, 8        32.7 min, 8        43.6 min, 8        34.7 min, 8
-detailed routing                62 min, 14 (1)     78 min, 14 (6)     45.9 min, 14 (5)   43.1 min, 14 (6)   39.3 min, 14 (7)
-ECO                             none               stopped at 29      80.7 min, 14 (5)   31.0 min, 14 (4)   11.8 min, 14 (3)
+==============================  =================  =================  =================  =================  =================  =================
+Stage                           Run 9              Run 10             Run 12             Run 13             Run 17             Run 19
+==============================  =================  =================  =================  =================  =================  =================
+synthesis                       n/a                2.5 min, 1         1.5 min, 1         1.9 min, 1         1.5 min, 1         1.0 min, 1
+floorplan, grid and scan swap   3 min, 8           1.4 min, 6         0.8 min, 8         0.9 min, 8         0.6 min, 8         0.5 min, 8
+spare cells                     none               none               none               0.9 min, 8         0.5 min, 8         0.4 min, 8
+global placement                15 min, 8          13.6 min, 6        6.8 min, 8         9.1 min, 8         7.1 min, 8         5.9 min, 8
+detailed placement              4 min, 8           5.2 min, 6         2.5 min, 8         3.4 min, 8         2.6 min, 8         2.3 min, 8
+clock tree                      3 min, 8           1.3 min, 8         0.7 min, 8         1.0 min, 8         0.7 min, 8         0.7 min, 8
+tree repair                     27 min, 8          24.9 min, 8        15.1 min, 8        16.3 min, 8        12.3 min, 8        11.2 min, 8
+global routing and repair       44 min, 8          43.5 min, 8        32.7 min, 8        43.6 min, 8        34.7 min, 8        29.7 min, 8
+detailed routing                62 min, 14 (1)     78 min, 14 (6)     45.9 min, 14 (5)   43.1 min, 14 (6)   39.3 min, 14 (7)   38.1 min, 14 (6)
+ECO                             none               stopped at 29      80.7 min, 14 (5)   31.0 min, 14 (4)   11.8 min, 14 (3)   12.8 min, 14 (3)
                                                    min
-filler, extraction and GDS      4 min, 8           4 min, 14          4.9 min, 8         4.7 min, 8         5.2 min, 8
-views                           n/a                n/a                5.4 min, 8         6.2 min, 8         7.3 min, 8
-whole sign-off run              141 min, 3         74 min, 10         52 min, 10         35 min, 10         38 min, 10
-==============================  =================  =================  =================  =================  =================
+filler, extraction and GDS      4 min, 8           4 min, 14          4.9 min, 8         4.7 min, 8         5.2 min, 8         4.6 min, 8
+views                           n/a                n/a                5.4 min, 8         6.2 min, 8         7.3 min, 8         6.2 min, 8
+whole sign-off run              141 min, 3         74 min, 10         52 min, 10         35 min, 10         38 min, 10         33 min, 6
+==============================  =================  =================  =================  =================  =================  =================
 
 The figure in parentheses is the number of routing passes. Run 12's ECO
 figure is its whole reroute; two earlier patched reroutes of about 27
@@ -93,4 +99,6 @@ machine with run 14 and, until global routing, with other trials. Run 17's
 stages up to the clock tree are run 16's, its tree repair and global
 routing shared the machine with run 18 and an ECO trial, and its ECO figure
 in parentheses counts routing rounds around held wires. Its whole sign-off
-run shared the machine with the release run.
+run shared the machine with the release run. Run 19's times come from its
+files' dates, its tree repair and later stages shared the machine with the
+change's trials and the bench, and its sign-off ran on 6 jobs beside them.
