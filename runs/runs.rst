@@ -34,7 +34,7 @@ Run  RTL         Stage reached        WNS (ps)   TNS (ns)   Hold  Overflow  DRC 
 17   00779a6     GDS, sign-off run    +14.0      0          +5.2  0         0       85,229         r13_held_wires.rst
 18   00779a6     views                +15.8      0          +5.2  0         0       85,229         r13_held_wires.rst
 19   00779a6     GDS, sign-off run    +14.0      0          +5.2  0         0       85,229         r14_engineering_change_1.rst
-20   00779a6+    change 1, sign-off   +13.3      0          +4.9  0         0       85,229         r14_engineering_change_1.rst
+20   00779a6+    change 1, sign-off   +13.1      0          +4.9  0         0       85,229         r14_engineering_change_1.rst
 ===  ==========  ===================  =========  =========  ====  ========  ======  =============  ==========================
 
 Run 5 is timed before timing repair. Runs 2 to 4 are after repair in

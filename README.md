@@ -10,154 +10,108 @@ turn the long way round a ring when a down-link table or the link state says so.
 one flat ASAP7 macro at 1.0625 GHz (941 ps) with twelve `fakeregfile_128x64` flit buffers and
 one `fakeram7_256x32` down-link table, built on the approved cell list.
 
-Release 1.0 was signed off from run 12 (commit `84bff9b`, SIGNOFF PASS in the whole and the
-release runs, [doc/release.rst](doc/release.rst)). A clean build of its commit on a second
-machine did not repeat it: it took 244 minutes and ended in `SIGNOFF FAIL chilkat_rtr (not
-signed off): 29 passed; failed: rebuilt`, because its Liberty models differed from the
-committed ones, and its setup WNS at SS was +5.3 ps against run 12's +13.7 ps. The builds
-parted at detailed placement, whose mirroring pass visits cells in an order set by memory
-addresses ([runs/r12_release_1_1.rst](runs/r12_release_1_1.rst), section 1).
-
-Release 1.1 was built by run 13 from a clean checkout, with the mirroring pass removed, time
-stamps cleared from the SPEF and the GDS, 1,120 spare cells for metal-only changes, an ECO
-stage that patches the routed block and late and early timing models that are checked port by
-port in the chip's context. It was signed off after its final stage gained a clock slew swap
-and was run again ([doc/release_1_1.rst](doc/release_1_1.rst)). Run 14 repeated run 13 bit for
-bit, but a third build (run 16) parted from both at tree repair, whose macro clock taps were
-taken in an order set by memory addresses.
-
-Release 1.2 fixes that order and routes the ECO's changed nets with every other net held as
-fixed metal, clearing the router's markers at the new wires in further rounds. Run 17 built it
-from tree repair on, at the pinned thread counts, on run 16's earlier stages, which the change
-leaves as they were, and `make signoff SIGNOFF_FLAGS=--record JOBS=10` ended in
-`SIGNOFF PASS chilkat_rtr: 29 passed; not applicable: frozen, antenna, levels, faults, record`,
-with setup met by 14.0 ps at SS and hold by 5.2 ps at FF in both modes, 1.97% IR drop on VSS
-and 1.86% on VDD, and no router, DRC or LVS violation. Its ECO changed 8 cells and 17 nets and
-kept 86,080 of the 86,082 other routed nets, in 11.8 minutes against release 1.1's 31. The
-project's own checks pass on the final netlist, and the one target still missed is the cell
-count, 85,229 placed standard cells with 1,120 spares against about 80,000, which stands in
-`signoff/pending`. Release 1.2 is made from that run: the release run on the same database
-(`--release`) ended in `SIGNOFF PASS chilkat_rtr: 30 passed; not applicable: frozen, antenna,
-levels, faults`. [doc/release_1_2.rst](doc/release_1_2.rst) gives the views'
-checksums, and [runs/r13_held_wires.rst](runs/r13_held_wires.rst) the record.
+The current release is 1.3. It is release 1.2's block with engineering change 1, a
+metal-only change on 42 spare cells that keeps every port closed after a core reset until
+firmware has written CTRL (Chilkat-RTR Specification, section 11). Run 20's sign-off of the change ended in `SIGNOFF OPEN
+chilkat_rtr_eco1: 29 passed; open: goals`, so release 1.3 is not signed off: the change
+rerouted 97 nets against its plan's 90. Release 1.2 stays signed off, and run 19 rebuilt it
+from a clean checkout with the same views bit for bit and `SIGNOFF PASS chilkat_rtr: 30
+passed`. The release notes
+of every release are in `doc/release*.rst`.
 
 ![chilkat_rtr after routing](runs/images/final.png)
 
-The picture shows the routed block of run 17 without its filler: X flit buffers on the west
-edge, Z on the east, the Y pairs along the north edge and the down-link table on the south
-edge, with the M6 (blue) and M7 (red) supply straps, which cross the whole block. Registers
-are coloured by unit: X inputs blue, Y inputs green, Z inputs purple, injection orange,
-ejection yellow, allocators red, output registers cyan, register block and link power brown.
-The black marks are the spare cell groups, denser over the control logic. Grey is logic that
-synthesis did not name.
-
-## RTL freeze
-
-The RTL is frozen at the commit that adds this section. It holds the credit-epoch link
-protocol, two-sided sleep, the local ready handshake, the down override that waits for routed
-heads and the clocked reset distribution, reviewed as rows 13 to 18 of the design review. From
-here on an RTL change needs a reason from a report, a review or a failing test, written in its
-commit message. One such change has been made since: the idle-timer clock gate of each link
-now opens on terms that come straight from flops, because run 9's sign-off missed setup by
-8.4 ps into its enable, and the idle count is the same in every cycle. The outline is fixed
-with it: core 140.78 x 197.10 um (aspect 1.400), die 145.10 x 201.42 um (aspect 1.388), as the
-floorplan of run 9 built it for the frozen RTL, and the floorplan script sets it directly
-(2,607 sites by 730 rows).
+The picture shows the routed block of release 1.2 without its filler: X flit buffers on the
+west edge, Z on the east, the Y pairs along the north edge and the down-link table on the
+south edge, with the M6 (blue) and M7 (red) supply straps. Registers are coloured by unit: X
+inputs blue, Y inputs green, Z inputs purple, injection orange, ejection yellow, allocators
+red, output registers cyan, register block and link power brown. The black marks are the
+spare cell groups. Release 1.3 changes only wires, which the picture does not show.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest measurement and the run
-that made it. Runs are listed in [runs/runs.rst](runs/runs.rst).
+that made it. Run 19 is this release's build: the release 1.2 block rebuilt from a clean
+checkout, and engineering change 1 on it. Runs are listed in [runs/runs.rst](runs/runs.rst).
 
-| target | specification | measured | run |
+| target | specification | release 1.3 (run 20) | release 1.2 (runs 17 and 19) |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 941 ps (1.0625 GHz) | WNS +14.0 ps at SS, +145.0 ps at TT, +215.2 ps at FF in `func`, outputs included, TNS 0; shift +771.1 ps at SS; sign-off's extraction, 5% derates (10% on the macros), 28 ps uncertainty | 17 |
-| hold | 8 ps uncertainty | WNS +17.9 ps at SS, +12.7 ps at TT, +5.2 ps at FF, in both modes, TNS 0 | 17 |
-| throughput | at least 952 Gb/s over seven ports | 952.18 Gb/s (`FIGURE throughput_gbps`, workload run) | 17 (bench) |
-| header latency, network pin to pin | at most 7 cycles | 6 cycles (`FIGURE head_latency_cycles`) | 17 (bench) |
-| don't-use instances | 0 in every netlist | 0 in each of the seven netlists from synthesis to the final one | 17 |
-| SLVT share | at most 25% of instances | 1.3% (1,124 of 85,229 standard cells) in the final netlist | 17 |
-| static IR drop | at most 3% per rail | 1.97% (13.8 mV) on VSS and 1.86% (13.0 mV) on VDD, at a macro clock buffer near the north edge (x 107.8 um) | 17 |
-| power, workload run | no target; 3.5 and 1.5 mW added per macro for IR | 144.4 mW, of which 117.5 mW in the macros (estimate: typical-only macro views) | 17 |
-| slew, capacitance, fanout | Liberty's limits (slew 320 ps), clock pins 60 ps at TT | no pin over a limit in either mode at any corner; worst slew 295.8 ps at SS, worst clock pin 56.5 ps at TT after one clock gate's threshold swap | 17 |
-| size | about 80,000 placed cells (corrected plan) | 85,229 standard cells in the final netlist, filler and taps aside, 1,120 of them spares (72,436 synthesised); missed | 17 |
-| utilization | 48% at the start | 48.6% at the floorplan, 58.7% after routing | 17 |
-| outline | rectangle, 1.4:1 | core 140.78 x 197.10 um (1.400), die 145.10 x 201.42 um (1.388), frozen | 17 |
-| routing | no violation | 0 after the ECO's third round (5.3 min of routing on 14 threads); sign-off's router check, DRC and LVS pass | 17 |
-| port budgets and uncertainty | 470, 330, 420 ps and 4.0 ns; 28 and 8 ps | in both modes' SDC; the port registers lie within 27.9 ps of the register mean at SS | 17 |
-| scan | full scan, shift at 100 MHz on both clocks | 16 chains (15 of 1,018 or 1,019 flops on `clk_core`, 88 on `clk_apb`), spares off the chains; the shift simulation passes on every chain of the final netlist from three random starts | 17 |
-| timing models | no port more than 2 ps optimistic or 10 ps pessimistic in the chip's context | none optimistic, at most 7.9 ps pessimistic, at SS, TT and FF | 17 |
-| spare cells | about 1 to 2% of the cells | 1,120 cells in 80 groups (1.3%), 131.8 um2, 0.48% of the core | 17 |
-| bench mutants | 85% of 30 and 70% of 20 control | 100% (30 of 30) and 100% (20 of 20) | 17 |
-| bench coverage | 90% of lines and of branches | 99.2% of lines and 94.9% of branches | 17 |
-
-Run 12's bench left one mutant alive, the reset value of the VC allocator's round-robin
-pointer, because the specification did not fix the first winner after a reset. Section 3.5
-of the specification now gives every arbiter's rank order and its state after a core reset,
-and the `reset_grants` case checks the first grants of both allocators against it. In
-`make bench` at commit `cb6c5ce` that case catches the mutant, and all 30 mutants and 20
-control mutants are caught.
+| core clock, SS 0.63 V 100 C | 941 ps (1.0625 GHz) | WNS +13.1 ps at SS, +144.5 ps at TT, +216.4 ps at FF in `func`, outputs included, TNS 0; shift +771.1 ps at SS | +14.0 ps at SS, +145.0 ps at TT, +215.2 ps at FF |
+| hold | 8 ps uncertainty | WNS +17.8 ps at SS, +13.1 ps at TT, +4.9 ps at FF, both modes, TNS 0 | +17.9, +12.7 and +5.2 ps |
+| new paths of the change | met with margin | at least +103.4 ps setup at SS and +40.6 ps hold at FF (flow's extraction) | n/a |
+| throughput | at least 952 Gb/s over seven ports | 952.18 Gb/s (`FIGURE throughput_gbps`, workload run) | 952.18 Gb/s |
+| header latency, network pin to pin | at most 7 cycles | 6 cycles (`FIGURE head_latency_cycles`) | 6 cycles |
+| ports after a core reset | no transfer before firmware's CTRL write (review row 19) | none: `configure_gate` passes on the RTL and the ECO netlist and fails on release 1.2 | ports open at the fourth edge (erratum of 1.2) |
+| don't-use instances | 0 in every netlist | 0 in the change's synthesis and final netlist | 0 in all seven netlists |
+| SLVT share | at most 25% of instances | 1.3% (1,124 of 85,229) | 1.3% |
+| static IR drop | at most 3% per rail | 1.97% (13.8 mV) on VSS and 1.86% (13.0 mV) on VDD | 1.97% VSS, 1.86% VDD |
+| slew, capacitance, fanout | Liberty's limits (slew 320 ps), clock pins 60 ps at TT | no pin over a limit in either mode at any corner | no pin over |
+| size | about 80,000 placed cells (corrected plan) | 85,229 standard cells, 1,120 of them spares, 42 used by the change; missed | 85,229; missed |
+| utilization and outline | 48% at the start; 1.4:1, frozen | 58.7% routed; core 140.78 x 197.10 um, unchanged | the same |
+| metal-only change | no cell added, removed, moved or resized; nets within the plan's count | 0 added, removed, moved, resized; frozen check passes; 97 nets rerouted against the plan's 90; missed | n/a |
+| routing | no violation | 0 after the change's fifth round; sign-off's routing check, DRC and LVS pass | 0 |
+| clock spacing of new wires | the clock rule's doubled spacing | no new wire inside it (76 found and rerouted) | not measured |
+| scan | full scan, shift at 100 MHz on both clocks | 16 chains; the shift simulation passes on the change's netlist; the 7 new flops are spares off the chains | 16 chains |
+| timing models | no port more than 2 ps optimistic or 10 ps pessimistic in the chip's context | within the tolerance at SS, TT and FF | within |
+| bench mutants and coverage | 85% of 30 and 70% of 20 control; 90% of lines and branches | 100% and 100%; 99.2% of lines and 94.9% of branches | 100% and 100%; 99.2% and 94.9% |
 
 ## Open items
 
 Each item below is listed in `signoff/pending` or in the run records.
 
-- The design has 85,229 placed standard cells in run 17 against the corrected plan of about
-  80,000, of which 1,120 are spare cells, 2,047 port buffers, 4,587 hold buffers and 6,376
-  repair buffers. Three attempts at the hold buffers, most of which sit on paths from input
-  ports and scan inputs, either missed or cost setup (runs/r09_hold_buffers.rst). The row
-  stands in `signoff/pending`.
-- The ECO routes its changed nets with every other net held, and clears the markers at the new
-  wires in further rounds, in which a held net can give way: 2 of 86,082 kept nets in run 17.
-  A new wire can pass a held clock wire at the default spacing instead of its non-default
-  rule's doubled spacing, which has not been measured (specification, section 9.10).
-- Repeatability is shown on this machine only. Runs 13 and 14 repeated each other bit for
-  bit through the final database; a third build (run 16) parted from them at tree repair,
-  whose macro order followed memory addresses, and was fixed for release 1.2. Runs 17 and 18,
-  two builds of release 1.2 from tree repair on, then gave the same databases from detailed
-  routing to the final one, the same GDS and the same views, but no build was made on a second
-  machine.
-- For the next speed grade: the core reset's last synchroniser stage gates 34 network and local
-  outputs through an eight-level tree and sets the worst output setup path (+14.0 ps at SS in
-  run 17). It stays timed as it is; a faster clock would need a reset register near each port
-  group, an RTL change (`make reset-gate-report`, runs/r12_release_1_1.rst, section 9).
-- The models leave out event counting, the injection FIFOs and a cleared override (specification,
-  section 10).
+- Release 1.3 is not signed off: the change rerouted 97 nets against its plan's 90, because 7
+  held nets gave way at router markers where a new wire meets held metal beside two pins. The
+  goal stands in `signoff/pending`, and the release run fails on it.
+- Erratum of both releases (review row 20): a link lost for good holds the packets that own
+  its output VCs, OVERRIDE.down cannot clear them, and only a core reset recovers, safely in
+  release 1.3 (specification, section 12.1).
+- Erratum of both releases (review row 21): at a fall of `phy_<d>_active` up to two packets
+  per output whose tail is in the switch stage are lost without a count (specification,
+  section 12.2).
+- The design has 85,229 placed standard cells against about 80,000 planned, 1,120 of them
+  spares; three attempts at the hold buffers missed or cost setup. The row stands in
+  `signoff/pending`.
+- No metal mask could be held: M1 to M7 and V1 to V6 changed, M1 by 0.023 um2 of the
+  router's pin access.
+- Run 19 gave release 1.2's views bit for bit in a build folder that started empty; whether
+  its machine differs from run 17's is not recorded.
+- The macros have typical-corner views only, so power, IR and the macro paths are estimates.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run` on every landing (about 30 minutes): sign-off's lock, design, bench, coverage and mutants groups, the reference-model tests and the four-state run, side by side with the flow through placement, its floorplan, scan, reset-tree, spare-cell and approved-list checks, the checks' own failure cases, and `signoff run --early` on the placed database |
-| `make place` | synthesis, floorplan, power grid, scan swap, spare cells, scan stitching, global and detailed placement into `build/chilkat_rtr/` |
-| `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | the clock tree with the macro taps and post-tree repair, global routing with repair, detailed routing to zero violations, the timing and slew ECO on the extracted routed block, which reroutes only the nets it changes, filler, extraction, the threshold swaps of drivers over the slew limit and of clock drivers near the clock slew limit at TT, and the GDS with its time stamps cleared |
-| `make signoff` | every stage to GDS, then `signoff run signoff/chilkat_rtr.toml` in both modes at every corner and the project's own checks: the don't-use check of every netlist, the SLVT share, the floorplan and utilisation check of the routed block, the clock report, the scan shift simulation and the four-state run (hours, outside CI) |
-| `make views` | the hand-off views: LEF abstract, late and early Liberty at SS, TT and FF (one session a corner), netlist, SPEF, SDC of both modes, GDS and the don't-use list, with the abstract's pin check in a test top and the models timed in a parent against the final netlist, port by port (`make views-context`); `make views-copy` then copies the abstract and the models into `views/` |
+| `make ci` | the test command, run by `.ci/run` on every landing: sign-off's lock, design, bench, coverage and mutants groups for release 1.2 and for the change, the reference-model tests and the four-state runs, side by side with the flow through placement, its floorplan, scan, reset-tree, spare-cell and approved-list checks, the checks' own failure cases, and `signoff run --early` on the placed database |
+| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | the release 1.2 flow into `build/chilkat_rtr/`, stage by stage |
+| `make eco1-src`, `make eco1-synth`, `make eco1`, `make eco1-final`, `make eco1-gds` | engineering change 1: the patched RTL and bench, their synthesis, the metal-only stage on the release 1.2 database, extraction and checks, and the GDS, into `build/chilkat_rtr_eco1/` |
+| `make eco1-plan` | the patch plan `eco/eco1/patch.tcl` from the release 1.2 final database (by hand only) |
+| `make signoff` | both releases to GDS with their views, `signoff run` on `signoff/chilkat_rtr.toml` and `signoff/chilkat_rtr_eco1.toml`, and the project's own checks of both final netlists (hours, outside CI) |
+| `make eco1-release` | `signoff run --release` on the change |
+| `make views`, `make eco1-views` | the hand-off views of each release, with the abstract's pin check and the models timed in a parent against the final netlist; `make views-copy` and `make eco1-views-copy` copy the abstract and models into `views/` and `views/eco1/` |
+| `make eco1-masks` | the layers that differ between the release 1.2 and 1.3 GDS |
 | `make scan-shift NETLIST=...` | traces every scan chain of a gate-level netlist and shifts it in Verilator |
 | `make picture`, `make picture-final` | the layout picture of the placed or the routed block |
-| `python3 scripts/marker_map.py` | the detailed router's markers by place, cell density and distance from the M5 straps |
-| `make model` | the Murphi models of the link protocol and the allocation pipeline (outside CI, about five minutes) |
-| `make lint` | Verilator lint of the RTL |
+| `make model` | the Murphi models of the link protocol and the allocation pipeline (outside CI, about four minutes) |
 | `make stage-hashes` | the checksum of every stage's output and view, to compare two builds of one commit |
-| `make reset-gate-report` | the core reset's last stage, its fanout tree to the gated outputs and the worst path through it |
 
 The project needs these tools, all installed on the build machine: the machine's `signoff`
 command, which is the project's sign-off (only SIGNOFF PASS is signed off); OpenROAD with the
 ASAP7 platform of OpenROAD-flow-scripts; Yosys with read_slang; Verilator; Icarus Verilog;
-KLayout; Python 3 with numpy; and rumur (Debian package) for `make model`. The block is flat,
-so there is no separate flat timing run: sign-off's own timing is the flat timing. The header
+KLayout with its Python module; Python 3 with numpy; and rumur (Debian package) for
+`make model`. The block is flat, so sign-off's own timing is the flat timing. The header
 latency target is held by sign-off's goal on the bench figure `head_latency_cycles`.
 
 | folder | contents |
 |---|---|
-| `rtl/` | the SystemVerilog RTL, one module per file, top `chilkat_rtr` |
+| `rtl/` | the frozen SystemVerilog RTL, one module per file, top `chilkat_rtr` |
 | `tb/` | the self-checking testbench and the behavioural models of the two macros |
+| `eco/eco1/` | engineering change 1: RTL and bench patches, the patch plan and its generator, the change's design file |
 | `model/` | the Python reference model and the Murphi models |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | synthesis, floorplan, grid, scan, placement, clock tree, routing, finishing and view scripts, driven by `flow/flow.mk` |
-| `scripts/` | the don't-use list and its checks, the SLVT share, the floorplan, reset-tree and spare-cell checks, the clock report, the scan shift simulation, the four-state run and the layout picture |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
-| `doc/` | the specification, the interface, the design review, the integration notes and the release notes of 1.0 and 1.1 |
+| `flow/` | the flow scripts, driven by `flow/flow.mk`, and the change's stage |
+| `scripts/` | the project's own checks, the scan shift simulation, the four-state run, the mask comparison and the layout picture |
+| `signoff/` | the sign-off configurations, the locked limits and the pending list |
+| `doc/` | the specification, the interface, the design review, the integration notes and the release notes |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `views/` | the LEF abstract and the late and early Liberty models at SS, TT and FF of the final block, generated by `make views` and `make views-copy`, which sign-off's rebuilt check holds equal to each new build |
+| `views/` | release 1.2's LEF abstract and Liberty models, and release 1.3's in `views/eco1/`, each held by its configuration's rebuilt check |
 | `tests/` | inputs that the checks and the bench read, and model counterexample traces |
