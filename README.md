@@ -12,12 +12,12 @@ one `fakeram7_256x32` down-link table, built on the approved cell list.
 
 The current release is 1.3. It is release 1.2's block with engineering change 1, a
 metal-only change on 42 spare cells that keeps every port closed after a core reset until
-firmware has written CTRL (Chilkat-RTR Specification, section 11). Run 20's sign-off of the change ended in `SIGNOFF OPEN
-chilkat_rtr_eco1: 29 passed; open: goals`, so release 1.3 is not signed off: the change
-rerouted 97 nets against its plan's 90. Release 1.2 stays signed off, and run 19 rebuilt it
-from a clean checkout with the same views bit for bit and `SIGNOFF PASS chilkat_rtr: 30
-passed`. The release notes
-of every release are in `doc/release*.rst`.
+firmware has written CTRL (Chilkat-RTR Specification, section 11). Run 20's sign-off of the
+change ended in `SIGNOFF OPEN chilkat_rtr_eco1: 29 passed; open: goals`, so release 1.3 is
+not signed off: the change rerouted 97 nets against its plan's 90. Release 1.2 stays signed
+off, and run 19 rebuilt it from a clean checkout with the same views bit for bit and
+`SIGNOFF PASS chilkat_rtr: 30 passed`. The release notes of every release are in
+`doc/release*.rst`.
 
 ![chilkat_rtr after routing](runs/images/final.png)
 
@@ -31,8 +31,8 @@ spare cell groups. Release 1.3 changes only wires, which the picture does not sh
 ## Targets and results
 
 The table gives each target of the specification against the latest measurement and the run
-that made it. Run 19 is this release's build: the release 1.2 block rebuilt from a clean
-checkout, and engineering change 1 on it. Runs are listed in [runs/runs.rst](runs/runs.rst).
+that made it. Run 19 rebuilt the release 1.2 block from a clean checkout, and run 20 made
+engineering change 1 on it. Runs are listed in [runs/runs.rst](runs/runs.rst).
 
 | target | specification | release 1.3 (run 20) | release 1.2 (runs 17 and 19) |
 |---|---|---|---|
