@@ -196,7 +196,7 @@ ECO1_ENV    := BUILD_DIR=$(ECO1_DIR) ECO1_START=$(BUILD_DIR)/6_final.odb ECO1_PL
 
 ECO1_SYNTH_INPUTS := $(ECO1_RTL) flow/synth.tcl flow/abc.script
 ECO1_SYNTH_SETTINGS = $(SYNTH_SETTINGS)
-ECO1_INPUTS       := $(STAGE_TCL) flow/reports.tcl flow/eco1.tcl flow/eco1_ndr.tcl flow/eco_rounds.tcl flow/eco_route.tcl \
+ECO1_INPUTS       := $(STAGE_TCL) flow/reports.tcl flow/eco1.tcl flow/eco1_ndr.tcl flow/eco_rounds.tcl flow/eco1_route.tcl \
                      flow/eco_check.tcl $(ECO1_PLAN) $(SDC_FILES)
 ECO1_SETTINGS      = threads=$(ROUTE_THREADS)
 ECO1_FINAL_INPUTS := $(STAGE_TCL) flow/reports.tcl flow/eco1_final.tcl $(SDC_FILES)

@@ -218,6 +218,15 @@ report_corner_slacks
 # changed nets are routed (eco_rounds.tcl, as in the release flow's ECO).
 source $::env(FLOW_DIR)/eco_rounds.tcl
 
+# Each round routes in a session of eco1_route.tcl, whose held metal is
+# exact, in place of the release flow's eco_route.tcl, which release 1.2's
+# build keeps.
+set round_body [string map {/eco_route.tcl /eco1_route.tcl} [info body route_round]]
+if {$round_body eq [info body route_round]} {
+    error "eco1: route_round no longer runs eco_route.tcl"
+}
+proc route_round [info args route_round] $round_body
+
 # ---------------------------------------------------------------- routing rounds
 # The rounds of the release flow's ECO, with two differences. A marker can
 # sit where both of its nets reach their pins, and a blockage there closes
