@@ -21,11 +21,11 @@ chilkat_rtr_eco1,core_area_um2,27747.3
 chilkat_rtr_eco1,die_area_um2,29225.6
 chilkat_rtr_eco1,excepted_endpoints,328
 chilkat_rtr_eco1,exceptions,16
-chilkat_rtr_eco1,hold_slack_ns,0.004904
+chilkat_rtr_eco1,hold_slack_ns,0.004902
 chilkat_rtr_eco1,max_delays_ns,0.941
 chilkat_rtr_eco1,period_ns,0.941
 chilkat_rtr_eco1,power_mw,144.25
-chilkat_rtr_eco1,setup_slack_ns,0.013122
+chilkat_rtr_eco1,setup_slack_ns,0.015739
 chilkat_rtr_eco1,synth_cells,72481
 chilkat_rtr_eco1,timed_endpoints,67224
 chilkat_rtr_eco1,wire_length_um,667537
