@@ -195,7 +195,7 @@ release 1.2, made in the same way. Finding 19 is fixed by engineering change
 |     | on xn for (9,5,7) is discarded as arriving in  |          | the metal layers with spare cells.       | takes its correct route after    |
 |     | a later dimension, and a local packet for      |          |                                          | it. It fails on the frozen RTL,  |
 |     | (3,5,9) goes 14 hops on zn with the dateline   |          |                                          | whose ready output rises at the  |
-|     | bit set at its first hop, against the dateline |          |                                          | fourth edge. Run 20's sign-off of|
+|     | bit set at its first hop, against the dateline |          |                                          | fourth edge. Run 21's sign-off of|
 |     | rule.                                          |          |                                          | the change proves the ECO netlist|
 |     |                                                |          |                                          | equal to the resynthesised RTL   |
 |     |                                                |          |                                          | and runs the testbench on it at  |

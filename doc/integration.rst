@@ -18,7 +18,7 @@ change, such as the pin places and the clock tree, are still given from run
 structure.
 
 Release 1.3 makes engineering change 1 on that database in the metal layers
-alone (run 20) and keeps its outline, pins, placement and
+alone (run 21) and keeps its outline, pins, placement and
 clock tree. The change keeps the ports of a router closed after a core reset
 until firmware has written CTRL (section 4). Where the two releases differ,
 both are given.
@@ -757,7 +757,7 @@ A fix uses spares as follows.
    with each pin and its net, so that the check holds them to the plan and
    every other spare to its tied state. The unused spares keep their flag.
 
-Engineering change 1 (release 1.3, run 20) uses 42 spares in 15 groups: 7
+Engineering change 1 (release 1.3, run 21) uses 42 spares in 15 groups: 7
 flops, 1 NAND2, 1 AOI22, 7 NOR2, 12 inverters and 14 BUFx2, all named in
 ``eco/eco1/plan.rst``. The other 1,078 spares, 153 of them flops, stay free
 for later changes. Each of the 15 groups keeps a free flop, NAND2, NOR2,

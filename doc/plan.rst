@@ -1542,6 +1542,18 @@ Sign-off holds the ports, pins, pin order, outline, placement, base layers
 and clock tree of the start database. The change uses 42 spare cells and
 changes 90 nets (``eco/eco1/plan.rst``).
 
+The changed nets are routed in rounds around held wires, as in section
+9.10, with two differences. The held metal is exact: the router extends a
+special wire of shape type NONE by half its width at each end and did not
+see the held nets' patches, so in release 1.2's rounds it saw a run beside
+a new wire where a held wire in fact ended, and missed the corner between
+them. The change's route holds each wire as a core wire, with its ends where
+they are, and each patch as a rectangle of its own, after which no held net
+gives way (run 21). And every new wire is measured against the doubled
+spacing of the clock nets' non-default rule, which the router does not see
+on special wiring. A new wire inside it is routed again, with the clock wire
+widened by the rule's spacing less the layer's as a blockage on its layer.
+
 
 12 Errata
 =========

@@ -204,3 +204,4 @@ four-state run of the patched RTL.
 
 Not done: the rerouted-net goal, which needs the held-wire route to space
 new wires against held pin metal, and a second machine for the change.
+Run 21 found the cause and met the goal (R15 record).

@@ -35,6 +35,7 @@ Run  RTL         Stage reached        WNS (ps)   TNS (ns)   Hold  Overflow  DRC 
 18   00779a6     views                +15.8      0          +5.2  0         0       85,229         r13_held_wires.rst
 19   00779a6     GDS, sign-off run    +14.0      0          +5.2  0         0       85,229         r14_engineering_change_1.rst
 20   00779a6+    change 1, sign-off   +13.1      0          +4.9  0         0       85,229         r14_engineering_change_1.rst
+21   00779a6+    change 1, sign-off   +15.7      0          +4.9  0         0       85,229         r15_exact_held_metal.rst
 ===  ==========  ===================  =========  =========  ====  ========  ======  =============  ==========================
 
 Run 5 is timed before timing repair. Runs 2 to 4 are after repair in
@@ -64,8 +65,9 @@ slack is the flow's after the final stage. Run 19 is a clean build of release 1.
 folder that started empty, whose 14 hand-off views equal release 1.2's, and its slack is
 sign-off's. Run 20 is engineering change 1 on run 19's final database, with the patched RTL
 (00779a6+), and its slack is sign-off's; its DRC figure is the change's routing rounds,
-which end with no marker. Cell counts are placed standard cells, or synthesised cells where
-marked.
+which end with no marker. Run 21 repeated the change with the held metal made exact, and its
+slack is sign-off's; its DRC figure is again that of its routing rounds. Cell counts are
+placed standard cells, or synthesised cells where marked.
 
 The wall time of each stage of the routed runs is given below, with the
 thread count of each. Run 9's first detailed-routing pass was not followed

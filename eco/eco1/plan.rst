@@ -133,15 +133,15 @@ spare tie nets (``spare_*_low_*``)                  22     lose the inputs of th
 
 The stage reports every path through a used spare before routing, with the
 changed nets estimated from the incremental global route and every other
-net as well. Run 20's figures (``reports/eco1_estimate_*.txt``) are below,
+net as well. Run 21's figures (``reports/eco1_estimate_*.txt``) are below,
 against release 1.2's sign-off WNS of +14.0 ps at SS and +5.2 ps at FF.
 
-=====================================  ==============  ==================================================
+=====================================  ==============  ========================================================
 Check                                  Worst slack     Path
-=====================================  ==============  ==================================================
-setup at SS, through the spares        +149.1 ps       yn sample flop to ``g_input[3].u_input.owed[5]``
+=====================================  ==============  ========================================================
+setup at SS, through the spares        +170.5 ps       ``phy_yp_active`` into the D pin of the yp sample flop
 hold at FF, through the spares         +35.8 ps        into the D pin of the xn sample flop
-=====================================  ==============  ==================================================
+=====================================  ==============  ========================================================
 
 The routed and extracted figures are in the run record and the release
 notes.

@@ -12,12 +12,11 @@ one `fakeram7_256x32` down-link table, built on the approved cell list.
 
 The current release is 1.3. It is release 1.2's block with engineering change 1, a
 metal-only change on 42 spare cells that keeps every port closed after a core reset until
-firmware has written CTRL (Chilkat-RTR Specification, section 11). Run 20's sign-off of the
-change ended in `SIGNOFF OPEN chilkat_rtr_eco1: 29 passed; open: goals`, so release 1.3 is
-not signed off: the change rerouted 97 nets against its plan's 90. Release 1.2 stays signed
-off, and run 19 rebuilt it from a clean checkout with the same views bit for bit and
-`SIGNOFF PASS chilkat_rtr: 30 passed`. The release notes of every release are in
-`doc/release*.rst`.
+firmware has written CTRL (Chilkat-RTR Specification, section 11). Release 1.3 is signed off
+from run 21: `SIGNOFF PASS chilkat_rtr_eco1: 30 passed`, and `31 passed` in its release run.
+Release 1.2 stays signed off: run 19 rebuilt it from a clean checkout with the same views bit
+for bit and `SIGNOFF PASS chilkat_rtr: 30 passed`, and run 21's `make signoff` passed it
+again. The release notes of every release are in `doc/release*.rst`.
 
 ![chilkat_rtr after routing](runs/images/final.png)
 
@@ -31,14 +30,14 @@ spare cell groups. Release 1.3 changes only wires, which the picture does not sh
 ## Targets and results
 
 The table gives each target of the specification against the latest measurement and the run
-that made it. Run 19 rebuilt the release 1.2 block from a clean checkout, and run 20 made
+that made it. Run 19 rebuilt the release 1.2 block from a clean checkout, and run 21 made
 engineering change 1 on it. Runs are listed in [runs/runs.rst](runs/runs.rst).
 
-| target | specification | release 1.3 (run 20) | release 1.2 (runs 17 and 19) |
+| target | specification | release 1.3 (run 21) | release 1.2 (runs 17 and 19) |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 941 ps (1.0625 GHz) | WNS +13.1 ps at SS, +144.5 ps at TT, +216.4 ps at FF in `func`, outputs included, TNS 0; shift +771.1 ps at SS | +14.0 ps at SS, +145.0 ps at TT, +215.2 ps at FF |
-| hold | 8 ps uncertainty | WNS +17.8 ps at SS, +13.1 ps at TT, +4.9 ps at FF, both modes, TNS 0 | +17.9, +12.7 and +5.2 ps |
-| new paths of the change | met with margin | at least +103.4 ps setup at SS and +40.6 ps hold at FF (flow's extraction) | n/a |
+| core clock, SS 0.63 V 100 C | 941 ps (1.0625 GHz) | WNS +15.7 ps at SS, +145.2 ps at TT, +215.0 ps at FF in `func`, outputs included, TNS 0; shift +771.1 ps at SS | +14.0 ps at SS, +145.0 ps at TT, +215.2 ps at FF |
+| hold | 8 ps uncertainty | WNS +14.1 ps at SS, +12.4 ps at TT, +4.9 ps at FF, both modes, TNS 0 | +17.9, +12.7 and +5.2 ps |
+| new paths of the change | met with margin | at least +102.3 ps setup at SS and +40.7 ps hold at FF (flow's extraction) | n/a |
 | throughput | at least 952 Gb/s over seven ports | 952.18 Gb/s (`FIGURE throughput_gbps`, workload run) | 952.18 Gb/s |
 | header latency, network pin to pin | at most 7 cycles | 6 cycles (`FIGURE head_latency_cycles`) | 6 cycles |
 | ports after a core reset | no transfer before firmware's CTRL write (review row 19) | none: `configure_gate` passes on the RTL and the ECO netlist and fails on release 1.2 | ports open at the fourth edge (erratum of 1.2) |
@@ -48,9 +47,9 @@ engineering change 1 on it. Runs are listed in [runs/runs.rst](runs/runs.rst).
 | slew, capacitance, fanout | Liberty's limits (slew 320 ps), clock pins 60 ps at TT | no pin over a limit in either mode at any corner | no pin over |
 | size | about 80,000 placed cells (corrected plan) | 85,229 standard cells, 1,120 of them spares, 42 used by the change; missed | 85,229; missed |
 | utilization and outline | 48% at the start; 1.4:1, frozen | 58.7% routed; core 140.78 x 197.10 um, unchanged | the same |
-| metal-only change | no cell added, removed, moved or resized; nets within the plan's count | 0 added, removed, moved, resized; frozen check passes; 97 nets rerouted against the plan's 90; missed | n/a |
-| routing | no violation | 0 after the change's fifth round; sign-off's routing check, DRC and LVS pass | 0 |
-| clock spacing of new wires | the clock rule's doubled spacing | no new wire inside it (76 found and rerouted) | not measured |
+| metal-only change | no cell added, removed, moved or resized; nets within the plan's count | 0 added, removed, moved, resized; frozen check passes; 90 nets rerouted, the plan's 90; all 86,051 other routed nets kept | n/a |
+| routing | no violation | 0 markers in each of the change's five rounds; sign-off's routing check, DRC and LVS pass | 0 |
+| clock spacing of new wires | the clock rule's doubled spacing | no new wire inside it (69 found in the first round and rerouted) | not measured |
 | scan | full scan, shift at 100 MHz on both clocks | 16 chains; the shift simulation passes on the change's netlist; the 7 new flops are spares off the chains | 16 chains |
 | timing models | no port more than 2 ps optimistic or 10 ps pessimistic in the chip's context | within the tolerance at SS, TT and FF | within |
 | bench mutants and coverage | 85% of 30 and 70% of 20 control; 90% of lines and branches | 100% and 100%; 99.2% of lines and 94.9% of branches | 100% and 100%; 99.2% and 94.9% |
@@ -59,9 +58,6 @@ engineering change 1 on it. Runs are listed in [runs/runs.rst](runs/runs.rst).
 
 Each item below is listed in `signoff/pending` or in the run records.
 
-- Release 1.3 is not signed off: the change rerouted 97 nets against its plan's 90, because 7
-  held nets gave way at router markers where a new wire meets held metal beside two pins. The
-  goal stands in `signoff/pending`, and the release run fails on it.
 - Erratum of both releases (review row 20): a link lost for good holds the packets that own
   its output VCs, OVERRIDE.down cannot clear them, and only a core reset recovers, safely in
   release 1.3 (specification, section 12.1).
@@ -74,7 +70,8 @@ Each item below is listed in `signoff/pending` or in the run records.
 - No metal mask could be held: M1 to M7 and V1 to V6 changed, M1 by 0.023 um2 of the
   router's pin access.
 - Run 19 gave release 1.2's views bit for bit in a build folder that started empty; whether
-  its machine differs from run 17's is not recorded.
+  its machine differs from run 17's is not recorded. The change has been built on one machine
+  only.
 - The macros have typical-corner views only, so power, IR and the macro paths are estimates.
 
 ## Using the repository
