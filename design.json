@@ -9,6 +9,7 @@
     "rtl/ckr_downlink_table.sv",
     "rtl/ckr_ejection_unit.sv",
     "rtl/ckr_event_counter.sv",
+    "rtl/ckr_flush_counter.sv",
     "rtl/ckr_injection_unit.sv",
     "rtl/ckr_input_unit.sv",
     "rtl/ckr_link_fsm.sv",

@@ -186,11 +186,13 @@ module chilkat_rtr
   logic [3:0]                               node_z;
   logic                                     table_en;
   logic                                     policy;
+  logic                                     configured;
   logic [15:0]                              z_mask;
   logic [15:0]                              idle_time;
   logic [11:0]                              wake_time;
   logic [NUM_LINKS-1:0]                     override_down;
   logic [NUM_LINKS-1:0]                     override_awake;
+  logic [NUM_LINKS-1:0]                     override_lost;
 
   // Down-link table
   logic                                     lookup_valid;
@@ -214,7 +216,7 @@ module chilkat_rtr
   logic [5:0][2:0]                          route_state;
   logic [NUM_LINKS-1:0]                     link_reset;
   logic [NUM_LINKS-1:0]                     link_fall;
-  logic [NUM_LINKS-1:0]                     phy_up;
+  logic [NUM_LINKS-1:0]                     credit_sample;
   logic [NUM_LINKS-1:0]                     link_usable;
   logic [NUM_LINKS-1:0][LINK_VCS-1:0]       head_allocated;
 
@@ -238,6 +240,10 @@ module chilkat_rtr
   logic [NUM_OUTPUT_VCS-1:0]                credit_two;
   logic [NUM_INPUT_VCS-1:0]                 flush;
   logic [NUM_INPUT_VCS-1:0]                 flush_seen;
+  logic [NUM_PORTS-1:0][NUM_LINKS-1:0]      lost_discard;
+  logic [NUM_PORTS-1:0][NUM_LINKS-1:0]      lost_seen;
+  logic [NUM_LINKS-1:0][1:0]                tail_dropped;
+  logic [NUM_LINKS-1:0][1:0]                tail_seen;
 
   // Data path
   logic [NUM_PORTS-1:0]                     source_head;
@@ -252,7 +258,8 @@ module chilkat_rtr
   // Events
   logic [NUM_PORTS-1:0]                     ev_flit_out;
   logic [NUM_PORTS-1:0]                     ev_route_discard;
-  logic [NUM_PORTS-1:0]                     ev_flushed;
+  logic                                     ev_local_flushed;
+  logic [NUM_PORTS-1:0][FLUSH_BITS-1:0]     ev_flushed;
   logic [NUM_PORTS-1:0]                     ev_gen_tail;
 
   // ==========================================================================
@@ -395,15 +402,15 @@ module chilkat_rtr
   // ==========================================================================
 
   // The local link is UP while the router is ready and its sample of the
-  // bridge's ready is high. local_router_ready rises at the first edge out
-  // of the core reset.
+  // bridge's ready is high. local_router_ready rises at the first edge after
+  // the router is configured.
   always_ff @(posedge clk_core) begin
     if (!rst_core_n_sync) begin
       router_ready <= 1'b0;
       bridge_seen  <= 1'b0;
       bridge_last  <= 1'b0;
     end else begin
-      router_ready <= 1'b1;
+      router_ready <= configured;
       bridge_seen  <= local_bridge_ready;
       bridge_last  <= bridge_seen;
     end
@@ -435,11 +442,13 @@ module chilkat_rtr
     .node_z           (node_z),
     .table_en         (table_en),
     .policy           (policy),
+    .configured       (configured),
     .z_mask           (z_mask),
     .idle_time        (idle_time),
     .wake_time        (wake_time),
     .override_down    (override_down),
     .override_awake   (override_awake),
+    .override_lost    (override_lost),
     .link_state       (link_state),
     .ev_flit_out      (ev_flit_out),
     .ev_route_discard (ev_route_discard),
@@ -486,17 +495,18 @@ module chilkat_rtr
     .wake_time      (wake_time),
     .override_down  (override_down),
     .override_awake (override_awake),
+    .override_lost  (override_lost),
     .request        (link_request),
     .vc_allocated   (vc_allocated),
     .credits_full   (credits_full),
     .leaving_empty  (leaving_empty),
     .head_routed    (route_request),
+    .head_dropped   (lost_discard),
     .head_allocated (head_allocated),
     .link_state     (link_state),
     .route_state    (route_state),
     .link_reset     (link_reset),
     .link_fall      (link_fall),
-    .phy_up         (phy_up),
     .link_usable    (link_usable)
   );
 
@@ -529,6 +539,13 @@ module chilkat_rtr
   // Input units
   // ==========================================================================
 
+  // The input units return credits on a sample of phy_active of their own,
+  // taken only while the router is configured. Like the link state
+  // machines' sample, it has no reset.
+  always_ff @(posedge clk_core) begin
+    credit_sample <= phy_active & {NUM_LINKS{configured}};
+  end
+
   for (genvar i = 0; i < NUM_LINKS; i++) begin : g_input
     localparam int FIRST = first_vc(i);
 
@@ -551,7 +568,8 @@ module chilkat_rtr
       .policy         (policy),
       .link_state     (route_state),
       .link_fall      (link_fall),
-      .phy_up         (phy_up[i]),
+      .credit_up      (credit_sample[i]),
+      .lost           (override_lost),
       .va_request     (va_request[FIRST+:LINK_VCS]),
       .va_port        (va_port[FIRST+:LINK_VCS]),
       .va_dateline    (va_dateline[FIRST+:LINK_VCS]),
@@ -573,6 +591,7 @@ module chilkat_rtr
       .link_request   (route_request[i]),
       .flush          (flush[FIRST+:LINK_VCS]),
       .route_discard  (ev_route_discard[i]),
+      .lost_discard   (lost_discard[i]),
       .tail_generated (ev_gen_tail[i])
     );
   end
@@ -602,6 +621,7 @@ module chilkat_rtr
     .policy        (policy),
     .link_state    (route_state),
     .link_fall     (link_fall),
+    .lost          (override_lost),
     .lookup_valid  (lookup_valid),
     .lookup_index  (lookup_index),
     .lookup_data   (lookup_data),
@@ -626,7 +646,8 @@ module chilkat_rtr
     .read_data     (source_data[PORT_LOCAL]),
     .link_request  (route_request[PORT_LOCAL]),
     .flush         (flush[first_vc(PORT_LOCAL)+:LOCAL_VCS]),
-    .route_discard (ev_route_discard[PORT_LOCAL])
+    .route_discard (ev_route_discard[PORT_LOCAL]),
+    .lost_discard  (lost_discard[PORT_LOCAL])
   );
 
   // ==========================================================================
@@ -649,7 +670,8 @@ module chilkat_rtr
     .hold_dateline    (hold_dateline),
     .contended        (contended),
     .vc_allocated     (vc_allocated),
-    .head_allocated   (head_allocated)
+    .head_allocated   (head_allocated),
+    .lost             (override_lost)
   );
 
   ckr_switch_alloc u_switch_alloc (
@@ -707,7 +729,8 @@ module chilkat_rtr
       .credit_two    (credit_two[first_vc(p)+:LINK_VCS]),
       .credits_full  (credits_full[p]),
       .leaving_empty (leaving_empty[p]),
-      .flit_sent     (ev_flit_out[p])
+      .flit_sent     (ev_flit_out[p]),
+      .tail_dropped  (tail_dropped[p])
     );
   end
 
@@ -732,42 +755,46 @@ module chilkat_rtr
     .credit_one    (credit_one[first_vc(PORT_LOCAL)+:LOCAL_VCS]),
     .credit_two    (credit_two[first_vc(PORT_LOCAL)+:LOCAL_VCS]),
     .flit_sent     (ev_flit_out[PORT_LOCAL]),
-    .flushed       (ev_flushed[PORT_LOCAL])
+    .flushed       (ev_local_flushed)
   );
 
   // ==========================================================================
   // Flush events
   // ==========================================================================
 
-  // One link reset can flush up to four packets at once. The counter in the
-  // register block takes one event per cycle, so they are spread out here.
-  // Flushes are counted one cycle late. The flushing VC is dropping by then,
-  // so its hold_port still names the flushed port.
+  // FLUSHED takes every packet of a cycle: VC queues flushed at a fall or
+  // for a lost link, heads dropped for a lost link, and tails dropped by the
+  // output units at a fall. The events are registered first, because they
+  // come from every input unit. The flushing VC is dropping by then, so its
+  // hold_port still names the flushed port.
   always_ff @(posedge clk_core) begin
     if (!rst_core_n_sync) begin
       flush_seen <= '0;
+      lost_seen  <= '0;
+      tail_seen  <= '0;
     end else begin
       flush_seen <= flush;
+      lost_seen  <= lost_discard;
+      tail_seen  <= tail_dropped;
     end
   end
 
   for (genvar p = 0; p < NUM_LINKS; p++) begin : g_flush
     logic [NUM_INPUT_VCS-1:0] flushed;
-    logic [3:0]               pending;
+    logic [NUM_PORTS-1:0]     dropped;
 
     for (genvar vc = 0; vc < NUM_INPUT_VCS; vc++) begin : g_vc
       assign flushed[vc] = flush_seen[vc] & hold_port[vc][p];
     end
 
-    always_ff @(posedge clk_core) begin
-      if (!rst_core_n_sync) begin
-        pending <= '0;
-      end else begin
-        pending <= pending + 4'($countones(flushed)) - 4'(pending != '0);
-      end
+    for (genvar source = 0; source < NUM_PORTS; source++) begin : g_source
+      assign dropped[source] = lost_seen[source][p];
     end
 
-    assign ev_flushed[p] = (pending != '0);
+    assign ev_flushed[p] = FLUSH_BITS'($countones(flushed)) + FLUSH_BITS'($countones(dropped)) +
+                           FLUSH_BITS'($countones(tail_seen[p]));
   end
+
+  assign ev_flushed[PORT_LOCAL] = FLUSH_BITS'(ev_local_flushed);
 
 endmodule

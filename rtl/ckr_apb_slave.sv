@@ -23,7 +23,7 @@ module ckr_apb_slave (
   input  logic [31:0] core_rdata
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h434B_5201;
+  localparam logic [31:0] ID_VALUE = 32'h434B_5202;
 
   localparam logic [1:0] IDLE    = 2'd0;
   localparam logic [1:0] REQUEST = 2'd1;

@@ -29,6 +29,7 @@ module ckr_injection_unit
   input  logic                                policy,
   input  logic [5:0][2:0]                     link_state,
   input  logic [NUM_LINKS-1:0]                link_fall,
+  input  logic [NUM_LINKS-1:0]                lost,
 
   // Down-link table
   output logic                                lookup_valid,
@@ -63,7 +64,8 @@ module ckr_injection_unit
   // Link power and events
   output logic [NUM_LINKS-1:0]                link_request,
   output logic [LOCAL_VCS-1:0]                flush,
-  output logic                                route_discard
+  output logic                                route_discard,
+  output logic [NUM_LINKS-1:0]                lost_discard
 );
 
   localparam int SLOT_BITS  = $clog2(DEPTH);
@@ -102,6 +104,8 @@ module ckr_injection_unit
   logic [LOCAL_VCS-1:0]                   drop_candidate;
   logic [LOCAL_VCS-1:0]                   drop;
   logic [LOCAL_VCS-1:0]                   discard_head;
+  logic [LOCAL_VCS-1:0]                   lost_head;
+  logic [NUM_LINKS-1:0]                   lost_seen;
 
   logic [LOCAL_VCS-1:0][DEPTH-1:0][FLIT_WIDTH-1:0] fifo_data;
   logic [LOCAL_VCS-1:0][FLIT_WIDTH-1:0]   fifo_front;
@@ -230,6 +234,15 @@ module ckr_injection_unit
 
   assign fall_seen = {1'b0, link_fall};
 
+  // Own copy of the lost bits, so that the fan-out to the queues starts here
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lost_seen <= '0;
+    end else begin
+      lost_seen <= lost;
+    end
+  end
+
   // ==========================================================================
   // Class queues
   // ==========================================================================
@@ -281,7 +294,9 @@ module ckr_injection_unit
       .drop_candidate (drop_candidate[c]),
       .discard_head   (discard_head[c]),
       .flush          (flush[c]),
-      .link_fall      (fall_seen)
+      .link_fall      (fall_seen),
+      .lost           ({1'b0, lost_seen}),
+      .lost_head      (lost_head[c])
     );
 
     // FIFO entries, each behind its own clock gate
@@ -369,6 +384,16 @@ module ckr_injection_unit
   );
 
   assign route_discard = |(drop & discard_head);
+
+  // A head dropped for a lost link leaves that link's count of routed heads
+  always_comb begin
+    for (int p = 0; p < NUM_LINKS; p++) begin
+      lost_discard[p] = 1'b0;
+      for (int c = 0; c < LOCAL_VCS; c++) begin
+        lost_discard[p] = lost_discard[p] | (drop[c] & lost_head[c] & (va_port[c] == 3'(p)));
+      end
+    end
+  end
 
   // ==========================================================================
   // Read register

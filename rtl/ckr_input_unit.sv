@@ -27,7 +27,8 @@ module ckr_input_unit
   input  logic                               policy,
   input  logic [5:0][2:0]                    link_state,
   input  logic [NUM_LINKS-1:0]               link_fall,
-  input  logic                               phy_up,
+  input  logic                               credit_up,
+  input  logic [NUM_LINKS-1:0]               lost,
 
   // VC allocation
   output logic [LINK_VCS-1:0]                va_request,
@@ -57,6 +58,7 @@ module ckr_input_unit
   output logic [NUM_LINKS-1:0]               link_request,
   output logic [LINK_VCS-1:0]                flush,
   output logic                               route_discard,
+  output logic [NUM_LINKS-1:0]               lost_discard,
   output logic                               tail_generated
 );
 
@@ -87,6 +89,8 @@ module ckr_input_unit
   logic [LINK_VCS-1:0]                   drop_candidate;
   logic [LINK_VCS-1:0]                   drop;
   logic [LINK_VCS-1:0]                   discard_head;
+  logic [LINK_VCS-1:0]                   lost_head;
+  logic [NUM_LINKS-1:0]                  lost_seen;
   logic [6:0]                            write_addr;
   logic [6:0]                            read_addr;
 
@@ -153,6 +157,15 @@ module ckr_input_unit
   );
 
   assign fall_seen = {1'b0, link_fall};
+
+  // Own copy of the lost bits, so that the fan-out to the queues starts here
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lost_seen <= '0;
+    end else begin
+      lost_seen <= lost;
+    end
+  end
   assign own_fall  = link_fall[PORT];
 
   // ==========================================================================
@@ -221,7 +234,9 @@ module ckr_input_unit
       .drop_candidate (drop_candidate[v]),
       .discard_head   (discard_head[v]),
       .flush          (flush[v]),
-      .link_fall      (fall_seen)
+      .link_fall      (fall_seen),
+      .lost           ({1'b0, lost_seen}),
+      .lost_head      (lost_head[v])
     );
   end
 
@@ -241,6 +256,16 @@ module ckr_input_unit
   );
 
   assign route_discard = |(drop & discard_head);
+
+  // A head dropped for a lost link leaves that link's count of routed heads
+  always_comb begin
+    for (int p = 0; p < NUM_LINKS; p++) begin
+      lost_discard[p] = 1'b0;
+      for (int v = 0; v < LINK_VCS; v++) begin
+        lost_discard[p] = lost_discard[p] | (drop[v] & lost_head[v] & (va_port[v] == 3'(p)));
+      end
+    end
+  end
 
   // ==========================================================================
   // Flit buffer
@@ -304,11 +329,11 @@ module ckr_input_unit
 
   // Each fall of phy_active ends the credits of the far end. From then on
   // the VC owes its free slots, and every slot freed later adds one. They
-  // are returned while the sampled phy_active is high, whatever the state of
-  // the link.
+  // are returned while the sampled phy_active is high and the router is
+  // configured, whatever the state of the link.
   always_comb begin
     for (int v = 0; v < LINK_VCS; v++) begin
-      send[v] = phy_up & ((owed[v] != '0) | advance[v]);
+      send[v] = credit_up & ((owed[v] != '0) | advance[v]);
     end
   end
 

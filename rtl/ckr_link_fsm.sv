@@ -11,6 +11,7 @@ module ckr_link_fsm (
   input  logic [11:0] wake_time,
   input  logic        override_down,
   input  logic        override_awake,
+  input  logic        lost,
   input  logic        request,
   input  logic        vc_allocated,
   input  logic        credits_full,
@@ -22,7 +23,6 @@ module ckr_link_fsm (
   output logic        wake_req,
   output logic        link_reset,
   output logic        link_fall,
-  output logic        phy_up,
   output logic        usable
 );
 
@@ -55,6 +55,7 @@ module ckr_link_fsm (
   logic        quiet;
   logic        quiet_last;
   logic        wanted;
+  logic        closing;
   logic [1:0]  down_age;
   logic        allocated_last;
   logic        going_down;
@@ -77,7 +78,6 @@ module ckr_link_fsm (
 
   assign phy_fell = active_last & ~active_sample;
   assign phy_rose = ~active_last & active_sample;
-  assign phy_up   = active_sample;
 
   // Every fall ends the credit epoch. Only the first fall after a sleep
   // request and a fall while a reset is pending are not counted as resets.
@@ -117,8 +117,8 @@ module ckr_link_fsm (
   // Drain and wake conditions
   // ==========================================================================
 
-  // Keep-awake counts as a request
-  assign wanted = request | override_awake;
+  // Keep-awake counts as a request. A lost link is never woken.
+  assign wanted = (request | override_awake) & ~lost;
 
   // Sleep condition
   assign quiet = ~vc_allocated & credits_full & leaving_empty & ~wanted;
@@ -131,21 +131,25 @@ module ckr_link_fsm (
                      ((wake_count >= wake_time) | ~fell_seen);
 
   // ==========================================================================
-  // Down override
+  // Down and lost overrides
   // ==========================================================================
 
   // Route units see the link as down from the second cycle of the override.
   // Heads routed before that reach the head count by the fourth cycle, so
   // the state waits that long and then until no routed head is left. A
   // sleeping link with an allocated VC wakes first, so that its packet can
-  // leave before the link is held down.
+  // leave before the link is held down. A lost link goes down after the same
+  // window without waiting, because the VC allocator grants it nothing and
+  // the queues drop every head routed to it.
+  assign closing = override_down | lost;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       down_age       <= 2'd0;
       allocated_last <= 1'b0;
     end else begin
       allocated_last <= vc_allocated;
-      if (!override_down) begin
+      if (!closing) begin
         down_age <= 2'd0;
       end else if (down_age != DOWN_WINDOW) begin
         down_age <= down_age + 2'd1;
@@ -153,9 +157,10 @@ module ckr_link_fsm (
     end
   end
 
-  assign going_down = override_down &
-                      ((state == DOWN) |
-                       ((down_age == DOWN_WINDOW) & ~heads_routed & ~(state[1] & allocated_last)));
+  assign going_down = (override_down &
+                       ((state == DOWN) |
+                        ((down_age == DOWN_WINDOW) & ~heads_routed & ~(state[1] & allocated_last)))) |
+                      (lost & ((state == DOWN) | (down_age == DOWN_WINDOW)));
 
   assign route_state = (down_age != 2'd0) ? DOWN : state;
 
@@ -213,7 +218,7 @@ module ckr_link_fsm (
   // Both are written out from the state rather than decoded from state_next,
   // so that vc_allocated, which settles late, reaches only the last gate of
   // sleep_req and none of wake_req. They must follow the next-state logic.
-  assign sleep_held    = going_down ? sleep_req & ~allocated_last
+  assign sleep_held    = going_down ? sleep_req & (~allocated_last | lost)
                                     : (state == ASLEEP) & ~reset_seen & ~phy_rose & ~wanted;
   assign sleep_drained = going_down ? leaving_empty & credits_full
                                     : (state == DRAINING) & ~reset_seen & ~wanted & quiet_last &
@@ -231,6 +236,9 @@ module ckr_link_fsm (
     // or the packet waits for ever when the far end takes the fall as sleep.
     if (going_down) begin
       wake_next = allocated_last & ~active_sample;
+    end
+    if (lost) begin
+      wake_next = 1'b0;
     end
   end
 

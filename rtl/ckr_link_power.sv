@@ -15,17 +15,18 @@ module ckr_link_power
   input  logic [11:0]                          wake_time,
   input  logic [NUM_LINKS-1:0]                 override_down,
   input  logic [NUM_LINKS-1:0]                 override_awake,
+  input  logic [NUM_LINKS-1:0]                 override_lost,
   input  logic [NUM_LINKS-1:0]                 request,
   input  logic [NUM_LINKS-1:0]                 vc_allocated,
   input  logic [NUM_LINKS-1:0]                 credits_full,
   input  logic [NUM_LINKS-1:0]                 leaving_empty,
   input  logic [NUM_PORTS-1:0][NUM_LINKS-1:0]  head_routed,
+  input  logic [NUM_PORTS-1:0][NUM_LINKS-1:0]  head_dropped,
   input  logic [NUM_LINKS-1:0][LINK_VCS-1:0]   head_allocated,
   output logic [5:0][2:0]                      link_state,
   output logic [5:0][2:0]                      route_state,
   output logic [NUM_LINKS-1:0]                 link_reset,
   output logic [NUM_LINKS-1:0]                 link_fall,
-  output logic [NUM_LINKS-1:0]                 phy_up,
   output logic [NUM_LINKS-1:0]                 link_usable
 );
 
@@ -35,15 +36,18 @@ module ckr_link_power
   for (genvar link = 0; link < NUM_LINKS; link++) begin : g_link
     logic [NUM_PORTS-1:0] routed_now;
     logic [NUM_PORTS-1:0] routed_seen;
+    logic [NUM_PORTS-1:0] dropped_now;
+    logic [NUM_PORTS-1:0] dropped_seen;
     logic [LINK_VCS-1:0]  allocated_seen;
     logic [HEAD_BITS-1:0] heads;
 
     // ========================================================================
-    // Heads routed to the link and not yet given an output VC
+    // Heads routed to the link and not yet given an output VC or dropped
     // ========================================================================
 
     for (genvar source = 0; source < NUM_PORTS; source++) begin : g_source
-      assign routed_now[source] = head_routed[source][link];
+      assign routed_now[source]  = head_routed[source][link];
+      assign dropped_now[source] = head_dropped[source][link];
     end
 
     // The events come from all route units and the VC allocator, so they are
@@ -51,12 +55,15 @@ module ckr_link_power
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         routed_seen    <= '0;
+        dropped_seen   <= '0;
         allocated_seen <= '0;
         heads          <= '0;
       end else begin
         routed_seen    <= routed_now;
+        dropped_seen   <= dropped_now;
         allocated_seen <= head_allocated[link];
-        heads          <= heads + HEAD_BITS'($countones(routed_seen)) - HEAD_BITS'($countones(allocated_seen));
+        heads          <= heads + HEAD_BITS'($countones(routed_seen)) - HEAD_BITS'($countones(allocated_seen)) -
+                          HEAD_BITS'($countones(dropped_seen));
       end
     end
 
@@ -73,6 +80,7 @@ module ckr_link_power
       .wake_time      (wake_time),
       .override_down  (override_down[link]),
       .override_awake (override_awake[link]),
+      .lost           (override_lost[link]),
       .request        (request[link]),
       .vc_allocated   (vc_allocated[link]),
       .credits_full   (credits_full[link]),
@@ -84,7 +92,6 @@ module ckr_link_power
       .wake_req       (phy_wake_req[link]),
       .link_reset     (link_reset[link]),
       .link_fall      (link_fall[link]),
-      .phy_up         (phy_up[link]),
       .usable         (link_usable[link])
     );
   end

@@ -30,7 +30,8 @@ module ckr_output_unit
   output logic [LINK_VCS-1:0]           credit_two,
   output logic                          credits_full,
   output logic                          leaving_empty,
-  output logic                          flit_sent
+  output logic                          flit_sent,
+  output logic [1:0]                    tail_dropped
 );
 
   localparam int COUNT_BITS = $clog2(BUFFER_DEPTH + 1);
@@ -121,6 +122,10 @@ module ckr_output_unit
   end
 
   assign flit_sent     = tx_valid;
+
+  // A tail dropped at a fall ends a packet that no VC queue flushes, so the
+  // packet is counted here, in the granted and in the traversal stage.
+  assign tail_dropped = {switch_valid & switch_tail, granted & select_tail} & {2{link_fall}};
   assign leaving_empty = ~tx_valid & ~switch_valid & ~granted;
 
   // ==========================================================================

@@ -33,6 +33,10 @@ package ckr_pkg;
   localparam int NUM_INPUT_VCS  = NUM_LINKS * LINK_VCS + LOCAL_VCS;
   localparam int NUM_OUTPUT_VCS = NUM_LINKS * LINK_VCS + LOCAL_VCS;
 
+  // Packets that FLUSHED can take in one cycle, from the VC queues, the lost
+  // head drops and the output unit together
+  localparam int FLUSH_BITS = 6;
+
   // Head flit fields
   localparam int DEST_X_LSB = 0;
   localparam int DEST_Y_LSB = 4;

@@ -2,7 +2,9 @@
 // ckr_reg_file.sv  Core-side registers, counters and table channel
 // ----------------------------------------------------------------------------
 
-module ckr_reg_file (
+module ckr_reg_file
+  import ckr_pkg::*;
+(
   input  logic            clk,
   input  logic            rst_n,
   input  logic            test_en,
@@ -18,15 +20,17 @@ module ckr_reg_file (
   output logic [3:0]      node_z,
   output logic            table_en,
   output logic            policy,
+  output logic            configured,
   output logic [15:0]     z_mask,
   output logic [15:0]     idle_time,
   output logic [11:0]     wake_time,
   output logic [5:0]      override_down,
   output logic [5:0]      override_awake,
+  output logic [5:0]      override_lost,
   input  logic [5:0][2:0] link_state,
   input  logic [6:0]      ev_flit_out,
   input  logic [6:0]      ev_route_discard,
-  input  logic [6:0]      ev_flushed,
+  input  logic [6:0][FLUSH_BITS-1:0] ev_flushed,
   input  logic [6:0]      ev_link_reset,
   input  logic [6:0]      ev_gen_tail,
   output logic            table_req,
@@ -74,6 +78,7 @@ module ckr_reg_file (
   logic [1:0]  counter_kind;
   logic        write_strobe;
   logic        config_write;
+  logic        ctrl_write;
   logic [31:0] read_value;
   logic [31:0] counter_value;
   logic        capture_clk;
@@ -82,7 +87,7 @@ module ckr_reg_file (
 
   logic [6:0]  flit_event;
   logic [6:0]  discard_event;
-  logic [6:0]  flushed_event;
+  logic [6:0][FLUSH_BITS-1:0] flushed_event;
   logic [6:0]  link_reset_event;
   logic [6:0]  gen_tail_event;
 
@@ -213,6 +218,7 @@ module ckr_reg_file (
       wake_time      <= 12'd16;
       override_down  <= 6'd0;
       override_awake <= 6'd0;
+      override_lost  <= 6'd0;
     end else begin
       case (core_addr)
         NODE_WORD: begin
@@ -236,10 +242,24 @@ module ckr_reg_file (
         OVERRIDE_WORD: begin
           override_down  <= core_wdata[5:0];
           override_awake <= core_wdata[13:8];
+          override_lost  <= core_wdata[21:16];
         end
         default: begin
         end
       endcase
+    end
+  end
+
+  // Ports stay closed after a core reset until firmware has written CTRL,
+  // the last register of its bring-up order, so that no packet is routed
+  // with the reset values of NODE and Z_MASK.
+  assign ctrl_write = config_write & (core_addr == CTRL_WORD);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      configured <= 1'b0;
+    end else if (ctrl_write) begin
+      configured <= 1'b1;
     end
   end
 
@@ -252,7 +272,7 @@ module ckr_reg_file (
     if (!rst_n) begin
       flit_event       <= 7'd0;
       discard_event    <= 7'd0;
-      flushed_event    <= 7'd0;
+      flushed_event    <= '0;
       link_reset_event <= 7'd0;
       gen_tail_event   <= 7'd0;
     end else begin
@@ -320,15 +340,14 @@ module ckr_reg_file (
       .count               (route_discards[port])
     );
 
-    ckr_event_counter #(.WIDTH(32)) u_flushed (
-      .clk                 (clk),
-      .rst_n               (rst_n),
-      .test_en             (test_en),
-      .load                (port_write & kind_select[2]),
-      .load_value          (core_wdata),
-      .load_value_plus_one (wdata_plus_one),
-      .increment           (flushed_event[port]),
-      .count               (flushed[port])
+    ckr_flush_counter #(.WIDTH(32)) u_flushed (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .test_en    (test_en),
+      .load       (port_write & kind_select[2]),
+      .load_value (core_wdata),
+      .amount     (flushed_event[port]),
+      .count      (flushed[port])
     );
 
     ckr_event_counter #(.WIDTH(16)) u_link_resets (
@@ -378,7 +397,7 @@ module ckr_reg_file (
       Z_MASK_WORD:     read_value = {16'd0, z_mask};
       IDLE_TIME_WORD:  read_value = {16'd0, idle_time};
       WAKE_TIME_WORD:  read_value = {20'd0, wake_time};
-      OVERRIDE_WORD:   read_value = {18'd0, override_awake, 2'd0, override_down};
+      OVERRIDE_WORD:   read_value = {10'd0, override_lost, 2'd0, override_awake, 2'd0, override_down};
       LINK_STATE_WORD: begin
         for (int link = 0; link < 6; link++) begin
           read_value[4 * link +: 3] = link_state[link];

@@ -2,7 +2,9 @@
 // ckr_regs.sv  APB register block across the two clocks
 // ----------------------------------------------------------------------------
 
-module ckr_regs (
+module ckr_regs
+  import ckr_pkg::*;
+(
   input  logic            clk_apb,
   input  logic            rst_apb_n_sync,
   input  logic            clk_core,
@@ -21,15 +23,17 @@ module ckr_regs (
   output logic [3:0]      node_z,
   output logic            table_en,
   output logic            policy,
+  output logic            configured,
   output logic [15:0]     z_mask,
   output logic [15:0]     idle_time,
   output logic [11:0]     wake_time,
   output logic [5:0]      override_down,
   output logic [5:0]      override_awake,
+  output logic [5:0]      override_lost,
   input  logic [5:0][2:0] link_state,
   input  logic [6:0]      ev_flit_out,
   input  logic [6:0]      ev_route_discard,
-  input  logic [6:0]      ev_flushed,
+  input  logic [6:0][FLUSH_BITS-1:0] ev_flushed,
   input  logic [6:0]      ev_link_reset,
   input  logic [6:0]      ev_gen_tail,
   output logic            table_req,
@@ -114,11 +118,13 @@ module ckr_regs (
     .node_z           (node_z),
     .table_en         (table_en),
     .policy           (policy),
+    .configured       (configured),
     .z_mask           (z_mask),
     .idle_time        (idle_time),
     .wake_time        (wake_time),
     .override_down    (override_down),
     .override_awake   (override_awake),
+    .override_lost    (override_lost),
     .link_state       (link_state),
     .ev_flit_out      (ev_flit_out),
     .ev_route_discard (ev_route_discard),

@@ -24,7 +24,10 @@ module ckr_vc_alloc
   input  logic [NUM_INPUT_VCS-1:0]                 hold_dateline,
   output logic [NUM_INPUT_VCS-1:0]                 contended,
   output logic [NUM_LINKS-1:0]                     vc_allocated,
-  output logic [NUM_LINKS-1:0][LINK_VCS-1:0]       head_allocated
+  output logic [NUM_LINKS-1:0][LINK_VCS-1:0]       head_allocated,
+
+  // Lost links
+  input  logic [NUM_LINKS-1:0]                     lost
 );
 
   logic [NUM_OUTPUT_VCS-1:0]                      busy;
@@ -38,6 +41,21 @@ module ckr_vc_alloc
   logic [NUM_OUTPUT_VCS-1:0][NUM_INPUT_VCS-1:0]   wants;
   logic [NUM_OUTPUT_VCS-1:0][NUM_INPUT_VCS-1:0]   holds;
   logic [NUM_OUTPUT_VCS-1:0][NUM_INPUT_VCS-1:0]   chosen;
+  logic [NUM_LINKS-1:0]                           lost_seen;
+
+  // ==========================================================================
+  // Lost links
+  // ==========================================================================
+
+  // Registered like the input units' copies, so that a head that the queues
+  // drop for a lost link is never granted in the same cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lost_seen <= '0;
+    end else begin
+      lost_seen <= lost;
+    end
+  end
 
   // ==========================================================================
   // Requests and holders per output VC
@@ -59,7 +77,7 @@ module ckr_vc_alloc
           assign holds[out][vc] = hold_port[vc][PORT] & (hold_dateline[vc] == 1'(DATELINE));
           assign wants[out][vc] = request[vc] & (request_port[vc] == 3'(PORT)) &
                                   (request_dateline[vc] == 1'(DATELINE)) &
-                                  ~(request_pending[vc] & holds[out][vc]);
+                                  ~(request_pending[vc] & holds[out][vc]) & ~lost_seen[PORT];
         end
       end else begin : g_absent
         assign wants[out][vc] = 1'b0;

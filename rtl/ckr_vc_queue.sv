@@ -51,7 +51,11 @@ module ckr_vc_queue
   output logic                       drop_candidate,
   output logic                       discard_head,
   output logic                       flush,
-  input  logic [NUM_PORTS-1:0]       link_fall
+  input  logic [NUM_PORTS-1:0]       link_fall,
+
+  // Lost links
+  input  logic [NUM_PORTS-1:0]       lost,
+  output logic                       lost_head
 );
 
   localparam int SLOT_BITS  = $clog2(DEPTH);
@@ -89,6 +93,10 @@ module ckr_vc_queue
   logic                  active;
   logic                  dropping;
   logic                  drop_route;
+  logic                  drop_lost;
+  logic                  hold_lost;
+  logic                  front_lost;
+  logic                  lost_stop;
   logic                  packet_end;
   logic                  head_usable;
   logic                  started;
@@ -258,9 +266,9 @@ module ckr_vc_queue
   assign front_same  = same_channel(window[0], hold_port, hold_dateline);
   assign second_same = same_channel(window[1], hold_port, hold_dateline);
 
-  assign late_keep    = late_wait & front_same;
-  assign late_release = late_wait & ~front_same;
-  assign inherit_now  = inherit | (inherit_wait & second_same);
+  assign late_keep    = late_wait & front_same & ~hold_lost;
+  assign late_release = late_wait & ~late_keep;
+  assign inherit_now  = (inherit | (inherit_wait & second_same)) & ~hold_lost;
 
   // Effective state
   assign idle     = (state == IDLE) | late_release;
@@ -281,14 +289,28 @@ module ckr_vc_queue
 
   // A head written with the tail's grant may still keep the VC
   assign late_start = (state == ACTIVE) & packet_end & ~tail_due & write_valid & write_head &
-                      (count == COUNT_BITS'(1)) & ~contended;
+                      (count == COUNT_BITS'(1)) & ~contended & ~hold_lost;
 
   assign release_vc    = ((state == ACTIVE) & packet_end & ~inherit_now & ~late_start) | late_release;
   assign inherit_start = ((state == ACTIVE) & packet_end & inherit_now) | late_keep;
 
+  // ==========================================================================
+  // Lost links
+  // ==========================================================================
+
+  // A lost link takes no packet that has not started on it. The switch
+  // allocator does not see the lost bits, so such a packet stops asking for
+  // the switch in the cycle in which it is dropped.
+  assign hold_lost  = |(hold_port & lost);
+  assign front_lost = |(port_onehot(window[0][PORT_LSB+:3]) & lost);
+  assign lost_stop  = hold_lost & ~started;
+  assign lost_head  = front_head & drop_lost;
+
   // A packet that has sent nothing keeps its VC through a fall of the held
-  // link and waits for the link. The others are dropped to their tails.
-  assign flush = active & ~packet_end & (started | grant) & (|(hold_port & link_fall));
+  // link and waits for the link, unless the link is lost. The others are
+  // dropped to their tails.
+  assign flush = active & ~packet_end &
+                 (((started | grant) & (|(hold_port & link_fall))) | (lost_stop & ~grant));
 
   // The flit granted last cycle is still counted, so the next one needs two.
   // A generated tail needs no slot, and no packet inherits the VC after it.
@@ -301,9 +323,9 @@ module ckr_vc_queue
     end else if (tail_after) begin
       ready = 1'b1;
     end else begin
-      ready = has_two & (~window[0][TAIL] | inherit | (inherit_wait & second_same));
+      ready = has_two & (~window[0][TAIL] | inherit_now);
     end
-    ready = ((state == ACTIVE) & ~late_wait & ready) | (late_keep & has_one);
+    ready = ((state == ACTIVE) & ~late_wait & ~lost_stop & ready) | (late_keep & has_one);
   end
 
   assign drop_candidate = dropping & (has_one | tail_due);
@@ -314,7 +336,7 @@ module ckr_vc_queue
     if (idle) begin
       if (va_grant) begin
         state_next = ACTIVE;
-      end else if (has_one & ~head_usable) begin
+      end else if (has_one & (~head_usable | front_lost)) begin
         state_next = DROP;
       end else begin
         state_next = IDLE;
@@ -340,6 +362,7 @@ module ckr_vc_queue
       hold_port     <= '0;
       hold_dateline <= 1'b0;
       drop_route    <= 1'b0;
+      drop_lost     <= 1'b0;
       started       <= 1'b0;
       inherit       <= 1'b0;
       inherit_wait  <= 1'b0;
@@ -355,8 +378,10 @@ module ckr_vc_queue
       end
       if (late_start) begin
         drop_route <= 1'b0;
+        drop_lost  <= 1'b0;
       end else if (!dropping && (state_next == DROP)) begin
-        drop_route <= idle;
+        drop_route <= idle & ~head_usable;
+        drop_lost  <= idle & head_usable;
       end
       if (packet_end || va_grant) begin
         started <= 1'b0;
