@@ -7,8 +7,8 @@ requirements before any design work. The reviewers had no part in the plan and
 were given only the requirements and the plan. They worked concrete cases
 through it step by step, recomputed its budgets, and reported only faults that
 they could show with a failing case. The plan was then fixed, and the
-specification (``plan.rst``) and the interface specification
-(``interface.rst``) were written from the fixed plan.
+Chilkat-RTR Specification and the interface specification, Chilkat-RTR Ports
+and Registers, were written from the fixed plan.
 
 A finding is serious when the failing case loses or corrupts a flit, hangs a
 port or misses a target, and minor when it would cost area, power or a late
@@ -26,7 +26,13 @@ of the plan, made in the same way after the trial netlist, and each changed
 the architecture. Finding 12a came from the first routed database. Findings
 19 to 21 come from a review of the specification against the RTL after
 release 1.2, made in the same way. Finding 19 is fixed by engineering change
-1 in release 1.3, and findings 20 and 21 are errata of both releases.
+1 in release 1.3. Findings 20 and 21 are errata of revision A (releases 1.2
+and 1.3) and are fixed in revision B (release 2.0).
+
+Findings 22 to 25 come from a review of the revision B plan against the
+requirements, the specification and the RTL, made in the same way. Each is a
+fault of a simpler form of the fixes for findings 20 and 21, and revision B
+avoids all four. Their bench cases are described by what they do.
 
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
 | No. | Failing case                                   | Severity | Fix                                      | Covered by                       |
@@ -192,34 +198,84 @@ release 1.2, made in the same way. Finding 19 is fixed by engineering change
 |     | ``local_router_ready`` rises at the fourth     |          | the credit return of every network input | bridge ready. No flit is taken   |
 |     | edge, while NODE reads 0 until firmware writes |          | and ``local_router_ready`` until it is   | and no credit returned before    |
 |     | it some 60 to 90 cycles later. A transit head  |          | set (specification, section 11). Made in | the CTRL write, and every packet |
-|     | on xn for (9,5,7) is discarded as arriving in  |          | the metal layers with spare cells.       | takes its correct route after    |
-|     | a later dimension, and a local packet for      |          |                                          | it. It fails on the frozen RTL,  |
-|     | (3,5,9) goes 14 hops on zn with the dateline   |          |                                          | whose ready output rises at the  |
-|     | bit set at its first hop, against the dateline |          |                                          | fourth edge. Run 21's sign-off of|
-|     | rule.                                          |          |                                          | the change proves the ECO netlist|
-|     |                                                |          |                                          | equal to the resynthesised RTL   |
-|     |                                                |          |                                          | and runs the testbench on it at  |
-|     |                                                |          |                                          | gate level.                      |
-|     |                                                |          |                                          |                                  |
+|     | on xn for (9,5,7) is discarded as arriving in  |          | the metal layers with spare cells. In    | takes its correct route after    |
+|     | a later dimension, and a local packet for      |          | revision B the bit is part of the RTL,   | it. It fails on the RTL of       |
+|     | (3,5,9) goes 14 hops on zn with the dateline   |          | as a scan flop (specification, sections  | release 1.2, whose ready output  |
+|     | bit set at its first hop, against the dateline |          | 4.5 and 6.2).                            | rises at the fourth edge. Run    |
+|     | rule.                                          |          |                                          | 21's sign-off of the change      |
+|     |                                                |          |                                          | proves the ECO netlist equal to  |
+|     |                                                |          |                                          | the resynthesised RTL and runs   |
+|     |                                                |          |                                          | the testbench on it at gate      |
+|     |                                                |          |                                          | level.                           |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
-| 20  | A packet holds output VC xp {0,0} with nothing | serious  | None in release 1.3. The fix flushes     | ``+test=lost_link``, with a link |
-|     | sent, the far buffer full, and                 |          | every packet that holds an output VC of  | model that never comes back up.  |
-|     | ``phy_xp_active`` then stays low for good. The |          | the port, about 170 cells in 26 VC       | The held packets stay and        |
-|     | link sits in WAKING, heads routed to xp go on  |          | queues, too many for the spares. Stated  | LINK_STATE stays WAKING under    |
-|     | being granted its VCs, and OVERRIDE.down waits |          | as an erratum (specification, section    | the override, and a core reset   |
-|     | for the allocated packet, which never leaves,  |          | 12.1). A core reset recovers, safely     | with the override written before |
-|     | so LINK_STATE never reads DOWN and the heads   |          | once change 1 lets firmware set the      | CTRL recovers the router.        |
-|     | behind it wait for ever.                       |          | override before the ports open.          |                                  |
+| 20  | A packet holds output VC xp {0,0} with nothing | serious  | None in release 1.3. The fix flushes     | On revision A,                   |
+|     | sent, the far buffer full, and                 |          | every packet that holds an output VC of  | ``+test=lost_link``, with a link |
+|     | ``phy_xp_active`` then stays low for good. The |          | the port, about 170 cells in 26 VC       | model that never comes back up.  |
+|     | link sits in WAKING, heads routed to xp go on  |          | queues, too many for the spares. Stated  | The held packets stay and        |
+|     | being granted its VCs, and OVERRIDE.down waits |          | as an erratum (specification, section    | LINK_STATE stays WAKING under    |
+|     | for the allocated packet, which never leaves,  |          | 12.1). A core reset recovers, safely     | the override, and a core reset   |
+|     | so LINK_STATE never reads DOWN and the heads   |          | once change 1 lets firmware set the      | with the override written before |
+|     | behind it wait for ever.                       |          | override before the ports open. Fixed in | CTRL recovers the router. On     |
+|     |                                                |          | revision B by OVERRIDE.lost, a standing  | revision B a bench case sets     |
+|     |                                                |          | condition that takes the link DOWN at a  | OVERRIDE.lost at both ends in    |
+|     |                                                |          | fixed edge and drops the packets that    | the same case, under load on     |
+|     |                                                |          | wait for it (specification, sections 4.2 | each dimension. Every packet is  |
+|     |                                                |          | and 4.3).                                | delivered, discarded or flushed, |
+|     |                                                |          |                                          | LINK_STATE reads DOWN within the |
+|     |                                                |          |                                          | bound without a core reset, and  |
+|     |                                                |          |                                          | traffic on the other links goes  |
+|     |                                                |          |                                          | on.                              |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
-| 21  | ``phy_xp_active`` is first sampled low at edge | minor    | None in release 1.3. Counting a dropped  | ``+test=fall_single_flits``,     |
-|     | S. The grant registered at S+1 still saw the   |          | tail in FLUSHED needs about 18 spare     | single-flit packets across link  |
-|     | link usable, and at S+2 the output unit drops  |          | groups and is left for the next RTL      | falls. Sent equals delivered     |
-|     | that flit and the one granted at S. A dropped  |          | revision. Stated as an erratum with its  | plus discarded plus flushed,     |
-|     | tail has already released its VC without a     |          | bound of two packets per output per fall | short by no more than the        |
-|     | flush, so a single-flit packet reaches no pin  |          | (specification, section 12.2).           | erratum allows.                  |
-|     | and no counter. Checks that every packet is    |          |                                          |                                  |
-|     | delivered, discarded or flushed fail or need   |          |                                          |                                  |
-|     | an unnamed allowance.                          |          |                                          |                                  |
+| 21  | ``phy_xp_active`` is first sampled low at edge | minor    | None in release 1.3. Counting a dropped  | On revision A,                   |
+|     | S. The grant registered at S+1 still saw the   |          | tail in FLUSHED needs about 18 spare     | ``+test=fall_single_flits``,     |
+|     | link usable, and at S+2 the output unit drops  |          | groups and is left for the next RTL      | single-flit packets across link  |
+|     | that flit and the one granted at S. A dropped  |          | revision. Stated as an erratum with its  | falls. Sent equals delivered     |
+|     | tail has already released its VC without a     |          | bound of two packets per output per fall | plus discarded plus flushed,     |
+|     | flush, so a single-flit packet reaches no pin  |          | (specification, section 12.2). Fixed in  | short by no more than the        |
+|     | and no counter. Checks that every packet is    |          | revision B, where such a packet is       | erratum allows. On revision B a  |
+|     | delivered, discarded or flushed fail or need   |          | counted in FLUSHED (specification,       | bench case grants tails and      |
+|     | an unnamed allowance.                          |          | section 4.3).                            | single-flit packets in each      |
+|     |                                                |          |                                          | cycle around a fall, with no     |
+|     |                                                |          |                                          | allowance.                       |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
+| 22  | xp is lost, and packet P holds output VC xp    | serious  | OVERRIDE.lost is a standing condition.   | Bench: OVERRIDE.lost written in  |
+|     | {0,0} with nothing sent. At edge W the write   |          | While it is set no output VC of the port | each cycle around a head's route |
+|     | of OVERRIDE.lost reaches the core, and a flush |          | is granted and none is inherited, and    | decision to the link. The head   |
+|     | made once at W takes P and every queued head   |          | every head that reaches the front of its | is routed around the link,       |
+|     | routed to xp. A head H on the yn pins in the   |          | VC queue with that route is dropped to   | discarded or dropped, and no     |
+|     | cycle before W is routed on the route unit's   |          | its tail and counted in FLUSHED. The     | output VC of the port is held    |
+|     | registered copy of the link state, still       |          | bound counts from the later of the write | after the bound.                 |
+|     | WAKING, and stored with port xp at W+1. VC     |          | and the sampled fall (specification,     |                                  |
+|     | allocation does not look at the link state, so |          | section 4.2).                            |                                  |
+|     | H is granted xp {0,1} at W+2 and waits for     |          |                                          |                                  |
+|     | ever, as in finding 20.                        |          |                                          |                                  |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
+| 23  | xp is ACTIVE with its PHY up, and a 5-flit     | serious  | OVERRIDE.lost drops only packets that    | Bench: OVERRIDE.lost set on an   |
+|     | packet has its head and two body flits on the  |          | have had no flit granted on the port,    | ACTIVE link with a worm half     |
+|     | pins when OVERRIDE.lost is set. Dropping the   |          | and heads routed to it. A packet under   | through. The far end receives    |
+|     | rest leaves the far router's xn VC 0 worm      |          | way finishes as under OVERRIDE.down      | the whole packet and no VC stays |
+|     | open, because a generated tail comes only with |          | while the PHY is up, and is flushed at a | held at either end. The bit is   |
+|     | a fall. The far router's output VC stays held  |          | fall as at any link reset                | also set on an ASLEEP and on a   |
+|     | for ever and the stall spreads.                |          | (specification, section 4.3).            | WAKING link.                     |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
+| 24  | A head routed to xp waits for a VC, so the     | serious  | A head counts as routed until it is      | Bench: OVERRIDE.lost set with    |
+|     | routed-head count of xp is 1. OVERRIDE.lost    |          | granted an output VC or dropped under    | heads waiting for the link, then |
+|     | drops the head, but the count falls only at a  |          | OVERRIDE.lost, and the count falls at    | cleared, and the link brought    |
+|     | VC grant. After the repair OVERRIDE.lost is    |          | the drop (specification, section 4.2).   | back. OVERRIDE.down set on the   |
+|     | cleared, and later OVERRIDE.down is set for    |          |                                          | same link then reaches DOWN      |
+|     | maintenance. The link waits for a zero count,  |          |                                          | within its bound.                |
+|     | LINK_STATE never reads DOWN, and firmware's    |          |                                          |                                  |
+|     | poll hangs until a core reset.                 |          |                                          |                                  |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
+| 25  | FLUSHED takes one event per cycle through a    | serious  | FLUSHED adds every event of a cycle in   | Bench: OVERRIDE.lost set with    |
+|     | 4-bit backlog, as in revision A, sized for the |          | that cycle, k events adding k, with no   | more than 15 packets waiting for |
+|     | four packets that a fall can flush. A drop     |          | backlog (specification, section 4.3).    | the link. FLUSHED equals the     |
+|     | under OVERRIDE.lost of xp takes the packets of |          |                                          | number of packets dropped.       |
+|     | all 22 input VCs that reach xp within a few    |          |                                          |                                  |
+|     | cycles, up to six heads, one per source input, |          |                                          |                                  |
+|     | and four freed VCs in one cycle. The backlog   |          |                                          |                                  |
+|     | passes 15 and wraps, and packets go uncounted  |          |                                          |                                  |
+|     | against an allowance of zero.                  |          |                                          |                                  |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
 
 

@@ -23,6 +23,12 @@ clock tree. The change keeps the ports of a router closed after a core reset
 until firmware has written CTRL (section 4). Where the two releases differ,
 both are given.
 
+Release 2.0 is built from revision B of the RTL, which holds engineering
+change 1 in its RTL and fixes both errata of releases 1.2 and 1.3. It is laid
+out afresh on the same outline, pins and floorplan. What changes for the
+chip is given in section 12, with the figures of its own layout. The figures
+of the other sections come from the runs of releases 1.2 and 1.3, as marked.
+
 
 1 Outline and Pins
 ==================
@@ -177,8 +183,8 @@ Ports and Registers, section 4.1.
 ``phy_<d>_active`` ends a credit epoch. Each router zeroes its output credit
 counters of that port and returns its free slots from the second edge after
 ``phy_<d>_active`` rises at its pin, so a router reset alone never inherits
-a stale count from its neighbour. In release 1.3 a router that has been
-reset returns none until firmware has written CTRL (section 4.1).
+a stale count from its neighbour. From release 1.3 on, a router that has
+been reset returns none until firmware has written CTRL (section 4.1).
 
 2.3 Local port
 --------------
@@ -197,26 +203,25 @@ The local link has no PHY. Its state is held by the ready handshake below.
 Signal                      Driven  Behaviour
 ==========================  ======  ============================================================
 ``local_router_ready``      router  from a register, low from the assertion of ``rst_core_n``.
-                                    In release 1.3 high from the ``clk_core`` edge after the one at
-                                    which the first CTRL write after the reset takes effect, in
-                                    release 1.2 from the fourth ``clk_core`` edge after the
+                                    From release 1.3 on, high from the ``clk_core`` edge after the
+                                    one at which the first CTRL write after the reset takes effect,
+                                    in release 1.2 from the fourth ``clk_core`` edge after the
                                     release of ``rst_core_n``
 ``local_bridge_ready``      bridge  high while the bridge's port logic runs, sampled by the
                                     router into a register
 ==========================  ======  ============================================================
 
-The local link is up while both signals are high, and each fall of either
-ends a credit epoch. While the link is down the router holds
-``local_tx_valid`` and ``local_rx_credit`` low, and the bridge must hold
-``local_rx_valid`` and ``local_tx_credit`` low. At a fall the bridge zeroes
-its injection counters and abandons the packet that it was sending, which it
-may send again from its head once it has credits. It drops body and tail
-flits that arrive on a class with no open packet, and once the link is up it
-returns credits for its free ejection slots. With ``local_bridge_ready``
-already high, the first ``local_rx_credit`` pulse comes after the second
-``clk_core`` edge after the CTRL write takes effect in release 1.3, and after
-the fifth edge after ``rst_core_n`` rises in release 1.2. Either side can
-therefore be reset alone.
+The local link is up while both signals are high, and each fall of either ends
+a credit epoch. While the link is down the router holds ``local_tx_valid`` and
+``local_rx_credit`` low, and the bridge must hold ``local_rx_valid`` and
+``local_tx_credit`` low. At a fall the bridge zeroes its injection counters
+and abandons the packet that it was sending, which it may send again from its
+head once it has credits. It drops body and tail flits that arrive on a class
+with no open packet, and once the link is up it returns credits for its free
+ejection slots. With ``local_bridge_ready`` already high, the first
+``local_rx_credit`` pulse comes after the second ``clk_core`` edge after the
+CTRL write takes effect from release 1.3 on, and after the fifth edge after
+``rst_core_n`` rises in release 1.2. Either side can therefore be reset alone.
 
 2.4 APB
 -------
@@ -322,17 +327,17 @@ keeps its contents, but CTRL.table_en is cleared. The registers leave reset
 at the third ``clk_core`` edge after ``rst_core_n`` rises. The APB side keeps
 working, with STATUS.core_in_reset set.
 
-In release 1.3 the router then keeps its ports closed until firmware writes
-CTRL. Its network inputs return no credit and ``local_router_ready`` stays
-low, while the links wake and come up as usual. The first CTRL write after
-the reset opens every port, whatever value it writes, within two
-``clk_core`` edges after it takes effect and before the APB write completes.
-A CTRL write that ends with ``PSLVERR`` while STATUS.core_in_reset is set has
+From release 1.3 on, the router then keeps its ports closed until firmware
+writes CTRL. Its network inputs return no credit and ``local_router_ready``
+stays low, while the links wake and come up as usual. The first CTRL write
+after the reset opens every port, whatever value it writes, within two
+``clk_core`` edges after it takes effect and before the APB write completes. A
+CTRL write that ends with ``PSLVERR`` while STATUS.core_in_reset is set has
 not been done and must be repeated. The gate is a core register without an
-address, and an APB reset alone leaves it as it is. In release 1.2 each
-network input returns credits as soon as its link is up, and
-``local_router_ready`` rises at the fourth ``clk_core`` edge after
-``rst_core_n`` rises.
+address, and an APB reset alone leaves it as it is. In release 2.0 it is a
+scan flop of the RTL, with the same behaviour. In release 1.2 each network
+input returns credits as soon as its link is up, and ``local_router_ready``
+rises at the fourth ``clk_core`` edge after ``rst_core_n`` rises.
 
 4.2 APB reset alone
 -------------------
@@ -357,16 +362,17 @@ below.
 3. Release ``rst_core_n`` and the bridge's reset, in either order. Poll
    STATUS until core_in_reset reads 0.
 4. Write all 256 TABLE entries, then NODE, Z_MASK, IDLE_TIME, WAKE_TIME and
-   OVERRIDE, and last CTRL with table_en set. In release 1.3 the CTRL write
-   opens the router's ports, and it is repeated if it ends with ``PSLVERR``.
+   OVERRIDE, and last CTRL with table_en set. From release 1.3 on, the CTRL
+   write opens the router's ports, and it is repeated if it ends with
+   ``PSLVERR``.
 5. Let the NoC inject once every router of the pod has completed step 4.
 
-The links come up on their own during steps 3 and 4. In release 1.3 a router
-takes no packet before its CTRL write, so a packet sent towards a router that
-is not yet configured waits at its neighbour and is routed correctly later,
-and step 5 only keeps such waits short. In release 1.2 a router must not
-receive packets before its NODE is written, so the pod software must hold
-back injection until every router is configured.
+The links come up on their own during steps 3 and 4. From release 1.3 on, a
+router takes no packet before its CTRL write, so a packet sent towards a
+router that is not yet configured waits at its neighbour and is routed
+correctly later, and step 5 only keeps such waits short. In release 1.2 a
+router must not receive packets before its NODE is written, so the pod
+software must hold back injection until every router is configured.
 
 4.4 Core reset in a running pod
 -------------------------------
@@ -386,14 +392,32 @@ order below.
 3. Write CTRL last, with table_en set. If the write ends with ``PSLVERR``,
    the core has been reset again and firmware starts from step 1.
 
-In release 1.3 no packet enters the router before step 3, so every packet is
-routed with the values written. Release 1.2 opens the ports at the end of the
-reset, and packets that arrive before NODE is written are routed as if the
-router stood at (0,0,0), so a core reset under traffic needs release 1.3.
+From release 1.3 on, no packet enters the router before step 3, so every
+packet is routed with the values written. Release 1.2 opens the ports at the
+end of the reset, and packets that arrive before NODE is written are routed
+as if the router stood at (0,0,0), so a core reset under traffic needs
+release 1.3 or later.
 
-To recover from a lost link (section 11), firmware sets OVERRIDE.down for that
-link in step 2, and the link is marked down in Z_MASK and in the table
-entries that cover its ring before step 3.
+4.5 Lost link
+-------------
+
+From release 2.0 on, firmware retires a link that will not come back without a
+core reset. It sets OVERRIDE.lost for the link at the routers of both ends,
+and rewrites Z_MASK and the table entries whose masks route over the link. The
+link is DOWN and its wake request low within four ``clk_core`` edges of the
+later of the write and the router's sample of the fall, and by then no output
+VC of the link is held, except by a packet still crossing a link whose PHY is
+up (Chilkat-RTR Ports and Registers, section 4.5). Packets that waited for the
+link are dropped and counted in FLUSHED. Once the link is repaired, firmware
+clears the bit at both ends and restores Z_MASK and the table entries, and the
+link wakes as after OVERRIDE.down.
+
+In releases 1.2 and 1.3 a lost link can hold the packets that own its output
+VCs for ever (section 11). The recovery is a core reset of the router, and of
+the far router when it holds such a packet too. Firmware sets OVERRIDE.down
+for the link in step 2 of section 4.4, and the link is marked down in Z_MASK
+and in the table entries that cover its ring before step 3. This is safe in
+release 1.3 only, because release 1.2 opens the ports before step 2.
 
 
 5 Supply
@@ -438,7 +462,9 @@ are fed from one side only.
 
 The block is full scan with 16 chains, split by clock domain. Every
 register is a mux-D scan flop except the four asynchronous flops of the two
-reset synchronisers. The chain lengths of run 12 are given below.
+reset synchronisers. In release 1.3 the gate of engineering change 1 is a
+spare flop off the chains, and in release 2.0 it is a scan flop on them
+(section 12). The chain lengths of run 12 are given below.
 
 =======  ========  ===================  ===================  =====================
 Chain    Clock     Input                Output               Flops
@@ -759,10 +785,11 @@ A fix uses spares as follows.
 
 Engineering change 1 (release 1.3, run 21) uses 42 spares in 15 groups: 7
 flops, 1 NAND2, 1 AOI22, 7 NOR2, 12 inverters and 14 BUFx2, all named in
-``eco/eco1/plan.rst``. The other 1,078 spares, 153 of them flops, stay free
-for later changes. Each of the 15 groups keeps a free flop, NAND2, NOR2,
-OAI22 and XOR2, while six of them have no inverter left and 14 no BUFx2. The spare
-list of release 1.3 is delivered with its views.
+the change's patch plan in the commit of release 1.3. The other 1,078
+spares, 153 of them flops, stay free for later changes. Each of the 15
+groups keeps a free flop, NAND2, NOR2, OAI22 and XOR2, while six of them
+have no inverter left and 14 no BUFx2. The spare list of release 1.3 is
+delivered with its views. Release 2.0 has its own spare groups (section 12).
 
 
 10 Estimates
@@ -794,9 +821,10 @@ list. It affects no figure that the chip relies on.
   lumped pin capacitance, measured with a BUFx4 at every input (section
   7.3).
 
-Two errata of the RTL apply to releases 1.2 and 1.3 and are left for the next
-RTL revision. They are stated exactly in the Chilkat-RTR Specification,
-section 12, and their effects and workarounds are given in the next table.
+Two errata of the RTL apply to releases 1.2 and 1.3, and both are fixed in
+release 2.0 (section 12). They are stated exactly in the Chilkat-RTR
+Specification, section 12, and their effects and workarounds are given in
+the next table.
 
 =========================  ==========================================  ==========================================
 Erratum                    Effect                                      Workaround
@@ -804,7 +832,7 @@ Erratum                    Effect                                      Workaroun
 link lost for good         A packet that holds an output VC of a       Core reset of the router, with
                            link whose ``phy_<d>_active`` never rises   OVERRIDE.down, Z_MASK and the table
                            again, and has sent nothing on it, waits    written for the lost link before CTRL
-                           for ever. OVERRIDE.down cannot take the     (section 4.4). Safe in release 1.3 only.
+                           for ever. OVERRIDE.down cannot take the     (section 4.5). Safe in release 1.3 only.
                            link DOWN, and the packets behind it wait
                            too.
 packets lost at a link     Up to two packets per output per fall,      Counter checks allow two packets per
@@ -813,3 +841,61 @@ fall                       those whose tail was granted in the two     output fo
                            the pins and counted neither in             at a link reset recovers these too.
                            FLITS_OUT nor in FLUSHED.
 =========================  ==========================================  ==========================================
+
+
+12 Release 2.0
+==============
+
+12.1 Changes for the chip
+-------------------------
+
+Release 2.0 is built from revision B of the RTL. Its ports, pins, outline,
+pipeline, latency and register map are those of release 1.3, so the chip's
+wiring, constraints and port budgets need no change. The changes that the chip
+and its firmware see are listed in the next table.
+
+===========================  ==========================================  ==========================================
+Item                         Release 1.3                                 Release 2.0
+===========================  ==========================================  ==========================================
+ID                           0x434B5201                                  0x434B5202
+configuration gate           a metal change on a spare flop, off the     part of the RTL, a scan flop on the
+                             scan chains                                 chains, with the same behaviour
+OVERRIDE [21:16]             reserved                                    ``lost``, bit 16+p for link p
+link lost for good           held packets wait for ever, recovered by a  retired with OVERRIDE.lost at both ends,
+                             core reset (section 4.5)                    without a core reset (section 4.5)
+FLUSHED[p]                   packets flushed at a fall                   also a packet whose tail the output unit
+                                                                         drops at a fall, and packets dropped
+                                                                         under OVERRIDE.lost
+packets lost at a fall       up to two per output per fall, counted      none, every packet is delivered,
+                             nowhere                                     discarded or flushed
+===========================  ==========================================  ==========================================
+
+Firmware reads ID to tell the releases apart and applies the workarounds of
+section 11 only where it reads 0x434B5201. The bring-up order of sections
+4.3 and 4.4 is unchanged, with CTRL written last after every core reset.
+Software that reconciles the counters needs no allowance for link falls on
+release 2.0, and on a lost link it finds the dropped packets in FLUSHED of
+that port.
+
+12.2 Layout figures
+-------------------
+
+Release 2.0 is laid out afresh by the release flow on the outline, pins and
+floorplan of release 1.2, with the same limits. The figures of its own
+layout are given in the next table.
+
+=====================================  ==========================================
+Item                                   Release 2.0
+=====================================  ==========================================
+standard cells, spares included        [figure from run NN]
+scan chain lengths                     [figure from run NN]
+insertion delay of ``clk_core``        [figure from run NN]
+timing models against the netlist,     [figure from run NN]
+worst port per group and corner
+spare groups, cells and area           [figure from run NN]
+spare check on the final database      [figure from run NN]
+=====================================  ==========================================
+
+The timing models of release 2.0 are judged by the same check as those of
+earlier releases (section 7.3), and the spare list of release 2.0 is
+delivered with its views.

@@ -14,9 +14,10 @@ on its own clock.
 Every port except APB and the resets is synchronous to ``clk_core``
 (1.0625 GHz, 941 ps). APB is synchronous to ``clk_apb`` (100 MHz), which is
 asynchronous to ``clk_core``. The routing rule, the pipeline and the link power
-policy are given in the specification (``plan.rst``). This document gives what
-can be observed at the pins. It describes release 1.3, and gives the
-behaviour of release 1.2 where the two differ.
+policy are given in the Chilkat-RTR Specification. This document gives what
+can be observed at the pins. It describes revision B of the RTL (release
+2.0), and gives the behaviour of revision A (releases 1.2 and 1.3) where the
+two differ.
 
 
 1 Pins
@@ -229,8 +230,8 @@ that arrives on a VC with no free slot is a protocol error of the sender, and
 the router's behaviour after it is not defined.
 
 A slot is freed when its flit leaves the buffer, whether it is forwarded or
-dropped by a discard or a flush. Discarded and flushed flits therefore return
-their credits as they are drained.
+dropped by a discard, a flush or a drop under OVERRIDE.lost. Discarded and
+flushed flits therefore return their credits as they are drained.
 
 3.2 Initialisation and credit epochs
 ------------------------------------
@@ -262,29 +263,30 @@ The far end therefore never holds more credits than there are free slots,
 however often the link falls and in whichever state. After a clean sleep
 (section 4.2) every slot is free, so each VC restarts with its full count.
 
-In release 1.3 the router also returns no credit after a core reset until
-firmware's first CTRL write has reached ``clk_core`` (section 7.1). Until
-then each network input owes its free slots as while its link is down, and
+The router also returns no credit after a core reset until firmware's first
+CTRL write has reached ``clk_core`` (section 7.1). Until then each network
+input owes its free slots as while its link is down, and
 ``local_router_ready`` stays low, so the local link is down. The router's
 outputs are not held back, and they take the credits that the neighbours
-return as usual. In release 1.2 the ports open at the end of the core reset.
+return as usual. In release 1.2 the ports opened at the end of the core
+reset.
 
 The first pulse follows its event as given in the table below, where E is the
 ``clk_core`` edge at which the event takes effect. For a CTRL write, E is the
 edge at which CTRL.table_en and CTRL.policy take the written value. A pulse
-"after edge E+1" is on the pin in the cycle that edge E+1 starts. In release
-1.3 the first pulses after a core reset follow whichever event comes later,
-the link coming up or the CTRL write.
+"after edge E+1" is on the pin in the cycle that edge E+1 starts. The first
+pulses after a core reset follow whichever event comes later, the link
+coming up or the CTRL write.
 
 ====================  =====================  ==============================================  ==============
 Port                  Credits returned       Event at edge E                                 First pulse
 ====================  =====================  ==============================================  ==============
 network input d       free slots per VC      sample of ``phy_<d>_active`` rises              after edge E+1
 local injection       free slots per class   local link comes up                             after edge E+1
-network input d,      32 per VC              first CTRL write after a core reset, with the   after edge E+2
-release 1.3                                  sample of ``phy_<d>_active`` high
-local injection,      ``LOCAL_FIFO_DEPTH``   first CTRL write after a core reset, with the   after edge E+2
-release 1.3           per class              sample of ``local_bridge_ready`` high
+network input d       32 per VC              first CTRL write after a core reset, with the   after edge E+2
+                                             sample of ``phy_<d>_active`` high
+local injection       ``LOCAL_FIFO_DEPTH``   first CTRL write after a core reset, with the   after edge E+2
+                      per class              sample of ``local_bridge_ready`` high
 ====================  =====================  ==============================================  ==============
 
 A waiting APB access to TABLE holds back the local pulses (section 5.5).
@@ -353,24 +355,27 @@ ACTIVE       0     0          0         carries flits
 DRAINING     1     0          0         carries flits, heads are still routed to it
 ASLEEP       2     1          0         no flits, a head routed to it requests a wake and waits
 WAKING       3     0          1         no flits, a head routed to it waits
-DOWN         4     see text   see text  no new head routed to it, allocated packets finish
+DOWN         4     see text   see text  no new head routed to it, allocated packets finish or are
+                                          dropped (section 4.5)
 ===========  ====  =========  ========  ==========================================================
 
 The transitions are listed next, with the first matching row taken. A link
 whose OVERRIDE.down is set enters DOWN only when no head is routed to it any
-more (see below). A cycle is
-idle when no output VC of the port is allocated, no request is made for the
-link and OVERRIDE.awake of the link is clear. A request is a head routed to the
-link by any route unit, a VC or switch allocation request for its output, or a
-set OVERRIDE.awake bit. The link is quiet when no output VC is allocated, all
-four credit counters are at 32, the leaving register is empty and no request
-is made.
+more (see below). A link whose OVERRIDE.lost is set enters DOWN at the fourth
+edge after the write, and while the bit is set no request moves it (section
+4.5). A cycle is idle when no output VC of the port is allocated, no request
+is made for the link and OVERRIDE.awake of the link is clear. A request is a
+head routed to the link by any route unit, a VC or switch allocation request
+for its output, or a set OVERRIDE.awake bit. The link is quiet when no output
+VC is allocated, all four credit counters are at 32, the leaving register is
+empty and no request is made.
 
 ==========  ===============================================================  ==========
 From        Condition                                                        To
 ==========  ===============================================================  ==========
+any         OVERRIDE.lost set, at edge W+4 (section 4.5)                     DOWN
 any         OVERRIDE.down set, and no head routed to the link                DOWN
-DOWN        OVERRIDE.down cleared                                            WAKING
+DOWN        OVERRIDE.down and OVERRIDE.lost both clear                       WAKING
 ACTIVE      link reset                                                       WAKING
 DRAINING    link reset                                                       WAKING
 ASLEEP      link reset                                                       WAKING
@@ -391,33 +396,36 @@ cycle. No flit is ever sent while the link is ASLEEP or WAKING. A link reset
 in WAKING or DOWN changes no state but has the effects of section 4.3.
 
 A head counts as routed to a link from its route decision until it is granted
-an output VC, wherever it waits (arriving register, VC queue, injection FIFO
-or allocator). When OVERRIDE.down is set, route units stop routing heads into
-the link 2 cycles later. Heads already routed to it keep their route and are
-served normally, so the link keeps its states, and wakes for them if it is
-asleep, until the last of them has its VC. It then enters DOWN, at the
-earliest at the fourth ``clk_core`` edge after the write of OVERRIDE.down
-reaches the core, and three edges after the last routed head is granted its
-VC. A link that is ASLEEP or WAKING with an output VC allocated wakes and
-enters DOWN from ACTIVE, so that the allocated packet can leave. In DOWN the
-output serves the VCs already allocated on it, and ``phy_<d>_sleep_req`` rises
-once no output VC is allocated, the leaving register is empty and all four
-credit counters are at 32, so that no flit is still in the link. While an
-output VC is allocated, ``phy_<d>_sleep_req`` is low, and ``phy_<d>_wake_req``
-is high whenever ``phy_<d>_active`` is low, so that a packet caught by a fall
-in DOWN can still leave. LINK_STATE
-shows DOWN only from then on, so firmware polls it to see the link out of use.
-The link leaves DOWN only when firmware clears the override. The waking time
-counts from 1 in the first cycle of WAKING, and a link never leaves WAKING
-before its eighth cycle, so WAKE_TIME values 0 to 8 behave alike. An agreed
-sleep can reach the pin up to four edges after the request ends and is seen
-two edges later, and a flit sent before it would be lost. The supported range
-is 0 to 2,048 cycles.
+an output VC or dropped under OVERRIDE.lost, wherever it waits (arriving
+register, VC queue, injection FIFO or allocator). When OVERRIDE.down is set,
+route units stop routing heads into the link 2 cycles later. Heads already
+routed to it keep their route and are served normally, so the link keeps its
+states, and wakes for them if it is asleep, until the last of them has its VC.
+It then enters DOWN, at the earliest at the fourth ``clk_core`` edge after the
+write of OVERRIDE.down reaches the core, and three edges after the last routed
+head is granted its VC. A link that is ASLEEP or WAKING with an output VC
+allocated wakes and enters DOWN from ACTIVE, so that the allocated packet can
+leave. In DOWN the output serves the VCs already allocated on it, and
+``phy_<d>_sleep_req`` rises once no output VC is allocated, the leaving
+register is empty and all four credit counters are at 32, so that no flit is
+still in the link. While an output VC is allocated, ``phy_<d>_sleep_req`` is
+low, and ``phy_<d>_wake_req`` is high whenever ``phy_<d>_active`` is low, so
+that a packet caught by a fall in DOWN can still leave. Under OVERRIDE.lost it
+stays low (section 4.5). LINK_STATE shows DOWN only from then on, so firmware
+polls it to see the link out of use. The link leaves DOWN only when firmware
+has cleared both OVERRIDE.down and OVERRIDE.lost. The waking time counts from
+1 in the first cycle of WAKING, and a link never leaves WAKING before its
+eighth cycle, so WAKE_TIME values 0 to 8 behave alike. An agreed sleep can
+reach the pin up to four edges after the request ends and is seen two edges
+later, and a flit sent before it would be lost. The supported range is 0 to
+2,048 cycles.
 
-When ``phy_<d>_active`` never rises again after a fall, a packet that holds
-an output VC of port d and has sent nothing on it waits for ever, and the
-link stays in WAKING even with OVERRIDE.down set. This erratum of releases
-1.2 and 1.3 is cleared only by a core reset (specification, section 12.1).
+Revision A only (releases 1.2 and 1.3). When ``phy_<d>_active`` never rises
+again after a fall, a packet that holds an output VC of port d and has sent
+nothing on it waits for ever, and the link stays in WAKING even with
+OVERRIDE.down set. This erratum is cleared only by a core reset
+(specification, section 12.1). Revision B retires such a link with
+OVERRIDE.lost (section 4.5).
 
 4.3 Link reset
 --------------
@@ -432,36 +440,42 @@ sleep none of them finds anything to act on.
 * Every packet that holds an output VC of port d and has sent at least one
   flit on it drops the rest of its flits up to its tail, including flits that
   have not yet arrived (FLUSHED of port d, once per packet). A packet that
-  holds a VC but has sent nothing keeps it and waits for the link.
+  holds a VC but has sent nothing keeps it and waits for the link, unless
+  the link is marked lost (section 4.5).
 * Every packet on input d whose head has arrived and whose tail has not is
   completed by a generated tail, a flit with ``tail`` set and all-zero data on
   the packet's VC, placed after its last received flit. The packet is then
   forwarded normally (LINK_EVENTS of port d, upper half, once per tail).
 * Input d returns credits as section 3.2 gives.
 
-An erratum of releases 1.2 and 1.3 applies at a fall that finds the output
-sending. The flits granted to output d at the edge at which the router's
-sample of ``phy_<d>_active`` first reads low, and at the next edge, never
-reach the pins. A packet whose tail is among them is counted neither in
-FLITS_OUT nor in FLUSHED. At most two packets per output per fall are lost
-in this way (specification, section 12.2).
+The flits granted to output d at the edge at which the router's sample of
+``phy_<d>_active`` first reads low, and at the next edge, never reach the
+pins. A packet whose tail or only flit is among them is counted once in
+FLUSHED of port d and not in FLITS_OUT. At most two packets per output are
+counted in this way at a fall.
 
-A fall is also a link reset, counted in the lower half of LINK_EVENTS of port d,
-unless it is the first fall after ``phy_<d>_sleep_req`` has risen (the PHY's
-answer to the sleep request, even when it comes after the request has ended)
-or a fall while an earlier link reset is pending (the link has not been
+Revision A only (releases 1.2 and 1.3). A packet whose tail is among those
+flits is counted neither in FLITS_OUT nor in FLUSHED, so up to two packets
+per output per fall are lost without a count. This erratum is stated in the
+specification, section 12.2.
+
+A fall is also a link reset, counted in the lower half of LINK_EVENTS of port
+d, unless it is the first fall after ``phy_<d>_sleep_req`` has risen (the
+PHY's answer to the sleep request, even when it comes after the request has
+ended) or a fall while an earlier link reset is pending (the link has not been
 ACTIVE since). A link reset takes the link to WAKING, or leaves it DOWN while
-the override is set. The exemptions end when the link next enters ACTIVE.
+OVERRIDE.down or OVERRIDE.lost is set. The exemptions end when the link next
+enters ACTIVE.
 
 4.4 Local link
 --------------
 
 The local port has a link of its own between the router and the NoC bridge,
 without a PHY. ``local_router_ready`` is driven from a register and is held
-low from the assertion of ``rst_core_n``. In release 1.3 it rises at edge
-E+1, where E is the ``clk_core`` edge at which the first CTRL write after the
-core reset takes effect, and in release 1.2 it rises at the fourth edge after
-``rst_core_n`` rises (section 7.1). Once up it stays high until the next core
+low from the assertion of ``rst_core_n``. It rises at edge E+1, where E is
+the ``clk_core`` edge at which the first CTRL write after the core reset
+takes effect (section 7.1). In release 1.2 it rose at the fourth edge after
+``rst_core_n`` rose. Once up it stays high until the next core
 reset. The bridge drives ``local_bridge_ready`` high while its port
 logic runs, and the router samples it into a register. The local link is up
 while both are high, and each fall of either ends a credit epoch of the
@@ -486,6 +500,62 @@ local port (section 3.2) with the effects below.
   sending. It may send that packet again from its head once it has credits.
   It drops body and tail flits that arrive on a class with no open packet, and
   once the link is up it returns credits for its free ejection slots.
+
+4.5 Lost link
+-------------
+
+OVERRIDE.lost marks a network link whose PHY will not come back. It is a
+standing condition, not a one-time flush. Let W be the ``clk_core`` edge at
+which a write of OVERRIDE takes effect in the core, the edge at which
+OVERRIDE.down would also change. While bit 16+p is set, link p is treated as
+below.
+
+* Heads whose route decision is made in a cycle from edge W+2 on see link p
+  as DOWN and are not routed to it. At a ring entry they take the other
+  direction or are discarded, and inside a ring they are discarded and
+  counted in ROUTE_DISCARDS, as under OVERRIDE.down.
+* No output VC of port p is granted or inherited at edge W+2 or later. One
+  can still be granted at edge W+1, and its packet is then dropped as below.
+* From edge W+1 on, a packet that holds an output VC of port p and has had
+  no flit granted on it is dropped to its tail, and its VC is freed. A
+  packet with a flit granted at edge W+1 or earlier is under way and is not
+  dropped.
+* Every head that reaches the front of its VC queue, in a network input or
+  an injection FIFO, with stored route p is dropped to its tail. It then no
+  longer counts as routed to link p.
+* ``phy_<p>_wake_req`` is low from edge W+1. No request for the link (a
+  routed head, a waiting VC or OVERRIDE.awake) wakes it or returns it to
+  ACTIVE.
+* The link enters DOWN at edge W+4, whatever heads are still routed to it.
+
+A dropped packet's flits leave the input buffer at one flit per cycle per
+input, shared with the discards and other drops of that input, and a credit
+is returned for each. Flits of it that arrive later are dropped as they
+come. The packet is counted once in FLUSHED of port p and not in
+ROUTE_DISCARDS.
+
+A packet that has already had a flit granted on port p is not dropped, so no
+worm is left open at the far end. While ``phy_<p>_active`` stays up it
+finishes as under OVERRIDE.down, and at a fall of ``phy_<p>_active`` it is
+flushed as at any link reset (section 4.3). In DOWN, ``phy_<p>_sleep_req``
+behaves as under OVERRIDE.down (section 4.2). A request that is high when
+the bit is set, as on an ASLEEP link, stays high. Otherwise it rises only
+with the four credit counters full, which cannot happen after a fall
+because the counters are then zero.
+
+Let F be the first ``clk_core`` edge at which the router's sample of
+``phy_<p>_active`` reads low, or W when it does not fall. From edge
+max(W, F) + 4 on, LINK_STATE of link p reads DOWN, ``phy_<p>_wake_req`` is
+low and no output VC of port p is held. While the PHY is up and a packet is
+under way on port p, that packet's VC alone may stay held, until its tail is
+granted.
+
+When OVERRIDE.lost is cleared while OVERRIDE.down is clear, the link leaves
+DOWN for WAKING, wakes and returns to ACTIVE once ``phy_<p>_active`` is up,
+as when OVERRIDE.down is cleared. With both bits set OVERRIDE.lost governs,
+and clearing it alone leaves the link DOWN under OVERRIDE.down. A later
+OVERRIDE.down on the same link reaches DOWN as section 4.2 gives, because the
+heads dropped under OVERRIDE.lost have left the count of routed heads.
 
 5 APB Port
 ==========
@@ -520,14 +590,14 @@ section 1.1.
 ================  ==================  ======  ======  ============  ==============================================
 Address           Name                Access  Clock   Reset         Content
 ================  ==================  ======  ======  ============  ==============================================
-0x000             ID                  RO      apb     0x434B5201    block identifier
+0x000             ID                  RO      apb     0x434B5202    block identifier
 0x004             STATUS              RO      apb     0x00000001    core reset status
 0x010             NODE                RW      core    0x00000000    own coordinates
 0x014             CTRL                RW      core    0x00000000    table enable, sleeping-link policy
 0x018             Z_MASK              RW      core    0x00000000    down links of the own Z ring
 0x01C             IDLE_TIME           RW      core    0x00000000    idle cycles before draining
 0x020             WAKE_TIME           RW      core    0x00000010    cycles a wake takes
-0x024             OVERRIDE            RW      core    0x00000000    per-link down and keep-awake
+0x024             OVERRIDE            RW      core    0x00000000    per-link down, keep-awake and lost
 0x028             LINK_STATE          RO      core    0x00333333    state of each network link
 0x100 + 0x10*p    FLITS_OUT[p]        RW      core    0x00000000    flits sent on output p, p = 0 to 6
 0x104 + 0x10*p    ROUTE_DISCARDS[p]   RW      core    0x00000000    packets discarded at input p, p = 0 to 6
@@ -549,17 +619,23 @@ CTRL.policy apply to heads routed from the second ``clk_core`` cycle after the
 write completes.
 
 After a core reset the router takes no packet until CTRL is written, with any
-value (release 1.3, section 7.1). Once STATUS.core_in_reset reads 0, firmware
-therefore writes the table, NODE, Z_MASK, the timers and OVERRIDE first and
-CTRL last, after every core reset as at power-up. A CTRL write that ends with
+value (section 7.1). Once STATUS.core_in_reset reads 0, firmware therefore
+writes the table, NODE, Z_MASK, the timers and OVERRIDE first and CTRL last,
+after every core reset as at power-up. A CTRL write that ends with
 ``PSLVERR`` has not reached the core and must be repeated. In release 1.2 the
-ports open at the end of the core reset, so NODE, Z_MASK and CTRL must be
-written before any packet reaches the router.
+ports opened at the end of the core reset, so NODE, Z_MASK and CTRL had to be
+written before any packet reached the router.
+
+A link that will not come back is retired without a core reset. Firmware
+sets OVERRIDE.lost for the link at both of its ends, and rewrites Z_MASK and
+the table entries whose masks route over the link (section 4.5). Once the
+link is repaired, firmware clears the bit at both ends and restores Z_MASK
+and the table entries.
 
 ============  =========  =============  ============================================================
 Register      Bits       Field          Meaning
 ============  =========  =============  ============================================================
-ID            [31:0]     id             0x434B5201
+ID            [31:0]     id             0x434B5202 (0x434B5201 in revision A)
 STATUS        [0]        core_in_reset  1 from the first ``clk_core`` edge of a core reset until
                                         16 ``clk_core`` cycles after its synchronised release,
                                         seen through a synchroniser on ``clk_apb``
@@ -574,6 +650,8 @@ IDLE_TIME     [15:0]     cycles         idle cycles before ACTIVE goes to DRAINI
 WAKE_TIME     [11:0]     cycles         waking cycles before ACTIVE, 0 to 2,048
 OVERRIDE      [5:0]      down           bit p takes link p down
 OVERRIDE      [13:8]     awake          bit 8+p keeps link p awake
+OVERRIDE      [21:16]    lost           bit 16+p marks link p lost (section 4.5), reserved in
+                                        revision A
 LINK_STATE    [4p+2:4p]  state          state code of link p (section 4.2), p = 0 to 5
 ============  =========  =============  ============================================================
 
@@ -590,10 +668,15 @@ Counter              Bits     Event
 ===================  =======  ====================================================================
 FLITS_OUT[p]         [31:0]   a flit sent on output p (``valid`` high on its pins)
 ROUTE_DISCARDS[p]    [31:0]   a packet from input p discarded by routing
-FLUSHED[p]           [31:0]   a packet dropped because output p fell (sections 4.3 and 4.4)
+FLUSHED[p]           [31:0]   a packet for output p that is flushed at a fall, loses its tail or
+                              only flit in the output unit at a fall, or is dropped under
+                              OVERRIDE.lost (sections 4.3 to 4.5)
 LINK_EVENTS[p]       [15:0]   a link reset of port p, a fall of ``local_bridge_ready`` for p = 6
 LINK_EVENTS[p]       [31:16]  a generated tail on input p
 ===================  =======  ====================================================================
+
+FLUSHED counts every event of a cycle in that cycle, so k events in one
+cycle add k. Revision A took one event per cycle and held the rest back.
 
 A counter moves at the second ``clk_core`` edge after its event. A read
 returns the value in the ``clk_core`` cycle in which the request is seen
@@ -652,8 +735,8 @@ the router is dropped, the credit counters are zeroed, the link states go to
 WAKING and ``phy_<d>_sleep_req`` and ``phy_<d>_wake_req`` are low. The
 down-link table keeps its contents, but CTRL.table_en is cleared, so heads get
 empty masks until firmware sets it again. The counters, NODE, Z_MASK, IDLE_TIME,
-WAKE_TIME and OVERRIDE return to their reset values, and in release 1.3 the
-``configured`` bit below is cleared.
+WAKE_TIME and OVERRIDE return to their reset values, and the ``configured``
+bit below is cleared.
 
 The registers leave reset at the third ``clk_core`` edge after ``rst_core_n``
 rises, and the output gates open at the second. Each link then raises
@@ -661,8 +744,8 @@ rises, and the output gates open at the second. Each link then raises
 WAKE_TIME cycles have passed. The link-layer controller must hold
 ``phy_<d>_active`` low while either router is in reset.
 
-In release 1.3 the ports stay closed until firmware writes CTRL. The core
-holds one register bit, ``configured``, which has no address. It is cleared
+The ports stay closed until firmware writes CTRL. The core holds one
+register bit, ``configured``, which has no address. It is cleared
 by the core reset and set at the ``clk_core`` edge E at which a CTRL write
 takes effect, whatever the value written, and later writes leave it set.
 While it is clear, no network input returns a credit, whatever its sample of
@@ -675,10 +758,11 @@ pin after edge E+2 (section 3.2). Edge E comes before the write completes on
 APB, because the acknowledge crosses back through a two-flop synchroniser on
 ``clk_apb``, so every port is open when firmware sees the write end.
 
-In release 1.2 each network input returns its credits once its sample of
-``phy_<d>_active`` is high, ``local_router_ready`` rises at the fourth edge
-after ``rst_core_n`` rises, and with ``local_bridge_ready`` already high the
-first ``local_rx_credit`` pulse is on the pin after the fifth edge.
+Release 1.2 had no such bit and opened the ports at the end of the core
+reset. Each network input returned its credits once its sample of
+``phy_<d>_active`` was high, ``local_router_ready`` rose at the fourth edge
+after ``rst_core_n`` rose, and with ``local_bridge_ready`` already high the
+first ``local_rx_credit`` pulse was on the pin after the fifth edge.
 
 The APB side keeps working through a core reset. STATUS.core_in_reset is set,
 and accesses to core registers complete at once with ``PSLVERR``. An access
@@ -699,15 +783,14 @@ reset, so each neighbour sees a link reset on the facing port (section 4.3).
 synchroniser on ``clk_apb``, with a third flop behind it as on the core side.
 From the moment it is asserted ``apb_pready`` and ``apb_pslverr`` are low, so
 no transfer completes, and at the second ``clk_apb`` edge every APB register
-takes its reset value.
-The handshake to the core returns to idle, and after the release it waits for
-three clean samples of the acknowledge before it raises a new request. A
-write that was in flight may or may not have been done, and a read in flight
-is lost. The core does not see the APB reset, so routing, the
-link states, the configuration registers and the counters carry on unchanged.
-In release 1.3 ``configured`` keeps its value as well, so an APB reset alone
-neither opens nor closes a port. A CTRL write in flight after a core reset
-may or may not have opened them, and firmware writes CTRL again.
+takes its reset value. The handshake to the core returns to idle, and after
+the release it waits for three clean samples of the acknowledge before it
+raises a new request. A write that was in flight may or may not have been
+done, and a read in flight is lost. The core does not see the APB reset, so
+routing, the link states, the configuration registers and the counters carry
+on unchanged. ``configured`` keeps its value as well, so an APB reset alone
+neither opens nor closes a port. A CTRL write in flight after a core reset may
+or may not have opened them, and firmware writes CTRL again.
 
 7.3 First cycle after a reset
 -----------------------------
@@ -718,16 +801,14 @@ reset ends.
 =================  =====================  ============================================================
 Reset              Access                 Outcome
 =================  =====================  ============================================================
-core               flit on a network rx   cannot occur, because the far end has no credit yet. In
-                                          release 1.3 the first credit follows the CTRL write
+core               flit on a network rx   cannot occur, because the far end has no credit yet. The
+                                          first credit follows the CTRL write
 core               flit on ``local_rx``   cannot occur until the local link is up and the first
-                                          ``local_rx_credit`` pulse has come, in release 1.3 after
-                                          the CTRL write
+                                          ``local_rx_credit`` pulse has come, after the CTRL write
 core               APB core register      ``PSLVERR`` until STATUS.core_in_reset reads 0, which takes
                                           at most 4 cycles of ``clk_apb`` after ``rst_core_n`` rises
-core               APB write to CTRL      as any core register. In release 1.3 a write that ends with
-                                          ``PSLVERR`` leaves the ports closed, and the first one served
-                                          opens them
+core               APB write to CTRL      as any core register. A write that ends with ``PSLVERR``
+                                          leaves the ports closed, and the first one served opens them
 core               APB ID or STATUS       served normally
 APB                any APB access         held with ``apb_pready`` low until the APB registers leave
                                           reset at the third edge of ``clk_apb``, then served normally
@@ -751,7 +832,10 @@ APB TABLE write and heads being injected         Each head keeps the entry that 
 APB write to a counter in a cycle that counts    The counter holds the written value plus the events of that cycle.
 APB read of a counter that is counting           The value at the ``clk_core`` cycle of the request. The order
                                                  against events near that cycle is free.
-two events on one counter in one cycle           Both are counted, the second possibly a cycle later.
+several FLUSHED events in one cycle              All are counted in that cycle (revision A: one per cycle, the
+                                                 rest in later cycles).
+several generated tails on one input in one      All are counted in LINK_EVENTS, one per cycle.
+cycle
 credit and flit on one VC in one cycle           The counter is unchanged.
 freed slot during the initial credit pulses      Added to the pulses, and none is lost.
 sleep decision and a head routed to the link     The head's request keeps the link out of ASLEEP. A request in the
@@ -770,11 +854,22 @@ OVERRIDE.down set under traffic                  Allocated packets finish, and h
 OVERRIDE.down cleared                            The link goes to WAKING and comes back as after a sleep.
 OVERRIDE.awake set on a draining or asleep link  Taken as a request, so the link returns to ACTIVE or wakes.
 OVERRIDE.down and OVERRIDE.awake both set        DOWN.
+OVERRIDE.lost set under traffic                  Packets that have had a flit granted on the link finish, or are
+                                                 flushed at a fall. Every other packet and head for the link is
+                                                 dropped and counted in FLUSHED, and the link is DOWN at the
+                                                 fourth edge (section 4.5).
+OVERRIDE.lost written near a head's route        The head is routed around the link or discarded, or it is routed
+decision to the link                             to the link and dropped at the front of its VC queue. No output
+                                                 VC of the link is granted from edge W+2 on (section 4.5). The
+                                                 order is free.
+OVERRIDE.lost and OVERRIDE.down both set         OVERRIDE.lost governs. Clearing it alone leaves the link DOWN.
+OVERRIDE.lost and OVERRIDE.awake both set        DOWN, with no wake request.
 NODE, CTRL or Z_MASK written under traffic       Each head uses the value present at its route decision. The order
                                                  against heads routed near the write is free.
 link reset and a worm in flight                  Outgoing worms are flushed and incoming worms closed by a
                                                  generated tail (section 4.3). A packet whose tail was granted
-                                                 at the fall is lost uncounted (erratum, section 4.3).
+                                                 at the fall is counted in FLUSHED (revision A: not counted,
+                                                 erratum of section 4.3).
 sleep request while the far end still sends      The link stays up and carries the far end's flits and credits
                                                  until both ends request sleep.
 far end wakes a sleeping link                    The near end goes from ASLEEP to ACTIVE and both ends return
@@ -783,10 +878,10 @@ far router reset while the link sleeps           The link comes up with a new cr
                                                  survives.
 link reset and a head waiting for that link      The head waits through WAKING and is sent once credits have
                                                  returned.
-core reset during an APB core access             ``PSLVERR``, with the write done or not. In release 1.3 the
-                                                 ports stay closed until CTRL is written after the reset.
-neighbour traffic during bring-up after a core   In release 1.3 no flit enters before the CTRL write, and every head
-reset                                            is routed with the values written. In release 1.2 heads that
-                                                 arrive before NODE is written are routed as if it were zero.
+core reset during an APB core access             ``PSLVERR``, with the write done or not. The ports stay closed
+                                                 until CTRL is written after the reset.
+neighbour traffic during bring-up after a core   No flit enters before the CTRL write, and every head is routed
+reset                                            with the values written. In release 1.2 heads that arrived
+                                                 before NODE was written were routed as if it were zero.
 APB reset during an APB core access              The handshake returns to idle, with the write done or not.
 ===============================================  ==================================================================

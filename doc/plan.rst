@@ -17,9 +17,11 @@ partitioned. At this size a flat run fits the machine and needs no abstract
 views, no budgets between levels and no separate flat timing run.
 
 The pins, flit format, credit protocol, sideband, registers and reset
-behaviour are given in the interface specification (``interface.rst``). This
-document gives the function behind them and the physical plan. It describes
-release 1.3, which adds engineering change 1 (section 11) to release 1.2.
+behaviour are given in the interface specification, Chilkat-RTR Ports and
+Registers. This document gives the function behind them and the physical
+plan. It describes revision B of the RTL (release 2.0), which takes in
+engineering change 1 of release 1.3 and fixes both errata of revision A
+(section 13). Revision A is the RTL of releases 1.2 and 1.3.
 
 
 1 Design Overview
@@ -114,8 +116,11 @@ negative for dist from 9 to 15, so a tie at 8 hops goes positive. The
 positive direction from a to b uses links a, a+1 up to b-1, and the negative
 direction uses links a-1, a-2 down to b, all mod 16. A direction is blocked
 when the ring's mask has any of its links set, or when the router's own first
-link in that direction is DOWN. The choice is made as in the next table, with
-the first matching row taken.
+link in that direction is DOWN. A link that firmware takes down or marks as
+lost (OVERRIDE.down or OVERRIDE.lost) is DOWN to the route units from the
+second edge after the write takes effect in the core, whatever state it is
+in (section 4.2). The choice is made as in the next table, with the first
+matching row taken.
 
 ==========================================  ========================================================
 Case                                        Choice
@@ -142,19 +147,22 @@ Inside a ring the masks are not read again. The route unit checks only its own
 link state of the continuing port. An ACTIVE or DRAINING link is used at once.
 An ASLEEP or WAKING link is woken, and the packet waits in its input buffer.
 A DOWN link means that the mask read at injection was stale, for example
-because firmware was rewriting the table. No U-turn exists, so the packet is
-discarded and counted.
+because firmware was rewriting the table after taking the link down or
+marking it lost. No U-turn exists, so the packet is discarded and counted.
 
 2.4 Discards
 ------------
 
 A packet is discarded in two cases. Both directions are blocked at a ring
 entry, or its head meets a DOWN link inside a ring. A head routed to a link
-before firmware takes it down keeps its route and leaves on the link, which
-goes DOWN only after the last such head has its VC (section 4.2). A discarded
-packet's flits are drained at one per cycle and their credits returned, so a
-discard never blocks the input. Each discard is counted once in
-ROUTE_DISCARDS of the input.
+before firmware sets OVERRIDE.down keeps its route and leaves on the link,
+which goes DOWN only after the last such head has its VC (section 4.2). A
+head routed to a link before firmware sets OVERRIDE.lost is not sent. It is
+dropped when it reaches the front of its VC queue and counted in FLUSHED of
+the lost port, not in ROUTE_DISCARDS (section 4.3). A discarded packet's
+flits are drained at one per cycle and their credits returned, so a discard
+never blocks the input. Each discard is counted once in ROUTE_DISCARDS of the
+input.
 
 2.5 Datelines and virtual channels
 ----------------------------------
@@ -320,9 +328,9 @@ slots are credited as they leave. A router that is reset alone therefore never
 inherits a stale count from a neighbour, no neighbour keeps credits for a
 buffer that was cleared, and a reset hidden behind a sleeping link needs no
 signal of its own. The local port has the same epochs, with
-``local_router_ready`` and ``local_bridge_ready`` in place of the PHY. In
-release 1.3 a router that has been reset returns no credit on any port until
-firmware has written CTRL (section 11.1).
+``local_router_ready`` and ``local_bridge_ready`` in place of the PHY. A
+router that has been reset returns no credit on any port until firmware has
+written CTRL (section 4.5).
 
 4.2 Link states
 ---------------
@@ -349,10 +357,14 @@ rules behind them are these.
   whose PHY comes up goes to ACTIVE.
 * Firmware takes a link down with OVERRIDE.down. No new head is routed into it
   from two cycles later. Heads already routed to it are counted from the route
-  decision to the VC grant, and the link keeps its normal states, waking if
-  need be, until the count is zero. It then goes DOWN, allocated packets
-  finish, and the sleep request rises once the last tail has left and the
-  credits are back.
+  decision until they are granted an output VC or dropped under
+  OVERRIDE.lost, and the link keeps its normal states, waking if need be,
+  until the count is zero. It then goes DOWN, allocated packets finish, and
+  the sleep request rises once the last tail has left and the credits are
+  back.
+* Firmware marks a link lost with OVERRIDE.lost when its PHY will not come
+  back. The link then goes DOWN at a fixed edge and the packets that wait for
+  it are dropped, as described below.
 * WAKING lasts at least eight cycles, so that an agreed sleep that falls late
   is seen before any flit is sent.
 * OVERRIDE.awake acts as a standing request, so the link never sleeps.
@@ -362,8 +374,59 @@ so no buffer overflows during a wake of any length up to the programmed
 maximum of 2,048 cycles. A link state fans out to all seven route units, and
 each keeps a registered copy to cut that path.
 
-4.3 Link reset
---------------
+OVERRIDE.down cannot retire a link whose PHY has gone for good, because it
+waits for routed heads and allocated packets that such a link never serves
+(section 12.1). OVERRIDE.lost is a standing condition for that case. Let W be
+the ``clk_core`` edge at which a write of OVERRIDE takes effect in the core.
+While OVERRIDE.lost of link p is set, the router acts on the link as in the
+next table. An effect from an edge holds for every decision made in a cycle
+that starts at that edge or later.
+
+==========  ==================================================================
+From        Effect
+==========  ==================================================================
+edge W+1    ``phy_<p>_wake_req`` is low, and no request for the link wakes it
+            or returns it to ACTIVE
+edge W+1    the VC allocator grants no output VC of port p, and no packet
+            inherits one
+edge W+1    packets and heads that want port p are dropped (section 4.3)
+edge W+2    route units see link p as DOWN
+edge W+4    the link is DOWN, whatever heads are still routed to it
+==========  ==================================================================
+
+The allocator and the input units act on their own registered copies of the
+bit, so the last output VC of port p can be granted at edge W+1. Its packet
+has had no flit granted and is dropped.
+
+Route decisions use the registered copy of the link state, so a head routed
+just before the route units see the link as DOWN can still be stored with
+route p. The drop of section 4.3 is therefore applied for as long as the bit
+is set, not once at the write, and every such head is dropped when it reaches
+the front of its VC queue. A dropped head leaves the count of heads routed
+to the link, so a later OVERRIDE.down still reaches DOWN.
+
+In DOWN under OVERRIDE.lost, ``phy_<p>_sleep_req`` behaves as under
+OVERRIDE.down. A request that is already high, as on an ASLEEP link, stays
+high. Otherwise it rises once no output VC is allocated, the leaving register
+is empty and the four credit counters are full, which cannot happen after a
+fall because the counters are then zero.
+
+Let F be the first ``clk_core`` edge at which the router's sample of
+``phy_<p>_active`` reads low, or W when it does not fall. From edge
+max(W, F) + 4 on, LINK_STATE of link p reads DOWN, ``phy_<p>_wake_req`` is
+low and no output VC of port p is held. The one exception is a packet that
+has already had a flit granted on port p while the PHY is still up, which
+keeps its VC until its tail is granted.
+
+When OVERRIDE.lost is cleared while OVERRIDE.down is clear, the link leaves
+DOWN for WAKING as it does when OVERRIDE.down is cleared, and returns to
+ACTIVE once ``phy_<p>_active`` is up. With both bits set OVERRIDE.lost
+governs, and clearing it alone leaves the link DOWN under OVERRIDE.down.
+Firmware marks a link lost at both of its ends and rewrites Z_MASK and the
+table entries that route over it, with no core reset.
+
+4.3 Link reset and flushes
+--------------------------
 
 Every fall of ``phy_<d>_active`` ends a credit epoch. The output credit
 counters of port d go to zero, packets that hold an output VC of port d and
@@ -373,6 +436,40 @@ worm stays open. After a clean sleep none of these finds anything. A fall
 that does not answer a sleep request is also a link reset, in which the
 controller reports a reset of the far router or a loss of the link. The link
 then wakes. Each of these events is counted.
+
+The output unit of port d drops the flits granted to it at the edge at which
+its sample of ``phy_<d>_active`` first reads low and at the next edge. A
+packet whose tail or only flit is among them is counted in FLUSHED[d] and
+not in FLITS_OUT[d]. At most two packets per output are counted in this way
+at a fall. Revision A counted them nowhere (section 12.2).
+
+While OVERRIDE.lost of port p is set, the packets below are dropped to their
+tails from edge W+1 (section 4.2).
+
+* A packet that holds an output VC of port p and has had no flit granted on
+  it. Its VC is freed.
+* A packet whose head reaches the front of its VC queue, in a network input
+  or an injection FIFO, with stored route p.
+
+A dropped packet's flits leave the input buffer at one flit per cycle per
+input, shared with the discards and other drops of that input, and a credit is
+returned for each. Flits of it that arrive later are dropped as they come. The
+packet is counted once in FLUSHED[p], not in ROUTE_DISCARDS.
+
+A packet that has had a flit granted on port p is never dropped by
+OVERRIDE.lost, because the far end's worm would then stay open without its
+tail. While ``phy_<p>_active`` stays up it finishes as under OVERRIDE.down,
+and at a fall it is flushed as at any link reset.
+
+FLUSHED[p] counts each packet once, whether it is flushed at a fall, loses
+its tail in the output unit at a fall or is dropped under OVERRIDE.lost.
+Every event of a cycle is counted in that cycle, so k events add k, and none
+waits for a later cycle. A drop under OVERRIDE.lost of an X output can take
+the packets of all 22 input VCs that reach it within a few cycles, with up
+to six dropped heads, one per source input, and four freed output VCs in one
+cycle. Every packet is thus delivered, discarded or flushed exactly once,
+and the testbench's check of this has no allowance. FLUSHED[6] counts as in
+revision A (interface specification, section 4.4).
 
 4.4 Local credit loop
 ---------------------
@@ -414,6 +511,10 @@ The depth is chosen from trial synthesis between the floor and 12. Each step
 of depth costs about 2,750 cells and no accepted depth came near the first
 estimate of 50,000 cells, so the depth is the floor, ``LOCAL_FIFO_DEPTH = 8``.
 
+After a core reset the loop starts only with firmware's CTRL write, because
+``local_router_ready`` stays low and no ``local_rx_credit`` is returned until
+then (section 4.5).
+
 4.5 Resets of one clock domain
 ------------------------------
 
@@ -424,11 +525,23 @@ outputs are gated with the asynchronous stage of the synchroniser, so no port
 accepts or offers a transfer from the moment the reset asserts. The
 link-layer controllers take every link down with it and the local link falls
 with ``local_router_ready``, so each neighbour and the bridge start a new
-credit epoch that brings both sides back into step. In release 1.3 the
-router's side of these epochs starts only with firmware's CTRL write, so no
-packet enters before NODE and Z_MASK hold their values (section 11.1). A
-reset of the bridge alone lowers ``local_bridge_ready`` and does the same
-from the other side.
+credit epoch that brings both sides back into step. A reset of the bridge
+alone lowers ``local_bridge_ready`` and does the same from the other side.
+
+The router's side of these epochs starts only with firmware's first CTRL
+write after the core reset, whatever value it writes. Until then no network
+input returns a credit and ``local_router_ready`` stays low, so no packet
+enters before NODE, Z_MASK and the table hold their values. The link state
+machines, the sideband and the outputs are not held. The links wake and come
+up, and the neighbours return credits to the router's outputs, but no flit
+can arrive because no neighbour holds a credit. Firmware writes the table,
+NODE, Z_MASK, the timers and OVERRIDE first and CTRL last, after every core
+reset as at pod power-up, from the moment STATUS.core_in_reset reads 0. A
+CTRL write that ends in ``PSLVERR`` has not reached the core and must be
+repeated. The bit that holds the ports is described in section 6.2. In
+release 1.2 the ports opened at the end of the core reset, and a transit
+head that arrived before NODE was written was routed as if the router stood
+at (0,0,0) (section 11.1).
 
 An APB reset alone stops the APB port, with ``PREADY`` low, and returns the
 handshake to idle. The core keeps routing with its configuration unchanged.
@@ -501,12 +614,45 @@ edge when it asserts as well as when it releases, on a path that is timed like
 any other. Registers that only hold data have no reset. Either reset alone
 returns the handshake to idle.
 
+The ports are held after a core reset (section 4.5) by one core register bit,
+``configured``, an ordinary scan flop on ``clk_core``. It has no address, so
+firmware cannot read it. It changes as in the next table.
+
+=======================================================  ==============================
+Event                                                    ``configured``
+=======================================================  ==============================
+core reset                                               cleared, with every other core
+                                                         register
+CTRL write applied in ``clk_core``, any value            set at the edge at which
+                                                         CTRL.table_en and CTRL.policy
+                                                         load
+later CTRL writes                                        stays set
+APB reset alone                                          unchanged
+CTRL write ending in ``PSLVERR`` while                   stays clear, because the write
+STATUS.core_in_reset is set                              never reaches ``clk_core``
+=======================================================  ==============================
+
+The network inputs return credits on a sample of ``phy_<d>_active`` of their
+own (``credit_sample``), which is loaded in every cycle with the pin's value
+and the bit. The link state machines keep their own sample. While the bit is
+clear, the credit logic of every network input sees its link as down, its
+free slots stay owed as during a link reset (section 4.1), and all of them
+are returned once the bit is set. The register behind
+``local_router_ready`` loads the bit in every cycle out of reset. Both gates
+stand in front of their registers, never behind them, because the credit
+outputs hold the block's worst setup paths. The first credit pulses follow
+the edge at which the bit is set by two edges and ``local_router_ready`` by
+one (interface specification, sections 3.2 and 7.1). The acknowledge of the
+write crosses back through a two-flop synchroniser on ``clk_apb``, so every
+port is open before firmware sees the write complete.
+
 6.3 Scan and clock gating
 -------------------------
 
-Every register is a mux-D scan flop, except the four asynchronous flops of
-the two reset synchronisers and, in release 1.3, the spare flop that holds
-the ``configured`` bit (section 11.2). The chains are split by clock domain
+Every register, ``configured`` among them, is a mux-D scan flop, except the
+four asynchronous flops of the two reset synchronisers. In release 1.3 the
+``configured`` bit was a spare flop off the chains (section 11.2). The
+chains are split by clock domain
 into 15 chains on ``clk_core`` (0 to 14) and one on ``clk_apb`` (15), with
 ports ``scan_in[15:0]`` and ``scan_out[15:0]``.
 The flow stitches them by location, keeps the flops behind one clock gate
@@ -1457,6 +1603,10 @@ expects each to fail with its message.
 11 Engineering Change 1
 =======================
 
+This section records engineering change 1 as it was made in release 1.3, on
+revision A. Revision B has the same gate in its RTL, as stated in sections
+4.5 and 6.2.
+
 11.1 Configuration gate
 -----------------------
 
@@ -1540,7 +1690,11 @@ configuration ``signoff/chilkat_rtr_eco1.toml``, with the limits of release
 patched RTL, and the testbench runs on the ECO netlist at gate level.
 Sign-off holds the ports, pins, pin order, outline, placement, base layers
 and clock tree of the start database. The change uses 42 spare cells and
-changes 90 nets (``eco/eco1/plan.rst``).
+changes 90 nets, as its patch plan lists.
+
+The patch, its make targets and its sign-off configuration are kept in the
+commit of release 1.3, from which that release stays buildable. Revision B
+does not carry them, because their start database is revision A's.
 
 The changed nets are routed in rounds around held wires, as in section
 9.10, with two differences. The held metal is exact: the router extends a
@@ -1558,9 +1712,10 @@ widened by the rule's spacing less the layer's as a blockage on its layer.
 12 Errata
 =========
 
-The two errata below apply to releases 1.2 and 1.3. Neither fits in the
-spare cells, so both are left for the next RTL revision, and the testbench
-checks the behaviour stated here.
+The two errata below are errata of revision A (releases 1.2 and 1.3).
+Neither fitted in the spare cells, so both were left for the next RTL
+revision, and both are fixed in revision B (section 13). On revision A the
+testbench checks the behaviour stated here.
 
 12.1 Link lost for good
 -----------------------
@@ -1594,6 +1749,11 @@ open at the end of the reset, and heads that arrive before the override is
 written can be granted the link's output VCs again. The fix needs a flush of
 every packet that holds an output VC of the port, in all 26 input VC queues,
 about 170 cells, which is more than the spares can hold.
+
+Fixed in revision B. OVERRIDE.lost takes the link DOWN at a fixed edge,
+grants no output VC of the port and drops the packets and heads that wait
+for it (sections 4.2 and 4.3), so firmware retires a lost link without a
+core reset.
 
 12.2 Packets lost at a link fall
 --------------------------------
@@ -1650,5 +1810,80 @@ reset (LINK_EVENTS[d], lower half) or with a fall of a DOWN link that is still
 serving its allocated packets. Software that reconciles the counters allows
 two packets per output for each such fall, and a transport that recovers the
 packets lost in the link at a link reset recovers these as well. The fix,
-which counts a dropped tail in FLUSHED[d], needs about 18 spare groups and is
-left for the next RTL revision.
+which counts a dropped tail in FLUSHED[d], needed about 18 spare groups and
+was left for the next RTL revision.
+
+Fixed in revision B. A packet whose tail or only flit is dropped in the output
+unit at a fall is counted in FLUSHED[d] (section 4.3), so the allowance above
+is zero.
+
+
+13 Revision B
+=============
+
+13.1 Changes from revision A
+----------------------------
+
+Revision B is the RTL of release 2.0, the block's next full mask set. It is
+revision A with engineering change 1 made part of the RTL and both errata of
+section 12 fixed. The ports, pipeline, latency of 6 cycles, throughput,
+memories and register map are those of revision A, apart from the items in
+the next table.
+
+============================  ======================================  ======================================  ========
+Item                          Revision A                              Revision B                              Section
+============================  ======================================  ======================================  ========
+configuration gate            none in release 1.2, a spare flop off   ``configured``, a scan flop in the RTL  4.5, 6.2
+                              the chains in release 1.3               with the behaviour of release 1.3
+OVERRIDE [21:16]              reserved                                ``lost``, bit 16+p for link p           4.2, 4.3
+link lost for good            held packets wait for ever, recovered   retired with OVERRIDE.lost at both      4.2
+                              by a core reset (section 12.1)          ends, without a core reset
+tail dropped at a fall        counted nowhere, up to two packets per  counted in FLUSHED[d]                   4.3
+                              output per fall (section 12.2)
+FLUSHED events in one cycle   one counted per cycle, the rest held    all counted in that cycle               4.3
+                              in a backlog
+============================  ======================================  ======================================  ========
+
+The ID register reads 0x434B5202 in revision B and 0x434B5201 in revision
+A, so firmware can tell the two apart and apply the workarounds of section 12
+only on revision A. The testbench keeps every case of revision A, the
+configuration gate's among them. Each case added for revision B must fail on
+revision A's RTL, and on revision B the check that every packet is
+delivered, discarded or flushed has no allowance.
+
+13.2 Review of revision B
+-------------------------
+
+The plan of revision B was reviewed against the requirements, this
+specification and the RTL in the same way as the earlier plans. The review
+showed four faults of simpler forms of the lost-link fix, which the behaviour
+of sections 4.2 and 4.3 avoids. A flush made once at the write misses a head
+routed on the stale link state just before it. Dropping a packet that has
+already sent flits on a link whose PHY is up leaves the far end's worm open.
+Heads dropped without leaving the routed-head count stop a later
+OVERRIDE.down from ever reaching DOWN. A FLUSHED path that takes one event
+per cycle through a 4-bit backlog wraps when more than 15 packets are
+dropped within a few cycles. The failing cases and the tests that cover them are
+findings 22 to 25 of the Chilkat-RTR Design Review.
+
+13.3 Layout and RTL freeze
+--------------------------
+
+Revision B is laid out afresh by the release flow on the outline and
+floorplan of section 7, with the same limits and the spare groups of section
+7.5, and is signed off as ``chilkat_rtr``. No flow setting is changed unless
+a report of this revision calls for it. The next table sets the layout of
+revision B against that of revision A.
+
+=================================  ==============================  =========================
+Item                               Revision A                      Revision B
+=================================  ==============================  =========================
+synthesised cells                  71,221 (frozen RTL, run 9)      [figure from run NN]
+placed standard cells              85,229, 1,120 spares (run 17)   [figure from run NN]
+=================================  ==============================  =========================
+
+RTL freeze of revision B is declared once the testbench, its mutants and
+coverage pass on it. After the freeze an RTL change needs a reason from a
+report, a review or a failing test.
+
+[RTL freeze: ...]
