@@ -157,8 +157,11 @@ module ckr_link_fsm (
     end
   end
 
+  // A head can still be routed to the link when lost is cleared under down.
+  // The link then leaves DOWN for WAKING, so that the head's packet waits out
+  // a sleep agreed in DOWN, and down takes it back once the head has its VC.
   assign going_down = (override_down &
-                       ((state == DOWN) |
+                       (((state == DOWN) & ~(heads_routed & ~lost)) |
                         ((down_age == DOWN_WINDOW) & ~heads_routed & ~(state[1] & allocated_last)))) |
                       (lost & ((state == DOWN) | (down_age == DOWN_WINDOW)));
 
