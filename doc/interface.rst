@@ -376,6 +376,8 @@ From        Condition                                                        To
 any         OVERRIDE.lost set, at edge W+4 (section 4.5)                     DOWN
 any         OVERRIDE.down set, and no head routed to the link                DOWN
 DOWN        OVERRIDE.down and OVERRIDE.lost both clear                       WAKING
+DOWN        OVERRIDE.lost clear, OVERRIDE.down set, a head routed to the     WAKING
+            link (section 4.5)
 ACTIVE      link reset                                                       WAKING
 DRAINING    link reset                                                       WAKING
 ASLEEP      link reset                                                       WAKING
@@ -552,8 +554,11 @@ granted.
 
 When OVERRIDE.lost is cleared while OVERRIDE.down is clear, the link leaves
 DOWN for WAKING, wakes and returns to ACTIVE once ``phy_<p>_active`` is up,
-as when OVERRIDE.down is cleared. With both bits set OVERRIDE.lost governs,
-and clearing it alone leaves the link DOWN under OVERRIDE.down. A later
+as when OVERRIDE.down is cleared. With both bits set OVERRIDE.lost governs.
+Clearing it alone leaves the link DOWN under OVERRIDE.down, unless a head is
+still routed to the link. The link then goes to WAKING, returns to ACTIVE
+when ``phy_<p>_active`` is up, serves the head and goes DOWN again once no
+head is routed to it. A later
 OVERRIDE.down on the same link reaches DOWN as section 4.2 gives, because the
 heads dropped under OVERRIDE.lost have left the count of routed heads.
 

@@ -421,7 +421,12 @@ keeps its VC until its tail is granted.
 When OVERRIDE.lost is cleared while OVERRIDE.down is clear, the link leaves
 DOWN for WAKING as it does when OVERRIDE.down is cleared, and returns to
 ACTIVE once ``phy_<p>_active`` is up. With both bits set OVERRIDE.lost
-governs, and clearing it alone leaves the link DOWN under OVERRIDE.down.
+governs. Clearing it alone leaves the link DOWN under OVERRIDE.down, unless a
+head is still routed to the link, as a head queued behind another packet
+during the lost episode can be. The link then leaves DOWN for WAKING, wakes,
+serves that head once ACTIVE and goes DOWN again under OVERRIDE.down once no
+head is routed to it. A DOWN link may have agreed a sleep, and the WAKING
+state keeps the head's packet from being sent into its fall.
 Firmware marks a link lost at both of its ends and rewrites Z_MASK and the
 table entries that route over it, with no core reset.
 
@@ -1259,13 +1264,16 @@ instead of the doubled one. This has not been measured.
 
 ``model/ckr_model.py`` is the Python reference for routing. Given the
 router's coordinates, ``Z_MASK``, the head's destination and masks, the
-arriving port and VC, the six link states and ``CTRL.policy``, it returns the
-output port, the output VC (class and dateline bit), whether a wake is
-requested and whether the head is discarded. A head that arrives on a port of
-a later dimension than the one it still needs has no crosspoint and is
-discarded. The model also walks a packet across the torus with given down
-links, including links that the tables do not show yet, and computes the hop
-and latency figures below. ``make -C model check`` runs its unit tests.
+arriving port and VC, the six link states, the OVERRIDE.lost bits and
+``CTRL.policy``, it returns the output port, the output VC (class and
+dateline bit), whether a wake is requested and whether the head is
+discarded. A head that arrives on a port of a later dimension than the one it
+still needs has no crosspoint and is discarded. The model also walks a packet
+across the torus with given down links, including links that the tables do
+not show yet, and computes the hop and latency figures below. The route,
+walk and lost-link functions take the release, 1.2, 1.3 or 2.0, and release
+2.0 is the default. Releases 1.2 and 1.3 are revision A and release 2.0 is
+revision B. ``make -C model check`` runs its 64 unit tests.
 
 The tests check the tie at 8 hops, the long way round, discards, the wrap
 link on a turn (router (2,0,5) leaving Z towards y = 13 leaves on VC
@@ -1318,13 +1326,63 @@ three reasons above (both directions blocked at ring entry, a down link inside
 a ring, an arrival in a later dimension). The model has no discard at VC
 allocation, which the down override no longer needs.
 
+In revision B the route unit sees a link whose OVERRIDE.lost bit is set as
+DOWN, so a head at a ring entry takes the other direction or is discarded,
+and a head inside a ring is discarded. On 20,000 random decisions with random
+lost bits, revision B gives exactly the decision for the same links marked
+DOWN and never routes a head into a lost link. On 5,000 more, revision A
+ignores the bits. A walk can be given links that are lost at both ends and
+not yet in the tables. Revision B treats them as down links that the tables
+do not show yet. In revision A such a link stays in WAKING, so a head routed
+into it waits for ever. Once the tables are rewritten, a walk over a lost
+link equals the walk over the same link marked down, which the tests check
+on 1,000 random walks.
+
+The model also gives the fate of the packets that want one output port when
+OVERRIDE.lost is written at edge W. Each packet is given as a head routed to
+the port and waiting for a VC, a packet that holds a VC with no flit granted,
+a packet that holds a VC with flits granted, or a head whose route decision
+falls in a given cycle after W. The PHY either stays up, falls for good or
+falls and retrains. The model returns each packet's fate, the port's
+FLUSHED, FLITS_OUT and ROUTE_DISCARDS, and the link state, ``wake_req`` and
+held VCs at the bound of section 4.2. The fates of one packet of each kind
+are listed below.
+
+================================  ==================  ==================  ==================
+Packet at edge W                  Revision B, PHY up  Revision B, PHY     Revision A, PHY
+                                                      falls               falls for good
+================================  ==================  ==================  ==================
+head waiting for a VC             flushed             flushed             waits
+VC held, no flit granted          flushed             flushed             waits
+VC held, flits granted            delivered           flushed             flushed
+route decision in cycle 1         flushed             flushed             waits
+route decision from cycle 2       discarded, or the   discarded, or the   waits
+                                  other direction     other direction
+link state at the bound           DOWN                DOWN                WAKING
+``wake_req`` at the bound         low                 low                 high
+================================  ==================  ==================  ==================
+
+On 2,000 random mixes of up to 29 packets, revision B gives every packet
+exactly one fate of delivered, discarded, the other direction or flushed,
+and holds no VC at the bound after a fall. With the PHY up, revision A
+delivers every packet, because it has no lost bit.
+
+At a fall the output unit drops the flits granted at the edge of the first
+low sample and at the next edge. Given these flits and their packets, the
+model counts a packet whose tail or only flit is among them in FLUSHED in
+revision B and nowhere in revision A. Any other packet among them still holds
+its VC and is flushed by its VC queue in both. Given the events of each
+cycle, FLUSHED of revision B adds them all. Revision A's path, one event a
+cycle through a 4-bit backlog, loses 16 at each wrap, so 22 events in one
+cycle read 6.
+
 A router whose CTRL has not been written since its core reset can be given
 to the model as unconfigured, for one route decision or for any routers of a
-walk, together with the release. In release 1.3 such a router accepts no
-flit, so a head stops on the link into it, or in the bridge when it is the
-source. In release 1.2 it routes with the reset values, which are NODE
-(0,0,0), an empty Z_MASK, empty table masks and policy 0. A walk that comes
-back to a port with the same dateline bit is reported as circling. The
+walk, together with the release. In releases 1.3 and 2.0 such a router
+accepts no flit, so a head stops on the link into it, or in the bridge when
+it is the source. In release 1.2 it routes with the reset values, which are
+NODE (0,0,0), an empty Z_MASK, empty table masks and policy 0. A walk that
+comes back to a port with the same dateline bit is reported as circling. The
 release 1.2 results for an unconfigured router at (3,5,7) are listed below.
 
 ==============================  ==============================================
@@ -1337,11 +1395,12 @@ Arriving on zn for (3,5,7)      circles the Z ring
 Injected for (0,0,0)            ejected at (3,5,7)
 ==============================  ==============================================
 
-In release 1.3 every one of these heads is held. The tests also check, on
-2,000 random walks, that a release 1.3 walk through unconfigured routers is
+In releases 1.3 and 2.0 every one of these heads is held. The tests also
+check, on 2,000 random walks, that a walk through unconfigured routers is
 either the configured walk or a prefix of it that ends at the first of
-them. The command line takes ``--unconfigured`` and ``--release`` for the
-``route`` and ``path`` commands.
+them. The command line takes ``--unconfigured``, ``--lost`` and
+``--release`` for the ``route`` and ``path`` commands, and the ``lost``
+command gives the fates of an output port's packets.
 
 10.2 Link protocol model
 ------------------------
@@ -1353,28 +1412,51 @@ and generated tails. They share one PHY, which both ends sample on their own,
 so each end sees a change of ``phy_<d>_active`` after the other or before it.
 A message that an end does not expect (a flit beyond the free slots, a head
 inside an open worm, a body without a head, a credit above the buffer size)
-is an error. The sizes checked are listed below.
+is an error.
 
-======================  ===============================================
-Item                    Size
-======================  ===============================================
-VCs                     2, 2 credits each
-Packets                 2 of 2 flits, A to B, VC chosen freely
-Faults                  up to 2, core reset of either end or link loss
-Down override           1, on A, set at any time and never cleared
-Timers                  idle and wake timers at any time
-CTRL write              after each core reset of either end, at any later step
-======================  ===============================================
+Router A has two stages of its own. A routed head waits for its output VC in
+the head stage, in the order it was routed, and counts as a request for the
+link and as a head routed to it, which the down override waits for. A
+granted flit waits one step in the output stage before the pins, so a fall
+can find a tail there. Each packet carries A's counts of it in FLITS_OUT,
+ROUTE_DISCARDS and FLUSHED.
 
-The override is never cleared, so that no progress depends on firmware
-clearing it. The PHY follows the rules of the interface specification, section 4.1. A
-sleep is agreed only while ``phy_<d>_sleep_req`` is high at both ends, and
-the fall follows at any later time, so either end can withdraw its request
-in between. The fall drops every flit in the link, a link loss or a core
-reset lowers ``phy_<d>_active`` at any time, a wake request of either end
-raises it, and each level is held until both ends have sampled it. Every
-fall ends a credit epoch at both ends, and an ASLEEP end whose sample rises
-goes to ACTIVE.
+OVERRIDE.lost can be set and cleared at either end at any step. While the
+bit is set the allocator grants no VC of the link. A packet that holds one
+and has sent nothing is dropped and counted, and so is a head waiting for
+one, which also leaves the routed-head count. The link requests no wake, and
+no request wakes it or takes it to ACTIVE. The route units of A see the
+write at a later step, at which the link also enters DOWN whatever heads are
+still routed, so a head can still be routed to the link in between. A packet
+under way is left to finish, and a fall flushes it as before. The sizes
+checked are listed below.
+
+======================  ==================================  ==================================
+Item                    Run ``link_protocol``               Run ``link_lost``
+======================  ==================================  ==================================
+VCs                     2, 2 credits each                   2, 1 credit each
+Packets                 2 of 2 flits, A to B, VC chosen     same
+                        freely
+Faults                  up to 2, core reset of either end   1
+                        or link loss
+Down override           1, on A, set at any time and never  same
+                        cleared
+OVERRIDE.lost           none                                set twice and cleared once in all,
+                                                            at either end and any step
+Timers                  idle and wake timers at any time    same
+CTRL write              after each core reset of either     same
+                        end, at any later step
+======================  ==================================  ==================================
+
+The down override is never cleared, so that no progress depends on firmware
+clearing it. The PHY follows the rules of the interface specification,
+section 4.1. A sleep is agreed only while ``phy_<d>_sleep_req`` is high at
+both ends, and the fall follows at any later time, so either end can
+withdraw its request in between. The fall drops every flit in the link, a
+link loss or a core reset lowers ``phy_<d>_active`` at any time, a wake
+request of either end raises it, and each level is held until both ends have
+sampled it. Every fall ends a credit epoch at both ends, and an ASLEEP end
+whose sample rises goes to ACTIVE.
 
 Each end has a configured flag, which its core reset clears and firmware's
 CTRL write sets at any later step. Until then the end returns no credit,
@@ -1397,10 +1479,15 @@ credits within free slots                       a sender never holds more credit
 one output VC per packet                        no packet holds two output VCs
 order and framing                               flits of a VC arrive and leave in order, every
                                                 body follows its head
-every packet delivered or counted               each packet is delivered, ended by a generated
-                                                tail, dropped or discarded
+every packet delivered or counted               from every state, each packet can still be
+                                                delivered, ended by a generated tail, dropped,
+                                                discarded or flushed
 packet lost only after a fault                  a packet is dropped or cut short only after a
-                                                core reset or a link loss
+                                                core reset or a link loss, and a packet
+                                                flushed under OVERRIDE.lost is not lost
+packet counted exactly once                     each packet that has left A is counted once in
+                                                A's FLITS_OUT, ROUTE_DISCARDS or FLUSHED, and
+                                                never twice, unless a core reset of A caught it
 drained sleep                                   when two ends that are not DOWN agree a sleep,
                                                 both directions are empty and every credit is
                                                 back
@@ -1408,6 +1495,11 @@ no flit before CTRL                             while an end has not had its CTR
                                                 both ends have sampled the PHY, the far end
                                                 holds no credit for it and no flit is on the
                                                 link to it or in its buffer
+down override reaches DOWN                      from every state, A can still reach DOWN
+                                                while its down override is set
+lost link reaches DOWN                          from every state, a lost end can still reach
+                                                DOWN with no VC held by a packet that has
+                                                sent nothing
 ==============================================  ==============================================
 
 The model needs the four rules below, which section 4.2 of the interface
@@ -1423,9 +1515,22 @@ specification did not have when the model found them.
 * In DOWN, ``phy_<d>_wake_req`` is high while an output VC is allocated.
 
 All four are now stated there. Without one of the first three a packet is
-lost without a fault, and without the fourth a packet
-that has sent nothing waits for ever on a DOWN link whose PHY has fallen
-(section 10.4).
+lost without a fault, and without the fourth a packet that has sent nothing
+waits for ever on a DOWN link whose PHY has fallen (section 10.4).
+
+OVERRIDE.lost needs the two rules below as well. Without either, a packet
+is lost in an agreed sleep without a fault (section 10.4).
+
+* A lost link enters DOWN only once every packet that held one of its VCs
+  without sending has been dropped. The bound of section 4.2 gives this,
+  since no such VC is held from edge W+4.
+* When OVERRIDE.lost is cleared while OVERRIDE.down is set and a head is
+  still routed to the link, the link leaves DOWN for WAKING, and the down
+  override takes it back to DOWN once the head has its VC. With no head
+  routed the link stays DOWN.
+
+Both rules are stated in section 4.2 and in the interface specification,
+section 4.5, and the RTL follows them.
 
 The model does not count events, so it does not tell a link reset from a
 sleep answer. It takes the next state from the current sleep request, which
@@ -1436,6 +1541,14 @@ credit arrives in the cycle it is returned), flit data and the timer values
 themselves. It also leaves out the local link, whose ``local_router_ready`` is
 held low until the same write, and the register file itself (an APB reset,
 or a CTRL write refused while the core is in reset).
+
+For OVERRIDE.lost the model also leaves out the edges of section 4.2, which
+the pipeline model checks, and the rate at which a dropped packet leaves its
+input buffer. A sleep request that is high when the bit is set is not held
+high into DOWN, so in the model a lost link that fell while ASLEEP requests
+a sleep again only with its credits back. The ``link_lost`` run has one
+credit per VC and one fault, because the larger sizes did not finish within
+the limit (section 10.5).
 
 10.3 Pipeline model
 -------------------
@@ -1458,22 +1571,31 @@ counts the routed heads of the current cycle exactly, it can enter DOWN one
 edge earlier than the interface specification allows, which only makes the
 check harder to pass.
 
-The model runs in two sizes, listed below, because the larger size with an
+OVERRIDE.lost reaches the route units through the same two registers and the
+VC allocator through one, so no VC of the link is granted after edge W+1.
+In every cycle from edge W the input units stop asking the switch for a
+packet that holds a VC of the link and has had no flit granted, drop it and
+free its VC, and drop every head that reaches the front of its VC queue with
+the link as its route, unless VA grants it in that cycle. No packet inherits
+a VC of the link. The link requests nothing and enters DOWN at edge W+4.
+
+The model runs in three sizes, listed below, because the larger size with an
 override did not finish (over 7.6 million states after 15 minutes on
 2 threads).
 
-======================  ===============================  ===============================
-Item                    Run ``pipeline``                 Run ``pipeline_down``
-======================  ===============================  ===============================
-Inputs                  2, with 2 VCs of 2 slots         same
-Outputs                 2, with 2 VCs of 1 credit        same
-Packets                 up to 3 of 2 flits               up to 2 of 2 flits
-Arrivals                one flit per cycle               same
-Down override           none                             1, set once in any cycle
-Link state copy         1 cycle at the route units       same
-Timers                  idle and wake timers at any      same
-                        cycle
-======================  ===============================  ===============================
+======================  ==========================  ==========================  ==========================
+Item                    Run ``pipeline``            Run ``pipeline_down``       Run ``pipeline_lost``
+======================  ==========================  ==========================  ==========================
+Inputs                  2, with 2 VCs of 2 slots    same                        same
+Outputs                 2, with 2 VCs of 1 credit   same                        same
+Packets                 up to 3 of 2 flits          up to 2 of 2 flits          up to 2 of 2 flits
+Arrivals                one flit per cycle          same                        same
+Down override           none                        1, set once in any cycle    none
+OVERRIDE.lost           none                        none                        1, set once in any cycle
+Link state copy         1 cycle at the route units  same                        same
+Timers                  idle and wake timers at     same                        same
+                        any cycle
+======================  ==========================  ==========================  ==========================
 
 The model checks that no flit leaves while its link is ASLEEP or WAKING,
 that a link never enters ASLEEP while an output VC is allocated or being
@@ -1482,10 +1604,12 @@ has at most one owner, that credits never go below zero, and that no head
 waits for more than one allocation to a competitor. For the down override
 it checks that a link never enters DOWN while a head routed to it waits, that
 no head is ever routed to a DOWN link, that no output VC of a DOWN link is
-allocated and that no head routed to a link is lost. After the neighbours
-stop offering heads and return credits at once, a flit must arrive or be
-granted at least every third cycle, so every packet's tail leaves and no head
-stays stuck. A cover point of a feature that a run leaves out (the override,
+allocated and that no head routed to a link is lost. For OVERRIDE.lost it
+checks that from edge W+4 the link is DOWN and only a packet that has had a
+flit granted on it holds one of its VCs. After the neighbours stop offering
+heads and return credits at once, a flit must arrive or be granted at least
+every third cycle, so every packet's tail leaves and no head stays stuck. A
+cover point of a feature that a run leaves out (the override, OVERRIDE.lost
 or a third packet) counts as met in that run.
 
 Switch allocation masks with the power manager's state register, and the
@@ -1495,8 +1619,11 @@ choices.
 
 The model leaves out the data path, the local port and its injection
 FIFOs, datelines, link resets, more than one flit arriving per cycle, the
-clearing of an override, and the drain of a discarded packet, whose flits
-are dropped as they are written.
+clearing of an override, and the drain of a discarded or dropped packet,
+whose flits are dropped as they are written. Without link resets, F of the
+bound in section 4.2 is always W. The model stops inheritance of a lost
+link's VC from the cycle that starts at edge W, as the RTL does, where
+section 4.2 would still allow it at edge W+1, and it counts no events.
 
 10.4 Findings
 -------------
@@ -1539,6 +1666,25 @@ link_open_at_reset         A router out of core reset returns its credits once i
                            still zero
 (no variant)               A second link reset comes before the first generated tail     tail mark per buffer entry
                            has left
+link_lost_waits            A packet that holds a VC of a lost link with nothing sent     drop of a packet that has sent
+                           keeps it, as in revision A, and waits for ever                nothing
+link_lost_uncounted        A head waiting for a VC of a lost link is dropped and         every drop counted in FLUSHED
+                           counted nowhere
+link_lost_once             A head routed in the write's fan-out window is granted a VC   standing VC mask and drops
+                           after a flush made once at the write, and the lost link
+                           sleeps under it
+link_lost_cuts_worm        A packet under way is dropped, and the next head on its VC    packets under way finish
+                           arrives inside the far end's open worm
+link_lost_head_count       A head dropped under lost stays in the routed-head count,     drop leaves the routed-head count
+                           and a later down override never reaches DOWN
+link_lost_down_first       A waking link with a VC allocated is taken DOWN by lost       DOWN after the drops
+                           before the drop, and after a clear under the down override
+                           its packet leaves into an agreed sleep fall
+link_lost_clear_down       Lost is cleared under the down override with a head still     WAKING at the clear while a head
+                           routed. The DOWN link agrees a sleep, and the head's packet   is routed
+                           leaves into the fall
+link_fall_uncounted        A tail in the output stage at a fall is dropped and its       tail counted in FLUSHED
+                           packet counted nowhere, as in revision A
 pipeline_copy_mask         A head reaching VA in the last quiet cycle is sent on a       switch mask from the state register
                            waking link
 pipeline_late_request      A head in RC in the last quiet cycle is routed to a link      current requests in the condition
@@ -1547,6 +1693,9 @@ pipeline_down_discard      A head routed in the override's fan-out window is dis
                            at VC allocation of the link that went DOWN at once
 pipeline_down_at_once      The same head never requests a VC of the DOWN link and        DOWN after the routed heads
                            blocks its VC queue
+pipeline_lost_once         A head routed in the fan-out window of OVERRIDE.lost is       standing VC mask and drops
+                           granted a VC at edge W+3 after a flush made once, and still
+                           holds it when the link enters DOWN at edge W+4
 =========================  ============================================================  ===================================
 
 With every rule of the table the models have no error. The variants of the
@@ -1555,49 +1704,73 @@ those rules did not have, and with the override also cleared at any time, as
 they were first checked. The model did not find the fault of
 link_open_at_reset, which replays release 1.2, and the variant shows that
 the property fails without the hold. The earlier link variants run with CTRL
-written at the end of the reset, so their search and first error are
-unchanged.
+written at the end of the reset and without the head and output stages, so
+their first error is unchanged. Their searches hold up to 36% more states
+than before, because A's counts of each packet are part of the state.
+
+The model found the faults of link_lost_down_first and link_lost_clear_down
+in its first form of OVERRIDE.lost, which entered DOWN at the route units'
+step and kept the link DOWN at every clear under the down override. The
+other lost variants put back
+revision A's behaviour or the simpler fixes of findings 20 to 25 of the
+Chilkat-RTR Design Review. A variant's file in ``tests/cases/`` gives the
+testbench sequence, which can differ from the model's own. A FLUSHED path
+that wraps its backlog is outside the protocol models and is checked in the
+reference model (section 10.1).
 
 10.5 Running the models
 -----------------------
 
-``make -C model model`` builds the three runs with ``rumur`` and
-``cc -O2 -mcx16``, two compilers at a time, and then checks them one at a
-time on 2 threads with a limit of 300 s each. It fails on any error, any
-cover point not reached, or a run that does not finish. The state printer of
+``make -C model model`` builds the five runs and the variant
+link_lost_waits with ``rumur`` and ``cc -O2 -mcx16``, two compilers at a
+time. It then checks the runs one at a time on MODEL_THREADS threads (2 by
+default) with a limit of 300 s each, and the variant on one thread. It fails
+on any error of a run, any cover point not reached, a run that does not
+finish, or a variant that does not fail with a deadlock. The state printer of
 the generated C is built without optimisation, because GCC spends over a
 minute on it at ``-O2`` and it runs only to print a trace. The models run
-outside CI. The final runs on the shared build machine are listed below.
+outside CI. The final runs, on 3 threads on the shared build machine, are
+listed below.
 
-==================  ===========  ============  ======
-Run                 States       Rules fired   Time
-==================  ===========  ============  ======
-``link_protocol``   1,697,986    9,212,714     46 s
-``pipeline``        1,416,367    8,042,350     99 s
-``pipeline_down``   575,739      2,562,321     34 s
-==================  ===========  ============  ======
+=============================  ===========  ============  ======  ===============
+Run                            States       Rules fired   Time    Result
+=============================  ===========  ============  ======  ===============
+``link_protocol``              3,719,404    19,977,608    106 s   no error
+``link_lost``                  4,233,800    25,605,855    125 s   no error
+``pipeline``                   1,416,367    8,042,350     79 s    no error
+``pipeline_down``              575,739      2,562,321     26 s    no error
+``pipeline_lost``              692,142      3,109,407     30 s    no error
+``link_lost_waits``, 1 thread  1,063,999    5,742,745     46 s    deadlock
+=============================  ===========  ============  ======  ===============
 
-The configured flag takes the link model from 1,331,437 to 1,697,986
-states. The builds took 14 s and the three checks 3 min in all, at a load
-average of 6 to 8 on the 15 cores.
+The head and output stages and the counts take the link model from
+1,697,986 to 3,719,404 states. The builds took about 40 s and the whole
+target 7 min 29 s, at a load average of 6 to 8 on the 15 cores.
 
-The link model was also run outside ``make model`` in the larger sizes
-below, each on 2 threads, with no error.
+The link model with OVERRIDE.lost was also run outside ``make model`` in the
+larger sizes below, each on one thread. None found an error, and the sizes
+that did not finish were stopped at the time given.
 
-=====================================  ===========  ======
-Size changed                           States       Time
-=====================================  ===========  ======
-override also cleared at any time      1,972,877    55 s
-3 credits per VC                       5,624,191    180 s
-3 faults                               2,835,619    84 s
-=====================================  ===========  ======
+==================================================  ==================  ======
+Size changed from run ``link_lost``                 States              Time
+==================================================  ==================  ======
+no output stage                                     3,862,213           194 s
+none                                                4,233,800           211 s
+2 credits per VC, lost set once, no output stage    7,295,287           326 s
+2 credits per VC, no core reset, no output stage    7,543,964           388 s
+2 faults, no output stage                           over 10.6 million   550 s
+2 credits per VC, CTRL written at the end of the    over 10.5 million   500 s
+reset, no output stage
+==================================================  ==================  ======
 
-The 3-packet size was not run again with the flag, because it took 437 s
-before it.
+The larger sizes of the link model without OVERRIDE.lost that were run for
+release 1.3 (the override also cleared at any time, 3 credits per VC,
+3 faults) were not run again with the stages.
 
 ``make -C model counterexamples`` builds each variant of section 10.4 for
 one thread, so that the search order and the first error stay the same, and
-expects each to fail with its message.
+expects each to fail with its message. The 27 variants took 6 min 41 s with
+three jobs at a time.
 
 
 11 Engineering Change 1

@@ -31,17 +31,25 @@ check:
 set = -e 's/^\(  $(1) *:\).*/\1 $(2);/'
 
 link_protocol_MODEL := link_protocol
+link_lost_MODEL     := link_protocol
+link_lost_SET       := $(call set,CREDITS,1) $(call set,FAULTS,1) \
+                       $(call set,LOST_SETS,2) $(call set,LOST_CLEARS,1)
 pipeline_MODEL      := pipeline
 pipeline_down_MODEL := pipeline
 pipeline_down_SET   := $(call set,PACKETS,2) $(call set,OVERRIDES,1)
+pipeline_lost_MODEL := pipeline
+pipeline_lost_SET   := $(call set,PACKETS,2) $(call set,LOSTS,1)
 
-RUNS := link_protocol pipeline pipeline_down
+RUNS  := link_protocol link_lost pipeline pipeline_down pipeline_lost
+
+# Revision A's wait on a lost link, which must fail
+FAILS := link_lost_waits
 
 # The compilers run two at a time and the checks one at a time, each check on
 # MODEL_THREADS threads.
 model:
-	$(MAKE) -j2 $(RUNS:%=$(BUILD)/%.exe)
-	$(MAKE) $(RUNS:%=$(BUILD)/%.log)
+	$(MAKE) -j2 $(RUNS:%=$(BUILD)/%.exe) $(FAILS:%=$(BUILD)/%.exe)
+	$(MAKE) $(RUNS:%=$(BUILD)/%.log) $(FAILS:%=$(BUILD)/%.trace)
 
 $(BUILD):
 	mkdir -p $$(readlink -m $(BUILD))
@@ -71,6 +79,9 @@ $(BUILD)/%.log: $(BUILD)/%.exe
 
 # Each variant must fail with the message given. One thread keeps the search
 # order, and so the first error, the same.
+
+# The variants found before the head and output stages run without them.
+BEFORE_STAGES := $(call set,HEAD_STAGE,false) $(call set,OUTPUT_STAGE,false)
 
 # The replaced credit rules predate the neighbour-initiated wake, and were
 # checked with the override also cleared at any time.
@@ -142,6 +153,40 @@ link_open_at_reset_MODEL      := link_protocol
 link_open_at_reset_SET        := $(call set,CTRL_HOLDS,false)
 link_open_at_reset_EXPECT     := no flit before CTRL
 
+link_lost_waits_MODEL         := link_protocol
+link_lost_waits_SET           := $(link_lost_SET) $(call set,LOST_DROPS,false)
+link_lost_waits_EXPECT        := deadlock
+
+link_lost_uncounted_MODEL     := link_protocol
+link_lost_uncounted_SET       := $(link_lost_SET) $(call set,LOST_COUNTS,false)
+link_lost_uncounted_EXPECT    := packet counted exactly once
+
+link_lost_once_MODEL          := link_protocol
+link_lost_once_SET            := $(link_lost_SET) $(call set,LOST_STANDING,false)
+link_lost_once_EXPECT         := sleep agreed with traffic
+
+link_lost_cuts_worm_MODEL     := link_protocol
+link_lost_cuts_worm_SET       := $(link_lost_SET) $(call set,LOST_FINISHES,false)
+link_lost_cuts_worm_EXPECT    := head flit inside an open worm
+
+# Found only by the liveness check after a full search, so the run is smaller.
+link_lost_head_count_MODEL    := link_protocol
+link_lost_head_count_SET      := $(link_lost_SET) $(call set,LOST_SETS,1) \
+                                 $(call set,OUTPUT_STAGE,false) $(call set,DROP_UNROUTES,false)
+link_lost_head_count_EXPECT   := down override reaches DOWN
+
+link_lost_down_first_MODEL    := link_protocol
+link_lost_down_first_SET      := $(link_lost_SET) $(call set,DROPS_FIRST,false)
+link_lost_down_first_EXPECT   := packet lost only after a fault
+
+link_lost_clear_down_MODEL    := link_protocol
+link_lost_clear_down_SET      := $(link_lost_SET) $(call set,CLEAR_WAKES,false)
+link_lost_clear_down_EXPECT   := packet lost only after a fault
+
+link_fall_uncounted_MODEL     := link_protocol
+link_fall_uncounted_SET       := $(call set,FALL_COUNTS,false)
+link_fall_uncounted_EXPECT    := packet counted exactly once
+
 pipeline_copy_mask_MODEL      := pipeline
 pipeline_copy_mask_SET        := $(call set,SA_MASK_NOW,false) $(call set,REQUEST_NOW,false) \
                                  $(call set,ENTRY_CHECKS,false)
@@ -161,20 +206,30 @@ pipeline_down_at_once_SET     := $(pipeline_down_SET) $(call set,DOWN_RULE,AT_ON
                                  $(call set,ENTRY_CHECKS,false)
 pipeline_down_at_once_EXPECT  := no progress within the stall limit
 
+pipeline_lost_once_MODEL      := pipeline
+pipeline_lost_once_SET        := $(pipeline_lost_SET) $(call set,LOST_STANDING,false)
+pipeline_lost_once_EXPECT     := lost link down within four edges
+
+# Variants of revision B's rules, which run with both stages
+STAGED   := link_lost_waits link_lost_uncounted link_lost_once link_lost_cuts_worm \
+            link_lost_head_count link_lost_down_first link_lost_clear_down \
+            link_fall_uncounted
+
 VARIANTS := link_one_sided link_short_wake link_down_undrained link_down_asleep_sends \
             link_down_no_wake link_asleep_stays link_full_sleep_race \
             link_full_reset_asleep link_full_occupied link_free_sleep_answer \
             link_free_pending link_free_down_pending link_free_down_asleep \
-            link_open_at_reset pipeline_copy_mask pipeline_late_request \
-            pipeline_down_discard pipeline_down_at_once
+            link_open_at_reset $(STAGED) pipeline_copy_mask pipeline_late_request \
+            pipeline_down_discard pipeline_down_at_once pipeline_lost_once
 
 $(foreach variant,$(VARIANTS),$(eval $(variant)_THREADS := 1))
 
 # The link variants found before the CTRL hold write CTRL at the end of the
 # reset, so that their search and first error stay as they were.
-EARLIER := $(filter-out link_open_at_reset,$(filter link_%,$(VARIANTS)))
+EARLIER := $(filter-out link_open_at_reset $(STAGED),$(filter link_%,$(VARIANTS)))
 
 $(foreach variant,$(EARLIER),$(eval $(variant)_SET += $(call set,CONFIGURE,false)))
+$(foreach variant,$(EARLIER) link_open_at_reset,$(eval $(variant)_SET += $(BEFORE_STAGES)))
 
 counterexamples: $(VARIANTS:%=$(BUILD)/%.trace)
 
@@ -182,6 +237,7 @@ $(BUILD)/%.trace: $(BUILD)/%.exe
 	! timeout $(TIME_LIMIT) $< --colour off > $@.run
 	grep -q '$($*_EXPECT)' $@.run
 	mv $@.run $@
+	grep -E '$($*_EXPECT)|states,' $@
 
 clean:
 	rm -rf $(BUILD)

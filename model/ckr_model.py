@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# ckr_model.py  Reference model of routing, datelines and latency
+# ckr_model.py  Reference model of routing, datelines, lost links and latency
 # ----------------------------------------------------------------------------
 
 import argparse
@@ -36,11 +36,27 @@ SLEEPING       = (ASLEEP, WAKING)
 
 ALL_ACTIVE     = (ACTIVE,) * 6
 
-RELEASES       = ("1.2", "1.3")
-RELEASE        = "1.3"
+RELEASES       = ("1.2", "1.3", "2.0")
+RELEASE        = "2.0"
+REVISION       = {"1.2": "A", "1.3": "A", "2.0": "B"}
+CHIP_ID        = {"A": 0x434B5201, "B": 0x434B5202}
 
 # NODE after a core reset
 RESET_NODE     = (0, 0, 0)
+
+LINK_VCS         = 4
+
+# OVERRIDE.lost, counted from the clk_core edge W at which the write takes
+# effect
+LOST_ROUTE_CYCLE = 2
+LOST_DOWN_EDGE   = 4
+
+# At a fall the output unit drops the flits granted at the edge of the first
+# low sample and at the next edge
+FALL_STAGES      = 2
+
+# Revision A passes flush events through a backlog of this many bits
+FLUSH_BACKLOG    = 4
 
 
 @dataclass(frozen=True)
@@ -77,6 +93,7 @@ class Path:
     discarded: bool = False
     held: bool = False
     circled: bool = False
+    waits: bool = False
     reason: str = ""
 
     @property
@@ -92,6 +109,8 @@ class Path:
             return "held"
         if self.circled:
             return "circles"
+        if self.waits:
+            return "waits"
         if self.hops[-1].node != self.destination:
             return "delivered at {}".format(self.hops[-1].node)
         return "delivered"
@@ -161,14 +180,24 @@ def table_index(destination):
 # Route unit
 # ----------------------------------------------------------------------------
 
-def route(node, destination, in_port=LOCAL, traffic_class=0, dateline=0,
-          link_state=ALL_ACTIVE, policy=0, z_mask=0, y_mask=0, x_mask=0,
-          configured=True, release=RELEASE):
+def revision(release):
     if release not in RELEASES:
         raise ValueError("release {} unknown".format(release))
+    return REVISION[release]
 
-    # Until firmware's first CTRL write after a core reset, release 1.3 returns
-    # no credit and keeps the local link down, so no flit reaches the router.
+
+def chip_id(release=RELEASE):
+    return CHIP_ID[revision(release)]
+
+
+def route(node, destination, in_port=LOCAL, traffic_class=0, dateline=0,
+          link_state=ALL_ACTIVE, policy=0, z_mask=0, y_mask=0, x_mask=0,
+          configured=True, release=RELEASE, lost=0):
+    revision(release)
+
+    # Until firmware's first CTRL write after a core reset, releases 1.3 and 2.0
+    # return no credit and keep the local link down, so no flit reaches the
+    # router.
     # Release 1.2 routes with the reset values of NODE, Z_MASK and CTRL.
     if not configured:
         if release != "1.2":
@@ -176,6 +205,12 @@ def route(node, destination, in_port=LOCAL, traffic_class=0, dateline=0,
         node, policy, z_mask = RESET_NODE, 0, 0
         if in_port == LOCAL:
             y_mask = x_mask = 0
+
+    # Revision B shows a link with OVERRIDE.lost set to the route units as
+    # DOWN. Revision A has no such field.
+    if lost and revision(release) == "B":
+        link_state = tuple(DOWN if (lost >> port) & 1 else state
+                           for port, state in enumerate(link_state))
 
     dimension = next((d for d in ROUTE_ORDER if destination[d] != node[d]), None)
     if dimension is None:
@@ -254,19 +289,32 @@ def table_entry(source, destination, links):
     return ring_mask(Y, y_ring, links) | (ring_mask(X, x_ring, links) << 16)
 
 
-def link_states_at(node, down):
+def link_of(node, port):
+    lower = node if is_positive(port) else neighbour(node, port)
+    return dimension_of(port), lower
+
+
+def link_states_at(node, down, waking=()):
     states = []
     for port in range(6):
-        dimension = dimension_of(port)
-        lower = node if is_positive(port) else neighbour(node, port)
-        states.append(DOWN if (dimension, lower) in down else ACTIVE)
+        link = link_of(node, port)
+        states.append(DOWN if link in down else WAKING if link in waking else ACTIVE)
     return tuple(states)
 
 
+# A lost link has OVERRIDE.lost set at both ends and is not yet in the
+# tables. Revision B routes round it as round a down link. Revision A has
+# no lost bit, so the link stays in WAKING and a head routed to it waits.
 def torus_path(source, destination, down=(), stale=(), traffic_class=0, policy=0,
-               unconfigured=(), release=RELEASE):
+               unconfigured=(), release=RELEASE, lost=()):
     table = set(down)
     down = table | set(stale)
+    lost = set(lost)
+    if revision(release) == "B":
+        down |= lost
+        waking = set()
+    else:
+        waking = lost
     unconfigured = {tuple(node) for node in unconfigured}
     entry = table_entry(source, destination, table)
     y_mask, x_mask = entry & 0xFFFF, entry >> 16
@@ -283,7 +331,7 @@ def torus_path(source, destination, down=(), stale=(), traffic_class=0, policy=0
     while (node, in_port, dateline) not in visited:
         visited.add((node, in_port, dateline))
         decision = route(node, destination, in_port, traffic_class, dateline,
-                         link_states_at(node, down), policy,
+                         link_states_at(node, down, waking), policy,
                          z_mask if node == tuple(source) else 0, y_mask, x_mask,
                          node not in unconfigured, release)
         path.hops.append(Hop(node, in_port, decision))
@@ -295,9 +343,129 @@ def torus_path(source, destination, down=(), stale=(), traffic_class=0, policy=0
             return path
         if decision.port == LOCAL:
             return path
+        if link_of(node, decision.port) in waking:
+            path.waits, path.reason = True, "lost link"
+            return path
         node, in_port, dateline = neighbour(node, decision.port), opposite(decision.port), decision.dateline
     path.circled, path.reason = True, "circles"
     return path
+
+
+# ----------------------------------------------------------------------------
+# One output port under OVERRIDE.lost
+# ----------------------------------------------------------------------------
+
+# Where a packet for the port stands at the edge W of the write: its head
+# routed to the port and waiting for a VC, holding a VC with nothing granted,
+# holding a VC with flits granted, or its head reaching route decision in
+# cycle route_cycle after W.
+QUEUED, ALLOCATED, STARTED, ROUTING = "queued", "allocated", "started", "routing"
+
+# The PHY of the link from W on
+PHY_UP, PHY_FALLS, PHY_RETRAINS = "up", "falls", "retrains"
+PHY_CASES = (PHY_UP, PHY_FALLS, PHY_RETRAINS)
+
+ACCOUNTED = ("delivered", "flushed", "discarded", "rerouted")
+
+
+@dataclass(frozen=True)
+class PortPacket:
+    stage: str
+    route_cycle: int = 0
+    other_way: bool = False
+
+
+@dataclass
+class PortResult:
+    outcomes: list
+    delivered: int = 0
+    flushed: int = 0
+    route_discards: int = 0
+    link_state: int = ACTIVE
+    wake_req: bool = False
+    held_vcs: int = 0
+
+    @property
+    def accounted(self):
+        return all(outcome in ACCOUNTED for outcome in self.outcomes)
+
+
+def lost_port(packets, phy=PHY_UP, release=RELEASE):
+    if phy not in PHY_CASES:
+        raise ValueError("PHY case {} unknown".format(phy))
+    result = PortResult([])
+    fallen = phy != PHY_UP
+
+    for packet in packets:
+        stale = packet.stage != ROUTING or packet.route_cycle < LOST_ROUTE_CYCLE
+        if revision(release) == "A":
+            # The write has no effect. A packet under way is flushed by a
+            # fall, and the others wait for a link that may not come back.
+            if packet.stage == STARTED and fallen:
+                outcome = "flushed"
+            elif phy == PHY_FALLS:
+                outcome = "waits"
+            else:
+                outcome = "delivered"
+        elif not stale:
+            outcome = "rerouted" if packet.other_way else "discarded"
+        elif packet.stage == STARTED:
+            outcome = "flushed" if fallen else "delivered"
+        else:
+            outcome = "flushed"
+        result.outcomes.append(outcome)
+
+    result.delivered = result.outcomes.count("delivered")
+    result.flushed = result.outcomes.count("flushed")
+    result.route_discards = result.outcomes.count("discarded")
+
+    # state at the bound
+    if revision(release) == "B":
+        result.link_state = DOWN
+        result.held_vcs = 0 if fallen else sum(packet.stage == STARTED for packet in packets)
+    elif phy == PHY_FALLS:
+        result.link_state, result.wake_req = WAKING, True
+        result.held_vcs = min(result.outcomes.count("waits"), LINK_VCS)
+    return result
+
+
+# Edge, counted from W, from which LINK_STATE reads DOWN, wake_req is low and
+# only a packet under way holds a VC. fall is the edge at which the sample of
+# phy_active first reads low, if it does.
+def lost_bound(fall=None):
+    return max(0, fall or 0) + LOST_DOWN_EDGE
+
+
+# Flits granted to an output in the FALL_STAGES cycles at a fall never reach
+# the pins. A packet whose tail is among them has released its VC, so no VC
+# queue flushes it. Revision B counts it from the output unit, and revision A
+# counts it nowhere. Any other packet among them is flushed by its VC queue.
+def fall_drops(granted, release=RELEASE):
+    if len(granted) > FALL_STAGES:
+        raise ValueError("at most {} flits are dropped at a fall".format(FALL_STAGES))
+    ending = {packet for packet, kind in granted if kind in ("tail", "single")}
+    outcomes = {}
+    for packet, _ in granted:
+        if packet not in ending:
+            outcomes[packet] = "flushed"
+        else:
+            outcomes[packet] = "flushed" if revision(release) == "B" else "uncounted"
+    return outcomes
+
+
+# FLUSHED for a run of events per cycle. Revision A passes them through a
+# 4-bit backlog at one a cycle, which wraps past 15, and revision B adds every
+# event of a cycle.
+def flushed_counter(events, release=RELEASE):
+    if revision(release) == "B":
+        return sum(events)
+    limit = 1 << FLUSH_BACKLOG
+    backlog = count = 0
+    for amount in events:
+        taken = int(backlog != 0)
+        count += taken
+        backlog = (backlog + amount - taken) % limit
+    return count + backlog
 
 
 def hop_count(source, destination):
@@ -425,19 +593,35 @@ def command_route(arguments):
     decision = route(arguments.node, arguments.dest, arguments.in_port, arguments.traffic_class,
                      arguments.dateline, arguments.links, arguments.policy,
                      arguments.z_mask, arguments.y_mask, arguments.x_mask,
-                     not arguments.unconfigured, arguments.release)
+                     not arguments.unconfigured, arguments.release, arguments.lost)
     print(describe(decision))
 
 
 def command_path(arguments):
     down = [link_name(text) for text in arguments.down]
     stale = [link_name(text) for text in arguments.stale]
+    lost = [link_name(text) for text in arguments.lost]
     path = torus_path(arguments.src, arguments.dst, down, stale, arguments.traffic_class,
-                      arguments.policy, arguments.unconfigured, arguments.release)
+                      arguments.policy, arguments.unconfigured, arguments.release, lost)
     for hop in path.hops:
         print("{:12s} in {:5s}  {}".format(str(hop.node), PORT_NAMES[hop.in_port],
                                            describe(hop.decision)))
     print("hops {}  {}".format(len(path.link_hops), path.outcome))
+
+
+def command_lost(arguments):
+    packets = ([PortPacket(QUEUED)] * arguments.queued +
+               [PortPacket(ALLOCATED)] * arguments.allocated +
+               [PortPacket(STARTED)] * arguments.started +
+               [PortPacket(ROUTING, cycle, arguments.other_way) for cycle in arguments.routing])
+    result = lost_port(packets, arguments.phy, arguments.release)
+    for packet, outcome in zip(packets, result.outcomes):
+        cycle = " cycle {}".format(packet.route_cycle) if packet.stage == ROUTING else ""
+        print("{:10s}{:9s} {}".format(packet.stage, cycle, outcome))
+    print("delivered {}  flushed {}  route discards {}  waiting {}".format(
+        result.delivered, result.flushed, result.route_discards, result.outcomes.count("waits")))
+    print("at the bound: state {}  wake_req {}  VCs held {}".format(
+        STATE_NAMES[result.link_state], int(result.wake_req), result.held_vcs))
 
 
 def command_latency(arguments):
@@ -471,6 +655,8 @@ def main(argv=None):
     route_parser.add_argument("--unconfigured", action="store_true",
                               help="CTRL not written since the core reset")
     route_parser.add_argument("--release", choices=RELEASES, default=RELEASE)
+    route_parser.add_argument("--lost", type=lambda text: int(text, 0), default=0,
+                              help="OVERRIDE.lost bits, bit p for link p")
     route_parser.set_defaults(handler=command_route)
 
     path_parser = commands.add_parser("path", help="path of one packet across the torus")
@@ -484,7 +670,22 @@ def main(argv=None):
     path_parser.add_argument("--unconfigured", type=coordinates, action="append", default=[],
                              help="router whose CTRL is not written since its core reset")
     path_parser.add_argument("--release", choices=RELEASES, default=RELEASE)
+    path_parser.add_argument("--lost", action="append", default=[],
+                             help="link with OVERRIDE.lost set at both ends, not yet in the tables")
     path_parser.set_defaults(handler=command_path)
+
+    lost_parser = commands.add_parser("lost", help="packets of one output port under OVERRIDE.lost")
+    lost_parser.add_argument("--queued", type=int, default=0, help="heads waiting for a VC")
+    lost_parser.add_argument("--allocated", type=int, default=0, help="VCs held, nothing granted")
+    lost_parser.add_argument("--started", type=int, default=0, help="VCs held, flits granted")
+    lost_parser.add_argument("--routing", default=[],
+                             type=lambda text: [int(value) for value in text.split(",")],
+                             help="route decision cycles after the write, e.g. 0,1,2")
+    lost_parser.add_argument("--other-way", action="store_true",
+                             help="heads at ring entry with the other direction open")
+    lost_parser.add_argument("--phy", choices=PHY_CASES, default=PHY_UP)
+    lost_parser.add_argument("--release", choices=RELEASES, default=RELEASE)
+    lost_parser.set_defaults(handler=command_lost)
 
     latency_parser = commands.add_parser("latency", help="zero-load torus latency")
     latency_parser.add_argument("--flits", type=int, default=5)

@@ -18,6 +18,16 @@ const
   SAMPLE_DELAY   : true;
   START_ACTIVE   : false;
 
+  -- OVERRIDE.lost writes, at either end and at any step
+  LOST_SETS      : 0;
+  LOST_CLEARS    : 0;
+
+  -- stages of the sending router
+  --   HEAD_STAGE    a routed head waits for its output VC
+  --   OUTPUT_STAGE  a granted flit waits one step before the pins
+  HEAD_STAGE     : true;
+  OUTPUT_STAGE   : true;
+
   -- credit and link reset rules
   --   RESET_FULL  a fall without sleep_req is a link reset, full count on ACTIVE
   --   RESET_FREE  sleep answers and pending resets exempt, free slots on ACTIVE
@@ -49,6 +59,28 @@ const
   DOWN_AWAKE     : true;
   DOWN_WAKES     : true;
 
+  -- lost link and fall count rules
+  --   LOST_DROPS     a packet holding a VC of a lost link with nothing sent
+  --                  is dropped
+  --   LOST_COUNTS    a packet dropped under lost is counted in FLUSHED
+  --   LOST_STANDING  the VC mask and the drops last while lost is set, and
+  --                  false drops once at the write
+  --   LOST_FINISHES  a packet under way is left to finish
+  --   DROP_UNROUTES  a dropped head leaves the routed-head count
+  --   DROPS_FIRST    a lost link enters DOWN only once the packets that
+  --                  held its VCs without sending are dropped
+  --   CLEAR_WAKES    lost cleared under down goes to WAKING while a head is
+  --                  still routed to the link
+  --   FALL_COUNTS    a tail dropped in the output stage at a fall is counted
+  LOST_DROPS     : true;
+  LOST_COUNTS    : true;
+  LOST_STANDING  : true;
+  LOST_FINISHES  : true;
+  DROP_UNROUTES  : true;
+  DROPS_FIRST    : true;
+  CLEAR_WAKES    : true;
+  FALL_COUNTS    : true;
+
 type
   side_t   : enum { A, B };
   vc_t     : scalarset(VC_COUNT);
@@ -60,7 +92,7 @@ type
   slot_t   : 0..CREDITS - 1;
 
   state_t  : enum { ACTIVE, DRAINING, ASLEEP, WAKING, DOWN };
-  fate_t   : enum { PENDING, DELIVERED, TRUNCATED, DROPPED, DISCARDED };
+  fate_t   : enum { PENDING, DELIVERED, TRUNCATED, DROPPED, DISCARDED, FLUSHED };
 
   -- ends marks the side array entry after which a generated tail is sent
   flit_t   : record
@@ -74,15 +106,20 @@ type
                entry : array [slot_t] of flit_t;
              end;
 
+  -- lost_seen is the route units' copy of lost, which lags the write
   output_t : record
-               state    : state_t;
-               lost     : boolean;
-               asked    : boolean;
-               answer   : boolean;
-               override : boolean;
-               credits  : array [vc_t] of credit_t;
-               owner    : array [vc_t] of packet_t;
-               sent     : array [vc_t] of sent_t;
+               state     : state_t;
+               pending   : boolean;
+               asked     : boolean;
+               answer    : boolean;
+               override  : boolean;
+               lost      : boolean;
+               lost_seen : boolean;
+               credits   : array [vc_t] of credit_t;
+               owner     : array [vc_t] of packet_t;
+               sent      : array [vc_t] of sent_t;
+               leaving   : flit_t;
+               leaving_v : vc_t;
              end;
 
   -- input unit and the onward port that checks what it forwards
@@ -103,6 +140,16 @@ var
   next        : next_t;
   vc_of       : array [packet_t] of vc_t;
   fate        : array [packet_t] of fate_t;
+
+  -- heads routed to A's link in route order, and the power manager's count
+  waiting     : array [packet_t] of packet_t;
+  waits       : next_t;
+  heads       : next_t;
+
+  -- A's counts of each packet, and packets caught in a core reset of A
+  counted     : array [packet_t] of 0..2;
+  cleared     : array [packet_t] of boolean;
+
   configured  : array [side_t] of boolean;
   phy_up      : boolean;
   phy_sampled : array [side_t] of boolean;
@@ -111,6 +158,8 @@ var
   answered    : array [side_t] of boolean;
   faults      : 0..FAULTS;
   downs       : 0..OVERRIDES;
+  lost_sets   : 0..LOST_SETS;
+  lost_clears : 0..LOST_CLEARS;
 
 -- ----------------------------------------------------------------------------
 -- Functions
@@ -134,6 +183,17 @@ begin
   return forall v : vc_t do output[s].credits[v] = CREDITS end;
 end;
 
+function leaving_full(s : side_t) : boolean;
+begin
+  return !isundefined(output[s].leaving.packet);
+end;
+
+-- A head waiting for a VC is a request for the link, unless the link is lost.
+function requested(s : side_t) : boolean;
+begin
+  return s = A & waits > 0 & !output[s].lost;
+end;
+
 function sleep_req(s : side_t) : boolean;
 begin
   if output[s].state = ASLEEP then
@@ -146,7 +206,7 @@ begin
   case RESET_FULL:
     return true;
   case RESET_FREE:
-    return credits_full(s) | output[s].lost;
+    return credits_full(s) | output[s].pending;
   end;
   return credits_full(s) | !DOWN_DRAINED;
 end;
@@ -155,8 +215,9 @@ end;
 -- so both sides see every edge before the next one.
 function wake_req(s : side_t) : boolean;
 begin
-  return output[s].state = WAKING |
-         (DOWN_WAKES & RULES = EPOCH & output[s].state = DOWN & allocated(s));
+  return !output[s].lost &
+         (output[s].state = WAKING |
+          (DOWN_WAKES & RULES = EPOCH & output[s].state = DOWN & allocated(s)));
 end;
 
 function phy_settled() : boolean;
@@ -199,10 +260,38 @@ begin
   return forall p : packet_t do fate[p] != PENDING end;
 end;
 
+-- still in the sending router: routed, holding a VC or in the output stage
+function at_sender(p : packet_t) : boolean;
+begin
+  if leaving_full(A) then
+    if output[A].leaving.packet = p then
+      return true;
+    end;
+  end;
+  for i : packet_t do
+    if i < waits then
+      if waiting[i] = p then
+        return true;
+      end;
+    end;
+  end;
+  return exists v : vc_t do
+    !isundefined(output[A].owner[v]) & output[A].owner[v] = p
+  end;
+end;
+
 procedure end_packet(p : packet_t; result : fate_t);
 begin
   assert fate[p] = PENDING "packet ended twice";
   fate[p] := result;
+end;
+
+-- FLITS_OUT, ROUTE_DISCARDS or FLUSHED of the sending router
+procedure count(p : packet_t);
+begin
+  if counted[p] < 2 then
+    counted[p] := counted[p] + 1;
+  end;
 end;
 
 procedure pop(var queue : queue_t);
@@ -222,8 +311,23 @@ begin
   queue.count := queue.count + 1;
 end;
 
+procedure pop_waiting();
+begin
+  for i : packet_t do
+    if i < waits - 1 then
+      waiting[i] := waiting[i + 1];
+    end;
+  end;
+  undefine waiting[waits - 1];
+  waits := waits - 1;
+end;
+
+-- A lost link is never woken or taken back to ACTIVE by a request.
 procedure request(s : side_t);
 begin
+  if output[s].lost then
+    return;
+  end;
   if output[s].state = DRAINING then
     output[s].state := ACTIVE;
   elsif output[s].state = ASLEEP then
@@ -251,7 +355,7 @@ procedure return_credit(s : side_t; v : vc_t);
 begin
   if RULES = EPOCH then
     input[s].owed[v] := input[s].owed[v] + 1;
-  elsif RULES = RESET_FREE & output[s].lost then
+  elsif RULES = RESET_FREE & output[s].pending then
     -- counted with the free slots on entering ACTIVE
   elsif phy_up then
     credit(other(s), v);
@@ -260,7 +364,7 @@ end;
 
 procedure credit_init(s : side_t);
 begin
-  if RULES != EPOCH & output[s].lost & phy_up then
+  if RULES != EPOCH & output[s].pending & phy_up then
     for v : vc_t do
       for i : credit_t do
         if i > 0 & (RULES = RESET_FULL | i + input[s].queue[v].count <= CREDITS) then
@@ -269,8 +373,8 @@ begin
       end;
     end;
   end;
-  output[s].lost   := false;
-  output[s].answer := false;
+  output[s].pending := false;
+  output[s].answer  := false;
 end;
 
 -- The sleep answer flag is set when sleep_req rises. Every rule calls this
@@ -286,6 +390,48 @@ begin
       answered[s] := false;
     end;
   end;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Lost link
+-- ----------------------------------------------------------------------------
+
+-- A dropped packet leaves through its input buffer, which is outside the
+-- model, so only its count and its fate remain.
+procedure lost_drop(p : packet_t);
+begin
+  end_packet(p, FLUSHED);
+  if LOST_COUNTS then
+    count(p);
+  end;
+end;
+
+procedure lost_drop_head();
+begin
+  lost_drop(waiting[0]);
+  pop_waiting();
+  if DROP_UNROUTES then
+    heads := heads - 1;
+  end;
+end;
+
+procedure lost_drop_vc(v : vc_t);
+begin
+  if output[A].sent[v] = 0 then
+    lost_drop(output[A].owner[v]);
+  elsif LOST_COUNTS then
+    count(output[A].owner[v]);
+  end;
+  undefine output[A].owner[v];
+  undefine output[A].sent[v];
+end;
+
+function lost_takes(v : vc_t) : boolean;
+begin
+  if isundefined(output[A].owner[v]) then
+    return false;
+  end;
+  return output[A].sent[v] = 0 | !LOST_FINISHES;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -316,14 +462,26 @@ end;
 
 -- A worm that has sent its head is ended by the neighbour's generated tail.
 -- Under the epoch rule a packet that has sent nothing keeps its VC and waits.
+-- The flit in the output stage is dropped and counts as sent, so a head
+-- there flushes its packet. A tail there ends a packet that no VC flushes.
 procedure flush_output(s : side_t);
 begin
+  if leaving_full(s) then
+    if output[s].leaving.index = 0 then
+      end_packet(output[s].leaving.packet, DROPPED);
+    elsif output[s].leaving.index = FLITS - 1 & FALL_COUNTS then
+      count(output[s].leaving.packet);
+    end;
+    undefine output[s].leaving;
+    undefine output[s].leaving_v;
+  end;
   for v : vc_t do
     if !isundefined(output[s].owner[v]) then
       if output[s].sent[v] > 0 | RULES != EPOCH then
         if output[s].sent[v] = 0 then
           end_packet(output[s].owner[v], DROPPED);
         end;
+        count(output[s].owner[v]);
         undefine output[s].owner[v];
         undefine output[s].sent[v];
       end;
@@ -357,7 +515,7 @@ begin
   for v : vc_t do
     output[s].credits[v] := 0;
   end;
-  output[s].lost := true;
+  output[s].pending := true;
   if output[s].state != DOWN then
     output[s].state := WAKING;
   end;
@@ -383,7 +541,7 @@ begin
   case RESET_FREE:
     if output[s].answer then
       output[s].answer := false;
-    elsif !output[s].lost then
+    elsif !output[s].pending then
       link_reset(s);
     end;
   end;
@@ -418,11 +576,15 @@ end;
 -- begins instead on a link that has finished its first credit exchange.
 startstate
   for s : side_t do
-    output[s].state    := START_ACTIVE ? ACTIVE : WAKING;
-    output[s].lost     := RULES != EPOCH & !START_ACTIVE;
-    output[s].asked    := false;
-    output[s].answer   := false;
-    output[s].override := false;
+    output[s].state     := START_ACTIVE ? ACTIVE : WAKING;
+    output[s].pending   := RULES != EPOCH & !START_ACTIVE;
+    output[s].asked     := false;
+    output[s].answer    := false;
+    output[s].override  := false;
+    output[s].lost      := false;
+    output[s].lost_seen := false;
+    undefine output[s].leaving;
+    undefine output[s].leaving_v;
     for v : vc_t do
       output[s].credits[v] := START_ACTIVE ? CREDITS : 0;
       undefine output[s].owner[v];
@@ -446,14 +608,21 @@ startstate
     answered[s]    := false;
   end;
   phy_agreed := false;
-  next := 0;
+  next  := 0;
+  waits := 0;
+  heads := 0;
+  undefine waiting;
   undefine vc_of;
   for p : packet_t do
-    fate[p] := PENDING;
+    fate[p]    := PENDING;
+    counted[p] := 0;
+    cleared[p] := false;
   end;
-  phy_up := START_ACTIVE;
-  faults := FAULTS;
-  downs  := OVERRIDES;
+  phy_up      := START_ACTIVE;
+  faults      := FAULTS;
+  downs       := OVERRIDES;
+  lost_sets   := LOST_SETS;
+  lost_clears := LOST_CLEARS;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -461,11 +630,35 @@ end;
 -- ----------------------------------------------------------------------------
 
 -- Packets travel from A to B only. The reverse direction is idle, but its
--- credit counters and power state are kept.
+-- credit counters and power state are kept. Routed heads are granted VCs in
+-- the order they were routed, so packets on one VC stay in order.
+rule "head routed to the link"
+  HEAD_STAGE & next < PACKETS & !output[A].override & !output[A].lost_seen
+==>
+begin
+  waiting[waits] := next;
+  waits := waits + 1;
+  heads := heads + 1;
+  next  := next + 1;
+  request(A);
+  sideband();
+end;
+
+rule "route discard on down link"
+  next < PACKETS & (output[A].override | output[A].lost_seen)
+==>
+begin
+  end_packet(next, DISCARDED);
+  count(next);
+  next := next + 1;
+  sideband();
+end;
+
 ruleset v : vc_t do
 
+  -- Without the head stage a head is routed and given its VC in one step.
   rule "allocate output VC"
-    next < PACKETS & !output[A].override & isundefined(output[A].owner[v])
+    !HEAD_STAGE & next < PACKETS & !output[A].override & isundefined(output[A].owner[v])
   ==>
   begin
     vc_of[next]        := v;
@@ -476,9 +669,27 @@ ruleset v : vc_t do
     sideband();
   end;
 
+  -- VC allocation does not look at the link state, only at lost.
+  rule "output VC granted"
+    HEAD_STAGE & waits > 0 & isundefined(output[A].owner[v]) &
+    (!output[A].lost | !LOST_STANDING)
+  ==>
+  begin
+    vc_of[waiting[0]]  := v;
+    output[A].owner[v] := waiting[0];
+    output[A].sent[v]  := 0;
+    pop_waiting();
+    heads := heads - 1;
+    request(A);
+    sideband();
+  end;
+
+  -- A packet that has sent nothing does not start on a lost link.
   rule "send flit"
     !isundefined(output[A].owner[v]) & output[A].credits[v] > 0 &
-    (output[A].state = ACTIVE | output[A].state = DOWN)
+    (output[A].state = ACTIVE | output[A].state = DOWN) &
+    (output[A].sent[v] > 0 | !output[A].lost) &
+    (!OUTPUT_STAGE | !leaving_full(A))
   ==>
   var flit : flit_t;
   begin
@@ -487,11 +698,17 @@ ruleset v : vc_t do
     flit.ends   := false;
     output[A].credits[v] := output[A].credits[v] - 1;
 
-    if phy_up then
+    if OUTPUT_STAGE then
+      output[A].leaving   := flit;
+      output[A].leaving_v := v;
+    elsif phy_up then
       assert wire[A][v].count < CREDITS "flit sent beyond the neighbour's free slots";
       push(wire[A][v], flit);
     elsif flit.index = 0 then
       end_packet(flit.packet, DROPPED);
+    end;
+    if !OUTPUT_STAGE & flit.index = FLITS - 1 then
+      count(flit.packet);
     end;
 
     if flit.index = FLITS - 1 then
@@ -503,15 +720,106 @@ ruleset v : vc_t do
     sideband();
   end;
 
+  rule "lost link drops a packet"
+    LOST_STANDING & LOST_DROPS & output[A].lost & lost_takes(v)
+  ==>
+  begin
+    lost_drop_vc(v);
+    sideband();
+  end;
+
 end;
 
-rule "route discard on down link"
-  next < PACKETS & output[A].override
+-- A flit on the pins counts as sent even when the PHY has already fallen,
+-- so a tail there counts its packet in FLITS_OUT.
+rule "flit on the pins"
+  leaving_full(A)
+==>
+var flit : flit_t;
+begin
+  flit := output[A].leaving;
+  if phy_up then
+    assert wire[A][output[A].leaving_v].count < CREDITS
+           "flit sent beyond the neighbour's free slots";
+    push(wire[A][output[A].leaving_v], flit);
+  elsif flit.index = 0 then
+    end_packet(flit.packet, DROPPED);
+  end;
+  if flit.index = FLITS - 1 then
+    count(flit.packet);
+  end;
+  undefine output[A].leaving;
+  undefine output[A].leaving_v;
+  sideband();
+end;
+
+rule "lost link drops a routed head"
+  LOST_STANDING & output[A].lost & waits > 0
 ==>
 begin
-  end_packet(next, DISCARDED);
-  next := next + 1;
+  lost_drop_head();
   sideband();
+end;
+
+-- ----------------------------------------------------------------------------
+-- OVERRIDE.lost
+-- ----------------------------------------------------------------------------
+
+ruleset s : side_t do
+
+  -- Without the standing condition the write drops what waits at that
+  -- moment and nothing later.
+  rule "lost set"
+    lost_sets > 0 & !output[s].lost
+  ==>
+  begin
+    lost_sets := lost_sets - 1;
+    output[s].lost := true;
+    if !LOST_STANDING & s = A then
+      for v : vc_t do
+        if LOST_DROPS & lost_takes(v) then
+          lost_drop_vc(v);
+        end;
+      end;
+      while waits > 0 do
+        lost_drop_head();
+      end;
+    end;
+    sideband();
+  end;
+
+  -- The route units see the link DOWN two cycles after the write, and the
+  -- link enters DOWN two cycles later whatever heads are still routed. Both
+  -- are one step here, since nothing in between changes the link. By then
+  -- every packet that held a VC without sending has been dropped.
+  rule "lost link down"
+    output[s].lost & !output[s].lost_seen &
+    (s = B | !DROPS_FIRST | !LOST_DROPS | !LOST_STANDING |
+     forall v : vc_t do !lost_takes(v) end)
+  ==>
+  begin
+    output[s].lost_seen := true;
+    output[s].state     := DOWN;
+    sideband();
+  end;
+
+  rule "lost cleared"
+    lost_clears > 0 & output[s].lost
+  ==>
+  begin
+    lost_clears := lost_clears - 1;
+    output[s].lost      := false;
+    output[s].lost_seen := false;
+    if output[s].state = DOWN &
+       (!output[s].override | (CLEAR_WAKES & s = A & heads > 0)) then
+      output[s].state := WAKING;
+    end;
+    if requested(s) then
+      request(s);
+    end;
+    sideband();
+  end;
+
 end;
 
 -- ----------------------------------------------------------------------------
@@ -521,7 +829,7 @@ end;
 ruleset s : side_t do
 
   rule "idle timer expires"
-    IDLE_SLEEP & output[s].state = ACTIVE & !allocated(s)
+    IDLE_SLEEP & output[s].state = ACTIVE & !allocated(s) & !requested(s)
   ==>
   begin
     output[s].state := DRAINING;
@@ -529,7 +837,7 @@ ruleset s : side_t do
   end;
 
   rule "draining to asleep"
-    output[s].state = DRAINING & !allocated(s) & credits_full(s)
+    output[s].state = DRAINING & !allocated(s) & !requested(s) & credits_full(s)
   ==>
   begin
     output[s].state := ASLEEP;
@@ -550,20 +858,21 @@ ruleset s : side_t do
   end;
 
   -- The idle side's down state behaves as asleep, so only A is taken down.
+  -- DOWN waits for the heads already routed to the link.
   rule "override down"
     s = A & downs > 0 & !output[s].override
   ==>
   begin
     downs := downs - 1;
     output[s].override := true;
-    if down_allowed(s) then
+    if down_allowed(s) & heads = 0 then
       output[s].state := DOWN;
     end;
     sideband();
   end;
 
   rule "down after the wake"
-    output[s].override & output[s].state != DOWN & down_allowed(s)
+    output[s].override & output[s].state != DOWN & down_allowed(s) & heads = 0
   ==>
   begin
     output[s].state := DOWN;
@@ -575,13 +884,15 @@ ruleset s : side_t do
   ==>
   begin
     output[s].override := false;
-    if output[s].state = DOWN then
+    if output[s].state = DOWN & !output[s].lost then
       output[s].state := WAKING;
     end;
     sideband();
   end;
 
   -- A core reset is one step, because the PHY stays down while it lasts.
+  -- The reset clears the counters, so packets in the router then are not
+  -- counted.
   rule "core reset"
     CORE_RESETS & faults > 0 & (phy_settled() | !phy_up)
   ==>
@@ -589,9 +900,32 @@ ruleset s : side_t do
     faults := faults - 1;
     phy_drop();
 
+    if leaving_full(s) then
+      if output[s].leaving.index = 0 then
+        end_packet(output[s].leaving.packet, DROPPED);
+      end;
+      cleared[output[s].leaving.packet] := true;
+      undefine output[s].leaving;
+      undefine output[s].leaving_v;
+    end;
+    if s = A then
+      for i : packet_t do
+        if i < waits then
+          end_packet(waiting[i], DROPPED);
+          cleared[waiting[i]] := true;
+        end;
+      end;
+      undefine waiting;
+      waits := 0;
+      heads := 0;
+    end;
+
     for v : vc_t do
-      if !isundefined(output[s].owner[v]) & output[s].sent[v] = 0 then
-        end_packet(output[s].owner[v], DROPPED);
+      if !isundefined(output[s].owner[v]) then
+        if output[s].sent[v] = 0 then
+          end_packet(output[s].owner[v], DROPPED);
+        end;
+        cleared[output[s].owner[v]] := true;
       end;
       undefine output[s].owner[v];
       undefine output[s].sent[v];
@@ -617,11 +951,13 @@ ruleset s : side_t do
       end;
     end;
 
-    output[s].state    := WAKING;
-    configured[s]      := !CONFIGURE;
-    output[s].lost     := RULES != EPOCH;
-    output[s].answer   := false;
-    output[s].override := false;
+    output[s].state     := WAKING;
+    configured[s]       := !CONFIGURE;
+    output[s].pending   := RULES != EPOCH;
+    output[s].answer    := false;
+    output[s].override  := false;
+    output[s].lost      := false;
+    output[s].lost_seen := false;
 
     -- The link layer pulses phy_active for a far end that is asleep behind a
     -- PHY that is already down, so that it sees a second fall.
@@ -808,10 +1144,21 @@ end;
 -- Properties
 -- ----------------------------------------------------------------------------
 
+function in_output_stage(v : vc_t) : credit_t;
+begin
+  if leaving_full(A) then
+    if output[A].leaving_v = v then
+      return 1;
+    end;
+  end;
+  return 0;
+end;
+
 invariant "credits within free slots"
   forall v : vc_t do
     !phy_up | !phy_settled() |
-    output[A].credits[v] + wire[A][v].count + input[B].queue[v].count + input[B].owed[v] <= CREDITS
+    output[A].credits[v] + in_output_stage(v) + wire[A][v].count +
+    input[B].queue[v].count + input[B].owed[v] <= CREDITS
   end;
 
 invariant "reverse credits within free slots"
@@ -821,7 +1168,16 @@ invariant "reverse credits within free slots"
 
 invariant "packet lost only after a fault"
   faulted() |
-  forall p : packet_t do fate[p] = PENDING | fate[p] = DELIVERED | fate[p] = DISCARDED end;
+  forall p : packet_t do
+    fate[p] = PENDING | fate[p] = DELIVERED | fate[p] = DISCARDED | fate[p] = FLUSHED
+  end;
+
+-- FLITS_OUT, ROUTE_DISCARDS and FLUSHED of A count each packet once, except
+-- one caught in a core reset of A.
+invariant "packet counted exactly once"
+  forall p : packet_t do
+    counted[p] <= 1 & (cleared[p] | p >= next | at_sender(p) | counted[p] = 1)
+  end;
 
 invariant "one output VC per packet"
   forall v : vc_t do forall w : vc_t do
@@ -840,6 +1196,17 @@ invariant "no flit before CTRL"
 
 liveness "every packet delivered or counted"
   all_ended();
+
+liveness "down override reaches DOWN"
+  !output[A].override | output[A].state = DOWN;
+
+-- Only a packet under way may keep its VC, to finish on the live PHY.
+liveness "lost link reaches DOWN"
+  forall s : side_t do
+    !output[s].lost |
+    (output[s].state = DOWN &
+     forall v : vc_t do isundefined(output[s].owner[v]) | output[s].sent[v] > 0 end)
+  end;
 
 -- ----------------------------------------------------------------------------
 -- Coverage
@@ -870,7 +1237,7 @@ cover "flits received while the receiver is asleep"
   output[B].state = ASLEEP & exists v : vc_t do input[B].queue[v].count > 0 end;
 
 cover "two generated tails pending on one VC"
-  tails_stacked();
+  FAULTS < 2 | tails_stacked();
 
 cover "request withdrawn during an agreed sleep"
   phy_agreed & exists s : side_t do party[s] & !sleep_req(s) end;
@@ -888,3 +1255,30 @@ cover "far end drains while credits are held"
 
 cover "asleep end sees the far end wake the PHY"
   exists s : side_t do output[s].state = ASLEEP & phy_up & !phy_sampled[s] end;
+
+-- A cover of a feature that a run leaves out is met at once.
+cover "down override waits for a routed head"
+  !HEAD_STAGE | (output[A].override & output[A].state != DOWN & heads > 0);
+
+cover "tail in the output stage at a fall"
+  !OUTPUT_STAGE |
+  (leaving_full(A) & !phy_up & output[A].leaving.index = FLITS - 1);
+
+cover "head routed after lost was written"
+  LOST_SETS = 0 | !HEAD_STAGE | (output[A].lost & !output[A].lost_seen & waits > 0);
+
+cover "lost link finishes a packet under way"
+  LOST_SETS = 0 |
+  (output[A].lost & output[A].state = DOWN & phy_up &
+   exists v : vc_t do !isundefined(output[A].owner[v]) & output[A].sent[v] > 0 end);
+
+cover "packet flushed under lost"
+  LOST_SETS = 0 | exists p : packet_t do fate[p] = FLUSHED end;
+
+cover "lost at both ends"
+  LOST_SETS < 2 | (output[A].lost & output[B].lost);
+
+cover "down reaches DOWN after a lost episode"
+  LOST_CLEARS = 0 | OVERRIDES = 0 |
+  (output[A].override & output[A].state = DOWN & !output[A].lost & lost_clears = 0 &
+   exists p : packet_t do fate[p] = FLUSHED end);

@@ -10,6 +10,7 @@ const
   COPY_DELAY    : 1;
   STALL_LIMIT   : 3;
   OVERRIDES     : 0;
+  LOSTS         : 0;
 
   -- rules under check, each false value a counterexample variant
   FAIR_INHERIT  : true;
@@ -27,6 +28,9 @@ const
 
   -- false leaves only the checks that lose data or progress
   ENTRY_CHECKS  : true;
+
+  -- false drops what waits for a lost link once, at the write
+  LOST_STANDING : true;
 
 type
   input_t  : scalarset(2);
@@ -61,6 +65,7 @@ type
                 expect_tail : boolean;
                 discarding  : boolean;
                 passed      : 0..2;
+                started     : boolean;
               end;
 
   in_t     : record
@@ -90,7 +95,8 @@ type
                sa_last : input_t;
              end;
 
-  -- override seen by the route units two cycles after it is written
+  -- Overrides are seen by the route units two cycles after the write, and
+  -- lost by the VC allocator one cycle after it.
   link_t   : record
                state       : state_t;
                hold        : boolean;
@@ -100,6 +106,9 @@ type
                override    : boolean;
                down_fanout : boolean;
                down_copy   : boolean;
+               lost        : boolean;
+               lost_seen   : boolean;
+               lost_age    : 0..4;
              end;
 
   -- one cycle's inputs from the neighbours and timers
@@ -117,6 +126,8 @@ type
                timer_port  : output_t;
                down        : boolean;
                down_port   : output_t;
+               lost        : boolean;
+               lost_port   : output_t;
              end;
 
 var
@@ -128,6 +139,7 @@ var
   settled   : boolean;
   stalled   : 0..STALL_LIMIT;
   downs     : 0..OVERRIDES;
+  losts     : 0..LOSTS;
   head_lost : boolean;
 
 -- ----------------------------------------------------------------------------
@@ -207,15 +219,32 @@ end;
 function va_request_for(i : input_t; v : vc_t; o : output_t) : boolean;
 begin
   if va_request(i, v) then
-    return inputs[i].vcs[v].queue[0].port = o &
+    return inputs[i].vcs[v].queue[0].port = o & (!links[o].lost_seen | !LOST_STANDING) &
            (DOWN_RULE = AFTER_HEADS | links[o].state != DOWN);
+  end;
+  return false;
+end;
+
+-- A packet that has sent nothing on a lost link stops asking for the switch.
+function lost_stop(i : input_t; v : vc_t) : boolean;
+begin
+  if inputs[i].vcs[v].allocated then
+    return links[inputs[i].vcs[v].port].lost & !inputs[i].vcs[v].started;
+  end;
+  return false;
+end;
+
+function lost_front(i : input_t; v : vc_t) : boolean;
+begin
+  if va_request(i, v) then
+    return links[inputs[i].vcs[v].queue[0].port].lost;
   end;
   return false;
 end;
 
 function sa_request(i : input_t; v : vc_t) : boolean;
 begin
-  return inputs[i].vcs[v].allocated & inputs[i].vcs[v].count > 0;
+  return inputs[i].vcs[v].allocated & inputs[i].vcs[v].count > 0 & !lost_stop(i, v);
 end;
 
 function sa_mask(o : output_t) : boolean;
@@ -304,6 +333,27 @@ begin
   channel.count := channel.count - 1;
 end;
 
+-- The head at the front and its tail, or the tail when it arrives
+procedure drop_packet(var channel : channel_t);
+begin
+  pop(channel);
+  if channel.count > 0 then
+    pop(channel);
+  else
+    channel.discarding := true;
+  end;
+end;
+
+procedure release(o : output_t; i : input_t; v : vc_t);
+begin
+  inputs[i].vcs[v].allocated := false;
+  inputs[i].vcs[v].started   := false;
+  undefine inputs[i].vcs[v].port;
+  outputs[o].owner[v].held := false;
+  undefine outputs[o].owner[v].input;
+  outputs[o].va_last[v] := i;
+end;
+
 -- ----------------------------------------------------------------------------
 -- One clock cycle
 -- ----------------------------------------------------------------------------
@@ -324,6 +374,9 @@ var
   sa_pick      : array [input_t] of vc_t;
   grant_valid  : array [output_t] of boolean;
   grant_input  : array [output_t] of input_t;
+  drop_head    : array [input_t] of array [vc_t] of boolean;
+  drop_held    : array [input_t] of array [vc_t] of boolean;
+  wanted       : boolean;
   next_state   : array [output_t] of state_t;
   next_hold    : array [output_t] of boolean;
   granting     : boolean;
@@ -378,6 +431,22 @@ begin
     end;
   end;
 
+  -- Lost links drop what waits for them, from the values at the start of
+  -- the cycle. A head granted its VC in this cycle is dropped as a holder
+  -- in the next.
+  for i : input_t do
+    for w : vc_t do
+      drop_held[i][w] := false;
+      drop_head[i][w] := false;
+      if lost_stop(i, w) then
+        drop_held[i][w] := LOST_STANDING | links[inputs[i].vcs[w].port].lost_age = 0;
+      elsif lost_front(i, w) then
+        drop_head[i][w] := (LOST_STANDING | links[inputs[i].vcs[w].queue[0].port].lost_age = 0) &
+                           !exists p : output_t do va_valid[p][w] & va_grant[p][w] = i end;
+      end;
+    end;
+  end;
+
   -- switch allocation, input stage then output stage
   for i : input_t do
     sa_valid[i] := false;
@@ -414,8 +483,8 @@ begin
   for p : output_t do
     alias link : links[p] do
       granting := exists w : vc_t do va_valid[p][w] end;
-      idle := !allocated(p) & credits_full(p) & leaving_empty(p) & !link.request &
-              !(REQUEST_NOW & request_next[p]);
+      wanted := !link.lost & (link.request | (REQUEST_NOW & request_next[p]));
+      idle := !allocated(p) & credits_full(p) & leaving_empty(p) & !wanted;
       next_state[p] := link.state;
       switch link.state
       case DOWN:
@@ -423,23 +492,23 @@ begin
           next_state[p] := WAKING;
         end;
       case ACTIVE:
-        if pins.timer & !allocated(p) & !link.request then
+        if pins.timer & !allocated(p) & !(link.request & !link.lost) then
           if pins.timer_port = p then
             next_state[p] := DRAINING;
           end;
         end;
       case DRAINING:
-        if link.request then
+        if link.request & !link.lost then
           next_state[p] := ACTIVE;
         elsif idle & link.hold then
           next_state[p] := ASLEEP;
-          if ENTRY_CHECKS then
+          if ENTRY_CHECKS & !link.lost then
             assert !allocated(p) & !granting "link asleep under an allocated packet";
             assert !head_routed(p) "link asleep under a routed head";
           end;
         end;
       case ASLEEP:
-        if link.request then
+        if link.request & !link.lost then
           next_state[p] := WAKING;
         end;
       case WAKING:
@@ -451,9 +520,14 @@ begin
       end;
       if link.override & (DOWN_RULE != AFTER_HEADS | (link.down_copy & !routed[p])) then
         next_state[p] := DOWN;
-        if ENTRY_CHECKS & link.state != DOWN then
+        if ENTRY_CHECKS & link.state != DOWN & !link.lost then
           assert !routed[p] & !granting "link down under a routed head";
         end;
+      end;
+
+      -- DOWN at the fourth edge after the write, whatever is routed to it
+      if link.lost & link.lost_age >= 3 then
+        next_state[p] := DOWN;
       end;
       next_hold[p] := link.state = DRAINING & next_state[p] = DRAINING & idle;
     end;
@@ -485,11 +559,14 @@ begin
         outputs[p].sa_last     := i;
         inputs[i].sa_last      := v;
         pop(channel);
+        if LOSTS > 0 then
+          channel.started := !entry.tail;
+        end;
 
         if entry.tail then
           inherit := false;
           if channel.count > 0 then
-            if channel.queue[0].head & channel.queue[0].port = p then
+            if channel.queue[0].head & channel.queue[0].port = p & !links[p].lost then
               inherit := !FAIR_INHERIT |
                          !exists j : input_t do j != i & va_request_for(j, v, p) end;
             end;
@@ -501,11 +578,7 @@ begin
               end;
             end;
           else
-            channel.allocated := false;
-            undefine channel.port;
-            outputs[p].owner[v].held := false;
-            undefine outputs[p].owner[v].input;
-            outputs[p].va_last[v] := i;
+            release(p, i, v);
           end;
         end;
       end;
@@ -521,12 +594,7 @@ begin
           if va_request(i, w) then
             if links[channel.queue[0].port].state = DOWN then
               head_lost := true;
-              pop(channel);
-              if channel.count > 0 then
-                pop(channel);
-              else
-                channel.discarding := true;
-              end;
+              drop_packet(channel);
             end;
           end;
         end;
@@ -552,6 +620,18 @@ begin
           inputs[i].vcs[w].port      := p;
           inputs[i].vcs[w].passed    := 0;
         end;
+      end;
+    end;
+  end;
+
+  -- lost drops
+  for i : input_t do
+    for w : vc_t do
+      if drop_held[i][w] then
+        release(inputs[i].vcs[w].port, i, w);
+        drop_packet(inputs[i].vcs[w]);
+      elsif drop_head[i][w] then
+        drop_packet(inputs[i].vcs[w]);
       end;
     end;
   end;
@@ -624,11 +704,19 @@ begin
     links[p].hold        := next_hold[p];
     links[p].request     := request_next[p];
     links[p].down_copy   := links[p].down_fanout;
-    links[p].down_fanout := links[p].override;
+    links[p].down_fanout := links[p].override | links[p].lost;
+    links[p].lost_seen   := links[p].lost;
+    if links[p].lost & links[p].lost_age < 4 then
+      links[p].lost_age := links[p].lost_age + 1;
+    end;
   end;
   if pins.down then
     links[pins.down_port].override := true;
     downs := downs - 1;
+  end;
+  if pins.lost then
+    links[pins.lost_port].lost := true;
+    losts := losts - 1;
   end;
 
   -- After the neighbours settle, a flit must arrive or be granted within
@@ -647,6 +735,7 @@ begin
   pins.credit := false;
   pins.timer  := false;
   pins.down   := false;
+  pins.lost   := false;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -734,6 +823,7 @@ startstate
       inputs[i].vcs[v].expect_tail := false;
       inputs[i].vcs[v].discarding  := false;
       inputs[i].vcs[v].passed      := 0;
+      inputs[i].vcs[v].started     := false;
       inputs[i].sa_last            := v;
     end;
   end;
@@ -759,6 +849,9 @@ startstate
     links[o].override    := false;
     links[o].down_fanout := false;
     links[o].down_copy   := false;
+    links[o].lost        := false;
+    links[o].lost_seen   := false;
+    links[o].lost_age    := 0;
     if COPY_DELAY = 2 then
       links[o].fanout := ACTIVE;
     else
@@ -769,12 +862,14 @@ startstate
   settled   := false;
   stalled   := 0;
   downs     := OVERRIDES;
+  losts     := LOSTS;
   head_lost := false;
   undefine pins;
   pins.flit   := false;
   pins.credit := false;
   pins.timer  := false;
   pins.down   := false;
+  pins.lost   := false;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -815,6 +910,15 @@ ruleset o : output_t do
   begin
     pins.down      := true;
     pins.down_port := o;
+    cycle();
+  end;
+
+  rule "cycle, lost"
+    !settled & losts > 0
+  ==>
+  begin
+    pins.lost      := true;
+    pins.lost_port := o;
     cycle();
   end;
 end;
@@ -936,7 +1040,18 @@ invariant "routed head leaves on its link"
 
 invariant "no head routed to a down link"
   !ENTRY_CHECKS | OVERRIDES = 0 |
-  forall o : output_t do links[o].state != DOWN | !heads_without_vc(o) end;
+  forall o : output_t do links[o].state != DOWN | links[o].lost | !heads_without_vc(o) end;
+
+-- From the fourth edge after the write a lost link is DOWN, and only a
+-- packet that has sent a flit on it still holds one of its VCs.
+invariant "lost link down within four edges"
+  forall o : output_t do
+    !links[o].lost | links[o].lost_age < 4 |
+    (links[o].state = DOWN &
+     forall v : vc_t do
+       !outputs[o].owner[v].held | inputs[outputs[o].owner[v].input].vcs[v].started
+     end)
+  end;
 
 invariant "head waits at most one packet per competitor"
   forall i : input_t do forall v : vc_t do inputs[i].vcs[v].passed <= 1 end end;
@@ -972,3 +1087,12 @@ cover "packet follows on its own VC"
     inputs[i].vcs[v].allocated & inputs[i].vcs[v].count = 2 &
     inputs[i].vcs[v].queue[0].tail & inputs[i].vcs[v].queue[1].head
   end end;
+
+cover "head routed to a lost link after the write"
+  LOSTS = 0 |
+  exists o : output_t do links[o].lost & links[o].lost_age >= 2 & heads_without_vc(o) end;
+
+cover "lost link finishes a packet under way"
+  LOSTS = 0 | exists o : output_t do
+    links[o].state = DOWN & links[o].lost & allocated(o)
+  end;

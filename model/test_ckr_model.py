@@ -359,8 +359,8 @@ class CoreReset(unittest.TestCase):
         self.assertEqual(path.outcome, "delivered at (3, 5, 7)")
 
     def test_release_1_3_accepts_no_flit(self):
-        for in_port in range(7):
-            decision = m.route(self.NODE, (9, 5, 7), in_port, configured=False)
+        for release, in_port in itertools.product(("1.3", "2.0"), range(7)):
+            decision = m.route(self.NODE, (9, 5, 7), in_port, configured=False, release=release)
             self.assertEqual((decision.held, decision.discard, decision.vc), (True, False, None))
         path = m.torus_path(self.NODE, (3, 5, 9), unconfigured=[self.NODE])
         self.assertEqual((path.outcome, len(path.link_hops)), ("held", 0))
@@ -395,12 +395,182 @@ class CoreReset(unittest.TestCase):
         for _ in range(500):
             source = tuple(generator.randrange(m.RADIX) for _ in range(3))
             destination = tuple(generator.randrange(m.RADIX) for _ in range(3))
-            self.assertEqual(m.torus_path(source, destination, release="1.2"),
-                             m.torus_path(source, destination, release="1.3"))
+            paths = [m.torus_path(source, destination, release=release) for release in m.RELEASES]
+            self.assertTrue(all(path == paths[0] for path in paths))
 
     def test_unknown_release(self):
         with self.assertRaises(ValueError):
             m.route(self.NODE, (9, 5, 7), release="1.1")
+        with self.assertRaises(ValueError):
+            m.lost_port([], release="2.1")
+
+
+# ----------------------------------------------------------------------------
+# Lost links
+# ----------------------------------------------------------------------------
+
+def random_lost_decisions(count, seed, release):
+    generator = random.Random(seed)
+    states = (m.ACTIVE, m.DRAINING, m.ASLEEP, m.WAKING, m.DOWN)
+    for _ in range(count):
+        node = tuple(generator.randrange(m.RADIX) for _ in range(3))
+        destination = tuple(generator.randrange(m.RADIX) for _ in range(3))
+        links = tuple(generator.choice(states) for _ in range(6))
+        lost = generator.randrange(64)
+        arguments = (node, destination, generator.randrange(7), generator.randrange(2),
+                     generator.randrange(2), links, generator.randrange(2),
+                     *[generator.choice((0, 1 << generator.randrange(m.RADIX))) for _ in range(3)])
+        yield arguments, lost, m.route(*arguments, release=release, lost=lost)
+
+
+class LostRouting(unittest.TestCase):
+
+    def test_chip_id(self):
+        self.assertEqual(m.chip_id("1.2"), 0x434B5201)
+        self.assertEqual(m.chip_id("1.3"), 0x434B5201)
+        self.assertEqual(m.chip_id(), 0x434B5202)
+
+    def test_ring_entry_takes_the_other_way(self):
+        decision = m.route((3, 0, 0), (5, 0, 0), lost=1 << m.XP)
+        self.assertEqual((decision.port, decision.discard), (m.XN, False))
+        decision = m.route((3, 0, 0), (5, 0, 0), lost=(1 << m.XP) | (1 << m.XN))
+        self.assertEqual((decision.discard, decision.reason), (True, "both directions blocked"))
+
+    def test_inside_ring_is_discarded(self):
+        decision = m.route((5, 1, 1), (9, 1, 1), m.XN, lost=1 << m.XP)
+        self.assertEqual((decision.discard, decision.reason), (True, "down link inside ring"))
+
+    def test_revision_a_has_no_lost_bit(self):
+        for release in ("1.2", "1.3"):
+            decision = m.route((5, 1, 1), (9, 1, 1), m.XN, release=release, lost=1 << m.XP)
+            self.assertEqual((decision.port, decision.discard), (m.XP, False))
+
+    def test_lost_is_down_to_the_route_unit(self):
+        for arguments, lost, decision in random_lost_decisions(20000, 21, "2.0"):
+            links = tuple(m.DOWN if (lost >> port) & 1 else state
+                          for port, state in enumerate(arguments[5]))
+            self.assertEqual(decision, m.route(*arguments[:5], links, *arguments[6:]))
+            if not decision.discard and decision.port != m.LOCAL:
+                self.assertFalse((lost >> decision.port) & 1, decision)
+
+    def test_revision_a_ignores_lost(self):
+        for arguments, _, decision in random_lost_decisions(5000, 22, "1.3"):
+            self.assertEqual(decision, m.route(*arguments, release="1.3"))
+
+    def test_path_into_lost_link(self):
+        link = (m.Y, (3, 5, 7))
+        path = m.torus_path((3, 4, 7), (3, 8, 7), lost=[link])
+        self.assertEqual((path.outcome, path.reason, path.hops[-1].node),
+                         ("discarded", "down link inside ring", (3, 5, 7)))
+        path = m.torus_path((3, 4, 7), (3, 8, 7), lost=[link], release="1.3")
+        self.assertEqual((path.outcome, path.hops[-1].node), ("waits", (3, 5, 7)))
+
+    def test_lost_first_link_goes_long_way(self):
+        link = (m.Y, (3, 4, 7))
+        path = m.torus_path((3, 4, 7), (3, 8, 7), lost=[link])
+        self.assertEqual((path.outcome, len(path.link_hops)), ("delivered", 12))
+        path = m.torus_path((3, 4, 7), (3, 8, 7), lost=[link], release="1.3")
+        self.assertEqual(path.outcome, "waits")
+        path = m.torus_path((3, 4, 7), (3, 8, 7), lost=[link], policy=1, release="1.3")
+        self.assertEqual((path.outcome, len(path.link_hops)), ("delivered", 12))
+
+    def test_tables_rewritten_after_lost(self):
+        generator = random.Random(23)
+        for _ in range(1000):
+            source = tuple(generator.randrange(m.RADIX) for _ in range(3))
+            destination = tuple(generator.randrange(m.RADIX) for _ in range(3))
+            link = (generator.randrange(3), tuple(generator.randrange(m.RADIX) for _ in range(3)))
+            self.assertEqual(m.torus_path(source, destination, [link], lost=[link]),
+                             m.torus_path(source, destination, [link]))
+
+
+class LostPort(unittest.TestCase):
+
+    STAGES = [m.PortPacket(m.QUEUED), m.PortPacket(m.ALLOCATED), m.PortPacket(m.STARTED),
+              m.PortPacket(m.ROUTING, 1), m.PortPacket(m.ROUTING, 2),
+              m.PortPacket(m.ROUTING, 3, True)]
+
+    def test_revision_b_with_phy_up(self):
+        result = m.lost_port(self.STAGES, m.PHY_UP)
+        self.assertEqual(result.outcomes, ["flushed", "flushed", "delivered", "flushed",
+                                           "discarded", "rerouted"])
+        self.assertEqual((result.delivered, result.flushed, result.route_discards), (1, 3, 1))
+        self.assertEqual((result.link_state, result.wake_req, result.held_vcs), (m.DOWN, False, 1))
+
+    def test_revision_b_at_a_fall(self):
+        for phy in (m.PHY_FALLS, m.PHY_RETRAINS):
+            result = m.lost_port(self.STAGES, phy)
+            self.assertEqual(result.outcomes[:4], ["flushed"] * 4)
+            self.assertEqual((result.link_state, result.wake_req, result.held_vcs),
+                             (m.DOWN, False, 0))
+
+    def test_revision_a_erratum(self):
+        packets = [m.PortPacket(m.ALLOCATED)] * 3 + [m.PortPacket(m.QUEUED)] * 3
+        result = m.lost_port(packets + [m.PortPacket(m.STARTED)], m.PHY_FALLS, "1.3")
+        self.assertEqual(result.outcomes, ["waits"] * 6 + ["flushed"])
+        self.assertFalse(result.accounted)
+        self.assertEqual((result.link_state, result.wake_req, result.held_vcs),
+                         (m.WAKING, True, m.LINK_VCS))
+        self.assertEqual(m.lost_port(packets, m.PHY_UP, "1.3").outcomes, ["delivered"] * 6)
+        self.assertEqual(m.lost_port(packets, m.PHY_RETRAINS, "1.3").outcomes, ["delivered"] * 6)
+
+    def test_every_packet_accounted_in_revision_b(self):
+        generator = random.Random(24)
+        stages = (m.QUEUED, m.ALLOCATED, m.STARTED, m.ROUTING)
+        for _ in range(2000):
+            packets = [m.PortPacket(generator.choice(stages), generator.randrange(-2, 6),
+                                    bool(generator.randrange(2)))
+                       for _ in range(generator.randrange(30))]
+            phy = generator.choice(m.PHY_CASES)
+            result = m.lost_port(packets, phy)
+            self.assertTrue(result.accounted)
+            self.assertEqual(result.delivered + result.flushed + result.route_discards +
+                             result.outcomes.count("rerouted"), len(packets))
+            if phy != m.PHY_UP:
+                self.assertEqual(result.held_vcs, 0)
+
+    def test_bound(self):
+        self.assertEqual(m.lost_bound(), 4)
+        self.assertEqual(m.lost_bound(-7), 4)
+        self.assertEqual(m.lost_bound(9), 13)
+
+    def test_stale_route_window(self):
+        outcomes = [m.lost_port([m.PortPacket(m.ROUTING, cycle)]).outcomes[0]
+                    for cycle in range(-1, 5)]
+        self.assertEqual(outcomes, ["flushed"] * 3 + ["discarded"] * 3)
+        self.assertEqual(m.LOST_ROUTE_CYCLE, 2)
+
+    def test_unknown_phy_case(self):
+        with self.assertRaises(ValueError):
+            m.lost_port([], "asleep")
+
+
+class FallCounts(unittest.TestCase):
+
+    def test_tails_dropped_at_a_fall(self):
+        granted = [("P", "tail"), ("Q", "single")]
+        self.assertEqual(m.fall_drops(granted, "1.3"), {"P": "uncounted", "Q": "uncounted"})
+        self.assertEqual(m.fall_drops(granted), {"P": "flushed", "Q": "flushed"})
+
+    def test_packet_still_holding_its_vc(self):
+        for release in m.RELEASES:
+            self.assertEqual(m.fall_drops([("P", "head"), ("Q", "body")], release),
+                             {"P": "flushed", "Q": "flushed"})
+        self.assertEqual(m.fall_drops([("P", "body"), ("P", "tail")], "1.2"), {"P": "uncounted"})
+        self.assertEqual(m.fall_drops([("P", "body"), ("P", "tail")]), {"P": "flushed"})
+
+    def test_two_stages_only(self):
+        with self.assertRaises(ValueError):
+            m.fall_drops([("P", "single"), ("Q", "single"), ("R", "single")])
+
+    def test_flushed_counter(self):
+        self.assertEqual(m.flushed_counter([22]), 22)
+        self.assertEqual(m.flushed_counter([22, 7, 7, 0, 7]), 43)
+        self.assertEqual(m.flushed_counter([4, 0, 0, 4], "1.3"), 8)
+        self.assertEqual(m.flushed_counter([15], "1.3"), 15)
+        self.assertEqual(m.flushed_counter([16], "1.3"), 0)
+        self.assertEqual(m.flushed_counter([22], "1.3"), 6)
+        self.assertEqual(m.flushed_counter([10, 10], "1.3"), 4)
 
 
 # ----------------------------------------------------------------------------
