@@ -67,16 +67,16 @@
     "plusargs": [
       "+test=workload",
       "+test=queued_routes,inherit_fairness,dateline_ring_y",
-      "+test=table_down_up,down_under_stream",
-      "+test=core_reset_traffic,apb_reset_traffic",
+      "+test=table_down_up,down_under_stream,lost_then_down",
+      "+test=core_reset_traffic,apb_reset_traffic,lost_flood",
       "+test=sleep_under_worm,sleep_wake_queued,link_reset_worm",
-      "+test=two_sided_sleep,sleep_answer_delay",
-      "+test=core_reset_bridge,lost_link",
-      "+test=bridge_reset,fall_single_flits",
-      "+test=reset_held_packet,reset_closed_worm",
+      "+test=two_sided_sleep,sleep_answer_delay,lost_states",
+      "+test=core_reset_bridge,lost_link,lost_under_load",
+      "+test=bridge_reset,fall_single_flits,fall_tails",
+      "+test=reset_held_packet,reset_closed_worm,lost_sweep",
       "+test=far_reset_asleep,fall_under_stream",
       "+test=down_queued_head,reset_grants",
-      "+test=reset_offsets"
+      "+test=reset_offsets,configure_gate"
     ]
   },
   "spec": "doc/plan.rst",

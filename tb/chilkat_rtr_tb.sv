@@ -269,7 +269,6 @@ module chilkat_rtr_tb;
   bit     core_reset_armed   = 0;
   bit     apb_reset_armed    = 0;
   int     release_edges      = 99;
-  int     first_local_credit = NEVER;
   bit     measuring          = 0;
   longint window_flits       = 0;
   int     held_edges         = 0;
@@ -310,9 +309,9 @@ module chilkat_rtr_tb;
         fail("phy sleep_req or wake_req high while the core was in reset");
       end
     end
-    if (rst_core_n && release_edges < 99 && first_local_credit == NEVER && local_rx_credit != '0) begin
-      first_local_credit <= release_edges + 1;
-    end
+
+    // The ports stay closed until firmware writes CTRL again
+    if (!rst_core_n && !scan_mode) configured = 0;
   end
 
   // ==========================================================================
@@ -321,17 +320,16 @@ module chilkat_rtr_tb;
 
   // The local link is up in a cycle in which local_router_ready is high and
   // the router's sample of local_bridge_ready is high. local_router_ready
-  // rises at the fourth edge after rst_core_n, and once the link is up each
-  // class gets its first credit within LOCAL_FIRST_CREDIT cycles.
+  // rises before firmware's CTRL write after a core reset completes, and
+  // once the link is up each class gets its first credit within
+  // LOCAL_FIRST_CREDIT cycles.
   localparam int LOCAL_FIRST_CREDIT = 2;
-  localparam int READY_EDGES        = 4;
 
   logic   bridge_ready_before = 0;
   bit     local_up            = 0;
   longint local_up_start      = NEVER;
   bit     local_credit_seen [2];
   int     local_depth         = 1;
-  int     ready_edges         = NEVER;
   int     local_falls         = 0;
 
   always @(posedge clk_core) begin
@@ -345,14 +343,7 @@ module chilkat_rtr_tb;
     end
     if (!rst_core_n && !scan_mode && local_router_ready) fail("local_router_ready high while rst_core_n is low");
 
-    // Rise of local_router_ready, counted in edges after rst_core_n rose
-    if (rst_core_n && local_router_ready && ready_edges == NEVER && release_edges < 99) begin
-      ready_edges <= release_edges;
-      if (release_edges != READY_EDGES) begin
-        fail($sformatf("local_router_ready rose %0d edges after rst_core_n, expected %0d", release_edges, READY_EDGES));
-      end
-    end
-    if (!rst_core_n && !scan_mode) ready_edges <= NEVER;
+    if (rst_core_n && configured && !local_router_ready) fail("local_router_ready low after firmware's CTRL write");
 
     // First credit of each class after the link comes up
     if (up_now && !local_up) begin
@@ -384,14 +375,32 @@ module chilkat_rtr_tb;
     apb_reset_seen <= !rst_apb_n;
   end
 
-  // Random backpressure holds one output VC for a while every 16 cycles
+  // Random backpressure holds one output VC for a while every 16 cycles,
+  // except on a port whose far buffer a case keeps full
+  int calm_port = -1;
+
   always @(posedge clk_core) begin
     int port;
     int lane;
     if (backpressure && cycle % 16 == 0) begin
       port = random_below(PORTS);
       lane = (port == LOCAL) ? 2 * random_below(2) : random_below(VCS);
-      hold_drain[port][lane] = !hold_drain[port][lane];
+      if (port != calm_port) hold_drain[port][lane] = !hold_drain[port][lane];
+    end
+  end
+
+  // A lost link requests no wake from the edge after the write reaches the
+  // core. The write has reached it by its end at the latest, and wake_req
+  // driven after edge W+1 is judged at edge W+2.
+  longint lost_write [NETWORK_PORTS] = '{default: 0};
+
+  always @(posedge clk_core) begin
+    for (int p = 0; p < NETWORK_PORTS; p++) begin
+      if (!rst_core_n && !scan_mode) lost_now[p] = 0;
+      if (lost_now[p] && rst_core_n && cycle >= lost_write[p] + 1 && wake_req[p]) begin
+        fail($sformatf("wake_req of %s high %0d cycles after the write of OVERRIDE.lost ended", port_name(p),
+                       cycle - lost_write[p]));
+      end
     end
   end
 
@@ -403,6 +412,7 @@ module chilkat_rtr_tb;
 
   task automatic stop_backpressure();
     backpressure = 0;
+    calm_port    = -1;
     for (int p = 0; p < PORTS; p++) begin
       for (int v = 0; v < VCS; v++) hold_drain[p][v] = 0;
     end
@@ -411,12 +421,28 @@ module chilkat_rtr_tb;
   // Wake requests, first flits, ejected flits and the measured window
   int ejected [2] = '{0, 0};
 
+  // Edges are numbered as cycle reads after them. The router's sample of
+  // phy_<d>_active reads low from the edge that finds the pin low after a
+  // high, and a flit on the pins was loaded at the edge before it is seen.
+  longint     wake_drop    [NETWORK_PORTS] = '{default: NEVER};
+  longint     sleep_rise   [NETWORK_PORTS] = '{default: NEVER};
+  logic [5:0] sleep_before = '0;
+  longint     sampled_fall [NETWORK_PORTS] = '{default: NEVER};
+  longint     last_flit    [NETWORK_PORTS] = '{default: NEVER};
+  logic [5:0] phy_before   = '0;
+
   always @(posedge clk_core) begin
     if (local_tx_valid) ejected[local_tx_class]++;
     for (int p = 0; p < NETWORK_PORTS; p++) begin
       if (wake_req[p] && !wake_before[p]) wake_rise[p] <= cycle;
+      if (!wake_req[p] && wake_before[p]) wake_drop[p] <= cycle;
+      if (sleep_req[p] && !sleep_before[p]) sleep_rise[p] <= cycle;
       if (tx_valid[p] && first_flit[p] == NEVER) first_flit[p] <= cycle;
+      if (tx_valid[p]) last_flit[p] <= cycle;
+      if (phy_before[p] && !phy_active[p]) sampled_fall[p] <= cycle + 1;
     end
+    phy_before   <= phy_active;
+    sleep_before <= sleep_req;
     wake_before <= wake_req;
     if (measuring) window_flits <= window_flits + $countones(tx_valid) + longint'(local_tx_valid);
   end
@@ -544,6 +570,7 @@ module chilkat_rtr_tb;
     write_register(CTRL_ADDR, {30'h0, policy, table_en});
     setting.table_en = table_en;
     setting.policy   = policy;
+    configured       = 1;
   endtask
 
   task automatic set_z_mask(logic [15:0] mask);
@@ -564,14 +591,32 @@ module chilkat_rtr_tb;
     wake_cycles = value;
   endtask
 
-  // The link models are told of a down link before it can be taken down and
-  // after it can have come back, because a DOWN link asks to sleep without
-  // its credits home.
+  // The link models are told of a down or lost link before it can be taken
+  // down and after it can have come back, because a DOWN link asks to sleep
+  // without its credits home and a lost one leaves WAKING without the PHY.
+  // The end of the write bounds the edge at which it reached the core.
+  logic [31:0] override_value = '0;
+  longint      override_end   = 0;
+
   task automatic write_override(logic [31:0] value);
-    for (int p = 0; p < NETWORK_PORTS; p++) down_override[p] |= value[p];
+    override_value = value;
+    for (int p = 0; p < NETWORK_PORTS; p++) begin
+      down_override[p] |= value[p] | value[LOST_BIT + p];
+      if (!value[LOST_BIT + p]) lost_now[p] = 0;
+    end
     write_register(OVERRIDE_ADDR, value);
+    override_end = cycle;
+    for (int p = 0; p < NETWORK_PORTS; p++) begin
+      if (value[LOST_BIT + p] && !lost_now[p]) begin
+        lost_now[p]   = 1;
+        lost_write[p] = cycle;
+      end
+    end
     cycles(10);
-    for (int p = 0; p < NETWORK_PORTS; p++) down_override[p] = value[p];
+    for (int p = 0; p < NETWORK_PORTS; p++) begin
+      down_override[p] = value[p] | value[LOST_BIT + p];
+      if (value[LOST_BIT + p]) mark_lost(p);
+    end
   endtask
 
   // Counters loaded near their wrap, so that a run carries through every bit.
@@ -688,13 +733,15 @@ module chilkat_rtr_tb;
     return send_packet(source, vc, target[3:0], target[7:4], target[11:8], length, masks);
   endfunction
 
-  // Random legal traffic on every input, amount flits each
-  task automatic background(int amount);
+  // Random legal traffic on every input, amount flits each, except on an
+  // input whose neighbour is gone
+  task automatic background(int amount, int skip = -1);
     int flits;
     int out_port;
     int length;
     int id;
     for (int in_port = 0; in_port < PORTS; in_port++) begin
+      if (in_port == skip) continue;
       flits = 0;
       while (flits < amount) begin
         do out_port = random_below(PORTS); while (!legal_turn(in_port, out_port));
@@ -828,6 +875,7 @@ module chilkat_rtr_tb;
     end
     for (int i = 0; i < 256; i++) table_shadow[i] = '0;
     setting         = '0;
+    override_value  = '0;
     changing        = 0;
     change_discards = 0;
     wake_cycles     = WAKE_TIME_RESET;
@@ -900,6 +948,7 @@ module chilkat_rtr_tb;
     wait_core_ready();
     expect_register(ID_ADDR, ID_VALUE, "ID");
     set_node(x, y, z);
+    set_control(0, 0);
     wait_links_up();
     check_local_depth();
   endtask
@@ -913,39 +962,74 @@ module chilkat_rtr_tb;
     fail($sformatf("traffic did not drain within %0d cycles", limit));
   endtask
 
-  // Every packet is accounted for, and the counters agree
+  // Every packet is accounted for, and the counters agree. A packet that
+  // either counter may take is counted once, in one of them.
   task automatic finish_run(int drain_limit = 20000);
     int          discards [PORTS];
     int          flushes  [PORTS];
     int          tails    [PORTS];
+    int          either   [PORTS][NETWORK_PORTS];
+    int          by_source [PORTS];
+    int          by_port   [PORTS];
+    int          ambiguous;
+    int          open_count;
+    int          extra;
     int          lost;
-    int          allowed;
     logic [31:0] value;
     stall_watch = 0;
     stop_backpressure();
     drain(drain_limit);
-    account(discards, flushes, tails);
+    account(discards, flushes, tails, either);
+    open_count = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      by_source[p] = 0;
+      by_port[p]   = 0;
+    end
+    for (int s = 0; s < PORTS; s++) begin
+      for (int p = 0; p < NETWORK_PORTS; p++) begin
+        by_source[s] += either[s][p];
+        by_port[p]   += either[s][p];
+        open_count   += either[s][p];
+      end
+    end
+    ambiguous = open_count;
     for (int p = 0; p < PORTS; p++) begin
       expect_register(counter_addr(p, FLITS_OUT), counter_base[p][FLITS_OUT] + 32'(flits_seen[p]),
                       $sformatf("FLITS_OUT[%s]", port_name(p)));
-      expect_register(counter_addr(p, ROUTE_DISCARDS), counter_base[p][ROUTE_DISCARDS] + 32'(discards[p]),
-                      $sformatf("ROUTE_DISCARDS[%s]", port_name(p)));
+      read_register(counter_addr(p, ROUTE_DISCARDS), value);
+      extra = int'(value - counter_base[p][ROUTE_DISCARDS]) - discards[p];
+      if (extra < 0 || extra > by_source[p]) begin
+        fail($sformatf("ROUTE_DISCARDS[%s] counted %0d, expected %0d and up to %0d heads routed into a lost link",
+                       port_name(p), value - counter_base[p][ROUTE_DISCARDS], discards[p], by_source[p]));
+      end
+      open_count -= extra;
       read_register(counter_addr(p, FLUSHED), value);
       value = value - counter_base[p][FLUSHED];
-      lost  = flushes[p] - int'(value);
 
-      // Packets lost at falls without a count
-      allowed = (p == LOCAL) ? local_fall_cycles.size() : FALL_DROPS * link_falls[p];
-      if (lost < 0 || lost > allowed) begin
-        fail($sformatf("FLUSHED[%s] counted %0d, expected %0d less up to %0d lost", port_name(p), value, flushes[p],
-                       allowed));
+      // A fall of the local link may lose the packet in the ejection output
+      // register without a count, and every other flush is counted
+      if (p == LOCAL) begin
+        lost = flushes[p] - int'(value);
+        if (lost < 0 || lost > local_fall_cycles.size()) begin
+          fail($sformatf("FLUSHED[local] counted %0d, expected %0d less up to %0d lost", value, flushes[p],
+                         local_fall_cycles.size()));
+        end
+      end else begin
+        extra = int'(value) - flushes[p];
+        if (extra < 0 || extra > by_port[p]) begin
+          fail($sformatf("FLUSHED[%s] counted %0d, expected %0d%s", port_name(p), value, flushes[p],
+                         by_port[p] == 0 ? "" : $sformatf(" and up to %0d heads routed into the lost link", by_port[p])));
+        end
+        open_count -= extra;
       end
-      if (lost != 0) $display("FLUSHED[%s] counted %0d of %0d flushes, %0d lost at falls", port_name(p), value,
-                              flushes[p], lost);
       expect_register(counter_addr(p, LINK_EVENTS),
                       {counter_base[p][LINK_EVENTS][31:16] + 16'(tails[p]),
                        counter_base[p][LINK_EVENTS][15:0] + 16'((p == LOCAL) ? local_falls : link_resets[p])},
                       $sformatf("LINK_EVENTS[%s]", port_name(p)));
+    end
+    if (open_count != 0) begin
+      fail($sformatf("%0d heads routed into a lost link were counted %0d times in ROUTE_DISCARDS and FLUSHED together",
+                     ambiguous, ambiguous - open_count));
     end
     $display("%0d packets checked, %0d cycles", packets.size() - 1, cycle - case_start);
   endtask
@@ -1444,9 +1528,8 @@ module chilkat_rtr_tb;
     if (!error || data != 0 || waits != 0) fail("read of LINK_EVENTS[local] in core reset did not end with PSLVERR at once");
     cycles(20);
 
-    // Release, with a flit, a credit and an APB access in the first cycle after
-    first = launch(LOCAL, 2'b10, 12'h000, 2);
-    first_local_credit = NEVER;
+    // Release, with a flit queued and an APB access in the first cycle after
+    first = launch(LOCAL, 2'b10, 12'h753, 2);
     #0.3;
     rst_core_n   = 1;
     rst_bridge_n = 1;
@@ -1460,11 +1543,6 @@ module chilkat_rtr_tb;
       cleared = (data == 0);
       if (!cleared && $realtime - rise > 6 * 10.0) fail("STATUS.core_in_reset still set 4 APB cycles after the release");
     end
-    wait_done(first, 200, "first flit after the core reset");
-    if (first_local_credit == NEVER || ready_edges == NEVER || first_local_credit > ready_edges + LOCAL_FIRST_CREDIT + 3) begin
-      fail($sformatf("first injection credit came %0d edges after rst_core_n rose, local_router_ready %0d", first_local_credit,
-                     ready_edges));
-    end
 
     // Reset values, and the table kept
     expect_register(NODE_ADDR, 32'h0, "NODE after core reset");
@@ -1476,11 +1554,16 @@ module chilkat_rtr_tb;
     expect_register(table_addr(16 * 7 + 9), 32'h0000_0040, "TABLE kept through core reset");
     expect_register(table_addr(16 * 2 + 1), 32'h1234_0000, "TABLE kept through core reset");
 
+    // Firmware configures again with CTRL last, which opens the ports
+    set_node(3, 5, 7);
+    set_control(0, 1);
+    wait_done(first, 200, "first flit after the CTRL write");
+
     // Ejection credits returned in the first cycles were all counted
     for (int c = 0; c < 2; c++) begin
       hold_drain[LOCAL][2 * c] = 1;
       start = flits_seen[LOCAL];
-      for (int k = 0; k < 20; k++) id = launch(LOCAL, {1'(c), 1'b0}, 12'h000, 1);
+      for (int k = 0; k < 20; k++) id = launch(LOCAL, {1'(c), 1'b0}, 12'h753, 1);
       cycles(150);
       if (flits_seen[LOCAL] - start != 15) begin
         fail($sformatf("router ejected %0d flits of class %0d on 15 bridge credits", flits_seen[LOCAL] - start, c));
@@ -1489,9 +1572,7 @@ module chilkat_rtr_tb;
       wait_done(id, 200, "ejection after the core reset");
     end
 
-    // Configure again; the links come up and return their credits
-    set_node(3, 5, 7);
-    set_control(0, 1);
+    // The links come up and return their credits
     wait_links_up();
     hold_drain[XP][0] = 1;
     start = flits_seen[XP];
@@ -1586,7 +1667,7 @@ module chilkat_rtr_tb;
     expect_register(Z_MASK_ADDR, 32'h0000_8000, "Z_MASK reserved bits");
     write_register(WAKE_TIME_ADDR, 32'hFFFF_F028);
     expect_register(WAKE_TIME_ADDR, 32'h0000_0028, "WAKE_TIME reserved bits");
-    write_register(OVERRIDE_ADDR, 32'hFFFF_C0C0);
+    write_register(OVERRIDE_ADDR, 32'hFFC0_C0C0);
     expect_register(OVERRIDE_ADDR, 32'h0000_0000, "OVERRIDE reserved bits");
     write_register(OVERRIDE_ADDR, 32'h0000_2100);
     write_register(ID_ADDR, 32'h0);
@@ -2115,7 +2196,6 @@ module chilkat_rtr_tb;
     int      id;
     int      start;
     int      sent_before;
-    longint  up_cycle;
     realtime offset;
 
     cycle_limit       = 16000;
@@ -2160,36 +2240,28 @@ module chilkat_rtr_tb;
       // cycle of the link, and the router counts every one of them
       hold_drain[LOCAL][0] = 1;
       start = ejected[0];
-      for (int k = 0; k < 12; k++) id = launch(LOCAL, 2'b00, 12'h000, 2);
+      for (int k = 0; k < 12; k++) id = launch(LOCAL, 2'b00, 12'h753, 2);
       sent_before = sent_flits[LOCAL];
       #(real'(random_below(900)) / 1000.0);
       rst_core_n = 1;
 
-      // The bridge injects as soon as the router returns a credit
-      for (int k = 0; !local_up; k++) begin
-        if (k > 40) fail("local link did not come up after the core reset");
-        cycles(1);
-      end
-      up_cycle = local_up_start;
+      // Firmware writes the same node and CTRL last, and the bridge injects
+      // as soon as the router returns a credit
+      wait_core_ready();
+      if (local_up || sent_flits[LOCAL] != sent_before) fail("local link came up before the CTRL write");
+      set_node(3, 5, 7);
+      set_control(0, 0);
       for (int k = 0; sent_flits[LOCAL] == sent_before; k++) begin
-        if (k > 20) fail("bridge could not inject after the core reset");
+        if (k > 20) fail("bridge could not inject after the CTRL write");
         cycles(1);
       end
-      $display("core_reset_bridge: local link up %0d edges after rst_core_n rose, first injection %0d cycles later",
-               ready_edges, cycle - up_cycle);
       for (int k = 0; k < 1500 && queue_size(LOCAL, 0) != 0; k++) cycles(1);
       cycles(200);
       if (ejected[0] - start != 15) fail($sformatf("router ejected %0d flits of class 0 on 15 bridge credits", ejected[0] - start));
       hold_drain[LOCAL][0] = 0;
       wait_done(id, 300, "ejection after the core reset");
 
-      // Same node again, then the neighbours resume
-      begin_change(0);
-      setting.node = {4'd7, 4'd5, 4'd3};
-      settle_change();
-      write_register(NODE_ADDR, 32'h0000_0753);
-      cycles(4);
-      end_change();
+      // The neighbours resume
       wait_links_up();
       for (int p = 0; p < NETWORK_PORTS; p++) hold_send[p] = 0;
     end
@@ -2680,13 +2752,14 @@ module chilkat_rtr_tb;
       wait (write_done);
 
       // After a core reset the core registers start again from their reset
-      // values and the links come up again
+      // values and the links come up again once CTRL is written
       if (core) begin
         wait_core_ready();
         for (int p = 0; p < NETWORK_PORTS; p++) link_resets[p] = 0;
         for (int p = 0; p < PORTS; p++) flits_seen[p] = 0;
         setting     = '0;
         wake_cycles = WAKE_TIME_RESET;
+        set_control(0, 0);
         wait_links_up();
       end
 
@@ -3017,127 +3090,6 @@ module chilkat_rtr_tb;
   endtask
 
   // ==========================================================================
-  // Link lost for good under an allocated VC (lost_link)
-  // ==========================================================================
-
-  // A packet that holds an output VC with nothing sent keeps it through a
-  // fall of phy_<d>_active. When the link never comes back, the link stays
-  // in WAKING, heads routed to it are granted its free VCs and wait as well,
-  // OVERRIDE.down waits for them for ever and only a core reset frees the
-  // VCs (an erratum of the RTL).
-  localparam int LOST_READS = 16;
-
-  task automatic test_lost_link();
-    int          filler;
-    int          held;
-    int          behind;
-    int          granted;
-    int          id;
-    int          in_port;
-    int          out_port;
-    bit          full;
-    logic [31:0] value;
-
-    cycle_limit = 16000;
-
-    // xp VC {0,0} goes to a packet with nothing sent, the far buffer full
-    hold_drain[XP][0] = 1;
-    filler = launch(XN, 2'b00, destination(XN, XP, 3), VC_SLOTS);
-    held   = launch(XN, 2'b00, destination(XN, XP, 3), 6);
-    behind = launch(XN, 2'b00, destination(XN, LOCAL), 2);
-    wait_done(filler, 200, "filler of xp VC 0");
-    cycles(40);
-    if (packets[held].sent != 6 || packets[held].received != 0) fail("the packet behind the filler did not wait for xp");
-
-    // The link is lost and its PHY never trains again
-    stays_down[XP]       = 1;
-    force_link_reset[XP] = 1;
-    link_resets[XP]++;
-    for (int k = 0; !wake_req[XP]; k++) begin
-      if (k > 20) fail("xp did not ask to wake after phy_active fell");
-      cycles(1);
-    end
-    wait_link_state(XP, WAKING);
-    setting.link_state[XP] = 3'(WAKING);
-    granted = launch(ZP, 2'b10, destination(ZP, XP, 2), 3);
-    cycles(40);
-
-    // OVERRIDE.down routes new heads around xp but never takes it DOWN
-    begin_change(0);
-    setting.link_state[XP] = 3'(DOWN);
-    settle_change();
-    write_override(32'h0000_0001);
-    end_change();
-    id = launch(LOCAL, 2'b00, destination(LOCAL, XP, 3), 4);
-    wait_done(id, 300, "head for the lost xp");
-    expect_port(id, XN, "head for the lost xp");
-    for (int k = 0; k < LOST_READS; k++) begin
-      read_register(LINK_STATE_ADDR, value);
-      if (link_state_of(value, XP) != WAKING || !wake_req[XP]) begin
-        fail($sformatf("lost xp left WAKING with a packet on its VC, LINK_STATE %h", value));
-      end
-    end
-    if (packets[held].received != 0 || packets[behind].received != 0 || packets[granted].received != 0
-        || packets[granted].sent != 3) begin
-      fail("a packet for the lost xp, or one behind it, left");
-    end
-    $display("lost_link: xp in WAKING over %0d reads of LINK_STATE with OVERRIDE.down set, packets %0d, %0d and %0d held",
-             LOST_READS, held, granted, behind);
-
-    // Core reset, then firmware keeps xp down and writes CTRL last
-    hold_drain[XP][0] = 0;
-    mark_in_flight(1, 0);
-    rst_core_n = 0;
-    for (int p = 0; p < PORTS; p++) flits_seen[p] = 0;
-    for (int p = 0; p < NETWORK_PORTS; p++) begin
-      link_resets[p]        = 0;
-      down_override[p]      = 0;
-      setting.link_state[p] = 3'(WAKING);
-    end
-    setting.node     = '0;
-    setting.z_mask   = '0;
-    setting.table_en = 0;
-    setting.policy   = 0;
-    wake_cycles      = WAKE_TIME_RESET;
-    cycles(20);
-    rst_core_n = 1;
-    wait_core_ready();
-    set_node(6, 3, 10);
-    setting.link_state[XP] = 3'(DOWN);
-    write_override(32'h0000_0001);
-    set_control(0, 0);
-
-    // Every other link comes up with its credits, and xp reads DOWN
-    for (int k = 0; ; k++) begin
-      read_register(LINK_STATE_ADDR, value);
-      if (value == 32'h0000_0004) break;
-      if (k == 60) fail($sformatf("links did not come up around the lost xp, LINK_STATE %h", value));
-    end
-    for (int p = XN; p < NETWORK_PORTS; p++) setting.link_state[p] = 3'(ACTIVE);
-    for (int k = 0; ; k++) begin
-      full = 1;
-      for (int p = XN; p < NETWORK_PORTS; p++) begin
-        for (int v = 0; v < VCS; v++) full &= (credits[p][v] == VC_SLOTS);
-      end
-      if (full) break;
-      if (k == 400) fail("network credits did not return around the lost xp");
-      cycles(1);
-    end
-
-    // Traffic flows around xp
-    id = launch(LOCAL, 2'b10, destination(LOCAL, XP, 2), 5);
-    wait_done(id, 300, "head for xp after the core reset");
-    expect_port(id, XN, "head for xp after the core reset");
-    for (int k = 0; k < 120; k++) begin
-      in_port = XN + random_below(PORTS - XN);
-      do out_port = random_below(PORTS); while (!legal_turn(in_port, out_port));
-      id = launch(in_port, random_vc(in_port), destination(in_port, out_port), 1 + random_below(6));
-    end
-    watch_stalls();
-    backpressure = 1;
-  endtask
-
-  // ==========================================================================
   // Single-flit packets across falls of one link (fall_single_flits)
   // ==========================================================================
 
@@ -3184,8 +3136,9 @@ module chilkat_rtr_tb;
     end
     drain(4000);
 
-    // sent = delivered + discarded + flushed + lost. A packet counts as
-    // delivered once its flit is on the pins, also when the PHY drops it.
+    // sent = delivered + discarded + flushed, with nothing lost. A packet
+    // counts as delivered once its flit is on the pins, also when the PHY
+    // drops it.
     sent      = 0;
     delivered = 0;
     foreach (stream[k]) begin
@@ -3199,10 +3152,1041 @@ module chilkat_rtr_tb;
     lost    = sent - delivered - discarded - flushed;
     $display("fall_single_flits: %0d sent, %0d delivered, %0d discarded, %0d flushed, %0d lost at %0d falls", sent,
              delivered, discarded, flushed, lost, SINGLE_FALLS);
-    if (lost < 0 || lost > FALL_DROPS * SINGLE_FALLS) begin
-      fail($sformatf("%0d single-flit packets lost without a count at %0d falls of xp, at most %0d may be", lost,
-                     SINGLE_FALLS, FALL_DROPS * SINGLE_FALLS));
+    if (lost != 0) begin
+      fail($sformatf("%0d single-flit packets lost without a count at %0d falls of xp", lost, SINGLE_FALLS));
     end
+  endtask
+
+  // ==========================================================================
+  // Ports closed after a core reset until the CTRL write (configure_gate)
+  // ==========================================================================
+
+  // The pins are watched for the gate from the core reset until firmware
+  // starts its CTRL write, and timed from then on in clk_core cycles
+  bit     gate_closed = 0;
+  bit     gate_timing = 0;
+  longint gate_release;
+  longint ctrl_setup;
+  longint ctrl_ready;
+  longint ready_rise;
+  longint first_credit [NETWORK_PORTS][VCS];
+  int     credit_run   [NETWORK_PORTS][VCS];
+  longint first_injection [2];
+
+  always @(posedge clk_core) begin
+    string what;
+    if (gate_closed && rst_core_n && (rx_credit != '0 || local_rx_credit != '0 || local_router_ready)) begin
+      what = local_router_ready ? "local_router_ready rose" : "local_rx_credit pulsed";
+      for (int p = 0; p < NETWORK_PORTS; p++) begin
+        if (rx_credit[p] != '0) what = $sformatf("link_%s_rx_credit pulsed", port_name(p));
+      end
+      fail($sformatf("%s %0d cycles after the core reset, before firmware's CTRL write", what, cycle - gate_release));
+    end
+    if (gate_timing) begin
+      if (local_router_ready && ready_rise == NEVER) ready_rise = cycle;
+      for (int p = 0; p < NETWORK_PORTS; p++) begin
+        for (int v = 0; v < VCS; v++) begin
+          if (rx_credit[p][v] && first_credit[p][v] == NEVER) first_credit[p][v] = cycle;
+          if (rx_credit[p][v] && cycle == first_credit[p][v] + credit_run[p][v]) credit_run[p][v]++;
+        end
+      end
+      for (int c = 0; c < 2; c++) begin
+        if (local_rx_credit[c] && first_injection[c] == NEVER) first_injection[c] = cycle;
+      end
+    end
+  end
+
+  always @(posedge clk_apb) begin
+    if (gate_timing && apb_psel && apb_paddr == CTRL_ADDR) begin
+      if (!apb_penable && ctrl_setup == NEVER) ctrl_setup = cycle;
+      if (apb_penable && apb_pready && ctrl_ready == NEVER) ctrl_ready = cycle;
+    end
+  end
+
+  task automatic test_configure_gate();
+    logic [31:0] data;
+    bit          error;
+    int          waits;
+    bit          aborted;
+    int          id;
+    int          out_port;
+    int          waiting;
+    int          sent_before [PORTS];
+
+    cycle_limit = 16000;
+    set_z_mask(16'h0004);
+    set_control(0, 1);
+    background(600);
+    watch_stalls();
+    backpressure = 1;
+    cycles(300);
+
+    // Transit heads queued on every neighbour and at the bridge, to be sent
+    // from the first cycle after the reset
+    for (int in_port = 0; in_port < PORTS; in_port++) begin
+      for (int k = 0; k < 40; k++) begin
+        do out_port = random_below(NETWORK_PORTS); while (!legal_turn(in_port, out_port));
+        id = launch(in_port, random_vc(in_port), destination(in_port, out_port), 1 + random_below(6));
+      end
+    end
+
+    // Core reset alone, with a CTRL write refused while it lasts
+    stall_watch = 0;
+    stop_backpressure();
+    @(posedge clk_core);
+    #0.37;
+    mark_in_flight(1, 0);
+    rst_core_n  = 0;
+    waiting     = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int v = 0; v < VCS; v++) waiting += queue_size(p, v);
+    end
+    $display("configure_gate: core reset at cycle %0d with %0d packets waiting at the neighbours and the bridge", cycle,
+             waiting);
+    gate_closed = 1;
+    for (int p = 0; p < PORTS; p++) flits_seen[p] = 0;
+    for (int p = 0; p < NETWORK_PORTS; p++) link_resets[p] = 0;
+    wake_cycles = WAKE_TIME_RESET;
+    for (int k = 0; ; k++) begin
+      read_register(STATUS_ADDR, data);
+      if (data == 32'h1) break;
+      if (k == 4) fail("STATUS.core_in_reset not set in core reset");
+    end
+    apb_transfer(1, CTRL_ADDR, 32'h0000_0002, data, error, waits, aborted);
+    if (!error || waits != 0) fail("CTRL write in core reset completed without PSLVERR");
+    cycles(20);
+
+    // A CTRL write in the first APB cycle after the release still meets
+    // STATUS.core_in_reset, and an APB reset changes nothing
+    #0.3;
+    rst_core_n   = 1;
+    gate_release = cycle;
+    for (int p = 0; p < PORTS; p++) sent_before[p] = sent_flits[p];
+    apb_transfer(1, CTRL_ADDR, 32'h0000_0002, data, error, waits, aborted);
+    if (!error || waits != 0 || aborted) begin
+      fail($sformatf("CTRL write in the first APB cycle after the core reset: PSLVERR %0d, %0d wait states", error, waits));
+    end
+    rst_apb_n = 0;
+    repeat (2) @(posedge clk_apb);
+    #4.2;
+    rst_apb_n = 1;
+    repeat (3) @(posedge clk_apb);
+    wait_core_ready();
+    expect_register(CTRL_ADDR, 32'h0, "CTRL after writes refused in core reset");
+    expect_register(NODE_ADDR, 32'h0, "NODE after the core reset");
+
+    // The links come up but take no flit
+    for (int k = 0; ; k++) begin
+      read_register(LINK_STATE_ADDR, data);
+      if (data == 32'h0) break;
+      if (k == 60) fail($sformatf("links did not come up after the core reset, LINK_STATE %h", data));
+    end
+
+    // Firmware's bring-up, CTRL last
+    set_node(11, 6, 9);
+    set_z_mask(16'h0004);
+    for (int p = 0; p < PORTS; p++) begin
+      if (sent_flits[p] != sent_before[p]) fail($sformatf("%s took a flit before the CTRL write", port_name(p)));
+    end
+    ready_rise = NEVER;
+    ctrl_setup = NEVER;
+    ctrl_ready = NEVER;
+    for (int p = 0; p < NETWORK_PORTS; p++) begin
+      for (int v = 0; v < VCS; v++) begin
+        first_credit[p][v] = NEVER;
+        credit_run[p][v]   = 0;
+      end
+    end
+    first_injection = '{NEVER, NEVER};
+    gate_closed     = 0;
+    gate_timing     = 1;
+    set_control(0, 1);
+    cycles(VC_SLOTS + 8);
+    gate_timing = 0;
+
+    // local_router_ready rises at E+1 and every first credit follows E+2,
+    // all before the write completes
+    $display("configure_gate: CTRL write set up at cycle %0d, local_router_ready high at %0d, first credits at %0d",
+             ctrl_setup, ready_rise, first_credit[XP][0]);
+    $display("configure_gate: first injection credits at %0d and %0d, write completed at %0d", first_injection[0],
+             first_injection[1], ctrl_ready);
+    if (ready_rise == NEVER || ready_rise + 1 >= ctrl_ready) fail("the ports did not open before the CTRL write completed");
+    for (int c = 0; c < 2; c++) begin
+      if (first_injection[c] != ready_rise + 1) begin
+        fail($sformatf("first injection credit of class %0d came %0d cycles after local_router_ready", c,
+                       first_injection[c] - ready_rise));
+      end
+    end
+    for (int p = 0; p < NETWORK_PORTS; p++) begin
+      for (int v = 0; v < VCS; v++) begin
+        if (first_credit[p][v] != ready_rise + 1 || credit_run[p][v] < VC_SLOTS) begin
+          fail($sformatf("%s VC %0d returned %0d credits in a row from cycle %0d, local_router_ready at %0d", port_name(p),
+                         v, credit_run[p][v], first_credit[p][v], ready_rise));
+        end
+      end
+    end
+
+    // Traffic carries on through another CTRL write and an APB reset, and
+    // nothing is discarded
+    background(300);
+    watch_stalls();
+    backpressure = 1;
+    cycles(200);
+    set_control(0, 1);
+    rst_apb_n = 0;
+    repeat (2) @(posedge clk_apb);
+    #4.2;
+    rst_apb_n = 1;
+    repeat (3) @(posedge clk_apb);
+    stall_watch = 0;
+    stop_backpressure();
+    drain(4000);
+    for (int p = 0; p < PORTS; p++) begin
+      expect_register(counter_addr(p, ROUTE_DISCARDS), 32'h0, $sformatf("ROUTE_DISCARDS[%s] after the core reset", port_name(p)));
+    end
+  endtask
+
+  // ==========================================================================
+  // Lost links, common steps
+  // ==========================================================================
+
+  // Set when a write forked off by a case has ended
+  bit sweep_written;
+
+  function automatic string signed_text(int value);
+    return (value < 0) ? $sformatf("%0d", value) : $sformatf("+%0d", value);
+  endfunction
+
+  // The PHY of a port falls and does not train again until the case clears
+  // stays_down. Its neighbour sends nothing more.
+  task automatic lose_phy(int port);
+    int fall;
+    stays_down[port] = 1;
+    mark_in_flight(0, port);
+    fall = phy_falls[port];
+    force_link_reset[port] = 1;
+    link_resets[port]++;
+    for (int k = 0; phy_falls[port] == fall; k++) begin
+      if (k > 20) fail($sformatf("the PHY of %s did not fall", port_name(port)));
+      cycles(1);
+    end
+  endtask
+
+  // OVERRIDE.lost of one port, with the other fields kept
+  task automatic set_lost(int port, bit lost);
+    logic [31:0] value;
+    value                  = override_value;
+    value[LOST_BIT + port] = lost;
+    begin_change(0);
+    setting.link_state[port] = 3'((lost || value[port]) ? DOWN : ACTIVE);
+    settle_change();
+    write_override(value);
+    end_change();
+  endtask
+
+  task automatic expect_state(int port, int state, string what);
+    logic [31:0] value;
+    read_register(LINK_STATE_ADDR, value);
+    if (link_state_of(value, port) != state) begin
+      fail($sformatf("%s: LINK_STATE of %s reads %0d, expected %0d (LINK_STATE %h)", what, port_name(port),
+                     link_state_of(value, port), state, value));
+    end
+  endtask
+
+  task automatic wait_sleep_request(int port, string what);
+    for (int k = 0; !sleep_req[port]; k++) begin
+      if (k > 400) fail($sformatf("%s: %s in DOWN did not ask to sleep, so an output VC is still held", what,
+                                  port_name(port)));
+      cycles(1);
+    end
+  endtask
+
+  // Firmware marks the link down, or up again, in the masks that route over
+  // it: Z_MASK for the own Z ring, the X-ring half of the entry of the own y
+  // and z, or the Y-ring half of every entry of the own z. Lookups stay off
+  // in these cases, so the table writes change no route.
+  task automatic mark_link_masks(int port, bit down);
+    int          dim;
+    int          link;
+    int          index;
+    logic [31:0] entry;
+    logic [15:0] mask;
+    dim  = dimension(port);
+    link = int'(coordinate(setting.node, dim));
+    if (port % 2 == 1) link = (link + 15) % 16;
+    if (dim == 2) begin
+      mask       = setting.z_mask;
+      mask[link] = down;
+      begin_change(0);
+      setting.z_mask = mask;
+      settle_change();
+      set_z_mask(mask);
+      end_change();
+    end else if (dim == 0) begin
+      index            = 16 * int'(coordinate(setting.node, 2)) + int'(coordinate(setting.node, 1));
+      entry            = table_shadow[index];
+      entry[16 + link] = down;
+      write_table(index, entry);
+    end else begin
+      for (int y = 0; y < 16; y++) begin
+        index       = 16 * int'(coordinate(setting.node, 2)) + y;
+        entry       = table_shadow[index];
+        entry[link] = down;
+        write_table(index, entry);
+      end
+    end
+  endtask
+
+  // OVERRIDE.lost cleared, and a packet on every VC of the port leaves on it
+  task automatic bring_back(int port);
+    int more [VCS];
+    set_lost(port, 0);
+    for (int v = 0; v < VCS; v++) more[v] = launch(port ^ 1, 2'(v), destination(port ^ 1, port, 2), 3);
+    foreach (more[v]) begin
+      wait_done(more[v], 800, $sformatf("VC %0d of %s after OVERRIDE.lost was cleared", v, port_name(port)));
+      expect_port(more[v], port, "packet after OVERRIDE.lost was cleared");
+    end
+  endtask
+
+  // ==========================================================================
+  // Link lost for good under an allocated VC (lost_link)
+  // ==========================================================================
+
+  // A packet that holds an output VC with nothing sent keeps it through a
+  // fall of phy_<d>_active, and when the link never comes back OVERRIDE.down
+  // waits for it. Firmware then sets OVERRIDE.lost and marks the link down
+  // in the table. The router drops every packet that waited for the link,
+  // with no core reset, and traffic around the link goes on.
+  localparam int LOST_READS = 16;
+
+  task automatic test_lost_link();
+    int          filler;
+    int          held;
+    int          behind;
+    int          granted;
+    int          id;
+    logic [31:0] value;
+
+    cycle_limit = 16000;
+
+    // xp VC {0,0} goes to a packet with nothing sent, the far buffer full
+    hold_drain[XP][0] = 1;
+    filler = launch(XN, 2'b00, destination(XN, XP, 3), VC_SLOTS);
+    held   = launch(XN, 2'b00, destination(XN, XP, 3), 6);
+    behind = launch(XN, 2'b00, destination(XN, LOCAL), 2);
+    wait_done(filler, 200, "filler of xp VC 0");
+    cycles(40);
+    if (packets[held].sent != 6 || packets[held].received != 0) fail("the packet behind the filler did not wait for xp");
+
+    // The link is lost and its PHY never trains again
+    lose_phy(XP);
+    for (int k = 0; !wake_req[XP]; k++) begin
+      if (k > 20) fail("xp did not ask to wake after phy_active fell");
+      cycles(1);
+    end
+    wait_link_state(XP, WAKING);
+    setting.link_state[XP] = 3'(WAKING);
+    granted = launch(ZP, 2'b10, destination(ZP, XP, 2), 3);
+    cycles(40);
+
+    // OVERRIDE.down routes new heads around xp but cannot take it DOWN
+    begin_change(0);
+    setting.link_state[XP] = 3'(DOWN);
+    settle_change();
+    write_override(32'h0000_0001);
+    end_change();
+    id = launch(LOCAL, 2'b00, destination(LOCAL, XP, 3), 4);
+    wait_done(id, 300, "head for the lost xp");
+    expect_port(id, XN, "head for the lost xp");
+    for (int k = 0; k < LOST_READS; k++) begin
+      read_register(LINK_STATE_ADDR, value);
+      if (link_state_of(value, XP) != WAKING || !wake_req[XP]) begin
+        fail($sformatf("lost xp left WAKING under OVERRIDE.down with a packet on its VC, LINK_STATE %h", value));
+      end
+    end
+    if (packets[held].received != 0 || packets[behind].received != 0 || packets[granted].received != 0) begin
+      fail("a packet for the lost xp, or one behind it, left");
+    end
+
+    // OVERRIDE.lost over down, table rewritten
+    set_lost(XP, 1);
+    expect_state(XP, DOWN, "xp right after OVERRIDE.lost");
+    mark_link_masks(XP, 1);
+    expect_register(OVERRIDE_ADDR, 32'h0001_0001, "OVERRIDE with down and lost on xp");
+
+    // Queue behind the dropped packet
+    wait_done(behind, 300, "packet behind one that held a VC of the lost xp");
+    $display("lost_link: packets %0d and %0d dropped from xp VCs, packet %0d behind them delivered at cycle %0d", held,
+             granted, behind, packets[behind].head_out);
+
+    // Heads around xp, traffic elsewhere
+    id = launch(LOCAL, 2'b10, destination(LOCAL, XP, 2), 3);
+    wait_done(id, 300, "head for xp after OVERRIDE.lost");
+    expect_port(id, XN, "head for xp after OVERRIDE.lost");
+    id = launch(XN, 2'b01, destination(XN, XP, 2), 3);
+    background(400, XP);
+    watch_stalls();
+    calm_port    = XP;
+    backpressure = 1;
+    cycles(600);
+    for (int k = 0; k < 4; k++) expect_state(XP, DOWN, "lost xp under traffic");
+
+    // Down alone keeps xp DOWN
+    set_lost(XP, 0);
+    for (int k = 0; k < 4; k++) expect_state(XP, DOWN, "xp with OVERRIDE.down alone after lost");
+    stall_watch = 0;
+    stop_backpressure();
+    drain(4000);
+
+    // PHY back, xp restored
+    stays_down[XP] = 0;
+    wait_phy(XP, UP, 200);
+    mark_link_masks(XP, 0);
+    begin_change(0);
+    setting.link_state[XP] = 3'(ACTIVE);
+    settle_change();
+    write_override(32'h0000_0000);
+    end_change();
+    wait_link_state(XP, ACTIVE);
+    bring_back(XP);
+  endtask
+
+  // ==========================================================================
+  // A lost link under load on each dimension (lost_under_load)
+  // ==========================================================================
+
+  task automatic lose_under_load(int port);
+    int source;
+    int filler;
+    int held;
+    int behind;
+
+    // Held VC behind a full far buffer
+    source = port ^ 1;
+    hold_drain[port][0] = 1;
+    filler = launch(source, 2'b00, destination(source, port, 3), VC_SLOTS);
+    held   = launch(source, 2'b00, destination(source, port, 3), 6);
+    behind = launch(source, 2'b00, destination(source, LOCAL), 3);
+    wait_done(filler, 300, $sformatf("filler of %s VC 0", port_name(port)));
+
+    // Load, then the link lost
+    background(400, port);
+    watch_stalls();
+    calm_port    = port;
+    backpressure = 1;
+    cycles(150);
+    if (packets[held].received != 0) fail($sformatf("the packet behind the filler of %s left", port_name(port)));
+    lose_phy(port);
+    wait_link_state(port, WAKING);
+    setting.link_state[port] = 3'(WAKING);
+    cycles(100);
+
+    // Firmware's procedure while the load runs
+    set_lost(port, 1);
+    expect_state(port, DOWN, $sformatf("%s right after OVERRIDE.lost under load", port_name(port)));
+    mark_link_masks(port, 1);
+    wait_done(behind, 800, $sformatf("packet behind one that held a VC of the lost %s", port_name(port)));
+    background(300, port);
+    cycles(500);
+    expect_state(port, DOWN, $sformatf("lost %s under load", port_name(port)));
+    $display("lost_under_load: %s lost at cycle %0d, packet %0d dropped from VC {0,0}, packet %0d behind it delivered",
+             port_name(port), lost_write[port], held, behind);
+
+    // Drain and recovery
+    stall_watch = 0;
+    stop_backpressure();
+    drain(6000);
+    stays_down[port] = 0;
+    wait_phy(port, UP, 200);
+    mark_link_masks(port, 0);
+    bring_back(port);
+  endtask
+
+  task automatic test_lost_under_load();
+    cycle_limit = 40000;
+    lose_under_load(XP);
+    lose_under_load(YN);
+    lose_under_load(ZP);
+  endtask
+
+  // ==========================================================================
+  // OVERRIDE.lost on an ACTIVE, ASLEEP and WAKING link (lost_states)
+  // ==========================================================================
+
+  task automatic test_lost_states();
+    int id;
+    int worm;
+    int filler;
+    int queued;
+    int follower;
+    int start;
+
+    cycle_limit = 20000;
+
+    // ACTIVE with a worm half through
+    worm = make(XN, 2'b00, destination(XN, XP, 3), 12);
+    packets[worm].hold_after = 5;
+    send(worm);
+    wait_sent(worm, 5, 200, "worm half through xp");
+    hold_drain[XP][2] = 1;
+    filler = launch(LOCAL, 2'b10, destination(LOCAL, XP, 2), VC_SLOTS);
+    wait_done(filler, 200, "filler of xp VC 2");
+    queued = launch(LOCAL, 2'b10, destination(LOCAL, XP, 2), 4);
+    cycles(30);
+    set_lost(XP, 1);
+    expect_state(XP, DOWN, "ACTIVE xp right after OVERRIDE.lost, with a worm half through");
+
+    // Worm completed at the far end
+    release_hold[XN] = 1;
+    wait_done(worm, 200, "worm half through the lost xp");
+    release_hold[XN] = 0;
+    if (packets[worm].cut_at_output || packets[worm].generated_tail) fail("the worm half through the lost xp was cut");
+    if (open_worm[XP][0] != 0) fail("a worm is still open at the far end of the lost xp");
+    hold_drain[XP][2] = 0;
+    wait_sleep_request(XP, "ACTIVE xp lost after its worm left");
+    if (packets[queued].received != 0) fail("the packet with nothing sent left on the lost xp");
+    expect_state(XP, DOWN, "lost xp after its worm left");
+    bring_back(XP);
+
+    // ACTIVE with a worm stalled on credits. The packet behind it for the
+    // same VC must not inherit the VC, and is dropped at the queue front.
+    hold_drain[XP][0] = 1;
+    filler = launch(LOCAL, 2'b00, destination(LOCAL, XP, 2), VC_SLOTS - 5);
+    wait_done(filler, 200, "filler of xp VC 0");
+    worm     = launch(XN, 2'b00, destination(XN, XP, 3), 12);
+    follower = launch(XN, 2'b00, destination(XN, XP, 3), 3);
+    for (int k = 0; packets[follower].sent < 3 || packets[worm].received < 5; k++) begin
+      if (k > 200) fail("the worm for xp did not stall on credits with a packet behind it");
+      cycles(1);
+    end
+    cycles(30);
+    set_lost(XP, 1);
+    expect_state(XP, DOWN, "ACTIVE xp right after OVERRIDE.lost, with a worm stalled on credits");
+    hold_drain[XP][0] = 0;
+    wait_done(worm, 200, "worm stalled on credits on the lost xp");
+    cycles(60);
+    if (packets[follower].received != 0) fail("the packet behind the worm inherited its VC of the lost xp");
+    wait_sleep_request(XP, "ACTIVE xp lost after its stalled worm left");
+    bring_back(XP);
+
+    // ACTIVE with a worm streaming, then a fall
+    worm = make(XN, 2'b01, destination(XN, XP, 3), 60);
+    packets[worm].hold_after = 5;
+    send(worm);
+    wait_sent(worm, 5, 200, "second worm half through xp");
+    set_lost(XP, 1);
+    expect_state(XP, DOWN, "ACTIVE xp right after OVERRIDE.lost, with a second worm half through");
+    release_hold[XN] = 1;
+    wait_sent(worm, 15, 200, "worm streaming on the lost xp");
+    lose_phy(XP);
+    for (int k = 0; packets[worm].sent < 60; k++) begin
+      if (k > 200) fail("xn did not send the rest of the worm into the lost xp");
+      cycles(1);
+    end
+    release_hold[XN] = 0;
+    cycles(40);
+    if (!packets[worm].cut_at_output) fail("the worm streaming on the lost xp was not flushed by the fall");
+    $display("lost_states: sampled fall of xp at edge F = %0d, last flit on xp loaded at F%s", sampled_fall[XP],
+             signed_text(int'(last_flit[XP] - sampled_fall[XP])));
+    if (last_flit[XP] >= sampled_fall[XP] + 4) fail("the lost xp sent a flit 4 edges or more after its PHY fell");
+    expect_state(XP, DOWN, "lost xp after its PHY fell");
+    stays_down[XP] = 0;
+    wait_phy(XP, UP, 200);
+    wait_sleep_request(XP, "lost xp after its PHY came back");
+    bring_back(XP);
+
+    // ASLEEP with wake requests
+    write_register(IDLE_TIME_ADDR, IDLE_CYCLES);
+    wait_all_asleep();
+    wait_phy(XP, SLEEPING, 200);
+    for (int p = 0; p < NETWORK_PORTS; p++) setting.link_state[p] = 3'(ASLEEP);
+    wake_rise[XP] = NEVER;
+    set_lost(XP, 1);
+    write_override(override_value | 32'h0000_0100);
+    expect_state(XP, DOWN, "ASLEEP xp right after OVERRIDE.lost, with OVERRIDE.awake");
+    if (!sleep_req[XP]) fail("sleep_req of the ASLEEP xp fell under OVERRIDE.lost");
+    id = launch(LOCAL, 2'b00, destination(LOCAL, XP, 3), 3);
+    wait_done(id, 400, "head for the lost xp while it slept");
+    expect_port(id, XN, "head for the lost xp while it slept");
+    id = launch(XN, 2'b00, destination(XN, XP, 2), 3);
+    for (int k = 0; k < 200; k++) begin
+      if (!sleep_req[XP]) fail("sleep_req of the ASLEEP xp fell under OVERRIDE.lost");
+      cycles(1);
+    end
+    if (wake_rise[XP] != NEVER || phy_phase[XP] != SLEEPING) fail("a request woke the lost xp");
+    expect_state(XP, DOWN, "lost xp after requests for it");
+    write_override(override_value & ~32'h0000_0100);
+    bring_back(XP);
+
+    // WAKING with a held VC
+    set_wake_time(300);
+    phy_wake_cycles[XP] = 150;
+    wait_link_state(XP, ASLEEP);
+    wait_phy(XP, SLEEPING, 400);
+    setting.link_state[XP] = 3'(ASLEEP);
+    id = launch(LOCAL, 2'b00, destination(LOCAL, XP, 3), 4);
+    for (int k = 0; !wake_req[XP]; k++) begin
+      if (k > 100) fail("the head for a sleeping xp did not wake it");
+      cycles(1);
+    end
+    cycles(30);
+    setting.link_state[XP] = 3'(WAKING);
+    set_lost(XP, 1);
+    expect_state(XP, DOWN, "WAKING xp right after OVERRIDE.lost");
+    $display("lost_states: wake_req of the WAKING xp fell at edge %0d, %0d edges before the write of OVERRIDE.lost ended",
+             wake_drop[XP], lost_write[XP] - wake_drop[XP]);
+
+    // PHY up under lost
+    start = flits_seen[XP];
+    wait_phy(XP, UP, 400);
+    cycles(20);
+    expect_state(XP, DOWN, "lost xp after its PHY came up");
+    if (flits_seen[XP] != start || packets[id].received != 0) fail("the lost xp sent after its PHY came up");
+    wait_sleep_request(XP, "lost xp with its PHY up");
+    write_register(IDLE_TIME_ADDR, 32'd0);
+    set_wake_time(64);
+    phy_wake_cycles[XP] = 8;
+    bring_back(XP);
+  endtask
+
+  // ==========================================================================
+  // Down after a lost episode with heads waiting (lost_then_down)
+  // ==========================================================================
+
+  // The far end starts to agree a sleep AGREE_FROM to AGREE_TO edges after
+  // the select phase of the write that clears lost, and the blocked packet
+  // is let go at AGREE_RELEASE, after the write has reached the core. The
+  // head is granted its VC while the agreement runs in some of the rounds.
+  localparam int AGREE_FROM    = 10;
+  localparam int AGREE_TO      = 26;
+  localparam int AGREE_RELEASE = 20;
+
+  task automatic test_lost_then_down();
+    int filler;
+    int held;
+    int arriving;
+    int later;
+    int blocked;
+    int queued;
+    int waiting [$];
+    int id;
+
+    cycle_limit = 30000;
+
+    // Heads waiting for a held VC
+    hold_drain[XP][0] = 1;
+    filler = launch(XN, 2'b00, destination(XN, XP, 3), VC_SLOTS);
+    wait_done(filler, 200, "filler of xp VC 0");
+    held = make(XN, 2'b00, destination(XN, XP, 3), 8);
+    packets[held].hold_after = 2;
+    send(held);
+    arriving = make(ZP, 2'b00, destination(ZP, XP, 2), 6);
+    packets[arriving].hold_after = 1;
+    send(arriving);
+    later = launch(ZP, 2'b00, destination(ZP, LOCAL), 2);
+    waiting.push_back(arriving);
+    waiting.push_back(launch(ZP, 2'b01, destination(ZP, XP, 2), 3));
+    waiting.push_back(launch(YN, 2'b01, destination(YN, XP, 2), 3));
+    waiting.push_back(launch(LOCAL, 2'b00, destination(LOCAL, XP, 2), 3));
+    waiting.push_back(launch(ZN, 2'b01, destination(ZN, XP, 4), 2));
+    cycles(60);
+    if (packets[held].sent != 2 || packets[held].received != 0 || packets[arriving].sent != 1) begin
+      fail("the packets for xp did not wait with part of their flits sent");
+    end
+
+    // Lost episode, with the rest of two packets arriving after the write
+    set_lost(XP, 1);
+    expect_state(XP, DOWN, "xp right after OVERRIDE.lost with heads waiting for a VC");
+    release_hold[XN] = 1;
+    release_hold[ZP] = 1;
+    wait_done(later, 300, "packet behind a head dropped while its flits were arriving");
+    for (int k = 0; packets[held].sent < 8 || packets[arriving].sent < 6; k++) begin
+      if (k > 200) fail("the rest of the packets dropped by OVERRIDE.lost was not taken");
+      cycles(1);
+    end
+    release_hold[XN] = 0;
+    release_hold[ZP] = 0;
+    hold_drain[XP][0] = 0;
+    wait_sleep_request(XP, "xp lost with heads waiting");
+    foreach (waiting[k]) begin
+      if (packets[waiting[k]].received != 0) fail($sformatf("packet %0d waiting for the lost xp left", waiting[k]));
+    end
+
+    // Lost cleared
+    bring_back(XP);
+    id = launch(LOCAL, 2'b10, destination(LOCAL, XP, 3), 4);
+    wait_done(id, 400, "local packet for xp after the lost episode");
+    expect_port(id, XP, "local packet for xp after the lost episode");
+
+    // Down after the episode
+    begin_change(0);
+    setting.link_state[XP] = 3'(DOWN);
+    settle_change();
+    write_override(32'h0000_0001);
+    end_change();
+    expect_state(XP, DOWN, "xp right after OVERRIDE.down, after a lost episode with heads waiting");
+    id = launch(LOCAL, 2'b00, destination(LOCAL, XP, 3), 3);
+    wait_done(id, 300, "head for xp taken down after a lost episode");
+    expect_port(id, XN, "head for xp taken down after a lost episode");
+    begin_change(0);
+    setting.link_state[XP] = 3'(ACTIVE);
+    settle_change();
+    write_override(32'h0000_0000);
+    end_change();
+    wait_link_state(XP, ACTIVE);
+    id = launch(LOCAL, 2'b00, destination(LOCAL, XP, 3), 3);
+    wait_done(id, 400, "xp back up after DOWN");
+    expect_port(id, XP, "xp back up after DOWN");
+
+    // A head for xp queued behind a packet blocked on yp sits out a lost
+    // episode with down also set, while the DOWN link asks to sleep. After
+    // lost is cleared the head is still routed to xp, so down lets it leave
+    // there, and never into a sleep that is being agreed.
+    late_answer[XP]     = 1;
+    sleep_agreement[XP] = 14;
+    for (int offset = AGREE_FROM; offset <= AGREE_TO; offset++) begin
+      hold_drain[YP][0] = 1;
+      filler = launch(YN, 2'b00, destination(YN, YP, 3), VC_SLOTS);
+      wait_done(filler, 200, "filler of yp VC 0");
+      blocked = launch(ZP, 2'b00, destination(ZP, YP, 2), 6);
+      queued  = launch(ZP, 2'b00, destination(ZP, XP, 2), 3);
+      for (int k = 0; packets[queued].sent < 3; k++) begin
+        if (k > 200) fail("the head for xp behind the blocked packet was not sent");
+        cycles(1);
+      end
+      cycles(30);
+      refuse_sleep[XP] = 1;
+      begin_change(0);
+      setting.link_state[XP] = 3'(DOWN);
+      settle_change();
+      write_override(32'h0001_0001);
+      end_change();
+      expect_state(XP, DOWN, "xp right after OVERRIDE.lost and down, with a head queued behind a blocked packet");
+      wait_sleep_request(XP, "xp lost and down with a head queued");
+
+      // Lost cleared, agreement and release
+      sweep_written = 0;
+      fork
+        begin
+          write_override(32'h0000_0001);
+          sweep_written = 1;
+        end
+      join_none
+      @(posedge apb_psel);
+      for (int k = 0; k <= AGREE_TO || k <= AGREE_RELEASE; k++) begin
+        if (k == offset) refuse_sleep[XP] = 0;
+        if (k == AGREE_RELEASE) hold_drain[YP][0] = 0;
+        cycles(1);
+      end
+      wait (sweep_written);
+      wait_done(blocked, 400, "packet blocked on yp");
+      wait_done(queued, 1000, $sformatf("head queued for xp through a lost episode under down, far end agreeing from edge %0d of the write", offset));
+      expect_port(queued, XP, "head queued for xp through a lost episode under down");
+      wait_link_state(XP, DOWN);
+      begin_change(0);
+      setting.link_state[XP] = 3'(ACTIVE);
+      settle_change();
+      write_override(32'h0000_0000);
+      end_change();
+      wait_link_state(XP, ACTIVE);
+    end
+    late_answer[XP]     = 0;
+    sleep_agreement[XP] = 2;
+
+    // Every idle link, down twice and lost once. With nothing routed to it
+    // the link is DOWN at W+4 and asks to sleep with its credits home, both
+    // well before the write ends.
+    for (int p = 0; p < NETWORK_PORTS; p++) begin
+      for (int round = 0; round < 3; round++) begin
+        cycles(VC_SLOTS + 16);
+        sleep_rise[p] = NEVER;
+        begin_change(0);
+        setting.link_state[p] = 3'(DOWN);
+        settle_change();
+        write_override((round == 2) ? 32'(1) << (LOST_BIT + p) : 32'(1) << p);
+        end_change();
+        if (sleep_rise[p] == NEVER || sleep_rise[p] > override_end) begin
+          fail($sformatf("idle %s did not ask to sleep before the write of OVERRIDE.%s ended", port_name(p),
+                         (round == 2) ? "lost" : "down"));
+        end
+        expect_state(p, DOWN, $sformatf("idle %s right after OVERRIDE.%s", port_name(p), (round == 2) ? "lost" : "down"));
+        begin_change(0);
+        setting.link_state[p] = 3'(ACTIVE);
+        settle_change();
+        write_override(32'h0000_0000);
+        end_change();
+        wait_link_state(p, ACTIVE);
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // OVERRIDE.lost in each cycle around a head's route decision (lost_sweep)
+  // ==========================================================================
+
+  // xp's PHY is gone and a packet holds xp VC {0,0}. Three heads for xp wait
+  // at their neighbours and are let go at a chosen cycle of the write of
+  // OVERRIDE.lost: from yn for VC {0,0}, from yn for the free VC {1,0}, and
+  // from xn inside the ring for the free VC {0,1}, each with a packet for
+  // the local port behind it. The write reaches the core at edge W, and
+  // wake_req of the WAKING link falls at W+1. A head decided on the old
+  // state is dropped and one decided on the new state goes round by xn or
+  // is discarded. A head on the pins from edge A is decided in the cycle
+  // from edge A+1, so one with A >= W+1 is decided from edge W+2 on and must
+  // go round, and one with A <= W-2 is decided before the write acts. The
+  // two edges between are free. No head may keep a VC or block its queue.
+  localparam int SWEEP_FROM = -8;
+  localparam int SWEEP_TO   = 8;
+  localparam int SWEEP_OLD  = -2;
+  localparam int SWEEP_NEW  = 1;
+
+
+  task automatic test_lost_sweep();
+    int          holder;
+    int          heads   [3];
+    int          behind  [3];
+    int          offset  [3];
+    bit          seen    [3];
+    bit          covered [SWEEP_NEW - SWEEP_OLD + 3];
+    logic [31:0] flushed_before;
+    logic [31:0] discarded_before;
+    logic [31:0] value;
+    longint      select_edge;
+    longint      write_edge;
+    int          lag;
+    int          flushed;
+    int          discarded;
+    int          unseen;
+    string       outcome [3];
+
+    cycle_limit = 20000;
+    lose_phy(XP);
+    wait_link_state(XP, WAKING);
+    setting.link_state[XP] = 3'(WAKING);
+    lag = 0;
+    for (int round = SWEEP_FROM - 1; round <= SWEEP_TO; round++) begin
+
+      // Holder and waiting heads
+      holder = launch(XN, 2'b00, destination(XN, XP, 2), 3);
+      for (int k = 0; packets[holder].sent < 3; k++) begin
+        if (k > 100) fail("the packet for xp VC {0,0} was not sent");
+        cycles(1);
+      end
+      cycles(ROUTE_CYCLES + 10);
+      hold_send[YN] = 1;
+      hold_send[XN] = 1;
+      heads[0]  = launch(YN, 2'b00, destination(YN, XP, 2), 2);
+      behind[0] = launch(YN, 2'b00, destination(YN, LOCAL), 2);
+      heads[1]  = launch(YN, 2'b10, destination(YN, XP, 2), 2);
+      behind[1] = launch(YN, 2'b10, destination(YN, LOCAL), 2);
+      heads[2]  = launch(XN, 2'b01, destination(XN, XP, 2), 2);
+      behind[2] = launch(XN, 2'b01, destination(XN, LOCAL), 2);
+      read_register(counter_addr(XP, FLUSHED), flushed_before);
+      read_register(counter_addr(XN, ROUTE_DISCARDS), discarded_before);
+
+      // Release at the chosen edge. The first round only measures W against
+      // the select phase of the write.
+      sweep_written = 0;
+      fork
+        begin
+          set_lost(XP, 1);
+          sweep_written = 1;
+        end
+      join_none
+      @(posedge apb_psel);
+      select_edge = cycle;
+      while (cycle < select_edge + lag + ((round < SWEEP_FROM) ? 0 : round)) cycles(1);
+      hold_send[YN] = 0;
+      hold_send[XN] = 0;
+      wait (sweep_written);
+      write_edge = wake_drop[XP] - 1;
+      if (wake_drop[XP] <= select_edge || write_edge > lost_write[XP]) begin
+        fail($sformatf("wake_req of the WAKING xp fell at edge %0d, outside the write of OVERRIDE.lost (%0d to %0d)",
+                       wake_drop[XP], select_edge, lost_write[XP]));
+      end
+      if (round < SWEEP_FROM) lag = int'(write_edge - select_edge);
+      expect_state(XP, DOWN, "xp right after OVERRIDE.lost in the sweep");
+
+      // Queues behind the heads
+      foreach (behind[k]) wait_done(behind[k], 300, "packet behind a head for xp in the sweep");
+      cycles(20);
+      read_register(counter_addr(XP, FLUSHED), value);
+      flushed = int'(value - flushed_before);
+      read_register(counter_addr(XN, ROUTE_DISCARDS), value);
+      discarded = int'(value - discarded_before);
+
+      // Outcome by arrival
+      unseen = 1;
+      foreach (heads[k]) begin
+        offset[k]  = int'(packets[heads[k]].head_in - write_edge);
+        seen[k]    = packets[heads[k]].received != 0;
+        unseen    += !seen[k];
+        outcome[k] = seen[k] ? port_name(packets[heads[k]].out_port) : "dropped";
+        if (k < 2 && offset[k] >= SWEEP_NEW && !seen[k]) begin
+          fail($sformatf("head %0d from yn arrived %0d edges after W and was dropped", heads[k], offset[k]));
+        end
+        if (k < 2 && offset[k] <= SWEEP_OLD && seen[k]) begin
+          fail($sformatf("head %0d from yn arrived %0d edges before W and left on %s", heads[k], -offset[k],
+                         port_name(packets[heads[k]].out_port)));
+        end
+        if (offset[k] >= SWEEP_OLD - 1 && offset[k] <= SWEEP_NEW + 1) covered[offset[k] - SWEEP_OLD + 1] = 1;
+      end
+      if (seen[2]) fail($sformatf("head %0d from xn inside the ring left on %s", heads[2], port_name(packets[heads[2]].out_port)));
+      if (discarded > 1 || flushed + discarded != unseen) begin
+        fail($sformatf("FLUSHED[xp] rose by %0d and ROUTE_DISCARDS[xn] by %0d for %0d packets dropped or discarded",
+                       flushed, discarded, unseen));
+      end
+      if (offset[2] >= SWEEP_NEW && discarded != 1) begin
+        fail($sformatf("head %0d from xn arrived %0d edges after W and was not discarded", heads[2], offset[2]));
+      end
+      if (offset[2] <= SWEEP_OLD && discarded != 0) begin
+        fail($sformatf("head %0d from xn arrived %0d edges before W and was discarded", heads[2], -offset[2]));
+      end
+      if (discarded != 0) outcome[2] = "discarded";
+      $display("lost_sweep: W %0d edges into the write, heads at W%s, W%s, W%s: %s, %s, %s", write_edge - select_edge,
+               signed_text(offset[0]), signed_text(offset[1]), signed_text(offset[2]), outcome[0], outcome[1], outcome[2]);
+
+      // Back to WAKING
+      set_lost(XP, 0);
+      setting.link_state[XP] = 3'(WAKING);
+      wait_link_state(XP, WAKING);
+    end
+    foreach (covered[k]) begin
+      if (!covered[k]) fail($sformatf("the sweep put no head at W%s", signed_text(k + SWEEP_OLD - 1)));
+    end
+
+    // PHY back, every VC used
+    stays_down[XP] = 0;
+    wait_phy(XP, UP, 200);
+    wait_link_state(XP, ACTIVE);
+    setting.link_state[XP] = 3'(ACTIVE);
+    bring_back(XP);
+  endtask
+
+  // ==========================================================================
+  // A lost flush of more than 15 packets at once (lost_flood)
+  // ==========================================================================
+
+  // Every input VC that can reach the port holds packets for it behind a
+  // dead PHY. Four have its output VCs and the rest wait at the front of
+  // their queues, so OVERRIDE.lost drops them all within a few cycles. Both
+  // ports of the X ring are flooded, so that every network input drops.
+  localparam int FLOOD_DEPTH = 2;
+
+  task automatic flood_lost(int port);
+    int          flood [$];
+    logic [31:0] opening;
+    logic [31:0] closing;
+
+    lose_phy(port);
+    wait_link_state(port, WAKING);
+    setting.link_state[port] = 3'(WAKING);
+    for (int in_port = 0; in_port < PORTS; in_port++) begin
+      if (in_port == port || !legal_turn(in_port, port)) continue;
+      for (int v = 0; v < VCS; v++) begin
+        if (in_port == LOCAL && v % 2 == 1) continue;
+        for (int n = 0; n < FLOOD_DEPTH; n++) begin
+          flood.push_back(launch(in_port, 2'(v), destination(in_port, port), 2 + random_below(3)));
+        end
+      end
+    end
+    for (int k = 0; !all_sent(); k++) begin
+      if (k > 400) fail($sformatf("the flood for the lost %s did not enter the router", port_name(port)));
+      cycles(1);
+    end
+    cycles(40);
+    read_register(counter_addr(port, FLUSHED), opening);
+    set_lost(port, 1);
+    expect_state(port, DOWN, $sformatf("%s right after OVERRIDE.lost with a flood waiting", port_name(port)));
+    cycles(100);
+    read_register(counter_addr(port, FLUSHED), closing);
+    $display("lost_flood: FLUSHED[%s] rose by %0d for %0d packets waiting for the lost link", port_name(port),
+             closing - opening, flood.size());
+    if (closing - opening != 32'(flood.size())) begin
+      fail($sformatf("FLUSHED[%s] rose by %0d for %0d packets dropped by OVERRIDE.lost", port_name(port),
+                     closing - opening, flood.size()));
+    end
+
+    // Other traffic, link restored
+    background(200, port);
+    stays_down[port] = 0;
+    wait_phy(port, UP, 200);
+    bring_back(port);
+  endtask
+
+  task automatic test_lost_flood();
+    cycle_limit = 16000;
+    flood_lost(XP);
+    drain(3000);
+    flood_lost(XN);
+  endtask
+
+  // ==========================================================================
+  // Tails and single flits granted around a link fall (fall_tails)
+  // ==========================================================================
+
+  // A stream runs through each network output at one flit per cycle, in
+  // single flits, two-flit packets and a mix, so that tails are granted at
+  // S-1, S and S+1 of the sampled fall in some round. Every packet must be
+  // delivered, discarded or flushed, and counted once.
+  localparam int TAIL_ROUNDS  = 4;
+  localparam int TAIL_PACKETS = 60;
+
+  task automatic test_fall_tails();
+    int          source;
+    int          run;
+    int          fall;
+    int          id;
+    int          length;
+    int          on_wire;
+    int          cut;
+    int          unseen;
+    logic [11:0] target;
+
+    cycle_limit = 24000;
+    for (int out_port = 0; out_port < NETWORK_PORTS; out_port++) begin
+      source = out_port ^ 1;
+      target = destination(source, out_port, 3);
+      for (int round = 0; round < TAIL_ROUNDS; round++) begin
+        for (int k = 0; k < TAIL_PACKETS; k++) begin
+          case (round)
+            0:       length = 1;
+            1:       length = 2;
+            2:       length = 1 + k % 2;
+            default: length = 1 + random_below(3);
+          endcase
+          id = launch(source, 2'(round), target, length);
+        end
+        run = 0;
+        for (int k = 0; run < FULL_RATE_RUN + round; k++) begin
+          if (k > 400) fail($sformatf("the stream into %s did not run at one flit per cycle", port_name(out_port)));
+          run = tx_valid[out_port] ? run + 1 : 0;
+          @(posedge clk_core);
+        end
+        #(period_ns / 4.0);
+        mark_in_flight(0, out_port);
+        fall = phy_falls[out_port];
+        force_link_reset[out_port] = 1;
+        link_resets[out_port]++;
+        for (int k = 0; phy_falls[out_port] == fall; k++) begin
+          if (k > 20) fail($sformatf("the PHY of %s did not fall", port_name(out_port)));
+          cycles(1);
+        end
+        wait_phy(out_port, UP, 100);
+        drain(2000);
+      end
+    end
+
+    on_wire = 0;
+    cut     = 0;
+    unseen  = 0;
+    for (int k = 1; k < packets.size(); k++) begin
+      if (packets[k].cut_at_output && packets[k].tail_out) on_wire++;
+      if (packets[k].cut_at_output && !packets[k].tail_out) cut++;
+      if (!packets[k].done && !packets[k].cut_at_output && packets[k].received == 0) unseen++;
+    end
+    $display("fall_tails: %0d falls, %0d packets ended on the wire after a fall, %0d cut, %0d flushed unseen",
+             NETWORK_PORTS * TAIL_ROUNDS, on_wire, cut, unseen);
   endtask
 
   // ==========================================================================
@@ -3240,6 +4224,13 @@ module chilkat_rtr_tb;
       "reset_grants":       place = '{5, 5, 5};
       "lost_link":          place = '{6, 3, 10};
       "fall_single_flits":  place = '{9, 4, 6};
+      "configure_gate":     place = '{11, 6, 9};
+      "lost_under_load":    place = '{5, 6, 7};
+      "lost_states":        place = '{5, 5, 5};
+      "lost_then_down":     place = '{5, 5, 5};
+      "lost_sweep":         place = '{5, 5, 5};
+      "lost_flood":         place = '{6, 5, 4};
+      "fall_tails":         place = '{4, 9, 6};
       default: fail($sformatf("unknown test %s", name));
     endcase
     case_start = cycle;
@@ -3269,6 +4260,13 @@ module chilkat_rtr_tb;
       "reset_grants":       test_reset_grants();
       "lost_link":          test_lost_link();
       "fall_single_flits":  test_fall_single_flits();
+      "configure_gate":     test_configure_gate();
+      "lost_under_load":    test_lost_under_load();
+      "lost_states":        test_lost_states();
+      "lost_then_down":     test_lost_then_down();
+      "lost_sweep":         test_lost_sweep();
+      "lost_flood":         test_lost_flood();
+      "fall_tails":         test_fall_tails();
       default: ;
     endcase
     finish_run();

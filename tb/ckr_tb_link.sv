@@ -50,6 +50,8 @@ module ckr_tb_link
   int     up_age      = 0;
   longint fall_edge   = -1000;
   longint rise_edge   = -1000;
+  longint open_edge   = -1000;
+  bit     was_open    = 0;
   longint high_edge   = -1000;
   int     agree_count = 0;
   int     late_count  = 0;
@@ -359,12 +361,15 @@ module ckr_tb_link
     phy_phase[PORT] = phase;
     active         <= (phase == UP);
 
-    // Once the router has seen the rise it returns every free slot, whatever
-    // the state of its own link
-    if (phase == UP && rst_core_n && edge_count == rise_edge + FIRST_CREDIT) begin
+    // Once the router has seen the rise and firmware's CTRL write it returns
+    // every free slot, whatever the state of its own link
+    if (configured && !was_open) open_edge = edge_count;
+    was_open = configured;
+    if (phase == UP && rst_core_n && configured
+        && edge_count == ((rise_edge > open_edge) ? rise_edge : open_edge) + FIRST_CREDIT) begin
       for (int v = 0; v < VCS; v++) begin
         if (!credit_since_rise[v] && buffered[PORT][v] < VC_SLOTS) begin
-          fail($sformatf("no credit on %s VC %0d within %0d edges of the rise of phy_active, with at least %0d slots free",
+          fail($sformatf("no credit on %s VC %0d within %0d edges of the rise of phy_active or the CTRL write, with at least %0d slots free",
                          port_name(PORT), v, FIRST_CREDIT, VC_SLOTS - buffered[PORT][v]));
         end
       end

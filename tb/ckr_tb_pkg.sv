@@ -48,8 +48,9 @@ package ckr_tb_pkg;
   localparam logic [11:0] COUNTER_BASE    = 12'h100;
   localparam logic [11:0] TABLE_BASE      = 12'h400;
 
-  localparam logic [31:0] ID_VALUE        = 32'h434B_5201;
+  localparam logic [31:0] ID_VALUE        = 32'h434B_5202;
   localparam logic [31:0] WAKE_TIME_RESET = 32'd16;
+  localparam int          LOST_BIT        = 16;
 
   localparam int FLITS_OUT      = 0;
   localparam int ROUTE_DISCARDS = 1;
@@ -80,8 +81,9 @@ package ckr_tb_pkg;
   // Run state
   // --------------------------------------------------------------------------
 
-  longint cycle  = 0;
-  bit     failed = 0;
+  longint cycle      = 0;
+  bit     failed     = 0;
+  bit     configured = 0;
 
   function automatic void fail(string reason);
     if (!failed) $display("BENCH FAIL cycle %0d: %s", cycle, reason);
@@ -269,6 +271,7 @@ package ckr_tb_pkg;
     bit           may_vanish       = 0;
     bit           may_flush        = 0;
     int           flush_port       = -1;
+    int           lost_port        = -1;
     bit           tail_out         = 0;
     longint       last_seen        = 0;
   endclass
@@ -342,6 +345,10 @@ package ckr_tb_pkg;
   int     unseen_allowed [PORTS];
   longint local_fall_cycles [$];
 
+  // Links with OVERRIDE.lost set as far as the bench knows. The flag rises
+  // once the write has completed and falls before a clearing write starts.
+  bit lost_now [NETWORK_PORTS] = '{default: 0};
+
   // Falls of phy_<d>_active other than sleep answers since the counters
   // last started, and the worm that was open on each output lane when its
   // model cut it
@@ -359,7 +366,10 @@ package ckr_tb_pkg;
     packets.delete();
     packets.push_back(null);
     local_fall_cycles.delete();
-    for (int p = 0; p < NETWORK_PORTS; p++) link_falls[p] = 0;
+    for (int p = 0; p < NETWORK_PORTS; p++) begin
+      link_falls[p] = 0;
+      lost_now[p]   = 0;
+    end
     for (int p = 0; p < PORTS; p++) begin
       flits_seen[p]     = 0;
       unseen_allowed[p] = 0;
@@ -653,6 +663,10 @@ package ckr_tb_pkg;
       fail($sformatf("packet %0d delivered twice (%s, then %s)", id, port_name(item.out_port), port_name(port)));
     end
     if (item.sent == 0) fail($sformatf("packet %0d delivered on %s before it was sent", id, port_name(port)));
+    if (port < NETWORK_PORTS && item.lost_port == port && lost_now[port]) begin
+      fail($sformatf("packet %0d, which had no flit granted on %s when OVERRIDE.lost was set, left on it", id,
+                     port_name(port)));
+    end
 
     // Port and VC
     matched = 0;
@@ -813,10 +827,9 @@ package ckr_tb_pkg;
   // With S the edge at which the router's sample of phy_<d>_active first
   // reads low, the flits granted to output d at S and S+1 are dropped at
   // S+2, and one flit is granted per output and edge, so a fall drops two at
-  // most. A head among them is flushed without being seen. A tail among them
-  // has already released its VC without a flush, so its packet reaches
-  // neither FLITS_OUT nor FLUSHED (an erratum of the RTL).
-  localparam int FALL_DROPS = 2;
+  // most. A packet whose head or only flit is among them is flushed without
+  // being seen, and FLUSHED counts it like any other.
+  localparam int FALL_UNSEEN = 2;
 
   function automatic void mark_in_flight(bit core_reset, int port);
     packet item;
@@ -834,12 +847,24 @@ package ckr_tb_pkg;
     end
 
     // The local side is allowed its unseen heads by local_fall
-    if (!core_reset && port != LOCAL) unseen_allowed[port] += FALL_DROPS;
+    if (!core_reset && port != LOCAL) unseen_allowed[port] += FALL_UNSEEN;
 
     // The counters start again
     if (core_reset) begin
       for (int p = 0; p < NETWORK_PORTS; p++) link_falls[p] = 0;
       local_fall_cycles.delete();
+    end
+  endfunction
+
+  // Once OVERRIDE.lost of a port is set, a packet routed to it that has had
+  // no flit granted there is dropped to its tail and counted in FLUSHED of
+  // that port. Packets already on the pins finish or are flushed by a fall.
+  function automatic void mark_lost(int port);
+    packet item;
+    for (int id = 1; id < packets.size(); id++) begin
+      item = packets[id];
+      if (item.sent == 0 || item.done || item.cut_at_output || item.out_port >= 0) continue;
+      if (routed_to(item, port)) item.lost_port = port;
     end
   endfunction
 
@@ -905,11 +930,15 @@ package ckr_tb_pkg;
 
   // Every packet sent must have been delivered whole, ended by a generated
   // tail, discarded by a route that allows it, lost to a core reset, or
-  // flushed by a link reset. The expected counter values come back by port.
-  // A packet whose tail the router put on the pins before it saw the fall
-  // has left as far as the router knows, so it is not flushed.
+  // flushed by a link reset or OVERRIDE.lost. The expected counter values
+  // come back by port. A packet whose tail the router put on the pins before
+  // it saw the fall has left as far as the router knows, so it is not
+  // flushed. A head routed inside a ring just as its link was lost is either
+  // dropped by the flush or discarded by routing, which the pins cannot
+  // tell apart, so either[s][p] holds the packets from input s that count
+  // once in ROUTE_DISCARDS[s] or once in FLUSHED[p].
   function automatic void account(output int discards [PORTS], output int flushes [PORTS],
-                                  output int tails [PORTS]);
+                                  output int tails [PORTS], output int either [PORTS][NETWORK_PORTS]);
     packet item;
     bit    may_discard;
     int    unseen [PORTS];
@@ -921,6 +950,7 @@ package ckr_tb_pkg;
       tails[p]    = 0;
       unseen[p]   = 0;
       names[p]    = "";
+      for (int q = 0; q < NETWORK_PORTS; q++) either[p][q] = 0;
     end
     for (int id = 1; id < packets.size(); id++) begin
       item        = packets[id];
@@ -938,7 +968,11 @@ package ckr_tb_pkg;
                        port_name(item.source), item.source_vc, port_name(item.out_port), item.received, item.length,
                        item.last_seen));
       end
-      if (may_discard) begin
+      if (item.lost_port >= 0) begin
+        if (may_discard) either[item.source][item.lost_port]++;
+        else             flushes[item.lost_port]++;
+        if (item.cut_at_source) tails[item.source]++;
+      end else if (may_discard) begin
         discards[item.source]++;
         if (item.cut_at_source) tails[item.source]++;
       end else if (item.may_flush && item.flush_port == LOCAL) begin
