@@ -471,7 +471,16 @@ proc route_changed_nets {nets guides} {
         }
         set moving {}
         foreach marker $markers {
-            set name [marker_move $marker $routed $moving $blockages]
+            # Where the pin metal of every net at a marker lies near a
+            # blockage, the marker's own blockage is left out, so that the net
+            # that gives way can still reach its pin. The next round's check
+            # holds the new wire to the rules as before.
+            if {[catch {marker_move $marker $routed $moving $blockages} name]} {
+                set own [marker_blockage $marker]
+                set blockages [lsearch -all -inline -not -exact $blockages $own]
+                set name [marker_move $marker $routed $moving $blockages]
+                puts "eco: round $round, marker $marker, its blockage left out beside pin metal"
+            }
             puts "eco: round $round, marker $marker, $name is routed again"
             if {$name ni $moving} {
                 lappend moving $name

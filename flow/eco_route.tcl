@@ -2,6 +2,14 @@
 # eco_route.tcl  ECO nets routed around held wires
 # ----------------------------------------------------------------------------
 
+# The router reads a special wire of shape type NONE as a path whose ends
+# extend by half its width, so there every held wire would reach 9 nm (M2) to
+# 12 nm (M4) past its real end, and it would not see the patches of held nets
+# at all. A corner of held metal then looks to it like a run beside the new
+# wire, and it leaves corner spacing markers that only the check of the whole
+# design finds. Here each held wire is a core wire, which the router reads
+# with its ends where they are, and each patch is held too.
+
 source $::env(FLOW_DIR)/setup.tcl
 
 read_def $::env(ECO_DEF)
@@ -27,6 +35,7 @@ set path       [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
 set held       0
 set held_shapes 0
+set held_patches 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $reroute [$net getName]]} {
         continue
@@ -47,9 +56,35 @@ foreach net [$block getNets] {
                     odb::dbSBox_create $swire $via $x $y NONE
                 } else {
                     odb::dbSBox_create $swire [$shape getTechLayer] \
-                        [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+                        [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] COREWIRE
                 }
                 incr held_shapes
+            }
+        }
+        # Patches are not among the path shapes: each is a rectangle at the
+        # offsets of the wire's data words from the point before it, on the
+        # layer of its path (as shapes_at reads them).
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        set layer {}
+        set point {}
+        while {[set opcode [$decoder next]] != 12} {
+            switch $opcode {
+                0 - 1 - 2 - 3 {
+                    set layer [$decoder getLayer]
+                }
+                4 - 5 {
+                    set point [lrange [$decoder getPoint] 0 1]
+                }
+                8 {
+                    lassign $point x y
+                    set index [$decoder getJunctionId]
+                    lassign [lmap offset {0 1 2 3} { $wire getData [expr {$index + $offset}] }] dx1 dy1 dx2 dy2
+                    odb::dbSBox_create $swire $layer [expr {$x + $dx1}] [expr {$y + $dy1}] \
+                        [expr {$x + $dx2}] [expr {$y + $dy2}] COREWIRE
+                    incr held_patches
+                    incr held_shapes
+                }
             }
         }
         odb::dbWire_destroy $wire
@@ -57,7 +92,8 @@ foreach net [$block getNets] {
     $net setSpecial
     incr held
 }
-puts "eco_route: $held nets held as fixed metal in $held_shapes shapes, [dict size $reroute] nets to route"
+puts "eco_route: $held nets held as fixed metal in $held_shapes shapes ($held_patches patches),\
+      [dict size $reroute] nets to route"
 
 # ---------------------------------------------------------------- route
 # The guides are the main session's incremental global route. A blockage
