@@ -756,8 +756,9 @@ Cell           Count  Connection
 The groups stand on a 24 um lattice over the core and a 12 um lattice over
 the control units (allocators, route units, link power manager, output units
 and register block), and keep 3 um from every macro and 10 um from its pin
-edge. Run 13 has 80 groups, 1,120 cells and 131.8 um2 (0.48% of the core),
-with 65 groups over the control units. Their flops are on ``clk_core``, as
+edge. Run 23, release 2.0, has 82 groups, 1,148 cells and 135.1 um2 (0.49%
+of the core), with 68 groups over the control units (run 13: 80 groups and
+1,120 cells). Their flops are on ``clk_core``, as
 the scan flops nearest to each group are, and stay off the scan chains. The
 spare list of run 13 is delivered with the views as
 ``chilkat_rtr_spares.txt``.
@@ -809,9 +810,9 @@ that view and are estimates.
 11 Open Items
 =============
 
-The items below are open in run 17.
+The items below are open in run 23, release 2.0.
 
-The planned cell count is still missed, with 85,229 standard cells (1,120 of
+The planned cell count is still missed, with 88,860 standard cells (1,148 of
 them spares) against about 80,000, and stands in the project's pending
 list. It affects no figure that the chip relies on.
 
@@ -887,12 +888,14 @@ layout are given in the next table.
 =====================================  ==========================================
 Item                                   Release 2.0
 =====================================  ==========================================
-standard cells, spares included        [figure from run NN]
-scan chain lengths                     [figure from run NN]
+standard cells, spares included        88,860, 1,148 of them spares (run 23)
+scan chain lengths                     15 on ``clk_core`` of 1,031 or 1,032 flops,
+                                       1 on ``clk_apb`` of 88 flops (run 23)
 insertion delay of ``clk_core``        [figure from run NN]
-timing models against the netlist,     [figure from run NN]
-worst port per group and corner
-spare groups, cells and area           [figure from run NN]
+timing models against the netlist,     at most 7.9 ps pessimistic and 0.0 ps
+worst port per group and corner        optimistic at any corner (run 23)
+spare groups, cells and area           82 groups, 68 over control units, 1,148
+                                       cells, 135.1 um2 (run 23)
 spare check on the final database      [figure from run NN]
 =====================================  ==========================================
 

@@ -951,7 +951,10 @@ the pin-access wires run.
 The count follows from the lattice. On the floorplan of run 12 it gives 80
 groups, 65 of them over control units, which is 1,120 cells, 1.3% of the
 83,715 placed standard cells. They take 131.8 um2, 0.475% of the core's
-27,747 um2, so the utilization after placement rises by half a point.
+27,747 um2, so the utilization after placement rises by half a point. On
+revision B's placement (run 23) the control units' boxes are larger, and the
+lattice gives 82 groups, 68 over control units, which is 1,148 cells and
+135.1 um2.
 
 The spare flops stay off the scan chains. Their clock pins are joined to
 the clock port of the nearest scan flop, and the tree builder then clocks
@@ -2045,18 +2048,24 @@ findings 22 to 25 of the Chilkat-RTR Design Review.
 Revision B is laid out afresh by the release flow on the outline and
 floorplan of section 7, with the same limits and the spare groups of section
 7.5, and is signed off as ``chilkat_rtr``. No flow setting is changed unless
-a report of this revision calls for it. The next table sets the layout of
-revision B against that of revision A.
+a report of this revision calls for it. One did: run 23's ECO left a
+corner spacing marker beside pin metal that its router could not see, and
+the ECO's routing rounds now hold exact metal, as engineering change 1's did
+(R16 record). The spare stage places its groups over the control units'
+placed boxes, which grew, so revision B has 82 groups where revision A had
+80. The next table sets the layout of revision B against that of revision A.
 
-=================================  ==============================  =========================
+=================================  ==============================  ==============================
 Item                               Revision A                      Revision B
-=================================  ==============================  =========================
-synthesised cells                  71,221 (frozen RTL, run 9)      [figure from run NN]
-placed standard cells              85,229, 1,120 spares (run 17)   [figure from run NN]
-=================================  ==============================  =========================
+=================================  ==============================  ==============================
+synthesised cells                  72,436 (run 17)                 74,107 (run 23)
+placed standard cells              85,229, 1,120 spares (run 17)   88,860, 1,148 spares (run 23)
+=================================  ==============================  ==============================
 
-RTL freeze of revision B is declared once the testbench, its mutants and
-coverage pass on it. After the freeze an RTL change needs a reason from a
-report, a review or a failing test.
-
-[RTL freeze: ...]
+RTL freeze of revision B is declared at commit 21335c0, the RTL that the
+testbench, its mutants and coverage passed on (30 of 30 mutants drawn over
+all modules and 20 of 20 in control logic, 99.24% of lines and 95.06% of
+branches). After the freeze an RTL change needs a reason from a report, a
+review or a failing test. The one change after the first revision B RTL,
+before the freeze, came from the link protocol model (section 10.2, clearing
+OVERRIDE.lost under OVERRIDE.down).

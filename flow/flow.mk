@@ -67,7 +67,7 @@ EXTRACT_INPUTS     := $(STAGE_TCL) flow/extract.tcl
 ECO_INPUTS         := $(STAGE_TCL) flow/reports.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_rounds.tcl flow/eco_check.tcl $(SDC_FILES)
 ECO_SETTINGS       := threads=$(ROUTE_THREADS) end_iter=$(ROUTE_END_ITER)
 FINISH_INPUTS      := $(STAGE_TCL) flow/reports.tcl flow/finish.tcl flow/vt_swap.tcl flow/vt_rules.tcl \
-                      flow/clock_slew_swap.tcl $(SDC_FILES)
+                      flow/clock_slew_swap.tcl flow/setup_swap.tcl $(SDC_FILES)
 FINISH_SETTINGS    = source=$(FINISH_SOURCE)
 GDS_INPUTS         := $(PLATFORM_DIR)/KLayout/asap7.lyt flow/split_routes.py flow/gds_dates.py
 
@@ -152,11 +152,13 @@ export FINISH_SOURCE
 # Pins that still miss the slew limit once the block is extracted get a faster
 # threshold on their driver, which leaves the wiring as it is. Register clock
 # pins are judged at the typical corner, where sign-off's clock slew limit
-# applies.
+# applies. Hold buffers on paths within sign-off's spread of the setup limit
+# then take the faster threshold where hold allows.
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/$(FINISH_SOURCE).odb $(BUILD_DIR)/finish.inputs
 	CORNERS="slow fast" $(OPENROAD) -log $(BUILD_DIR)/logs/6_final.log $(FLOW_DIR)/finish.tcl
 	CORNERS="slow fast" $(OPENROAD) -log $(BUILD_DIR)/logs/6_final_vt_swap.log $(FLOW_DIR)/vt_swap.tcl
 	CORNERS=typical $(OPENROAD) -log $(BUILD_DIR)/logs/6_final_clock_swap.log $(FLOW_DIR)/clock_slew_swap.tcl
+	CORNERS="slow fast" $(OPENROAD) -log $(BUILD_DIR)/logs/6_final_setup_swap.log $(FLOW_DIR)/setup_swap.tcl
 
 # The DEF is streamed next to the layer table, whose LEF paths count from the
 # DEF's folder. The macros have no layout in the kit, so their cells stay empty.

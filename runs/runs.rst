@@ -36,6 +36,8 @@ Run  RTL         Stage reached        WNS (ps)   TNS (ns)   Hold  Overflow  DRC 
 19   00779a6     GDS, sign-off run    +14.0      0          +5.2  0         0       85,229         r14_engineering_change_1.rst
 20   00779a6+    change 1, sign-off   +13.1      0          +4.9  0         0       85,229         r14_engineering_change_1.rst
 21   00779a6+    change 1, sign-off   +15.7      0          +4.9  0         0       85,229         r15_exact_held_metal.rst
+22   b2e02be     first routing pass   +8.5       n/a        +10.0 0         n/a     74,032 synth   r16_revision_b.rst
+23   21335c0     @@R23STAGE@@
 ===  ==========  ===================  =========  =========  ====  ========  ======  =============  ==========================
 
 Run 5 is timed before timing repair. Runs 2 to 4 are after repair in
