@@ -68,7 +68,11 @@ folder that started empty, whose 14 hand-off views equal release 1.2's, and its 
 sign-off's. Run 20 is engineering change 1 on run 19's final database, with the patched RTL
 (00779a6+), and its slack is sign-off's; its DRC figure is the change's routing rounds,
 which end with no marker. Run 21 repeated the change with the held metal made exact, and its
-slack is sign-off's; its DRC figure is again that of its routing rounds. Cell counts are
+slack is sign-off's; its DRC figure is again that of its routing rounds. Run 22 laid out revision B's
+first RTL and was stopped in its first detailed-routing pass when the link protocol model
+found a fault, and its slack is the flow's after global routing. Run 23 is the release build
+of revision B in a build folder that started empty, and its slack is sign-off's after the
+final stage's hold-buffer swap. Cell counts are
 placed standard cells, or synthesised cells where marked.
 
 The wall time of each stage of the routed runs is given below, with the
@@ -106,3 +110,27 @@ in parentheses counts routing rounds around held wires. Its whole sign-off
 run shared the machine with the release run. Run 19's times come from its
 files' dates, its tree repair and later stages shared the machine with the
 change's trials and the bench, and its sign-off ran on 6 jobs beside them.
+
+Run 23's stage times, from its files' dates, are below. Its tree repair,
+global routing and detailed routing shared the machine with the testbench's
+coverage and mutant runs, and its ECO and final stage ran a third and a
+second time after the fixes of the R16 record; the times given are those of
+the runs that were kept.
+
+==============================  =================
+Stage                           Run 23
+==============================  =================
+synthesis                       1.0 min, 1
+floorplan, grid and scan swap   0.5 min, 8
+spare cells                     0.5 min, 8
+global placement                6.0 min, 8
+detailed placement              4.4 min, 8
+clock tree                      0.9 min, 8
+tree repair                     23.4 min, 8
+global routing and repair       48.7 min, 8
+detailed routing                50.2 min, 14 (4)
+ECO                             9.2 min, 14 (1)
+filler, extraction and GDS      6.1 min, 8
+views                           @@VIEWS_MIN@@
+whole sign-off run              @@SIGNOFF_MIN@@
+==============================  =================
