@@ -891,12 +891,14 @@ Item                                   Release 2.0
 standard cells, spares included        88,860, 1,148 of them spares (run 23)
 scan chain lengths                     15 on ``clk_core`` of 1,031 or 1,032 flops,
                                        1 on ``clk_apb`` of 88 flops (run 23)
-insertion delay of ``clk_core``        [figure from run NN]
+insertion delay of ``clk_core``        325 to 424 ps at SS, mean 365 ps; 199 to
+                                       255 ps at FF, mean 222 ps (run 23)
 timing models against the netlist,     at most 7.9 ps pessimistic and 0.0 ps
 worst port per group and corner        optimistic at any corner (run 23)
 spare groups, cells and area           82 groups, 68 over control units, 1,148
                                        cells, 135.1 um2 (run 23)
-spare check on the final database      [figure from run NN]
+spare check on the final database      passes: 1,148 spares present, in place,
+                                       fixed and unused (run 23)
 =====================================  ==========================================
 
 The timing models of release 2.0 are judged by the same check as those of

@@ -2047,7 +2047,11 @@ findings 22 to 25 of the Chilkat-RTR Design Review.
 
 Revision B is laid out afresh by the release flow on the outline and
 floorplan of section 7, with the same limits and the spare groups of section
-7.5, and is signed off as ``chilkat_rtr``. No flow setting is changed unless
+7.5, and is judged by the sign-off configuration ``chilkat_rtr`` with the
+same limits. Run 23's whole sign-off run missed setup by 4.8 ps at SS on one
+input path. A recorded run after the final stage moved that path's hold
+buffers to the faster threshold passed, but no single ``make signoff`` of
+revision B has passed, so revision B is not yet signed off. No flow setting is changed unless
 a report of this revision calls for it. One did: run 23's ECO left a
 corner spacing marker beside pin metal that its router could not see, and
 the ECO's routing rounds now hold exact metal, as engineering change 1's did

@@ -85,5 +85,45 @@ before. Revision B now holds exact metal in the same way (core wires and
 held patches), and the fallback for a marker whose nets all have pin metal
 near a blockage stays in ``eco_rounds.tcl``.
 
-@@RUN23B@@
+With exact held metal the ECO's first round left no marker, and all 89,665
+kept nets kept their wires. Sign-off of that database (``make signoff`` on
+the same folder, with ``--record``) then failed by one endpoint::
+
+  fail setup/func/SS: -0.004784 ns (at least 0), link_yp_rx_data[90] to
+  g_input[2].u_input.arrive_data[90]$_DFFE_PP_/D
+
+The path runs through five BUFx2 hold buffers, and the flow read it at
++18.2 ps, 23 ps more than sign-off. The final stage's new step
+(``flow/setup_swap.tcl``) moved the five buffers to the L threshold, which
+keeps their outline and wires, and the flow then read the path at +100.6 ps
+with +68.3 ps of hold at FF. The final stage, GDS and views were rebuilt,
+and the recorded run and the release run ended as below.
+
+::
+
+  SIGNOFF PASS chilkat_rtr: 29 passed; not applicable: frozen, antenna,
+  levels, faults, record
+  SIGNOFF PASS chilkat_rtr: 30 passed; not applicable: frozen, antenna,
+  levels, faults                                    (release run)
+
+=====================  ==========================  ==========================
+Item                   Before the swap             After the swap
+=====================  ==========================  ==========================
+setup func SS          -4.8 ps                     +5.0 ps
+setup func TT / FF     +145.8 / +211.1 ps          +145.8 / +211.1 ps
+setup shift SS         +764.1 ps                   +764.1 ps
+hold SS / TT / FF      +18.9 / +13.4 / +5.8 ps     +18.9 / +13.4 / +5.8 ps
+=====================  ==========================  ==========================
+
+The project's own checks passed on the final netlist: no don't-use cell in
+any of the seven netlists, the floorplan check with 16 chains,
+the spare check, the clock report, the scan shift of all 16 chains from
+three seeds and the four-state run. The SLVT share script printed 1.9%,
+but its recipe takes the status of ``tee`` and so could not have failed. Run 23 is one build folder that started
+empty, not one uninterrupted ``make signoff``: the ECO and the final stage
+were rerun after their fixes, and the sign-off runs were started by
+``make signoff-run`` and ``make release``. No second build was made, and the
+stage checksums were not recorded. Revision B is therefore not signed off
+by run 23, and the setup miss stands in the pending list.
+
 

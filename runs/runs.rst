@@ -10,35 +10,35 @@ overflow and DRC are not measured before the clock tree and routing.
 
 The table gives the stage reached and the main figures of each run.
 
-===  ==========  ===================  =========  =========  ====  ========  ======  =============  ==========================
-Run  RTL         Stage reached        WNS (ps)   TNS (ns)   Hold  Overflow  DRC     Cells          Record
-===  ==========  ===================  =========  =========  ====  ========  ======  =============  ==========================
-1    cddd5b5+    synthesis, 4 depths  n/a        n/a        n/a   n/a       n/a     82,834 to      r01_trial_synthesis.rst
-                                                                                    104,787
-2    cddd5b5+    detailed placement   -19.7      -2.8       n/a   n/a       n/a     about 95,000   r02_first_placement.rst
-3    811636b+    detailed placement   -346       -144       n/a   n/a       n/a     95,141         r02_first_placement.rst
-4    908b1ca     detailed placement   -11.5      -0.33      n/a   n/a       n/a     93,694         r02_first_placement.rst
-5    908b1ca+    global placement     -180       n/a        n/a   n/a       n/a     69,808 synth   r03_clock_gating.rst
-6    f823979     detailed placement   +0.9       0          n/a   n/a       n/a     71,282         r04_placed_timing_met.rst
-7    pre-epoch   global routing       +0.04      n/a        +10   0         n/a     n/a            r05_clock_tree_trial.rst
-8    ce4c253     first routing pass   -15.4      -0.21      +6.3  0         30,998  71,036 synth   r06_credit_epoch_layout.rst
-9    7965e22     GDS, sign-off run    -8.4       -0.008     +3.5  0         24,539  84,953         r07_first_routed_signoff.rst
-10   00779a6     GDS, sign-off run    -7.3       -0.007     +3.3  0         0       83,689         r08_grid_tree_routing.rst
-11   00779a6     detailed routing     +7.4       0          +9.8  0         n/a     n/a            r10_closure_run.rst
-12   00779a6     GDS, sign-off run    +13.7      0          +3.4  0         0       83,715         r10_closure_run.rst
-13   00779a6     GDS, sign-off run    +15.9      0          +5.1  0         0       85,229         r12_release_1_1.rst
-14   00779a6     detailed routing     +8.0       0          +9.8  0         0       n/a            r12_release_1_1.rst
-15   00779a6     ECO trial, sign-off  +15.9      0          +5.5  0         0       n/a            r13_held_wires.rst
+===  ==========  ===================  =========  =========  =====  ========  ======  =============  ==========================
+Run  RTL         Stage reached        WNS (ps)   TNS (ns)   Hold   Overflow  DRC     Cells          Record
+===  ==========  ===================  =========  =========  =====  ========  ======  =============  ==========================
+1    cddd5b5+    synthesis, 4 depths  n/a        n/a        n/a    n/a       n/a     82,834 to      r01_trial_synthesis.rst
+                                                                                     104,787
+2    cddd5b5+    detailed placement   -19.7      -2.8       n/a    n/a       n/a     about 95,000   r02_first_placement.rst
+3    811636b+    detailed placement   -346       -144       n/a    n/a       n/a     95,141         r02_first_placement.rst
+4    908b1ca     detailed placement   -11.5      -0.33      n/a    n/a       n/a     93,694         r02_first_placement.rst
+5    908b1ca+    global placement     -180       n/a        n/a    n/a       n/a     69,808 synth   r03_clock_gating.rst
+6    f823979     detailed placement   +0.9       0          n/a    n/a       n/a     71,282         r04_placed_timing_met.rst
+7    pre-epoch   global routing       +0.04      n/a        +10    0         n/a     n/a            r05_clock_tree_trial.rst
+8    ce4c253     first routing pass   -15.4      -0.21      +6.3   0         30,998  71,036 synth   r06_credit_epoch_layout.rst
+9    7965e22     GDS, sign-off run    -8.4       -0.008     +3.5   0         24,539  84,953         r07_first_routed_signoff.rst
+10   00779a6     GDS, sign-off run    -7.3       -0.007     +3.3   0         0       83,689         r08_grid_tree_routing.rst
+11   00779a6     detailed routing     +7.4       0          +9.8   0         n/a     n/a            r10_closure_run.rst
+12   00779a6     GDS, sign-off run    +13.7      0          +3.4   0         0       83,715         r10_closure_run.rst
+13   00779a6     GDS, sign-off run    +15.9      0          +5.1   0         0       85,229         r12_release_1_1.rst
+14   00779a6     detailed routing     +8.0       0          +9.8   0         0       n/a            r12_release_1_1.rst
+15   00779a6     ECO trial, sign-off  +15.9      0          +5.5   0         0       n/a            r13_held_wires.rst
                  router and LVS
-16   00779a6     detailed routing     +8.0       0          +9.8  0         n/a     n/a            r13_held_wires.rst
-17   00779a6     GDS, sign-off run    +14.0      0          +5.2  0         0       85,229         r13_held_wires.rst
-18   00779a6     views                +15.8      0          +5.2  0         0       85,229         r13_held_wires.rst
-19   00779a6     GDS, sign-off run    +14.0      0          +5.2  0         0       85,229         r14_engineering_change_1.rst
-20   00779a6+    change 1, sign-off   +13.1      0          +4.9  0         0       85,229         r14_engineering_change_1.rst
-21   00779a6+    change 1, sign-off   +15.7      0          +4.9  0         0       85,229         r15_exact_held_metal.rst
-22   b2e02be     first routing pass   +8.5       n/a        +10.0 0         n/a     74,032 synth   r16_revision_b.rst
-23   21335c0     @@R23STAGE@@
-===  ==========  ===================  =========  =========  ====  ========  ======  =============  ==========================
+16   00779a6     detailed routing     +8.0       0          +9.8   0         n/a     n/a            r13_held_wires.rst
+17   00779a6     GDS, sign-off run    +14.0      0          +5.2   0         0       85,229         r13_held_wires.rst
+18   00779a6     views                +15.8      0          +5.2   0         0       85,229         r13_held_wires.rst
+19   00779a6     GDS, sign-off run    +14.0      0          +5.2   0         0       85,229         r14_engineering_change_1.rst
+20   00779a6+    change 1, sign-off   +13.1      0          +4.9   0         0       85,229         r14_engineering_change_1.rst
+21   00779a6+    change 1, sign-off   +15.7      0          +4.9   0         0       85,229         r15_exact_held_metal.rst
+22   b2e02be     first routing pass   +8.5       n/a        +10.0  0         n/a     74,032 synth   r16_revision_b.rst
+23   21335c0     GDS, sign-off run    +5.0       0          +5.8   0         0       88,860         r16_revision_b.rst
+===  ==========  ===================  =========  =========  =====  ========  ======  =============  ==========================
 
 Run 5 is timed before timing repair. Runs 2 to 4 are after repair in
 detailed placement. From run 7 the clocks are propagated through the built
@@ -70,9 +70,10 @@ sign-off's. Run 20 is engineering change 1 on run 19's final database, with the 
 which end with no marker. Run 21 repeated the change with the held metal made exact, and its
 slack is sign-off's; its DRC figure is again that of its routing rounds. Run 22 laid out revision B's
 first RTL and was stopped in its first detailed-routing pass when the link protocol model
-found a fault, and its slack is the flow's after global routing. Run 23 is the release build
+found a fault, and its slack is the flow's after global routing. Run 23 is the first full build
 of revision B in a build folder that started empty, and its slack is sign-off's after the
-final stage's hold-buffer swap. Cell counts are
+final stage's hold-buffer swap. Its whole sign-off run before the swap missed setup by
+4.8 ps. Cell counts are
 placed standard cells, or synthesised cells where marked.
 
 The wall time of each stage of the routed runs is given below, with the
@@ -131,6 +132,6 @@ global routing and repair       48.7 min, 8
 detailed routing                50.2 min, 14 (4)
 ECO                             9.2 min, 14 (1)
 filler, extraction and GDS      6.1 min, 8
-views                           @@VIEWS_MIN@@
-whole sign-off run              @@SIGNOFF_MIN@@
+views                           5.6 min, 8
+whole sign-off run              about 40 min, 8, beside the release run
 ==============================  =================
