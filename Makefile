@@ -3,6 +3,10 @@
 # ----------------------------------------------------------------------------
 
 SHELL   := /bin/bash
+
+# A recipe's pipe fails when any command in it fails, not only its last (tee).
+.SHELLFLAGS := -o pipefail -c
+
 CONFIG  := signoff/chilkat_rtr.toml
 SIGNOFF := signoff run $(CONFIG)
 JOBS    ?= 4
@@ -89,7 +93,7 @@ check-netlists: $(BUILD_DIR)/6_final.odb
 	for netlist in $(NETLISTS); do \
 	  python3 $(SCRIPTS_DIR)/check_dont_use.py $(BUILD_DIR)/$$netlist --list $(BUILD_DIR)/dont_use.txt || exit 1; \
 	done
-	python3 $(SCRIPTS_DIR)/slvt_share.py $(BUILD_DIR)/6_final.v | tee $(BUILD_DIR)/reports/6_slvt_share.txt
+	$(call slvt_share,$(BUILD_DIR)/6_final.v,$(BUILD_DIR)/reports/6_slvt_share.txt)
 
 # Outline, utilization, pins, macros, chains and spare cells of the routed
 # block.

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 set shift_period 10000
-set crossing_bound 941
+set reset_bound  941
 
 # ---------------------------------------------------------------- clocks
 create_clock -name clk_core -period $shift_period [get_ports clk_core]
@@ -13,9 +13,9 @@ set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
 # ---------------------------------------------------------------- mode
-# Shift: every scan flop takes SI, every clock gate is open, and scan_mode
-# holds the synchronised resets released.
-set_case_analysis 1 [get_ports scan_en]
+# scan_mode holds the synchronised resets released. scan_en is left free, so
+# that its paths to the scan flops' SE pins and the clock gates' enables are
+# timed against its budget.
 set_case_analysis 1 [get_ports scan_mode]
 
 # ---------------------------------------------------------------- drive and load
@@ -42,12 +42,20 @@ set apb_edge  [at_mean_arrival clk_apb]
 
 # scan chains 0 to 14 on clk_core, 15 on clk_apb
 set core_chains       {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
-set core_scan_inputs  [get_ports [concat {scan_en scan_mode} [lmap chain $core_chains { format {scan_in[%d]} $chain }]]]
+set core_scan_inputs  [get_ports [concat {scan_mode} [lmap chain $core_chains { format {scan_in[%d]} $chain }]]]
 set core_scan_outputs [get_ports [lmap chain $core_chains { format {scan_out[%d]} $chain }]]
 set_input_delay  {*}$core_edge -max 3000 $core_scan_inputs
 set_input_delay  {*}$core_edge -min 0    $core_scan_inputs
 set_output_delay {*}$core_edge -max 3000 $core_scan_outputs
 set_output_delay {*}$core_edge -min 0    $core_scan_outputs
+
+# scan_en reaches the registers and clock gates of both clocks, so it has the
+# budget against each.
+set_input_delay  {*}$core_edge -max 3000 [get_ports scan_en]
+set_input_delay  {*}$core_edge -min 0    [get_ports scan_en]
+set_input_delay  {*}$apb_edge  -max 3000 [get_ports scan_en] -add_delay
+set_input_delay  {*}$apb_edge  -min 0    [get_ports scan_en] -add_delay
+
 set_input_delay  {*}$apb_edge  -max 3000 [get_ports {scan_in[15]}]
 set_input_delay  {*}$apb_edge  -min 0    [get_ports {scan_in[15]}]
 set_output_delay {*}$apb_edge  -max 3000 [get_ports {scan_out[15]}]
@@ -84,16 +92,14 @@ set_output_delay {*}$apb_edge -max 4000 $apb_outputs
 set_output_delay {*}$apb_edge -min 0    $apb_outputs
 
 # ---------------------------------------------------------------- clock crossings
-# The chains never cross between the clocks. The functional crossings keep the
-# same bound as in functional mode, with no hold check between unrelated clocks.
-set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_core] -to [get_clocks clk_apb]
-set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_apb]  -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_apb]
-set_false_path -hold -from [get_clocks clk_apb]  -to [get_clocks clk_core]
+# The tester drives both clocks from one 10 ns timing with aligned rising
+# edges, so paths between them, scan_en's among them, are timed as paths
+# within one clock and have no exception.
 
 # ---------------------------------------------------------------- resets
 # The resets assert asynchronously and are released through their own
-# synchronisers. Their paths are bounded like the crossings, with no hold check.
+# synchronisers. Their paths are bounded like the functional crossings, with
+# no hold check.
 set reset_ports [get_ports {rst_core_n rst_apb_n}]
-set_max_delay -ignore_clock_latency $crossing_bound -from $reset_ports
+set_max_delay -ignore_clock_latency $reset_bound -from $reset_ports
 set_false_path -hold -from $reset_ports

@@ -474,12 +474,15 @@ Chain    Clock     Input                Output               Flops
 =======  ========  ===================  ===================  =====================
 
 To shift, the tester holds ``scan_mode`` and ``scan_en`` high and runs both
-clocks at 10 ns. ``scan_mode`` holds both synchronised resets released, so
-their asynchronous clears never disturb a shift, and every clock gate is
-transparent while ``scan_en`` is high. A load takes 1,019 cycles, 10.19 us.
-Scan inputs and outputs have a budget of 3.0 ns outside the block in the
-``shift`` mode. In functional use ``scan_en`` and ``scan_mode`` must be held
-low, and ``scan_out`` then carries no function.
+clocks at 10 ns from one timing, with their rising edges aligned, because
+``scan_en`` and the capture paths between the two clocks are timed as paths
+within one clock in the ``shift`` mode. ``scan_mode`` holds both synchronised
+resets released, so their asynchronous clears never disturb a shift, and every
+clock gate is transparent while ``scan_en`` is high. A load takes 1,019
+cycles, 10.19 us. Scan inputs and outputs, ``scan_en`` included, have a budget
+of 3.0 ns outside the block in the ``shift`` mode, against either clock. In
+functional use ``scan_en`` and ``scan_mode`` must be held low, and
+``scan_out`` then carries no function.
 
 The shift simulation of run 12's final netlist passes on all 16 chains with
 three random initial states, with 2,054 bits shifted into each chain and

@@ -665,9 +665,13 @@ together so that neighbours share their clock path, and balances the 15 core
 chains. About 14,900 core flops give chains of about 1,000 flops, which shift
 in 10 us at 10 ns.
 
-In ``shift`` both clocks run at 10 ns, ``scan_en`` and ``scan_mode`` are 1 by
-case analysis, and ``scan_mode`` holds the synchronised resets released. In
-``func`` both are 0. Clock gates are the kit's ``ICGx1_ASAP7_75t_R`` behind
+In ``shift`` both clocks run at 10 ns from one tester timing with aligned
+edges, so paths between them are timed as within one clock. ``scan_mode`` is
+1 by case analysis and holds the synchronised resets released, and
+``scan_en`` is timed to every scan flop and clock gate with its 3.0 ns budget
+against each clock. In ``func`` both are 0 by case analysis. The functional
+constraints hold ``scan_en`` at 0, so the flow repairs hold once more under
+the shift constraints after each functional hold repair. Clock gates are the kit's ``ICGx1_ASAP7_75t_R`` behind
 ``ckr_clock_gate``, with SE driven by ``scan_en``. They gate registers of 16
 bits or more that share an enable, such as FIFO entries, side-array groups,
 leaving registers and configuration registers.

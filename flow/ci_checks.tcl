@@ -39,23 +39,25 @@ foreach mode {func shift} {
     verdict "sdc_matches_$mode" [expr {![llength $unmatched]}] \
         [expr {[llength $unmatched] ? [join $unmatched "; "] : "every query matches"}]
 
-    # In functional mode scan_en is held at 0, which disables the SI checks.
-    # They are timed in shift mode, so they are the only endpoints let through
-    # here. OpenSTA passes no clock through a clock gate whose SE is held at 1,
-    # so shift mode is left to sign-off's early run.
-    if {$mode eq "func"} {
-        sta::redirect_string_begin
-        check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
-        set report [split [string trim [sta::redirect_string_end]] "\n"]
-        set findings {}
-        foreach line $report {
-            set item [string trim $line]
-            if {[regexp {/SI$} $item] || [regexp {^Warning: There (is|are) \d+ unconstrained endpoints?\.$} $item]} continue
-            lappend findings $item
-        }
-        verdict "constrained_$mode" [expr {![llength $findings]}] \
-            [expr {[llength $findings] ? "[llength $findings] lines: [join [lrange $findings 0 20] {; }]" : "no unconstrained endpoint, unclocked register or loop"}]
+    # The shift file leaves scan_en free, but the functional one read before
+    # it held scan_en at 0. In functional mode that disables the SI checks,
+    # which are timed in shift mode, so they are the only endpoints let
+    # through there.
+    if {$mode eq "shift"} {
+        unset_case_analysis [get_ports scan_en]
     }
+    sta::redirect_string_begin
+    check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+    set report [split [string trim [sta::redirect_string_end]] "\n"]
+    set findings {}
+    foreach line $report {
+        set item [string trim $line]
+        if {$mode eq "func" && [regexp {/SI$} $item]} continue
+        if {[regexp {^Warning: There (is|are) \d+ unconstrained endpoints?\.$} $item]} continue
+        lappend findings $item
+    }
+    verdict "constrained_$mode" [expr {![llength $findings]}] \
+        [expr {[llength $findings] ? "[llength $findings] lines: [join [lrange $findings 0 20] {; }]" : "no unconstrained endpoint, unclocked register or loop"}]
 }
 
 # ---------------------------------------------------------------- macros

@@ -234,6 +234,7 @@ set_dont_use [get_lib_cells [lsearch -all -inline $dont_use_cells *_SL]]
 repair_timing -setup -setup_margin 0 -max_utilization 80 -repair_tns 100
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing -hold -hold_margin 10 -max_utilization 80
+source $::env(FLOW_DIR)/shift_hold.tcl
 # No optimize_mirroring, because its result depends on memory addresses
 # (detail_place.tcl).
 detailed_placement

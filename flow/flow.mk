@@ -59,8 +59,8 @@ GLOBAL_INPUTS      := $(STAGE_TCL) flow/global_place.tcl flow/port_buffers.tcl f
 GLOBAL_SETTINGS    := density=$(PLACE_DENSITY)
 PLACE_INPUTS       := $(STAGE_TCL) flow/detail_place.tcl $(SDC_FILES)
 TREE_INPUTS        := $(STAGE_TCL) flow/clock_tree.tcl $(SDC_FILES)
-CTS_INPUTS         := $(STAGE_TCL) flow/reports.tcl flow/clock_repair.tcl $(SDC_FILES)
-GRT_INPUTS         := $(STAGE_TCL) flow/reports.tcl flow/global_route.tcl $(SDC_FILES)
+CTS_INPUTS         := $(STAGE_TCL) flow/reports.tcl flow/clock_repair.tcl flow/shift_hold.tcl $(SDC_FILES)
+GRT_INPUTS         := $(STAGE_TCL) flow/reports.tcl flow/global_route.tcl flow/shift_hold.tcl $(SDC_FILES)
 ROUTE_INPUTS       := $(STAGE_TCL) flow/detail_route.tcl
 ROUTE_SETTINGS     := threads=$(ROUTE_THREADS) end_iter=$(ROUTE_END_ITER)
 EXTRACT_INPUTS     := $(STAGE_TCL) flow/extract.tcl
@@ -83,10 +83,14 @@ $(BUILD_DIR)/dont_use.txt: $(BUILD_DIR)/dont_use.inputs
 	python3 $(SCRIPTS_DIR)/dont_use.py --out $@
 
 # ---------------------------------------------------------------- synthesis
+# SLVT share of a netlist, printed and kept as a report. The Makefile's
+# pipefail gives the recipe the script's status.
+slvt_share = python3 $(SCRIPTS_DIR)/slvt_share.py $(1) | tee $(2)
+
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/synth.inputs $(BUILD_DIR)/dont_use.txt
 	yosys -q -l $(BUILD_DIR)/logs/1_synth.log -c $(FLOW_DIR)/synth.tcl
 	python3 $(SCRIPTS_DIR)/check_dont_use.py $@ --list $(BUILD_DIR)/dont_use.txt > $(BUILD_DIR)/reports/1_dont_use.txt
-	python3 $(SCRIPTS_DIR)/slvt_share.py $@ | tee $(BUILD_DIR)/reports/1_slvt_share.txt
+	$(call slvt_share,$@,$(BUILD_DIR)/reports/1_slvt_share.txt)
 
 # ---------------------------------------------------------------- floorplan
 $(BUILD_DIR)/2_1_floorplan.odb: $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/floorplan.inputs $(BUILD_DIR)/dont_use.txt
@@ -205,6 +209,7 @@ ci-place: $(BUILD_DIR)/3_1_global.odb
 check-cases: $(BUILD_DIR)/dont_use.txt $(BUILD_DIR)/3_place.odb
 	! python3 $(SCRIPTS_DIR)/check_dont_use.py tests/cases/dont_use_banned_cell.v --list $(BUILD_DIR)/dont_use.txt
 	! python3 $(SCRIPTS_DIR)/slvt_share.py tests/cases/slvt_over_cap.v
+	! $(call slvt_share,tests/cases/slvt_over_cap.v,$(BUILD_DIR)/reports/slvt_over_cap.txt)
 	$(OPENROAD) tests/cases/floorplan_faults.tcl
 	! CHECK_DB=$(BUILD_DIR)/3_place_faults.odb $(OPENROAD) $(SCRIPTS_DIR)/check_floorplan.tcl
 	$(MAKE) -C scripts/scan_shift fault-si NETLIST=$(abspath $(BUILD_DIR)/3_place.v)

@@ -50,6 +50,7 @@ set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 # and 395 ps of slew. The electrical repair runs again before hold repair.
 repair_design -slew_margin 10 -cap_margin 10 -max_utilization 85
 repair_timing -hold -hold_margin 10 -max_utilization 85
+source $::env(FLOW_DIR)/shift_hold.tcl
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
