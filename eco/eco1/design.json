@@ -1,0 +1,104 @@
+{
+  "top": "chilkat_rtr",
+  "files": [
+    "build/chilkat_rtr_eco1/src/rtl/ckr_pkg.sv",
+    "build/chilkat_rtr_eco1/src/rtl/chilkat_rtr.sv",
+    "build/chilkat_rtr_eco1/src/rtl/ckr_apb_slave.sv",
+    "build/chilkat_rtr_eco1/src/rtl/ckr_clock_gate.sv",
+    "build/chilkat_rtr_eco1/src/rtl/ckr_crossbar.sv",
+    "build/chilkat_rtr_eco1/src/rtl/ckr_downlink_table.sv",
+    "build/chilkat_rtr_eco1/src/rtl/ckr_ejection_unit.sv",
+    "build/chilkat_rtr_eco1/src/rtl/ckr_event_counter.sv",
+    "build/chilkat_rtr_eco1/src/rtl/ckr_injection_unit.sv",
+    "build/chilkat_rtr_eco1/src/rtl/ckr_input_unit.sv",
+    "build/chilkat_rtr_eco1/src/rtl/ckr_link_fsm.sv",
+    "build/chilkat_rtr_eco1/src/rtl/ckr_link_power.sv",
+    "build/chilkat_rtr_eco1/src/rtl/ckr_output_unit.sv",
+    "build/chilkat_rtr_eco1/src/rtl/ckr_reg_file.sv",
+    "build/chilkat_rtr_eco1/src/rtl/ckr_regs.sv",
+    "build/chilkat_rtr_eco1/src/rtl/ckr_reset_sync.sv",
+    "build/chilkat_rtr_eco1/src/rtl/ckr_route_unit.sv",
+    "build/chilkat_rtr_eco1/src/rtl/ckr_rr_arbiter.sv",
+    "build/chilkat_rtr_eco1/src/rtl/ckr_sram_1p256x32.sv",
+    "build/chilkat_rtr_eco1/src/rtl/ckr_sram_2p128x64.sv",
+    "build/chilkat_rtr_eco1/src/rtl/ckr_switch_alloc.sv",
+    "build/chilkat_rtr_eco1/src/rtl/ckr_sync.sv",
+    "build/chilkat_rtr_eco1/src/rtl/ckr_vc_alloc.sv",
+    "build/chilkat_rtr_eco1/src/rtl/ckr_vc_queue.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "clk_apb",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_apb_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "chilkat_rtr_tb",
+    "files": [
+      "build/chilkat_rtr_eco1/src/tb/ckr_tb_pkg.sv",
+      "build/chilkat_rtr_eco1/src/tb/ckr_tb_link.sv",
+      "build/chilkat_rtr_eco1/src/tb/ckr_tb_bridge.sv",
+      "build/chilkat_rtr_eco1/src/tb/chilkat_rtr_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=queued_routes,inherit_fairness,dateline_ring_y",
+      "+test=table_down_up,down_under_stream",
+      "+test=core_reset_traffic,apb_reset_traffic",
+      "+test=sleep_under_worm,sleep_wake_queued,link_reset_worm",
+      "+test=two_sided_sleep,sleep_answer_delay",
+      "+test=core_reset_bridge,lost_link",
+      "+test=bridge_reset,fall_single_flits",
+      "+test=reset_held_packet,reset_closed_worm",
+      "+test=far_reset_asleep,fall_under_stream",
+      "+test=down_queued_head,reset_grants",
+      "+test=reset_offsets,configure_gate"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/ckr_model.py",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/chilkat_rtr_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "A High-Performance Optoelectronic Interconnect Router: Using Increased Bandwidth to Enable Latency Reduction"
+    ]
+  }
+}

@@ -19,7 +19,10 @@ that moves hold buffers on such paths to the faster threshold, a recorded sign-o
 rebuilt final stage gave `SIGNOFF PASS chilkat_rtr: 29 passed`, but no single `make signoff`
 of revision B has yet given SIGNOFF PASS, so the miss stands in `signoff/pending`. Release 1.3
 (revision A with engineering change 1, signed off from run 21) stays buildable from commit
-c5acd67, with its `make eco1-*` targets and `eco/eco1/`, and release 1.2 from 1b8de03. The
+c5acd67, and release 1.2 from 1b8de03. The scripts, patches and sign-off configuration of
+engineering change 1 (`eco/eco1/`, `flow/eco1*.tcl`, `signoff/chilkat_rtr_eco1.*`,
+`scripts/gds_layer_diff.py`, `tests/cases/spare_eco1_faults.tcl`) stay in the tree, outside
+the build and CI; they run at commit c5acd67 with its `make eco1-*` targets. The
 release notes of every release are in `doc/release*.rst`.
 
 ![chilkat_rtr after routing](runs/images/final.png)
