@@ -108,7 +108,14 @@ avoids all four. Their bench cases are described by what they do.
 | 9   | The core reset is held while firmware reads a  | minor    | The core reset status is synchronised    | ``+test=core_reset_traffic``,    |
 |     | counter. The core side's synchronisers never   |          | into ``clk_apb`` and listed as a         | APB accesses during a core reset |
 |     | acknowledge, so PREADY stays low and the bus   |          | crossing. While it is set no request is  | and in the first cycle after it  |
-|     | hangs.                                         |          | raised and the access ends with PSLVERR. | ends.                            |
+|     | hangs. A short reset hangs it too when         |          | raised and the access ends with PSLVERR. | ends.                            |
+|     | ``clk_apb`` is 50 MHz or slower. At 25 ns,     |          | The core holds the status after its      | ``+test=core_reset_short_pulse`` |
+|     | ``rst_core_n`` low for 1 to 12 ns just after a |          | release until the APB side's             | (planned), at a ``clk_apb`` of   |
+|     | NODE read raises its request leaves the status |          | synchronised copy returns through a      | 25 ns, with pulses of 1 to 12 ns |
+|     | set for 17 to 20 ``clk_core`` cycles, less     |          | two-flop synchroniser on ``clk_core``,   | just after the setup phase of a  |
+|     | than one APB cycle. The synchroniser misses    |          | so every reset is seen at any APB clock  | core access, which must end with |
+|     | it, the core waits for the request to fall,    |          | rate.                                    | PSLVERR within 12 cycles.        |
+|     | and STATUS reads 0.                            |          |                                          |                                  |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
 | 10  | The 128x64 Liberty gives 1.345 pJ per edge on  | serious  | The grid is sized for the Liberty power  | Sign-off's power and ir checks.  |
 |     | each clock pin, about 5.7 mW per macro at      |          | plus the specified figure, with VDD and  | Run 9's first routed grid read   |

@@ -641,9 +641,9 @@ and the table entries.
 Register      Bits       Field          Meaning
 ============  =========  =============  ============================================================
 ID            [31:0]     id             0x434B5202 (0x434B5201 in revision A)
-STATUS        [0]        core_in_reset  1 from the first ``clk_core`` edge of a core reset until
-                                        16 ``clk_core`` cycles after its synchronised release,
-                                        seen through a synchroniser on ``clk_apb``
+STATUS        [0]        core_in_reset  1 from the first ``clk_core`` edge of a core reset until the
+                                        core, out of reset, has seen the bit set on ``clk_apb``,
+                                        with a synchroniser each way
 NODE          [3:0]      x              own x coordinate
 NODE          [7:4]      y              own y coordinate
 NODE          [11:8]     z              own z coordinate
@@ -811,7 +811,8 @@ core               flit on a network rx   cannot occur, because the far end has 
 core               flit on ``local_rx``   cannot occur until the local link is up and the first
                                           ``local_rx_credit`` pulse has come, after the CTRL write
 core               APB core register      ``PSLVERR`` until STATUS.core_in_reset reads 0, which takes
-                                          at most 4 cycles of ``clk_apb`` after ``rst_core_n`` rises
+                                          at most 4 cycles of ``clk_apb`` after the core registers
+                                          leave reset
 core               APB write to CTRL      as any core register. A write that ends with ``PSLVERR``
                                           leaves the ports closed, and the first one served opens them
 core               APB ID or STATUS       served normally

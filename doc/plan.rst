@@ -605,7 +605,9 @@ The crossings are the APB request into ``clk_core`` and the acknowledge back,
 each through a two-flop synchroniser, the address, write flag and data held
 stable by the APB side while the request is high, the read data held by the
 core side until the acknowledge is seen, and the core reset status
-synchronised into ``clk_apb``. Nothing else crosses.
+synchronised into ``clk_apb``, with the APB side's copy synchronised back
+into ``clk_core``. The core holds the status set until that copy returns, so
+a core reset of any width is seen on ``clk_apb``. Nothing else crosses.
 
 6.2 Resets
 ----------

@@ -9,6 +9,7 @@ module ckr_reg_file
   input  logic            rst_n,
   input  logic            test_en,
   input  logic            req_sync,
+  input  logic            status_seen,
   output logic            ack,
   input  logic [9:0]      held_addr,
   input  logic            held_write,
@@ -59,7 +60,6 @@ module ckr_reg_file
 
   logic [2:0]  state;
   logic [2:0]  state_next;
-  logic [3:0]  release_count;
   logic        capture;
   logic        access_done;
   logic [9:0]  core_addr;
@@ -101,15 +101,14 @@ module ckr_reg_file
   // Reset status toward the APB side
   // ==========================================================================
 
-  // Held for 16 cycles after the reset ends, longer than one APB period, so
-  // that the APB side sees even a reset pulse shorter than its own clock.
+  // Held after the release until the APB side's synchronised copy comes back
+  // set, so that a reset far shorter than an APB period is still seen there
+  // and ends any access left waiting for the core.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      release_count <= 4'd0;
-      core_status   <= 1'b1;
-    end else begin
-      release_count <= release_count + {3'd0, release_count != 4'd15};
-      core_status   <= release_count != 4'd15;
+      core_status <= 1'b1;
+    end else if (status_seen) begin
+      core_status <= 1'b0;
     end
   end
 

@@ -50,6 +50,7 @@ module ckr_regs
   logic        ack_sync;
   logic        core_status;
   logic        core_in_reset;
+  logic        status_seen;
   logic [9:0]  held_addr;
   logic        held_write;
   logic [31:0] held_wdata;
@@ -102,11 +103,18 @@ module ckr_regs
     .sync_out (req_sync)
   );
 
+  ckr_sync #(.WIDTH(1)) u_status_echo (
+    .clk      (clk_core),
+    .async_in (core_in_reset),
+    .sync_out (status_seen)
+  );
+
   ckr_reg_file u_reg_file (
     .clk              (clk_core),
     .rst_n            (rst_core_n_sync),
     .test_en          (scan_en),
     .req_sync         (req_sync),
+    .status_seen      (status_seen),
     .ack              (ack),
     .held_addr        (held_addr),
     .held_write       (held_write),

@@ -51,6 +51,11 @@ from   = ["u_regs.req", "u_regs.ack", "u_regs.core_status"]
 reason = "four-phase request and acknowledge, and the core reset status, each through a two-flop synchroniser (specification, section 6.1)"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.core_in_reset"]
+reason = "the APB side's synchronised core reset status, returned through a two-flop synchroniser so that the core holds the status until the APB side has seen it (specification, section 6.1)"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_core_n"]
 to     = ["u_core_reset.stage"]
