@@ -169,8 +169,9 @@ Ports and Registers, section 4.1.
   ``phy_<d>_wake_req``.
 * It puts the link to sleep only while both routers hold
   ``phy_<d>_sleep_req`` high, and then lowers ``phy_<d>_active`` at both
-  ends. When a request ends while the sleep is being agreed, the fall must
-  reach the pin no later than the fourth ``clk_core`` edge after
+  ends. When a request ends while the sleep is being agreed and the link
+  still sleeps, ``phy_<d>_active`` is low at the latest from the cycle that
+  starts at the fourth ``clk_core`` edge after the edge at which
   ``phy_<d>_sleep_req`` falls.
 * It lowers ``phy_<d>_active`` whenever the link is lost or either router is
   reset, holds it low while either router is in reset, and drops every flit
@@ -218,10 +219,13 @@ a credit epoch. While the link is down the router holds ``local_tx_valid`` and
 and abandons the packet that it was sending, which it may send again from its
 head once it has credits. It drops body and tail flits that arrive on a class
 with no open packet, and once the link is up it returns credits for its free
-ejection slots. With ``local_bridge_ready`` already high, the first
-``local_rx_credit`` pulse comes after the second ``clk_core`` edge after the
-CTRL write takes effect from release 1.3 on, and after the fifth edge after
-``rst_core_n`` rises in release 1.2. Either side can therefore be reset alone.
+ejection slots. The router takes a ``local_tx_credit`` pulse from the first
+cycle in which the bridge drives ``local_bridge_ready`` high while
+``local_router_ready`` is high. With ``local_bridge_ready`` already high, the
+first ``local_rx_credit`` pulse comes after the second ``clk_core`` edge after
+the CTRL write takes effect from release 1.3 on, and after the fifth edge
+after ``rst_core_n`` rises in release 1.2. Either side can therefore be reset
+alone.
 
 2.4 APB
 -------
@@ -353,8 +357,9 @@ on unchanged.
 -----------------
 
 Each reset may be released at any time with respect to its clock, and each
-clock must run while its reset is released. A chip comes up in the order
-below.
+clock must run while its reset is released. ``clk_core`` must run whenever
+the APB port is used, also while ``rst_core_n`` is asserted. A chip comes up
+in the order below.
 
 1. Assert both resets, start both clocks, and hold ``scan_en`` and
    ``scan_mode`` low.

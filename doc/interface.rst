@@ -193,11 +193,14 @@ the local port. On the local output ``local_tx_class`` is the packet's class.
 A discarded packet never appears on an output. Its flits are drained at one
 per cycle and their credits returned, and it is counted once in ROUTE_DISCARDS
 of its input. A packet is discarded when both directions of the
-ring that it enters are blocked, or when its head meets a down link inside a
-ring.
+ring that it enters are blocked, when its head meets a down link inside a
+ring, or when it arrives on a port of a later dimension than the one that it
+still needs.
 
-A head from a network input with no contention reaches the output pins
-6 cycles after it was on the input pins, with the SRAM write and read included.
+A head from a network input with no contention reaches a network output
+6 cycles after it was on the input pins, with the SRAM write and read
+included, and the local output after 7. A head from the local input reaches a
+network output after 8 cycles and the local output after 9.
 
 
 3 Credits
@@ -327,9 +330,11 @@ sideband must keep the rules below.
   both directions, and raises it when either end raises
   ``phy_<d>_wake_req``.
 * It puts the link to sleep only while ``phy_<d>_sleep_req`` is high at both
-  ends, and then lowers ``phy_<d>_active`` at both. The fall must reach the
-  pin no later than the fourth ``clk_core`` edge after ``phy_<d>_sleep_req``
-  falls, when the request ends while the sleep is being agreed.
+  ends, and then lowers ``phy_<d>_active`` at both. When the request ends
+  while the sleep is being agreed and the link still sleeps,
+  ``phy_<d>_active`` is low at the latest from the cycle that starts at the
+  fourth ``clk_core`` edge after the edge at which ``phy_<d>_sleep_req``
+  falls.
 * It lowers ``phy_<d>_active`` whenever the link is lost or the far router is
   reset, and drops every flit and credit that was in the link at that time.
 * It presents no flit and no credit in a cycle in which ``phy_<d>_active`` is
@@ -365,10 +370,11 @@ more (see below). A link whose OVERRIDE.lost is set enters DOWN at the fourth
 edge after the write, and while the bit is set no request moves it (section
 4.5). A cycle is idle when no output VC of the port is allocated, no request
 is made for the link and OVERRIDE.awake of the link is clear. A request is a
-head routed to the link by any route unit, a VC or switch allocation request
-for its output, or a set OVERRIDE.awake bit. The link is quiet when no output
-VC is allocated, all four credit counters are at 32, the leaving register is
-empty and no request is made.
+route decision to the link by any route unit, a head at the front of its VC
+queue or injection FIFO that waits for an output VC of the link, a switch
+request for its output, or a set OVERRIDE.awake bit. The link is quiet when
+no output VC is allocated, all four credit counters are at 32, the leaving
+register is empty and no request is made.
 
 ==========  ===============================================================  ==========
 From        Condition                                                        To
@@ -399,7 +405,8 @@ in WAKING or DOWN changes no state but has the effects of section 4.3.
 
 A head counts as routed to a link from its route decision until it is granted
 an output VC or dropped under OVERRIDE.lost, wherever it waits (arriving
-register, VC queue, injection FIFO or allocator). When OVERRIDE.down is set,
+register, VC queue, injection FIFO or allocator). This count of routed heads
+is what OVERRIDE.down waits for. When OVERRIDE.down is set,
 route units stop routing heads into the link 2 cycles later. Heads already
 routed to it keep their route and are served normally, so the link keeps its
 states, and wakes for them if it is asleep, until the last of them has its VC.
@@ -490,7 +497,8 @@ local port (section 3.2) with the effects below.
   started to leave on ``local_tx`` is dropped up to its tail as it reaches the
   ejection FIFO's output (FLUSHED[6]). A flit in the output register when the
   router sees the fall is dropped and counts as having left, so a head caught
-  there drops its whole packet. Packets that had not started wait.
+  there drops its whole packet, and a packet whose tail or only flit is
+  dropped there is counted in FLUSHED[6]. Packets that had not started wait.
 * A packet in an injection FIFO whose head has arrived and whose tail has not
   is completed by a generated tail after its last flit (LINK_EVENTS[6], upper
   half). Unlike a network input, the injection FIFO stores the generated tail,
@@ -501,7 +509,10 @@ local port (section 3.2) with the effects below.
 * The bridge zeroes its injection counters and abandons the packet that it was
   sending. It may send that packet again from its head once it has credits.
   It drops body and tail flits that arrive on a class with no open packet, and
-  once the link is up it returns credits for its free ejection slots.
+  once the link is up it returns credits for its free ejection slots. The
+  router takes a ``local_tx_credit`` pulse from the first cycle in which the
+  bridge drives ``local_bridge_ready`` high while ``local_router_ready`` is
+  high.
 
 4.5 Lost link
 -------------
@@ -612,8 +623,10 @@ Address           Name                Access  Clock   Reset         Content
 ================  ==================  ======  ======  ============  ==============================================
 
 Every other address in 0x000 to 0xFFF is unmapped. The STATUS
-reset value is the one seen while the core is in reset, and LINK_STATE reads
-WAKING on every link until the links come up.
+reset value is the one seen while the core is in reset. STATUS reads 1, and
+core registers answer with ``PSLVERR``, from the first ``clk_core`` edge of a
+core reset (section 5.3). LINK_STATE reads WAKING on every link until the
+links come up.
 
 5.3 Configuration registers
 ---------------------------
@@ -681,12 +694,16 @@ LINK_EVENTS[p]       [31:16]  a generated tail on input p
 ===================  =======  ====================================================================
 
 FLUSHED counts every event of a cycle in that cycle, so k events in one
-cycle add k. Revision A took one event per cycle and held the rest back.
+cycle add k. FLUSHED[6] is the exception. It takes one event per cycle, so
+the second of two packets cut at one fall of the local link is counted a
+cycle later. Revision A took one event per cycle and held the rest back.
 
 A counter moves at the second ``clk_core`` edge after its event. A read
 returns the value in the ``clk_core`` cycle in which the request is seen
 there, between the fourth and fifth ``clk_core`` edges after the setup phase
-ends, so events in the last cycles before that may or may not be in it.
+ends, or one ``clk_apb`` cycle later when the read follows another core
+access back to back (section 5.1). Events in the last cycles before that may
+or may not be in it.
 
 5.5 Down-link table
 -------------------
@@ -769,14 +786,18 @@ reset. Each network input returned its credits once its sample of
 after ``rst_core_n`` rose, and with ``local_bridge_ready`` already high the
 first ``local_rx_credit`` pulse was on the pin after the fifth edge.
 
-The APB side keeps working through a core reset. STATUS.core_in_reset is set,
+The APB side keeps working through a core reset. From the second ``clk_core``
+edge after ``rst_core_n`` asserts, STATUS.core_in_reset reads 1 (section 5.3)
 and accesses to core registers complete at once with ``PSLVERR``. An access
 that was already waiting for the core when the reset asserted ends with
 ``PSLVERR`` when the status is seen, and its write may or may not have been
-done. A configuration write done before the reset is undone by it, and a
-CTRL write that ends with ``PSLVERR`` while STATUS.core_in_reset is set never
-reaches ``clk_core`` after the reset. Either way ``configured`` is clear after
-the reset, and CTRL must be written again once STATUS.core_in_reset reads 0.
+done. If the core had answered it more than one ``clk_apb`` cycle before the
+reset asserted, it ends normally instead, with the data read before the reset,
+and an answer within that cycle may give either outcome. A configuration write
+done before the reset is undone by it, and a CTRL write that ends with
+``PSLVERR`` while STATUS.core_in_reset is set never reaches ``clk_core`` after
+the reset. Either way ``configured`` is clear after the reset, and CTRL must
+be written again once STATUS.core_in_reset reads 0.
 
 The link-layer controllers take every link of the router down when it is
 reset, so each neighbour sees a link reset on the facing port (section 4.3).
@@ -838,8 +859,9 @@ APB TABLE write and heads being injected         Each head keeps the entry that 
 APB write to a counter in a cycle that counts    The counter holds the written value plus the events of that cycle.
 APB read of a counter that is counting           The value at the ``clk_core`` cycle of the request. The order
                                                  against events near that cycle is free.
-several FLUSHED events in one cycle              All are counted in that cycle (revision A: one per cycle, the
-                                                 rest in later cycles).
+several FLUSHED events in one cycle              All are counted in that cycle, except on FLUSHED[6], where the
+                                                 second is counted in the next cycle (revision A: one per cycle,
+                                                 the rest in later cycles).
 several generated tails on one input in one      All are counted in LINK_EVENTS, one per cycle.
 cycle
 credit and flit on one VC in one cycle           The counter is unchanged.
@@ -884,8 +906,11 @@ far router reset while the link sleeps           The link comes up with a new cr
                                                  survives.
 link reset and a head waiting for that link      The head waits through WAKING and is sent once credits have
                                                  returned.
-core reset during an APB core access             ``PSLVERR``, with the write done or not. The ports stay closed
-                                                 until CTRL is written after the reset.
+core reset during an APB core access             ``PSLVERR``, with the write done or not. An access that the core
+                                                 had answered more than one ``clk_apb`` cycle before the reset
+                                                 asserted ends normally, with the data read before the reset, and
+                                                 within that cycle the outcome is free. The ports stay closed until
+                                                 CTRL is written after the reset.
 neighbour traffic during bring-up after a core   No flit enters before the CTRL write, and every head is routed
 reset                                            with the values written. In release 1.2 heads that arrived
                                                  before NODE was written were routed as if it were zero.

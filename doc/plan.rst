@@ -153,8 +153,9 @@ marking it lost. No U-turn exists, so the packet is discarded and counted.
 2.4 Discards
 ------------
 
-A packet is discarded in two cases. Both directions are blocked at a ring
-entry, or its head meets a DOWN link inside a ring. A head routed to a link
+A packet is discarded in three cases. Both directions are blocked at a ring
+entry, its head meets a DOWN link inside a ring, or it arrives on a port of a
+later dimension than the one that it still needs. A head routed to a link
 before firmware sets OVERRIDE.down keeps its route and leaves on the link,
 which goes DOWN only after the last such head has its VC (section 4.2). A
 head routed to a link before firmware sets OVERRIDE.lost is not sent. It is
@@ -208,9 +209,11 @@ the bridge runs dry and a free cycle comes within the local credit loop.
 3.1 Head flit stages
 --------------------
 
-A head flit from a network port passes the six stages below. It leaves the
-output pins 6 cycles after it was on the input pins, one cycle inside the
-7-cycle limit.
+A head flit from a network port passes the six stages below. It leaves a
+network output 6 cycles after it was on the input pins, one cycle inside the
+7-cycle limit, and the local output after 7. A head from the local input
+leaves a network output after 8 cycles and the local output after 9 (section
+4.4).
 
 =====  =======  ==================================================================
 Cycle  Stage    Action
@@ -473,8 +476,8 @@ waits for a later cycle. A drop under OVERRIDE.lost of an X output can take
 the packets of all 22 input VCs that reach it within a few cycles, with up
 to six dropped heads, one per source input, and four freed output VCs in one
 cycle. Every packet is thus delivered, discarded or flushed exactly once,
-and the testbench's check of this has no allowance. FLUSHED[6] counts as in
-revision A (interface specification, section 4.4).
+and the testbench's check of this has no allowance. FLUSHED[6] counts as the
+interface specification gives in sections 4.4 and 5.4.
 
 4.4 Local credit loop
 ---------------------
@@ -1039,10 +1042,11 @@ design review findings that they cover.
 
 A port moves 128 bits per cycle, so at 1.0625 GHz it carries
 128 x 1.0625 = 136 Gb/s, which is what four link lanes carry after coding.
-Seven ports give 7 x 136 = 952 Gb/s. The network ports hold this at any packet
-length because 32 credits per VC far exceed their credit loop. The local port
-holds it for packets of any length once ``LOCAL_FIFO_DEPTH`` is at least the
-loop of section 4.4.
+Seven ports give 7 x 136 = 952 Gb/s. Every port must hold this at any packet
+length, whichever of its VCs the packets use, and whether or not each needs a
+new output VC. The 32 credits per VC of a network port far exceed its credit
+loop. The local port holds it for packets of any length once
+``LOCAL_FIFO_DEPTH`` is at least the loop of section 4.4.
 
 9.2 Cycle budget
 ----------------
@@ -1145,8 +1149,8 @@ worst case          24     174          178                 167.5
 
 The injection path of section 4.4 adds two cycles at the source, because a
 head passes three entry registers before its FIFO instead of one arriving
-register. Contention adds its own term, which the
-reference model leaves outside this formula.
+register, and the ejection FIFO adds one at the destination. Contention adds
+its own term, which the reference model leaves outside this formula.
 
 9.7 Macro power and IR drop
 ---------------------------
@@ -1312,17 +1316,19 @@ The formula's term is the average over unidirectional rings. With both
 directions and the shorter one taken, each ring adds k/4 = 4 hops on
 average, so the torus average is 12.
 
-Zero-load latency counts 6 cycles for every router traversal (injection and
-ejection included), 1 cycle per hop for the wire and link-layer controllers,
-which is an assumption of the model, and L - 1 cycles for the rest of the
-packet. The head latency is then 6 (H + 1) + H cycles. The table gives the
-figures for 5-flit packets at 941 ps.
+Zero-load latency counts 6 cycles for every router that a head passes from a
+network input to a network output, 8 at the source (local input to network
+output) and 7 at the destination (network input to local output), 1 cycle per
+hop for the wire and link-layer controllers, which is an assumption of the
+model, and L - 1 cycles for the rest of the packet. The head latency is then
+6 (H - 1) + 8 + 7 + H = 7 H + 9 cycles. The table gives the figures for
+5-flit packets at 941 ps.
 
 =====================  ======  ============  ==========
 Traffic                Hops    Cycles        ns
 =====================  ======  ============  ==========
-Average                12.003  94.0          88.5
-Worst case             24      178           167.5
+Average                12.003  97.0          91.3
+Worst case             24      181           170.3
 =====================  ======  ============  ==========
 
 The reference model's form, Tc [H (6 + 1) + L] with its own 22.5 hops, gives
