@@ -17,6 +17,8 @@ DIMENSIONS     = 3
 WRAP_LINK      = RADIX - 1
 CYCLE_PS       = 941
 ROUTER_CYCLES  = 6
+SOURCE_CYCLES  = 8
+SINK_CYCLES    = 7
 
 # One cycle per hop for the wire and the link-layer controllers is assumed,
 # not designed. The latency command takes another value.
@@ -523,8 +525,11 @@ def reference_hops():
     return DIMENSIONS * (RADIX - 1) / 2
 
 
+# Network to network in each transit router, local to network at the source
+# and network to local at the destination. With no hop the two ends are one
+# router, local to local, which the same sum gives (9 cycles).
 def head_latency_cycles(hops, link_cycles=LINK_CYCLES):
-    return ROUTER_CYCLES * (hops + 1) + link_cycles * hops
+    return ROUTER_CYCLES * (hops - 1) + SOURCE_CYCLES + SINK_CYCLES + link_cycles * hops
 
 
 def packet_latency_cycles(hops, flits, link_cycles=LINK_CYCLES):

@@ -596,12 +596,13 @@ class Latency(unittest.TestCase):
         self.assertEqual(m.hop_statistics(bidirectional=False)["average"], 22.5)
 
     def test_zero_load_latency(self):
-        self.assertEqual(m.head_latency_cycles(0), 6)
-        self.assertEqual(m.head_latency_cycles(1, link_cycles=1), 13)
-        self.assertEqual(m.packet_latency_cycles(24, 5, link_cycles=1), 178)
+        self.assertEqual(m.head_latency_cycles(0), 9)
+        self.assertEqual(m.head_latency_cycles(1, link_cycles=1), 16)
+        self.assertEqual(m.packet_latency_cycles(24, 5, link_cycles=1), 181)
         self.assertEqual(m.reference_latency_cycles(12, 5, link_cycles=1), 89)
         rows = {row[0]: row for row in m.latency_table(5, 1)}
-        self.assertAlmostEqual(rows["worst case"][4], 178 * 0.941)
+        self.assertAlmostEqual(rows["worst case"][4], 181 * 0.941)
+        self.assertAlmostEqual(rows["average, distinct pairs"][3], 97.0, places=1)
 
 
 if __name__ == "__main__":
