@@ -863,6 +863,7 @@ module chilkat_rtr_tb;
       far_passive[p]      = 0;
       late_answer[p]      = 0;
       stays_down[p]       = 0;
+      fall_cycles[p]      = 0;
       sleep_agreement[p]  = 2;
       down_override[p]    = 0;
       phy_wake_cycles[p]  = 8;
@@ -4190,6 +4191,135 @@ module chilkat_rtr_tb;
   endtask
 
   // ==========================================================================
+  // Two-cycle falls of phy_active under streaming worms (fall_two_cycles)
+  // ==========================================================================
+
+  // Each output carries packets of one to eight flits from its opposite
+  // input on all four VCs and from the local port, and its PHY falls for
+  // exactly two cycles, the shortest level allowed, at a different point of
+  // the worms in each round. The link model holds every flit after the fall
+  // to a credit of the new epoch, and the final account holds FLUSHED to
+  // the packets that the pins show cut or never started.
+  localparam int SHORT_ROUNDS  = 5;
+  localparam int SHORT_PACKETS = 24;
+  localparam int SHORT_FALL    = 2;
+
+  task automatic test_fall_two_cycles();
+    int          source;
+    int          run;
+    int          fall;
+    int          low;
+    int          length;
+    int          id;
+    int          first;
+    int          cut;
+    int          on_wire;
+    int          unseen;
+    logic [11:0] target;
+
+    cycle_limit = 20000;
+    first       = packets.size();
+    for (int p = 0; p < NETWORK_PORTS; p++) fall_cycles[p] = SHORT_FALL;
+    watch_stalls();
+    for (int out_port = 0; out_port < NETWORK_PORTS; out_port++) begin
+      source = out_port ^ 1;
+      target = destination(source, out_port, 3);
+      for (int round = 0; round < SHORT_ROUNDS; round++) begin
+        for (int k = 0; k < SHORT_PACKETS; k++) begin
+          length = (k % 5 == 0) ? 1 : 2 + random_below(7);
+          if (k % 3 == 2) id = launch(LOCAL, {1'(k % 2), 1'b0}, destination(LOCAL, out_port, 3), length);
+          else            id = launch(source, 2'(k % 4), target, length);
+        end
+
+        // Fall after a run at full rate whose length moves the fall along
+        // the worms from round to round
+        run = 0;
+        for (int k = 0; run < FULL_RATE_RUN + (3 * round + out_port) % 8; k++) begin
+          if (k > 400) fail($sformatf("the stream into %s did not run at one flit per cycle", port_name(out_port)));
+          run = tx_valid[out_port] ? run + 1 : 0;
+          @(posedge clk_core);
+        end
+        #(period_ns / 4.0);
+        mark_in_flight(0, out_port);
+        fall = phy_falls[out_port];
+        force_link_reset[out_port] = 1;
+        link_resets[out_port]++;
+        for (int k = 0; phy_active[out_port]; k++) begin
+          if (k > 20) fail($sformatf("the PHY of %s did not fall", port_name(out_port)));
+          @(posedge clk_core);
+        end
+        low = 0;
+        while (!phy_active[out_port]) begin
+          low++;
+          if (low > SHORT_FALL) fail($sformatf("the PHY of %s stayed down for over %0d cycles", port_name(out_port), SHORT_FALL));
+          @(posedge clk_core);
+        end
+        if (low != SHORT_FALL || phy_falls[out_port] != fall + 1) begin
+          fail($sformatf("the PHY of %s fell for %0d cycles in %0d falls, expected one of %0d", port_name(out_port), low,
+                         phy_falls[out_port] - fall, SHORT_FALL));
+        end
+        #(period_ns / 4.0);
+      end
+      drain(3000);
+    end
+
+    cut     = 0;
+    on_wire = 0;
+    unseen  = 0;
+    for (int k = first; k < packets.size(); k++) begin
+      if (packets[k].cut_at_output && packets[k].tail_out) on_wire++;
+      if (packets[k].cut_at_output && !packets[k].tail_out) cut++;
+      if (!packets[k].done && !packets[k].cut_at_output && packets[k].received == 0) unseen++;
+    end
+    $display("fall_two_cycles: %0d falls of two cycles, %0d packets cut at the pins, %0d ended on the wire, %0d flushed unseen",
+             NETWORK_PORTS * SHORT_ROUNDS, cut, on_wire, unseen);
+    if (cut == 0) fail("no two-cycle fall cut a worm on the pins");
+  endtask
+
+  // ==========================================================================
+  // OVERRIDE.down cleared under allocated packets (down_clear_waking)
+  // ==========================================================================
+
+  // Four long packets stream on yp, one per VC, with every credit returned
+  // at once. OVERRIDE.down of yp is written and cleared from 0 to 30 cycles
+  // after the first write ends, so the link leaves DOWN for WAKING while the
+  // packets still hold their VCs. The PHY stays up. The link model fails any
+  // flit while wake_req or sleep_req is high.
+  localparam int CLEAR_DELAY_LAST = 30;
+  localparam int CLEAR_DELAY_STEP = 2;
+  localparam int CLEAR_LENGTH     = 64;
+
+  task automatic test_down_clear_waking();
+    int worms [VCS];
+    bit under_way;
+
+    cycle_limit = 20000;
+    for (int delay = 0; delay <= CLEAR_DELAY_LAST; delay += CLEAR_DELAY_STEP) begin
+      foreach (worms[v]) worms[v] = launch(YN, 2'(v), destination(YN, YP, 2), CLEAR_LENGTH);
+      foreach (worms[v]) wait_sent(worms[v], 4, 300, "worm on yp before OVERRIDE.down");
+
+      down_override[YP] = 1;
+      override_value    = 32'h0000_0004;
+      write_register(OVERRIDE_ADDR, override_value);
+      cycles(delay);
+      down_override[YP] = 0;
+      wake_rise[YP]     = NEVER;
+      override_value    = '0;
+      write_register(OVERRIDE_ADDR, override_value);
+
+      // The link must have gone through WAKING with the packets under way
+      for (int k = 0; wake_rise[YP] == NEVER; k++) begin
+        if (k > 100) fail($sformatf("yp did not wake after OVERRIDE.down was cleared %0d cycles after it was set", delay));
+        cycles(1);
+      end
+      under_way = 0;
+      foreach (worms[v]) under_way |= !packets[worms[v]].done;
+      if (!under_way) fail($sformatf("the four packets had left before yp woke (delay %0d)", delay));
+      foreach (worms[v]) wait_done(worms[v], 1000, $sformatf("worm on yp after OVERRIDE.down cleared with delay %0d", delay));
+    end
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -4231,6 +4361,8 @@ module chilkat_rtr_tb;
       "lost_sweep":         place = '{5, 5, 5};
       "lost_flood":         place = '{6, 5, 4};
       "fall_tails":         place = '{4, 9, 6};
+      "fall_two_cycles":    place = '{7, 10, 5};
+      "down_clear_waking":  place = '{5, 5, 5};
       default: fail($sformatf("unknown test %s", name));
     endcase
     case_start = cycle;
@@ -4267,6 +4399,8 @@ module chilkat_rtr_tb;
       "lost_sweep":         test_lost_sweep();
       "lost_flood":         test_lost_flood();
       "fall_tails":         test_fall_tails();
+      "fall_two_cycles":    test_fall_two_cycles();
+      "down_clear_waking":  test_down_clear_waking();
       default: ;
     endcase
     finish_run();

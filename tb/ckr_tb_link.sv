@@ -42,6 +42,15 @@ module ckr_tb_link
   localparam int FIRST_CREDIT     = 4;
   localparam int STATE_ANSWER     = 4;
 
+  // A router takes a credit into an input register and drives its flits
+  // from output registers, so a flit can use a credit that was on the pins
+  // two cycles before it at the earliest. Its own sample of phy_active is
+  // one edge behind the pin, so a far router returns its first credit two
+  // cycles after the rise, and the router may do no sooner.
+  localparam int CREDIT_TO_FLIT   = 2;
+  localparam int RISE_TO_CREDIT   = 2;
+  localparam int OLD_EPOCH_WINDOW = 16;
+
   longint edge_count = 0;
 
   // PHY
@@ -68,6 +77,8 @@ module ckr_tb_link
 
   int occupancy [VCS] = '{default: 0};
   int granted   [VCS] = '{default: 0};
+  int recent    [VCS] = '{default: 0};
+  bit returned  [VCS] = '{default: 0};
 
   // Router sideband as seen at the pins
   bit     sleep_before      = 0;
@@ -117,6 +128,8 @@ module ckr_tb_link
     for (int v = 0; v < VCS; v++) begin
       credits[PORT][v] = 0;
       granted[v]       = 0;
+      recent[v]        = 0;
+      returned[v]      = 0;
       if (current[v] != 0 && position[v] != 0) begin
         item               = packets[current[v]];
         item.cut_at_source = 1;
@@ -218,6 +231,10 @@ module ckr_tb_link
 
     for (int v = 0; v < VCS; v++) begin
       if (!rx_credit[v]) continue;
+      if (was_active && edge_count - rise_edge <= RISE_TO_CREDIT) begin
+        fail($sformatf("router returned a credit on %s VC %0d %0d cycles after phy_active rose, before its sample can have seen the rise",
+                       port_name(PORT), v, edge_count - 1 - rise_edge));
+      end
       if (was_active) begin
         if (credits[PORT][v] >= VC_SLOTS) begin
           fail($sformatf("router returned a credit on %s VC %0d beyond its %0d slots", port_name(PORT), v, VC_SLOTS));
@@ -231,8 +248,13 @@ module ckr_tb_link
     end
 
     lane = int'(tx_vc);
-    if (tx_valid && (sleep_req || (wake_req && !dead_wire && !down_override[PORT]))) begin
-      fail($sformatf("router sent on %s with %s high", port_name(PORT), sleep_req ? "sleep_req" : "wake_req"));
+    // No flit while ASLEEP or WAKING. A DOWN link raises wake_req only
+    // while the PHY is down, where the flit checks below apply.
+    if (tx_valid && sleep_req) begin
+      fail($sformatf("router sent on %s VC %0d with sleep_req high, while the link was ASLEEP", port_name(PORT), lane));
+    end
+    if (tx_valid && wake_req && !dead_wire) begin
+      fail($sformatf("router sent on %s VC %0d with wake_req high, while the link was WAKING", port_name(PORT), lane));
     end
     if (tx_valid) flits_seen[PORT]++;
     if (tx_valid) begin
@@ -241,9 +263,18 @@ module ckr_tb_link
                                        edge_count - fall_edge - 1));
         lost_on_wire(PORT, tx_head, tx_tail, tx_vc, tx_data);
       end else begin
+        // Every flit needs a credit of the running epoch, returned early
+        // enough for the router to have seen it
+        if (granted[lane] - recent[lane] < 1) begin
+          if (edge_count - 1 - fall_edge < OLD_EPOCH_WINDOW) begin
+            fail($sformatf("a flit of the old credit epoch reached the far end on %s VC %0d, %0d cycles after phy_active fell and %0d after it rose, with %0d credits of the new epoch returned %0d or more cycles before it",
+                           port_name(PORT), lane, edge_count - 1 - fall_edge, edge_count - 1 - rise_edge,
+                           granted[lane] - recent[lane] < 0 ? 0 : granted[lane] - recent[lane], CREDIT_TO_FLIT));
+          end
+          fail($sformatf("router sent on %s VC %0d without a credit", port_name(PORT), lane));
+        end
         granted[lane]   = granted[lane] - 1;
         occupancy[lane] = occupancy[lane] + 1;
-        if (granted[lane] < 0) fail($sformatf("router sent on %s VC %0d without a credit", port_name(PORT), lane));
         receive(PORT, tx_head, tx_tail, tx_vc, tx_data);
       end
     end
@@ -312,7 +343,8 @@ module ckr_tb_link
           end
         end
 
-        // A loss while the PHY is down shows nothing at the pins
+        // A loss while the PHY is down shows nothing at the pins. A short
+        // fall holds phy_active low for exactly fall_cycles cycles.
         SLEEPING, RESETTING: begin
           force_link_reset[PORT] = 0;
           if (reset_far) begin
@@ -320,8 +352,14 @@ module ckr_tb_link
             reset_far_router();
           end
           if (phase == RESETTING) far_sleep = 0;
-          if ((wake_req || far_has_traffic() || far_waking) && edge_count - fall_edge >= MINIMUM_DOWN
-              && !stays_down[PORT]) begin
+          if (phase == RESETTING && fall_cycles[PORT] != 0) begin
+            if (edge_count - fall_edge >= fall_cycles[PORT] - 1) begin
+              phase       = TRAINING;
+              train_count = 1;
+              far_sleep   = 0;
+            end
+          end else if ((wake_req || far_has_traffic() || far_waking) && edge_count - fall_edge >= MINIMUM_DOWN
+                       && !stays_down[PORT]) begin
             phase       = TRAINING;
             train_count = phy_wake_cycles[PORT];
             far_sleep   = 0;
@@ -416,10 +454,14 @@ module ckr_tb_link
 
     for (int v = 0; v < VCS; v++) begin
       if (occupancy[v] != 0 && !hold_drain[PORT][v]) occupancy[v] = occupancy[v] - 1;
+      recent[v]    = int'(returned[v]);
+      returned[v]  = 0;
       tx_credit[v] <= 0;
-      if (phase == UP && granted[v] + occupancy[v] < VC_SLOTS) begin
+      if (phase == UP && edge_count - rise_edge >= RISE_TO_CREDIT && granted[v] + occupancy[v] < VC_SLOTS) begin
         tx_credit[v] <= 1;
-        granted[v] = granted[v] + 1;
+        granted[v]  = granted[v] + 1;
+        returned[v] = 1;
+        recent[v]   = recent[v] + 1;
       end
       check_slots(PORT, v);
     end

@@ -592,6 +592,7 @@ package ckr_tb_pkg;
   bit far_passive      [NETWORK_PORTS];
   bit late_answer      [NETWORK_PORTS];
   bit stays_down       [NETWORK_PORTS];
+  int fall_cycles      [NETWORK_PORTS];
   int sleep_agreement  [NETWORK_PORTS];
   int late_sleep_falls [NETWORK_PORTS];
   bit down_override    [NETWORK_PORTS];
