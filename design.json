@@ -74,8 +74,8 @@
       "+test=core_reset_bridge,lost_link,lost_under_load",
       "+test=bridge_reset,fall_single_flits,fall_tails",
       "+test=reset_held_packet,reset_closed_worm,lost_sweep",
-      "+test=far_reset_asleep,fall_under_stream,fall_two_cycles",
-      "+test=down_queued_head,reset_grants,down_clear_waking",
+      "+test=far_reset_asleep,fall_under_stream,fall_two_cycles,core_reset_short_pulse",
+      "+test=down_queued_head,reset_grants,down_clear_waking,vc_turnover_rate",
       "+test=reset_offsets,configure_gate"
     ]
   },

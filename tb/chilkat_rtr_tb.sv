@@ -31,10 +31,13 @@ module chilkat_rtr_tb;
     end
   end
 
-  // The APB clock starts 3.3 ns late, so its edges drift against the core's
+  // The APB clock starts 3.3 ns late, so its edges drift against the core's.
+  // A case may slow it through apb_half_ns and must set it back to 5 ns.
+  real apb_half_ns = 5.0;
+
   initial begin
     #3.3;
-    forever #5.0 clk_apb = ~clk_apb;
+    forever #(apb_half_ns) clk_apb = ~clk_apb;
   end
 
   // ==========================================================================
@@ -4320,6 +4323,317 @@ module chilkat_rtr_tb;
   endtask
 
   // ==========================================================================
+  // Heads that each need a new output VC (vc_turnover_rate)
+  // ==========================================================================
+
+  // Each head goes to another output VC than the six heads before it on its
+  // input VC, so none inherits a VC and every packet waits for its own VC
+  // allocation. A router that keeps one flit per cycle gives TURNOVER_WINDOW
+  // flits in the window. The floor lies above 30/31, the rate that one lost
+  // cycle per packet of the longest length would give, and leaves 10 flits
+  // for the two edges of the window. A Z input reaches six outputs, so its
+  // stream turns over six output VCs.
+  localparam int  TURNOVER_FLITS  = 700;
+  localparam int  TURNOVER_WARMUP = 60;
+  localparam int  TURNOVER_WINDOW = 500;
+  localparam real TURNOVER_FLOOR  = 0.98;
+
+  // A credit pulse takes two cycles to reach the router's counter, so a far
+  // end that never fell below this count never held back a flit
+  localparam int FAR_CREDIT_FLOOR = 4;
+
+  task automatic turnover_part(string what, int source, int classes, int longest, output real rate);
+    int         outputs [$];
+    int         sent [2];
+    int         flits;
+    int         length;
+    int         id;
+    int         opening;
+    logic [1:0] lane;
+
+    if (source == LOCAL) outputs = '{XP, XN, YP, YN, ZP, ZN, LOCAL};
+    else                 outputs = '{ZP, YP, YN, XP, XN, LOCAL};
+    sent  = '{0, 0};
+    flits = 0;
+    while (flits < TURNOVER_FLITS) begin
+      for (int c = 0; c < classes; c++) begin
+        length = (longest == 1) ? 1 : 2 + random_below(longest - 1);
+        lane   = (source == LOCAL) ? {1'(c), 1'b0} : 2'b00;
+        id     = launch(source, lane, destination(source, outputs[(sent[c] + 3 * c) % outputs.size()], 2), length);
+        sent[c]++;
+        flits += length;
+      end
+    end
+
+    // Steady window on the input pins
+    cycles(TURNOVER_WARMUP);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int v = 0; v < VCS; v++) fewest_credits[p][v] = VC_SLOTS;
+    end
+    credit_watch = 1;
+    opening      = sent_flits[source];
+    cycles(TURNOVER_WINDOW);
+    credit_watch = 0;
+    rate = real'(sent_flits[source] - opening) / real'(TURNOVER_WINDOW);
+    $display("vc_turnover_rate: %s: %0d flits in %0d cycles, %.3f flit per cycle", what,
+             sent_flits[source] - opening, TURNOVER_WINDOW, rate);
+
+    for (int p = 0; p < PORTS; p++) begin
+      for (int v = 0; v < VCS; v++) begin
+        if (fewest_credits[p][v] < FAR_CREDIT_FLOOR) begin
+          fail($sformatf("vc_turnover_rate, %s: the far end of %s VC %0d was down to %0d credits for the router, so it set the rate",
+                         what, port_name(p), v, fewest_credits[p][v]));
+        end
+      end
+    end
+    drain(4000);
+  endtask
+
+  task automatic test_vc_turnover_rate();
+    string names [4];
+    real   rates [4];
+    string below;
+
+    cycle_limit = 20000;
+    if (local_depth < 8) begin
+      fail($sformatf("vc_turnover_rate needs LOCAL_FIFO_DEPTH of at least 8, the loop of a head with its own VC allocation, and found %0d",
+                     local_depth));
+    end
+
+    names = '{"local class 0, single flits", "local classes 0 and 1 alternating, single flits",
+              "local class 0, packets of 2 to 30 flits", "zn VC 0, single flits"};
+    turnover_part(names[0], LOCAL, 1, 1, rates[0]);
+    turnover_part(names[1], LOCAL, 2, 1, rates[1]);
+    turnover_part(names[2], LOCAL, 1, 30, rates[2]);
+    turnover_part(names[3], ZN, 1, 1, rates[3]);
+
+    below = "";
+    foreach (rates[k]) begin
+      if (rates[k] < TURNOVER_FLOOR) below = {below, (below == "") ? "" : "; ", $sformatf("%s at %.3f", names[k], rates[k])};
+    end
+    if (below != "") begin
+      fail($sformatf("vc_turnover_rate: heads that each need a new output VC ran below %.2f flit per cycle on the input: %s",
+                     TURNOVER_FLOOR, below));
+    end
+  endtask
+
+  // ==========================================================================
+  // Short core resets against a slow clk_apb (core_reset_short_pulse)
+  // ==========================================================================
+
+  // Each pulse starts 0.1 to 3 ns after a clk_apb edge, as soon after the
+  // request rises as the core can see it. Every read runs under a watchdog
+  // of CORE_WAIT_LIMIT wait states, so a hang ends the run with its cause.
+  localparam int PULSE_TRIALS = 8;
+  localparam int STATUS_READS = 6;
+
+  real pulse_periods [3]            = '{25.0, 33.3, 41.0};
+  real pulse_offsets [PULSE_TRIALS] = '{0.1, 0.5, 1.0, 1.5, 2.0, 2.5, 3.0, 3.0};
+  real pulse_widths  [PULSE_TRIALS] = '{1.0, 12.0, 2.0, 8.0, 4.0, 6.0, 1.0, 12.0};
+
+  realtime     pulse_rise;
+  logic [11:0] guarded_address;
+  bit          guarded_done;
+  logic [31:0] guarded_data;
+  bit          guarded_error;
+  int          guarded_waits;
+
+  task automatic set_apb_period(real period);
+    apb_half_ns = period / 2.0;
+    repeat (3) @(posedge clk_apb);
+  endtask
+
+  // The forked reads touch only module variables, which keeps the bench
+  // module free of dynamic scopes so that Verilator still inlines it
+  task automatic start_read(logic [11:0] address);
+    guarded_address = address;
+    guarded_done    = 0;
+    fork
+      begin
+        logic [31:0] value;
+        bit          error;
+        int          waits;
+        bit          aborted;
+        apb_transfer(0, guarded_address, '0, value, error, waits, aborted);
+        if (aborted) fail($sformatf("read of %h aborted without an APB reset", guarded_address));
+        guarded_data  = value;
+        guarded_error = error;
+        guarded_waits = waits;
+        guarded_done  = 1;
+      end
+    join_none
+  endtask
+
+  task automatic end_read(string what, output logic [31:0] data, output bit error, output int waits);
+    wait (guarded_done || answer_waits > CORE_WAIT_LIMIT);
+    if (!guarded_done) fail($sformatf("%s: no PREADY within %0d wait states, the access hangs", what, CORE_WAIT_LIMIT));
+    data  = guarded_data;
+    error = guarded_error;
+    waits = guarded_waits;
+  endtask
+
+  task automatic guarded_read(logic [11:0] address, string what, output logic [31:0] data, output bit error,
+                              output int waits);
+    start_read(address);
+    end_read(what, data, error, waits);
+  endtask
+
+  // rst_core_n low for width ns, from offset ns after the clk_apb edge that
+  // ends the next setup phase, or an edge up to two cycles later
+  task automatic short_pulse(int later, real offset, real width);
+    wait (apb_psel && !apb_penable);
+    repeat (1 + later) @(posedge clk_apb);
+    #(offset);
+    rst_core_n = 0;
+    #(width);
+    rst_core_n = 1;
+    pulse_rise = $realtime;
+
+    // The core registers return to their reset values
+    mark_in_flight(1, 0);
+    configured  = 0;
+    setting     = '0;
+    wake_cycles = WAKE_TIME_RESET;
+    for (int p = 0; p < NETWORK_PORTS; p++) link_resets[p] = 0;
+    for (int p = 0; p < PORTS; p++) flits_seen[p] = 0;
+  endtask
+
+  // STATUS reads 0 from 4 clk_apb cycles after rst_core_n rises
+  task automatic status_cleared(real period, string what);
+    logic [31:0] value;
+    bit          error;
+    int          waits;
+    realtime     begun;
+    bit          cleared;
+    cleared = 0;
+    for (int k = 0; k < 8 && !cleared; k++) begin
+      begun = $realtime;
+      guarded_read(STATUS_ADDR, what, value, error, waits);
+      if (error || waits != 0 || value > 1) fail($sformatf("%s: STATUS read gave %h, PSLVERR %0d, %0d wait states", what, value, error, waits));
+      cleared = (value == 0);
+      if (!cleared && begun - pulse_rise >= 4 * period) begin
+        fail($sformatf("%s: STATUS.core_in_reset still 1 in a read begun %.1f ns after rst_core_n rose", what, begun - pulse_rise));
+      end
+    end
+  endtask
+
+  // A read of a core register is waiting for the core when the pulse comes
+  task automatic pulse_under_read(real period, int trial, logic [11:0] address, string name, logic [31:0] reset_value);
+    string       what;
+    logic [31:0] data;
+    bit          error;
+    int          waits;
+
+    what = $sformatf("core_reset_short_pulse, clk_apb %.1f ns, rst_core_n low %.1f ns from %.1f ns after the setup edge of a %s read",
+                     period, pulse_widths[trial], pulse_offsets[trial], name);
+    start_read(address);
+    short_pulse(0, pulse_offsets[trial], pulse_widths[trial]);
+    end_read(what, data, error, waits);
+    if (!error || data != 0) begin
+      fail($sformatf("%s: the read ended after %0d wait states with PSLVERR %0d and data %h, expected PSLVERR and zero",
+                     what, waits, error, data));
+    end
+
+    // The next access, at once: refused at once while STATUS is set, or served
+    what = {what, ", next read"};
+    guarded_read(address, what, data, error, waits);
+    if (error ? (waits != 0 || data != 0) : data != reset_value) begin
+      fail($sformatf("%s: PSLVERR %0d after %0d wait states with data %h, expected PSLVERR at once or %h", what, error,
+                     waits, data, reset_value));
+    end
+
+    status_cleared(period, what);
+    guarded_read(NODE_ADDR, what, data, error, waits);
+    if (error || data != 0) fail($sformatf("%s: NODE read with STATUS clear gave %h with PSLVERR %0d", what, data, error));
+    if (local_router_ready) fail($sformatf("%s: local_router_ready high after the core reset with no CTRL write", what));
+  endtask
+
+  // STATUS is polled with no other access, and the pulse follows each of
+  // the three edges of the poll's cycle in turn. The synchronised status may
+  // last a single clk_apb cycle, which a poll every third cycle can miss in
+  // two of the three phases, so one read of 1 is asked for over the three.
+  string       status_what;
+  logic [31:0] status_values [STATUS_READS];
+  realtime     status_begun  [STATUS_READS];
+  bit          status_polled;
+
+  task automatic pulse_under_status(real period, real offset, real width);
+    bit seen;
+
+    status_what = $sformatf("core_reset_short_pulse, clk_apb %.1f ns, rst_core_n low %.1f ns from %.1f ns after a clk_apb edge under STATUS reads",
+                            period, width, offset);
+    seen = 0;
+    for (int later = 0; later < 3; later++) begin
+      status_polled = 0;
+      fork
+        begin
+          logic [31:0] value;
+          bit          error;
+          int          waits;
+          bit          aborted;
+          for (int k = 0; k < STATUS_READS; k++) begin
+            status_begun[k] = $realtime;
+            apb_transfer(0, STATUS_ADDR, '0, value, error, waits, aborted);
+            if (error || waits != 0 || value > 1) begin
+              fail($sformatf("%s: STATUS read gave %h, PSLVERR %0d, %0d wait states", status_what, value, error, waits));
+            end
+            status_values[k] = value;
+          end
+          status_polled = 1;
+        end
+      join_none
+      short_pulse(later, offset, width);
+      wait (status_polled);
+      for (int k = 0; k < STATUS_READS; k++) begin
+        if (status_values[k] == 1) seen = 1;
+        if (status_values[k] != 0 && status_begun[k] - pulse_rise >= 4 * period) begin
+          fail($sformatf("%s: STATUS.core_in_reset still 1 in a read begun %.1f ns after rst_core_n rose", status_what,
+                         status_begun[k] - pulse_rise));
+        end
+      end
+      if (status_values[STATUS_READS - 1] != 0) fail($sformatf("%s: STATUS.core_in_reset did not clear", status_what));
+    end
+    if (!seen) fail($sformatf("%s: STATUS never read 1 in %0d reads around each of three pulses", status_what, 3 * STATUS_READS));
+  endtask
+
+  task automatic test_core_reset_short_pulse();
+    logic [11:0] address [4];
+    logic [31:0] reset_value [4];
+    string       name [4];
+    int          pick;
+
+    cycle_limit = 80000;
+    write_table(93, 32'h5A5A_C3C3);
+    write_register(counter_addr(YN, ROUTE_DISCARDS), 32'h0000_0077);
+
+    // The addresses are set one by one, because a function call in an
+    // assignment pattern comes out as zero in Verilator 5.046
+    address[0] = NODE_ADDR;
+    address[1] = WAKE_TIME_ADDR;
+    address[2] = counter_addr(YN, ROUTE_DISCARDS);
+    address[3] = table_addr(93);
+    reset_value = '{32'h0, WAKE_TIME_RESET, 32'h0, 32'h5A5A_C3C3};
+    name        = '{"NODE", "WAKE_TIME", "ROUTE_DISCARDS[yn]", "TABLE[93]"};
+
+    foreach (pulse_periods[k]) begin
+      set_apb_period(pulse_periods[k]);
+      for (int trial = 0; trial < PULSE_TRIALS; trial++) begin
+        pick = (trial + k) % 4;
+        pulse_under_read(pulse_periods[k], trial, address[pick], name[pick], reset_value[pick]);
+      end
+      pulse_under_status(pulse_periods[k], 0.1, 1.0);
+      pulse_under_status(pulse_periods[k], 3.0, 12.0);
+    end
+    $display("core_reset_short_pulse: %0d reads and %0d STATUS polls at clk_apb of 25, 33.3 and 41 ns ended as documented",
+             3 * PULSE_TRIALS, 3 * 2 * 3);
+
+    // Back to speed, and the ports opened again
+    set_apb_period(10.0);
+    set_control(0, 0);
+    wait_links_up();
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -4330,77 +4644,81 @@ module chilkat_rtr_tb;
     int place [3];
     $display("test %s, clk_core period %.3f ns", name, period_ns);
     case (name)
-      "workload":           place = '{5, 9, 3};
-      "queued_routes":      place = '{4, 4, 4};
-      "inherit_fairness":   place = '{6, 6, 6};
-      "table_down_up":      place = '{8, 3, 5};
-      "dateline_ring_y":    place = '{15, 15, 15};
-      "core_reset_traffic": place = '{3, 5, 7};
-      "apb_reset_traffic":  place = '{10, 2, 13};
-      "sleep_under_worm":   place = '{5, 5, 5};
-      "sleep_wake_queued":  place = '{5, 5, 5};
-      "down_under_stream":  place = '{3, 5, 7};
-      "link_reset_worm":    place = '{9, 9, 9};
-      "two_sided_sleep":    place = '{5, 5, 5};
-      "core_reset_bridge":  place = '{3, 5, 7};
-      "bridge_reset":       place = '{6, 4, 9};
-      "reset_held_packet":  place = '{5, 5, 5};
-      "far_reset_asleep":   place = '{7, 7, 7};
-      "down_queued_head":   place = '{5, 5, 5};
-      "reset_offsets":      place = '{2, 11, 6};
-      "fall_under_stream":  place = '{6, 9, 4};
-      "reset_closed_worm":  place = '{5, 5, 5};
-      "sleep_answer_delay": place = '{5, 5, 5};
-      "reset_grants":       place = '{5, 5, 5};
-      "lost_link":          place = '{6, 3, 10};
-      "fall_single_flits":  place = '{9, 4, 6};
-      "configure_gate":     place = '{11, 6, 9};
-      "lost_under_load":    place = '{5, 6, 7};
-      "lost_states":        place = '{5, 5, 5};
-      "lost_then_down":     place = '{5, 5, 5};
-      "lost_sweep":         place = '{5, 5, 5};
-      "lost_flood":         place = '{6, 5, 4};
-      "fall_tails":         place = '{4, 9, 6};
-      "fall_two_cycles":    place = '{7, 10, 5};
-      "down_clear_waking":  place = '{5, 5, 5};
+      "workload":               place = '{5, 9, 3};
+      "queued_routes":          place = '{4, 4, 4};
+      "inherit_fairness":       place = '{6, 6, 6};
+      "table_down_up":          place = '{8, 3, 5};
+      "dateline_ring_y":        place = '{15, 15, 15};
+      "core_reset_traffic":     place = '{3, 5, 7};
+      "apb_reset_traffic":      place = '{10, 2, 13};
+      "sleep_under_worm":       place = '{5, 5, 5};
+      "sleep_wake_queued":      place = '{5, 5, 5};
+      "down_under_stream":      place = '{3, 5, 7};
+      "link_reset_worm":        place = '{9, 9, 9};
+      "two_sided_sleep":        place = '{5, 5, 5};
+      "core_reset_bridge":      place = '{3, 5, 7};
+      "bridge_reset":           place = '{6, 4, 9};
+      "reset_held_packet":      place = '{5, 5, 5};
+      "far_reset_asleep":       place = '{7, 7, 7};
+      "down_queued_head":       place = '{5, 5, 5};
+      "reset_offsets":          place = '{2, 11, 6};
+      "fall_under_stream":      place = '{6, 9, 4};
+      "reset_closed_worm":      place = '{5, 5, 5};
+      "sleep_answer_delay":     place = '{5, 5, 5};
+      "reset_grants":           place = '{5, 5, 5};
+      "lost_link":              place = '{6, 3, 10};
+      "fall_single_flits":      place = '{9, 4, 6};
+      "configure_gate":         place = '{11, 6, 9};
+      "lost_under_load":        place = '{5, 6, 7};
+      "lost_states":            place = '{5, 5, 5};
+      "lost_then_down":         place = '{5, 5, 5};
+      "lost_sweep":             place = '{5, 5, 5};
+      "lost_flood":             place = '{6, 5, 4};
+      "fall_tails":             place = '{4, 9, 6};
+      "fall_two_cycles":        place = '{7, 10, 5};
+      "down_clear_waking":      place = '{5, 5, 5};
+      "vc_turnover_rate":       place = '{5, 5, 5};
+      "core_reset_short_pulse": place = '{5, 5, 5};
       default: fail($sformatf("unknown test %s", name));
     endcase
     case_start = cycle;
     power_up(place[0], place[1], place[2]);
     case (name)
-      "workload":           test_workload();
-      "queued_routes":      test_queued_routes();
-      "inherit_fairness":   test_inherit_fairness();
-      "table_down_up":      test_table_down_up();
-      "dateline_ring_y":    test_dateline_ring_y();
-      "core_reset_traffic": test_core_reset_traffic();
-      "apb_reset_traffic":  test_apb_reset_traffic();
-      "sleep_under_worm":   test_sleep_under_worm();
-      "sleep_wake_queued":  test_sleep_wake_queued();
-      "down_under_stream":  test_down_under_stream();
-      "link_reset_worm":    test_link_reset_worm();
-      "two_sided_sleep":    test_two_sided_sleep();
-      "core_reset_bridge":  test_core_reset_bridge();
-      "bridge_reset":       test_bridge_reset();
-      "reset_held_packet":  test_reset_held_packet();
-      "far_reset_asleep":   test_far_reset_asleep();
-      "down_queued_head":   test_down_queued_head();
-      "reset_offsets":      test_reset_offsets();
-      "fall_under_stream":  test_fall_under_stream();
-      "reset_closed_worm":  test_reset_closed_worm();
-      "sleep_answer_delay": test_sleep_answer_delay();
-      "reset_grants":       test_reset_grants();
-      "lost_link":          test_lost_link();
-      "fall_single_flits":  test_fall_single_flits();
-      "configure_gate":     test_configure_gate();
-      "lost_under_load":    test_lost_under_load();
-      "lost_states":        test_lost_states();
-      "lost_then_down":     test_lost_then_down();
-      "lost_sweep":         test_lost_sweep();
-      "lost_flood":         test_lost_flood();
-      "fall_tails":         test_fall_tails();
-      "fall_two_cycles":    test_fall_two_cycles();
-      "down_clear_waking":  test_down_clear_waking();
+      "workload":               test_workload();
+      "queued_routes":          test_queued_routes();
+      "inherit_fairness":       test_inherit_fairness();
+      "table_down_up":          test_table_down_up();
+      "dateline_ring_y":        test_dateline_ring_y();
+      "core_reset_traffic":     test_core_reset_traffic();
+      "apb_reset_traffic":      test_apb_reset_traffic();
+      "sleep_under_worm":       test_sleep_under_worm();
+      "sleep_wake_queued":      test_sleep_wake_queued();
+      "down_under_stream":      test_down_under_stream();
+      "link_reset_worm":        test_link_reset_worm();
+      "two_sided_sleep":        test_two_sided_sleep();
+      "core_reset_bridge":      test_core_reset_bridge();
+      "bridge_reset":           test_bridge_reset();
+      "reset_held_packet":      test_reset_held_packet();
+      "far_reset_asleep":       test_far_reset_asleep();
+      "down_queued_head":       test_down_queued_head();
+      "reset_offsets":          test_reset_offsets();
+      "fall_under_stream":      test_fall_under_stream();
+      "reset_closed_worm":      test_reset_closed_worm();
+      "sleep_answer_delay":     test_sleep_answer_delay();
+      "reset_grants":           test_reset_grants();
+      "lost_link":              test_lost_link();
+      "fall_single_flits":      test_fall_single_flits();
+      "configure_gate":         test_configure_gate();
+      "lost_under_load":        test_lost_under_load();
+      "lost_states":            test_lost_states();
+      "lost_then_down":         test_lost_then_down();
+      "lost_sweep":             test_lost_sweep();
+      "lost_flood":             test_lost_flood();
+      "fall_tails":             test_fall_tails();
+      "fall_two_cycles":        test_fall_two_cycles();
+      "down_clear_waking":      test_down_clear_waking();
+      "vc_turnover_rate":       test_vc_turnover_rate();
+      "core_reset_short_pulse": test_core_reset_short_pulse();
       default: ;
     endcase
     finish_run();

@@ -175,6 +175,7 @@ module ckr_tb_bridge
         tx_credit[c] <= 1;
         granted[c] = granted[c] + 1;
       end
+      if (credit_watch && granted[c] < fewest_credits[LOCAL][2 * c]) fewest_credits[LOCAL][2 * c] = granted[c];
       check_slots(LOCAL, 2 * c);
     end
   end

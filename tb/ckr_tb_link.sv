@@ -463,6 +463,7 @@ module ckr_tb_link
         returned[v] = 1;
         recent[v]   = recent[v] + 1;
       end
+      if (credit_watch && granted[v] < fewest_credits[PORT][v]) fewest_credits[PORT][v] = granted[v];
       check_slots(PORT, v);
     end
   end

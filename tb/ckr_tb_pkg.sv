@@ -362,6 +362,11 @@ package ckr_tb_pkg;
   int longest_head_latency;
   longint last_delivery;
 
+  // Fewest credits that each far end left the router on an output lane
+  // while credit_watch is set, as the far end counts them
+  bit credit_watch = 0;
+  int fewest_credits [PORTS][VCS];
+
   function automatic void clear_records();
     packets.delete();
     packets.push_back(null);
