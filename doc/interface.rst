@@ -457,15 +457,17 @@ sleep none of them finds anything to act on.
   forwarded normally (LINK_EVENTS of port d, upper half, once per tail).
 * Input d returns credits as section 3.2 gives.
 
-The flits granted to output d at the edge at which the router's sample of
-``phy_<d>_active`` first reads low, and at the next edge, never reach the
-pins. A packet whose tail or only flit is among them is counted once in
-FLUSHED of port d and not in FLITS_OUT. At most two packets per output are
-counted in this way at a fall.
+The flits granted to output d at the edge before the one at which the
+router's sample of ``phy_<d>_active`` first reads low, at that edge and at the
+next edge never reach the pins. A packet whose tail or only flit is among
+them is counted once in FLUSHED of port d and not in FLITS_OUT. At most three
+packets per output are counted in this way at a fall.
 
-Revision A only (releases 1.2 and 1.3). A packet whose tail is among those
-flits is counted neither in FLITS_OUT nor in FLUSHED, so up to two packets
-per output per fall are lost without a count. This erratum is stated in the
+Revision A only (releases 1.2 and 1.3). The first of these flits reaches the
+pins and is counted in FLITS_OUT, so after a fall of two cycles the far end
+receives it in its new credit epoch. A packet whose tail is among the other
+two flits is counted neither in FLITS_OUT nor in FLUSHED, so up to two packets
+per output per fall are lost without a count. These errata are stated in the
 specification, section 12.2.
 
 A fall is also a link reset, counted in the lower half of LINK_EVENTS of port

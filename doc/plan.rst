@@ -445,11 +445,15 @@ that does not answer a sleep request is also a link reset, in which the
 controller reports a reset of the far router or a loss of the link. The link
 then wakes. Each of these events is counted.
 
-The output unit of port d drops the flits granted to it at the edge at which
-its sample of ``phy_<d>_active`` first reads low and at the next edge. A
-packet whose tail or only flit is among them is counted in FLUSHED[d] and
-not in FLITS_OUT[d]. At most two packets per output are counted in this way
-at a fall. Revision A counted them nowhere (section 12.2).
+The output unit of port d loads neither its traversal stage nor its leaving
+register while its sample of ``phy_<d>_active`` is low. It therefore drops
+the flits granted to it at the edge before the one at which the sample first
+reads low, at that edge and at the next, and no flit of the old epoch
+reaches the pins after a fall of two cycles. A packet whose tail or only
+flit is among them is counted in FLUSHED[d] and not in FLITS_OUT[d]. At most
+three packets per output are counted in this way at a fall. Revision A sent
+the first of these flits and counted the packets ended by the other two
+nowhere (section 12.2).
 
 While OVERRIDE.lost of port p is set, the packets below are dropped to their
 tails from edge W+1 (section 4.2).
@@ -1382,11 +1386,12 @@ exactly one fate of delivered, discarded, the other direction or flushed,
 and holds no VC at the bound after a fall. With the PHY up, revision A
 delivers every packet, because it has no lost bit.
 
-At a fall the output unit drops the flits granted at the edge of the first
-low sample and at the next edge. Given these flits and their packets, the
-model counts a packet whose tail or only flit is among them in FLUSHED in
-revision B and nowhere in revision A. Any other packet among them still holds
-its VC and is flushed by its VC queue in both. Given the events of each
+At a fall the output unit drops the flits granted at the edge before the
+first low sample, at that edge and at the next, and in revision A only the
+last two. Given these flits and their packets, the model counts a packet
+whose tail or only flit is among them in FLUSHED in revision B and nowhere in
+revision A. Any other packet among them still holds its VC and is flushed by
+its VC queue in both. Given the events of each
 cycle, FLUSHED of revision B adds them all. Revision A's path, one event a
 cycle through a 4-bit backlog, loses 16 at each wrap, so 22 events in one
 cycle read 6.
@@ -1960,7 +1965,9 @@ Grant edge     On the pins                         Outcome
 S-2 or before  from edge S at the latest           sent and counted in FLITS_OUT[d], and lost in
                                                    the link if the PHY had fallen (section 4.3)
 S-1            from edge S+1 to S+2                sent and counted in FLITS_OUT[d], lost in the
-                                                   link
+                                                   link while the PHY is down at S+1, else
+                                                   received by the far end in its new credit
+                                                   epoch, without a credit
 S              never                               dropped in switch traversal at edge S+2,
                                                    not counted
 S+1            never                               dropped at edge S+2, one cycle after its
@@ -2001,9 +2008,10 @@ packets lost in the link at a link reset recovers these as well. The fix,
 which counts a dropped tail in FLUSHED[d], needed about 18 spare groups and
 was left for the next RTL revision.
 
-Fixed in revision B. A packet whose tail or only flit is dropped in the output
-unit at a fall is counted in FLUSHED[d] (section 4.3), so the allowance above
-is zero.
+Fixed in revision B. The flit granted at S-1 is dropped in the leaving
+register at edge S+1, and a packet whose tail or only flit is dropped in the
+output unit at a fall is counted in FLUSHED[d] (section 4.3), so the
+allowance above is zero.
 
 
 13 Revision B
@@ -2028,6 +2036,9 @@ link lost for good            held packets wait for ever, recovered   retired wi
                               by a core reset (section 12.1)          ends, without a core reset
 tail dropped at a fall        counted nowhere, up to two packets per  counted in FLUSHED[d]                   4.3
                               output per fall (section 12.2)
+flit granted at S-1 of a      sent, and received by the far end       dropped in the leaving register         4.3
+fall                          after a fall of two cycles (section
+                              12.2)
 FLUSHED events in one cycle   one counted per cycle, the rest held    all counted in that cycle               4.3
                               in a backlog
 ============================  ======================================  ======================================  ========

@@ -53,9 +53,10 @@ LINK_VCS         = 4
 LOST_ROUTE_CYCLE = 2
 LOST_DOWN_EDGE   = 4
 
-# At a fall the output unit drops the flits granted at the edge of the first
-# low sample and at the next edge
-FALL_STAGES      = 2
+# At a fall the output unit drops the flits granted at the edge before the
+# first low sample, at that edge and at the next. Revision A drops the last
+# two only, and sends the first.
+FALL_STAGES      = {"A": 2, "B": 3}
 
 # Revision A passes flush events through a backlog of this many bits
 FLUSH_BACKLOG    = 4
@@ -443,8 +444,9 @@ def lost_bound(fall=None):
 # queue flushes it. Revision B counts it from the output unit, and revision A
 # counts it nowhere. Any other packet among them is flushed by its VC queue.
 def fall_drops(granted, release=RELEASE):
-    if len(granted) > FALL_STAGES:
-        raise ValueError("at most {} flits are dropped at a fall".format(FALL_STAGES))
+    stages = FALL_STAGES[revision(release)]
+    if len(granted) > stages:
+        raise ValueError("at most {} flits are dropped at a fall".format(stages))
     ending = {packet for packet, kind in granted if kind in ("tail", "single")}
     outcomes = {}
     for packet, _ in granted:

@@ -559,9 +559,16 @@ class FallCounts(unittest.TestCase):
         self.assertEqual(m.fall_drops([("P", "body"), ("P", "tail")], "1.2"), {"P": "uncounted"})
         self.assertEqual(m.fall_drops([("P", "body"), ("P", "tail")]), {"P": "flushed"})
 
-    def test_two_stages_only(self):
+    def test_stages_per_revision(self):
+        singles = [("P", "single"), ("Q", "single"), ("R", "single")]
+        self.assertEqual(m.fall_drops(singles), {"P": "flushed", "Q": "flushed", "R": "flushed"})
+        self.assertEqual(m.fall_drops([("P", "tail"), ("Q", "head"), ("Q", "body")]),
+                         {"P": "flushed", "Q": "flushed"})
         with self.assertRaises(ValueError):
-            m.fall_drops([("P", "single"), ("Q", "single"), ("R", "single")])
+            m.fall_drops(singles + [("S", "single")])
+        for release in ("1.2", "1.3"):
+            with self.assertRaises(ValueError):
+                m.fall_drops(singles, release)
 
     def test_flushed_counter(self):
         self.assertEqual(m.flushed_counter([22]), 22)

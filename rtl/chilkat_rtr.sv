@@ -215,6 +215,7 @@ module chilkat_rtr
   logic [5:0][2:0]                          link_state;
   logic [5:0][2:0]                          route_state;
   logic [NUM_LINKS-1:0]                     link_reset;
+  logic [NUM_LINKS-1:0]                     link_up;
   logic [NUM_LINKS-1:0]                     link_fall;
   logic [NUM_LINKS-1:0]                     credit_sample;
   logic [NUM_LINKS-1:0]                     link_usable;
@@ -506,6 +507,7 @@ module chilkat_rtr
     .link_state     (link_state),
     .route_state    (route_state),
     .link_reset     (link_reset),
+    .link_up        (link_up),
     .link_fall      (link_fall),
     .link_usable    (link_usable)
   );
@@ -724,6 +726,7 @@ module chilkat_rtr
       .tx_vc         (tx_vc[p]),
       .tx_data       (tx_data[p]),
       .tx_credit     (tx_credit[p]),
+      .link_up       (link_up[p]),
       .link_fall     (link_fall[p]),
       .credit_one    (credit_one[first_vc(p)+:LINK_VCS]),
       .credit_two    (credit_two[first_vc(p)+:LINK_VCS]),

@@ -22,6 +22,7 @@ module ckr_link_fsm (
   output logic        sleep_req,
   output logic        wake_req,
   output logic        link_reset,
+  output logic        link_up,
   output logic        link_fall,
   output logic        usable
 );
@@ -78,6 +79,7 @@ module ckr_link_fsm (
 
   assign phy_fell = active_last & ~active_sample;
   assign phy_rose = ~active_last & active_sample;
+  assign link_up  = active_sample;
 
   // Every fall ends the credit epoch. Only the first fall after a sleep
   // request and a fall while a reset is pending are not counted as resets.

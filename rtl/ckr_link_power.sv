@@ -26,6 +26,7 @@ module ckr_link_power
   output logic [5:0][2:0]                      link_state,
   output logic [5:0][2:0]                      route_state,
   output logic [NUM_LINKS-1:0]                 link_reset,
+  output logic [NUM_LINKS-1:0]                 link_up,
   output logic [NUM_LINKS-1:0]                 link_fall,
   output logic [NUM_LINKS-1:0]                 link_usable
 );
@@ -91,6 +92,7 @@ module ckr_link_power
       .sleep_req      (phy_sleep_req[link]),
       .wake_req       (phy_wake_req[link]),
       .link_reset     (link_reset[link]),
+      .link_up        (link_up[link]),
       .link_fall      (link_fall[link]),
       .usable         (link_usable[link])
     );

@@ -23,6 +23,7 @@ module ckr_output_unit
   output logic [1:0]                    tx_vc,
   output logic [FLIT_WIDTH-1:0]         tx_data,
   input  logic [LINK_VCS-1:0]           tx_credit,
+  input  logic                          link_up,
   input  logic                          link_fall,
 
   // Switch allocation and link power
@@ -71,14 +72,16 @@ module ckr_output_unit
 
   assign granted = |grant_source;
 
-  // A fall of phy_active drops every flit between grant and pins
+  // Neither stage loads while the sample of phy_active is low, which lasts
+  // two cycles at least. That drops every flit granted from the edge before
+  // the fall to the edge after it, so none reaches the pins in the new epoch.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       switch_valid <= 1'b0;
       tx_valid     <= 1'b0;
     end else begin
-      switch_valid <= granted & ~link_fall;
-      tx_valid     <= switch_valid & ~link_fall;
+      switch_valid <= granted & link_up;
+      tx_valid     <= switch_valid & link_up;
     end
   end
 
@@ -125,7 +128,7 @@ module ckr_output_unit
 
   // A tail dropped at a fall ends a packet that no VC queue flushes, so the
   // packet is counted here, in the granted and in the traversal stage.
-  assign tail_dropped = {switch_valid & switch_tail, granted & select_tail} & {2{link_fall}};
+  assign tail_dropped = {switch_valid & switch_tail, granted & select_tail} & {2{~link_up}};
   assign leaving_empty = ~tx_valid & ~switch_valid & ~granted;
 
   // ==========================================================================

@@ -831,11 +831,11 @@ package ckr_tb_pkg;
   //
   // A link reset also drops flits between the switch grant and the pins.
   // With S the edge at which the router's sample of phy_<d>_active first
-  // reads low, the flits granted to output d at S and S+1 are dropped at
-  // S+2, and one flit is granted per output and edge, so a fall drops two at
+  // reads low, the flits granted to output d at S-1, S and S+1 are dropped,
+  // and one flit is granted per output and edge, so a fall drops three at
   // most. A packet whose head or only flit is among them is flushed without
   // being seen, and FLUSHED counts it like any other.
-  localparam int FALL_UNSEEN = 2;
+  localparam int FALL_UNSEEN = 3;
 
   function automatic void mark_in_flight(bit core_reset, int port);
     packet item;
