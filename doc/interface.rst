@@ -381,9 +381,10 @@ From        Condition                                                        To
 ==========  ===============================================================  ==========
 any         OVERRIDE.lost set, at edge W+4 (section 4.5)                     DOWN
 any         OVERRIDE.down set, and no head routed to the link                DOWN
-DOWN        OVERRIDE.down and OVERRIDE.lost both clear                       WAKING
+DOWN        OVERRIDE.down and OVERRIDE.lost both clear, once the output is   WAKING
+            empty (see below)
 DOWN        OVERRIDE.lost clear, OVERRIDE.down set, a head routed to the     WAKING
-            link (section 4.5)
+            link (section 4.5), once the output is empty
 ACTIVE      link reset                                                       WAKING
 DRAINING    link reset                                                       WAKING
 ASLEEP      link reset                                                       WAKING
@@ -422,9 +423,15 @@ low, and ``phy_<d>_wake_req`` is high whenever ``phy_<d>_active`` is low, so
 that a packet caught by a fall in DOWN can still leave. Under OVERRIDE.lost it
 stays low (section 4.5). LINK_STATE shows DOWN only from then on, so firmware
 polls it to see the link out of use. The link leaves DOWN only when firmware
-has cleared both OVERRIDE.down and OVERRIDE.lost. The waking time counts from
-1 in the first cycle of WAKING, and a link never leaves WAKING before its
-eighth cycle, so WAKE_TIME values 0 to 8 behave alike. An agreed sleep can
+has cleared both OVERRIDE.down and OVERRIDE.lost. With W the edge at which
+the clearing write of OVERRIDE takes effect (section 4.5), no flit is granted
+on the link from edge W+2 and ``phy_<d>_sleep_req`` is low from edge W+1. The
+link stays DOWN until the output holds no flit between the switch grant and
+the pins, and enters WAKING with ``phy_<d>_wake_req`` at the next edge, by
+edge W+5 at the latest. Only OVERRIDE.lost keeps it in DOWN in between. The
+waking time counts from 1 in the first cycle of WAKING, and a link never
+leaves WAKING before its eighth cycle, so WAKE_TIME values 0 to 8 behave
+alike. An agreed sleep can
 reach the pin up to four edges after the request ends and is seen two edges
 later, and a flit sent before it would be lost. The supported range is 0 to
 2,048 cycles.
@@ -881,7 +888,10 @@ two inputs for one output in one cycle           Round robin over the sources. F
 OVERRIDE.down set under traffic                  Allocated packets finish, and heads already routed to the link are
                                                  sent on it. Heads route around the link from 2 cycles later, and
                                                  the link is DOWN once the last routed head has its VC.
-OVERRIDE.down cleared                            The link goes to WAKING and comes back as after a sleep.
+OVERRIDE.down cleared                            No flit is granted on the link from the second edge after the
+                                                 clear takes effect. The link stays DOWN until the flits granted
+                                                 before have left, then goes to WAKING (section 4.2) and comes
+                                                 back as after a sleep.
 OVERRIDE.awake set on a draining or asleep link  Taken as a request, so the link returns to ACTIVE or wakes.
 OVERRIDE.down and OVERRIDE.awake both set        DOWN.
 OVERRIDE.lost set under traffic                  Packets that have had a flit granted on the link finish, or are

@@ -263,7 +263,8 @@ flit, an output VC and a credit, and then one input for each output, both in
 round robin. Request to registered grant takes one cycle with the credit and
 link-state masks applied, so the grant feeds back with no pipeline stage. The
 masks come from flops. ACTIVE, DRAINING and DOWN links are usable for
-allocated VCs, and ASLEEP and WAKING links are not.
+allocated VCs, and ASLEEP and WAKING links are not, nor a DOWN link that
+firmware has released (section 4.2).
 
 Dimension order forbids a U-turn and a return to an earlier dimension, so 18 of
 the 49 crosspoints can never be requested and are not built. The sources of
@@ -365,6 +366,10 @@ rules behind them are these.
   until the count is zero. It then goes DOWN, allocated packets finish, and
   the sleep request rises once the last tail has left and the credits are
   back.
+* A DOWN link that firmware releases stops the switch grants on it first and
+  enters WAKING only once its output unit holds no granted flit, so that
+  nothing is sent while WAKING. Meanwhile only OVERRIDE.lost holds it in
+  DOWN, because a head routed to it can be granted its VC in that time.
 * Firmware marks a link lost with OVERRIDE.lost when its PHY will not come
   back. The link then goes DOWN at a fixed edge and the packets that wait for
   it are dropped, as described below.
@@ -1438,8 +1443,9 @@ Router A has two stages of its own. A routed head waits for its output VC in
 the head stage, in the order it was routed, and counts as a request for the
 link and as a head routed to it, which the down override waits for. A
 granted flit waits one step in the output stage before the pins, so a fall
-can find a tail there. Each packet carries A's counts of it in FLITS_OUT,
-ROUTE_DISCARDS and FLUSHED.
+can find a tail there. A DOWN end that firmware releases grants nothing more
+and enters WAKING once its output stage is empty. Each packet carries A's
+counts of it in FLITS_OUT, ROUTE_DISCARDS and FLUSHED.
 
 OVERRIDE.lost can be set and cleared at either end at any step. While the
 bit is set the allocator grants no VC of the link. A packet that holds one
@@ -1511,6 +1517,8 @@ packet counted exactly once                     each packet that has left A is c
 drained sleep                                   when two ends that are not DOWN agree a sleep,
                                                 both directions are empty and every credit is
                                                 back
+no flit in WAKING                               no flit of A reaches the pins while A is ASLEEP
+                                                or WAKING
 no flit before CTRL                             while an end has not had its CTRL write and
                                                 both ends have sampled the PHY, the far end
                                                 holds no credit for it and no flit is on the
@@ -1749,23 +1757,24 @@ on any error of a run, any cover point not reached, a run that does not
 finish, or a variant that does not fail with a deadlock. The state printer of
 the generated C is built without optimisation, because GCC spends over a
 minute on it at ``-O2`` and it runs only to print a trace. The models run
-outside CI. The final runs, on 3 threads on the shared build machine, are
+outside CI. The final runs, on 2 threads on the shared build machine, are
 listed below.
 
 =============================  ===========  ============  ======  ===============
 Run                            States       Rules fired   Time    Result
 =============================  ===========  ============  ======  ===============
-``link_protocol``              3,719,404    19,977,608    106 s   no error
-``link_lost``                  4,233,800    25,605,855    125 s   no error
-``pipeline``                   1,416,367    8,042,350     79 s    no error
-``pipeline_down``              575,739      2,562,321     26 s    no error
-``pipeline_lost``              692,142      3,109,407     30 s    no error
-``link_lost_waits``, 1 thread  1,063,999    5,742,745     46 s    deadlock
+``link_protocol``              3,719,404    19,977,608    141 s   no error
+``link_lost``                  4,462,096    26,909,862    179 s   no error
+``pipeline``                   1,416,367    8,042,350     128 s   no error
+``pipeline_down``              575,739      2,562,321     45 s    no error
+``pipeline_lost``              692,142      3,109,407     52 s    no error
+``link_lost_waits``, 1 thread  1,089,031    5,849,120     52 s    deadlock
 =============================  ===========  ============  ======  ===============
 
 The head and output stages and the counts take the link model from
-1,697,986 to 3,719,404 states. The builds took about 40 s and the whole
-target 7 min 29 s, at a load average of 6 to 8 on the 15 cores.
+1,697,986 to 3,719,404 states, and the wait for the output stage on leaving
+DOWN takes run ``link_lost`` from 4,233,800 to 4,462,096. The whole target
+took 10 min 39 s, with other jobs running on the 15 cores.
 
 The link model with OVERRIDE.lost was also run outside ``make model`` in the
 larger sizes below, each on one thread. None found an error, and the sizes
@@ -1783,14 +1792,18 @@ none                                                4,233,800           211 s
 reset, no output stage
 ==================================================  ==================  ======
 
+These sizes were run before the wait for the output stage on leaving DOWN
+and were not run again with it.
+
 The larger sizes of the link model without OVERRIDE.lost that were run for
 release 1.3 (the override also cleared at any time, 3 credits per VC,
 3 faults) were not run again with the stages.
 
 ``make -C model counterexamples`` builds each variant of section 10.4 for
 one thread, so that the search order and the first error stay the same, and
-expects each to fail with its message. The 27 variants took 6 min 41 s with
-three jobs at a time.
+expects each to fail with its message. After ``make model``, which checks
+link_lost_waits, the other 26 variants took 9 min 41 s with two jobs at a
+time.
 
 
 11 Engineering Change 1
@@ -2039,6 +2052,8 @@ tail dropped at a fall        counted nowhere, up to two packets per  counted in
 flit granted at S-1 of a      sent, and received by the far end       dropped in the leaving register         4.3
 fall                          after a fall of two cycles (section
                               12.2)
+DOWN released under traffic   WAKING at once, with up to three flits  WAKING once the output is empty, no     4.2
+                              sent in WAKING                          flit sent in WAKING
 FLUSHED events in one cycle   one counted per cycle, the rest held    all counted in that cycle               4.3
                               in a backlog
 ============================  ======================================  ======================================  ========

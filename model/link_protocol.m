@@ -25,8 +25,11 @@ const
   -- stages of the sending router
   --   HEAD_STAGE    a routed head waits for its output VC
   --   OUTPUT_STAGE  a granted flit waits one step before the pins
+  --   DOWN_EMPTIES  a released DOWN link grants nothing and enters WAKING
+  --                 once the output stage is empty
   HEAD_STAGE     : true;
   OUTPUT_STAGE   : true;
+  DOWN_EMPTIES   : true;
 
   -- credit and link reset rules
   --   RESET_FULL  a fall without sleep_req is a link reset, full count on ACTIVE
@@ -106,9 +109,11 @@ type
                entry : array [slot_t] of flit_t;
              end;
 
-  -- lost_seen is the route units' copy of lost, which lags the write
+  -- lost_seen is the route units' copy of lost, which lags the write, and
+  -- releasing marks a DOWN link that waits for its output stage to empty
   output_t : record
                state     : state_t;
+               releasing : boolean;
                pending   : boolean;
                asked     : boolean;
                answer    : boolean;
@@ -199,7 +204,7 @@ begin
   if output[s].state = ASLEEP then
     return true;
   end;
-  if output[s].state != DOWN | allocated(s) then
+  if output[s].state != DOWN | allocated(s) | output[s].releasing then
     return false;
   end;
   switch RULES
@@ -392,6 +397,17 @@ begin
   end;
 end;
 
+-- A released DOWN link goes to WAKING, but not while a granted flit is still
+-- in the output stage, which would then reach the pins in WAKING.
+procedure leave_down(s : side_t);
+begin
+  if DOWN_EMPTIES & leaving_full(s) then
+    output[s].releasing := true;
+  else
+    output[s].state := WAKING;
+  end;
+end;
+
 -- ----------------------------------------------------------------------------
 -- Lost link
 -- ----------------------------------------------------------------------------
@@ -577,6 +593,7 @@ end;
 startstate
   for s : side_t do
     output[s].state     := START_ACTIVE ? ACTIVE : WAKING;
+    output[s].releasing := false;
     output[s].pending   := RULES != EPOCH & !START_ACTIVE;
     output[s].asked     := false;
     output[s].answer    := false;
@@ -687,7 +704,7 @@ ruleset v : vc_t do
   -- A packet that has sent nothing does not start on a lost link.
   rule "send flit"
     !isundefined(output[A].owner[v]) & output[A].credits[v] > 0 &
-    (output[A].state = ACTIVE | output[A].state = DOWN) &
+    (output[A].state = ACTIVE | (output[A].state = DOWN & !output[A].releasing)) &
     (output[A].sent[v] > 0 | !output[A].lost) &
     (!OUTPUT_STAGE | !leaving_full(A))
   ==>
@@ -737,6 +754,8 @@ rule "flit on the pins"
 ==>
 var flit : flit_t;
 begin
+  assert output[A].state != ASLEEP & output[A].state != WAKING
+         "flit on the pins while asleep or waking";
   flit := output[A].leaving;
   if phy_up then
     assert wire[A][output[A].leaving_v].count < CREDITS
@@ -774,7 +793,8 @@ ruleset s : side_t do
   ==>
   begin
     lost_sets := lost_sets - 1;
-    output[s].lost := true;
+    output[s].lost      := true;
+    output[s].releasing := false;
     if !LOST_STANDING & s = A then
       for v : vc_t do
         if LOST_DROPS & lost_takes(v) then
@@ -812,7 +832,7 @@ ruleset s : side_t do
     output[s].lost_seen := false;
     if output[s].state = DOWN &
        (!output[s].override | (CLEAR_WAKES & s = A & heads > 0)) then
-      output[s].state := WAKING;
+      leave_down(s);
     end;
     if requested(s) then
       request(s);
@@ -885,8 +905,17 @@ ruleset s : side_t do
   begin
     output[s].override := false;
     if output[s].state = DOWN & !output[s].lost then
-      output[s].state := WAKING;
+      leave_down(s);
     end;
+    sideband();
+  end;
+
+  rule "down left"
+    output[s].releasing & !leaving_full(s)
+  ==>
+  begin
+    output[s].releasing := false;
+    output[s].state     := WAKING;
     sideband();
   end;
 
@@ -952,6 +981,7 @@ ruleset s : side_t do
     end;
 
     output[s].state     := WAKING;
+    output[s].releasing := false;
     configured[s]       := !CONFIGURE;
     output[s].pending   := RULES != EPOCH;
     output[s].answer    := false;
@@ -1277,6 +1307,9 @@ cover "packet flushed under lost"
 
 cover "lost at both ends"
   LOST_SETS < 2 | (output[A].lost & output[B].lost);
+
+cover "released DOWN link waits for its output stage"
+  LOST_CLEARS = 0 | !OUTPUT_STAGE | output[A].releasing;
 
 cover "down reaches DOWN after a lost episode"
   LOST_CLEARS = 0 | OVERRIDES = 0 |

@@ -60,6 +60,9 @@ module ckr_link_fsm (
   logic [1:0]  down_age;
   logic        allocated_last;
   logic        going_down;
+  logic        leaving_down;
+  logic        leave_started;
+  logic        leave_done;
   logic [2:0]  state_next;
   logic        sleep_next;
   logic        sleep_held;
@@ -162,12 +165,25 @@ module ckr_link_fsm (
   // A head can still be routed to the link when lost is cleared under down.
   // The link then leaves DOWN for WAKING, so that the head's packet waits out
   // a sleep agreed in DOWN, and down takes it back once the head has its VC.
-  assign going_down = (override_down &
+  assign going_down = (override_down & ~leave_started &
                        (((state == DOWN) & ~(heads_routed & ~lost)) |
                         ((down_age == DOWN_WINDOW) & ~heads_routed & ~(state[1] & allocated_last)))) |
                       (lost & ((state == DOWN) | (down_age == DOWN_WINDOW)));
 
   assign route_state = (down_age != 2'd0) ? DOWN : state;
+
+  // ==========================================================================
+  // Leaving DOWN
+  // ==========================================================================
+
+  // A DOWN link serves its allocated packets, so flits can still be between
+  // the grant and the pins when it is released. The switch mask falls first,
+  // and the link stays DOWN until the output unit is empty, so that no flit
+  // leaves in WAKING. Once started, only lost stops the exit, because the
+  // routed head that let the link out can get its VC meanwhile. The unused
+  // state codes leave in the same way.
+  assign leaving_down = state[2] & ~going_down;
+  assign leave_done   = leaving_down & ~usable & leaving_empty;
 
   // ==========================================================================
   // Next state
@@ -207,7 +223,9 @@ module ckr_link_fsm (
         end
       end
       default: begin
-        state_next = WAKING;
+        if (leave_done) begin
+          state_next = WAKING;
+        end
       end
     endcase
 
@@ -235,7 +253,7 @@ module ckr_link_fsm (
       ACTIVE, DRAINING: wake_next = reset_seen;
       ASLEEP:           wake_next = reset_seen | (wanted & ~phy_rose);
       WAKING:           wake_next = ~wake_done;
-      default:          wake_next = 1'b1;
+      default:          wake_next = wake_req | leave_done;
     endcase
     // A DOWN link whose PHY has fallen under an allocated packet must wake,
     // or the packet waits for ever when the far end takes the fall as sleep.
@@ -252,8 +270,9 @@ module ckr_link_fsm (
   // ==========================================================================
 
   // usable is the switch allocator's link mask, equal to a state other than
-  // ASLEEP or WAKING outside the cycle after a fall. It is registered here
-  // from the next values so that the allocator reads one flop.
+  // ASLEEP or WAKING outside the cycle after a fall and the exit from DOWN.
+  // It is registered here from the next values so that the allocator reads
+  // one flop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state         <= WAKING;
@@ -268,6 +287,7 @@ module ckr_link_fsm (
       link_reset    <= 1'b0;
       link_fall     <= 1'b0;
       usable        <= 1'b0;
+      leave_started <= 1'b0;
     end else begin
       state         <= state_next;
       reset_pending <= (reset_pending | reset_seen) & (state_next != ACTIVE);
@@ -279,7 +299,8 @@ module ckr_link_fsm (
       wake_req      <= wake_next;
       link_reset    <= reset_seen;
       link_fall     <= phy_fell;
-      usable        <= ~state_next[1] & ~phy_fell;
+      usable        <= ~state_next[1] & ~phy_fell & ~leaving_down;
+      leave_started <= leaving_down & ~leave_done;
       if (state != WAKING) begin
         wake_count <= 12'd1;
       end else if (wake_count != 12'hFFF) begin
