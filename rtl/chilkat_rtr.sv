@@ -220,17 +220,24 @@ module chilkat_rtr
   logic [NUM_LINKS-1:0]                     credit_sample;
   logic [NUM_LINKS-1:0]                     link_usable;
   logic [NUM_LINKS-1:0][LINK_VCS-1:0]       head_allocated;
+  logic [NUM_LINKS-1:0][LINK_VCS-1:0]       head_returned;
 
   // Allocation
   logic [NUM_INPUT_VCS-1:0]                 va_request;
-  logic [NUM_INPUT_VCS-1:0][2:0]            va_port;
+  logic [NUM_INPUT_VCS-1:0][NUM_PORTS-1:0]  va_port;
   logic [NUM_INPUT_VCS-1:0]                 va_dateline;
   logic [NUM_INPUT_VCS-1:0]                 va_pending;
   logic [NUM_INPUT_VCS-1:0]                 va_grant;
   logic [NUM_INPUT_VCS-1:0]                 contended;
   logic [NUM_INPUT_VCS-1:0]                 release_vc;
+  logic [NUM_INPUT_VCS-1:0]                 leaving;
   logic [NUM_INPUT_VCS-1:0]                 late_release;
   logic [NUM_INPUT_VCS-1:0]                 inherit_start;
+  logic [NUM_INPUT_VCS-1:0][NUM_PORTS-1:0]  next_port;
+  logic [NUM_INPUT_VCS-1:0]                 next_dateline;
+  logic [NUM_INPUT_VCS-1:0]                 next_follows;
+  logic [NUM_INPUT_VCS-1:0]                 next_return;
+  logic [NUM_INPUT_VCS-1:0]                 next_contended;
   logic [NUM_INPUT_VCS-1:0]                 ready;
   logic [NUM_INPUT_VCS-1:0][NUM_PORTS-1:0]  hold_port;
   logic [NUM_INPUT_VCS-1:0]                 hold_dateline;
@@ -504,6 +511,7 @@ module chilkat_rtr
     .head_routed    (route_request),
     .head_dropped   (lost_discard),
     .head_allocated (head_allocated),
+    .head_returned  (head_returned),
     .link_state     (link_state),
     .route_state    (route_state),
     .link_reset     (link_reset),
@@ -523,7 +531,8 @@ module chilkat_rtr
     end
 
     for (genvar vc = 0; vc < NUM_INPUT_VCS; vc++) begin : g_vc
-      assign waiting[vc] = (va_request[vc] & (va_port[vc] == 3'(p))) | (ready[vc] & hold_port[vc][p]);
+      assign waiting[vc] = (va_request[vc] & va_port[vc][p]) |
+                           (ready[vc] & (hold_port[vc][p] | next_port[vc][p]));
     end
 
     assign link_wanted[p] = (|routed) | (|waiting);
@@ -579,8 +588,14 @@ module chilkat_rtr
       .va_grant       (va_grant[FIRST+:LINK_VCS]),
       .contended      (contended[FIRST+:LINK_VCS]),
       .release_vc     (release_vc[FIRST+:LINK_VCS]),
+      .leaving        (leaving[FIRST+:LINK_VCS]),
       .late_release   (late_release[FIRST+:LINK_VCS]),
       .inherit_start  (inherit_start[FIRST+:LINK_VCS]),
+      .next_port      (next_port[FIRST+:LINK_VCS]),
+      .next_dateline  (next_dateline[FIRST+:LINK_VCS]),
+      .next_follows   (next_follows[FIRST+:LINK_VCS]),
+      .next_return    (next_return[FIRST+:LINK_VCS]),
+      .next_contended (next_contended[FIRST+:LINK_VCS]),
       .ready          (ready[FIRST+:LINK_VCS]),
       .hold_port      (hold_port[FIRST+:LINK_VCS]),
       .hold_dateline  (hold_dateline[FIRST+:LINK_VCS]),
@@ -635,8 +650,14 @@ module chilkat_rtr
     .va_grant      (va_grant[first_vc(PORT_LOCAL)+:LOCAL_VCS]),
     .contended     (contended[first_vc(PORT_LOCAL)+:LOCAL_VCS]),
     .release_vc    (release_vc[first_vc(PORT_LOCAL)+:LOCAL_VCS]),
+    .leaving       (leaving[first_vc(PORT_LOCAL)+:LOCAL_VCS]),
     .late_release  (late_release[first_vc(PORT_LOCAL)+:LOCAL_VCS]),
     .inherit_start (inherit_start[first_vc(PORT_LOCAL)+:LOCAL_VCS]),
+    .next_port     (next_port[first_vc(PORT_LOCAL)+:LOCAL_VCS]),
+    .next_dateline (next_dateline[first_vc(PORT_LOCAL)+:LOCAL_VCS]),
+    .next_follows  (next_follows[first_vc(PORT_LOCAL)+:LOCAL_VCS]),
+    .next_return   (next_return[first_vc(PORT_LOCAL)+:LOCAL_VCS]),
+    .next_contended (next_contended[first_vc(PORT_LOCAL)+:LOCAL_VCS]),
     .ready         (ready[first_vc(PORT_LOCAL)+:LOCAL_VCS]),
     .hold_port     (hold_port[first_vc(PORT_LOCAL)+:LOCAL_VCS]),
     .hold_dateline (hold_dateline[first_vc(PORT_LOCAL)+:LOCAL_VCS]),
@@ -665,6 +686,7 @@ module chilkat_rtr
     .request_pending  (va_pending),
     .grant            (va_grant),
     .release_vc       (release_vc),
+    .leaving          (leaving),
     .late_release     (late_release),
     .flush            (flush),
     .inherit_start    (inherit_start),
@@ -673,6 +695,11 @@ module chilkat_rtr
     .contended        (contended),
     .vc_allocated     (vc_allocated),
     .head_allocated   (head_allocated),
+    .next_port        (next_port),
+    .next_dateline    (next_dateline),
+    .next_return      (next_return),
+    .next_contended   (next_contended),
+    .head_returned    (head_returned),
     .lost             (override_lost)
   );
 
@@ -682,6 +709,9 @@ module chilkat_rtr
     .ready         (ready),
     .hold_port     (hold_port),
     .hold_dateline (hold_dateline),
+    .next_port     (next_port),
+    .next_dateline (next_dateline),
+    .next_follows  (next_follows),
     .credit_one    (credit_one),
     .credit_two    (credit_two),
     .link_usable   (link_usable),

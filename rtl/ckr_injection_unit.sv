@@ -39,14 +39,22 @@ module ckr_injection_unit
 
   // VC allocation
   output logic [LOCAL_VCS-1:0]                va_request,
-  output logic [LOCAL_VCS-1:0][2:0]           va_port,
+  output logic [LOCAL_VCS-1:0][NUM_PORTS-1:0] va_port,
   output logic [LOCAL_VCS-1:0]                va_dateline,
   output logic [LOCAL_VCS-1:0]                va_pending,
   input  logic [LOCAL_VCS-1:0]                va_grant,
   input  logic [LOCAL_VCS-1:0]                contended,
   output logic [LOCAL_VCS-1:0]                release_vc,
+  output logic [LOCAL_VCS-1:0]                leaving,
   output logic [LOCAL_VCS-1:0]                late_release,
   output logic [LOCAL_VCS-1:0]                inherit_start,
+
+  // Output VC of the packet behind
+  output logic [LOCAL_VCS-1:0][NUM_PORTS-1:0] next_port,
+  output logic [LOCAL_VCS-1:0]                next_dateline,
+  output logic [LOCAL_VCS-1:0]                next_follows,
+  output logic [LOCAL_VCS-1:0]                next_return,
+  input  logic [LOCAL_VCS-1:0]                next_contended,
 
   // Switch allocation
   output logic [LOCAL_VCS-1:0]                ready,
@@ -286,8 +294,14 @@ module ckr_injection_unit
       .va_grant       (va_grant[c]),
       .contended      (contended[c]),
       .release_vc     (release_vc[c]),
+      .leaving        (leaving[c]),
       .late_release   (late_release[c]),
       .inherit_start  (inherit_start[c]),
+      .next_port      (next_port[c]),
+      .next_dateline  (next_dateline[c]),
+      .next_follows   (next_follows[c]),
+      .next_return    (next_return[c]),
+      .next_contended (next_contended[c]),
       .ready          (ready[c]),
       .hold_port      (hold_port[c]),
       .hold_dateline  (hold_dateline[c]),
@@ -390,7 +404,7 @@ module ckr_injection_unit
     for (int p = 0; p < NUM_LINKS; p++) begin
       lost_discard[p] = 1'b0;
       for (int c = 0; c < LOCAL_VCS; c++) begin
-        lost_discard[p] = lost_discard[p] | (drop[c] & lost_head[c] & (va_port[c] == 3'(p)));
+        lost_discard[p] = lost_discard[p] | (drop[c] & lost_head[c] & va_port[c][p]);
       end
     end
   end

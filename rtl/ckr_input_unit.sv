@@ -32,14 +32,22 @@ module ckr_input_unit
 
   // VC allocation
   output logic [LINK_VCS-1:0]                va_request,
-  output logic [LINK_VCS-1:0][2:0]           va_port,
+  output logic [LINK_VCS-1:0][NUM_PORTS-1:0] va_port,
   output logic [LINK_VCS-1:0]                va_dateline,
   output logic [LINK_VCS-1:0]                va_pending,
   input  logic [LINK_VCS-1:0]                va_grant,
   input  logic [LINK_VCS-1:0]                contended,
   output logic [LINK_VCS-1:0]                release_vc,
+  output logic [LINK_VCS-1:0]                leaving,
   output logic [LINK_VCS-1:0]                late_release,
   output logic [LINK_VCS-1:0]                inherit_start,
+
+  // Output VC of the packet behind
+  output logic [LINK_VCS-1:0][NUM_PORTS-1:0] next_port,
+  output logic [LINK_VCS-1:0]                next_dateline,
+  output logic [LINK_VCS-1:0]                next_follows,
+  output logic [LINK_VCS-1:0]                next_return,
+  input  logic [LINK_VCS-1:0]                next_contended,
 
   // Switch allocation
   output logic [LINK_VCS-1:0]                ready,
@@ -226,8 +234,14 @@ module ckr_input_unit
       .va_grant       (va_grant[v]),
       .contended      (contended[v]),
       .release_vc     (release_vc[v]),
+      .leaving        (leaving[v]),
       .late_release   (late_release[v]),
       .inherit_start  (inherit_start[v]),
+      .next_port      (next_port[v]),
+      .next_dateline  (next_dateline[v]),
+      .next_follows   (next_follows[v]),
+      .next_return    (next_return[v]),
+      .next_contended (next_contended[v]),
       .ready          (ready[v]),
       .hold_port      (hold_port[v]),
       .hold_dateline  (hold_dateline[v]),
@@ -262,7 +276,7 @@ module ckr_input_unit
     for (int p = 0; p < NUM_LINKS; p++) begin
       lost_discard[p] = 1'b0;
       for (int v = 0; v < LINK_VCS; v++) begin
-        lost_discard[p] = lost_discard[p] | (drop[v] & lost_head[v] & (va_port[v] == 3'(p)));
+        lost_discard[p] = lost_discard[p] | (drop[v] & lost_head[v] & va_port[v][p]);
       end
     end
   end

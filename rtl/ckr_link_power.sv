@@ -23,6 +23,7 @@ module ckr_link_power
   input  logic [NUM_PORTS-1:0][NUM_LINKS-1:0]  head_routed,
   input  logic [NUM_PORTS-1:0][NUM_LINKS-1:0]  head_dropped,
   input  logic [NUM_LINKS-1:0][LINK_VCS-1:0]   head_allocated,
+  input  logic [NUM_LINKS-1:0][LINK_VCS-1:0]   head_returned,
   output logic [5:0][2:0]                      link_state,
   output logic [5:0][2:0]                      route_state,
   output logic [NUM_LINKS-1:0]                 link_reset,
@@ -40,10 +41,11 @@ module ckr_link_power
     logic [NUM_PORTS-1:0] dropped_now;
     logic [NUM_PORTS-1:0] dropped_seen;
     logic [LINK_VCS-1:0]  allocated_seen;
+    logic [LINK_VCS-1:0]  returned_seen;
     logic [HEAD_BITS-1:0] heads;
 
     // ========================================================================
-    // Heads routed to the link and not yet given an output VC or dropped
+    // Heads routed to the link and not holding an output VC or dropped
     // ========================================================================
 
     for (genvar source = 0; source < NUM_PORTS; source++) begin : g_source
@@ -58,13 +60,15 @@ module ckr_link_power
         routed_seen    <= '0;
         dropped_seen   <= '0;
         allocated_seen <= '0;
+        returned_seen  <= '0;
         heads          <= '0;
       end else begin
         routed_seen    <= routed_now;
         dropped_seen   <= dropped_now;
         allocated_seen <= head_allocated[link];
+        returned_seen  <= head_returned[link];
         heads          <= heads + HEAD_BITS'($countones(routed_seen)) - HEAD_BITS'($countones(allocated_seen)) -
-                          HEAD_BITS'($countones(dropped_seen));
+                          HEAD_BITS'($countones(dropped_seen)) + HEAD_BITS'($countones(returned_seen));
       end
     end
 

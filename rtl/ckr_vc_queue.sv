@@ -33,14 +33,22 @@ module ckr_vc_queue
 
   // VC allocation
   output logic                       va_request,
-  output logic [2:0]                 va_port,
+  output logic [NUM_PORTS-1:0]       va_port,
   output logic                       va_dateline,
   output logic                       va_pending,
   input  logic                       va_grant,
   input  logic                       contended,
   output logic                       release_vc,
+  output logic                       leaving,
   output logic                       late_release,
   output logic                       inherit_start,
+
+  // Output VC of the packet behind
+  output logic [NUM_PORTS-1:0]       next_port,
+  output logic                       next_dateline,
+  output logic                       next_follows,
+  output logic                       next_return,
+  input  logic                       next_contended,
 
   // Switch allocation
   output logic                       ready,
@@ -98,9 +106,42 @@ module ckr_vc_queue
   logic                  front_lost;
   logic                  lost_stop;
   logic                  packet_end;
+  logic                  drop_end;
   logic                  head_usable;
   logic                  started;
   logic                  moved;
+
+  logic                  next_valid;
+  logic [NUM_PORTS-1:0]  next_held;
+  logic                  next_valid_next;
+  logic                  next_lost;
+  logic                  next_go;
+  logic                  handover;
+  logic                  grant_current;
+  logic                  grant_next;
+  logic [NUM_PORTS-1:0]  candidate_port;
+  logic                  candidate_dateline;
+  logic                  early_front;
+  logic                  early_second;
+  logic                  early_third;
+  logic                  early_at_grant;
+  logic                  early_request;
+  logic                  front_leaves;
+  logic                  stays_active;
+  logic                  active_kept;
+  logic                  active_taken;
+  logic                  next_kept;
+  logic                  next_taken;
+  logic                  early_slots;
+  logic                  third_alone;
+  logic                  third_behind;
+  logic                  second_taken;
+  logic                  third_taken;
+  logic                  second_kept;
+  logic                  third_kept;
+  logic [NUM_PORTS-1:0]  tail_port;
+  logic                  tail_dateline;
+  logic                  tail_contended;
 
   logic                  open;
   logic                  open_written;
@@ -280,12 +321,29 @@ module ckr_vc_queue
   // ==========================================================================
 
   assign packet_end  = grant & front_tail;
+  assign drop_end    = dropping & drop & (front_tail | tail_after);
   assign head_usable = window[0][HEAD] & (window[0][PORT_LSB+:3] != PORT_DISCARD);
 
-  assign va_request  = ((state == IDLE) | late_wait) & has_one & head_usable;
-  assign va_pending  = late_wait;
-  assign va_port     = window[0][PORT_LSB+:3];
-  assign va_dateline = window[0][DATELINE];
+  // A head behind the packet at the front asks for its VC early, from the
+  // second or third window slot. Which slot is chosen a cycle ahead, and a
+  // head behind a packet that already holds its next VC asks only while the
+  // front tail is granted. The allocator masks both held VCs for these
+  // requests, so a head that can inherit waits for the tail instead.
+  assign early_request = ~early_front & (~early_at_grant | (grant & ~next_return));
+
+  assign va_request  = (((state == IDLE) | late_wait) & has_one & head_usable) | early_request;
+  assign va_pending  = late_wait | early_second | (early_third & ~early_at_grant);
+
+  // The port goes out decoded, and each slot is decoded before the select,
+  // so the select adds no gate to the allocator's compare.
+  assign candidate_port     = ({NUM_PORTS{early_front}} & port_onehot(window[0][PORT_LSB+:3])) |
+                              ({NUM_PORTS{early_second}} & port_onehot(window[1][PORT_LSB+:3])) |
+                              ({NUM_PORTS{early_third}} & port_onehot(window[2][PORT_LSB+:3]));
+  assign candidate_dateline = (early_front & window[0][DATELINE]) | (early_second & window[1][DATELINE]) |
+                              (early_third & window[2][DATELINE]);
+
+  assign va_port     = candidate_port;
+  assign va_dateline = candidate_dateline;
 
   // A head written with the tail's grant may still keep the VC
   assign late_start = (state == ACTIVE) & packet_end & ~tail_due & write_valid & write_head &
@@ -293,6 +351,99 @@ module ckr_vc_queue
 
   assign release_vc    = ((state == ACTIVE) & packet_end & ~inherit_now & ~late_start) | late_release;
   assign inherit_start = ((state == ACTIVE) & packet_end & inherit_now) | late_keep;
+
+  // ==========================================================================
+  // Next output VC
+  // ==========================================================================
+
+  // The packet behind the front one holds its VC until the front tail
+  // leaves, or the front packet's drop ends, and then takes it over. It
+  // gives the VC back in the cycle after another input VC asks for it or
+  // after its link is lost. A head that wants the VC then never waits for a
+  // packet stuck behind another, which would tie output VCs together in a
+  // way that the datelines do not break.
+  assign next_lost    = |(next_port & lost);
+  assign next_go      = next_valid & ~next_return & ~next_lost;
+  assign next_follows = next_valid & front_tail;
+  assign front_leaves = (state == ACTIVE) & packet_end & ~inherit_now;
+  assign handover     = next_valid & ~next_return & (((state == ACTIVE) & packet_end) | drop_end);
+
+  // A tail that leaves with a packet behind it releases its VC for certain,
+  // so the allocator can grant the VC again in the same cycle.
+  assign leaving = front_leaves & has_two;
+
+  // An early grant made as the front tail leaves is taken at once. A late
+  // decision needs the front packet alone in the queue, so it never meets
+  // an early grant and is left out here, off the contention path.
+  assign grant_current = va_grant & (idle | (front_leaves & ~next_valid));
+  assign grant_next    = va_grant & ~grant_current;
+
+  assign next_valid_next = grant_next | next_kept;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_valid    <= 1'b0;
+      next_held     <= '0;
+      next_dateline <= 1'b0;
+      next_return   <= 1'b0;
+    end else begin
+      next_valid  <= next_valid_next;
+      next_return <= next_valid & ~handover & ~next_return & (next_contended | next_lost);
+      if (grant_next) begin
+        next_held     <= candidate_port;
+        next_dateline <= candidate_dateline;
+      end
+    end
+  end
+
+  assign next_port = next_held & {NUM_PORTS{next_valid}};
+
+  // ==========================================================================
+  // Early VC requests
+  // ==========================================================================
+
+  // Set for the next cycle from the window as it will be. The second slot
+  // asks when the front is the tail, the third when the second is, or when
+  // the front tail is followed by a one-flit packet that holds its VC. A
+  // generated tail stops them. The VC grant settles late, so both outcomes
+  // are prepared and the grant only picks one. A late decision leaves a
+  // single entry, which asks for nothing early, so it is left out too.
+  assign stays_active  = (state == ACTIVE) & ~late_release & ~flush & (~front_leaves | handover);
+  assign active_kept   = dropping ? handover & drop_end : stays_active;
+  assign active_taken  = idle | ((state == ACTIVE) & ~flush);
+  assign next_kept     = next_valid & ~handover & ~next_return;
+  assign next_taken    = ~idle & ~(front_leaves & ~next_valid) | next_kept;
+
+  assign early_slots   = ~tail_due_next & window_next[0][TAIL] & (count_next >= COUNT_BITS'(2)) &
+                         window_next[1][HEAD];
+  assign third_alone   = ~tail_due_next & (count_next >= COUNT_BITS'(3)) & window_next[2][HEAD] &
+                         window_next[1][TAIL] & ~window_next[0][TAIL] & ~window_next[1][HEAD];
+  assign third_behind  = ~tail_due_next & (count_next >= COUNT_BITS'(3)) & window_next[2][HEAD] &
+                         window_next[1][TAIL] & window_next[0][TAIL];
+
+  assign second_taken = active_taken & ~next_taken & early_slots;
+  assign third_taken  = active_taken & (next_taken ? third_behind : third_alone);
+  assign second_kept  = active_kept & ~next_kept & early_slots;
+  assign third_kept   = active_kept & (next_kept ? third_behind : third_alone);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      early_front    <= 1'b1;
+      early_second   <= 1'b0;
+      early_third    <= 1'b0;
+      early_at_grant <= 1'b0;
+    end else if (va_grant) begin
+      early_front    <= ~second_taken & ~third_taken;
+      early_second   <= second_taken;
+      early_third    <= third_taken;
+      early_at_grant <= next_taken;
+    end else begin
+      early_front    <= ~second_kept & ~third_kept;
+      early_second   <= second_kept;
+      early_third    <= third_kept;
+      early_at_grant <= next_kept;
+    end
+  end
 
   // ==========================================================================
   // Lost links
@@ -314,7 +465,8 @@ module ckr_vc_queue
 
   // The flit granted last cycle is still counted, so the next one needs two.
   // A generated tail needs no slot, and no packet inherits the VC after it.
-  // Grant and a pending late decision never meet.
+  // Grant and a pending late decision never meet. The packet behind a
+  // granted tail goes on at once with its own VC.
   always_comb begin
     if (!grant) begin
       ready = has_one | tail_due;
@@ -323,7 +475,7 @@ module ckr_vc_queue
     end else if (tail_after) begin
       ready = 1'b1;
     end else begin
-      ready = has_two & (~window[0][TAIL] | inherit_now);
+      ready = has_two & (~window[0][TAIL] | inherit_now | next_go);
     end
     ready = ((state == ACTIVE) & ~late_wait & ~lost_stop & ready) | (late_keep & has_one);
   end
@@ -342,15 +494,15 @@ module ckr_vc_queue
         state_next = IDLE;
       end
     end else if (dropping) begin
-      if (drop & (front_tail | tail_after)) begin
-        state_next = IDLE;
+      if (drop_end) begin
+        state_next = handover ? ACTIVE : IDLE;
       end else begin
         state_next = DROP;
       end
     end else begin
       if (flush) begin
         state_next = DROP;
-      end else if (release_vc) begin
+      end else if (release_vc && !handover && !va_grant) begin
         state_next = IDLE;
       end
     end
@@ -372,9 +524,12 @@ module ckr_vc_queue
       inherit      <= inherit_next;
       inherit_wait <= inherit_wait_next;
       late_wait    <= late_start;
-      if (va_grant) begin
-        hold_port     <= port_onehot(window[0][PORT_LSB+:3]);
-        hold_dateline <= window[0][DATELINE];
+      if (grant_current) begin
+        hold_port     <= candidate_port;
+        hold_dateline <= candidate_dateline;
+      end else if (handover) begin
+        hold_port     <= next_port;
+        hold_dateline <= next_dateline;
       end
       if (late_start) begin
         drop_route <= 1'b0;
@@ -383,7 +538,7 @@ module ckr_vc_queue
         drop_route <= idle & ~head_usable;
         drop_lost  <= idle & head_usable;
       end
-      if (packet_end || va_grant) begin
+      if (packet_end || grant_current || handover) begin
         started <= 1'b0;
       end else if (grant) begin
         started <= 1'b1;
@@ -399,7 +554,12 @@ module ckr_vc_queue
   // keeps the output VC when it goes to the same VC and no other input VC
   // asked for that VC in this cycle. A head written in this cycle is checked
   // in the next one. A generated tail at the front next cycle, or one granted
-  // now, ends the packet without inheritance.
+  // now, ends the packet without inheritance. At a handover the tail at the
+  // front next cycle is that of the packet taking over.
+  assign tail_port      = handover ? next_port : hold_port;
+  assign tail_dateline  = handover ? next_dateline : hold_dateline;
+  assign tail_contended = handover ? next_contended : contended;
+
   assign tail_entry   = moved ? window[1] : window[0];
   assign tail_present = moved ? has_two : has_one;
   assign next_written = write_valid & (moved ? (count == COUNT_BITS'(2)) : (count == COUNT_BITS'(1)));
@@ -408,8 +568,8 @@ module ckr_vc_queue
 
   assign inherit_next      = active & ~tail_due & ~tail_due_next & tail_present & tail_entry[TAIL] &
                              ~next_written & next_present & next_entry[HEAD] &
-                             same_channel(next_entry, hold_port, hold_dateline) & ~contended;
+                             same_channel(next_entry, tail_port, tail_dateline) & ~tail_contended;
   assign inherit_wait_next = active & ~tail_due & ~tail_due_next & tail_present & tail_entry[TAIL] &
-                             next_written & write_head & ~contended;
+                             next_written & write_head & ~tail_contended;
 
 endmodule
