@@ -34,6 +34,11 @@ requirements, the specification and the RTL, made in the same way. Each is a
 fault of a simpler form of the fixes for findings 20 and 21, and revision B
 avoids all four. Their bench cases are described by what they do.
 
+Findings 26 to 28 are faults of the revision B RTL found after its first
+layout (run 23), each shown with its failing case, and finding 9 was
+corrected at the same time. All four are mended in revision B before release
+2.0, and each bench case named for them fails on the RTL of run 23.
+
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
 | No. | Failing case                                   | Severity | Fix                                      | Covered by                       |
 +=====+================================================+==========+==========================================+==================================+
@@ -105,13 +110,13 @@ avoids all four. Their bench cases are described by what they do.
 |     | being rewritten meets the down link inside the |          | inside a ring is discarded and counted.  | source. Every packet is          |
 |     | ring, where no U-turn exists.                  |          |                                          | delivered or counted.            |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
-| 9   | The core reset is held while firmware reads a  | minor    | The core reset status is synchronised    | ``+test=core_reset_traffic``,    |
+| 9   | The core reset is held while firmware reads a  | serious  | The core reset status is synchronised    | ``+test=core_reset_traffic``,    |
 |     | counter. The core side's synchronisers never   |          | into ``clk_apb`` and listed as a         | APB accesses during a core reset |
 |     | acknowledge, so PREADY stays low and the bus   |          | crossing. While it is set no request is  | and in the first cycle after it  |
 |     | hangs. A short reset hangs it too when         |          | raised and the access ends with PSLVERR. | ends.                            |
 |     | ``clk_apb`` is 50 MHz or slower. At 25 ns,     |          | The core holds the status after its      | ``+test=core_reset_short_pulse`` |
-|     | ``rst_core_n`` low for 1 to 12 ns just after a |          | release until the APB side's             | (planned), at a ``clk_apb`` of   |
-|     | NODE read raises its request leaves the status |          | synchronised copy returns through a      | 25 ns, with pulses of 1 to 12 ns |
+|     | ``rst_core_n`` low for 1 to 12 ns just after a |          | release until the APB side's             | at a ``clk_apb`` of 25, 33.3 and |
+|     | NODE read raises its request leaves the status |          | synchronised copy returns through a      | 41 ns, with pulses of 1 to 12 ns |
 |     | set for 17 to 20 ``clk_core`` cycles, less     |          | two-flop synchroniser on ``clk_core``,   | just after the setup phase of a  |
 |     | than one APB cycle. The synchroniser misses    |          | so every reset is seen at any APB clock  | core access, which must end with |
 |     | it, the core waits for the request to fall,    |          | rate.                                    | PSLVERR within 12 cycles.        |
@@ -283,6 +288,35 @@ avoids all four. Their bench cases are described by what they do.
 |     | and four freed VCs in one cycle. The backlog   |          |                                          |                                  |
 |     | passes 15 and wraps, and packets go uncounted  |          |                                          |                                  |
 |     | against an allowance of zero.                  |          |                                          |                                  |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
+| 26  | phy_xp_active is low for exactly two cycles,   | serious  | The traversal stage and the leaving      | ``+test=fall_two_cycles``, five  |
+|     | the shortest legal fall, while a worm streams  |          | register load only while the link FSM's  | rounds of two-cycle falls on     |
+|     | on xp. The output unit loads its leaving       |          | sample of phy_<d>_active is high. The    | every network output under       |
+|     | register at S + 1 from the registered fall,    |          | flits granted at S - 1, S and S + 1 are  | packets of 1 to 8 flits, with    |
+|     | which is not yet high, so the flit granted at  |          | dropped, and a dropped tail or single    | the link model's check that      |
+|     | S - 1 reaches the pins at S + 1 with the PHY   |          | flit is counted in FLUSHED[d], up to     | every flit has a credit of the   |
+|     | up again. The far end receives a flit of the   |          | three packets per output and fall        | current epoch.                   |
+|     | old credit epoch without a credit: an open     |          | (specification, section 4.3).            |                                  |
+|     | worm, or a flit on a VC with no free slot.     |          |                                          |                                  |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
+| 27  | Single-flit packets from the local port go to  | serious  | The head behind the packet at the front  | ``+test=vc_turnover_rate``,      |
+|     | the seven outputs in turn, so no head inherits |          | asks for its output VC from the second   | single-flit packets from the     |
+|     | a VC. A VC queue asks for VC allocation only   |          | or third window slot while that packet   | local port and on one VC of zn,  |
+|     | in IDLE, which it reaches when the tail's      |          | is in switch allocation. The queue holds | both classes alternating, and    |
+|     | switch grant is registered, so each head's VC  |          | the next packet's VC and hands it over   | packets of 2 to 30 flits, each   |
+|     | allocation follows the switch allocation of    |          | at the front tail's grant, and gives it  | head needing a new output VC, at |
+|     | the packet ahead and a head leaves every third |          | back in the cycle after another input VC | 0.98 flit per cycle or more.     |
+|     | cycle (0.334 flit per cycle). Packets of 2 to  |          | asks for it (specification, section      |                                  |
+|     | 30 flits lose two cycles each, and a network   |          | 4.4).                                    |                                  |
+|     | input on one VC runs at 0.334.                 |          |                                          |                                  |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
+| 28  | Four long packets stream on yp, and firmware   | serious  | A released DOWN link grants nothing and  | ``+test=down_clear_waking``,     |
+|     | sets OVERRIDE.down and clears it a few cycles  |          | stays in DOWN until its output unit      | OVERRIDE.down cleared 0 to 30    |
+|     | later. The link leaves DOWN for WAKING at the  |          | holds no flit, and then enters WAKING    | cycles after it is set with four |
+|     | edge at which both bits are clear, and the     |          | with the wake request (specification,    | packets under way, with the link |
+|     | switch mask falls at the same edge, so up to   |          | section 4.2).                            | model's check that no flit is    |
+|     | three flits granted before it leave in the     |          |                                          | sent while a link is ASLEEP or   |
+|     | first cycles of WAKING.                        |          |                                          | WAKING.                          |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
 
 
