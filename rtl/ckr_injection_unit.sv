@@ -113,6 +113,7 @@ module ckr_injection_unit
   logic [LOCAL_VCS-1:0]                   drop;
   logic [LOCAL_VCS-1:0]                   discard_head;
   logic [LOCAL_VCS-1:0]                   lost_head;
+  logic [LOCAL_VCS-1:0][NUM_LINKS-1:0]    lost_ports;
   logic [NUM_LINKS-1:0]                   lost_seen;
 
   logic [LOCAL_VCS-1:0][DEPTH-1:0][FLIT_WIDTH-1:0] fifo_data;
@@ -400,12 +401,14 @@ module ckr_injection_unit
   assign route_discard = |(drop & discard_head);
 
   // A head dropped for a lost link leaves that link's count of routed heads
+  for (genvar c = 0; c < LOCAL_VCS; c++) begin : g_lost
+    assign lost_ports[c] = {NUM_LINKS{drop[c] & lost_head[c]}} & va_port[c][NUM_LINKS-1:0];
+  end
+
   always_comb begin
-    for (int p = 0; p < NUM_LINKS; p++) begin
-      lost_discard[p] = 1'b0;
-      for (int c = 0; c < LOCAL_VCS; c++) begin
-        lost_discard[p] = lost_discard[p] | (drop[c] & lost_head[c] & va_port[c][p]);
-      end
+    lost_discard = '0;
+    for (int c = 0; c < LOCAL_VCS; c++) begin
+      lost_discard = lost_discard | lost_ports[c];
     end
   end
 

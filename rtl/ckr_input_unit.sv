@@ -98,6 +98,7 @@ module ckr_input_unit
   logic [LINK_VCS-1:0]                   drop;
   logic [LINK_VCS-1:0]                   discard_head;
   logic [LINK_VCS-1:0]                   lost_head;
+  logic [LINK_VCS-1:0][NUM_LINKS-1:0]    lost_ports;
   logic [NUM_LINKS-1:0]                  lost_seen;
   logic [6:0]                            write_addr;
   logic [6:0]                            read_addr;
@@ -272,12 +273,14 @@ module ckr_input_unit
   assign route_discard = |(drop & discard_head);
 
   // A head dropped for a lost link leaves that link's count of routed heads
+  for (genvar v = 0; v < LINK_VCS; v++) begin : g_lost
+    assign lost_ports[v] = {NUM_LINKS{drop[v] & lost_head[v]}} & va_port[v][NUM_LINKS-1:0];
+  end
+
   always_comb begin
-    for (int p = 0; p < NUM_LINKS; p++) begin
-      lost_discard[p] = 1'b0;
-      for (int v = 0; v < LINK_VCS; v++) begin
-        lost_discard[p] = lost_discard[p] | (drop[v] & lost_head[v] & va_port[v][p]);
-      end
+    lost_discard = '0;
+    for (int v = 0; v < LINK_VCS; v++) begin
+      lost_discard = lost_discard | lost_ports[v];
     end
   end
 
