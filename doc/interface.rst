@@ -404,10 +404,11 @@ asleep in the same cycle as a request arrives goes on to WAKING in the next
 cycle. No flit is ever sent while the link is ASLEEP or WAKING. A link reset
 in WAKING or DOWN changes no state but has the effects of section 4.3.
 
-A head counts as routed to a link from its route decision until it is granted
-an output VC or dropped under OVERRIDE.lost, wherever it waits (arriving
-register, VC queue, injection FIFO or allocator). This count of routed heads
-is what OVERRIDE.down waits for. When OVERRIDE.down is set,
+A head counts as routed to a link while it waits for an output VC of the
+link, from its route decision until it holds one or is dropped under
+OVERRIDE.lost, wherever it waits (arriving register, VC queue, injection FIFO
+or allocator). This count of routed heads is what OVERRIDE.down waits for.
+When OVERRIDE.down is set,
 route units stop routing heads into the link 2 cycles later. Heads already
 routed to it keep their route and are served normally, so the link keeps its
 states, and wakes for them if it is asleep, until the last of them has its VC.

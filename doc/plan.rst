@@ -251,9 +251,26 @@ packet that follows another on the same input VC to the same output VC
 inherits that VC when the previous tail is granted, without a VC allocation.
 It does so only when no other input VC requested that output VC in the same
 cycle. Otherwise the VC is released to the allocator with the previous holder
-last in round-robin order. Back-to-back packets on one VC thus run at one flit
-per cycle when nothing else wants their output VC, and under contention no
-input waits longer than one packet per competitor.
+last in round-robin order. When a packet waits behind the tail, the VC can be
+granted again in the cycle that starts at the edge registering the tail's
+grant.
+
+A packet that needs another output VC than the packet ahead of it on the same
+input VC asks for it early, while the packet ahead is in switch allocation.
+Its head asks once the tail ahead is one of the first two flits in the queue,
+or, behind a one-flit packet that already holds its VC, in the cycle in which
+the tail ahead of both is granted. The packet asks for the switch in the cycle
+that starts at the edge registering the grant of the tail ahead, and takes the
+VC over at the end of that cycle. A VC held in this way is given back in the
+cycle after another input VC asks for it or after its link is lost, and the
+head then asks again. A head that kept its VC while waiting for a stalled
+packet would join output VCs in cycles that the datelines do not break.
+
+Back-to-back packets on one VC thus run at one flit per cycle when nothing
+else wants their output VCs, whether every packet inherits its VC or every
+packet needs a new one. A packet that needs a new VC behind a one-flit packet
+that inherits costs one cycle. Under contention no input waits longer than
+one packet per competitor.
 
 3.4 Switch allocation and crossbar
 ----------------------------------
@@ -360,12 +377,12 @@ rules behind them are these.
   empty when the PHY sleeps. Either end can wake the link, and an asleep end
   whose PHY comes up goes to ACTIVE.
 * Firmware takes a link down with OVERRIDE.down. No new head is routed into it
-  from two cycles later. Heads already routed to it are counted from the route
-  decision until they are granted an output VC or dropped under
-  OVERRIDE.lost, and the link keeps its normal states, waking if need be,
-  until the count is zero. It then goes DOWN, allocated packets finish, and
-  the sleep request rises once the last tail has left and the credits are
-  back.
+  from two cycles later. Heads already routed to it are counted while they
+  wait for an output VC, from the route decision until they hold one or are
+  dropped under OVERRIDE.lost, and the link keeps its normal states, waking
+  if need be, until the count is zero. It then goes DOWN, allocated packets
+  finish, and the sleep request rises once the last tail has left and the
+  credits are back.
 * A DOWN link that firmware releases stops the switch grants on it first and
   enters WAKING only once its output unit holds no granted flit, so that
   nothing is sent while WAKING. Meanwhile only OVERRIDE.lost holds it in
@@ -1586,7 +1603,8 @@ against the link state that the power manager writes. Route units read a
 registered copy of the state and route the long way when the shorter link is
 asleep, requests reach the power manager through a register, and the
 allocators keep the VC ownership table, the credit counters, inheritance
-with the fairness rule, and the grant, read and leaving registers.
+with the fairness rule, the early VC of a head behind an allocated packet
+with its hand-over and give-back, and the grant, read and leaving registers.
 
 The down override reaches the route units through two registers, so they
 stop routing into the link 2 cycles after it is written. A head without a
@@ -1604,8 +1622,9 @@ VC allocator through one, so no VC of the link is granted after edge W+1.
 In every cycle from edge W the input units stop asking the switch for a
 packet that holds a VC of the link and has had no flit granted, drop it and
 free its VC, and drop every head that reaches the front of its VC queue with
-the link as its route, unless VA grants it in that cycle. No packet inherits
-a VC of the link. The link requests nothing and enters DOWN at edge W+4.
+the link as its route, unless VA grants it in that cycle. An early VC of the
+link goes back in the next cycle. No packet inherits a VC of the link. The
+link requests nothing and enters DOWN at edge W+4.
 
 The model runs in three sizes, listed below, because the larger size with an
 override did not finish (over 7.6 million states after 15 minutes on
@@ -1628,8 +1647,9 @@ Timers                  idle and wake timers at     same                        
 The model checks that no flit leaves while its link is ASLEEP or WAKING,
 that a link never enters ASLEEP while an output VC is allocated or being
 allocated or a head in RC, VA or SA is routed to it, that every output VC
-has at most one owner, that credits never go below zero, and that no head
-waits for more than one allocation to a competitor. For the down override
+has at most one owner, that an early VC is held only for the head right
+behind an allocated packet, that credits never go below zero, and that no
+head waits for more than one allocation to a competitor. For the down override
 it checks that a link never enters DOWN while a head routed to it waits, that
 no head is ever routed to a DOWN link, that no output VC of a DOWN link is
 allocated and that no head routed to a link is lost. For OVERRIDE.lost it
@@ -1735,6 +1755,8 @@ the property fails without the hold. The earlier link variants run with CTRL
 written at the end of the reset and without the head and output stages, so
 their first error is unchanged. Their searches hold up to 36% more states
 than before, because A's counts of each packet are part of the state.
+pipeline_copy_mask runs without the early VC requests of section 3.3,
+because its head reaches VA only after the packet ahead has left.
 
 The model found the faults of link_lost_down_first and link_lost_clear_down
 in its first form of OVERRIDE.lost, which entered DOWN at the route units'
@@ -1763,18 +1785,18 @@ listed below.
 =============================  ===========  ============  ======  ===============
 Run                            States       Rules fired   Time    Result
 =============================  ===========  ============  ======  ===============
-``link_protocol``              3,719,404    19,977,608    141 s   no error
-``link_lost``                  4,462,096    26,909,862    179 s   no error
-``pipeline``                   1,416,367    8,042,350     128 s   no error
-``pipeline_down``              575,739      2,562,321     45 s    no error
-``pipeline_lost``              692,142      3,109,407     52 s    no error
-``link_lost_waits``, 1 thread  1,089,031    5,849,120     52 s    deadlock
+``link_protocol``              3,719,404    19,977,608    120 s   no error
+``link_lost``                  4,462,096    26,909,862    158 s   no error
+``pipeline``                   1,254,974    7,285,803     131 s   no error
+``pipeline_down``              547,585      2,474,382     49 s    no error
+``pipeline_lost``              663,473      3,019,248     54 s    no error
+``link_lost_waits``, 1 thread  1,089,031    5,849,120     46 s    deadlock
 =============================  ===========  ============  ======  ===============
 
 The head and output stages and the counts take the link model from
 1,697,986 to 3,719,404 states, and the wait for the output stage on leaving
 DOWN takes run ``link_lost`` from 4,233,800 to 4,462,096. The whole target
-took 10 min 39 s, with other jobs running on the 15 cores.
+took about 10 minutes, with a layout run beside it on the 15 cores.
 
 The link model with OVERRIDE.lost was also run outside ``make model`` in the
 larger sizes below, each on one thread. None found an error, and the sizes
@@ -2056,6 +2078,9 @@ DOWN released under traffic   WAKING at once, with up to three flits  WAKING onc
                               sent in WAKING                          flit sent in WAKING
 FLUSHED events in one cycle   one counted per cycle, the rest held    all counted in that cycle               4.3
                               in a backlog
+new VC behind another packet  asked for after the tail ahead is       asked for while the packet ahead is in  3.3
+                              granted, one packet per three cycles    switch allocation, one flit per cycle
+                              on an input VC
 ============================  ======================================  ======================================  ========
 
 The ID register reads 0x434B5202 in revision B and 0x434B5201 in revision

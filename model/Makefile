@@ -187,9 +187,11 @@ link_fall_uncounted_MODEL     := link_protocol
 link_fall_uncounted_SET       := $(call set,FALL_COUNTS,false)
 link_fall_uncounted_EXPECT    := packet counted exactly once
 
+# Its head reaches VA only once the packet ahead has left, which the early VC
+# requests do not wait for, so it runs without them.
 pipeline_copy_mask_MODEL      := pipeline
 pipeline_copy_mask_SET        := $(call set,SA_MASK_NOW,false) $(call set,REQUEST_NOW,false) \
-                                 $(call set,ENTRY_CHECKS,false)
+                                 $(call set,ENTRY_CHECKS,false) $(call set,EARLY_VC,false)
 pipeline_copy_mask_EXPECT     := flit leaves on a sleeping link
 
 pipeline_late_request_MODEL   := pipeline

@@ -32,6 +32,10 @@ const
   -- false drops what waits for a lost link once, at the write
   LOST_STANDING : true;
 
+  -- false gives a head its VC only at the front of its queue, as before the
+  -- early VC requests
+  EARLY_VC      : true;
+
 type
   input_t  : scalarset(2);
   output_t : scalarset(2);
@@ -57,6 +61,8 @@ type
                alternative : boolean;
              end;
 
+  -- The head behind the packet at the front can hold an output VC of its
+  -- own (next), which it takes over at that packet's tail or gives back.
   channel_t : record
                 queue       : array [slot_t] of entry_t;
                 count       : count_t;
@@ -66,6 +72,9 @@ type
                 discarding  : boolean;
                 passed      : 0..2;
                 started     : boolean;
+                next        : boolean;
+                next_port   : output_t;
+                giving_back : boolean;
               end;
 
   in_t     : record
@@ -209,17 +218,42 @@ begin
   return count;
 end;
 
-function va_request(i : input_t; v : vc_t) : boolean;
+function front_request(i : input_t; v : vc_t) : boolean;
 begin
   return !inputs[i].vcs[v].allocated & inputs[i].vcs[v].count > 0 &
          inputs[i].vcs[v].queue[0].head;
+end;
+
+-- The head behind the tail of an allocated packet asks early, unless it
+-- goes to the same output VC and so waits to inherit it.
+function early_request(i : input_t; v : vc_t) : boolean;
+begin
+  if EARLY_VC & inputs[i].vcs[v].allocated & !inputs[i].vcs[v].next & inputs[i].vcs[v].count > 1 then
+    if inputs[i].vcs[v].queue[0].tail & inputs[i].vcs[v].queue[1].head then
+      return inputs[i].vcs[v].queue[1].port != inputs[i].vcs[v].port;
+    end;
+  end;
+  return false;
+end;
+
+function va_request(i : input_t; v : vc_t) : boolean;
+begin
+  return front_request(i, v) | early_request(i, v);
+end;
+
+function va_port(i : input_t; v : vc_t) : output_t;
+begin
+  if early_request(i, v) then
+    return inputs[i].vcs[v].queue[1].port;
+  end;
+  return inputs[i].vcs[v].queue[0].port;
 end;
 
 -- The replaced down rules mask a DOWN link at VA.
 function va_request_for(i : input_t; v : vc_t; o : output_t) : boolean;
 begin
   if va_request(i, v) then
-    return inputs[i].vcs[v].queue[0].port = o & (!links[o].lost_seen | !LOST_STANDING) &
+    return va_port(i, v) = o & (!links[o].lost_seen | !LOST_STANDING) &
            (DOWN_RULE = AFTER_HEADS | links[o].state != DOWN);
   end;
   return false;
@@ -236,8 +270,19 @@ end;
 
 function lost_front(i : input_t; v : vc_t) : boolean;
 begin
-  if va_request(i, v) then
+  if front_request(i, v) then
     return links[inputs[i].vcs[v].queue[0].port].lost;
+  end;
+  return false;
+end;
+
+-- A next VC goes back in the cycle after another input asked for it or its
+-- link was lost.
+function next_wanted(i : input_t; v : vc_t) : boolean;
+begin
+  if inputs[i].vcs[v].next then
+    return links[inputs[i].vcs[v].next_port].lost |
+           exists j : input_t do j != i & va_request_for(j, v, inputs[i].vcs[v].next_port) end;
   end;
   return false;
 end;
@@ -286,7 +331,8 @@ begin
 end;
 
 -- Heads routed to o from the route decision until a VC grant. A head at
--- the front of an allocated VC has its grant or inherited the VC.
+-- the front of an allocated VC has its grant or inherited the VC, and the
+-- head behind it may hold a next VC.
 function heads_without_vc(o : output_t) : boolean;
 begin
   for i : input_t do
@@ -297,7 +343,8 @@ begin
     end;
     for v : vc_t do
       for k : slot_t do
-        if k < inputs[i].vcs[v].count & (k > 0 | !inputs[i].vcs[v].allocated) then
+        if k < inputs[i].vcs[v].count & (k > 0 | !inputs[i].vcs[v].allocated) &
+           (k != 1 | !inputs[i].vcs[v].next) then
           if inputs[i].vcs[v].queue[k].head & inputs[i].vcs[v].queue[k].port = o then
             return true;
           end;
@@ -354,6 +401,32 @@ begin
   outputs[o].va_last[v] := i;
 end;
 
+-- The packet behind takes over its next VC once the front packet is gone
+procedure take_next(i : input_t; v : vc_t);
+begin
+  alias channel : inputs[i].vcs[v] do
+    if channel.next & !channel.giving_back then
+      channel.allocated := true;
+      channel.started   := false;
+      channel.port      := channel.next_port;
+      channel.next      := false;
+      undefine channel.next_port;
+    end;
+  end;
+end;
+
+procedure give_back(i : input_t; v : vc_t);
+begin
+  alias channel : inputs[i].vcs[v] do
+    outputs[channel.next_port].owner[v].held := false;
+    undefine outputs[channel.next_port].owner[v].input;
+    outputs[channel.next_port].va_last[v] := i;
+    channel.next        := false;
+    channel.giving_back := false;
+    undefine channel.next_port;
+  end;
+end;
+
 -- ----------------------------------------------------------------------------
 -- One clock cycle
 -- ----------------------------------------------------------------------------
@@ -376,6 +449,7 @@ var
   grant_input  : array [output_t] of input_t;
   drop_head    : array [input_t] of array [vc_t] of boolean;
   drop_held    : array [input_t] of array [vc_t] of boolean;
+  wanted_next  : array [input_t] of array [vc_t] of boolean;
   wanted       : boolean;
   next_state   : array [output_t] of state_t;
   next_hold    : array [output_t] of boolean;
@@ -404,7 +478,7 @@ begin
     end;
     for w : vc_t do
       if va_request(i, w) then
-        request_next[inputs[i].vcs[w].queue[0].port] := true;
+        request_next[va_port(i, w)] := true;
       end;
       if sa_request(i, w) then
         request_next[inputs[i].vcs[w].port] := true;
@@ -433,9 +507,10 @@ begin
 
   -- Lost links drop what waits for them, from the values at the start of
   -- the cycle. A head granted its VC in this cycle is dropped as a holder
-  -- in the next.
+  -- in the next. A next VC wanted now goes back in the next cycle.
   for i : input_t do
     for w : vc_t do
+      wanted_next[i][w] := next_wanted(i, w);
       drop_held[i][w] := false;
       drop_head[i][w] := false;
       if lost_stop(i, w) then
@@ -533,6 +608,15 @@ begin
     end;
   end;
 
+  -- next VCs given back, decided last cycle
+  for i : input_t do
+    for w : vc_t do
+      if inputs[i].vcs[w].giving_back then
+        give_back(i, w);
+      end;
+    end;
+  end;
+
   -- leaving register drives the link
   for p : output_t do
     alias out : outputs[p] do
@@ -579,6 +663,7 @@ begin
             end;
           else
             release(p, i, v);
+            take_next(i, v);
           end;
         end;
       end;
@@ -591,7 +676,7 @@ begin
     for i : input_t do
       for w : vc_t do
         alias channel : inputs[i].vcs[w] do
-          if va_request(i, w) then
+          if front_request(i, w) then
             if links[channel.queue[0].port].state = DOWN then
               head_lost := true;
               drop_packet(channel);
@@ -616,9 +701,14 @@ begin
           outputs[p].owner[w].held   := true;
           outputs[p].owner[w].input  := i;
           outputs[p].va_last[w]      := i;
-          inputs[i].vcs[w].allocated := true;
-          inputs[i].vcs[w].port      := p;
           inputs[i].vcs[w].passed    := 0;
+          if inputs[i].vcs[w].allocated then
+            inputs[i].vcs[w].next      := true;
+            inputs[i].vcs[w].next_port := p;
+          else
+            inputs[i].vcs[w].allocated := true;
+            inputs[i].vcs[w].port      := p;
+          end;
         end;
       end;
     end;
@@ -630,8 +720,12 @@ begin
       if drop_held[i][w] then
         release(inputs[i].vcs[w].port, i, w);
         drop_packet(inputs[i].vcs[w]);
+        take_next(i, w);
       elsif drop_head[i][w] then
         drop_packet(inputs[i].vcs[w]);
+      end;
+      if wanted_next[i][w] & inputs[i].vcs[w].next then
+        inputs[i].vcs[w].giving_back := true;
       end;
     end;
   end;
@@ -824,6 +918,9 @@ startstate
       inputs[i].vcs[v].discarding  := false;
       inputs[i].vcs[v].passed      := 0;
       inputs[i].vcs[v].started     := false;
+      inputs[i].vcs[v].next        := false;
+      undefine inputs[i].vcs[v].next_port;
+      inputs[i].vcs[v].giving_back := false;
       inputs[i].sa_last            := v;
     end;
   end;
@@ -1020,14 +1117,27 @@ end;
 -- Properties
 -- ----------------------------------------------------------------------------
 
+-- A VC is held for the packet at the front of an input VC or for the one
+-- behind it, never for both.
+function holds(i : input_t; v : vc_t; o : output_t) : boolean;
+begin
+  return (inputs[i].vcs[v].allocated & inputs[i].vcs[v].port = o) |
+         (inputs[i].vcs[v].next & inputs[i].vcs[v].next_port = o);
+end;
+
 invariant "one owner per output VC"
   forall o : output_t do forall v : vc_t do
-    outputs[o].owner[v].held =
-      (exists i : input_t do inputs[i].vcs[v].allocated & inputs[i].vcs[v].port = o end) &
+    outputs[o].owner[v].held = (exists i : input_t do holds(i, v, o) end) &
     (outputs[o].owner[v].held ->
-      forall i : input_t do
-        (inputs[i].vcs[v].allocated & inputs[i].vcs[v].port = o) = (i = outputs[o].owner[v].input)
-      end)
+      forall i : input_t do holds(i, v, o) = (i = outputs[o].owner[v].input) end)
+  end end;
+
+invariant "next VC only behind an allocated packet"
+  forall i : input_t do forall v : vc_t do
+    !inputs[i].vcs[v].next |
+    (inputs[i].vcs[v].allocated & inputs[i].vcs[v].next_port != inputs[i].vcs[v].port &
+     inputs[i].vcs[v].count > 1 & inputs[i].vcs[v].queue[1].head &
+     inputs[i].vcs[v].queue[1].port = inputs[i].vcs[v].next_port)
   end end;
 
 invariant "credits within downstream slots"
@@ -1049,7 +1159,10 @@ invariant "lost link down within four edges"
     !links[o].lost | links[o].lost_age < 4 |
     (links[o].state = DOWN &
      forall v : vc_t do
-       !outputs[o].owner[v].held | inputs[outputs[o].owner[v].input].vcs[v].started
+       !outputs[o].owner[v].held |
+       (inputs[outputs[o].owner[v].input].vcs[v].started &
+        inputs[outputs[o].owner[v].input].vcs[v].allocated &
+        inputs[outputs[o].owner[v].input].vcs[v].port = o)
      end)
   end;
 
@@ -1087,6 +1200,14 @@ cover "packet follows on its own VC"
     inputs[i].vcs[v].allocated & inputs[i].vcs[v].count = 2 &
     inputs[i].vcs[v].queue[0].tail & inputs[i].vcs[v].queue[1].head
   end end;
+
+cover "head holds a next VC"
+  exists i : input_t do exists v : vc_t do inputs[i].vcs[v].next end end;
+
+-- With two packets only a lost link takes a next VC back.
+cover "next VC given back"
+  (PACKETS < 3 & LOSTS = 0) |
+  exists i : input_t do exists v : vc_t do inputs[i].vcs[v].giving_back end end;
 
 cover "head routed to a lost link after the write"
   LOSTS = 0 |
