@@ -44,8 +44,10 @@ set aspect      [expr {$core_height / $core_width}]
 verdict aspect [expr {abs($aspect - $::env(CORE_ASPECT)) < 0.02}] \
     [format "core %.2f x %.2f um, height/width %.3f (target %s)" $core_width $core_height $aspect $::env(CORE_ASPECT)]
 
-# Utilisation counts cells, taps and macros over the core. The start is set
-# from synthesis, and placement repair may add up to 12 points.
+# Utilisation counts cells, taps and macros over the core. The outline was
+# set at a start of CORE_UTILIZATION and then frozen, so the RTL's own start
+# is its synthesised area (cells and macros, from the synthesis report) over
+# that core. Placement repair may add up to 12 points to it.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -58,9 +60,20 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-verdict utilization [expr {$utilization >= $::env(CORE_UTILIZATION) - 0.02 && $utilization <= $::env(CORE_UTILIZATION) + 0.12}] \
-    [format "%.1f%% (start %.0f%%), cells %.0f um2, macros %.0f um2" \
-        [expr {100 * $utilization}] [expr {100 * $::env(CORE_UTILIZATION)}] $cell_area $macro_area]
+
+set synth_area ""
+set report [open $build_dir/reports/synth_stat.txt]
+foreach line [split [read $report] "\n"] {
+    regexp {Chip area for module '.chilkat_rtr': ([0-9.]+)} $line found synth_area
+}
+close $report
+if {$synth_area eq ""} {
+    error "check_floorplan: no chip area for chilkat_rtr in $build_dir/reports/synth_stat.txt"
+}
+set start [expr {$synth_area / ($core_width * $core_height)}]
+verdict utilization [expr {$start >= $::env(CORE_UTILIZATION) - 0.02 && $utilization <= $start + 0.12}] \
+    [format "%.1f%% (synthesised start %.1f%%, outline set at %.0f%%), cells %.0f um2, macros %.0f um2" \
+        [expr {100 * $utilization}] [expr {100 * $start}] [expr {100 * $::env(CORE_UTILIZATION)}] $cell_area $macro_area]
 
 # ---------------------------------------------------------------- macros
 set macros [lsearch -all -inline -not [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : ""} }] {}]
