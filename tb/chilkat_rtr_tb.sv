@@ -1370,8 +1370,12 @@ module chilkat_rtr_tb;
   // over input VCs, so the local port with one VC per class gets about a
   // seventh of the flits. A bound of a sixteenth leaves room for the spread
   // of packet lengths.
+  localparam int TURN_WORM = 150;
+
   task automatic test_dateline_ring_y();
     logic [11:0] places [5];
+    int          worm;
+    int          behind;
     int          sources [4];
     int          opening [4];
     int          id;
@@ -1447,6 +1451,25 @@ module chilkat_rtr_tb;
       for (int v = 0; v < VCS; v++) hold_drain[YN][v] = 1;
       cycles(60);
       for (int v = 0; v < VCS; v++) hold_drain[YN][v] = 0;
+    end
+    drain(3000);
+
+    // NODE written under a worm that turns from yp into xp at x = 14. The
+    // packet right behind it on the same input VC is routed at x = 15, so
+    // its hop crosses the wraparound link and takes the other dateline VC.
+    target = 12'h962;
+    for (int vc = 0; vc < VCS; vc++) begin
+      set_node(14, 6, 9);
+      worm = launch(YP, 2'(vc), target, TURN_WORM);
+      wait_sent(worm, 1, 100, "worm into xp before the NODE write");
+      set_node(15, 6, 9);
+      if (packets[worm].sent > TURN_WORM - 20) fail("worm into xp was sent before the NODE write took effect");
+      behind = launch(YP, 2'(vc), target, 2);
+      wait_done(behind, TURN_WORM + 100, "packet behind the worm into xp");
+      if (packets[worm].out_vc != {vc[1], 1'b0} || packets[behind].out_vc != {vc[1], 1'b1}) begin
+        fail($sformatf("yp VC %0d into xp across a NODE write left on VC %0d and then VC %0d", vc,
+                       packets[worm].out_vc, packets[behind].out_vc));
+      end
     end
   endtask
 
@@ -2292,6 +2315,7 @@ module chilkat_rtr_tb;
 
   task automatic test_bridge_reset();
     int cut;
+    int cuts [2];
     int id;
     int lengths [3] = '{3, 8, 20};
 
@@ -2331,6 +2355,21 @@ module chilkat_rtr_tb;
     if (!packets[id].cut_at_output) fail("worm leaving on the local port was not cut by the bridge reset");
     id = launch(XN, 2'b00, destination(XN, LOCAL), 10);
     wait_done(id, 300, "packet to the local port after the bridge reset");
+    drain(2000);
+
+    // Packets of both classes cut with nothing behind them. No later head
+    // can close them, so only the generated tails end them.
+    resend_cut = 0;
+    for (int c = 0; c < 2; c++) cuts[c] = launch(LOCAL, {1'(c), 1'b0}, destination(LOCAL, c ? ZP : XN, 2), 40);
+    for (int k = 0; packets[cuts[0]].sent < 6 || packets[cuts[1]].sent < 6; k++) begin
+      if (k > 300) fail("bridge did not start both classes before the reset");
+      cycles(1);
+    end
+    reset_bridge(4);
+    foreach (cuts[c]) begin
+      wait_done(cuts[c], 300, $sformatf("packet of class %0d cut alone by the bridge reset", c));
+      if (!packets[cuts[c]].generated_tail) fail($sformatf("packet of class %0d cut alone did not end with a generated tail", c));
+    end
     drain(2000);
 
     // Random resets under traffic both ways, with the cut packet sent again
@@ -2964,6 +3003,69 @@ module chilkat_rtr_tb;
       foreach (later[v]) begin
         if (packets[later[v]].generated_tail) fail($sformatf("worm %0d behind a closed one was cut", later[v]));
       end
+    end
+  endtask
+
+  // ==========================================================================
+  // Heads behind a generated tail that waits for a credit (closed_tail_heads)
+  // ==========================================================================
+
+  // A worm on yp VC 3 fills the far end of yn and is closed by a link reset
+  // of yp, so its generated tail waits for a yn credit with a turning head
+  // behind it. A head for the worm's output VC follows near the credit, at
+  // every offset in turn. The packet behind a generated tail never inherits
+  // the VC, so the turning head must leave on its own route.
+  localparam int TAIL_OFFSETS = 14;
+
+  task automatic test_closed_tail_heads();
+    int worm;
+    int turning;
+    int straight;
+    int offset;
+
+    cycle_limit = 40000;
+    for (int trial = 0; trial < TAIL_OFFSETS; trial++) begin
+      offset = trial - 4;
+
+      // Worm held at the far end of yn and closed
+      hold_drain[YN][3] = 1;
+      worm = make(YP, 2'b11, destination(YP, YN, 3), 2 * VC_SLOTS);
+      packets[worm].hold_after = VC_SLOTS;
+      send(worm);
+      for (int k = 0; packets[worm].received < VC_SLOTS; k++) begin
+        if (k > 300) fail("the worm from yp did not fill the far end of yn");
+        cycles(1);
+      end
+      cycles(10);
+      reset_input(YP);
+
+      // Turning head behind the generated tail
+      turning = launch(YP, 2'b11, destination(YP, XP, 3), 1);
+      for (int k = 0; packets[turning].sent == 0; k++) begin
+        if (k > 100) fail("the turning head was not sent on yp");
+        cycles(1);
+      end
+      cycles(10);
+      if (packets[turning].received != 0) fail("the turning head overtook the generated tail of the closed worm");
+
+      // Head for yn VC 3 around the credit
+      if (offset < 0) begin
+        straight = launch(YP, 2'b11, destination(YP, YN, 2), 1);
+        cycles(-offset);
+        hold_drain[YN][3] = 0;
+      end else begin
+        hold_drain[YN][3] = 0;
+        cycles(offset);
+        straight = launch(YP, 2'b11, destination(YP, YN, 2), 1);
+      end
+
+      wait_done(worm, 300, "worm closed in front of the turning head");
+      if (!packets[worm].generated_tail) fail("the closed worm did not end with a generated tail");
+      wait_done(turning, 300, "turning head behind a generated tail");
+      expect_port(turning, XP, $sformatf("turning head behind a generated tail, offset %0d", offset));
+      wait_done(straight, 300, "head for yn behind the turning head");
+      expect_port(straight, YN, $sformatf("head for yn behind a generated tail, offset %0d", offset));
+      drain(1000);
     end
   endtask
 
@@ -4326,13 +4428,13 @@ module chilkat_rtr_tb;
   // Heads that each need a new output VC (vc_turnover_rate)
   // ==========================================================================
 
-  // Each head goes to another output VC than the six heads before it on its
-  // input VC, so none inherits a VC and every packet waits for its own VC
+  // Each head goes to another output VC than the head before it on its input
+  // VC, so none inherits a VC and every packet waits for its own VC
   // allocation. A router that keeps one flit per cycle gives TURNOVER_WINDOW
   // flits in the window. The floor lies above 30/31, the rate that one lost
   // cycle per packet of the longest length would give, and leaves 10 flits
-  // for the two edges of the window. A Z input reaches six outputs, so its
-  // stream turns over six output VCs.
+  // for the two edges of the window. A Z input turns over six output VCs, a
+  // Y input four and an X input two.
   localparam int  TURNOVER_FLITS  = 700;
   localparam int  TURNOVER_WARMUP = 60;
   localparam int  TURNOVER_WINDOW = 500;
@@ -4342,7 +4444,10 @@ module chilkat_rtr_tb;
   // end that never fell below this count never held back a flit
   localparam int FAR_CREDIT_FLOOR = 4;
 
-  task automatic turnover_part(string what, int source, int classes, int longest, output real rate);
+  // Outputs of a network input in the order its stream visits them
+  int turn_order [7] = '{ZP, ZN, YP, YN, XP, XN, LOCAL};
+
+  task automatic turnover_part(string what, int source, logic [1:0] vc, int classes, int longest, output real rate);
     int         outputs [$];
     int         sent [2];
     int         flits;
@@ -4351,14 +4456,19 @@ module chilkat_rtr_tb;
     int         opening;
     logic [1:0] lane;
 
-    if (source == LOCAL) outputs = '{XP, XN, YP, YN, ZP, ZN, LOCAL};
-    else                 outputs = '{ZP, YP, YN, XP, XN, LOCAL};
+    if (source == LOCAL) begin
+      outputs = '{XP, XN, YP, YN, ZP, ZN, LOCAL};
+    end else begin
+      foreach (turn_order[k]) begin
+        if (legal_turn(source, turn_order[k])) outputs.push_back(turn_order[k]);
+      end
+    end
     sent  = '{0, 0};
     flits = 0;
     while (flits < TURNOVER_FLITS) begin
       for (int c = 0; c < classes; c++) begin
         length = (longest == 1) ? 1 : 2 + random_below(longest - 1);
-        lane   = (source == LOCAL) ? {1'(c), 1'b0} : 2'b00;
+        lane   = (source == LOCAL) ? {1'(c), 1'b0} : vc;
         id     = launch(source, lane, destination(source, outputs[(sent[c] + 3 * c) % outputs.size()], 2), length);
         sent[c]++;
         flits += length;
@@ -4390,11 +4500,12 @@ module chilkat_rtr_tb;
   endtask
 
   task automatic test_vc_turnover_rate();
-    string names [4];
-    real   rates [4];
+    string names [$];
+    real   rates [$];
+    real   rate;
     string below;
 
-    cycle_limit = 20000;
+    cycle_limit = 40000;
     if (local_depth < 8) begin
       fail($sformatf("vc_turnover_rate needs LOCAL_FIFO_DEPTH of at least 8, the loop of a head with its own VC allocation, and found %0d",
                      local_depth));
@@ -4402,10 +4513,25 @@ module chilkat_rtr_tb;
 
     names = '{"local class 0, single flits", "local classes 0 and 1 alternating, single flits",
               "local class 0, packets of 2 to 30 flits", "zn VC 0, single flits"};
-    turnover_part(names[0], LOCAL, 1, 1, rates[0]);
-    turnover_part(names[1], LOCAL, 2, 1, rates[1]);
-    turnover_part(names[2], LOCAL, 1, 30, rates[2]);
-    turnover_part(names[3], ZN, 1, 1, rates[3]);
+    turnover_part(names[0], LOCAL, 2'b00, 1, 1, rate);
+    rates.push_back(rate);
+    turnover_part(names[1], LOCAL, 2'b00, 2, 1, rate);
+    rates.push_back(rate);
+    turnover_part(names[2], LOCAL, 2'b00, 1, 30, rate);
+    rates.push_back(rate);
+    turnover_part(names[3], ZN, 2'b00, 1, 1, rate);
+    rates.push_back(rate);
+
+    // Every VC of the X and Y inputs and VC 3 of the Z inputs. More parts
+    // would run out of packet numbers.
+    for (int in_port = 0; in_port < NETWORK_PORTS; in_port++) begin
+      for (int vc = 0; vc < VCS; vc++) begin
+        if (dimension(in_port) == 2 && vc != 3) continue;
+        names.push_back($sformatf("%s VC %0d, single flits", port_name(in_port), vc));
+        turnover_part(names[names.size() - 1], in_port, 2'(vc), 1, 1, rate);
+        rates.push_back(rate);
+      end
+    end
 
     below = "";
     foreach (rates[k]) begin
@@ -4664,6 +4790,7 @@ module chilkat_rtr_tb;
       "reset_offsets":          place = '{2, 11, 6};
       "fall_under_stream":      place = '{6, 9, 4};
       "reset_closed_worm":      place = '{5, 5, 5};
+      "closed_tail_heads":      place = '{5, 5, 5};
       "sleep_answer_delay":     place = '{5, 5, 5};
       "reset_grants":           place = '{5, 5, 5};
       "lost_link":              place = '{6, 3, 10};
@@ -4704,6 +4831,7 @@ module chilkat_rtr_tb;
       "reset_offsets":          test_reset_offsets();
       "fall_under_stream":      test_fall_under_stream();
       "reset_closed_worm":      test_reset_closed_worm();
+      "closed_tail_heads":      test_closed_tail_heads();
       "sleep_answer_delay":     test_sleep_answer_delay();
       "reset_grants":           test_reset_grants();
       "lost_link":              test_lost_link();
