@@ -2110,29 +2110,37 @@ findings 22 to 25 of the Chilkat-RTR Design Review.
 
 Revision B is laid out afresh by the release flow on the outline and
 floorplan of section 7, with the same limits and the spare groups of section
-7.5, and is judged by the sign-off configuration ``chilkat_rtr`` with the
-same limits. Run 23's whole sign-off run missed setup by 4.8 ps at SS on one
-input path. A recorded run after the final stage moved that path's hold
-buffers to the faster threshold passed, but no single ``make signoff`` of
-revision B has passed, so revision B is not yet signed off. No flow setting is changed unless
-a report of this revision calls for it. One did: run 23's ECO left a
-corner spacing marker beside pin metal that its router could not see, and
-the ECO's routing rounds now hold exact metal, as engineering change 1's did
-(R16 record). The spare stage places its groups over the control units'
-placed boxes, which grew, so revision B has 82 groups where revision A had
-80. The next table sets the layout of revision B against that of revision A.
+7.5, and is judged by the sign-off configuration ``chilkat_rtr``. Run 23 laid
+out the RTL before the mends of findings 9 and 26 to 28 of the Chilkat-RTR
+Design Review. Its whole sign-off run missed setup by 4.8 ps at SS on one
+input path, and a recorded run passed only after the final stage moved that
+path's hold buffers to the faster threshold. Run 24 lays out the RTL with the
+mends and had reached the clock tree, at -57.2 ps at SS, when it was last
+recorded (R17 record). No ``make signoff`` of revision B has passed, so
+revision B is not yet signed off. No flow setting is changed unless a report
+of this revision calls for it. Three did: run 23's ECO left a corner spacing
+marker beside pin metal that its router could not see, so the ECO's routing
+rounds hold exact metal as engineering change 1's did (R16 record); the final
+stage moves hold buffers on paths within sign-off's spread of the setup limit
+to the faster threshold; and the clock tree and global route stages repair
+hold once more under the shift constraints, which time ``scan_en`` (section
+6). The spare stage places its groups over the control units' placed boxes,
+which grew, so revision B has 82 groups where revision A had 80. The next table sets the layout of revision B against that of revision A.
 
-=================================  ==============================  ==============================
-Item                               Revision A                      Revision B
-=================================  ==============================  ==============================
-synthesised cells                  72,436 (run 17)                 74,107 (run 23)
-placed standard cells              85,229, 1,120 spares (run 17)   88,860, 1,148 spares (run 23)
-=================================  ==============================  ==============================
+=================================  ==============================  ==============================  ==============================
+Item                               Revision A                      Revision B before the mends     Revision B
+=================================  ==============================  ==============================  ==============================
+synthesised cells                  72,436 (run 17)                 74,107 (run 23)                 81,375 (run 24)
+standard cells after the tree      not recorded                    not recorded                    97,787, 1,162 spares (run 24)
+final standard cells               85,229, 1,120 spares (run 17)   88,860, 1,148 spares (run 23)   no routed layout yet
+=================================  ==============================  ==============================  ==============================
 
-RTL freeze of revision B is declared at commit 21335c0, the RTL that the
-testbench, its mutants and coverage passed on (30 of 30 mutants drawn over
-all modules and 20 of 20 in control logic, 99.24% of lines and 95.06% of
-branches). After the freeze an RTL change needs a reason from a report, a
-review or a failing test. The one change after the first revision B RTL,
-before the freeze, came from the link protocol model (section 10.2, clearing
-OVERRIDE.lost under OVERRIDE.down).
+RTL freeze of revision B was declared at commit 21335c0. After the freeze
+an RTL change needs a reason from a report, a review or a failing test. The
+four mends that followed each answer a bench case that fails on the frozen
+RTL (findings 9 and 26 to 28), and one more change lets Icarus elaborate the
+lost-head counts of the input and injection units without changing their
+logic. The RTL of revision B is therefore the head's, on which the
+bench passes 16 of 16 runs, with 99.28% of lines and 95.42% of branches
+covered and 28 of 30 mutants drawn over all modules and 18 of 20 in control
+logic caught. Four survivors remain, two of them in the VC turnover logic.

@@ -38,6 +38,7 @@ Run  RTL         Stage reached        WNS (ps)   TNS (ns)   Hold   Overflow  DRC
 21   00779a6+    change 1, sign-off   +15.7      0          +4.9   0         0       85,229         r15_exact_held_metal.rst
 22   b2e02be     first routing pass   +8.5       n/a        +10.0  0         n/a     74,032 synth   r16_revision_b.rst
 23   21335c0     GDS, sign-off run    +5.0       0          +5.8   0         0       88,860         r16_revision_b.rst
+24   777d698     global routing       -57.2      n/a        +9.6   0         n/a     97,787 tree    r17_revision_b_mends.rst
 ===  ==========  ===================  =========  =========  =====  ========  ======  =============  ==========================
 
 Run 5 is timed before timing repair. Runs 2 to 4 are after repair in
@@ -73,7 +74,9 @@ first RTL and was stopped in its first detailed-routing pass when the link proto
 found a fault, and its slack is the flow's after global routing. Run 23 is the first full build
 of revision B in a build folder that started empty, and its slack is sign-off's after the
 final stage's hold-buffer swap. Its whole sign-off run before the swap missed setup by
-4.8 ps. Cell counts are
+4.8 ps. Run 24 lays out the mended RTL and was stopped by the session's end in the repair
+after global routing. Its slack and hold are the flow's after the clock tree, and its cell
+count is after the tree. Cell counts are
 placed standard cells, or synthesised cells where marked.
 
 The wall time of each stage of the routed runs is given below, with the

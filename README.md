@@ -13,17 +13,19 @@ one `fakeram7_256x32` down-link table, built on the approved cell list.
 The head holds revision B of the RTL (release 2.0, not yet signed off), which takes in
 engineering change 1 of release 1.3 and fixes both errata of revision A (a lost link is
 retired with OVERRIDE.lost without a core reset, and every packet caught at a link fall is
-counted in FLUSHED). Run 23 laid it out afresh on release 1.2's floorplan and limits. Its
-whole sign-off run missed setup on one input path by 4.8 ps at SS. After a final-stage step
-that moves hold buffers on such paths to the faster threshold, a recorded sign-off run of the
-rebuilt final stage gave `SIGNOFF PASS chilkat_rtr: 29 passed`, but no single `make signoff`
-of revision B has yet given SIGNOFF PASS, so the miss stands in `signoff/pending`. Release 1.3
-(revision A with engineering change 1, signed off from run 21) stays buildable from commit
-c5acd67, and release 1.2 from 1b8de03. The scripts, patches and sign-off configuration of
-engineering change 1 (`eco/eco1/`, `flow/eco1*.tcl`, `signoff/chilkat_rtr_eco1.*`,
-`scripts/gds_layer_diff.py`, `tests/cases/spare_eco1_faults.tcl`) stay in the tree, outside
-the build and CI; they run at commit c5acd67 with its `make eco1-*` targets. The
-release notes of every release are in `doc/release*.rst`.
+counted in FLUSHED). Four faults of revision B's first RTL are mended at the head: a flit
+granted before a two-cycle fall of `phy_<d>_active` no longer reaches the pins after it, a VC
+queue now keeps one flit per cycle when every head needs a new output VC, no flit leaves in
+WAKING after OVERRIDE.down is cleared, and a core reset pulse of any width is seen by the APB
+side at any `clk_apb` rate. Run 24 lays the mended RTL out from an empty build folder. It passed global routing with no
+overflow but did not finish, so the layout figures below are run 23's, of the RTL before the
+mends, and no `make signoff` of revision B has passed (`signoff/pending`). Release 1.3 (revision A with engineering change 1,
+signed off from run 21) stays buildable from commit c5acd67, and release 1.2 from 1b8de03. The
+scripts, patches and sign-off configuration of engineering change 1 (`eco/eco1/`,
+`flow/eco1*.tcl`, `signoff/chilkat_rtr_eco1.*`, `scripts/gds_layer_diff.py`,
+`tests/cases/spare_eco1_faults.tcl`) stay in the tree, outside the build and CI; they run at
+commit c5acd67 with its `make eco1-*` targets. The release notes of every release are in
+`doc/release*.rst`.
 
 ![chilkat_rtr after routing](runs/images/final.png)
 
@@ -37,55 +39,56 @@ spare cell groups.
 ## Targets and results
 
 The table gives each target of the specification against the latest measurement and the run
-that made it. Run 23 laid out revision B in a build folder that started empty; the runs are
-listed in [runs/runs.rst](runs/runs.rst), and release 1.3's figures are in its release notes.
+that made it. Bench figures are of the head's RTL (`signoff run --only
+lock,design,bench,coverage,mutants`); layout figures are of run 23, which laid out revision B
+before the mends in a build folder that started empty. The runs are listed in
+[runs/runs.rst](runs/runs.rst), and release 1.3's figures are in its release notes.
 
-| target | specification | revision B (run 23) |
+| target | specification | measured |
 |---|---|---|
-| core clock, SS 0.63 V 100 C | 941 ps (1.0625 GHz) | WNS +5.0 ps at SS in the recorded run after the setup swap (-4.8 ps in the whole sign-off run, `signoff/pending`), +145.8 ps at TT, +211.1 ps at FF in `func`, outputs included; shift +764.1 ps at SS |
+| core clock, SS 0.63 V 100 C | 941 ps (1.0625 GHz) | run 24 (head RTL): -57.2 ps at SS after the clock tree, not finished; run 23: WNS +5.0 ps at SS in the recorded run after the setup swap (-4.8 ps in the whole sign-off run, `signoff/pending`), +145.8 ps at TT, +211.1 ps at FF in `func`, outputs included; shift +764.1 ps at SS |
 | hold | 8 ps uncertainty | WNS +18.9 ps at SS, +13.4 ps at TT, +5.8 ps at FF, both modes |
-| throughput | at least 952 Gb/s over seven ports | 952.18 Gb/s (`FIGURE throughput_gbps`, workload run) |
+| throughput | at least 952 Gb/s over seven ports, one flit per port per cycle | 952.18 Gb/s (`FIGURE throughput_gbps`, workload run); `vc_turnover_rate` 1.000 flit per cycle for heads that each need a new VC (0.332 on run 23's RTL); a head behind a one-flit packet that inherits loses a cycle (`signoff/pending`) |
 | header latency, network pin to pin | at most 7 cycles | 6 cycles (`FIGURE head_latency_cycles`) |
 | ports after a core reset | no transfer before firmware's CTRL write | none: `configure_gate` passes on the RTL and both netlists, and fails on release 1.2's RTL |
 | lost link | LINK_STATE DOWN, wake request low and no VC held by max(W, F) + 4 edges; every packet counted once | `lost_link`, `lost_under_load`, `lost_states`, `lost_then_down`, `lost_sweep`, `lost_flood` pass; each fails on revision A |
 | packets at a link fall | every packet delivered, discarded or flushed, no allowance | `fall_single_flits` and `fall_tails` exact; both fail on revision A |
 | don't-use instances | 0 in every netlist | 0 in all seven netlists |
-| SLVT share | at most 25% of instances | 1.9% (1,680 of 88,860) printed by the share script, whose recipe could not fail; unchecked (`signoff/pending`) |
+| SLVT share | at most 25% of instances | run 23: 1.9% (1,680 of 88,860) printed through a recipe that could not fail; the recipes now fail on the over-cap case; no final netlist checked since (`signoff/pending`) |
 | static IR drop | at most 3% per rail | 2.13% (14.9 mV) on VSS and 1.95% (13.6 mV) on VDD |
 | slew, capacitance, fanout | Liberty's limits (slew 320 ps), clock pins 60 ps at TT | no pin over a limit in either mode at any corner; worst register clock slew 55.3 ps at TT |
 | port skew | 5% of the period (47 ps) at the port registers | 39.9 ps at SS |
-| size | about 80,000 placed cells (corrected plan) | 88,860 standard cells, 1,148 of them spares; missed (`signoff/pending`) |
+| size | about 80,000 placed cells (corrected plan) | run 23: 88,860 standard cells, 1,148 of them spares; run 24: 81,375 synthesised and 97,787 after the clock tree; missed (`signoff/pending`) |
 | utilization and outline | 48% at the start; 1.4:1, frozen | 59.9% routed; core 140.78 x 197.10 um, unchanged |
 | routing | no violation | 0 after detailed routing (4 passes) and 0 markers in the ECO's one round; sign-off's routing check, DRC and LVS pass |
 | scan | full scan, shift at 100 MHz on both clocks | 16 chains (15 of 1,031 or 1,032 flops on `clk_core`, 88 on `clk_apb`); the shift simulation passes on the final netlist from 3 seeds |
+| scan enable | 3.0 ns budget in `shift` against both clocks | timed in the shift SDC; run 24's worst `scan_en` hold at FF after the tree +14.1 ps after the flow's shift repair; not yet signed (`signoff/pending`) |
 | timing models | no port more than 2 ps optimistic or 10 ps pessimistic in the chip's context | within the tolerance at SS, TT and FF: at most 7.9 ps pessimistic, none optimistic |
-| bench mutants and coverage | 85% of 30 and 70% of 20 control; 90% of lines and branches | 100% and 100%; 99.24% of lines and 95.06% of branches |
+| bench mutants and coverage | 85% of 30 and 70% of 20 control; 90% of lines and branches | 28 of 30 and 18 of 20; 99.28% of lines and 95.42% of branches |
 
 ## Open items
 
 Each item below is listed in `signoff/pending` or in the run records.
 
-- Run 23's whole sign-off run missed setup by 4.8 ps at SS (`link_yp_rx_data[90]` to an
-  input unit's arrival register). The recorded run after the final stage's setup swap passed
-  at +5.0 ps, but no `make signoff` of revision B has passed in one run.
-- Four faults of the revision B RTL are known and not yet mended at the head: a two-cycle
-  fall of `phy_<d>_active` lets a flit granted before the fall reach the pins after it; a
-  VC queue grants a head that needs a new output VC only every third cycle (0.334 flit per
-  cycle for single-flit packets); up to three flits leave in the first cycles of WAKING after
-  OVERRIDE.down is cleared; and a core reset pulse shorter than one `clk_apb` period can be
-  missed by the APB side at `clk_apb` of 50 MHz or slower, so a waiting access hangs.
-- The SLVT share recipe takes the status of `tee`, so a share over the 25% cap passes. No
-  netlist's SLVT share is checked by a check that can fail.
-- `scan_en` is held constant by case analysis in both modes, so its 3.0 ns budget times no
-  path.
-- The design has 88,860 placed standard cells against about 80,000 planned, 1,148 of them
-  spares; revision A's three attempts at the hold buffers missed or cost setup.
-- Sign-off's equivalence check rests 55 of 49,493 compare points, the routed-head counters
-  of the link power manager, on 20,000 random cycles instead of a proof.
-- A second draw of mutants (`--seed 2`) catches 24 of 30, below the bar of 26; its seven
-  survivors lie in logic that revision A already had, and no test was added for them.
-- Revision B has been built on one machine only, and the stage checksums of run 23 were not
-  recorded.
+- No `make signoff` of revision B has passed. Run 23 (RTL before the mends) missed setup by
+  4.8 ps at SS in its whole sign-off run. Run 24, the head's RTL, read -57.2 ps at SS after
+  the clock tree, passed global routing with no overflow and was not finished, so the head
+  has no GDS, views or sign-off run, and `views/` still holds run 23's models.
+- Run 24 has 97,787 standard cells after the clock tree, near the sign-off ceiling of 100,000,
+  against about 80,000 planned; the VC turnover adds about 7,200 synthesised cells.
+- A head that needs a new output VC behind a one-flit packet that inherits its VC loses a
+  cycle; random destinations on one input VC ran at 0.885 flit per cycle in a scratch
+  testbench.
+- The SLVT share of a final netlist and `scan_en`'s timing have not been judged on a routed
+  layout since their checks were mended.
+- Four mutants survive on the head's RTL (two in the VC turnover logic, one in the switch
+  allocator's next-VC dateline select, one in the ejection unit), and a second draw of
+  run 23's RTL (`--seed 2`) caught 24 of 30.
+- For a core reset shorter than about one `clk_apb` cycle, STATUS reads 1 only during the
+  aborted access, so a STATUS read after its PSLVERR returns 0; a second core reset within
+  about two APB cycles of the first clearing can clear STATUS early.
+- Sign-off's equivalence check rested 55 of 49,493 compare points on random cycles in run 23.
+- Revision B has been built on one machine only, and no stage checksums have been recorded.
 - The macros have typical-corner views only, so power, IR and the macro paths are estimates.
 
 ## Using the repository
