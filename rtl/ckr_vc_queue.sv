@@ -125,6 +125,7 @@ module ckr_vc_queue
   logic                  early_second;
   logic                  early_third;
   logic                  early_at_grant;
+  logic                  early_inherit;
   logic                  early_request;
   logic                  front_leaves;
   logic                  stays_active;
@@ -135,6 +136,7 @@ module ckr_vc_queue
   logic                  early_slots;
   logic                  third_alone;
   logic                  third_behind;
+  logic                  third_inherit;
   logic                  second_taken;
   logic                  third_taken;
   logic                  second_kept;
@@ -153,6 +155,7 @@ module ckr_vc_queue
   logic                  inherit;
   logic                  inherit_wait;
   logic                  inherit_now;
+  logic                  inherit_match;
   logic                  inherit_next;
   logic                  inherit_wait_next;
   logic                  late_start;
@@ -325,11 +328,13 @@ module ckr_vc_queue
   assign head_usable = window[0][HEAD] & (window[0][PORT_LSB+:3] != PORT_DISCARD);
 
   // A head behind the packet at the front asks for its VC early, from the
-  // second or third window slot. Which slot is chosen a cycle ahead, and a
-  // head behind a packet that already holds its next VC asks only while the
-  // front tail is granted. The allocator masks both held VCs for these
-  // requests, so a head that can inherit waits for the tail instead.
-  assign early_request = ~early_front & (~early_at_grant | (grant & ~next_return));
+  // second or third window slot. Which slot is chosen a cycle ahead. A head
+  // behind a packet that already holds its next VC, or behind a one-flit
+  // packet that inherits the front VC, asks only while the front tail is
+  // granted. The allocator masks both held VCs for these requests, so a
+  // head that can inherit waits for the tail instead.
+  assign early_request = ~early_front & (~early_at_grant | (grant & ~next_return)) &
+                         (~early_inherit | (grant & inherit_now));
 
   assign va_request  = (((state == IDLE) | late_wait) & has_one & head_usable) | early_request;
   assign va_pending  = late_wait | early_second | (early_third & ~early_at_grant);
@@ -404,10 +409,11 @@ module ckr_vc_queue
 
   // Set for the next cycle from the window as it will be. The second slot
   // asks when the front is the tail, the third when the second is, or when
-  // the front tail is followed by a one-flit packet that holds its VC. A
-  // generated tail stops them. The VC grant settles late, so both outcomes
-  // are prepared and the grant only picks one. A late decision leaves a
-  // single entry, which asks for nothing early, so it is left out too.
+  // the front tail is followed by a one-flit packet that holds its VC or
+  // can inherit the front one. A generated tail stops them. The VC grant
+  // settles late, so both outcomes are prepared and the grant only picks
+  // one. A late decision leaves a single entry, which asks for nothing
+  // early, so it is left out too.
   assign stays_active  = (state == ACTIVE) & ~late_release & ~flush & (~front_leaves | handover);
   assign active_kept   = dropping ? handover & drop_end : stays_active;
   assign active_taken  = idle | ((state == ACTIVE) & ~flush);
@@ -420,11 +426,13 @@ module ckr_vc_queue
                          window_next[1][TAIL] & ~window_next[0][TAIL] & ~window_next[1][HEAD];
   assign third_behind  = ~tail_due_next & (count_next >= COUNT_BITS'(3)) & window_next[2][HEAD] &
                          window_next[1][TAIL] & window_next[0][TAIL];
+  assign third_inherit = inherit_match & next_entry[TAIL] & (count_next >= COUNT_BITS'(3)) &
+                         window_next[2][HEAD];
 
   assign second_taken = active_taken & ~next_taken & early_slots;
   assign third_taken  = active_taken & (next_taken ? third_behind : third_alone);
-  assign second_kept  = active_kept & ~next_kept & early_slots;
-  assign third_kept   = active_kept & (next_kept ? third_behind : third_alone);
+  assign second_kept  = active_kept & ~next_kept & early_slots & ~third_inherit;
+  assign third_kept   = active_kept & (next_kept ? third_behind : (third_alone | third_inherit));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -432,16 +440,19 @@ module ckr_vc_queue
       early_second   <= 1'b0;
       early_third    <= 1'b0;
       early_at_grant <= 1'b0;
+      early_inherit  <= 1'b0;
     end else if (va_grant) begin
       early_front    <= ~second_taken & ~third_taken;
       early_second   <= second_taken;
       early_third    <= third_taken;
       early_at_grant <= next_taken;
+      early_inherit  <= 1'b0;
     end else begin
       early_front    <= ~second_kept & ~third_kept;
       early_second   <= second_kept;
       early_third    <= third_kept;
       early_at_grant <= next_kept;
+      early_inherit  <= active_kept & ~next_kept & third_inherit;
     end
   end
 
@@ -566,9 +577,10 @@ module ckr_vc_queue
   assign next_entry   = moved ? window[2] : window[1];
   assign next_present = moved ? has_three : has_two;
 
-  assign inherit_next      = active & ~tail_due & ~tail_due_next & tail_present & tail_entry[TAIL] &
+  assign inherit_match     = active & ~tail_due & ~tail_due_next & tail_present & tail_entry[TAIL] &
                              ~next_written & next_present & next_entry[HEAD] &
-                             same_channel(next_entry, tail_port, tail_dateline) & ~tail_contended;
+                             same_channel(next_entry, tail_port, tail_dateline);
+  assign inherit_next      = inherit_match & ~tail_contended;
   assign inherit_wait_next = active & ~tail_due & ~tail_due_next & tail_present & tail_entry[TAIL] &
                              next_written & write_head & ~tail_contended;
 
