@@ -75,7 +75,7 @@
       "+test=bridge_reset,fall_single_flits,fall_tails",
       "+test=reset_held_packet,reset_closed_worm,lost_sweep,closed_tail_heads",
       "+test=far_reset_asleep,fall_under_stream,fall_two_cycles,core_reset_short_pulse",
-      "+test=down_queued_head,reset_grants,down_clear_waking,vc_turnover_rate",
+      "+test=down_queued_head,reset_grants,down_clear_waking,vc_turnover_rate,inherit_turnover_rate",
       "+test=reset_offsets,configure_gate"
     ]
   },

@@ -4527,13 +4527,31 @@ module chilkat_rtr_tb;
   // Outputs of a network input in the order its stream visits them
   int turn_order [7] = '{ZP, ZN, YP, YN, XP, XN, LOCAL};
 
-  task automatic turnover_part(string what, int source, logic [1:0] vc, int classes, int longest, output real rate);
+  // Flits of one input between its pins and the output pins
+  function automatic int held_flits(int source);
+    int total;
+    total = 0;
+    for (int v = 0; v < VCS; v++) total += buffered[source][v];
+    return total;
+  endfunction
+
+  // Order of outputs along a stream
+  localparam int EVERY_PACKET_NEW = 0;
+  localparam int IN_PAIRS         = 1;
+  localparam int RANDOM_OUTPUTS   = 2;
+
+  task automatic turnover_part(string test, string what, int source, logic [1:0] vc, int classes, int longest,
+                               int order, output real rate);
     int         outputs [$];
     int         sent [2];
     int         flits;
     int         length;
     int         id;
     int         opening;
+    int         next;
+    int         held;
+    int         grown;
+    int         taken;
     logic [1:0] lane;
 
     if (source == LOCAL) begin
@@ -4548,8 +4566,13 @@ module chilkat_rtr_tb;
     while (flits < TURNOVER_FLITS) begin
       for (int c = 0; c < classes; c++) begin
         length = (longest == 1) ? 1 : 2 + random_below(longest - 1);
-        lane   = (source == LOCAL) ? {1'(c), 1'b0} : vc;
-        id     = launch(source, lane, destination(source, outputs[(sent[c] + 3 * c) % outputs.size()], 2), length);
+        lane   = (source == LOCAL) ? {1'(c) ^ vc[1], 1'b0} : vc;
+        case (order)
+          IN_PAIRS:       next = (sent[c] / 2 + 3 * c) % outputs.size();
+          RANDOM_OUTPUTS: next = random_below(outputs.size());
+          default:        next = (sent[c] + 3 * c) % outputs.size();
+        endcase
+        id     = launch(source, lane, destination(source, outputs[next], 2), length);
         sent[c]++;
         flits += length;
       end
@@ -4562,17 +4585,25 @@ module chilkat_rtr_tb;
     end
     credit_watch = 1;
     opening      = sent_flits[source];
+    held         = held_flits(source);
     cycles(TURNOVER_WINDOW);
     credit_watch = 0;
-    rate = real'(sent_flits[source] - opening) / real'(TURNOVER_WINDOW);
-    $display("vc_turnover_rate: %s: %0d flits in %0d cycles, %.3f flit per cycle", what,
-             sent_flits[source] - opening, TURNOVER_WINDOW, rate);
+
+    // A router that falls behind still takes flits at the pins until the
+    // input VC is full, and a network VC holds 32 of them. Flits that piled
+    // up in the router during the window are therefore not counted.
+    taken = sent_flits[source] - opening;
+    grown = held_flits(source) - held;
+    if (grown > 0) taken -= grown;
+    rate = real'(taken) / real'(TURNOVER_WINDOW);
+    $display("%s: %s: %0d flits in %0d cycles, %0d more held at the end, %.3f flit per cycle", test, what,
+             sent_flits[source] - opening, TURNOVER_WINDOW, grown, rate);
 
     for (int p = 0; p < PORTS; p++) begin
       for (int v = 0; v < VCS; v++) begin
         if (fewest_credits[p][v] < FAR_CREDIT_FLOOR) begin
-          fail($sformatf("vc_turnover_rate, %s: the far end of %s VC %0d was down to %0d credits for the router, so it set the rate",
-                         what, port_name(p), v, fewest_credits[p][v]));
+          fail($sformatf("%s, %s: the far end of %s VC %0d was down to %0d credits for the router, so it set the rate",
+                         test, what, port_name(p), v, fewest_credits[p][v]));
         end
       end
     end
@@ -4593,13 +4624,13 @@ module chilkat_rtr_tb;
 
     names = '{"local class 0, single flits", "local classes 0 and 1 alternating, single flits",
               "local class 0, packets of 2 to 30 flits", "zn VC 0, single flits"};
-    turnover_part(names[0], LOCAL, 2'b00, 1, 1, rate);
+    turnover_part("vc_turnover_rate", names[0], LOCAL, 2'b00, 1, 1, EVERY_PACKET_NEW, rate);
     rates.push_back(rate);
-    turnover_part(names[1], LOCAL, 2'b00, 2, 1, rate);
+    turnover_part("vc_turnover_rate", names[1], LOCAL, 2'b00, 2, 1, EVERY_PACKET_NEW, rate);
     rates.push_back(rate);
-    turnover_part(names[2], LOCAL, 2'b00, 1, 30, rate);
+    turnover_part("vc_turnover_rate", names[2], LOCAL, 2'b00, 1, 30, EVERY_PACKET_NEW, rate);
     rates.push_back(rate);
-    turnover_part(names[3], ZN, 2'b00, 1, 1, rate);
+    turnover_part("vc_turnover_rate", names[3], ZN, 2'b00, 1, 1, EVERY_PACKET_NEW, rate);
     rates.push_back(rate);
 
     // Every VC of the X and Y inputs and VC 3 of the Z inputs
@@ -4607,7 +4638,7 @@ module chilkat_rtr_tb;
       for (int vc = 0; vc < VCS; vc++) begin
         if (dimension(in_port) == 2 && vc != 3) continue;
         names.push_back($sformatf("%s VC %0d, single flits", port_name(in_port), vc));
-        turnover_part(names[names.size() - 1], in_port, 2'(vc), 1, 1, rate);
+        turnover_part("vc_turnover_rate", names[names.size() - 1], in_port, 2'(vc), 1, 1, EVERY_PACKET_NEW, rate);
         rates.push_back(rate);
       end
     end
@@ -4618,7 +4649,7 @@ module chilkat_rtr_tb;
     for (int in_port = 0; in_port < NETWORK_PORTS; in_port++) begin
       for (int vc = 0; vc < VCS; vc++) begin
         names.push_back($sformatf("%s VC %0d, packets of 2 to 4 flits", port_name(in_port), vc));
-        turnover_part(names[names.size() - 1], in_port, 2'(vc), 1, 4, rate);
+        turnover_part("vc_turnover_rate", names[names.size() - 1], in_port, 2'(vc), 1, 4, EVERY_PACKET_NEW, rate);
         rates.push_back(rate);
       end
     end
@@ -4629,6 +4660,65 @@ module chilkat_rtr_tb;
     end
     if (below != "") begin
       fail($sformatf("vc_turnover_rate: heads that each need a new output VC ran below %.2f flit per cycle on the input: %s",
+                     TURNOVER_FLOOR, below));
+    end
+  endtask
+
+  // ==========================================================================
+  // New output VC behind an inherited one (inherit_turnover_rate)
+  // ==========================================================================
+
+  // Single-flit packets go two to each output in turn. The second of a pair
+  // inherits the VC of the first as its tail is granted, and the head behind
+  // it then needs a new output VC. The window and floor are those of
+  // vc_turnover_rate. The random parts reseed the bench's generator, so their
+  // streams of outputs do not depend on the cases run before them.
+  localparam int unsigned INHERIT_SEED = 32'h5A3C_917E;
+
+  task automatic test_inherit_turnover_rate();
+    string names [$];
+    real   rates [$];
+    real   rate;
+    string below;
+
+    cycle_limit = 50000;
+    if (local_depth < 8) begin
+      fail($sformatf("inherit_turnover_rate needs LOCAL_FIFO_DEPTH of at least 8, the loop of a head with its own VC allocation, and found %0d",
+                     local_depth));
+    end
+
+    // Pairs on every VC
+    for (int in_port = 0; in_port < NETWORK_PORTS; in_port++) begin
+      for (int vc = 0; vc < VCS; vc++) begin
+        names.push_back($sformatf("%s VC %0d, pairs of single flits", port_name(in_port), vc));
+        turnover_part("inherit_turnover_rate", names[names.size() - 1], in_port, 2'(vc), 1, 1, IN_PAIRS, rate);
+        rates.push_back(rate);
+      end
+    end
+    for (int c = 0; c < 2; c++) begin
+      names.push_back($sformatf("local class %0d, pairs of single flits", c));
+      turnover_part("inherit_turnover_rate", names[names.size() - 1], LOCAL, {1'(c), 1'b0}, 1, 1, IN_PAIRS, rate);
+      rates.push_back(rate);
+    end
+
+    // Random outputs, repeats included
+    random_state = INHERIT_SEED;
+    names.push_back("zn VC 1, single flits to random outputs");
+    turnover_part("inherit_turnover_rate", names[names.size() - 1], ZN, 2'd1, 1, 1, RANDOM_OUTPUTS, rate);
+    rates.push_back(rate);
+    names.push_back("yp VC 2, single flits to random outputs");
+    turnover_part("inherit_turnover_rate", names[names.size() - 1], YP, 2'd2, 1, 1, RANDOM_OUTPUTS, rate);
+    rates.push_back(rate);
+    names.push_back("local class 0, single flits to random outputs");
+    turnover_part("inherit_turnover_rate", names[names.size() - 1], LOCAL, 2'b00, 1, 1, RANDOM_OUTPUTS, rate);
+    rates.push_back(rate);
+
+    below = "";
+    foreach (rates[k]) begin
+      if (rates[k] < TURNOVER_FLOOR) below = {below, (below == "") ? "" : "; ", $sformatf("%s at %.3f", names[k], rates[k])};
+    end
+    if (below != "") begin
+      fail($sformatf("inherit_turnover_rate: heads that need a new output VC behind an inherited one ran below %.2f flit per cycle on the input: %s",
                      TURNOVER_FLOOR, below));
     end
   endtask
@@ -4895,6 +4985,7 @@ module chilkat_rtr_tb;
       "fall_two_cycles":        place = '{7, 10, 5};
       "down_clear_waking":      place = '{5, 5, 5};
       "vc_turnover_rate":       place = '{5, 5, 5};
+      "inherit_turnover_rate":  place = '{5, 5, 5};
       "core_reset_short_pulse": place = '{5, 5, 5};
       default: fail($sformatf("unknown test %s", name));
     endcase
@@ -4936,6 +5027,7 @@ module chilkat_rtr_tb;
       "fall_two_cycles":        test_fall_two_cycles();
       "down_clear_waking":      test_down_clear_waking();
       "vc_turnover_rate":       test_vc_turnover_rate();
+      "inherit_turnover_rate":  test_inherit_turnover_rate();
       "core_reset_short_pulse": test_core_reset_short_pulse();
       default: ;
     endcase
