@@ -38,6 +38,8 @@ Findings 26 to 28 are faults of the revision B RTL found after its first
 layout (run 23), each shown with its failing case, and finding 9 was
 corrected at the same time. All four are mended in revision B before release
 2.0, and each bench case named for them fails on the RTL of run 23.
+Finding 29 is a fault of the same kind found after run 25. It is mended in
+revision B as well, and its bench case fails on the RTL of run 25.
 
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
 | No. | Failing case                                   | Severity | Fix                                      | Covered by                       |
@@ -317,6 +319,16 @@ corrected at the same time. All four are mended in revision B before release
 |     | switch mask falls at the same edge, so up to   |          | section 4.2).                            | model's check that no flit is    |
 |     | three flits granted before it leave in the     |          |                                          | sent while a link is ASLEEP or   |
 |     | first cycles of WAKING.                        |          |                                          | WAKING.                          |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
+| 29  | zp VC 0 carries single-flit packets two in a   | serious  | A head behind a one-flit packet that     | ``+test=inherit_turnover_rate``, |
+|     | row to each output in turn, so the second of   |          | inherits the front VC asks for its own   | pairs of single-flit packets on  |
+|     | each pair inherits the first one's VC and the  |          | VC in the cycle in which the front tail  | every network input VC and both  |
+|     | next head needs a new one. That head asks for  |          | is granted, as a head behind a packet    | local classes, and random        |
+|     | its VC only once the inheriting packet is at   |          | that holds its next VC does, and takes   | outputs on two network input VCs |
+|     | the front, so it loses a cycle: 0.666 to 0.668 |          | the VC over at the inheriting packet's   | and local class 0, each at 0.98  |
+|     | flit per cycle on every network input VC and   |          | tail (specification, section 3.3).       | flit per cycle or more.          |
+|     | local class, and 0.834 to 0.880 with random    |          |                                          |                                  |
+|     | outputs.                                       |          |                                          |                                  |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------------+
 
 

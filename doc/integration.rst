@@ -818,7 +818,12 @@ that view and are estimates.
 11 Open Items
 =============
 
-The items below are open in run 25, release 2.0.
+The items below are open in run 25, release 2.0. The head's RTL differs from
+run 25's in one mend of the VC queue, which lets the head behind a one-flit
+packet that inherits its output VC ask for its own VC a cycle earlier
+(Chilkat-RTR Specification, section 3.3). It changes no port, register or
+budget, and its layout has not yet been signed off, so the views and figures
+of this document are run 25's.
 
 The planned cell count is still missed, with 98,011 standard cells (1,218 of
 them spares) against about 80,000, and stands in the project's pending

@@ -258,8 +258,8 @@ grant.
 A packet that needs another output VC than the packet ahead of it on the same
 input VC asks for it early, while the packet ahead is in switch allocation.
 Its head asks once the tail ahead is one of the first two flits in the queue,
-or, behind a one-flit packet that already holds its VC, in the cycle in which
-the tail ahead of both is granted. The packet asks for the switch in the cycle
+or, behind a one-flit packet that already holds its VC or inherits the VC of
+the packet ahead, in the cycle in which the tail ahead of both is granted. The packet asks for the switch in the cycle
 that starts at the edge registering the grant of the tail ahead, and takes the
 VC over at the end of that cycle. A VC held in this way is given back in the
 cycle after another input VC asks for it or after its link is lost, and the
@@ -267,10 +267,9 @@ head then asks again. A head that kept its VC while waiting for a stalled
 packet would join output VCs in cycles that the datelines do not break.
 
 Back-to-back packets on one VC thus run at one flit per cycle when nothing
-else wants their output VCs, whether every packet inherits its VC or every
-packet needs a new one. A packet that needs a new VC behind a one-flit packet
-that inherits costs one cycle. Under contention no input waits longer than
-one packet per competitor.
+else wants their output VCs, whichever of them inherit their VCs and whichever
+need new ones. Under contention no input waits longer than one packet per
+competitor.
 
 3.4 Switch allocation and crossbar
 ----------------------------------
@@ -2115,8 +2114,9 @@ out the RTL before the mends of findings 9 and 26 to 28 of the Chilkat-RTR
 Design Review. Its whole sign-off run missed setup by 4.8 ps at SS on one
 input path, and a recorded run passed only after the final stage moved that
 path's hold buffers to the faster threshold. Run 25 laid out the RTL with
-the mends from an empty build folder, and its ``make signoff`` is recorded in
-the R18 record. No flow setting is changed unless a report of this revision
+the mends of findings 9 and 26 to 28 from an empty build folder, and its
+``make signoff`` is recorded in the R18 record. Run 26 lays out the head's
+RTL, which adds the mend of finding 29 (R19 record). No flow setting is changed unless a report of this revision
 calls for it. Four did: run 23's ECO left a corner spacing marker beside pin
 metal that its router could not see, so the ECO's routing rounds hold exact
 metal as engineering change 1's did (R16 record); the final stage moves hold
@@ -2138,10 +2138,16 @@ final standard cells               85,229, 1,120 spares (run 17)   88,860, 1,148
 
 RTL freeze of revision B was declared at commit 21335c0. After the freeze
 an RTL change needs a reason from a report, a review or a failing test. The
-four mends that followed each answer a bench case that fails on the frozen
-RTL (findings 9 and 26 to 28), and one more change lets Icarus elaborate the
-lost-head counts of the input and injection units without changing their
-logic. The RTL of revision B is therefore the head's, on which the
-bench passes 16 of 16 runs, with 99.28% of lines and 95.42% of branches
-covered and 30 of 30 mutants drawn over all modules and 20 of 20 in control
-logic caught.
+five mends that followed each answer a bench case that fails on the RTL
+before it (findings 9 and 26 to 28 on the frozen RTL, finding 29 on run 25's),
+and one more change lets Icarus elaborate the lost-head counts of the input
+and injection units without changing their logic. The RTL of revision B is
+therefore the head's. It synthesises to 82,197 cells in run 26, and the bench
+passes 16 of 16 runs, with 99.28% of lines and 95.42% of branches covered
+and 30 of 30 mutants drawn over all modules and 19 of 20 in control logic
+caught. The survivor removes the local-port term from the VC queue's check
+of whether the packet behind a tail goes to the same output VC. The route
+unit gives every head for the local port dateline bit 0, so the dateline
+compare alone gives the same answer there and no bench case can tell the
+two apart. This rests on reading the RTL, and sign-off's proof did not
+decide it.

@@ -12,16 +12,17 @@ one `fakeram7_256x32` down-link table, built on the approved cell list.
 
 The head holds revision B of the RTL (for release 2.0), which takes in engineering change 1 of
 release 1.3 and fixes both errata of revision A (a lost link is retired with OVERRIDE.lost
-without a core reset, and every packet caught at a link fall is counted in FLUSHED). Four
+without a core reset, and every packet caught at a link fall is counted in FLUSHED). Five
 faults of revision B's first RTL are mended: a flit granted before a two-cycle fall of
-`phy_<d>_active` no longer reaches the pins after it, a VC queue keeps one flit per cycle when
-every head needs a new output VC, no flit leaves in WAKING after OVERRIDE.down is cleared, and
-a core reset pulse of any width is seen by the APB side at any `clk_apb` rate. Run 25 laid the
-head's RTL out from an empty build folder and is signed off (SIGNOFF PASS, recorded in
-[runs/r18_head_layout.rst](runs/r18_head_layout.rst)). Its first `make signoff` failed only
-on a pending row that nothing failed under any more; with the row removed, the sign-off
-command passed on the same build. `make release` was not run, since two items stay open in
-the pending list (below) and the release bars allow none. Release 1.3 (revision A with
+`phy_<d>_active` no longer reaches the pins after it, a VC queue keeps one flit per cycle
+whichever heads inherit their output VC and whichever need a new one (two mends), no flit
+leaves in WAKING after OVERRIDE.down is cleared, and a core reset pulse of any width is seen
+by the APB side at any `clk_apb` rate. Run 25 laid out the RTL before the last VC queue mend
+(commit 0662316) from an empty build folder and is signed off (SIGNOFF PASS, recorded in
+[runs/r18_head_layout.rst](runs/r18_head_layout.rst)). The head's RTL differs from it only
+in that mend, and its layout (run 26, [runs/r19_inherit_turnover.rst](runs/r19_inherit_turnover.rst))
+has not reached sign-off, so the head is not signed off. `make release` was not run, since
+items stay open in the pending list (below) and the release bars allow none. Release 1.3 (revision A with
 engineering change 1, signed off from run 21) stays buildable from commit c5acd67, and release
 1.2 from 1b8de03. The scripts, patches and sign-off configuration of engineering change 1
 (`eco/eco1/`, `flow/eco1*.tcl`, `signoff/chilkat_rtr_eco1.*`, `scripts/gds_layer_diff.py`,
@@ -31,7 +32,7 @@ commit c5acd67 with its `make eco1-*` targets. The release notes of every releas
 
 ![chilkat_rtr after routing](runs/images/final.png)
 
-The picture shows the head's routed block (run 25) without its filler: X flit buffers on
+The picture shows run 25's routed block without its filler: X flit buffers on
 the west edge, Z on the east, the Y pairs along the north edge and the down-link table on the
 south edge, with the M6 (blue) and M7 (red) supply straps. Registers are coloured by unit: X
 inputs blue, Y inputs green, Z inputs purple, injection orange, ejection yellow, allocators
@@ -41,16 +42,15 @@ spare cell groups.
 ## Targets and results
 
 The table gives each target of the specification against the latest measurement and the run
-that made it. Layout figures are of run 25 and its sign-off run. Bench figures are of the head
-(`signoff run --only lock,design,bench,coverage,mutants`), whose bench gained four tests after
-run 25's sign-off run on the same RTL. The runs are listed in [runs/runs.rst](runs/runs.rst), and release 1.3's
+that made it. Layout figures are of run 25 and its sign-off run, on the RTL before the last VC
+queue mend. Bench figures are of the head (`signoff run --only lock,design,bench,coverage,mutants`). The runs are listed in [runs/runs.rst](runs/runs.rst), and release 1.3's
 figures are in its release notes.
 
 | target | specification | measured |
 |---|---|---|
 | core clock, SS 0.63 V 100 C | 941 ps (1.0625 GHz) | WNS +11.5 ps at SS, +141.1 ps at TT, +207.5 ps at FF in `func`, outputs included; shift +896.6 ps at SS |
 | hold | 8 ps uncertainty | WNS +19.3 ps at SS, +11.8 ps at TT, +5.7 ps at FF, both modes |
-| throughput | at least 952 Gb/s over seven ports, one flit per port per cycle | 952.18 Gb/s (`FIGURE throughput_gbps`, workload run); `vc_turnover_rate` 1.000 flit per cycle for heads that each need a new VC (0.332 on run 23's RTL); a head behind a one-flit packet that inherits loses a cycle (`signoff/pending`) |
+| throughput | at least 952 Gb/s over seven ports, one flit per port per cycle | 952.18 Gb/s (`FIGURE throughput_gbps`, workload run); `vc_turnover_rate` and `inherit_turnover_rate` 1.000 flit per cycle on every part, whether each head needs a new VC or follows a one-flit packet that inherits (0.332 on run 23's RTL and 0.666 to 0.880 on run 25's) |
 | header latency, network pin to pin | at most 7 cycles | 6 cycles (`FIGURE head_latency_cycles`) |
 | ports after a core reset | no transfer before firmware's CTRL write | none: `configure_gate` passes on the RTL and both netlists, and fails on release 1.2's RTL |
 | lost link | LINK_STATE DOWN, wake request low and no VC held by max(W, F) + 4 edges; every packet counted once | `lost_link`, `lost_under_load`, `lost_states`, `lost_then_down`, `lost_sweep`, `lost_flood` pass; each fails on revision A |
@@ -66,7 +66,7 @@ figures are in its release notes.
 | scan | full scan, shift at 100 MHz on both clocks | 16 chains (15 of 1,057 or 1,058 flops on `clk_core`, 88 on `clk_apb`); the shift simulation passes on the final netlist from 3 seeds |
 | scan enable | 3.0 ns budget in `shift` against both clocks | timed against both clocks in the shift SDC and met in sign-off's shift mode |
 | timing models | no port more than 2 ps optimistic or 10 ps pessimistic in the chip's context | within the tolerance at SS, TT and FF: at most 7.8 ps pessimistic, none optimistic |
-| bench mutants and coverage | 85% of 30 and 70% of 20 control; 90% of lines and branches | 30 of 30 and 20 of 20 at the head (28 and 18 in run 25's sign-off run, before the four tests); 99.28% of lines and 95.42% of branches |
+| bench mutants and coverage | 85% of 30 and 70% of 20 control; 90% of lines and branches | 30 of 30 and 19 of 20 at the head, whose one survivor no bench case can show (R19 record); 99.28% of lines and 95.42% of branches |
 
 ## Open items
 
@@ -75,9 +75,8 @@ Each item below is listed in `signoff/pending` or in the run records.
 - Run 25 has 98,011 standard cells against about 80,000 planned. The VC turnover adds about
   7,200 synthesised cells, and the final netlist holds 5,015 hold buffers, 9,889 repair
   buffers and 1,709 clock tree cells.
-- A head that needs a new output VC behind a one-flit packet that inherits its VC loses a
-  cycle; random destinations on one input VC ran at 0.885 flit per cycle in a scratch
-  testbench.
+- The head's RTL has no routed layout and no sign-off run. Run 26 lays it out and was stopped
+  in global routing, with -36.7 ps of setup at SS after the clock tree (R19 record).
 - For a core reset shorter than about one `clk_apb` cycle, STATUS reads 1 only during the
   aborted access, so a STATUS read after its PSLVERR returns 0; a second core reset within
   about two APB cycles of the first clearing can clear STATUS early.
