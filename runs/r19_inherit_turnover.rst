@@ -6,7 +6,8 @@ A head that needs a new output VC behind a one-flit packet that inherits
 its VC lost one cycle on run 25's RTL (finding 29 of the Chilkat-RTR Design
 Review). The VC queue is mended, a bench case covers it, and run 26 lays out
 the mended RTL from an empty build folder with ``make gds THREADS=8``. Run 26
-had not reached detailed routing when this record was written.
+had finished global routing and was stopped in detailed routing at the end
+of a session.
 
 
 1 Cause and Mend
@@ -101,7 +102,11 @@ tree repair, setup     -76.0 to +0.076 ps          -131.9 to +0.135 ps
 tree hold buffers      4,102 and 637 (shift)       4,094 and 600 (shift)
 clock tree, SS setup   -7.3 ps                     -36.7 ps
 clock tree, FF hold    +9.6 ps                     +9.3 ps
-global routing         +9.5 ps, hold +9.6 ps       stopped in repair
+global route           0 overflow, 926,154 um      0 overflow, 933,969 um
+round 1 setup repair   -43.6 to +6.5 ps            -51.5 to +10.0 ps
+after round 1          -1.2 ps                     -4.0 ps
+round 2 setup repair   -1.2 to +10.1 ps            -4.0 to +10.1 ps
+after global routing   +9.5 ps, hold +9.6 ps       -1.9 ps, hold +8.8 ps
 =====================  ==========================  ==========================
 
 The mend costs 780 synthesised cells, about one per cent. The worst placed
@@ -111,16 +116,24 @@ the loop through VC allocation (571 endpoints below zero). The VC request of a h
 waits for the front tail's grant and its inheritance, which includes the
 held link's lost bit, so that bit now reaches the request. Tree repair
 closed setup as it did in run 25. Legalising the tree's 4,694 hold buffers
-then cost 36.8 ps, where run 25 lost 7.4 ps, and global routing's two repair
-rounds are left to recover it.
+then cost 36.8 ps, where run 25 lost 7.4 ps. Each of global routing's two
+rounds closed setup with 10 ps to spare, and each locked legalisation took
+it back below zero: -4.0 ps after the first round's 1,314 resized cells, 113
+buffers and 276 hold buffers, and -1.9 ps after the second's 145 resized
+cells, 6 buffers and 10 hold buffers. Run 25 kept +9.5 ps at the same point,
+so the ECO stage would start from a negative slack unless detailed routing
+and its parasitics give some back.
 
 The stage times so far, with 8 threads, are 1.1 min of synthesis, 1.0 min
 of floorplan, grid, scan swap and spares, 6.7 min of global placement, 6.8
 min of detailed placement, 1.0 min of clock tree and 65 min of tree repair,
 which shared the machine with the bench's coverage and mutant runs for its
-first 20 minutes.
+first 20 minutes, and 95 min of global routing and its two repair rounds,
+which shared the machine with a CI run for 20 minutes.
 
-Not done: detailed routing, the ECO and final stages, the views and the
-sign-off run of the head's RTL. The head is therefore not signed off, and
+Not done: detailed routing (stopped in its first pass), the ECO and final
+stages, the views and the sign-off run of the head's RTL. The databases up
+to global routing are saved in the build folder, and their stages are
+redone only when their inputs change. The head is therefore not signed off, and
 ``head_layout`` stands in the pending list until a sign-off run passes on
 this RTL.

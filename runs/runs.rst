@@ -40,7 +40,7 @@ Run  RTL         Stage reached        WNS (ps)   TNS (ns)   Hold   Overflow  DRC
 23   21335c0     GDS, sign-off run    +5.0       0          +5.8   0         0       88,860         r16_revision_b.rst
 24   777d698     global routing       -57.2      n/a        +9.6   0         n/a     97,787 tree    r17_revision_b_mends.rst
 25   0662316     GDS, sign-off run    +11.5      0          +5.7   0         0       98,011         r18_head_layout.rst
-26   12eb632     global routing       -36.7      n/a        +9.3   n/a       n/a     82,197 synth   r19_inherit_turnover.rst
+26   12eb632     detailed routing     -1.9       n/a        +8.8   0         n/a     82,197 synth   r19_inherit_turnover.rst
 ===  ==========  ===================  =========  =========  =====  ========  ======  =============  ==========================
 
 Run 5 is timed before timing repair. Runs 2 to 4 are after repair in
@@ -81,8 +81,8 @@ after global routing. Its slack and hold are the flow's after the clock tree, an
 count is after the tree. Run 25 is the first full build of the head's RTL in a build folder
 that started empty, with global routing's locked legalisation (R18 record), and its slack
 is sign-off's. Run 26 lays out the head's RTL with the mend of finding 29 and was stopped in
-global routing at the end of a session. Its slack and hold are the flow's after the clock
-tree. Cell counts are
+detailed routing at the end of a session. Its slack and hold are the flow's after global
+routing. Cell counts are
 placed standard cells, or synthesised cells where marked.
 
 The wall time of each stage of the routed runs is given below, with the

@@ -76,7 +76,8 @@ Each item below is listed in `signoff/pending` or in the run records.
   7,200 synthesised cells, and the final netlist holds 5,015 hold buffers, 9,889 repair
   buffers and 1,709 clock tree cells.
 - The head's RTL has no routed layout and no sign-off run. Run 26 lays it out and was stopped
-  in global routing, with -36.7 ps of setup at SS after the clock tree (R19 record).
+  in detailed routing, with -1.9 ps of setup at SS and +8.8 ps of hold at FF after global
+  routing (R19 record).
 - For a core reset shorter than about one `clk_apb` cycle, STATUS reads 1 only during the
   aborted access, so a STATUS read after its PSLVERR returns 0; a second core reset within
   about two APB cycles of the first clearing can clear STATUS early.
