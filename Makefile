@@ -88,7 +88,7 @@ signoff-scripts: check-netlists check-final clock-report scan-shift fourstate
 
 # Don't-use cells in every netlist from synthesis to the final one, and the
 # SLVT share of the final netlist.
-NETLISTS := 1_synth.v 3_place.v 4_cts.v 5_1_grt.v 5_2_route.v $(if $(filter 1,$(ECO)),5_3_eco.v) 6_final.v
+NETLISTS := 1_synth.v 3_place.v 4_cts.v 5_1_grt.v 5_2_route.v $(if $(filter 1,$(ECO)),5_3_eco.v 5_4_eco.v) 6_final.v
 check-netlists: $(BUILD_DIR)/6_final.odb
 	for netlist in $(NETLISTS); do \
 	  python3 $(SCRIPTS_DIR)/check_dont_use.py $(BUILD_DIR)/$$netlist --list $(BUILD_DIR)/dont_use.txt || exit 1; \
@@ -119,7 +119,7 @@ reset-gate-report: $(BUILD_DIR)/6_final.odb
 # of one commit stage by stage.
 STAGE_FILES := 1_synth.v 2_1_floorplan.odb 2_2_grid.odb 2_3_scan.odb 2_4_spares.odb 3_1_global.odb \
                3_place.odb 4_1_tree.odb 4_cts.odb 5_1_grt.odb 5_1_grt.guide 5_2_route.odb 5_2_route.spef \
-               5_3_eco.odb 6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.gds
+               5_3_eco.odb 5_3_eco.spef 5_4_eco.odb 6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.gds
 stage-hashes:
 	cd $(BUILD_DIR) && for file in $(STAGE_FILES) $(patsubst $(BUILD_DIR)/%,%,$(wildcard $(HANDOFF)/*)); do \
 	  if [ -f $$file ]; then sha1sum $$file; else echo "missing $$file"; fi; \

@@ -1,13 +1,22 @@
 # ----------------------------------------------------------------------------
 # eco.tcl  Timing and slew repair on the routed block
 # ----------------------------------------------------------------------------
+# The stage runs twice. The first pass (ECO_SOURCE 5_2_route, ECO_STAGE
+# 5_3_eco) repairs the detailed router's database on its extracted
+# parasitics. Its new and resized cells' nets are timed on estimates until
+# they are routed, so the second pass (5_3_eco into 5_4_eco) times the first
+# one's result on a new extraction and repairs what the rerouted nets lost.
+# A pass that finds every margin held keeps its database as it is.
 
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/reports.tcl
-read_stage $build_dir/5_2_route.odb
+set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "5_2_route"}]
+set eco_stage  [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "5_3_eco"}]
+read_stage $build_dir/$eco_source.odb
+puts "eco: $eco_stage from $eco_source"
 
 # The previous stage's netlist, for the don't-use check of every netlist
-write_verilog $build_dir/5_2_route.v
+write_verilog $build_dir/$eco_source.v
 
 set ::clock_tree_built 1
 read_sdc constraints/${design}_func.sdc
@@ -20,13 +29,13 @@ set block   [ord::get_db_block]
 # Extracted in a session of its own (extract.tcl), so that this database
 # keeps its wires as the router wrote them, patches included.
 foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/5_2_route.spef
+    read_spef -corner $corner $build_dir/$eco_source.spef
 }
 
 puts "eco: before repair"
 report_corner_slacks
 report_tns -digits 1
-report_check_types -max_slew -max_capacitance -violators > $reports/5_3_eco_electrical_before.txt
+report_check_types -max_slew -max_capacitance -violators > $reports/${eco_stage}_electrical_before.txt
 
 # The flow's own extraction read setup 4.2 and 8.0 ps better than sign-off's
 # and hold 2.9 and 1.7 ps better, in run 12 and in a second build of release
@@ -50,7 +59,7 @@ puts [format "eco: worst setup slack %.1f ps, worst hold slack %.1f ps, %d slew 
     $worst(max) $worst(min) $electrical]
 if {$worst(max) >= $setup_margin && $worst(min) >= $hold_margin && $electrical == 0} {
     puts "eco: nothing to repair, the routed database is kept"
-    write_db $build_dir/5_3_eco.odb
+    write_db $build_dir/$eco_stage.odb
     exit
 }
 
@@ -149,7 +158,7 @@ foreach net [$block getNets] {
 
 if {![llength $changed_nets]} {
     puts "eco: repair changed nothing, the routed database is kept"
-    write_db $build_dir/5_3_eco.odb
+    write_db $build_dir/$eco_stage.odb
     exit
 }
 
@@ -168,7 +177,7 @@ foreach net $routed_nets {
 
 puts "eco: [dict size $changed_cells] cells and [llength $changed_nets] nets changed,\
       [dict size $kept_wires] routed nets kept"
-set eco_list [open $reports/5_3_eco_changes.txt w]
+set eco_list [open $reports/${eco_stage}_changes.txt w]
 foreach name [lsort [dict keys $changed_cells]] {
     puts $eco_list "cell [expr {[dict exists $cells_before $name] ? "changed" : "new"}] $name [cell_state [$block findInst $name]]"
 }
@@ -187,9 +196,9 @@ foreach net $reroute_nets {
         odb::dbWire_destroy $wire
     }
 }
-global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${eco_stage}_congestion.rpt
 
-set all_guides $build_dir/5_3_eco_all.guide
+set all_guides $build_dir/${eco_stage}_all.guide
 write_guides $all_guides
 
 set pulled [route_changed_nets $reroute_nets $all_guides]
@@ -197,7 +206,7 @@ file delete $all_guides
 
 # The kit has no antenna rules, so this is a report. A violation would need
 # the held wires rerouted, and fails the stage.
-if {[check_antennas -report_file $reports/5_3_eco_antenna.rpt]} {
+if {[check_antennas -report_file $reports/${eco_stage}_antenna.rpt]} {
     error "eco: rerouted nets break the antenna rule"
 }
 global_connect
@@ -217,10 +226,10 @@ foreach name $moved {
         error "eco: kept net $name changed without being routed again"
     }
 }
-set moved_list [open $reports/5_3_eco_moved_wires.txt w]
+set moved_list [open $reports/${eco_stage}_moved_wires.txt w]
 foreach name $moved {
     puts $moved_list $name
 }
 close $moved_list
 
-write_db $build_dir/5_3_eco.odb
+write_db $build_dir/$eco_stage.odb

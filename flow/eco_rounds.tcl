@@ -154,6 +154,12 @@ proc copy_wire {net calls} {
                  [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
 }
 
+# The ECO stage whose files these are: 5_3_eco for the first pass, 5_4_eco
+# for the second.
+proc eco_stage_name {} {
+    expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "5_3_eco"}
+}
+
 # ---------------------------------------------------------------- one round
 # The DEF of this database, the nets' guides and the blockages go to
 # eco_route.tcl, which routes the nets with every other net held, and the
@@ -161,7 +167,7 @@ proc copy_wire {net calls} {
 proc route_round {round nets blockages guides routed} {
     set block     [ord::get_db_block]
     set build_dir $::env(BUILD_DIR)
-    set prefix    $build_dir/5_3_eco_round$round
+    set prefix    $build_dir/[eco_stage_name]_round$round
     write_def $prefix.def
 
     set names [lmap net $nets {$net getName}]
@@ -202,11 +208,11 @@ proc route_round {round nets blockages guides routed} {
     set ::env(ECO_GUIDES)    $prefix.guide
     set ::env(ECO_BLOCKAGES) $prefix.blockages
     set ::env(ECO_WIRES)     $prefix.wires
-    set ::env(ECO_DRC)       $build_dir/reports/5_3_eco_drc$round.rpt
+    set ::env(ECO_DRC)       $build_dir/reports/[eco_stage_name]_drc$round.rpt
     set corners $::env(CORNERS)
     set ::env(CORNERS) slow
     exec openroad -no_init -no_splash -exit -threads $::env(THREADS) \
-        -log $build_dir/logs/5_3_eco_route$round.log $::env(FLOW_DIR)/eco_route.tcl > /dev/null
+        -log $build_dir/logs/[eco_stage_name]_route$round.log $::env(FLOW_DIR)/eco_route.tcl > /dev/null
     set ::env(CORNERS) $corners
     file delete $prefix.def
 
@@ -287,7 +293,7 @@ proc report_markers {report routed strict} {
 # the edges of its own windows.
 proc new_wire_markers {round boxes routed} {
     set build_dir $::env(BUILD_DIR)
-    set prefix    $build_dir/5_3_eco_check$round
+    set prefix    $build_dir/[eco_stage_name]_check$round
     write_def $prefix.def
     set margin 1000
     set box_file [open $prefix.boxes w]
@@ -299,17 +305,17 @@ proc new_wire_markers {round boxes routed} {
     close $box_file
     set ::env(ECO_DEF)   $prefix.def
     set ::env(ECO_BOXES) $prefix.boxes
-    set ::env(ECO_CHECK) $build_dir/reports/5_3_eco_check$round
+    set ::env(ECO_CHECK) $build_dir/reports/[eco_stage_name]_check$round
     set corners $::env(CORNERS)
     set ::env(CORNERS) slow
     exec openroad -no_init -no_splash -exit -threads $::env(THREADS) \
-        -log $build_dir/logs/5_3_eco_check$round.log $::env(FLOW_DIR)/eco_check.tcl > /dev/null
+        -log $build_dir/logs/[eco_stage_name]_check$round.log $::env(FLOW_DIR)/eco_check.tcl > /dev/null
     set ::env(CORNERS) $corners
     file delete $prefix.def
 
     set markers {}
     for {set index 1} {$index <= [dict size $boxes]} {incr index} {
-        lappend markers {*}[report_markers $build_dir/reports/5_3_eco_check$round.$index.rpt $routed 0]
+        lappend markers {*}[report_markers $build_dir/reports/[eco_stage_name]_check$round.$index.rpt $routed 0]
     }
     return [lsort -unique $markers]
 }

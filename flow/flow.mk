@@ -37,7 +37,7 @@ place:           $(BUILD_DIR)/3_place.odb
 cts:             $(BUILD_DIR)/4_cts.odb
 grt:             $(BUILD_DIR)/5_1_grt.odb
 route:           $(BUILD_DIR)/5_2_route.odb
-eco:             $(BUILD_DIR)/5_3_eco.odb
+eco:             $(BUILD_DIR)/5_4_eco.odb
 final:           $(BUILD_DIR)/6_final.odb
 gds:             $(BUILD_DIR)/6_final.gds
 
@@ -144,13 +144,24 @@ $(BUILD_DIR)/5_2_route.spef: $(BUILD_DIR)/5_2_route.odb $(BUILD_DIR)/extract.inp
 	$(OPENROAD) -log $(BUILD_DIR)/logs/5_2_extract.log $(FLOW_DIR)/extract.tcl
 
 $(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_2_route.spef $(BUILD_DIR)/eco.inputs
-	CORNERS="slow fast" THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
+	ECO_SOURCE=5_2_route ECO_STAGE=5_3_eco CORNERS="slow fast" THREADS=$(ROUTE_THREADS) \
+	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
 	  -log $(BUILD_DIR)/logs/5_3_eco.log $(FLOW_DIR)/eco.tcl
+
+# The second pass times the first one's result on a new extraction, since the
+# first pass timed its rerouted nets on estimates.
+$(BUILD_DIR)/5_3_eco.spef: $(BUILD_DIR)/5_3_eco.odb $(BUILD_DIR)/extract.inputs
+	EXTRACT_SOURCE=5_3_eco $(OPENROAD) -log $(BUILD_DIR)/logs/5_3_extract.log $(FLOW_DIR)/extract.tcl
+
+$(BUILD_DIR)/5_4_eco.odb: $(BUILD_DIR)/5_3_eco.spef $(BUILD_DIR)/eco.inputs
+	ECO_SOURCE=5_3_eco ECO_STAGE=5_4_eco CORNERS="slow fast" THREADS=$(ROUTE_THREADS) \
+	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
+	  -log $(BUILD_DIR)/logs/5_4_eco.log $(FLOW_DIR)/eco.tcl
 
 # ---------------------------------------------------------------- finish
 # ECO = 0 finishes the routed database as it is, for trials.
 ECO           ?= 1
-FINISH_SOURCE := $(if $(filter 1,$(ECO)),5_3_eco,5_2_route)
+FINISH_SOURCE := $(if $(filter 1,$(ECO)),5_4_eco,5_2_route)
 export FINISH_SOURCE
 
 # Pins that still miss the slew limit once the block is extracted get a faster
