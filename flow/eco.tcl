@@ -83,11 +83,97 @@ foreach net [$block getNets] {
     }
 }
 
+# Every net that has a wire now must have one when the stage ends. Repair
+# takes the wire of a net that it tries a buffer on, also when it then leaves
+# the net's pins and cells as they were (run 26's second pass left one such
+# net open). Such a net gets its wire back from these calls.
+source $::env(FLOW_DIR)/eco_rounds.tcl
+set wired_before [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        dict set wired_before [$net getName] [wire_calls [$net getWire]]
+    }
+}
+
 # ---------------------------------------------------------------- repair
 # Slew and capacitance first, then setup at SS with SLVT allowed, as after
 # global routing, then hold at FF. Pin swaps, clones and buffer removal are
 # left out, since they change the pins of cells that are otherwise kept.
 global_route -start_incremental
+
+# ---------------------------------------------------------------- long wires
+# Resizing cannot shorten a wire. On a path under the setup margin at SS, a
+# wire whose delay from its driver to the path's load is over 30 ps gets a
+# buffer halfway to that load, which drives it and the net's other loads
+# within 45 um of it. In run 26 a 120 um wire of the core reset's fanout to
+# the link outputs took 66 ps, and its load's input slew was 199 ps.
+proc split_long_wires {margin min_delay radius} {
+    set block    [ord::get_db_block]
+    set dbu      [$block getDefUnits]
+    set nets     [dict create]
+    set critical [dict create]
+    foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 200 \
+                          -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {
+        set driver ""
+        foreach point [get_property $path_end points] {
+            set pin     [get_property $point pin]
+            set arrival [get_property $point arrival]
+            set iterm   [$block findITerm [get_full_name $pin]]
+            if {$iterm eq "NULL" || [get_property $pin direction] ne "input"} {
+                set driver [expr {$iterm eq "NULL" ? "" : $iterm}]
+                set driver_arrival $arrival
+                continue
+            }
+            if {$driver ne "" && $arrival - $driver_arrival > $min_delay &&
+                [[$iterm getNet] getSigType] eq "SIGNAL"} {
+                set name [[$iterm getNet] getName]
+                if {![dict exists $nets $name]} {
+                    dict set nets $name [list $driver [get_nets -of_objects $pin] [expr {$arrival - $driver_arrival}]]
+                }
+                dict set critical $name [get_full_name $pin] 1
+            }
+            set driver ""
+        }
+    }
+    set count 0
+    dict for {name entry} $nets {
+        lassign $entry driver net delay
+        set names [dict keys [dict get $critical $name]]
+        set cx 0.0
+        set cy 0.0
+        foreach pin_name $names {
+            set box [[$block findITerm $pin_name] getBBox]
+            set cx [expr {$cx + [$box xCenter] / double([llength $names])}]
+            set cy [expr {$cy + [$box yCenter] / double([llength $names])}]
+        }
+        set moved {}
+        set mx 0.0
+        set my 0.0
+        foreach pin [get_pins -of_objects $net] {
+            set iterm [$block findITerm [get_full_name $pin]]
+            if {$iterm eq "NULL" || [get_property $pin direction] ne "input"} {
+                continue
+            }
+            set box [$iterm getBBox]
+            if {[get_full_name $pin] in $names ||
+                abs([$box xCenter] - $cx) + abs([$box yCenter] - $cy) <= $radius * $dbu} {
+                lappend moved $pin
+                set mx [expr {$mx + [$box xCenter]}]
+                set my [expr {$my + [$box yCenter]}]
+            }
+        }
+        set box [$driver getBBox]
+        set x [expr {([$box xCenter] + $mx / [llength $moved]) / 2.0 / $dbu}]
+        set y [expr {([$box yCenter] + $my / [llength $moved]) / 2.0 / $dbu}]
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net $net -load_pins $moved \
+            -location [list $x $y] -buffer_name eco_split -net_name eco_split_net
+        puts [format "eco: wire of %s split at (%.1f, %.1f) um ahead of %d of its loads, %.1f ps to the path's load" \
+            $name $x $y [llength $moved] $delay]
+        incr count
+    }
+    return $count
+}
+puts "eco: [split_long_wires $setup_margin 30 45] long wires split"
 
 repair_design -slew_margin 10 -cap_margin 10 -max_utilization 85
 
@@ -138,21 +224,24 @@ foreach net [$block getNets] {
     if {[$net isSpecial]} {
         continue
     }
-    if {[$net getWire] ne "NULL"} {
-        lappend routed_nets $net
-    }
-    if {[$net getSigType] ne "SIGNAL"} {
-        continue
-    }
-    set pins [net_pins $net]
-    set touched [expr {![dict exists $nets_before [$net getName]] || [dict get $nets_before [$net getName]] ne $pins}]
-    foreach pin $pins {
-        if {[dict exists $changed_cells [lindex $pin 0]]} {
-            set touched 1
+    if {[$net getSigType] eq "SIGNAL"} {
+        set pins [net_pins $net]
+        set touched [expr {![dict exists $nets_before [$net getName]] || [dict get $nets_before [$net getName]] ne $pins}]
+        foreach pin $pins {
+            if {[dict exists $changed_cells [lindex $pin 0]]} {
+                set touched 1
+            }
+        }
+        if {[$net getWire] eq "NULL" && [dict exists $wired_before [$net getName]] && !$touched} {
+            copy_wire $net [dict get $wired_before [$net getName]]
+            puts "eco: net [$net getName] lost its wire in repair with its pins and cells unchanged, and gets it back"
+        }
+        if {$touched} {
+            lappend changed_nets $net
         }
     }
-    if {$touched} {
-        lappend changed_nets $net
+    if {[$net getWire] ne "NULL"} {
+        lappend routed_nets $net
     }
 }
 
@@ -165,7 +254,6 @@ if {![llength $changed_nets]} {
 # ---------------------------------------------------------------- kept wires
 # Every other net keeps its wire. Its encoding is taken down here and
 # compared after the route.
-source $::env(FLOW_DIR)/eco_rounds.tcl
 
 set reroute_nets $changed_nets
 set kept_wires [dict create]
@@ -231,5 +319,16 @@ foreach name $moved {
     puts $moved_list $name
 }
 close $moved_list
+
+set unwired {}
+dict for {name calls} $wired_before {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] eq "NULL"} {
+        lappend unwired $name
+    }
+}
+if {[llength $unwired]} {
+    error "eco: [llength $unwired] nets that had wires before repair have none: [lrange $unwired 0 9]"
+}
 
 write_db $build_dir/$eco_stage.odb
