@@ -1,19 +1,19 @@
 name,figure,value
 chilkat_rtr,bench_head_latency_cycles,6
 chilkat_rtr,bench_throughput_gbps,952.18
-chilkat_rtr,cell_area_um2,13783.5
+chilkat_rtr,cell_area_um2,13821.8
 chilkat_rtr,core_area_um2,27747.3
 chilkat_rtr,die_area_um2,29225.6
 chilkat_rtr,excepted_endpoints,174
 chilkat_rtr,exceptions,11
-chilkat_rtr,hold_slack_ns,0.005654
+chilkat_rtr,hold_slack_ns,0.00658
 chilkat_rtr,max_delays_ns,0.941
 chilkat_rtr,period_ns,0.941
-chilkat_rtr,power_mw,146.138
-chilkat_rtr,setup_slack_ns,0.011495
-chilkat_rtr,synth_cells,81404
-chilkat_rtr,timed_endpoints,86377
-chilkat_rtr,wire_length_um,744612
+chilkat_rtr,power_mw,145.786
+chilkat_rtr,setup_slack_ns,0.009074
+chilkat_rtr,synth_cells,82184
+chilkat_rtr,timed_endpoints,86507
+chilkat_rtr,wire_length_um,751803
 chilkat_rtr_eco1,bench_head_latency_cycles,6
 chilkat_rtr_eco1,bench_throughput_gbps,952.18
 chilkat_rtr_eco1,cell_area_um2,12443.4
