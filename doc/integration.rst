@@ -540,7 +540,10 @@ section 3.2.
 The final database is the routed block after the ECO stage and two
 threshold swaps. The ECO stage times the extracted routed block and repairs
 it whenever it is within 10 ps of setup or 5 ps of hold, or has a slew or
-capacitance violation. Only the nets that repair changed are unrouted. They
+capacitance violation, in two passes, the second on a new extraction of the
+first one's result. Each pass first splits long wires on paths under the
+setup margin with a buffer halfway along (specification, section 9.9).
+Only the nets that repair changed are unrouted. They
 are routed in a second session in which every other net is fixed metal,
 and their wires are copied back. Where the router's check then finds a new
 wire too close to another net, one of the two is routed again around a
@@ -764,8 +767,8 @@ Cell           Count  Connection
 The groups stand on a 24 um lattice over the core and a 12 um lattice over
 the control units (allocators, route units, link power manager, output units
 and register block), and keep 3 um from every macro and 10 um from its pin
-edge. Run 25, release 2.0, has 87 groups, 1,218 cells and 143.3 um2 (0.52%
-of the core), with 78 groups over the control units (run 13: 80 groups and
+edge. Run 26, release 2.0, has 84 groups, 1,176 cells and 138.4 um2 (0.50%
+of the core), with 71 groups over the control units (run 13: 80 groups and
 1,120 cells). Their flops are on ``clk_core``, as
 the scan flops nearest to each group are, and stay off the scan chains. The
 spare list of run 13 is delivered with the views as
@@ -818,14 +821,10 @@ that view and are estimates.
 11 Open Items
 =============
 
-The items below are open in run 25, release 2.0. The head's RTL differs from
-run 25's in one mend of the VC queue, which lets the head behind a one-flit
-packet that inherits its output VC ask for its own VC a cycle earlier
-(Chilkat-RTR Specification, section 3.3). It changes no port, register or
-budget, and its layout has not yet been signed off, so the views and figures
-of this document are run 25's.
+The items below are open in run 26, release 2.0, whose views and figures
+this document gives.
 
-The planned cell count is still missed, with 98,011 standard cells (1,218 of
+The planned cell count is still missed, with 98,414 standard cells (1,176 of
 them spares) against about 80,000, and stands in the project's pending
 list. It affects no figure that the chip relies on.
 
@@ -901,17 +900,17 @@ layout are given in the next table.
 =====================================  ==========================================
 Item                                   Release 2.0
 =====================================  ==========================================
-standard cells, spares included        98,011, 1,218 of them spares (run 25)
-scan chain lengths                     15 on ``clk_core`` of 1,057 or 1,058 flops,
-                                       1 on ``clk_apb`` of 88 flops (run 25)
-insertion delay of ``clk_core``        319 to 407 ps at SS, mean 358 ps; 193 to
-                                       249 ps at FF, mean 218 ps (run 25)
-timing models against the netlist,     at most 7.8 ps pessimistic and 0.0 ps
-worst port per group and corner        optimistic at any corner (run 25)
-spare groups, cells and area           87 groups, 78 over control units, 1,218
-                                       cells, 143.3 um2 (run 25)
-spare check on the final database      passes: 1,218 spares present, in place,
-                                       fixed and unused (run 25)
+standard cells, spares included        98,414, 1,176 of them spares (run 26)
+scan chain lengths                     15 on ``clk_core`` of 1,059 or 1,060 flops,
+                                       1 on ``clk_apb`` of 88 flops (run 26)
+insertion delay of ``clk_core``        329 to 430 ps at SS, mean 363 ps; 199 to
+                                       260 ps at FF, mean 221 ps (run 26)
+timing models against the netlist,     at most 7.9 ps pessimistic and 0.0 ps
+worst port per group and corner        optimistic at any corner (run 26)
+spare groups, cells and area           84 groups, 71 over control units, 1,176
+                                       cells, 138.4 um2 (run 26)
+spare check on the final database      passes: 1,176 spares present, in place,
+                                       fixed and unused (run 26)
 =====================================  ==========================================
 
 The timing models of release 2.0 are judged by the same check as those of

@@ -1249,6 +1249,22 @@ routed blocks of runs 13 and 17, whose flows differ only in the order of
 objects after tree repair, lay 2.6 ps apart in setup and 0.6 ps in hold,
 inside these margins.
 
+The stage runs in two passes. The first repairs the detailed router's
+database on its extraction. It times the nets of its new and resized cells on
+estimates until they are routed, so the second pass extracts the first one's
+routed result and repairs again from there, under the same margins. A pass
+that finds every margin held keeps its database. Before it resizes, each
+pass splits long wires: a wire that takes over 30 ps from its driver to a
+load on a path under the setup margin at SS gets a BUFx12f halfway to that
+load, which drives it and the net's other loads within 45 um of it, since
+resizing cannot shorten a wire. Repair also takes the wire of a net that it
+only tries a buffer on. A net whose pins and cells repair left as they were
+gets its wire back as it was recorded before repair, a net whose pins or
+cells changed is routed again, and the stage fails when a net that had a
+wire before repair has none at its end. Run 26 needed all three: its core
+reset tree reaches the Y and Z link outputs over about 190 um, and one net
+of it took 66 ps over 120 um (R19 record).
+
 The final stage swaps the driver of a register clock pin whose slew at TT is
 over 58 ps to a faster threshold, 2 ps under sign-off's 60 ps limit. The
 flow's extraction gave the same 60.958 ps as sign-off's on the pins that
@@ -2115,25 +2131,30 @@ Design Review. Its whole sign-off run missed setup by 4.8 ps at SS on one
 input path, and a recorded run passed only after the final stage moved that
 path's hold buffers to the faster threshold. Run 25 laid out the RTL with
 the mends of findings 9 and 26 to 28 from an empty build folder, and its
-``make signoff`` is recorded in the R18 record. Run 26 lays out the head's
-RTL, which adds the mend of finding 29 (R19 record). No flow setting is changed unless a report of this revision
-calls for it. Four did: run 23's ECO left a corner spacing marker beside pin
+``make signoff`` is recorded in the R18 record. Run 26 laid out the head's
+RTL, which adds the mend of finding 29, from an empty build folder, and its
+``make signoff`` is recorded in the R19 record. No flow setting is changed
+unless a report of this revision calls for it. Five did: run 23's ECO left a corner spacing marker beside pin
 metal that its router could not see, so the ECO's routing rounds hold exact
 metal as engineering change 1's did (R16 record); the final stage moves hold
 buffers on paths within sign-off's spread of the setup limit to the faster
 threshold; the clock tree and global route stages repair hold once more under
 the shift constraints, which time ``scan_en`` (section 6); and global routing
 legalises its repairs around locked cells and repairs in a second round,
-because legalising hold buffers cost run 24 57 ps of setup (R18 record). The
-spare stage places its groups over the control units' placed boxes, which
-grew, so run 25 has 87 groups (run 23: 82) where revision A had 80. The next table sets the layout of revision B against that of revision A.
+because legalising hold buffers cost run 24 57 ps of setup (R18 record); and
+the ECO stage repairs in two passes, splits long wires on failing paths and
+keeps every net's wire, because resizing could not mend run 26's core reset
+tree to the north link outputs and one pass of its repair left a net open
+(section 9.9, R19 record). The spare stage places its groups over the
+control units' placed boxes, so run 26 has 84 groups (run 25: 87, run 23:
+82) where revision A had 80. The next table sets the layout of revision B against that of revision A.
 
 =================================  ==============================  ==============================  ==============================
 Item                               Revision A                      Revision B before the mends     Revision B
 =================================  ==============================  ==============================  ==============================
-synthesised cells                  72,436 (run 17)                 74,107 (run 23)                 81,417 (run 25)
-standard cells after the tree      not recorded                    not recorded                    97,787 (run 24)
-final standard cells               85,229, 1,120 spares (run 17)   88,860, 1,148 spares (run 23)   98,011, 1,218 spares (run 25)
+synthesised cells                  72,436 (run 17)                 74,107 (run 23)                 82,197 (run 26)
+standard cells after the tree      not recorded                    not recorded                    96,827 (run 26)
+final standard cells               85,229, 1,120 spares (run 17)   88,860, 1,148 spares (run 23)   98,414, 1,176 spares (run 26)
 =================================  ==============================  ==============================  ==============================
 
 RTL freeze of revision B was declared at commit 21335c0. After the freeze

@@ -40,7 +40,7 @@ Run  RTL         Stage reached        WNS (ps)   TNS (ns)   Hold   Overflow  DRC
 23   21335c0     GDS, sign-off run    +5.0       0          +5.8   0         0       88,860         r16_revision_b.rst
 24   777d698     global routing       -57.2      n/a        +9.6   0         n/a     97,787 tree    r17_revision_b_mends.rst
 25   0662316     GDS, sign-off run    +11.5      0          +5.7   0         0       98,011         r18_head_layout.rst
-26   12eb632     detailed routing     -1.9       n/a        +8.8   0         n/a     82,197 synth   r19_inherit_turnover.rst
+26   12eb632     GDS, sign-off run    +9.1       0          +6.6   0         0       98,414         r19_inherit_turnover.rst
 ===  ==========  ===================  =========  =========  =====  ========  ======  =============  ==========================
 
 Run 5 is timed before timing repair. Runs 2 to 4 are after repair in
@@ -80,9 +80,10 @@ final stage's hold-buffer swap. Its whole sign-off run before the swap missed se
 after global routing. Its slack and hold are the flow's after the clock tree, and its cell
 count is after the tree. Run 25 is the first full build of the head's RTL in a build folder
 that started empty, with global routing's locked legalisation (R18 record), and its slack
-is sign-off's. Run 26 lays out the head's RTL with the mend of finding 29 and was stopped in
-detailed routing at the end of a session. Its slack and hold are the flow's after global
-routing. Cell counts are
+is sign-off's. Run 26 lays out the head's RTL with the mend of finding 29 from a build folder
+that started empty. Its ECO stage was finished four times on the same routed database, the
+last with the two passes, the long-wire split and the wire check of the R19 record, and its
+slack is sign-off's on that last build. Cell counts are
 placed standard cells, or synthesised cells where marked.
 
 The wall time of each stage of the routed runs is given below, with the
@@ -143,4 +144,29 @@ ECO                             9.2 min, 14 (1)
 filler, extraction and GDS      6.1 min, 8
 views                           5.6 min, 8
 whole sign-off run              about 40 min, 8, beside the release run
+==============================  =================
+
+Run 26's stage times, from its files' dates, are below, for the stages that
+were kept. Its tree repair shared the machine with the bench's coverage and
+mutant runs for 20 minutes, and its global routing with a CI run for 20
+minutes. The ECO figure is the last build's two passes and the extraction
+between them, which shared the machine with the sign-off run of the build
+before; its parentheses count each pass's routing rounds.
+
+==============================  =================
+Stage                           Run 26
+==============================  =================
+synthesis                       1.1 min, 1
+floorplan, grid, scan swap      1.0 min, 8
+and spare cells
+global placement                6.7 min, 8
+detailed placement              6.8 min, 8
+clock tree                      1.0 min, 8
+tree repair                     65 min, 8
+global routing and repair       95 min, 8
+detailed routing                43.4 min, 14 (7)
+ECO                             16.6 min, 14 (1, 1)
+filler, extraction and GDS      6.6 min, 8
+views                           7.7 min, 8
+whole sign-off run              64 min, 8
 ==============================  =================

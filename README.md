@@ -17,11 +17,9 @@ faults of revision B's first RTL are mended: a flit granted before a two-cycle f
 `phy_<d>_active` no longer reaches the pins after it, a VC queue keeps one flit per cycle
 whichever heads inherit their output VC and whichever need a new one (two mends), no flit
 leaves in WAKING after OVERRIDE.down is cleared, and a core reset pulse of any width is seen
-by the APB side at any `clk_apb` rate. Run 25 laid out the RTL before the last VC queue mend
-(commit 0662316) from an empty build folder and is signed off (SIGNOFF PASS, recorded in
-[runs/r18_head_layout.rst](runs/r18_head_layout.rst)). The head's RTL differs from it only
-in that mend, and its layout (run 26, [runs/r19_inherit_turnover.rst](runs/r19_inherit_turnover.rst))
-has not reached sign-off, so the head is not signed off. `make release` was not run, since
+by the APB side at any `clk_apb` rate. Run 26 laid out the head's RTL from an empty build
+folder and is signed off (SIGNOFF PASS, recorded in
+[runs/r19_inherit_turnover.rst](runs/r19_inherit_turnover.rst)). `make release` was not run, since
 items stay open in the pending list (below) and the release bars allow none. Release 1.3 (revision A with
 engineering change 1, signed off from run 21) stays buildable from commit c5acd67, and release
 1.2 from 1b8de03. The scripts, patches and sign-off configuration of engineering change 1
@@ -32,7 +30,7 @@ commit c5acd67 with its `make eco1-*` targets. The release notes of every releas
 
 ![chilkat_rtr after routing](runs/images/final.png)
 
-The picture shows run 25's routed block without its filler: X flit buffers on
+The picture shows run 26's routed block without its filler: X flit buffers on
 the west edge, Z on the east, the Y pairs along the north edge and the down-link table on the
 south edge, with the M6 (blue) and M7 (red) supply straps. Registers are coloured by unit: X
 inputs blue, Y inputs green, Z inputs purple, injection orange, ejection yellow, allocators
@@ -42,46 +40,46 @@ spare cell groups.
 ## Targets and results
 
 The table gives each target of the specification against the latest measurement and the run
-that made it. Layout figures are of run 25 and its sign-off run, on the RTL before the last VC
-queue mend. Bench figures are of the head (`signoff run --only lock,design,bench,coverage,mutants`). The runs are listed in [runs/runs.rst](runs/runs.rst), and release 1.3's
+that made it. Layout figures are of run 26 and its sign-off run, on the head's RTL. Bench
+figures are of the head (`signoff run --only lock,design,bench,coverage,mutants`). The runs are listed in [runs/runs.rst](runs/runs.rst), and release 1.3's
 figures are in its release notes.
 
 | target | specification | measured |
 |---|---|---|
-| core clock, SS 0.63 V 100 C | 941 ps (1.0625 GHz) | WNS +11.5 ps at SS, +141.1 ps at TT, +207.5 ps at FF in `func`, outputs included; shift +896.6 ps at SS |
-| hold | 8 ps uncertainty | WNS +19.3 ps at SS, +11.8 ps at TT, +5.7 ps at FF, both modes |
+| core clock, SS 0.63 V 100 C | 941 ps (1.0625 GHz) | WNS +9.1 ps at SS, +111.3 ps at TT, +169.6 ps at FF in `func`, outputs included (the worst at each corner is the core reset's path to `link_yp_tx_valid`; register to register +10.0 ps at SS); shift +873.2 ps at SS |
+| hold | 8 ps uncertainty | WNS +21.8 ps at SS, +14.5 ps at TT, +6.6 ps at FF, both modes |
 | throughput | at least 952 Gb/s over seven ports, one flit per port per cycle | 952.18 Gb/s (`FIGURE throughput_gbps`, workload run); `vc_turnover_rate` and `inherit_turnover_rate` 1.000 flit per cycle on every part, whether each head needs a new VC or follows a one-flit packet that inherits (0.332 on run 23's RTL and 0.666 to 0.880 on run 25's) |
 | header latency, network pin to pin | at most 7 cycles | 6 cycles (`FIGURE head_latency_cycles`) |
 | ports after a core reset | no transfer before firmware's CTRL write | none: `configure_gate` passes on the RTL and both netlists, and fails on release 1.2's RTL |
 | lost link | LINK_STATE DOWN, wake request low and no VC held by max(W, F) + 4 edges; every packet counted once | `lost_link`, `lost_under_load`, `lost_states`, `lost_then_down`, `lost_sweep`, `lost_flood` pass; each fails on revision A |
 | packets at a link fall | every packet delivered, discarded or flushed, no allowance | `fall_single_flits`, `fall_tails` and `fall_two_cycles` exact; the first two fail on revision A, the third on run 23's RTL |
-| don't-use instances | 0 in every netlist | 0 in all seven netlists |
-| SLVT share | at most 25% of instances | 2.7% (2,683 of 98,011) in the final netlist |
-| static IR drop | at most 3% per rail | 2.56% (17.9 mV) on the worse rail |
-| slew, capacitance, fanout | Liberty's limits (slew 320 ps), clock pins 60 ps at TT | no pin over a limit in either mode at any corner; worst register clock slew 56.7 ps at TT |
-| port skew | port registers within 5% of the period or 30 ps of their mean, at every corner | sign-off's clock check passes (`port_skew_ns` 49.4 ps); at SS the port registers are clocked from 319.2 to 366.5 ps about a mean of 343.0 ps |
-| size | about 80,000 placed cells (corrected plan) | 98,011 standard cells, 1,218 of them spares; 81,417 synthesised; missed (`signoff/pending`) |
-| utilization and outline | 48% at the start; 1.4:1, frozen | 63.5% routed; core 140.78 x 197.10 um, unchanged |
-| routing | no violation | 0 after detailed routing (4 passes) and 0 markers after the ECO's two rounds; sign-off's routing check, DRC and LVS pass |
-| scan | full scan, shift at 100 MHz on both clocks | 16 chains (15 of 1,057 or 1,058 flops on `clk_core`, 88 on `clk_apb`); the shift simulation passes on the final netlist from 3 seeds |
+| don't-use instances | 0 in every netlist | 0 in all eight netlists, synthesis to final, and in the hand-off netlist |
+| SLVT share | at most 25% of instances | 3.5% (3,439 of 98,414) in the final netlist |
+| static IR drop | at most 3% per rail | 2.06% (14.4 mV) on the worse rail |
+| slew, capacitance, fanout | Liberty's limits (slew 320 ps), clock pins 60 ps at TT | no pin over a limit in either mode at any corner; worst register clock slew 57.4 ps at TT |
+| port skew | port registers within 5% of the period or 30 ps of their mean, at every corner | sign-off's clock check passes (`port_skew_ns` 67.0 ps); at SS the port registers are clocked from 328.5 to 382.2 ps about a mean of 352.1 ps, at most 30.1 ps from it and within 5% of the period (47 ps) |
+| size | about 80,000 placed cells (corrected plan) | 98,414 standard cells, 1,176 of them spares; 82,197 synthesised; missed (`signoff/pending`) |
+| utilization and outline | 48% at the start; 1.4:1, frozen | 63.7% routed; core 140.78 x 197.10 um, unchanged |
+| routing | no violation | 0 after detailed routing (7 passes) and 0 markers after each ECO pass's routing round; sign-off's routing check, DRC and LVS pass |
+| scan | full scan, shift at 100 MHz on both clocks | 16 chains (15 of 1,059 or 1,060 flops on `clk_core`, 88 on `clk_apb`); the shift simulation passes on the final netlist from 3 seeds |
 | scan enable | 3.0 ns budget in `shift` against both clocks | timed against both clocks in the shift SDC and met in sign-off's shift mode |
-| timing models | no port more than 2 ps optimistic or 10 ps pessimistic in the chip's context | within the tolerance at SS, TT and FF: at most 7.8 ps pessimistic, none optimistic |
+| timing models | no port more than 2 ps optimistic or 10 ps pessimistic in the chip's context | within the tolerance at SS, TT and FF: at most 7.9 ps pessimistic, none optimistic |
 | bench mutants and coverage | 85% of 30 and 70% of 20 control; 90% of lines and branches | 30 of 30 and 19 of 20 at the head, whose one survivor no bench case can show (R19 record); 99.28% of lines and 95.42% of branches |
 
 ## Open items
 
 Each item below is listed in `signoff/pending` or in the run records.
 
-- Run 25 has 98,011 standard cells against about 80,000 planned. The VC turnover adds about
-  7,200 synthesised cells, and the final netlist holds 5,015 hold buffers, 9,889 repair
-  buffers and 1,709 clock tree cells.
-- The head's RTL has no routed layout and no sign-off run. Run 26 lays it out and was stopped
-  in detailed routing, with -1.9 ps of setup at SS and +8.8 ps of hold at FF after global
-  routing (R19 record).
+- Run 26 has 98,414 standard cells against about 80,000 planned. The VC turnover adds about
+  8,100 synthesised cells, and the final netlist holds 4,981 hold buffers, 9,668 repair
+  buffers and 1,694 clock tree cells.
+- The ECO stage's end check, that every net with a wire before repair still has one, has not
+  been seen to fail on a bad database, and its restore of a wire that repair took did not run
+  in run 26 (R19 record).
 - For a core reset shorter than about one `clk_apb` cycle, STATUS reads 1 only during the
   aborted access, so a STATUS read after its PSLVERR returns 0; a second core reset within
   about two APB cycles of the first clearing can clear STATUS early.
-- Sign-off's equivalence check rested 60 of 50,669 compare points on random cycles in run 25.
+- Sign-off's equivalence check rested 60 of 50,747 compare points on random cycles in run 26.
 - Revision B's mended RTL has been built on one machine only.
 - The macros have typical-corner views only, so power, IR and the macro paths are estimates.
 
